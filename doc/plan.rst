@@ -1,0 +1,167 @@
+Monsoon-AVS specification
+=========================
+
+Monsoon-AVS is a 16-axis adaptive vibration suppression controller for servo drives. It sits between a multi-axis
+motion controller and the drive's current loops. On every sample tick the input link delivers one 16-bit velocity
+error per axis. Each axis passes eight cascaded adaptive notch sections, and the filtered commands leave on the output
+link at the instant the drive's sample strobe (``sync``) asks for them. A spectral unit watches one axis at a time,
+finds resonances and places or retires notches on them. Configuration and status use SPI.
+
+The chip is built in IHP SG13G2 as one flat layout: a pad ring of 71 pads, the core logic and 11 SRAM macros.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   ilink pads -> link_rx -> input buffers ==> tick_seq -> notch_lane x N_LANES -> output buffers ==> link_tx -> olink pads
+                                  |                                ^ seeds, retires
+                                  +-> spec_capture -> fft_engine -> power_avg -> peak_search -> track_assoc
+   spi pads -> spi_slave ==> reg_file (configuration, status, counters, MBIST control, interrupt)
+   mbist_ctrl -> BIST ports of all 11 SRAMs      rst_ctrl, irq_ctrl, clock_ctrl, pad and cell wrappers
+
+``==>`` marks a clock-domain crossing. The design has three asynchronous clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Serves
+   * - ``clk``
+     - 117.5 MHz
+     - 8.51 ns
+     - all core logic, lanes, spectral unit, register file, MBIST
+   * - ``link_clk``
+     - 50 MHz
+     - 20 ns
+     - input and output links
+   * - ``spi_sclk``
+     - 10 MHz
+     - 100 ns
+     - SPI shift register
+
+In the test modes (``shift`` and ``capture``, ``test_mode`` = 1) every domain takes ``clk`` at 25 MHz through test clock
+multiplexers, and full scan with four chains covers the logic.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``link_rx``, ``in_buffer``
+     - receives input frames into two 16-word buffers and passes the word count into ``clk``
+     - none
+   * - ``tick_seq``
+     - starts the lanes as words cross, copies pass-through axes, publishes results, measures ``TICK_CYCLES``, runs the clear
+     - none
+   * - ``notch_lane`` (two)
+     - eight axes each, one section update per cycle
+     - two 256x32 two-port per lane
+   * - ``out_buffer``, ``link_tx``
+     - three 16-word output buffers, output frames at ``sync``
+     - none
+   * - ``spec_capture``
+     - 1,024-sample frames of one axis at a time
+     - two 512x32
+   * - ``fft_engine``
+     - real 1,024-point FFT with block floating point
+     - two 256x32 two-port
+   * - ``power_avg``
+     - averaged power of bins 0 to 127 per axis
+     - two 512x32
+   * - ``peak_search``, ``track_assoc``
+     - peaks with parabolic interpolation, eight tracks per axis that seed and retire notches
+     - one 256x48
+   * - ``spi_slave``, ``reg_file``, ``irq_ctrl``
+     - configuration, status, counters, interrupt
+     - none
+   * - ``mbist_ctrl``
+     - March C- on every port of all 11 macros
+     - none
+   * - ``rst_ctrl``, ``clock_ctrl``
+     - resets per domain, root clock gates, test clock multiplexers
+     - none
+
+``N_LANES`` of ``avs_core`` selects one or two lanes. Two lanes are the planned configuration. With one lane, the lane
+serves all 16 axes in 16 slots and a tick takes 136 cycles.
+
+Workloads
+---------
+
+The power reports and the power ratios use three workloads. In each, the input link delivers frames at 100 kHz and
+``sync`` arrives once per tick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Definition
+   * - Full load
+     - 16 axes enabled, all eight sections of every axis adapting, spectral unit running continuously
+   * - Partial load
+     - 4 axes enabled, spectral unit stopped
+   * - Idle
+     - all clocks running, no axis enabled
+
+Workload power is the average over one spectral frame period (1,024 ticks at 100 kHz, 10.24 ms). It is computed on the
+final netlist with extracted parasitics as 1,024 times the energy of one measured tick window plus the energy of the
+spectral chain (capture of one frame, FFT, power, peak and tracks) measured in a window of its own, divided by 10.24 ms.
+
+The peak-current window is the 72-cycle lane burst of a full-load tick that overlaps an FFT stage. The sign-off power
+and IR-drop checks use that window. The testbench's full-load run marks it with ``FIGURE`` lines. MBIST groups and scan
+shift, with the SRAM enables held low, stay below it.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Tick latency
+     - 72 cycles (two lanes), 136 (one lane)
+     - 128 updates from the first ``clk`` edge after the ``link_clk`` edge that captures word 15 to the last write-back
+   * - Timing
+     - setup at slow with 5% derates and 3% uncertainty, hold at fast with 50 ps
+     - placed timing within 5% of the period before routing
+   * - Cells
+     - about 31,000
+     - lanes about 4,500 each, FFT and spectral about 9,000, SPI and registers about 4,000, MBIST 2,000, the rest 6,000
+   * - Utilization
+     - 52%
+     - cells and macros over the core less the keep-out
+   * - Idle power
+     - at most 20% of full load (standard cells)
+     - about 4 nJ a tick for everything clocked in idle
+   * - Partial-load power
+     - at most 45% of full load (core with SRAMs)
+     - lanes gated per slot, SRAM enables low for disabled slots
+   * - Gated flops
+     - at least 85% of flops behind a clock gate
+     - root gates per unit and register-level gates
+   * - Static IR drop
+     - 1.6% per rail at the peak-current window
+     - 2% at 1.25 times full-load power
+
+Chapters
+--------
+
+.. include:: plan_link.rst
+
+.. include:: plan_notch.rst
+
+.. include:: plan_spectral.rst
+
+.. include:: plan_tracks.rst
+
+.. include:: plan_control.rst
+
+.. include:: plan_floorplan.rst
