@@ -1,0 +1,11 @@
+module pad_in (
+  input  wire pad,
+  output wire core_in
+);
+
+  sg13g2_IOPadIn u_pad (
+    .pad (pad),
+    .p2c (core_in)
+  );
+
+endmodule
