@@ -1,0 +1,58 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $::env(THREADS)
+
+# slow corner: cells first, since the first library sets the units
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# wires of the process
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# cells that synthesis may not use
+# pads would otherwise serve as buffers; scan flops come from the scan step; the test-enable gate is the only gate
+set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+unset_dont_use sg13g2_slgcp_1
+
+# sources, package first
+set sources {}
+foreach file $::env(RTL_FILES) {
+    if {[string match *_pkg.sv $file]} { set sources [linsert $sources 0 $file] } else { lappend sources $file }
+}
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMS) { lappend parameters -parameter $assignment }
+read_rtl -top $top {*}$parameters {*}$sources
+
+# units of the core stay apart so that every cell keeps its unit's name
+set units {}
+foreach unit {u_link_rx u_in_buffer u_tick_seq u_lane0 u_lane1 u_out_buffer u_link_tx u_capture u_fft u_power
+              u_peak u_track u_spi u_regs u_mbist u_rst u_irq u_clocks} {
+    lappend units u_core.$unit/cell
+}
+set_keep_hierarchy -as_named $units
+
+# registers as the RTL writes them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# register-level clock gates on the kit's gate with test enable
+set_clock_gating -cells sg13g2_slgcp_1
+
+read_sdc $::env(SYNTH_SDC)
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist -flat -paths $out/$top.v
+
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cell_usage.txt
+report_checks -path_count 10 > $out/checks.txt
