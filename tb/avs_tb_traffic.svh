@@ -1,0 +1,236 @@
+  // timing of the specification that the checks use
+  real reset_min_ns = 200.0;
+  real fresh_bound_ns = 700.0;
+  real sync_to_frame_min_ns = 20.0;
+  real sync_to_frame_max_ns = 100.0;
+  real sync_high_ns = 60.0;
+
+  // results the chip may send, in tick order
+  logic [255:0] result_words[$];
+  realtime result_word15[$];
+  bit result_optional[$];
+  int last_sent = -1;
+  int repeats_seen = 0;
+  int fresh_seen = 0;
+  logic [255:0] reset_content = '0;
+
+  // syncs waiting for their output frame
+  realtime sync_time[$];
+  int sync_required[$];
+  int sync_newest[$];
+  bit sync_checked[$];
+  int frames_checked = 0;
+  bit frame_checks_on = 1'b1;
+  int frames_unchecked = 0;
+
+  // forked senders and syncs still running
+  int processes_running = 0;
+
+  // stimulus queues: words to send and the result they must give
+  logic [255:0] stim_in[$];
+  logic [255:0] stim_out[$];
+
+  function automatic logic [255:0] random_frame();
+    logic [255:0] words;
+    for (int i = 0; i < 16; i++) begin
+      words[16*i +: 16] = 16'($urandom);
+    end
+    return words;
+  endfunction
+
+  function automatic string frame_text(input logic [255:0] words);
+    string text;
+    text = "";
+    for (int i = 0; i < 16; i++) begin
+      text = {text, $sformatf(" %04h", words[16*i +: 16])};
+    end
+    return text;
+  endfunction
+
+  // forget every result, as after a reset of the core
+  function automatic void results_forget();
+    result_words.delete();
+    result_word15.delete();
+    result_optional.delete();
+    last_sent = -1;
+  endfunction
+
+  function automatic void result_add(input logic [255:0] words, input realtime word15, input bit optional);
+    result_words.push_back(words);
+    result_word15.push_back(word15);
+    result_optional.push_back(optional);
+  endfunction
+
+  // a sync edge: which results the following frame may carry
+  function automatic void note_sync(input realtime at, input bit checked);
+    int required;
+    int newest;
+    required = -1;
+    newest = -1;
+    for (int j = 0; j < result_words.size(); j++) begin
+      if (result_word15[j] < at) begin
+        newest = j;
+        if (!result_optional[j] && result_word15[j] + fresh_bound_ns <= at) begin
+          required = j;
+        end
+      end
+    end
+    sync_time.push_back(at);
+    sync_required.push_back(required);
+    sync_newest.push_back(newest);
+    sync_checked.push_back(checked);
+  endfunction
+
+  task automatic sync_pulse(input bit checked = 1'b1);
+    sync = 1'b1;
+    note_sync($realtime, checked && frame_checks_on);
+    #(sync_high_ns);
+    sync = 1'b0;
+  endtask
+
+  // match each output frame with its sync
+  initial begin
+    logic [255:0] words;
+    int length;
+    realtime start;
+    realtime at;
+    int required;
+    int newest;
+    bit checked;
+    int found;
+    int low;
+    forever begin
+      wait (u_monitor.frames_seen > frames_checked);
+      words = u_monitor.frames.pop_front();
+      length = u_monitor.lengths.pop_front();
+      start = u_monitor.starts.pop_front();
+      frames_checked++;
+      if (sync_time.size() == 0) begin
+        if (frame_checks_on) begin
+          check(1'b0, $sformatf("output frame at %0t without a sync", start));
+        end else begin
+          frames_unchecked++;
+        end
+        continue;
+      end
+      at = sync_time.pop_front();
+      required = sync_required.pop_front();
+      newest = sync_newest.pop_front();
+      checked = sync_checked.pop_front();
+      if (!checked || !frame_checks_on) begin
+        frames_unchecked++;
+        continue;
+      end
+      check(length == 16, $sformatf("output frame at %0t has %0d words", start, length));
+      check(start - at >= sync_to_frame_min_ns && start - at <= sync_to_frame_max_ns,
+            $sformatf("output frame starts %0.1f ns after sync, allowed %0.1f to %0.1f", start - at,
+                      sync_to_frame_min_ns, sync_to_frame_max_ns));
+      low = (required > last_sent) ? required : last_sent;
+      found = -2;
+      for (int j = newest; j >= low && j >= 0; j--) begin
+        if (result_words[j] === words) begin
+          found = j;
+          break;
+        end
+      end
+      if (found == -2 && required < 0 && last_sent < 0 && words === reset_content) begin
+        found = -1;
+      end
+      if (found == -2) begin
+        check(1'b0, $sformatf("output frame at %0t (sync %0t) matches no result from %0d to %0d:%s", start, at,
+                              low, newest, frame_text(words)));
+        if (newest >= 0) begin
+          $display("    newest expected:%s", frame_text(result_words[newest]));
+        end
+      end else begin
+        check(1'b1, "output frame matches");
+        if (found == last_sent) begin
+          repeats_seen++;
+        end else begin
+          fresh_seen++;
+        end
+        last_sent = found;
+      end
+    end
+  end
+
+  // the next frame's expected result: random identity data when the queues are empty
+  task automatic next_stimulus(output logic [255:0] words, output logic [255:0] result);
+    if (stim_in.size() > 0) begin
+      words = stim_in.pop_front();
+      result = stim_out.pop_front();
+    end else begin
+      words = random_frame();
+      result = words;
+    end
+  endtask
+
+  // one frame; a full frame (16 or more words) gives a result
+  task automatic send_tick(input logic [255:0] words, input logic [255:0] result, input int length,
+                           input bit optional);
+    u_source.send_frame(words, length);
+    if (length >= 16) begin
+      result_add(result, u_source.word15_edge_time, optional);
+    end
+  endtask
+
+  function automatic bit link_multiple(input real span_ns);
+    real cycles;
+    cycles = span_ns / LINK_PERIOD_NS;
+    return cycles == real'(int'(cycles));
+  endfunction
+
+  task automatic link_align();
+    @(posedge link_clk);
+    #(u_source.drive_delay_ns);
+  endtask
+
+  // ticks at a fixed period with a sync at a fixed offset from each frame start (no sync if negative)
+  task automatic run_ticks(input int count, input real period_ns, input real sync_offset_ns,
+                           input bit optional = 1'b0);
+    logic [255:0] words;
+    logic [255:0] result;
+    realtime tick_start;
+    link_align();
+    for (int n = 0; n < count; n++) begin
+      tick_start = $realtime;
+      next_stimulus(words, result);
+      processes_running++;
+      fork
+        begin
+          send_tick(words, result, 16, optional);
+          processes_running--;
+        end
+      join_none
+      if (sync_offset_ns >= 0.0) begin
+        processes_running++;
+        fork
+          begin
+            #(sync_offset_ns);
+            sync_pulse();
+            processes_running--;
+          end
+        join_none
+      end
+      #(period_ns);
+      if (!link_multiple(period_ns)) begin
+        link_align();
+      end
+    end
+    wait (processes_running == 0);
+  endtask
+
+  // wait until every sync has had its frame
+  task automatic drain_frames(input real timeout_ns = 2000.0);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (sync_time.size() > 0 && $realtime < limit) begin
+      #(20.0);
+    end
+    #(40.0);
+    check(sync_time.size() == 0, $sformatf("%0d syncs without an output frame", sync_time.size()));
+    sync_time.delete();
+    sync_required.delete();
+    sync_newest.delete();
+    sync_checked.delete();
+  endtask

@@ -1,0 +1,109 @@
+  // sync offsets from the frame start: well after the result is complete
+  real sync_offset_min_tick_ns = 1100.0;
+  real sync_offset_tick_ns = 5000.0;
+
+  // counters against what the bench saw
+  task automatic counters_expect(input string what, input int ticks, input int dropped, input int short_frames,
+                                 input int long_frames);
+    reg_expect(REG_CNT_TICKS, 16'(ticks), 16'hFFFF, {what, ": CNT_TICKS"});
+    reg_expect(REG_CNT_DROPPED, 16'(dropped), 16'hFFFF, {what, ": CNT_DROPPED"});
+    reg_expect(REG_CNT_SHORT, 16'(short_frames), 16'hFFFF, {what, ": CNT_SHORT"});
+    reg_expect(REG_CNT_LONG, 16'(long_frames), 16'hFFFF, {what, ": CNT_LONG"});
+    reg_expect(REG_CNT_STALE, 16'(repeats_seen), 16'hFFFF, {what, ": CNT_STALE"});
+  endtask
+
+  // a workload's power window: ticks at 100 kHz, one of them marked as the tick window
+  task automatic power_window(input int ticks);
+    realtime start;
+    link_align();
+    start = $realtime;
+    $display("FIGURE power_window_start_ns %0d", longint'(start));
+    run_ticks(1, TICK_PERIOD_NS, sync_offset_tick_ns);
+    $display("FIGURE tick_window_start_ns %0d", longint'($realtime));
+    run_ticks(1, TICK_PERIOD_NS, sync_offset_tick_ns);
+    $display("FIGURE tick_window_end_ns %0d", longint'($realtime));
+    if (ticks > 2) begin
+      run_ticks(ticks - 2, TICK_PERIOD_NS, sync_offset_tick_ns);
+    end
+    $display("FIGURE power_window_end_ns %0d", longint'($realtime));
+  endtask
+
+  // idle workload: no axis enabled, frames and sync still arrive, every axis passes through
+  task automatic run_idle();
+    int ticks_before;
+    deadline_ns = 300000.0;
+    power_up("idle");
+    set_axes(16'h0000, 16'h0000);
+    reg_write(REG_CONTROL, 16'h0000);
+    counters_clear();
+    run_ticks(8, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    power_window(4);
+    drain_frames();
+    check(fresh_seen == 12, $sformatf("idle: %0d fresh output frames of 12", fresh_seen));
+    counters_expect("idle", 12, 0, 0, 0);
+    reg_expect(REG_STATUS, 16'h0001, 16'h00C7, "idle: STATUS ready, no lane or spectral activity");
+  endtask
+
+  // SPI: back-to-back transfers at the minimum spi_csn high time, frame lengths, conflicts with ticks
+  task automatic run_spi();
+    logic [15:0] data;
+    logic [15:0] values[16];
+    logic ready;
+    deadline_ns = 600000.0;
+    power_up("spi");
+    u_spi.csn_high_ns = SPI_CSN_HIGH_MIN_NS;
+
+    // back-to-back writes, then reads, at the minimum csn high time
+    for (int i = 0; i < 16; i++) begin
+      values[i] = 16'($urandom) & 16'h0FFF;
+      reg_write(REG_AXIS_CFG + 15'(i), values[i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      reg_expect(REG_AXIS_CFG + 15'(i), values[i], 16'h0FFF, $sformatf("spi: AXIS_CFG[%0d] back to back", i));
+    end
+
+    // the last of two writes wins, and a read right after a write sees it
+    reg_write(REG_PEAK_THRESHOLD, 16'h1234);
+    reg_write(REG_PEAK_THRESHOLD, 16'hBEEF);
+    reg_expect(REG_PEAK_THRESHOLD, 16'hBEEF, 16'hFFFF, "spi: second write wins");
+    for (int i = 0; i < 8; i++) begin
+      values[0] = 16'($urandom);
+      reg_write(REG_PEAK_THRESHOLD, values[0]);
+      reg_expect(REG_PEAK_THRESHOLD, values[0], 16'hFFFF, "spi: read right after write");
+    end
+
+    // a write of 31 edges does nothing, extra edges after 32 are ignored
+    reg_write(REG_PEAK_THRESHOLD, 16'h0F0F);
+    u_spi.write_length(REG_PEAK_THRESHOLD, 16'hA5A5, 31);
+    reg_expect(REG_PEAK_THRESHOLD, 16'h0F0F, 16'hFFFF, "spi: 31-edge write ignored");
+    u_spi.write_length(REG_PEAK_THRESHOLD, 16'h5A5A, 33);
+    reg_expect(REG_PEAK_THRESHOLD, 16'h5A5A, 16'hFFFF, "spi: 33-edge write takes the first 32");
+    u_spi.write_length(REG_PEAK_THRESHOLD, 16'h3C3C, 48);
+    reg_expect(REG_PEAK_THRESHOLD, 16'h3C3C, 16'hFFFF, "spi: 48-edge write takes the first 32");
+    u_spi.write_length(REG_PEAK_THRESHOLD, 16'h1111, 16);
+    reg_expect(REG_PEAK_THRESHOLD, 16'h3C3C, 16'hFFFF, "spi: 16-edge write ignored");
+
+    // read-only identity, and reads back to back
+    reg_write(REG_ID, 16'h0000);
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_ID, CHIP_ID, 16'hFFFF, "spi: ID after a write to it");
+    end
+
+    // writes against running ticks: configuration and counters
+    set_axes(16'hFFFF, 16'h0000);
+    counters_clear();
+    fork
+      run_ticks(24, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      begin
+        for (int i = 0; i < 16; i++) begin
+          reg_write(REG_AXIS_CFG + 15'(i), 16'($urandom) & 16'h0FFF);
+        end
+        reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+      end
+    join
+    drain_frames();
+    check(fresh_seen == 24, $sformatf("spi: %0d fresh frames of 24 while writing", fresh_seen));
+    reg_read(REG_TICK_CYCLES_MAX, data);
+    check(data > 0 && data <= TICK_CYCLES_LIMIT, $sformatf("spi: TICK_CYCLES_MAX %0d after clear", data));
+    counters_expect("spi", 24, 0, 0, 0);
+  endtask

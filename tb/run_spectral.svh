@@ -1,0 +1,3 @@
+  task automatic run_spectral();
+    check(1'b0, "spectral: run not written yet");
+  endtask
