@@ -1,10 +1,11 @@
 import math
 import random
 
-import numpy as np
 import pytest
 
+import fft
 import peak
+import power
 import track
 from peak import Peak
 from track import TrackUnit, TrackWord
@@ -20,14 +21,15 @@ def parabola_spectrum(vertex, height=60000, curvature=2000, floor=100):
     return power
 
 
-def tone_spectrum(position, peak_power=50000, floor=40):
-    """Power of a Hann-windowed cosine at a fractional bin, scaled to 16 bits."""
-    n = np.arange(1024)
-    window = 0.5 - 0.5 * np.cos(2 * np.pi * n / 1024)
-    samples = np.cos(2 * np.pi * position * n / 1024 + 0.3) * window
-    power = np.abs(np.fft.rfft(samples)[: peak.BIN_COUNT]) ** 2
-    power = power * (peak_power / power.max()) + floor
-    return [int(round(value)) for value in power]
+def tone_levels(position, rng, amplitude=8000, noise=20):
+    """Power levels of one frame of a noisy tone, through the FFT and power models."""
+    phase = rng.uniform(0, 2 * math.pi)
+    samples = []
+    for n in range(1024):
+        value = amplitude * math.cos(2 * math.pi * position * n / 1024 + phase) + rng.gauss(0, noise)
+        samples.append(int(round(value)))
+    result = fft.fft_frame(samples)
+    return [power.power_level(re, im, result.exponent) for re, im in zip(result.re, result.im)]
 
 
 def vertex_errors(interpolate, vertices):
@@ -137,7 +139,7 @@ def test_largest_eight_kept_in_descending_order():
 
 
 def test_seed_arithmetic_close_to_exact_cosine():
-    table = track.cos_table()
+    table = fft.COS
     worst = 0.0
     for position in range(track.POSITION_MIN, track.POSITION_MAX + 1, 7):
         k0, _ = track.seed_k0(position, table)
@@ -147,29 +149,36 @@ def test_seed_arithmetic_close_to_exact_cosine():
 
 
 def test_seed_clamped_to_bins_2_and_126():
-    table = track.cos_table()
+    table = fft.COS
     assert track.seed_k0(384, table)[0] == track.seed_k0(512, table)[0]
     assert track.seed_k0(32384, table)[0] == track.seed_k0(32256, table)[0]
     assert track.seed_k0(540, table)[0] > track.seed_k0(512, table)[0]
 
 
-# the parabola on Hann-windowed power leaves up to 0.115 bin; the fixed point adds under 0.02
-SEED_TOLERANCE_BINS = 0.14
+# the parabola through three log-power levels of the unwindowed FFT leaves up to 0.19 bin (about 0.17 above
+# bin 10), and the seed arithmetic adds under 0.01 bin
+SEED_TOLERANCE_BINS = 0.2
+
+# 4,096 levels are 12 dB of power
+THRESHOLD_BELOW_TONE = 4096
 
 
 def test_seeds_within_stated_error_of_the_tone():
+    rng = random.Random(1)
     worst = 0.0
-    for tone in [3.3, 7.77, 20.0, 20.25, 20.5, 33.9, 64.12, 99.5, 118.6, 124.45]:
-        unit = TrackUnit()
-        peaks = peak.search(tone_spectrum(tone), threshold=1000, axis=5)
+    tones = [2.6 + 1.23 * step for step in range(100)]
+    for tone in tones:
+        levels = tone_levels(tone, rng)
+        peaks = peak.search(levels, threshold=max(levels) - THRESHOLD_BELOW_TONE, axis=5)
         assert len(peaks) == 1
+        unit = TrackUnit()
         unit.frame(5, peaks)
         assert len(unit.requests) == 1
         request = unit.requests[0]
         assert (request.lane, request.slot, request.section, request.retire) == (0, 5, 0, 0)
         worst = max(worst, abs(track.k0_to_position(request.k0) - tone))
     assert worst <= SEED_TOLERANCE_BINS
-    assert worst * BIN_HZ < 49 / 3
+    assert worst * BIN_HZ < 49 / 2
 
 
 def single_peak(position, axis=3, power=4000):

@@ -3,6 +3,7 @@
 import math
 from dataclasses import dataclass, field
 
+from fft import COS
 from peak import FRACTION_BITS
 
 AXES = 16
@@ -23,16 +24,11 @@ MISS_MAX = 255
 HITS_MAX = 127
 
 
-def cos_table():
-    """Quarter-wave table cos(2 pi k / 1024), k = 0..256, Q1.15, saturated at k = 0."""
-    scale = 1 << COS_FRACTION_BITS
-    return [min(scale - 1, round(math.cos(2 * math.pi * k / COS_POINTS) * scale)) for k in range(COS_ENTRIES)]
-
-
 def seed_k0(position, table):
     """k0 = -1 + 2 s^2 in Q1.23 with s = sin(pi m / 1024) from the table at 256 - m/2.
 
-    position is m in Q7.8. Returns (k0, the two table addresses read).
+    position is m in Q7.8 and table the FFT's quarter-wave table, round(2^15 cos(2 pi k / 1024)).
+    Returns k0 and the two table addresses read.
     """
     m = min(max(position, POSITION_MIN), POSITION_MAX)
 
@@ -111,7 +107,7 @@ class TrackUnit:
     requests: list = field(default_factory=list)
     events: int = 0
     dropped: int = 0
-    cos: list = field(default_factory=cos_table)
+    cos: list = field(default_factory=lambda: list(COS))
 
     def address(self, axis, track):
         return axis * TRACKS + track
