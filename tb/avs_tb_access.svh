@@ -51,6 +51,7 @@
   task automatic power_up(input string what);
     reset_done = 1'b0;
     monitor_enable = 1'b0;
+    results_forget();
     rst_n = 1'b0;
     #(200.0);
     chip_reset(reset_min_ns);

@@ -4,6 +4,8 @@
   real sync_to_frame_min_ns = 20.0;
   real sync_to_frame_max_ns = 100.0;
   real sync_high_ns = 60.0;
+  real core_reset_ns = 200.0;
+  real link_reset_clear_ns = 260.0;
 
   // results the chip may send, in tick order
   logic [255:0] result_words[$];
@@ -13,6 +15,7 @@
   int repeats_seen = 0;
   int fresh_seen = 0;
   logic [255:0] reset_content = '0;
+  int reset_mark = -1;
 
   // syncs waiting for their output frame
   realtime sync_time[$];
@@ -47,12 +50,13 @@
     return text;
   endfunction
 
-  // forget every result, as after a reset of the core
+  // forget every result, as after a chip reset
   function automatic void results_forget();
     result_words.delete();
     result_word15.delete();
     result_optional.delete();
     last_sent = -1;
+    reset_mark = -1;
   endfunction
 
   function automatic void result_add(input logic [255:0] words, input realtime word15, input bit optional);
@@ -88,6 +92,34 @@
     sync = 1'b0;
   endtask
 
+  // output frames in a reset window: each must still be a prefix of one whole result (or of the reset content)
+  task automatic check_whole(input logic [255:0] words, input int length, input realtime start);
+    int found;
+    int words_compared;
+    logic [255:0] mask;
+    words_compared = (length < 16) ? length : 16;
+    mask = '0;
+    for (int i = 0; i < words_compared; i++) begin
+      mask[16*i +: 16] = 16'hFFFF;
+    end
+    found = -2;
+    for (int j = result_words.size() - 1; j >= 0; j--) begin
+      if ((result_words[j] & mask) === (words & mask)) begin
+        found = j;
+        break;
+      end
+    end
+    if (found == -2 && (reset_content & mask) === (words & mask)) begin
+      found = -1;
+    end
+    check(found != -2, $sformatf("output frame at %0t in a reset window is no whole result:%s", start,
+                                 frame_text(words & mask)));
+    if (found >= 0 && length >= 16) begin
+      last_sent = found;
+    end
+    frames_unchecked++;
+  endtask
+
   // match each output frame with its sync
   initial begin
     logic [255:0] words;
@@ -105,20 +137,20 @@
       length = u_monitor.lengths.pop_front();
       start = u_monitor.starts.pop_front();
       frames_checked++;
+      if (!frame_checks_on) begin
+        check_whole(words, length, start);
+        continue;
+      end
       if (sync_time.size() == 0) begin
-        if (frame_checks_on) begin
-          check(1'b0, $sformatf("output frame at %0t without a sync", start));
-        end else begin
-          frames_unchecked++;
-        end
+        check(1'b0, $sformatf("output frame at %0t without a sync", start));
         continue;
       end
       at = sync_time.pop_front();
       required = sync_required.pop_front();
       newest = sync_newest.pop_front();
       checked = sync_checked.pop_front();
-      if (!checked || !frame_checks_on) begin
-        frames_unchecked++;
+      if (!checked) begin
+        check_whole(words, length, start);
         continue;
       end
       check(length == 16, $sformatf("output frame at %0t has %0d words", start, length));
@@ -126,14 +158,17 @@
             $sformatf("output frame starts %0.1f ns after sync, allowed %0.1f to %0.1f", start - at,
                       sync_to_frame_min_ns, sync_to_frame_max_ns));
       low = (required > last_sent) ? required : last_sent;
+      if (low < 0) begin
+        low = 0;
+      end
       found = -2;
-      for (int j = newest; j >= low && j >= 0; j--) begin
+      for (int j = newest; j >= low; j--) begin
         if (result_words[j] === words) begin
           found = j;
           break;
         end
       end
-      if (found == -2 && required < 0 && last_sent < 0 && words === reset_content) begin
+      if (found == -2 && required <= reset_mark && words === reset_content) begin
         found = -1;
       end
       if (found == -2) begin
@@ -153,6 +188,23 @@
       end
     end
   end
+
+  // a window in which frames may be cut or dropped by a reset; syncs in it are not paired
+  task automatic relaxed_begin();
+    frame_checks_on = 1'b0;
+  endtask
+
+  task automatic relaxed_end(input bit core_reset);
+    #(3.0 * 16.0 * LINK_PERIOD_NS);
+    sync_time.delete();
+    sync_required.delete();
+    sync_newest.delete();
+    sync_checked.delete();
+    if (core_reset) begin
+      reset_mark = result_words.size() - 1;
+    end
+    frame_checks_on = 1'b1;
+  endtask
 
   // the next frame's expected result: random identity data when the queues are empty
   task automatic next_stimulus(output logic [255:0] words, output logic [255:0] result);
