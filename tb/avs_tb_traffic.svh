@@ -5,6 +5,7 @@
   real sync_to_frame_max_ns = 100.0;
   real sync_high_ns = 60.0;
   real core_reset_ns = 200.0;
+  real soft_reset_delay_ns = 30.0;
   real link_reset_clear_ns = 260.0;
 
   // results the chip may send, in tick order
@@ -231,6 +232,13 @@
     cycles = span_ns / LINK_PERIOD_NS;
     return cycles == real'(int'(cycles));
   endfunction
+
+  task automatic wait_until(input realtime at);
+    check(at >= $realtime, $sformatf("bench schedule: %0t is already past at %0t", at, $realtime));
+    if (at > $realtime) begin
+      #(at - $realtime);
+    end
+  endtask
 
   task automatic link_align();
     @(posedge link_clk);

@@ -30,9 +30,7 @@
   task automatic reg_write_at(input realtime request_edge, input logic [14:0] address, input logic [15:0] data);
     realtime start;
     start = request_edge - u_spi.csn_lead_ns - 31.0 * 2.0 * u_spi.half_period_ns;
-    if (start > $realtime) begin
-      #(start - $realtime);
-    end
+    wait_until(start);
     u_spi.write(address, data);
     check(u_spi.last_request_edge_time - request_edge < 1.0,
           $sformatf("write to 0x%04h landed %0.1f ns late", address, u_spi.last_request_edge_time - request_edge));
