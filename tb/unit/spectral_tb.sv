@@ -305,6 +305,13 @@ module spectral_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
+
+    // the clear that follows every reset
+    clear_start = 1'b1;
+    @(negedge clk);
+    clear_start = 1'b0;
+    wait (pow_clear_done);
+    @(negedge clk);
     axis_enable = 16'h0224;
     spec_run = 1'b1;
     repeat (10) @(negedge clk);
@@ -339,7 +346,8 @@ module spectral_tb;
     end
 
     // units idle and clocks released
-    check(cap_idle && fft_idle && pow_idle, "units not idle after the frames");
+    repeat (2) @(negedge clk);
+    check(cap_idle && fft_idle && pow_idle, $sformatf("units not idle after the frames: capture %0d fft %0d power %0d", cap_idle, fft_idle, pow_idle));
     check(!cap_clk_req && !fft_clk_req && !pow_clk_req, "clock requests high while idle");
 
     // clear: a read while clearing returns zero, every value is zero afterwards
