@@ -3,6 +3,7 @@
 module spectral_tb;
 
   localparam int FRAMES = 5;
+  localparam int ALL_FRAMES = FRAMES + 1;
   localparam int TICKS = FRAMES * 1024;
   localparam int TICK_PERIOD = 7;
   localparam int BINS = 128;
@@ -66,10 +67,10 @@ module spectral_tb;
   logic [1:0]         pow_bist_fail;
 
   // vectors from the models
-  logic [15:0] stimulus [TICKS];
-  logic [3:0]  axes [FRAMES];
-  logic [39:0] expected_bins [FRAMES * BINS];
-  logic [15:0] levels [FRAMES * BINS];
+  logic [15:0] stimulus [ALL_FRAMES * 1024];
+  logic [3:0]  axes [ALL_FRAMES];
+  logic [39:0] expected_bins [ALL_FRAMES * BINS];
+  logic [15:0] levels [ALL_FRAMES * BINS];
   logic [15:0] final_values [2048];
   logic [19:0] cos_values [257];
 
@@ -80,9 +81,9 @@ module spectral_tb;
   int frames_of_bins = 0;
   int frames_of_levels = 0;
   int cycle = 0;
-  int load_start_cycle [FRAMES];
-  int last_bin_cycle [FRAMES];
-  int last_level_cycle [FRAMES];
+  int load_start_cycle [ALL_FRAMES];
+  int last_bin_cycle [ALL_FRAMES];
+  int last_level_cycle [ALL_FRAMES];
   int cos_reads = 0;
   int cos_latency_max = 0;
   int spi_reads = 0;
@@ -191,13 +192,13 @@ module spectral_tb;
 
   // bins against the fft model
   always @(posedge clk) begin
-    if (rst_n && cap_rd_en && cap_rd_addr == 9'd0 && frames_of_bins < FRAMES) begin
+    if (rst_n && cap_rd_en && cap_rd_addr == 9'd0 && frames_of_bins < ALL_FRAMES) begin
       load_start_cycle[frames_of_bins] = cycle;
     end
     if (rst_n && bin_valid) begin
       logic [39:0] expected;
       expected = expected_bins[frames_of_bins * BINS + int'(bin_index)];
-      check(frames_of_bins < FRAMES, "bin after the last frame");
+      check(frames_of_bins < ALL_FRAMES, "bin after the last frame");
       check(int'(bin_index) == bins_seen % BINS, $sformatf("bin index %0d out of order", bin_index));
       check(bin_axis == axes[frames_of_bins], $sformatf("frame %0d bin axis %0d, expected %0d", frames_of_bins, bin_axis, axes[frames_of_bins]));
       check({3'b000, bin_exp} == expected[39:32], $sformatf("frame %0d exponent %0d, expected %0d", frames_of_bins, bin_exp, expected[39:32]));
@@ -216,7 +217,7 @@ module spectral_tb;
     if (rst_n && pow_valid) begin
       int position;
       position = frames_of_levels * BINS + int'(pow_bin);
-      check(frames_of_levels < FRAMES, "power after the last frame");
+      check(frames_of_levels < ALL_FRAMES, "power after the last frame");
       check(int'(pow_bin) == levels_seen % BINS, $sformatf("power bin %0d out of order", pow_bin));
       check(pow_axis == axes[frames_of_levels], "power axis");
       check(pow_value == levels[position], $sformatf("frame %0d bin %0d: power %0d, expected %0d", frames_of_levels, pow_bin, pow_value, levels[position]));
@@ -228,6 +229,14 @@ module spectral_tb;
       end
     end
   end
+
+  task automatic send_tick(input logic [15:0] sample);
+    cap_valid = 1'b1;
+    cap_sample = sample;
+    @(negedge clk);
+    cap_valid = 1'b0;
+    repeat (TICK_PERIOD - 1) @(negedge clk);
+  endtask
 
   task automatic read_power(input int address, output logic [15:0] value);
     int latency;
@@ -318,11 +327,7 @@ module spectral_tb;
 
     // one sample a tick
     for (ticks_sent = 0; ticks_sent < TICKS; ticks_sent++) begin
-      cap_valid = 1'b1;
-      cap_sample = stimulus[ticks_sent];
-      @(negedge clk);
-      cap_valid = 1'b0;
-      repeat (TICK_PERIOD - 1) @(negedge clk);
+      send_tick(stimulus[ticks_sent]);
     end
     spec_run = 1'b0;
 
@@ -369,12 +374,53 @@ module spectral_tb;
       check(value == 16'd0, $sformatf("value %0d after clear: %0d", address, value));
     end
 
-    for (int frame = 0; frame < FRAMES; frame++) begin
+    // restart: a clear and a stop in the middle of frames, then one whole frame from its first tick
+    axis_enable = 16'h0004;
+    spec_run = 1'b1;
+    repeat (10) @(negedge clk);
+    for (int tick = 0; tick < 300; tick++) begin
+      send_tick(16'(tick * 97));
+    end
+    clear_start = 1'b1;
+    @(negedge clk);
+    clear_start = 1'b0;
+    wait (pow_clear_done);
+    for (int tick = 0; tick < 200; tick++) begin
+      send_tick(16'(tick * 31));
+    end
+    spec_run = 1'b0;
+    for (int tick = 0; tick < 20; tick++) begin
+      send_tick(16'h7FFF);
+    end
+    check(cap_idle, "capture not idle after SPEC_RUN fell");
+    spec_run = 1'b1;
+    repeat (3) @(negedge clk);
+    for (int tick = 0; tick < 1024; tick++) begin
+      send_tick(stimulus[FRAMES * 1024 + tick]);
+    end
+    spec_run = 1'b0;
+    fork
+      begin
+        wait (frames_of_levels == ALL_FRAMES);
+      end
+      begin
+        repeat (20000) @(negedge clk);
+        check(1'b0, "timeout waiting for the frame after the restart");
+      end
+    join_any
+    disable fork;
+    repeat (10) @(negedge clk);
+    for (int address = 0; address < 2048; address += 5) begin
+      read_power(address, value);
+      check(value == ((address >> 7) == 2 ? levels[FRAMES * BINS + (address & 127)] : 16'd0), $sformatf("value %0d after the restart: %0d", address, value));
+    end
+
+    for (int frame = 0; frame < ALL_FRAMES; frame++) begin
       $display("frame %0d axis %0d: load start to last bin %0d cycles, to last power value %0d cycles", frame, axes[frame], last_bin_cycle[frame] - load_start_cycle[frame], last_level_cycle[frame] - load_start_cycle[frame]);
     end
     $display("bins %0d, power values %0d, spi reads %0d (latency %0d), cosine reads %0d (latency at most %0d), clear %0d cycles", bins_seen, levels_seen, spi_reads, spi_latency_max, cos_reads, cos_latency_max, clear_cycles);
-    check(bins_seen == FRAMES * BINS, "bin count");
-    check(levels_seen == FRAMES * BINS, "power value count");
+    check(bins_seen == ALL_FRAMES * BINS, "bin count");
+    check(levels_seen == ALL_FRAMES * BINS, "power value count");
     check(cos_latency_max <= COS_LATENCY_LIMIT, "cosine read latency");
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
@@ -386,7 +432,7 @@ module spectral_tb;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -66,11 +66,21 @@ def main():
         levels.extend(value for _, value in buffers.update_frame(axis, result.re, result.im, result.exponent, AVG_SHIFT))
         print(f"frame axis {axis} exponent {result.exponent} shifts {result.shifts}")
 
+    # after a clear: axis 2 alone, the first frame's samples again, averaged from zero
+    final_values = [buffers.read(address) for address in range(2048)]
+    buffers.clear()
+    result = fft.fft_frame(frames[0])
+    stimulus.extend(frames[0])
+    axes.append(2)
+    for re, im in zip(result.re, result.im):
+        bins.append((result.exponent << 32) | ((re & 0xFFFF) << 16) | (im & 0xFFFF))
+    levels.extend(value for _, value in buffers.update_frame(2, result.re, result.im, result.exponent, AVG_SHIFT))
+
     write_hex(directory / "stimulus.hex", stimulus, 4)
     write_hex(directory / "axes.hex", axes, 1)
     write_hex(directory / "bins.hex", bins, 10)
     write_hex(directory / "levels.hex", levels, 4)
-    write_hex(directory / "final.hex", [buffers.read(address) for address in range(2048)], 4)
+    write_hex(directory / "final.hex", final_values, 4)
     write_hex(directory / "cos.hex", fft.COS, 5)
     print(f"axis enable {AXIS_ENABLE:04x} avg shift {AVG_SHIFT} frames {len(frames)}")
 
