@@ -1,0 +1,314 @@
+Control: SPI, registers, memory test and wrappers
+-------------------------------------------------
+
+The control units give the host access to every setting and status of the chip. ``spi_slave`` shifts SPI frames in
+the ``spi_sclk`` domain and hands each request to ``reg_file`` in the ``clk`` domain. ``reg_file`` holds the
+configuration, the counters and the shadow copies of the lane settings, and it reads the averaged power and the track
+table from their macros. ``irq_ctrl`` keeps the interrupt status and drives ``irq``. ``mbist_ctrl`` runs the memory
+test. The register map is given in the interface chapter.
+
+SPI frames
+~~~~~~~~~~
+
+The interface is SPI mode 0, most significant bit first. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``.
+``spi_miso`` is launched on the rising edge as well: the slave drives bit n from rising edge n-1, and the master samples
+it at rising edge n. Rising edges are counted from 0 after ``spi_csn`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Edges
+     - MOSI bits
+     - MISO bits
+     - Request issued at
+   * - Write
+     - exactly 32 (more are ignored)
+     - 0: 0, 1 to 15: address[14:0], 16 to 31: data[15:0]
+     - all 0
+     - edge 31
+   * - Read
+     - 40
+     - 0: 1, 1 to 15: address[14:0], 16 to 39: don't care
+     - 0 to 22: 0, 23: ready, 24 to 39: data[15:0]
+     - edge 15
+
+A write frame with fewer than 32 edges writes nothing. A read frame that ends early still issues its read at edge 15.
+Reads have no side effects on any register, so a cut read frame only loses its data. The bit counter stops at 63, so a
+frame of any length is safe.
+
+``spi_csn`` high resets the shift register, the bit counter and the MISO register of ``spi_slave`` and nothing else.
+The request word, the request toggle, the read-return synchronizer and the late-read toggle are reset by ``rst_n``
+alone. The request toggle flips on the rising edge that samples the last bit of the request, so ``spi_csn`` may rise at
+any time after that edge without losing the request or creating a second one. In test mode the chip-select reset is
+replaced by ``rst_n`` so that scan controls it.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``spi_sclk`` period
+     - at least 100 ns
+     - the requirements, Targets
+   * - ``spi_mosi``, ``spi_csn`` input delay
+     - up to 40 ns after the rising edge
+     - the requirements, Targets
+   * - ``spi_miso`` valid
+     - within 40 ns after the rising edge that precedes the sampling edge
+     - launched one period ahead, so 60 ns remain for the clock insertion delay, the flop and the 16 mA pad
+   * - ``spi_csn`` low to the first rising edge
+     - at least 50 ns
+     - the chip-select reset must be released before the first sampling edge
+   * - ``spi_csn`` high time
+     - at least 100 ns
+     - see below
+
+The ``spi_sclk`` domain is clocked by ``spi_sclk`` through a test clock multiplexer, which selects ``clk`` in test mode.
+``spi_sclk`` runs only during a frame, so every register of the domain changes only on the edges of a frame.
+
+Requests and returns across the clock domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request crosses into ``clk`` as a held 32-bit word with a toggle. The word is written on the same edge as the toggle
+and is not written again before the next request, at least 16 ``spi_sclk`` periods later. ``reg_file`` synchronizes the
+toggle with two flops on the free-running ``clk`` and compares it with the toggle it took last. A difference raises its
+clock request, the register-file root gate opens one cycle later, and the word is copied into a command register and
+executed in the next cycle. Requests are executed one at a time in the order of their toggles.
+
+Every request is answered with a held 17-bit return word ({ready, data}) and a return toggle, which crosses back through
+two flops clocked by ``spi_sclk``. A write is answered with ready set and data 0. At rising edge 22 of a read frame
+``spi_slave`` compares the synchronized return toggle with its request toggle. If they are equal, it loads the return
+word into its MISO register and sends it as bits 23 to 39. If they differ, it sends ready 0 and data 0, without
+sampling the return word, and flips a late-read toggle, which ``reg_file`` synchronizes and reports as the interrupt
+``SPI_READ_LATE``. The read is still completed in the core and its answer is discarded.
+
+The return must reach the first synchronizer flop before rising edge 20, 500 ns after the request edge at 10 MHz. The
+core's share of that time, measured in the development testbench (run ``access`` of the control unit test, Verilator),
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Request edge to return toggle
+     - Cycles of ``clk``
+   * - Register read or write
+     - 34 ns to 51 ns
+     - 4 to 6 (synchronizer 2 to 3, gate wake 1, command 1, execute 1)
+   * - Macro-backed read
+     - 6 cycles plus the unit's answer time L
+     - the spectral and track units answer within L = 32 cycles, so at most 38 cycles (323 ns)
+
+The bound of 32 cycles for ``pow_rd_ack`` and ``trk_rd_ack`` is a requirement on those units. It includes the wake-up
+of their root gate. The 177 ns left to edge 20 cover the synchronizer's setup and the skew between the domains.
+
+Minimum ``spi_csn`` high time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes and executes a request within 7 cycles of ``clk`` (59.6 ns) of its request edge, and a macro-backed read
+within 39 cycles (332 ns). The next request can flip the toggle no earlier than edge 15 of the next frame, which is at
+least the ``spi_csn`` high time plus 50 ns of lead plus 15 periods after the end of the previous frame, at least 1.7 us
+after a write's request edge and 4.1 us after a read's. So a request is always taken before the next one is
+issued. The minimum ``spi_csn`` high time is therefore set by the frame boundary alone: 100 ns, one SPI period, which is
+more than the 59.6 ns that the core needs to take and execute a write issued on the last edge of the previous frame. A
+write followed at once by a read of the same register returns the written value. The testbench of the control unit
+runs back-to-back writes and reads at exactly 100 ns of ``spi_csn`` high time.
+
+Register access
+~~~~~~~~~~~~~~~
+
+Writes to ``AXIS_ENABLE``, ``ADAPT_ENABLE`` and ``AXIS_CFG`` go to staged registers and reach the lanes at the next tick
+boundary, which ``tick_seq`` signals with ``tick_boundary`` between ticks. A write during a tick therefore never changes
+the settings of that tick. Reads of these registers return the staged value. The other settings take effect in the
+cycle after the write.
+
+An SPI read of ``POWER`` or ``TRACK`` raises ``pow_rd_req`` or ``trk_rd_req`` and holds it up to and including the
+cycle of the unit's one-cycle acknowledge, which carries the data. The unit gives the macro port to the read for one
+cycle and stalls its own work for that cycle. The fourth word of a track entry (address bits 1:0 = 3) does not exist and
+reads as 0 without a macro access.
+
+Counters, ``TICK_CYCLES_LAST``, ``TICK_CYCLES_MAX`` and the interrupt status are clocked by the free-running ``clk``,
+so an event pulse from any unit is counted whatever the state of the register-file root gate. The configuration,
+the command sequencer and the shadow registers are behind the root gate, whose request ``clk_req`` stays high while a
+request is pending or executing, a shadow update is waiting, a handshake is open, or a one-cycle output pulse still
+needs the edge that ends it.
+
+Memory test
+~~~~~~~~~~~
+
+``mbist_ctrl`` runs March C- on every port of the 11 macros: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
+ten operations per word with a solid background (all zeros or all ones). A two-port macro is tested through port A and
+then through port B, each port both writing and reading. The test is started by writing 1 to ``MBIST_CONTROL.START``.
+It starts only if ``AXIS_ENABLE`` in effect is zero, the lanes, capture, FFT, power, peak and track logic report idle
+and no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set until the next accepted
+start.
+
+The controller broadcasts one request (``avs_pkg::bist_req_t``) and a select bit per macro. Each wrapper registers the
+request at its macro, drives the macro's BIST pins from those flops, registers the read data at the macro pins and
+compares it two cycles after the request. A mismatch sets a sticky fail flop, which the controller clears at the start
+of the group and reads six cycles after the last request of each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros (``MBIST_RESULT`` bits)
+     - Root gate held open
+     - Ports
+     - Cycles
+   * - 0
+     - lane 0 A, B (0, 1)
+     - lane 0
+     - A then B
+     - 5,139
+   * - 1
+     - lane 1 A, B (2, 3)
+     - lane 1
+     - A then B
+     - 5,139
+   * - 2
+     - FFT bank 0, 1 (4, 5)
+     - FFT
+     - A then B
+     - 5,139
+   * - 3
+     - capture buffer 0, 1 (6, 7)
+     - capture
+     - single
+     - 5,132
+   * - 4
+     - power buffer 0, 1 (8, 9)
+     - spectral
+     - single
+     - 5,132
+   * - 5
+     - track table (10)
+     - spectral
+     - single
+     - 2,572
+
+The whole test takes 28,253 cycles of ``clk`` (240 us). A group whose macros are absent (lane 1 with ``N_LANES`` = 1)
+is skipped in two cycles. Each group holds the root gate of its own unit open, from four cycles before its first
+request to its last compare.
+
+Two macros at a time, each with one access per cycle, are two SRAM accesses per cycle. The lane burst of the full-load
+peak window makes eight lane SRAM accesses per cycle with two lanes, besides the FFT's, so the test draws well below the
+peak current. With the 26 pJ to 33 pJ per access of the architecture plan's energy budget, the test's SRAM power is at
+most 7.8 mW. This is an estimate from that budget and has not been measured.
+
+While the test runs, ``STATUS.MBIST_BUSY`` is set, writes to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``,
+``SEED_CMD`` and ``MBIST_CONTROL`` are ignored, and reads of ``POWER`` and ``TRACK`` return ready 0 and data 0 without a
+macro access. At the end, ``MBIST_RESULT`` holds one bit per failed macro, ``STATUS.MBIST_DONE`` is set, the interrupt
+``MBIST_DONE`` is raised, and the controller asks ``tick_seq`` for the clear of the core (lane contexts, track table,
+both power buffers). The request stays high until ``tick_seq`` reports that the clear runs. The input link drops frames
+until the clear has finished.
+
+Interrupts
+~~~~~~~~~~
+
+Each event sets its bit in ``IRQ_STATUS``. ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
+set. It is a registered level of the ``clk`` domain. Writing 1 to a bit of ``IRQ_STATUS`` clears it, and an event in
+the cycle of that write leaves the bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+     - Source
+   * - 0 ``MBIST_DONE``
+     - the memory test finished
+     - ``mbist_ctrl``
+   * - 1 ``FRAME_DROPPED``
+     - an input frame was dropped (no free buffer or core not ready)
+     - link receiver
+   * - 2 ``FRAME_SHORT``
+     - an input frame ended before word 16
+     - link receiver
+   * - 3 ``FRAME_LONG``
+     - an input frame was longer than 16 words
+     - link receiver
+   * - 4 ``OUTPUT_STALE``
+     - an output frame repeated the previous result
+     - link transmitter
+   * - 5 ``TRACK_EVENT``
+     - a track seeded or retired a notch section
+     - ``track_assoc``
+   * - 6 ``CLEAR_DONE``
+     - the clear after a reset or the memory test finished
+     - ``tick_seq``
+   * - 7 ``SPI_READ_LATE``
+     - a read's data was not back by edge 22 of its frame
+     - ``spi_slave``
+
+Wrappers
+~~~~~~~~
+
+Kit cells are instantiated only inside wrappers. The wrappers and their ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Kit cell
+     - Ports
+   * - ``cg_cell``
+     - ``sg13g2_slgcp_1``
+     - ``clk_in``, ``enable``, ``test_enable``, ``clk_out``
+   * - ``clk_mux``
+     - ``sg13g2_mux2_2``
+     - ``clk_func``, ``clk_test``, ``test_mode``, ``clk_out`` (``clk_test`` when ``test_mode`` is 1)
+   * - ``sync_2ff``
+     - none (flops)
+     - ``clk``, ``rst_n``, ``d``, ``q``; parameter ``STAGES`` (default 2)
+   * - ``pad_in``
+     - ``sg13g2_IOPadIn``
+     - ``pad``, ``core_in``
+   * - ``pad_out16``
+     - ``sg13g2_IOPadOut16mA``
+     - ``pad``, ``core_out``
+   * - ``pad_out4``
+     - ``sg13g2_IOPadOut4mA``
+     - ``pad``, ``core_out``
+   * - ``pad_vdd``, ``pad_vss``, ``pad_iovdd``, ``pad_iovss``
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - none; the instance carries the keep attribute so that synthesis does not remove it
+   * - ``sram_2p_256x32``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``clk``, ``test_mode``, ``a_ren``, ``a_addr[7:0]``, ``a_dout_q[31:0]``, ``b_wen``, ``b_addr[7:0]``,
+       ``b_din[31:0]``, ``bist_req``, ``bist_sel``, ``bist_fail``
+   * - ``sram_1p_512x32``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``clk``, ``test_mode``, ``req``, ``we``, ``addr[8:0]``, ``din[31:0]``, ``dout_q[31:0]``, ``bist_req``,
+       ``bist_sel``, ``bist_fail``
+   * - ``sram_1p_256x48``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - as ``sram_1p_512x32`` with ``addr[7:0]`` and 48-bit data
+
+Every SRAM wrapper names its macro ``u_sram`` and ties ``A_DLY`` and ``B_DLY`` high. The functional enables are the
+unit's request gated by ``test_mode`` and by the BIST ownership flop, so they are low between accesses, in test mode and
+while the test owns the macro. A request presented in cycle t is sampled by the macro at the end of cycle t, and the
+read data is valid in the wrapper's output flop in cycle t+2 and holds until the next read. Port B of a two-port macro
+is only read by the test, and its data has an output flop of its own, loaded only after a test read on port B. The
+request flops of the test hook have no reset. They load the idle request at every edge of the unit's clock, so they are
+known from the first edge after reset.
+
+Simulation of kit cells and macro models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench builds the RTL in Verilator. The kit cells inside the wrappers (clock gate, multiplexer, pads) are
+simulated from models that the sign-off tool derives from the cells' Liberty. The pad cells need the I/O library's
+Liberty in each corner for that. The kit's Verilog models of the pads declare ``pad`` as ``inout``, which Verilator
+rejects on an input port, so the kit's Verilog pad models are not used in RTL simulation.
+
+The kit's macro models simulate in Verilator (``--binary --timing``) and in the four-state simulator, with and without
+``FUNCTIONAL`` defined, when the macro's inputs come from flops clocked by the same clock. Without ``FUNCTIONAL`` the
+four-state simulator reports the models' 1 ns setup and hold checks as warnings, because the RTL has no delays. The
+models select the BIST clock through a continuous assignment, so in Verilator a testbench that drives a wrapper's inputs
+with nonblocking assignments from a procedure that waits on the clock edge is sampled one cycle early. Inputs from flops
+of the design are not affected.
