@@ -32,7 +32,7 @@ module mbist_ctrl #(
 
   import avs_pkg::*;
 
-  // groups of at most two macros; each group is one unit's pair, so one root gate opens per group
+  // each group is one unit's pair of macros, so one root gate opens at a time
   localparam int GROUPS = 6;
   localparam int SETTLE_CYCLES = 4;
   localparam int DRAIN_CYCLES = 6;
@@ -107,7 +107,7 @@ module mbist_ctrl #(
 
   assign group_present = |(group_sel & MACRO_PRESENT);
 
-  // march c-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  // march c- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign element_down = (element_q == 3'd3) | (element_q == 3'd4);
   assign element_two_ops = (element_q != 3'd0) & (element_q != 3'd5);
   assign read_op = (element_q != 3'd0) & ~op_q;

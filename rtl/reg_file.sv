@@ -142,7 +142,7 @@ module reg_file (
 
   assign event_read_late = late_sync ^ late_seen_q;
 
-  // root gate request: a pulse output also needs the edge that ends it
+  // a pulse output keeps the root gate open for the edge that ends it
   assign clk_req = req_pending | (state_q != IDLE) | shadow_pending_q | seed_cmd_req | core_reset_req
                  | link_reset_req | mbist_start | irq_enable_write | irq_status_write | pow_rd_req | trk_rd_req;
 
@@ -199,7 +199,7 @@ module reg_file (
     end
   end
 
-  // macro-backed reads: the request is held up to and including the cycle of its acknowledge
+  // a macro-backed read request stays high up to and including the cycle of its acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pow_rd_req <= 1'b0;
@@ -279,7 +279,7 @@ module reg_file (
     end
   end
 
-  // control register and pulses; refused while the memory test runs
+  // control writes are refused while the memory test runs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spec_run <= 1'b0;
@@ -313,7 +313,7 @@ module reg_file (
     end
   end
 
-  // lane settings: staged by writes, in effect from the next tick boundary
+  // lane settings take effect at the next tick boundary
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axis_enable_staged <= '0;
@@ -458,7 +458,7 @@ module reg_file (
     end
   end
 
-  // event counters saturate; a clearing write in the cycle of an event counts that event
+  // counters saturate, and a clearing write counts the event of its own cycle
   assign count_events = {tick_done, event_stale, event_long, event_short, event_dropped};
 
   for (genvar index = 0; index < 5; index++) begin : g_counter

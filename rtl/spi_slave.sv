@@ -22,7 +22,7 @@ module spi_slave (
   logic        load_edge;
   logic        returned;
 
-  // chip select resets only the shift register and the bit counter; scan controls it in test mode
+  // chip select resets only the frame state, and in test mode rst_n replaces it for scan
   assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_csn);
 
   // bit counter and shift register

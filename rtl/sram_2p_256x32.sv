@@ -117,7 +117,7 @@ module sram_2p_256x32 (
     end
   end
 
-  // port b is read only by the bist, but its data gets the same register
+  // port b is read only by the test, and its data gets a register of its own
   always_ff @(posedge clk) begin
     if (b_read_q) begin
       b_dout_q <= b_dout;
