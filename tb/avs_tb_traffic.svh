@@ -6,6 +6,7 @@
   real sync_high_ns = 60.0;
   real core_reset_ns = 200.0;
   real soft_reset_delay_ns = 30.0;
+  real output_crossing_ns = 80.0;
   real link_reset_clear_ns = 260.0;
 
   // results the chip may send, in tick order

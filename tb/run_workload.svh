@@ -1,7 +1,131 @@
-  task automatic run_full();
-    check(1'b0, "full: run not written yet");
+  // model-generated cases: register writes, input frames and expected output frames
+  logic [47:0] case_cfg[0:1023];
+  logic [255:0] case_in[0:2047];
+  logic [255:0] case_out[0:2047];
+  int case_ticks;
+
+  // read bench_NAME_*.hex, write its registers, and queue its frames
+  task automatic load_case(input string name);
+    int line;
+    bit ended;
+    for (int i = 0; i < 1024; i++) begin
+      case_cfg[i] = '1;
+    end
+    case_ticks = -1;
+    ended = 1'b0;
+    $readmemh({"tests/cases/bench_", name, "_cfg.hex"}, case_cfg);
+    $readmemh({"tests/cases/bench_", name, "_in.hex"}, case_in);
+    $readmemh({"tests/cases/bench_", name, "_out.hex"}, case_out);
+    line = 0;
+    while (!ended && line < 1024) begin
+      case (case_cfg[line][47:32])
+        16'd1: reg_write(case_cfg[line][30:16], case_cfg[line][15:0]);
+        16'd2: case_ticks = int'(case_cfg[line][15:0]);
+        16'd0: ended = 1'b1;
+        default: begin
+          check(1'b0, $sformatf("case %s: configuration line %0d unreadable", name, line));
+          ended = 1'b1;
+        end
+      endcase
+      line++;
+    end
+    check(ended && case_ticks > 0, $sformatf("case %s: no tick count in its configuration", name));
+    stim_in.delete();
+    stim_out.delete();
+    for (int n = 0; n < case_ticks; n++) begin
+      check(!$isunknown(case_in[n]) && !$isunknown(case_out[n]), $sformatf("case %s: frame %0d missing", name, n));
+      stim_in.push_back(case_in[n]);
+      stim_out.push_back(case_out[n]);
+    end
   endtask
 
+  // the lane burst of one tick at 100 kHz, marked as the peak-current window
+  task automatic peak_window_tick();
+    realtime tick_start;
+    link_align();
+    tick_start = $realtime;
+    fork
+      run_ticks(1, TICK_PERIOD_NS, sync_offset_tick_ns);
+      begin
+        #(word15_offset_ns());
+        $display("FIGURE peak_window_start_ns %0d", longint'($realtime));
+        #(real'(1 + TICK_CYCLES_LIMIT) * clk_period_ns);
+        $display("FIGURE peak_window_end_ns %0d", longint'($realtime));
+      end
+    join
+  endtask
+
+  // full load: 16 axes, eight adapting sections each, spectral unit running
+  task automatic run_full();
+    logic [15:0] data;
+    int tick_cycles;
+    realtime window_start;
+    deadline_ns = 4.0e6;
+    power_up("full");
+    reg_write(REG_SPEC_CFG, 16'h0001);
+    reg_write(REG_PEAK_THRESHOLD, 16'd30000);
+    reg_write(REG_TRACK_CFG, 16'h0410);
+    load_case("full");
+    check(case_ticks == 1035, $sformatf("full: case has %0d ticks, the run needs 1035", case_ticks));
+    control_value = 16'(1 << CONTROL_SPEC_RUN) | 16'(1 << CONTROL_TRACK_SEED_EN);
+    reg_write(REG_CONTROL, control_value);
+    counters_clear();
+    reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+
+    // lead-in at the minimum tick period fills the capture frame
+    run_ticks(1016, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+
+    // power window: the frame completes at 100 kHz and its FFT overlaps the lane bursts after it
+    link_align();
+    window_start = $realtime;
+    $display("FIGURE power_window_start_ns %0d", longint'(window_start));
+    run_ticks(7, TICK_PERIOD_NS, sync_offset_tick_ns);
+    $display("FIGURE tick_window_start_ns %0d", longint'($realtime));
+    $display("FIGURE spectral_window_start_ns %0d", longint'($realtime));
+    run_ticks(1, TICK_PERIOD_NS, sync_offset_tick_ns);
+    $display("FIGURE tick_window_end_ns %0d", longint'($realtime));
+    peak_window_tick();
+    run_ticks(7, TICK_PERIOD_NS, sync_offset_tick_ns);
+    $display("FIGURE spectral_window_end_ns %0d", longint'($realtime));
+    $display("FIGURE power_window_end_ns %0d", longint'($realtime));
+    drain_frames();
+
+    // tick latency over the whole run
+    reg_read(REG_TICK_CYCLES_MAX, data);
+    tick_cycles = int'(data);
+    $display("FIGURE tick_cycles %0d", tick_cycles);
+    check(tick_cycles > 0 && tick_cycles <= TICK_CYCLES_LIMIT,
+          $sformatf("full: TICK_CYCLES_MAX %0d, the limit is %0d", tick_cycles, TICK_CYCLES_LIMIT));
+    reg_expect(REG_TICK_CYCLES_LAST, 16'h0000, 16'hFF00, "full: TICK_CYCLES_LAST within 8 bits");
+
+    // at the ports: a sync at the measured latency plus the output crossing bound gets the tick's own result,
+    // one placed well before it gets the previous one again
+    fresh_bound_ns = real'(1 + tick_cycles) * clk_period_ns + output_crossing_ns;
+    tick_with_sync(16, word15_offset_ns() + fresh_bound_ns, MIN_TICK_PERIOD_NS);
+    drain_frames();
+    check(last_sent == result_words.size() - 1, "full: sync at the latency bound did not get its own tick");
+    tick_with_sync(16, word15_offset_ns() + fresh_bound_ns / 4.0, MIN_TICK_PERIOD_NS);
+    drain_frames();
+    check(last_sent == result_words.size() - 2, "full: sync well before the latency bound got its own tick");
+    tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
+    drain_frames();
+    check(fresh_seen == 1034 && repeats_seen == 1,
+          $sformatf("full: %0d fresh and %0d repeated frames, expected 1034 and 1", fresh_seen, repeats_seen));
+    counters_expect("full", 1035, 0, 0, 0);
+  endtask
+
+  // partial load: 4 axes adapting, spectral unit stopped
   task automatic run_partial();
-    check(1'b0, "partial: run not written yet");
+    deadline_ns = 1.0e6;
+    power_up("partial");
+    load_case("partial");
+    control_value = 16'h0000;
+    reg_write(REG_CONTROL, control_value);
+    counters_clear();
+    run_ticks(case_ticks - 6, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    power_window(6);
+    drain_frames();
+    check(fresh_seen == case_ticks, $sformatf("partial: %0d fresh frames of %0d", fresh_seen, case_ticks));
+    counters_expect("partial", case_ticks, 0, 0, 0);
+    reg_expect(REG_STATUS, 16'h0001, 16'h0087, "partial: STATUS ready, spectral unit idle");
   endtask
