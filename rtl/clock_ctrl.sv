@@ -1,0 +1,188 @@
+module clock_ctrl #(
+    parameter int N_LANES = 2
+) (
+    input  logic       clk,
+    input  logic       link_clk_pad,
+    input  logic       spi_sclk_pad,
+    input  logic       test_mode,
+    input  logic       scan_en,
+    input  logic       rst_sys_n,
+    input  logic       rst_link_n,
+    input  logic [1:0] lane_clk_req,
+    input  logic       capture_clk_req,
+    input  logic       fft_clk_req,
+    input  logic       spec_clk_req,
+    input  logic       mbist_clk_req,
+    input  logic       regs_clk_req,
+    input  logic       outbuf_clk_req,
+    input  logic       tickseq_clk_req,
+    input  logic [4:0] mbist_force_open,
+    input  logic       ilink_frame,
+    input  logic       link_rx_wake,
+    input  logic       link_tx_wake,
+    output logic       clk_lane0,
+    output logic       clk_lane1,
+    output logic       clk_capture,
+    output logic       clk_fft,
+    output logic       clk_spec,
+    output logic       clk_mbist,
+    output logic       clk_regs,
+    output logic       clk_outbuf,
+    output logic       clk_tickseq,
+    output logic [1:0] lane_clk_on,
+    output logic       capture_clk_on,
+    output logic       fft_clk_on,
+    output logic       spec_clk_on,
+    output logic       mbist_clk_on,
+    output logic       regs_clk_on,
+    output logic       outbuf_clk_on,
+    output logic       tickseq_clk_on,
+    output logic       link_clk_free,
+    output logic       link_clk_gated,
+    output logic       spi_sclk
+);
+
+    logic       frame_wake_q;
+    logic [1:0] reset_wake_q;
+    logic       link_enable;
+
+    // enable flops beside the root gates
+    // They open during reset, so every unit sees clock edges when its reset ends.
+    always_ff @(posedge clk or negedge rst_sys_n) begin
+        if (!rst_sys_n) begin
+            lane_clk_on[0] <= 1'b1;
+            capture_clk_on <= 1'b1;
+            fft_clk_on <= 1'b1;
+            spec_clk_on <= 1'b1;
+            mbist_clk_on <= 1'b1;
+            regs_clk_on <= 1'b1;
+            outbuf_clk_on <= 1'b1;
+            tickseq_clk_on <= 1'b1;
+        end else begin
+            lane_clk_on[0] <= lane_clk_req[0] | mbist_force_open[0];
+            capture_clk_on <= capture_clk_req | mbist_force_open[2];
+            fft_clk_on <= fft_clk_req | mbist_force_open[3];
+            spec_clk_on <= spec_clk_req | mbist_force_open[4];
+            mbist_clk_on <= mbist_clk_req;
+            regs_clk_on <= regs_clk_req;
+            outbuf_clk_on <= outbuf_clk_req;
+            tickseq_clk_on <= tickseq_clk_req;
+        end
+    end
+
+    // core root gates
+    cg_cell u_gate_lane0 (
+        .clk_in      (clk),
+        .enable      (lane_clk_on[0]),
+        .test_enable (scan_en),
+        .clk_out     (clk_lane0)
+    );
+
+    if (N_LANES > 1) begin : g_lane1_gate
+        always_ff @(posedge clk or negedge rst_sys_n) begin
+            if (!rst_sys_n) begin
+                lane_clk_on[1] <= 1'b1;
+            end else begin
+                lane_clk_on[1] <= lane_clk_req[1] | mbist_force_open[1];
+            end
+        end
+
+        cg_cell u_gate_lane1 (
+            .clk_in      (clk),
+            .enable      (lane_clk_on[1]),
+            .test_enable (scan_en),
+            .clk_out     (clk_lane1)
+        );
+    end else begin : g_no_lane1
+        assign lane_clk_on[1] = 1'b0;
+        assign clk_lane1 = 1'b0;
+    end
+
+    cg_cell u_gate_capture (
+        .clk_in      (clk),
+        .enable      (capture_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_capture)
+    );
+
+    cg_cell u_gate_fft (
+        .clk_in      (clk),
+        .enable      (fft_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_fft)
+    );
+
+    cg_cell u_gate_spec (
+        .clk_in      (clk),
+        .enable      (spec_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_spec)
+    );
+
+    cg_cell u_gate_mbist (
+        .clk_in      (clk),
+        .enable      (mbist_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_mbist)
+    );
+
+    cg_cell u_gate_regs (
+        .clk_in      (clk),
+        .enable      (regs_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_regs)
+    );
+
+    cg_cell u_gate_outbuf (
+        .clk_in      (clk),
+        .enable      (outbuf_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_outbuf)
+    );
+
+    cg_cell u_gate_tickseq (
+        .clk_in      (clk),
+        .enable      (tickseq_clk_on),
+        .test_enable (scan_en),
+        .clk_out     (clk_tickseq)
+    );
+
+    // test clock muxes
+    clk_mux u_link_clk_mux (
+        .clk_func  (link_clk_pad),
+        .clk_test  (clk),
+        .test_mode (test_mode),
+        .clk_out   (link_clk_free)
+    );
+
+    clk_mux u_spi_clk_mux (
+        .clk_func  (spi_sclk_pad),
+        .clk_test  (clk),
+        .test_mode (test_mode),
+        .clk_out   (spi_sclk)
+    );
+
+    // link gate wake
+    // ilink_frame enters the gate enable straight from the pad: it is valid
+    // 9 ns after the edge, so the gate latch holds it before the next edge and
+    // the edge that captures word 0 already passes the gate.
+    always_ff @(posedge link_clk_free or negedge rst_link_n) begin
+        if (!rst_link_n) begin
+            frame_wake_q <= 1'b0;
+            reset_wake_q <= 2'b11;
+        end else begin
+            frame_wake_q <= ilink_frame;
+            reset_wake_q <= {reset_wake_q[0], 1'b0};
+        end
+    end
+
+    assign link_enable = ilink_frame | frame_wake_q | reset_wake_q[1] | link_rx_wake | link_tx_wake;
+
+    cg_cell u_gate_link (
+        .clk_in      (link_clk_free),
+        .enable      (link_enable),
+        .test_enable (scan_en),
+        .clk_out     (link_clk_gated)
+    );
+
+endmodule

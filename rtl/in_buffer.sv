@@ -1,0 +1,47 @@
+module in_buffer (
+    input  logic        link_clk,
+    input  logic        rst_link_n,
+    input  logic        wr_en,
+    input  logic        wr_buffer,
+    input  logic [3:0]  wr_word,
+    input  logic [15:0] wr_data,
+    input  logic        wr_error,
+    input  logic [4:0]  rd0_addr,
+    output logic [15:0] rd0_data,
+    input  logic [4:0]  rd1_addr,
+    output logic [15:0] rd1_data,
+    input  logic [4:0]  rd2_addr,
+    output logic [15:0] rd2_data,
+    output logic [1:0]  error_flag
+);
+
+    logic [15:0] words [32];
+
+    // word store
+    // The words have no reset: a word is read only after the word count that
+    // covers it has crossed, and every accepted frame writes all 16 words.
+    always_ff @(posedge link_clk) begin
+        if (wr_en) begin
+            words[{wr_buffer, wr_word}] <= wr_data;
+        end
+    end
+
+    // error flag per buffer
+    // Word 0 starts the flag of a new frame; a fill word sets it before the
+    // count reaches 16.
+    always_ff @(posedge link_clk or negedge rst_link_n) begin
+        if (!rst_link_n) begin
+            error_flag <= 2'b00;
+        end else if (wr_en && (wr_word == 4'd0)) begin
+            error_flag[wr_buffer] <= wr_error;
+        end else if (wr_en && wr_error) begin
+            error_flag[wr_buffer] <= 1'b1;
+        end
+    end
+
+    // read ports
+    assign rd0_data = words[rd0_addr];
+    assign rd1_data = words[rd1_addr];
+    assign rd2_data = words[rd2_addr];
+
+endmodule

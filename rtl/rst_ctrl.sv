@@ -1,0 +1,62 @@
+module rst_ctrl (
+    input  logic clk,
+    input  logic link_clk,
+    input  logic rst_n,
+    input  logic test_mode,
+    input  logic core_reset_req,
+    input  logic link_reset_req,
+    output logic rst_sys_n,
+    output logic rst_core_n,
+    output logic rst_xclk_n,
+    output logic rst_link_n,
+    output logic rst_spi_n
+);
+
+    logic clk_release;
+    logic core_run_q;
+    logic cross_run_q;
+    logic link_request_q;
+    logic link_async_n;
+    logic link_release;
+
+    // clk domain release
+    sync_2ff u_clk_release (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (clk_release)
+    );
+
+    // soft resets registered on the free clock
+    always_ff @(posedge clk or negedge rst_sys_n) begin
+        if (!rst_sys_n) begin
+            core_run_q <= 1'b0;
+            cross_run_q <= 1'b0;
+            link_request_q <= 1'b0;
+        end else begin
+            core_run_q <= ~core_reset_req;
+            cross_run_q <= ~(core_reset_req | link_reset_req);
+            link_request_q <= core_reset_req | link_reset_req;
+        end
+    end
+
+    // link domain release
+    // The soft request asserts the link reset at once from a flop, so the link
+    // domain is reset for the whole request. In test mode no flop may reset it.
+    assign link_async_n = rst_n & (test_mode | ~link_request_q);
+
+    sync_2ff u_link_release (
+        .clk   (link_clk),
+        .rst_n (link_async_n),
+        .d     (1'b1),
+        .q     (link_release)
+    );
+
+    // test mode bypass
+    assign rst_sys_n = test_mode ? rst_n : clk_release;
+    assign rst_core_n = test_mode ? rst_n : core_run_q;
+    assign rst_xclk_n = test_mode ? rst_n : cross_run_q;
+    assign rst_link_n = test_mode ? rst_n : link_release;
+    assign rst_spi_n = rst_n;
+
+endmodule
