@@ -15,13 +15,15 @@ module k0_seed (
   localparam logic [14:0] POSITION_MIN = 15'd512;
   localparam logic [14:0] POSITION_MAX = 15'd32256;
   localparam logic [17:0] QUARTER_WAVE = 18'd131072;
+  localparam int OPERAND_BITS = 14;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ_LOW,
     GAP,
     READ_HIGH,
-    WEIGH,
+    LOAD,
+    INTERPOLATE,
     SUM,
     SQUARE,
     SCALE
@@ -29,16 +31,19 @@ module k0_seed (
 
   state_t state_q;
 
-  logic [14:0]        clamped;
-  logic [17:0]        point;
-  logic [8:0]         weight_q;
-  logic [15:0]        low_q;
-  logic signed [16:0] step_q;
-  logic signed [26:0] product_q;
-  logic [26:0]        sine_scaled;
-  logic [15:0]        sine_q;
-  logic [31:0]        square_q;
-  logic [25:0]        twice_square;
+  logic [14:0]                   clamped;
+  logic [17:0]                   point;
+  logic [8:0]                    weight_q;
+  logic [13:0]                   low_q;
+  logic [13:0]                   slope;
+  logic [OPERAND_BITS-1:0]       multiplicand_q;
+  logic [2*OPERAND_BITS-1:0]     product_q;
+  logic [OPERAND_BITS:0]         partial;
+  logic [3:0]                    steps_left_q;
+  logic                          multiply_start;
+  logic                          multiply_busy;
+  logic [22:0]                   sine_scaled;
+  logic [25:0]                   twice_square;
 
   // table position 256 - m/2 with nine fraction bits, m clamped to bins 2 and 126
   always_comb begin
@@ -77,41 +82,52 @@ module k0_seed (
     end
   end
 
+  // entries 193 to 256 lie below 2^14 and fall by 122 to 202 a step
   always_ff @(posedge clk) begin
     if ((state_q == READ_LOW) & cos_rd_ack) begin
-      low_q <= cos_rd_data;
+      low_q <= cos_rd_data[13:0];
     end
   end
 
+  assign slope = low_q - multiplicand_q;
+
+  // shift-and-add multiplier, one multiplier bit a cycle, the multiplier held in the low half
+  assign multiply_start = (state_q == LOAD) | (state_q == SUM);
+  assign multiply_busy = steps_left_q != 4'd0;
+  assign partial = {1'b0, product_q[2*OPERAND_BITS-1:OPERAND_BITS]} + (product_q[0] ? {1'b0, multiplicand_q} : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps_left_q <= '0;
+    end else if (cancel) begin
+      steps_left_q <= '0;
+    end else if (multiply_start) begin
+      steps_left_q <= 4'(OPERAND_BITS);
+    end else if (multiply_busy) begin
+      steps_left_q <= steps_left_q - 4'd1;
+    end
+  end
+
+  // the second entry lands in the multiplicand and becomes the slope in the next cycle
   always_ff @(posedge clk) begin
     if ((state_q == READ_HIGH) & cos_rd_ack) begin
-      step_q <= $signed({1'b0, cos_rd_data}) - $signed({1'b0, low_q});
+      multiplicand_q <= cos_rd_data[13:0];
+    end else if (state_q == LOAD) begin
+      multiplicand_q <= slope;
+      product_q <= {14'd0, 5'd0, weight_q};
+    end else if (state_q == SUM) begin
+      multiplicand_q <= sine_scaled[22:9];
+      product_q <= {14'd0, sine_scaled[22:9]};
+    end else if (multiply_busy) begin
+      product_q <= {partial, product_q[OPERAND_BITS-1:1]};
     end
   end
 
-  // linear interpolation, rounded to the table's precision
-  always_ff @(posedge clk) begin
-    if (state_q == WEIGH) begin
-      product_q <= step_q * $signed({1'b0, weight_q});
-    end
-  end
-
-  assign sine_scaled = {2'd0, low_q, 9'd0} + product_q + 27'd256;
-
-  always_ff @(posedge clk) begin
-    if (state_q == SUM) begin
-      sine_q <= sine_scaled[24:9];
-    end
-  end
+  // interpolated sine, rounded to the table's precision
+  assign sine_scaled = {low_q, 9'd0} - product_q[22:0] + 23'd256;
 
   // k0 = 2 s^2 - 1 in Q1.23
-  always_ff @(posedge clk) begin
-    if (state_q == SQUARE) begin
-      square_q <= sine_q * sine_q;
-    end
-  end
-
-  assign twice_square = 26'((square_q + 32'd32) >> 6);
+  assign twice_square = 26'((product_q + 28'd32) >> 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,17 +162,24 @@ module k0_seed (
         end
         READ_HIGH: begin
           if (cos_rd_ack) begin
-            state_q <= WEIGH;
+            state_q <= LOAD;
           end
         end
-        WEIGH: begin
-          state_q <= SUM;
+        LOAD: begin
+          state_q <= INTERPOLATE;
+        end
+        INTERPOLATE: begin
+          if (steps_left_q == 4'd1) begin
+            state_q <= SUM;
+          end
         end
         SUM: begin
           state_q <= SQUARE;
         end
         SQUARE: begin
-          state_q <= SCALE;
+          if (steps_left_q == 4'd1) begin
+            state_q <= SCALE;
+          end
         end
         SCALE: begin
           state_q <= IDLE;
@@ -165,6 +188,18 @@ module k0_seed (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // the narrowed operands hold for the clamped range of m
+  always_ff @(posedge clk) begin
+    if ((state_q == READ_LOW) & cos_rd_ack) begin
+      assert (cos_rd_data < 16'd16384)
+        else $error("cosine entry %0d at %0d is outside the seed's range", cos_rd_data, cos_rd_addr);
+    end
+    if ((state_q == READ_HIGH) & cos_rd_ack) begin
+      assert ((cos_rd_data < {2'd0, low_q}) && ({2'd0, low_q} - cos_rd_data <= 16'd255))
+        else $error("cosine step from %0d to %0d is outside the seed's range", low_q, cos_rd_data);
     end
   end
 

@@ -42,13 +42,28 @@ module peak_search (
   logic        detect;
   logic        insert;
   logic        pop;
+  logic        finish_frame;
 
   logic                entry_valid_q [ENTRIES];
+  logic [2:0]          entry_rank_q [ENTRIES];
   logic [6:0]          entry_bin_q [ENTRIES];
   logic [15:0]         entry_a_q [ENTRIES];
   logic [15:0]         entry_b_q [ENTRIES];
   logic [15:0]         entry_c_q [ENTRIES];
-  logic [ENTRIES-1:0]  keep;
+  logic [ENTRIES-1:0]  ahead;
+  logic [ENTRIES-1:0]  empty;
+  logic [ENTRIES-1:0]  smallest;
+  logic [ENTRIES-1:0]  first_empty;
+  logic [ENTRIES-1:0]  target;
+  logic [3:0]          new_rank;
+  logic                admit;
+  logic [3:0]          emit_rank_q;
+  logic [ENTRIES-1:0]  head_select;
+  logic                head_present;
+  logic [6:0]          head_bin;
+  logic [15:0]         head_a;
+  logic [15:0]         head_b;
+  logic [15:0]         head_c;
 
   logic                     head_falls;
   logic [15:0]              magnitude;
@@ -83,93 +98,88 @@ module peak_search (
   assign detect = shifted_q & (bin_q >= 7'd3) & (middle_q > oldest_q) & (middle_q >= newest_q) & (middle_q > peak_threshold);
   assign insert = detect & ((state_q == COLLECT) | (state_q == DRAIN));
   assign pop = (state_q == OFFER) & peak_ready;
+  assign finish_frame = (state_q == FINISH) & peak_ready;
 
-  // sorted list of the largest eight, ties kept in bin order
-  logic                upper_valid [ENTRIES];
-  logic                upper_keep [ENTRIES];
-  logic [6:0]          upper_bin [ENTRIES];
-  logic [15:0]         upper_a [ENTRIES];
-  logic [15:0]         upper_b [ENTRIES];
-  logic [15:0]         upper_c [ENTRIES];
-  logic                lower_valid [ENTRIES];
-  logic [6:0]          lower_bin [ENTRIES];
-  logic [15:0]         lower_a [ENTRIES];
-  logic [15:0]         lower_b [ENTRIES];
-  logic [15:0]         lower_c [ENTRIES];
+  // list of the largest eight: data stays in its slot, a rank orders it (0 largest, ties in bin order)
+  always_comb begin
+    new_rank = '0;
+    for (int n = 0; n < ENTRIES; n++) begin
+      new_rank = new_rank + {3'd0, ahead[n]};
+    end
+  end
+
+  assign first_empty = empty & (~empty + 1'b1);
+  assign admit = insert & ~new_rank[3];
+  assign target = admit ? ((empty != '0) ? first_empty : smallest) : '0;
 
   genvar i;
   generate
     for (i = 0; i < ENTRIES; i++) begin : g_entry
-      assign keep[i] = entry_valid_q[i] & (entry_b_q[i] >= middle_q);
-
-      // neighbour above: the first entry has only the candidate above it
-      if (i == 0) begin : g_first
-        assign upper_valid[i] = 1'b1;
-        assign upper_keep[i] = 1'b1;
-        assign upper_bin[i] = '0;
-        assign upper_a[i] = '0;
-        assign upper_b[i] = '0;
-        assign upper_c[i] = '0;
-      end else begin : g_inner
-        assign upper_valid[i] = entry_valid_q[i-1];
-        assign upper_keep[i] = keep[i-1];
-        assign upper_bin[i] = entry_bin_q[i-1];
-        assign upper_a[i] = entry_a_q[i-1];
-        assign upper_b[i] = entry_b_q[i-1];
-        assign upper_c[i] = entry_c_q[i-1];
-      end
-
-      // neighbour below: the last entry empties when the head leaves
-      if (i == ENTRIES - 1) begin : g_last
-        assign lower_valid[i] = 1'b0;
-        assign lower_bin[i] = entry_bin_q[i];
-        assign lower_a[i] = entry_a_q[i];
-        assign lower_b[i] = entry_b_q[i];
-        assign lower_c[i] = entry_c_q[i];
-      end else begin : g_body
-        assign lower_valid[i] = entry_valid_q[i+1];
-        assign lower_bin[i] = entry_bin_q[i+1];
-        assign lower_a[i] = entry_a_q[i+1];
-        assign lower_b[i] = entry_b_q[i+1];
-        assign lower_c[i] = entry_c_q[i+1];
-      end
+      assign ahead[i] = entry_valid_q[i] & (entry_b_q[i] >= middle_q);
+      assign empty[i] = ~entry_valid_q[i];
+      assign smallest[i] = entry_valid_q[i] & (entry_rank_q[i] == 3'd7);
+      assign head_select[i] = entry_valid_q[i] & ~emit_rank_q[3] & (entry_rank_q[i] == emit_rank_q[2:0]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_valid_q[i] <= 1'b0;
-        end else if (insert & ~keep[i]) begin
-          entry_valid_q[i] <= upper_valid[i];
-        end else if (pop) begin
-          entry_valid_q[i] <= lower_valid[i];
+        end else if (finish_frame) begin
+          entry_valid_q[i] <= 1'b0;
+        end else if (target[i]) begin
+          entry_valid_q[i] <= 1'b1;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (insert & ~keep[i] & upper_keep[i]) begin
+        if (target[i]) begin
+          entry_rank_q[i] <= new_rank[2:0];
+        end else if (admit & entry_valid_q[i] & ~ahead[i]) begin
+          entry_rank_q[i] <= entry_rank_q[i] + 3'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (target[i]) begin
           entry_bin_q[i] <= bin_q - 7'd1;
           entry_a_q[i] <= oldest_q;
           entry_b_q[i] <= middle_q;
           entry_c_q[i] <= newest_q;
-        end else if (insert & ~keep[i]) begin
-          entry_bin_q[i] <= upper_bin[i];
-          entry_a_q[i] <= upper_a[i];
-          entry_b_q[i] <= upper_b[i];
-          entry_c_q[i] <= upper_c[i];
-        end else if (pop) begin
-          entry_bin_q[i] <= lower_bin[i];
-          entry_a_q[i] <= lower_a[i];
-          entry_b_q[i] <= lower_b[i];
-          entry_c_q[i] <= lower_c[i];
         end
       end
     end
   endgenerate
 
+  // head of the list: the entry of the rank being handed over
+  always_comb begin
+    head_bin = '0;
+    head_a = '0;
+    head_b = '0;
+    head_c = '0;
+    for (int n = 0; n < ENTRIES; n++) begin
+      head_bin = head_bin | (entry_bin_q[n] & {7{head_select[n]}});
+      head_a = head_a | (entry_a_q[n] & {16{head_select[n]}});
+      head_b = head_b | (entry_b_q[n] & {16{head_select[n]}});
+      head_c = head_c | (entry_c_q[n] & {16{head_select[n]}});
+    end
+  end
+
+  assign head_present = head_select != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_rank_q <= '0;
+    end else if (finish_frame) begin
+      emit_rank_q <= '0;
+    end else if (pop) begin
+      emit_rank_q <= emit_rank_q + 4'd1;
+    end
+  end
+
   // divider operands: |c - a| over 2 (2b - a - c), never zero under b > a, b >= c
-  assign head_falls = entry_c_q[0] < entry_a_q[0];
-  assign magnitude = head_falls ? entry_a_q[0] - entry_c_q[0] : entry_c_q[0] - entry_a_q[0];
-  assign curvature = {({1'b0, entry_b_q[0]} << 1) - {1'b0, entry_a_q[0]} - {1'b0, entry_c_q[0]}, 1'b0};
-  assign divide_start = (state_q == LOAD) & entry_valid_q[0];
+  assign head_falls = head_c < head_a;
+  assign magnitude = head_falls ? head_a - head_c : head_c - head_a;
+  assign curvature = {({1'b0, head_b} << 1) - {1'b0, head_a} - {1'b0, head_c}, 1'b0};
+  assign divide_start = (state_q == LOAD) & head_present;
 
   always_ff @(posedge clk) begin
     if (divide_start) begin
@@ -197,8 +207,8 @@ module peak_search (
   always_ff @(posedge clk) begin
     if ((state_q == DIVIDE) & divide_done) begin
       peak_frac <= negative_q ? -rounded : rounded;
-      peak_bin <= entry_bin_q[0];
-      peak_power <= entry_b_q[0];
+      peak_bin <= head_bin;
+      peak_power <= head_b;
     end
   end
 
@@ -232,7 +242,7 @@ module peak_search (
           state_q <= LOAD;
         end
         LOAD: begin
-          if (entry_valid_q[0]) begin
+          if (head_present) begin
             state_q <= DIVIDE;
           end else begin
             state_q <= FINISH;

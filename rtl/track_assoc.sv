@@ -13,13 +13,13 @@ module track_assoc #(
   output logic               peak_ready,
   input  logic [7:0]         match_window,
   input  logic [7:0]         retire_frames,
-  input  logic               track_seed_en,
-  input  logic               spi_seed_req,
-  input  logic [3:0]         spi_seed_axis,
-  input  logic [2:0]         spi_seed_section,
-  input  logic               spi_seed_retire,
-  input  logic [23:0]        spi_seed_k0,
-  output logic               spi_seed_ack,
+  input  logic               track_seed_enable,
+  input  logic               seed_cmd_req,
+  input  logic [3:0]         seed_cmd_axis,
+  input  logic [2:0]         seed_cmd_section,
+  input  logic               seed_cmd_retire,
+  input  logic [23:0]        seed_cmd_k0,
+  output logic               seed_cmd_ack,
   output logic [N_LANES-1:0] seed_valid,
   output logic [3:0]         seed_slot,
   output logic [2:0]         seed_section,
@@ -131,8 +131,8 @@ module track_assoc #(
   logic [6:0]  clear_count_q;
 
   // jobs are taken between jobs only: clear, then SEED_CMD, then the waiting peak or frame end
-  assign take_command = (state_q == IDLE) & ~clear_start & spi_seed_req;
-  assign peak_ready = (state_q == IDLE) & ~clear_start & ~spi_seed_req;
+  assign take_command = (state_q == IDLE) & ~clear_start & seed_cmd_req;
+  assign peak_ready = (state_q == IDLE) & ~clear_start & ~seed_cmd_req;
   assign take_peak = peak_ready & peak_valid;
   assign take_frame = peak_ready & peaks_done & ~peak_valid;
 
@@ -140,7 +140,7 @@ module track_assoc #(
 
   always_ff @(posedge clk) begin
     if (take_command) begin
-      axis_q <= spi_seed_axis;
+      axis_q <= seed_cmd_axis;
     end else if (take_peak | take_frame) begin
       axis_q <= peak_axis;
     end
@@ -176,7 +176,7 @@ module track_assoc #(
   assign closer = ~best_found_q | (distance_q < best_distance_q);
   assign taken_here = taken_q[track_q];
   assign miss_next = word_miss + {7'd0, word_miss != 8'hFF};
-  assign retire_now = track_seed_en & (retire_frames != 8'd0) & (miss_next >= retire_frames);
+  assign retire_now = track_seed_enable & (retire_frames != 8'd0) & (miss_next >= retire_frames);
   assign hits_next = best_hits_q + {6'd0, best_hits_q != 7'h7F};
 
   always_ff @(posedge clk) begin
@@ -206,7 +206,7 @@ module track_assoc #(
     if (clear_start) begin
       write_word_q <= '0;
     end else if (take_command) begin
-      write_word_q <= spi_seed_retire ? 48'd0 : {1'b1, 15'd0, 1'b1, 31'd0};
+      write_word_q <= seed_cmd_retire ? 48'd0 : {1'b1, 15'd0, 1'b1, 31'd0};
     end else if ((state_q == DECIDE) & best_found_q) begin
       write_word_q <= {1'b1, position_q, 1'b0, 8'd0, hits_next, power_q};
     end else if (state_q == DECIDE) begin
@@ -231,7 +231,7 @@ module track_assoc #(
   end
 
   // seed arithmetic
-  assign seed_start = (state_q == DECIDE) & ~best_found_q & ~near_taken_q & free_found_q & track_seed_en;
+  assign seed_start = (state_q == DECIDE) & ~best_found_q & ~near_taken_q & free_found_q & track_seed_enable;
 
   k0_seed u_seed (
     .clk         (clk),
@@ -248,7 +248,7 @@ module track_assoc #(
   );
 
   // lane requests: lane = axis div 8 with two lanes, slot = axis mod 8
-  assign request_axis = (state_q == IDLE) ? spi_seed_axis : axis_q;
+  assign request_axis = (state_q == IDLE) ? seed_cmd_axis : axis_q;
 
   generate
     if (N_LANES == 2) begin : g_two_lanes
@@ -283,9 +283,9 @@ module track_assoc #(
       seed_k0 <= '0;
     end else if (take_command) begin
       seed_slot <= request_slot;
-      seed_section <= spi_seed_section;
-      seed_retire <= spi_seed_retire;
-      seed_k0 <= spi_seed_k0;
+      seed_section <= seed_cmd_section;
+      seed_retire <= seed_cmd_retire;
+      seed_k0 <= seed_cmd_k0;
     end else if (load_request & (state_q == SEED)) begin
       seed_slot <= request_slot;
       seed_section <= track_q;
@@ -301,11 +301,11 @@ module track_assoc #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_event <= 1'b0;
-      spi_seed_ack <= 1'b0;
+      seed_cmd_ack <= 1'b0;
       clear_done <= 1'b0;
     end else begin
       track_event <= (state_q == LANE) & lane_ack & (job_q != JOB_COMMAND);
-      spi_seed_ack <= (state_q == WRITE) & unit_grant & (job_q == JOB_COMMAND);
+      seed_cmd_ack <= (state_q == WRITE) & unit_grant & (job_q == JOB_COMMAND);
       clear_done <= (state_q == CLEAR) & unit_grant & (clear_count_q == LAST_WORD);
     end
   end
@@ -408,7 +408,7 @@ module track_assoc #(
           if (take_command) begin
             state_q <= LANE;
             job_q <= JOB_COMMAND;
-            track_q <= spi_seed_section;
+            track_q <= seed_cmd_section;
           end else if (take_peak) begin
             state_q <= READ;
             job_q <= JOB_PEAK;
@@ -501,6 +501,6 @@ module track_assoc #(
   end
 
   assign track_idle = (state_q == IDLE) & ~spi_busy_q;
-  assign track_clk_req = ~track_idle | trk_rd_req | spi_seed_req;
+  assign track_clk_req = ~track_idle | trk_rd_req | seed_cmd_req;
 
 endmodule
