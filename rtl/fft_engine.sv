@@ -117,8 +117,10 @@ module fft_engine (
   logic [31:0]        hold_word;
   logic signed [15:0] hold_re;
   logic signed [15:0] hold_im;
-  logic signed [15:0] mirror_re;
-  logic signed [15:0] mirror_im;
+  logic signed [15:0] top_re;
+  logic signed [15:0] top_im;
+  logic signed [15:0] bottom_re;
+  logic signed [15:0] bottom_im;
   logic signed [16:0] a_re_q;
   logic signed [16:0] a_im_q;
   logic signed [16:0] b_re_q;
@@ -127,6 +129,7 @@ module fft_engine (
   logic signed [16:0] w_re_q;
   logic signed [17:0] w_sum_q;
   logic signed [17:0] w_difference_q;
+  logic signed [17:0] table_magnitude;
   logic signed [17:0] table_cos;
   logic signed [17:0] table_sin;
   logic signed [15:0] plus_re;
@@ -384,8 +387,9 @@ module fft_engine (
   end
 
   // twiddle factor two cycles after the issue, with the sums the three-multiplier product needs
-  assign table_cos = negate_pipe[1] ? -$signed({2'b00, table_data_a}) : $signed({2'b00, table_data_a});
-  assign table_sin = $signed({2'b00, table_data_b});
+  assign table_magnitude = {2'b00, table_data_a};
+  assign table_cos = negate_pipe[1] ? -table_magnitude : table_magnitude;
+  assign table_sin = {2'b00, table_data_b};
 
   always_ff @(posedge clk) begin
     if (pipe_valid[2]) begin
@@ -400,8 +404,10 @@ module fft_engine (
   assign bottom_word = bank_dout[~top_bank_pipe[2]];
   assign hold_re = hold_word[15:0];
   assign hold_im = hold_word[31:16];
-  assign mirror_re = top_word[15:0];
-  assign mirror_im = top_word[31:16];
+  assign top_re = top_word[15:0];
+  assign top_im = top_word[31:16];
+  assign bottom_re = bottom_word[15:0];
+  assign bottom_im = bottom_word[31:16];
 
   always_ff @(posedge clk) begin
     if (pipe_valid[1] & split_mode) begin
@@ -409,19 +415,20 @@ module fft_engine (
     end
   end
 
+  // in the split the word Z[512 - k] arrives in the top position
   always_ff @(posedge clk) begin
     if (pipe_valid[2] & split_mode) begin
-      a_re_q <= 17'(hold_re) + 17'(mirror_re);
-      a_im_q <= 17'(hold_im) - 17'(mirror_im);
-      b_re_q <= 17'(hold_re) - 17'(mirror_re);
-      b_im_q <= 17'(hold_im) + 17'(mirror_im);
-      b_sum_q <= 18'(hold_re) + 18'(hold_im) + 18'(mirror_im) - 18'(mirror_re);
+      a_re_q <= 17'(hold_re) + 17'(top_re);
+      a_im_q <= 17'(hold_im) - 17'(top_im);
+      b_re_q <= 17'(hold_re) - 17'(top_re);
+      b_im_q <= 17'(hold_im) + 17'(top_im);
+      b_sum_q <= 18'(hold_re) + 18'(hold_im) + 18'(top_im) - 18'(top_re);
     end else if (pipe_valid[2]) begin
-      a_re_q <= 17'($signed(top_word[15:0]));
-      a_im_q <= 17'($signed(top_word[31:16]));
-      b_re_q <= 17'($signed(bottom_word[15:0]));
-      b_im_q <= 17'($signed(bottom_word[31:16]));
-      b_sum_q <= 18'($signed(bottom_word[15:0])) + 18'($signed(bottom_word[31:16]));
+      a_re_q <= 17'(top_re);
+      a_im_q <= 17'(top_im);
+      b_re_q <= 17'(bottom_re);
+      b_im_q <= 17'(bottom_im);
+      b_sum_q <= 18'(bottom_re) + 18'(bottom_im);
     end
   end
 

@@ -465,12 +465,8 @@ module power_avg (
   assign pow_idle = (job_state == JOB_IDLE) & ~pend_valid & ~(|level_valid) & ~clearing & ~read_busy & ~stream_odd & ~pow_valid;
   assign pow_clk_req = ~pow_idle | bin_active | pow_rd_req;
 
-  // one word is averaged while the next pair is formed; a third pair would be lost
-  always_ff @(posedge clk) begin
-    if (rst_n & pair_ready) begin
-      assert (!pend_valid || job_state == JOB_IDLE)
-        else $error("power_avg: pair of bins arrived while two were waiting");
-    end
-  end
+  // one word is averaged while the next pair waits; a third pair would be lost
+  assert property (@(posedge clk) disable iff (!rst_n) pair_ready |-> !pend_valid || job_state == JOB_IDLE)
+    else $error("power_avg: pair of bins arrived while two were waiting");
 
 endmodule

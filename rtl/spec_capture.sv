@@ -202,11 +202,7 @@ module spec_capture (
   assign cap_clk_req = ~cap_idle | (spec_run & (|axis_enable));
 
   // the fft reads only a full buffer, and never the one being written
-  always_ff @(posedge clk) begin
-    if (rst_n & cap_rd_en) begin
-      assert (buf_full[read_buf] && !(write_word && write_buf == read_buf))
-        else $error("spec_capture: fft read of a buffer that is not full");
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) cap_rd_en |-> buf_full[read_buf] && !(write_word && write_buf == read_buf))
+    else $error("spec_capture: fft read of a buffer that is not full");
 
 endmodule
