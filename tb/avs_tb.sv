@@ -112,6 +112,8 @@ module avs_tb;
           $sformatf("output link carried %0d unknown samples after reset", u_monitor.unknown_samples));
     check(u_spi.unknown_miso_bits == 0,
           $sformatf("spi_miso was unknown at %0d sampling edges", u_spi.unknown_miso_bits));
+    check(u_spi.nonzero_write_frames == 0,
+          $sformatf("spi_miso was not 0 in %0d write frames", u_spi.nonzero_write_frames));
     if (checks_failed == 0 && checks_run > 0) begin
       $display("[%0t] %s: %0d checks passed", $realtime, test_name, checks_run);
       $display("BENCH PASS");

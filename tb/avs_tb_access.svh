@@ -6,7 +6,7 @@
   task automatic reg_read_raw(input logic [14:0] address, output logic [15:0] data, output logic ready);
     logic zero_ok;
     u_spi.read(address, data, ready, zero_ok);
-    check(zero_ok, $sformatf("read of 0x%04h: MISO bits 16 to 22 not zero", address));
+    check(zero_ok, $sformatf("read of 0x%04h: MISO bits 0 to 22 not zero", address));
   endtask
 
   task automatic reg_read(input logic [14:0] address, output logic [15:0] data);

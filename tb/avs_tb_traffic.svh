@@ -5,7 +5,7 @@
   real sync_to_frame_max_ns = 100.0;
   real sync_high_ns = 60.0;
   real core_reset_ns = 200.0;
-  real soft_reset_delay_ns = 30.0;
+  real soft_reset_delay_ns = 52.0;
   real output_crossing_ns = 80.0;
   real link_reset_clear_ns = 260.0;
 

@@ -11,67 +11,91 @@
           $sformatf("%s: MBIST not done after %0d reads of STATUS (last 0x%04h)", what, attempt, status));
   endtask
 
-  task automatic mbist_start_refused(input string what);
+  task automatic mbist_start_refused(input string what, input logic [15:0] result);
     logic [15:0] status;
     reg_write(REG_MBIST_CONTROL, 16'h0001);
     reg_read(REG_STATUS, status);
     check(status[STATUS_MBIST_REFUSED] === 1'b1 && status[STATUS_MBIST_BUSY] === 1'b0,
           $sformatf("%s: MBIST start not refused (STATUS 0x%04h)", what, status));
+    reg_expect(REG_MBIST_RESULT, result, 16'hFFFF, {what, ": MBIST_RESULT kept after a refused start"});
+  endtask
+
+  // a macro-backed read while the test runs: ready 0 and data 0
+  task automatic busy_read(input logic [14:0] address, input string what);
+    logic [15:0] data;
+    logic ready;
+    reg_read_raw(address, data, ready);
+    check(ready === 1'b0 && data === 16'h0000,
+          $sformatf("%s: read of 0x%04h during MBIST gave ready %b data 0x%04h", what, address, ready, data));
   endtask
 
   task automatic run_mbist();
     logic [15:0] status;
-    logic [15:0] data;
-    logic ready;
-    deadline_ns = 3.0e6;
+    int dropped;
+    int ticks;
+    deadline_ns = 2.0e6;
     power_up("mbist");
     irq_clear_all();
     reg_write(REG_IRQ_ENABLE, 16'(1 << IRQ_MBIST_DONE));
 
-    // refused while an axis is enabled
+    // refused while an axis is enabled in effect
     set_axes(16'h0001, 16'h0000);
     run_ticks(2, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
     drain_frames();
-    mbist_start_refused("mbist: axis 0 enabled");
+    mbist_start_refused("mbist: axis 0 enabled", 16'h0000);
 
-    // refused while the spectral unit runs
+    // refused while the clear after a core reset runs
     set_axes(16'h0000, 16'h0000);
-    reg_write(REG_CONTROL, 16'(1 << CONTROL_SPEC_RUN));
-    fork
-      run_ticks(4, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
-      begin
-        #(MIN_TICK_PERIOD_NS);
-        mbist_start_refused("mbist: spectral unit running");
-      end
-    join
-    drain_frames();
-    reg_write(REG_CONTROL, 16'h0000);
     run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
     drain_frames();
-    #(20000.0);
+    reg_write(REG_CONTROL, 16'(1 << CONTROL_CORE_RESET));
+    mbist_start_refused("mbist: clear running", 16'h0000);
+    wait_ready("mbist: clear after the core reset");
+    irq_clear_all();
+    counters_clear();
 
-    // a start with every unit idle; enable writes refused and macro-backed reads busy while it runs
+    // accepted with every unit idle; frames pass through while it runs
     check(irq === 1'b0, "mbist: irq high before the test");
     reg_write(REG_MBIST_CONTROL, 16'h0001);
     reg_read(REG_STATUS, status);
-    check(status[STATUS_MBIST_BUSY] === 1'b1 && status[STATUS_MBIST_REFUSED] === 1'b0,
-          $sformatf("mbist: not busy after the start (STATUS 0x%04h)", status));
-    reg_write(REG_AXIS_ENABLE, 16'hFFFF);
-    reg_expect(REG_AXIS_ENABLE, 16'h0000, 16'hFFFF, "mbist: axis enable written during MBIST");
-    reg_read_raw(REG_POWER, data, ready);
-    check(ready === 1'b0, "mbist: power read during MBIST returned ready");
-    reg_read_raw(REG_TRACK, data, ready);
-    check(ready === 1'b0, "mbist: track read during MBIST returned ready");
-    wait_mbist_done("mbist", 400);
-    reg_expect(REG_MBIST_RESULT, 16'h0000, 16'h07FF, "mbist: every macro passes");
+    check(status[STATUS_MBIST_BUSY] === 1'b1 && status[STATUS_MBIST_REFUSED] === 1'b0 &&
+          status[STATUS_MBIST_DONE] === 1'b0, $sformatf("mbist: STATUS 0x%04h after the accepted start", status));
+    fork
+      run_ticks(20, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      begin
+        reg_write(REG_AXIS_ENABLE, 16'hFFFF);
+        reg_write(REG_ADAPT_ENABLE, 16'hFFFF);
+        reg_write(REG_CONTROL, 16'(1 << CONTROL_SPEC_RUN));
+        reg_write(REG_MBIST_CONTROL, 16'h0001);
+        reg_expect(REG_AXIS_ENABLE, 16'h0000, 16'hFFFF, "mbist: AXIS_ENABLE written during the test");
+        reg_expect(REG_ADAPT_ENABLE, 16'h0000, 16'hFFFF, "mbist: ADAPT_ENABLE written during the test");
+        reg_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "mbist: CONTROL written during the test");
+        busy_read(REG_POWER + 15'd5, "mbist");
+        busy_read(REG_TRACK + 15'd9, "mbist");
+      end
+    join
+    drain_frames();
+    check(fresh_seen == 20 + 3, $sformatf("mbist: %0d fresh frames of 23", fresh_seen));
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'(1 << IRQ_SPI_READ_LATE), "mbist: busy reads raised SPI_READ_LATE");
+    wait_mbist_done("mbist", 100);
+    reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, "mbist: every macro passes");
     reg_expect(REG_IRQ_STATUS, 16'(1 << IRQ_MBIST_DONE), 16'(1 << IRQ_MBIST_DONE), "mbist: done flag");
     check(irq === 1'b1, "mbist: irq low after MBIST done with its enable set");
     reg_write(REG_IRQ_STATUS, 16'(1 << IRQ_MBIST_DONE));
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'(1 << IRQ_MBIST_DONE), "mbist: done flag cleared");
     check(irq === 1'b0, "mbist: irq still high after its flag was cleared");
 
-    // the clear after MBIST: contexts pass through, power averages and tracks read zero
+    // the clear after the test: frames meanwhile dropped and counted, then contexts, power and tracks are clear
+    relaxed_begin();
+    run_ticks(3, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns, 1'b1);
     wait_ready("mbist: clear after the test");
+    relaxed_end(1'b1);
+    reg_expect(REG_IRQ_STATUS, 16'(1 << IRQ_CLEAR_DONE), 16'(1 << IRQ_CLEAR_DONE), "mbist: clear done flag");
+    reg_read(REG_CNT_DROPPED, status);
+    dropped = int'(status);
+    reg_read(REG_CNT_TICKS, status);
+    ticks = int'(status);
+    check(dropped + ticks == 23 + 3, $sformatf("mbist: %0d dropped and %0d ticks for 26 frames", dropped, ticks));
     for (int i = 0; i < 8; i++) begin
       int address;
       address = $urandom_range(AXES * 128 - 1, 0);
@@ -83,4 +107,5 @@
     run_ticks(6, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
     drain_frames();
     check(last_sent == result_words.size() - 1, "mbist: no fresh frame after the test");
+    mbist_start_refused("mbist: axes enabled after the test", 16'h0000);
   endtask

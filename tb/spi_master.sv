@@ -23,6 +23,7 @@ module spi_master (
     csn_rise_time = 0.0;
     transfers = 0;
     unknown_miso_bits = 0;
+    nonzero_write_frames = 0;
     busy = 1'b0;
   end
 
@@ -64,19 +65,25 @@ module spi_master (
     busy = 1'b0;
   endtask
 
+  // MISO is 0 through a write frame
+  int nonzero_write_frames;
+
   task automatic write(input logic [14:0] address, input logic [15:0] data);
     logic [63:0] in_bits;
-    transfer(32, {32'd0, 1'b0, address, data}, in_bits, 31);
+    transfer(32, {32'd0, 1'b0, address, data}, in_bits, 31, 0);
+    if (in_bits[31:0] !== 32'd0) begin
+      nonzero_write_frames++;
+    end
   endtask
 
-  // data and ready come from MISO bits 24..39 and 23; zero_ok is false when bits 16..22 were not 0
+  // data and ready come from MISO bits 24..39 and 23; zero_ok is false when bits 0..22 were not 0
   task automatic read(input logic [14:0] address, output logic [15:0] data, output logic ready,
                       output logic zero_ok);
     logic [63:0] in_bits;
-    transfer(40, {24'd0, 1'b1, address, 24'd0}, in_bits, 15, 16);
+    transfer(40, {24'd0, 1'b1, address, 24'd0}, in_bits, 15, 0);
     data = in_bits[15:0];
     ready = in_bits[16];
-    zero_ok = (in_bits[23:17] == 7'd0);
+    zero_ok = (in_bits[39:17] === 23'd0);
   endtask
 
   // a frame cut short or made long: bits beyond 32 repeat zeros
