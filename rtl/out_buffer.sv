@@ -117,8 +117,8 @@ module out_buffer #(
 
     // The words have no reset: the link reads a buffer only after it was
     // published, and every tick writes all 16 words.
-    for (genvar word = 0; word < 16; word++) begin : g_word
-        always_ff @(posedge clk_out) begin
+    always_ff @(posedge clk_out) begin
+        for (int word = 0; word < 16; word++) begin
             if (word_we[word]) begin
                 words[write_index_q][word] <= word_data[word];
             end
