@@ -30,11 +30,13 @@ def read_areas(liberty_files):
 
 
 def unit_of(name, core):
+    """The first instance below the core; generate blocks (g_*) on the way are passed over."""
     parts = name.split(".")
     if parts[0] != core:
         return "(chip level)"
-    if len(parts) > 2:
-        return parts[1]
+    for part in parts[1:-1]:
+        if part.startswith("u_"):
+            return part
     return "(core level)"
 
 

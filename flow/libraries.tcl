@@ -1,0 +1,24 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# layouts
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+# slow corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# cells that repair may not add: pads, gates without test enable and the flops that synthesis leaves out too
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+set_thread_count $::env(THREADS)
