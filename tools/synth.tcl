@@ -49,6 +49,13 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc $::env(SYNTH_SDC)
+
+# every pad of the ring stays, also one whose input nothing reads yet (scan_in before the chains are stitched)
+set pads [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
+if {![llength $pads]} {
+    error "no pad cells found"
+}
+set_dont_touch $pads
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist -flat -paths $out/$top.v

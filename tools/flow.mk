@@ -1,0 +1,42 @@
+# synthesis, from tools/synth.tcl
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout: the router runs each stage's script in flow/, which keeps to OpenROAD's commands
+LAYOUT = laypnr -exit
+
+# pictures of a DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# equivalence of the last netlist of the flow with the RTL
+# The checker refuses inputs reached through a link and inputs in its working folder, so it runs in the real path
+# of the build folder with its inputs one folder below. Scan enable is held low: the scan flops then act as the
+# plain flops of the RTL. The three clocks are asynchronous, so the pulse rule is off.
+EQUIVALENCE_DIR = $(FLOW)/equivalence
+EQUIVALENCE_BUDGET_S ?= 1800
+
+define equivalence_check
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	gatesyn ref --top avs_chip -G N_LANES=$(N_LANES) $(foreach lib,$(LIBERTY),--lib $(lib)) \
+	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	cp $(1) $(EQUIVALENCE_DIR)/inputs/candidate.v
+	cp -r $(FLOW)/synth/hints $(EQUIVALENCE_DIR)/inputs/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/candidate.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'avs_chip'"; \
+	  echo "verilog_design2_top: 'avs_chip'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, link_clk, spi_sclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
+	  echo "report_json: report.json"; } > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && status=0 && { eqcheck --config job.yaml > check.log 2>&1 || status=$$?; } \
+	    && tail -5 check.log && if [ $$status -ne 0 ]; then echo "equivalence: no pass (exit $$status)"; exit 1; fi
+endef
