@@ -1,0 +1,126 @@
+N_LANES ?= 2
+THREADS ?= 4
+FLOW := build/flow
+export N_LANES THREADS
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+           $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/avs_chip_func.sdc
+LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place early ci-flow equivalence flow-clean FORCE
+
+synth: $(FLOW)/avs_chip.v $(FLOW)/reports/cells_by_unit.txt
+floorplan: $(FLOW)/1_floorplan.odb $(FLOW)/floorplan.png
+place: $(FLOW)/reports/place.txt runs/placed.png
+
+# the flow that CI runs: through global placement, then equivalence of that netlist with the RTL
+ci-flow: $(FLOW)/4_global_place.odb
+	$(MAKE) equivalence
+
+equivalence: $(FLOW)/4_global_place.v
+	$(call equivalence_check,$(FLOW)/4_global_place.v)
+
+# constraints and placement against the specification's limits, before routing
+early: $(FLOW)/5_place.def
+	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def
+
+flow-clean:
+	rm -rf $(FLOW)
+
+# content stamps
+# A stage reruns when the text of its scripts or settings changes, not when a file is only touched. Each stamp holds
+# the sums of a stage's inputs and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(FLOW)/stamps/synth: FORCE
+	$(call content_stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),N_LANES=$(N_LANES))
+$(FLOW)/stamps/floorplan: FORCE
+	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_COMMON),N_LANES=$(N_LANES))
+$(FLOW)/stamps/scan: FORCE
+	$(call content_stamp,flow/scan_swap.tcl $(LAYOUT_COMMON))
+$(FLOW)/stamps/pdn: FORCE
+	$(call content_stamp,flow/pdn.tcl $(LAYOUT_COMMON))
+$(FLOW)/stamps/global_place: FORCE
+	$(call content_stamp,flow/global_place.tcl $(LAYOUT_COMMON) $(FUNC_SDC))
+$(FLOW)/stamps/detail_place: FORCE
+	$(call content_stamp,flow/detail_place.tcl $(LAYOUT_COMMON) $(FUNC_SDC))
+$(FLOW)/stamps/report: FORCE
+	$(call content_stamp,flow/report_timing.tcl $(LAYOUT_COMMON) $(FUNC_SDC))
+$(FLOW)/stamps/picture: FORCE
+	$(call content_stamp,flow/picture.tcl)
+
+# synthesis
+# The netlist that layout reads is replaced only when synthesis writes a different one.
+$(FLOW)/synth/avs_chip.v: $(FLOW)/stamps/synth
+	@mkdir -p $(@D) $(FLOW)/logs
+	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMS="N_LANES=$(N_LANES)" RTL_FILES="$(RTL)" \
+	    $(SYNTHESIS) > $(FLOW)/logs/0_synth.log 2>&1 || { tail -20 $(FLOW)/logs/0_synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(FLOW)/logs/0_synth.log
+
+$(FLOW)/avs_chip.v: $(FLOW)/synth/avs_chip.v
+	cmp -s $< $@ || cp $< $@
+
+$(FLOW)/reports/cells_by_unit.txt: $(FLOW)/avs_chip.v flow/cell_report.py
+	@mkdir -p $(@D)
+	python3 flow/cell_report.py $< $(foreach lib,$(LIBERTY),--liberty $(lib)) --output $@
+
+# layout stages, one script and one checkpoint each
+$(FLOW)/1_floorplan.odb: $(FLOW)/avs_chip.v $(FLOW)/stamps/floorplan
+	@mkdir -p $(FLOW)/logs
+	FLOW_NETLIST=$< FLOW_OUT=$(FLOW) $(LAYOUT) flow/floorplan.tcl > $(FLOW)/logs/1_floorplan.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/1_floorplan.log; exit 1; }
+	grep -E "^(die|core|keep-out|cells|utilization|band) " $(FLOW)/logs/1_floorplan.log
+
+$(FLOW)/2_scan.odb: $(FLOW)/1_floorplan.odb $(FLOW)/stamps/scan
+	FLOW_IN=$< FLOW_OUT=$(FLOW) $(LAYOUT) flow/scan_swap.tcl > $(FLOW)/logs/2_scan.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/2_scan.log; exit 1; }
+	grep -E "^scan flops" $(FLOW)/logs/2_scan.log
+
+$(FLOW)/3_pdn.odb: $(FLOW)/2_scan.odb $(FLOW)/stamps/pdn
+	FLOW_IN=$< FLOW_OUT=$(FLOW) $(LAYOUT) flow/pdn.tcl > $(FLOW)/logs/3_pdn.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/3_pdn.log; exit 1; }
+
+$(FLOW)/4_global_place.odb $(FLOW)/4_global_place.v &: $(FLOW)/3_pdn.odb $(FLOW)/stamps/global_place
+	FLOW_IN=$< FLOW_OUT=$(FLOW) FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/global_place.tcl \
+	    > $(FLOW)/logs/4_global_place.log 2>&1 || { tail -20 $(FLOW)/logs/4_global_place.log; exit 1; }
+
+$(FLOW)/5_place.odb $(FLOW)/5_place.def $(FLOW)/5_place.v &: $(FLOW)/4_global_place.odb $(FLOW)/stamps/detail_place
+	FLOW_IN=$< FLOW_OUT=$(FLOW) FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/detail_place.tcl \
+	    > $(FLOW)/logs/5_place.log 2>&1 || { tail -20 $(FLOW)/logs/5_place.log; exit 1; }
+
+$(FLOW)/reports/place.txt: $(FLOW)/5_place.odb $(FLOW)/stamps/report
+	@mkdir -p $(@D)
+	FLOW_IN=$< FLOW_SDC=$(FUNC_SDC) $(LAYOUT) flow/report_timing.tcl > $(FLOW)/logs/report_place.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/report_place.log; exit 1; }
+	grep -v -E "^read |^\[INFO|generated-by" $(FLOW)/logs/report_place.log > $@
+	grep -E "^(worst|total|die|core|utilization|band|always|flops behind)" $@
+
+# pictures
+$(FLOW)/floorplan.png: $(FLOW)/1_floorplan.odb $(FLOW)/stamps/picture
+	PICTURE_DEF=$(FLOW)/1_floorplan.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/logs/floorplan_picture.log 2>&1
+
+$(FLOW)/placed.png: $(FLOW)/5_place.def $(FLOW)/stamps/picture
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/logs/placed_picture.log 2>&1
+
+runs/placed.png: $(FLOW)/placed.png
+	cp $< $@
