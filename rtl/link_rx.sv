@@ -15,8 +15,6 @@ module link_rx (
     output logic [15:0] wr_data,
     output logic        wr_error,
     output logic        rx_wake,
-    input  logic        regs_clk_on,
-    output logic        regs_wake,
     output logic        ev_dropped,
     output logic        ev_short,
     output logic        ev_long
@@ -44,8 +42,7 @@ module link_rx (
     logic       last_word;
     logic [2:0] event_toggle_q;
     logic [2:0] event_sync;
-    logic [2:0] event_taken_q;
-    logic [2:0] event_pending;
+    logic [2:0] event_seen_q;
     logic [2:0] event_pulse;
 
     // release count and core ready, on the free link clock
@@ -117,8 +114,6 @@ module link_rx (
     assign rx_wake = zero_fill_q;
 
     // events into clk
-    // A pulse leaves only in a cycle in which the register clock runs, so the
-    // counters never miss it.
     for (genvar i = 0; i < 3; i++) begin : g_event_sync
         sync_2ff u_sync (
             .clk   (clk),
@@ -128,18 +123,15 @@ module link_rx (
         );
     end
 
-    assign event_pending = event_sync ^ event_taken_q;
-    assign event_pulse = event_pending & {3{regs_clk_on}};
-
     always_ff @(posedge clk or negedge rst_xclk_n) begin
         if (!rst_xclk_n) begin
-            event_taken_q <= 3'b000;
+            event_seen_q <= 3'b000;
         end else begin
-            event_taken_q <= event_taken_q ^ event_pulse;
+            event_seen_q <= event_sync;
         end
     end
 
-    assign regs_wake = |event_pending;
+    assign event_pulse = event_sync ^ event_seen_q;
     assign ev_dropped = event_pulse[0];
     assign ev_short = event_pulse[1];
     assign ev_long = event_pulse[2];

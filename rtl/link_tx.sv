@@ -15,8 +15,6 @@ module link_tx (
     output logic        olink_frame,
     output logic [15:0] olink_data,
     output logic        tx_wake,
-    input  logic        regs_clk_on,
-    output logic        regs_wake,
     output logic        ev_stale,
     output logic        stale_status
 );
@@ -41,8 +39,7 @@ module link_tx (
     logic       stale_toggle_q;
     logic       stale_q;
     logic       stale_sync;
-    logic       stale_taken_q;
-    logic       stale_pending;
+    logic       stale_seen_q;
 
     // sync and publish toggle, on the free link clock
     sync_2ff u_sync_sync (
@@ -156,17 +153,14 @@ module link_tx (
         .q     (stale_status)
     );
 
-    assign stale_pending = stale_sync ^ stale_taken_q;
-
     always_ff @(posedge clk or negedge rst_xclk_n) begin
         if (!rst_xclk_n) begin
-            stale_taken_q <= 1'b0;
-        end else if (regs_clk_on) begin
-            stale_taken_q <= stale_sync;
+            stale_seen_q <= 1'b0;
+        end else begin
+            stale_seen_q <= stale_sync;
         end
     end
 
-    assign regs_wake = stale_pending;
-    assign ev_stale = stale_pending & regs_clk_on;
+    assign ev_stale = stale_sync ^ stale_seen_q;
 
 endmodule

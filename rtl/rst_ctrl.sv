@@ -12,12 +12,16 @@ module rst_ctrl (
     output logic rst_spi_n
 );
 
-    logic clk_release;
-    logic core_run_q;
-    logic cross_run_q;
-    logic link_request_q;
-    logic link_async_n;
-    logic link_release;
+    logic       clk_release;
+    logic [3:0] core_count_q;
+    logic [3:0] link_count_q;
+    logic       core_hold;
+    logic       link_hold;
+    logic       core_run_q;
+    logic       cross_run_q;
+    logic       link_request_q;
+    logic       link_async_n;
+    logic       link_release;
 
     // clk domain release
     sync_2ff u_clk_release (
@@ -27,16 +31,39 @@ module rst_ctrl (
         .q     (clk_release)
     );
 
-    // soft resets registered on the free clock
+    // soft resets last 16 clk cycles from a request pulse
+    always_ff @(posedge clk or negedge rst_sys_n) begin
+        if (!rst_sys_n) begin
+            core_count_q <= 4'd0;
+            link_count_q <= 4'd0;
+        end else begin
+            if (core_reset_req) begin
+                core_count_q <= 4'd15;
+            end else if (core_count_q != 4'd0) begin
+                core_count_q <= core_count_q - 4'd1;
+            end
+
+            if (link_reset_req) begin
+                link_count_q <= 4'd15;
+            end else if (link_count_q != 4'd0) begin
+                link_count_q <= link_count_q - 4'd1;
+            end
+        end
+    end
+
+    assign core_hold = core_reset_req | (core_count_q != 4'd0);
+    assign link_hold = link_reset_req | (link_count_q != 4'd0);
+
+    // reset levels come straight from flops, so they never glitch
     always_ff @(posedge clk or negedge rst_sys_n) begin
         if (!rst_sys_n) begin
             core_run_q <= 1'b0;
             cross_run_q <= 1'b0;
             link_request_q <= 1'b0;
         end else begin
-            core_run_q <= ~core_reset_req;
-            cross_run_q <= ~(core_reset_req | link_reset_req);
-            link_request_q <= core_reset_req | link_reset_req;
+            core_run_q <= ~core_hold;
+            cross_run_q <= ~(core_hold | link_hold);
+            link_request_q <= core_hold | link_hold;
         end
     end
 

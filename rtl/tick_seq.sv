@@ -48,8 +48,6 @@ module tick_seq #(
     output logic                           tick_idle,
     output logic                           tick_done,
     output logic [15:0]                    tick_cycles_last,
-    output logic                           regs_wake,
-    input  logic                           regs_clk_on,
     output logic                           tickseq_clk_req
 );
 
@@ -73,7 +71,6 @@ module tick_seq #(
     logic                open_now;
     logic                close_now;
     logic                publish_q;
-    logic                done_pending_q;
     logic [N_LANES-1:0]  lane_has_axis;
     logic [N_LANES-1:0]  lane_started_q;
     logic [N_LANES-1:0]  lane_finished_q;
@@ -140,7 +137,7 @@ module tick_seq #(
     assign all_lanes_idle = &lane_idle;
 
     // tick open and close
-    assign open_now = wake_q & regs_clk_on & outbuf_clk_on;
+    assign open_now = wake_q & outbuf_clk_on;
     assign close_now = open_q & (walk_q == 5'd16) & lanes_done_now;
     assign release_next = release_q + 2'd1;
     assign walk_step = open_q & (walk_q != 5'd16) & ({1'b0, walk_q} < avail_q);
@@ -157,7 +154,7 @@ module tick_seq #(
             wake_q <= 1'b0;
             open_q <= 1'b0;
             publish_q <= 1'b0;
-            done_pending_q <= 1'b0;
+            tick_done <= 1'b0;
             lane_started_q <= '0;
             lane_finished_q <= '0;
             lane_start <= '0;
@@ -225,12 +222,7 @@ module tick_seq #(
                 release_gray <= release_next ^ {1'b0, release_next[1]};
                 tick_cycles_last <= 16'(age_current_step);
             end
-
-            if (close_now) begin
-                done_pending_q <= 1'b1;
-            end else if (regs_clk_on) begin
-                done_pending_q <= 1'b0;
-            end
+            tick_done <= close_now;
         end
     end
 
@@ -324,9 +316,8 @@ module tick_seq #(
     assign copy_rd_addr = {current_buffer, walk_q[3:0]};
 
     // handshakes with gated units
-    // Each pulse leaves in a cycle in which the receiving unit's gate is open.
+    // A pulse to a gated unit leaves in a cycle in which that unit's gate is open.
     assign tick_boundary = open_now;
-    assign tick_done = done_pending_q & regs_clk_on;
     assign cap_valid = cap_pending_q & capture_clk_on;
     assign publish = publish_q;
     assign tick_idle = ~open_q & ~wake_q;
@@ -341,8 +332,7 @@ module tick_seq #(
     assign capture_wake = cap_pending_q | clear_wake_q | (clear_run_q & ~capture_clear_seen_q);
     assign spec_wake = clear_wake_q | (clear_run_q & ~(power_clear_seen_q & track_clear_seen_q));
     assign outbuf_wake = wake_q | open_q | publish_q;
-    assign regs_wake = wake_q | done_pending_q;
-    assign tickseq_clk_req = (count_step != 5'd0) | (avail_q != 6'd0) | wake_q | open_q | publish_q | done_pending_q | cap_pending_q | clearing | (mbist_busy ^ mbist_seen_q);
+    assign tickseq_clk_req = (count_step != 5'd0) | (avail_q != 6'd0) | wake_q | open_q | publish_q | tick_done | cap_pending_q | clearing | (mbist_busy ^ mbist_seen_q);
 
     // every lane sample read comes after its word has crossed
     for (genvar lane = 0; lane < N_LANES; lane++) begin : g_read_check
