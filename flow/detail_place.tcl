@@ -15,4 +15,4 @@ check_placement -verbose
 
 write_db $::env(FLOW_OUT)/5_place.odb
 write_def $::env(FLOW_OUT)/5_place.def
-write_verilog $::env(FLOW_OUT)/5_place.v
+write_verilog -remove_cells $physical_only $::env(FLOW_OUT)/5_place.v

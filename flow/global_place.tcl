@@ -12,4 +12,4 @@ set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -density 0.6
 
 write_db $::env(FLOW_OUT)/4_global_place.odb
-write_verilog $::env(FLOW_OUT)/4_global_place.v
+write_verilog -remove_cells $physical_only $::env(FLOW_OUT)/4_global_place.v

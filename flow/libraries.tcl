@@ -11,6 +11,10 @@ foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 
+# cells with a layout and no logic, left out of the netlists that the flow writes
+set physical_only {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
+    sg13g2_Filler4000 sg13g2_Filler10000}
+
 # slow corner
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
