@@ -52,10 +52,11 @@ read_sdc $::env(SYNTH_SDC)
 
 # every pad of the ring stays, also one whose input nothing reads yet (scan_in before the chains are stitched)
 set pads [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
-if {![llength $pads]} {
-    error "no pad cells found"
+if {[llength $pads]} {
+    set_dont_touch $pads
+} elseif {$top eq "avs_chip"} {
+    error "the chip has no pad cells"
 }
-set_dont_touch $pads
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist -flat -paths $out/$top.v
