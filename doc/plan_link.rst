@@ -1,0 +1,408 @@
+Links, ticks, clocks and resets
+------------------------------
+
+An input frame carries one 16-bit sample per axis. ``link_rx`` writes it into one of two 16-word input buffers
+(``in_buffer``) at the ``link_clk`` edges that capture the words, and passes a Gray-coded word count into ``clk``.
+``tick_seq`` follows that count, starts each lane as soon as the words of its slots have crossed, copies the axes whose
+filter is disabled, gives ``spec_capture`` its sample and measures the tick. When the tick ends it returns the input
+buffer with a Gray-coded release count and publishes the completed output buffer. ``out_buffer`` holds three output
+buffers. ``link_tx`` sends the newest complete one when ``sync`` rises. ``clock_ctrl`` holds the root clock gates and the
+test clock multiplexers, and ``rst_ctrl`` generates the reset of every domain.
+
+Input link
+~~~~~~~~~~
+
+A frame is 16 consecutive ``link_clk`` cycles with ``ilink_frame`` high. Word i carries axis i as a 16-bit two's
+complement value. ``ilink_frame`` and ``ilink_data`` are valid 9 ns after the rising edge of ``link_clk`` at the pads and
+are sampled on the next rising edge. The buffer flops capture straight from the pads: the edge that captures word i
+writes it into the buffer and advances the word count in the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour of ``link_rx``
+   * - Frame start
+     - A start is a rising edge at which ``ilink_frame`` is high after an edge at which it was low. The frame is taken
+       if the core reports ready (through the link-side synchronizer), an input buffer is free and no zero fill is
+       running. Otherwise the whole frame is dropped and counted once in ``CNT_DROPPED``.
+   * - Words 0 to 15
+     - Each word is written at its capture edge, and the word count advances by one.
+   * - Short frame
+     - If ``ilink_frame`` is low at the edge that should capture word k (k < 16), words k to 15 are written with zero,
+       one per ``link_clk`` cycle from that edge, and the word count still advances to 16. The buffer's error flag is
+       set with the first zero word, before the count reaches 16. The frame is counted once in ``CNT_SHORT``.
+   * - Long frame
+     - Words after word 15 are ignored. The frame is counted once in ``CNT_LONG`` at its 17th word.
+   * - After a reset
+     - ``link_rx`` takes no frame until it has seen ``ilink_frame`` low. A frame that is already high at the first
+       ``link_clk`` edge after the release is not taken and is counted in ``CNT_SHORT``, since it reaches the chip cut.
+
+The word count advances by exactly 16 for every frame taken, short frames included, and not at all for a dropped frame.
+
+Input crossing
+~~~~~~~~~~~~~~
+
+The word count is one free-running 5-bit count of the words written over both buffers, modulo 32. Bit 4 is the buffer
+and bits 3:0 the word. ``link_rx`` holds it in Gray code in flops of the link domain, and ``tick_seq`` synchronizes each
+bit with two stages on ``clk``. Each value stands for one ``link_clk`` period (20 ns, 2.35 ``clk`` periods), so the
+synchronizer sees every value, and the core never sees a count that did not exist. ``tick_seq`` extends the count to
+six bits by following its steps, so that two full buffers (32 words) are told apart from two empty ones.
+
+The input words and the error flags are held data. A word is read by a lane or by ``tick_seq`` only after the count that
+covers it has crossed. ``tick_seq`` contains an assertion that every lane sample read comes after its word has crossed.
+
+``tick_seq`` returns a 2-bit Gray count of released frames, which ``link_rx`` synchronizes with two stages on the free
+link clock. At a frame start ``link_rx`` compares the frames written (bits 5:4 of its word count) with the frames
+released. A buffer is free when fewer than two frames are held.
+
+Minimum tick period
+~~~~~~~~~~~~~~~~~~~
+
+The minimum tick period is the time from a frame start to the moment when the link sees the release of that frame's
+buffer, rounded up to a tenth of a microsecond. One lane, the slower configuration, sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One lane
+     - Two lanes
+   * - Frame start to the capture of word 15 (16 ``link_clk`` cycles)
+     - 320 ns
+     - 320 ns
+   * - ``TICK_CYCLES`` at most (136 and 72 ``clk`` cycles)
+     - 1157 ns
+     - 613 ns
+   * - Release count register (one ``clk`` cycle)
+     - 8.5 ns
+     - 8.5 ns
+   * - Link-side synchronizer (at most three ``link_clk`` cycles)
+     - 60 ns
+     - 60 ns
+   * - Total
+     - 1546 ns
+     - 1001 ns
+
+The minimum tick period is therefore 1.6 us (80 ``link_clk`` cycles) between frame starts. At that period every tick
+ends before the next frame starts, and every frame finds both buffers free. Frames that come closer are taken while a
+buffer is free: the second buffer holds one frame while a tick runs, and a frame that finds both buffers held is
+dropped and counted.
+
+Tick sequence
+~~~~~~~~~~~~~
+
+A tick opens when the first word of the next frame has crossed, the previous tick has ended, the core is ready, every
+lane is idle and ``out_buffer`` holds a buffer for writing. At the opening ``tick_seq`` pulses ``tick_boundary``, so the
+register file moves staged lane settings into the shadow registers in that cycle. The shadow settings stay unchanged
+until the tick ends.
+
+From the next cycle ``tick_seq`` raises the root gate request of each lane that has an enabled axis. Lane L starts when
+word 8L+5 has crossed (with one lane: word 13), so that the word of slot j has crossed by issue cycle j. A lane with
+no enabled axis is neither clocked nor started. ``tick_seq`` reads the 16 words of the frame in order as they cross.
+It copies every axis whose filter is disabled into the output buffer, and it passes the word of the axis named by
+``cap_axis`` to ``spec_capture`` with one ``cap_valid`` pulse per tick (not while ``SPEC_RUN`` is clear or MBIST runs).
+
+The tick ends in the cycle of the last write-back: the last ``lane_done`` of the started lanes or the last
+pass-through write, whichever comes later. At that edge ``tick_seq`` returns the input buffer, records
+``TICK_CYCLES`` and, unless the frame was short, publishes the output buffer in the next cycle. A short frame runs its
+tick on the zero-filled words. Its result is not published, so the next ``sync`` repeats the previous output and
+counts it as stale.
+
+``TICK_CYCLES`` is the number of ``clk`` edges from the one at which the first synchronizer stage takes the word-15
+count through the edge that writes the last result, both counted. ``tick_seq`` starts the count at the synchronizer
+output and adds the synchronizer depth (2). A frame that completes while the previous tick still runs keeps its own
+count, so the waiting time is included. The counter saturates at 1023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Expected ``TICK_CYCLES``
+     - Derivation
+   * - 2
+     - 70 or 71
+     - Lane 1 starts one cycle after word 13 has crossed, issues 64 sections and writes its last result 8 cycles after
+       the last issue: 73 cycles. Word 13 crosses 4 or 5 cycles before word 15. 73 - 4.5 + 2 gives 70 to 71.
+   * - 1
+     - 134 or 135
+     - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.
+
+The testbench's workload run measures the figure on the whole design and prints it as ``FIGURE tick_cycles``.
+
+Output buffers and output link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three 16-word output buffers are written from ``clk`` by the lanes and by the pass-through copy. Lane L slot j writes
+word 8L+j (with one lane, slot j writes word j), and a lane writes only slots whose filter is enabled. Each buffer is owned by one side at a time, and ownership passes by toggles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side (``out_buffer``)
+     - Link side (``link_tx``)
+   * - Publish
+     - Holds the index of the written buffer, flips ``pub_toggle``, marks the buffer as given to the link and takes a
+       free buffer for the next tick
+     - On the synchronized toggle, takes the index as the newest complete buffer and echoes the toggle on ``pub_ack``.
+       A newest buffer that was never sent is released at once.
+   * - ``sync`` start
+     - none
+     - Locks the newest complete buffer for the whole frame and releases the buffer sent before it. If nothing new is
+       complete, it sends the locked buffer again.
+   * - Release
+     - On the synchronized toggle of that buffer, marks it free
+     - Flips the buffer's own release toggle
+
+The core opens a tick only when it holds a buffer for writing and ``pub_ack`` has echoed its last publish, so no publish
+is missed and the core never writes a buffer that the link holds. The link holds at most two buffers, the locked one and
+the newest, so the core always gets the third back.
+
+``sync`` is synchronized with two stages on the free link clock. At the first ``link_clk`` edge after the synchronized
+rising edge, ``link_tx`` locks a buffer and registers word 0 with ``olink_frame`` high. Words 1 to 15 follow on the next
+15 edges, and the edge after word 15 takes ``olink_frame`` low. ``olink_frame`` and ``olink_data`` come straight from
+flops before the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - ``sync`` high and low time
+     - at least 40 ns (two ``link_clk`` periods)
+   * - ``sync`` rising edge to the ``link_clk`` edge that launches word 0
+     - 40 ns to 60 ns, 80 ns when the first synchronizer stage resolves late
+   * - Output valid after that edge
+     - within 12 ns into 10 pF
+   * - Output-crossing bound
+     - 40 ns: the publish flop changes at most two ``clk`` periods after the edge counted last in ``TICK_CYCLES``, and the
+       toggle must be taken by the synchronizer no later than ``sync`` (one ``link_clk`` period)
+   * - Fresh output
+     - a ``sync`` that rises at least ``TICK_CYCLES`` times 8.51 ns plus 40 ns after the ``link_clk`` edge that captures
+       word 15 sends that tick's result (644 ns at 71 cycles)
+   * - Older output
+     - a ``sync`` that rises at least 40 ns before ``TICK_CYCLES`` times 8.51 ns after that edge sends the previous result
+
+Every output frame is one whole tick's result, old or new. A start that finds nothing new sends the locked buffer again,
+sets ``STATUS.STALE`` and counts one ``CNT_STALE`` event. A start with a fresh buffer clears ``STATUS.STALE``. A start
+with no buffer published since the last reset of the link domain sends no frame and counts as stale.
+
+Crossings
+~~~~~~~~~
+
+Every synchronizer is a ``sync_2ff`` with two stages. Held data is read only after the synchronized signal that
+qualifies it has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``word_gray[4:0]``
+     - ``link_rx`` to ``tick_seq``
+     - synchronizer per bit, Gray count
+   * - input buffer words, error flags
+     - ``in_buffer`` to the lanes and ``tick_seq``
+     - held data, qualified by the word count
+   * - ``release_gray[1:0]``
+     - ``tick_seq`` to ``link_rx``
+     - synchronizer per bit, Gray count
+   * - ``core_ready``
+     - ``tick_seq`` to ``link_rx``
+     - synchronizer, level
+   * - dropped, short and long event toggles
+     - ``link_rx`` to its ``clk`` side
+     - synchronizer and edge detector, one-cycle pulse on ``clk``
+   * - ``pub_toggle``
+     - ``out_buffer`` to ``link_tx``
+     - synchronizer
+   * - ``pub_index``, output buffer words
+     - ``out_buffer`` to ``link_tx``
+     - held data, qualified by ``pub_toggle``
+   * - ``pub_ack``, ``release_toggle[2:0]``
+     - ``link_tx`` to ``out_buffer``
+     - synchronizer per bit
+   * - stale event toggle, stale level
+     - ``link_tx`` to its ``clk`` side
+     - synchronizer
+   * - ``sync``
+     - pad to ``link_tx``
+     - synchronizer on the free link clock
+   * - ``rst_n``, link reset request
+     - pad and ``rst_ctrl`` to the reset synchronizers
+     - asynchronous assertion, release through ``sync_2ff`` in each domain
+
+The paths from the input buffer flops to the lane input registers and from the output buffer flops to the output
+registers of ``link_tx`` cross clock domains as held data. Their data is stable for at least one ``clk`` period before
+the qualifying count or toggle leaves its synchronizer, so they are constrained by a maximum delay of one ``clk``
+period instead of being timed as paths within a clock.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the south pad and feeds a short free trunk to the root gate cluster (``clock_ctrl``) beside the pad.
+Each root gate is a ``cg_cell`` whose enable comes from a flop beside it. The flops and the synchronizers of the
+crossings form the always-on group. A request at cycle t sets the enable flop at the end of t, so the gate passes its
+first edge at the end of cycle t+1. A pulse into a gated unit is issued only in a cycle in which that unit's
+``*_clk_on`` is high, so no pulse is lost behind a closed gate. The test enable of every gate is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Serves
+     - Request
+   * - lane0, lane1
+     - ``notch_lane`` 0 and 1
+     - ``tick_seq``: during a tick while the lane has an enabled axis and has not finished, while the lane is not idle,
+       and during a clear; MBIST forces it open
+   * - capture
+     - ``spec_capture``
+     - the unit, and ``tick_seq`` while a capture sample or a clear waits; MBIST forces it open
+   * - fft
+     - ``fft_engine``
+     - the unit; MBIST forces it open
+   * - spec
+     - ``power_avg``, ``peak_search``, ``track_assoc``
+     - the units, and ``tick_seq`` during a clear; MBIST forces it open
+   * - mbist
+     - ``mbist_ctrl``
+     - the unit
+   * - regs
+     - ``reg_file``, SPI core side, ``irq_ctrl``
+     - the register file
+   * - outbuf
+     - ``out_buffer`` write side
+     - ``tick_seq`` from the opening of a tick to its publish, and ``out_buffer`` while a release or an allocation waits
+   * - tickseq
+     - ``tick_seq``
+     - a change of the synchronized word count, a frame waiting or in progress, a publish, a capture sample, a clear,
+       or a change of ``mbist_busy``
+
+``link_clk`` enters at the west pad and passes a ``clk_mux`` that selects ``clk`` in test mode. The free link trunk feeds
+the always-on link flops (the frame wake flop, the reset wake flops and the synchronizers of ``sync``, the release
+count, ``core_ready`` and ``pub_toggle``) and one root gate at the west pad. The gated link clock serves the buffers and
+control of ``link_rx``, ``in_buffer`` and ``link_tx``. The link gate is open when any of these holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Keeps the gate open for
+   * - ``ilink_frame`` from the pad
+     - every edge of a frame, the capture of word 0 included: the level is valid 9 ns after the previous edge, so the
+       gate's latch holds it before the capture edge
+   * - ``ilink_frame`` at the previous edge
+     - the edge that sees the frame end
+   * - reset wake
+     - two edges after the release of the link domain reset, so ``link_rx`` samples ``ilink_frame`` low before a frame
+   * - zero fill
+     - the remaining words of a short frame
+   * - synchronized rising edge of ``sync``
+     - the start edge
+   * - new publish
+     - the edge that takes the synchronized ``pub_toggle`` and releases a superseded buffer
+   * - output frame
+     - the 16 words and the edge that takes ``olink_frame`` low
+
+``spi_sclk`` passes a ``clk_mux`` that selects ``clk`` in test mode. Register-level gates of the buffers and counters
+come from their write enables.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source and length
+     - Resets
+     - Release
+   * - ``rst_n``
+     - pad, at least 60 ns (three ``link_clk`` periods); it acts at once without a clock
+     - everything
+     - ``rst_sys_n`` at the second ``clk`` edge after ``rst_n`` rises, ``rst_link_n`` at the second free ``link_clk``
+       edge, ``rst_spi_n`` with ``rst_n``
+   * - Core soft reset
+     - ``CONTROL.CORE_RESET``, 16 ``clk`` cycles from the register file's request
+     - ``rst_core_n`` (lanes, ``tick_seq`` clear state, spectral chain), ``rst_xclk_n`` (the ``clk`` ends of the
+       crossings: ``tick_seq`` tick state, ``out_buffer`` ownership, event synchronizers) and ``rst_link_n`` (the whole
+       link domain)
+     - ``clk`` ends after 16 cycles, link domain two or three ``link_clk`` edges later; then the clear runs
+   * - Link soft reset
+     - ``CONTROL.LINK_RESET``, 16 ``clk`` cycles (6.8 ``link_clk`` cycles)
+     - ``rst_link_n`` and ``rst_xclk_n``
+     - as above, without the clear
+
+The link domain reset is asserted at once by a flop of ``rst_ctrl``. It is released by the link reset synchronizer on
+the free link clock after the soft reset ends, so its length is at least 16 ``clk`` cycles, more than three ``link_clk``
+cycles. Each soft reset resets both ends of every crossing that it touches. The ``clk`` ends are released before the
+link ends, and both ends restart from zero counts and equal toggles, so no false event and no buffer mismatch
+survives. In test mode every synchronized and soft reset is replaced by ``rst_n``.
+
+After ``rst_core_n`` is released, and after MBIST, ``tick_seq`` raises the root gate requests of the lanes, capture and
+spec units, pulses ``clear_start`` when their gates are open and waits for ``clear_done`` of every lane and of the
+capture, power and track units. ``STATUS.CLEARING`` is set meanwhile. ``STATUS.CORE_READY`` rises when all are done,
+and ``link_rx`` takes frames from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a reset of its domain
+     - After the release
+   * - ``ilink_frame``, ``ilink_data``
+     - ignored
+     - A frame high at the first edge is not taken and counts as short. After a link soft reset a frame whose word 0
+       is captured 120 ns or more after the soft reset ends is taken; a frame start at the second edge after the
+       release is dropped, because ``core_ready`` is still crossing. After ``rst_n`` or a core soft reset frames are
+       dropped until ``STATUS.CORE_READY``.
+   * - ``olink_frame``, ``olink_data``
+     - low and zero; a frame being sent is cut
+     - No frame is sent until a tick has been published after the release. ``sync`` edges before that send nothing and
+       count as stale.
+   * - ``sync``
+     - ignored
+     - Only a rising edge after the release starts a frame; a level that is already high is no edge.
+   * - Event outputs to the counters
+     - none
+     - none from the reset itself
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Frame start while the core clears after a reset or MBIST, or while MBIST runs
+     - dropped, ``CNT_DROPPED``
+   * - Frame start with both input buffers held (frames closer than the minimum tick period)
+     - dropped, ``CNT_DROPPED``; the frames already held are processed in order
+   * - Frame start during the zero fill of a short frame
+     - dropped, ``CNT_DROPPED``
+   * - Frame cut by a reset of the link domain
+     - its words are discarded with the word count; if it is still high after the release it counts as short
+   * - Short frame
+     - zero-filled, ``CNT_SHORT``, tick run but not published; the next ``sync`` repeats the previous result
+   * - Long frame
+     - first 16 words taken, ``CNT_LONG`` once
+   * - ``sync`` during an output frame
+     - ignored; the frame in progress completes
+   * - ``sync`` in the window in which a buffer is being published
+     - either the older or the newer result is sent whole, depending on whether the synchronized ``pub_toggle`` has
+       reached ``link_tx`` by the start edge (bounds in the output table)
+   * - Publish while the newest buffer has not been sent
+     - the older buffer is released at once and never sent
+   * - Two ticks ending close together
+     - the second publish waits until ``pub_ack`` has echoed the first
+   * - Core soft reset during a tick
+     - the tick is abandoned and nothing is published; lanes are reset; the output link is reset with the link domain
+   * - Link soft reset during a tick
+     - the tick is abandoned and nothing is published; the lanes finish their burst on the words present, and the next
+       tick opens once they are idle
+   * - Core and link soft reset together
+     - as a core soft reset
