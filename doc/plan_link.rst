@@ -1,5 +1,5 @@
 Links, ticks, clocks and resets
-------------------------------
+-------------------------------
 
 An input frame carries one 16-bit sample per axis. ``link_rx`` writes it into one of two 16-word input buffers
 (``in_buffer``) at the ``link_clk`` edges that capture the words, and passes a Gray-coded word count into ``clk``.
