@@ -1,20 +1,32 @@
 """Write the testbench's stimulus and expected files into tests/cases/ (bench_*.hex) from the chip model.
 
 Each case is three files read by $readmemh:
-  bench_NAME_cfg.hex  48-bit lines {kind, address, data}: kind 1 writes a register before the first frame,
-                      kind 2 gives the tick count in data, kind 0 ends the list
+  bench_NAME_cfg.hex  64-bit lines {kind, tick, address, data}, each field 16 bits:
+                        kind 1  write a register before the first frame
+                        kind 2  the case has `data` ticks
+                        kind 3  write a register while tick `tick` runs (it takes effect from the next tick)
+                        kind 4  POWER + address must read data after the first spectral frame
+                        kind 5  TRACK + address must read data after the first spectral frame
+                        kind 6  the seed of the first spectral frame reaches the lane before one of the `data`
+                                ticks from `tick` on (bench_NAME_hyp.hex holds axis 0's outputs for each)
+                        kind 0  end of the list
   bench_NAME_in.hex   one 256-bit line per tick, the 16 input words with word 15 leftmost
   bench_NAME_out.hex  the expected output frame of each tick in the same layout
+  bench_NAME_hyp.hex  (spectral case only) 16-bit words, for each candidate tick of the seed the outputs of axis 0
+                      from the end of the first frame to the last tick
 """
 
 import argparse
+import copy
 import math
 import os
 import random
 import sys
 
 import chip
+import fft
 import lane
+import power
 
 REG_AXIS_ENABLE = 0x005
 REG_ADAPT_ENABLE = 0x006
@@ -26,6 +38,17 @@ REG_SEED_CMD = 0x062
 KIND_END = 0
 KIND_WRITE = 1
 KIND_TICKS = 2
+KIND_WRITE_AT = 3
+KIND_POWER = 4
+KIND_TRACK = 5
+KIND_SEED_WINDOW = 6
+
+REG_CONTROL = 0x001
+REG_SPEC_CFG = 0x020
+REG_PEAK_THRESHOLD = 0x021
+REG_TRACK_CFG = 0x022
+CONTROL_SPEC_RUN = 1 << 2
+CONTROL_TRACK_SEED_EN = 1 << 3
 
 SAMPLE_RATE = 100_000
 BIN_HZ = SAMPLE_RATE / 1024
@@ -47,26 +70,36 @@ class Case:
     def __init__(self, name, purpose):
         self.name = name
         self.purpose = purpose
-        self.writes = []
+        self.lines = []
         self.inputs = []
         self.outputs = []
+        self.hypotheses = []
+
+    def entry(self, kind, tick, address, data):
+        self.lines.append((kind, tick, address, data & 0xFFFF))
 
     def write(self, address, data):
-        self.writes.append((address, data & 0xFFFF))
+        self.entry(KIND_WRITE, 0, address, data)
 
     def save(self, directory):
         base = os.path.join(directory, f"bench_{self.name}")
         lines = header(base + "_cfg.hex", self.purpose)
-        for address, data in self.writes:
-            lines.append(f"{KIND_WRITE:04x}{address:04x}{data:04x}")
-        lines.append(f"{KIND_TICKS:04x}0000{len(self.inputs):04x}")
-        lines.append(f"{KIND_END:04x}00000000")
+        for kind, tick, address, data in self.lines:
+            lines.append(f"{kind:04x}{tick:04x}{address:04x}{data:04x}")
+        lines.append(f"{KIND_TICKS:04x}00000000{len(self.inputs):04x}")
+        lines.append(f"{KIND_END:04x}000000000000")
         with open(base + "_cfg.hex", "w", encoding="ascii") as handle:
             handle.write("\n".join(lines) + "\n")
         for suffix, frames in (("_in.hex", self.inputs), ("_out.hex", self.outputs)):
             lines = header(base + suffix, self.purpose)
             lines.extend(frame_line(words) for words in frames)
             with open(base + suffix, "w", encoding="ascii") as handle:
+                handle.write("\n".join(lines) + "\n")
+        if self.hypotheses:
+            lines = header(base + "_hyp.hex", self.purpose)
+            for outputs in self.hypotheses:
+                lines.extend(f"{value & 0xFFFF:04x}" for value in outputs)
+            with open(base + "_hyp.hex", "w", encoding="ascii") as handle:
                 handle.write("\n".join(lines) + "\n")
 
 
@@ -129,6 +162,138 @@ def workload_case(name, purpose, axes, ticks, seed):
     return case
 
 
+def conflict_case(ticks, seed):
+    """SPI writes of lane settings while ticks run: each takes effect at the tick after the one it meets."""
+    rng = random.Random(seed)
+    case = Case("spi", "lane settings written during ticks, axes 0 to 7 with two seeded sections each")
+    model = chip.Chip()
+    config = chip.Config(axis_enable=0x00FF, adapt_enable=0x00FF)
+    for axis in range(chip.AXES):
+        config.k1[axis] = 0x50 + axis
+        config.step_shift[axis] = 3
+        case.write(REG_AXIS_CFG + axis, (3 << 8) | config.k1[axis])
+    seed_writes(case, model, range(8), [1, 4], lambda section: SECTION_BINS[section])
+    case.write(REG_ADAPT_ENABLE, config.adapt_enable)
+    case.write(REG_AXIS_ENABLE, config.axis_enable)
+
+    # tick -> (register, value, new configuration from the next tick on)
+    changes = {}
+    changed = copy.deepcopy(config)
+    changed.axis_enable = 0x00F0
+    changes[6] = (REG_AXIS_ENABLE, changed.axis_enable, copy.deepcopy(changed))
+    changed.adapt_enable = 0x0000
+    changes[11] = (REG_ADAPT_ENABLE, changed.adapt_enable, copy.deepcopy(changed))
+    changed.k1[5] = 0x23
+    changed.step_shift[5] = 6
+    changes[16] = (REG_AXIS_CFG + 5, (6 << 8) | 0x23, copy.deepcopy(changed))
+    changed.axis_enable = 0x00FF
+    changed.adapt_enable = 0x00FF
+    changes[21] = (REG_AXIS_ENABLE, changed.axis_enable, copy.deepcopy(changed))
+    changes[26] = (REG_ADAPT_ENABLE, changed.adapt_enable, copy.deepcopy(changed))
+
+    signals = []
+    for axis in range(chip.AXES):
+        bins = [SECTION_BINS[1] * (1.0 + 0.03 * axis), SECTION_BINS[4]]
+        signals.append(axis_signal(rng, axis, ticks, bins, amplitude=12000, noise=400))
+    current = config
+    for n in range(ticks):
+        words = [signals[axis][n] & 0xFFFF for axis in range(chip.AXES)]
+        case.inputs.append(words)
+        case.outputs.append(model.tick(words, current))
+        if n in changes:
+            address, value, current = changes[n]
+            case.entry(KIND_WRITE_AT, n, address, value)
+    return case
+
+
+def spectral_case(seed, after_ticks=420, window=72):
+    """A tone between bins on axis 0: the first frame's peak seeds a notch, which then removes the tone."""
+    rng = random.Random(seed)
+    case = Case("spectral", "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks")
+    frame = 1024
+    ticks = frame + after_ticks
+    tone_bin = 20.3
+    amplitude = 2000
+    model = chip.Chip()
+    config = chip.Config(axis_enable=0x0001, adapt_enable=0x0001)
+    config.k1[0] = 0x94
+    config.step_shift[0] = 2
+    case.write(REG_AXIS_CFG, (config.step_shift[0] << 8) | config.k1[0])
+
+    signals = []
+    phase = rng.uniform(0, 2 * math.pi)
+    signals.append([max(-32768, min(32767, int(round(amplitude * math.sin(2 * math.pi * tone_bin * n / frame + phase)
+                                                       + rng.gauss(0, 30))))) for n in range(ticks)])
+    for axis in range(1, chip.AXES):
+        signals.append([rng.randrange(-20000, 20000) for _ in range(ticks)])
+    inputs = [[signals[axis][n] & 0xFFFF for axis in range(chip.AXES)] for n in range(ticks)]
+
+    # the first frame through the spectral models, with a threshold between the tone and everything else
+    spectral = chip.SpectralPath()
+    levels_model = power.PowerBuffers()
+    result = fft.fft_frame(signals[0][:frame])
+    levels_model.update_frame(0, result.re, result.im, result.exponent, 1)
+    levels = [levels_model.value(0, k) for k in range(power.BINS)]
+    tone_index = round(tone_bin)
+    others = [levels[k] for k in range(2, 127) if abs(k - tone_index) > 0 and levels[k] > levels[k - 1]
+              and levels[k] >= levels[k + 1]]
+    threshold = (levels[tone_index] + max(others)) // 2
+    match_window = 0x10
+    retire_frames = 4
+    spectral.configure(1, threshold, match_window, retire_frames, 1)
+    report = spectral.frame(0, signals[0][:frame])
+    if len(report.peaks) != 1 or len(report.requests) != 1 or report.requests[0].retire:
+        raise RuntimeError(f"spectral case: expected one peak and one seed, got {report.peaks} {report.requests}")
+
+    case.write(REG_SPEC_CFG, 1)
+    case.write(REG_PEAK_THRESHOLD, threshold)
+    case.write(REG_TRACK_CFG, (retire_frames << 8) | match_window)
+    case.write(REG_ADAPT_ENABLE, config.adapt_enable)
+    case.write(REG_AXIS_ENABLE, config.axis_enable)
+    case.write(REG_CONTROL, CONTROL_SPEC_RUN | CONTROL_TRACK_SEED_EN)
+    for k in sorted(set(range(tone_index - 3, tone_index + 4)) | {2, 50, 127}):
+        case.entry(KIND_POWER, 0, k, spectral.power_read(0, k))
+    for word in range(3):
+        case.entry(KIND_TRACK, 0, word, spectral.track_read(word))
+
+    # lanes up to the end of the frame, then one copy of the lanes for each tick at which the seed may arrive
+    for n in range(frame):
+        case.inputs.append(inputs[n])
+        case.outputs.append(model.tick(inputs[n], config))
+    for n in range(frame, ticks):
+        case.inputs.append(inputs[n])
+        case.outputs.append(list(inputs[n]))
+    for arrival in range(frame, frame + window):
+        trial = copy.deepcopy(model)
+        outputs = []
+        for n in range(frame, ticks):
+            if n == arrival:
+                trial.apply_requests(report.requests)
+            outputs.append(trial.tick(inputs[n], config)[0])
+        case.hypotheses.append(outputs)
+    case.entry(KIND_SEED_WINDOW, frame, 0, window)
+
+    # the notch must remove the tone in the model as in the chip
+    last = case.hypotheses[30][-128:]
+    tone_in = tone_amplitude([to_signed16(inputs[n][0]) for n in range(ticks - 128, ticks)], tone_bin)
+    tone_out = tone_amplitude([to_signed16(value) for value in last], tone_bin)
+    print(f"bench_spectral: threshold {threshold}, seed {report.requests[0]}, tone {tone_in:.0f} in, "
+          f"{tone_out:.1f} out")
+    return case
+
+
+def to_signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def tone_amplitude(samples, position):
+    """Amplitude of the component at a fractional bin over the given samples (sample n at tick n)."""
+    real = sum(value * math.cos(2 * math.pi * position * n / 1024) for n, value in enumerate(samples))
+    imaginary = sum(value * math.sin(2 * math.pi * position * n / 1024) for n, value in enumerate(samples))
+    return 2.0 * math.hypot(real, imaginary) / len(samples)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -140,10 +305,12 @@ def main():
         workload_case("full", "full load, 16 axes with eight adapting sections each", range(16), 1035, 11),
         workload_case("partial", "partial load, axes 0, 5, 10 and 15 with eight adapting sections each",
                       [0, 5, 10, 15], 40, 12),
+        conflict_case(32, 13),
+        spectral_case(14),
     ]
     for case in cases:
         case.save(directory)
-        print(f"bench_{case.name}: {len(case.inputs)} ticks, {len(case.writes)} register writes")
+        print(f"bench_{case.name}: {len(case.inputs)} ticks, {len(case.lines)} configuration lines")
     return 0
 
 

@@ -28,8 +28,16 @@
   bit frame_checks_on = 1'b1;
   int frames_unchecked = 0;
 
+  // words compared by the scoreboard, and the frame that matched each result
+  logic [255:0] compare_mask = '1;
+  logic [255:0] sent_words[int];
+
   // forked senders and syncs still running
   int processes_running = 0;
+
+  // start of the latest run_ticks, for writes scheduled against its ticks
+  realtime run_start_time;
+  event run_started;
 
   // stimulus queues: words to send and the result they must give
   logic [255:0] stim_in[$];
@@ -165,7 +173,7 @@
       end
       found = -2;
       for (int j = newest; j >= low; j--) begin
-        if (result_words[j] === words) begin
+        if ((result_words[j] & compare_mask) === (words & compare_mask)) begin
           found = j;
           break;
         end
@@ -181,6 +189,9 @@
         end
       end else begin
         check(1'b1, "output frame matches");
+        if (found >= 0) begin
+          sent_words[found] = words;
+        end
         if (found == last_sent) begin
           repeats_seen++;
         end else begin
@@ -253,6 +264,8 @@
     logic [255:0] result;
     realtime tick_start;
     link_align();
+    run_start_time = $realtime;
+    -> run_started;
     for (int n = 0; n < count; n++) begin
       tick_start = $realtime;
       next_stimulus(words, result);

@@ -53,6 +53,36 @@
     power_up("spi");
     u_spi.csn_high_ns = SPI_CSN_HIGH_MIN_NS;
 
+    // reset values, reserved bits, write-only and unlisted addresses
+    reg_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "spi: CONTROL after reset");
+    reg_expect(REG_IRQ_ENABLE, 16'h0000, 16'hFFFF, "spi: IRQ_ENABLE after reset");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'hFFBF, "spi: IRQ_STATUS after reset");
+    reg_expect(REG_AXIS_ENABLE, 16'h0000, 16'hFFFF, "spi: AXIS_ENABLE after reset");
+    reg_expect(REG_ADAPT_ENABLE, 16'h0000, 16'hFFFF, "spi: ADAPT_ENABLE after reset");
+    reg_expect(REG_AXIS_CFG + 15'd7, 16'h0000, 16'hFFFF, "spi: AXIS_CFG[7] after reset");
+    reg_expect(REG_SPEC_CFG, 16'h0003, 16'hFFFF, "spi: SPEC_CFG after reset");
+    reg_expect(REG_PEAK_THRESHOLD, 16'h0100, 16'hFFFF, "spi: PEAK_THRESHOLD after reset");
+    reg_expect(REG_TRACK_CFG, 16'h0410, 16'hFFFF, "spi: TRACK_CFG after reset");
+    reg_expect(REG_TICK_CYCLES_MAX, 16'h0000, 16'hFFFF, "spi: TICK_CYCLES_MAX after reset");
+    reg_expect(REG_CNT_TICKS, 16'h0000, 16'hFFFF, "spi: CNT_TICKS after reset");
+    reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, "spi: MBIST_RESULT after reset");
+    reg_expect(REG_SEED_K0_HI, 16'h0000, 16'hFFFF, "spi: SEED_K0_HI after reset");
+    reg_write(REG_AXIS_CFG + 15'd3, 16'hFFFF);
+    reg_expect(REG_AXIS_CFG + 15'd3, 16'h0FFF, 16'hFFFF, "spi: AXIS_CFG reserved bits");
+    reg_write(REG_AXIS_CFG + 15'd3, 16'h0000);
+    reg_write(REG_SPEC_CFG, 16'hFFFF);
+    reg_expect(REG_SPEC_CFG, 16'h000F, 16'hFFFF, "spi: SPEC_CFG reserved bits");
+    reg_write(REG_SPEC_CFG, 16'h0003);
+    reg_write(REG_SEED_K0_HI, 16'hFFFF);
+    reg_expect(REG_SEED_K0_HI, 16'h00FF, 16'hFFFF, "spi: SEED_K0_HI reserved bits");
+    reg_write(REG_SEED_K0_HI, 16'h0000);
+    reg_expect(REG_SEED_CMD, 16'h0000, 16'hFFFF, "spi: SEED_CMD reads 0");
+    reg_expect(REG_MBIST_CONTROL, 16'h0000, 16'hFFFF, "spi: MBIST_CONTROL reads 0");
+    reg_write(15'h0007, 16'hFFFF);
+    reg_expect(15'h0007, 16'h0000, 16'hFFFF, "spi: unlisted address 0x007");
+    reg_expect(15'h07FF, 16'h0000, 16'hFFFF, "spi: unlisted address 0x7FF");
+    reg_expect(REG_TRACK + 15'd3, 16'h0000, 16'hFFFF, "spi: fourth slice of a track word");
+
     // back-to-back writes, then reads, at the minimum csn high time
     for (int i = 0; i < 16; i++) begin
       values[i] = 16'($urandom) & 16'h0FFF;
@@ -106,4 +136,14 @@
     reg_read(REG_TICK_CYCLES_MAX, data);
     check(data > 0 && data <= TICK_CYCLES_LIMIT, $sformatf("spi: TICK_CYCLES_MAX %0d after clear", data));
     counters_expect("spi", 24, 0, 0, 0);
+
+    // lane settings written while the lanes run a tick take effect from the next tick, checked against the model
+    load_case("spi");
+    fork
+      run_ticks(case_ticks, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      scheduled_writes(MIN_TICK_PERIOD_NS);
+    join
+    drain_frames();
+    check(fresh_seen == 24 + case_ticks, $sformatf("spi: %0d fresh frames of %0d", fresh_seen, 24 + case_ticks));
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h00BE, "spi: no link, stale or late-read event");
   endtask

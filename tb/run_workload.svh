@@ -1,26 +1,71 @@
-  // model-generated cases: register writes, input frames and expected output frames
-  logic [47:0] case_cfg[0:1023];
+  // model-generated cases: configuration lines, input frames and expected output frames
+  logic [63:0] case_cfg[0:1023];
   logic [255:0] case_in[0:2047];
   logic [255:0] case_out[0:2047];
   int case_ticks;
+
+  // lines of a case that the runs act on later
+  int scheduled_tick[$];
+  logic [14:0] scheduled_address[$];
+  logic [15:0] scheduled_data[$];
+  logic [14:0] expected_power_address[$];
+  logic [15:0] expected_power_value[$];
+  logic [14:0] expected_track_address[$];
+  logic [15:0] expected_track_value[$];
+  int seed_window_first;
+  int seed_window_count;
 
   // read bench_NAME_*.hex, write its registers, and queue its frames
   task automatic load_case(input string name);
     int line;
     bit ended;
+    logic [15:0] kind;
+    logic [15:0] tick;
+    logic [14:0] address;
+    logic [15:0] data;
     for (int i = 0; i < 1024; i++) begin
       case_cfg[i] = '1;
     end
     case_ticks = -1;
+    seed_window_first = -1;
+    seed_window_count = 0;
+    scheduled_tick.delete();
+    scheduled_address.delete();
+    scheduled_data.delete();
+    expected_power_address.delete();
+    expected_power_value.delete();
+    expected_track_address.delete();
+    expected_track_value.delete();
     ended = 1'b0;
     $readmemh({"tests/cases/bench_", name, "_cfg.hex"}, case_cfg);
     $readmemh({"tests/cases/bench_", name, "_in.hex"}, case_in);
     $readmemh({"tests/cases/bench_", name, "_out.hex"}, case_out);
     line = 0;
     while (!ended && line < 1024) begin
-      case (case_cfg[line][47:32])
-        16'd1: reg_write(case_cfg[line][30:16], case_cfg[line][15:0]);
-        16'd2: case_ticks = int'(case_cfg[line][15:0]);
+      kind = case_cfg[line][63:48];
+      tick = case_cfg[line][47:32];
+      address = case_cfg[line][30:16];
+      data = case_cfg[line][15:0];
+      case (kind)
+        16'd1: reg_write(address, data);
+        16'd2: case_ticks = int'(data);
+        16'd3: begin
+          scheduled_tick.push_back(int'(tick));
+          scheduled_address.push_back(address);
+          scheduled_data.push_back(data);
+        end
+        16'd4: begin
+          expected_power_address.push_back(address);
+          expected_power_value.push_back(data);
+        end
+        16'd5: begin
+          expected_track_address.push_back(address);
+          expected_track_value.push_back(data);
+        end
+        16'd6: begin
+          seed_window_first = int'(tick);
+          seed_window_count = int'(data);
+        end
         16'd0: ended = 1'b1;
         default: begin
           check(1'b0, $sformatf("case %s: configuration line %0d unreadable", name, line));
@@ -36,6 +81,16 @@
       check(!$isunknown(case_in[n]) && !$isunknown(case_out[n]), $sformatf("case %s: frame %0d missing", name, n));
       stim_in.push_back(case_in[n]);
       stim_out.push_back(case_out[n]);
+    end
+  endtask
+
+  // the scheduled writes of a case, each with its request edge 200 ns after word 15 of its tick, while the
+  // lanes run that tick
+  task automatic scheduled_writes(input real period_ns);
+    @(run_started);
+    for (int i = 0; i < scheduled_tick.size(); i++) begin
+      reg_write_at(run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns() + 200.0,
+                   scheduled_address[i], scheduled_data[i]);
     end
   endtask
 

@@ -136,7 +136,8 @@ module tracks_tb;
   // no control output unknown once reset has acted
   always @(posedge clk) begin
     if (rst_n) begin
-      if ($isunknown({peak_valid, peaks_done, peak_ready, peak_idle, peak_clk_req, seed_valid, seed_cmd_ack, track_event,
+      if ($isunknown({peak_valid, peaks_done, peak_ready, peak_idle, peak_clk_req, seed_valid, seed_cmd_ack,
+                      track_event,
                       cos_rd_req, trk_rd_ack, clear_done, track_idle, track_clk_req})) begin
         $error("control output unknown");
         errors++;
@@ -185,7 +186,8 @@ module tracks_tb;
       if (seed_valid != '0) begin
         int lane;
         if (cos_acks != 0) begin
-          expect_word(int'(($realtime - last_cos_ack) / 8.51), 33, "cycles from the second table acknowledge to the seed request");
+          expect_word(int'(($realtime - last_cos_ack) / 8.51), 33,
+                      "cycles from the second table acknowledge to the seed request");
           cos_acks = 0;
         end
         lane = (seed_valid == 2'b10) ? 1 : 0;
@@ -270,7 +272,8 @@ module tracks_tb;
     for (int address = 0; address < 512; address++) begin
       if (address % 4 != 3) begin
         table_read(9'(address), data);
-        expect_word({16'd0, data}, expected[ep], $sformatf("%s table word %0d slice %0d", what, address / 4, address % 4));
+        expect_word({16'd0, data}, expected[ep],
+                    $sformatf("%s table word %0d slice %0d", what, address / 4, address % 4));
         ep++;
       end
     end
