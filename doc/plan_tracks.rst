@@ -26,7 +26,8 @@ a peak candidate when all of the following hold, with a, b and c the levels of b
    * - 2 <= k <= 126
      - bin 0 is the DC offset, bin 1 would seed a notch near 0 Hz, and bin 127 has no upper neighbour
    * - b > a and b >= c
-     - the divisor of the interpolation is then never zero, and a flat top of two bins is reported once, at its lower bin
+     - the divisor of the interpolation is then never zero, and a flat top of two bins is reported once, at its lower
+       bin
    * - b > ``PEAK_THRESHOLD``
      - strict, so a threshold equal to the level rejects the bin
 
@@ -48,9 +49,9 @@ Each kept peak is interpolated by the parabola through a, b and c. The vertex li
 
    d = (a - c) / (2 (a - 2b + c)) = (c - a) / (2 (2b - a - c))
 
-Under b > a and b >= c, the divisor 2 (2b - a - c) is positive and |c - a| <= 2b - a - c, so d lies in (-0.5, +0.5]
-and the offset needs no clamp. A restoring divider forms nine quotient bits of |c - a| / (2 (2b - a - c)), one a cycle. The
-quotient is rounded half away from zero to eight fraction bits and given the sign of c - a.
+Under b > a and b >= c, the divisor 2 (2b - a - c) is positive and ``|c - a| <= 2b - a - c``, so d lies in (-0.5, +0.5]
+and the offset needs no clamp. A restoring divider forms nine quotient bits of ``|c - a| / (2 (2b - a - c))``, one a
+cycle. The quotient is rounded half away from zero to eight fraction bits and given the sign of c - a.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ manual, miss and hits, w = 2 holds valid and position. An empty track reads as z
 Matching
 ^^^^^^^^
 
-For each peak the unit reads the eight tracks of the peak's axis and computes the distance |m - position| of every
+For each peak the unit reads the eight tracks of the peak's axis and computes the distance ``|m - position|`` of every
 valid track that is not manual. A track is within the window if its distance is at most ``MATCH_WINDOW``, an unsigned
 Q4.4 number of bins (0 to 15.94; the reset value 0x10 is one bin). A track that a peak of the same frame already matched
 or seeded is taken.
@@ -299,9 +300,9 @@ test ports ``bist_req``, ``bist_sel`` and ``bist_fail`` (macro 10). All are in t
      - out
      - no job and no read in hand; request for the root gate
 
-``peak_clk_req`` is high while ``peak_search`` holds a frame. ``track_clk_req`` is high while the unit works and whenever
-``trk_rd_req`` or ``seed_cmd_req`` is high. ``clear_start`` must arrive while the root gate is open. The macro's
-enables are high only in the cycles of its accesses, and the read data is registered at the macro's pins.
+``peak_clk_req`` is high while ``peak_search`` holds a frame. ``track_clk_req`` is high while the unit works and
+whenever ``trk_rd_req`` or ``seed_cmd_req`` is high. ``clear_start`` must arrive while the root gate is open. The
+macro's enables are high only in the cycles of its accesses, and the read data is registered at the macro's pins.
 
 Verification
 ~~~~~~~~~~~~
@@ -317,12 +318,14 @@ the check to fail.
 The unit testbench (``tracks_tb`` in the unit bench directory, vectors from ``tracks_vectors.py``) connects both units
 and the table macro's model, serves the cosine port and the lanes with random delays, and reads the table at random
 times. It runs 17 frames on six axes (tones through the FFT and power models, fourteen candidates with several equal
-levels, the band edges, a flat top and a plateau, ties of distance, a peak beside a taken track, retiring, ``RETIRE_FRAMES`` = 0,
-``TRACK_SEED_EN`` off) and two ``SEED_CMD``, then a clear. It compares every peak, every lane request and, after every
-frame and command, all 384 ``TRACK`` words with the models. It checks the four-cycle read latency on every read, the
-33 cycles from the second table read to each seed request, the 129 cycles of the clear, and that no control output is
-unknown after reset. It passes with one and two lanes in Verilator and in the four-state
-simulator.
+levels, the band edges, a flat top and a plateau, ties of distance, a peak beside a taken track, retiring,
+``RETIRE_FRAMES`` = 0, ``TRACK_SEED_EN`` off) and two ``SEED_CMD``, then a clear. It compares every peak and every
+lane request with the models, and after every frame and command all 384 ``TRACK`` words. It checks the four-cycle read
+latency on every read, the 33 cycles from the second table read to each seed request, the 129 cycles of the clear, and
+that no control output is unknown after reset. It passes with one and two lanes in Verilator and in the four-state
+simulator. With one expected table word changed it fails on that word, and each of fourteen single changes made by
+hand to the RTL (the peak rule and threshold, tie rules, rounding, the clamp, the window and taken-track rules, the
+retire count, the ranking, the read arbitration) makes it fail.
 
 Limits
 ~~~~~~

@@ -45,7 +45,7 @@ module k0_seed (
   logic [22:0]                   sine_scaled;
   logic [25:0]                   twice_square;
 
-  // table position 256 - m/2 with nine fraction bits, m clamped to bins 2 and 126
+  // table position 256 - m/2
   always_comb begin
     if (position < POSITION_MIN) begin
       clamped = POSITION_MIN;
@@ -91,7 +91,7 @@ module k0_seed (
 
   assign slope = low_q - multiplicand_q;
 
-  // shift-and-add multiplier, one multiplier bit a cycle, the multiplier held in the low half
+  // shift-and-add multiplier
   assign multiply_start = (state_q == LOAD) | (state_q == SUM);
   assign multiply_busy = steps_left_q != 4'd0;
   assign partial = {1'b0, product_q[2*OPERAND_BITS-1:OPERAND_BITS]} + (product_q[0] ? {1'b0, multiplicand_q} : '0);
@@ -123,10 +123,10 @@ module k0_seed (
     end
   end
 
-  // interpolated sine, rounded to the table's precision
+  // interpolated sine
   assign sine_scaled = {low_q, 9'd0} - product_q[22:0] + 23'd256;
 
-  // k0 = 2 s^2 - 1 in Q1.23
+  // k0 = 2 s^2 - 1
   assign twice_square = 26'((product_q + 28'd32) >> 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,7 +191,7 @@ module k0_seed (
     end
   end
 
-  // the narrowed operands hold for the clamped range of m
+  // operand ranges
   always_ff @(posedge clk) begin
     if ((state_q == READ_LOW) & cos_rd_ack) begin
       assert (cos_rd_data < 16'd16384)

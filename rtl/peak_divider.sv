@@ -21,7 +21,7 @@ module peak_divider #(
   logic [DENOMINATOR_BITS:0]   difference;
   logic                        fits;
 
-  // one quotient bit a cycle, restoring; the numerator must be below the denominator
+  // restoring division, valid for a numerator below the denominator
   assign shifted = {remainder_q, 1'b0};
   assign difference = shifted - {1'b0, divisor_q};
   assign fits = ~difference[DENOMINATOR_BITS];

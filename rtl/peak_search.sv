@@ -74,7 +74,7 @@ module peak_search (
   logic [QUOTIENT_BITS-1:0] quotient;
   logic [8:0]               rounded;
 
-  // stream intake: a frame starts at bin 0, so a stream met while busy is skipped to its end
+  // a frame starts at bin 0, so a stream met while busy is skipped to its end
   assign accept = pow_valid & ((state_q == COLLECT) | ((state_q == IDLE) & (pow_bin == 7'd0)));
 
   always_ff @(posedge clk) begin
@@ -94,13 +94,17 @@ module peak_search (
     end
   end
 
-  // local maximum of the middle bin, bins 2 to 126
-  assign detect = shifted_q & (bin_q >= 7'd3) & (middle_q > oldest_q) & (middle_q >= newest_q) & (middle_q > peak_threshold);
+  // local maximum in bins 2 to 126
+  assign detect = shifted_q
+                & (bin_q >= 7'd3)
+                & (middle_q > oldest_q)
+                & (middle_q >= newest_q)
+                & (middle_q > peak_threshold);
   assign insert = detect & ((state_q == COLLECT) | (state_q == DRAIN));
   assign pop = (state_q == OFFER) & peak_ready;
   assign finish_frame = (state_q == FINISH) & peak_ready;
 
-  // list of the largest eight: data stays in its slot, a rank orders it (0 largest, ties in bin order)
+  // the largest eight stay in their slots and a rank orders them, ties in bin order
   always_comb begin
     new_rank = '0;
     for (int n = 0; n < ENTRIES; n++) begin
@@ -149,7 +153,7 @@ module peak_search (
     end
   endgenerate
 
-  // head of the list: the entry of the rank being handed over
+  // head of the list
   always_comb begin
     head_bin = '0;
     head_a = '0;
@@ -175,7 +179,7 @@ module peak_search (
     end
   end
 
-  // divider operands: |c - a| over 2 (2b - a - c), never zero under b > a, b >= c
+  // divider operands
   assign head_falls = head_c < head_a;
   assign magnitude = head_falls ? head_a - head_c : head_c - head_a;
   assign curvature = {({1'b0, head_b} << 1) - {1'b0, head_a} - {1'b0, head_c}, 1'b0};

@@ -130,7 +130,7 @@ module track_assoc #(
   logic [1:0]  spi_slice_q;
   logic [6:0]  clear_count_q;
 
-  // jobs are taken between jobs only: clear, then SEED_CMD, then the waiting peak or frame end
+  // a job is taken only between jobs: clear first, then SEED_CMD, then the waiting peak or frame end
   assign take_command = (state_q == IDLE) & ~clear_start & seed_cmd_req;
   assign peak_ready = (state_q == IDLE) & ~clear_start & ~seed_cmd_req;
   assign take_peak = peak_ready & peak_valid;
@@ -201,7 +201,7 @@ module track_assoc #(
     end
   end
 
-  // word to write: match, seed, miss, retire, command, clear
+  // word to write
   always_ff @(posedge clk) begin
     if (clear_start) begin
       write_word_q <= '0;
@@ -247,7 +247,7 @@ module track_assoc #(
     .cos_rd_data (cos_rd_data)
   );
 
-  // lane requests: lane = axis div 8 with two lanes, slot = axis mod 8
+  // lane and slot of an axis
   assign request_axis = (state_q == IDLE) ? seed_cmd_axis : axis_q;
 
   generate
@@ -260,7 +260,9 @@ module track_assoc #(
     end
   endgenerate
 
-  assign load_request = take_command | ((state_q == SEED) & seed_done) | ((state_q == EVALUATE) & (job_q == JOB_FRAME) & automatic_track & ~taken_here & retire_now);
+  assign load_request = take_command
+                      | ((state_q == SEED) & seed_done)
+                      | ((state_q == EVALUATE) & (job_q == JOB_FRAME) & automatic_track & ~taken_here & retire_now);
   assign lane_ack = |(seed_ack & seed_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -310,7 +312,7 @@ module track_assoc #(
     end
   end
 
-  // table port: an SPI read takes it ahead of the unit, for one cycle
+  // an SPI read takes the table port ahead of the unit, for one cycle
   assign unit_read = state_q == READ;
   assign unit_write = (state_q == WRITE) | (state_q == CLEAR);
   assign unit_access = unit_read | unit_write;
@@ -347,7 +349,7 @@ module track_assoc #(
     .bist_fail (bist_fail)
   );
 
-  // SPI read return: four cycles from request to acknowledge
+  // spi read return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_busy_q <= 1'b0;
