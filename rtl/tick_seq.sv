@@ -45,7 +45,6 @@ module tick_seq #(
     input  logic                           mbist_busy,
     output logic                           core_ready,
     output logic                           clearing,
-    output logic                           tick_idle,
     output logic                           tick_done,
     output logic [15:0]                    tick_cycles_last,
     output logic                           tickseq_clk_req
@@ -320,7 +319,6 @@ module tick_seq #(
     assign tick_boundary = open_now;
     assign cap_valid = cap_pending_q & capture_clk_on;
     assign publish = publish_q;
-    assign tick_idle = ~open_q & ~wake_q;
 
     // clock requests
     always_comb begin
