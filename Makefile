@@ -89,7 +89,7 @@ $(FLOW)/1_floorplan.odb: $(FLOW)/avs_chip.v $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
 	FLOW_NETLIST=$< FLOW_OUT=$(FLOW) $(LAYOUT) flow/floorplan.tcl > $(FLOW)/logs/1_floorplan.log 2>&1 \
 	    || { tail -20 $(FLOW)/logs/1_floorplan.log; exit 1; }
-	grep -E "^(die|core|keep-out|cells|utilization|band) " $(FLOW)/logs/1_floorplan.log
+	grep -E "^(sizing|die|core|keep-out|cells|utilization|band) " $(FLOW)/logs/1_floorplan.log
 
 $(FLOW)/2_scan.odb: $(FLOW)/1_floorplan.odb $(FLOW)/stamps/scan
 	FLOW_IN=$< FLOW_OUT=$(FLOW) $(LAYOUT) flow/scan_swap.tcl > $(FLOW)/logs/2_scan.log 2>&1 \

@@ -6,15 +6,64 @@ link_design avs_chip
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# sizes from the netlist
+# Utilization as the specification counts it: cells and macros over the core less the keep-out, 52%. Cells count at
+# their size after the scan swap, and 15% more for the clock tree and repair.
+set utilization 0.52
+set repair_allowance 0.15
+set keepout_side 300.0
+set cells [expr {[cell_area_after_scan *] * (1.0 + $repair_allowance)}]
+set macros 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macros [expr {$macros + [master_area [$inst getMaster]]}]
+    }
+}
+set core_for_cells [expr {sqrt(($cells + $macros) / $utilization + $keepout_side * $keepout_side)}]
+
+# pad order by side
+# Supply pads are named by kind, signal pads by their port. West and south start with their supply pads beside the
+# keep-out; the link_clk pad stands in the middle of its data, the clk pad in front of the gap between lane 1 and
+# the capture buffers, the spi, reset, sync and irq pads in front of the gap between lane 0 and the power buffers.
+set supplies [list VDD VSS IOVDD IOVSS]
+set west {}
+for {set bit 0} {$bit < 8} {incr bit} { lappend west "ilink_data\[$bit\]" }
+lappend west ilink_frame link_clk
+for {set bit 8} {$bit < 16} {incr bit} { lappend west "ilink_data\[$bit\]" }
+set south {}
+for {set bit 0} {$bit < 4} {incr bit} { lappend south "scan_in\[$bit\]" }
+lappend south test_mode scan_en clk
+for {set bit 0} {$bit < 4} {incr bit} { lappend south "scan_out\[$bit\]" }
+set east [list IOVDD IOVSS VDD VSS]
+for {set bit 0} {$bit < 16} {incr bit} { lappend east "olink_data\[$bit\]" }
+lappend east olink_frame
+set north [list VDD VSS IOVDD rst_n sync spi_sclk spi_csn spi_mosi spi_miso irq IOVSS VDD VSS]
+
 # die and core
-# The core is 59 times 30.24 um, the smallest length that holds whole sites (0.48 um) and whole rows (3.78 um), and
-# its corner lies on the same grid, so rows and routing tracks agree.
-set die 2509.92
+# Pads stand 140 um inside the die edge, which leaves 70 um for the bond pads and 70 um for the seal ring; 42.88 um
+# between the pads and the core hold the core ring. A supply pad beside the keep-out takes 90 um (a 10 um filler
+# keeps two supply pads apart, as the kit's supply pads break its rules where they abut), any other pad 80 um and
+# 2 um of filler. The core side is a whole number of 30.24 um, the shortest length that holds whole sites (0.48 um)
+# and whole rows (3.78 um), and its corner lies on the same grid, so rows and routing tracks agree.
+set pad_offset 140.0
+set pad_height 180.0
+set pad_width 80.0
+set supply_pitch [expr {$pad_width + 10.0}]
 set core_low 362.88
-set core_size 1784.16
+set grid 30.24
+set row_needed 0.0
+foreach {side supply_group} [list $west 1 $south 1 $east 0 $north 0] {
+    set length [expr {$supply_group * 4 * $supply_pitch + [llength $side] * ($pad_width + 2.0)}]
+    set row_needed [expr {max($row_needed, $length)}]
+}
+set core_for_pads [expr {$row_needed + 2 * ($pad_offset + $pad_height) - 2 * $core_low}]
+set core_size [expr {ceil(max($core_for_cells, $core_for_pads) / $grid) * $grid}]
 set core_high [expr {$core_low + $core_size}]
+set die [expr {$core_high + $core_low}]
 initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list $core_low $core_low $core_high $core_high] \
     -site CoreSite
+puts [format "sizing    cells after scan and repair %.0f um2, macros %.0f um2: core for 52%% %.2f um, for the pads %.2f um" \
+    $cells $macros $core_for_cells $core_for_pads]
 
 # routing tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -24,45 +73,16 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # pad ring
-# Pads stand 140 um inside the die edge, which leaves 70 um for the bond pads and 70 um for the seal ring.
-set pad_offset 140.0
-set pad_height 180.0
-set pad_width 80.0
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
     -offset $pad_offset
 set row_start [expr {$pad_offset + $pad_height}]
 set row_end [expr {$die - $pad_offset - $pad_height}]
-
-# supply pads beside the keep-out
-# The southwest corner of the core is kept out, so its pad slots on the west and south sides take all four supply
-# pads of those sides. A 10 um filler stands between two supply pads, which break the kit's rules where they abut.
-set supply_pitch [expr {$pad_width + 10.0}]
 set supply_end [expr {$row_start + 4 * $supply_pitch}]
-place_pads_evenly IO_WEST $row_start $supply_end $supply_pitch [list VDD VSS IOVDD IOVSS]
-place_pads_evenly IO_SOUTH $row_start $supply_end $supply_pitch [list VDD VSS IOVDD IOVSS]
-
-# west: input link, link_clk in the middle of its data
-set west {}
-for {set bit 0} {$bit < 8} {incr bit} { lappend west "ilink_data\[$bit\]" }
-lappend west ilink_frame link_clk
-for {set bit 8} {$bit < 16} {incr bit} { lappend west "ilink_data\[$bit\]" }
+place_pads_evenly IO_WEST $row_start $supply_end $supply_pitch $supplies
 place_pads_evenly IO_WEST $supply_end $row_end 0 $west
-
-# south: test pins, clk in front of the gap between lane 1 and the capture buffers
-set south {}
-for {set bit 0} {$bit < 4} {incr bit} { lappend south "scan_in\[$bit\]" }
-lappend south test_mode scan_en clk
-for {set bit 0} {$bit < 4} {incr bit} { lappend south "scan_out\[$bit\]" }
+place_pads_evenly IO_SOUTH $row_start $supply_end $supply_pitch $supplies
 place_pads_evenly IO_SOUTH $supply_end $row_end 0 $south
-
-# east: output link, its supply pads in front of the capture buffers
-set east [list IOVDD IOVSS VDD VSS]
-for {set bit 0} {$bit < 16} {incr bit} { lappend east "olink_data\[$bit\]" }
-lappend east olink_frame
 place_pads_evenly IO_EAST $row_start $row_end 0 $east
-
-# north: spi, reset, sync and irq in the middle, one supply pair towards each corner
-set north [list VDD VSS IOVDD rst_n sync spi_sclk spi_csn spi_mosi spi_miso irq IOVSS VDD VSS]
 place_pads_evenly IO_NORTH $row_start $row_end 0 $north
 
 check_pads_placed
@@ -107,9 +127,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 set lanes $::env(N_LANES)
 set edge $core_size
 set channel 40.0
-set band 280.0
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] wide_length wide_height
 lassign [master_size RM_IHPSG13_1P_512x32_c2_bm_bist] buffer_length buffer_height
+
+# band and datapath widths
+# A lane's band and the fft datapath between its banks are as deep as their cells need at 60% density along a
+# macro's length, counted after scan and repair, on whole 10 um and no less than 200 um.
+set band_density 0.6
+proc depth_for {pattern length} {
+    set area [expr {[cell_area_after_scan $pattern] * (1.0 + $::repair_allowance)}]
+    return [expr {max(200.0, ceil($area / ($::band_density * $length) / 10.0) * 10.0)}]
+}
+set band [depth_for u_core.*u_lane0.* $wide_length]
+set fft_datapath [depth_for u_core.*u_fft.* $wide_length]
+puts [format "sizing    lane band %.0f um, fft datapath %.0f um" $band $fft_datapath]
 
 # lane 0: context A at the north edge with pins down, its datapath band below, context B flipped under the band
 set lane0_x 0.0
@@ -127,7 +158,6 @@ if {$lanes == 2} {
 }
 
 # fft banks turned upright at the east edge, facing each other across the fft datapath
-set fft_datapath 240.0
 set fft_y [expr {$buffer_length + $channel}]
 set bank0_x [expr {$edge - $wide_height}]
 set bank1_x [expr {$bank0_x - $fft_datapath - $wide_height}]

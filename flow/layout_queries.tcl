@@ -1,5 +1,13 @@
 set supply_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
 
+# flops and the scan flops that replace them
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -142,6 +150,25 @@ proc check_macros_placed {} {
 proc is_standard_cell {inst} {
     set master [$inst getMaster]
     return [expr {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]}]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Standard-cell area of the instances whose names match, with each flop counted at the size of its scan twin.
+proc cell_area_after_scan {pattern} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_standard_cell $inst] || ![string match $pattern [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[dict exists $::scan_twins [$master getName]]} {
+            set master [$db findMaster [dict get $::scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [master_area $master]}]
+    }
+    return $area
 }
 
 proc area_um2 {box} {

@@ -13,16 +13,10 @@ if {$scan_enable eq "NULL"} {
 # flops and their scan twins
 # Each flop becomes the kit's scan flop of the same drive, with its scan enable on scan_en. Until the chains are
 # stitched, the scan input takes the flop's own output, so shifting holds every flop and the function is unchanged.
-set twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $twins $master]} continue
+    if {![dict exists $scan_twins $master]} continue
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -30,7 +24,7 @@ foreach inst [$block getInsts] {
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
     odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
     dict for {pin net} $connections {
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net
