@@ -1,13 +1,17 @@
-  // timing of the specification that the checks use
-  real reset_min_ns = 200.0;
-  real fresh_bound_ns = 700.0;
-  real sync_to_frame_min_ns = 20.0;
-  real sync_to_frame_max_ns = 100.0;
+  // timing of the link chapter that the checks use: rst_n at its minimum length, a sync that rises
+  // TICK_CYCLES periods plus the output-crossing bound after the word-15 edge gets that tick's result, and word 0
+  // leaves 40 ns to 60 ns after the sync edge (80 ns when the synchronizer resolves late)
+  real reset_min_ns = 60.0;
+  real output_crossing_ns = 40.0;
+  real fresh_bound_ns = 72.0 * 8.51 + 40.0;
+  real sync_to_frame_min_ns = 39.9;
+  real sync_to_frame_max_ns = 80.0;
   real sync_high_ns = 60.0;
-  real core_reset_ns = 200.0;
+  // from a soft reset write's request edge: the reset starts (execution takes 4 to 6 cycles), the link domain is
+  // released (16 cycles and 2 or 3 link edges later), and a frame must be taken (120 ns after the reset ends)
   real soft_reset_delay_ns = 52.0;
-  real output_crossing_ns = 80.0;
-  real link_reset_clear_ns = 260.0;
+  real core_reset_ns = 240.0;
+  real link_reset_clear_ns = 310.0;
 
   // results the chip may send, in tick order
   logic [255:0] result_words[$];
@@ -94,6 +98,13 @@
     sync_newest.push_back(newest);
     sync_checked.push_back(checked);
   endfunction
+
+  // a sync edge that the chip must ignore (it falls into an output frame)
+  task automatic sync_pulse_ignored();
+    sync = 1'b1;
+    #(sync_high_ns);
+    sync = 1'b0;
+  endtask
 
   task automatic sync_pulse(input bit checked = 1'b1);
     sync = 1'b1;
@@ -252,9 +263,18 @@
     end
   endtask
 
+  // to the drive time after a link edge; no wait when already there
+  realtime link_edge_time = 0.0;
+
+  always @(posedge link_clk) begin
+    link_edge_time = $realtime;
+  end
+
   task automatic link_align();
-    @(posedge link_clk);
-    #(u_source.drive_delay_ns);
+    if ($realtime != link_edge_time + u_source.drive_delay_ns) begin
+      @(posedge link_clk);
+      #(u_source.drive_delay_ns);
+    end
   endtask
 
   // ticks at a fixed period with a sync at a fixed offset from each frame start (no sync if negative)

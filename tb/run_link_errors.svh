@@ -49,6 +49,8 @@
     int short_frames;
     int long_frames;
     int value;
+    int tick_cycles;
+    logic [15:0] data;
     real offset;
     real earliest_fresh;
     real latest_repeat;
@@ -66,10 +68,11 @@
     run_ticks(4, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
     ticks += 4;
 
-    // short frames of 1, 5 and 13 words: finished without publishing, then a clean frame
+    // short frames of 1, 5 and 13 words: the tick runs on zero-filled words and is not published, then a clean frame
     for (int i = 0; i < 3; i++) begin
       tick_with_sync(short_lengths[i], sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
       short_frames++;
+      ticks++;
       tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
       ticks++;
     end
@@ -84,7 +87,33 @@
     ticks += 3;
     drain_frames();
     reg_expect(REG_IRQ_STATUS, 16'(1 << IRQ_FRAME_LONG), 16'(1 << IRQ_FRAME_LONG), "link_errors: long frame flag");
-    counters_expect("link_errors: short and long", ticks, 0, short_frames, long_frames);
+
+    // a frame that starts during the zero fill of a short frame is dropped
+    link_align();
+    u_source.send_frame(random_frame(), 2);
+    #(2.0 * LINK_PERIOD_NS);
+    u_source.send_frame(random_frame(), 16);
+    short_frames++;
+    ticks++;
+    #(MIN_TICK_PERIOD_NS);
+    tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
+    ticks++;
+    drain_frames();
+    counters_expect("link_errors: short, long and zero fill", ticks, 1, short_frames, long_frames);
+
+    // a sync during an output frame is ignored, and the frame completes
+    link_align();
+    fork
+      tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
+      begin
+        #(sync_offset_min_tick_ns + 150.0);
+        sync_pulse_ignored();
+      end
+    join
+    drain_frames();
+    #(MIN_TICK_PERIOD_NS);
+    check(u_monitor.frames_seen == frames_checked && sync_time.size() == 0,
+          "link_errors: a sync during an output frame started another frame");
 
     // overrun: frames 17 link cycles apart; dropped frames are counted, and every output is one whole frame
     counters_clear();
@@ -119,7 +148,11 @@
     sync_pulse();
     drain_frames();
 
-    // sync swept across the lanes' write window: every frame is one whole tick, old or new
+    // sync swept across the lanes' write window: every frame is one whole tick, old or new, and the change from
+    // old to new lies between the bounds of the link chapter
+    reg_read(REG_TICK_CYCLES_MAX, data);
+    tick_cycles = int'(data);
+    fresh_bound_ns = real'(tick_cycles) * clk_period_ns + output_crossing_ns;
     earliest_fresh = 1.0e9;
     latest_repeat = -1.0;
     offset = 0.0;
@@ -139,6 +172,8 @@
              earliest_fresh, latest_repeat);
     check(earliest_fresh <= fresh_bound_ns, "link_errors: sweep saw no frame of its own tick within the bound");
     check(latest_repeat >= 0.0, "link_errors: sweep saw no older frame, so it did not cross the write window");
+    check(earliest_fresh >= real'(tick_cycles - 1) * clk_period_ns - output_crossing_ns,
+          $sformatf("link_errors: a sync %0.1f ns after word 15 got its own tick, earlier than the bound", earliest_fresh));
 
     // a link soft reset that ends just before a frame loses no word of that frame
     for (int k = 0; k < 8; k++) begin
@@ -155,6 +190,31 @@
                      16'(1 << CONTROL_LINK_RESET));
       join
       drain_frames();
+    end
+
+    // closer to the frame the link soft reset may cut it: the frame is then dropped or counted short, never taken
+    // in part
+    for (int k = 1; k <= 6; k++) begin
+      int short_count;
+      link_align();
+      counters_clear();
+      frame_start = $realtime + 3.0 * MIN_TICK_PERIOD_NS;
+      relaxed_begin();
+      fork
+        run_ticks(4, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns, 1'b1);
+        reg_write_at(frame_start - link_reset_clear_ns + real'(3 * k) * LINK_PERIOD_NS, REG_CONTROL,
+                     16'(1 << CONTROL_LINK_RESET));
+      join
+      relaxed_end(1'b0);
+      run_ticks(2, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      drain_frames();
+      check(last_sent == result_words.size() - 1, "link_errors: no fresh frame after a link soft reset");
+      read_counter(REG_CNT_DROPPED, dropped);
+      read_counter(REG_CNT_SHORT, short_count);
+      read_counter(REG_CNT_TICKS, value);
+      check(value + dropped + short_count >= 6 && value >= 5,
+            $sformatf("link_errors: link reset near a frame: %0d ticks, %0d dropped, %0d short of 6 frames", value,
+                      dropped, short_count));
     end
 
     // a core soft reset released mid-frame: no mixed words reach the output, and clean frames follow

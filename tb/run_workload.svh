@@ -151,19 +151,24 @@
     $display("FIGURE tick_cycles %0d", tick_cycles);
     check(tick_cycles > 0 && tick_cycles <= TICK_CYCLES_LIMIT,
           $sformatf("full: TICK_CYCLES_MAX %0d, the limit is %0d", tick_cycles, TICK_CYCLES_LIMIT));
-    reg_expect(REG_TICK_CYCLES_LAST, 16'h0000, 16'hFF00, "full: TICK_CYCLES_LAST within 8 bits");
 
-    // at the ports: a sync at the measured latency plus the output crossing bound gets the tick's own result,
-    // one placed well before it gets the previous one again
-    fresh_bound_ns = real'(1 + tick_cycles) * clk_period_ns + output_crossing_ns;
+    // at the ports: a sync at the measured latency plus the output-crossing bound after the word-15 edge gets the
+    // tick's own result; one placed well before the latency gets the previous result again
+    fresh_bound_ns = real'(tick_cycles) * clk_period_ns + output_crossing_ns;
     tick_with_sync(16, word15_offset_ns() + fresh_bound_ns, MIN_TICK_PERIOD_NS);
     drain_frames();
     check(last_sent == result_words.size() - 1, "full: sync at the latency bound did not get its own tick");
-    tick_with_sync(16, word15_offset_ns() + fresh_bound_ns / 4.0, MIN_TICK_PERIOD_NS);
+    tick_with_sync(16, word15_offset_ns() + real'(tick_cycles - 3) * clk_period_ns - output_crossing_ns,
+                   MIN_TICK_PERIOD_NS);
     drain_frames();
     check(last_sent == result_words.size() - 2, "full: sync well before the latency bound got its own tick");
+    reg_read(REG_TICK_CYCLES_LAST, data);
+    check(int'(data) >= tick_cycles - 2, $sformatf("full: TICK_CYCLES_LAST %0d against a maximum of %0d", data,
+                                                   tick_cycles));
+    reg_expect(REG_STATUS, 16'(1 << STATUS_STALE), 16'(1 << STATUS_STALE), "full: STATUS.STALE after the repeat");
     tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS);
     drain_frames();
+    reg_expect(REG_STATUS, 16'h0000, 16'(1 << STATUS_STALE), "full: STATUS.STALE after a fresh frame");
     check(fresh_seen == 1034 && repeats_seen == 1,
           $sformatf("full: %0d fresh and %0d repeated frames, expected 1034 and 1", fresh_seen, repeats_seen));
     counters_expect("full", 1035, 0, 0, 0);

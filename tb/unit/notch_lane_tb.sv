@@ -76,6 +76,7 @@ module notch_lane_tb #(
   logic [15:0] samples [0:MAX_TICKS*AXES-1];
   logic [15:0] expected [0:MAX_TICKS*AXES-1];
   logic [23:0] requests [0:MAX_REQUESTS*6-1];
+  logic [31:0] contexts [0:511];
 
   int ticks;
   int request_count;
@@ -200,6 +201,7 @@ module notch_lane_tb #(
     $readmemh({PREFIX, "samples.hex"}, samples);
     $readmemh({PREFIX, "expected.hex"}, expected);
     $readmemh({PREFIX, "requests.hex"}, requests);
+    $readmemh({PREFIX, "contexts.hex"}, contexts);
     ticks = header[1];
     request_count = header[2];
     if (header[3] != 16'(AXES / SLOTS) || ticks > MAX_TICKS || request_count > MAX_REQUESTS) begin
@@ -238,6 +240,19 @@ module notch_lane_tb #(
     end
     if (acks_seen != requests_sent) begin
       fail($sformatf("%0d acknowledges for %0d requests", acks_seen, requests_sent));
+    end
+
+    // contexts in the memories against the model's, read from the macro models
+    for (int address = 0; address < SLOTS * 8; address++) begin
+      logic [31:0] word_a;
+      logic [31:0] word_b;
+      word_a = dut.u_ctx_a.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      word_b = dut.u_ctx_b.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      if (word_a !== contexts[(lane_index * SLOTS * 8 + address) * 2] ||
+          word_b !== contexts[(lane_index * SLOTS * 8 + address) * 2 + 1]) begin
+        fail($sformatf("context %0d holds %h %h, model %h %h", address, word_a, word_b,
+                       contexts[(lane_index * SLOTS * 8 + address) * 2], contexts[(lane_index * SLOTS * 8 + address) * 2 + 1]));
+      end
     end
 
     // after a clear every section passes its input unchanged
