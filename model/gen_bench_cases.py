@@ -9,6 +9,7 @@ Each case is three files read by $readmemh:
                         kind 5  TRACK + address must read data after the first spectral frame
                         kind 6  the seed of the first spectral frame reaches the lane before one of the `data`
                                 ticks from `tick` on (bench_NAME_hyp.hex holds axis 0's outputs for each)
+                        kind 7  write a register after tick `tick` has ended, before the next frame (lanes idle)
                         kind 0  end of the list
   bench_NAME_in.hex   one 256-bit line per tick, the 16 input words with word 15 leftmost
   bench_NAME_out.hex  the expected output frame of each tick in the same layout
@@ -42,6 +43,7 @@ KIND_WRITE_AT = 3
 KIND_POWER = 4
 KIND_TRACK = 5
 KIND_SEED_WINDOW = 6
+KIND_WRITE_IDLE = 7
 
 REG_CONTROL = 0x001
 REG_SPEC_CFG = 0x020
@@ -206,6 +208,63 @@ def conflict_case(ticks, seed):
     return case
 
 
+def notch_case(ticks, seed):
+    """Adaptation: every axis has a tone, seeds off by up to two bins, sections retired and seeded between ticks."""
+    rng = random.Random(seed)
+    case = Case("notch", "notch adaptation on 16 axes from detuned seeds, with retires and seeds between ticks")
+    model = chip.Chip()
+    config = chip.Config(axis_enable=0xFFFF, adapt_enable=0xFFFF)
+    tones = []
+    for axis in range(chip.AXES):
+        config.k1[axis] = rng.choice([0x74, 0x84, 0x94, 0xA4])
+        config.step_shift[axis] = rng.randrange(0, 6)
+        case.write(REG_AXIS_CFG + axis, (config.step_shift[axis] << 8) | config.k1[axis])
+        tones.append([rng.uniform(3.0, 110.0), rng.uniform(3.0, 110.0)])
+    for axis in range(chip.AXES):
+        for section in range(2):
+            detune = rng.uniform(-2.0, 2.0)
+            seed_value = lane.seed_of_frequency((tones[axis][section] + detune) * BIN_HZ) & 0xFFFFFF
+            case.write(REG_SEED_K0_HI, seed_value >> 16)
+            case.write(REG_SEED_K0_LO, seed_value & 0xFFFF)
+            case.write(REG_SEED_CMD, (section << 4) | axis)
+            model.notch.seed(axis, section, seed_value)
+    case.write(REG_ADAPT_ENABLE, config.adapt_enable)
+    case.write(REG_AXIS_ENABLE, config.axis_enable)
+
+    # commands between ticks: retire section 0 of axis 3, seed section 5 of axis 12, seed section 0 of axis 3 again
+    commands = {}
+    seed_value = lane.seed_of_frequency(tones[12][0] * 1.01 * BIN_HZ) & 0xFFFFFF
+    commands[60] = [(REG_SEED_CMD, (1 << 8) | (0 << 4) | 3, ("retire", 3, 0, 0))]
+    commands[62] = [(REG_SEED_K0_HI, seed_value >> 16, None)]
+    commands[64] = [(REG_SEED_K0_LO, seed_value & 0xFFFF, None)]
+    commands[68] = [(REG_SEED_CMD, (5 << 4) | 12, ("seed", 12, 5, seed_value))]
+    commands[72] = [(REG_SEED_CMD, (0 << 4) | 3, ("seed", 3, 0, seed_value))]
+
+    signals = []
+    for axis in range(chip.AXES):
+        phases = [rng.uniform(0, 2 * math.pi) for _ in range(2)]
+        samples = []
+        for n in range(ticks):
+            value = rng.gauss(0, 200)
+            for position, phase in zip(tones[axis], phases):
+                value += 6000 * math.sin(2 * math.pi * position * n / 1024 + phase)
+            samples.append(max(-32768, min(32767, int(round(value)))))
+        signals.append(samples)
+    for n in range(ticks):
+        words = [signals[axis][n] & 0xFFFF for axis in range(chip.AXES)]
+        case.inputs.append(words)
+        case.outputs.append(model.tick(words, config))
+        for address, data, action in commands.get(n, []):
+            case.entry(KIND_WRITE_IDLE, n, address, data)
+            if action is not None:
+                kind, axis, section, value = action
+                if kind == "retire":
+                    model.notch.retire(axis, section)
+                else:
+                    model.notch.seed(axis, section, value)
+    return case
+
+
 def spectral_case(seed, after_ticks=420, window=72):
     """A tone between bins on axis 0: the first frame's peak seeds a notch, which then removes the tone."""
     rng = random.Random(seed)
@@ -306,6 +365,7 @@ def main():
         workload_case("partial", "partial load, axes 0, 5, 10 and 15 with eight adapting sections each",
                       [0, 5, 10, 15], 40, 12),
         conflict_case(32, 13),
+        notch_case(200, 15),
         spectral_case(14),
     ]
     for case in cases:

@@ -79,6 +79,9 @@
     logic [15:0] data;
     logic ready;
     logic zero_ok;
+    int short_count;
+    int dropped;
+    int ticks;
     string what;
     what = $sformatf("resets: rst_n trial %0d", trial);
     relaxed_begin();
@@ -114,6 +117,15 @@
       end
     join
     wait_ready(what);
+    read_counter(REG_CNT_SHORT, short_count);
+    read_counter(REG_CNT_DROPPED, dropped);
+    read_counter(REG_CNT_TICKS, ticks);
+    check(short_count + dropped == 1 && ticks == 0,
+          $sformatf("%s: the frame right after rst_n counted %0d short, %0d dropped, %0d ticks", what, short_count,
+                    dropped, ticks));
+    if (trial % 2 == 1) begin
+      check(short_count == 1, {what, ": a frame high at the release is not counted short"});
+    end
     reconfigure(RESET_CHIP);
     counters_clear();
     relaxed_end(1'b1);

@@ -6,6 +6,7 @@
 
   // lines of a case that the runs act on later
   int scheduled_tick[$];
+  bit scheduled_idle[$];
   logic [14:0] scheduled_address[$];
   logic [15:0] scheduled_data[$];
   logic [14:0] expected_power_address[$];
@@ -30,6 +31,7 @@
     seed_window_first = -1;
     seed_window_count = 0;
     scheduled_tick.delete();
+    scheduled_idle.delete();
     scheduled_address.delete();
     scheduled_data.delete();
     expected_power_address.delete();
@@ -49,8 +51,9 @@
       case (kind)
         16'd1: reg_write(address, data);
         16'd2: case_ticks = int'(data);
-        16'd3: begin
+        16'd3, 16'd7: begin
           scheduled_tick.push_back(int'(tick));
+          scheduled_idle.push_back(kind == 16'd7);
           scheduled_address.push_back(address);
           scheduled_data.push_back(data);
         end
@@ -84,13 +87,15 @@
     end
   endtask
 
-  // the scheduled writes of a case, each with its request edge 200 ns after word 15 of its tick, while the
-  // lanes run that tick
+  // the scheduled writes of a case: a write during a tick has its request edge 200 ns after word 15, while the
+  // lanes run; a write after a tick lands 150 ns after the tick's latency bound, before the next frame
   task automatic scheduled_writes(input real period_ns);
+    realtime edge;
     @(run_started);
     for (int i = 0; i < scheduled_tick.size(); i++) begin
-      reg_write_at(run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns() + 200.0,
-                   scheduled_address[i], scheduled_data[i]);
+      edge = run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns();
+      edge += scheduled_idle[i] ? fresh_bound_ns + 150.0 : 200.0;
+      reg_write_at(edge, scheduled_address[i], scheduled_data[i]);
     end
   endtask
 
