@@ -1,0 +1,43 @@
+include = "signoff/avs_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/avs_chip.v"
+def = "build/flow/final/avs_chip.def"
+gds = "build/flow/final/avs_chip.gds"
+
+# the pad ring's timing views, corner by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/avs_chip_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/avs_chip_shift.sdc"]
+[[mode]]
+name = "capture"
+sdc = ["constraints/avs_chip_capture.sdc"]
+
+# scan is stitched in the layout; the RTL holds the scan ports with outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
