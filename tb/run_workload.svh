@@ -90,12 +90,12 @@
   // the scheduled writes of a case: a write during a tick has its request edge 200 ns after word 15, while the
   // lanes run; a write after a tick lands 150 ns after the tick's latency bound, before the next frame
   task automatic scheduled_writes(input real period_ns);
-    realtime edge;
+    realtime request_edge;
     @(run_started);
     for (int i = 0; i < scheduled_tick.size(); i++) begin
-      edge = run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns();
-      edge += scheduled_idle[i] ? fresh_bound_ns + 150.0 : 200.0;
-      reg_write_at(edge, scheduled_address[i], scheduled_data[i]);
+      request_edge = run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns();
+      request_edge += scheduled_idle[i] ? fresh_bound_ns + 150.0 : 200.0;
+      reg_write_at(request_edge, scheduled_address[i], scheduled_data[i]);
     end
   endtask
 
