@@ -24,3 +24,6 @@ set_input_delay -clock clk -max 8.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max 8.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
+
+# the functional clock pins reach only the deselected inputs of the test clock muxes; the delay gives them an arrival
+set_input_delay -clock clk 0.0 [get_ports {link_clk spi_sclk}]

@@ -45,12 +45,52 @@ set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# rst_n and sync are asynchronous and enter through synchronizers. The bound keeps the wire from the pad to the
-# first stage within one core period; hold has no meaning for an asynchronous input.
+# rst_n and sync are asynchronous and enter through synchronizers. The zero input delay on the clock of the first
+# stage only gives the path a start; the bound replaces the clock check and keeps the wire from the pad to the first
+# stage within one core period. Hold has no meaning for an asynchronous input.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock link_clk 0.0 [get_ports sync]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n sync}]
 set_false_path -hold -from [get_ports {rst_n sync}]
 
-# irq is a level that the host reads without a clock. The bound keeps the register to pad path within one core
-# period; hold has no meaning for it.
+# irq is a level that the host reads without a clock. The zero output delay only gives the path an end; the bound
+# keeps the register to pad path within one core period, and hold has no meaning for it.
+set_output_delay -clock clk 0.0 [get_ports irq]
 set_max_delay 8.51 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
+
+# clock-domain crossings
+# Every crossing between clk, link_clk and spi_sclk ends at the first stage of a two-flop synchronizer or reads a
+# word that is held still while a synchronized toggle or count announces it. The bound keeps each such wire within
+# one core period, so the value has settled before the receiving side acts on it; hold has no meaning between
+# asynchronous clocks.
+set synchronizer_inputs [get_pins {u_core.*stage_q\[0\]*/D}]
+set_max_delay 8.51 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs
+
+# input buffer words and error flags, written on link_clk and read by the sequencer and the lanes once the word
+# count that covers them has crossed
+set input_words [get_pins {u_core.u_in_buffer.words*/CLK u_core.u_in_buffer.error_flag*/CLK}]
+set_max_delay 8.51 -ignore_clock_latency -from $input_words -to [get_clocks clk]
+set_false_path -hold -from $input_words -to [get_clocks clk]
+
+# output buffer words and the published index, written on clk and read by the transmitter once the publish toggle
+# has crossed
+set output_words [get_pins {u_core.u_out_buffer.words*/CLK u_core.u_out_buffer.pub_index*/CLK}]
+set_max_delay 8.51 -ignore_clock_latency -from $output_words -to [get_clocks link_clk]
+set_false_path -hold -from $output_words -to [get_clocks link_clk]
+
+# spi request word, held on spi_sclk from the request toggle until the core has taken it
+set request_word [get_pins {u_core.u_spi.req_word*/CLK}]
+set_max_delay 8.51 -ignore_clock_latency -from $request_word -to [get_clocks clk]
+set_false_path -hold -from $request_word -to [get_clocks clk]
+
+# spi read-return word, held on clk from the return toggle until the spi side has shifted it out
+set return_word [get_pins {u_core.u_regs.spi_ret_word*/CLK}]
+set_max_delay 8.51 -ignore_clock_latency -from $return_word -to [get_clocks spi_sclk]
+set_false_path -hold -from $return_word -to [get_clocks spi_sclk]
+
+# link soft reset: a clk register asserts the reset of the link-domain release synchronizer at once
+set link_reset_request [get_pins {u_core.u_rst.link_request_q*/CLK}]
+set_max_delay 8.51 -ignore_clock_latency -from $link_reset_request -to [get_clocks link_clk]
+set_false_path -hold -from $link_reset_request -to [get_clocks link_clk]
