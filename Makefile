@@ -18,6 +18,7 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
            $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 RTL := $(sort $(wildcard rtl/*.sv))
+TOP_PARAMS ?= N_LANES=$(N_LANES)
 FUNC_SDC := constraints/avs_chip_func.sdc
 LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
@@ -53,7 +54,7 @@ define content_stamp
 endef
 
 $(FLOW)/stamps/synth: FORCE
-	$(call content_stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),N_LANES=$(N_LANES))
+	$(call content_stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),$(TOP_PARAMS))
 $(FLOW)/stamps/floorplan: FORCE
 	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_COMMON),N_LANES=$(N_LANES))
 $(FLOW)/stamps/scan: FORCE
@@ -73,7 +74,7 @@ $(FLOW)/stamps/picture: FORCE
 # The netlist that layout reads is replaced only when synthesis writes a different one.
 $(FLOW)/synth/avs_chip.v: $(FLOW)/stamps/synth
 	@mkdir -p $(@D) $(FLOW)/logs
-	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMS="N_LANES=$(N_LANES)" RTL_FILES="$(RTL)" \
+	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMS="$(TOP_PARAMS)" RTL_FILES="$(RTL)" \
 	    $(SYNTHESIS) > $(FLOW)/logs/0_synth.log 2>&1 || { tail -20 $(FLOW)/logs/0_synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(FLOW)/logs/0_synth.log
 
