@@ -21,7 +21,7 @@ EQUIVALENCE_LIBERTY = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY
 define equivalence_check
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	gatesyn ref --top avs_chip -G N_LANES=$(N_LANES) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
+	gatesyn ref --top avs_chip $(foreach param,$(TOP_PARAMS),-G $(param)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
 	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	cp $(1) $(EQUIVALENCE_DIR)/inputs/candidate.v
 	cp -r $(FLOW)/synth/hints $(EQUIVALENCE_DIR)/inputs/hints

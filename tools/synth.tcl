@@ -33,8 +33,9 @@ foreach assignment $::env(SYNTH_PARAMS) { lappend parameters -parameter $assignm
 read_rtl -top $top {*}$parameters {*}$sources
 
 # units of the core stay apart so that every cell keeps its unit's name
+# The second lane stands in a generate block, present only with two lanes.
 set units {}
-foreach unit {u_link_rx u_in_buffer u_tick_seq u_lane0 u_lane1 u_out_buffer u_link_tx u_capture u_fft u_power
+foreach unit {u_link_rx u_in_buffer u_tick_seq u_lane0 g_lane1.u_lane1 u_out_buffer u_link_tx u_capture u_fft u_power
               u_peak u_track u_spi u_regs u_mbist u_rst u_irq u_clocks} {
     lappend units u_core.$unit/cell
 }
