@@ -49,7 +49,21 @@ set_design_rules -same_polarity
 # register-level clock gates on the kit's gate with test enable
 set_clock_gating -cells sg13g2_slgcp_1
 
-read_sdc $::env(SYNTH_SDC)
+# constraints under the names that synthesis gives
+# The constraints name the cells of the flat layout (u_core.u_regs.x); during synthesis the cells of a kept unit
+# stand behind a slash (u_core.u_regs/x). Synthesis reads a copy of the file with those names.
+set file [open $::env(SYNTH_SDC)]
+set constraints [read $file]
+close $file
+foreach unit $units {
+    set path [lindex [split $unit /] 0]
+    set constraints [string map [list "$path." "$path/"] $constraints]
+}
+set constraints [string map [list "u_core.*" "u_core.*/*"] $constraints]
+set file [open $out/synthesis.sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $out/synthesis.sdc
 
 # every pad of the ring stays, also one whose input nothing reads yet (scan_in before the chains are stitched)
 set pads [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
