@@ -108,16 +108,18 @@ module notch_lane_tb #(
     return axis >= base_axis && axis < base_axis + SLOTS;
   endfunction
 
-  // one request: present, hold until seed_ack, then drop
-  task automatic present(input int index);
+  // one request: raise at a falling edge, hold until seed_ack, then drop
+  task automatic raise_request(input int index);
     int axis;
     axis = requests[index * 6 + 2];
-    @(negedge clk);
     seed_valid = 1'b1;
     seed_slot = SLOT_BITS'(axis - base_axis);
     seed_section = requests[index * 6 + 3][2:0];
     seed_retire = requests[index * 6 + 4][0];
     seed_k0 = requests[index * 6 + 5];
+  endtask
+
+  task automatic finish_request();
     do begin
       @(posedge clk);
     end while (!seed_ack);
@@ -126,16 +128,33 @@ module notch_lane_tb #(
     requests_sent++;
   endtask
 
+  // skip the requests of other lanes
+  task automatic next_in_lane(input int effective);
+    while (next_request < request_count && requests[next_request * 6] == effective &&
+           !in_lane(requests[next_request * 6 + 2])) begin
+      next_request++;
+    end
+  endtask
+
+  function automatic bit early_request(input int effective);
+    return next_request < request_count && requests[next_request * 6] == effective &&
+           requests[next_request * 6 + 1] == 24'hFFFFFF;
+  endfunction
+
   // requests that take effect from tick effective, each presented offset cycles after start_cycle
   task automatic present_for(input int effective, input int start_cycle);
+    next_in_lane(effective);
     while (next_request < request_count && requests[next_request * 6] == effective) begin
-      if (in_lane(requests[next_request * 6 + 2])) begin
+      if (requests[next_request * 6 + 1] != 24'hFFFFFF) begin
         while (cycle < start_cycle + int'(requests[next_request * 6 + 1])) begin
           @(posedge clk);
         end
-        present(next_request);
       end
+      @(negedge clk);
+      raise_request(next_request);
+      finish_request();
       next_request++;
+      next_in_lane(effective);
     end
   endtask
 
@@ -165,7 +184,14 @@ module notch_lane_tb #(
   // one tick: start, requests of the next tick during it, done exactly 64 + 7 (or 128 + 7) cycles later
   task automatic run_tick();
     int start_cycle;
+    bit early;
+    next_in_lane(tick + 1);
+    early = !pass_check && early_request(tick + 1);
     @(negedge clk);
+    if (early) begin
+      raise_request(next_request);
+      @(negedge clk);
+    end
     lane_start = 1'b1;
     start_cycle = cycle;
     @(posedge clk);
@@ -173,7 +199,13 @@ module notch_lane_tb #(
     lane_start = 1'b0;
     outputs_expected += $countones(slot_enable);
     fork
-      present_for(tick + 1, start_cycle);
+      begin
+        if (early) begin
+          finish_request();
+          next_request++;
+        end
+        present_for(tick + 1, start_cycle);
+      end
       begin
         int waited;
         waited = 1;
