@@ -288,3 +288,91 @@ class Lane:
         return [
             signal_to_output(values[slot]) if (slot_enable >> slot) & 1 else None for slot in range(self.slots)
         ]
+
+
+def run_tone(frequency, amplitude, count, context, code, step_shift=0, adapt=0):
+    """One section on a tone: (input samples, outputs on the 16-bit grid, coefficient frequency after each sample)."""
+    b = bandwidth_code_to_b(code)
+    dither = DITHER_RESET
+    inputs = []
+    outputs = []
+    centers = []
+    for n in range(count):
+        sample = int(round(amplitude * math.cos(2 * math.pi * frequency * n / SAMPLE_RATE + 0.3)))
+        y, context = section_pass(input_to_signal(sample), context, b, step_shift, adapt, dither)
+        if adapt:
+            dither = dither_next(dither)
+        inputs.append(sample)
+        outputs.append(y / (1 << FRACTION_BITS))
+        centers.append(context.frequency)
+    return inputs, outputs, centers
+
+
+def rms(values):
+    mean = sum(values) / len(values)
+    return math.sqrt(sum((value - mean) ** 2 for value in values) / len(values))
+
+
+def figures():
+    """The figures of the specification's notch chapter, printed as a table."""
+    bin_2 = 2 * BIN_HZ
+    print("coefficient resolution (Hz per mantissa step) and seed resolution (Hz per Q1.23 step)")
+    for frequency in (bin_2, 1000.0, 126 * BIN_HZ):
+        exponent, mantissa = coefficient_of_frequency(frequency)
+        step = frequency_of_coefficient(exponent, mantissa + 1) - frequency_of_coefficient(exponent, mantissa)
+        seed_step = 2.0**-SEED_FRACTION_BITS / (math.sin(2 * math.pi * frequency / SAMPLE_RATE) * 2 * math.pi / SAMPLE_RATE)
+        print(f"  {frequency:9.2f} Hz  X={exponent:2d}  mantissa step {step:.5f} Hz  seed step {seed_step:.4f} Hz")
+    low = frequency_of_coefficient(EXPONENT_MAX, MANTISSA_MIN)
+    high = frequency_of_coefficient(EXPONENT_MIN, MANTISSA_MAX)
+    print(f"coefficient range {low:.1f} Hz to {high:.1f} Hz")
+    print(f"bandwidth codes: 0x00 {bandwidth_hz(0x00):.2f} Hz, 0x40 {bandwidth_hz(0x40):.2f} Hz, "
+          f"0x60 {bandwidth_hz(0x60):.1f} Hz, 0x80 {bandwidth_hz(0x80):.1f} Hz, 0xA0 {bandwidth_hz(0xA0):.1f} Hz, "
+          f"0xB0 and above {bandwidth_hz(0xB0):.1f} Hz")
+
+    print("center attenuation, seeded from Q1.23, K1 0x60, tone of 8000, last 4000 of 12000 samples")
+    for frequency in (bin_2, 1000.0):
+        inputs, outputs, _ = run_tone(frequency, 8000, 12000, seed_context(seed_of_frequency(frequency)), 0x60)
+        print(f"  {frequency:8.2f} Hz  {20 * math.log10(rms(inputs[8000:]) / rms(outputs[8000:])):.1f} dB")
+
+    k0 = -math.cos(2 * math.pi * 200.0 / SAMPLE_RATE)
+    coarse = seed_context((round(k0 * (1 << 15)) << 8) & 0xFFFFFF)
+    inputs, outputs, _ = run_tone(200.0, 8000, 12000, coarse, 0x60)
+    print(f"  a Q1.15 k0 at 200 Hz: notch at {coarse.frequency:.1f} Hz, "
+          f"{20 * math.log10(rms(inputs[8000:]) / rms(outputs[8000:])):.1f} dB")
+
+    print("arithmetic noise against the same lattice in floating point, tone of 8000 off the notch, rms LSB")
+    for frequency in (bin_2, 1000.0, 12000.0):
+        row = []
+        for code in (0x40, 0x60, 0x80):
+            exponent, mantissa = coefficient_of_frequency(frequency)
+            context = Context(exponent, mantissa, 0, 0)
+            inputs, outputs, _ = run_tone(frequency * 1.37 + 50, 8000, 16000, context, code)
+            c = context.c
+            b = bandwidth_code_to_b(code) * 2.0**-B_FRACTION_BITS
+            d = 0.0
+            u0 = 0.0
+            errors = []
+            for sample, output in zip(inputs, outputs):
+                u0 = u0 + c * d
+                s = sample + u0 - d
+                q = b * s
+                errors.append(output - (s - q / 2))
+                d = q + d - 2 * u0
+            row.append(f"K1 0x{code:02X} ({bandwidth_hz(code):5.1f} Hz) {rms(errors[8000:]):.2f}")
+        print(f"  {frequency:8.2f} Hz  " + "  ".join(row))
+
+    print("adaptation from a detuned seed, K1 0x60, STEP_SHIFT 11, tone of 4000")
+    for seed_frequency, tone_frequency in ((bin_2, bin_2 + 2.7), (1000.0, 996.0)):
+        inputs, outputs, centers = run_tone(
+            tone_frequency, 4000, 30000, seed_context(seed_of_frequency(seed_frequency)), 0x60, 11, 1
+        )
+        outside = [n for n, center in enumerate(centers) if abs(center - tone_frequency) > 0.5]
+        settled = outside[-1] + 1 if outside else 0
+        worst = max(abs(center - tone_frequency) for center in centers[15000:])
+        attenuation = 20 * math.log10(rms(inputs[15000:]) / rms(outputs[15000:]))
+        print(f"  seed {seed_frequency:7.2f} Hz, tone {tone_frequency:7.2f} Hz: within 0.5 Hz from sample {settled}, "
+              f"worst {worst:.3f} Hz after sample 15000, attenuation {attenuation:.1f} dB")
+
+
+if __name__ == "__main__":
+    figures()

@@ -124,7 +124,6 @@ module notch_lane #(
   logic signed [24:0]      d_partial;
   logic [27:0]             dither;
   logic [27:0]             dither_mask;
-  logic signed [29:0]      step_sum;
 
   // stage 6: add
   logic                    valid_s6;
@@ -136,7 +135,7 @@ module notch_lane #(
   logic signed [23:0]      s_s6;
   logic signed [21:0]      outer_product_s6;
   logic signed [24:0]      d_partial_s6;
-  logic signed [29:0]      step_sum_s6;
+  logic [27:0]             dither_s6;
   logic [4:0]              step_shift_s6;
   logic signed [22:0]      v_s6;
   logic [3:0]              exponent_s6;
@@ -147,6 +146,7 @@ module notch_lane #(
   logic signed [20:0]      y_value;
   logic signed [25:0]      d_sum;
   logic signed [21:0]      d_next;
+  logic signed [29:0]      step_sum;
   logic signed [29:0]      step_wide;
   logic signed [14:0]      step_value;
 
@@ -425,7 +425,6 @@ module notch_lane #(
   assign outer_product = s_s5 * $signed({1'b0, b_s5});
   assign d_partial = 25'(d_s5) - (25'(u0_s5) <<< 1);
   assign dither_mask = 28'((29'd1 << step_shift_s5) - 29'd1);
-  assign step_sum = 30'(v_s5) + $signed({2'b00, dither & dither_mask});
 
   // the dither register advances once for every adapting pass, in issue order
   always_ff @(posedge clk or negedge rst_n) begin
@@ -461,7 +460,7 @@ module notch_lane #(
     if (active_s5) begin
       outer_product_s6 <= outer_product[39:18];
       d_partial_s6 <= d_partial;
-      step_sum_s6 <= step_sum;
+      dither_s6 <= dither & dither_mask;
       step_shift_s6 <= step_shift_s5;
       v_s6 <= v_s5;
       exponent_s6 <= exponent_s5;
@@ -474,7 +473,8 @@ module notch_lane #(
   assign q_full = 22'(outer_product_s6 >>> 1) + 22'(outer_product_s6[0]);
   assign y_sum = 25'(s_s6) - 25'(q_half);
   assign d_sum = 26'(q_full) + 26'(d_partial_s6);
-  assign step_wide = step_sum_s6 >>> step_shift_s6;
+  assign step_sum = 30'(v_s6) + $signed({2'b00, dither_s6});
+  assign step_wide = step_sum >>> step_shift_s6;
 
   always_comb begin
     if (pass_s6) begin
