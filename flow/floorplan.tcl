@@ -184,6 +184,23 @@ place_macro_at RM_IHPSG13_1P_256x48_c2_bm_bist *u_track.*u_table.* 0.0 [expr {30
 
 check_macros_placed
 
+# lane logic in its band
+# Each lane's cells are held to the rows between its two context macros, so the context read and the write-back stay
+# short. Other cells may use the band too.
+foreach lane {lane0 lane1} {
+    if {[catch {lane_band $lane} box]} continue
+    lassign $box left bottom right top
+    set region [odb::dbRegion_create $block ${lane}_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    foreach inst [$block getInsts] {
+        if {[is_standard_cell $inst] && [string match "u_core.*u_$lane.*" [$inst getName]]} {
+            $region addInst $inst
+        }
+    }
+    puts "region ${lane}_band: [llength [$region getRegionInsts]] cells"
+}
+
 # rows
 # Rows stop 5 um short of every macro, so no cell sits against macro pins, and leave the keep-out. A piece of row
 # under 60 um long is dropped: it could miss the TopMetal1 strap pair (50 um pitch) and get no supply.

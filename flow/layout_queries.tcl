@@ -81,6 +81,20 @@ proc check_pads_placed {} {
     }
 }
 
+# The unit of an instance: the first level below the core named u_*, generate blocks passed over.
+proc unit_of {name} {
+    set parts [split $name .]
+    if {[lindex $parts 0] ne "u_core"} {
+        return "(chip level)"
+    }
+    foreach part [lrange $parts 1 end-1] {
+        if {[string match u_* $part]} {
+            return $part
+        }
+    }
+    return "(core level)"
+}
+
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     return [list [microns [$master getWidth]] [microns [$master getHeight]]]

@@ -34,7 +34,7 @@ proc clock_reaches {pin clock} {
 proc always_on_sinks {clock} {
     set source [lindex [get_property [get_clocks $clock] sources] 0]
     set seen {}
-    set counts [dict create flops 0 gates 0 macros 0 other 0]
+    set counts [dict create flops 0 gates 0 macros 0 other 0 units {}]
     set pad [get_cells -of_objects [get_nets -of_objects $source]]
     set frontier [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
     while {[llength $frontier]} {
@@ -52,6 +52,9 @@ proc always_on_sinks {clock} {
                     dict incr counts macros
                 } elseif {[get_property $pin is_register_clock]} {
                     dict incr counts flops
+                    dict update counts units units {
+                        dict incr units [unit_of [get_full_name $cell]]
+                    }
                 } else {
                     set outputs [get_pins -of_objects $cell -filter "direction == output"]
                     set passed 0
@@ -85,6 +88,9 @@ foreach clock {clk link_clk spi_sclk} {
     set total_free [expr {$total_free + [dict get $counts flops]}]
     puts [format "always on %-8s free-running flops %d, clock gates %d, macro clock pins %d: %d clock pins in idle" \
         $clock [dict get $counts flops] [dict get $counts gates] [dict get $counts macros] $pins]
+    dict for {unit flops} [dict get $counts units] {
+        puts [format "    %-14s %4d free-running flops" $unit $flops]
+    }
 }
 puts [format "flops behind a clock gate: %d of %d (%.1f %%)" [expr {$registers - $total_free}] $registers \
     [expr {$registers ? 100.0 * ($registers - $total_free) / $registers : 0.0}]]

@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master]} continue
     set name [$inst getName]
+    set region [$inst getRegion]
     set connections {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -25,6 +26,9 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    if {$region ne "NULL"} {
+        $region addInst $scan
+    }
     dict for {pin net} $connections {
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net
