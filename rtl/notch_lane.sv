@@ -754,7 +754,8 @@ module notch_lane #(
   end
 
   assign lane_done = tail[7];
-  assign lane_idle = ~running & ~clearing & ~request_held;
+  // a request waiting at the port also counts as work, so the lane's root gate opens to take it
+  assign lane_idle = ~running & ~clearing & ~request_held & ~seed_valid;
 
   // a tick and a clear never overlap, since both write port B
   start_outside_clear: assert property (@(posedge clk) disable iff (!rst_n) !(lane_start & (clearing | running)));
