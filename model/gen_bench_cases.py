@@ -235,9 +235,9 @@ def notch_case(ticks, seed):
     commands = {}
     seed_value = lane.seed_of_frequency(tones[12][0] * 1.01 * BIN_HZ) & 0xFFFFFF
     commands[60] = [(REG_SEED_CMD, (1 << 8) | (0 << 4) | 3, ("retire", 3, 0, 0))]
-    commands[62] = [(REG_SEED_K0_HI, seed_value >> 16, None)]
-    commands[64] = [(REG_SEED_K0_LO, seed_value & 0xFFFF, None)]
-    commands[68] = [(REG_SEED_CMD, (5 << 4) | 12, ("seed", 12, 5, seed_value))]
+    commands[63] = [(REG_SEED_K0_HI, seed_value >> 16, None)]
+    commands[66] = [(REG_SEED_K0_LO, seed_value & 0xFFFF, None)]
+    commands[69] = [(REG_SEED_CMD, (5 << 4) | 12, ("seed", 12, 5, seed_value))]
     commands[72] = [(REG_SEED_CMD, (0 << 4) | 3, ("seed", 3, 0, seed_value))]
 
     signals = []

@@ -41,7 +41,7 @@
 
   // start of the latest run_ticks, for writes scheduled against its ticks
   realtime run_start_time;
-  event run_started;
+  int runs_started = 0;
 
   // stimulus queues: words to send and the result they must give
   logic [255:0] stim_in[$];
@@ -285,7 +285,7 @@
     realtime tick_start;
     link_align();
     run_start_time = $realtime;
-    -> run_started;
+    runs_started++;
     for (int n = 0; n < count; n++) begin
       tick_start = $realtime;
       next_stimulus(words, result);

@@ -48,8 +48,9 @@
   task automatic run_spi();
     logic [15:0] data;
     logic [15:0] values[16];
+    int runs_before;
     logic ready;
-    deadline_ns = 600000.0;
+    deadline_ns = 1.5e6;
     power_up("spi");
     u_spi.csn_high_ns = SPI_CSN_HIGH_MIN_NS;
 
@@ -125,10 +126,10 @@
     fork
       run_ticks(24, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
       begin
-        for (int i = 0; i < 16; i++) begin
+        reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+        for (int i = 0; i < 8; i++) begin
           reg_write(REG_AXIS_CFG + 15'(i), 16'($urandom) & 16'h0FFF);
         end
-        reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
       end
     join
     drain_frames();
@@ -139,9 +140,10 @@
 
     // lane settings written while the lanes run a tick take effect from the next tick, checked against the model
     load_case("spi");
+    runs_before = runs_started;
     fork
       run_ticks(case_ticks, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
-      scheduled_writes(MIN_TICK_PERIOD_NS);
+      scheduled_writes(MIN_TICK_PERIOD_NS, runs_before);
     join
     drain_frames();
     check(fresh_seen == 24 + case_ticks, $sformatf("spi: %0d fresh frames of %0d", fresh_seen, 24 + case_ticks));

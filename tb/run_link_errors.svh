@@ -150,8 +150,12 @@
 
     // sync swept across the lanes' write window: every frame is one whole tick, old or new, and the change from
     // old to new lies between the bounds of the link chapter
+    reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+    run_ticks(4, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    drain_frames();
     reg_read(REG_TICK_CYCLES_MAX, data);
     tick_cycles = int'(data);
+    check(tick_cycles > 0 && tick_cycles <= TICK_CYCLES_LIMIT, $sformatf("link_errors: TICK_CYCLES_MAX %0d", tick_cycles));
     fresh_bound_ns = real'(tick_cycles) * clk_period_ns + output_crossing_ns;
     earliest_fresh = 1.0e9;
     latest_repeat = -1.0;

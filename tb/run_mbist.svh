@@ -33,6 +33,7 @@
     logic [15:0] status;
     int dropped;
     int ticks;
+    int frames_before;
     deadline_ns = 2.0e6;
     power_up("mbist");
     irq_clear_all();
@@ -54,14 +55,17 @@
     irq_clear_all();
     counters_clear();
 
-    // accepted with every unit idle; frames pass through while it runs
+    // accepted with every unit idle; frames that arrive while it runs are dropped and counted (the link chapter,
+    // where requests meet), and with no tick published since the core reset no sync sends a frame
     check(irq === 1'b0, "mbist: irq high before the test");
     reg_write(REG_MBIST_CONTROL, 16'h0001);
     reg_read(REG_STATUS, status);
     check(status[STATUS_MBIST_BUSY] === 1'b1 && status[STATUS_MBIST_REFUSED] === 1'b0 &&
           status[STATUS_MBIST_DONE] === 1'b0, $sformatf("mbist: STATUS 0x%04h after the accepted start", status));
+    frames_before = u_monitor.frames_seen;
+    relaxed_begin();
     fork
-      run_ticks(20, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      run_ticks(20, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns, 1'b1);
       begin
         reg_write(REG_AXIS_ENABLE, 16'hFFFF);
         reg_write(REG_ADAPT_ENABLE, 16'hFFFF);
@@ -74,8 +78,11 @@
         busy_read(REG_TRACK + 15'd9, "mbist");
       end
     join
-    drain_frames();
-    check(fresh_seen == 20 + 3, $sformatf("mbist: %0d fresh frames of 23", fresh_seen));
+    relaxed_end(1'b1);
+    check(u_monitor.frames_seen == frames_before, "mbist: an output frame was sent while the test ran");
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_MBIST_BUSY] === 1'b1, "mbist: the test ended before the traffic did; the frames prove little");
+    reg_expect(REG_CNT_DROPPED, 16'd20, 16'hFFFF, "mbist: frames during the test dropped");
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'(1 << IRQ_SPI_READ_LATE), "mbist: busy reads raised SPI_READ_LATE");
     wait_mbist_done("mbist", 100);
     reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, "mbist: every macro passes");
@@ -95,7 +102,7 @@
     dropped = int'(status);
     reg_read(REG_CNT_TICKS, status);
     ticks = int'(status);
-    check(dropped + ticks == 23 + 3, $sformatf("mbist: %0d dropped and %0d ticks for 26 frames", dropped, ticks));
+    check(dropped + ticks == 20 + 3, $sformatf("mbist: %0d dropped and %0d ticks for 23 frames", dropped, ticks));
     for (int i = 0; i < 8; i++) begin
       int address;
       address = $urandom_range(AXES * 128 - 1, 0);

@@ -89,9 +89,9 @@
 
   // the scheduled writes of a case: a write during a tick has its request edge 200 ns after word 15, while the
   // lanes run; a write after a tick lands 150 ns after the tick's latency bound, before the next frame
-  task automatic scheduled_writes(input real period_ns);
+  task automatic scheduled_writes(input real period_ns, input int runs_before);
     realtime request_edge;
-    @(run_started);
+    wait (runs_started > runs_before);
     for (int i = 0; i < scheduled_tick.size(); i++) begin
       request_edge = run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns();
       request_edge += scheduled_idle[i] ? fresh_bound_ns + 150.0 : 200.0;
