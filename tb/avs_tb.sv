@@ -147,13 +147,13 @@ module avs_tb;
     end
   end
 
-  `include "avs_tb_access.svh"
   `include "avs_tb_traffic.svh"
-  `include "run_basic.svh"
+  `include "avs_tb_access.svh"
   `include "run_resets.svh"
-  `include "run_link_errors.svh"
-  `include "run_mbist.svh"
   `include "run_workload.svh"
+  `include "run_link_errors.svh"
+  `include "run_basic.svh"
+  `include "run_mbist.svh"
   `include "run_notch.svh"
   `include "run_spectral.svh"
 

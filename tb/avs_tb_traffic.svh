@@ -7,6 +7,10 @@
   real sync_to_frame_min_ns = 39.9;
   real sync_to_frame_max_ns = 80.0;
   real sync_high_ns = 60.0;
+
+  // sync offsets from the frame start, well after the result is complete
+  real sync_offset_min_tick_ns = 1100.0;
+  real sync_offset_tick_ns = 5000.0;
   // from a soft reset write's request edge: the reset starts (execution takes 4 to 6 cycles), the link domain is
   // released (16 cycles and 2 or 3 link edges later), and a frame must be taken (120 ns after the reset ends)
   real soft_reset_delay_ns = 52.0;

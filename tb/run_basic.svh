@@ -1,7 +1,3 @@
-  // sync offsets from the frame start: well after the result is complete
-  real sync_offset_min_tick_ns = 1100.0;
-  real sync_offset_tick_ns = 5000.0;
-
   // counters against what the bench saw
   task automatic counters_expect(input string what, input int ticks, input int dropped, input int short_frames,
                                  input int long_frames);

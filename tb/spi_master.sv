@@ -14,6 +14,7 @@ module spi_master (
   realtime last_request_edge_time;
   int transfers;
   int unknown_miso_bits;
+  int nonzero_write_frames;
   bit busy;
 
   initial begin
@@ -64,9 +65,6 @@ module spi_master (
     transfers++;
     busy = 1'b0;
   endtask
-
-  // MISO is 0 through a write frame
-  int nonzero_write_frames;
 
   task automatic write(input logic [14:0] address, input logic [15:0] data);
     logic [63:0] in_bits;
