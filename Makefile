@@ -1,4 +1,4 @@
-N_LANES ?= 2
+N_LANES ?= 1
 THREADS ?= 4
 FLOW := build/flow
 export N_LANES THREADS

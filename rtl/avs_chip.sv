@@ -1,4 +1,6 @@
-module avs_chip (
+module avs_chip #(
+  parameter int N_LANES = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        link_clk,
@@ -153,7 +155,9 @@ module avs_chip (
   pad_iovdd u_pad_iovdd_north ();
   pad_iovss u_pad_iovss_north ();
 
-  avs_core u_core (
+  avs_core #(
+    .N_LANES (N_LANES)
+  ) u_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .link_clk    (core_link_clk),
