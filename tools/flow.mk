@@ -13,7 +13,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 # all. Scan enable is held low: the scan flops then act as the plain flops of the RTL. The three clocks are
 # asynchronous, so the pulse rule is off. The checker takes a cell marked pad_cell for a box, whose output is free, so
 # scan_en held low at the pin would not reach the scan flops behind its pad: it reads a run-time copy of the pad
-# library with that mark cleared, and each pad is checked by its Liberty function.
+# library with that mark cleared, and each pad is checked by its Liberty function. Where the reference holds x (its
+# findings list them, such as a read past the end of an array), any value of the netlist passes (golden_x:
+# dont_care).
 EQUIVALENCE_DIR = $(FLOW)/equivalence
 EQUIVALENCE_BUDGET_S ?= 1800
 EQUIVALENCE_LIBERTY = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) inputs/pads_as_logic.lib
@@ -22,7 +24,9 @@ define equivalence_check
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	gatesyn ref --top avs_chip $(foreach param,$(TOP_PARAMS),-G $(param)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
-	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	    --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) \
+	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	cat $(EQUIVALENCE_DIR)/findings.txt
 	cp $(1) $(EQUIVALENCE_DIR)/inputs/candidate.v
 	cp -r $(FLOW)/synth/hints $(EQUIVALENCE_DIR)/inputs/hints
 	sed 's/^\( *\)pad_cell : true;/\1pad_cell : false;/' $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) \
@@ -34,7 +38,7 @@ define equivalence_check
 	  echo "verilog_design2_top: 'avs_chip'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBERTY)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, link_clk, spi_sclk]"; \
 	  echo "control_rule: off"; \
