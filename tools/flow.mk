@@ -26,7 +26,7 @@ define equivalence_check
 	gatesyn ref --top avs_chip $(foreach param,$(TOP_PARAMS),-G $(param)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
 	    --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) \
 	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	cat $(EQUIVALENCE_DIR)/findings.txt
+	grep -v -E "^(wire|module|file|memory|warning) " $(EQUIVALENCE_DIR)/findings.txt || true
 	cp $(1) $(EQUIVALENCE_DIR)/inputs/candidate.v
 	cp -r $(FLOW)/synth/hints $(EQUIVALENCE_DIR)/inputs/hints
 	sed 's/^\( *\)pad_cell : true;/\1pad_cell : false;/' $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) \
