@@ -23,6 +23,7 @@ FUNC_SDC := constraints/avs_chip_func.sdc
 LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
 include tools/flow.mk
+-include flow/backend.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean FORCE
 
