@@ -1,6 +1,7 @@
 """Write the testbench's stimulus and expected files into tests/cases/ (bench_*.hex) from the chip model.
 
-Each case is three files read by $readmemh:
+Every case is written for one lane and for two (bench_NAME_l1_*, bench_NAME_l2_*), since each lane has its own
+dither register. Each is three files read by $readmemh:
   bench_NAME_cfg.hex  64-bit lines {kind, tick, address, data}, each field 16 bits:
                         kind 1  write a register before the first frame
                         kind 2  the case has `data` ticks
@@ -69,9 +70,9 @@ def frame_line(words):
 
 
 class Case:
-    def __init__(self, name, purpose):
-        self.name = name
-        self.purpose = purpose
+    def __init__(self, name, purpose, n_lanes):
+        self.name = f"{name}_l{n_lanes}"
+        self.purpose = f"{purpose}, {n_lanes} lane{'s' if n_lanes > 1 else ''}"
         self.lines = []
         self.inputs = []
         self.outputs = []
@@ -130,11 +131,11 @@ def axis_signal(rng, axis, ticks, bins, amplitude, noise):
     return samples
 
 
-def workload_case(name, purpose, axes, ticks, seed):
+def workload_case(name, purpose, axes, ticks, seed, n_lanes):
     """Enabled axes with all eight sections seeded and adapting; the other axes pass through."""
     rng = random.Random(seed)
-    case = Case(name, purpose)
-    model = chip.Chip()
+    case = Case(name, purpose, n_lanes)
+    model = chip.Chip(n_lanes)
     enable = 0
     for axis in axes:
         enable |= 1 << axis
@@ -164,11 +165,12 @@ def workload_case(name, purpose, axes, ticks, seed):
     return case
 
 
-def conflict_case(ticks, seed):
+def conflict_case(ticks, seed, n_lanes):
     """SPI writes of lane settings while ticks run: each takes effect at the tick after the one it meets."""
     rng = random.Random(seed)
-    case = Case("spi", "lane settings written during ticks, axes 0 to 7 with two seeded sections each")
-    model = chip.Chip()
+    purpose = "lane settings written during ticks, axes 0 to 7 with two seeded sections each"
+    case = Case("spi", purpose, n_lanes)
+    model = chip.Chip(n_lanes)
     config = chip.Config(axis_enable=0x00FF, adapt_enable=0x00FF)
     for axis in range(chip.AXES):
         config.k1[axis] = 0x50 + axis
@@ -208,11 +210,12 @@ def conflict_case(ticks, seed):
     return case
 
 
-def notch_case(ticks, seed):
+def notch_case(ticks, seed, n_lanes):
     """Adaptation: every axis has a tone, seeds off by up to two bins, sections retired and seeded between ticks."""
     rng = random.Random(seed)
-    case = Case("notch", "notch adaptation on 16 axes from detuned seeds, with retires and seeds between ticks")
-    model = chip.Chip()
+    purpose = "notch adaptation on 16 axes from detuned seeds, with retires and seeds between ticks"
+    case = Case("notch", purpose, n_lanes)
+    model = chip.Chip(n_lanes)
     config = chip.Config(axis_enable=0xFFFF, adapt_enable=0xFFFF)
     tones = []
     for axis in range(chip.AXES):
@@ -265,15 +268,16 @@ def notch_case(ticks, seed):
     return case
 
 
-def spectral_case(seed, after_ticks=420, window=72):
+def spectral_case(seed, n_lanes, after_ticks=420, window=72):
     """A tone between bins on axis 0: the first frame's peak seeds a notch, which then removes the tone."""
     rng = random.Random(seed)
-    case = Case("spectral", "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks")
+    purpose = "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks"
+    case = Case("spectral", purpose, n_lanes)
     frame = 1024
     ticks = frame + after_ticks
     tone_bin = 20.3
     amplitude = 2000
-    model = chip.Chip()
+    model = chip.Chip(n_lanes)
     config = chip.Config(axis_enable=0x0001, adapt_enable=0x0001)
     config.k1[0] = 0x94
     config.step_shift[0] = 2
@@ -288,7 +292,7 @@ def spectral_case(seed, after_ticks=420, window=72):
     inputs = [[signals[axis][n] & 0xFFFF for axis in range(chip.AXES)] for n in range(ticks)]
 
     # the first frame through the spectral models, with a threshold between the tone and everything else
-    spectral = chip.SpectralPath()
+    spectral = chip.SpectralPath(n_lanes)
     levels_model = power.PowerBuffers()
     result = fft.fft_frame(signals[0][:frame])
     levels_model.update_frame(0, result.re, result.im, result.exponent, 1)
@@ -336,7 +340,7 @@ def spectral_case(seed, after_ticks=420, window=72):
     last = case.hypotheses[30][-128:]
     tone_in = tone_amplitude([to_signed16(inputs[n][0]) for n in range(ticks - 128, ticks)], tone_bin)
     tone_out = tone_amplitude([to_signed16(value) for value in last], tone_bin)
-    print(f"bench_spectral: threshold {threshold}, seed {report.requests[0]}, tone {tone_in:.0f} in, "
+    print(f"bench_spectral_l{n_lanes}: threshold {threshold}, seed {report.requests[0]}, tone {tone_in:.0f} in, "
           f"{tone_out:.1f} out")
     return case
 
@@ -360,14 +364,25 @@ def main():
     directory = os.path.normpath(arguments.out)
     os.makedirs(directory, exist_ok=True)
 
-    cases = [
-        workload_case("full", "full load, 16 axes with eight adapting sections each", range(16), 1035, 11),
-        workload_case("partial", "partial load, axes 0, 5, 10 and 15 with eight adapting sections each",
-                      [0, 5, 10, 15], 40, 12),
-        conflict_case(32, 13),
-        notch_case(200, 15),
-        spectral_case(14),
-    ]
+    cases = []
+    for n_lanes in (1, 2):
+        cases += [
+            workload_case("full", "full load, 16 axes with eight adapting sections each", range(16), 1035, 11,
+                          n_lanes),
+            workload_case("partial", "partial load, axes 0, 5, 10 and 15 with eight adapting sections each",
+                          [0, 5, 10, 15], 40, 12, n_lanes),
+            conflict_case(32, 13, n_lanes),
+            notch_case(200, 15, n_lanes),
+        ]
+
+    # one enabled axis uses one lane in either configuration, so the spectral case is the same for both
+    spectral = [spectral_case(14, n_lanes) for n_lanes in (1, 2)]
+    for attribute in ("lines", "inputs", "outputs", "hypotheses"):
+        if getattr(spectral[0], attribute) != getattr(spectral[1], attribute):
+            raise RuntimeError(f"spectral case: {attribute} differ between one lane and two")
+    spectral[1].name = "spectral"
+    spectral[1].purpose = "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks"
+    cases.append(spectral[1])
     for case in cases:
         case.save(directory)
         print(f"bench_{case.name}: {len(case.inputs)} ticks, {len(case.lines)} configuration lines")

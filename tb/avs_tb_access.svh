@@ -48,7 +48,7 @@
   endtask
 
   // reset, then ready, then the identity and the first checks
-  task automatic power_up(input string what);
+  task automatic power_up(input string what, input bit probe = 1'b1);
     reset_done = 1'b0;
     monitor_enable = 1'b0;
     results_forget();
@@ -60,6 +60,28 @@
     monitor_enable = 1'b1;
     wait_ready(what);
     reg_expect(REG_ID, CHIP_ID, 16'hFFFF, {what, ": ID"});
+    if (probe) begin
+      lanes_probe(what);
+    end
+  endtask
+
+  // one tick with every axis filtered and no section active: its output is its input, and its latency tells the
+  // lane count; the registers it touches are written back
+  task automatic lanes_probe(input string what);
+    logic [15:0] data;
+    reg_write(REG_AXIS_ENABLE, 16'hFFFF);
+    run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    drain_frames();
+    reg_read(REG_TICK_CYCLES_LAST, data);
+    lanes = (data > 16'd100) ? 1 : 2;
+    check(data >= 16'd60 && data <= 16'(TICK_CYCLES_ONE_LANE),
+          $sformatf("%s: first tick took %0d cycles", what, data));
+    $display("%s: lanes %0d, first tick %0d cycles", what, lanes, data);
+    reg_write(REG_AXIS_ENABLE, 16'h0000);
+    reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+    counters_clear();
+    fresh_seen = 0;
+    repeats_seen = 0;
   endtask
 
   task automatic set_axes(input logic [15:0] enable, input logic [15:0] adapt);

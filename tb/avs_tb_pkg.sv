@@ -66,7 +66,8 @@ package avs_tb_pkg;
   // link and tick timing
   localparam real MIN_TICK_PERIOD_NS = 1600.0;
   localparam real TICK_PERIOD_NS = 10000.0;
-  localparam int TICK_CYCLES_LIMIT = 72;
+  localparam int TICK_CYCLES_TWO_LANES = 72;
+  localparam int TICK_CYCLES_ONE_LANE = 136;
   localparam real SPI_CSN_HIGH_MIN_NS = 100.0;
 
 endpackage

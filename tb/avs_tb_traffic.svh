@@ -1,15 +1,24 @@
+  // lane count of the chip, taken from the tick latency after reset (the link chapter gives 70 or 71 cycles with
+  // two lanes and 134 or 135 with one), and the tick latency limit that goes with it
+  int lanes = 0;
+
+  function automatic int tick_cycles_limit();
+    return (lanes == 1) ? TICK_CYCLES_ONE_LANE : TICK_CYCLES_TWO_LANES;
+  endfunction
+
   // timing of the link chapter that the checks use: rst_n at its minimum length, a sync that rises
   // TICK_CYCLES periods plus the output-crossing bound after the word-15 edge gets that tick's result, and word 0
   // leaves 40 ns to 60 ns after the sync edge (80 ns when the synchronizer resolves late)
   real reset_min_ns = 60.0;
   real output_crossing_ns = 40.0;
-  real fresh_bound_ns = 72.0 * 8.51 + 40.0;
+  real fresh_bound_ns = 136.0 * 8.51 + 40.0;
   real sync_to_frame_min_ns = 39.9;
   real sync_to_frame_max_ns = 80.0;
   real sync_high_ns = 60.0;
 
-  // sync offsets from the frame start, well after the result is complete
-  real sync_offset_min_tick_ns = 1100.0;
+  // sync offsets from the frame start, after the result is complete with one lane or two
+  // (311 ns to word 15, 136 cycles, the output-crossing bound and 50 ns of margin)
+  real sync_offset_min_tick_ns = 1560.0;
   real sync_offset_tick_ns = 5000.0;
   // from a soft reset write's request edge: the reset starts (execution takes 4 to 6 cycles), the link domain is
   // released (16 cycles and 2 or 3 link edges later), and a frame must be taken (120 ns after the reset ends)

@@ -131,7 +131,7 @@
     drain_frames();
     check(fresh_seen == 24, $sformatf("spi: %0d fresh frames of 24 while writing", fresh_seen));
     reg_read(REG_TICK_CYCLES_MAX, data);
-    check(data > 0 && data <= TICK_CYCLES_LIMIT, $sformatf("spi: TICK_CYCLES_MAX %0d after clear", data));
+    check(data > 0 && data <= tick_cycles_limit(), $sformatf("spi: TICK_CYCLES_MAX %0d after clear", data));
     counters_expect("spi", 24, 0, 0, 0);
 
     // lane settings written while the lanes run a tick take effect from the next tick, checked against the model

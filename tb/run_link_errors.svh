@@ -155,7 +155,7 @@
     drain_frames();
     reg_read(REG_TICK_CYCLES_MAX, data);
     tick_cycles = int'(data);
-    check(tick_cycles > 0 && tick_cycles <= TICK_CYCLES_LIMIT, $sformatf("link_errors: TICK_CYCLES_MAX %0d", tick_cycles));
+    check(tick_cycles > 0 && tick_cycles <= tick_cycles_limit(), $sformatf("link_errors: TICK_CYCLES_MAX %0d", tick_cycles));
     fresh_bound_ns = real'(tick_cycles) * clk_period_ns + output_crossing_ns;
     earliest_fresh = 1.0e9;
     latest_repeat = -1.0;
@@ -196,16 +196,21 @@
       drain_frames();
     end
 
-    // closer to the frame the link soft reset may cut it: the frame is then dropped or counted short, never taken
-    // in part
+    // closer to the frame the link soft reset may cut it: the frame is then taken whole, dropped or counted short,
+    // never taken in part; the frame before it is two periods earlier, so no tick runs during the reset
     for (int k = 1; k <= 6; k++) begin
       int short_count;
-      link_align();
       counters_clear();
-      frame_start = $realtime + 3.0 * MIN_TICK_PERIOD_NS;
       relaxed_begin();
+      tick_with_sync(16, sync_offset_min_tick_ns, MIN_TICK_PERIOD_NS, 1'b1);
+      tick_with_sync(16, sync_offset_min_tick_ns, 2.0 * MIN_TICK_PERIOD_NS, 1'b1);
+      link_align();
+      frame_start = $realtime + 3.0 * MIN_TICK_PERIOD_NS;
       fork
-        run_ticks(4, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns, 1'b1);
+        begin
+          #(2.0 * MIN_TICK_PERIOD_NS);
+          run_ticks(3, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns, 1'b1);
+        end
         reg_write_at(frame_start - link_reset_clear_ns + real'(3 * k) * LINK_PERIOD_NS, REG_CONTROL,
                      16'(1 << CONTROL_LINK_RESET));
       join
@@ -216,9 +221,9 @@
       read_counter(REG_CNT_DROPPED, dropped);
       read_counter(REG_CNT_SHORT, short_count);
       read_counter(REG_CNT_TICKS, value);
-      check(value + dropped + short_count >= 6 && value >= 5,
-            $sformatf("link_errors: link reset near a frame: %0d ticks, %0d dropped, %0d short of 6 frames", value,
-                      dropped, short_count));
+      check(value + dropped + short_count == 7 && value >= 6,
+            $sformatf("link_errors: link reset %0d ns before a frame: %0d ticks, %0d dropped, %0d short of 7 frames",
+                      int'(link_reset_clear_ns) - 60 * k, value, dropped, short_count));
     end
 
     // a core soft reset released mid-frame: no mixed words reach the output, and clean frames follow

@@ -29,15 +29,17 @@
     logic [255:0] words;
     logic [255:0] result;
     logic [15:0] enable;
-    $readmemh("tests/cases/lane_header.hex", lane_header);
-    $readmemh("tests/cases/lane_requests.hex", lane_requests);
-    $readmemh("tests/cases/lane_samples.hex", lane_samples);
-    $readmemh("tests/cases/lane_expected.hex", lane_expected);
+    string prefix;
+    prefix = (lanes == 1) ? "tests/cases/lane_single_" : "tests/cases/lane_";
+    $readmemh({prefix, "header.hex"}, lane_header);
+    $readmemh({prefix, "requests.hex"}, lane_requests);
+    $readmemh({prefix, "samples.hex"}, lane_samples);
+    $readmemh({prefix, "expected.hex"}, lane_expected);
     ticks = int'(lane_header[1]);
     requests = int'(lane_header[2]);
     enable = lane_header[4];
-    check(lane_header[0] == 16'd16 && lane_header[3] == 16'd2 && ticks > 0 && ticks <= 1024 && requests <= 170,
-          "notch: lane vectors missing or not for two lanes");
+    check(lane_header[0] == 16'd16 && int'(lane_header[3]) == lanes && ticks > 0 && ticks <= 1024 && requests <= 170,
+          "notch: lane vectors missing or not for the chip's lane count");
     for (int axis = 0; axis < AXES; axis++) begin
       reg_write(REG_AXIS_CFG + 15'(axis), 16'(lane_header[22 + axis] << 8) | lane_header[6 + axis]);
     end

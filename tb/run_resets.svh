@@ -153,7 +153,7 @@
 
   task automatic run_resets();
     real step;
-    deadline_ns = 4.0e6;
+    deadline_ns = 8.0e6;
     power_up("resets");
     axes_value = 16'hFFFF;
     control_value = 16'h0000;

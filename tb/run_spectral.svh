@@ -1,6 +1,8 @@
   logic [15:0] case_hypotheses[0:65535];
 
-  function automatic real tone_amplitude(input int first, input int count, input real position, input bit output_side);
+  // first is a tick of the case; base is the scoreboard index of its tick 0
+  function automatic real tone_amplitude(input int first, input int count, input real position, input bit output_side,
+                                         input int base);
     real re;
     real im;
     real value;
@@ -8,7 +10,7 @@
     im = 0.0;
     for (int n = 0; n < count; n++) begin
       if (output_side) begin
-        value = real'($signed(sent_words[first + n][15:0]));
+        value = real'($signed(sent_words[base + first + n][15:0]));
       end else begin
         value = real'($signed(case_in[first + n][15:0]));
       end
@@ -43,20 +45,24 @@
   task automatic run_spectral();
     int frame_ticks;
     int after;
+    int base;
     int arrival;
     bit consistent;
     real tone_in;
     real tone_out;
     deadline_ns = 5.0e6;
-    power_up("spectral");
+    // no tick before the case, so that its first frame starts with the first tick after reset; the case has one
+    // enabled axis and does not depend on the lane count
+    power_up("spectral", 1'b0);
     irq_clear_all();
     reg_write(REG_IRQ_ENABLE, 16'(1 << IRQ_TRACK_EVENT));
-    load_case("spectral");
+    load_case("spectral", 1'b0);
     control_value = 16'(1 << CONTROL_SPEC_RUN) | 16'(1 << CONTROL_TRACK_SEED_EN);
     $readmemh("tests/cases/bench_spectral_hyp.hex", case_hypotheses);
     check(seed_window_first == 1024 && seed_window_count > 0, "spectral: case has no seed window");
     frame_ticks = seed_window_first;
     after = case_ticks - frame_ticks;
+    base = result_words.size();
 
     // the first frame is captured; the output of axis 0 is its input until the seed arrives
     run_ticks(frame_ticks, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
@@ -88,14 +94,15 @@
     drain_frames();
     compare_mask = '1;
     check(fresh_seen == case_ticks, $sformatf("spectral: %0d fresh frames of %0d", fresh_seen, case_ticks));
+    check(sent_words.exists(base + case_ticks - 1), "spectral: the last tick's frame was not recorded");
 
     // axis 0 after the first frame matches the model with the seed arriving at one of the window's ticks
     arrival = -1;
     for (int w = 0; w < seed_window_count && arrival < 0; w++) begin
       consistent = 1'b1;
       for (int n = 0; n < after && consistent; n++) begin
-        if (!sent_words.exists(frame_ticks + n) ||
-            sent_words[frame_ticks + n][15:0] !== case_hypotheses[w * after + n]) begin
+        if (!sent_words.exists(base + frame_ticks + n) ||
+            sent_words[base + frame_ticks + n][15:0] !== case_hypotheses[w * after + n]) begin
           consistent = 1'b0;
         end
       end
@@ -105,11 +112,20 @@
     end
     check(arrival >= 0, $sformatf("spectral: axis 0 matches the model for no seed arrival from tick %0d to %0d",
                                   frame_ticks, frame_ticks + seed_window_count - 1));
+    if (arrival < 0) begin
+      for (int n = 0; n < after; n++) begin
+        if (sent_words.exists(base + frame_ticks + n) &&
+            sent_words[base + frame_ticks + n][15:0] !== case_in[frame_ticks + n][15:0]) begin
+          $display("spectral: axis 0 first differs from its input at tick %0d", frame_ticks + n);
+          break;
+        end
+      end
+    end
     $display("spectral: the seed reached the lane before tick %0d", arrival);
 
     // the tone is removed
-    tone_in = tone_amplitude(case_ticks - 128, 128, 20.3, 1'b0);
-    tone_out = tone_amplitude(case_ticks - 128, 128, 20.3, 1'b1);
+    tone_in = tone_amplitude(case_ticks - 128, 128, 20.3, 1'b0, 0);
+    tone_out = tone_amplitude(case_ticks - 128, 128, 20.3, 1'b1, base);
     $display("spectral: tone amplitude %0.1f in, %0.1f out over the last 128 ticks", tone_in, tone_out);
     check(tone_out < 0.2 * tone_in, "spectral: the notch did not remove the tone");
   endtask

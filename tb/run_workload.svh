@@ -17,7 +17,8 @@
   int seed_window_count;
 
   // read bench_NAME_*.hex, write its registers, and queue its frames
-  task automatic load_case(input string name);
+  // cases that depend on the lane count carry it in their name
+  task automatic load_case(input string name, input bit per_lanes = 1'b1);
     int line;
     bit ended;
     logic [15:0] kind;
@@ -39,6 +40,9 @@
     expected_track_address.delete();
     expected_track_value.delete();
     ended = 1'b0;
+    if (per_lanes) begin
+      name = $sformatf("%s_l%0d", name, lanes);
+    end
     $readmemh({"tests/cases/bench_", name, "_cfg.hex"}, case_cfg);
     $readmemh({"tests/cases/bench_", name, "_in.hex"}, case_in);
     $readmemh({"tests/cases/bench_", name, "_out.hex"}, case_out);
@@ -109,7 +113,7 @@
       begin
         #(word15_offset_ns());
         $display("FIGURE peak_window_start_ns %0d", longint'($realtime));
-        #(real'(1 + TICK_CYCLES_LIMIT) * clk_period_ns);
+        #(real'(1 + tick_cycles_limit()) * clk_period_ns);
         $display("FIGURE peak_window_end_ns %0d", longint'($realtime));
       end
     join
@@ -154,8 +158,8 @@
     reg_read(REG_TICK_CYCLES_MAX, data);
     tick_cycles = int'(data);
     $display("FIGURE tick_cycles %0d", tick_cycles);
-    check(tick_cycles > 0 && tick_cycles <= TICK_CYCLES_LIMIT,
-          $sformatf("full: TICK_CYCLES_MAX %0d, the limit is %0d", tick_cycles, TICK_CYCLES_LIMIT));
+    check(tick_cycles > 0 && tick_cycles <= tick_cycles_limit(),
+          $sformatf("full: TICK_CYCLES_MAX %0d, the limit is %0d", tick_cycles, tick_cycles_limit()));
 
     // at the ports: a sync at the measured latency plus the output-crossing bound after the word-15 edge gets the
     // tick's own result; one placed well before the latency gets the previous result again
