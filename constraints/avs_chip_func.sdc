@@ -45,6 +45,10 @@ set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
+# scan inputs, with the tester's timing of the shift mode: the flops take them only while scan_en is high
+set_input_delay -clock clk -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+
 # rst_n and sync are asynchronous and enter through synchronizers. The zero input delay on the clock of the first
 # stage only gives the path a start; the bound replaces the clock check and keeps the wire from the pad to the first
 # stage within one core period. Hold has no meaning for an asynchronous input.
@@ -64,7 +68,7 @@ set_false_path -to [get_ports irq]
 # word that is held still while a synchronized toggle or count announces it. The bound keeps each such wire within
 # one core period, so the value has settled before the receiving side acts on it; hold has no meaning between
 # asynchronous clocks.
-set synchronizer_inputs [get_pins {u_core.*stage_q\[0\]*/D}]
+set synchronizer_inputs [get_pins {u_core.*stage_q?0?*/D}]
 set_max_delay 8.51 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 

@@ -19,11 +19,9 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # tester pins, driven and strobed against clk at its pad
-set tester_inputs [get_ports {scan_in[*] rst_n sync ilink_frame ilink_data[*] spi_mosi spi_csn}]
+# link_clk and spi_sclk reach only the deselected inputs of the test clock muxes; they get the same timing.
+set tester_inputs [get_ports {scan_in[*] rst_n sync link_clk ilink_frame ilink_data[*] spi_sclk spi_mosi spi_csn}]
 set_input_delay -clock clk -max 8.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
 set_output_delay -clock clk -max 8.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
-
-# the functional clock pins reach only the deselected inputs of the test clock muxes; the delay gives them an arrival
-set_input_delay -clock clk 0.0 [get_ports {link_clk spi_sclk}]
