@@ -29,7 +29,7 @@ include tools/flow.mk
 
 synth: $(FLOW)/avs_chip.v $(FLOW)/reports/cells_by_unit.txt
 floorplan: $(FLOW)/1_floorplan.odb $(FLOW)/floorplan.png
-place: $(FLOW)/reports/place.txt runs/placed.png
+place: $(FLOW)/reports/cells_by_unit.txt $(FLOW)/reports/place.txt runs/placed.png
 
 # the flow that CI runs: through global placement, then equivalence of that netlist with the RTL
 ci-flow: $(FLOW)/4_global_place.odb

@@ -69,11 +69,13 @@ puts [format "sizing    cells after scan and repair %.0f um2, macros %.0f um2: c
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # pad ring
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
+# The platform's pad LEF defines no site for the corner cell, so one is made at the corner's size.
+make_fake_io_site -name corner_site -width $pad_height -height $pad_height
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site corner_site \
     -offset $pad_offset
 set row_start [expr {$pad_offset + $pad_height}]
 set row_end [expr {$die - $pad_offset - $pad_height}]

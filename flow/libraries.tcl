@@ -3,12 +3,18 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # layouts
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+# The layout is made with the views that sign-off reads: the flow platform's technology, cell, pad and bond pad LEF,
+# and its macro LEF where it has one, else the kit's.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 foreach master $sram_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
+    if {[file exists $platform/lef/$master.lef]} {
+        read_lef $platform/lef/$master.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
 }
 
 # cells with a layout and no logic, left out of the netlists that the flow writes
