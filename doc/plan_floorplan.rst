@@ -10,39 +10,46 @@ Die and core
 ~~~~~~~~~~~~
 
 The core is sized from the 52% utilization of the requirements, taken as cells and macros over the core less the
-keep-out. The macros cover 967,329 um² (six 702.83 x 136.97 two-port macros, four 416.64 x 191.34 and one
-596.48 x 118.78 single-port macros). The standard cells are planned at 0.65 mm² after scan and repair.
+keep-out. The floorplan script measures the netlist: the macros' area, and the standard cells' area with every flop
+counted at the size of its scan flop and 15% added for the clock tree and repair. The core side is the square root
+of that sum over 0.52 plus the keep-out, rounded up to a whole number of 30.24 um, the shortest length that holds
+whole sites (0.48 um) and whole rows (3.78 um). It is never smaller than the longest pad row needs.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Derivation
-     - Value
-   * - Core less keep-out
-     - (967,329 + 650,000) um² / 0.52
-     - 3,110,248 um²
-   * - Core, square
-     - sqrt(3,110,248 + 90,000)
-     - 1,788.9 um
+     - Netlist with one lane
+   * - Macros
+     - four 702.83 x 136.97 two-port (lane 0 A and B, FFT banks 0 and 1), four 416.64 x 191.34 and one
+       596.48 x 118.78 single-port
+     - 774,796 um² (9 macros)
+   * - Cells after scan and repair
+     - cell area with scan flops (753,406 um²) x 1.15
+     - 866,417 um²
+   * - Core side for 52%
+     - sqrt((866,417 + 774,796) / 0.52 + 300²)
+     - 1,801.72 um
+   * - Core side for the pads
+     - west row: 4 x 90 + 18 x 82 = 1,836 um, plus the corners, less the margins
+     - 1,750.24 um
    * - Core as built
-     - 59 x 30.24 um, the nearest whole number of the length that holds whole sites (0.48) and rows (3.78)
-     - 1,784.16 x 1,784.16 um, 472 rows of 3,717 sites
-   * - Planned utilization of the core as built
-     - 1,617,329 um² / (3,183,227 - 90,000) um²
-     - 52.3%
+     - 60 x 30.24 um
+     - 1,814.40 x 1,814.40 um, planned utilization 51.3%
    * - Margin from die edge to core
      - 70 (seal ring) + 70 (bond pad) + 180 (pad) + 42.88 (core ring and pad wiring)
      - 362.88 um
    * - Die
-     - 1,784.16 + 2 x 362.88
-     - 2,509.92 x 2,509.92 um
-   * - Pad row on each side
-     - 2,509.92 - 2 x (140 + 180) between the corner cells
-     - 1,869.92 um
+     - core + 2 x 362.88
+     - 2,540.16 x 2,540.16 um
 
-The core's corner (362.88, 362.88) lies on the same 30.24 um grid, so the rows and the routing tracks (0.48 um
-across, 0.42 um up on Metal1 to Metal5) agree everywhere.
+The design is built with one lane (``N_LANES`` = 1, 43,253 cells and 657,757 um² before scan), the configuration
+nearest the planned cell count; lane 1's two macros are absent and the south edge east of the keep-out holds no
+macro. With two lanes (51,599 cells) the same rule gave a core of 1,995.84 um.
+
+The core's corner (362.88, 362.88) lies on the same
+30.24 um grid, so the rows and the routing tracks (0.48 um across, 0.42 um up on Metal1 to Metal5) agree everywhere.
 
 Keep-out
 ~~~~~~~~
@@ -93,69 +100,72 @@ Macros
 
 Each macro's signal pins lie on one long edge (the bottom edge in orientation R0). Each macro is turned so that its
 pins face the logic that reads and writes it, and the floorplan script checks the side that the pins face after
-placing. Macros are found by their cell and by their instance path (for example ``*u_lane0.*u_ctx_a.*``).
+placing. Macros are found by their cell and by their instance path (for example ``*u_lane0.*u_ctx_a.*``). Positions
+count from the core's edges, so they follow the core size; the lane band B and the FFT datapath F are sized from
+the netlist (see Channels and bands). The table gives the lower left corners in core coordinates for the netlist
+with one lane (core 1,814.40 um, B = 460 um, F = 420 um); lane 1's rows apply only with two lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Core x, y of the lower left corner
+     - Core x, y
      - Orientation
      - Pins face
    * - lane 0 context A
-     - 0, 1,647.19 (north edge)
+     - 0, 1,677.43 (north edge)
      - R0
      - south, into the lane 0 band
    * - lane 0 context B
-     - 0, 1,230.22
+     - 0, 1,080.46 (B below A)
      - MX
      - north, into the lane 0 band
    * - lane 1 context A
-     - 340, 0 (south edge)
+     - 340, 0 (south edge, 40 um east of the keep-out)
      - MX
      - north, into the lane 1 band
    * - lane 1 context B
-     - 340, 416.97
+     - 340, 136.97 + B (B above A)
      - R0
      - south, into the lane 1 band
    * - FFT bank 0
-     - 1,647.19, 456.64 (east edge)
+     - 1,677.43, 456.64 (east edge, 40 um above the capture buffers)
      - R270
      - west, into the FFT datapath
    * - FFT bank 1
-     - 1,270.22, 456.64
+     - 1,120.46, 456.64 (F west of bank 0)
      - R90
      - east, into the FFT datapath
    * - capture buffer 0
-     - 1,592.82, 0 (east edge)
+     - 1,623.06, 0 (east edge)
      - R270
      - west, into the FFT load path
    * - capture buffer 1
-     - 1,270.22, 0
+     - 1,120.46, 0 (below bank 1)
      - R90
      - east, into the FFT load path
    * - power buffer 0
-     - 1,367.52, 1,592.82 (north edge)
+     - 1,397.76, 1,623.06 (north edge)
      - R0
      - south, towards the FFT output
    * - power buffer 1
-     - 910.88, 1,592.82
+     - 941.12, 1,623.06 (40 um west of buffer 0)
      - R0
      - south, towards the FFT output
    * - track table
-     - 0, 340 (west edge)
+     - 0, 340 (west edge, 40 um above the keep-out)
      - R90
      - east, towards the track logic and the lanes' seed paths
 
 The placement follows the data flow. Each lane's two context macros face a 280 um band from north and south, so
 the context read and the write-back seven cycles later cross at most the band. The FFT banks face each other across
-a 240 um datapath at the east edge, with the capture buffers below them facing the same path, so the FFT load reads
-one buffer and writes a bank across less than 250 um. The power buffers sit at the north-east edge next to the FFT's
+the FFT datapath at the east edge, with the capture buffers below them facing the same path, so the FFT load reads
+one buffer and writes a bank across that path alone. The power buffers sit at the north-east edge next to the FFT's
 output. The track table stands on the west edge above the keep-out, between the two lanes that its seeds go to.
-The east edge between the FFT banks and the power buffers (core y 1,159.47 to 1,592.82, 433 um) holds no macro, so
-the link transmitter and the output buffers sit in front of the ``olink`` pads. The gap of 208 um between lane 0 and
-the power buffers at the north edge is kept for the SPI logic near its pads, the gap of 227 um between lane 1 and the
-capture buffers at the south edge for the root gate cluster beside the ``clk`` pad. The sequencer, the register file,
+The east edge between the FFT banks and the power buffers (core y 1,159.47 to 1,623.06) holds no macro, so the link
+transmitter and the output buffers sit in front of the ``olink`` pads. The gap between lane 0 and the power buffers at
+the north edge (238 um) is kept for the SPI logic near its pads, and the south edge west of the capture buffers, where
+lane 1 stands with two lanes, for the root gate cluster beside the ``clk`` pad. The sequencer, the register file,
 the memory BIST controller and the track logic take the middle of the core.
 
 Channels and bands
@@ -166,21 +176,24 @@ macro, and a piece of row under 60 um long is removed, since it could miss the p
 and be left without supply. The channel between the two power buffers and the channel between the keep-out and lane 1
 therefore hold no cells.
 
+A lane's band B, between its two context macros, and the FFT datapath F, between the FFT banks, are as deep as their
+cells need at 60% density along a macro's length (702.83 um), counted after scan and with the same 15% for the tree
+and repair, in whole 10 um and no less than 200 um. Each lane's cells are held to its band by an inclusive region, so
+other cells may use the band too. The architecture's first estimate was 280 um for about 110,000 um² of lane cells;
+the single lane, which serves 16 slots, has 148,013 um² before scan, which gives 460 um (400 um for each of two
+lanes).
+
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Outline (die)
      - Area
-     - Planned lane cells
+     - Lane cells at the floorplan
    * - lane 0
-     - (362.88, 1,730.07) to (1,065.71, 2,010.07)
-     - 196,792 um²
-     - about 110,000 um², 56%
-   * - lane 1
-     - (702.88, 499.85) to (1,405.71, 779.85)
-     - 196,792 um²
-     - about 110,000 um², 56%
+     - (362.88, 1,580.31) to (1,065.71, 2,040.31)
+     - 323,302 um²
+     - 45.8%
 
 The floorplan report gives each band's density as the lane's cell area over the band, and the placement report adds
 the area of the cells that stand in the band. Global placement spreads cells to at most 60% locally.
@@ -219,3 +232,39 @@ rail's via and cuts that rail off. A pair every 11 rows takes under a tenth of t
 supply pin of a flat macro at least three times. The macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run up
 the macro on Metal4: on the flat macros the Metal5 straps cross them, on the turned macros (FFT banks, capture
 buffers, track table) the pins run level and the TopMetal1 straps cross them through stacked vias.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+``make place`` on the netlist with one lane (43,253 cells) ran from synthesis to the placed timing report in 27 s on
+4 threads, of which global placement took 7.5 s. Timing is at the slow corner in the functional mode with ideal
+clocks and wires estimated from the placement, before the clock tree and timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, 10 worst paths
+     - +0.955 ns (FFT butterfly and power squaring); total negative slack 0
+   * - Utilization (cells and macros over the core less the keep-out)
+     - 48.6% after placement and electrical repair (440 buffers added)
+   * - Lane 0 band
+     - 52.1% of the band covered by placed cells; 161,026 um² of the lane's cells inside it, 2,380 um² outside
+   * - Scan flops
+     - 6,571 flops swapped; 80 register-level gates moved to ``scan_en``
+   * - Flops behind a clock gate
+     - 6,277 of 6,571 (95.5%)
+   * - Always on in idle (``clk``)
+     - 188 free-running flops and 8 root gates: 196 clock pins (register file 117 flops, interrupt 17, reset 13,
+       sequencer 10, clock control 9, link receiver 9, output buffer 8, transmitter 5)
+   * - Always on in idle (``link_clk``)
+     - 16 free-running flops and 1 gate: 17 clock pins
+   * - ``spi_sclk``
+     - 90 flops of the SPI slave, clocked only while a transfer runs
+   * - Global route estimate (trial after placement)
+     - 172 gcell edges over their adjusted capacity, all with free tracks, at the west mouth of the lane band and
+       at the west core edge beside lane 0's context B
+
+The always-on count is above the plan's roughly 150 clock pins, mostly from the 117 register-file flops on the free
+clock. The equivalence of the netlist after global placement with the RTL was proved (scan enable held low).
