@@ -173,8 +173,8 @@ Channels and bands
 
 Channels between macros, and between a macro and the keep-out, are at least 40 um wide. Rows stop 5 um short of every
 macro, and a piece of row under 60 um long is removed, since it could miss the pair of TopMetal1 straps (50 um pitch)
-and be left without supply. The channel between the two power buffers and the channel between the keep-out and lane 1
-therefore hold no cells.
+and be left without supply. The channel between the two power buffers, and with two lanes the channel between the keep-out
+and lane 1, therefore hold no cells.
 
 A lane's band B, between its two context macros, and the FFT datapath F, between the FFT banks, are as deep as their
 cells need at 60% density along a macro's length (702.83 um), counted after scan and with the same 15% for the tree
