@@ -41,3 +41,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+# Scan ports have no budget in the specification's limits. In function mode scan_in only feeds the first flop of a
+# chain behind the held scan enable; in the test modes every port is timed against the 40 ns clk at its pad.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+against = "pin"
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+against = "pin"
