@@ -1,0 +1,297 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] layout_queries.tcl]
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# placement regions
+# The lane band regions held each lane's logic between its macros during placement. The router legalizes cells that
+# are not members outside such a region, so clock and repair buffers could not stand beside the lane's registers;
+# the placed cells keep their places once the regions are gone.
+foreach region [$block getRegions] {
+    puts "region [$region getName] removed, [llength [$region getRegionInsts]] cells stay where they are"
+    odb::dbRegion_destroy $region
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the cell that feeds a pin, buffers and inverters passed over
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc is_pad {inst} {
+    return [string match sg13g2_IOPad* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+# clock structure from the netlist
+# A root gate takes its clock from a pad or from a test clock mux, which takes the functional clock from a pad on its
+# A0 input. Each mux stands beside its functional clock pad, and each root gate beside the pad that its clock enters
+# by, with the cells of its enable back to the enable flops of the same unit.
+set sources [dict create]
+set muxes [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set source [clock_driver $clock_pin]
+    if {$source eq "" || [is_clock_gate $source]} continue
+    if {[string match sg13g2_mux2* [[$source getMaster] getName]]} {
+        set pad [clock_driver [$source findITerm A0]]
+        if {$pad eq "" || ![is_pad $pad]} {
+            error "clock mux [$source getName] takes no pad on its functional input"
+        }
+        dict set muxes [$source getName] $pad
+        dict lappend sources [$pad getName]
+        set source $pad
+    } elseif {![is_pad $source]} {
+        error "[$inst getName] takes its clock from [$source getName], neither a pad, a clock gate nor a clock mux"
+    }
+    if {[is_clock_gate $inst]} {
+        dict lappend sources [$source getName] $inst
+    }
+}
+
+# the enable cone of a root gate, within the gate's own unit, up to its flops
+proc enable_cone {gate} {
+    set unit [join [lrange [split [$gate getName] .] 0 end-2] .]
+    set cone {}
+    set frontier [list [$gate findITerm GATE]]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![string match "$unit.*" [$inst getName]] || $inst in $cone} continue
+            lappend cone $inst
+            if {[$inst findITerm CLK] ne "NULL"} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend next $input
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $cone
+}
+
+# the row point nearest a pad
+proc nearest_row_point {pad} {
+    lassign [centre $pad] x y
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set px [expr {max([$box xMin], min([$box xMax] - [dbu 20.0], $x))}]
+        set py [expr {max([$box yMin], min([$box yMax], $y))}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [$row getBBox] $px [$box yMin]]
+        }
+    }
+    return [lrange $best 2 3]
+}
+
+# cluster by pad
+# The cells of a cluster start on one point in front of the pad; legalization then spreads them over the nearest free
+# sites, so the trunk from the pad to the gates stays within a few tens of microns.
+set moved 0
+set cluster_report {}
+dict for {pad_name gates} $sources {
+    set pad [[ord::get_db_block] findInst $pad_name]
+    lassign [nearest_row_point $pad] x y
+    set cluster {}
+    dict for {mux mux_pad} $muxes {
+        if {[$mux_pad getName] eq $pad_name} {
+            lappend cluster [[ord::get_db_block] findInst $mux]
+        }
+    }
+    foreach gate $gates {
+        lappend cluster $gate
+        foreach inst [enable_cone $gate] {
+            if {$inst ni $cluster} {
+                lappend cluster $inst
+            }
+        }
+    }
+    foreach inst $cluster {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    lappend cluster_report [format "cluster at %-24s %2d root gates, %3d cells, near (%.1f %.1f)" $pad_name \
+        [llength $gates] [llength $cluster] [microns $x] [microns $y]]
+}
+
+# register-level gates
+# A gate that synthesis inferred for a few registers goes to the middle of its registers, so that it drives them over
+# short wires; the tree then reaches the gate as one sink.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set sinks [concat $sinks [clock_sinks [$output getNet]]]
+                }
+            }
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    if {![is_clock_gate [clock_driver [$inst findITerm CLK]]]} continue
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [centre $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+detailed_placement
+check_placement
+foreach line $cluster_report {
+    puts $line
+}
+puts "register-level gates placed among their registers: $gates_moved"
+
+# trees
+# The kit's fanout limit of 8 holds on clock nets too, so each leaf buffer drives at most 8 sinks. Branches behind the
+# root gates are balanced against each other and against the free-running flops.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60
+detailed_placement
+check_placement
+
+# latency by branch
+# Each clock pin is counted under its tree and the root gate above it, with its latency at the slow corner in the
+# functional mode. A macro's clock pin is set beside the registers that capture its read data.
+estimate_parasitics -placement
+proc latency_ns {inst pin} {
+    set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    return [expr {[$path arrival] * 1e9}]
+}
+
+proc branch_of {iterm} {
+    set net [$iterm getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set gate [$inst getName]
+        }
+        if {[string match sg13g2_mux2* $master] || [string match sg13g2_IOPad* $master]} {
+            return [list [$inst getName] [expr {$gate eq "" ? "(no gate)" : $gate}]]
+        }
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set net [$input getNet]
+    }
+    error "clock pin [[$iterm getInst] getName] reaches no source"
+}
+
+proc summary {values} {
+    set sorted [lsort -real $values]
+    return [format "%5d pins  %.3f to %.3f ns, mean %.3f ns" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+        [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]]
+}
+
+set branches [dict create]
+set macro_lines {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match {[AB]_CLK} $pin] || [$iterm getNet] eq "NULL"} continue
+            set port [string index $pin 0]
+            set capture {}
+            foreach output [$inst getITerms] {
+                if {![string match "${port}_DOUT*" [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        lappend capture [latency_ns [$load getInst] CLK]
+                    }
+                }
+            }
+            set line [format "macro %-36s %s %.3f ns" [$inst getName] $pin [latency_ns $inst $pin]]
+            if {[llength $capture]} {
+                append line [format ", read data capture flops %s" [summary $capture]]
+            }
+            lappend macro_lines $line
+        }
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$inst findITerm GATE_N]
+    }
+    if {$clock_pin eq "NULL" || [string match sg13g2_slgcp* [$master getName]]} continue
+    dict lappend branches [branch_of $clock_pin] [latency_ns $inst [[$clock_pin getMTerm] getName]]
+}
+
+file mkdir $::env(FLOW_OUT)/reports
+set report [open $::env(FLOW_OUT)/reports/clock_tree.txt w]
+puts $report "clock latency at the slow corner, functional mode, estimated wires"
+foreach line $cluster_report {
+    puts $report $line
+}
+puts $report "register-level gates placed among their registers: $gates_moved"
+foreach branch [lsort [dict keys $branches]] {
+    lassign $branch source gate
+    puts $report [format "%-38s %-42s %s" $source $gate [summary [dict get $branches $branch]]]
+}
+foreach line $macro_lines {
+    puts $report $line
+}
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        incr buffers
+    }
+}
+puts $report "clock buffers: $buffers"
+close $report
+
+write_db $::env(FLOW_OUT)/6_2_cts.odb
