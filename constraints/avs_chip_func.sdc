@@ -57,18 +57,16 @@ set_input_delay -clock link_clk 0.0 [get_ports sync]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n sync}]
 set_false_path -hold -from [get_ports {rst_n sync}]
 
-# irq is a level that the host reads without a clock, so no time is asked of it. The zero output delay only gives
-# the port an end. Its 4 mA pad alone takes over 10 ns into the 10 pF board load, more than any bound of one core
-# period.
+# irq is a level that the host reads without a clock. It leaves a clk register through a 16 mA pad, and the
+# output delay of zero bounds it to one core period into the board load.
 set_output_delay -clock clk 0.0 [get_ports irq]
-set_false_path -to [get_ports irq]
 
 # clock-domain crossings
 # Every crossing between clk, link_clk and spi_sclk ends at the first stage of a two-flop synchronizer or reads a
 # word that is held still while a synchronized toggle or count announces it. The bound keeps each such wire within
 # one core period, so the value has settled before the receiving side acts on it; hold has no meaning between
 # asynchronous clocks.
-set synchronizer_inputs [get_pins {u_core.*stage_q?0?*/D}]
+set synchronizer_inputs [get_pins {u_core.*sync*.stage_q?0?*/D}]
 set_max_delay 8.51 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 

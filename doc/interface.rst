@@ -7,8 +7,8 @@ the clock at its own pad.
 Ports
 -----
 
-Every signal passes a pad cell of the kit's I/O library. Inputs use ``sg13g2_IOPadIn``; ``olink_*`` and ``spi_miso``
-use 16 mA output pads; ``irq`` and ``scan_out`` use 4 mA output pads.
+Every signal passes a pad cell of the kit's I/O library. Inputs use ``sg13g2_IOPadIn``; ``olink_*``, ``spi_miso`` and
+``irq`` use 16 mA output pads; ``scan_out`` uses 4 mA output pads.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +116,8 @@ Timing at the pads
      - asynchronous, synchronized inside; a pulse must last at least two ``link_clk`` periods (``sync``) or the
        reset's minimum length (``rst_n``)
    * - ``irq``
-     - none
-     - asynchronous level
+     - ``clk`` rising
+     - a level from a ``clk`` register, valid within one core period into 10 pF; the host may read it at any time
    * - ``test_mode``
      - none
      - static

@@ -100,7 +100,7 @@ module avs_chip #(
     .core_out (core_spi_miso)
   );
 
-  pad_out4 u_pad_irq (
+  pad_out16 u_pad_irq (
     .pad      (irq),
     .core_out (core_irq)
   );

@@ -48,10 +48,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 8.0]
-against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-against = "pin"
+# irq is a level from a clk register; the specification gives it a load but no budget, so it is held to one period
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.0]
