@@ -441,7 +441,7 @@ class Design:
                 width, height = height, width
             box = (location[0], location[1], location[0] + width, location[1] + height)
         self.components[name] = {"master": master, "status": status, "orient": orient, "box": box,
-                                 "class": macro["class"]}
+                                 "class": macro["class"], "area": macro["size"][0] * macro["size"][1]}
 
     def read_pins(self, tokens):
         self.pins.append(unescape(tokens[1]))
@@ -661,7 +661,8 @@ def pin_side(library, component):
         if pin["use"] in ("POWER", "GROUND"):
             continue
         for rect in pin["rects"]:
-            centres.append(((rect[0] + rect[2]) / 2 + macro["origin"][0], (rect[1] + rect[3]) / 2 + macro["origin"][1]))
+            centres.append(((rect[0] + rect[2]) / 2 + macro["origin"][0],
+                            (rect[1] + rect[3]) / 2 + macro["origin"][1]))
     if not centres:
         raise ParseError(f"{component['master']} has no signal pin shapes")
     x = sum(point[0] for point in centres) / len(centres)
@@ -713,7 +714,8 @@ class Netlist:
             raise ParseError(f"port {port} reaches {len(pads)} pad cells")
         return pads[0]
 
-    # The pad pin that drives a net, walking back through buffers; inverters count towards the polarity.
+    # The driver of a net behind any buffers, inverters and delay cells, and whether an odd number of inverters
+    # stands between.
     def source(self, net):
         inverted = False
         seen = set()
@@ -762,7 +764,6 @@ class Netlist:
 
 # Chains traced from each scan_in pad through scan inputs to a scan_out pad.
 def trace_chains(netlist):
-    design = netlist.design
     in_pads = [netlist.pad_of_port(f"scan_in[{index}]") for index in range(CHAIN_COUNT)]
     out_pads = {netlist.pad_of_port(f"scan_out[{index}]"): index for index in range(CHAIN_COUNT)}
     chains = []
@@ -774,7 +775,7 @@ def trace_chains(netlist):
         while problem is None:
             loads = netlist.scan_loads(net, out_pads) if net is not None else []
             if len(loads) != 1:
-                problem = "ends without reaching a scan_out pad" if not loads else f"forks into {len(loads)} scan inputs"
+                problem = f"forks into {len(loads)} scan inputs" if loads else "ends without reaching a scan_out pad"
                 break
             inst = loads[0]
             if inst in out_pads:
@@ -810,7 +811,7 @@ class Checker:
 
     def run(self, name, check, needs_design=True):
         if needs_design and self.design is None:
-            self.report(False, name, "not evaluated, the placed design could not be read")
+            self.report(False, name, "not evaluated, the DEF could not be read")
             return
         try:
             check(name)
@@ -853,8 +854,8 @@ class Checker:
 
     def check_utilization(self, name):
         core = self.core()
-        cells = sum(area(c["box"]) for _, c in self.components(standard_cell))
-        macros = sum(area(c["box"]) for _, c in self.components(macro_cell))
+        cells = sum(c["area"] for _, c in self.components(standard_cell))
+        macros = sum(c["area"] for _, c in self.components(macro_cell))
         free = area(core) - area(KEEPOUT)
         utilization = 100.0 * (cells + macros) / free
         low, high = UTILIZATION_BANDS[self.args.stage]
@@ -936,10 +937,10 @@ class Checker:
                 placed = pads[self.netlist.pad_of_port(port)]["side"]
                 if placed != side:
                     wrong.append(f"{port} on the {placed} side, not the {side}")
-        unnamed = [inst for inst, pad in pads.items() if pad["label"] is None]
-        wrong += [f"pad {inst} carries no port" for inst in unnamed]
         signals = sum(1 for order in PAD_ORDER.values() for port in order if port not in SUPPLY_COUNTS)
-        self.report(not wrong, name, f"{signals - len(wrong)} of {signals} signal pads on their side"
+        placed_right = signals - len(wrong)
+        wrong += [f"pad {inst} carries no port" for inst, pad in pads.items() if pad["label"] is None]
+        self.report(not wrong, name, f"{placed_right} of {signals} signal pads on their side"
                     + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
 
     def check_supply_pads(self, name):
@@ -965,7 +966,7 @@ class Checker:
         for side, order in PAD_ORDER.items():
             along = 1 if side in ("west", "east") else 0
             row = sorted((pad for pad in pads.values() if pad["side"] == side), key=lambda pad: pad["box"][along])
-            labels = [pad["label"] for pad in row]
+            labels = [pad["label"] or "a pad without a port" for pad in row]
             if labels != order:
                 at = next((i for i, (a, b) in enumerate(zip(labels, order)) if a != b), min(len(labels), len(order)))
                 wrong.append(f"{side} slot {at + 1} holds {labels[at] if at < len(labels) else 'nothing'}, "
@@ -1036,7 +1037,8 @@ class Checker:
         narrow = sorted(gap for gap in gaps if gap[0] < CHANNEL - EPSILON)
         least = min(gaps)
         self.report(not narrow, name, f"narrowest channel {least[0]:.2f} um ({least[1]}), "
-                    f"{len(narrow)} under {CHANNEL:.0f} um" + (f"; {narrow[0][1]} {narrow[0][0]:.2f} um" if narrow else ""))
+                    f"{len(narrow)} under {CHANNEL:.0f} um"
+                    + (f"; {narrow[0][1]} {narrow[0][0]:.2f} um" if narrow else ""))
 
     def scan_chains(self):
         if self.chains is None and self.chain_error is None:
