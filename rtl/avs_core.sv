@@ -58,6 +58,7 @@ module avs_core #(
   logic         link_reset_req;
   logic         spec_run;
   logic         track_seed_enable;
+  logic [15:0]  axis_enable_staged;
   logic [15:0]  axis_enable;
   logic [15:0]  adapt_enable;
   logic [127:0] axis_k1;
@@ -522,12 +523,15 @@ module avs_core #(
   );
 
   // spectral chain
+  // The capture chooses its axis from AXIS_ENABLE as written, the value that
+  // the next tick boundary brings into effect, so that its frame can start
+  // before that tick opens.
   spec_capture u_capture (
     .clk           (clk_capture),
     .rst_n         (rst_core_n),
     .test_mode     (test_mode),
     .spec_run      (spec_run),
-    .axis_enable   (axis_enable),
+    .axis_enable   (axis_enable_staged),
     .cap_valid     (cap_valid),
     .cap_sample    (cap_sample),
     .cap_axis      (cap_axis),
@@ -705,6 +709,7 @@ module avs_core #(
     .spec_run          (spec_run),
     .track_seed_enable (track_seed_enable),
     .tick_boundary     (tick_boundary),
+    .axis_enable_staged (axis_enable_staged),
     .axis_enable       (axis_enable),
     .adapt_enable      (adapt_enable),
     .axis_k1           (axis_k1),

@@ -17,6 +17,7 @@ module reg_file (
   output logic         track_seed_enable,
 
   input  logic         tick_boundary,
+  output logic [15:0]  axis_enable_staged,
   output logic [15:0]  axis_enable,
   output logic [15:0]  adapt_enable,
   output logic [127:0] axis_k1,
@@ -97,7 +98,6 @@ module reg_file (
   logic          macro_read;
   logic [15:0]   read_data;
 
-  logic [15:0]   axis_enable_staged;
   logic [15:0]   adapt_enable_staged;
   logic [11:0]   axis_cfg_staged [16];
   logic [11:0]   axis_cfg_shadow [16];

@@ -316,8 +316,11 @@ module tick_seq #(
 
     // handshakes with gated units
     // A pulse to a gated unit leaves in a cycle in which that unit's gate is open.
+    // The capture sample is the word of the axis taken at the tick's opening. It
+    // is given only while spec_capture still names that axis, so a frame that
+    // starts during a tick on another axis takes its first sample from the next tick.
     assign tick_boundary = open_now;
-    assign cap_valid = cap_pending_q & capture_clk_on;
+    assign cap_valid = cap_pending_q & capture_clk_on & (cap_axis_q == cap_axis);
     assign publish = publish_q;
 
     // clock requests
