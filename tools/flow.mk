@@ -13,9 +13,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 # all. Scan enable is held low: the scan flops then act as the plain flops of the RTL. The three clocks are
 # asynchronous, so the pulse rule is off. The checker takes a cell marked pad_cell for a box, whose output is free, so
 # scan_en held low at the pin would not reach the scan flops behind its pad: it reads a run-time copy of the pad
-# library with that mark cleared, and each pad is checked by its Liberty function. Where the reference holds x (its
-# findings list them, such as a read past the end of an array), any value of the netlist passes (golden_x:
-# dont_care).
+# library with that mark cleared, and each pad is checked by its Liberty function. An x in the reference is
+# its own free value (golden_x: free), so the netlist must match the RTL wherever the RTL is defined.
 EQUIVALENCE_DIR = $(FLOW)/equivalence
 EQUIVALENCE_BUDGET_S ?= 1800
 EQUIVALENCE_LIBERTY = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) inputs/pads_as_logic.lib
@@ -38,7 +37,7 @@ define equivalence_check
 	  echo "verilog_design2_top: 'avs_chip'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBERTY)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, link_clk, spi_sclk]"; \
 	  echo "control_rule: off"; \
