@@ -25,7 +25,7 @@ LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 include tools/flow.mk
 -include flow/backend.mk
 
-.PHONY: synth floorplan place early ci-flow equivalence flow-clean FORCE
+.PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE
 
 synth: $(FLOW)/avs_chip.v $(FLOW)/reports/cells_by_unit.txt
 floorplan: $(FLOW)/1_floorplan.odb $(FLOW)/floorplan.png
@@ -41,6 +41,38 @@ equivalence: $(FLOW)/4_global_place.v
 # constraints and placement against the specification's limits, before routing
 early: $(FLOW)/5_place.def
 	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def
+
+# the checks of every landing: the models' own tests, the sign-off command on the sources and the bench, the flow
+# through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
+# layout; the last line counts the steps for the CI log
+CI_OUT := build/ci
+FUNCTION_CHECKS := lock,design,bench
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run signoff/avs_chip.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function
+
+early-ci: $(FLOW)/5_place.def
+	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def --out $(CI_OUT)/early
+
+# floorplan and scan targets of the placed layout, and the same check seen to fail on broken copies of it
+check-targets: $(FLOW)/5_place.def
+	python3 flow/check_targets.py $(FLOW)/5_place.def --stage placed
+
+check-targets-cases: $(FLOW)/5_place.def
+	python3 -m pytest -q tests/test_check_targets.py
+
+CI_STEPS := model-test function ci-flow place early-ci check-targets check-targets-cases
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 flow-clean:
 	rm -rf $(FLOW)

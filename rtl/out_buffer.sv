@@ -126,7 +126,8 @@ module out_buffer #(
     end
 
     // link read port
-    assign rd_data = words[rd_index][rd_word];
+    // Index 3 names no buffer; it reads zero so the port has a value for every index.
+    assign rd_data = (rd_index == 2'd3) ? 16'd0 : words[rd_index][rd_word];
 
     // a lane and the pass-through copy never write one word in one cycle
     for (genvar lane = 0; lane < N_LANES; lane++) begin : g_write_check
