@@ -51,7 +51,8 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - ``AXIS_ENABLE``
      - RW
      - 0x0000
-     - bit i: axis i is filtered, else passed through. Takes effect at the next tick boundary
+     - bit i: axis i is filtered, else passed through. Takes effect at the next tick boundary; the spectral unit
+       chooses the axis of its next frame from the written value
    * - 0x006
      - ``ADAPT_ENABLE``
      - RW

@@ -124,7 +124,9 @@ Register access
 
 Writes to ``AXIS_ENABLE``, ``ADAPT_ENABLE`` and ``AXIS_CFG`` go to staged registers and reach the lanes at the next tick
 boundary, which ``tick_seq`` signals with ``tick_boundary`` between ticks. A write during a tick therefore never changes
-the settings of that tick. Reads of these registers return the staged value. The other settings take effect in the
+the settings of that tick. Reads of these registers return the staged value. ``spec_capture`` chooses the axis of a new
+frame from the staged ``AXIS_ENABLE``, so that its frame is open before the tick that applies the value (the spectral
+chapter, Capture). The other settings take effect in the
 cycle after the write.
 
 An SPI read of ``POWER`` or ``TRACK`` raises ``pow_rd_req`` or ``trk_rd_req`` and holds it up to and including the

@@ -13,10 +13,14 @@ them bit for bit.
 Capture
 ~~~~~~~
 
-While ``SPEC_RUN`` is set and at least one axis is enabled in ``AXIS_ENABLE``, ``spec_capture`` selects the next
-enabled axis after the previous frame's axis (round robin, starting after axis 15) and drives it on ``cap_axis`` at
-least one cycle before the first sample it takes. ``tick_seq`` then delivers that axis's input word with every ``cap_valid``
-pulse. Samples 2n and 2n+1 of a frame form word n of the buffer, written when sample 2n+1 arrives:
+While ``SPEC_RUN`` is set and at least one axis is enabled in ``AXIS_ENABLE`` as written, ``spec_capture`` starts a
+frame: it selects the next enabled axis after the previous frame's axis (round robin, starting after axis 15) and
+drives it on ``cap_axis``. The written value is the one that the next tick boundary brings into effect for the lanes, so
+a frame can start before the tick that first applies it. ``tick_seq`` takes ``cap_axis`` at the opening of each tick and
+delivers that axis's input word with the tick's ``cap_valid`` pulse, but only while ``cap_axis`` still names that axis.
+A frame's first sample therefore comes from the first tick that opens after the frame starts. When ``AXIS_ENABLE`` and
+``SPEC_RUN`` are written between ticks, the frame starts within two ``clk`` cycles of the later write and takes its first
+sample from the next tick. Samples 2n and 2n+1 of a frame form word n of the buffer, written when sample 2n+1 arrives:
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +39,10 @@ Frames go alternately into the two 512x32 buffers (``u_buf0``, ``u_buf1``). A fu
 ``frame_ready`` and ``frame_axis``; the buffers are handed over in the order they were filled. The FFT reads a buffer
 through ``cap_rd_en`` and ``cap_rd_addr``, and ``cap_rd_data_q`` is valid three cycles after the request. The FFT's
 ``frame_taken`` pulse frees the buffer. A new frame starts only when its buffer is free, so no frame is overwritten.
-With both buffers free, frames follow each other without a gap: frame f covers ticks 1,024 f to 1,024 f + 1,023 of
-the run. Changes of ``AXIS_ENABLE`` take effect at the next frame.
+With both buffers free, frames follow each other without a gap: frame f covers ticks 1,024 f to 1,024 f + 1,023,
+counted from the first tick of frame 0. When ``AXIS_ENABLE`` and ``SPEC_RUN`` are written after ``rst_n`` and before
+the first input frame, tick 0 is the first tick after the reset. Changes of ``AXIS_ENABLE`` take effect at the next
+frame.
 
 Clearing ``SPEC_RUN`` drops the frame in progress at once; full buffers are still transformed. ``clear_start``
 drops the frame in progress and frees both buffers, and ``clear_done`` follows in the next cycle. The next frame then
