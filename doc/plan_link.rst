@@ -355,10 +355,14 @@ and ``link_rx`` takes frames from then on.
      - After the release
    * - ``ilink_frame``, ``ilink_data``
      - ignored
-     - A frame high at the first edge is not taken and counts as short. After a link soft reset a frame whose word 0
-       is captured 120 ns or more after the soft reset ends is taken; a frame start at the second edge after the
-       release is dropped, because ``core_ready`` is still crossing. After ``rst_n`` or a core soft reset frames are
-       dropped until ``STATUS.CORE_READY``.
+     - Edges are counted from the release: edge 1 is the first free ``link_clk`` edge after the one that releases
+       ``rst_link_n``, 20 ns after it. A frame that is high at edge 1, because it began during the reset or because
+       its word 0 falls on edge 1, is not taken and counts once in ``CNT_SHORT``. A frame that starts at edge 2
+       (40 ns) is dropped and counts once in ``CNT_DROPPED``, because ``core_ready``, reset with the link domain, is
+       still in its synchronizer. A frame that starts at edge 3 (60 ns) or later is taken if the core is ready and a
+       buffer is free. After a link soft reset both buffers are free and the release comes two or three edges after
+       the soft reset ends, so a frame whose word 0 is captured 120 ns or more after the soft reset ends is taken.
+       After ``rst_n`` or a core soft reset frames are dropped until ``STATUS.CORE_READY``.
    * - ``olink_frame``, ``olink_data``
      - low and zero; a frame being sent is cut
      - No frame is sent until a tick has been published after the release. ``sync`` edges before that send nothing and
@@ -379,13 +383,19 @@ Where requests meet
    * - Case
      - Outcome
    * - Frame start while the core clears after a reset or MBIST, or while MBIST runs
-     - dropped, ``CNT_DROPPED``
+     - dropped, ``CNT_DROPPED``; the fall of ``core_ready`` at the start of MBIST takes up to 80 ns to reach
+       ``link_rx``, and a frame that starts before it has arrived is taken and held until the core is ready again
    * - Frame start with both input buffers held (frames closer than the minimum tick period)
      - dropped, ``CNT_DROPPED``; the frames already held are processed in order
    * - Frame start during the zero fill of a short frame
      - dropped, ``CNT_DROPPED``
    * - Frame cut by a reset of the link domain
-     - its words are discarded with the word count; if it is still high after the release it counts as short
+     - its words are discarded with the word count; if it is still high at the first edge after the release it counts
+       once in ``CNT_SHORT``, otherwise in no counter
+   * - Frame start at the first, second or third edge after the release of the link domain reset
+     - by its start edge, as the port table after the release states: not taken, ``CNT_SHORT`` (first edge, 20 ns);
+       dropped, ``CNT_DROPPED`` (second edge, 40 ns); taken if the core is ready and a buffer is free, otherwise
+       dropped, ``CNT_DROPPED`` (third edge, 60 ns, and later)
    * - Short frame
      - zero-filled, ``CNT_SHORT``, tick run but not published; the next ``sync`` repeats the previous result
    * - Long frame
@@ -400,9 +410,11 @@ Where requests meet
    * - Two ticks ending close together
      - the second publish waits until ``pub_ack`` has echoed the first
    * - Core soft reset during a tick
-     - the tick is abandoned and nothing is published; lanes are reset; the output link is reset with the link domain
+     - the tick is abandoned and nothing is published; lanes are reset; the output link is reset with the link domain.
+       The frame of the abandoned tick counts in no counter
    * - Link soft reset during a tick
      - the tick is abandoned and nothing is published; the lanes finish their burst on the words present, and the next
-       tick opens once they are idle
+       tick opens once they are idle. The frame of the abandoned tick and a frame held in the second buffer were
+       taken, so they count in no counter: not in ``CNT_TICKS``, ``CNT_DROPPED`` or ``CNT_SHORT``
    * - Core and link soft reset together
      - as a core soft reset
