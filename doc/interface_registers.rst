@@ -92,7 +92,8 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - ``CNT_DROPPED``
      - WC
      - 0x0000
-     - input frames dropped (no free buffer or core not ready)
+     - input frames dropped: no free buffer, core not ready (from the start of the memory test to the end of the
+       clear after a reset or the test), or a start during the zero fill of a short frame
    * - 0x041
      - ``CNT_SHORT``
      - WC
@@ -112,7 +113,8 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - ``CNT_TICKS``
      - WC
      - 0x0000
-     - ticks completed
+     - ticks completed. The tick of a short frame is counted: it runs on the zero-filled words and ends like any
+       other, although its result is not published. A tick abandoned by a soft reset is not counted
    * - 0x050
      - ``MBIST_CONTROL``
      - WO
@@ -191,8 +193,8 @@ wherever an SPI access meets the hardware on one register or resource.
    * - A read of ``POWER`` or ``TRACK`` while the test runs
      - Returns ready 0 and data 0 without a macro access; ``SPI_READ_LATE`` is not raised
    * - Frames on the input link while the test runs
-     - Passed through unchanged, since no axis is enabled in effect. Frames that arrive during the clear after the
-       test are dropped and counted in ``CNT_DROPPED``
+     - Dropped and counted in ``CNT_DROPPED``, like the frames that arrive during the clear after the test: the core
+       reports not ready from the start of the test to the end of that clear (the link chapter, Where requests meet)
    * - A write to ``SEED_CMD`` while the previous command is still pending in the track unit
      - Ignored
    * - A write to ``CONTROL`` with ``CORE_RESET`` or ``LINK_RESET``

@@ -207,8 +207,11 @@ While the test runs, ``STATUS.MBIST_BUSY`` is set, writes to ``CONTROL``, ``AXIS
 ``SEED_CMD`` and ``MBIST_CONTROL`` are ignored, and reads of ``POWER`` and ``TRACK`` return ready 0 and data 0 without a
 macro access. At the end, ``MBIST_RESULT`` holds one bit per failed macro, ``STATUS.MBIST_DONE`` is set, the interrupt
 ``MBIST_DONE`` is raised, and the controller asks ``tick_seq`` for the clear of the core (lane contexts, track table,
-both power buffers). The request stays high until ``tick_seq`` reports that the clear runs. The input link drops frames
-until the clear has finished.
+both power buffers). The request stays high until ``tick_seq`` reports that the clear runs. The core reports not ready
+from the test's start until the clear has finished, and the input link drops every frame that starts meanwhile and
+counts it in ``CNT_DROPPED``. ``core_ready`` reaches the link through its synchronizer, so a frame that starts within 80
+ns of the test's start (two ``clk`` cycles and three ``link_clk`` edges) may still be taken; it is held, and its tick
+runs after the clear.
 
 Interrupts
 ~~~~~~~~~~
