@@ -1,0 +1,113 @@
+# back end: scan chains, clock trees, routing, repair, fill and the chip's GDS
+# Each stage reads the checkpoint of the one before and writes its own under $(FLOW); the GDS steps run in
+# KLayout's Python, which $(PYTHON_EXE) provides.
+
+SHIFT_SDC := constraints/avs_chip_shift.sdc
+CAPTURE_SDC := constraints/avs_chip_capture.sdc
+MODES := func $(FUNC_SDC) shift $(SHIFT_SDC) capture $(CAPTURE_SDC)
+BACKEND_COMMON := $(LAYOUT_COMMON) flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+FINAL := $(FLOW)/final
+GDS_PYTHON ?= $(PYTHON_EXE)
+STAGE_ENV = FLOW_OUT=$(FLOW) FLOW_MODES="$(MODES)"
+
+.PHONY: scan cts route final gds check-tm2 check-tm2-cases clock-slew slack signoff
+
+scan: $(FLOW)/6_1_scan.odb
+cts: $(FLOW)/6_3_cts_repair.odb
+route: $(FLOW)/7_3_eco.odb
+final: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
+gds: $(FINAL)/avs_chip.gds
+
+# a layout stage: script, input database, log name, settings of its own
+define layout_stage
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	FLOW_IN=$(2) $(STAGE_ENV) $(4) $(LAYOUT) $(1) > $(FLOW)/logs/$(3).log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/$(3).log; exit 1; }
+	grep -E "^(timing|antenna check)" $(FLOW)/logs/$(3).log || true
+endef
+
+# content stamps of the back-end stages
+$(FLOW)/stamps/scan_stitch: FORCE
+	$(call content_stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
+$(FLOW)/stamps/cts: FORCE
+	$(call content_stamp,flow/cts.tcl $(LAYOUT_COMMON) $(FUNC_SDC))
+$(FLOW)/stamps/cts_repair: FORCE
+	$(call content_stamp,flow/cts_repair.tcl $(BACKEND_COMMON))
+$(FLOW)/stamps/global_route: FORCE
+	$(call content_stamp,flow/global_route.tcl $(BACKEND_COMMON))
+$(FLOW)/stamps/detail_route: FORCE
+	$(call content_stamp,flow/detail_route.tcl $(BACKEND_COMMON))
+$(FLOW)/stamps/eco: FORCE
+	$(call content_stamp,flow/eco.tcl $(BACKEND_COMMON))
+$(FLOW)/stamps/fill_cells: FORCE
+	$(call content_stamp,flow/fill_cells.tcl $(LAYOUT_COMMON))
+$(FLOW)/stamps/gds: FORCE
+	$(call content_stamp,flow/gds.py flow/seal_ring.py flow/metal_fill.py)
+
+# scan chains, stitched by location on the placed database
+$(FLOW)/6_1_scan.odb $(FLOW)/reports/scan_chains.txt &: $(FLOW)/5_place.odb $(FLOW)/stamps/scan_stitch
+	$(call layout_stage,flow/scan_stitch.tcl,$<,6_1_scan)
+	grep -E "^(chain|scan enable)" $(FLOW)/reports/scan_chains.txt
+
+# clock trees, then repair with the constraints of every mode read again behind the tree
+$(FLOW)/6_2_cts.odb $(FLOW)/reports/clock_tree.txt &: $(FLOW)/6_1_scan.odb $(FLOW)/stamps/cts
+	$(call layout_stage,flow/cts.tcl,$<,6_2_cts,FLOW_SDC=$(FUNC_SDC))
+	grep -E "^(cluster|clock buffers)" $(FLOW)/reports/clock_tree.txt
+
+$(FLOW)/6_3_cts_repair.odb: $(FLOW)/6_2_cts.odb $(FLOW)/stamps/cts_repair
+	$(call layout_stage,flow/cts_repair.tcl,$<,6_3_cts_repair)
+
+# routing
+$(FLOW)/7_1_global_route.odb: $(FLOW)/6_3_cts_repair.odb $(FLOW)/stamps/global_route
+	$(call layout_stage,flow/global_route.tcl,$<,7_1_global_route)
+	grep -E "GRT-901[01]" $(FLOW)/logs/7_1_global_route.log
+
+$(FLOW)/7_2_detail_route.odb $(FLOW)/7_2_detail_route.spef &: $(FLOW)/7_1_global_route.odb $(FLOW)/stamps/detail_route
+	$(call layout_stage,flow/detail_route.tcl,$<,7_2_detail_route)
+	grep -E "DRT-0199" $(FLOW)/logs/7_2_detail_route.log | tail -1
+
+$(FLOW)/7_3_eco.odb $(FLOW)/7_3_eco.spef &: $(FLOW)/7_2_detail_route.odb $(FLOW)/7_2_detail_route.spef $(FLOW)/stamps/eco
+	$(call layout_stage,flow/eco.tcl,$<,7_3_eco,FLOW_SPEF=$(FLOW)/7_2_detail_route.spef)
+	grep -E "DRT-0199" $(FLOW)/logs/7_3_eco.log | tail -1
+
+# filler cells and the final database, DEF and netlist
+$(FLOW)/8_fill.odb $(FINAL)/avs_chip.def $(FINAL)/avs_chip.v &: $(FLOW)/7_3_eco.odb $(FLOW)/stamps/fill_cells
+	@mkdir -p $(FINAL)
+	$(call layout_stage,flow/fill_cells.tcl,$<,8_fill,FLOW_FINAL=$(FINAL))
+	grep -E "^(fill|route check)" $(FLOW)/logs/8_fill.log
+
+# GDS: cell layouts merged under the DEF, then the seal ring, then metal fill
+$(FLOW)/9_1_merged.gds: $(FINAL)/avs_chip.def $(FLOW)/stamps/gds
+	$(GDS_PYTHON) flow/gds.py --def $< --output $@ > $(FLOW)/logs/9_1_merged.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/9_1_merged.log; exit 1; }
+	tail -3 $(FLOW)/logs/9_1_merged.log
+
+$(FLOW)/9_2_seal.gds: $(FLOW)/9_1_merged.gds $(FLOW)/stamps/gds
+	$(GDS_PYTHON) flow/seal_ring.py --def $(FINAL)/avs_chip.def --input $< --output $@ > $(FLOW)/logs/9_2_seal.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/9_2_seal.log; exit 1; }
+	tail -3 $(FLOW)/logs/9_2_seal.log
+
+$(FINAL)/avs_chip.gds: $(FLOW)/9_2_seal.gds $(FLOW)/stamps/gds
+	$(GDS_PYTHON) flow/metal_fill.py --def $(FINAL)/avs_chip.def --input $< --output $@ > $(FLOW)/logs/9_3_fill.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/9_3_fill.log; exit 1; }
+	tail -12 $(FLOW)/logs/9_3_fill.log
+
+# TopMetal2 spacing of wide lines, on the final GDS
+check-tm2: $(FINAL)/avs_chip.gds
+	$(GDS_PYTHON) flow/check_tm2.py $< --report $(FLOW)/reports/tm2.txt
+
+# the check on generated cases: it must fail the one that breaks the rule and pass the other
+check-tm2-cases:
+	@mkdir -p $(FLOW)/tm2_cases
+	$(GDS_PYTHON) tests/cases/tm2_cases.py $(FLOW)/tm2_cases
+	! $(GDS_PYTHON) flow/check_tm2.py $(FLOW)/tm2_cases/tm2_bad.gds --report $(FLOW)/tm2_cases/tm2_bad.txt
+	$(GDS_PYTHON) flow/check_tm2.py $(FLOW)/tm2_cases/tm2_good.gds --report $(FLOW)/tm2_cases/tm2_good.txt
+
+# timing of the routed layout by the sign-off command alone, between layouts
+slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
+	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
+
+# the whole sign-off from a clean checkout, then the project's own checks of the layout
+signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
+	signoff run signoff/avs_chip.toml
+	$(MAKE) check-tm2-cases check-tm2
