@@ -775,7 +775,8 @@ module avs_core #(
   assign irq_events[IRQ_SPI_READ_LATE] = event_read_late;
 
   irq_ctrl u_irq (
-    .clk          (clk),
+    .clk          (clk_regs),
+    .clk_free     (clk),
     .rst_n        (rst_sys_n),
     .events       (irq_events),
     .enable_write (irq_enable_write),

@@ -1,5 +1,6 @@
 module irq_ctrl (
   input  logic       clk,
+  input  logic       clk_free,
   input  logic       rst_n,
   input  logic [7:0] events,
   input  logic       enable_write,
@@ -10,6 +11,7 @@ module irq_ctrl (
   output logic       irq
 );
 
+  // enable behind the root gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
@@ -18,8 +20,9 @@ module irq_ctrl (
     end
   end
 
-  // an event in the cycle of a write-one-to-clear stays set
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status on the free clock
+  // Events are one-cycle pulses of the free clock. An event in the cycle of a write-one-to-clear stays set.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if (status_write) begin
@@ -29,7 +32,7 @@ module irq_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin

@@ -114,6 +114,10 @@ module reg_file (
   logic [15:0]   count_ticks;
   logic [15:0]   counts [5];
   logic [4:0]    count_events;
+  logic [4:0]    count_events_q;
+  logic          tick_taken_q;
+  logic          tick_new;
+  logic [4:0]    count_steps;
 
   // request crossing from the spi domain
   sync_2ff u_req_sync (
@@ -143,8 +147,10 @@ module reg_file (
   assign event_read_late = late_sync ^ late_seen_q;
 
   // a pulse output keeps the root gate open for the edge that ends it
+  // An event opens the gate for the next edge, which takes the event from its delay flop.
   assign clk_req = req_pending | (state_q != IDLE) | shadow_pending_q | seed_cmd_req | core_reset_req
-                 | link_reset_req | mbist_start | irq_enable_write | irq_status_write | pow_rd_req | trk_rd_req;
+                 | link_reset_req | mbist_start | irq_enable_write | irq_status_write | pow_rd_req | trk_rd_req
+                 | (|count_events);
 
   // access sequence
   assign cmd_read = cmd_q[31];
@@ -439,35 +445,62 @@ module reg_file (
     end
   end
 
-  // event registers run on the free clock, so no event waits for the root gate
+  // events wait one cycle for the root gate
+  assign count_events = {tick_done, event_stale, event_long, event_short, event_dropped};
+
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
+      count_events_q <= '0;
+    end else begin
+      count_events_q <= count_events;
+    end
+  end
+
+  // tick length
+  // A tick is taken at the first gated edge at or after tick_done. tick_seq holds the length until its next tick or a
+  // soft reset. A soft reset starts from a request pulse of this unit, and the gated edge that ends that pulse takes a
+  // tick that ends in the same cycle, before the length is cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_taken_q <= 1'b0;
+    end else begin
+      tick_taken_q <= tick_done;
+    end
+  end
+
+  assign tick_new = tick_done | (count_events_q[4] & ~tick_taken_q);
+
+  // length held for a late take
+  assert property (@(posedge clk_free) disable iff (!rst_n) (count_events_q[4] & ~tick_taken_q) |-> (tick_cycles == $past(tick_cycles)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tick_cycles_last <= '0;
-    end else if (tick_done) begin
+    end else if (tick_new) begin
       tick_cycles_last <= tick_cycles;
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_cycles_max <= '0;
     end else if (write_strobe & (cmd_addr == ADDR_TICK_CYCLES_MAX)) begin
-      tick_cycles_max <= tick_done ? tick_cycles : 16'd0;
-    end else if (tick_done & (tick_cycles > tick_cycles_max)) begin
+      tick_cycles_max <= tick_new ? tick_cycles : 16'd0;
+    end else if (tick_new & (tick_cycles > tick_cycles_max)) begin
       tick_cycles_max <= tick_cycles;
     end
   end
 
-  // counters saturate, and a clearing write counts the event of its own cycle
-  assign count_events = {tick_done, event_stale, event_long, event_short, event_dropped};
+  // counters saturate, and a clearing write counts the event taken at its own edge
+  assign count_steps = {tick_new, count_events_q[3:0]};
 
   for (genvar index = 0; index < 5; index++) begin : g_counter
-    always_ff @(posedge clk_free or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counts[index] <= '0;
       end else if (write_strobe & (cmd_addr == ADDR_CNT_DROPPED + 15'(index))) begin
-        counts[index] <= {15'd0, count_events[index]};
-      end else if (count_events[index] & (counts[index] != 16'hFFFF)) begin
+        counts[index] <= {15'd0, count_steps[index]};
+      end else if (count_steps[index] & (counts[index] != 16'hFFFF)) begin
         counts[index] <= counts[index] + 16'd1;
       end
     end
