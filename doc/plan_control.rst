@@ -134,11 +134,100 @@ cycle of the unit's one-cycle acknowledge, which carries the data. The unit give
 cycle and stalls its own work for that cycle. The fourth word of a track entry (address bits 1:0 = 3) does not exist and
 reads as 0 without a macro access.
 
-Counters, ``TICK_CYCLES_LAST``, ``TICK_CYCLES_MAX`` and the interrupt status are clocked by the free-running ``clk``,
-so an event pulse from any unit is counted whatever the state of the register-file root gate. The configuration,
-the command sequencer and the shadow registers are behind the root gate, whose request ``clk_req`` stays high while a
-request is pending or executing, a shadow update is waiting, a handshake is open, or a one-cycle output pulse still
-needs the edge that ends it.
+Register clocking
+~~~~~~~~~~~~~~~~~
+
+``reg_file`` and ``irq_ctrl`` run behind the register-file root gate, except for the registers that must see every
+edge of ``clk``. The gate's request ``clk_req`` is high while a request is pending or executing, a shadow update is
+waiting, a handshake is open, a one-cycle output pulse still needs the edge that ends it, or a counted event arrives.
+As for every root gate, a request in cycle t opens the gate for the edge at the end of cycle t+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on the free-running ``clk``
+     - Flops
+     - Reason
+   * - Request and late-read synchronizers
+     - 4
+     - two stages each; the toggles come from the ``spi_sclk`` domain
+   * - Late-read toggle last taken
+     - 1
+     - edge detector of ``SPI_READ_LATE``
+   * - Event delay flops
+     - 5
+     - hold ``tick_done`` and the dropped, short, long and stale events for the gated edge one cycle later
+   * - ``IRQ_STATUS``
+     - 8
+     - set by one-cycle event pulses of six units
+   * - ``irq``
+     - 1
+     - registered level of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+
+The counters, ``TICK_CYCLES_LAST``, ``TICK_CYCLES_MAX``, ``IRQ_ENABLE``, the configuration, the command sequencer and
+the shadow registers are behind the gate. An event is a one-cycle pulse on ``clk``. It raises ``clk_req`` in its own
+cycle, and its delay flop holds it for the gated edge at the end of the next cycle, which always comes. Two events of
+one kind in consecutive cycles are taken at two consecutive edges, so no event is lost. A counter therefore counts an
+event one cycle after its pulse, and a clearing write counts the event that its own edge takes.
+
+The tick length is taken at the first gated edge at or after ``tick_done``: at that pulse's own edge if the gate is open
+then, and otherwise one cycle later from the delay flop. ``tick_seq`` holds the length until its next tick or until a
+soft reset clears it. A soft reset starts from a request pulse of ``reg_file``, and the gated edge that ends that pulse
+takes a tick that ends in the same cycle, before the length is cleared. An assertion in ``reg_file`` checks that a
+tick taken one cycle late finds its length unchanged.
+
+``IRQ_STATUS`` stays on the free clock: behind the gate each of its bits would need a delay flop for its event, which
+is as many free-running flops as it saves. ``IRQ_ENABLE`` changes only by a write and is behind the gate.
+
+Synthesis infers no register-level gate for these registers. On this netlist it inferred 80 register-level gates, all
+at SRAM read-data registers, which have no reset; trial builds of ``reg_file`` gated its event registers only when they
+and the register that drives their enable had no reset. The register file therefore uses its root gate instead.
+
+.. list-table:: Always-on clock pins of ``clk`` in idle, from ``make place`` (report section "always on")
+   :header-rows: 1
+
+   * - Unit
+     - Before (commit 62af9b0)
+     - After (commit c9a9873)
+   * - Register file (``reg_file``)
+     - 117
+     - 10
+   * - Interrupts (``irq_ctrl``)
+     - 17
+     - 9
+   * - Resets (``rst_ctrl``)
+     - 13
+     - 13
+   * - Tick sequencer (``tick_seq``)
+     - 10
+     - 10
+   * - Link receiver, ``clk`` side (``link_rx``)
+     - 9
+     - 9
+   * - Output buffer (``out_buffer``)
+     - 8
+     - 8
+   * - Root gate enable flops (``clock_ctrl``)
+     - 8
+     - 8
+   * - Transmitter, ``clk`` side (``link_tx``)
+     - 5
+     - 5
+   * - Clear-done detector (core level)
+     - 1
+     - 1
+   * - Root gates
+     - 8
+     - 8
+   * - Total clock pins
+     - 196
+     - 81
+
+The free link clock keeps 16 flops and its gate (17 pins), unchanged. With the change, 6,398 of 6,577 flops (97.3%) sit
+behind a clock gate, against 6,277 of 6,571 (95.5%) before. The architecture plan, section 6, budgets roughly 150
+clock pins with their tree in idle (about 4 nJ a tick). The 81 pins of ``clk`` meet it; with the 17 pins of the free
+link clock, which runs at less than half the rate of ``clk``, the total is 98. These are pin counts: the energy of a
+tick in idle has not been measured, and the idle power on the final netlist with extracted parasitics will give it.
 
 Memory test
 ~~~~~~~~~~~
