@@ -6,11 +6,14 @@ dither register. Each is three files read by $readmemh:
                         kind 1  write a register before the first frame
                         kind 2  the case has `data` ticks
                         kind 3  write a register while tick `tick` runs (it takes effect from the next tick)
-                        kind 4  POWER + address must read data after the first spectral frame
+                        kind 4  POWER + address must read data after the first spectral frame (after the run's
+                                ticks)
                         kind 5  TRACK + address must read data after the first spectral frame
                         kind 6  the seed of the first spectral frame reaches the lane before one of the `data`
                                 ticks from `tick` on (bench_NAME_hyp.hex holds axis 0's outputs for each)
                         kind 7  write a register after tick `tick` has ended, before the next frame (lanes idle)
+                        kind 8  write a register while tick `tick` runs, after its opening and before its word 15
+                                has crossed (it takes effect for the lanes from the next tick)
                         kind 0  end of the list
   bench_NAME_in.hex   one 256-bit line per tick, the 16 input words with word 15 leftmost
   bench_NAME_out.hex  the expected output frame of each tick in the same layout
@@ -45,6 +48,7 @@ KIND_POWER = 4
 KIND_TRACK = 5
 KIND_SEED_WINDOW = 6
 KIND_WRITE_IDLE = 7
+KIND_WRITE_EARLY = 8
 
 REG_CONTROL = 0x001
 REG_SPEC_CFG = 0x020
@@ -345,6 +349,77 @@ def spectral_case(seed, n_lanes, after_ticks=420, window=72):
     return case
 
 
+def capture_levels(samples, avg_shift):
+    """Averaged levels of one frame written into cleared power buffers."""
+    result = fft.fft_frame(samples)
+    levels = power.PowerBuffers()
+    levels.update_frame(0, result.re, result.im, result.exponent, avg_shift)
+    return [levels.value(0, k) for k in range(power.BINS)]
+
+
+def capture_case(seed, n_lanes, change_tick=12, after_ticks=24, bins_checked=16):
+    """A capture frame started by an AXIS_ENABLE write while a tick runs, on another axis than the one that the tick
+    took at its opening: the frame holds the following 1,024 ticks (the spectral chapter, Capture)."""
+    rng = random.Random(seed)
+    purpose = "a capture frame on axis 3 started by an AXIS_ENABLE write while a tick runs"
+    case = Case("capture", purpose, n_lanes)
+    frame = 1024
+    axis = 3
+    avg_shift = 1
+    ticks = change_tick + 1 + frame + after_ticks
+    model = chip.Chip(n_lanes)
+
+    # a frame on axis 15 starts before tick 0 and is dropped by SPEC_RUN cleared after tick 2; AXIS_ENABLE is then
+    # cleared and SPEC_RUN set again, so no frame runs and axis 15 was the last one named; the write of axis 3 while
+    # tick 12 runs starts a frame before tick 12 reaches axis 15, and the frame holds ticks 13 to 1,036
+    case.write(REG_SPEC_CFG, avg_shift)
+    case.write(REG_AXIS_ENABLE, 1 << 15)
+    case.write(REG_CONTROL, CONTROL_SPEC_RUN)
+    config = chip.Config(axis_enable=1 << 15)
+    changes = {
+        2: (KIND_WRITE_IDLE, REG_CONTROL, 0, None),
+        5: (KIND_WRITE_IDLE, REG_AXIS_ENABLE, 0, 0),
+        8: (KIND_WRITE_IDLE, REG_CONTROL, CONTROL_SPEC_RUN, None),
+        change_tick: (KIND_WRITE_EARLY, REG_AXIS_ENABLE, 1 << axis, 1 << axis),
+        400: (KIND_WRITE_AT, REG_AXIS_ENABLE, (1 << axis) | (1 << 9), (1 << axis) | (1 << 9)),
+    }
+
+    signals = [[rng.randrange(-20000, 20000) for _ in range(ticks)] for _ in range(chip.AXES)]
+    inputs = [[signals[index][n] & 0xFFFF for index in range(chip.AXES)] for n in range(ticks)]
+    for n in range(ticks):
+        case.inputs.append(inputs[n])
+        case.outputs.append(model.tick(inputs[n], config))
+        if n in changes:
+            kind, address, data, axis_enable = changes[n]
+            case.entry(kind, n, address, data)
+            if axis_enable is not None:
+                config = copy.deepcopy(config)
+                config.axis_enable = axis_enable
+
+    # the expected levels, and those of the frames that a wrong capture start would hold: from the tick of the write,
+    # with the word of axis 15 of that tick first, and one tick late
+    first = change_tick + 1
+    expected = capture_levels(signals[axis][first:first + frame], avg_shift)
+    wrong = [
+        capture_levels(signals[axis][first - 1:first - 1 + frame], avg_shift),
+        capture_levels([signals[15][change_tick]] + signals[axis][first:first + frame - 1], avg_shift),
+        capture_levels(signals[axis][first + 1:first + 1 + frame], avg_shift),
+    ]
+    margin = [min(abs(expected[k] - levels[k]) for levels in wrong) for k in range(power.BINS)]
+    chosen = sorted(sorted(range(power.BINS), key=lambda k: -margin[k])[:bins_checked])
+    if min(margin[k] for k in chosen) == 0:
+        raise RuntimeError("capture case: a checked level does not tell the frames apart")
+    for k in chosen:
+        case.entry(KIND_POWER, 0, axis * power.BINS + k, expected[k])
+    # axis 15's frame was dropped and axis 9's is still being captured, so both read 0
+    for k in (0, 17, 64, 127):
+        case.entry(KIND_POWER, 0, 15 * power.BINS + k, 0)
+        case.entry(KIND_POWER, 0, 9 * power.BINS + k, 0)
+    print(f"bench_capture_l{n_lanes}: levels of bins {chosen[0]} to {chosen[-1]} differ from a wrong start by at least "
+          f"{min(margin[k] for k in chosen)}")
+    return case
+
+
 def to_signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
@@ -373,6 +448,7 @@ def main():
                           [0, 5, 10, 15], 40, 12, n_lanes),
             conflict_case(32, 13, n_lanes),
             notch_case(200, 15, n_lanes),
+            capture_case(16, n_lanes),
         ]
 
     # one enabled axis uses one lane in either configuration, so the spectral case is the same for both

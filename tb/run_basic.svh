@@ -46,7 +46,7 @@
     logic [15:0] values[16];
     int runs_before;
     logic ready;
-    deadline_ns = 1.5e6;
+    deadline_ns = 4.0e6;
     power_up("spi");
     u_spi.csn_high_ns = SPI_CSN_HIGH_MIN_NS;
 
@@ -144,4 +144,33 @@
     drain_frames();
     check(fresh_seen == 24 + case_ticks, $sformatf("spi: %0d fresh frames of %0d", fresh_seen, 24 + case_ticks));
     reg_expect(REG_IRQ_STATUS, 16'h0000, 16'h00BE, "spi: no link, stale or late-read event");
+
+    // an AXIS_ENABLE write while a tick runs starts a capture frame on another axis
+    capture_change();
+  endtask
+
+  // After reset a frame on axis 15 starts and is dropped, so axis 15 is the last one named. The frame on axis 3 then
+  // starts while tick 12 runs, before that tick reaches axis 15, the axis it took at its opening. The frame must hold
+  // ticks 13 to 1,036 (the spectral chapter, Capture). The case's levels of axis 3 tell this frame from one that holds
+  // tick 12, one that holds the word of axis 15 of tick 12, and one that starts a tick late; axes 15 and 9 read 0.
+  task automatic capture_change();
+    int runs_before;
+    int fresh_before;
+    power_up("spi: capture", 1'b0);
+    load_case("capture");
+    fresh_before = fresh_seen;
+    runs_before = runs_started;
+    fork
+      run_ticks(case_ticks, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      scheduled_writes(MIN_TICK_PERIOD_NS, runs_before);
+    join
+    drain_frames();
+    check(fresh_seen - fresh_before == case_ticks,
+          $sformatf("spi: capture: %0d fresh frames of %0d", fresh_seen - fresh_before, case_ticks));
+    check(expected_power_address.size() > 0, "spi: capture: the case lists no power level");
+    for (int i = 0; i < expected_power_address.size(); i++) begin
+      reg_expect(REG_POWER + expected_power_address[i], expected_power_value[i], 16'hFFFF,
+                 $sformatf("spi: capture: power of axis %0d bin %0d", expected_power_address[i] / 128,
+                           expected_power_address[i] % 128));
+    end
   endtask

@@ -6,7 +6,7 @@
 
   // lines of a case that the runs act on later
   int scheduled_tick[$];
-  bit scheduled_idle[$];
+  int scheduled_kind[$];
   logic [14:0] scheduled_address[$];
   logic [15:0] scheduled_data[$];
   logic [14:0] expected_power_address[$];
@@ -32,7 +32,7 @@
     seed_window_first = -1;
     seed_window_count = 0;
     scheduled_tick.delete();
-    scheduled_idle.delete();
+    scheduled_kind.delete();
     scheduled_address.delete();
     scheduled_data.delete();
     expected_power_address.delete();
@@ -55,9 +55,9 @@
       case (kind)
         16'd1: reg_write(address, data);
         16'd2: case_ticks = int'(data);
-        16'd3, 16'd7: begin
+        16'd3, 16'd7, 16'd8: begin
           scheduled_tick.push_back(int'(tick));
-          scheduled_idle.push_back(kind == 16'd7);
+          scheduled_kind.push_back(int'(kind));
           scheduled_address.push_back(address);
           scheduled_data.push_back(data);
         end
@@ -92,13 +92,19 @@
   endtask
 
   // the scheduled writes of a case: a write during a tick has its request edge 200 ns after word 15, while the
-  // lanes run; a write after a tick lands 150 ns after the tick's latency bound, before the next frame
+  // lanes run; a write after a tick lands 150 ns after the tick's latency bound, before the next frame; a write early
+  // in a tick has its request edge 120 ns after the frame starts, so that it executes after the tick has opened and
+  // before word 15 has crossed
   task automatic scheduled_writes(input real period_ns, input int runs_before);
     realtime request_edge;
     wait (runs_started > runs_before);
     for (int i = 0; i < scheduled_tick.size(); i++) begin
-      request_edge = run_start_time + real'(scheduled_tick[i]) * period_ns + word15_offset_ns();
-      request_edge += scheduled_idle[i] ? fresh_bound_ns + 150.0 : 200.0;
+      request_edge = run_start_time + real'(scheduled_tick[i]) * period_ns;
+      case (scheduled_kind[i])
+        7: request_edge += word15_offset_ns() + fresh_bound_ns + 150.0;
+        8: request_edge += LINK_PERIOD_NS + 120.0;
+        default: request_edge += word15_offset_ns() + 200.0;
+      endcase
       reg_write_at(request_edge, scheduled_address[i], scheduled_data[i]);
     end
   endtask
