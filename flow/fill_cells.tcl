@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] layout_queries.tcl]
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
+report_outline
 
 # filler cells
 # Plain fill cells close every gap in the rows, so the wells and rails run through. The kit's decap cells break the
@@ -21,7 +22,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "fill cells %d, %.0f um2" $fillers $fill_area]
-report_outline
 
 write_db $::env(FLOW_OUT)/8_fill.odb
 write_def $::env(FLOW_FINAL)/avs_chip.def

@@ -171,7 +171,8 @@ foreach unit $sorted {
 # order within a chain
 # A chain runs up and down columns of about 60 um across its strip, an even number of them, so it starts and ends at
 # the south edge where the scan pads are. The units of another tree keep the same order among themselves and go in as
-# one run where the core tree's order reaches their first unit.
+# one run where the core tree's order reaches their first unit, but never first or last: the scan pads are timed
+# against clk, so every chain starts and ends on the core tree.
 set column_width 60.0
 proc serpentine_key {unit left columns width} {
     set column [expr {int(floor(([dict get $unit x] - $left) / $width))}]
@@ -211,8 +212,8 @@ for {set position 0} {$position < $chain_count} {incr position} {
         set run [lsort -command $by_key [lmap unit $keyed {expr {[dict get $unit tree] eq $tree ? $unit : [continue]}}]]
         if {![llength $run]} continue
         set first [dict get [lindex $run 0] key]
-        set at 0
-        while {$at < [llength $order] && [key_less [dict get [lindex $order $at] key] $first]} {
+        set at 1
+        while {$at < [llength $order] - 1 && [key_less [dict get [lindex $order $at] key] $first]} {
             incr at
         }
         set order [concat [lrange $order 0 [expr {$at - 1}]] $run [lrange $order $at end]]
