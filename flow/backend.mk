@@ -107,7 +107,6 @@ check-tm2-cases:
 slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
 
-# the whole sign-off from a clean checkout, then the project's own checks of the layout
-signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
+# the whole sign-off from a clean checkout, after the project's own checks of the layout
+signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2
 	signoff run signoff/avs_chip.toml
-	$(MAKE) check-tm2-cases check-tm2

@@ -1,0 +1,204 @@
+Back end
+--------
+
+The stages after detailed placement stitch the scan chains, build the clock trees, repair timing in every mode and
+corner, route, repair again on extracted wires, fill the rows and write the final DEF and the chip's GDS with seal
+ring and density fill. Each stage is one script with its own checkpoint under the flow's build folder, run by make
+(``make final``); the GDS steps run in KLayout's Python.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+   * - Scan chains
+     - ``flow/scan_stitch.tcl``
+     - ``6_1_scan.odb``, chain record and shift order in ``reports/``
+   * - Clock trees
+     - ``flow/cts.tcl``
+     - ``6_2_cts.odb``, latency record in ``reports/clock_tree.txt``
+   * - Repair behind the trees
+     - ``flow/cts_repair.tcl``
+     - ``6_3_cts_repair.odb``
+   * - Global route and antenna diodes
+     - ``flow/global_route.tcl``
+     - ``7_1_global_route.odb``, congestion reports
+   * - Detailed route
+     - ``flow/detail_route.tcl``
+     - ``7_2_detail_route.odb`` and its SPEF
+   * - ECO rounds
+     - ``flow/eco.tcl``
+     - ``7_3_eco.odb`` and its SPEF
+   * - Filler cells, final DEF and netlist
+     - ``flow/fill_cells.tcl``
+     - ``8_fill.odb``, ``final/avs_chip.def``, ``final/avs_chip.v``
+   * - GDS merge, seal ring, density fill
+     - ``flow/gds.py``, ``flow/seal_ring.py``, ``flow/metal_fill.py``
+     - ``9_1_merged.gds``, ``9_2_seal.gds``, ``final/avs_chip.gds``
+
+Timing is read in one scene for each mode (functional, shift, capture) and each of the slow and fast corners, with
+the constraints of every mode read again once the trees stand and every clock propagated. After routing the
+extracted parasitics are written as SPEF and read back, so each scene times them with its own corner's views.
+
+Scan chains
+~~~~~~~~~~~
+
+The 6,577 scan flops form four chains from ``scan_in[i]`` to ``scan_out[i]``, each within one flop of the same
+length. The die is cut into four strips of equal flop count from west to east, in the order of the scan_in pads.
+Within a strip a chain runs up and down columns of about 60 um, an even number of them, so it starts and ends at the
+south edge where the scan pads stand. The stages of each synchronizer stay together in their own order, so a first
+stage feeds only its second stage, scan input included, and no chain ends on a first stage.
+
+The link and SPI trees are small, and each goes whole into the strip that holds its median register, as one run of
+the chain. Where the chain passes between trees, a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) clocked by
+the launching register's clock holds the bit through the next rising edge. A run of another tree is never first or
+last in a chain, because the scan pads are timed against clk. The tie that held the scan outputs low in the RTL is
+removed once the pads take the chains. The scan enable reaches its 6,666 pins through its own tree of buffers and
+inverters with a fanout of at most 8.
+
+.. list-table:: Chains of run backend-4
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Wire (Manhattan estimate)
+   * - 0
+     - 1,645
+     - 0
+     - 46.8 mm
+   * - 1
+     - 1,644
+     - 2 (link tree)
+     - 72.5 mm
+   * - 2
+     - 1,644
+     - 2 (SPI tree)
+     - 43.5 mm
+   * - 3
+     - 1,644
+     - 0
+     - 48.5 mm
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree starts at the clk pad. The root gates of the clock control unit and the cells of their enables, back
+to the enable flops, are placed in one cluster at the row point nearest the pad, so only a short trunk runs free. The
+link clock's test mux and root gate stand at the link_clk pad on the west side, the SPI test mux at the spi_sclk pad
+on the north side. Each register-level gate that synthesis inferred is placed in the middle of its registers. The
+lane band regions are removed before the tree, because the router keeps cells that are not members out of them, which
+kept clock buffers away from the lane's registers. The tree builder clusters at most 8 sinks under each leaf buffer
+(the kit's fanout limit) within 60 um.
+
+.. list-table:: Clock latency, slow corner, functional mode, estimated wires (run backend-4)
+   :header-rows: 1
+
+   * - Branch
+     - Clock pins
+     - Latency (ns)
+   * - Core tree, root gates and free-running registers
+     - 5,906
+     - 2.42 to 2.67
+   * - Link tree
+     - 584
+     - 1.83 to 2.10
+   * - SPI tree
+     - 91
+     - 1.32 to 1.40
+   * - SRAM clock pins
+     - 13
+     - 2.36 to 2.56, each within 0.13 ns of the mean of the registers that capture its read data
+
+Repair
+~~~~~~
+
+Behind the trees the repair fixes slew, capacitance and fanout, then setup with 0.1 ns in hand and hold at the fast
+corner of every mode, shift included, with 0.1 ns in hand, since routing and extraction take part of it. The same repair
+runs again on the global routes, and the ECO stage repairs on extracted wires in rounds of incremental routing, with
+0.05 ns in hand. A round whose repairs change no cell, or after which no worst slack moved, ends the stage.
+
+Routing
+~~~~~~~
+
+Signals and clocks use Metal2 to Metal5; TopMetal1 and TopMetal2 carry the grid alone. Global routing holds back 40%
+of Metal2, 30% of Metal3 and 5% of Metal4 and Metal5 for the detailed router. Antenna diodes are added on the global
+routes with 30% kept below each ratio, and after detailed routing a net that still breaks a ratio gets a diode and is
+routed again.
+
+Fill and GDS
+~~~~~~~~~~~~
+
+The rows are closed with plain fill cells; the kit's decap cells break the Metal1 spacing rule next to routed wires.
+The GDS merges the kit's cell, pad, bond pad and SRAM layouts under the DEF, and the kit's seal ring generator draws
+the ring round the die. Density fill is added in 400 um tiles inside the seal ring with the kit's fill layers and
+distances. Activ and GatPoly fill stay out of every cell, Metal1 fill out of every cell but the filler cells, where a
+bar fits between the rails, and Metal2 to Metal4 fill out of the SRAMs and pads. No fill below TopMetal1 enters the
+keep-out. TopMetal2 fill keeps 5 um from TopMetal2.
+
+.. list-table:: Global density with fill, over the seal ring's area (run backend-4, measured by ``flow/metal_fill.py``)
+   :header-rows: 1
+
+   * - Layer
+     - Density (%)
+     - Kit's global range (%)
+   * - Activ
+     - 37.2
+     - 35 to 55
+   * - GatPoly
+     - 19.2
+     - at least 15
+   * - Metal1
+     - 40.6
+     - 35 to 60
+   * - Metal2
+     - 36.6
+     - 35 to 60
+   * - Metal3, Metal4, Metal5
+     - 46.1, 47.0, 48.8
+     - 35 to 60
+   * - TopMetal1, TopMetal2
+     - 45.7, 42.1
+     - 25 to 70
+
+The 800 um window rules are left to the sign-off command's density deck, which these runs did not run.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+``make check-tm2`` holds the final GDS to the kit's TM2.bR: two TopMetal2 shapes stand at least 5 um apart where one
+is wider than 5 um and they run side by side over more than 50 um, supply straps, rings and fill included. The check
+exits non-zero where the rule is broken. ``make check-tm2-cases`` writes two small layouts with
+``tests/cases/tm2_cases.py`` and requires the check to fail the one that breaks the rule (twice: a narrow line and a
+second wide line) and to pass the one with the cases just inside it. Run backend-4 found no such place among 29,508
+TopMetal2 polygons.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so the project has no clock
+slew check of its own; the sign-off command's limit of 150 ps at register clock pins at the typical corner applies.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run backend-4, sign-off slack)
+     - Reason
+   * - Functional setup from scan_in to the first register of each chain
+     - -1.52 ns
+     - The functional input delay of 8.0 ns and the shift mode's hold delay at the same register cannot both be met.
+   * - Functional setup at the scan input behind each lockup latch
+     - -5.40 ns
+     - The timer checks these scan inputs against their own, asynchronous clock although scan enable is held low;
+       the functional constraints need a bound for them.
+   * - Output pad pins over their slew and capacitance limits
+     - 23 pins
+     - The 10 pF board load lies above the pads' Liberty limits; the pins need to be listed as macro pins.
+   * - irq output in the flow's own extraction
+     - -0.41 ns
+     - The flow's extraction puts 1.9 pF on the clk port net; the sign-off command's timing meets the path.
