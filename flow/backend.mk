@@ -96,11 +96,14 @@ $(FINAL)/avs_chip.gds: $(FLOW)/9_2_seal.gds $(FLOW)/stamps/gds
 check-tm2: $(FINAL)/avs_chip.gds
 	$(GDS_PYTHON) flow/check_tm2.py $< --report $(FLOW)/reports/tm2.txt
 
-# the check on generated cases: it must fail the one that breaks the rule and pass the other
+# the check on generated cases: it must find both breaks in the one layout (exit 1, not a failure to run) and pass
+# the other
 check-tm2-cases:
 	@mkdir -p $(FLOW)/tm2_cases
 	$(GDS_PYTHON) tests/cases/tm2_cases.py $(FLOW)/tm2_cases
-	! $(GDS_PYTHON) flow/check_tm2.py $(FLOW)/tm2_cases/tm2_bad.gds --report $(FLOW)/tm2_cases/tm2_bad.txt
+	status=0; $(GDS_PYTHON) flow/check_tm2.py $(FLOW)/tm2_cases/tm2_bad.gds --report $(FLOW)/tm2_cases/tm2_bad.txt \
+	    || status=$$?; test $$status -eq 1
+	grep -q "over 50.0 um: 2$$" $(FLOW)/tm2_cases/tm2_bad.txt
 	$(GDS_PYTHON) flow/check_tm2.py $(FLOW)/tm2_cases/tm2_good.gds --report $(FLOW)/tm2_cases/tm2_good.txt
 
 # timing of the routed layout by the sign-off command alone, between layouts
