@@ -45,8 +45,9 @@ set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# scan inputs, with the tester's timing of the shift mode: the flops take them only while scan_en is high
-set_input_delay -clock clk -max 8.0 [get_ports {scan_in[*]}]
+# scan inputs: the flops take them only while scan_en is high, so the tester's timing is the shift mode's. Here a
+# small delay only gives the path from the pad to the first flop of a chain an end.
+set_input_delay -clock clk -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 
 # rst_n and sync are asynchronous and enter through synchronizers. The zero input delay on the clock of the first
@@ -56,6 +57,19 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock link_clk 0.0 [get_ports sync]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n sync}]
 set_false_path -hold -from [get_ports {rst_n sync}]
+
+# scan lockup latches
+# Where a chain passes from one clock tree to another, a lockup latch on the launching clock feeds the next flop's
+# scan input. In this mode scan_en holds every scan input away from the flop, so the path is a crossing between
+# asynchronous clocks like the others: bounded to one core period, no hold check. The latches exist only after the
+# chains are stitched, so the exception is set only where they are found.
+set lockup_latches [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockup_latches] > 0} {
+    # crossing from the latch's clock tree to the next flop's, one core period
+    set_max_delay 8.51 -ignore_clock_latency -from $lockup_latches
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from $lockup_latches
+}
 
 # irq is a level that the host reads without a clock. It leaves a clk register through a 16 mA pad, and the
 # output delay of zero bounds it to one core period into the board load.

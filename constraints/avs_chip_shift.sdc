@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# rst_n is held inactive while the chains shift; the capture mode times the reset that the tester applies
+set_case_analysis 1 [get_ports rst_n]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -165,3 +165,5 @@ Chapters
 .. include:: plan_control.rst
 
 .. include:: plan_floorplan.rst
+
+.. include:: plan_backend.rst

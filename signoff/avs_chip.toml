@@ -18,6 +18,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the layout reads the flow platform's views of the kit, which also hold the pads and bond pads
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
@@ -47,7 +54,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 8.0]
+input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
@@ -58,3 +65,10 @@ output_ns = [0.0, 8.0]
 name = "irq"
 modes = ["func"]
 output_ns = [0.0, 0.0]
+
+# The board's 10 pF on an output pad's outside pin lies above the pad's Liberty capacitance limit, though within the
+# range of its delay tables; the pins are held to their tables' range instead.
+[[timing.macro_pin]]
+name = ["g_pad_olink_data*/pad", "g_pad_scan_out*/pad", "u_pad_olink_frame.u_pad/pad", "u_pad_spi_miso.u_pad/pad",
+        "u_pad_irq.u_pad/pad"]
+reason = "board load on the outside pin of an output pad"
