@@ -113,3 +113,13 @@ slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 # the whole sign-off from a clean checkout, after the project's own checks of the layout
 signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2
 	signoff run signoff/avs_chip.toml
+
+# picture of the routed chip
+.PHONY: routed-picture
+routed-picture: runs/routed.png
+
+$(FLOW)/routed.png: $(FINAL)/avs_chip.def $(FLOW)/stamps/picture
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
+
+runs/routed.png: $(FLOW)/routed.png
+	cp $< $@
