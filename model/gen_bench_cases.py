@@ -273,14 +273,18 @@ def notch_case(ticks, seed, n_lanes):
 
 
 def spectral_case(seed, n_lanes, after_ticks=420, window=72):
-    """A tone between bins on axis 0: the first frame's peak seeds a notch, which then removes the tone."""
+    """A tone between bins on axis 0: the first frame's peak seeds a notch, which then removes the tone. A weaker tone
+    within the match window gives a second peak, which finds the new track taken and seeds nothing."""
     rng = random.Random(seed)
-    purpose = "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks"
+    purpose = ("a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks; a weaker tone at "
+               "bin 27 within the match window seeds nothing")
     case = Case("spectral", purpose, n_lanes)
     frame = 1024
     ticks = frame + after_ticks
     tone_bin = 20.3
     amplitude = 2000
+    near_bin = 27.0
+    near_amplitude = 700
     model = chip.Chip(n_lanes)
     config = chip.Config(axis_enable=0x0001, adapt_enable=0x0001)
     config.k1[0] = 0x94
@@ -289,28 +293,33 @@ def spectral_case(seed, n_lanes, after_ticks=420, window=72):
 
     signals = []
     phase = rng.uniform(0, 2 * math.pi)
+    near_phase = rng.uniform(0, 2 * math.pi)
     signals.append([max(-32768, min(32767, int(round(amplitude * math.sin(2 * math.pi * tone_bin * n / frame + phase)
+                                                       + near_amplitude * math.sin(2 * math.pi * near_bin * n / frame
+                                                                                   + near_phase)
                                                        + rng.gauss(0, 30))))) for n in range(ticks)])
     for axis in range(1, chip.AXES):
         signals.append([rng.randrange(-20000, 20000) for _ in range(ticks)])
     inputs = [[signals[axis][n] & 0xFFFF for axis in range(chip.AXES)] for n in range(ticks)]
 
-    # the first frame through the spectral models, with a threshold between the tone and everything else
+    # the first frame through the spectral models, with a threshold between the weaker tone and everything else, and
+    # a match window of 8 bins, so that the second peak lies within the window of the track that the first one seeds
     spectral = chip.SpectralPath(n_lanes)
     levels_model = power.PowerBuffers()
     result = fft.fft_frame(signals[0][:frame])
     levels_model.update_frame(0, result.re, result.im, result.exponent, 1)
     levels = [levels_model.value(0, k) for k in range(power.BINS)]
     tone_index = round(tone_bin)
-    others = [levels[k] for k in range(2, 127) if abs(k - tone_index) > 0 and levels[k] > levels[k - 1]
+    near_index = round(near_bin)
+    others = [levels[k] for k in range(2, 127) if k not in (tone_index, near_index) and levels[k] > levels[k - 1]
               and levels[k] >= levels[k + 1]]
-    threshold = (levels[tone_index] + max(others)) // 2
-    match_window = 0x10
+    threshold = (min(levels[tone_index], levels[near_index]) + max(others)) // 2
+    match_window = 0x80
     retire_frames = 4
     spectral.configure(1, threshold, match_window, retire_frames, 1)
     report = spectral.frame(0, signals[0][:frame])
-    if len(report.peaks) != 1 or len(report.requests) != 1 or report.requests[0].retire:
-        raise RuntimeError(f"spectral case: expected one peak and one seed, got {report.peaks} {report.requests}")
+    if len(report.peaks) != 2 or len(report.requests) != 1 or report.requests[0].retire:
+        raise RuntimeError(f"spectral case: expected two peaks and one seed, got {report.peaks} {report.requests}")
 
     case.write(REG_SPEC_CFG, 1)
     case.write(REG_PEAK_THRESHOLD, threshold)
@@ -318,9 +327,9 @@ def spectral_case(seed, n_lanes, after_ticks=420, window=72):
     case.write(REG_ADAPT_ENABLE, config.adapt_enable)
     case.write(REG_AXIS_ENABLE, config.axis_enable)
     case.write(REG_CONTROL, CONTROL_SPEC_RUN | CONTROL_TRACK_SEED_EN)
-    for k in sorted(set(range(tone_index - 3, tone_index + 4)) | {2, 50, 127}):
+    for k in sorted(set(range(tone_index - 3, tone_index + 4)) | {near_index, 2, 50, 127}):
         case.entry(KIND_POWER, 0, k, spectral.power_read(0, k))
-    for word in range(3):
+    for word in (0, 1, 2, 4, 5, 6):
         case.entry(KIND_TRACK, 0, word, spectral.track_read(word))
 
     # lanes up to the end of the frame, then one copy of the lanes for each tick at which the seed may arrive
@@ -358,30 +367,33 @@ def capture_levels(samples, avg_shift):
 
 
 def capture_case(seed, n_lanes, change_tick=12, after_ticks=24, bins_checked=16):
-    """A capture frame started by an AXIS_ENABLE write while a tick runs, on another axis than the one that the tick
-    took at its opening: the frame holds the following 1,024 ticks (the spectral chapter, Capture)."""
+    """Two capture frames: the first started by an AXIS_ENABLE write while a tick runs, on another axis than the one
+    that the tick took at its opening, the second on the axis that a later write adds (the spectral chapter, Capture)."""
     rng = random.Random(seed)
-    purpose = "a capture frame on axis 3 started by an AXIS_ENABLE write while a tick runs"
+    purpose = "capture frames on axes 6 and 9, the first started by an AXIS_ENABLE write while a tick runs"
     case = Case("capture", purpose, n_lanes)
     frame = 1024
-    axis = 3
+    first_axis = 6
+    second_axis = 9
     avg_shift = 1
-    ticks = change_tick + 1 + frame + after_ticks
+    ticks = change_tick + 1 + 2 * frame + after_ticks
     model = chip.Chip(n_lanes)
 
-    # a frame on axis 15 starts before tick 0 and is dropped by SPEC_RUN cleared after tick 2; AXIS_ENABLE is then
-    # cleared and SPEC_RUN set again, so no frame runs and axis 15 was the last one named; the write of axis 3 while
-    # tick 12 runs starts a frame before tick 12 reaches axis 15, and the frame holds ticks 13 to 1,036
+    # A frame on axis 15 starts before tick 0 and is dropped by SPEC_RUN cleared after tick 2. AXIS_ENABLE is then
+    # cleared and SPEC_RUN set again, so no frame runs and axis 15 was the last one named. The write of axis 6 while
+    # tick 12 runs starts a frame before tick 12 reaches axis 15, and the frame holds ticks 13 to 1,036. Axis 9, added
+    # during that frame, takes the next frame, ticks 1,037 to 2,060, without a gap.
     case.write(REG_SPEC_CFG, avg_shift)
     case.write(REG_AXIS_ENABLE, 1 << 15)
     case.write(REG_CONTROL, CONTROL_SPEC_RUN)
     config = chip.Config(axis_enable=1 << 15)
+    both = (1 << first_axis) | (1 << second_axis)
     changes = {
         2: (KIND_WRITE_IDLE, REG_CONTROL, 0, None),
         5: (KIND_WRITE_IDLE, REG_AXIS_ENABLE, 0, 0),
         8: (KIND_WRITE_IDLE, REG_CONTROL, CONTROL_SPEC_RUN, None),
-        change_tick: (KIND_WRITE_EARLY, REG_AXIS_ENABLE, 1 << axis, 1 << axis),
-        400: (KIND_WRITE_AT, REG_AXIS_ENABLE, (1 << axis) | (1 << 9), (1 << axis) | (1 << 9)),
+        change_tick: (KIND_WRITE_EARLY, REG_AXIS_ENABLE, 1 << first_axis, 1 << first_axis),
+        400: (KIND_WRITE_AT, REG_AXIS_ENABLE, both, both),
     }
 
     signals = [[rng.randrange(-20000, 20000) for _ in range(ticks)] for _ in range(chip.AXES)]
@@ -396,29 +408,32 @@ def capture_case(seed, n_lanes, change_tick=12, after_ticks=24, bins_checked=16)
                 config = copy.deepcopy(config)
                 config.axis_enable = axis_enable
 
-    # the expected levels, and those of the frames that a wrong capture start would hold: from the tick of the write,
-    # with the word of axis 15 of that tick first, and one tick late
+    # The expected levels of each frame, and those of frames that a wrong start would hold: one tick early, with the
+    # word of axis 15 of tick 12 first (first frame only), and one tick late. The checked bins tell them apart.
     first = change_tick + 1
-    expected = capture_levels(signals[axis][first:first + frame], avg_shift)
-    wrong = [
-        capture_levels(signals[axis][first - 1:first - 1 + frame], avg_shift),
-        capture_levels([signals[15][change_tick]] + signals[axis][first:first + frame - 1], avg_shift),
-        capture_levels(signals[axis][first + 1:first + 1 + frame], avg_shift),
+    frames = [
+        (first_axis, first, [signals[first_axis][first - 1:first - 1 + frame],
+                             [signals[15][change_tick]] + signals[first_axis][first:first + frame - 1],
+                             signals[first_axis][first + 1:first + 1 + frame]]),
+        (second_axis, first + frame, [signals[second_axis][first + frame - 1:first + 2 * frame - 1],
+                                      signals[second_axis][first + frame + 1:first + 2 * frame + 1]]),
     ]
-    margin = [min(abs(expected[k] - levels[k]) for levels in wrong) for k in range(power.BINS)]
-    chosen = sorted(sorted(range(power.BINS), key=lambda k: -margin[k])[:bins_checked])
-    if min(margin[k] for k in chosen) == 0:
-        raise RuntimeError("capture case: a checked level does not tell the frames apart")
-    for k in chosen:
-        case.entry(KIND_POWER, 0, axis * power.BINS + k, expected[k])
-    # axis 15's frame was dropped and axis 9's is still being captured, so both read 0
+    for axis, start, wrong_frames in frames:
+        expected = capture_levels(signals[axis][start:start + frame], avg_shift)
+        wrong = [capture_levels(samples, avg_shift) for samples in wrong_frames]
+        margin = [min(abs(expected[k] - levels[k]) for levels in wrong) for k in range(power.BINS)]
+        chosen = sorted(sorted(range(power.BINS), key=lambda k: -margin[k])[:bins_checked])
+        if min(margin[k] for k in chosen) == 0:
+            raise RuntimeError(f"capture case: a checked level of axis {axis} does not tell the frames apart")
+        for k in chosen:
+            case.entry(KIND_POWER, 0, axis * power.BINS + k, expected[k])
+        print(f"bench_capture_l{n_lanes}: axis {axis}, ticks {start} to {start + frame - 1}: checked levels differ "
+              f"from a wrong start by at least {min(margin[k] for k in chosen)}")
+    # axis 15's frame was dropped and axis 2 was never captured, so both read 0
     for k in (0, 17, 64, 127):
         case.entry(KIND_POWER, 0, 15 * power.BINS + k, 0)
-        case.entry(KIND_POWER, 0, 9 * power.BINS + k, 0)
-    print(f"bench_capture_l{n_lanes}: levels of bins {chosen[0]} to {chosen[-1]} differ from a wrong start by at least "
-          f"{min(margin[k] for k in chosen)}")
+        case.entry(KIND_POWER, 0, 2 * power.BINS + k, 0)
     return case
-
 
 def to_signed16(value):
     value &= 0xFFFF
@@ -457,7 +472,7 @@ def main():
         if getattr(spectral[0], attribute) != getattr(spectral[1], attribute):
             raise RuntimeError(f"spectral case: {attribute} differ between one lane and two")
     spectral[1].name = "spectral"
-    spectral[1].purpose = "a tone at bin 20.3 of axis 0 seeds a notch through the spectral unit and the tracks"
+    spectral[1].purpose = spectral[1].purpose.rsplit(", ", 1)[0]
     cases.append(spectral[1])
     for case in cases:
         case.save(directory)

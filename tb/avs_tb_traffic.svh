@@ -269,6 +269,23 @@
     return cycles == real'(int'(cycles));
   endfunction
 
+  // clk, link_clk and the bench's SPI edges repeat their phases with the least common multiple of the two periods
+  function automatic real clock_phase_period_ns();
+    longint clk_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    clk_ps = longint'(clk_period_ns * 1000.0);
+    a = clk_ps;
+    b = longint'(LINK_PERIOD_NS * 1000.0);
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return real'(clk_ps / a * longint'(LINK_PERIOD_NS * 1000.0)) / 1000.0;
+  endfunction
+
   task automatic wait_until(input realtime at);
     check(at >= $realtime, $sformatf("bench schedule: %0t is already past at %0t", at, $realtime));
     if (at > $realtime) begin

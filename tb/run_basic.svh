@@ -46,7 +46,7 @@
     logic [15:0] values[16];
     int runs_before;
     logic ready;
-    deadline_ns = 4.0e6;
+    deadline_ns = 6.0e6;
     power_up("spi");
     u_spi.csn_high_ns = SPI_CSN_HIGH_MIN_NS;
 
@@ -74,6 +74,20 @@
     reg_expect(REG_SEED_K0_HI, 16'h00FF, 16'hFFFF, "spi: SEED_K0_HI reserved bits");
     reg_write(REG_SEED_K0_HI, 16'h0000);
     reg_expect(REG_SEED_CMD, 16'h0000, 16'hFFFF, "spi: SEED_CMD reads 0");
+
+    // every read-write register holds a value other than its reset value, then the reset value again
+    begin
+      logic [14:0] addresses[8] = '{REG_IRQ_ENABLE, REG_AXIS_ENABLE, REG_ADAPT_ENABLE, REG_SPEC_CFG, REG_PEAK_THRESHOLD,
+                                    REG_TRACK_CFG, REG_SEED_K0_HI, REG_SEED_K0_LO};
+      logic [15:0] written[8] = '{16'h00A5, 16'h5A3C, 16'hC3A5, 16'h0009, 16'h8421, 16'h1234, 16'h005A, 16'hA5C3};
+      logic [15:0] reset_values[8] = '{16'h0000, 16'h0000, 16'h0000, 16'h0003, 16'h0100, 16'h0410, 16'h0000, 16'h0000};
+      for (int i = 0; i < 8; i++) begin
+        reg_write(addresses[i], written[i]);
+        reg_expect(addresses[i], written[i], 16'hFFFF, $sformatf("spi: register 0x%03h written", addresses[i]));
+        reg_write(addresses[i], reset_values[i]);
+        reg_expect(addresses[i], reset_values[i], 16'hFFFF, $sformatf("spi: register 0x%03h written back", addresses[i]));
+      end
+    end
     reg_expect(REG_MBIST_CONTROL, 16'h0000, 16'hFFFF, "spi: MBIST_CONTROL reads 0");
     reg_write(15'h0007, 16'hFFFF);
     reg_expect(15'h0007, 16'h0000, 16'hFFFF, "spi: unlisted address 0x007");
@@ -149,10 +163,11 @@
     capture_change();
   endtask
 
-  // After reset a frame on axis 15 starts and is dropped, so axis 15 is the last one named. The frame on axis 3 then
-  // starts while tick 12 runs, before that tick reaches axis 15, the axis it took at its opening. The frame must hold
-  // ticks 13 to 1,036 (the spectral chapter, Capture). The case's levels of axis 3 tell this frame from one that holds
-  // tick 12, one that holds the word of axis 15 of tick 12, and one that starts a tick late; axes 15 and 9 read 0.
+  // After reset a frame on axis 15 starts and is dropped, so axis 15 is the last one named. The frame on axis 6 then
+  // starts while tick 12 runs, before that tick reaches axis 15, the axis it took at its opening, and must hold ticks
+  // 13 to 1,036 (the spectral chapter, Capture). Axis 9, enabled during that frame, takes the next frame without a gap.
+  // The case's levels tell each frame from one a tick early or late, and the first from one that holds the word of
+  // axis 15; axes 15 and 2 read 0. The second frame is also the second that the FFT transforms since the reset.
   task automatic capture_change();
     int runs_before;
     int fresh_before;

@@ -210,10 +210,6 @@
   // edges, dropped for one, then taken. A step is read from CNT_DROPPED, CNT_SHORT and a sync after the frame, which
   // sends the frame if it was taken and nothing otherwise.
   task automatic link_release_sweep();
-    longint clk_ps;
-    longint a;
-    longint b;
-    longint remainder;
     real phase_period_ns;
     real span_ns;
     realtime base_request;
@@ -236,16 +232,7 @@
     link_counts_t previous;
     link_counts_t current;
 
-    // clk, link_clk and the bench's SPI edges repeat their phases with the least common multiple of the periods
-    clk_ps = longint'(clk_period_ns * 1000.0);
-    a = clk_ps;
-    b = 20000;
-    while (b != 0) begin
-      remainder = a % b;
-      a = b;
-      b = remainder;
-    end
-    phase_period_ns = real'(clk_ps / a * 20000) / 1000.0;
+    phase_period_ns = clock_phase_period_ns();
     span_ns = phase_period_ns * $ceil(15000.0 / phase_period_ns);
 
     relaxed_begin();

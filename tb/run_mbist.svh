@@ -29,6 +29,66 @@
           $sformatf("%s: read of 0x%04h during MBIST gave ready %b data 0x%04h", what, address, ready, data));
   endtask
 
+  // A frame that starts as the test starts, before the fall of core_ready has reached the link, may still be taken; it
+  // is then held and its tick runs after the clear (the control chapter, Memory test). Its tick length counts the
+  // wait and saturates at 1023 (the link chapter, Tick sequence). The frame is either dropped and counted, and a sync
+  // after the clear repeats the result before the test, or held, and the sync sends its result.
+  task automatic mbist_held_frame(input real offset_ns);
+    logic [255:0] words;
+    logic [255:0] result;
+    logic [15:0] data;
+    realtime start_request;
+    int frames_before;
+    int held_index;
+    int dropped;
+    int ticks;
+    int frames;
+    int previous_index;
+    bit held;
+    set_axes(16'h0000, 16'h0000);
+    run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    drain_frames();
+    counters_clear();
+    reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+    previous_index = result_words.size() - 1;
+    relaxed_begin();
+    link_align();
+    start_request = $realtime + 4000.0;
+    frames_before = u_monitor.frames_seen;
+    held_index = -1;
+    fork
+      reg_write_at(start_request, REG_MBIST_CONTROL, 16'h0001);
+      begin
+        wait_until(link_edge_after(start_request + offset_ns, 1) - LINK_PERIOD_NS - 5.0);
+        next_stimulus(words, result);
+        held_index = result_words.size();
+        send_tick(words, result, 16, 1'b1);
+      end
+    join
+    wait_mbist_done("mbist: frame at the start", 100);
+    wait_ready("mbist: clear after the test with a frame at its start");
+    #(2000.0);
+    sync_pulse_ignored();
+    #(500.0);
+    frames = u_monitor.frames_seen - frames_before;
+    read_counter(REG_CNT_DROPPED, dropped);
+    read_counter(REG_CNT_TICKS, ticks);
+    reg_read(REG_TICK_CYCLES_MAX, data);
+    held = (ticks == 1);
+    if (held) begin
+      check(dropped == 0 && frames == 1 && last_sent == held_index && data == 16'd1023,
+            $sformatf("mbist: frame held over the test: %0d dropped, %0d frames sent, TICK_CYCLES_MAX %0d", dropped,
+                      frames, data));
+    end else begin
+      check(ticks == 0 && dropped == 1 && frames == 1 && last_sent == previous_index,
+            $sformatf("mbist: frame at the start of the test: %0d ticks, %0d dropped, %0d frames sent", ticks,
+                      dropped, frames));
+    end
+    $display("mbist: a frame starting %0.1f ns after the request edge of the start was %s", offset_ns,
+             held ? "held and its tick run after the clear" : "dropped");
+    relaxed_end(1'b0);
+  endtask
+
   task automatic run_mbist();
     logic [15:0] status;
     int dropped;
@@ -115,4 +175,8 @@
     drain_frames();
     check(last_sent == result_words.size() - 1, "mbist: no fresh frame after the test");
     mbist_start_refused("mbist: axes enabled after the test", 16'h0000);
+
+    // a frame that starts 80 ns to 100 ns after the request edge of the start, after the test has started (4 to 7
+    // cycles and one more for the busy level) and within 80 ns of it
+    mbist_held_frame(80.0);
   endtask

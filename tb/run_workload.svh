@@ -1,7 +1,7 @@
   // model-generated cases: configuration lines, input frames and expected output frames
   logic [63:0] case_cfg[0:1023];
-  logic [255:0] case_in[0:2047];
-  logic [255:0] case_out[0:2047];
+  logic [255:0] case_in[0:4095];
+  logic [255:0] case_out[0:4095];
   int case_ticks;
 
   // lines of a case that the runs act on later
