@@ -72,3 +72,37 @@ output_ns = [0.0, 0.0]
 name = ["g_pad_olink_data*/pad", "g_pad_scan_out*/pad", "u_pad_olink_frame.u_pad/pad", "u_pad_spi_miso.u_pad/pad",
         "u_pad_irq.u_pad/pad"]
 reason = "board load on the outside pin of an output pad"
+
+# Coverage exclusions: code that no input can reach
+[[coverage.exclude]]
+module = "fft_engine"
+text = ["default: begin"]
+reason = "the phase register has five states of eight codes, and no transition leads to the other three"
+[[coverage.exclude]]
+module = "k0_seed"
+text = ["default: begin"]
+reason = "the state register has nine states of sixteen codes, and no transition leads to the other seven"
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text = ["default: begin"]
+reason = "the state register has six states of eight codes, and no transition leads to the other two"
+[[coverage.exclude]]
+module = "peak_search"
+text = ["default: begin"]
+reason = "the state register has seven states of eight codes, and no transition leads to the eighth"
+[[coverage.exclude]]
+module = "power_avg"
+text = ["default: begin"]
+reason = "the job state register has seven states of eight codes, and no transition leads to the eighth"
+[[coverage.exclude]]
+module = "track_assoc"
+text = ["default: begin", "default: trk_rd_data <= '0;"]
+reason = "the state register has thirteen states of sixteen codes and no transition leads to the other three; the fourth slice of a track word is answered by the register file without a table read, so slice 3 never reaches the unit"
+[[coverage.exclude]]
+module = "cos_table"
+text = ["default: entry = 16'd0;"]
+reason = "no port is read above 256: the FFT reads at most 256 on either port, and the track unit reads 256 - m/2 with m clamped to 2 to 126"
+[[coverage.exclude]]
+module = "out_buffer"
+text = ["rd_index == 2'd3"]
+reason = "the link transmitter names only buffers 0 to 2; index 3 reads zero so that the read port is defined for every index"
