@@ -106,3 +106,51 @@ reason = "no port is read above 256: the FFT reads at most 256 on either port, a
 module = "out_buffer"
 text = ["rd_index == 2'd3"]
 reason = "the link transmitter names only buffers 0 to 2; index 3 reads zero so that the read port is defined for every index"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to another holds its bit in a lockup latch for half a cycle"
+
+# crossings and asynchronous inputs
+# The SPI domain's flops are reset by rst_n alone. Their clock runs only during a transfer, with spi_csn low, and
+# the host starts none while rst_n is low or in the microsecond after it rises, so their release meets no edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the SPI clock is stopped when rst_n rises, so the SPI flops need no release synchronizer"
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_rst.link_request_q"]
+modes = ["func"]
+reason = "chip reset and the link soft reset request, released through the clk and link reset synchronizers"
+[[crossing]]
+scheme = "synchroniser"
+from = ["sync"]
+reason = "the drive's sample strobe, an outside pin"
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.event_toggle_q", "u_core.u_link_rx.word_gray", "u_core.u_link_tx.pub_ack",
+        "u_core.u_link_tx.release_toggle", "u_core.u_link_tx.stale_q", "u_core.u_link_tx.stale_toggle_q",
+        "u_core.u_out_buffer.pub_toggle", "u_core.u_regs.spi_ret_toggle", "u_core.u_spi.late_toggle",
+        "u_core.u_spi.req_toggle", "u_core.u_tick_seq.core_ready", "u_core.u_tick_seq.release_gray"]
+reason = "event toggles, the Gray word and release counts, publish and release toggles, the ready and stale levels"
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_buffer.words", "u_core.u_in_buffer.error_flag"]
+reason = "input words and error flags, read only after the synchronized Gray word count covers them"
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_buffer.words", "u_core.u_out_buffer.pub_index"]
+reason = "output words and the published index, read only after the synchronized publish toggle announces them"
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.req_word"]
+reason = "SPI request word, held from the request toggle until the core has taken it"
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_ret_word"]
+reason = "SPI read-return word, held from the return toggle until the SPI side has shifted it out"
