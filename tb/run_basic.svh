@@ -121,8 +121,10 @@
     reg_expect(REG_PEAK_THRESHOLD, 16'h5A5A, 16'hFFFF, "spi: 33-edge write takes the first 32");
     u_spi.write_length(REG_PEAK_THRESHOLD, 16'h3C3C, 48);
     reg_expect(REG_PEAK_THRESHOLD, 16'h3C3C, 16'hFFFF, "spi: 48-edge write takes the first 32");
+    u_spi.write_length(REG_PEAK_THRESHOLD, 16'h7E81, 64);
+    reg_expect(REG_PEAK_THRESHOLD, 16'h7E81, 16'hFFFF, "spi: 64-edge write takes the first 32");
     u_spi.write_length(REG_PEAK_THRESHOLD, 16'h1111, 16);
-    reg_expect(REG_PEAK_THRESHOLD, 16'h3C3C, 16'hFFFF, "spi: 16-edge write ignored");
+    reg_expect(REG_PEAK_THRESHOLD, 16'h7E81, 16'hFFFF, "spi: 16-edge write ignored");
 
     // read-only identity, and reads back to back
     reg_write(REG_ID, 16'h0000);
@@ -188,4 +190,19 @@
                  $sformatf("spi: capture: power of axis %0d bin %0d", expected_power_address[i] / 128,
                            expected_power_address[i] % 128));
     end
+
+    // a core soft reset clears the levels; the read's request edge comes 1.75 us after that of the reset, within the
+    // 513 cycles of the power buffers' clear (the spectral chapter, Clear), and returns ready and 0
+    check(expected_power_value[0] != 16'h0000, "spi: capture: the first checked level is 0");
+    reg_write(REG_CONTROL, 16'(1 << CONTROL_CORE_RESET));
+    begin
+      logic [15:0] data;
+      logic ready;
+      reg_read_raw(REG_POWER + expected_power_address[0], data, ready);
+      check(ready === 1'b1 && data === 16'h0000,
+            $sformatf("spi: capture: power read during the clear gave ready %b data 0x%04h", ready, data));
+    end
+    wait_ready("spi: capture: clear after the core reset");
+    reg_expect(REG_POWER + expected_power_address[0], 16'h0000, 16'hFFFF, "spi: capture: level after the clear");
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'(1 << IRQ_SPI_READ_LATE), "spi: capture: late read during the clear");
   endtask
