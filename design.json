@@ -34,7 +34,6 @@
     "rtl/pad_iovdd.sv",
     "rtl/pad_iovss.sv",
     "rtl/pad_out16.sv",
-    "rtl/pad_out4.sv",
     "rtl/pad_vdd.sv",
     "rtl/pad_vss.sv",
     "rtl/avs_chip.sv"

@@ -7,8 +7,8 @@ the clock at its own pad.
 Ports
 -----
 
-Every signal passes a pad cell of the kit's I/O library. Inputs use ``sg13g2_IOPadIn``; ``olink_*``, ``spi_miso`` and
-``irq`` use 16 mA output pads; ``scan_out`` uses 4 mA output pads.
+Every signal passes a pad cell of the kit's I/O library. Inputs use ``sg13g2_IOPadIn``; every output uses a 16 mA
+output pad.
 
 .. list-table::
    :header-rows: 1

@@ -366,9 +366,6 @@ Kit cells are instantiated only inside wrappers. The wrappers and their ports ar
    * - ``pad_out16``
      - ``sg13g2_IOPadOut16mA``
      - ``pad``, ``core_out``
-   * - ``pad_out4``
-     - ``sg13g2_IOPadOut4mA``
-     - ``pad``, ``core_out``
    * - ``pad_vdd``, ``pad_vss``, ``pad_iovdd``, ``pad_iovss``
      - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
      - none; the instance carries the keep attribute so that synthesis does not remove it

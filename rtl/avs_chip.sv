@@ -129,7 +129,7 @@ module avs_chip #(
   end
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pad_scan_out
-    pad_out4 u_pad (
+    pad_out16 u_pad (
       .pad      (scan_out[bit_index]),
       .core_out (core_scan_out[bit_index])
     );

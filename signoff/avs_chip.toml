@@ -65,6 +65,10 @@ output_ns = [0.0, 8.0]
 name = "irq"
 modes = ["func"]
 output_ns = [0.0, 0.0]
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 # The board's 10 pF on an output pad's outside pin lies above the pad's Liberty capacitance limit, though within the
 # range of its delay tables; the pins are held to their tables' range instead.
