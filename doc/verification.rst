@@ -96,12 +96,14 @@ Runs
      - no axis enabled; 8 ticks, then 4 at 100 kHz
      - every axis passed through, counters, ``STATUS``
    * - ``test=mbist``
-     - start refused with an axis enabled and during the clear after a core reset; accepted start with frames arriving
+     - start refused with an axis enabled and during the clear after a core reset; accepted start with frames arriving;
+       a second start with a frame that starts 80 ns to 100 ns after the start's request edge
      - ``STATUS`` bits, ``MBIST_RESULT`` kept after a refusal; writes to ``AXIS_ENABLE``, ``ADAPT_ENABLE``,
        ``CONTROL`` and ``MBIST_CONTROL`` ignored during the test; ``POWER`` and ``TRACK`` reads return ready 0 and data 0
-       without ``SPI_READ_LATE``; the 20 frames dropped and no output frame; all 11 macros pass; ``MBIST_DONE`` and
+       without ``SPI_READ_LATE``; the 20 frames dropped and no output frame; all macros pass; ``MBIST_DONE`` and
        ``irq`` set and cleared; ``CLEAR_DONE``; power levels and track words read 0 after the clear; frames pass the
-       lanes afterwards
+       lanes afterwards; the frame at the start is either dropped and counted, or held with its tick run after the
+       clear, its result sent and ``TICK_CYCLES_MAX`` saturated at 1023 (the control chapter, Memory test)
    * - ``test=resets``
      - three ``rst_n`` pulses in traffic, released 1 ns before a link edge, with an SPI read, a frame and a ``sync``
        in the first cycle after them (the frame already high at the release in odd trials); a core and a link soft
@@ -112,35 +114,55 @@ Runs
      - frames whole in the reset windows; ``ID`` read right after ``rst_n``; the frame at the release counted once as
        short or dropped and never as a tick; a fresh frame after every reset; cut writes leave the register unchanged
    * - ``test=spi``
-     - reset values, reserved bits, write-only and unlisted addresses; back-to-back writes and reads at 100 ns of
-       ``spi_csn`` high; frames of 16, 31, 33 and 48 edges; writes during ticks; then lane settings written 200 ns
-       after word 15 of chosen ticks while the lanes run (``AXIS_ENABLE``, ``ADAPT_ENABLE``, ``AXIS_CFG``)
+     - reset values, reserved bits, write-only and unlisted addresses; every read-write register written with a value
+       other than its reset value; back-to-back writes and reads at 100 ns of ``spi_csn`` high; frames of 16, 31, 33,
+       48 and 64 edges; writes during ticks; lane settings written 200 ns after word 15 of chosen ticks while the lanes
+       run (``AXIS_ENABLE``, ``ADAPT_ENABLE``, ``AXIS_CFG``); then, after ``rst_n``, two capture frames: a frame on
+       axis 15 dropped by clearing ``SPEC_RUN``, a frame on axis 6 started by an ``AXIS_ENABLE`` write 120 ns after the
+       start of input frame 12, before that tick reaches axis 15, the axis it took at its opening, and axis 9 enabled
+       during that frame; 2,085 ticks; a core soft reset at the end
      - each write taken once and the last one wins, read after write, short writes ignored and long ones taken, ``ID``
        read-only, ``TICK_CYCLES_MAX`` cleared by a write during ticks; outputs bit-exact against the model with each
-       setting in effect from the tick after the write
+       setting in effect from the tick after the write; 16 power levels of axis 6 equal the models for ticks 13 to
+       1,036 and 16 of axis 9 for ticks 1,037 to 2,060 (the spectral chapter, Capture), levels chosen so that they
+       differ from those of a frame one tick early or late and, for axis 6, from one that starts with the word of axis
+       15; axes 15 and 2 read 0; a ``POWER`` read during the clear after the core reset returns ready and 0, and the
+       level reads 0 after it
    * - ``test=link_errors``
      - short frames of 1, 5 and 13 words, long frames of 17 and 24, a frame during a zero fill, a ``sync`` during an
        output frame, 12 frames 340 ns apart, a late ``sync``, a ``sync`` after 5 us of idle link, the ``sync`` swept
-       in 6.4 ns steps across the write window, link soft resets before a frame, core soft resets released mid-frame
+       in 6.4 ns steps across the write window, link soft resets ending 120 ns to 260 ns before a frame, link soft
+       resets 60 ns apart closer to a frame with no tick running, a link soft reset during a tick with a second frame
+       held, a sweep of the frame start in steps of one link period across the release of a link soft reset (23
+       steps, each at the same phase of ``clk``, ``link_clk`` and the SPI request edge), core soft resets released
+       mid-frame
      - short frames not published, long frames taken, counters and interrupt flags; overrun: some frames dropped,
-       dropped plus ticks equal the frames sent, every output whole; the sweep changes from the previous to the new
-       result between the bounds of the link chapter; a frame whose word 0 comes at least 120 ns after a link soft
-       reset is taken whole; closer ones are taken whole, dropped or counted short
+       dropped plus ticks equal the frames sent, every output whole; the ``sync`` sweep changes from the previous to
+       the new result between the bounds of the link chapter; a frame whose word 0 comes at least 120 ns after a link
+       soft reset is taken whole; for the closer resets, the counters show exactly one of the outcomes that the link
+       chapter gives for the frame's start edge over the window in which the release can fall; the reset during a
+       tick counts neither frame, publishes nothing, and the ``sync`` before the next publish sends nothing and counts
+       as stale; the release sweep shows the chapter's order for one releasing edge inside that window: in no counter,
+       16 edges counted short, one edge dropped, then taken, read from ``CNT_SHORT``, ``CNT_DROPPED`` and a ``sync``
+       after each frame, with ``CNT_TICKS`` and ``CNT_STALE`` over the sweep
    * - ``test=notch``
      - the lane vectors of the notch chapter (320 ticks, 68 requests written as ``SEED_CMD`` between the ticks before
        their effective ticks), then a reset and 16 axes adapting from seeds up to two bins off, with a retire and two
        seeds written between ticks
      - every output bit-exact against the vectors and the chip model
    * - ``test=spectral``
-     - a tone at bin 20.3 with noise on axis 0, the only enabled axis, from the first tick after reset; threshold
-       between the tone and every other local maximum; 1,444 ticks
+     - a tone at bin 20.3 and a weaker one at bin 27 with noise on axis 0, the only enabled axis, from the first tick
+       after reset; threshold between the weaker tone and every other local maximum; a match window of 8 bins, so
+       that the second peak lies within the window of the track that the first one seeds; 1,444 ticks
      - axis 0 passes unchanged until the seed; ``POWER`` and ``TRACK`` reads during the update return ready and the
-       level before or after it; after ``TRACK_EVENT``, 10 power levels and the three track slices equal the models;
-       axis 0 matches the model with the seed arriving at one of 72 ticks after the frame; the tone is reduced below
+       level before or after it; after ``TRACK_EVENT``, 11 power levels and the slices of tracks 0 and 1 equal the
+       models (track 1 stays empty: the second peak finds the new track taken and seeds nothing); axis 0 matches the
+       model with the one seed arriving at one of 72 ticks after the frame; the tone at bin 20.3 is reduced below
        0.2 of its input over the last 128 ticks
 
-The ``POWER`` and ``TRACK`` reads against the working spectral unit run in ``test=spectral``, because only there a
-frame has been captured; a second 1,024-tick capture in ``test=spi`` would add 1.6 ms to the bench.
+The ``POWER`` and ``TRACK`` reads during the spectral unit's update run in ``test=spectral``. The two capture frames of
+``test=spi`` add 3.3 ms of simulated time to the bench; they are the only frames after the first one since a reset
+that the FFT transforms, and the only ones on axes other than 0.
 
 ``FIGURE`` lines
 ----------------
@@ -190,10 +212,11 @@ Review findings
      - back-to-back transfers at 100 ns of ``spi_csn`` high, each write taken once; transfers cut by ``spi_csn``
    * - DR-5
      - ``test=resets``, ``test=link_errors``
-     - each reset alone in traffic and stepped across both crossings, then fresh frames
+     - each reset alone in traffic and stepped across both crossings, then fresh frames; the outcome of a frame by its
+       start edge after the release of a link soft reset, and a link soft reset during a tick
    * - DR-6
      - ``test=mbist``
-     - refusals, ignored writes, busy reads, all macros pass
+     - refusals, ignored writes, busy reads, all macros pass, the frame that starts as the test starts
    * - DR-7
      - ``test=mbist``, ``test=resets``, ``test=spectral``
      - levels and tracks read 0 after the clear; no track event before the first frame; four-state runs without
@@ -229,13 +252,18 @@ Review findings
      - ``test=link_errors``, ``sync`` after 5 us of idle link
    * - a link soft reset between frames loses no word of the next frame
      - ``test=link_errors``, link soft resets ending 120 ns and more before word 0
+   * - a frame after the release of a link soft reset is counted short, dropped or taken by its start edge
+     - ``test=link_errors``, the release sweep
+   * - a capture frame started while a tick runs takes its first sample from the next tick
+     - ``test=spi``, the capture frame on axis 6
 
 Results on the RTL
 ------------------
 
 Measured with ``N_LANES`` = 1, the value the core is built with, by ``signoff run signoff/avs_chip.toml --only
-design,bench`` on this checkout (Verilator 5.046). The wall time is that of the simulation alone, 8.2 s for the nine
-runs together; the build takes about 70 s more.
+design,bench`` (Verilator 5.046) on the checkout at the last commit of this chapter. The wall times are those of the
+simulation alone, 13.3 s for the nine runs together on a loaded machine (8.3 s in the run before it); the build takes
+about 80 s more. The runs simulate 19.4 ms together.
 
 .. list-table::
    :header-rows: 1
@@ -243,80 +271,174 @@ runs together; the build takes about 70 s more.
    * - Run
      - Simulated (ms)
      - Wall time (s)
+     - Checks
      - Result
    * - ``test=full``
      - 2.45
-     - 1.7
+     - 1.5
+     - 4,193
      - pass, ``FIGURE tick_cycles 135``
    * - ``test=partial``
      - 0.43
-     - 0.3
+     - 0.2
+     - 198
      - pass
    * - ``test=idle``
      - 0.15
      - 0.1
+     - 73
      - pass
    * - ``test=mbist``
-     - 0.46
-     - 0.3
-     - pass
+     - 0.71
+     - 0.5
+     - 354
+     - pass; the frame at the start of the test was held and its tick run after the clear
    * - ``test=resets``
      - 5.42
-     - 1.9
+     - 4.4
+     - 3,831
      - pass
    * - ``test=spi``
-     - 0.67
-     - 0.4
+     - 4.35
+     - 3.4
+     - 8,957
      - pass
    * - ``test=link_errors``
-     - 0.98
-     - 0.6
-     - fail, see below
+     - 1.49
+     - 0.8
+     - 1,506
+     - pass; release sweep ``---SSSSSSSSSSSSSSSSDTTT``, the link domain released 211 ns after the request edge
    * - ``test=notch``
      - 2.10
-     - 1.4
+     - 0.8
+     - 1,837
      - pass
    * - ``test=spectral``
      - 2.35
      - 1.5
-     - fail, see below
+     - 5,885
+     - pass
 
-The four-state simulator gives the same verdicts for all nine runs. With two lanes, before the core was set to one,
-every run but ``test=spectral`` passed and the full-load run printed ``FIGURE tick_cycles 71``. With one lane the
-figure is 135, so the goal of 72 cycles is not met; the requirements accept one lane at 136 cycles.
+The four-state simulator gives the same verdicts for all nine runs on the same checkout. No run of the bench is an
+open item. ``FIGURE tick_cycles`` is 135, so the goal of 72 cycles, which two lanes would meet (71 before the core was
+set to one lane), is not met; the requirements accept one lane at 136 cycles, and the goal stands in the sign-off
+pending list.
 
-Two runs fail on a difference between the RTL and the specification. Both stand in the testbench's pending list.
+The run ``test=link_errors`` had failed two checks on its link soft resets 250 ns and 190 ns before a frame. The bench
+started the ticks of those cases one period earlier than its schedule said, so the reset met the tick of the frame
+before, which the link chapter abandons without counting its frame (Where requests meet, link soft reset during a tick);
+at 190 ns the reset also cut the next frame, which was counted short. The RTL followed the chapter. The cases now start
+where the schedule says and expect the outcomes that the chapter gives for the frame's start edge, and the reset during
+a tick is a case of its own.
 
-- ``test=spectral``: the first tick after ``rst_n`` gives no capture sample, so the first frame holds ticks 1 to 1,024
-  instead of 0 to 1,023 (the spectral chapter, Capture). Eight power levels of axis 0 differ from the model's. After
-  one earlier tick the frame, the levels, the track word, the seed arrival and the removal of the tone all match.
-- ``test=link_errors``: a frame that starts 20 ns to 60 ns after the link domain leaves a link soft reset is neither
-  taken nor counted in ``CNT_DROPPED`` or ``CNT_SHORT`` (the link chapter, the port table after the release and Where
-  requests meet).
+Coverage and mutants
+--------------------
+
+Measured by ``signoff run signoff/avs_chip.toml --only coverage,mutants -j 8`` on the same checkout, from the nine
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bar
+   * - lines
+     - 97.5 % (2,242 of 2,299)
+     - 90 %
+   * - branches
+     - 96.5 % (1,153 of 1,195)
+     - 90 %
+   * - mutants over all modules
+     - 28 of 30 caught
+     - 26
+   * - mutants in control logic
+     - 18 of 20 caught, 2 more proved to change no output and replaced
+     - 14
+
+The sign-off configuration excludes from coverage 12 points that no input reaches, each with its reason: the unused
+state codes of six state machines, the fourth slice of a track word (the register file answers it without a table
+read), cosine table addresses above 256 and the output buffer index that names no buffer.
+
+The first measurement on the RTL caught 25 of 30 and 17 of 20. Four of its survivors are caught by the checks added
+since, each seen to fail on a rebuilt copy of the mutant bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Check that catches it
+   * - ``power_avg``: bit 2 of the frame's axis stuck at 0 in the word address
+     - ``test=spi``: the levels of axis 6 read 0 and those of axis 2 do not
+   * - ``reg_file``: the write of ``TRACK_CFG`` lost for ``MATCH_WINDOW``
+     - ``test=spi``: ``TRACK_CFG`` reads back a value other than its reset value; every run before wrote only 0x0410
+   * - ``track_assoc``: the peak near a track taken in the same frame not marked
+     - ``test=spectral``: the second peak seeds a second track, which the track slices and the lane output show
+   * - ``fft_engine``: the write count not cleared at the end of a step
+     - ``test=spi``: the levels of axis 9, from the second frame that the FFT transforms after the reset
+
+Four mutants survive. None changes a port in function mode, by the reasoning below; none was proved by the tool within
+its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no port shows it
+   * - ``spi_slave``: bit 2 inverted where the bit counter stops at 63
+     - The counter then stops at 59. Nothing decodes a count above 31, so a frame of any length behaves the same.
+   * - ``peak_divider``: the divisor loaded in every cycle, not only at the start
+     - The denominator is the curvature of the head of the peak list, which changes only between divisions; the
+       next frame's levels come 1,024 ticks later.
+   * - ``mbist_ctrl``: no reset of the one-cycle ``done`` pulse
+     - While ``rst_n`` is low every root gate is open and the flop's next value is 0, so it is 0 one ``clk`` cycle
+       after ``rst_n`` falls, long before any register leaves reset; ``rst_n`` lasts at least 60 ns. A trial with
+       ``rst_n`` falling inside the pulse, placed from the ``irq`` edge of an earlier test at the same clock phase,
+       left no event either; it is not kept in the bench.
+   * - ``sram_2p_256x32`` (lane 0, macro A): the functional read enable not gated by test mode and BIST ownership
+     - The lane reads its macro only during a tick, the memory test starts only with the lanes idle and no tick is
+       taken while it runs, and the bench holds ``test_mode`` at 0, as the function mode does.
 
 Checks seen to fail
 -------------------
 
-Each change below, made to a copy of the cases, failed the run at exactly that place: one expected word of tick 120 of
-the notch case, and one expected output of tick 200 in the lane vectors. Before the RTL existed, a stand-in with
+Each change below, made to a copy of the cases or of the bench, failed the run at exactly that place: one expected
+word of tick 120 of the notch case, and one expected output of tick 200 in the lane vectors; the release sweep's rule
+with the dropped edge moved from the second to the third edge after the release (the sweep fits no release); the
+expected levels of the first capture frame taken from a frame that starts with the word of axis 15 (16 levels differ).
+The held-frame check of ``test=mbist`` failed while its frame was placed 0 ns and 20 ns after the start's request
+edge, before the test had started, where the tick ran at once with 5 cycles. Before the RTL existed, a stand-in with
 counters missing, MISO held after a frame and no filtering failed the counter, MISO, MBIST and model checks. The first
 runs on the RTL failed on three faults of the bench itself (writes scheduled against a run that had already started,
-``TICK_CYCLES_MAX`` taken from an overrun, frames of a reset window counted twice), which were mended.
+``TICK_CYCLES_MAX`` taken from an overrun, frames of a reset window counted twice), which were mended, and later on the
+schedule of the link soft reset cases above.
 
 Limits
 ------
 
-- The specification disagrees with itself on frames during the memory test: the control chapter's register table
-  says they pass through, the link chapter's table says they are dropped. The bench follows the link chapter, which
-  owns the link, and the RTL drops them.
-- ``CNT_TICKS`` is taken to count the tick of a short frame, which runs on zero-filled words but is not published;
-  the register table says only "ticks completed".
 - A soft reset is requested by an SPI write, and the next SPI request reaches the core at least 1.7 us later, so no
   SPI access can meet the first cycle after a soft reset. The first cycle is met by link frames and ``sync`` edges
   stepped across the reset's end.
+- The closer link soft reset cases run at the run's random link clock phase, where the release can fall on one of
+  three edges; their check accepts every outcome that the chapter gives over that window. The exact order of outcomes
+  is checked by the release sweep, at one phase of ``clk`` against ``link_clk`` per run.
+- The chapters say that a frame starting within 80 ns of the memory test's start may still be taken. The bench accepts
+  a dropped frame as well as a held one; with this RTL the frame was held.
 - Requests to a lane are written between ticks. Their placement on single cycles of a tick (at the pass, before it, held
   while a tick starts) is covered by the notch lane's unit testbench, not here.
 - Which frames an overrun drops is not predicted; the run checks the count and the wholeness of what is sent.
-- The spectral run uses one tone on one axis and one frame. Seeds from several peaks, matching over frames and retiring
-  are covered by the track unit's own testbench.
-- The bench has no mutant or coverage figures yet; the sign-off tool measures both from the same runs.
+- Besides the first frame of ``test=full``, the spectral checks rest on three frames: one with two tones on axis 0 and
+  two of noise on axes 6 and 9. Matching a peak to a track over frames, retiring a track and seeds from peaks on several axes are covered by
+  the track unit's own testbench, not here.
+- Code that the runs do not reach: the saturation of the lane's internal values; track matching over frames and
+  retiring; the seed position's clamp above bin 126; a zero and a saturated power level; an SPI read in the one cycle
+  in which the averaging wants the port; a ``TICK_CYCLES_MAX`` write in the cycle of a tick's end; a frame whose word
+  15 crosses in the cycle in which the tick before it ends; the memory test's mismatch paths, which need a faulty macro;
+  and the test-mode paths of the reset controller and the SPI slave, which scan exercises. ``SPI_READ_LATE`` is not
+  reached because every read returns within the control chapter's bound at the specified ``spi_sclk`` period.
+- The clear branches of ``fft_engine`` are reached by no run, and no input was found that reaches them: the clear
+  opens the lane, capture and spectral root gates but not the FFT's, and the FFT is idle at every clear (reset by the
+  core reset, idle for the memory test). The spectral chapter's clear of the FFT (Clear) describes a case that does
+  not arise. The branches are left counted, not excluded.
