@@ -46,13 +46,14 @@ early: $(FLOW)/5_place.def
 # through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
 # layout; the last line counts the steps for the CI log
 CI_OUT := build/ci
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 8
 
 model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/avs_chip.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_OUT)/function
+	signoff run signoff/avs_chip.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
 
 early-ci: $(FLOW)/5_place.def
 	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def --out $(CI_OUT)/early
