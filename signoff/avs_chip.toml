@@ -2,6 +2,13 @@ include = "signoff/avs_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the power workload and its window: by default the peak-current window of the full-load run; the project's power
+# report runs the same check on the tick and spectral windows of each workload by -D
+[vars]
+workload = "test=full"
+window_start = "peak_window_start_ns"
+window_end = "peak_window_end_ns"
+
 [files]
 synth = "build/flow/synth/avs_chip.v"
 def = "build/flow/final/avs_chip.def"
@@ -158,3 +165,8 @@ reason = "SPI request word, held from the request toggle until the core has take
 scheme = "qualified"
 from = ["u_core.u_regs.spi_ret_word"]
 reason = "SPI read-return word, held from the return toggle until the SPI side has shifted it out"
+
+[power]
+workload = "$workload"
+from_ns = "$window_start"
+to_ns = "$window_end"
