@@ -136,8 +136,16 @@ reason = "the SPI clock is stopped when rst_n rises, so the SPI flops need no re
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_rst.link_request_q"]
+to = ["u_core.u_rst.u_clk_release.stage_q", "u_core.u_rst.u_link_release.stage_q"]
 modes = ["func"]
 reason = "chip reset and the link soft reset request, released through the clk and link reset synchronizers"
+# Every other register's reset comes from rst_ctrl. rst_n asserts it at once through that logic, and in test mode
+# passes through as it is so that scan controls it; the release comes only from the synchronizers above.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion of every reset through rst_ctrl, whose release is synchronized"
 [[crossing]]
 scheme = "synchroniser"
 from = ["sync"]
