@@ -112,6 +112,31 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
 remove_io_rows
 
+# signal ports on the bond pads' Metal5
+# Each bond pad abuts its pad cell's pad pin on Metal2 to TopMetal2, so they join by shape and need no wire. The bond
+# pad placer puts each port on the bond pad's TopMetal2; a signal port moves to the same outline on the bond pad's
+# Metal5, the same metal stack, since the specification keeps signals on Metal1 to Metal5. Supply ports stay on
+# TopMetal2, where the grid is fed.
+set port_layer [$tech findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set outlines {}
+        foreach box [$bpin getBoxes] {
+            lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach outline $outlines {
+            odb::dbBox_create $bpin $port_layer {*}$outline
+        }
+        $bpin setPlacementStatus FIRM
+        incr moved
+    }
+}
+puts "ports     $moved signal ports on the bond pads' Metal5"
+
 # keep-out for the process monitor
 # No cell, row or wire of Metal1 to Metal5 may enter the 300 um square at the southwest core corner. The top metals
 # of the grid may cross it.
