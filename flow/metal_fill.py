@@ -9,13 +9,17 @@ import klayout.db as db
 
 TILE = 400.0
 
+# cells of the pad ring: pads, I/O fillers and corners
+PAD_RING = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
+
 # Fill shapes and their distances follow the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil): each entry gives
 # the drawing and fill layers, the fill box and its pitch, the distance kept to the layer's own shapes and to others,
 # the layers whose edges the fill keeps clear of on both sides, and the cells whose outlines it stays out of: all
 # cells for the front-end layers and Metal1, which are dense inside every cell row, macros and pads for Metal2 to
-# Metal4, which the SRAMs use inside, and none above. Metals get a second, smaller box in what the first leaves; on
-# Metal1 and Metal2 it is a bar that fits between the rails of a filler cell. Inside an outline that the fill stays out of, the cell's own
-# shapes need not be read, which keeps each tile to seconds.
+# Metal4, which the SRAMs and pads use inside, and none above. Metals get smaller boxes in what the first leaves: on
+# Metal1 and Metal2 a bar that fits between the rails of a filler cell, on Metal2 to Metal5 a small square between
+# routed wires. Inside an outline that the fill stays out of, the cell's own shapes need not be read, which keeps each
+# tile to seconds.
 FILLS = [
     dict(name="Activ", layer=(1, 0), fill=(1, 22), box=(3.4, 3.4), pitch=(5.0, 5.0),
          keep=[((1, 0), 1.0), ((5, 0), 1.1), ((6, 0), 1.1), ((26, 0), 1.0), ((1, 23), 0.0)],
@@ -24,19 +28,20 @@ FILLS = [
          keep=[((1, 0), 1.1), ((5, 0), 1.1), ((6, 0), 1.1), ((14, 0), 1.1), ((7, 21), 1.1),
                ((28, 0), 1.1), ((26, 0), 1.1), ((5, 23), 0.0)],
          edges=[((31, 0), 1.1), ((32, 0), 1.1)], outlines="all", keepout=True),
-    dict(name="Metal1", layer=(8, 0), fill=(8, 22), box=(4.0, 4.0), pitch=(5.0, 5.0), small=(3.0, 1.6, 3.6, "rows"),
+    dict(name="Metal1", layer=(8, 0), fill=(8, 22), box=(4.0, 4.0), pitch=(5.0, 5.0), extra=[(3.0, 1.6, 3.6, "rows")],
          keep=[((8, 0), 0.5), ((26, 0), 1.0), ((8, 23), 0.0), ((8, 24), 0.0), ((160, 0), 0.0)],
          edges=[], outlines="logic", keepout=True),
-    dict(name="Metal2", layer=(10, 0), fill=(10, 22), box=(4.0, 4.0), pitch=(5.0, 5.0), small=(3.0, 1.6, 3.6, "rows"),
+    dict(name="Metal2", layer=(10, 0), fill=(10, 22), box=(4.0, 4.0), pitch=(5.0, 5.0),
+         extra=[(3.0, 1.6, 3.6, "rows"), (1.2, 1.2, 1.8, 1.8)],
          keep=[((10, 0), 0.5), ((26, 0), 1.0), ((10, 23), 0.0), ((10, 24), 0.0), ((160, 0), 0.0)],
          edges=[], outlines="blocks", keepout=True),
-    dict(name="Metal3", layer=(30, 0), fill=(30, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), small=(1.2, 1.2, 1.8, 1.8),
+    dict(name="Metal3", layer=(30, 0), fill=(30, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), extra=[(1.2, 1.2, 1.8, 1.8)],
          keep=[((30, 0), 0.6), ((26, 0), 1.0), ((30, 23), 0.0), ((30, 24), 0.0), ((160, 0), 0.0)],
          edges=[], outlines="blocks", keepout=True),
-    dict(name="Metal4", layer=(50, 0), fill=(50, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), small=(1.2, 1.2, 1.8, 1.8),
+    dict(name="Metal4", layer=(50, 0), fill=(50, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), extra=[(1.2, 1.2, 1.8, 1.8)],
          keep=[((50, 0), 0.6), ((26, 0), 1.0), ((50, 23), 0.0), ((50, 24), 0.0), ((160, 0), 0.0)],
          edges=[], outlines="blocks", keepout=True),
-    dict(name="Metal5", layer=(67, 0), fill=(67, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), small=(1.2, 1.2, 1.8, 1.8),
+    dict(name="Metal5", layer=(67, 0), fill=(67, 22), box=(3.5, 3.5), pitch=(5.5, 5.5), extra=[(1.2, 1.2, 1.8, 1.8)],
          keep=[((67, 0), 0.6), ((26, 0), 1.0), ((67, 23), 0.0), ((67, 24), 0.0), ((160, 0), 0.0)],
          edges=[], outlines="none", keepout=True),
     dict(name="TopMetal1", layer=(126, 0), fill=(126, 22), box=(6.0, 6.0), pitch=(10.0, 10.0),
@@ -113,7 +118,8 @@ def main():
     print(f"chip {chip.width() * dbu:.2f} x {chip.height() * dbu:.2f} um, reserved corner {keepout.area() * dbu * dbu:.0f} um2")
 
     # outlines: every cell that the top places, and the macros and pads alone; via cells and the seal ring are
-    # read shape by shape
+    # read shape by shape. The standard cells draw nothing above Metal1 and are not read for the upper layers; the
+    # I/O fillers and corners are, since the pad ring's supply rings run through them on Metal3 to TopMetal2.
     seal_cells = set()
     for instance in top.each_inst():
         if instance.bbox().contains(inside.bbox().p1) and instance.bbox().contains(inside.bbox().p2):
@@ -132,7 +138,7 @@ def main():
         if not cell.name.startswith("sg13g2_") or cell.name.startswith("sg13g2_IOPad"):
             outlines["blocks"].insert(instance.bbox())
             hidden["blocks"].add(instance.cell_index)
-        elif cell.name.startswith("sg13g2_"):
+        elif not cell.name.startswith(PAD_RING):
             hidden["none"].add(instance.cell_index)
     for region in outlines.values():
         region.merge()
@@ -145,9 +151,8 @@ def main():
             iterator.unselect_cells(list(hidden[kind]))
         return db.Region(iterator)
 
-    # fill patterns: a cell with one box, the steps between boxes and the origin of the lattice; metals also get a
-    # small box for the gaps that the large one leaves, on Metal1 and Metal2 a bar centred between the rails of each
-    # row of filler cells
+    # fill patterns: a cell with one box, the steps between boxes and the origin of the lattice; metals also get
+    # smaller boxes for the gaps that the large one leaves, the bar centred between the rails of each row
     row_bottom, row_pitch = row_grid(args.def_file)
 
     def pattern(name, fill_layer, width, height, step_x, step_y, origin_x, origin_y):
@@ -165,15 +170,15 @@ def main():
         step_x, step_y = spec["pitch"]
         patterns = [pattern(f"fill_{spec['name']}", spec["fill"], width, height, step_x, step_y,
                             left + (step_x - width) / 2, bottom + (step_y - height) / 2)]
-        if "small" in spec:
-            width, height, step_x, step_y = spec["small"]
+        for number, (width, height, step_x, step_y) in enumerate(spec.get("extra", []), start=1):
             if step_y == "rows":
                 origin_y = row_bottom + (row_pitch - height) / 2
                 step_y = row_pitch
             else:
                 origin_y = bottom + (step_y - height) / 2
-            patterns.append(pattern(f"fill_{spec['name']}_small", spec["fill"], width, height, step_x, step_y,
-                                    left + (step_x - width) / 2, origin_y))
+            name = f"fill_{spec['name']}_small{number}"
+            patterns.append(pattern(name, spec["fill"], width, height, step_x, step_y, left + (step_x - width) / 2,
+                                    origin_y))
         fill_cells[spec["name"]] = patterns
 
     # tiles from the chip's lower left corner
