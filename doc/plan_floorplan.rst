@@ -63,6 +63,9 @@ Pad ring
 ~~~~~~~~
 
 Pads stand 140 um inside the die edge, with a 70 x 70 um bond pad outside each pad and 70 um left for the seal ring.
+Each bond pad abuts the outer edge of its pad cell, where the pad pin lies (70 um long and 3 um deep on Metal2 to
+TopMetal2), so the two join by shape and no wire is routed between them. A signal port is drawn on its bond pad's
+Metal5, since signals stay on Metal1 to Metal5; a supply port stays on its bond pad's TopMetal2, where the grid is fed.
 Corner cells close the ring and I/O fillers fill every gap. On the west and south sides the four supply pads take the
 slots beside the keep-out, at a pitch of 90 um from the corner, so a 10 um filler separates two supply pads (the kit's
 supply pads break its rules where they abut) and no signal has to be routed round the keep-out. All other pads of a
