@@ -159,3 +159,9 @@ $(FLOW)/placed.png: $(FLOW)/5_place.def $(FLOW)/stamps/picture
 
 runs/placed.png: $(FLOW)/placed.png
 	cp $< $@
+
+# scan chains of the final netlist, flushed in simulation against the chain record
+.PHONY: scan-flush
+scan-flush: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt
+	python3 tests/scan_flush.py --netlist $(FINAL)/avs_chip.v --report $(FLOW)/reports/scan_chains.txt \
+	    --out build/flush --jobs $(THREADS)
