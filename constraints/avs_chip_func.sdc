@@ -62,7 +62,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # stage within one core period. Hold has no meaning for an asynchronous input.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock link_clk 0.0 [get_ports sync]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n sync}]
+# no hold check between asynchronous clocks
 set_false_path -hold -from [get_ports {rst_n sync}]
 
 # scan lockup latches
@@ -88,32 +90,44 @@ set_output_delay -clock clk 0.0 [get_ports irq]
 # one core period, so the value has settled before the receiving side acts on it; hold has no meaning between
 # asynchronous clocks.
 set synchronizer_inputs [get_pins {u_core.*sync*.stage_q?0?*/D}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -to $synchronizer_inputs
+# no hold check between asynchronous clocks
 set_false_path -hold -to $synchronizer_inputs
 
 # input buffer words and error flags, written on link_clk and read by the sequencer and the lanes once the word
 # count that covers them has crossed
 set input_words [get_pins {u_core.u_in_buffer.words*/CLK u_core.u_in_buffer.error_flag*/CLK}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $input_words -to [get_clocks clk]
+# no hold check between asynchronous clocks
 set_false_path -hold -from $input_words -to [get_clocks clk]
 
 # output buffer words and the published index, written on clk and read by the transmitter once the publish toggle
 # has crossed
 set output_words [get_pins {u_core.u_out_buffer.words*/CLK u_core.u_out_buffer.pub_index*/CLK}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $output_words -to [get_clocks link_clk]
+# no hold check between asynchronous clocks
 set_false_path -hold -from $output_words -to [get_clocks link_clk]
 
 # spi request word, held on spi_sclk from the request toggle until the core has taken it
 set request_word [get_pins {u_core.u_spi.req_word*/CLK}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $request_word -to [get_clocks clk]
+# no hold check between asynchronous clocks
 set_false_path -hold -from $request_word -to [get_clocks clk]
 
 # spi read-return word, held on clk from the return toggle until the spi side has shifted it out
 set return_word [get_pins {u_core.u_regs.spi_ret_word*/CLK}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $return_word -to [get_clocks spi_sclk]
+# no hold check between asynchronous clocks
 set_false_path -hold -from $return_word -to [get_clocks spi_sclk]
 
 # link soft reset: a clk register asserts the reset of the link-domain release synchronizer at once
 set link_reset_request [get_pins {u_core.u_rst.link_request_q*/CLK}]
+# bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $link_reset_request -to [get_clocks link_clk]
+# no hold check between asynchronous clocks
 set_false_path -hold -from $link_reset_request -to [get_clocks link_clk]
