@@ -134,10 +134,14 @@ The rows are closed with plain fill cells; the kit's decap cells break the Metal
 The GDS merges the kit's cell, pad, bond pad and SRAM layouts under the DEF, and the kit's seal ring generator draws
 the ring round the die. Density fill is added in 400 um tiles inside the seal ring with the kit's fill layers and
 distances. Activ and GatPoly fill stay out of every cell, Metal1 fill out of every cell but the filler cells, where a
-bar fits between the rails, and Metal2 to Metal4 fill out of the SRAMs and pads. No fill below TopMetal1 enters the
-keep-out. TopMetal2 fill keeps 5 um from TopMetal2.
+bar fits between the rails, and Metal2 to Metal4 fill out of the SRAMs and pads. Fill above Metal4 enters the I/O
+fillers and corners only where it keeps its distance from the pad ring's supply rings, which run through them on
+Metal3 to TopMetal2: the extraction joins fill to the metal of its layer, so fill that touched two rings would join
+their supplies. Besides the large squares, Metal2 to Metal5 fill adds 1.2 um squares between routed wires, and Metal2
+and Metal3 fill keeps 0.5 um from its own layer; in run backend-5 every 800 um window then held at least the kit's 25%
+on those layers, the macros' surroundings included. No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps 5 um from TopMetal2.
 
-.. list-table:: Global density with fill, over the seal ring's area (run backend-4, measured by ``flow/metal_fill.py``)
+.. list-table:: Global density with fill, over the seal ring's area (run backend-5, measured by ``flow/metal_fill.py``)
    :header-rows: 1
 
    * - Layer
@@ -147,22 +151,23 @@ keep-out. TopMetal2 fill keeps 5 um from TopMetal2.
      - 37.2
      - 35 to 55
    * - GatPoly
-     - 19.2
+     - 19.3
      - at least 15
    * - Metal1
      - 40.6
      - 35 to 60
    * - Metal2
-     - 36.6
+     - 38.8
      - 35 to 60
    * - Metal3, Metal4, Metal5
-     - 46.1, 47.0, 48.8
+     - 46.4, 47.2, 48.6
      - 35 to 60
    * - TopMetal1, TopMetal2
-     - 45.7, 42.1
+     - 45.3, 41.7
      - 25 to 70
 
-The 800 um window rules are left to the sign-off command's density deck, which these runs did not run.
+The kit's density deck, with its 800 um window rules, found no marker on the final GDS of run backend-5 (run record
+"Layout checks of the first whole sign-off").
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
