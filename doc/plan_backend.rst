@@ -139,7 +139,8 @@ fillers and corners only where it keeps its distance from the pad ring's supply 
 Metal3 to TopMetal2: the extraction joins fill to the metal of its layer, so fill that touched two rings would join
 their supplies. Besides the large squares, Metal2 to Metal5 fill adds 1.2 um squares between routed wires, and Metal2
 and Metal3 fill keeps 0.5 um from its own layer; in run backend-5 every 800 um window then held at least the kit's 25%
-on those layers, the macros' surroundings included. No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps 5 um from TopMetal2.
+on those layers, the macros' surroundings included. No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps
+5 um from TopMetal2.
 
 .. list-table:: Global density with fill, over the seal ring's area (run backend-5, measured by ``flow/metal_fill.py``)
    :header-rows: 1
