@@ -82,6 +82,9 @@ command's timing meets every path.
    * - M2Fil.h, M3Fil.h (800 um windows)
      - 5, 1
      - 0, 0 (after the Metal3 distance of 0.5 um; with 0.6 um one Metal3 window read 24.99%)
+   * - Other rules of the back-end deck
+     - none
+     - none counted (see below)
    * - Pad.fR, M2 to TopMetal2 (not counted by the sign-off command)
      - 850
      - 862 (12 more on Metal2 from the four scan_out pads, now 16 mA pads)
@@ -90,3 +93,13 @@ The kit's back-end deck run on the GDS itself, not on the sign-off command's cop
 metal1_pin_Offgrid markers. All lie inside the kit's single-port SRAM layouts (512 in each 512 x 32 macro and 768 in
 the 256 x 48 macro), whose Metal1 pin shapes stand on a 1 nm grid; the sign-off command takes the kit's SRAMs as black
 boxes, and its run on the first layout, with the same macros in the same places, showed none.
+
+Run backend-6
+-------------
+
+While run backend-5 was judged, the function-mode constraints changed (commits 8405d2b and d61e4ba), and
+``make final`` in the same flow folder rebuilt the layout from synthesis with them and with the fill of commit
+47f6adc. On that layout the sign-off command passed slack (worst setup slack +0.641 ns, worst hold slack +0.093 ns),
+electrical and routing (6 of 6 items, the top layer included), and no fill shape in the pad ring touches drawn metal.
+The flow's own extraction read the functional slow scene at -0.322 ns. Its LVS and the kit's decks were started on
+this layout; their results are not part of this record.

@@ -3,4 +3,5 @@ backend-1,first versions (before 264a1d2),GDS,flow extraction,-6.016,-24.02,+0.0
 backend-2,b179197,GDS,sign-off slack,-5.277,,met (the 8 failing endpoints are scan inputs),+0.041,3 tracks over adjusted capacity on 2 edges,0,,,backend_route.rst
 backend-3,b179197 with the ECO stop rule,GDS,flow extraction,-9.167,-25.55,-0.123,-1.284,,0,49.9,,backend_route.rst
 backend-4,d9776e9,GDS,sign-off slack,-5.400,,met (the 8 failing endpoints are scan inputs; the flow's own extraction reads irq at -0.414),+0.017,359 tracks over adjusted capacity on 179 edges (none over full capacity),0,50.1,51797,backend_route.rst
-backend-5,47f6adc (synthesis of a4b8516),GDS,sign-off slack,+0.546 (worst setup slack of every mode and corner),,met,+0.091,3 tracks over adjusted capacity on 3 edges,0,49.8,51225,backend_layout_checks.rst
+backend-5,0ce2ea4 and bf75fee (synthesis of a4b8516); fill of 47f6adc for the density deck,GDS,sign-off slack,+0.546 (worst setup slack of every mode and corner),,met,+0.091,3 tracks over adjusted capacity on 3 edges,0,49.8,51225,backend_layout_checks.rst
+backend-6,47f6adc with the constraints of d61e4ba,GDS,sign-off slack,+0.641 (worst setup slack of every mode and corner),,met,+0.093,6 tracks over adjusted capacity on 5 edges,0,49.6,50967,backend_layout_checks.rst
