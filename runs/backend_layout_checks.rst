@@ -101,5 +101,6 @@ While run backend-5 was judged, the function-mode constraints changed (commits 8
 ``make final`` in the same flow folder rebuilt the layout from synthesis with them and with the fill of commit
 47f6adc. On that layout the sign-off command passed slack (worst setup slack +0.641 ns, worst hold slack +0.093 ns),
 electrical and routing (6 of 6 items, the top layer included), and no fill shape in the pad ring touches drawn metal.
-The flow's own extraction read the functional slow scene at -0.322 ns. Its LVS and the kit's decks were started on
-this layout; their results are not part of this record.
+The flow's own extraction read the functional slow scene at -0.322 ns. The kit's density deck found no marker on
+its GDS. Its LVS and the kit's back-end deck were started on this layout and had not ended when this record was
+written; their results are not part of it.
