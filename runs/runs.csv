@@ -5,3 +5,5 @@ backend-3,b179197 with the ECO stop rule,GDS,flow extraction,-9.167,-25.55,-0.12
 backend-4,d9776e9,GDS,sign-off slack,-5.400,,met (the 8 failing endpoints are scan inputs; the flow's own extraction reads irq at -0.414),+0.017,359 tracks over adjusted capacity on 179 edges (none over full capacity),0,50.1,51797,backend_route.rst
 backend-5,0ce2ea4 and bf75fee (synthesis of a4b8516); fill of 47f6adc for the density deck,GDS,sign-off slack,+0.546 (worst setup slack of every mode and corner),,met,+0.091,3 tracks over adjusted capacity on 3 edges,0,49.8,51225,backend_layout_checks.rst
 backend-6,47f6adc with the constraints of d61e4ba,GDS,sign-off slack,+0.641 (worst setup slack of every mode and corner),,met,+0.093,6 tracks over adjusted capacity on 5 edges,0,49.6,50967,backend_layout_checks.rst
+signoff-1,layout of fa693cb checked at 00577a4,GDS,whole sign-off run,+0.684 (func slow),0,met,+0.091,,0 (kit deck: 3046 markers),48.65 (sign-off's),51775,README (signoff-1)
+signoff-2,layout of fa693cb checked from fe3572b with --record,GDS,whole sign-off run,-4.415 (scan_out in func; the layout predates its exception),,+0.684,+0.091,,0 (kit deck: 3046 markers),48.65 (sign-off's),51775,runs/signoff.csv

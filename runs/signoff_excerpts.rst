@@ -1,0 +1,112 @@
+Sign-off report excerpts
+========================
+
+Verdict lines of the whole runs, as the sign-off command printed them (signoff-1: layout of commit fa693cb, checks
+at commit 00577a4; signoff-2: the same layout, checks from commit fe3572b with --record). The failing items' first
+lines follow each verdict. Later fixes are in the back-end records and the README.
+
+signoff-1
+---------
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   FAIL  structure    5 of 6 items passed, 34 s
+           fail latch: 4 latches not listed under [[allow]] what = "latch": scan_lockup_1_0, scan_lockup_1_1, scan_lockup_2_0, scan_lockup_2_1
+   PASS  antenna      1 of 1 items passed, 193 s
+   PASS  placement    3 of 3 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 375 s
+   FAIL  crossings    3 of 4 items passed, 416 s
+           fail unlisted/func: 3134 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_core.u_rst.u_link_release.stage_q[1] (link_clk), rst_n (asynchronous) to u_core.u_spi.u_ret_sync.stage_q[1] (spi_sclk), rst
+   ERROR coverage     1 of 2 items passed, 560 s
+   PASS  power        5 of 5 items passed, 625 s
+   FAIL  bench        13 of 14 items passed, 650 s
+           fail run/test=mbist: BENCH FAIL mbist: 6 of 1270 checks failed, first: mbist: frame held over the test: 0 dropped, 1 frames sent, TICK_CYCLES_MAX 5, after: [714329020] CHECK FAILED: mbist: frame held over the tes
+   PASS  grid         11 of 11 items passed, 666 s
+   PASS  ir           2 of 2 items passed, 853 s
+   FAIL  routing      5 of 6 items passed, 898 s
+           fail top_layer: 53 nets above Metal5: clk on TopMetal2 at 1590.000 105.000 um, ilink_data[0] on TopMetal2 at 105.000 722.000 um, ilink_data[10] on TopMetal2 at 105.000 1749.000 um, ilink_data[11] on TopMetal2 at 
+   ERROR mutants      0 of 1 items passed, 921 s
+   PASS  rtl          7 of 7 items passed, 1114 s
+   PASS  macros       15 of 15 items passed, 1184 s
+   PASS  parasitics   3 of 3 items passed, 1321 s
+   PASS  electrical   28 of 28 items passed, 1322 s
+   PASS  slack        57 of 57 items passed, 1323 s
+   PASS  corners      15 of 15 items passed, 1323 s
+   FAIL  lvs          26 of 27 items passed, 1329 s
+           fail shorts: 1 shorts: VDD [ANTENNA_1/VDD (727.92, 958.23)] with VSS [ANTENNA_1/VSS (727.92, 958.23)]
+   PASS  gatesim      18 of 18 items passed, 1331 s
+   PASS  clocks       21 of 21 items passed, 1376 s
+   FAIL  constrained  25 of 26 items passed, 1376 s
+           fail output_delay/func: 4 outputs have no set_output_delay: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  sdc          34 of 34 items passed, 1376 s
+   PASS  exceptions   3 of 3 items passed, 1376 s
+   FAIL  drc          3 of 9 items passed, 2620 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2040.62, 1422.74) in avs_chip
+           fail rule/M2Fil.h: 5 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1600.00) in avs_chip, (1200.00, 1200.00) in avs_chip, (1200.00, 16
+           fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1600.00) in avs_chip
+           fail rule/M5Fil.c: 773 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um' at (1268.10, 200.05) in avs_chip, (1268.10, 174.40) in avs_chip, (2250.29, 2252.55) in avs_chip and 770 more
+           fail rule/TM1Fil.c: 948 of '5.23. TM1Fil.c : Min. TopMetal1:filler space to TopMetal1 is 3.0 um' at (2255.00, 2308.25) in avs_chip, (2255.00, 2339.00) in avs_chip, (2252.88, 2250.50) in avs_chip and 945 more
+           fail rule/TM2Fil.c: 1318 of '5.26. TM2Fil.c : Min. TopMetal2:filler space to TopMetal2 is 3.0 um' at (2255.00, 2392.00) in avs_chip, (2255.00, 2368.25) in avs_chip, (2255.00, 2308.75) in avs_chip and 1315 more
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 51,599 with two lanes); a tick takes 135 cycles, within the 
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL avs_chip (not signed off): 19 passed; failed: bench, coverage, mutants, structure, crossings, routing, drc, lvs, constrained, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+signoff-2
+---------
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  antenna      1 of 1 items passed, 203 s
+   PASS  placement    3 of 3 items passed, 376 s
+   PASS  crossings    13 of 13 items passed, 398 s
+   PASS  bench        14 of 14 items passed, 452 s
+   PASS  grid         11 of 11 items passed, 474 s
+   PASS  coverage     12 of 12 items passed, 490 s
+   PASS  parasitics   3 of 3 items passed, 512 s
+   PASS  electrical   28 of 28 items passed, 512 s
+   PASS  corners      15 of 15 items passed, 513 s
+   FAIL  slack        56 of 57 items passed, 513 s
+           fail output_setup/func/slow_1p08V_125C: -4.415 ns (at least 0), u_core.u_out_buffer.words[1][82]$_DFFE_PP_/Q to scan_out[2]; 4 of 23 endpoints miss, by 17.07 ns in all
+   PASS  constrained  26 of 26 items passed, 786 s
+   PASS  clocks       21 of 21 items passed, 786 s
+   FAIL  exceptions   2 of 3 items passed, 787 s
+           fail reasons: 5 of 23 exceptions have no reason (a comment of three words or more right above or after it, or -comment): set_max_delay at constraints/avs_chip_func.sdc:94, set_max_delay at constraints/avs_chip_fu
+   PASS  sdc          34 of 34 items passed, 787 s
+   FAIL  routing      5 of 6 items passed, 1008 s
+           fail top_layer: 53 nets above Metal5: clk on TopMetal2 at 1590.000 105.000 um, ilink_data[0] on TopMetal2 at 105.000 722.000 um, ilink_data[10] on TopMetal2 at 105.000 1749.000 um, ilink_data[11] on TopMetal2 at 
+   PASS  power        5 of 5 items passed, 1200 s
+   FAIL  lvs          26 of 27 items passed, 1325 s
+           fail shorts: 1 shorts: VDD [ANTENNA_1/VDD (727.92, 958.23)] with VSS [ANTENNA_1/VSS (727.92, 958.23)]
+   PASS  macros       15 of 15 items passed, 1434 s
+   PASS  ir           2 of 2 items passed, 1434 s
+   PASS  gatesim      18 of 18 items passed, 1482 s
+   PASS  rtl          7 of 7 items passed, 1514 s
+   PASS  mutants      2 of 2 items passed, 1674 s
+   FAIL  drc          3 of 9 items passed, 2477 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2040.62, 1422.74) in avs_chip
+           fail rule/M2Fil.h: 5 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1600.00) in avs_chip, (1200.00, 1200.00) in avs_chip, (1200.00, 16
+           fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1600.00) in avs_chip
+           fail rule/M5Fil.c: 773 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um' at (1268.10, 200.05) in avs_chip, (1268.10, 174.40) in avs_chip, (2250.29, 2252.55) in avs_chip and 770 more
+           fail rule/TM1Fil.c: 948 of '5.23. TM1Fil.c : Min. TopMetal1:filler space to TopMetal1 is 3.0 um' at (2255.00, 2308.25) in avs_chip, (2255.00, 2339.00) in avs_chip, (2252.88, 2250.50) in avs_chip and 945 more
+           fail rule/TM2Fil.c: 1318 of '5.26. TM2Fil.c : Min. TopMetal2:filler space to TopMetal2 is 3.0 um' at (2255.00, 2392.00) in avs_chip, (2255.00, 2368.25) in avs_chip, (2255.00, 2308.75) in avs_chip and 1315 more
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 51,599 with two lanes); a tick takes 135 cycles, within the 
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL avs_chip (not signed off): 23 passed; failed: routing, drc, lvs, slack, exceptions; open: goals; not applicable: frozen, rebuilt, levels, faults, record

@@ -17,10 +17,12 @@ The specification is [doc/plan.rst](doc/plan.rst) with its chapters; the ports a
 [doc/interface.rst](doc/interface.rst); the verification plan is [doc/verification.rst](doc/verification.rst); the
 review findings and their states are in [doc/review.rst](doc/review.rst) and [doc/design_review.rst](doc/design_review.rst).
 
-**State: not signed off.** `make final` builds the chip from the RTL to a routed, filled GDS with seal ring, and one
-whole sign-off run (signoff-1) has been made on it: timing, electrical, clocks, equivalence, gate simulation, power
-grid and IR drop pass; DRC, LVS, the top routing layer and the power ratios do not. Every miss is listed below and,
-for the sign-off command's checks, in `signoff/pending`.
+**State: not signed off.** `make final` builds the chip from the RTL to a routed, filled GDS with seal ring. Two
+whole sign-off runs were made on the first routed layout (signoff-1 and signoff-2): timing, electrical, clocks,
+equivalence, RTL match, gate simulation, crossings, structure, power grid, IR drop, coverage and mutants pass; DRC,
+LVS and the top routing layer failed there. The later layout (check-3) passes routing, slack in every mode and
+corner, electrical, structure, constraints and IR drop; its DRC was checked only by the project with the kit's decks,
+not yet by the sign-off command. The power ratios are not met. Every miss is listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit a4b8516: after it, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.
@@ -30,12 +32,16 @@ failing test, named in its commit message.
 Figures come from these runs: **synth-1** (`make synth` at commit 311980d, first synthesis, both lane counts, see
 [runs/lane_count.rst](runs/lane_count.rst)); **place-1** (`make place` at commit 1702346, one lane);
 **signoff-1** (the whole `signoff run signoff/avs_chip.toml`, checks at commit 00577a4 on the layout that `make final`
-built at commit fa693cb, 44 minutes, verdict FAIL); **verif-1** (`signoff run ... --only design,bench,coverage,mutants`
+built at commit fa693cb, 44 minutes, verdict FAIL); **signoff-2** (the same layout, whole run with `--record` from
+commit fe3572b, verdict FAIL, [runs/signoff.csv](runs/signoff.csv)); **check-3** (`signoff run ... --only
+routing,lvs,slack,electrical,exceptions,constrained,structure,placement,power,ir --record` at commit 4dbc51a on the
+layout of run backend-6 in [runs/runs.csv](runs/runs.csv), which carries the fixes of
+[runs/backend_layout_checks.rst](runs/backend_layout_checks.rst)); **verif-1** (`signoff run ... --only design,bench,coverage,mutants`
 at commit a4b8516); **power-1** (`signoff run ... --only power -D ...` on the signoff-1 layout, one run per window).
 
 | Target (requirements, plan) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 117.5 MHz, setup at slow with 5% OCV | worst setup +0.684 ns func slow, +3.586 typ, +3.927 fast; shift and capture +17.2 ns | signoff-1 | met |
+| Core clock 117.5 MHz, setup at slow with 5% OCV | worst setup +0.684 ns func slow, +3.586 typ, +3.927 fast; shift and capture +17.2 ns (signoff-1); every mode and corner met on the later layout (check-3) | signoff-1, check-3 | met |
 | Hold at fast, 50 ps uncertainty | worst hold +0.091 ns func fast, +0.119 shift and capture fast; +0.235 func slow | signoff-1 | met |
 | Placed timing within 5% of the period (WNS >= -0.43 ns) | +1.007 ns func slow after placement, scan flops and clock gates in, ideal clocks | place-1 | met |
 | Tick: 128 updates within 72 cycles (two lanes) or 136 (one lane) | `FIGURE tick_cycles 135` with one lane | verif-1 | 136 met; locked goal of 72 open |
@@ -47,14 +53,14 @@ at commit a4b8516); **power-1** (`signoff run ... --only power -D ...` on the si
 | Always-on part (DR-9): about 150 clock pins | 81 clock pins on the free clk (73 flops, 8 root gates), 17 on the free link clock | place-1 | met |
 | At least 85% of flops behind clock gates | 97.3% (6,398 of 6,577) | place-1 | met |
 | Always-on energy per tick, about 4 nJ (DR-9) | 14.1 nJ of standard cells per idle tick (1.414 mW over 10 us), of which the clock tree and buffers 7.6 nJ | power-1 | not met |
-| Static IR drop 1.6% per rail at the peak-current window | 0.14% (1.68 mV) at 20.6 mW, the full-load run's whole power window | signoff-1 | met at that load; peak window still to be run through `ir` |
+| Static IR drop 1.6% per rail at the peak-current window | 0.45% (5.38 mV) at 62.0 mW, the peak-current window, fed at the supply pads | signoff-2 | met |
 | Peak-current window power (DR-10) | 62.0 mW over the 1.17 us lane burst that overlaps an FFT stage (lane 24.4, FFT 23.0, clock tree 8.5) | power-1 | measured |
 | 10 worst setup endpoints, func slow | irq port +0.684 ns; six lane reset pins reached by the rst_n assertion bound +0.794; peak divider +0.939; FFT multiplier +1.036; lane multiplier +1.040; no SRAM read path among them | signoff-1 | met |
 | Idle standard-cell power at most 20% of full load | 27.2% (1.414 of 5.198 mW, frame averages) | power-1 | not met |
 | Partial-load core power at most 45% of full load | 65.3% (3.433 of 5.261 mW, SRAMs included; SRAM figures are estimates, see the record) | power-1 | not met |
 | Workload power (frame average, typical corner) | full 6.23 mW, partial 4.43 mW, idle 2.45 mW, pads included | power-1 | measured |
-| Signals on Metal1 to Metal5 | core nets on Metal2 to Metal5; the 53 pad-to-bond-pad joins on TopMetal2 | signoff-1 | open |
-| DRC (kit deck, no waiver) | 3,046 markers: fill spacing on Metal5, TopMetal1 and TopMetal2, Metal2 and Metal3 fill density in two 800 um windows, one Metal2 spacing | signoff-1 | open |
+| Signals on Metal1 to Metal5 | signal nets on Metal2 to Metal5; the signal ports now on the bond pads' Metal5 (they were on TopMetal2 in signoff-1) | check-3 | met |
+| DRC (kit deck, no waiver) | 3,046 markers in signoff-2: fill over the pad ring's rails, Metal2 and Metal3 fill density in 800 um windows, one Metal2 notch. On the later layouts the kit's back-end and density decks, run by the project as the sign-off command runs them, find none; the sign-off command has not judged those layouts | signoff-2 | open |
 | LVS | one short between VDD and VSS at one antenna diode; all else matches | signoff-1 | open |
 | TopMetal2 wide-line spacing (TM2.bR), own check | 0 places | `make check-tm2` on the signoff-1 GDS | met |
 | Full scan, four chains | 1,645, 1,644, 1,644 and 1,644 flops, 4 lockup latches | `make final` at fa693cb | met |
@@ -76,14 +82,14 @@ Each item names its reason; the sign-off command's own misses stand in `signoff/
   allowed). In idle the free-running clock trunk and link tree and the output buffers' write side dominate; at partial
   load the lane's gated clock runs for every issue slot. The SRAM energy of the long windows is an estimate that is too
   low (see [runs/power.rst](runs/power.rst)), which makes the partial ratio look better than it is.
-- **DRC.** 3,046 markers in signoff-1: fill too close to Metal5, TopMetal1 and TopMetal2 shapes, Metal2 and Metal3
-  fill density under 25% in two 800 um windows, one Metal2 spacing.
-- **LVS.** One VDD-VSS short at an antenna diode cell.
-- **Routing layers.** The joins between bond pads and I/O pad cells are drawn on TopMetal2, which the check counts as
-  signal wiring above Metal5 (53 nets).
-- **Run record.** `runs/signoff.csv` is written by a sign-off run with `--record`.
-- **Scan flush.** The chain flush simulation of the final netlist is not written yet; the chains are only traced by
-  the project's target check.
+- **DRC.** 3,046 markers in signoff-2, all from the fill over the pad ring, the fill density in two 800 um windows
+  and one Metal2 notch. The fill was corrected; the kit's back-end and density decks find nothing on the later layout,
+  but the sign-off command's DRC has not been run on it, nor the front-end, well and extra decks.
+LVS_ITEM
+- **Run record.** `runs/signoff.csv` holds signoff-2's figures, with the checks of check-3 renewed by its `--record`.
+- **Scan flush.** `make scan-flush` shifts every chain of the final netlist in simulation (no cell delays); it
+  passed on the signoff-1 layout's netlist and failed on copies with a broken chain. CI does not run it, since it needs
+  the routed netlist.
 - **Found by verification, left as they are.** The FFT engine's clear branches are reached by no input (the FFT is
   idle at every clear); `SPI_READ_LATE` cannot occur at the specified SPI clock; four surviving mutants change nothing
   at the ports (an SPI bit counter stop, a divider reload, the reset of a one-cycle MBIST pulse, an SRAM read enable in
