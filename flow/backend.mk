@@ -111,7 +111,8 @@ slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
 
 # the whole sign-off from a clean checkout, after the project's own checks of the layout
-signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2
+signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush
+	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
 	signoff run signoff/avs_chip.toml
 
 # picture of the routed chip

@@ -106,12 +106,15 @@ The test command, which CI runs, is:
     make ci
 
 It runs the models' own tests (pytest), the sign-off command on the sources and the testbench
-(`signoff run signoff/avs_chip.toml --only lock,design,bench`), the flow through global placement with the
+with coverage and mutants (`signoff run signoff/avs_chip.toml --only lock,design,bench,coverage,mutants`), the flow through global placement with the
 equivalence of its netlist to the RTL, detailed placement, the early sign-off of the constraints on the placed layout
 (`signoff run ... --early`), and the project's floorplan and scan target check together with its broken cases. Its
 last line counts the steps that passed and failed.
 
-Other targets: `make synth`, `make floorplan`, `make place` (the default), `make early`, `make ci-flow`. Build outputs
+Other targets: `make synth`, `make floorplan`, `make place` (the default), `make early`, `make ci-flow`, `make final`
+(scan chains, clock trees, routing, ECO rounds, fill, seal ring and GDS), `make routed-picture`, `make check-tm2`,
+`make scan-flush` and `make signoff` (the whole sign-off run after the project's own checks). In a clean checkout
+with an empty HOME, `make ci` took 9 minutes 46 seconds. Build outputs
 go to `build/`, which is never committed (a link to a cache folder is convenient).
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), Verilator,
