@@ -20,8 +20,8 @@ review findings and their states are in [doc/review.rst](doc/review.rst) and [do
 **State: not signed off.** `make final` builds the chip from the RTL to a routed, filled GDS with seal ring. Two
 whole sign-off runs were made on the first routed layout (signoff-1 and signoff-2): timing, electrical, clocks,
 equivalence, RTL match, gate simulation, crossings, structure, power grid, IR drop, coverage and mutants pass; DRC,
-LVS and the top routing layer failed there. The later layout (check-3) passes routing, slack in every mode and
-corner, electrical, structure, constraints and IR drop; its DRC was checked only by the project with the kit's decks,
+LVS and the top routing layer failed there, and were corrected in the layout since. The later layout (check-3) passes routing, LVS, slack in every mode
+and corner, electrical, structure, constraints, power and IR drop; its DRC was checked only by the project with the kit's decks,
 not yet by the sign-off command. The power ratios are not met. Every miss is listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit a4b8516: after it, an RTL change needs a reason from a report, a review or a
@@ -41,8 +41,8 @@ at commit a4b8516); **power-1** (`signoff run ... --only power -D ...` on the si
 
 | Target (requirements, plan) | Measured | Run | State |
 |---|---|---|---|
-| Core clock 117.5 MHz, setup at slow with 5% OCV | worst setup +0.684 ns func slow, +3.586 typ, +3.927 fast; shift and capture +17.2 ns (signoff-1); every mode and corner met on the later layout (check-3) | signoff-1, check-3 | met |
-| Hold at fast, 50 ps uncertainty | worst hold +0.091 ns func fast, +0.119 shift and capture fast; +0.235 func slow | signoff-1 | met |
+| Core clock 117.5 MHz, setup at slow with 5% OCV | worst setup +0.684 ns func slow, +3.586 typ, +3.927 fast; shift and capture +17.2 ns (signoff-1); every mode and corner met on the later layout, +0.641 ns func slow (check-3) | signoff-1, check-3 | met |
+| Hold at fast, 50 ps uncertainty | worst hold +0.091 ns func fast, +0.119 shift and capture fast; +0.235 func slow (signoff-1); +0.093 ns on the later layout (check-3) | signoff-1, check-3 | met |
 | Placed timing within 5% of the period (WNS >= -0.43 ns) | +1.007 ns func slow after placement, scan flops and clock gates in, ideal clocks | place-1 | met |
 | Tick: 128 updates within 72 cycles (two lanes) or 136 (one lane) | `FIGURE tick_cycles 135` with one lane | verif-1 | 136 met; locked goal of 72 open |
 | About 31,000 cells; `N_LANES` nearest | 51,599 cells with two lanes, 43,253 with one: `N_LANES` = 1 | synth-1 | set; 40% above plan |
@@ -53,7 +53,7 @@ at commit a4b8516); **power-1** (`signoff run ... --only power -D ...` on the si
 | Always-on part (DR-9): about 150 clock pins | 81 clock pins on the free clk (73 flops, 8 root gates), 17 on the free link clock | place-1 | met |
 | At least 85% of flops behind clock gates | 97.3% (6,398 of 6,577) | place-1 | met |
 | Always-on energy per tick, about 4 nJ (DR-9) | 14.1 nJ of standard cells per idle tick (1.414 mW over 10 us), of which the clock tree and buffers 7.6 nJ | power-1 | not met |
-| Static IR drop 1.6% per rail at the peak-current window | 0.45% (5.38 mV) at 62.0 mW, the peak-current window, fed at the supply pads | signoff-2 | met |
+| Static IR drop 1.6% per rail at the peak-current window | 0.45% (5.38 mV) at 62.0 mW (signoff-2); 0.44% (5.27 mV) at 61.3 mW on the later layout (check-3); fed at the supply pads | signoff-2, check-3 | met |
 | Peak-current window power (DR-10) | 62.0 mW over the 1.17 us lane burst that overlaps an FFT stage (lane 24.4, FFT 23.0, clock tree 8.5) | power-1 | measured |
 | 10 worst setup endpoints, func slow | irq port +0.684 ns; six lane reset pins reached by the rst_n assertion bound +0.794; peak divider +0.939; FFT multiplier +1.036; lane multiplier +1.040; no SRAM read path among them | signoff-1 | met |
 | Idle standard-cell power at most 20% of full load | 27.2% (1.414 of 5.198 mW, frame averages) | power-1 | not met |
@@ -61,7 +61,7 @@ at commit a4b8516); **power-1** (`signoff run ... --only power -D ...` on the si
 | Workload power (frame average, typical corner) | full 6.23 mW, partial 4.43 mW, idle 2.45 mW, pads included | power-1 | measured |
 | Signals on Metal1 to Metal5 | signal nets on Metal2 to Metal5; the signal ports now on the bond pads' Metal5 (they were on TopMetal2 in signoff-1) | check-3 | met |
 | DRC (kit deck, no waiver) | 3,046 markers in signoff-2: fill over the pad ring's rails, Metal2 and Metal3 fill density in 800 um windows, one Metal2 notch. On the later layouts the kit's back-end and density decks, run by the project as the sign-off command runs them, find none; the sign-off command has not judged those layouts | signoff-2 | open |
-| LVS | one short between VDD and VSS at one antenna diode; all else matches | signoff-1 | open |
+| LVS | passes (26 of 26 items); signoff-1 had found one VDD-VSS short, from fill laid over the pad ring's rails | check-3 | met |
 | TopMetal2 wide-line spacing (TM2.bR), own check | 0 places | `make check-tm2` on the signoff-1 GDS | met |
 | Full scan, four chains | 1,645, 1,644, 1,644 and 1,644 flops, 4 lockup latches | `make final` at fa693cb | met |
 | MBIST on all macros, final netlist | 9 macros of the one-lane chip pass March C- in the bench on RTL, synthesized and final netlists | signoff-1 (gatesim) | met |
@@ -85,7 +85,6 @@ Each item names its reason; the sign-off command's own misses stand in `signoff/
 - **DRC.** 3,046 markers in signoff-2, all from the fill over the pad ring, the fill density in two 800 um windows
   and one Metal2 notch. The fill was corrected; the kit's back-end and density decks find nothing on the later layout,
   but the sign-off command's DRC has not been run on it, nor the front-end, well and extra decks.
-LVS_ITEM
 - **Run record.** `runs/signoff.csv` holds signoff-2's figures, with the checks of check-3 renewed by its `--record`.
 - **Scan flush.** `make scan-flush` shifts every chain of the final netlist in simulation (no cell delays); it
   passed on the signoff-1 layout's netlist and failed on copies with a broken chain. CI does not run it, since it needs
