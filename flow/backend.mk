@@ -110,10 +110,13 @@ check-tm2-cases:
 slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
 
-# the whole sign-off from a clean checkout, after the project's own checks of the layout
+# the whole sign-off from a clean checkout, after the project's own checks of the layout; SIGNOFF_FLAGS passes
+# options such as --record or -j to the sign-off command
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
-	signoff run signoff/avs_chip.toml
+	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
 
 # picture of the routed chip
 .PHONY: routed-picture
