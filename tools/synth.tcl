@@ -60,6 +60,27 @@ foreach unit $units {
     set constraints [string map [list "$path." "$path/"] $constraints]
 }
 set constraints [string map [list "u_core.*" "u_core.*/*"] $constraints]
+
+# clock gating view of the reset and test-mode inputs
+# Synthesis keeps the multiplexer of every enable that lies behind a set or clear which is untimed or on a timing
+# exception. Every core reset comes from rst_n through the reset controller, whose test-mode multiplexer also passes
+# rst_n itself, so with rst_n under its crossing bound and test_mode untimed no register behind a core reset would get
+# a clock gate. Synthesis therefore times rst_n and test_mode as plain inputs of clk and keeps sync's bounds alone;
+# the paths that clk launches into the link and SPI domains, which the layout's constraints bound as crossings, are
+# not timed here. Layout and sign-off read the constraints file unchanged.
+set async_lines {
+    {set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n sync}]}
+    {set_false_path -hold -from [get_ports {rst_n sync}]}
+}
+foreach line $async_lines {
+    if {[string first $line $constraints] < 0} {
+        error "the constraints no longer hold the line '$line' that synthesis replaces"
+    }
+    set constraints [string map [list $line [string map {{rst_n sync} sync} $line]] $constraints]
+}
+append constraints "\n# synthesis only\n"
+append constraints "set_input_delay -clock clk 0.0 \[get_ports test_mode\]\n"
+append constraints "set_false_path -from \[get_clocks clk\] -to \[get_clocks {link_clk spi_sclk}\]\n"
 set file [open $out/synthesis.sdc w]
 puts -nonewline $file $constraints
 close $file
