@@ -340,6 +340,7 @@ module avs_core #(
 
   in_buffer u_in_buffer (
     .link_clk   (link_clk_gated),
+    .scan_en    (scan_en),
     .rst_link_n (rst_link_n),
     .wr_en      (in_wr_en),
     .wr_buffer  (in_wr_buffer),
@@ -413,6 +414,7 @@ module avs_core #(
     .clk            (clk_lane0),
     .rst_n          (rst_core_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .lane_start     (lane_start[0]),
     .slot_enable    (axis_enable[0*SLOTS +: SLOTS]),
     .adapt_enable   (adapt_enable[0*SLOTS +: SLOTS]),
@@ -446,6 +448,7 @@ module avs_core #(
       .clk            (clk_lane1),
       .rst_n          (rst_core_n),
       .test_mode      (test_mode),
+      .scan_en        (scan_en),
       .lane_start     (lane_start[1]),
       .slot_enable    (axis_enable[1*SLOTS +: SLOTS]),
       .adapt_enable   (adapt_enable[1*SLOTS +: SLOTS]),
@@ -481,6 +484,7 @@ module avs_core #(
   ) u_out_buffer (
     .clk            (clk),
     .clk_out        (clk_outbuf),
+    .scan_en        (scan_en),
     .rst_xclk_n     (rst_xclk_n),
     .lane_we        (lane_out_we),
     .lane_slot      (lane_out_slot),

@@ -42,6 +42,7 @@ module clock_ctrl #(
     output logic       spi_sclk
 );
 
+    logic       clk_test;
     logic       frame_wake_q;
     logic [1:0] reset_wake_q;
     logic       link_enable;
@@ -147,17 +148,28 @@ module clock_ctrl #(
         .clk_out     (clk_tickseq)
     );
 
+    // test clock
+    // The test clock muxes take clk only in the test modes; in the
+    // functional mode their test input is held still, so the wires to the
+    // link and SPI pads do not run on every clk edge.
+    cg_cell u_gate_test_clock (
+        .clk_in      (clk),
+        .enable      (test_mode),
+        .test_enable (scan_en),
+        .clk_out     (clk_test)
+    );
+
     // test clock muxes
     clk_mux u_link_clk_mux (
         .clk_func  (link_clk_pad),
-        .clk_test  (clk),
+        .clk_test  (clk_test),
         .test_mode (test_mode),
         .clk_out   (link_clk_free)
     );
 
     clk_mux u_spi_clk_mux (
         .clk_func  (spi_sclk_pad),
-        .clk_test  (clk),
+        .clk_test  (clk_test),
         .test_mode (test_mode),
         .clk_out   (spi_sclk)
     );

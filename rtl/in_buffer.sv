@@ -1,5 +1,6 @@
 module in_buffer (
     input  logic        link_clk,
+    input  logic        scan_en,
     input  logic        rst_link_n,
     input  logic        wr_en,
     input  logic        wr_buffer,
@@ -20,9 +21,19 @@ module in_buffer (
     // word store
     // The words have no reset: a word is read only after the word count that
     // covers it has crossed, and every accepted frame writes all 16 words.
-    always_ff @(posedge link_clk) begin
-        if (wr_en) begin
-            words[{wr_buffer, wr_word}] <= wr_data;
+    // Each word has its own clock gate, open in the cycle that writes it.
+    for (genvar index = 0; index < 32; index++) begin : g_word
+        logic word_clk;
+
+        cg_cell u_gate (
+            .clk_in      (link_clk),
+            .enable      (wr_en & ({wr_buffer, wr_word} == 5'(index))),
+            .test_enable (scan_en),
+            .clk_out     (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            words[index] <= wr_data;
         end
     end
 

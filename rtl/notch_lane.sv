@@ -5,6 +5,7 @@ module notch_lane #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 lane_start,
   input  logic [SLOTS-1:0]     slot_enable,
   input  logic [SLOTS-1:0]     adapt_enable,
@@ -205,6 +206,7 @@ module notch_lane #(
 
   // pass-through flags and clear
   logic [CONTEXTS-1:0]     pass_flags;
+  logic                    flags_clk;
   logic                    clearing;
   logic                    clear_last;
   logic [CONTEXT_BITS-1:0] clear_address;
@@ -639,7 +641,16 @@ module notch_lane #(
   end
 
   // pass-through flags: set by clear and retire, cleared by seed
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each write changes one flag, so the flags share one clock gate that
+  // opens only for a clear or a request.
+  cg_cell u_flags_gate (
+    .clk_in      (clk),
+    .enable      (clear_start | request_apply),
+    .test_enable (scan_en),
+    .clk_out     (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_flags <= '1;
     end else if (clear_start) begin
@@ -706,21 +717,41 @@ module notch_lane #(
   end
 
   // with 16 slots the slot's next section issues 16 cycles after this one, so the output waits 8 cycles more
+  // The output waits in the entry of the slot's low bits, written from stage 8 and read in the issue cycle of the
+  // slot's next section; the slot 8 places on overwrites that entry only at the end of that cycle. Only a valid
+  // section writes its entry, so a disabled slot clocks none of them.
   if (FORWARD_DELAY == 0) begin : g_forward_direct
     assign forward_y = y_s8;
   end else begin : g_forward_delay
-    logic signed [20:0] forward_line [FORWARD_DELAY];
+    localparam int ENTRY_BITS = $clog2(FORWARD_DELAY);
+
+    logic                  valid_s8;
+    logic [ENTRY_BITS-1:0] entry_s8;
+    logic signed [20:0]    forward_entry [FORWARD_DELAY];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_s8 <= 1'b0;
+      end else begin
+        valid_s8 <= valid_s7;
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (running) begin
-        forward_line[0] <= y_s8;
-        for (int index = 1; index < FORWARD_DELAY; index++) begin
-          forward_line[index] <= forward_line[index - 1];
+      if (valid_s7) begin
+        entry_s8 <= slot_s7[ENTRY_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < FORWARD_DELAY; index++) begin
+        if (valid_s8 && (entry_s8 == ENTRY_BITS'(index))) begin
+          forward_entry[index] <= y_s8;
         end
       end
     end
 
-    assign forward_y = forward_line[FORWARD_DELAY - 1];
+    assign forward_y = forward_entry[issue_slot[ENTRY_BITS-1:0]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

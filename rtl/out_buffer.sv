@@ -5,6 +5,7 @@ module out_buffer #(
 ) (
     input  logic                         clk,
     input  logic                         clk_out,
+    input  logic                         scan_en,
     input  logic                         rst_xclk_n,
     input  logic [N_LANES-1:0]           lane_we,
     input  logic [N_LANES*SLOT_BITS-1:0] lane_slot,
@@ -116,11 +117,21 @@ module out_buffer #(
     end
 
     // The words have no reset: the link reads a buffer only after it was
-    // published, and every tick writes all 16 words.
-    always_ff @(posedge clk_out) begin
-        for (int word = 0; word < 16; word++) begin
-            if (word_we[word]) begin
-                words[write_index_q][word] <= word_data[word];
+    // published, and every tick writes all 16 words. Each word of each
+    // buffer has its own clock gate, open in the cycle that writes it.
+    for (genvar index = 0; index < 3; index++) begin : g_buffer
+        for (genvar word = 0; word < 16; word++) begin : g_word
+            logic word_clk;
+
+            cg_cell u_gate (
+                .clk_in      (clk_out),
+                .enable      (word_we[word] & (write_index_q == 2'(index))),
+                .test_enable (scan_en),
+                .clk_out     (word_clk)
+            );
+
+            always_ff @(posedge word_clk) begin
+                words[index][word] <= word_data[word];
             end
         end
     end
