@@ -47,9 +47,11 @@ proc is_clock_gate {inst} {
 # clock structure from the netlist
 # A root gate takes its clock from a pad or from a test clock mux, which takes the functional clock from a pad on its
 # A0 input. Each mux stands beside its functional clock pad, and each root gate beside the pad that its clock enters
-# by, with the cells of its enable back to the enable flops of the same unit.
+# by, with the cells of its enable back to the enable flops of the same unit, and with the registers that the same
+# pad clocks without a gate.
 set sources [dict create]
 set muxes [dict create]
+set free_sinks [dict create]
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
@@ -68,6 +70,8 @@ foreach inst [$block getInsts] {
     }
     if {[is_clock_gate $inst]} {
         dict lappend sources [$source getName] $inst
+    } else {
+        dict lappend free_sinks [$source getName] $inst
     }
 }
 
@@ -119,6 +123,7 @@ proc nearest_row_point {pad} {
 # sites, so the trunk from the pad to the gates stays within a few tens of microns.
 set moved 0
 set cluster_report {}
+set held_cells {}
 dict for {pad_name gates} $sources {
     set pad [[ord::get_db_block] findInst $pad_name]
     lassign [nearest_row_point $pad] x y
@@ -136,14 +141,26 @@ dict for {pad_name gates} $sources {
             }
         }
     }
+    # the always-on group: registers on the free-running clock of a pad that has root gates (synchronizers, event
+    # detectors, the sequencer's wake-up logic) stand beside the gates, so the free-running tree stays short
+    set always_on 0
+    if {[llength $gates] && [dict exists $free_sinks $pad_name]} {
+        foreach inst [dict get $free_sinks $pad_name] {
+            if {$inst ni $cluster} {
+                lappend cluster $inst
+                incr always_on
+            }
+        }
+    }
     foreach inst $cluster {
+        lappend held_cells $inst
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         incr moved
     }
-    lappend cluster_report [format "cluster at %-24s %2d root gates, %3d cells, near (%.1f %.1f)" $pad_name \
-        [llength $gates] [llength $cluster] [microns $x] [microns $y]]
+    lappend cluster_report [format "cluster at %-24s %2d root gates, %3d always-on registers, %3d cells, near (%.1f %.1f)" \
+        $pad_name [llength $gates] $always_on [llength $cluster] [microns $x] [microns $y]]
 }
 
 # register-level gates
@@ -186,6 +203,14 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
+# the root gates and the always-on group keep their places beside the pads while the trees are built
+set held {}
+foreach inst $held_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 foreach line $cluster_report {
     puts $line
 }
@@ -193,10 +218,172 @@ puts "register-level gates placed among their registers: $gates_moved"
 
 # trees
 # The kit's fanout limit of 8 holds on clock nets too, so each leaf buffer drives at most 8 sinks. Branches behind the
-# root gates are balanced against each other and against the free-running flops.
+# root gates are balanced against each other; the root gates and the always-on group stay beside their pad.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# the free-running part at the clk pad
+# Balanced as one tree, the free-running part would run about 2 ns of buffers on every edge: the always-on registers
+# wait for the latency of the gated trees, and the root gates wait for each other in a chain of buffers. Both waits are
+# taken out of it. The root gates hang on one buffer at the pad, and each gate's former wait moves behind the gate,
+# as buffers at the root of its gated tree, so the gated trees keep the latencies that the tree builder balanced.
+# The always-on registers (and the register-level gates among them) take a short tree of their own at the pad,
+# balanced among themselves alone; their paths into the gated units take their hold margin from the data path. The
+# link clock, which reaches its registers through a test clock mux, keeps its balanced tree.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                return 1
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+proc remove_idle_clock_buffers {block} {
+    set removed_buffers 0
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]] || ![drives_nothing $inst]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    if {[llength [$net getITerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed_buffers
+            set removed 1
+        }
+    }
+    return $removed_buffers
+}
+
+# the sinks that a net reaches through clock buffers: registers, gates, muxes
+proc trunk_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set sinks [concat $sinks [trunk_sinks [$output getNet]]]
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_latency_ns {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+        set sum [expr {$sum + [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e9}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc new_clock_net {block name driver_master source_net x y} {
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] clkbuf_$name]
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set clk_pad [$block findInst u_pad_clk.u_pad]
+set clk_root [[$clk_pad findITerm p2c] getNet]
+lassign [nearest_row_point $clk_pad] pad_x pad_y
+set unit_gates {}
+set always_on_pins {}
+foreach iterm [trunk_sinks $clk_root] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] && [string match u_core.u_clocks.u_gate_* [$inst getName]]} {
+        lappend unit_gates $inst
+    } else {
+        lappend always_on_pins $iterm
+    }
+}
+
+# latency of each gated tree as the tree builder balanced it, by up to 16 of the sinks right behind the gate
+estimate_parasitics -placement
+set gate_sinks [dict create]
+set balanced [dict create]
+foreach gate $unit_gates {
+    set sinks [lrange [trunk_sinks [[$gate findITerm GCLK] getNet]] 0 15]
+    dict set gate_sinks [$gate getName] $sinks
+    # a gate whose sinks have no arrival in this mode (the test clock gate, shut by test_mode) keeps no wait
+    if {[llength $sinks] && ![catch {mean_latency_ns $sinks} latency]} {
+        dict set balanced [$gate getName] $latency
+    }
+}
+
+# the root gates on one buffer, the always-on pins on their own net
+set gate_net [new_clock_net $block root_gates sg13g2_buf_4 $clk_root $pad_x $pad_y]
+foreach gate $unit_gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $gate_net
+}
+set always_on_net [new_clock_net $block always_on sg13g2_buf_4 $clk_root $pad_x $pad_y]
+foreach pin $always_on_pins {
+    set inst [$pin getInst]
+    set name [[$pin getMTerm] getName]
+    $pin disconnect
+    [$inst findITerm $name] connect $always_on_net
+}
+set removed_buffers [remove_idle_clock_buffers $block]
+
+# each gate's former wait behind the gate: a strong buffer takes the gate's load, and small buffers between the gate
+# and it make up the wait, about 0.1 ns each
+estimate_parasitics -placement
+set delay_buffers 0
+dict for {gate_name latency} $balanced {
+    set gate [$block findInst $gate_name]
+    set sinks [dict get $gate_sinks $gate_name]
+    set added 0
+    while {($added == 0 || [mean_latency_ns $sinks] < $latency - 0.05) && $added < 40} {
+        set gclk [[$gate findITerm GCLK] getNet]
+        set cell [expr {$added == 0 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+        insert_buffer -net [$gclk getName] -buffer_cell $cell -location [list [microns $pad_x] [microns $pad_y]] \
+            -buffer_name clkbuf_wait_[string map {. _} $gate_name] -net_name clknet_wait_[string map {. _} $gate_name]
+        incr added
+        estimate_parasitics -placement
+    }
+    incr delay_buffers $added
+    lappend cluster_report [format "root gate %-40s %2d buffers behind the gate, sinks at %.3f ns (balanced %.3f ns)" \
+        $gate_name $added [mean_latency_ns $sinks] $latency]
+}
+lappend cluster_report [format "free-running part at the clk pad: %d root gates, %d always-on pins, %d trunk buffers removed, %d buffers behind the gates" \
+    [llength $unit_gates] [llength $always_on_pins] $removed_buffers $delay_buffers]
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -clk_nets [list $always_on_net] \
+    -no_insertion_delay -buf_list {sg13g2_buf_1 sg13g2_buf_2}
+foreach line [lrange $cluster_report end-[llength $unit_gates] end] {
+    puts $line
+}
 detailed_placement
 check_placement
 
