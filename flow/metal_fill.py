@@ -204,14 +204,16 @@ def main():
                     free -= shapes.sized(grow) - shapes.sized(-grow)
                 if spec["keepout"]:
                     free -= keepout
+                # each pattern keeps clear of the fill already placed, also that of the neighbouring tiles, whose
+                # small boxes can end just across the tile's edge
                 own = [cell.cell_index() for cell, *_ in fill_cells[spec["name"]]]
                 for cell, footprint, row_step, column_step, origin in fill_cells[spec["name"]]:
-                    top.fill_region(free, cell.cell_index(), footprint, row_step, column_step, origin)
                     placed = db.Region()
-                    for instance in top.each_overlapping_inst(box):
+                    for instance in top.each_overlapping_inst(wide):
                         if instance.cell_index in own:
                             placed.insert(instance.bbox())
                     free -= placed.sized(int(round(0.6 / dbu)))
+                    top.fill_region(free, cell.cell_index(), footprint, row_step, column_step, origin)
         print(f"column at x {x * dbu:.0f} um done, {time.time() - start:.0f} s")
 
     counts = {spec["name"]: 0 for spec in FILLS}
