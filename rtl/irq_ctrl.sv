@@ -22,12 +22,13 @@ module irq_ctrl (
 
   // status on the free clock
   // Events are one-cycle pulses of the free clock. An event in the cycle of a write-one-to-clear stays set.
+  // The status loads only for a write or an event, so that its bits share a clock gate.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if (status_write) begin
       irq_status <= (irq_status & ~write_data) | events;
-    end else begin
+    end else if (|events) begin
       irq_status <= irq_status | events;
     end
   end
