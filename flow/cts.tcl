@@ -229,7 +229,7 @@ foreach inst $held {
 # the free-running part at the clk pad
 # Balanced as one tree, the free-running part would run about 2 ns of buffers on every edge: the always-on registers
 # wait for the latency of the gated trees, and the root gates wait for each other in a chain of buffers. Both waits are
-# taken out of it. The root gates hang on one buffer at the pad, and each gate's former wait moves behind the gate,
+# taken out of it. The root gates hang on buffers at the pad, and each gate's former wait moves behind the gate,
 # as buffers at the root of its gated tree, so the gated trees keep the latencies that the tree builder balanced.
 # The always-on registers (and the register-level gates among them) take a short tree of their own at the pad,
 # balanced among themselves alone; their paths into the gated units take their hold margin from the data path. The
@@ -341,12 +341,14 @@ foreach gate $unit_gates {
     }
 }
 
-# the root gates on one buffer, the always-on pins on their own net
-set gate_net [new_clock_net $block root_gates sg13g2_buf_4 $clk_root $pad_x $pad_y]
-foreach gate $unit_gates {
-    set pin [$gate findITerm CLK]
-    $pin disconnect
-    $pin connect $gate_net
+# the root gates on buffers of at most 8 gates each (the kit's fanout limit), the always-on pins on their own net
+for {set first 0} {$first < [llength $unit_gates]} {incr first 8} {
+    set gate_net [new_clock_net $block root_gates_[expr {$first / 8}] sg13g2_buf_4 $clk_root $pad_x $pad_y]
+    foreach gate [lrange $unit_gates $first [expr {$first + 7}]] {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $gate_net
+    }
 }
 set always_on_net [new_clock_net $block always_on sg13g2_buf_4 $clk_root $pad_x $pad_y]
 foreach pin $always_on_pins {
@@ -379,8 +381,58 @@ dict for {gate_name latency} $balanced {
 }
 lappend cluster_report [format "free-running part at the clk pad: %d root gates, %d always-on pins, %d trunk buffers removed, %d buffers behind the gates" \
     [llength $unit_gates] [llength $always_on_pins] $removed_buffers $delay_buffers]
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -clk_nets [list $always_on_net] \
+# The group stands within about 150 um of the pad, so its leaves may gather 8 pins each across it.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 -clk_nets [list $always_on_net] \
     -no_insertion_delay -buf_list {sg13g2_buf_1 sg13g2_buf_2}
+
+# Registers at ports are to be clocked near the mean arrival of their clock (sign-off's port skew: within 0.5 ns in
+# the functional mode), and the always-on group holds such registers (irq, and in the test modes those that rst_n
+# resets directly). A chain of delay cells at the root of the group's tree, one net that runs on every edge, brings
+# the group to the mean of the gated registers.
+proc registers_behind {net limit} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[llength $pins] >= $limit} break
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output ""
+        if {[string match clkbuf* [$inst getName]]} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+        } elseif {[is_clock_gate $inst]} {
+            set output [$inst findITerm GCLK]
+        }
+        if {$output ne ""} {
+            set pins [concat $pins [registers_behind [$output getNet] [expr {$limit - [llength $pins]}]]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+estimate_parasitics -placement
+set gated_pins {}
+foreach gate $unit_gates {
+    if {[dict exists $balanced [$gate getName]]} {
+        set gated_pins [concat $gated_pins [registers_behind [[$gate findITerm GCLK] getNet] 32]]
+    }
+}
+set gated_mean [mean_latency_ns $gated_pins]
+set group_pins [registers_behind $always_on_net 64]
+set chain 0
+while {[set gap [expr {$gated_mean - [mean_latency_ns $group_pins]}]] > 0.05 && $chain < 40} {
+    # delay cells (about 0.8 ns each at the slow corner) while the gap allows, then buffers of about 0.1 ns
+    set cell [expr {$gap > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
+    insert_buffer -net [$always_on_net getName] -buffer_cell $cell -location [list [microns $pad_x] [microns $pad_y]] \
+        -buffer_name clkbuf_always_on_wait -net_name clknet_always_on_wait
+    incr chain
+    estimate_parasitics -placement
+}
+lappend cluster_report [format "always-on group: %d delay cells at its root, registers at %.3f ns, gated registers at %.3f ns" \
+    $chain [mean_latency_ns $group_pins] $gated_mean]
+puts [lindex $cluster_report end]
 foreach line [lrange $cluster_report end-[llength $unit_gates] end] {
     puts $line
 }
