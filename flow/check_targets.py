@@ -11,8 +11,8 @@ FLOW_DIR = Path(__file__).resolve().parent
 # targets
 # Lengths in um, die coordinates. Each figure names the part of the specification that states it: "Floorplan, X" is
 # section X of the specification's floorplan chapter; the architecture plan is cited by section.
-DIE = (0.0, 0.0, 2540.16, 2540.16)              # Floorplan, Die and core: die 2,540.16 um square
-CORE = (362.88, 362.88, 2177.28, 2177.28)       # Floorplan, Die and core: core 1,814.40 um from (362.88, 362.88)
+DIE = (0.0, 0.0, 2479.68, 2479.68)              # Floorplan, Die and core: die 2,479.68 um square
+CORE = (362.88, 362.88, 2116.80, 2116.80)       # Floorplan, Die and core: core 1,753.92 um from (362.88, 362.88)
 KEEPOUT = (362.88, 362.88, 662.88, 662.88)      # Floorplan, Keep-out
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")  # Floorplan, Keep-out
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")   # Floorplan, Power grid
@@ -27,10 +27,10 @@ NON_SCAN_EXCEPTIONS = ()                        # Floorplan and the architecture
 
 # utilization band
 # The floorplan sizes the core for 52% with 15% of the standard-cell area reserved for the clock tree and repair
-# (113,011 um2 of the one-lane netlist, 3.5 points of the core less the keep-out), and rounds the core side up to
-# whole 30.24 um, a step worth about 1.7 points. A placed design has spent little of the reservation, so it lies up
-# to 3.5 + 1.7 points under the target and never above it; a routed design has spent it and lies within one core
-# step of the target.
+# (102,620 um2 of the one-lane netlist, 3.4 points of the core less the keep-out), and rounds the core side to the
+# nearest whole 30.24 um, a step worth about 1.7 points. A placed design has spent little of the reservation, so it
+# lies up to 3.5 + 1.7 points under the target; a routed design has spent it and lies within one core step of the
+# target.
 CORE_STEP_POINTS = 1.7
 RESERVE_POINTS = 3.5
 UTILIZATION_BANDS = {

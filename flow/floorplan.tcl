@@ -57,7 +57,8 @@ foreach {side supply_group} [list $west 1 $south 1 $east 0 $north 0] {
     set row_needed [expr {max($row_needed, $length)}]
 }
 set core_for_pads [expr {$row_needed + 2 * ($pad_offset + $pad_height) - 2 * $core_low}]
-set core_size [expr {ceil(max($core_for_cells, $core_for_pads) / $grid) * $grid}]
+# The core is the whole number of grid steps nearest the size for 52%, and at least the size that the pads need.
+set core_size [expr {max(round($core_for_cells / $grid), ceil($core_for_pads / $grid)) * $grid}]
 set core_high [expr {$core_low + $core_size}]
 set die [expr {$core_high + $core_low}]
 initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list $core_low $core_low $core_high $core_high] \

@@ -188,12 +188,12 @@ def remove_pin(layout, inst, pin):
 
 # cases
 def die_larger(layout):
-    layout.replace("DIEAREA ( 0 0 ) ( 2540160 2540160 ) ;", "DIEAREA ( 0 0 ) ( 2570400 2570400 ) ;")
+    layout.replace("DIEAREA ( 0 0 ) ( 2479680 2479680 ) ;", "DIEAREA ( 0 0 ) ( 2509920 2509920 ) ;")
     return layout
 
 
 def row_above_core(layout):
-    layout.replace("TRACKS ", "ROW ROW_above CoreSite 1100160 2177280 N DO 200 BY 1 STEP 480 0 ;\nTRACKS ", 1)
+    layout.replace("TRACKS ", "ROW ROW_above CoreSite 1100160 2116800 N DO 200 BY 1 STEP 480 0 ;\nTRACKS ", 1)
     return layout
 
 
