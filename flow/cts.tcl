@@ -381,9 +381,53 @@ dict for {gate_name latency} $balanced {
 }
 lappend cluster_report [format "free-running part at the clk pad: %d root gates, %d always-on pins, %d trunk buffers removed, %d buffers behind the gates" \
     [llength $unit_gates] [llength $always_on_pins] $removed_buffers $delay_buffers]
-# The group stands within about 150 um of the pad, so its leaves may gather 8 pins each across it.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 -clk_nets [list $always_on_net] \
-    -no_insertion_delay -buf_list {sg13g2_buf_1 sg13g2_buf_2}
+# The group stands within about 150 um of the pad. Its tree is two levels written out here: the pins, taken in
+# order of their place from west to east, are dealt into as few groups of at most 8 as the fanout limit allows, each
+# behind one sg13g2_buf_2 at the middle of its pins, and the group's root buffer drives those. The tree builder's
+# own tree of this group held 22 buffers for 61 pins.
+proc registers_on {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc pin_centre {iterm} {
+    return [centre [$iterm getInst]]
+}
+set ordered [lsort -command {apply {{a b} {
+    lassign [pin_centre $a] ax ay
+    lassign [pin_centre $b] bx by
+    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : ($ay < $by ? -1 : ($ay > $by ? 1 : 0)))}
+}}} [registers_on $always_on_net]]
+set groups [expr {int(ceil([llength $ordered] / 8.0))}]
+if {$groups > 8} {
+    error "the always-on group has [llength $ordered] pins, more than two levels of 8 can serve"
+}
+set per_group [expr {int(ceil([llength $ordered] / double($groups)))}]
+for {set group 0} {$group < $groups} {incr group} {
+    set pins [lrange $ordered [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [pin_centre $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set leaf_net [new_clock_net $block always_on_leaf_$group sg13g2_buf_2 $always_on_net \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach pin $pins {
+        set inst [$pin getInst]
+        set name [[$pin getMTerm] getName]
+        $pin disconnect
+        [$inst findITerm $name] connect $leaf_net
+    }
+}
+lappend cluster_report [format "always-on group: %d pins behind %d leaf buffers" [llength $ordered] $groups]
 
 # Registers at ports are to be clocked near the mean arrival of their clock (sign-off's port skew: within 0.5 ns in
 # the functional mode), and the always-on group holds such registers (irq, and in the test modes those that rst_n

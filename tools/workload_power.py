@@ -15,7 +15,7 @@ its memory enables in the activity that the check used, times the window's cycle
 access that the check itself gives for that macro kind in the peak-current window, where the macros are enabled in
 nearly every cycle. Macro kinds that are idle in the peak window keep the check's own figure.
 
-Usage: tools/workload_power.py --out build/power --report runs/power_windows.rst [--reuse] [--jobs N]
+Usage: tools/workload_power.py --out build/power --report runs/power.rst [--reuse] [--jobs N] [--config FILE]
 """
 import argparse
 import collections
@@ -42,12 +42,12 @@ WINDOWS = {
 }
 
 
-def run_window(name, out, reuse):
+def run_window(name, out, reuse, config=CONFIG):
     folder = os.path.join(out, name)
     table = os.path.join(folder, "power", "instances.tsv")
     if not (reuse and os.path.exists(table)):
         workload, start, end, _ = WINDOWS[name]
-        command = ["signoff", "run", CONFIG, "--only", "power", "-j", "2", "--out", folder,
+        command = ["signoff", "run", config, "--only", "power", "-j", "2", "--out", folder,
                    "-D", f"workload={workload}", "-D", f"window_start={start}", "-D", f"window_end={end}"]
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
@@ -152,11 +152,12 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--reuse", action="store_true", help="read the tables of earlier runs where present")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--config", default=CONFIG, help="sign-off configuration (default %(default)s)")
     args = parser.parse_args()
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, table, figures in pool.map(lambda n: run_window(n, args.out, args.reuse), WINDOWS):
+        for name, table, figures in pool.map(lambda n: run_window(n, args.out, args.reuse, args.config), WINDOWS):
             if "workload_ns" not in figures:
                 raise SystemExit(f"{name}: the run's report gives no workload_ns")
             table["window_ns"] = float(figures["workload_ns"])
