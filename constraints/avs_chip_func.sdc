@@ -100,7 +100,7 @@ set_false_path -hold -to $synchronizer_inputs
 
 # input buffer words and error flags, written on link_clk and read by the sequencer and the lanes once the word
 # count that covers them has crossed
-set input_words [get_pins {u_core.u_in_buffer.words*/CLK u_core.u_in_buffer.error_flag*/CLK}]
+set input_words [get_pins {u_core.u_in_buffer.words*.q*/CLK u_core.u_in_buffer.error_flag*/CLK}]
 # bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $input_words -to [get_clocks clk]
 # no hold check between asynchronous clocks
@@ -108,7 +108,7 @@ set_false_path -hold -from $input_words -to [get_clocks clk]
 
 # output buffer words and the published index, written on clk and read by the transmitter once the publish toggle
 # has crossed
-set output_words [get_pins {u_core.u_out_buffer.words*/CLK u_core.u_out_buffer.pub_index*/CLK}]
+set output_words [get_pins {u_core.u_out_buffer.words*.q*/CLK u_core.u_out_buffer.pub_index*/CLK}]
 # bound of one core period, clock latency aside
 set_max_delay 8.51 -ignore_clock_latency -from $output_words -to [get_clocks link_clk]
 # no hold check between asynchronous clocks

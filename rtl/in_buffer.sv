@@ -16,14 +16,16 @@ module in_buffer (
     output logic [1:0]  error_flag
 );
 
-    logic [15:0] words [32];
+    logic [15:0] word_value [32];
 
     // word store
     // The words have no reset: a word is read only after the word count that
     // covers it has crossed, and every accepted frame writes all 16 words.
-    // Each word has its own clock gate, open in the cycle that writes it.
-    for (genvar index = 0; index < 32; index++) begin : g_word
-        logic word_clk;
+    // Each word is a register of its own behind its own clock gate, open in
+    // the cycle that writes it.
+    for (genvar index = 0; index < 32; index++) begin : words
+        logic        word_clk;
+        logic [15:0] q;
 
         cg_cell u_gate (
             .clk_in      (link_clk),
@@ -33,8 +35,10 @@ module in_buffer (
         );
 
         always_ff @(posedge word_clk) begin
-            words[index] <= wr_data;
+            q <= wr_data;
         end
+
+        assign word_value[index] = q;
     end
 
     // error flag per buffer
@@ -51,8 +55,8 @@ module in_buffer (
     end
 
     // read ports
-    assign rd0_data = words[rd0_addr];
-    assign rd1_data = words[rd1_addr];
-    assign rd2_data = words[rd2_addr];
+    assign rd0_data = word_value[rd0_addr];
+    assign rd1_data = word_value[rd1_addr];
+    assign rd2_data = word_value[rd2_addr];
 
 endmodule

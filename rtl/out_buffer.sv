@@ -26,7 +26,7 @@ module out_buffer #(
     output logic [15:0]                  rd_data
 );
 
-    logic [15:0] words [3][16];
+    logic [15:0] word_value [48];
     logic [2:0]  release_sync;
     logic [2:0]  release_seen_q;
     logic [2:0]  release_now;
@@ -118,27 +118,29 @@ module out_buffer #(
 
     // The words have no reset: the link reads a buffer only after it was
     // published, and every tick writes all 16 words. Each word of each
-    // buffer has its own clock gate, open in the cycle that writes it.
-    for (genvar index = 0; index < 3; index++) begin : g_buffer
-        for (genvar word = 0; word < 16; word++) begin : g_word
-            logic word_clk;
+    // buffer (entry 16 x buffer + word) is a register of its own behind its
+    // own clock gate, open in the cycle that writes it.
+    for (genvar entry = 0; entry < 48; entry++) begin : words
+        logic        word_clk;
+        logic [15:0] q;
 
-            cg_cell u_gate (
-                .clk_in      (clk_out),
-                .enable      (word_we[word] & (write_index_q == 2'(index))),
-                .test_enable (scan_en),
-                .clk_out     (word_clk)
-            );
+        cg_cell u_gate (
+            .clk_in      (clk_out),
+            .enable      (word_we[entry % 16] & (write_index_q == 2'(entry / 16))),
+            .test_enable (scan_en),
+            .clk_out     (word_clk)
+        );
 
-            always_ff @(posedge word_clk) begin
-                words[index][word] <= word_data[word];
-            end
+        always_ff @(posedge word_clk) begin
+            q <= word_data[entry % 16];
         end
+
+        assign word_value[entry] = q;
     end
 
     // link read port
     // Index 3 names no buffer; it reads zero so the port has a value for every index.
-    assign rd_data = (rd_index == 2'd3) ? 16'd0 : words[rd_index][rd_word];
+    assign rd_data = (rd_index == 2'd3) ? 16'd0 : word_value[{rd_index, rd_word}];
 
     // a lane and the pass-through copy never write one word in one cycle
     for (genvar lane = 0; lane < N_LANES; lane++) begin : g_write_check
