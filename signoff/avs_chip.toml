@@ -159,11 +159,11 @@ from = ["u_core.u_link_rx.event_toggle_q", "u_core.u_link_rx.word_gray", "u_core
 reason = "event toggles, the Gray word and release counts, publish and release toggles, the ready and stale levels"
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_in_buffer.words", "u_core.u_in_buffer.error_flag"]
+from = ["u_core.u_in_buffer.words[*].q", "u_core.u_in_buffer.error_flag"]
 reason = "input words and error flags, read only after the synchronized Gray word count covers them"
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_out_buffer.words", "u_core.u_out_buffer.pub_index"]
+from = ["u_core.u_out_buffer.words[*].q", "u_core.u_out_buffer.pub_index"]
 reason = "output words and the published index, read only after the synchronized publish toggle announces them"
 [[crossing]]
 scheme = "qualified"
