@@ -85,31 +85,48 @@ Clock trees
 ~~~~~~~~~~~
 
 The core tree starts at the clk pad. The root gates of the clock control unit and the cells of their enables, back
-to the enable flops, are placed in one cluster at the row point nearest the pad, so only a short trunk runs free. The
-link clock's test mux and root gate stand at the link_clk pad on the west side, the SPI test mux at the spi_sclk pad
-on the north side. Each register-level gate that synthesis inferred is placed in the middle of its registers. The
-lane band regions are removed before the tree, because the router keeps cells that are not members out of them, which
-kept clock buffers away from the lane's registers. The tree builder clusters at most 8 sinks under each leaf buffer
-(the kit's fanout limit) within 60 um.
+to the enable flops, are placed in one cluster at the row point nearest the pad, together with the always-on group:
+every register (and every register-level gate) that the clk pad clocks without a root gate. The cluster is held in
+place while the trees are built. The link clock's test mux, root gate and always-on link registers stand at the
+link_clk pad on the west side, the SPI test mux at the spi_sclk pad on the north side. Each register-level gate that
+synthesis inferred is placed in the middle of its registers. The lane band regions are removed before the tree,
+because the router keeps cells that are not members out of them, which kept clock buffers away from the lane's
+registers. The tree builder clusters at most 8 sinks under each leaf buffer (the kit's fanout limit) within 60 um.
 
-.. list-table:: Clock latency, slow corner, functional mode, estimated wires (run backend-4)
+Balanced as one tree, the part of the core tree that runs on every edge would hold about 40 buffers: the tree
+builder delays the always-on registers and the early root gates to the latency of the gated trees with chains of
+buffers up to ``sg13g2_buf_16``. After the tree is built, that part is rebuilt:
+
+- the root gates hang on buffers of at most 8 gates each at the pad;
+- each root gate's former delay is rebuilt behind the gate, as one ``sg13g2_buf_8`` that takes the gate's load and
+  ``sg13g2_buf_2`` cells between the gate and it, until the registers behind the gate are within 0.05 ns of the
+  latency that the builder balanced, so the gated trees keep their balance and their delay runs only with their unit;
+- the always-on group takes a tree of its own: its pins, taken from west to east, in at most 8 groups of at most 8,
+  each behind one ``sg13g2_buf_2`` at the middle of its pins, under one root buffer, and a chain of delay cells at
+  that root (``sg13g2_dlygate4sd3_1``, then ``sg13g2_buf_1``) that brings the group to the mean latency of the gated
+  registers, since sign-off holds registers at ports near that mean (0.5 ns in the functional mode).
+
+.. list-table:: Clock latency, slow corner, functional mode, estimated wires (run backend-9)
    :header-rows: 1
 
    * - Branch
      - Clock pins
      - Latency (ns)
-   * - Core tree, root gates and free-running registers
-     - 5,906
-     - 2.42 to 2.67
+   * - Core tree behind the unit root gates
+     - 5,837
+     - 2.51 to 2.85
+   * - Always-on group of clk
+     - 57
+     - 2.65 to 2.70
+   * - Register-level gates of the always-on group (reset and interrupt units)
+     - 16
+     - 3.12 to 3.48
    * - Link tree
      - 584
-     - 1.83 to 2.10
+     - 1.83 to 2.06
    * - SPI tree
      - 91
-     - 1.32 to 1.40
-   * - SRAM clock pins
-     - 13
-     - 2.36 to 2.56, each within 0.13 ns of the mean of the registers that capture its read data
+     - 1.07 to 1.22
 
 Repair
 ~~~~~~
@@ -139,7 +156,9 @@ fillers and corners only where it keeps its distance from the pad ring's supply 
 Metal3 to TopMetal2: the extraction joins fill to the metal of its layer, so fill that touched two rings would join
 their supplies. Besides the large squares, Metal2 to Metal5 fill adds 1.2 um squares between routed wires, and Metal2
 and Metal3 fill keeps 0.5 um from its own layer; in run backend-5 every 800 um window then held at least the kit's 25%
-on those layers, the macros' surroundings included. No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps
+on those layers, the macros' surroundings included. Each fill pattern of a tile keeps 0.6 um from the fill already
+placed within 10 um of the tile, that of the neighbouring tiles included, since small boxes of two tiles once met
+0.13 um apart across a tile edge (M2Fil.b). No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps
 5 um from TopMetal2.
 
 .. list-table:: Global density with fill, over the seal ring's area (run backend-5, measured by ``flow/metal_fill.py``)

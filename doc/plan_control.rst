@@ -229,6 +229,15 @@ clock pins with their tree in idle (about 4 nJ a tick). The 81 pins of ``clk`` m
 link clock, which runs at less than half the rate of ``clk``, the total is 98. These are pin counts: the energy of a
 tick in idle has not been measured, and the idle power on the final netlist with extracted parasitics will give it.
 
+Later the cause of the missing register-level gates was found: synthesis keeps the multiplexer of every enable behind
+a set or clear that is untimed or on a timing exception, and every core reset reaches its registers from ``rst_n``
+(under its crossing bound) through the test-mode multiplexer (``test_mode`` untimed). With both timed as plain inputs
+of ``clk`` in the synthesis copy of the constraints (commit 7f20f2d), synthesis infers 801 register-level gates, the
+interrupt status and the reset counters among them. On the present netlist (run backend-9, ``make place`` report) the
+``clk`` side has 70 clock pins in idle: 57 free-running flops, the 9 root gates and 4 register-level gates of the
+reset and interrupt units. Measured on the final layout with extracted parasitics (run power-3), idle takes 6.2 nJ of
+standard cells a tick, above the plan's 4 nJ: the kit's scan flop on the free clock takes about 5 uW.
+
 Memory test
 ~~~~~~~~~~~
 

@@ -26,26 +26,26 @@ whole sites (0.48 um) and whole rows (3.78 um). It is never smaller than the lon
        596.48 x 118.78 single-port
      - 774,796 um² (9 macros)
    * - Cells after scan and repair
-     - cell area with scan flops (753,406 um²) x 1.15
-     - 866,417 um²
+     - cell area with scan flops (684,896 um²) x 1.15
+     - 787,630 um²
    * - Core side for 52%
-     - sqrt((866,417 + 774,796) / 0.52 + 300²)
-     - 1,801.72 um
+     - sqrt((787,630 + 774,796) / 0.52 + 300²)
+     - 1,759.17 um
    * - Core side for the pads
      - west row: 4 x 90 + 18 x 82 = 1,836 um, plus the corners, less the margins
      - 1,750.24 um
    * - Core as built
-     - 60 x 30.24 um
-     - 1,814.40 x 1,814.40 um, planned utilization 51.3%
+     - 58 x 30.24 um, the whole step nearest the side for 52% and not under the side for the pads
+     - 1,753.92 x 1,753.92 um, planned utilization 52.3%
    * - Margin from die edge to core
      - 70 (seal ring) + 70 (bond pad) + 180 (pad) + 42.88 (core ring and pad wiring)
      - 362.88 um
    * - Die
      - core + 2 x 362.88
-     - 2,540.16 x 2,540.16 um
+     - 2,479.68 x 2,479.68 um
 
-The design is built with one lane (``N_LANES`` = 1, 43,253 cells and 657,757 um² before scan), the configuration
-nearest the planned cell count; lane 1's two macros are absent and the south edge east of the keep-out holds no
+The design is built with one lane (``N_LANES`` = 1), the configuration nearest the planned cell count: 43,253 cells
+at the first synthesis, 33,255 once synthesis inferred the register-level clock gates (run backend-9); lane 1's two macros are absent and the south edge east of the keep-out holds no
 macro. With two lanes (51,599 cells) the same rule gave a core of 1,995.84 um.
 
 The core's corner (362.88, 362.88) lies on the same
@@ -106,7 +106,8 @@ pins face the logic that reads and writes it, and the floorplan script checks th
 placing. Macros are found by their cell and by their instance path (for example ``*u_lane0.*u_ctx_a.*``). Positions
 count from the core's edges, so they follow the core size; the lane band B and the FFT datapath F are sized from
 the netlist (see Channels and bands). The table gives the lower left corners in core coordinates for the netlist
-with one lane (core 1,814.40 um, B = 460 um, F = 420 um); lane 1's rows apply only with two lanes.
+with one lane at the first synthesis (core 1,814.40 um, B = 460 um, F = 420 um); they follow the core and the bands
+for the present netlist (core 1,753.92 um, B = 430 um, F = 390 um). Lane 1's rows apply only with two lanes.
 
 .. list-table::
    :header-rows: 1
