@@ -142,39 +142,6 @@ def main():
             hidden["none"].add(instance.cell_index)
     for region in outlines.values():
         region.merge()
-
-    # notches of the routing
-    # Where the router ends a wire a few nanometres beside a via's, a pin access patch's or a macro pin's edge, one
-    # net's metal can leave a notch under the layers' 0.21 um space (M2.b to M5.b). Such a notch lies inside one
-    # merged polygon, so it is one net's, and filling it with that layer joins nothing. The polygons are those of the
-    # top's wires and vias with the macro and pad shapes within 1 um of them; only notches that touch the top's own
-    # wires are filled, none inside a macro or pad.
-    notch_cells = set(hidden["blocks"]) | seal_cells
-    for name, layer in (("Metal2", (10, 0)), ("Metal3", (30, 0)), ("Metal4", (50, 0)), ("Metal5", (67, 0))):
-        index = layout.layer(*layer)
-        iterator = top.begin_shapes_rec(index)
-        iterator.unselect_cells(list(notch_cells))
-        wires = db.Region(iterator)
-        wires.merge()
-        window = wires.sized(int(round(1.0 / dbu)))
-        iterator = top.begin_shapes_rec(index)
-        iterator.unselect_cells(list(seal_cells))
-        near = db.Region(iterator) & window
-        near.merge()
-        patches = db.Region()
-        count = 0
-        places = []
-        for pair in near.notch_check(int(round(0.21 / dbu))).each():
-            patch = db.Region(pair.polygon(0))
-            if patch.sized(1).interacting(wires).is_empty():
-                continue
-            patches += patch
-            count += 1
-            if len(places) < 5:
-                places.append(f"({pair.bbox().center().x * dbu:.2f} {pair.bbox().center().y * dbu:.2f})")
-        for polygon in patches.merged().each():
-            top.shapes(index).insert(polygon)
-        print(f"{name} routing notches under 0.21 um filled: {count} {', '.join(places)}")
     print(f"cell outlines {outlines['all'].area() * dbu * dbu:.0f} um2, of macros and pads "
           f"{outlines['blocks'].area() * dbu * dbu:.0f} um2")
 
