@@ -90,7 +90,7 @@ a4b8516; place-1 is ``make place`` at commit 1702346; power-1 the power runs on 
        marked by ``FIGURE`` lines; sign-off power and IR use it.
      - ``test=full`` marks the window; sign-off power and IR on the final layout.
      - closed: window marked by ``test=full``; 53.1 mW in it (power-3); sign-off power and IR drop at that window
-       pass (VDD 0.41%, VSS 0.28% of the supply, {{RUN}})
+       pass (VDD 0.41%, VSS 0.28% of the supply, signoff-6)
    * - DR-11
      - A 200 um lane band would be 75% full before the tree and repair.
      - The lane band is 460 um deep (sized from the netlist); the placement report gives its density.

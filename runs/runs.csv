@@ -7,3 +7,11 @@ backend-5,0ce2ea4 and bf75fee (synthesis of a4b8516); fill of 47f6adc for the de
 backend-6,47f6adc with the constraints of d61e4ba,GDS,sign-off slack,+0.641 (worst setup slack of every mode and corner),,met,+0.093,6 tracks over adjusted capacity on 5 edges,0,49.6,50967,backend_layout_checks.rst
 signoff-1,layout of fa693cb checked at 00577a4,GDS,whole sign-off run,+0.684 (func slow),0,met,+0.091,,0 (kit deck: 3046 markers),48.65 (sign-off's),51775,README (signoff-1)
 signoff-2,layout of fa693cb checked from fe3572b with --record,GDS,whole sign-off run,-4.415 (scan_out in func; the layout predates its exception),,+0.684,+0.091,,0 (kit deck: 3046 markers),48.65 (sign-off's),51775,runs/signoff.csv
+signoff-3,layout of f23b90e (make final rebuilt from that commit) checked at f23b90e,GDS,whole sign-off run,+0.641 (func slow),,met,+0.093,,0 (kit deck: 51 markers of M2Fil.b along a fill tile edge),48.25 (sign-off's),50967,runs/signoff_excerpts.rst
+backend-7,ac4d023 (register-level clock gates inferred; root gates at the clk pad; the trunk's waits behind the gates),GDS,sign-off slack (--only clocks slack electrical),+0.286 (worst setup slack of every mode and corner),,met,+0.083,1 track over adjusted capacity on 1 edge,0,51.8,,README (signoff-4)
+signoff-4,layout of backend-7 checked at ac4d023 with --record (record not written: the run failed),GDS,whole sign-off run,,,,,,0 (kit deck: 1 marker of M2.b at the west pin edge of FFT bank 0),,,runs/signoff_excerpts.rst
+backend-8,b9ed255 (the always-on group's tree as 8 leaf buffers),GDS,sign-off slack (--only clocks slack electrical),+0.193 (worst setup slack of every mode and corner),,met,+0.088,,0,,,runs/power.rst (power-2 in the README)
+backend-9,ee14143 (buffer words as registers of their own),GDS,sign-off slack (--only clocks slack electrical),+0.169 (worst setup slack of every mode and corner),,met,+0.086,1 track over adjusted capacity on 1 edge,0,51.6,,runs/power.rst (power-3)
+signoff-5,layout of backend-9 checked at ee14143 with --record,GDS,whole sign-off run stopped after its crossings check failed (the crossing entries named the words as before),,,,,,,,,README (signoff-5)
+signoff-6,layout of backend-9 checked at a9692a6 with --record,GDS,whole sign-off run (46 minutes),+0.169 (func slow; every mode and corner met),,met,+0.086,,0 (kit deck: 2 markers of M2.b at the west pin edge of FFT bank 0),50.12 (sign-off's),43462,runs/signoff_excerpts.rst
+signoff-7,layout of backend-9 with the GDS of af8a5d6 (routing notches patched) checked at af8a5d6 with --record (record not kept: the patch was taken out at a13a2c1),GDS,whole sign-off run (49 minutes),+0.169 (func slow),,met,+0.086,,0 (kit deck: 2 markers of M2.b and 4 of the patches: off-grid and 45 degrees),,,runs/signoff_excerpts.rst

@@ -8,16 +8,16 @@ avs_chip,bench_spectral_window_start_ns,2.3174e+06
 avs_chip,bench_tick_cycles,135
 avs_chip,bench_tick_window_end_ns,2.3274e+06
 avs_chip,bench_tick_window_start_ns,2.3174e+06
-avs_chip,cell_area_um2,813735
-avs_chip,core_area_um2,3.29205e+06
-avs_chip,die_area_um2,6.45241e+06
-avs_chip,excepted_endpoints,1752
+avs_chip,cell_area_um2,766958
+avs_chip,core_area_um2,3.07624e+06
+avs_chip,die_area_um2,6.14881e+06
+avs_chip,excepted_endpoints,1754
 avs_chip,exceptions,24
-avs_chip,hold_slack_ns,0.092874
+avs_chip,hold_slack_ns,0.085525
 avs_chip,max_delays_ns,8.51
 avs_chip,period_ns,8.51
-avs_chip,power_mw,61.3417
-avs_chip,setup_slack_ns,0.640815
-avs_chip,synth_cells,43318
-avs_chip,timed_endpoints,44058
-avs_chip,wire_length_um,2.8481e+06
+avs_chip,power_mw,53.0548
+avs_chip,setup_slack_ns,0.169402
+avs_chip,synth_cells,33228
+avs_chip,timed_endpoints,46364
+avs_chip,wire_length_um,2.81897e+06

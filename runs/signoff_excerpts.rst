@@ -1,9 +1,197 @@
 Sign-off report excerpts
 ========================
 
-Verdict lines of the whole runs, as the sign-off command printed them (signoff-1: layout of commit fa693cb, checks
-at commit 00577a4; signoff-2: the same layout, checks from commit fe3572b with --record). The failing items' first
-lines follow each verdict. Later fixes are in the back-end records and the README.
+Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
+follow each verdict. signoff-7 is the run of record (runs/signoff.csv). Worst setup and hold per mode and corner, the
+power of the peak-current window and the static IR drop of that run are in the README's table; the timing reports are
+in the run's folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+signoff-7
+---------
+
+Whole run at commit af8a5d6 on the layout of backend-9 with the GDS rebuilt by the metal fill stage of that commit, which filled routing notches: 27 checks pass; DRC open with the two Metal2 notches still there and four markers of the patches (off-grid, 45 degrees); the notch fill was taken out again (a13a2c1).
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 336 s
+   PASS  crossings    13 of 13 items passed, 494 s
+   PASS  grid         11 of 11 items passed, 645 s
+   PASS  equiv        6 of 6 items passed, 673 s
+   PASS  bench        14 of 14 items passed, 676 s
+   PASS  placement    3 of 3 items passed, 686 s
+   PASS  parasitics   3 of 3 items passed, 711 s
+   PASS  electrical   28 of 28 items passed, 712 s
+   PASS  slack        57 of 57 items passed, 713 s
+   PASS  corners      15 of 15 items passed, 713 s
+   PASS  routing      6 of 6 items passed, 826 s
+   PASS  constrained  26 of 26 items passed, 1013 s
+   PASS  clocks       21 of 21 items passed, 1013 s
+   PASS  sdc          34 of 34 items passed, 1014 s
+   PASS  exceptions   3 of 3 items passed, 1014 s
+   PASS  coverage     12 of 12 items passed, 1061 s
+   PASS  rtl          7 of 7 items passed, 1301 s
+   PASS  power        5 of 5 items passed, 1592 s
+   PASS  lvs          26 of 26 items passed, 1620 s
+   PASS  gatesim      18 of 18 items passed, 1724 s
+   PASS  macros       15 of 15 items passed, 1725 s
+   PASS  ir           2 of 2 items passed, 1743 s
+   PASS  mutants      2 of 2 items passed, 2134 s
+   OPEN  drc          3 of 6 items passed, 2892 s
+           fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1980.20, 1405.01) in avs_chip, (1980.20, 1281.29) in avs_chip [open: 3,046 m
+           fail rule/metal2_drw_Angle45: 2 of '3.2 metal2_drw_Angle45: only 0/45/90 degree edges are allowed.' at (1980.17, 1405.08) in avs_chip, (1980.15, 1281.23
+           fail rule/metal2_drw_Offgrid: 2 of '3.1 metal2_drw_Offgrid: metal2_drw layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1980.21, 1281.
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN avs_chip (not signed off): 27 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-6
+---------
+
+Whole run at commit a9692a6 on the layout of backend-9 (make final at ee14143), with --record: 27 checks pass; DRC (two Metal2 notches, filled since by the metal fill stage) and the locked tick goal open.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 235 s
+   PASS  placement    3 of 3 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 414 s
+   PASS  crossings    13 of 13 items passed, 608 s
+   PASS  bench        14 of 14 items passed, 705 s
+   PASS  grid         11 of 11 items passed, 720 s
+   PASS  parasitics   3 of 3 items passed, 766 s
+   PASS  electrical   28 of 28 items passed, 767 s
+   PASS  corners      15 of 15 items passed, 768 s
+   PASS  slack        57 of 57 items passed, 768 s
+   PASS  routing      6 of 6 items passed, 882 s
+   PASS  constrained  26 of 26 items passed, 1038 s
+   PASS  clocks       21 of 21 items passed, 1039 s
+   PASS  sdc          34 of 34 items passed, 1039 s
+   PASS  exceptions   3 of 3 items passed, 1039 s
+   PASS  coverage     12 of 12 items passed, 1113 s
+   PASS  lvs          26 of 26 items passed, 1358 s
+   PASS  gatesim      18 of 18 items passed, 1427 s
+   PASS  macros       15 of 15 items passed, 1455 s
+   PASS  power        5 of 5 items passed, 1513 s
+   PASS  ir           2 of 2 items passed, 1588 s
+   PASS  rtl          7 of 7 items passed, 1605 s
+   PASS  mutants      2 of 2 items passed, 1799 s
+   OPEN  drc          3 of 4 items passed, 2759 s
+           fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1980.17, 1405.08) in avs_chip, (1980.15, 1281.23) in avs_chip [open: 3,046 m
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN avs_chip (not signed off): 27 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-4
+---------
+
+Whole run at commit ac4d023 on the layout of backend-7 (make final at ac4d023): the RTL check could not read the RTL (the buffer words were memories under many gated clocks, mended at ee14143); DRC one Metal2 notch at FFT bank 0.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 21 s
+   PASS  placement    3 of 3 items passed, 190 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  antenna      1 of 1 items passed, 304 s
+   PASS  crossings    13 of 13 items passed, 332 s
+   PASS  routing      6 of 6 items passed, 357 s
+   ERROR rtl          0 of 1 items passed, 357 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/fft_butterfly.sv:84: ERROR: 
+   PASS  bench        14 of 14 items passed, 437 s
+   PASS  coverage     12 of 12 items passed, 445 s
+   PASS  grid         11 of 11 items passed, 448 s
+   PASS  parasitics   3 of 3 items passed, 640 s
+   PASS  electrical   28 of 28 items passed, 641 s
+   PASS  corners      15 of 15 items passed, 642 s
+   PASS  slack        57 of 57 items passed, 642 s
+   PASS  lvs          26 of 26 items passed, 961 s
+   PASS  power        5 of 5 items passed, 977 s
+   PASS  constrained  26 of 26 items passed, 993 s
+   PASS  clocks       21 of 21 items passed, 993 s
+   PASS  exceptions   3 of 3 items passed, 993 s
+   PASS  sdc          34 of 34 items passed, 994 s
+   PASS  ir           2 of 2 items passed, 1110 s
+   PASS  macros       15 of 15 items passed, 1123 s
+   PASS  gatesim      18 of 18 items passed, 1193 s
+   PASS  mutants      2 of 2 items passed, 1281 s
+   OPEN  drc          3 of 4 items passed, 1810 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1980.17, 1405.08) in avs_chip [open: 3,046 markers in the last whole run (si
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL avs_chip (not signed off): 26 passed; failed: rtl; open: drc, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-3
+---------
+
+Whole run at commit f23b90e on the layout that make final rebuilt from that commit (the layout of check-3): 28 checks pass; DRC 51 markers of M2Fil.b along a fill tile edge (mended at 57e5eaf) and the locked tick goal open.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 420 s
+   PASS  crossings    13 of 13 items passed, 449 s
+   PASS  equiv        6 of 6 items passed, 498 s
+   PASS  antenna      1 of 1 items passed, 531 s
+   PASS  parasitics   3 of 3 items passed, 596 s
+   PASS  electrical   28 of 28 items passed, 596 s
+   PASS  slack        57 of 57 items passed, 597 s
+   PASS  corners      15 of 15 items passed, 598 s
+   PASS  bench        14 of 14 items passed, 606 s
+   PASS  routing      6 of 6 items passed, 895 s
+   PASS  constrained  26 of 26 items passed, 1034 s
+   PASS  clocks       21 of 21 items passed, 1034 s
+   PASS  exceptions   3 of 3 items passed, 1034 s
+   PASS  sdc          34 of 34 items passed, 1035 s
+   PASS  coverage     12 of 12 items passed, 1200 s
+   PASS  grid         11 of 11 items passed, 1253 s
+   PASS  gatesim      18 of 18 items passed, 1474 s
+   PASS  lvs          26 of 26 items passed, 1476 s
+   PASS  macros       15 of 15 items passed, 1550 s
+   PASS  power        5 of 5 items passed, 1580 s
+   PASS  ir           2 of 2 items passed, 1662 s
+   PASS  rtl          7 of 7 items passed, 1712 s
+   PASS  mutants      2 of 2 items passed, 1765 s
+   OPEN  drc          3 of 4 items passed, 2355 s
+           fail rule/M2Fil.b: 51 of 'Min. Metal2:filler space = 0.42' at (888.10, 1599.97) in avs_chip, (866.50, 1599.97) in avs_chip, (782.30, 1599.97) in avs_chi
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_tick_cycles: 135 (at most 72) [open: one lane is built (N_LANES = 1, nearest the planned 31,000 cells at the first synthesis: 43,253 against 
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN avs_chip (not signed off): 28 passed; open: drc, goals; not applicable: frozen, rebuilt, levels, faults
+
 
 signoff-1
 ---------
