@@ -88,7 +88,13 @@ top_supply_layer = "TopMetal2"    # core grid on Metal5, TopMetal1 and TopMetal2
 [decks]
 density = true                    # the chip is filled
 
-# A tick's 128 section updates within 72 cycles of the last sample (two lanes).
+# A tick's 128 section updates within 136 cycles of the last sample: one lane is built, the lane count nearest the
+# planned cell count, and the specification accepts 136 cycles a tick for one lane.
 [[goal]]
 figure = "bench_tick_cycles"
-max = 72
+max = 136
+
+# The outline for 52% core utilization, fixed at RTL freeze: a die 2,479.68 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 6149000
