@@ -160,6 +160,28 @@ $(FLOW)/placed.png: $(FLOW)/5_place.def $(FLOW)/stamps/picture
 runs/placed.png: $(FLOW)/placed.png
 	cp $< $@
 
+# four-state run of the final netlist with the kit's cell, pad and SRAM models: every output but scan_out must be
+# known after rst_n at its minimum length; the case without reset must fail with unknown outputs (exit 1 and the
+# FAIL line, not a failure to run)
+X_CHECK_OUT := build/x_check
+X_CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+X_CHECK_RUN = poppy sim $(X_CHECK_MODELS) $(FINAL)/avs_chip.v tests/x_after_reset_tb.sv -nospecify \
+    --top x_after_reset_tb --threads $(THREADS)
+
+.PHONY: x-check x-check-cases
+x-check: $(FINAL)/avs_chip.v
+	@mkdir -p $(X_CHECK_OUT)
+	$(X_CHECK_RUN) > $(X_CHECK_OUT)/reset.log 2>&1 || { tail -20 $(X_CHECK_OUT)/reset.log; exit 1; }
+	grep -E "^x after reset: (irq|PASS)" $(X_CHECK_OUT)/reset.log
+
+x-check-cases: $(FINAL)/avs_chip.v
+	@mkdir -p $(X_CHECK_OUT)
+	status=0; $(X_CHECK_RUN) +skip_reset > $(X_CHECK_OUT)/no_reset.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -E "x after reset: FAIL, [0-9]+ output bits unknown" $(X_CHECK_OUT)/no_reset.log
+
 # scan chains of the final netlist, flushed in simulation against the chain record
 .PHONY: scan-flush
 scan-flush: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt

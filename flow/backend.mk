@@ -114,7 +114,7 @@ slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 # options such as --record or -j to the sign-off command
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush
+signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush x-check-cases x-check
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
 	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
 
