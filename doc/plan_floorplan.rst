@@ -2,18 +2,22 @@ Floorplan
 ---------
 
 The chip is one flat layout: a square die with a ring of 71 pads, a square core with a keep-out at its southwest
-corner, and the 11 SRAM macros placed along three sides of the core around the logic that uses them. Coordinates
+corner, and the 9 SRAM macros placed along the core's edges of the core around the logic that uses them. Coordinates
 below are in um, relative to the die origin unless stated as core coordinates, which count from the core's lower
 left corner.
 
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized from the 52% utilization of the requirements, taken as cells and macros over the core less the
-keep-out. The floorplan script measures the netlist: the macros' area, and the standard cells' area with every flop
-counted at the size of its scan flop and 15% added for the clock tree and repair. The core side is the square root
-of that sum over 0.52 plus the keep-out, rounded up to a whole number of 30.24 um, the shortest length that holds
-whole sites (0.48 um) and whole rows (3.78 um). It is never smaller than the longest pad row needs.
+The die and core are fixed at RTL freeze: a die 2,479.68 um square (6,148,813 um², within the specification's limit of
+6,149,000 um² on the die area) and a core 1,753.92 um square from (362.88, 362.88). The floorplan script states them
+as figures; a later netlist shows as a change of utilization, which the script reports at each run, not as a new die.
+The outline was derived from the 52% utilization of the requirements, taken as cells and macros over the core less the
+keep-out, for the netlist at the freeze: the macros' area, and the standard cells' area with every flop counted at the
+size of its scan flop and 15% added for the clock tree and repair. The core side is the square root of that sum over
+0.52 plus the keep-out, taken to the nearest whole number of 30.24 um, the shortest length that holds whole sites
+(0.48 um) and whole rows (3.78 um), and never smaller than the longest pad row needs. The project's targets check
+measures the utilization of each layout against 52%.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +164,19 @@ for the present netlist (core 1,753.92 um, B = 430 um, F = 390 um). Lane 1's row
      - 0, 340 (west edge, 40 um above the keep-out)
      - R90
      - east, towards the track logic and the lanes' seed paths
+
+Each macro then moves by less than one Metal2 track pitch so that the centre line of its row of pins lies on a
+Metal2 track that runs along the row (an x track, 0.48 um apart, for pins on a west or east edge; a y track, 0.42 um
+apart, for pins on a south or north edge). A macro on a core edge moves away from that edge; any other moves to the
+nearest track. The pins are 0.26 um deep and 0.51 um apart, and the macro's layout carries each pin's metal on into
+the macro, which its abstract does not show: a Metal2 wire of 0.20 um on a track up to 0.24 um off the pins' centre
+line ends beside a pin's inner edge, where it leaves a notch under the 0.21 um of the kit's rule M2.b that the router
+cannot see. On the layout of backend-9, FFT bank 0's pins stood 0.04 um off the track through them, and the router's
+wire joining two pins of one net (the memory test's data for ports A and B) ended 10 nm past their edge: the two
+M2.b markers of sign-off run signoff-6. With the pins' centre line on a track the wire stays inside the pins. The
+moves of the present layout: lane 0 context A -0.08 (y), context B +0.10 (y), FFT bank 0 -0.44 (x), bank 1 +0.06
+(x), capture buffer 0 -0.31 (x), buffer 1 -0.07 (x), power buffers 0 and 1 -0.31 (y), track table +0.39 (x). The
+targets check accepts a macro up to one Metal2 pitch (0.48 um) from its core edge.
 
 The placement follows the data flow. Each lane's two context macros face a 280 um band from north and south, so
 the context read and the write-back seven cycles later cross at most the band. The FFT banks face each other across

@@ -89,6 +89,9 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 GATE_WITHOUT_TEST = re.compile(r"^sg13g2_lgcp")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage_q\[0\]")
 EPSILON = 0.005
+# Floorplan, Macros: a macro on a core edge may stand up to one Metal2 track pitch from it, the move that puts the
+# centre line of its pins on a Metal2 track.
+PIN_LINE_ALIGNMENT = 0.48
 
 
 class ParseError(Exception):
@@ -1014,7 +1017,7 @@ class Checker:
             at = {"west": abs(box[0] - core[0]), "south": abs(box[1] - core[1]), "east": abs(box[2] - core[2]),
                   "north": abs(box[3] - core[3])}
             for edge in edges:
-                if at[edge] > EPSILON:
+                if at[edge] > PIN_LINE_ALIGNMENT:
                     wrong.append(f"{label} {at[edge]:.2f} um from the {edge} core edge")
         self.report(not wrong, name, f"{len(plan)} macros on their specified core edges" if not wrong
                     else "; ".join(wrong))

@@ -6,12 +6,16 @@ link_design avs_chip
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# sizes from the netlist
-# Utilization as the specification counts it: cells and macros over the core less the keep-out, 52%. Cells count at
-# their size after the scan swap, and 15% more for the clock tree and repair.
-set utilization 0.52
+# outline
+# The die and core are fixed at RTL freeze (Floorplan, Die and core): a die 2,479.68 um square and a core 1,753.92 um
+# square from (362.88, 362.88), the whole number of 30.24 um grid steps nearest 52% utilization of the frozen netlist
+# (cells after scan with 15% for the clock tree and repair, and the macros, over the core less the 300 um keep-out).
+# A later netlist shows as a change of utilization, which this script reports, not as a new die.
+set utilization_target 0.52
 set repair_allowance 0.15
 set keepout_side 300.0
+set core_low 362.88
+set core_size 1753.92
 set cells [expr {[cell_area_after_scan *] * (1.0 + $repair_allowance)}]
 set macros 0.0
 foreach inst [$block getInsts] {
@@ -19,7 +23,7 @@ foreach inst [$block getInsts] {
         set macros [expr {$macros + [master_area [$inst getMaster]]}]
     }
 }
-set core_for_cells [expr {sqrt(($cells + $macros) / $utilization + $keepout_side * $keepout_side)}]
+set expected_utilization [expr {($cells + $macros) / ($core_size * $core_size - $keepout_side * $keepout_side)}]
 
 # pad order by side
 # Supply pads are named by kind, signal pads by their port. West and south start with their supply pads beside the
@@ -49,7 +53,6 @@ set pad_offset 140.0
 set pad_height 180.0
 set pad_width 80.0
 set supply_pitch [expr {$pad_width + 10.0}]
-set core_low 362.88
 set grid 30.24
 set row_needed 0.0
 foreach {side supply_group} [list $west 1 $south 1 $east 0 $north 0] {
@@ -57,14 +60,16 @@ foreach {side supply_group} [list $west 1 $south 1 $east 0 $north 0] {
     set row_needed [expr {max($row_needed, $length)}]
 }
 set core_for_pads [expr {$row_needed + 2 * ($pad_offset + $pad_height) - 2 * $core_low}]
-# The core is the whole number of grid steps nearest the size for 52%, and at least the size that the pads need.
-set core_size [expr {max(round($core_for_cells / $grid), ceil($core_for_pads / $grid)) * $grid}]
+set core_steps [expr {$core_size / $grid}]
+if {abs($core_steps - round($core_steps)) > 1e-6 || $core_size < $core_for_pads} {
+    error "core side $core_size um is not a whole number of $grid um steps or is shorter than the pads need ($core_for_pads um)"
+}
 set core_high [expr {$core_low + $core_size}]
 set die [expr {$core_high + $core_low}]
 initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list $core_low $core_low $core_high $core_high] \
     -site CoreSite
-puts [format "sizing    cells after scan and repair %.0f um2, macros %.0f um2: core for 52%% %.2f um, for the pads %.2f um" \
-    $cells $macros $core_for_cells $core_for_pads]
+puts [format "sizing    cells after scan and repair %.0f um2, macros %.0f um2: %.1f%% of the fixed core less keep-out (target %.0f%%), core for the pads %.2f um" \
+    $cells $macros [expr {100.0 * $expected_utilization}] [expr {100.0 * $utilization_target}] $core_for_pads]
 
 # routing tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -139,12 +139,70 @@ proc pin_side {inst} {
     return $side
 }
 
+# Moves a placed macro so that the centre line of its row of pins lies on a Metal2 track that runs along the row:
+# an x track for pins on a west or east edge, a y track for pins on a south or north edge. The macro's pins are
+# 0.26 um deep and its layout carries each pin's metal on into the macro, which its LEF does not show; a Metal2
+# wire of 0.20 um on a track through the pins then stays inside their depth, where a wire on a track up to 0.24 um
+# off the centre line ends beside the pin's inner edge and leaves a notch that the router cannot see (the kit's
+# rule M2.b). A macro that stands on a core edge moves away from it; any other moves to the nearest track.
+proc align_pin_line {inst} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+    set side [pin_side $inst]
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {$side in {west east}} {
+            set pin_low [$box xMin]
+            set pin_high [$box xMax]
+        } else {
+            set pin_low [$box yMin]
+            set pin_high [$box yMax]
+        }
+        if {$low eq "" || $pin_low < $low} { set low $pin_low }
+        if {$high eq "" || $pin_high > $high} { set high $pin_high }
+    }
+    set centre [expr {($low + $high) / 2.0}]
+    set outline [$inst getBBox]
+    set core [$block getCoreArea]
+    if {$side in {west east}} {
+        lassign [$grid getGridPatternX 0] origin count step
+        set at_low [expr {[$outline xMin] == [$core xMin]}]
+        set at_high [expr {[$outline xMax] == [$core xMax]}]
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+        set at_low [expr {[$outline yMin] == [$core yMin]}]
+        set at_high [expr {[$outline yMax] == [$core yMax]}]
+    }
+    set position [expr {($centre - $origin) / double($step)}]
+    if {$at_high} {
+        set track [expr {floor($position)}]
+    } elseif {$at_low} {
+        set track [expr {ceil($position)}]
+    } else {
+        set track [expr {round($position)}]
+    }
+    set shift [expr {round($origin + $track * $step - $centre)}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    if {$side in {west east}} {
+        $inst setLocation [expr {$x + $shift}] $y
+    } else {
+        $inst setLocation $x [expr {$y + $shift}]
+    }
+    puts [format "macro     %s: pins on the %s edge, moved %.3f um to put their centre line on a Metal2 track" \
+        [$inst getName] $side [microns $shift]]
+}
+
 proc place_macro_at {master pattern x y orientation facing} {
     set inst [find_macro $master $pattern]
     set core [[ord::get_db_block] getCoreArea]
     set left [expr {[microns [$core xMin]] + $x}]
     set bottom [expr {[microns [$core yMin]] + $y}]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
+    align_pin_line $inst
     $inst setPlacementStatus FIRM
     set side [pin_side $inst]
     if {$side ne $facing} {

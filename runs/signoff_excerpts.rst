@@ -2,7 +2,7 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-7 is the run of record (runs/signoff.csv). Worst setup and hold per mode and corner, the
+follow each verdict. signoff-6 is the run of record (runs/signoff.csv; signoff-7 judged a metal fill that was taken back). Worst setup and hold per mode and corner, the
 power of the peak-current window and the static IR drop of that run are in the README's table; the timing reports are
 in the run's folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
 
