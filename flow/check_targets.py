@@ -92,6 +92,11 @@ EPSILON = 0.005
 # Floorplan, Macros: a macro on a core edge may stand up to one Metal2 track pitch from it, the move that puts the
 # centre line of its pins on a Metal2 track.
 PIN_LINE_ALIGNMENT = 0.48
+# Floorplan, Macros: the centre line of each macro's row of pins lies on a Metal2 track along the row (x tracks every
+# 0.48 um, y tracks every 0.42 um, both from the die origin), within the 0.03 um that keeps a 0.20 um wire on the
+# track inside the 0.26 um deep pins.
+METAL2_TRACK_PITCH = {"x": 0.48, "y": 0.42}
+PIN_LINE_TOLERANCE = 0.03
 
 
 class ParseError(Exception):
@@ -1022,6 +1027,33 @@ class Checker:
         self.report(not wrong, name, f"{len(plan)} macros on their specified core edges" if not wrong
                     else "; ".join(wrong))
 
+    def check_macro_pin_lines(self, name):
+        plan, _ = self.macro_plan()
+        wrong = []
+        for label, inst, component, _, _, _ in plan:
+            macro = self.design.library.macro(component["master"])
+            box = component["box"]
+            side = pin_side(self.design.library, component)
+            axis = 0 if side in ("west", "east") else 1
+            low, high = None, None
+            for pin in macro["pins"].values():
+                if pin["use"] in ("POWER", "GROUND"):
+                    continue
+                for rect in pin["rects"]:
+                    for corner in ((rect[0], rect[1]), (rect[2], rect[3])):
+                        point = transform((corner[0] + macro["origin"][0], corner[1] + macro["origin"][1]),
+                                          macro["size"], component["orient"])
+                        value = box[axis] + point[axis]
+                        low = value if low is None else min(low, value)
+                        high = value if high is None else max(high, value)
+            centre = (low + high) / 2
+            pitch = METAL2_TRACK_PITCH["x" if axis == 0 else "y"]
+            offset = centre - round(centre / pitch) * pitch
+            if abs(offset) > PIN_LINE_TOLERANCE + EPSILON / 10:
+                wrong.append(f"{label} pin line at {centre:.3f} um, {offset:+.3f} um from a Metal2 track")
+        self.report(not wrong, name, f"{len(plan)} macro pin lines on Metal2 tracks" if not wrong
+                    else "; ".join(wrong))
+
     def check_macro_bounds(self, name):
         core = self.core()
         macros = self.components(macro_cell)
@@ -1213,6 +1245,7 @@ def main():
         ("macro set", checker.check_macro_set),
         ("macro orientation", checker.check_macro_orientation),
         ("macro edges", checker.check_macro_edges),
+        ("macro pin lines", checker.check_macro_pin_lines),
         ("macro bounds", checker.check_macro_bounds),
         ("macro channels", checker.check_macro_channels),
         ("scan flops", checker.check_scan_flops),

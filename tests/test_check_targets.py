@@ -15,13 +15,15 @@ THREADS = int(os.environ.get("THREADS", "4"))
 DESIGN_CHECKS = [
     "placed", "die and core", "utilization", "keep-out cells", "keep-out blockages", "keep-out rows",
     "keep-out wires", "macro halo", "row length", "pad count", "pad sides", "supply pads", "pad order", "macro set",
-    "macro orientation", "macro edges", "macro bounds", "macro channels", "scan flops", "scan enable", "scan chains",
+    "macro orientation", "macro edges", "macro pin lines", "macro bounds", "macro channels", "scan flops", "scan enable", "scan chains",
     "signal wires",
 ]
 ALL_CHECKS = ["read"] + DESIGN_CHECKS + ["routing layers"]
 UNREAD = {"read"} | set(DESIGN_CHECKS)
 
 # checks that each case must fail, and no others
+# A macro that is moved by other than a whole number of track pitches, or turned, also takes its pin line off its
+# Metal2 track.
 # A placed design checked as routed misses the routed utilization band, the stitched chains and the routed wires.
 AS_ROUTED = {"utilization", "scan chains", "signal wires"}
 EXPECTED_FAILS = {
@@ -44,12 +46,13 @@ EXPECTED_FAILS = {
     "vdd_pad_as_vss": {"supply pads", "pad order"},
     "west_without_vdd": {"supply pads", "pad order"},
     "extra_pad": {"pad count", "pad sides", "pad order"},
-    "bank_turned": {"macro orientation"},
-    "context_unflipped": {"macro orientation"},
-    "power_buffer_lowered": {"macro edges", "macro halo"},
-    "table_outside_core": {"macro edges", "macro bounds"},
+    "bank_turned": {"macro orientation", "macro pin lines"},
+    "context_unflipped": {"macro orientation", "macro pin lines"},
+    "power_buffer_lowered": {"macro edges", "macro halo", "macro pin lines"},
+    "table_outside_core": {"macro edges", "macro bounds", "macro pin lines"},
     "power_buffers_overlap": {"macro bounds", "macro channels"},
     "power_channel_narrow": {"macro channels"},
+    "bank_off_track": {"macro pin lines"},
     "table_renamed": {"macro set"},
     "flop_without_scan": {"scan flops"},
     "loose_latch": {"scan flops"},

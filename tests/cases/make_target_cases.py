@@ -297,6 +297,11 @@ def power_buffer_lowered(layout):
     return layout
 
 
+def bank_off_track(layout):
+    layout.move("u_core.u_fft.u_bank0.u_sram", 100, 0)
+    return layout
+
+
 def table_outside_core(layout):
     layout.move("u_core.u_track.u_table.u_sram", -50000, 0)
     return layout
@@ -437,6 +442,7 @@ CASES = {
     "context_unflipped": (context_unflipped, "placed", None),
     "power_buffer_lowered": (power_buffer_lowered, "placed", None),
     "table_outside_core": (table_outside_core, "placed", None),
+    "bank_off_track": (bank_off_track, "placed", None),
     "power_buffers_overlap": (power_buffers_overlap, "placed", None),
     "power_channel_narrow": (power_channel_narrow, "placed", None),
     "table_renamed": (table_renamed, "placed", None),
