@@ -176,7 +176,8 @@ wire joining two pins of one net (the memory test's data for ports A and B) ende
 M2.b markers of sign-off run signoff-6. With the pins' centre line on a track the wire stays inside the pins. The
 moves of the present layout: lane 0 context A -0.08 (y), context B +0.10 (y), FFT bank 0 -0.44 (x), bank 1 +0.06
 (x), capture buffer 0 -0.31 (x), buffer 1 -0.07 (x), power buffers 0 and 1 -0.31 (y), track table +0.39 (x). The
-targets check accepts a macro up to one Metal2 pitch (0.48 um) from its core edge.
+targets check accepts a macro up to one Metal2 pitch (0.48 um) from its core edge, and checks
+that each pin line's centre lies within 0.03 um of a track (its case ``bank_off_track`` moves bank 0 by 0.1 um).
 
 The placement follows the data flow. Each lane's two context macros face a 280 um band from north and south, so
 the context read and the write-back seven cycles later cross at most the band. The FFT banks face each other across
