@@ -39,7 +39,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/avs_chip_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SPEFS) \
                  $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-check-cases handoff-clean
+.PHONY: handoff handoff-check handoff-check-cases handoff-clean handoff-check-layout
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
@@ -88,3 +88,65 @@ $(HANDOFF)/avs_chip_%.sdc: $(HANDOFF_DB) constraints/avs_chip_%.sdc flow/handoff
 	$(call handoff_session,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$* \
 	    HANDOFF_LIBERTY="$(call handoff_liberty,slow_1p08V_125C)" HANDOFF_MODE_SDC=constraints/avs_chip_$*.sdc \
 	    HANDOFF_SDC=$@)
+
+# read-back of every view
+# The layout views in KLayout against the final DEF and the netlist; each mode's SDC in the layout tool against the
+# project's constraints; at each corner the netlist with the cell views and the SPEF in OpenSTA, and the Liberty model
+# in a board netlist against it, port by port. Every check runs; the target fails if any of them fails.
+HANDOFF_TOLERANCE_NS ?= 0.02
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_CHECKS := layout $(addprefix sdc_,$(HANDOFF_MODES)) $(addprefix flat_,$(HANDOFF_CORNERS)) \
+                  $(addprefix model_,$(HANDOFF_CORNERS))
+HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(FINAL)/avs_chip.def \
+    --netlist $(HANDOFF_NETLIST) --netlist-pg $(HANDOFF_NETLIST_PG) --map $(HANDOFF_PLATFORM)/sg13g2.map \
+    --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(FINAL)/avs_chip.gds
+STA = sta -no_init -exit
+
+define handoff_timing_check
+	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" THREADS=$(THREADS) \
+	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef \
+	    HANDOFF_MODEL=$(3) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    $(STA) flow/handoff_check_timing.tcl
+endef
+
+handoff-check-layout: $(HANDOFF_VIEWS)
+	$(HANDOFF_LAYOUT_CHECK) --lef $(HANDOFF_LEF) --gds $(HANDOFF_GDS)
+
+handoff-check-sdc_%: $(HANDOFF_VIEWS)
+	HANDOFF_DB=$(HANDOFF_DB) THREADS=$(THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF)/avs_chip_$*.sdc \
+	    HANDOFF_LIBERTY="$(call handoff_liberty,slow_1p08V_125C)" HANDOFF_MODE_SDC=constraints/avs_chip_$*.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/avs_chip_slow_1p08V_125C.spef $(LAYOUT) flow/handoff_check_sdc.tcl
+
+handoff-check-flat_%: $(HANDOFF_VIEWS)
+	$(call handoff_timing_check,flat,$*,$(HANDOFF)/avs_chip_$*.lib)
+
+handoff-check-model_%: $(HANDOFF_VIEWS) handoff-check-flat_%
+	$(call handoff_timing_check,model,$*,$(HANDOFF)/avs_chip_$*.lib)
+
+# each check's output goes to a log of its own; its findings and the count close the target's output
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory handoff-check-$$check > $(HANDOFF_WORK)/logs/check_$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "handoff-check: $$check failed"; fi; \
+	    grep -E "^handoff check" $(HANDOFF_WORK)/logs/check_$$check.log | grep -v -E "^handoff check pass" || true; \
+	    echo "$$check: $$(grep -c '^handoff check pass' $(HANDOFF_WORK)/logs/check_$$check.log) findings passed,\
+	 $$(grep -c 'FAIL' $(HANDOFF_WORK)/logs/check_$$check.log) failed"; \
+	done; \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail
+handoff-check-cases: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF)/cases
+	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
+	    --out $(HANDOFF)/cases
+	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
+	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
+	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
+	status=0; $(call handoff_timing_check,model,slow_1p08V_125C,$(HANDOFF)/cases/avs_chip_slow_truncated.lib) \
+	    > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; \
+	    test $$status -ne 0
+	grep -q "avs_chip_slow_truncated.lib" $(HANDOFF)/cases/liberty.log
+	@echo "handoff-check-cases: both broken views failed their check"

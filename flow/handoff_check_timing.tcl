@@ -1,0 +1,210 @@
+# read-back of the timing views at one corner, in OpenSTA
+# HANDOFF_CHECK=flat links the hand-off netlist with the corner's cell views, reads the corner's SPEF, times the
+# constraints that the Liberty model was written from, and records each port's worst setup and hold slack.
+# HANDOFF_CHECK=model links a board netlist of one instance of the chip's Liberty model, times it with the same
+# port constraints, and compares each port's worst slack with the flat one.
+# Every finding is printed as a line that starts with "handoff check"; the script ends with an error if any fails.
+set corner $::env(HANDOFF_CORNER)
+set check $::env(HANDOFF_CHECK)
+set tolerance_ns $::env(HANDOFF_TOLERANCE_NS)
+set failures 0
+
+proc finding {ok text} {
+    puts "handoff check [expr {$ok ? {pass} : {FAIL}}] $::corner: $text"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+# ports of the netlist, from its module header: name, direction and width, in order
+proc netlist_ports {netlist} {
+    set ports {}
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> dir range msb lsb name]} {
+            if {$range eq ""} {
+                lappend ports [list $name $dir ""]
+            } else {
+                lappend ports [list $name $dir "\[$msb:$lsb\]"]
+            }
+        }
+        if {[regexp {^\s*(wire|endmodule)\M} $line]} break
+    }
+    close $file
+    return $ports
+}
+
+# port-level constraints: the commands of an SDC that name no pin, cell or net of the chip's inside
+proc port_constraints {source target} {
+    set in [open $source]
+    set out [open $target w]
+    set command ""
+    set kept 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        append command $line "\n"
+        if {[string index $line end] eq "\\"} continue
+        if {[regexp {get_pins|get_cells|get_nets|current_design} $command]} {
+            incr dropped
+        } elseif {[string trim $command] ne ""} {
+            puts -nonewline $out $command
+            incr kept
+        }
+        set command ""
+    }
+    close $in
+    close $out
+    return [list $kept $dropped]
+}
+
+# worst setup and hold slack of the paths from each input and to each output that is not a clock source
+proc port_slacks {} {
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set slacks [dict create]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_sources} continue
+        set direction [get_property $port direction]
+        foreach delay {max min} {
+            if {$direction eq "input"} {
+                set paths [find_timing_paths -from $port -path_delay $delay -unconstrained]
+            } else {
+                set paths [find_timing_paths -to $port -path_delay $delay -unconstrained]
+            }
+            set worst ""
+            foreach path_end $paths {
+                if {[$path_end is_unconstrained]} continue
+                set slack [expr {[$path_end slack] * 1e9}]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst ne ""} {
+                dict set slacks "$name $delay" $worst
+            }
+        }
+    }
+    return $slacks
+}
+
+if {[info commands sta::set_thread_count] ne ""} {
+    sta::set_thread_count $::env(THREADS)
+}
+file mkdir $::env(HANDOFF_WORK)
+set port_sdc $::env(HANDOFF_WORK)/ports_$corner.sdc
+set port_file $::env(HANDOFF_WORK)/port_slacks_$corner.txt
+
+if {$check eq "flat"} {
+    foreach file $::env(HANDOFF_LIBERTY) {
+        read_liberty $file
+    }
+    read_verilog $::env(HANDOFF_NETLIST)
+    link_design avs_chip
+    finding 1 "netlist linked: [llength [get_cells *]] cells, [llength [get_ports *]] ports"
+
+    # parasitics: every driver annotated; the only names that the netlist lacks are the bond pads, which it leaves out
+    read_spef $::env(HANDOFF_SPEF)
+    with_output_to_variable annotation { report_parasitic_annotation }
+    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+    finding [expr {$unannotated == 0 && $partial == 0}] \
+        "SPEF read: $unannotated unannotated and $partial partly annotated drivers"
+
+    # the constraints that the Liberty model was written from, as that session resolved them, and the same less
+    # everything inside the chip for the board netlist
+    set model_sdc $::env(HANDOFF_WORK)/model_${corner}_resolved.sdc
+    read_sdc $model_sdc
+    puts [format "handoff check %s: flat netlist on the model's constraints: worst setup %.3f ns, worst hold %.3f ns" \
+        $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+    lassign [port_constraints $model_sdc $port_sdc] kept dropped
+    puts "handoff check $corner: port constraints: $kept commands kept, $dropped that name the chip's inside left out"
+
+    set slacks [port_slacks]
+    set file [open $port_file w]
+    dict for {key slack} $slacks {
+        puts $file "$key $slack"
+    }
+    close $file
+    puts "handoff check $corner: [dict size $slacks] port slacks of the flat netlist written to $port_file"
+} elseif {$check eq "model"} {
+    foreach file $::env(HANDOFF_LIBERTY) {
+        read_liberty $file
+    }
+    read_liberty $::env(HANDOFF_MODEL)
+    set model_cell [get_lib_cells -quiet avs_chip_$corner/avs_chip]
+    finding [expr {[llength $model_cell] == 1}] "Liberty model read: library avs_chip_$corner, cell avs_chip"
+
+    # board netlist: one chip, each port wired to a board port of the same name
+    set ports [netlist_ports $::env(HANDOFF_NETLIST)]
+    set board $::env(HANDOFF_WORK)/board_$corner.v
+    set file [open $board w]
+    puts $file "module board ([join [lmap port $ports {lindex $port 0}] {, }]);"
+    foreach port $ports {
+        lassign $port name dir range
+        puts $file "  $dir $range $name;"
+    }
+    puts $file "  avs_chip u_chip ([join [lmap port $ports {format {.%s(%s)} [lindex $port 0] [lindex $port 0]}] {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $board
+    link_design board
+    set model_pins [llength [get_pins u_chip/*]]
+    set netlist_bits 0
+    foreach port $ports {
+        lassign $port name dir range
+        if {$range eq ""} {
+            incr netlist_bits
+        } else {
+            regexp {\[(\d+):(\d+)\]} $range -> msb lsb
+            incr netlist_bits [expr {abs($msb - $lsb) + 1}]
+        }
+    }
+    finding [expr {$model_pins == $netlist_bits}] "board linked: the model has $model_pins pins, the netlist $netlist_bits port bits"
+
+    read_sdc $port_sdc
+    set model_slacks [port_slacks]
+
+    set flat_slacks [dict create]
+    set file [open $port_file]
+    while {[gets $file line] >= 0} {
+        dict set flat_slacks "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
+    }
+    close $file
+
+    set compared 0
+    set worst_difference 0.0
+    dict for {key flat} $flat_slacks {
+        if {![dict exists $model_slacks $key]} {
+            finding 0 "$key: the flat netlist has a path, the model none"
+            continue
+        }
+        set difference [expr {[dict get $model_slacks $key] - $flat}]
+        if {abs($difference) > abs($worst_difference)} {
+            set worst_difference $difference
+        }
+        incr compared
+        if {abs($difference) > $tolerance_ns} {
+            finding 0 [format "%s: model %.3f ns, flat %.3f ns" $key [dict get $model_slacks $key] $flat]
+        }
+    }
+    dict for {key model} $model_slacks {
+        if {![dict exists $flat_slacks $key]} {
+            finding 0 "$key: the model has a path, the flat netlist none"
+        }
+    }
+    finding [expr {$compared > 0 && abs($worst_difference) <= $tolerance_ns}] [format \
+        "%d port slacks compared, model against flat netlist, largest difference %+.3f ns (tolerance %.3f)" \
+        $compared $worst_difference $tolerance_ns]
+} else {
+    error "HANDOFF_CHECK is $check: flat or model"
+}
+
+if {$failures > 0} {
+    error "$failures finding(s) failed"
+}
+puts "handoff check $corner: $check passed"
