@@ -1,0 +1,152 @@
+# hand-off views of the final layout
+# Every view is made from the final layout of this checkout ($(FLOW)/8_fill.odb, its DEF, netlist and GDS) into
+# $(HANDOFF); the layout itself is made by the flow's own rules above. Each view kind has its own script in flow/, and
+# each timing corner and each mode runs in a session of its own. doc/handoff.rst lists every view and its command.
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_DB := $(FLOW)/8_fill.odb
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift capture
+HANDOFF_MODEL_MODE := func
+
+# the views of each corner: cells, pads and SRAMs
+# The pad library of each corner is the one that the sign-off configuration names for it. The kit has its SRAMs'
+# fast view at -55 C only, and the flow's scenes take that one for the fast corner too.
+HANDOFF_PADS_slow_1p08V_125C := sg13g2_io_slow_1p08V_3p0V_125C
+HANDOFF_PADS_typ_1p20V_25C := sg13g2_io_typ_1p2V_3p3V_25C
+HANDOFF_PADS_fast_1p32V_m40C := sg13g2_io_fast_1p32V_3p6V_m40C
+HANDOFF_SRAM_slow_1p08V_125C := slow_1p08V_125C
+HANDOFF_SRAM_typ_1p20V_25C := typ_1p20V_25C
+HANDOFF_SRAM_fast_1p32V_m40C := fast_1p32V_m55C
+handoff_liberty = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+                  $(KIT)/sg13g2_io/lib/$(HANDOFF_PADS_$(1)).lib \
+                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_$(1)).lib)
+
+# extraction rules
+# The flow platform has one rules file, with one model, and names no corner for it: every corner's SPEF is extracted
+# with model 0 of that file, so the three hold the same wires (doc/handoff.rst says so).
+HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+HANDOFF_RC_MODEL := 0
+
+HANDOFF_GDS := $(HANDOFF)/avs_chip.gds
+HANDOFF_LEF := $(HANDOFF)/avs_chip.lef
+HANDOFF_NETLIST := $(HANDOFF)/avs_chip.v
+HANDOFF_NETLIST_PG := $(HANDOFF)/avs_chip_pg.v
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/avs_chip_$(corner).spef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/avs_chip_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/avs_chip_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SPEFS) \
+                 $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-check handoff-check-cases handoff-clean handoff-check-layout
+
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@ls -l $(HANDOFF_VIEWS)
+
+handoff-clean:
+	rm -rf $(HANDOFF)
+
+# a session of the layout tool on a hand-off script: script, log name, settings
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_DB=$(HANDOFF_DB) THREADS=$(THREADS) $(3) $(LAYOUT) $(1) > $(HANDOFF_WORK)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$(2).log; exit 1; }
+	grep -E "^handoff " $(HANDOFF_WORK)/logs/$(2).log
+endef
+
+# GDS: the chip with seal ring and fill, as the flow's last step wrote it and sign-off reads it
+$(HANDOFF_GDS): $(FINAL)/avs_chip.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract: outline, the ports at the bond pads, obstructions
+$(HANDOFF_LEF): $(HANDOFF_DB) flow/handoff_lef.tcl
+	$(call handoff_session,flow/handoff_lef.tcl,lef,HANDOFF_LEF=$@)
+
+# netlists without and with supply pins, from the same session
+$(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_DB) flow/handoff_netlist.tcl
+	$(call handoff_session,flow/handoff_netlist.tcl,netlist,HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	    HANDOFF_NETLIST_PG=$(HANDOFF_NETLIST_PG))
+
+# SPEF: one extraction in a session of its own for each corner
+$(HANDOFF)/avs_chip_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl
+	$(call handoff_session,flow/handoff_spef.tcl,spef_$*,HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES) \
+	    HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) HANDOFF_LIBERTY="$(call handoff_liberty,$*)" HANDOFF_SPEF=$@)
+
+# Liberty model of the chip's ports at one corner, in a session that reads that corner's views alone, the corner's
+# SPEF, and the functional constraints without their board driver
+$(HANDOFF)/avs_chip_%.lib: $(HANDOFF_DB) $(HANDOFF)/avs_chip_%.spef constraints/avs_chip_$(HANDOFF_MODEL_MODE).sdc \
+        flow/handoff_liberty.tcl
+	$(call handoff_session,flow/handoff_liberty.tcl,liberty_$*,HANDOFF_CORNER=$* \
+	    HANDOFF_LIBERTY="$(call handoff_liberty,$*)" HANDOFF_SPEF=$(HANDOFF)/avs_chip_$*.spef \
+	    HANDOFF_MODE_SDC=constraints/avs_chip_$(HANDOFF_MODEL_MODE).sdc HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODEL=$@)
+
+# SDC of each mode as the timing of the final layout reads it: after the tree, with propagated clocks
+$(HANDOFF)/avs_chip_%.sdc: $(HANDOFF_DB) constraints/avs_chip_%.sdc flow/handoff_sdc.tcl
+	$(call handoff_session,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$* \
+	    HANDOFF_LIBERTY="$(call handoff_liberty,slow_1p08V_125C)" HANDOFF_MODE_SDC=constraints/avs_chip_$*.sdc \
+	    HANDOFF_SDC=$@)
+
+# read-back of every view
+# The layout views in KLayout against the final DEF and the netlist; each mode's SDC in the layout tool against the
+# project's constraints; at each corner the netlist with the cell views and the SPEF in OpenSTA, and the Liberty model
+# in a board netlist against it, port by port. Every check runs; the target fails if any of them fails.
+HANDOFF_TOLERANCE_NS ?= 0.02
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_CHECKS := layout $(addprefix sdc_,$(HANDOFF_MODES)) $(addprefix flat_,$(HANDOFF_CORNERS)) \
+                  $(addprefix model_,$(HANDOFF_CORNERS))
+HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(FINAL)/avs_chip.def \
+    --netlist $(HANDOFF_NETLIST) --netlist-pg $(HANDOFF_NETLIST_PG) --map $(HANDOFF_PLATFORM)/sg13g2.map \
+    --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(FINAL)/avs_chip.gds
+STA = sta -no_init -exit
+
+define handoff_timing_check
+	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" THREADS=$(THREADS) \
+	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef \
+	    HANDOFF_MODEL=$(3) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    $(STA) flow/handoff_check_timing.tcl
+endef
+
+handoff-check-layout: $(HANDOFF_VIEWS)
+	$(HANDOFF_LAYOUT_CHECK) --lef $(HANDOFF_LEF) --gds $(HANDOFF_GDS)
+
+handoff-check-sdc_%: $(HANDOFF_VIEWS)
+	HANDOFF_DB=$(HANDOFF_DB) THREADS=$(THREADS) HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF)/avs_chip_$*.sdc \
+	    HANDOFF_LIBERTY="$(call handoff_liberty,slow_1p08V_125C)" HANDOFF_MODE_SDC=constraints/avs_chip_$*.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/avs_chip_slow_1p08V_125C.spef $(LAYOUT) flow/handoff_check_sdc.tcl
+
+handoff-check-flat_%: $(HANDOFF_VIEWS)
+	$(call handoff_timing_check,flat,$*,$(HANDOFF)/avs_chip_$*.lib)
+
+handoff-check-model_%: $(HANDOFF_VIEWS) handoff-check-flat_%
+	$(call handoff_timing_check,model,$*,$(HANDOFF)/avs_chip_$*.lib)
+
+# each check's output goes to a log of its own; its findings and the count close the target's output
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory handoff-check-$$check > $(HANDOFF_WORK)/logs/check_$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "handoff-check: $$check failed"; fi; \
+	    grep -E "^handoff check" $(HANDOFF_WORK)/logs/check_$$check.log | grep -v -E "^handoff check pass" || true; \
+	    echo "$$check: $$(grep -c '^handoff check pass' $(HANDOFF_WORK)/logs/check_$$check.log) findings passed,\
+	 $$(grep -c 'FAIL' $(HANDOFF_WORK)/logs/check_$$check.log) failed"; \
+	done; \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail
+handoff-check-cases: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF)/cases
+	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
+	    --out $(HANDOFF)/cases
+	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
+	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
+	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
+	status=0; $(call handoff_timing_check,model,slow_1p08V_125C,$(HANDOFF)/cases/avs_chip_slow_truncated.lib) \
+	    > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; \
+	    test $$status -ne 0
+	grep -q "avs_chip_slow_truncated.lib" $(HANDOFF)/cases/liberty.log
+	@echo "handoff-check-cases: both broken views failed their check"
