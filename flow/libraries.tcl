@@ -21,11 +21,24 @@ foreach master $sram_masters {
 set physical_only {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
     sg13g2_Filler4000 sg13g2_Filler10000}
 
+# timing views
+# Timing uses the views that sign-off reads: the flow platform's Liberty of the cells and macros where it has one,
+# else the kit's, and the kit's Liberty of the pads, which the sign-off configuration names corner by corner. The
+# platform's cell views (revision 0.1.3) and the kit's (0.1.4) differ in pin capacitance ranges and delays: on the
+# same parasitics (sign-off's extraction of the layout of run backend-9) the kit's read the ten worst
+# register-to-register paths 0.30 to 0.40 ns slower than sign-off did, the platform's within 1 ps.
+proc liberty_view {kind name} {
+    if {$kind ne "pads" && [file exists $::platform/lib/$name.lib]} {
+        return $::platform/lib/$name.lib
+    }
+    return $::kit/[dict get {cells sg13g2_stdcell pads sg13g2_io macros sg13g2_sram} $kind]/lib/$name.lib
+}
+
 # slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty [liberty_view cells sg13g2_stdcell_slow_1p08V_125C]
+read_liberty [liberty_view pads sg13g2_io_slow_1p08V_3p0V_125C]
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty [liberty_view macros ${master}_slow_1p08V_125C]
 }
 
 # cells that repair may not add: pads, gates without test enable and the flops that synthesis leaves out too

@@ -8,9 +8,9 @@ set corner_views {
 
 proc corner_libraries {corner} {
     lassign [dict get $::corner_views $corner] cells pads macros
-    set files [list $::kit/sg13g2_stdcell/lib/$cells.lib $::kit/sg13g2_io/lib/$pads.lib]
+    set files [list [liberty_view cells $cells] [liberty_view pads $pads]]
     foreach master $::sram_masters {
-        lappend files $::kit/sg13g2_sram/lib/${master}_$macros.lib
+        lappend files [liberty_view macros ${master}_$macros]
     }
     return $files
 }
