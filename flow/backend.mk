@@ -8,7 +8,7 @@ MODES := func $(FUNC_SDC) shift $(SHIFT_SDC) capture $(CAPTURE_SDC)
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 FINAL := $(FLOW)/final
 GDS_PYTHON ?= $(PYTHON_EXE)
-STAGE_ENV = FLOW_OUT=$(FLOW) FLOW_MODES="$(MODES)"
+STAGE_ENV = FLOW_OUT=$(FLOW) FLOW_MODES="$(MODES)" FLOW_EXTRACT="$(EXTRACTION)"
 
 .PHONY: scan cts route final gds check-tm2 check-tm2-cases clock-slew slack signoff
 
@@ -36,9 +36,9 @@ $(FLOW)/stamps/cts_repair: FORCE
 $(FLOW)/stamps/global_route: FORCE
 	$(call content_stamp,flow/global_route.tcl $(BACKEND_COMMON))
 $(FLOW)/stamps/detail_route: FORCE
-	$(call content_stamp,flow/detail_route.tcl $(BACKEND_COMMON))
+	$(call content_stamp,flow/detail_route.tcl flow/extract.tcl $(BACKEND_COMMON))
 $(FLOW)/stamps/eco: FORCE
-	$(call content_stamp,flow/eco.tcl $(BACKEND_COMMON))
+	$(call content_stamp,flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON))
 $(FLOW)/stamps/fill_cells: FORCE
 	$(call content_stamp,flow/fill_cells.tcl $(LAYOUT_COMMON))
 $(FLOW)/stamps/gds: FORCE

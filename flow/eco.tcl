@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 read_db $::env(FLOW_IN)
 read_scenes
-read_spef $::env(FLOW_SPEF)
+read_parasitics_for_scenes $::env(FLOW_SPEF)
 report_scenes "routed"
 
 # cells by master, to see whether a round changed any

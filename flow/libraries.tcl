@@ -21,6 +21,11 @@ foreach master $sram_masters {
 set physical_only {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
     sg13g2_Filler4000 sg13g2_Filler10000}
 
+# A script that needs the layout views alone (the extraction, which OpenROAD runs) stops here.
+if {[info exists ::layout_views_only]} {
+    return
+}
+
 # timing views
 # Timing uses the views that sign-off reads: the flow platform's Liberty of the cells and macros where it has one,
 # else the kit's, and the kit's Liberty of the pads, which the sign-off configuration names corner by corner. The

@@ -4,6 +4,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # layout: the router runs each stage's script in flow/, which keeps to OpenROAD's commands
 LAYOUT = laypnr -exit
 
+# extraction of a routed layout, as sign-off extracts it: OpenROAD's extractor on the layout's DEF, run from the
+# stages that time extracted wires with the script flow/extract.tcl
+EXTRACTION = openroad -exit -no_init -no_splash
+
 # pictures of a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
