@@ -110,6 +110,27 @@ check-tm2-cases:
 slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
 
+# agreement of the flow's timing with sign-off's on the routed layout: the flow's slack at every end, read as the
+# ECO stage reads it, against the per-end slack of a sign-off run of the same layout (its timing folder, by default
+# that of 'make slack'), for setup at the slow corner and hold at the fast one
+SIGNOFF_TIMING ?= build/backend/so_slack/timing
+AGREEMENT_LIMIT_PS ?= 50
+
+.PHONY: timing-agreement timing-agreement-cases
+timing-agreement: $(FLOW)/7_3_eco.odb $(FLOW)/7_3_eco.spef
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	FLOW_IN=$(FLOW)/7_3_eco.odb FLOW_SPEF=$(FLOW)/7_3_eco.spef SLACK_DUMP=$(FLOW)/reports/flow_slack.tsv $(STAGE_ENV) \
+	    $(LAYOUT) flow/slack_dump.tcl > $(FLOW)/logs/slack_dump.log 2>&1 || { tail -20 $(FLOW)/logs/slack_dump.log; exit 1; }
+	python3 flow/timing_agreement.py $(SIGNOFF_TIMING)/func/slow_1p08V_125C/sta.tsv $(FLOW)/reports/flow_slack.tsv \
+	    --side max --limit-ps $(AGREEMENT_LIMIT_PS)
+	python3 flow/timing_agreement.py $(SIGNOFF_TIMING)/func/fast_1p32V_m40C/sta.tsv $(FLOW)/reports/flow_slack.tsv \
+	    --side min --limit-ps $(AGREEMENT_LIMIT_PS)
+
+# the agreement check on written cases: it must pass close figures and fail figures apart, a missing end and inputs
+# that it cannot read
+timing-agreement-cases:
+	python3 -m pytest -q tests/test_timing_agreement.py
+
 # the whole sign-off from a clean checkout, after the project's own checks of the layout; SIGNOFF_FLAGS passes
 # options such as --record or -j to the sign-off command
 SIGNOFF_FLAGS ?=
