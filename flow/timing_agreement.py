@@ -16,7 +16,7 @@ With --limit-ps, the exit status is 1 when a listed port or register-to-register
 limit, and 2 when an input cannot be read or holds no paired end; 0 otherwise.
 
     python3 flow/timing_agreement.py SIGNOFF_STA_TSV FLOW_SLACK_TSV [--side max|min] [--count 10] [--limit-ps 50]
-        [--rst]
+        [--rst [--before EARLIER_FLOW_SLACK_TSV]]
 """
 
 import argparse
@@ -61,16 +61,27 @@ def kind_of(role, end, start, end_is_port):
     return "other"
 
 
-def table_rst(title, rows):
+def signed(value):
+    """A difference in ns, with its sign, and no sign where it rounds to zero."""
+    return "0.000" if abs(value) < 0.0005 else f"{value:+.3f}"
+
+
+def table_rst(title, rows, before=None):
+    """A list-table; with before (the flow's slack of another reading, by end), its slack and difference first."""
     out = [title, "~" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
-    out += ["   * - End", "     - Start", "     - Check", "     - Flow (ns)", "     - Sign-off (ns)",
-            "     - Flow - sign-off (ns)"]
+    out += ["   * - End", "     - Start", "     - Check", "     - Sign-off (ns)"]
+    if before is not None:
+        out += ["     - Flow before (ns)", "     - Before - sign-off (ns)", "     - Flow after (ns)",
+                "     - After - sign-off (ns)"]
+    else:
+        out += ["     - Flow (ns)", "     - Flow - sign-off (ns)"]
     for row in rows:
         end, start, role, flow, signoff = row
-        diff = "" if flow is None else f"{flow - signoff:+.3f}"
-        flow_text = "not timed" if flow is None else f"{flow:.3f}"
-        out += [f"   * - ``{end}``", f"     - ``{start}``", f"     - {role}", f"     - {flow_text}",
-                f"     - {signoff:.3f}", f"     - {diff}"]
+        out += [f"   * - ``{end}``", f"     - ``{start}``", f"     - {role}", f"     - {signoff:.3f}"]
+        readings = [flow] if before is None else [before.get((role, end), (None,))[0], flow]
+        for value in readings:
+            out += [f"     - {'not timed' if value is None else f'{value:.3f}'}",
+                    f"     - {'' if value is None else signed(value - signoff)}"]
     return "\n".join(out) + "\n"
 
 
@@ -78,7 +89,7 @@ def table_text(title, rows):
     out = [title]
     for end, start, role, flow, signoff in rows:
         flow_text = "  not timed" if flow is None else f"{flow:11.3f}"
-        diff = "" if flow is None else f"{flow - signoff:+8.3f}"
+        diff = "" if flow is None else signed(flow - signoff)
         out.append(f"  {flow_text} {signoff:9.3f} {diff:>8}  {role:12} {end}  <- {start}")
     return "\n".join(out)
 
@@ -91,11 +102,13 @@ def main():
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--limit-ps", type=float)
     parser.add_argument("--rst", action="store_true", help="print the two tables as reStructuredText")
+    parser.add_argument("--before", help="with --rst: the flow's per-end slack of an earlier reading, shown first")
     args = parser.parse_args()
 
     try:
         signoff = read_slacks(args.signoff, args.side)
         flow = read_slacks(args.flow, args.side)
+        before = read_slacks(args.before, args.side) if args.before else None
     except (OSError, ValueError) as error:
         print(f"timing agreement: cannot read the inputs: {error}", file=sys.stderr)
         return 2
@@ -140,8 +153,8 @@ def main():
     report.append(f"worst slack: flow {min(v[0] for v in flow.values()):.3f} ns, sign-off {worst_signoff:.3f} ns")
 
     if args.rst:
-        print(table_rst("Port paths", tables["port"]))
-        print(table_rst("Register-to-register paths", tables["register"]))
+        print(table_rst("Port paths", tables["port"], before))
+        print(table_rst("Register-to-register paths", tables["register"], before))
     else:
         print(table_text("port paths: flow, sign-off, difference (ns)", tables["port"]))
         print(table_text("register-to-register paths: flow, sign-off, difference (ns)", tables["register"]))

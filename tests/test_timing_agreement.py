@@ -58,3 +58,10 @@ def test_unreadable_inputs_fail():
     assert run("no_slack_lines.tsv").returncode == 2
     assert run("short_line.tsv").returncode == 2
     assert run("no_such_file.tsv").returncode == 2
+
+
+def test_tables_before_and_after():
+    result = run("flow_close.tsv", "--rst", "--before", str(CASES / "flow_port_apart.tsv"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    # irq: sign-off 0.100, before -1.010 (-1.110), after 0.090 (-0.010)
+    assert "     - 0.100\n     - -1.010\n     - -1.110\n     - 0.090\n     - -0.010\n" in result.stdout
