@@ -46,6 +46,12 @@ foreach master $sram_masters {
     read_liberty [liberty_view macros ${master}_slow_1p08V_125C]
 }
 
+# inputs of a gate that carry one signal are timed one by one, as sign-off times them
+# The router's timer by default takes them as switching together. On the layout of run timing-3 that read the hold
+# slack of the squares in the power unit, whose gates take one bit on both inputs, up to 56 ps lower than sign-off
+# did at the fast corner; timed one by one they agree within 1 ps.
+set_joint_inputs 0
+
 # cells that repair may not add: pads, gates without test enable and the flops that synthesis leaves out too
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
