@@ -16,7 +16,7 @@ With --limit-ps, the exit status is 1 when a listed port or register-to-register
 limit, and 2 when an input cannot be read or holds no paired end; 0 otherwise.
 
     python3 flow/timing_agreement.py SIGNOFF_STA_TSV FLOW_SLACK_TSV [--side max|min] [--count 10] [--limit-ps 50]
-        [--rst [--before EARLIER_FLOW_SLACK_TSV]]
+        [--rst [--before EARLIER_FLOW_SLACK_TSV] [--label WORDS]]
 """
 
 import argparse
@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--limit-ps", type=float)
     parser.add_argument("--rst", action="store_true", help="print the two tables as reStructuredText")
     parser.add_argument("--before", help="with --rst: the flow's per-end slack of an earlier reading, shown first")
+    parser.add_argument("--label", default="", help="with --rst: words put before each table's title")
     args = parser.parse_args()
 
     try:
@@ -153,8 +154,9 @@ def main():
     report.append(f"worst slack: flow {min(v[0] for v in flow.values()):.3f} ns, sign-off {worst_signoff:.3f} ns")
 
     if args.rst:
-        print(table_rst("Port paths", tables["port"], before))
-        print(table_rst("Register-to-register paths", tables["register"], before))
+        prefix = f"{args.label}: " if args.label else ""
+        print(table_rst(f"{prefix}port paths", tables["port"], before))
+        print(table_rst(f"{prefix}register-to-register paths", tables["register"], before))
     else:
         print(table_text("port paths: flow, sign-off, difference (ns)", tables["port"]))
         print(table_text("register-to-register paths: flow, sign-off, difference (ns)", tables["register"]))
