@@ -15,3 +15,5 @@ backend-9,ee14143 (buffer words as registers of their own),GDS,sign-off slack (-
 signoff-5,layout of backend-9 checked at ee14143 with --record,GDS,whole sign-off run stopped after its crossings check failed (the crossing entries named the words as before),,,,,,,,,README (signoff-5)
 signoff-6,layout of backend-9 checked at a9692a6 with --record,GDS,whole sign-off run (46 minutes),+0.169 (func slow; every mode and corner met),,met,+0.086,,0 (kit deck: 2 markers of M2.b at the west pin edge of FFT bank 0),50.12 (sign-off's),43462,runs/signoff_excerpts.rst
 signoff-7,layout of backend-9 with the GDS of af8a5d6 (routing notches patched) checked at af8a5d6 with --record (record not kept: the patch was taken out at a13a2c1),GDS,whole sign-off run (49 minutes),+0.169 (func slow),,met,+0.086,,0 (kit deck: 2 markers of M2.b and 4 of the patches: off-grid and 45 degrees),,,runs/signoff_excerpts.rst
+backend-10,53c8ea5 (each macro's pin line on a Metal2 track),GDS,sign-off slack (--only slack electrical clocks),+0.185 (irq port; every mode and corner met),,met,+0.089,4 tracks over adjusted capacity on 4 edges,0,51.7,,README (check-10)
+check-10,layout of backend-10 checked at 53c8ea5 (--only drc; --only slack electrical clocks),GDS,sign-off DRC (34 minutes: front-end, well, back-end, density and extra decks) and timing,+0.185,,met,+0.089,,0 (kit deck: no marker; 862 pad-to-bond-pad markers inside the kit's black boxes not counted),,,README (check-10)
