@@ -1,5 +1,5 @@
 N_LANES ?= 1
-THREADS ?= 4
+THREADS ?= 6
 FLOW := build/flow
 export N_LANES THREADS
 
