@@ -86,7 +86,8 @@
       "+test=spi",
       "+test=link_errors",
       "+test=notch",
-      "+test=spectral"
+      "+test=spectral",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

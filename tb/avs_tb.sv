@@ -23,6 +23,10 @@ module avs_tb;
   wire irq;
   logic monitor_enable;
 
+  // the input frames follow link_clk, or clk in test mode, where clk also clocks the link domain
+  logic source_on_clk = 1'b0;
+  wire source_clk = source_on_clk ? clk : link_clk;
+
   avs_chip dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -44,7 +48,7 @@ module avs_tb;
   );
 
   link_source u_source (
-    .link_clk    (link_clk),
+    .link_clk    (source_clk),
     .ilink_frame (ilink_frame),
     .ilink_data  (ilink_data)
   );
@@ -156,6 +160,7 @@ module avs_tb;
   `include "run_mbist.svh"
   `include "run_notch.svh"
   `include "run_spectral.svh"
+  `include "run_test_mode.svh"
 
   // run selection
   initial begin
@@ -179,6 +184,7 @@ module avs_tb;
       "link_errors": run_link_errors();
       "notch": run_notch();
       "spectral": run_spectral();
+      "test_mode": run_test_mode();
       default: check(1'b0, $sformatf("unknown run %s", test_name));
     endcase
     check(irq_unknown == 0, $sformatf("irq unknown in %0d cycles after reset", irq_unknown));
