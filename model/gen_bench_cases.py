@@ -135,8 +135,11 @@ def axis_signal(rng, axis, ticks, bins, amplitude, noise):
     return samples
 
 
-def workload_case(name, purpose, axes, ticks, seed, n_lanes):
-    """Enabled axes with all eight sections seeded and adapting; the other axes pass through."""
+def workload_case(name, purpose, axes, ticks, seed, n_lanes, window=None):
+    """Enabled axes with all eight sections seeded and adapting; the other axes pass through.
+
+    window (first tick, tick count) names the power window, in which every section must show in the outputs.
+    """
     rng = random.Random(seed)
     case = Case(name, purpose, n_lanes)
     model = chip.Chip(n_lanes)
@@ -162,11 +165,36 @@ def workload_case(name, purpose, axes, ticks, seed, n_lanes):
     for axis in range(chip.AXES):
         bins = [SECTION_BINS[section] * (1.0 + 0.02 * axis) for section in range(0, lane.SECTIONS, 2)]
         signals.append(axis_signal(rng, axis, ticks, bins, amplitude=9000, noise=300))
+    states = {}
     for n in range(ticks):
         words = [signals[axis][n] & 0xFFFF for axis in range(chip.AXES)]
+        if window is not None and window[0] <= n < window[0] + window[1]:
+            states[n] = copy.deepcopy(model)
         case.inputs.append(words)
         case.outputs.append(model.tick(words, config))
+    if window is not None:
+        check_sections_shown(case, states, axes, config)
     return case
+
+
+def check_sections_shown(case, states, axes, config):
+    """Each section of the enabled axes, made pass-through from any tick of the window on, changes its axis's output
+    at that tick or a later one of the case, so outputs that equal the case's in and after the window show that no
+    section was pass-through there. Raises if one does not."""
+    for first, state in sorted(states.items()):
+        for axis in axes:
+            for section in range(lane.SECTIONS):
+                model = copy.deepcopy(state)
+                index, slot = model.notch.lane_of(axis)
+                model.notch.lanes[index].pass_through[slot][section] = 1
+                shown = False
+                for n in range(first, len(case.inputs)):
+                    if model.tick(case.inputs[n], config)[axis] != case.outputs[n][axis]:
+                        shown = True
+                        break
+                if not shown:
+                    raise RuntimeError(f"{case.name}: axis {axis} section {section} pass-through from tick {first} "
+                                       "leaves every output unchanged")
 
 
 def conflict_case(ticks, seed, n_lanes):
@@ -458,7 +486,7 @@ def main():
     for n_lanes in (1, 2):
         cases += [
             workload_case("full", "full load, 16 axes with eight adapting sections each", range(16), 1035, 11,
-                          n_lanes),
+                          n_lanes, window=(1016, 16)),
             workload_case("partial", "partial load, axes 0, 5, 10 and 15 with eight adapting sections each",
                           [0, 5, 10, 15], 40, 12, n_lanes),
             conflict_case(32, 13, n_lanes),

@@ -130,6 +130,9 @@ module avs_tb;
     $finish;
   endtask
 
+  // a section that the configuration writes leave out, for the full-load section check's bad input
+  int unseeded_section = -1;
+
   // watchdog
   initial begin
     forever begin
@@ -170,6 +173,9 @@ module avs_tb;
     scan_en = 1'b0;
     scan_in = 4'd0;
     monitor_enable = 1'b0;
+    if (!$value$plusargs("unseeded_section=%d", unseeded_section)) begin
+      unseeded_section = -1;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "idle";
     end

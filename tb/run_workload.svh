@@ -16,6 +16,11 @@
   int seed_window_first;
   int seed_window_count;
 
+  // sections seeded by the configuration writes of the last case, 8 x axis + section; a retire clears the entry.
+  // +unseeded_section=N leaves section N out, a bad input on which the full-load run's section check must fail.
+  bit section_seeded[128];
+  int scheduled_seed_writes;
+
   // read bench_NAME_*.hex, write its registers, and queue its frames
   // cases that depend on the lane count carry it in their name
   task automatic load_case(input string name, input bit per_lanes = 1'b1);
@@ -33,6 +38,10 @@
     seed_window_count = 0;
     scheduled_tick.delete();
     scheduled_kind.delete();
+    scheduled_seed_writes = 0;
+    for (int i = 0; i < 128; i++) begin
+      section_seeded[i] = 1'b0;
+    end
     scheduled_address.delete();
     scheduled_data.delete();
     expected_power_address.delete();
@@ -53,9 +62,21 @@
       address = case_cfg[line][30:16];
       data = case_cfg[line][15:0];
       case (kind)
-        16'd1: reg_write(address, data);
+        16'd1: begin
+          if (address == REG_SEED_CMD && !data[8] && int'({data[3:0], data[6:4]}) == unseeded_section) begin
+            $display("case %s: SEED_CMD 0x%04h left out by +unseeded_section", name, data);
+          end else begin
+            reg_write(address, data);
+            if (address == REG_SEED_CMD) begin
+              section_seeded[{data[3:0], data[6:4]}] = !data[8];
+            end
+          end
+        end
         16'd2: case_ticks = int'(data);
         16'd3, 16'd7, 16'd8: begin
+          if (address == REG_SEED_CMD) begin
+            scheduled_seed_writes++;
+          end
           scheduled_tick.push_back(int'(tick));
           scheduled_kind.push_back(int'(kind));
           scheduled_address.push_back(address);
@@ -129,6 +150,7 @@
   task automatic run_full();
     logic [15:0] data;
     int tick_cycles;
+    int sections_missing;
     realtime window_start;
     deadline_ns = 4.0e6;
     power_up("full");
@@ -145,6 +167,25 @@
     // lead-in at the minimum tick period fills the capture frame
     run_ticks(1016, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
 
+    // full load in the power window (second review, SR-6): every one of the 128 sections was seeded over SPI before
+    // the first frame and no write of the case retires one. Only a seed, a retire, a clear or a reset changes a
+    // section's pass-through flag (the notch chapter, Seeds, retires and pass-through flags); no interrupt flag of a
+    // track event or a clear may rise in the window, and the outputs of the window and the ticks after it are
+    // bit-exact against the model, in which any one section left pass-through from any tick of the window changes
+    // its axis's output at a compared tick (the case generator checks this).
+    sections_missing = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (!section_seeded[i]) begin
+        sections_missing++;
+        check(1'b0, $sformatf("full: axis %0d section %0d is not seeded and stays pass-through in the power window",
+                              i / 8, i % 8));
+      end
+    end
+    check(scheduled_seed_writes == 0,
+          $sformatf("full: the case writes SEED_CMD %0d times during the run", scheduled_seed_writes));
+    $display("full: %0d of 128 sections seeded before the power window", 128 - sections_missing);
+    irq_clear_all();
+
     // power window: the frame completes at 100 kHz and its FFT overlaps the lane bursts after it
     link_align();
     window_start = $realtime;
@@ -159,6 +200,8 @@
     $display("FIGURE spectral_window_end_ns %0d", longint'($realtime));
     $display("FIGURE power_window_end_ns %0d", longint'($realtime));
     drain_frames();
+    reg_expect(REG_IRQ_STATUS, 16'h0000, 16'((1 << IRQ_TRACK_EVENT) | (1 << IRQ_CLEAR_DONE)),
+               "full: a track event or a clear in the power window");
 
     // tick latency over the whole run
     reg_read(REG_TICK_CYCLES_MAX, data);
