@@ -82,6 +82,7 @@
       "+test=partial",
       "+test=idle",
       "+test=mbist",
+      "+test=mbist_busy",
       "+test=resets",
       "+test=spi",
       "+test=link_errors",

@@ -185,6 +185,7 @@ module avs_tb;
       "partial": run_partial();
       "idle": run_idle();
       "mbist": run_mbist();
+      "mbist_busy": run_mbist_busy();
       "resets": run_resets();
       "spi": run_spi();
       "link_errors": run_link_errors();

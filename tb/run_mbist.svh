@@ -180,3 +180,142 @@
     // cycles and one more for the busy level) and within 80 ns of it
     mbist_held_frame(80.0);
   endtask
+
+  // A start over SPI while an axis enable waits in the staged register and a frame is in the input crossing (second
+  // review, SR-5). The control chapter (Memory test) and the register chapter (Requests that meet) give two
+  // outcomes: the start is refused when an axis is enabled in effect or a unit is busy, and otherwise the test runs
+  // and the core reports not ready from its start, so a frame that started before it is held and its tick runs after
+  // the clear (the link chapter, Tick sequence: a tick opens only when the core is ready). The staged enable reaches
+  // the lanes at the opening of the next tick. A tick that opens while the test runs is neither outcome.
+  localparam int START_HELD = 0;
+  localparam int START_REFUSED = 1;
+  localparam int START_NEITHER = 2;
+
+  task automatic mbist_pending_step(input int step, input real offset_ns, output int outcome);
+    logic [255:0] words;
+    logic [255:0] result;
+    logic [15:0] status;
+    logic [15:0] data;
+    realtime frame_start;
+    realtime word0_edge;
+    realtime request_edge;
+    int ticks;
+    int dropped;
+    int previous_index;
+    string what;
+    what = $sformatf("mbist_busy: step %0d, request edge %0.2f ns from the word-0 edge", step, offset_ns);
+
+    // no axis in effect, every axis staged
+    reg_write(REG_AXIS_ENABLE, 16'h0000);
+    run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    drain_frames();
+    reg_write(REG_AXIS_ENABLE, 16'hFFFF);
+    counters_clear();
+    reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
+    previous_index = result_words.size() - 1;
+
+    link_align();
+    frame_start = $realtime + 4000.0;
+    word0_edge = frame_start + LINK_PERIOD_NS - u_source.drive_delay_ns;
+    request_edge = word0_edge + offset_ns;
+    next_stimulus(words, result);
+    fork
+      reg_write_at(request_edge, REG_MBIST_CONTROL, 16'h0001);
+      begin
+        wait_until(frame_start - LINK_PERIOD_NS);
+        u_source.send_frame(words, 16);
+      end
+    join
+    reg_read(REG_STATUS, status);
+    outcome = START_NEITHER;
+
+    if (status[STATUS_MBIST_REFUSED] === 1'b1 && status[STATUS_MBIST_BUSY] === 1'b0) begin
+      // refused: the tick ran at once with the staged axes, taken at its opening
+      outcome = START_REFUSED;
+      result_add(result, u_source.word15_edge_time, 1'b0);
+      sync_pulse();
+      drain_frames();
+      check(last_sent == result_words.size() - 1, {what, ": refused start, the frame's result not sent"});
+      reg_read(REG_TICK_CYCLES_LAST, data);
+      check(data >= 16'd60 && data <= 16'(tick_cycles_limit()),
+            $sformatf("%s: refused start, the tick took %0d cycles; the staged axes were not in effect", what, data));
+      read_counter(REG_CNT_TICKS, ticks);
+      read_counter(REG_CNT_DROPPED, dropped);
+      check(ticks == 1 && dropped == 0,
+            $sformatf("%s: refused start, %0d ticks and %0d dropped for one frame", what, ticks, dropped));
+    end else if (status[STATUS_MBIST_BUSY] === 1'b1 && status[STATUS_MBIST_REFUSED] === 1'b0) begin
+      // accepted: no tick while the test runs, so a sync repeats the result before the frame
+      sync_pulse();
+      drain_frames();
+      if (last_sent == previous_index) begin
+        outcome = START_HELD;
+      end
+      check(last_sent == previous_index,
+            $sformatf("%s: accepted start, a sync during the test got result %0d, not %0d from before the frame",
+                      what, last_sent, previous_index));
+      wait_mbist_done(what, 100);
+      reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, {what, ": every macro passes"});
+      wait_ready(what);
+      // the held tick runs after the clear with the staged axes, its length saturated by the wait
+      result_add(result, $realtime, 1'b0);
+      #(fresh_bound_ns);
+      sync_pulse();
+      drain_frames();
+      check(last_sent == result_words.size() - 1, {what, ": the held frame's result not sent after the clear"});
+      reg_read(REG_TICK_CYCLES_LAST, data);
+      if (data != 16'd1023) begin
+        outcome = START_NEITHER;
+      end
+      check(data == 16'd1023,
+            $sformatf("%s: accepted start, TICK_CYCLES_LAST %0d, not 1023 of a tick held over the test", what,
+                      data));
+      read_counter(REG_CNT_TICKS, ticks);
+      read_counter(REG_CNT_DROPPED, dropped);
+      check(ticks == 1 && dropped == 0,
+            $sformatf("%s: accepted start, %0d ticks and %0d dropped for one frame", what, ticks, dropped));
+      run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+      drain_frames();
+      reg_read(REG_TICK_CYCLES_LAST, data);
+      check(data >= 16'd60 && data <= 16'(tick_cycles_limit()),
+            $sformatf("%s: the tick after the held one took %0d cycles; the staged axes were not in effect", what,
+                      data));
+    end else begin
+      check(1'b0, $sformatf("%s: STATUS 0x%04h after the start", what, status));
+    end
+    irq_clear_all();
+  endtask
+
+  // The request edge is stepped by one clk period from 8 periods before the capture edge of word 0 to 5 after it, so
+  // that the start executes in each cycle around the crossing of word 0 and the opening of its tick. The write
+  // executes 4 to 7 cycles after its request edge (the control chapter, Requests and returns across the clock
+  // domains): a start that executes before word 0 is captured finds no tick and must hold the frame, and one that
+  // executes 8 cycles or more after that edge finds the tick open with the staged axes in effect and must be refused.
+  // Between the two either outcome is allowed, and a tick that runs during the test never is.
+  task automatic run_mbist_busy();
+    string pattern;
+    int outcome;
+    real offset_ns;
+    deadline_ns = 8.0e6;
+    power_up("mbist_busy");
+    irq_clear_all();
+    set_axes(16'h0000, 16'h0000);
+    reg_write(REG_CONTROL, 16'h0000);
+    pattern = "";
+    for (int step = 0; step < 14; step++) begin
+      offset_ns = real'(step - 8) * clk_period_ns;
+      mbist_pending_step(step, offset_ns, outcome);
+      pattern = {pattern, (outcome == START_HELD) ? "H" : (outcome == START_REFUSED) ? "R" : "X"};
+      if (offset_ns + 7.0 * clk_period_ns < 0.0) begin
+        check(outcome == START_HELD,
+              $sformatf("mbist_busy: step %0d, the start executes before word 0 is captured, the frame is not held",
+                        step));
+      end
+      if (offset_ns + 4.0 * clk_period_ns > 8.0 * clk_period_ns) begin
+        check(outcome == START_REFUSED,
+              $sformatf("mbist_busy: step %0d, the start executes after the tick has opened and is not refused",
+                        step));
+      end
+    end
+    $display("mbist_busy: outcomes by step, request edge from -8 to +5 clk periods of the word-0 edge: %s (H held, R refused, X a tick during the test)",
+             pattern);
+  endtask
