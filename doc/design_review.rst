@@ -3,8 +3,8 @@ Design review
 
 The architecture plan was reviewed against the requirements in two rounds, by reading. The first round's findings
 (DR-1 to DR-12) are tracked with their states in the review table. The second round worked the link protocol, the input
-crossing and the link clock gate through concrete cases. Each case that held for the plan is kept here with the fix and
-the test that covers it.
+crossing, the link clock gate, the idle power budget, the start of the memory test and the full-load power window
+through concrete cases. Each case that held for the plan is kept here with the fix and the test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +45,38 @@ the test that covers it.
        link gate opens for ``ilink_frame``, a synchronized ``sync`` edge, a new publish or a pending reset release, and
        stays open until the output frame ends.
      - ``test=link_errors`` (``sync`` between frames, link soft reset between frames followed by a frame)
+   * - SR-4
+     - The idle budget. With no axis enabled and frames and ``sync`` still arriving, the standard cells take 20.2% of
+       their full-load frame average (0.617 of 3.053 mW, run power-3 on the layout of record, backend-9), above the 20%
+       that the specification allows (Budgets, idle power). The always-on registers on the free clocks and their
+       trees take most of it.
+     - medium
+     - The power closure gives it: the always-on floor and the workload power report. The power closure record gives
+       the fix and its figures.
+     - The power check on the idle window of ``test=idle`` (``power_window_start_ns`` to ``power_window_end_ns``)
+       against the full-load frame average, by ``tools/workload_power.py`` (``make power-reports``)
+   * - SR-5
+     - An MBIST start over SPI while an ``AXIS_ENABLE`` write waits in the staged register and a frame is still in the
+       input crossing. The start looks at the axes in effect, which are still zero, while the frame's tick may open in
+       the next cycles with the staged axes and run the lane on memories that the test owns.
+     - high
+     - The control chapter (Memory test) states the outcome: the start is refused when an axis is enabled in effect or
+       a unit is busy; otherwise the core reports not ready from the test's start, the frame is held and its tick
+       runs after the clear, where the staged axes take effect at its opening. The RTL does not meet it: a start taken
+       in the cycle of the tick's opening or in one of the three before it is accepted, and the tick opens during the
+       test. Open; the RTL is frozen and the run is a listed miss.
+     - ``test=mbist_busy``: the start's request edge stepped by one ``clk`` period across the capture of word 0; each
+       step must end refused with the tick run at once, or held with the tick run after the clear (``TICK_CYCLES_LAST``
+       1023) and the staged axes in effect afterwards, never with a tick during the test. It fails on the RTL at 4 of
+       the 14 steps.
+   * - SR-6
+     - The full-load power window could hold notch sections in pass-through (never seeded, retired, or set by a
+       clear), which read and write nothing, so that full-load power, and every ratio taken against it, would come out
+       low.
+     - medium
+     - The full-load run seeds all 128 sections over SPI before its first frame and retires none; the case generator
+       checks that any one section made pass-through from any tick of the power window on changes its axis's output
+       at a tick that the bench compares.
+     - ``test=full``: all 128 sections seeded and none retired by the case's writes, no ``TRACK_EVENT`` or
+       ``CLEAR_DONE`` flag raised in the power window, and every output of the window and the ticks after it
+       bit-exact against the model; seen to fail with one section left unseeded (``+unseeded_section``)
