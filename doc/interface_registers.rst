@@ -126,7 +126,7 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - 0x0000
      - bit i: macro i failed the last test (0 lane 0 A, 1 lane 0 B, 2 lane 1 A, 3 lane 1 B, 4 FFT bank 0, 5 FFT bank 1,
        6 capture buffer 0, 7 capture buffer 1, 8 power buffer 0, 9 power buffer 1, 10 track table). Cleared by an
-       accepted start
+       accepted start. The built chip has one lane and 9 macros, so bits 2 and 3 stay 0
    * - 0x060
      - ``SEED_K0_HI``
      - RW

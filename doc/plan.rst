@@ -7,7 +7,8 @@ error per axis. Each axis passes eight cascaded adaptive notch sections, and the
 link at the instant the drive's sample strobe (``sync``) asks for them. A spectral unit watches one axis at a time,
 finds resonances and places or retires notches on them. Configuration and status use SPI.
 
-The chip is built in IHP SG13G2 as one flat layout: a pad ring of 71 pads, the core logic and 11 SRAM macros.
+The chip is built in IHP SG13G2 as one flat layout: a pad ring of 71 pads, the core logic with one notch lane and 9
+SRAM macros.
 
 Data flow
 ---------
@@ -18,7 +19,7 @@ Data flow
                                   |                                ^ seeds, retires
                                   +-> spec_capture -> fft_engine -> power_avg -> peak_search -> track_assoc
    spi pads -> spi_slave ==> reg_file (configuration, status, counters, MBIST control, interrupt)
-   mbist_ctrl -> BIST ports of all 11 SRAMs      rst_ctrl, irq_ctrl, clock_ctrl, pad and cell wrappers
+   mbist_ctrl -> BIST ports of all 9 SRAMs       rst_ctrl, irq_ctrl, clock_ctrl, pad and cell wrappers
 
 ``==>`` marks a clock-domain crossing. The design has three asynchronous clocks:
 
@@ -60,9 +61,9 @@ Units
    * - ``tick_seq``
      - starts the lanes as words cross, copies pass-through axes, publishes results, measures ``TICK_CYCLES``, runs the clear
      - none
-   * - ``notch_lane`` (two)
-     - eight axes each, one section update per cycle
-     - two 256x32 two-port per lane
+   * - ``notch_lane`` (one)
+     - all 16 axes in 16 slots, one section update per cycle
+     - two 256x32 two-port
    * - ``out_buffer``, ``link_tx``
      - three 16-word output buffers, output frames at ``sync``
      - none
@@ -82,14 +83,16 @@ Units
      - configuration, status, counters, interrupt
      - none
    * - ``mbist_ctrl``
-     - March C- on every port of all 11 macros
+     - March C- on every port of all 9 macros
      - none
    * - ``rst_ctrl``, ``clock_ctrl``
      - resets per domain, root clock gates, test clock multiplexers
      - none
 
-``N_LANES`` of ``avs_core`` selects one or two lanes. Two lanes are the planned configuration. With one lane, the lane
-serves all 16 axes in 16 slots and a tick takes 136 cycles.
+``N_LANES`` of ``avs_core`` selects one or two lanes. The plan was two lanes; the chip is built with one (``N_LANES`` =
+1), which serves all 16 axes in 16 slots, so a tick takes 136 cycles, and lane 1 with its two context macros and its
+root gate is absent. Where a chapter gives the two-lane case, it describes the RTL's other configuration, which is not
+built.
 
 Workloads
 ---------
@@ -113,7 +116,8 @@ Workload power is the average over one spectral frame period (1,024 ticks at 100
 final netlist with extracted parasitics as 1,024 times the energy of one measured tick window plus the energy of the
 spectral chain (capture of one frame, FFT, power, peak and tracks) measured in a window of its own, divided by 10.24 ms.
 
-The peak-current window is the 72-cycle lane burst of a full-load tick that overlaps an FFT stage. The sign-off power
+The peak-current window is the lane burst of a full-load tick (136 cycles with the one lane built, 72 with two lanes)
+that overlaps an FFT stage. The sign-off power
 and IR-drop checks use that window. The testbench's full-load run marks it with ``FIGURE`` lines. MBIST groups and scan
 shift, with the SRAM enables held low, stay below it.
 
@@ -127,7 +131,7 @@ Budgets
      - Value
      - Derivation
    * - Tick latency
-     - 72 cycles (two lanes), 136 (one lane)
+     - 136 cycles with the one lane built (72 with two lanes)
      - 128 updates from the first ``clk`` edge after the ``link_clk`` edge that captures word 15 to the last write-back
    * - Timing
      - setup at slow with 5% derates and 3% uncertainty, hold at fast with 50 ps

@@ -241,12 +241,12 @@ standard cells a tick, above the plan's 4 nJ: the kit's scan flop on the free cl
 Memory test
 ~~~~~~~~~~~
 
-``mbist_ctrl`` runs March C- on every port of the 11 macros: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
-ten operations per word with a solid background (all zeros or all ones). A two-port macro is tested through port A and
-then through port B, each port both writing and reading. The test is started by writing 1 to ``MBIST_CONTROL.START``.
-It starts only if ``AXIS_ENABLE`` in effect is zero, the lanes, capture, FFT, power, peak and track logic report idle
-and no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set until the next accepted
-start.
+``mbist_ctrl`` runs March C- on every port of the chip's 9 macros (11 with two lanes): up w0; up r0 w1; up r1 w0; down
+r0 w1; down r1 w0; up r0, ten operations per word with a solid background (all zeros or all ones). A two-port macro is
+tested through port A and then through port B, each port both writing and reading. The test is started by writing 1 to
+``MBIST_CONTROL.START``. It starts only if ``AXIS_ENABLE`` in effect is zero, the lanes, capture, FFT, power, peak and
+track logic report idle and no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set
+until the next accepted start.
 
 The controller broadcasts one request (``avs_pkg::bist_req_t``) and a select bit per macro. Each wrapper registers the
 request at its macro, drives the macro's BIST pins from those flops, registers the read data at the macro pins and
@@ -267,10 +267,10 @@ of the group and reads six cycles after the last request of each port.
      - A then B
      - 5,139
    * - 1
-     - lane 1 A, B (2, 3)
+     - lane 1 A, B (2, 3), absent in the built chip
      - lane 1
      - A then B
-     - 5,139
+     - 5,139 with two lanes; skipped in 2 in the built chip
    * - 2
      - FFT bank 0, 1 (4, 5)
      - FFT
@@ -292,14 +292,15 @@ of the group and reads six cycles after the last request of each port.
      - single
      - 2,572
 
-The whole test takes 28,253 cycles of ``clk`` (240 us). A group whose macros are absent (lane 1 with ``N_LANES`` = 1)
-is skipped in two cycles. Each group holds the root gate of its own unit open, from four cycles before its first
-request to its last compare.
+A group whose macros are absent is skipped in two cycles. In the built chip, with one lane, that is group 1, so the
+whole test takes 23,116 cycles of ``clk`` (196.7 us), the sum of the table less group 1's 5,139 cycles plus the two of
+its skip; with two lanes it would take 28,253 (240 us). Each group holds the root gate of its own unit open, from four
+cycles before its first request to its last compare.
 
 Two macros at a time, each with one access per cycle, are two SRAM accesses per cycle. The lane burst of the full-load
-peak window makes eight lane SRAM accesses per cycle with two lanes, besides the FFT's, so the test draws well below the
-peak current. With the 26 pJ to 33 pJ per access of the architecture plan's energy budget, the test's SRAM power is at
-most 7.8 mW. This is an estimate from that budget and has not been measured.
+peak window makes four lane SRAM accesses per cycle with the one lane (eight with two), besides the FFT's, so the test
+draws well below the peak current. With the 26 pJ to 33 pJ per access of the architecture plan's energy budget, the
+test's SRAM power is at most 7.8 mW. This is an estimate from that budget and has not been measured.
 
 While the test runs, ``STATUS.MBIST_BUSY`` is set, writes to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``,
 ``SEED_CMD`` and ``MBIST_CONTROL`` are ignored, and reads of ``POWER`` and ``TRACK`` return ready 0 and data 0 without a

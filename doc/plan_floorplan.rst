@@ -2,7 +2,8 @@ Floorplan
 ---------
 
 The chip is one flat layout: a square die with a ring of 71 pads, a square core with a keep-out at its southwest
-corner, and the 11 SRAM macros placed along three sides of the core around the logic that uses them. Coordinates
+corner, and the 9 SRAM macros of the one-lane chip placed along three sides of the core around the logic that uses
+them. Coordinates
 below are in um, relative to the die origin unless stated as core coordinates, which count from the core's lower
 left corner.
 
@@ -86,7 +87,8 @@ the port that their pad pin carries.
    * - South
      - VDD, VSS, IOVDD, IOVSS, ``scan_in[0]`` to ``[3]``, ``test_mode``, ``scan_en``, ``clk``, ``scan_out[0]`` to
        ``[3]``
-     - ``clk`` in front of the gap between lane 1 and the capture buffers, where the root gate cluster sits
+     - ``clk`` in front of the south edge west of the capture buffers, where the root gate cluster sits (with two lanes,
+       in the gap between lane 1 and the capture buffers)
    * - East
      - IOVDD, IOVSS, VDD, VSS, ``olink_data[0]`` to ``[15]``, ``olink_frame``
      - supply pads in front of the capture buffers, the output link towards the transmitter's gap
@@ -124,11 +126,11 @@ for the present netlist (core 1,753.92 um, B = 430 um, F = 390 um). Lane 1's row
      - 0, 1,080.46 (B below A)
      - MX
      - north, into the lane 0 band
-   * - lane 1 context A
+   * - lane 1 context A (two lanes only; absent in the built chip)
      - 340, 0 (south edge, 40 um east of the keep-out)
      - MX
      - north, into the lane 1 band
-   * - lane 1 context B
+   * - lane 1 context B (two lanes only; absent in the built chip)
      - 340, 136.97 + B (B above A)
      - R0
      - south, into the lane 1 band
@@ -161,11 +163,13 @@ for the present netlist (core 1,753.92 um, B = 430 um, F = 390 um). Lane 1's row
      - R90
      - east, towards the track logic and the lanes' seed paths
 
-The placement follows the data flow. Each lane's two context macros face a 280 um band from north and south, so
-the context read and the write-back seven cycles later cross at most the band. The FFT banks face each other across
+The placement follows the data flow. The lane's two context macros face its band from north and south (B, 430 um on
+the present netlist; each of two lanes would have its own), so the context read and the write-back seven cycles later
+cross at most the band. The FFT banks face each other across
 the FFT datapath at the east edge, with the capture buffers below them facing the same path, so the FFT load reads
 one buffer and writes a bank across that path alone. The power buffers sit at the north-east edge next to the FFT's
-output. The track table stands on the west edge above the keep-out, between the two lanes that its seeds go to.
+output. The track table stands on the west edge above the keep-out, below the lane that its seeds go to (with two lanes,
+between the two).
 The east edge between the FFT banks and the power buffers (core y 1,159.47 to 1,623.06) holds no macro, so the link
 transmitter and the output buffers sit in front of the ``olink`` pads. The gap between lane 0 and the power buffers at
 the north edge (238 um) is kept for the SPI logic near its pads, and the south edge west of the capture buffers, where

@@ -60,7 +60,7 @@ Minimum tick period
 ~~~~~~~~~~~~~~~~~~~
 
 The minimum tick period is the time from a frame start to the moment when the link sees the release of that frame's
-buffer, rounded up to a tenth of a microsecond. One lane, the slower configuration, sets it.
+buffer, rounded up to a tenth of a microsecond. One lane, the slower configuration and the one built, sets it.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ count, so the waiting time is included. The counter saturates at 1023.
      - 70 or 71
      - Lane 1 starts one cycle after word 13 has crossed, issues 64 sections and writes its last result 8 cycles after
        the last issue: 73 cycles. Word 13 crosses 4 or 5 cycles before word 15. 73 - 4.5 + 2 gives 70 to 71.
-   * - 1
+   * - 1 (built)
      - 134 or 135
      - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.
 
@@ -254,8 +254,8 @@ first edge at the end of cycle t+1. A pulse into a gated unit is issued only in 
    * - Root gate
      - Serves
      - Request
-   * - lane0, lane1
-     - ``notch_lane`` 0 and 1
+   * - lane0 (and lane1 with two lanes; the built chip has no lane1 gate)
+     - ``notch_lane`` 0 (and 1)
      - ``tick_seq``: during a tick while the lane has an enabled axis and has not finished, while the lane is not idle,
        and during a clear; MBIST forces it open
    * - capture

@@ -2,11 +2,11 @@ Notch lanes
 -----------
 
 A notch lane filters the axes of its slots through eight cascaded adaptive notch sections each. With two lanes, lane L
-slot j holds axis 8L+j. With one lane (``N_LANES`` = 1) the lane has sixteen slots and slot j holds axis j. The lane
-issues one section pass per cycle, slot = cycle mod SLOTS and section = cycle div SLOTS, so the next section of a slot
-issues exactly SLOTS cycles after the previous one. A pass takes eight pipeline stages and reads and writes the
-section's 64-bit context, one 32-bit word in each of the lane's two 256x32 two-port memories (``u_ctx_a``,
-``u_ctx_b``).
+slot j holds axis 8L+j. With one lane (``N_LANES`` = 1), as the chip is built, the lane has sixteen slots and slot j
+holds axis j. The lane issues one section pass per cycle, slot = cycle mod SLOTS and section = cycle div SLOTS, so the
+next section of a slot issues exactly SLOTS cycles after the previous one. A pass takes eight pipeline stages and reads
+and writes the section's 64-bit context, one 32-bit word in each of the lane's two 256x32 two-port memories
+(``u_ctx_a``, ``u_ctx_b``).
 
 The bit-exact Python model ``lane`` in the model directory defines every value below, and the RTL matches it bit for
 bit on the lane vectors. The figures in this chapter were printed by the model's own run (``python3 model/lane.py``).
@@ -119,7 +119,7 @@ Context address slot x 8 + section holds:
      - d
      - ctx B 21:0
 
-Lane 0 and lane 1 use addresses 0 to 63; one lane of sixteen slots uses 0 to 127.
+Lane 0 and lane 1 use addresses 0 to 63; one lane of sixteen slots, as built, uses 0 to 127.
 
 Center frequency: representation, range and resolution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

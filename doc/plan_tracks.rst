@@ -177,7 +177,8 @@ bins. Nearly all of it comes from fitting a parabola to the logarithmic levels o
 Lane requests
 ~~~~~~~~~~~~~
 
-A seed or retire goes to the lane that holds the axis: with two lanes lane x div 8, slot x mod 8; with one lane slot x.
+A seed or retire goes to the lane that holds the axis: with two lanes lane x div 8, slot x mod 8; with one lane, as
+built, slot x.
 ``seed_valid`` has one bit per lane. It stays high with ``seed_slot``, ``seed_section``, ``seed_retire`` and
 ``seed_k0`` unchanged up to and including the cycle of that lane's ``seed_ack``. One request is open at a time.
 ``seed_k0`` carries no meaning on a retire. ``track_event`` pulses for one cycle for each seed or retire of the unit's
