@@ -82,11 +82,13 @@
       "+test=partial",
       "+test=idle",
       "+test=mbist",
+      "+test=mbist_busy",
       "+test=resets",
       "+test=spi",
       "+test=link_errors",
       "+test=notch",
-      "+test=spectral"
+      "+test=spectral",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
