@@ -245,8 +245,13 @@ Memory test
 r0 w1; down r1 w0; up r0, ten operations per word with a solid background (all zeros or all ones). A two-port macro is
 tested through port A and then through port B, each port both writing and reading. The test is started by writing 1 to
 ``MBIST_CONTROL.START``. It starts only if ``AXIS_ENABLE`` in effect is zero, the lanes, capture, FFT, power, peak and
-track logic report idle and no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set
-until the next accepted start.
+track logic report idle, the tick sequencer holds no word of a frame and has no tick waking, open or publishing, and
+no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set until the next accepted start;
+the frame in hand then runs its tick at once, with any staged ``AXIS_ENABLE`` taking effect at its opening. Once a
+start is accepted, the sequencer wakes no tick while the test runs: a frame whose first word crosses after the start
+is held, and its tick runs after the clear that follows the test (review case SR-5, ``test=mbist_busy``). The
+sequencer's idle state and the test's busy state are both registers of ``clk``, so a start and a tick's wake cannot be
+taken at the same edge.
 
 The controller broadcasts one request (``avs_pkg::bist_req_t``) and a select bit per macro. Each wrapper registers the
 request at its macro, drives the macro's BIST pins from those flops, registers the read data at the macro pins and

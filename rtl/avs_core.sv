@@ -225,6 +225,7 @@ module avs_core #(
   logic        mbist_start;
   logic        mbist_start_taken;
   logic        mbist_busy;
+  logic        tick_idle;
   logic        mbist_done;
   logic        mbist_done_flag;
   logic        mbist_refused_flag;
@@ -400,6 +401,7 @@ module avs_core #(
     .power_clear_done   (power_clear_done),
     .track_clear_done   (track_clear_done),
     .mbist_busy         (mbist_busy),
+    .tick_idle          (tick_idle),
     .core_ready         (core_ready),
     .clearing           (clearing),
     .tick_done          (tick_done),
@@ -807,6 +809,7 @@ module avs_core #(
     .power_idle        (pow_idle),
     .peak_idle         (peak_idle),
     .track_idle        (track_idle),
+    .tick_idle         (tick_idle),
     .clearing          (clearing),
     .bist_req          (bist_req),
     .bist_sel          (bist_sel),

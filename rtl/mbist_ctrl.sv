@@ -13,6 +13,7 @@ module mbist_ctrl #(
   input  logic               power_idle,
   input  logic               peak_idle,
   input  logic               track_idle,
+  input  logic               tick_idle,
   input  logic               clearing,
   output avs_pkg::bist_req_t bist_req,
   output logic [10:0]        bist_sel,
@@ -121,7 +122,7 @@ module mbist_ctrl #(
   assign start_new = start & ~start_taken & (state_q == IDLE);
 
   assign start_ok = ~axis_enabled & lanes_idle & capture_idle & fft_idle & power_idle & peak_idle & track_idle
-                  & ~clearing;
+                  & tick_idle & ~clearing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,6 +43,7 @@ module tick_seq #(
     input  logic                           power_clear_done,
     input  logic                           track_clear_done,
     input  logic                           mbist_busy,
+    output logic                           tick_idle,
     output logic                           core_ready,
     output logic                           clearing,
     output logic                           tick_done,
@@ -170,7 +171,9 @@ module tick_seq #(
             lane_start <= lane_go;
 
             // wait for the first word, the lanes and a free output buffer
-            if (!open_q && !wake_q && !publish_q && (avail_q != 6'd0) && core_ready && all_lanes_idle && out_ready) begin
+            // a memory test that was started holds the frame until its clear (review case SR-5)
+            if (!open_q && !wake_q && !publish_q && (avail_q != 6'd0) && core_ready && !mbist_busy && all_lanes_idle
+                && out_ready) begin
                 wake_q <= 1'b1;
             end else if (open_now) begin
                 wake_q <= 1'b0;
@@ -333,6 +336,9 @@ module tick_seq #(
     assign capture_wake = cap_pending_q | clear_wake_q | (clear_run_q & ~capture_clear_seen_q);
     assign spec_wake = clear_wake_q | (clear_run_q & ~(power_clear_seen_q & track_clear_seen_q));
     assign outbuf_wake = wake_q | open_q | publish_q;
+    // no word of a frame held and no tick waking, open or publishing: the memory test may start (review case SR-5)
+    assign tick_idle = (avail_q == 6'd0) & ~wake_q & ~open_q & ~publish_q;
+
     assign tickseq_clk_req = (count_step != 5'd0) | (avail_q != 6'd0) | wake_q | open_q | publish_q | tick_done | cap_pending_q | clearing | (mbist_busy ^ mbist_seen_q);
 
     // every lane sample read comes after its word has crossed
