@@ -24,6 +24,7 @@ LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
 include tools/flow.mk
 -include flow/backend.mk
+-include flow/power.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE
 

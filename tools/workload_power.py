@@ -5,17 +5,22 @@ and ratios that the requirements define.
 Each window is one run of `signoff run --only power` with the testbench run and the window given by -D; the
 windows are the FIGURE lines of the bench (see the plan's workload definition: 1,024 ticks of a spectral frame, the
 spectral chain in a window of its own). The script reads each run's per-instance power table (power/instances.tsv
-under the run's folder), splits it into standard cells, SRAM macros and pads, and writes a reStructuredText report.
-A run that fails, or a table that is missing or has a line that does not parse, stops the script with an error.
+under the run's folder), splits it into standard cells, SRAM macros and pads, and writes a reStructuredText report:
+the windows, the full-load frame average and the partial and idle loads by unit (standard cells, macros and pads
+apart), the peak-current window, and the two ratios against the specification's limits. A run that fails, or a table
+that is missing or has a line that does not parse, stops the script with an error.
 
 The power check counts an SRAM macro's energy from the average activity of its pins over the window, so the same
-accesses give a window of one 136-cycle burst about 27 times the energy that a 10 us window holding that burst gets.
-As the project's own estimate beside it, the script also counts each macro's accesses in each window (the duty of
-its memory enables in the activity that the check used, times the window's cycles) and prices them at the energy per
-access that the check itself gives for that macro kind in the peak-current window, where the macros are enabled in
-nearly every cycle. Macro kinds that are idle in the peak window keep the check's own figure.
+accesses give a window of one 136-cycle burst many times the energy that a 10 us window holding a burst gets. The
+window `tick` (one 10 us tick of the full load, holding one lane burst like the peak-current window) is run to show
+that. As the project's own estimate beside the check's figures, the script also counts each macro's accesses in each
+window (the duty of its memory enables in the activity that the check used, times the window's cycles) and prices
+them at the energy per access that the check itself gives for that macro kind in the peak-current window, where the
+macros are enabled in nearly every cycle. Macro kinds that are idle in the peak window keep the check's own figure.
+Every figure that rests on that pricing is marked as an estimate in the report.
 
-Usage: tools/workload_power.py --out build/power --report runs/power.rst [--reuse] [--jobs N] [--config FILE]
+Usage: tools/workload_power.py --out build/power_runs --report runs/power.rst --run NAME [--reuse] [--jobs N]
+       [--config FILE]
 """
 import argparse
 import collections
@@ -31,6 +36,9 @@ CONFIG = "signoff/avs_chip.toml"
 TICK_NS = 10_000.0
 PERIOD_NS = 8.51
 FRAME_TICKS = 1024
+SPECTRAL_TICKS = 9
+IDLE_LIMIT = 0.20
+PARTIAL_LIMIT = 0.45
 
 # name: (bench run, first FIGURE, last FIGURE, ticks in the window)
 WINDOWS = {
@@ -39,7 +47,11 @@ WINDOWS = {
     "partial": ("test=partial", "power_window_start_ns", "power_window_end_ns", 6),
     "idle": ("test=idle", "power_window_start_ns", "power_window_end_ns", 4),
     "peak": ("test=full", "peak_window_start_ns", "peak_window_end_ns", None),
+    "tick": ("test=full", "tick_window_start_ns", "tick_window_end_ns", 1),
 }
+
+# the lane's context macros, whose accesses the peak-current window and the window `tick` both hold one burst of
+LANE_MACROS = re.compile(r"^u_core\.u_lane\d\.u_ctx_[ab]\.u_sram$")
 
 
 def run_window(name, out, reuse, config=CONFIG):
@@ -82,6 +94,7 @@ def read_table(path):
         raise SystemExit(f"missing power table {path}")
     totals = collections.Counter()
     units = collections.Counter()
+    by_kind = {"cells": collections.Counter(), "macros": collections.Counter(), "pads": collections.Counter()}
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
         if reader.fieldnames is None or "total_w" not in reader.fieldnames:
@@ -91,11 +104,13 @@ def read_table(path):
                 watts = float(row["total_w"])
             except (TypeError, ValueError):
                 raise SystemExit(f"{path}: line does not parse: {row}")
-            totals[kind(row["cell"])] += watts
+            what = kind(row["cell"])
+            totals[what] += watts
             units[unit(row["instance"])] += watts
+            by_kind[what][unit(row["instance"])] += watts
     if not totals:
         raise SystemExit(f"{path}: no instances")
-    return {"totals": totals, "units": units}
+    return {"totals": totals, "units": units, "by_kind": by_kind}
 
 
 ACTIVITY = re.compile(r'^set "::so::activity\((?P<pin>[^)]*)\)" \{(?P<rate>\S+) (?P<duty>\S+)\}$')
@@ -142,26 +157,53 @@ def read_window(folder):
     return report.get("figures", {})
 
 
+def checkout_commit():
+    """The commit of the checkout, and whether the sources that make the layout differ from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "flow", "constraints", "tools",
+                                  "Makefile", "design.json", "signoff"], capture_output=True, text=True,
+                                 check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise SystemExit(f"the commit of the checkout cannot be read: {error}")
+    return commit, bool(changed)
+
+
 def mw(value):
     return f"{value * 1e3:.3f}"
+
+
+def table(lines, header, rows):
+    lines.append(".. list-table::")
+    lines.append("   :header-rows: 1")
+    lines.append("")
+    for index, cell in enumerate(header):
+        lines.append(f"   {'* -' if index == 0 else '  -'} {cell}")
+    for row in rows:
+        for index, cell in enumerate(row):
+            lines.append(f"   {'* -' if index == 0 else '  -'} {cell}")
+    lines.append("")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--run", required=True, help="name of the run, as the run table gives it (such as power-4)")
     parser.add_argument("--reuse", action="store_true", help="read the tables of earlier runs where present")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--config", default=CONFIG, help="sign-off configuration (default %(default)s)")
     args = parser.parse_args()
+    commit, changed = checkout_commit()
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, table, figures in pool.map(lambda n: run_window(n, args.out, args.reuse, args.config), WINDOWS):
+        for name, data, figures in pool.map(lambda n: run_window(n, args.out, args.reuse, args.config), WINDOWS):
             if "workload_ns" not in figures:
                 raise SystemExit(f"{name}: the run's report gives no workload_ns")
-            table["window_ns"] = float(figures["workload_ns"])
-            results[name] = table
+            data["window_ns"] = float(figures["workload_ns"])
+            results[name] = data
 
     def part(name, what):
         return results[name]["totals"][what]
@@ -169,12 +211,12 @@ def main():
     def core(name):
         return part(name, "cells") + part(name, "macros")
 
-    # frame averages: 1,015 ticks as in the tick window, then the spectral window's 9 ticks and chain
-    full = {}
-    for what in ("cells", "macros", "pads"):
-        tick_energy = part("full_ticks", what) * TICK_NS
-        spectral_energy = part("full_spectral", what) * 9 * TICK_NS
-        full[what] = ((FRAME_TICKS - 9) * tick_energy + spectral_energy) / (FRAME_TICKS * TICK_NS)
+    def frame_average(ticks_value, spectral_value):
+        # 1,015 ticks as in the tick window, then the spectral window's 9 ticks and chain
+        return ((FRAME_TICKS - SPECTRAL_TICKS) * ticks_value + SPECTRAL_TICKS * spectral_value) / FRAME_TICKS
+
+    full = {what: frame_average(part("full_ticks", what), part("full_spectral", what))
+            for what in ("cells", "macros", "pads")}
     full_core = full["cells"] + full["macros"]
     idle_ratio = part("idle", "cells") / full["cells"]
     partial_ratio = core("partial") / full_core
@@ -191,11 +233,13 @@ def main():
             accesses[master] += count
     per_access = {master: energy[master] / accesses[master] for master in energy}
 
-    def macro_estimate(name):
+    def macro_estimate(name, only=None):
         window = results[name]
         cycles = window["window_ns"] / PERIOD_NS
         total = 0.0
         for instance, (master, watts) in window["macros"].items():
+            if only is not None and not only.match(instance):
+                continue
             if master in per_access:
                 total += window["enables"].get(instance, 0.0) * cycles * per_access[master] / (window["window_ns"] * 1e-9)
             else:
@@ -203,8 +247,7 @@ def main():
         return total
 
     estimate = {name: macro_estimate(name) for name in WINDOWS}
-    full_macros_estimate = ((FRAME_TICKS - 9) * estimate["full_ticks"] * TICK_NS
-                            + estimate["full_spectral"] * 9 * TICK_NS) / (FRAME_TICKS * TICK_NS)
+    full_macros_estimate = frame_average(estimate["full_ticks"], estimate["full_spectral"])
     full_core_estimate = full["cells"] + full_macros_estimate
     partial_core_estimate = part("partial", "cells") + estimate["partial"]
     partial_ratio_estimate = partial_core_estimate / full_core_estimate
@@ -213,73 +256,98 @@ def main():
     lines.append("Workload power by window")
     lines.append("========================")
     lines.append("")
-    lines.append("Generated by tools/workload_power.py from the sign-off command's power check, one run per window,")
-    lines.append("on the layout in build/flow/final; do not edit by hand.")
+    lines.append("Generated by tools/workload_power.py (``make power-reports``) from the sign-off command's power check, one")
+    lines.append(f"run per window, on the layout in build/flow/final; do not edit by hand. Run {args.run}, on the layout")
+    lines.append(f"built from commit {commit}" + (" with uncommitted changes to its sources." if changed else "."))
     lines.append("")
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
+    lines.append("Windows")
+    lines.append("-------")
     lines.append("")
-    lines.append("   * - Window")
-    lines.append("     - Total (mW)")
-    lines.append("     - Standard cells (mW)")
-    lines.append("     - SRAM macros (mW)")
-    lines.append("     - Pads (mW)")
-    lines.append("     - Largest shares (mW)")
+    rows = []
     for name in WINDOWS:
         totals = results[name]["totals"]
         shares = ", ".join(f"{u} {mw(v)}" for u, v in results[name]["units"].most_common(5))
         workload, start, end, _ = WINDOWS[name]
-        lines.append(f"   * - {name} (``{workload}``, ``{start}`` to ``{end}``)")
-        lines.append(f"     - {mw(sum(totals.values()))}")
-        lines.append(f"     - {mw(totals['cells'])}")
-        lines.append(f"     - {mw(totals['macros'])}")
-        lines.append(f"     - {mw(totals['pads'])}")
-        lines.append(f"     - {shares}")
+        rows.append([f"{name} (``{workload}``, ``{start}`` to ``{end}``, {results[name]['window_ns']:.0f} ns)",
+                     mw(sum(totals.values())), mw(totals["cells"]), mw(totals["macros"]), mw(totals["pads"]), shares])
+    table(lines, ["Window", "Total (mW)", "Standard cells (mW)", "SRAM macros, power check (mW)", "Pads (mW)",
+                  "Largest shares (mW)"], rows)
+    lines.append("The peak-current window is the lane burst of one full-load tick: "
+                 f"{mw(sum(results['peak']['totals'].values()))} mW in all, standard cells {mw(part('peak', 'cells'))} mW, "
+                 f"SRAM macros {mw(part('peak', 'macros'))} mW, pads {mw(part('peak', 'pads'))} mW, over "
+                 f"{results['peak']['window_ns']:.0f} ns.")
     lines.append("")
-    lines.append(f"Full-load frame average: standard cells {mw(full['cells'])} mW, macros {mw(full['macros'])} mW, "
-                 f"pads {mw(full['pads'])} mW.")
+
+    lines.append("Loads by unit")
+    lines.append("-------------")
     lines.append("")
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
+    lines.append(f"Full load is the frame average: {FRAME_TICKS - SPECTRAL_TICKS} ticks as in the window full_ticks and "
+                 f"{SPECTRAL_TICKS} ticks as in the window full_spectral. Partial load and idle are their windows' averages.")
     lines.append("")
-    lines.append("   * - Ratio")
-    lines.append("     - Requirement")
-    lines.append("     - Measured")
-    lines.append("   * - idle to full, standard cells")
-    lines.append("     - at most 20%")
-    lines.append(f"     - {100 * idle_ratio:.1f}% ({mw(part('idle', 'cells'))} / {mw(full['cells'])} mW): "
-                 f"{'met' if idle_ratio <= 0.20 else 'not met'}")
-    lines.append("   * - partial to full, core with SRAMs")
-    lines.append("     - at most 45%")
-    lines.append(f"     - {100 * partial_ratio:.1f}% ({mw(core('partial'))} / {mw(full_core)} mW): "
-                 f"{'met' if partial_ratio <= 0.45 else 'not met'}")
+    for what, title in (("cells", "Standard cells"), ("macros", "SRAM macros, power check"), ("pads", "Pads")):
+        names = set()
+        for name in ("full_ticks", "full_spectral", "partial", "idle"):
+            names.update(u for u, v in results[name]["by_kind"][what].items() if v > 0.0)
+        full_units = {u: frame_average(results["full_ticks"]["by_kind"][what][u],
+                                       results["full_spectral"]["by_kind"][what][u]) for u in names}
+        rows = []
+        for u in sorted(names, key=lambda x: -full_units[x]):
+            rows.append([u, mw(full_units[u]), mw(results["partial"]["by_kind"][what][u]),
+                         mw(results["idle"]["by_kind"][what][u])])
+        rows.append(["total", mw(full[what]), mw(part("partial", what)), mw(part("idle", what))])
+        lines.append(f"{title} (mW):")
+        lines.append("")
+        table(lines, ["Unit", "Full load", "Partial load", "Idle"], rows)
+
+    lines.append("Ratios")
+    lines.append("------")
     lines.append("")
-    lines.append("The project's estimate of the SRAM macros (accesses priced at the power check's own energy per access")
-    lines.append("in the peak-current window):")
+    table(lines, ["Ratio", "Specification's limit", "Measured (power check)"], [
+        ["idle to full load, standard cells", f"at most {IDLE_LIMIT:.0%}",
+         f"{100 * idle_ratio:.1f}% ({mw(part('idle', 'cells'))} / {mw(full['cells'])} mW): "
+         f"{'met' if idle_ratio <= IDLE_LIMIT else 'not met'}"],
+        ["partial to full load, core with SRAMs", f"at most {PARTIAL_LIMIT:.0%}",
+         f"{100 * partial_ratio:.1f}% ({mw(core('partial'))} / {mw(full_core)} mW): "
+         f"{'met' if partial_ratio <= PARTIAL_LIMIT else 'not met'}"],
+    ])
+    # watts times nanoseconds gives nanojoules
+    lines.append(f"Idle standard cells per tick: {part('idle', 'cells') * TICK_NS:.2f} nJ ({mw(part('idle', 'cells'))} mW "
+                 f"over {TICK_NS / 1000:.0f} us); the idle ratio allows {IDLE_LIMIT * full['cells'] * TICK_NS:.2f} nJ "
+                 f"({IDLE_LIMIT:.0%} of the full load's {full['cells'] * TICK_NS:.2f} nJ of standard cells a tick).")
     lines.append("")
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
+
+    lines.append("SRAM macros priced by access (estimate)")
+    lines.append("---------------------------------------")
     lines.append("")
-    lines.append("   * - Macro kind")
-    lines.append("     - Energy per access in the peak window (pJ)")
-    for master in sorted(per_access):
-        lines.append(f"   * - {master}")
-        lines.append(f"     - {per_access[master] * 1e12:.1f}")
+    lines.append("The power check prices an SRAM macro by the average activity of its pins over the window, so the same")
+    lines.append("accesses cost more energy in a short window than in a long one. The lane burst of one tick in the")
+    lines.append("peak-current window and in the window ``tick`` (the 10 us tick before it, which holds one burst of the")
+    lines.append("same work) shows it, lane context macros alone:")
     lines.append("")
-    lines.append(".. list-table::")
-    lines.append("   :header-rows: 1")
+    rows = []
+    for name in ("peak", "tick", "full_ticks"):
+        window = results[name]
+        cycles = window["window_ns"] / PERIOD_NS
+        count = sum(window["enables"].get(i, 0.0) * cycles for i in window["macros"] if LANE_MACROS.match(i))
+        joules = sum(w for i, (m, w) in window["macros"].items() if LANE_MACROS.match(i)) * window["window_ns"] * 1e-9
+        rows.append([name, f"{window['window_ns']:.0f}", f"{count:.0f}", f"{joules * 1e9:.2f}",
+                     f"{joules / count * 1e12:.1f}" if count >= 1.0 else "no access"])
+    table(lines, ["Window", "Length (ns)", "Lane macro accesses", "Energy, power check (nJ)",
+                  "Energy per access, power check (pJ)"], rows)
+    lines.append("The figures below marked as estimates count each macro's accesses in each window (the duty of its")
+    lines.append("memory enables in the activity that the check used, times the window's cycles) and price them at the")
+    lines.append("check's own energy per access in the peak-current window, where the macros are enabled in nearly every")
+    lines.append("cycle; macro kinds idle in that window keep the check's figure. They are the project's estimate, not the")
+    lines.append("check's figure.")
     lines.append("")
-    lines.append("   * - Window")
-    lines.append("     - Macros, power check (mW)")
-    lines.append("     - Macros, priced by access (mW)")
-    for name in WINDOWS:
-        lines.append(f"   * - {name}")
-        lines.append(f"     - {mw(part(name, 'macros'))}")
-        lines.append(f"     - {mw(estimate[name])}")
-    lines.append("")
-    lines.append(f"With the macros priced by access, the full load's frame average core power is {mw(full_core_estimate)} mW "
-                 f"and partial load's {mw(partial_core_estimate)} mW: partial to full {100 * partial_ratio_estimate:.1f}% "
-                 f"({'within' if partial_ratio_estimate <= 0.45 else 'above'} the 45% allowed).")
+    table(lines, ["Macro kind", "Energy per access in the peak window (pJ)"],
+          [[master, f"{per_access[master] * 1e12:.1f}"] for master in sorted(per_access)])
+    table(lines, ["Window", "Macros, power check (mW)", "Macros, priced by access (mW, estimate)"],
+          [[name, mw(part(name, "macros")), mw(estimate[name])] for name in WINDOWS])
+    lines.append(f"Estimate: with the macros priced by access, the full load's frame average core power is "
+                 f"{mw(full_core_estimate)} mW and partial load's {mw(partial_core_estimate)} mW: partial to full "
+                 f"{100 * partial_ratio_estimate:.1f}% ({'within' if partial_ratio_estimate <= PARTIAL_LIMIT else 'above'} "
+                 f"the {PARTIAL_LIMIT:.0%} allowed).")
     lines.append("")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines))

@@ -1,0 +1,16 @@
+# workload power of the final layout of this checkout, included by the Makefile
+# tools/workload_power.py runs the sign-off command's power check on each workload window (full load's ticks and
+# spectral chain, partial load, idle, the peak-current window, and one full-load tick for the SRAM pricing) and
+# writes runs/power.rst: the windows, the frame averages by unit with standard cells, macros and pads apart, the
+# peak-current window and the ratios against the specification's limits, with the figures that rest on the project's
+# pricing of SRAM accesses marked as estimates. POWER_RUN names the run in the report, as the run table gives it.
+POWER_OUT ?= build/power_runs
+POWER_JOBS ?= 4
+POWER_RUN ?=
+
+.PHONY: power-reports
+
+power-reports: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
+	@test -n "$(POWER_RUN)" || { echo "power-reports: name the run, such as POWER_RUN=power-5"; exit 1; }
+	rm -rf $(POWER_OUT)
+	python3 tools/workload_power.py --out $(POWER_OUT) --report runs/power.rst --run $(POWER_RUN) --jobs $(POWER_JOBS)
