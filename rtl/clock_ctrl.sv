@@ -43,13 +43,41 @@ module clock_ctrl #(
 );
 
     logic       clk_test;
+    logic       clk_enables;
+    logic [7:0] enable_next;
+    logic [7:0] enable_now;
+    logic       lane1_change;
+    logic       enable_change;
     logic       frame_wake_q;
     logic [1:0] reset_wake_q;
     logic       link_enable;
 
+    // gate of the enable flops
+    // The enable flops took 40 uW on the free-running clk in idle (run power-3 of the workload power report), although
+    // an enable changes a few times a tick. They load only at the edges after which one of them changes, through a gate
+    // of their own; at any other edge each would load the value that it holds, so the enables are the same as with
+    // every edge.
+    assign enable_next[0] = lane_clk_req[0] | mbist_force_open[0];
+    assign enable_next[1] = capture_clk_req | mbist_force_open[2];
+    assign enable_next[2] = fft_clk_req | mbist_force_open[3];
+    assign enable_next[3] = spec_clk_req | mbist_force_open[4];
+    assign enable_next[4] = mbist_clk_req;
+    assign enable_next[5] = regs_clk_req;
+    assign enable_next[6] = outbuf_clk_req;
+    assign enable_next[7] = tickseq_clk_req;
+    assign enable_now = {tickseq_clk_on, outbuf_clk_on, regs_clk_on, mbist_clk_on, spec_clk_on, fft_clk_on, capture_clk_on, lane_clk_on[0]};
+    assign enable_change = (|(enable_next ^ enable_now)) | lane1_change;
+
+    cg_cell u_enable_gate (
+        .clk_in      (clk),
+        .enable      (enable_change),
+        .test_enable (scan_en),
+        .clk_out     (clk_enables)
+    );
+
     // enable flops beside the root gates
     // They open during reset, so every unit sees clock edges when its reset ends.
-    always_ff @(posedge clk or negedge rst_sys_n) begin
+    always_ff @(posedge clk_enables or negedge rst_sys_n) begin
         if (!rst_sys_n) begin
             lane_clk_on[0] <= 1'b1;
             capture_clk_on <= 1'b1;
@@ -60,14 +88,14 @@ module clock_ctrl #(
             outbuf_clk_on <= 1'b1;
             tickseq_clk_on <= 1'b1;
         end else begin
-            lane_clk_on[0] <= lane_clk_req[0] | mbist_force_open[0];
-            capture_clk_on <= capture_clk_req | mbist_force_open[2];
-            fft_clk_on <= fft_clk_req | mbist_force_open[3];
-            spec_clk_on <= spec_clk_req | mbist_force_open[4];
-            mbist_clk_on <= mbist_clk_req;
-            regs_clk_on <= regs_clk_req;
-            outbuf_clk_on <= outbuf_clk_req;
-            tickseq_clk_on <= tickseq_clk_req;
+            lane_clk_on[0] <= enable_next[0];
+            capture_clk_on <= enable_next[1];
+            fft_clk_on <= enable_next[2];
+            spec_clk_on <= enable_next[3];
+            mbist_clk_on <= enable_next[4];
+            regs_clk_on <= enable_next[5];
+            outbuf_clk_on <= enable_next[6];
+            tickseq_clk_on <= enable_next[7];
         end
     end
 
@@ -80,7 +108,9 @@ module clock_ctrl #(
     );
 
     if (N_LANES > 1) begin : g_lane1_gate
-        always_ff @(posedge clk or negedge rst_sys_n) begin
+        assign lane1_change = (lane_clk_req[1] | mbist_force_open[1]) ^ lane_clk_on[1];
+
+        always_ff @(posedge clk_enables or negedge rst_sys_n) begin
             if (!rst_sys_n) begin
                 lane_clk_on[1] <= 1'b1;
             end else begin
@@ -95,6 +125,7 @@ module clock_ctrl #(
             .clk_out     (clk_lane1)
         );
     end else begin : g_no_lane1
+        assign lane1_change = 1'b0;
         assign lane_clk_on[1] = 1'b0;
         assign clk_lane1 = 1'b0;
     end

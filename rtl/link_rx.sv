@@ -2,6 +2,7 @@ module link_rx (
     input  logic        link_clk_free,
     input  logic        link_clk,
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_link_n,
     input  logic        rst_xclk_n,
     input  logic        ilink_frame,
@@ -44,6 +45,8 @@ module link_rx (
     logic [2:0] event_sync;
     logic [2:0] event_seen_q;
     logic [2:0] event_pulse;
+    logic       event_any;
+    logic       clk_seen;
 
     // release count and core ready, on the free link clock
     for (genvar i = 0; i < 2; i++) begin : g_release_sync
@@ -123,7 +126,19 @@ module link_rx (
         );
     end
 
-    always_ff @(posedge clk or negedge rst_xclk_n) begin
+    // The flops of the events last taken load only at the edge that takes an event, through a gate of their own: they
+    // took 15 uW on the free-running clk in idle (run power-3 of the workload power report). At any other edge each
+    // would load the value that it holds.
+    assign event_any = |event_pulse;
+
+    cg_cell u_seen_gate (
+        .clk_in      (clk),
+        .enable      (event_any),
+        .test_enable (scan_en),
+        .clk_out     (clk_seen)
+    );
+
+    always_ff @(posedge clk_seen or negedge rst_xclk_n) begin
         if (!rst_xclk_n) begin
             event_seen_q <= 3'b000;
         end else begin

@@ -2,6 +2,7 @@ module link_tx (
     input  logic        link_clk_free,
     input  logic        link_clk,
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_link_n,
     input  logic        rst_xclk_n,
     input  logic        sync,
@@ -40,6 +41,7 @@ module link_tx (
     logic       stale_q;
     logic       stale_sync;
     logic       stale_seen_q;
+    logic       clk_stale_seen;
 
     // sync and publish toggle, on the free link clock
     sync_2ff u_sync_sync (
@@ -153,7 +155,17 @@ module link_tx (
         .q     (stale_status)
     );
 
-    always_ff @(posedge clk or negedge rst_xclk_n) begin
+    // The flop of the stale event last taken loads only at the edge that takes an event, through a gate of its own: it
+    // took 5 uW on the free-running clk in idle (run power-3 of the workload power report). At any other edge it would
+    // load the value that it holds.
+    cg_cell u_stale_seen_gate (
+        .clk_in      (clk),
+        .enable      (ev_stale),
+        .test_enable (scan_en),
+        .clk_out     (clk_stale_seen)
+    );
+
+    always_ff @(posedge clk_stale_seen or negedge rst_xclk_n) begin
         if (!rst_xclk_n) begin
             stale_seen_q <= 1'b0;
         end else begin

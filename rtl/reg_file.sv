@@ -1,6 +1,7 @@
 module reg_file (
   input  logic         clk,
   input  logic         clk_free,
+  input  logic         scan_en,
   input  logic         rst_n,
   output logic         clk_req,
 
@@ -86,6 +87,8 @@ module reg_file (
   logic          req_pending;
   logic          late_sync;
   logic          late_seen_q;
+  logic          event_change;
+  logic          clk_events;
   logic [31:0]   cmd_q;
   logic          cmd_read;
   logic [14:0]   cmd_addr;
@@ -136,7 +139,21 @@ module reg_file (
 
   assign req_pending = req_sync ^ req_seen_q;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // gate of the event flops
+  // The late-read flop and the five event delay flops took 30 uW on the free-running clk in idle (run power-3 of the
+  // workload power report), though events come a few times a tick. They load only at the edges after which one of
+  // them changes: an event arrives, or a delay flop still holds one. At any other edge each would load the value
+  // that it holds.
+  assign event_change = event_read_late | (|count_events) | (|count_events_q);
+
+  cg_cell u_event_gate (
+    .clk_in      (clk_free),
+    .enable      (event_change),
+    .test_enable (scan_en),
+    .clk_out     (clk_events)
+  );
+
+  always_ff @(posedge clk_events or negedge rst_n) begin
     if (!rst_n) begin
       late_seen_q <= 1'b0;
     end else begin
@@ -448,7 +465,7 @@ module reg_file (
   // events wait one cycle for the root gate
   assign count_events = {tick_done, event_stale, event_long, event_short, event_dropped};
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk_events or negedge rst_n) begin
     if (!rst_n) begin
       count_events_q <= '0;
     end else begin

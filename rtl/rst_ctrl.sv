@@ -3,6 +3,7 @@ module rst_ctrl (
     input  logic link_clk,
     input  logic rst_n,
     input  logic test_mode,
+    input  logic scan_en,
     input  logic core_reset_req,
     input  logic link_reset_req,
     output logic rst_sys_n,
@@ -22,6 +23,8 @@ module rst_ctrl (
     logic       link_request_q;
     logic       link_async_n;
     logic       link_release;
+    logic       run_change;
+    logic       clk_run;
 
     // clk domain release
     sync_2ff u_clk_release (
@@ -55,7 +58,19 @@ module rst_ctrl (
     assign link_hold = link_reset_req | (link_count_q != 4'd0);
 
     // reset levels come straight from flops, so they never glitch
-    always_ff @(posedge clk or negedge rst_sys_n) begin
+    // The three level flops took 15 uW on the free-running clk in idle (run power-3 of the workload power report),
+    // though they change only around a soft reset. They load at the edges after which one of them changes, through a
+    // gate of their own; at any other edge each would load the value that it holds.
+    assign run_change = (core_run_q == core_hold) | (cross_run_q == (core_hold | link_hold)) | (link_request_q != (core_hold | link_hold));
+
+    cg_cell u_run_gate (
+        .clk_in      (clk),
+        .enable      (run_change),
+        .test_enable (scan_en),
+        .clk_out     (clk_run)
+    );
+
+    always_ff @(posedge clk_run or negedge rst_sys_n) begin
         if (!rst_sys_n) begin
             core_run_q <= 1'b0;
             cross_run_q <= 1'b0;
