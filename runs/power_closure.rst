@@ -237,7 +237,8 @@ figure tick_cycles stays 135.
 Layout: ``make final THREADS=4`` at commit 44591e6 (the RTL change; the flow scripts are those of 7994997), started
 from a copy of the build of backend-9; every stage from synthesis on was redone. Power runs:
 ``tools/workload_power.py --out build/power_runs --jobs 2`` (script of commit 9af62c6); runs/power.rst was then written
-from the same runs with ``--reuse --run power-4``. flow/cts.tcl now finds 45 always-on pins (61 before) and gives them
+from the same runs with ``--reuse --run power-4``. ``make power-reports POWER_RUN=power-4`` at commit 9ff0b2b ran all
+six windows again into another folder and gave the same figures to the last digit. flow/cts.tcl now finds 45 always-on pins (61 before) and gives them
 6 leaf buffers (8 before); its delay chain has 1 ``sg13g2_dlygate4sd3_1`` and 9 ``sg13g2_buf_1`` (2 and 4 before) for
 the same target latency.
 
