@@ -149,7 +149,9 @@ Budgets
      - cells and macros over the core less the keep-out
    * - Idle power
      - at most 20% of full load (standard cells)
-     - about 4 nJ a tick for everything clocked in idle
+     - 20% of the full load's standard-cell energy per 10 us tick, held to 19% so that the next layout cannot cross
+       the limit: 5.8 nJ and 5.5 nJ a tick on the full load of run power-4 (control chapter, Always-on energy budget); the first
+       budget of about 4 nJ was set before any full-load figure existed
    * - Partial-load power
      - at most 45% of full load (core with SRAMs)
      - lanes gated per slot, SRAM enables low for disabled slots

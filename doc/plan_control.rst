@@ -299,7 +299,7 @@ SRAMs.
 Always-on energy budget
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The specification (Budgets, idle power) gives about 4 nJ a tick for everything clocked in idle. That figure was set
+The specification (Budgets, idle power) gave about 4 nJ a tick for everything clocked in idle. That figure was set
 before any full-load figure existed; the requirement itself is the ratio. From the ratio and the measured full-load
 standard-cell energy per tick (a tick is 10 us), the budget of standard-cell energy in an idle tick is:
 
