@@ -83,6 +83,8 @@
     int unknown;
     seen = 4'h0;
     unknown = 0;
+    // with chains the shift moves the output link's registers too, so the monitor is off until the reset after it
+    monitor_enable = 1'b0;
     @(negedge clk);
     test_mode = 1'b1;
     scan_in = 4'hF;
@@ -108,8 +110,13 @@
     scan_in = 4'h0;
     repeat (2) @(negedge clk);
     test_mode = 1'b0;
-    $display("test_mode: scan_out %s after %0d cycles of shifting ones", chains ? "rose, chains stand" :
-             "stayed low, no chains", SHIFT_CYCLES);
+    u_monitor.count = 0;
+    u_monitor.flush();
+    if (chains) begin
+      $display("test_mode: scan_out rose within %0d cycles of shifting ones: chains stand", SHIFT_CYCLES);
+    end else begin
+      $display("test_mode: scan_out stayed low over %0d cycles of shifting ones: no chains", SHIFT_CYCLES);
+    end
   endtask
 
   // Shift mode without chains: every clock gate is open through its test enable, so each word register of the output
