@@ -19,7 +19,7 @@ Running the testbench
    * - Command, from the project's root
      - Does
    * - ``signoff run signoff/avs_chip.toml --only design,bench``
-     - builds the bench in Verilator (``--binary --timing``) and runs the nine runs that ``design.json`` lists
+     - builds the bench in Verilator (``--binary --timing``) and runs the eleven runs that ``design.json`` lists
    * - ``python3 model/gen_bench_cases.py``
      - writes the ``bench_*`` cases into ``tests/cases`` from the models; run it after a model changes
    * - the four-state simulator on ``design.json``'s files, ``--top avs_tb +test=NAME``
@@ -57,7 +57,7 @@ Stimulus and timing
    * - ``rst_n``
      - low for the 60 ns minimum of the link chapter at a random phase
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 0
+     - 0, except in ``test=test_mode``
 
 Functional runs send frames at the minimum tick period of 1.6 us. The workload runs then switch to 100 kHz for their
 power windows.
@@ -88,7 +88,11 @@ Runs
        1.6 us, 16 at 100 kHz, three more placed for the latency check
      - every output bit-exact against the chip model; ``TICK_CYCLES_MAX`` within the lane count's limit, printed as
        ``FIGURE tick_cycles``; a ``sync`` at ``TICK_CYCLES`` x 8.51 + 40 ns after word 15 gets that tick, one 3 cycles
-       plus 40 ns before the latency gets the previous tick and sets ``STATUS.STALE``; the counters
+       plus 40 ns before the latency gets the previous tick and sets ``STATUS.STALE``; the counters; before the power
+       window all 128 sections seeded by the case's writes and none retired, and no ``TRACK_EVENT`` or
+       ``CLEAR_DONE`` flag raised in the window (SR-6). The case generator checks that any one section made
+       pass-through from any tick of the power window on changes its axis's output at a compared tick, so the
+       bit-exact window shows every section active
    * - ``test=partial``
      - axes 0, 5, 10 and 15 with eight adapting sections, spectral unit stopped; 34 ticks, then 6 at 100 kHz
      - outputs bit-exact, counters, ``STATUS`` with no spectral activity
@@ -104,6 +108,15 @@ Runs
        ``irq`` set and cleared; ``CLEAR_DONE``; power levels and track words read 0 after the clear; frames pass the
        lanes afterwards; the frame at the start is either dropped and counted, or held with its tick run after the
        clear, its result sent and ``TICK_CYCLES_MAX`` saturated at 1023 (the control chapter, Memory test)
+   * - ``test=mbist_busy``
+     - 14 steps: ``AXIS_ENABLE`` = 0xFFFF staged with no axis in effect, a frame sent, and the request edge of an
+       ``MBIST_CONTROL`` start placed from 8 ``clk`` periods before to 5 after the capture edge of word 0, one period
+       apart (SR-5)
+     - each step either refused, with the tick run at once with the staged axes (its result sent, ``TICK_CYCLES_LAST``
+       within the limit), or accepted and held: a ``sync`` during the test repeats the previous result, all macros
+       pass, the held tick runs after the clear with ``TICK_CYCLES_LAST`` 1023 and its result is sent, and the tick
+       after it runs with the staged axes; steps whose start executes before word 0 is captured must be held, those
+       that execute 8 cycles or more after it refused (the control chapter, Memory test)
    * - ``test=resets``
      - three ``rst_n`` pulses in traffic, released 1 ns before a link edge, with an SPI read, a frame and a ``sync``
        in the first cycle after them (the frame already high at the release in odd trials); a core and a link soft
@@ -159,6 +172,17 @@ Runs
        models (track 1 stays empty: the second peak finds the new track taken and seeds nothing); axis 0 matches the
        model with the one seed arriving at one of 72 ticks after the frame; the tone at bin 20.3 is reduced below
        0.2 of its input over the last 128 ticks
+   * - ``test=test_mode``
+     - capture mode (``test_mode`` 1, ``scan_en`` 0) for one tick, with clk as the link clock and the frame's words one
+       a ``clk`` cycle, axis 0 filtered by one adapting section and driven by a sine of 20,000 at 0.05 of the tick
+       rate; then ones shifted in at ``scan_in`` for 7,000 cycles; then, after ``rst_n``, four rounds of a tick
+       followed by three cycles of shift mode (``test_mode`` and ``scan_en`` 1)
+     - the tick in capture mode on the same axis-0 sample as the tick before it gives that tick's output on axis 0,
+       since the context memories are neither read nor written in test mode (the control chapter, Wrappers), and the
+       other axes pass their new words; ``scan_out`` stays low (the RTL ties it low); after each shift pulse a
+       ``sync`` sends the published buffer with word 15 of the last frame in all 16 places, since every word register
+       takes its D input through its gate's test enable; the rounds publish each of the three buffers. On a netlist
+       with stitched chains every ``scan_out`` must pass the ones instead, and the shift rounds are not run
 
 The ``POWER`` and ``TRACK`` reads during the spectral unit's update run in ``test=spectral``. The two capture frames of
 ``test=spi`` add 3.3 ms of simulated time to the bench; they are the only frames after the first one since a reset
@@ -256,6 +280,13 @@ Review findings
      - ``test=link_errors``, the release sweep
    * - a capture frame started while a tick runs takes its first sample from the next tick
      - ``test=spi``, the capture frame on axis 6
+   * - idle power within its budget (SR-4)
+     - none in the bench: the power check on the idle window of ``test=idle``
+   * - an MBIST start with an ``AXIS_ENABLE`` write staged and a frame in the input crossing is refused, or the frame
+       is held until the clear (SR-5)
+     - ``test=mbist_busy``; it fails on the RTL and is a listed miss (see Results on the RTL)
+   * - no notch section is pass-through in the full-load power window (SR-6)
+     - ``test=full``, the section check before and after the power window
 
 Results on the RTL
 ------------------
@@ -334,8 +365,9 @@ a tick is a case of its own.
 Coverage and mutants
 --------------------
 
-Measured by ``signoff run signoff/avs_chip.toml --only coverage,mutants -j 8`` on the same checkout, from the nine
-runs.
+Measured by ``signoff run signoff/avs_chip.toml --only bench,coverage,mutants -j 3`` on the checkout of commit
+da46bd0, from its ten runs (run so_mut-1; ``test=mbist_busy`` came in the commit after it). The whole sign-off run
+signoff-6 had caught 27 of 30 and 18 of 20 from the nine runs before ``test=test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -344,24 +376,26 @@ runs.
      - Value
      - Bar
    * - lines
-     - 97.5 % (2,242 of 2,299)
+     - 97.5 % (2,247 of 2,304)
      - 90 %
    * - branches
-     - 96.5 % (1,153 of 1,195)
+     - 96.9 % (1,159 of 1,196)
      - 90 %
    * - mutants over all modules
-     - 28 of 30 caught
+     - 28 of 30 caught, 1 more proved to change no output and replaced
      - 26
    * - mutants in control logic
-     - 18 of 20 caught, 2 more proved to change no output and replaced
+     - 19 of 20 caught, 2 more proved to change no output and replaced
      - 14
 
 The sign-off configuration excludes from coverage 12 points that no input reaches, each with its reason: the unused
 state codes of six state machines, the fourth slice of a track word (the register file answers it without a table
 read), cosine table addresses above 256 and the output buffer index that names no buffer.
 
-The first measurement on the RTL caught 25 of 30 and 17 of 20. Four of its survivors are caught by the checks added
-since, each seen to fail on a rebuilt copy of the mutant bench:
+The first measurement on the RTL caught 25 of 30 and 17 of 20. Four of its survivors are caught by checks added
+after it, each seen to fail on a rebuilt copy of the mutant bench, and two survivors of signoff-6 by
+``test=test_mode``, each seen to fail the run on a copy of the RTL with the mutant written in and caught by the
+sign-off command in so_mut-1:
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +411,15 @@ since, each seen to fail on a rebuilt copy of the mutant bench:
      - ``test=spectral``: the second peak seeds a second track, which the track slices and the lane output show
    * - ``fft_engine``: the write count not cleared at the end of a step
      - ``test=spi``: the levels of axis 9, from the second frame that the FFT transforms after the reset
+   * - ``cg_cell``: the test enable of output buffer word 45's clock gate (buffer 2, word 13) stuck at 0
+     - ``test=test_mode``, shift rounds: after the shift pulse the round that publishes buffer 2 sends word 13
+       unchanged among fifteen copies of word 15
+   * - ``sram_2p_256x32`` (lane 0, memory A): the functional read enable not gated by test mode and BIST ownership
+     - ``test=test_mode``, capture-mode tick: memory A is read, so axis 0 gives 0x1f48, the chip model's output from
+       the updated context, instead of 0x1f3a, the output of the tick before
 
-Four mutants survive. None changes a port in function mode, by the reasoning below; none was proved by the tool within
-its time.
+Three mutants survive. None changes a port, by the reasoning below, in function mode or in test mode; none was proved
+by the tool within its time.
 
 .. list-table::
    :header-rows: 1
@@ -388,18 +428,33 @@ its time.
    * - Survivor
      - Why no port shows it
    * - ``spi_slave``: bit 2 inverted where the bit counter stops at 63
-     - The counter then stops at 59. Nothing decodes a count above 31, so a frame of any length behaves the same.
+     - The compare then stops the counter at 59 instead of 63. The counter is cleared by the chip-select reset (by
+       ``rst_n`` in test mode) before every frame and counts up by one at each ``spi_sclk`` edge, so it passes 0 to 59
+       at the same edges in both designs and reaches 59 before any count above it. Its only readers decode counts
+       below 32: the shift enable (below 31), the read request (15), the load of the read return (22) and the write
+       request (31). From 32 on none of them is true in either design, so ``spi_miso``, the request word and toggle
+       and the late-read toggle are the same for a frame of any length. Only a count above 59 loaded from outside,
+       which a scan chain of the netlist could do and the RTL cannot, would tell them apart.
    * - ``peak_divider``: the divisor loaded in every cycle, not only at the start
-     - The denominator is the curvature of the head of the peak list, which changes only between divisions; the
-       next frame's levels come 1,024 ticks later.
-   * - ``mbist_ctrl``: no reset of the one-cycle ``done`` pulse
-     - While ``rst_n`` is low every root gate is open and the flop's next value is 0, so it is 0 one ``clk`` cycle
-       after ``rst_n`` falls, long before any register leaves reset; ``rst_n`` lasts at least 60 ns. A trial with
-       ``rst_n`` falling inside the pulse, placed from the ``irq`` edge of an earlier test at the same clock phase,
-       left no event either; it is not kept in the bench.
-   * - ``sram_2p_256x32`` (lane 0, macro A): the functional read enable not gated by test mode and BIST ownership
-     - The lane reads its macro only during a tick, the memory test starts only with the lanes idle and no tick is
-       taken while it runs, and the bench holds ``test_mode`` at 0, as the function mode does.
+     - Only the divider's nine steps after ``start`` read the divisor. ``start`` is high only in the state ``LOAD``
+       with a peak at the head of the list, which always moves on to ``DIVIDE``, and ``DIVIDE`` lasts until the ninth
+       step is done. The denominator is the curvature of the head entry, which depends only on the entries, their
+       ranks and the emit rank. These change only on an insert (in ``COLLECT`` or ``DRAIN``), a pop (in ``OFFER``) or
+       at the end of a frame (in ``FINISH``), never in ``LOAD`` or ``DIVIDE``. So the value loaded in every cycle of a
+       division equals the one loaded at ``start``, and every quotient, fraction and output is the same. A reset
+       clears the step count in both designs.
+   * - ``mbist_ctrl``: the reset of the one-cycle ``done`` pulse lost
+     - The mutant drops the flop's asynchronous reset; the flop keeps taking its next value, which is 1 only in the
+       cycle after the last group. While ``rst_n`` is low, ``rst_sys_n`` is low at once, the enable flops of the root
+       gates are set, so the memory test's gate passes every ``clk`` edge, and the state register is held in its idle
+       state: the flop takes 0 at the first ``clk`` edge, at most one period (8.51 ns) after ``rst_n`` falls, well
+       within the 60 ns minimum of ``rst_n``. Its only readers are the interrupt status, held in reset by the same
+       ``rst_sys_n`` until two ``clk`` edges after ``rst_n`` rises, and the test's own clock request, which only
+       opens a gate that the reset holds open anyway. At power-up the flop is unknown in both designs until that
+       first edge, while the status is in reset. A trial with ``rst_n`` falling inside the pulse, placed from the
+       ``irq`` edge of an earlier test at the same clock phase, left no event either; it is not kept in the bench.
+
+The later run so_final-1, with ``test=mbist_busy`` in the list, is in Results on the RTL.
 
 Checks seen to fail
 -------------------
@@ -409,11 +464,26 @@ word of tick 120 of the notch case, and one expected output of tick 200 in the l
 with the dropped edge moved from the second to the third edge after the release (the sweep fits no release); the
 expected levels of the first capture frame taken from a frame that starts with the word of axis 15 (16 levels differ).
 The held-frame check of ``test=mbist`` failed while its frame was placed 0 ns and 20 ns after the start's request
-edge, before the test had started, where the tick ran at once with 5 cycles. Before the RTL existed, a stand-in with
+edge, where the tick ran at once with 5 cycles. That was read as the frame arriving before the test had started; a
+debug build that printed the start and the tick's opening (not kept) shows that the start was taken first and the
+tick opened one and two cycles later, while the test ran: the fault of SR-5, with no axis staged, so the tick only
+passed its words through. Before the RTL existed, a stand-in with
 counters missing, MISO held after a frame and no filtering failed the counter, MISO, MBIST and model checks. The first
 runs on the RTL failed on three faults of the bench itself (writes scheduled against a run that had already started,
 ``TICK_CYCLES_MAX`` taken from an overrun, frames of a reset window counted twice), which were mended, and later on the
 schedule of the link soft reset cases above.
+
+The checks added for the second review's cases and the surviving mutants were each seen to fail. The two checks of
+``test=test_mode`` failed on copies of the RTL with each of the two mutants written in (round 1 of the shift, and the
+capture-mode tick). A first form of the capture-mode check, on random samples with a narrow notch, passed with the
+read-enable mutant, since the context word of memory A did not change from tick to tick; the sine and the wider notch
+were chosen with the chip model so that it changes. ``test=full`` with ``+unseeded_section=43`` (the seed of axis 5,
+section 3 left out) failed its section check, beside the outputs, which no longer match the model. The case
+generator's section check raised when the window of the partial case was checked over all 16 axes, of which 12 pass
+through. ``test=test_mode`` failed 24 to 30 checks on the final netlist of backend-9 (built by hand from the sign-off
+command's flattened netlist and cell models) while the output link monitor still ran during the shift of the chains;
+the monitor is now off during the shift, and the run passes there at three random starts, as ``test=full`` does with
+the section check.
 
 Limits
 ------
@@ -426,6 +496,12 @@ Limits
   is checked by the release sweep, at one phase of ``clk`` against ``link_clk`` per run.
 - The chapters say that a frame starting within 80 ns of the memory test's start may still be taken. The bench accepts
   a dropped frame as well as a held one; with this RTL the frame was held.
+- ``test=mbist_busy`` fails on the RTL (SR-5): a start taken in the cycle in which a frame's tick opens, or in one of
+  the three cycles before it, is accepted while the staged axes are not yet in effect, and the tick opens during the
+  test with them. The run stays in the list as a miss; its row belongs in the sign-off pending list.
+- In shift mode the RTL and the synthesized netlist only open their clock gates, while the final netlist shifts its
+  chains. ``test=test_mode`` tells the two apart by ``scan_out`` and runs the word gate check only without chains; on
+  the final netlist it checks instead that every chain passes ones, which the project's scan flush also does.
 - Requests to a lane are written between ticks. Their placement on single cycles of a tick (at the pass, before it, held
   while a tick starts) is covered by the notch lane's unit testbench, not here.
 - Which frames an overrun drops is not predicted; the run checks the count and the wholeness of what is sent.
