@@ -292,9 +292,9 @@ Results on the RTL
 ------------------
 
 Measured with ``N_LANES`` = 1, the value the core is built with, by ``signoff run signoff/avs_chip.toml --only
-design,bench`` (Verilator 5.046) on the checkout at the last commit of this chapter. The wall times are those of the
-simulation alone, 13.3 s for the nine runs together on a loaded machine (8.3 s in the run before it); the build takes
-about 80 s more. The runs simulate 19.4 ms together.
+bench,coverage,mutants -j 3`` (Verilator 5.046) on the checkout of commit 06baa3c (run so_final-1). The wall times are
+those of the simulation alone, 20.4 s for the eleven runs together; the build takes about 11 s of Verilator and its
+compilation more. The runs simulate about 22.7 ms together.
 
 .. list-table::
    :header-rows: 1
@@ -305,55 +305,73 @@ about 80 s more. The runs simulate 19.4 ms together.
      - Checks
      - Result
    * - ``test=full``
-     - 2.45
-     - 1.5
-     - 4,193
-     - pass, ``FIGURE tick_cycles 135``
+     - 2.46
+     - 1.8
+     - 4,197
+     - pass, ``FIGURE tick_cycles 135``; 128 of 128 sections seeded before the power window
    * - ``test=partial``
      - 0.43
-     - 0.2
+     - 0.4
      - 198
      - pass
    * - ``test=idle``
      - 0.15
-     - 0.1
+     - 0.2
      - 73
      - pass
    * - ``test=mbist``
      - 0.71
-     - 0.5
+     - 1.0
      - 354
      - pass; the frame at the start of the test was held and its tick run after the clear
+   * - ``test=mbist_busy``
+     - about 3
+     - 2.2
+     - 1,447
+     - fail, 8 checks: outcomes by step ``HHHHHHXXXXRRRR``; at steps 6 to 9 the start is accepted and the tick opens
+       during the test, takes 134 cycles and sends a frame that matches no result (SR-5)
    * - ``test=resets``
      - 5.42
-     - 4.4
+     - 4.3
      - 3,831
      - pass
    * - ``test=spi``
      - 4.35
-     - 3.4
+     - 4.2
      - 8,957
      - pass
    * - ``test=link_errors``
      - 1.49
-     - 0.8
+     - 1.8
      - 1,506
-     - pass; release sweep ``---SSSSSSSSSSSSSSSSDTTT``, the link domain released 211 ns after the request edge
+     - pass; release sweep ``---SSSSSSSSSSSSSSSSDTTT``
    * - ``test=notch``
      - 2.10
-     - 0.8
+     - 1.7
      - 1,837
      - pass
    * - ``test=spectral``
      - 2.35
-     - 1.5
+     - 2.4
      - 5,885
      - pass
+   * - ``test=test_mode``
+     - 0.20
+     - 0.3
+     - 102
+     - pass; ``scan_out`` stayed low, so the word gate rounds ran
 
-The four-state simulator gives the same verdicts for all nine runs on the same checkout. No run of the bench is an
-open item. ``FIGURE tick_cycles`` is 135, so the goal of 72 cycles, which two lanes would meet (71 before the core was
-set to one lane), is not met; the requirements accept one lane at 136 cycles, and the goal stands in the sign-off
-pending list.
+The four-state simulator gives the same verdicts for all eleven runs on the same checkout, with ``test=mbist_busy``
+failing at the same steps. ``test=test_mode`` also passes, built by hand in Verilator with the sign-off command's cell
+models, on the synthesized netlist of backend-9 (no chains: the word gate rounds run) and on its final netlist (chains:
+every ``scan_out`` passes the ones), at two and three random starts; ``test=full`` with the section check passes on the
+final netlist at one. The other runs were not simulated on the netlists here.
+
+``test=mbist_busy`` is a miss of the RTL and stays in the list. With it failing, the sign-off command's bench check
+fails, and its coverage and mutants checks stop with an error, since both need every run to pass with no mutant on;
+so_final-1 gives no coverage or mutant figures, and those of so_mut-1 (Coverage and mutants) are the latest. The rows
+that list the miss belong in the sign-off pending list. No other run of the bench is an open item. ``FIGURE
+tick_cycles`` is 135, within the sign-off goal of 136 cycles for the one lane built; two lanes would give 71.
 
 The run ``test=link_errors`` had failed two checks on its link soft resets 250 ns and 190 ns before a frame. The bench
 started the ticks of those cases one period earlier than its schedule said, so the reset met the tick of the frame
