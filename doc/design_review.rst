@@ -62,13 +62,15 @@ through concrete cases. Each case that held for the plan is kept here with the f
      - high
      - The control chapter (Memory test) states the outcome: the start is refused when an axis is enabled in effect or
        a unit is busy; otherwise the core reports not ready from the test's start, the frame is held and its tick
-       runs after the clear, where the staged axes take effect at its opening. The RTL does not meet it: a start taken
-       in the cycle of the tick's opening or in one of the three before it is accepted, and the tick opens during the
-       test. Open; the RTL is frozen and the run is a listed miss.
+       runs after the clear, where the staged axes take effect at its opening. The RTL first did not meet it: a start
+       taken in the cycle of the tick's opening or in one of the three before it was accepted, and the tick opened
+       during the test (run so_final-1). Fixed after the freeze for this case: the test starts only while the tick
+       sequencer holds no word of a frame and has no tick waking, open or publishing, and the sequencer wakes no tick
+       while the test is busy.
      - ``test=mbist_busy``: the start's request edge stepped by one ``clk`` period across the capture of word 0; each
        step must end refused with the tick run at once, or held with the tick run after the clear (``TICK_CYCLES_LAST``
-       1023) and the staged axes in effect afterwards, never with a tick during the test. It fails on the RTL at 4 of
-       the 14 steps.
+       1023) and the staged axes in effect afterwards, never with a tick during the test. It failed at 4 of the 14
+       steps before the fix and passes after it (run so_fn-1 at commit dafa1a4).
    * - SR-6
      - The full-load power window could hold notch sections in pass-through (never seeded, retired, or set by a
        clear), which read and write nothing, so that full-load power, and every ratio taken against it, would come out

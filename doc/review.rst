@@ -62,9 +62,9 @@ a4b8516; place-1 is ``make place`` at commit 1702346; power-1 the power runs on 
        root gates of the units under test; enable writes are refused and macro-backed reads answer busy while it runs.
      - ``test=mbist``; ``test=mbist_busy`` (the start against a staged axis enable and a frame in the input crossing,
        SR-5 of the design review)
-     - open: ``test=mbist`` passes (verif-1, so_final-1), but ``test=mbist_busy`` fails on the RTL (so_final-1): a
-       start taken in the cycle in which a tick opens, or in one of the three before it, is accepted, and the tick
-       then runs the lane during the test
+     - closed: ``test=mbist`` and ``test=mbist_busy`` pass (so_fn-1 at commit dafa1a4); before the fix of SR-5,
+       ``test=mbist_busy`` failed (so_final-1): a start taken in the cycle in which a tick opens, or in one of the three
+       before it, was accepted, and the tick then ran the lane during the test
    * - DR-7
      - After reset or MBIST only the lane contexts were cleared, so random power averages could seed notches at random
        frequencies.

@@ -284,7 +284,7 @@ Review findings
      - none in the bench: the power check on the idle window of ``test=idle``
    * - an MBIST start with an ``AXIS_ENABLE`` write staged and a frame in the input crossing is refused, or the frame
        is held until the clear (SR-5)
-     - ``test=mbist_busy``; it fails on the RTL and is a listed miss (see Results on the RTL)
+     - ``test=mbist_busy``; it failed on the RTL before the fix of SR-5 and passes after it (see Results on the RTL)
    * - no notch section is pass-through in the full-load power window (SR-6)
      - ``test=full``, the section check before and after the power window
 
@@ -367,10 +367,10 @@ models, on the synthesized netlist of backend-9 (no chains: the word gate rounds
 every ``scan_out`` passes the ones), at two and three random starts; ``test=full`` with the section check passes on the
 final netlist at one. The other runs were not simulated on the netlists here.
 
-``test=mbist_busy`` is a miss of the RTL and stays in the list. With it failing, the sign-off command's bench check
-fails, and its coverage and mutants checks stop with an error, since both need every run to pass with no mutant on;
-so_final-1 gives no coverage or mutant figures, and those of so_mut-1 (Coverage and mutants) are the latest. The rows
-that list the miss belong in the sign-off pending list. No other run of the bench is an open item. ``FIGURE
+``test=mbist_busy`` failed on the RTL of so_final-1, as the table gives. The RTL was then changed for SR-5 (the memory
+test starts only while the tick sequencer is idle, and the sequencer wakes no tick while the test is busy), and in run
+so_fn-1 at commit dafa1a4 all eleven runs pass, ``test=mbist_busy`` among them; that run's coverage and mutant figures
+are in Coverage and mutants. No run of the bench is an open item. ``FIGURE
 tick_cycles`` is 135, within the sign-off goal of 136 cycles for the one lane built; two lanes would give 71.
 
 The run ``test=link_errors`` had failed two checks on its link soft resets 250 ns and 190 ns before a frame. The bench
@@ -383,9 +383,11 @@ a tick is a case of its own.
 Coverage and mutants
 --------------------
 
-Measured by ``signoff run signoff/avs_chip.toml --only bench,coverage,mutants -j 3`` on the checkout of commit
-da46bd0, from its ten runs (run so_mut-1; ``test=mbist_busy`` came in the commit after it). The whole sign-off run
-signoff-6 had caught 27 of 30 and 18 of 20 from the nine runs before ``test=test_mode``.
+Measured by ``signoff run signoff/avs_chip.toml --only bench,coverage,mutants -j 8`` on the checkout of commit
+dafa1a4, from its eleven runs, with the fix of SR-5 and the power closure's register gates in the RTL (run so_fn-1).
+The earlier run so_mut-1 (commit da46bd0, ten runs, the RTL before those changes) caught 28 of 30 and 19 of 20; the
+whole sign-off run signoff-6 had caught 27 of 30 and 18 of 20 from the nine runs before ``test=test_mode``. The
+mutants are drawn from the RTL's lines, so a change of the RTL changes the draw.
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +396,13 @@ signoff-6 had caught 27 of 30 and 18 of 20 from the nine runs before ``test=test
      - Value
      - Bar
    * - lines
-     - 97.5 % (2,247 of 2,304)
+     - 97.5 % (2,248 of 2,305)
      - 90 %
    * - branches
      - 96.9 % (1,159 of 1,196)
      - 90 %
    * - mutants over all modules
-     - 28 of 30 caught, 1 more proved to change no output and replaced
+     - 26 of 30 caught (86.7 %), none proved to change no output
      - 26
    * - mutants in control logic
      - 19 of 20 caught, 2 more proved to change no output and replaced
@@ -436,8 +438,10 @@ sign-off command in so_mut-1:
      - ``test=test_mode``, capture-mode tick: memory A is read, so axis 0 gives 0x1f48, the chip model's output from
        the updated context, instead of 0x1f3a, the output of the tick before
 
-Three mutants survive. None changes a port, by the reasoning below, in function mode or in test mode; none was proved
-by the tool within its time.
+Five mutants survive in so_fn-1 (four of all modules, one of control logic). None changes a port, by the reasoning
+below, in function mode or in test mode; none was proved by the tool within its time. The last two rows are mutants
+of the RTL after the power closure: the in-buffer's error flag, which so_mut-1 had proved equivalent and whose proof
+now ends without an answer, and the spectral enable flop, newly drawn.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +475,19 @@ by the tool within its time.
        opens a gate that the reset holds open anyway. At power-up the flop is unknown in both designs until that
        first edge, while the status is in reset. A trial with ``rst_n`` falling inside the pulse, placed from the
        ``irq`` edge of an earlier test at the same clock phase, left no event either; it is not kept in the bench.
+   * - ``in_buffer``: the start of a frame's error flag taken at every word (``wr_word == 0`` stuck at 1)
+     - The flag then follows the error bit of the last word written instead of being set by any erroneous word and
+       kept. The two differ only if a word without the error bit follows one with it in the same frame. The link
+       receiver sets the error bit only on the zero-fill words that complete a short frame, and once it fills it
+       writes fill words with the bit set up to word 15, so every word after the first erroneous one carries the bit;
+       word 0 writes the flag from its own bit in both designs. The flag is read once the count reaches 16.
+   * - ``clock_ctrl``: the reset of the spectral unit's root-gate enable lost
+     - While ``rst_n`` is low the enable gate of these flops is open and the request that the flop loads is 1 (the
+       clear that follows a reset is pending), so the flop takes 1, the value of its reset, at the first ``clk`` edge
+       of the reset, at most 8.51 ns after ``rst_n`` falls and well within its 60 ns minimum; from then on both designs
+       hold the same value at every edge.
 
-The later run so_final-1, with ``test=mbist_busy`` in the list, is in Results on the RTL.
+The run so_final-1, with ``test=mbist_busy`` failing, is in Results on the RTL.
 
 Checks seen to fail
 -------------------
@@ -514,9 +529,9 @@ Limits
   is checked by the release sweep, at one phase of ``clk`` against ``link_clk`` per run.
 - The chapters say that a frame starting within 80 ns of the memory test's start may still be taken. The bench accepts
   a dropped frame as well as a held one; with this RTL the frame was held.
-- ``test=mbist_busy`` fails on the RTL (SR-5): a start taken in the cycle in which a frame's tick opens, or in one of
-  the three cycles before it, is accepted while the staged axes are not yet in effect, and the tick opens during the
-  test with them. The run stays in the list as a miss; its row belongs in the sign-off pending list.
+- ``test=mbist_busy`` failed on the RTL before the fix of SR-5 (run so_final-1): a start taken in the cycle in which a
+  frame's tick opened, or in one of the three cycles before it, was accepted and the tick opened during the test. It
+  passes on the RTL after the fix (so_fn-1); on the netlists it runs in the sign-off command's gate-level check.
 - In shift mode the RTL and the synthesized netlist only open their clock gates, while the final netlist shifts its
   chains. ``test=test_mode`` tells the two apart by ``scan_out`` and runs the word gate check only without chains; on
   the final netlist it checks instead that every chain passes ones, which the project's scan flush also does.
