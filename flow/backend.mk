@@ -135,7 +135,8 @@ timing-agreement-cases:
 # options such as --record or -j to the sign-off command
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush x-check-cases x-check
+signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush x-check-cases x-check \
+    power-ratios
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
 	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
 

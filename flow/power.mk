@@ -14,3 +14,13 @@ power-reports: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	@test -n "$(POWER_RUN)" || { echo "power-reports: name the run, such as POWER_RUN=power-5"; exit 1; }
 	rm -rf $(POWER_OUT)
 	python3 tools/workload_power.py --out $(POWER_OUT) --report runs/power.rst --run $(POWER_RUN) --jobs $(POWER_JOBS)
+
+# the ratios against the specification's limits, as make signoff runs them: the report of the run named by POWER_RUN
+# (make-signoff unless given); the script exits 1 where a ratio is over its limit
+.PHONY: power-ratios power-verdict-cases
+power-ratios:
+	$(MAKE) power-reports POWER_RUN=$(or $(POWER_RUN),make-signoff)
+
+# the verdict on written ratios: within, over either limit, at the limits
+power-verdict-cases:
+	python3 -m pytest -q tests/test_power_verdict.py

@@ -186,6 +186,15 @@ def table(lines, header, rows):
     lines.append("")
 
 
+# The verdict of the two ratios against the specification's limits, with the line that make prints; the partial
+# ratio is judged by the power check's own figures.
+def ratio_verdict(idle_ratio, partial_ratio):
+    met = idle_ratio <= IDLE_LIMIT and partial_ratio <= PARTIAL_LIMIT
+    line = (f"power ratios: {'PASS' if met else 'FAIL'}, idle {100 * idle_ratio:.1f}% of full load "
+            f"(at most {IDLE_LIMIT:.0%}), partial {100 * partial_ratio:.1f}% (at most {PARTIAL_LIMIT:.0%})")
+    return met, line
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -352,6 +361,9 @@ def main():
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines))
     print("\n".join(lines))
+    met, line = ratio_verdict(idle_ratio, partial_ratio)
+    print(line)
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
