@@ -17,3 +17,6 @@ signoff-6,layout of backend-9 checked at a9692a6 with --record,GDS,whole sign-of
 signoff-7,layout of backend-9 with the GDS of af8a5d6 (routing notches patched) checked at af8a5d6 with --record (record not kept: the patch was taken out at a13a2c1),GDS,whole sign-off run (49 minutes),+0.169 (func slow),,met,+0.086,,0 (kit deck: 2 markers of M2.b and 4 of the patches: off-grid and 45 degrees),,,runs/signoff_excerpts.rst
 backend-10,53c8ea5 (each macro's pin line on a Metal2 track),GDS,sign-off slack (--only slack electrical clocks),+0.185 (irq port; every mode and corner met),,met,+0.089,4 tracks over adjusted capacity on 4 edges,0,51.7,,README (check-10)
 check-10,layout of backend-10 checked at 53c8ea5 (--only drc; --only slack electrical clocks),GDS,sign-off DRC (34 minutes: front-end, well, back-end, density and extra decks) and timing,+0.185,,met,+0.089,,0 (kit deck: no marker; 862 pad-to-bond-pad markers inside the kit's black boxes not counted),,,README (check-10)
+backend-11,10964d6 (backend-10 with the flow's timing agreeing with sign-off: platform Liberty, OpenROAD extraction with corner factors),GDS,sign-off slack (--only slack electrical clocks: check-11),+0.289,,met,+0.094,,0,,,runs/timing_agreement.rst
+so_fn-1,RTL and bench at dafa1a4 (SR-5 fix and the power closure's register gates),RTL,sign-off bench coverage mutants (-j 8),,,,,,,,,doc/verification.rst (11 runs pass; lines 97.5%; branches 96.9%; mutants 26 of 30 and 19 of 20)
+backend-12,dafa1a4 (RTL with the SR-5 fix and the power closure's register gates; scripts of backend-11),GDS,sign-off slack (--only slack electrical clocks: check-12),+0.347 (the flow's ECO stage read +0.347),,met,+0.092,,0,,,README (check-12; power-5)
