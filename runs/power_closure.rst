@@ -356,20 +356,49 @@ that follows the last word (mutant 19) equals one that is set and kept; and the 
 buffer's enable flop resets to 1 while its request is 0); that request is 1 during the reset (the clear after reset
 is pending), so the flop holds the value that its reset would give before the reset ends. The other three survivors (3: the scan enable of a word gate stuck at 0; 15: the SPI bit counter's
 stop at 63 compared on an inverted bit; 22: the peak divider loading its divisor at every edge) survived before too.
-This is a miss of the mutants check on this RTL, listed here; under the project's rules it needs a better test or a
-proof, not a change of the design, and the design was not changed for it. Until then ``make ci`` (its function step)
-fails on it.
+On that RTL the mutants check missed its bar by one. The bench then gained ``test=test_mode``, which catches survivor
+3, and the RTL the fix of review case SR-5; on the RTL and bench of commit dafa1a4 (run so_fn-1) the check catches 26
+of 30 over all modules and 19 of 20 in control logic and passes. The reasoning for each of the five survivors stands in
+the verification chapter (Coverage and mutants). The design was not changed for a mutant.
+
+On the integrated layout: run power-5
+-------------------------------------
+
+The register gates were merged with the floorplan's pin lines on tracks, the flow's timing that agrees with sign-off,
+and the fix of SR-5 (commit dafa1a4; layout of run backend-12, ``make final`` with the flow's default of six threads).
+The power check on its windows (``tools/workload_power.py --run power-5``, the sign-off configuration pointed at that
+layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Limit
+     - power-3 (backend-9)
+     - power-4 (attempt 1)
+     - power-5 (backend-12)
+   * - idle to full load, standard cells
+     - 20%
+     - 20.2%
+     - 17.0%
+     - 16.8% (0.488 of 2.905 mW)
+   * - partial to full load, core with SRAMs
+     - 45%
+     - 46.5%
+     - 44.2%
+     - 44.2% (1.311 of 2.968 mW)
+
+Idle takes 4.88 nJ of standard cells a tick on power-5, against 5.81 nJ at 20% of its full load (5.5 nJ at the 19%
+target). With the macros priced by access (the project's estimate), partial load is 37.9% of full. The figures of the
+layout of record are in runs/power.rst, which ``make signoff`` regenerates.
 
 Open
 ----
 
-- The mutants check (above): 25 of 30 on this RTL.
 - The synchronizers from the link domain (28 flops on the free ``clk``, 0.12 mW in idle) could stop between frames
   behind a gate that a synchronized copy of the link gate's enable opens; not done, as it changes how every crossing
   from the link is sampled.
 - The delay chain of the always-on tree (29 uW in idle on power-4) could be about halved if ``irq`` had a gated
   branch of its own with its latency between 2.0 and 2.85 ns at the slow corner; not done.
-- The specification's Budgets table still gives about 4 nJ a tick for idle; the control chapter gives the budget
-  derived from the ratio (5.8 nJ at 20% of power-4's full load, 5.5 nJ at the 19% target).
-- The power check's pricing of SRAM macros by average pin activity stays; it no longer decides the partial-load ratio
-  on this layout.
+- Partial load has 0.8 points to its limit by the power check's figures. The check's pricing of SRAM macros by
+  average pin activity stays (see above); it no longer decides the partial-load ratio.
