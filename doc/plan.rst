@@ -137,13 +137,13 @@ Budgets
      - setup at slow with 5% derates and 3% uncertainty, hold at fast with 50 ps
      - placed timing within 5% of the period before routing
    * - Cells
-     - 33,255 as built (layout of backend-9: 33,175 standard cells, 71 pads, 9 SRAM macros); the first budget was about
-       31,000
-     - by unit, as the synthesis of backend-9 counts them (report of cells by unit): the lane 8,717 (first budget
-       4,500 for each of two lanes, 9,000 together); the spectral chain 17,134, of which capture 825, FFT 9,211, power 3,006, peak
-       2,275 and tracks 1,817 (first budget about 9,000); SPI, registers and interrupts 2,233 (about 4,000); MBIST 305
-       (2,000); the rest 4,786, of which input buffers 1,589, output buffers 2,343, link receiver 99, transmitter 135,
-       tick sequencer 399, clock and reset control 95 and the top and core level 126 (6,000)
+     - 33,258 as built (layout of backend-12: 33,178 standard cells, 71 pads, 9 SRAM macros; 33,255 on backend-9
+       before the power closure's gates and the fix of SR-5); the first budget was about 31,000
+     - by unit, as the synthesis of backend-12 counts them (report of cells by unit): the lane 8,732 (first budget
+       4,500 for each of two lanes, 9,000 together); the spectral chain 17,096, of which capture 822, FFT 9,205, power
+       3,019, peak 2,255 and tracks 1,795 (first budget about 9,000); SPI, registers and interrupts 2,232 (about
+       4,000); MBIST 309 (2,000); the rest 4,809, of which input buffers 1,596, output buffers 2,353, link receiver
+       101, transmitter 130, tick sequencer 399, clock and reset control 113 and the top and core level 117 (6,000)
    * - Utilization
      - 52%
      - cells and macros over the core less the keep-out
@@ -162,15 +162,15 @@ Budgets
      - 1.6% per rail at the peak-current window
      - 2% at 1.25 times full-load power
 
-The first cell budget was set before the RTL, and two units came out at about twice their share. The lane has 8,717
-cells against the 4,500 budgeted for each lane: it serves 16 slots, so it holds 128 pass-through flags and the
+The first cell budget was set before the RTL, and two units came out at about twice their share. The lane has 8,732
+cells (backend-12) against the 4,500 budgeted for each lane: it serves 16 slots, so it holds 128 pass-through flags and the
 eight-stage delay line that a slot's output waits in (the notch chapter), besides its eight-stage pipeline with two
 24x16 multipliers for the 8.51 ns period; it has 1,311 registers. The one lane built therefore takes about what the
-two budgeted lanes would have taken together. The spectral chain has 17,134 cells against about 9,000: the FFT alone,
-with 9,211 cells and 950 registers, holds a butterfly of three multipliers, the quarter-wave cosine table in logic and
-the block floating point of the spectral chapter, and the power unit (3,006 cells) squares the real and imaginary parts
-of each bin. The chain's 8,134 cells over its share are the chip's excess; the other units came in under their shares
-(SPI, registers and interrupts 2,233 of 4,000, MBIST 305 of 2,000, the rest 4,786 of 6,000), so the chip is 7% above
+two budgeted lanes would have taken together. The spectral chain has 17,096 cells against about 9,000: the FFT alone,
+with 9,205 cells and 950 registers, holds a butterfly of three multipliers, the quarter-wave cosine table in logic and
+the block floating point of the spectral chapter, and the power unit (3,019 cells) squares the real and imaginary parts
+of each bin. The chain's 8,096 cells over its share are the chip's excess; the other units came in under their shares
+(SPI, registers and interrupts 2,232 of 4,000, MBIST 309 of 2,000, the rest 4,809 of 6,000), so the chip is 7% above
 the first budget of about 31,000.
 
 Chapters
