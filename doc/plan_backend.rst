@@ -39,7 +39,12 @@ ring and density fill. Each stage is one script with its own checkpoint under th
 
 Timing is read in one scene for each mode (functional, shift, capture) and each of the slow and fast corners, with
 the constraints of every mode read again once the trees stand and every clock propagated. After routing the
-extracted parasitics are written as SPEF and read back, so each scene times them with its own corner's views.
+extracted parasitics are written as SPEF and read back, so each scene times them with its own corner's views. Timing
+uses the views that sign-off reads (the flow platform's Liberty of cells and macros, the kit's of the pads), and the
+routed stages extract as sign-off does (``flow/extract.tcl``: OpenROAD's extraction of the DEF with the technology's
+via resistance, pad nets left to their pin capacitance, each corner's capacitance factor at ``read_spef -corner``), so
+the ECO stage repairs on the figures that sign-off judges: on backend-12 the flow's ECO stage and sign-off both read
++0.347 ns of worst setup (runs/timing_agreement.rst for the end-by-end comparison).
 
 Scan chains
 ~~~~~~~~~~~
@@ -226,4 +231,5 @@ Open items
      - The 10 pF board load lies above the pads' Liberty limits; the pins need to be listed as macro pins.
    * - irq output in the flow's own extraction
      - -0.41 ns
-     - The flow's extraction puts 1.9 pF on the clk port net; the sign-off command's timing meets the path.
+     - The flow's extraction put 1.9 pF on the clk port net; the sign-off command's timing met the path. Closed:
+       the flow now extracts as sign-off does (runs/timing_agreement.rst).
