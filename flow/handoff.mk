@@ -19,15 +19,17 @@ HANDOFF_PADS_fast_1p32V_m40C := sg13g2_io_fast_1p32V_3p6V_m40C
 HANDOFF_SRAM_slow_1p08V_125C := slow_1p08V_125C
 HANDOFF_SRAM_typ_1p20V_25C := typ_1p20V_25C
 HANDOFF_SRAM_fast_1p32V_m40C := fast_1p32V_m55C
-handoff_liberty = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+# As in the flow's timing (flow/libraries.tcl) and sign-off, cells and macros take the flow platform's Liberty where it
+# has the view, else the kit's; the pads take the kit's.
+HANDOFF_PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+handoff_view = $(if $(wildcard $(HANDOFF_PLATFORM_LIB)/$(2).lib),$(HANDOFF_PLATFORM_LIB)/$(2).lib,$(KIT)/$(1)/lib/$(2).lib)
+handoff_liberty = $(call handoff_view,sg13g2_stdcell,sg13g2_stdcell_$(1)) \
                   $(KIT)/sg13g2_io/lib/$(HANDOFF_PADS_$(1)).lib \
-                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_$(1)).lib)
+                  $(foreach sram,$(SRAMS),$(call handoff_view,sg13g2_sram,$(sram)_$(HANDOFF_SRAM_$(1))))
 
-# extraction rules
-# The flow platform has one rules file, with one model, and names no corner for it: every corner's SPEF is extracted
-# with model 0 of that file, so the three hold the same wires (doc/handoff.rst says so).
-HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-HANDOFF_RC_MODEL := 0
+# extraction
+# The flow platform has one rules file, with one model, and names no corner for it: the layout is extracted once at
+# that model and each corner's SPEF scales its capacitance by the corner's factor, as sign-off does.
 
 HANDOFF_GDS := $(HANDOFF)/avs_chip.gds
 HANDOFF_LEF := $(HANDOFF)/avs_chip.lef
@@ -70,10 +72,16 @@ $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_DB) flow/handoff_netlist.t
 	$(call handoff_session,flow/handoff_netlist.tcl,netlist,HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	    HANDOFF_NETLIST_PG=$(HANDOFF_NETLIST_PG))
 
-# SPEF: one extraction in a session of its own for each corner
-$(HANDOFF)/avs_chip_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl
-	$(call handoff_session,flow/handoff_spef.tcl,spef_$*,HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES) \
-	    HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) HANDOFF_LIBERTY="$(call handoff_liberty,$*)" HANDOFF_SPEF=$@)
+# SPEF: the routed layout extracted as sign-off extracts it (flow/extract.tcl: OpenROAD's extraction of the final
+# DEF, pad nets left to their pins), once at the nominal corner of the kit's one rules file, then one copy a corner
+# with that corner's capacitance factor
+$(HANDOFF)/avs_chip_nominal.spef: $(FINAL)/avs_chip.def flow/extract.tcl flow/libraries.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTION) flow/extract.tcl > $(HANDOFF_WORK)/logs/spef_nominal.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/spef_nominal.log; exit 1; }
+
+$(HANDOFF)/avs_chip_%.spef: $(HANDOFF)/avs_chip_nominal.spef flow/handoff_spef_corner.py
+	python3 flow/handoff_spef_corner.py $* $< $@
 
 # Liberty model of the chip's ports at one corner, in a session that reads that corner's views alone, the corner's
 # SPEF, and the functional constraints without their board driver

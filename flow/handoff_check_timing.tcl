@@ -107,13 +107,32 @@ if {$check eq "flat"} {
     link_design avs_chip
     finding 1 "netlist linked: [llength [get_cells *]] cells, [llength [get_ports *]] ports"
 
-    # parasitics: every driver annotated; the only names that the netlist lacks are the bond pads, which it leaves out
+    # parasitics: every driver annotated but those of the port nets between a bond pad and its pad cell, which have
+    # no wire (the two abut) and which sign-off, like the SPEF, leaves to their pins' capacitance: an input port, or
+    # the pad pin of a pad cell
     read_spef $::env(HANDOFF_SPEF)
-    with_output_to_variable annotation { report_parasitic_annotation }
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-    finding [expr {$unannotated == 0 && $partial == 0}] \
-        "SPEF read: $unannotated unannotated and $partial partly annotated drivers"
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "report_parasitic_annotation printed no count of unannotated drivers"
+    }
+    set port_nets 0
+    set others {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+            incr port_nets
+        } elseif {[string match "*/pad" $name]} {
+            incr port_nets
+        } else {
+            lappend others $name
+        }
+    }
+    finding [expr {$port_nets == $unannotated && $partial == 0 && [llength $others] == 0}] \
+        "SPEF read: $unannotated unannotated drivers, $port_nets of them on port nets between bond pad and pad cell\
+        ([llength [get_ports *]] ports), [llength $others] others [lrange $others 0 4]; $partial partly annotated"
 
     # the constraints that the Liberty model was written from, as that session resolved them, and the same less
     # everything inside the chip for the board netlist
