@@ -17,23 +17,30 @@ Every figure below names the run that made it. The runs are those of the README 
    * - Run
      - What it is
    * - backend-9
-     - ``make final`` at commit ee14143: the layout of record. Its final DEF is the source of every coordinate here
-       (read by query of the bond pad instances that the floorplan stage places, and of the blockages and supply
-       wires). ``flow/`` has not changed since that commit.
-   * - signoff-6
-     - the whole sign-off run on the layout of backend-9, at commit a9692a6 with ``--record`` (46 minutes): 27 checks
-       pass, DRC and the locked tick goal are open. Its timing, IR-drop and power figures are quoted from its report.
-   * - power-3
-     - ``tools/workload_power.py`` on the layout of backend-9: the sign-off command's power check run on each workload
-       window (typical corner), with frame averages.
+     - ``make final`` at commit ee14143: the layout of the earlier sign-off run signoff-6. The bond pad coordinates below
+       were read from its final DEF (read by query of the bond pad instances that the floorplan stage places, and of
+       the blockages and supply wires); the pad ring, the die and the core are the same on backend-12.
+   * - backend-12
+     - ``make final`` at commit dafa1a4: the layout of the release (the RTL with the power closure's register gates and
+       the fix of review case SR-5; each macro's pins on a Metal2 track; the flow's timing as sign-off's).
+   * - signoff-8
+     - the whole sign-off run on the layout of backend-12, with ``--record``. Its timing, IR-drop and power figures
+       are quoted from its report.
+   * - power-5
+     - ``tools/workload_power.py`` on the layout of backend-12: the sign-off command's power check run on each
+       workload window (typical corner), with frame averages.
+   * - signoff-6, power-3
+     - the whole sign-off run and the workload power of backend-9, quoted where a figure was not measured again.
 
-The open items at the end are stated as of backend-9 and signoff-6. They may change after this chapter; the README
-and the pending list carry the present state.
+The open items at the end are stated as of backend-12 and signoff-8; the README and the pending list carry the present
+state.
 
-Measured: the bond pad coordinates, what lies in the keep-out (both read from the final DEF of backend-9), timing at
-the pins, static IR drop and power (signoff-6, power-3), the scan chain lengths and their flush (backend-9). Not
-measured or not checked: anything on silicon, supply sequencing, power-up behaviour, the current of the I/O supplies,
-dynamic supply noise, and the items listed under "Not checked" at the end.
+Measured: the bond pad coordinates, what lies in the keep-out (both read from the final DEF of backend-9, whose pad
+ring, die, core and keep-out backend-12 keeps), the static IR drop and power of backend-12 (signoff-8, power-5), the
+clock arrivals and the slack at each pin (signoff-6, on backend-9: not read again for backend-12, whose worst setup is
++0.347 ns and worst hold +0.092 ns in signoff-8), the scan chain lengths and their flush. Not measured or not checked:
+anything on silicon, supply sequencing, power-up behaviour, the current of the I/O supplies, dynamic supply noise, and
+the items listed under "Not checked" at the end.
 
 Die, pad ring and bond pads
 ---------------------------
@@ -577,8 +584,8 @@ sequence between ``VDD`` and ``IOVDD`` is specified, and none was analysed.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-6, static, with
-ideal supplies at the five ``VDD`` and five ``VSS`` pin shapes on TopMetal2, at the peak window's 53.05 mW (typical
+The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-8, static, with
+ideal supplies at the five ``VDD`` and five ``VSS`` pin shapes on TopMetal2, at the peak window's power (typical
 corner):
 
 .. list-table::
@@ -586,13 +593,12 @@ corner):
 
    * - Rail
      - Worst drop
-     - Where
    * - ``VDD``
-     - 0.41% (4.95 mV)
-     - a leaf clock buffer at (1,614.31, 1,228.22)
+     - 0.41% (4.88 mV)
    * - ``VSS``
-     - 0.28% (3.30 mV)
-     - a clock buffer of lane 0 at (708.11, 1,739.05)
+     - 0.27% (3.20 mV)
+
+On backend-9 (signoff-6) the figures were 0.41% (4.95 mV) and 0.28% (3.30 mV).
 
 The analysis leaves out the pads' own current, and does not analyse ``IOVDD`` and ``IOVSS``, which feed no logic cell or
 macro. Dynamic drop was not analysed.
@@ -600,11 +606,11 @@ macro. Dynamic drop was not analysed.
 Supply budget
 ~~~~~~~~~~~~~
 
-Workload power of run power-3 (the sign-off command's power check per workload window, typical corner, activity from
+Workload power of run power-5 (the sign-off command's power check per workload window, typical corner, activity from
 the testbench's workload runs without cell delays, so glitch power is left out). Full, partial and idle load are
 frame averages over one spectral frame period (the specification, Workloads); the peak window is the 1.17 us lane burst
-that overlaps an FFT stage, the same window that signoff-6 reports (53.05 mW). The current column is the core power
-divided by 1.2 V, arithmetic on the measured power, not a measured current.
+that overlaps an FFT stage. The current column is the core power divided by 1.2 V, arithmetic on the measured power,
+not a measured current.
 
 .. list-table::
    :header-rows: 1
@@ -617,38 +623,36 @@ divided by 1.2 V, arithmetic on the measured power, not a measured current.
      - Total (mW)
      - Core current at 1.2 V (derived)
    * - Full load, frame average
-     - 3.053
+     - 2.905
      - 0.063
-     - 0.979
-     - 4.095
-     - 2.6 mA
+     - 0.872
+     - 3.840
+     - 2.5 mA
    * - Partial load, frame average
-     - 1.437
+     - 1.298
      - 0.013
-     - 0.997
-     - 2.446
-     - 1.2 mA
+     - 0.996
+     - 2.307
+     - 1.1 mA
    * - Idle, frame average
-     - 0.617
+     - 0.488
      - 0.002
-     - 1.040
-     - 1.659
-     - 0.5 mA
+     - 1.038
+     - 1.528
+     - 0.4 mA
    * - Peak-current window
-     - 27.825
-     - 25.212
-     - 0.017
-     - 53.055
-     - 44.2 mA
+     - 27.618
+     - 25.227
+     - 3.146
+     - 55.991
+     - 44.0 mA
 
 The power check prices an SRAM macro by the average activity of its pins over the window, so the macros' share of the
 frame averages is far below what their accesses cost. The project's estimate, with each access priced at the check's
-own 28.6 pJ from the peak window, gives a full-load core of 4.546 mW (3.8 mA at 1.2 V) and a partial-load core of
-1.804 mW (power-3); the README's full-load figure with pads is then 5.53 mW. Use the estimate for the supply budget of
-the core. The check reports the pad cells' power as one figure; how it divides between ``VDD`` and ``IOVDD`` is not
-separated, and the current into the board's 10 pF loads at the link rate is not in it. Power at the slow and fast
-corners was not computed. Leakage in the peak window at the typical corner is 0.011 mW (signoff-6); at 125 °C it was
-not computed.
+own energy per access in the peak window, gives a full-load core of 4.399 mW (3.7 mA at 1.2 V) and a partial-load core
+of 1.665 mW (power-5). Use the estimate for the supply budget of the core. The check reports the pad cells' power as
+one figure; how it divides between ``VDD`` and ``IOVDD`` is not separated, and the current into the board's 10 pF
+loads at the link rate is not in it. Power at the slow and fast corners was not computed.
 
 Clocks
 ------
@@ -962,7 +966,7 @@ Interrupt
 ``irq`` (north 10) is a level, active high, driven from a ``clk`` register through a 16 mA output pad. It is high while
 any bit of ``IRQ_STATUS`` (0x004) and the same bit of ``IRQ_ENABLE`` (0x003) are both set; it is asynchronous to every
 clock outside the chip and may be read at any time. It is valid within one core period of its ``clk`` edge into 10 pF
-(+0.169 ns at the slow corner in signoff-6).
+(+0.169 ns at the slow corner in signoff-6; +0.508 ns on backend-12 in signoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -1178,8 +1182,11 @@ signal pad faces it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below. They are described by kind; their file names are the target's. These notes
-were written against the layout of record; the hand-off views were not opened or checked for them.
+``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-check`` reads each back; the
+Hand-off views chapter gives the files and the read-back results (run handoff-2 on backend-12). Two limits for the
+user: the Liberty models do not carry the bound that the constraints set on ``rst_n`` and ``sync`` (an asynchronous
+input's ``set_max_delay``), which must be kept by hand, and the SPEF of each corner is the one nominal extraction
+with that corner's capacitance factor, not an extraction of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1194,21 +1201,22 @@ were written against the layout of record; the hand-off views were not opened or
      - the chip's outline and pins for placing it in a package or a larger layout; in the final DEF the 53 signal
        ports lie on their bond pads' Metal5 and the four supply nets on 18 bond pads' TopMetal2
    * - Liberty
-     - one view per corner: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, -40 °C)
+     - a model of the ports, one per corner: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, -40 °C)
    * - Netlist
      - the final netlist, once with supply pins (for layout-versus-schematic and power-aware simulation) and once
        without (for timing and gate-level simulation)
    * - SPEF
-     - one per corner, extracted from the routed layout. The kit's extraction rules are nominal only: signoff-6 took
-       the maximum and minimum as 1.12 and 0.88 times the nominal capacitance
+     - one per corner, extracted from the routed layout as sign-off extracts it; the kit's extraction rules are
+       nominal only, and the slow and fast SPEFs carry 1.12 and 0.88 times the nominal capacitance, as sign-off takes
+       them
    * - SDC
      - one per mode: functional, shift and capture, as in ``constraints/``
 
-Open items as of backend-9 and signoff-6
-----------------------------------------
+Open items as of backend-12 and signoff-8
+-----------------------------------------
 
-The items below stand as of the layout of backend-9 and the whole sign-off run signoff-6. Later commits may have
-changed them: the README and the pending list carry the present state.
+The sign-off pending list is empty on backend-12: the whole run signoff-8 passed every check (see the README for
+its verdict and the release run). What stays open or is worth knowing at the board:
 
 .. list-table::
    :header-rows: 1
@@ -1218,53 +1226,32 @@ changed them: the README and the pending list carry the present state.
      - Figure
      - Run
      - Reason or state
-   * - DRC
-     - two markers of M2.b (Metal2 space or notch, 0.21 um) at (1,980.17, 1,405.08) and (1,980.15, 1,281.23), the west
-       pin edge of FFT bank 0
-     - signoff-6
-     - the router ends a wire 10 nm beside a macro pin's edge; a fill of each notch (signoff-7) did not close them and
-       was taken out
-   * - Tick latency goal
-     - 135 cycles against the locked goal of 72 (two lanes); 136 is the specification's limit for one lane
-     - signoff-6
-     - one lane is built, the lane count nearest the planned cell count; open in signoff-6. A later commit (7994997)
-       sets the goal to 136; no whole sign-off run has checked it since
-   * - Idle power ratio
-     - 20.2% of full load in standard cells (0.617 of 3.053 mW), 20% allowed
-     - power-3
-     - the always-on registers and their trees take most of idle
+   * - Liberty models of the hand-off
+     - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold at slow 22 ps apart
+     - handoff-2
+     - a model holds an asynchronous input's ``set_max_delay`` bound as a setup arc; ``make handoff-check`` fails on
+       these three and they are listed in the Hand-off views chapter
    * - Partial-load power ratio
-     - 46.5% of full load (1.450 of 3.116 mW), 45% allowed; 39.7% with the SRAM accesses priced
-     - power-3
-     - the power check prices SRAM macros by pin activity averaged over the window (see "Supply budget")
-   * - Always-on energy
-     - 6.2 nJ of standard cells per idle tick against about 4 nJ
-     - power-3
-     - about 5 uW per free-running scan flop at 117.5 MHz
-   * - Cell count
-     - 33,255 cells against about 31,000 (lane 8,717 against 4,500, spectral chain 17,134 against 9,000)
-     - backend-9
-     - the lane and the spectral chain are about twice their budget
-   * - Placed timing
-     - -0.567 ns after placement against -0.43 ns (5% of the period)
-     - backend-9
-     - ``rst_n``'s bound into the lane's reset pins before the reset tree is buffered; repair closes it (+0.383 ns in
-       signoff-6)
-   * - Flow's own timing
-     - the ECO stage's extraction reads ``irq`` at -1.010 ns where signoff-6 reads +0.169 ns
-     - backend-9, signoff-6
-     - the flow's figures are not used for the targets
-   * - Bench weaknesses
-     - surviving mutants: a buffer word's clock-gate test enable stuck at 0, an SPI bit-counter compare, the peak
-       divider's start, the reset of the MBIST done flag, an SRAM read enable in test mode
+     - 44.2% of full load (1.311 of 2.968 mW), 45% allowed
+     - power-5
+     - met by 0.8 points; by the project's estimate with the SRAM accesses priced, 37.9%
+   * - Size
+     - 33,258 cells; the first budget was about 31,000
+     - backend-12
+     - the specification's budget is now the chip as built (lane 8,732, spectral chain 17,096)
+   * - Surviving mutants
+     - 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
+     - so_fn-1
+     - the verification chapter gives, for each of the five survivors, why no port can tell it apart
+   * - Pin timing tables above
+     - from signoff-6 on backend-9
      - signoff-6
-     - the first survives because the bench never shifts the scan chains (``make scan-flush`` does, on the final
-       netlist only)
+     - not read again for backend-12; its worst setup (+0.347 ns) and hold (+0.092 ns) are better than backend-9's
 
 Not checked
 -----------
 
-Besides the open items, signoff-6 states these limits of its own checks:
+Besides the open items, the sign-off runs (signoff-6, signoff-8) state these limits of their own checks:
 
 - Output pads: the 23 output pad pins face the board's 10 pF, above the pads' Liberty capacitance limit; their load is
   held to the delay tables' range and their slew is not judged.

@@ -20,3 +20,6 @@ check-10,layout of backend-10 checked at 53c8ea5 (--only drc; --only slack elect
 backend-11,10964d6 (backend-10 with the flow's timing agreeing with sign-off: platform Liberty, OpenROAD extraction with corner factors),GDS,sign-off slack (--only slack electrical clocks: check-11),+0.289,,met,+0.094,,0,,,runs/timing_agreement.rst
 so_fn-1,RTL and bench at dafa1a4 (SR-5 fix and the power closure's register gates),RTL,sign-off bench coverage mutants (-j 8),,,,,,,,,doc/verification.rst (11 runs pass; lines 97.5%; branches 96.9%; mutants 26 of 30 and 19 of 20)
 backend-12,dafa1a4 (RTL with the SR-5 fix and the power closure's register gates; scripts of backend-11),GDS,sign-off slack (--only slack electrical clocks: check-12),+0.347 (the flow's ECO stage read +0.347),,met,+0.092,,0,,,README (check-12; power-5)
+power-5,layout of backend-12; tools/workload_power.py at 072b4fa,GDS,sign-off power check on each workload window,,,,,,,,,runs/power_closure.rst (idle 16.8%; partial 44.2%; 4.88 nJ an idle tick)
+signoff-8,layout of backend-12 checked at 3f80381 with --record,GDS,whole sign-off run (34 minutes at -j 8): SIGNOFF PASS,+0.347 (func slow; every mode and corner met),,met,+0.092,,0 (kit deck: no marker),51.5 (project's targets check),33258,runs/signoff_excerpts.rst
+handoff-2,layout of backend-12; hand-off scripts at 77ba5ec,hand-off views,make handoff handoff-check handoff-check-cases,+0.347 (flat netlist on the hand-off views),,,+0.092,,,,,doc/handoff.rst (7 of 10 read-back checks pass; the Liberty models miss at rst_n and sync and spi_csn hold)

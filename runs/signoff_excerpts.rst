@@ -2,9 +2,53 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-6 is the run of record (runs/signoff.csv; signoff-7 judged a metal fill that was taken back). Worst setup and hold per mode and corner, the
-power of the peak-current window and the static IR drop of that run are in the README's table; the timing reports are
-in the run's folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
+follow each verdict. signoff-8 is the run whose figures runs/signoff.csv holds (signoff-7 judged a metal fill that was
+taken back). Worst setup and hold, the power of the peak-current window and the static IR drop of the run of record
+are in the README's table; the timing reports are in each run's folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+signoff-8
+---------
+
+Whole run at commit 3f80381 on the layout of backend-12 (``make final`` at dafa1a4, the same stage scripts and RTL), with ``--record``, 34 minutes at ``-j 8``: SIGNOFF PASS, 29 checks pass, 5 not applicable.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  antenna      1 of 1 items passed, 307 s
+   PASS  placement    3 of 3 items passed, 354 s
+   PASS  equiv        6 of 6 items passed, 355 s
+   PASS  crossings    13 of 13 items passed, 360 s
+   PASS  grid         11 of 11 items passed, 429 s
+   PASS  routing      6 of 6 items passed, 629 s
+   PASS  parasitics   3 of 3 items passed, 857 s
+   PASS  electrical   28 of 28 items passed, 858 s
+   PASS  corners      15 of 15 items passed, 858 s
+   PASS  slack        57 of 57 items passed, 858 s
+   PASS  bench        16 of 16 items passed, 1059 s
+   PASS  lvs          26 of 26 items passed, 1154 s
+   PASS  coverage     12 of 12 items passed, 1183 s
+   PASS  constrained  26 of 26 items passed, 1219 s
+   PASS  clocks       21 of 21 items passed, 1219 s
+   PASS  sdc          34 of 34 items passed, 1219 s
+   PASS  exceptions   3 of 3 items passed, 1220 s
+   PASS  power        5 of 5 items passed, 1285 s
+   PASS  macros       15 of 15 items passed, 1361 s
+   PASS  gatesim      22 of 22 items passed, 1599 s
+   PASS  ir           2 of 2 items passed, 1640 s
+   PASS  rtl          7 of 7 items passed, 1649 s
+   PASS  mutants      2 of 2 items passed, 1824 s
+   PASS  drc          3 of 3 items passed, 2045 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS avs_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 
 signoff-7
 ---------
