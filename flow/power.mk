@@ -16,9 +16,10 @@ power-reports: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	python3 tools/workload_power.py --out $(POWER_OUT) --report runs/power.rst --run $(POWER_RUN) --jobs $(POWER_JOBS)
 
 # the ratios against the specification's limits, as make signoff runs them: the report of the run named by POWER_RUN
-# (make-signoff unless given); the script exits 1 where a ratio is over its limit
+# (make-signoff unless given); the script exits 1 where a ratio is over its limit. It waits for the final layout, so
+# that under make -j the inner make finds it built and builds nothing itself.
 .PHONY: power-ratios power-verdict-cases
-power-ratios:
+power-ratios: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	$(MAKE) power-reports POWER_RUN=$(or $(POWER_RUN),make-signoff)
 
 # the verdict on written ratios: within, over either limit, at the limits
