@@ -8,7 +8,9 @@ Each view kind has its own script in ``flow/``, and each corner and each mode ru
 own (``LAYOUT`` in ``tools/flow.mk``). ``make handoff-check`` reads every view back; ``make handoff-check-cases``
 shows that the checks fail on broken views. The figures below are from run **handoff-2**: ``make handoff
 handoff-check FLOW=build/int2 THREADS=3`` at the commit that brought the SPEF and views of this page, on the layout of
-run backend-12; run **handoff-1** (commit ad93803, layout of backend-9) is described where it differs.
+run backend-12; run **handoff-1** (commit ad93803, layout of backend-9) is described where it differs. Run **handoff-3**, ``make -k
+handoff handoff-check handoff-check-cases`` in the clean checkout of release 1.0 (commit e54044d) on the layout that its
+``make signoff`` built, gave the same results, and both broken cases failed their checks.
 
 Views
 -----

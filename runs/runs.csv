@@ -23,3 +23,7 @@ backend-12,dafa1a4 (RTL with the SR-5 fix and the power closure's register gates
 power-5,layout of backend-12; tools/workload_power.py at 072b4fa,GDS,sign-off power check on each workload window,,,,,,,,,runs/power_closure.rst (idle 16.8%; partial 44.2%; 4.88 nJ an idle tick)
 signoff-8,layout of backend-12 checked at 3f80381 with --record,GDS,whole sign-off run (34 minutes at -j 8): SIGNOFF PASS,+0.347 (func slow; every mode and corner met),,met,+0.092,,0 (kit deck: no marker),51.5 (project's targets check),33258,runs/signoff_excerpts.rst
 handoff-2,layout of backend-12; hand-off scripts at 77ba5ec,hand-off views,make handoff handoff-check handoff-check-cases,+0.347 (flat netlist on the hand-off views),,,+0.092,,,,,doc/handoff.rst (7 of 10 read-back checks pass; the Liberty models miss at rst_n and sync and spi_csn hold)
+signoff-9,release 1.0: make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-6 in a clean checkout of e54044d (layout built from nothing; same DEF and netlist as backend-12),GDS,whole sign-off run after the project's own checks (67 minutes in all): SIGNOFF PASS,+0.347,,met,+0.092,,0 (kit deck: no marker),51.5,33258,runs/signoff_excerpts.rst
+release-1,release 1.0: signoff run signoff/avs_chip.toml --release -j 7 in the same checkout of e54044d,GDS,whole sign-off run with the release bars (27 minutes): SIGNOFF PASS,+0.347,,met,+0.092,,0,,,runs/signoff_excerpts.rst
+power-6,release 1.0: make power-ratios within signoff-9 (tools/workload_power.py at e54044d),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (idle 16.8%; partial 44.2%; the same figures as power-5)
+handoff-3,release 1.0: make -k handoff handoff-check handoff-check-cases in the checkout of e54044d,hand-off views,read-back,,,,,,,,,doc/handoff.rst (the same results as handoff-2: 7 of 10 checks pass; both broken cases fail)

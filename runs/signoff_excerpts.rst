@@ -2,9 +2,96 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-8 is the run whose figures runs/signoff.csv holds (signoff-7 judged a metal fill that was
-taken back). Worst setup and hold, the power of the peak-current window and the static IR drop of the run of record
-are in the README's table; the timing reports are in each run's folder (timing/MODE/CORNER/setup.rpt and hold.rpt).
+follow each verdict. signoff-9, the make signoff of release 1.0, is the run whose figures runs/signoff.csv holds (the
+same figures as signoff-8's); signoff-7 judged a metal fill that was taken back. Worst setup and hold, the power of
+the peak-current window and the static IR drop are in the README's table; the timing reports are in each run's folder
+(timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-1
+---------
+
+Release 1.0, second run: ``signoff run signoff/avs_chip.toml --release -j 7`` in the same checkout of e54044d (the lock line, not applicable there, left out below) on the layout that signoff-9's ``make`` built, 27 minutes, beside signoff-9: SIGNOFF PASS with the release bars; its record check compared 24 figures with runs/signoff.csv as committed (from signoff-8) and passed.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  antenna      1 of 1 items passed, 43 s
+   PASS  crossings    13 of 13 items passed, 68 s
+   PASS  grid         11 of 11 items passed, 308 s
+   PASS  equiv        6 of 6 items passed, 483 s
+   PASS  parasitics   3 of 3 items passed, 526 s
+   PASS  placement    3 of 3 items passed, 526 s
+   PASS  electrical   28 of 28 items passed, 526 s
+   PASS  corners      15 of 15 items passed, 527 s
+   PASS  slack        57 of 57 items passed, 527 s
+   PASS  routing      6 of 6 items passed, 885 s
+   PASS  constrained  26 of 26 items passed, 933 s
+   PASS  clocks       21 of 21 items passed, 934 s
+   PASS  sdc          34 of 34 items passed, 934 s
+   PASS  exceptions   3 of 3 items passed, 934 s
+   PASS  coverage     12 of 12 items passed, 1110 s
+   PASS  bench        16 of 16 items passed, 1182 s
+   PASS  macros       15 of 15 items passed, 1215 s
+   PASS  lvs          26 of 26 items passed, 1217 s
+   PASS  power        5 of 5 items passed, 1236 s
+   PASS  ir           2 of 2 items passed, 1369 s
+   PASS  drc          3 of 3 items passed, 1392 s
+   PASS  rtl          7 of 7 items passed, 1396 s
+   PASS  gatesim      22 of 22 items passed, 1451 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+
+signoff-9
+---------
+
+Release 1.0, first run: ``make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-6`` in a clean checkout of the release commit e54044d with an empty build folder (the lock line, not applicable there, is left out below), 67 minutes in all: the layout built from nothing (identical DEF and netlist to backend-12), the project's own checks passed (TopMetal2 spacing and its failing case, scan flush, four-state run after reset and its failing case, power ratios of power-6, targets check), then the whole sign-off run with ``--record``: SIGNOFF PASS. The lock check is not applicable in a checkout that stands apart from the locked copy; signoff-8 compared it.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  antenna      1 of 1 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 610 s
+   PASS  parasitics   3 of 3 items passed, 610 s
+   PASS  electrical   28 of 28 items passed, 610 s
+   PASS  corners      15 of 15 items passed, 612 s
+   PASS  slack        57 of 57 items passed, 612 s
+   PASS  crossings    13 of 13 items passed, 615 s
+   PASS  placement    3 of 3 items passed, 621 s
+   PASS  routing      6 of 6 items passed, 941 s
+   PASS  bench        16 of 16 items passed, 1196 s
+   PASS  grid         11 of 11 items passed, 1229 s
+   PASS  constrained  26 of 26 items passed, 1237 s
+   PASS  clocks       21 of 21 items passed, 1238 s
+   PASS  sdc          34 of 34 items passed, 1238 s
+   PASS  exceptions   3 of 3 items passed, 1238 s
+   PASS  lvs          26 of 26 items passed, 1369 s
+   PASS  rtl          7 of 7 items passed, 1402 s
+   PASS  coverage     12 of 12 items passed, 1413 s
+   PASS  gatesim      22 of 22 items passed, 1703 s
+   PASS  macros       15 of 15 items passed, 1858 s
+   PASS  power        5 of 5 items passed, 1993 s
+   PASS  ir           2 of 2 items passed, 2058 s
+   PASS  mutants      2 of 2 items passed, 2127 s
+   PASS  drc          3 of 3 items passed, 2682 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS avs_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 
 signoff-8
 ---------
