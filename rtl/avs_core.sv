@@ -36,6 +36,7 @@ module avs_core #(
   logic       clk_tickseq;
   logic       link_clk_free;
   logic       link_clk_gated;
+  logic       clk_link_sync;
   logic       spi_clk;
   logic [1:0] lane_clk_on;
   logic       capture_clk_on;
@@ -93,6 +94,7 @@ module avs_core #(
   logic [N_LANES-1:0]           lane_start;
   logic [N_LANES-1:0]           lane_done;
   logic [N_LANES-1:0]           lane_idle;
+  logic [N_LANES-1:0]           lane_compact;
   logic [N_LANES-1:0]           lane_clk_req;
   logic [N_LANES-1:0]           lane_rd_en;
   logic [N_LANES*SLOT_BITS-1:0] lane_rd_slot;
@@ -275,6 +277,7 @@ module avs_core #(
     .scan_en          (scan_en),
     .rst_sys_n        (rst_sys_n),
     .rst_link_n       (rst_link_n),
+    .rst_xclk_n       (rst_xclk_n),
     .lane_clk_req     (lane_clk_request),
     .capture_clk_req  (cap_clk_req | capture_wake),
     .fft_clk_req      (fft_clk_req),
@@ -306,6 +309,7 @@ module avs_core #(
     .tickseq_clk_on   (tickseq_clk_on),
     .link_clk_free    (link_clk_free),
     .link_clk_gated   (link_clk_gated),
+    .clk_link_sync    (clk_link_sync),
     .spi_sclk         (spi_clk)
   );
 
@@ -314,6 +318,7 @@ module avs_core #(
     .link_clk_free (link_clk_free),
     .link_clk      (link_clk_gated),
     .clk           (clk),
+    .clk_link_sync (clk_link_sync),
     .scan_en       (scan_en),
     .rst_link_n    (rst_link_n),
     .rst_xclk_n    (rst_xclk_n),
@@ -364,6 +369,7 @@ module avs_core #(
     .N_LANES (N_LANES)
   ) u_tick_seq (
     .clk                (clk),
+    .clk_link_sync      (clk_link_sync),
     .clk_tick           (clk_tickseq),
     .rst_core_n         (rst_core_n),
     .rst_xclk_n         (rst_xclk_n),
@@ -380,6 +386,7 @@ module avs_core #(
     .lane_start         (lane_start),
     .lane_done          (lane_done),
     .lane_idle          (lane_idle),
+    .lane_compact       (lane_compact),
     .lane_clk_req       (lane_clk_req),
     .lane_clk_on        (lane_clk_on[N_LANES-1:0]),
     .pass_we            (pass_we),
@@ -432,6 +439,7 @@ module avs_core #(
     .out_data       (lane_out_data[0*16 +: 16]),
     .lane_done      (lane_done[0]),
     .lane_idle      (lane_idle[0]),
+    .lane_compact   (lane_compact[0]),
     .seed_valid     (seed_valid[0]),
     .seed_slot      (seed_slot[SLOT_BITS-1:0]),
     .seed_section   (seed_section),
@@ -466,6 +474,7 @@ module avs_core #(
       .out_data       (lane_out_data[1*16 +: 16]),
       .lane_done      (lane_done[1]),
       .lane_idle      (lane_idle[1]),
+      .lane_compact   (lane_compact[1]),
       .seed_valid     (seed_valid[1]),
       .seed_slot      (seed_slot[SLOT_BITS-1:0]),
       .seed_section   (seed_section),
@@ -487,6 +496,7 @@ module avs_core #(
     .N_LANES (N_LANES)
   ) u_out_buffer (
     .clk            (clk),
+    .clk_link_sync  (clk_link_sync),
     .clk_out        (clk_outbuf),
     .scan_en        (scan_en),
     .rst_xclk_n     (rst_xclk_n),
@@ -513,6 +523,7 @@ module avs_core #(
     .link_clk_free  (link_clk_free),
     .link_clk       (link_clk_gated),
     .clk            (clk),
+    .clk_link_sync  (clk_link_sync),
     .scan_en        (scan_en),
     .rst_link_n     (rst_link_n),
     .rst_xclk_n     (rst_xclk_n),

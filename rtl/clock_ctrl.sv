@@ -8,6 +8,7 @@ module clock_ctrl #(
     input  logic       scan_en,
     input  logic       rst_sys_n,
     input  logic       rst_link_n,
+    input  logic       rst_xclk_n,
     input  logic [1:0] lane_clk_req,
     input  logic       capture_clk_req,
     input  logic       fft_clk_req,
@@ -39,6 +40,7 @@ module clock_ctrl #(
     output logic       tickseq_clk_on,
     output logic       link_clk_free,
     output logic       link_clk_gated,
+    output logic       clk_link_sync,
     output logic       spi_sclk
 );
 
@@ -51,6 +53,9 @@ module clock_ctrl #(
     logic       frame_wake_q;
     logic [1:0] reset_wake_q;
     logic       link_enable;
+    logic       link_idle_q;
+    logic       link_idle_sync;
+    logic       link_idle_hold_q;
 
     // gate of the enable flops
     // The enable flops took 40 uW on the free-running clk in idle (run power-3 of the workload power report), although
@@ -226,6 +231,49 @@ module clock_ctrl #(
         .enable      (link_enable),
         .test_enable (scan_en),
         .clk_out     (link_clk_gated)
+    );
+
+    // gate of the synchronizers from the link domain
+    // The 28 flops on clk that synchronize the link units' toggles, levels and Gray word count took 0.125 mW in idle,
+    // a quarter of the idle standard-cell power (run power-6 of the workload power report, idle window), although
+    // their inputs change only at the edges that pass the link gate, a few hundred ns a tick. They run on clk behind
+    // a gate that a synchronized copy of the link gate's state opens.
+    // link_idle_q holds, after each link clock edge, whether the link gate shut that edge: it samples the gate's
+    // enable as the gate's latch does. Its copy on clk opens the gate unless both the synchronized copy and one
+    // more delayed copy show the link gate shut. With the link clock period (20 ns) longer than two clk periods
+    // (17.02 ns), a link-domain input that changes at a link edge whose previous edge also passed the link gate is
+    // sampled by the gated synchronizers at every clk edge at which free-running ones would sample it, up to the
+    // edge after which both stages hold it; one that changes at the first edge after the gate was shut reaches the
+    // synchronizer's output up to two clk edges later than on a free-running clock, and in the same order (the
+    // crossing argument is set out in the link chapter of the design plan).
+    always_ff @(posedge link_clk_free or negedge rst_link_n) begin
+        if (!rst_link_n) begin
+            link_idle_q <= 1'b0;
+        end else begin
+            link_idle_q <= ~link_enable;
+        end
+    end
+
+    sync_2ff u_link_idle_sync (
+        .clk   (clk),
+        .rst_n (rst_xclk_n),
+        .d     (link_idle_q),
+        .q     (link_idle_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_xclk_n) begin
+        if (!rst_xclk_n) begin
+            link_idle_hold_q <= 1'b0;
+        end else begin
+            link_idle_hold_q <= link_idle_sync;
+        end
+    end
+
+    cg_cell u_link_sync_gate (
+        .clk_in      (clk),
+        .enable      (~(link_idle_sync & link_idle_hold_q)),
+        .test_enable (scan_en),
+        .clk_out     (clk_link_sync)
     );
 
 endmodule

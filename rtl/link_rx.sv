@@ -2,6 +2,7 @@ module link_rx (
     input  logic        link_clk_free,
     input  logic        link_clk,
     input  logic        clk,
+    input  logic        clk_link_sync,
     input  logic        scan_en,
     input  logic        rst_link_n,
     input  logic        rst_xclk_n,
@@ -116,10 +117,10 @@ module link_rx (
 
     assign rx_wake = zero_fill_q;
 
-    // events into clk
+    // events into clk, on clk behind the gate that the link gate's state opens (clock_ctrl)
     for (genvar i = 0; i < 3; i++) begin : g_event_sync
         sync_2ff u_sync (
-            .clk   (clk),
+            .clk   (clk_link_sync),
             .rst_n (rst_xclk_n),
             .d     (event_toggle_q[i]),
             .q     (event_sync[i])

@@ -2,6 +2,7 @@ module link_tx (
     input  logic        link_clk_free,
     input  logic        link_clk,
     input  logic        clk,
+    input  logic        clk_link_sync,
     input  logic        scan_en,
     input  logic        rst_link_n,
     input  logic        rst_xclk_n,
@@ -140,16 +141,16 @@ module link_tx (
     assign rd_word = start ? 4'd0 : word_q;
     assign tx_wake = sync_rise | pub_new | sending_q | olink_frame;
 
-    // stale flag into clk
+    // stale flag into clk, on clk behind the gate that the link gate's state opens (clock_ctrl)
     sync_2ff u_stale_event_sync (
-        .clk   (clk),
+        .clk   (clk_link_sync),
         .rst_n (rst_xclk_n),
         .d     (stale_toggle_q),
         .q     (stale_sync)
     );
 
     sync_2ff u_stale_level_sync (
-        .clk   (clk),
+        .clk   (clk_link_sync),
         .rst_n (rst_xclk_n),
         .d     (stale_q),
         .q     (stale_status)

@@ -19,6 +19,7 @@ module notch_lane #(
   output logic [15:0]          out_data,
   output logic                 lane_done,
   output logic                 lane_idle,
+  output logic                 lane_compact,
   input  logic                 seed_valid,
   input  logic [SLOT_BITS-1:0] seed_slot,
   input  logic [2:0]           seed_section,
@@ -36,6 +37,7 @@ module notch_lane #(
   localparam int FORWARD_DELAY = SLOTS - 8;
   localparam int CONTEXT_BITS = SLOT_BITS + 3;
   localparam logic [27:0] DITHER_RESET = 28'h5A5A5A5;
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
   // issue sequence
   logic                    issue_busy;
@@ -46,6 +48,16 @@ module notch_lane #(
   logic                    issue_valid;
   logic                    issue_pass;
   logic [CONTEXT_BITS-1:0] issue_context;
+  logic                    issue_last_full;
+  logic                    issue_last_compact;
+
+  // compact issue order
+  logic [COUNT_BITS-1:0]   enabled_count;
+  logic [SLOT_BITS-1:0]    first_slot;
+  logic [SLOT_BITS-1:0]    next_slot;
+  logic                    more_slots;
+  logic [2:0]              issue_step;
+  logic                    round_spent;
 
   // stage 1: input register and context address
   logic                    valid_s1;
@@ -212,24 +224,82 @@ module notch_lane #(
   logic [CONTEXT_BITS-1:0] clear_address;
   logic                    pass_write;
 
-  // issue one section per cycle from lane_start: slot = cycle mod SLOTS, section = cycle div SLOTS
+  // issue order
+  // Full order: one section per cycle from lane_start, slot = cycle mod SLOTS, section = cycle div SLOTS, so each
+  // slot's next section issues SLOTS cycles after this one. A disabled slot issues nothing but keeps its cycle.
+  // Compact order, with 16 slots of which at most 8 are enabled: the enabled slots issue in rounds of 8 cycles, in
+  // ascending order at the start of each round, so each slot's next section issues 8 cycles after this one and takes
+  // the output of stage 8 directly. The sections pass in the same order as in the full order, so every result and
+  // the dither sequence are the same; the lane's clock runs 8 cycles a section in place of 16. The partial-load
+  // window of the workload power report (run power-6: 4 axes) showed the lane's gated tree taking as much power as
+  // at full load (0.241 of 0.242 mW), since the full order keeps the lane's gate open for all 16 slots.
+  // The slot enables are the shadow copy taken at the tick's opening, so they hold still while the lane runs.
+  always_comb begin
+    enabled_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      enabled_count = enabled_count + COUNT_BITS'(slot_enable[slot]);
+    end
+  end
+
+  assign lane_compact = (SLOTS > 8) && (enabled_count <= COUNT_BITS'(8));
+
+  always_comb begin
+    first_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_enable[slot]) begin
+        first_slot = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  always_comb begin
+    next_slot = '0;
+    more_slots = 1'b0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_enable[slot] && (SLOT_BITS'(slot) > issue_slot)) begin
+        next_slot = SLOT_BITS'(slot);
+        more_slots = 1'b1;
+      end
+    end
+  end
+
   assign issue_now = lane_start | issue_busy;
-  assign issue_last = (issue_slot == SLOT_BITS'(SLOTS - 1)) & (issue_section == 3'd7);
+  assign issue_last_full = (issue_slot == SLOT_BITS'(SLOTS - 1)) & (issue_section == 3'd7);
+  assign issue_last_compact = ~round_spent & ~more_slots & (issue_section == 3'd7);
+  assign issue_last = lane_compact ? issue_last_compact : issue_last_full;
   assign issue_context = {issue_slot, issue_section};
-  assign issue_valid = issue_now & slot_enable[issue_slot];
+  assign issue_valid = issue_now & slot_enable[issue_slot] & ~(lane_compact & round_spent);
   assign issue_pass = pass_flags[issue_context];
 
+  // Between ticks the slot counter points at the first slot of the order that the next tick takes. The lane's
+  // clock has an edge in the cycle before lane_start, since tick_seq starts a lane only while its gate is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_busy <= 1'b0;
       issue_slot <= '0;
       issue_section <= '0;
+      issue_step <= '0;
+      round_spent <= 1'b0;
+    end else if (issue_now && lane_compact) begin
+      issue_busy <= ~issue_last;
+      issue_step <= issue_last ? 3'd0 : issue_step + 3'd1;
+      if (issue_last || (issue_step == 3'd7)) begin
+        issue_slot <= first_slot;
+        issue_section <= issue_last ? 3'd0 : issue_section + 3'd1;
+        round_spent <= 1'b0;
+      end else if (more_slots) begin
+        issue_slot <= next_slot;
+      end else begin
+        round_spent <= 1'b1;
+      end
     end else if (issue_now) begin
       issue_busy <= ~issue_last;
       issue_slot <= issue_slot + 1'b1;
       if (issue_slot == SLOT_BITS'(SLOTS - 1)) begin
         issue_section <= issue_section + 3'd1;
       end
+    end else begin
+      issue_slot <= lane_compact ? first_slot : '0;
     end
   end
 
@@ -716,10 +786,12 @@ module notch_lane #(
     end
   end
 
-  // with 16 slots the slot's next section issues 16 cycles after this one, so the output waits 8 cycles more
+  // with 16 slots in the full order the slot's next section issues 16 cycles after this one, so the output waits 8
+  // cycles more
   // The output waits in the entry of the slot's low bits, written from stage 8 and read in the issue cycle of the
   // slot's next section; the slot 8 places on overwrites that entry only at the end of that cycle. Only a valid
-  // section writes its entry, so a disabled slot clocks none of them.
+  // section writes its entry, so a disabled slot clocks none of them. In the compact order the next section issues
+  // 8 cycles after this one and takes stage 8's output, so no entry is written.
   if (FORWARD_DELAY == 0) begin : g_forward_direct
     assign forward_y = y_s8;
   end else begin : g_forward_delay
@@ -745,13 +817,13 @@ module notch_lane #(
 
     always_ff @(posedge clk) begin
       for (int index = 0; index < FORWARD_DELAY; index++) begin
-        if (valid_s8 && (entry_s8 == ENTRY_BITS'(index))) begin
+        if (valid_s8 && !lane_compact && (entry_s8 == ENTRY_BITS'(index))) begin
           forward_entry[index] <= y_s8;
         end
       end
     end
 
-    assign forward_y = forward_entry[issue_slot[ENTRY_BITS-1:0]];
+    assign forward_y = lane_compact ? y_s8 : forward_entry[issue_slot[ENTRY_BITS-1:0]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module out_buffer #(
     localparam int SLOT_BITS = (N_LANES == 1) ? 4 : 3
 ) (
     input  logic                         clk,
+    input  logic                         clk_link_sync,
     input  logic                         clk_out,
     input  logic                         scan_en,
     input  logic                         rst_xclk_n,
@@ -38,10 +39,10 @@ module out_buffer #(
     logic [15:0] word_we;
     logic [15:0] word_data [16];
 
-    // returns from the link
+    // returns from the link, on clk behind the gate that the link gate's state opens (clock_ctrl)
     for (genvar i = 0; i < 3; i++) begin : g_release_sync
         sync_2ff u_sync (
-            .clk   (clk),
+            .clk   (clk_link_sync),
             .rst_n (rst_xclk_n),
             .d     (release_toggle[i]),
             .q     (release_sync[i])
@@ -49,7 +50,7 @@ module out_buffer #(
     end
 
     sync_2ff u_ack_sync (
-        .clk   (clk),
+        .clk   (clk_link_sync),
         .rst_n (rst_xclk_n),
         .d     (pub_ack),
         .q     (ack_sync)

@@ -4,6 +4,7 @@ module tick_seq #(
     localparam int SLOT_BITS = (N_LANES == 1) ? 4 : 3
 ) (
     input  logic                           clk,
+    input  logic                           clk_link_sync,
     input  logic                           clk_tick,
     input  logic                           rst_core_n,
     input  logic                           rst_xclk_n,
@@ -20,6 +21,7 @@ module tick_seq #(
     output logic [N_LANES-1:0]             lane_start,
     input  logic [N_LANES-1:0]             lane_done,
     input  logic [N_LANES-1:0]             lane_idle,
+    input  logic [N_LANES-1:0]             lane_compact,
     output logic [N_LANES-1:0]             lane_clk_req,
     input  logic [N_LANES-1:0]             lane_clk_on,
     output logic                           pass_we,
@@ -95,10 +97,10 @@ module tick_seq #(
     logic                clear_clocks_on;
     logic                clear_all_done;
 
-    // word count from the link
+    // word count from the link, on clk behind the gate that the link gate's state opens (clock_ctrl)
     for (genvar i = 0; i < 5; i++) begin : g_count_sync
         sync_2ff u_sync (
-            .clk   (clk),
+            .clk   (clk_link_sync),
             .rst_n (rst_xclk_n),
             .d     (word_gray[i]),
             .q     (count_sync[i])
@@ -127,9 +129,12 @@ module tick_seq #(
         end
     end
 
+    // A lane in the full order reads slot j's sample j cycles after its start, so one lane starts with 14 words in
+    // and the last two arrive in time. In the compact order every enabled slot reads its sample within the first 8
+    // cycles, so that lane starts once all 16 words are in.
     always_comb begin
         for (int lane = 0; lane < N_LANES; lane++) begin
-            lane_go[lane] = open_q & lane_has_axis[lane] & ~lane_started_q[lane] & lane_clk_on[lane] & (avail_next >= 6'((N_LANES == 1) ? 14 : 8 * lane + 6));
+            lane_go[lane] = open_q & lane_has_axis[lane] & ~lane_started_q[lane] & lane_clk_on[lane] & (avail_next >= 6'((N_LANES == 1) ? (lane_compact[lane] ? 16 : 14) : 8 * lane + 6));
         end
     end
 

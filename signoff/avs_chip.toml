@@ -155,8 +155,9 @@ scheme = "synchroniser"
 from = ["u_core.u_link_rx.event_toggle_q", "u_core.u_link_rx.word_gray", "u_core.u_link_tx.pub_ack",
         "u_core.u_link_tx.release_toggle", "u_core.u_link_tx.stale_q", "u_core.u_link_tx.stale_toggle_q",
         "u_core.u_out_buffer.pub_toggle", "u_core.u_regs.spi_ret_toggle", "u_core.u_spi.late_toggle",
-        "u_core.u_spi.req_toggle", "u_core.u_tick_seq.core_ready", "u_core.u_tick_seq.release_gray"]
-reason = "event toggles, the Gray word and release counts, publish and release toggles, the ready and stale levels"
+        "u_core.u_spi.req_toggle", "u_core.u_tick_seq.core_ready", "u_core.u_tick_seq.release_gray",
+        "u_core.u_clocks.link_idle_q"]
+reason = "event toggles, the Gray word and release counts, publish and release toggles, the ready and stale levels, the link gate's state"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_in_buffer.words[*].q", "u_core.u_in_buffer.error_flag"]
