@@ -170,7 +170,7 @@ X_CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdce
     $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
-X_CHECK_RUN = poppy sim $(X_CHECK_MODELS) $(FINAL)/avs_chip.v tests/x_after_reset_tb.sv -nospecify \
+X_CHECK_RUN = $(FOUR_STATE_SIMULATION) $(X_CHECK_MODELS) $(FINAL)/avs_chip.v tests/x_after_reset_tb.sv -nospecify \
     --top x_after_reset_tb --threads $(THREADS)
 
 .PHONY: x-check x-check-cases
@@ -188,4 +188,4 @@ x-check-cases: $(FINAL)/avs_chip.v
 .PHONY: scan-flush
 scan-flush: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt
 	python3 tests/scan_flush.py --netlist $(FINAL)/avs_chip.v --report $(FLOW)/reports/scan_chains.txt \
-	    --out build/flush --jobs $(THREADS)
+	    --out build/flush --jobs $(THREADS) --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)"

@@ -1,4 +1,5 @@
 import argparse
+import shlex
 import os
 import re
 import subprocess
@@ -57,7 +58,7 @@ def run(command, log, cwd=None):
 # cell models from the kit's Liberty
 # The standard cells and pads get their Liberty functions, the SRAMs empty boxes, since no chain passes through them.
 # The reader leaves out the clock gate, whose model stands beside the testbench.
-def write_cell_models(kit, srams, out):
+def write_cell_models(kit, srams, out, liberty_reader):
     stdcell = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     pads = kit / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
     sram_libraries = [kit / f"sg13g2_sram/lib/{sram}_typ_1p20V_25C.lib" for sram in sorted(srams)]
@@ -77,7 +78,7 @@ def write_cell_models(kit, srams, out):
     environment = dict(os.environ, TMPDIR="/tmp")
     log = out / "models.log"
     with log.open("w") as output:
-        result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], stdout=output, stderr=subprocess.STDOUT,
+        result = subprocess.run([*shlex.split(liberty_reader), "-q", "-p", "; ".join(script)], stdout=output, stderr=subprocess.STDOUT,
                                 env=environment)
     if result.returncode != 0:
         print(log.read_text()[-3000:])
@@ -102,6 +103,10 @@ def main():
     parser.add_argument("--report", type=Path, default=ROOT / "build/flow/reports/scan_chains.txt")
     parser.add_argument("--out", type=Path, default=ROOT / "build/flush")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--simulator", required=True,
+                        help="the two-state simulator's command (TWO_STATE_SIMULATION in tools/flow.mk)")
+    parser.add_argument("--liberty-reader", required=True,
+                        help="the command that writes cell models from Liberty (LIBERTY_MODELS in tools/flow.mk)")
     arguments = parser.parse_args()
     start = time.monotonic()
 
@@ -116,7 +121,7 @@ def main():
     # models for every cell of the netlist
     cells = used_cells(netlist)
     srams = {cell for cell in cells if cell.startswith("RM_IHPSG13_")}
-    models = write_cell_models(kit, srams, out)
+    models = write_cell_models(kit, srams, out, arguments.liberty_reader)
     clock_gate = ROOT / "tests/scan_flush_clock_gate.sv"
     testbench = ROOT / "tests/scan_flush_tb.sv"
     generated = defined_modules(models)
@@ -133,7 +138,7 @@ def main():
     # trees, which is the shift mode's timing.
     build = out / "obj"
     command = [
-        "verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--threads", "1",
+        *shlex.split(arguments.simulator), "--binary", "--timing", "-j", str(arguments.jobs), "--threads", "1",
         "--top-module", "scan_flush_tb", "--Mdir", str(build), "-o", "scan_flush",
         "--x-assign", "unique", "--x-initial", "unique",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-MULTIDRIVEN",

@@ -11,6 +11,12 @@ EXTRACTION = openroad -exit -no_init -no_splash
 # pictures of a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# simulation of the final netlist: the four-state simulator (the run after reset, make x-check), the two-state
+# simulator (the scan flush, make scan-flush) and the reader that writes the cells' models from their Liberty for it
+FOUR_STATE_SIMULATION = poppy sim
+TWO_STATE_SIMULATION = verilator
+LIBERTY_MODELS = yosys
+
 # equivalence of the last netlist of the flow with the RTL
 # The checker refuses inputs reached through a link and inputs in its working folder, so it runs in the real path
 # of the build folder with its inputs one folder below. Every pad stays in the reference, as synthesis keeps them
