@@ -24,23 +24,27 @@ Every figure below names the run that made it. The runs are those of the README 
      - ``make final`` at commit dafa1a4: the layout of the release (the RTL with the power closure's register gates and
        the fix of review case SR-5; each macro's pins on a Metal2 track; the flow's timing as sign-off's).
    * - signoff-8
-     - the whole sign-off run on the layout of backend-12, with ``--record``. Its timing, IR-drop and power figures
-       are quoted from its report.
+     - the whole sign-off run on the layout of backend-12, with ``--record``. Its IR-drop and power figures are quoted
+       from its report.
    * - power-5
      - ``tools/workload_power.py`` on the layout of backend-12: the sign-off command's power check run on each
        workload window (typical corner), with frame averages.
    * - signoff-6, power-3
      - the whole sign-off run and the workload power of backend-9, quoted where a figure was not measured again.
+   * - the run of the timing tables
+     - the sign-off run whose reports ``tools/integration_timing.py`` tabulates (``make integration-timing``): the
+       clock arrivals at the port registers and the slack at the pins in every mode are generated from its reports
+       into a file that these notes include, and each of those tables names the run.
 
 The open items at the end are stated as of backend-12 and signoff-8; the README and the pending list carry the present
 state.
 
 Measured: the bond pad coordinates, what lies in the keep-out (both read from the final DEF of backend-9, whose pad
 ring, die, core and keep-out backend-12 keeps), the static IR drop and power of backend-12 (signoff-8, power-5), the
-clock arrivals and the slack at each pin (signoff-6, on backend-9: not read again for backend-12, whose worst setup is
-+0.347 ns and worst hold +0.092 ns in signoff-8), the scan chain lengths and their flush. Not measured or not checked:
-anything on silicon, supply sequencing, power-up behaviour, the current of the I/O supplies, dynamic supply noise, and
-the items listed under "Not checked" at the end.
+clock arrivals at the port registers and the slack at each pin (the generated timing tables, from the sign-off run that
+they name), the scan chain lengths and their flush. Not measured or not checked: anything on silicon, supply
+sequencing, power-up behaviour, the current of the I/O supplies, dynamic supply noise, and the items listed under "Not
+checked" at the end.
 
 Die, pad ring and bond pads
 ---------------------------
@@ -695,27 +699,11 @@ The constraints set a setup uncertainty on each clock, which must cover its jitt
 period), ``link_clk`` 0.6 ns, ``spi_sclk`` 3.0 ns; the hold uncertainty is 50 ps on each. The specification gives no
 separate jitter or duty-cycle figure.
 
-Clock arrival at the registers that serve the ports, mean, functional mode (signoff-6):
+Clock arrival at the registers that serve the ports, mean, generated from the sign-off run's reports:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - slow (ns)
-     - typical (ns)
-     - fast (ns)
-   * - ``clk``
-     - 2.50
-     - 1.58
-     - 1.06
-   * - ``link_clk``
-     - 1.85
-     - 1.17
-     - 0.77
-   * - ``spi_sclk``
-     - 1.05
-     - 0.67
-     - 0.44
+.. include:: integration_timing.rst
+   :start-after: .. begin clock arrival
+   :end-before: .. end clock arrival
 
 In the test modes (``test_mode`` = 1) the test clock multiplexers give every domain ``clk``, at 25 MHz; ``link_clk``
 and ``spi_sclk`` then reach only the deselected inputs of those multiplexers.
@@ -929,36 +917,16 @@ at its pad:
 
 The testbench normally raises ``sync`` 1,560 ns after a frame start, after the result with one lane.
 
-Worst slack at the pins, functional mode, over the three corners (signoff-6, the run's timing tables per mode and
-corner; the constraints as above, 10 pF on every output):
+The slack at the pins follows, generated from the sign-off run's timing reports of the functional mode, with the
+constraints as above and 10 pF on every output. ``rst_n`` and ``sync`` are asynchronous inputs: the path from each to
+its first synchronizer stage is bounded to one core period (8.51 ns, clock latency left out), and neither has a hold
+or removal check. ``irq`` is bounded to one core period from its ``clk`` edge into the board load by an output delay of
+zero. In this mode ``scan_in`` has a 2 ns input delay on ``clk``, which only gives the path to the first flop of each
+chain an end, and ``scan_out`` is not timed; the scan pins' timing is that of the test modes (see "Scan test").
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Worst setup or recovery (ns)
-     - Worst hold or removal (ns)
-   * - ``ilink_frame``, ``ilink_data``
-     - +2.246 (slow)
-     - +0.660 (fast)
-   * - ``olink_frame``, ``olink_data``
-     - +4.123 (slow)
-     - +2.327 (fast)
-   * - ``spi_mosi``, ``spi_csn``
-     - +51.401 (slow, ``spi_csn`` recovery)
-     - +1.640 (fast, ``spi_csn`` removal)
-   * - ``spi_miso``
-     - +50.308 (slow)
-     - +2.072 (fast)
-   * - ``irq``
-     - +0.169 (slow): the chip's worst setup path
-     - +2.724 (fast)
-   * - ``sync``
-     - +2.715 (slow, bound of one core period to the first synchronizer stage)
-     - not checked (asynchronous input)
-   * - ``rst_n``
-     - +0.383 (slow, recovery bound of one core period)
-     - not checked (asynchronous input)
+.. include:: integration_timing.rst
+   :start-after: .. begin functional pins
+   :end-before: .. end functional pins
 
 Interrupt
 ---------
@@ -966,7 +934,7 @@ Interrupt
 ``irq`` (north 10) is a level, active high, driven from a ``clk`` register through a 16 mA output pad. It is high while
 any bit of ``IRQ_STATUS`` (0x004) and the same bit of ``IRQ_ENABLE`` (0x003) are both set; it is asynchronous to every
 clock outside the chip and may be read at any time. It is valid within one core period of its ``clk`` edge into 10 pF
-(+0.169 ns at the slow corner in signoff-6; +0.508 ns on backend-12 in signoff-8).
+(its slack is in the pin table under "Link timing at the pins and ``sync``").
 
 .. list-table::
    :header-rows: 1
@@ -1098,8 +1066,11 @@ In test mode every synchronized and soft reset is replaced by ``rst_n``, and so 
 of ``clk`` at its pad and strobes every output with 8 ns of output delay before the next rising edge (constraints of
 the shift and capture modes, 1.2 ns setup uncertainty). ``test_mode`` and ``scan_en`` are constants in each mode's
 constraints, so the change of ``scan_en`` between shift and capture is not timed, and the delay of its tree was not
-reported. Run signoff-6 meets these constraints: worst setup +17.315 ns (slow), worst hold +0.111 ns (fast), in both
-modes; on the scan pins themselves +27.309 ns and +0.312 ns on ``scan_in``, +22.042 ns and +2.721 ns on ``scan_out``.
+reported. The slack of each mode and at the pins in the test modes, generated from the sign-off run's timing reports:
+
+.. include:: integration_timing.rst
+   :start-after: .. begin test modes
+   :end-before: .. end test modes
 
 Chains of the final netlist of backend-9 (the scan stage's chain record):
 
@@ -1243,10 +1214,12 @@ its verdict and the release run). What stays open or is worth knowing at the boa
      - 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
      - so_fn-1
      - the verification chapter gives, for each of the five survivors, why no port can tell it apart
-   * - Pin timing tables above
-     - from signoff-6 on backend-9
-     - signoff-6
-     - not read again for backend-12; its worst setup (+0.347 ns) and hold (+0.092 ns) are better than backend-9's
+   * - Pin timing tables
+     - a pin whose paths all lie behind worse paths from other starts has no slack of its own in them; the tables
+       mark each such pin
+     - the run of the timing tables
+     - the sign-off timing report keeps only the worst path of each end in each path group, and the run writes no
+       worst slack per pin; a row's figure is the worst of the paths that the report lists for its pins
 
 Not checked
 -----------
