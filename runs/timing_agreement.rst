@@ -74,7 +74,7 @@ The irq path of timing-1 and of signoff-6, stage by stage, differs in two places
 
 The output delay of irq is 0 against clk, which the port takes at its edge, so the launch clock's lateness is not
 won back: 0.92 ns of the 1.18 ns is the clk pad net, 0.26 ns the irq pad net. Both extra loads came from the router's
-own extraction (``extract_parasitics`` in laypnr), which gave each of the 53 pad nets about 1.62 pF: the metal of the
+own extraction, which gave each of the 53 pad nets about 1.62 pF: the metal of the
 pad's and the bond pad's pins (on clk's net 0.38 pF at the port, 0.93 pF at the pad pin and 0.31 pF at the bond
 pad). Sign-off
 extracts with OpenROAD's extractor, which extracts only nets with routed wires; a pad net has none, so it is timed by
