@@ -286,10 +286,12 @@ value it holds, so every register has the same value at every edge as on the fre
 event count changes. The gates stand in the always-on group at the ``clk`` pad (flow/cts.tcl places a gate on the
 free clock with the cells of its enable), and the tree builder gives the registers behind them a branch of their own.
 
-The registers that stay on the free clock are the 32 synchronizer flops that sample toggles and the Gray word count
+The registers that stayed on the free clock were the 32 synchronizer flops that sample toggles and the Gray word count
 from the link and SPI domains, the release synchronizer of ``clk``, ``irq`` (a port register, held within 0.5 ns of
 the mean clock arrival by the sign-off's port skew check, with little output setup slack to give), and the clear-done
-detector of the core.
+detector of the core. For release 1.1 the 28 of those synchronizers that sample the link domain moved behind a gate of
+their own, opened by a synchronized copy of the link gate's state (links chapter, Gate of the synchronizers from the
+link domain); the four that sample the SPI domain stay on the free clock.
 
 Measured on the layout built from this RTL (run power-4), the 21 flops take 0.5 uW in idle instead of 105 uW, their 5
 gates 8.6 uW, and the always-on group has 45 clock pins behind 6 leaf buffers instead of 61 behind 8. Idle takes
@@ -324,10 +326,23 @@ standard-cell energy per tick (a tick is 10 us), the budget of standard-cell ene
      - 5.8 nJ
      - 5.5 nJ
      - 4.9 nJ: within
+   * - power-6 (release 1.0)
+     - 2.905 mW
+     - 29.1 nJ
+     - 5.8 nJ
+     - 5.5 nJ
+     - 4.9 nJ: within
+   * - power-7 (release 1.1 RTL, backend-13)
+     - 2.782 mW
+     - 27.8 nJ
+     - 5.6 nJ
+     - 5.3 nJ
+     - 3.7 nJ: within
 
 The always-on budget is therefore 20% of the full load's standard-cell energy per tick, 5.8 nJ on the full load of
 power-4, for all standard cells that run in idle; the project holds idle to 19% of it, 5.5 nJ, so that the next
-layout cannot cross the limit. The measured idle tick of power-4 takes 4.9 nJ. The budget moves with the full-load
+layout cannot cross the limit. The measured idle tick of power-4 takes 4.9 nJ, and 3.7 nJ on power-7 after the gate
+of the link-domain synchronizers (runs/power_recovery.rst). The budget moves with the full-load
 figure: lowering the full load by 1 nJ a tick lowers it by 0.2 nJ.
 
 Memory test

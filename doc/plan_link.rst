@@ -97,9 +97,11 @@ lane is idle and ``out_buffer`` holds a buffer for writing. At the opening ``tic
 register file moves staged lane settings into the shadow registers in that cycle. The shadow settings stay unchanged
 until the tick ends.
 
-From the next cycle ``tick_seq`` raises the root gate request of each lane that has an enabled axis. Lane L starts when
-word 8L+5 has crossed (with one lane: word 13), so that the word of slot j has crossed by issue cycle j. A lane with
-no enabled axis is neither clocked nor started. ``tick_seq`` reads the 16 words of the frame in order as they cross.
+From the next cycle ``tick_seq`` raises the root gate request of each lane that has an enabled axis. A lane in the full
+issue order (see the notch chapter) starts when word 8L+5 has crossed (with one lane: word 13), so that the word of
+slot j has crossed by issue cycle j. The one lane in the compact issue order, taken when at most 8 of its 16 axes are
+enabled, reads every enabled slot's word within its first 8 cycles, so it starts once all 16 words have crossed. A lane
+with no enabled axis is neither clocked nor started. ``tick_seq`` reads the 16 words of the frame in order as they cross.
 It copies every axis whose filter is disabled into the output buffer, and it passes the word of the axis named by
 ``cap_axis`` to ``spec_capture`` with one ``cap_valid`` pulse per tick (not while ``SPEC_RUN`` is clear or MBIST runs).
 
@@ -127,6 +129,11 @@ count, so the waiting time is included. The counter saturates at 1023.
    * - 1 (built)
      - 134 or 135
      - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.
+   * - 1 (built), at most 8 axes enabled (compact order)
+     - about 74
+     - The lane starts one cycle after word 15 has crossed and issues 8 rounds of 8 cycles, its last result 8 cycles
+       after the last issue: at most 73 + 2. The full-load figure ``bench_tick_cycles`` has 16 axes and the full
+       order.
 
 The testbench's workload run measures the figure on the whole design and prints it as ``FIGURE tick_cycles``.
 
@@ -306,6 +313,60 @@ control of ``link_rx``, ``in_buffer`` and ``link_tx``. The link gate is open whe
      - the edge that takes the synchronized ``pub_toggle`` and releases a superseded buffer
    * - output frame
      - the 16 words and the edge that takes ``olink_frame`` low
+
+The synchronizers on ``clk`` of the link domain's toggles, levels and Gray word count (the word count in ``tick_seq``,
+the three event toggles in ``link_rx``, the stale toggle and level in ``link_tx``, the three release toggles and the
+publish acknowledge in ``out_buffer``: 28 flops) run on ``clk`` behind a gate of their own, ``u_link_sync_gate`` in
+``clock_ctrl``. On the free clock they took 0.125 mW in idle, a quarter of the idle standard-cell power (run power-6
+of the workload power report), while their inputs change only at the link edges that pass the link gate.
+
+Gate of the synchronizers from the link domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_idle_q``, a flop on the free link clock, samples the link gate's enable at every link edge as the gate's latch
+does, inverted: after edge n it is 1 if the gate shut edge n. ``u_link_idle_sync`` (two flops on ``clk``) synchronizes it
+and ``link_idle_hold_q`` delays the synchronized copy by one more ``clk`` edge. ``u_link_sync_gate`` passes a ``clk``
+edge unless both copies were 1 after the edge before. All three reset to 0, so the gate is open during and after a
+reset. Every input of the gated synchronizers is a register on the gated link clock, so it changes only at a link edge
+n that passes the link gate.
+
+Crossing argument. Write T_L = 20 ns for the link period and T_C = 8.51 ns for the ``clk`` period, with T_L > 2 T_C.
+Let an input change just after link edge t_n, and let e1, e2, ... be the ``clk`` edges after t_n, e0 the last one at or
+before it. A free-running synchronizer takes the new value into its first stage at e1 or, if e1 falls in the first
+stage's window, at e2; its second stage holds it after e2 or e3.
+
+- If edge n-1 also passed the link gate, ``link_idle_q`` is 0 from t_(n-1) to t_(n+1). The edges e(-1) and e0 lie
+  after t_n - 2 T_C > t_(n-1) + 2.98 ns and before t_n, and e1 and e2 before t_n + 2 T_C < t_(n+1), so the first
+  synchronizer stage of ``link_idle_q`` takes 0 at e(-1), e0, e1 and e2 without a window. The gate's enable after e0,
+  e1 and e2 is then 1, so the gated synchronizers take edges e1, e2 and e3: at every edge at which a free-running one
+  takes the new value, up to the edge after which both of its stages hold it. The gated output equals the
+  free-running one at every ``clk`` edge.
+- If edge n is the first edge that passes the link gate after one it shut (the first word of a frame, the acknowledge
+  of a publish, the release and stale toggles at a ``sync``), ``link_idle_q`` falls at t_n together with the input. Its
+  synchronized copy falls after e2 (e3 if e1 falls in the window), so the gate's enable is 1 after e2 and the gated
+  synchronizers take edges e3 and e4 at the latest: the new value reaches the output at most two ``clk`` edges later
+  than on a free-running clock, never earlier. The delayed copy keeps the gate open for the second stage's edge if the
+  link gate shuts again after edge n.
+- While the gate is shut no input has changed since the edge after which both stages hold it, so each stage of every
+  gated synchronizer equals its input. A value is never skipped in a way that a free-running synchronizer would not
+  skip it: each edge that the gated one takes samples the input at the same time as a free-running one, and at most
+  one bit of a Gray count or toggle set changes at one link edge.
+
+What a delay of up to two ``clk`` edges changes: ``tick_seq`` may open a tick up to two cycles later after the first word
+of a frame (the lane starts on word 13 or word 15, which cross while the gate is open, so ``TICK_CYCLES`` and the results
+are unchanged); the acknowledge of a publish and the release of an output buffer return up to two cycles later; the
+stale and dropped-frame events are counted up to two cycles later. Each of these is within the uncertainty of one
+``clk`` edge that any synchronizer of an asynchronous input has, plus one cycle, and the sequencer waits for each
+return rather than timing it. The chip's bench passes bit-exact with the gate (every output frame against the model).
+The case at the frame edges (``make link-sync-gate``, tests/link_sync_gate_tb.sv) drives the link units with frames
+that start right after the link gate shut, back-to-back frames, short and dropped frames and ``sync`` edges at the ends
+of the output frame, with the phase of the two clocks swept, and compares every gated synchronizer with a free-running
+copy at every ``clk`` edge; with the link clock faster than the argument allows it is seen to fail
+(``make link-sync-gate-cases``).
+
+In the test modes the link domain runs on ``clk`` (25 MHz), T_L = T_C, and the argument above does not hold; the
+gate's timing there was not worked out. The scan shift opens every gate by ``scan_en``, and no test mode is specified
+to run the link function.
 
 ``spi_sclk`` passes a ``clk_mux`` that selects ``clk`` in test mode. Register-level gates of the buffers and counters
 come from their write enables.

@@ -275,8 +275,26 @@ and ``lane_done``, fall in cycle 8 x SLOTS + 7 (71 with eight slots, 135 with si
 24x16 multiplier each and nothing else; the adds, shifts, roundings and saturations that follow a product take the
 next stage, for the 8.51 ns period at the slow corner.
 
-A slot whose ``slot_enable`` bit is clear issues nothing: its passes neither read nor write the memories, and no
+In this full issue order a slot whose ``slot_enable`` bit is clear issues nothing: its passes neither read nor write the memories, and no
 pipeline data register is loaded for it (every register is loaded only with a valid pass, so synthesis gates them).
+
+Compact issue order
+~~~~~~~~~~~~~~~~~~~
+
+With sixteen slots of which at most eight are enabled (``lane_compact``, computed from the shadow slot enables, which
+hold still during a tick), the lane issues its enabled slots in rounds of eight cycles: round k takes section k of
+every enabled slot in ascending slot order in its first cycles and issues nothing in the rest. Each slot then issues
+at the same place in every round, so its next section issues eight cycles after this one and takes the output register
+of stage 8, as with eight slots; the delay line is not written. The passes come in the same order as in the full
+order with the disabled slots left out, so the dither register advances in the same order and every output and
+context is the same. The last issue is section 7 of the last enabled slot, in cycle 55 + n for n enabled slots, so
+``lane_done`` falls in cycle 63 + n (71 at the latest), against 135 in the full order. Between ticks the slot
+counter points at the first slot of the order that the next tick takes.
+
+The full order kept the lane's gate open for 136 cycles a tick whatever the number of enabled axes: in the
+partial-load window of run power-6 (4 axes) the gated tree of the lane took 0.241 mW, against 0.242 mW at full load.
+The unit testbench runs the sixteen-slot lane with 13 enabled slots, in the full order; the compact order is run by the
+chip's bench in ``test=partial`` (axes 0, 5, 10 and 15).
 A pass-through section of an enabled slot reads and writes nothing, carries its input unchanged through the pipeline
 and loads only the registers that carry it.
 

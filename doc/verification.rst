@@ -487,6 +487,28 @@ now ends without an answer, and the spectral enable flop, newly drawn.
        of the reset, at most 8.51 ns after ``rst_n`` falls and well within its 60 ns minimum; from then on both designs
        hold the same value at every edge.
 
+Release 1.1 RTL. ``signoff run signoff/avs_chip.toml --only lock,coverage,mutants,crossings -j 4`` on the RTL of
+commit fe596b1 (the compact lane order and the gate of the link-domain synchronizers; run so_mut-2) redrew the
+mutants: 25 of 30 over all modules (at least 26 needed: a miss, listed in the pending list) and 19 of 20 in control
+logic; lines and branches as above (coverage passes, 12 of 12 items). The bench is a locked file set for this release,
+so no run was added. The survivors are the five above (the four of all modules and the one of control logic, under new
+numbers) and one new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why the bench does not show it
+   * - ``notch_lane``: slot 13's term of the compact order's next-slot search held at 0 (mutant 9 of so_mut-2)
+     - The term says that slot 13 is enabled and comes after the slot that issues now. Held at 0, a compact tick with
+       axis 13 enabled and an enabled slot below it would leave slot 13 out of the rounds. The bench's only compact
+       run, ``test=partial``, enables axes 0, 5, 10 and 15, so the term is 0 in both designs. The mutant changes the
+       ports, so a better test would catch it: a compact tick with axis 13 enabled, such as a partial-load case with
+       axes 1, 6, 11 and 13. The sign-off's proof of it ended at its limit of 8 time frames without a result. With the
+       whole condition held at 0 (all 16 terms) in a copy of the RTL, ``test=partial`` fails (41 of its 198 checks,
+       from the first output frame), so the compact order itself is run and checked by the bench.
+
 The run so_final-1, with ``test=mbist_busy`` failing, is in Results on the RTL.
 
 Checks seen to fail
