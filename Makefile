@@ -26,6 +26,7 @@ include tools/flow.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include flow/clock_tree.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE
 
