@@ -133,6 +133,127 @@ buffers up to ``sg13g2_buf_16``. After the tree is built, that part is rebuilt:
      - 91
      - 1.07 to 1.22
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+``make clock-tree-report CLOCK_RUN=NAME`` reports the trees of the routed, extracted layout. For each mode and each
+corner, one session of the layout tool (``flow/clock_tree_report.tcl``) reads the final database, that corner's
+Liberty views of cells, pads and SRAMs (the views that the flow's timing reads), the mode's constraints with every
+clock propagated, and the corner's hand-off SPEF, which is extracted as sign-off extracts. Only one corner is loaded
+in a session, since with several corners loaded a generated clock's latency mixes them. The script finds each
+clock's network by query, from the clock's source forward through every cell at whose output the same clock arrives,
+so each mode gives the tree that its timing sees: in the functional mode the test clock gate is shut and the link and
+SPI trees hang on their own pads; in the shift and capture modes clk reaches them through the test clock gate and the
+test clock muxes. A sink is an input pin whose Liberty port is a register clock: flops, lockup latches and SRAM clock
+pins. The sinks of each clock are taken by branch: the always-on group (no gate on the path), the register-level gates
+of the always-on group (a first gate that is not one of the clock control unit's root gates), each unit root gate with
+everything behind it, and the register-level gates behind the unit root gates; a tree behind a test clock mux is given
+apart. For each branch the session writes:
+
+- the insertion delay: the arrival of the rising transition at each sink pin, in late timing with the mode's derates,
+  counted from the clock edge at the clock's port (the board net and the pad included), as the earliest, the latest
+  and the mean over the branch's sinks;
+- the skew: the latest insertion delay less the earliest over the branch's sinks, a spread of arrivals and not the
+  skew of a timed path, also given over the flops and latches alone where the branch holds SRAM clock pins;
+- the largest slew on the network from the pad's output to the branch's sinks, and the largest at the sinks;
+- the buffers, inverters, delay cells and clock gates that serve the branch alone, by type.
+
+``flow/clock_tree_table.py`` reads the nine reports and writes them as the run record "Clock trees of the routed
+layout". The session fails, and writes no report, where a register clock pin of the layout is reached by no clock of
+the mode, a sink is reached by more than one clock or path, a clock reaches no sink, a clock net with routed wires has
+no parasitics in the SPEF or only a part of them, or a cell on a clock network has outputs and no timing view. The
+table script fails where a mode, corner or clock of the sign-off configuration is missing, a report names another
+mode or corner than its file, a report is cut short, lacks a record or holds a figure that does not parse, or the
+branches, their sink counts or their cells differ between the corners of one mode.
+
+``make clock-tree-report-cases`` requires each of these to fail with its reason on a broken input made from the good
+one. From the good reports it makes nine broken sets (a corner missing, a clock missing, a figure that reads 'n/a', a
+report cut halfway, a record taken out, a report that names another corner, five register clock pins that no clock
+reaches, a branch with one sink fewer and one with one cell more at another corner) and requires the table script to
+pass the good set. From the layout it makes a copy whose clock is cut at the output of the first unit root gate by
+name (``u_gate_capture``, 212 register clock pins), a SPEF without the parasitics of the net that the cut takes, the
+functional constraints with a second clock on the clk port and with a clock on the sync port, and the corner's views
+without the SRAMs'. On the reports and the layout of run clock-1 every case failed with its reason. The first try of
+the cut layout ended in a Tcl error on a pin that no net connects, not in the reason; the case target failed on it,
+and the script now takes such a pin as unconnected. A copy of the table script that accepted a report without its end
+record made the case target fail as well: the report cut halfway still failed, on a missing check record, but not
+with its reason. The guards against a
+sink without an arrival or with a clock other than the one traced, against a parasitic annotation report whose lists
+and counts disagree, and against constraints without a clock or a clock without a source were given no broken input.
+
+Run clock-1 is the layout of release 1.0 (commit e54044d): 6,598 register clock pins in every mode, 5,923 of them on
+clk, 584 on link_clk and 91 on spi_sclk in the functional mode, all on clk in the test modes. The figures below are
+quoted from the run record; it gives every branch, the shift and capture modes and the cells by type.
+
+.. list-table:: Insertion delay and skew (ns), functional mode, late timing with the mode's derates (run clock-1)
+   :header-rows: 1
+
+   * - Clock and branch
+     - Sinks
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - clk, every sink
+     - 5,923
+     - 1.845 to 3.086, skew 1.241 (0.835 without SRAM pins)
+     - 1.156 to 1.911, skew 0.755 (0.515)
+     - 0.765 to 1.247, skew 0.481 (0.329)
+   * - clk, always-on group
+     - 36
+     - 2.251 to 2.338, skew 0.087
+     - 1.397 to 1.454, skew 0.057
+     - 0.918 to 0.956, skew 0.038
+   * - clk, register-level gates of the always-on group
+     - 37
+     - 2.513 to 3.086, skew 0.573
+     - 1.561 to 1.911, skew 0.350
+     - 1.022 to 1.247, skew 0.225
+   * - clk, behind the unit root gates
+     - 5,850
+     - 1.845 to 2.602, skew 0.757 (0.327 without SRAM pins)
+     - 1.156 to 1.626, skew 0.470 (0.176)
+     - 0.765 to 1.104, skew 0.339 (0.154)
+   * - link_clk, every sink
+     - 584
+     - 1.545 to 1.743, skew 0.197
+     - 0.957 to 1.109, skew 0.153
+     - 0.626 to 0.753, skew 0.127
+   * - spi_sclk, every sink
+     - 91
+     - 1.012 to 1.128, skew 0.117
+     - 0.649 to 0.718, skew 0.069
+     - 0.441 to 0.484, skew 0.043
+
+The largest slew on clk's network is 0.288 ns at the slow corner, 0.178 ns at the typical and 0.110 ns at the fast,
+at the input of ``clkbuf_always_on_leaf_5``; at a sink it is 0.195, 0.127 and 0.083 ns, at ``u_core.clearing_q`` in
+the always-on group. On link_clk and spi_sclk the largest slews are those of the pad outputs (0.194 and 0.179 ns at
+the slow corner), and at their sinks 0.087 and 0.096 ns.
+
+What the trees of run clock-1 show (the layout is left as it is):
+
+- The register-level gates of the always-on group put their 37 registers after every other register of clk: 2.513 to
+  3.086 ns at the slow corner, up to 0.48 ns after the latest register behind the unit root gates (2.602 ns) and
+  0.75 ns after the latest register of the always-on group itself (2.338 ns). The latest are the event counters behind
+  ``u_core.u_regs.u_event_gate`` (3.026 to 3.086 ns) and the interrupt unit's registers behind its two inferred gates
+  (3.016 and 3.072 ns); the enable flops of the root gates, behind ``u_core.u_clocks.u_enable_gate``, are at 2.88 ns.
+- The always-on group arrives before the gated registers: its mean is 2.288 ns at the slow corner against 2.432 ns
+  behind the unit root gates (0.14 ns; 0.12 ns at the typical corner, 0.10 ns at the fast). The tree stage's own
+  latency record of the same build (run signoff-9), on estimated wires, had it at 2.466 ns against 2.446 ns.
+- The 13 SRAM clock pins arrive at 1.845 to 2.008 ns at the slow corner, 0.30 to 0.50 ns before the earliest flop of
+  their branch, which widens the spread over all of clk's sinks from 0.835 ns to 1.241 ns.
+- The largest slew on the network is on the always-on group's root net: the last cell of its delay chain, an
+  ``sg13g2_buf_1``, drives the group's six leaf buffers.
+- One clock buffer, ``clkbuf_leaf_0__0819_`` (``sg13g2_buf_4``), drives only the BIST clock pin of the track table's
+  SRAM. The 13 SRAM BIST clock pins on clk's network have no register check in the SRAM views, so no path is timed
+  at them.
+- In the shift and capture modes the link tree's registers arrive at 2.462 to 2.660 ns and the SPI tree's at 2.378 to
+  2.494 ns at the slow corner, within the spread of the core tree's registers.
+
+A reading by OpenSTA 3.1 of the final netlist with the same views, SPEF and constraints (functional mode, slow
+corner), run by hand and not part of the target, gave the same arrivals within 1 ps at five clk pins, and 4 and 9 ps
+later at an spi_sclk and a link_clk pin; the link difference appears at the output of the link root gate. The report
+is not part of ``make ci``, which builds no routed layout, and the run table does not list clock-1.
+
 Repair
 ~~~~~~
 
