@@ -70,7 +70,8 @@ check-targets: $(FLOW)/5_place.def
 check-targets-cases: $(FLOW)/5_place.def
 	python3 -m pytest -q tests/test_check_targets.py
 
-CI_STEPS := model-test function ci-flow place early-ci check-targets check-targets-cases timing-agreement-cases power-verdict-cases
+CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
+    timing-agreement-cases power-verdict-cases
 
 ci:
 	@passed=0; failed=0; \

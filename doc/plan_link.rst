@@ -45,9 +45,12 @@ Input crossing
 
 The word count is one free-running 5-bit count of the words written over both buffers, modulo 32. Bit 4 is the buffer
 and bits 3:0 the word. ``link_rx`` holds it in Gray code in flops of the link domain, and ``tick_seq`` synchronizes each
-bit with two stages on ``clk``. Each value stands for one ``link_clk`` period (20 ns, 2.35 ``clk`` periods), so the
-synchronizer sees every value, and the core never sees a count that did not exist. ``tick_seq`` extends the count to
-six bits by following its steps, so that two full buffers (32 words) are told apart from two empty ones.
+bit with two stages on ``clk``. Each value stands for one ``link_clk`` period (20 ns, 2.35 ``clk`` periods), so a
+synchronizer on the free clock sees every value, and the core never sees a count that did not exist. Behind the gate
+of the link-domain synchronizers (below) the first count of a frame can reach the core up to two ``clk`` edges late,
+together with the next one, so the count then advances by two at once; each value it shows existed, since at most one
+bit changes near any ``clk`` edge. ``tick_seq`` extends the count to six bits by following its steps (the difference of
+the count and its own copy, whatever its size), so that two full buffers (32 words) are told apart from two empty ones.
 
 The input words and the error flags are held data. A word is read by a lane or by ``tick_seq`` only after the count that
 covers it has crossed. ``tick_seq`` contains an assertion that every lane sample read comes after its word has crossed.
@@ -347,10 +350,18 @@ stage's window, at e2; its second stage holds it after e2 or e3.
   synchronizers take edges e3 and e4 at the latest: the new value reaches the output at most two ``clk`` edges later
   than on a free-running clock, never earlier. The delayed copy keeps the gate open for the second stage's edge if the
   link gate shuts again after edge n.
-- While the gate is shut no input has changed since the edge after which both stages hold it, so each stage of every
-  gated synchronizer equals its input. A value is never skipped in a way that a free-running synchronizer would not
-  skip it: each edge that the gated one takes samples the input at the same time as a free-running one, and at most
-  one bit of a Gray count or toggle set changes at one link edge.
+- While the gate is shut each stage of every gated synchronizer equals its input, except within the two ``clk`` edges
+  after a change at the first edge of an opening, where a stage waits for the gate. Each edge that the gated
+  synchronizer takes samples the input at the same time as a free-running one, and at most one bit of a Gray count or
+  toggle set changes near any ``clk`` edge, so every value that it shows existed and the values come in order. At an
+  opening it may show the first value late and the next one with it, so a Gray count can advance by two at once (the
+  word count does so at some frame starts; ``tick_seq`` takes any step), and a toggle never changes twice within two
+  link edges (each toggles at most once a frame or a ``sync``).
+- The delayed copy covers a single link edge that passes the link gate: if the first ``clk`` edge after it takes
+  ``link_idle_q`` in its window and resolves to the old value, the synchronized copy shows the opening for one edge
+  only, and the delayed copy holds the gate open for the second stage's edge. The bench below has no metastability,
+  and scratch copies of the RTL without the delayed copy passed it with every change after one shut edge two edges
+  late; the copy is kept for that case.
 
 What a delay of up to two ``clk`` edges changes: ``tick_seq`` may open a tick up to two cycles later after the first word
 of a frame (the lane starts on word 13 or word 15, which cross while the gate is open, so ``TICK_CYCLES`` and the results
@@ -358,11 +369,16 @@ are unchanged); the acknowledge of a publish and the release of an output buffer
 stale and dropped-frame events are counted up to two cycles later. Each of these is within the uncertainty of one
 ``clk`` edge that any synchronizer of an asynchronous input has, plus one cycle, and the sequencer waits for each
 return rather than timing it. The chip's bench passes bit-exact with the gate (every output frame against the model).
-The case at the frame edges (``make link-sync-gate``, tests/link_sync_gate_tb.sv) drives the link units with frames
-that start right after the link gate shut, back-to-back frames, short and dropped frames and ``sync`` edges at the ends
-of the output frame, with the phase of the two clocks swept, and compares every gated synchronizer with a free-running
-copy at every ``clk`` edge; with the link clock faster than the argument allows it is seen to fail
-(``make link-sync-gate-cases``).
+The case at the frame edges (``make link-sync-gate``, tests/link_sync_gate_tb.sv) runs the RTL of ``clock_ctrl``,
+``link_rx``, ``link_tx`` and ``out_buffer`` (with the word count's synchronizers built as ``tick_seq`` builds them) in
+the four-state simulator with the kit's gate and multiplexer models: frames that start right after the link gate
+shut, back-to-back frames and gaps of 1 to 3 link cycles, short and dropped frames, publishes and ``sync`` edges at
+the ends of the output frame, over 40 phases of the two clocks. Each of the 14 gated synchronizers (28 flops) is
+compared with a free-running one on the same input at every ``clk`` edge. In its run of 186,758 ``clk`` edges (62,638
+with the gate shut), 21,530 changes after an open link edge came out with no lag, and 3,330 at the first edge of an
+opening with a lag of one edge (503) or two (2,827), none more; the word count advanced by two 373 times of 17,355.
+With the link clock at 7 ns (shorter than one ``clk`` period) and at 17 ns (just under two) it fails with its reasons
+(``make link-sync-gate-cases``); it passes at 17.02 ns and fails at 17.00 ns.
 
 In the test modes the link domain runs on ``clk`` (25 MHz), T_L = T_C, and the argument above does not hold; the
 gate's timing there was not worked out. The scan shift opens every gate by ``scan_en``, and no test mode is specified

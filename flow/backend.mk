@@ -131,14 +131,17 @@ timing-agreement: $(FLOW)/7_3_eco.odb $(FLOW)/7_3_eco.spef
 timing-agreement-cases:
 	python3 -m pytest -q tests/test_timing_agreement.py
 
-# the whole sign-off from a clean checkout, after the project's own checks of the layout; SIGNOFF_FLAGS passes
-# options such as --record or -j to the sign-off command
+# the whole sign-off from a clean checkout, after the project's own checks of the layout and of the link-domain
+# synchronizers' gate; SIGNOFF_FLAGS passes options such as --record or -j to the sign-off command. After the run the
+# integration notes' timing tables are written again from its reports (doc/integration_timing.rst), under the run
+# name SIGNOFF_RUN (make-signoff unless given).
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush x-check-cases x-check \
-    power-ratios
+    link-sync-gate-cases link-sync-gate power-ratios
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
 	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
+	$(MAKE) integration-timing SIGNOFF_RUN=$(or $(SIGNOFF_RUN),make-signoff)
 
 # picture of the routed chip
 .PHONY: routed-picture
