@@ -108,8 +108,17 @@ buffers up to ``sg13g2_buf_16``. After the tree is built, that part is rebuilt:
   latency that the builder balanced, so the gated trees keep their balance and their delay runs only with their unit;
 - the always-on group takes a tree of its own: its pins, taken from west to east, in at most 8 groups of at most 8,
   each behind one ``sg13g2_buf_2`` at the middle of its pins, under one root buffer, and a chain of delay cells at
-  that root (``sg13g2_dlygate4sd3_1``, then ``sg13g2_buf_1``) that brings the group to the mean latency of the gated
-  registers, since sign-off holds registers at ports near that mean (0.5 ns in the functional mode).
+  that root (``sg13g2_dlygate4sd3_1``, then ``sg13g2_buf_1``) that brings the group's own registers (those on its
+  leaf buffers, ``irq`` among them) to 0.25 ns before the mean latency of the gated registers: sign-off holds
+  registers at ports within 0.5 ns of that mean in the functional mode, and the ``irq`` output and the reset release
+  paths that the group launches lose setup as the group comes later. The registers behind the group's own
+  register-level gates are left out of that measure, since their branches come later by the gate and its tree; with
+  the link-domain synchronizers behind such a gate, a measure over both left ``irq`` 0.63 ns before the mean in the
+  sign-off check of backend-13, and a chain to the mean itself left the ``irq`` output +0.199 ns (backend-14).
+
+The synchronizers behind a gate of their own on the free clock (a gate whose registers are all stages of the
+``sync_2ff`` wrapper) stand in the cluster at the pad with the always-on group, as they did on the free clock, so that
+their branch stays short.
 
 .. list-table:: Clock latency, slow corner, functional mode, estimated wires (run backend-9)
    :header-rows: 1

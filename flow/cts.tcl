@@ -118,6 +118,25 @@ proc nearest_row_point {pad} {
     return [lrange $best 2 3]
 }
 
+# the sinks that a clock net reaches through clock buffers and inverters
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set sinks [concat $sinks [clock_sinks [$output getNet]]]
+                }
+            }
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
 # cluster by pad
 # The cells of a cluster start on one point in front of the pad; legalization then spreads them over the nearest free
 # sites, so the trunk from the pad to the gates stays within a few tens of microns.
@@ -152,6 +171,27 @@ dict for {pad_name gates} $sources {
             }
         }
     }
+    # the synchronizers behind a gate of their own on the free clock (the link-domain synchronizers, sync_2ff's
+    # stage_q flops) stand with the group too, as they did on the free clock, so that their branch stays short
+    foreach gate $gates {
+        if {[string match u_core.u_clocks.u_gate_* [$gate getName]]} continue
+        set behind [clock_sinks [[$gate findITerm GCLK] getNet]]
+        if {![llength $behind]} continue
+        set all_stages 1
+        foreach inst $behind {
+            if {![string match *stage_q* [$inst getName]]} {
+                set all_stages 0
+                break
+            }
+        }
+        if {!$all_stages} continue
+        foreach inst $behind {
+            if {$inst ni $cluster} {
+                lappend cluster $inst
+                incr always_on
+            }
+        }
+    }
     foreach inst $cluster {
         lappend held_cells $inst
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
@@ -166,24 +206,6 @@ dict for {pad_name gates} $sources {
 # register-level gates
 # A gate that synthesis inferred for a few registers goes to the middle of its registers, so that it drives them over
 # short wires; the tree then reaches the gate as one sink.
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    set sinks [concat $sinks [clock_sinks [$output getNet]]]
-                }
-            }
-        } else {
-            lappend sinks $inst
-        }
-    }
-    return $sinks
-}
-
 set gates_moved 0
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst]} continue
@@ -433,7 +455,7 @@ lappend cluster_report [format "always-on group: %d pins behind %d leaf buffers"
 # the functional mode), and the always-on group holds such registers (irq, and in the test modes those that rst_n
 # resets directly). A chain of delay cells at the root of the group's tree, one net that runs on every edge, brings
 # the group to the mean of the gated registers.
-proc registers_behind {net limit} {
+proc registers_behind {net limit {through_gates 1}} {
     set pins {}
     foreach iterm [$net getITerms] {
         if {[llength $pins] >= $limit} break
@@ -446,10 +468,11 @@ proc registers_behind {net limit} {
                 set output [$inst findITerm Y]
             }
         } elseif {[is_clock_gate $inst]} {
+            if {!$through_gates} continue
             set output [$inst findITerm GCLK]
         }
         if {$output ne ""} {
-            set pins [concat $pins [registers_behind [$output getNet] [expr {$limit - [llength $pins]}]]]
+            set pins [concat $pins [registers_behind [$output getNet] [expr {$limit - [llength $pins]}] $through_gates]]
         } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
             lappend pins $iterm
         }
@@ -464,9 +487,17 @@ foreach gate $unit_gates {
     }
 }
 set gated_mean [mean_latency_ns $gated_pins]
-set group_pins [registers_behind $always_on_net 64]
+# The chain is sized on the group's own registers, those on its leaf buffers (irq among them), and not on the
+# registers behind the group's register-level gates, whose branches come later by the gate and its tree: with the
+# link-domain synchronizers behind a gate of their own (28 registers against 11 on the leaves), a mean over both
+# left irq 0.63 ns before the gated registers' mean in the sign-off run on backend-13, over the port skew's 0.5 ns.
+set group_pins [registers_behind $always_on_net 64 0]
+# The group's registers go 0.25 ns before the gated registers' mean, half the port skew's 0.5 ns: the irq output and
+# the reset release paths that the group launches lose setup as the group comes later (irq +0.199 ns at the mean
+# itself in the sign-off check of backend-14).
+set group_target [expr {$gated_mean - 0.25}]
 set chain 0
-while {[set gap [expr {$gated_mean - [mean_latency_ns $group_pins]}]] > 0.05 && $chain < 40} {
+while {[set gap [expr {$group_target - [mean_latency_ns $group_pins]}]] > 0.05 && $chain < 40} {
     # delay cells (about 0.8 ns each at the slow corner) while the gap allows, then buffers of about 0.1 ns
     set cell [expr {$gap > 0.9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
     insert_buffer -net [$always_on_net getName] -buffer_cell $cell -location [list [microns $pad_x] [microns $pad_y]] \
@@ -474,8 +505,8 @@ while {[set gap [expr {$gated_mean - [mean_latency_ns $group_pins]}]] > 0.05 && 
     incr chain
     estimate_parasitics -placement
 }
-lappend cluster_report [format "always-on group: %d delay cells at its root, registers at %.3f ns, gated registers at %.3f ns" \
-    $chain [mean_latency_ns $group_pins] $gated_mean]
+lappend cluster_report [format "always-on group: %d delay cells at its root, registers at %.3f ns, target %.3f ns, gated registers at %.3f ns" \
+    $chain [mean_latency_ns $group_pins] $group_target $gated_mean]
 puts [lindex $cluster_report end]
 foreach line [lrange $cluster_report end-[llength $unit_gates] end] {
     puts $line
