@@ -10,7 +10,9 @@ shows that the checks fail on broken views. The figures below are from run **han
 handoff-check FLOW=build/int2 THREADS=3`` at the commit that brought the SPEF and views of this page, on the layout of
 run backend-12; run **handoff-1** (commit ad93803, layout of backend-9) is described where it differs. Run **handoff-3**, ``make -k
 handoff handoff-check handoff-check-cases`` in the clean checkout of release 1.0 (commit e54044d) on the layout that its
-``make signoff`` built, gave the same results, and both broken cases failed their checks.
+``make signoff`` built, gave the same results, and both broken cases failed their checks. Run **handoff-4** is the layout of release 1.1 (commit e33ef64; ``make -k handoff
+handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` on the layout of backend-15, whose DEF and netlist the
+release checkout's ``make signoff`` rebuilt byte for byte); its figures follow under "Read-back in handoff-4".
 
 Views
 -----
@@ -131,6 +133,19 @@ Checks seen to fail on bad input (``make handoff-check-cases``, ``tests/cases/ha
 the PIN block of ``irq`` makes the layout check exit 1 with "missing from the LEF: irq"; the slow model cut off after
 1,454 of its 2,908 lines makes OpenSTA stop with a syntax error at line 1455. The target expects both failures and
 passed in handoff-1.
+
+Read-back in handoff-4
+----------------------
+
+The same ten checks, seven pass and three fail, as in handoff-2. The flat netlist on the model's constraints times at
+setup +0.531, +3.496 and +3.912 ns and hold +0.234, +0.153 and +0.091 ns at slow, typical and fast. Hold at fast is
+the sign-off command's figure for this layout (+0.091 ns, check-15); setup at slow is not: the flat read's worst is the
+``irq`` output at +0.531 ns, which the sign-off command reads at +0.366 ns, with 4.495 ns of delay in the output pad
+into the 10 pF board load (sign-off holds the load of the pad pins that face the board to the range of their delay
+tables). The cause of the 0.165 ns was not worked out; the hand-off SPEF and views are those that handoff-2 found equal
+to sign-off's. The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
+slow: model -7.342 ns, flat +0.694 ns), and ``spi_csn`` hold 41 ps apart at slow (model +3.637, flat +3.678 ns) and
+25 ps at typical (tolerance 20 ps). Both broken cases failed their checks.
 
 Not made or not checked
 -----------------------

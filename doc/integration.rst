@@ -29,6 +29,10 @@ Every figure below names the run that made it. The runs are those of the README 
    * - power-5
      - ``tools/workload_power.py`` on the layout of backend-12: the sign-off command's power check run on each
        workload window (typical corner), with frame averages.
+   * - backend-15, signoff-11, power-8, handoff-4
+     - release 1.1 (commit e33ef64): its layout, the whole sign-off run of ``make signoff`` on it, the power check of
+       each workload window within that run, and the hand-off views. The power, IR-drop and hand-off figures below are
+       from these runs; the pad ring, die, core and keep-out are those of backend-9 and backend-12.
    * - signoff-6, power-3
      - the whole sign-off run and the workload power of backend-9, quoted where a figure was not measured again.
    * - the run of the timing tables
@@ -610,7 +614,7 @@ macro. Dynamic drop was not analysed.
 Supply budget
 ~~~~~~~~~~~~~
 
-Workload power of run power-5 (the sign-off command's power check per workload window, typical corner, activity from
+Workload power of run power-8 (release 1.1: the sign-off command's power check per workload window, typical corner, activity from
 the testbench's workload runs without cell delays, so glitch power is left out). Full, partial and idle load are
 frame averages over one spectral frame period (the specification, Workloads); the peak window is the 1.17 us lane burst
 that overlaps an FFT stage. The current column is the core power divided by 1.2 V, arithmetic on the measured power,
@@ -627,34 +631,35 @@ not a measured current.
      - Total (mW)
      - Core current at 1.2 V (derived)
    * - Full load, frame average
-     - 2.905
+     - 2.810
      - 0.063
-     - 0.872
-     - 3.840
-     - 2.5 mA
+     - 0.875
+     - 3.748
+     - 2.4 mA
    * - Partial load, frame average
-     - 1.298
-     - 0.013
-     - 0.996
-     - 2.307
-     - 1.1 mA
+     - 0.944
+     - 0.011
+     - 0.994
+     - 1.949
+     - 0.8 mA
    * - Idle, frame average
-     - 0.488
+     - 0.371
      - 0.002
-     - 1.038
-     - 1.528
-     - 0.4 mA
+     - 1.037
+     - 1.410
+     - 0.3 mA
    * - Peak-current window
-     - 27.618
-     - 25.227
-     - 3.146
-     - 55.991
-     - 44.0 mA
+     - 27.454
+     - 25.222
+     - 6.382
+     - 59.058
+     - 43.9 mA
 
 The power check prices an SRAM macro by the average activity of its pins over the window, so the macros' share of the
 frame averages is far below what their accesses cost. The project's estimate, with each access priced at the check's
-own energy per access in the peak window, gives a full-load core of 4.399 mW (3.7 mA at 1.2 V) and a partial-load core
-of 1.665 mW (power-5). Use the estimate for the supply budget of the core. The check reports the pad cells' power as
+own energy per access in the peak window, gives a full-load core of 4.303 mW (3.6 mA at 1.2 V) and a partial-load core
+of 1.311 mW (power-8). Of the pads' 6.382 mW in the peak window, 6.313 mW is the ``scan_out[2]`` pad, which in the
+functional mode follows the last flop of its scan chain. Use the estimate for the supply budget of the core. The check reports the pad cells' power as
 one figure; how it divides between ``VDD`` and ``IOVDD`` is not separated, and the current into the board's 10 pF
 loads at the link rate is not in it. Power at the slow and fast corners was not computed.
 
@@ -1198,22 +1203,24 @@ its verdict and the release run). What stays open or is worth knowing at the boa
      - Run
      - Reason or state
    * - Liberty models of the hand-off
-     - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold at slow 22 ps apart
-     - handoff-2
+     - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold 41 ps apart at slow and
+       25 ps at typical
+     - handoff-4
      - a model holds an asynchronous input's ``set_max_delay`` bound as a setup arc; ``make handoff-check`` fails on
        these three and they are listed in the Hand-off views chapter
    * - Partial-load power ratio
-     - 44.2% of full load (1.311 of 2.968 mW), 45% allowed
-     - power-5
-     - met by 0.8 points; by the project's estimate with the SRAM accesses priced, 37.9%
+     - 33.3% of full load (0.955 of 2.873 mW), 45% allowed
+     - power-8
+     - met by 11.7 points (44.2% in release 1.0); by the project's estimate with the SRAM accesses priced, 30.5%
    * - Size
-     - 33,258 cells; the first budget was about 31,000
-     - backend-12
-     - the specification's budget is now the chip as built (lane 8,732, spectral chain 17,096)
+     - 33,482 cells (release 1.0: 33,258); the first budget was about 31,000
+     - backend-15
+     - the specification's budget is the chip as built (lane 8,936, spectral chain 17,168)
    * - Surviving mutants
-     - 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
-     - so_fn-1
-     - the verification chapter gives, for each of the five survivors, why no port can tell it apart
+     - 25 of 30 caught (bar 26: missed, on the pending list), 19 of 20 in control logic (bar 14)
+     - signoff-11
+     - the new survivor needs a compact-order bench case with axis 13 enabled, and the bench is locked for release
+       1.1; the verification chapter gives, for the other five survivors, why no port can tell them apart
    * - Pin timing tables
      - a pin whose paths all lie behind worse paths from other starts has no slack of its own in them; the tables
        mark each such pin

@@ -190,11 +190,13 @@ with its reason. The guards against a
 sink without an arrival or with a clock other than the one traced, against a parasitic annotation report whose lists
 and counts disagree, and against constraints without a clock or a clock without a source were given no broken input.
 
-Run clock-1 is the layout of release 1.0 (commit e54044d): 6,598 register clock pins in every mode, 5,923 of them on
-clk, 584 on link_clk and 91 on spi_sclk in the functional mode, all on clk in the test modes. The figures below are
-quoted from the run record; it gives every branch, the shift and capture modes and the cells by type.
+Run clock-2 is the layout of release 1.1 (commit e33ef64, the same DEF as backend-15): 6,606 register clock pins in the
+functional mode, 5,930 of them on clk, 585 on link_clk and 91 on spi_sclk. The figures below are quoted from the run
+record runs/clock_trees.rst, which gives every branch, the shift and capture modes and the cells by type. The same
+report of release 1.0's layout (run clock-1) had the always-on group at 2.251 to 2.338 ns and its register-level
+gates' registers at 2.513 to 3.086 ns (slow corner).
 
-.. list-table:: Insertion delay and skew (ns), functional mode, late timing with the mode's derates (run clock-1)
+.. list-table:: Insertion delay and skew (ns), functional mode, late timing with the mode's derates (run clock-2)
    :header-rows: 1
 
    * - Clock and branch
@@ -203,42 +205,43 @@ quoted from the run record; it gives every branch, the shift and capture modes a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - clk, every sink
-     - 5,923
-     - 1.845 to 3.086, skew 1.241 (0.835 without SRAM pins)
-     - 1.156 to 1.911, skew 0.755 (0.515)
-     - 0.765 to 1.247, skew 0.481 (0.329)
+     - 5,930
+     - 2.100 to 3.327, skew 1.228 (0.881 without SRAM pins)
+     - 1.305 to 2.076, skew 0.771 (0.529)
+     - 0.864 to 1.369, skew 0.505 (0.343)
    * - clk, always-on group
-     - 36
-     - 2.251 to 2.338, skew 0.087
-     - 1.397 to 1.454, skew 0.057
-     - 0.918 to 0.956, skew 0.038
-   * - clk, register-level gates of the always-on group
-     - 37
-     - 2.513 to 3.086, skew 0.573
-     - 1.561 to 1.911, skew 0.350
-     - 1.022 to 1.247, skew 0.225
+     - 11
+     - 2.483 to 2.515, skew 0.033
+     - 1.547 to 1.570, skew 0.024
+     - 1.025 to 1.042, skew 0.017
+   * - clk, register-level gates of the always-on group (the 28 link-domain synchronizers among them, at 3.029 to
+       3.041 ns)
+     - 65
+     - 2.743 to 3.327, skew 0.584
+     - 1.710 to 2.076, skew 0.366
+     - 1.128 to 1.369, skew 0.240
    * - clk, behind the unit root gates
-     - 5,850
-     - 1.845 to 2.602, skew 0.757 (0.327 without SRAM pins)
-     - 1.156 to 1.626, skew 0.470 (0.176)
-     - 0.765 to 1.104, skew 0.339 (0.154)
+     - 5,854
+     - 2.100 to 2.886, skew 0.787 (0.440 without SRAM pins)
+     - 1.305 to 1.798, skew 0.493 (0.235)
+     - 0.864 to 1.187, skew 0.324 (0.136)
    * - link_clk, every sink
-     - 584
-     - 1.545 to 1.743, skew 0.197
-     - 0.957 to 1.109, skew 0.153
-     - 0.626 to 0.753, skew 0.127
+     - 585
+     - 1.648 to 1.818, skew 0.169
+     - 1.039 to 1.144, skew 0.105
+     - 0.690 to 0.760, skew 0.071
    * - spi_sclk, every sink
      - 91
-     - 1.012 to 1.128, skew 0.117
-     - 0.649 to 0.718, skew 0.069
-     - 0.441 to 0.484, skew 0.043
+     - 0.968 to 1.130, skew 0.162
+     - 0.631 to 0.724, skew 0.093
+     - 0.437 to 0.493, skew 0.055
 
-The largest slew on clk's network is 0.288 ns at the slow corner, 0.178 ns at the typical and 0.110 ns at the fast,
-at the input of ``clkbuf_always_on_leaf_5``; at a sink it is 0.195, 0.127 and 0.083 ns, at ``u_core.clearing_q`` in
-the always-on group. On link_clk and spi_sclk the largest slews are those of the pad outputs (0.194 and 0.179 ns at
-the slow corner), and at their sinks 0.087 and 0.096 ns.
+The largest slew on clk's network is 0.215 ns at the slow corner, 0.135 ns at the typical and 0.089 ns at the fast; at
+a sink it is 0.173, 0.113 and 0.075 ns, in the always-on group.
 
-What the trees of run clock-1 show (the layout is left as it is):
+What the trees of run clock-1 (release 1.0) showed, the layout left as it was; release 1.1 (clock-2) sets the always-on
+group 0.25 ns before the gated mean on purpose and measures it on the group's own registers, which answers the
+second point:
 
 - The register-level gates of the always-on group put their 37 registers after every other register of clk: 2.513 to
   3.086 ns at the slow corner, up to 0.48 ns after the latest register behind the unit root gates (2.602 ns) and
@@ -261,7 +264,7 @@ What the trees of run clock-1 show (the layout is left as it is):
 A reading by OpenSTA 3.1 of the final netlist with the same views, SPEF and constraints (functional mode, slow
 corner), run by hand and not part of the target, gave the same arrivals within 1 ps at five clk pins, and 4 and 9 ps
 later at an spi_sclk and a link_clk pin; the link difference appears at the output of the link root gate. The report
-is not part of ``make ci``, which builds no routed layout, and the run table does not list clock-1.
+is not part of ``make ci``, which builds no routed layout. Both runs are in the run table.
 
 Repair
 ~~~~~~

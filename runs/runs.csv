@@ -16,8 +16,8 @@ signoff-5,layout of backend-9 checked at ee14143 with --record,GDS,whole sign-of
 signoff-6,layout of backend-9 checked at a9692a6 with --record,GDS,whole sign-off run (46 minutes),+0.169 (func slow; every mode and corner met),,met,+0.086,,0 (kit deck: 2 markers of M2.b at the west pin edge of FFT bank 0),50.12 (sign-off's),43462,runs/signoff_excerpts.rst
 signoff-7,layout of backend-9 with the GDS of af8a5d6 (routing notches patched) checked at af8a5d6 with --record (record not kept: the patch was taken out at a13a2c1),GDS,whole sign-off run (49 minutes),+0.169 (func slow),,met,+0.086,,0 (kit deck: 2 markers of M2.b and 4 of the patches: off-grid and 45 degrees),,,runs/signoff_excerpts.rst
 backend-10,53c8ea5 (each macro's pin line on a Metal2 track),GDS,sign-off slack (--only slack electrical clocks),+0.185 (irq port; every mode and corner met),,met,+0.089,4 tracks over adjusted capacity on 4 edges,0,51.7,,README (check-10)
-check-10,layout of backend-10 checked at 53c8ea5 (--only drc; --only slack electrical clocks),GDS,sign-off DRC (34 minutes: front-end, well, back-end, density and extra decks) and timing,+0.185,,met,+0.089,,0 (kit deck: no marker; 862 pad-to-bond-pad markers inside the kit's black boxes not counted),,,README (check-10)
-backend-11,10964d6 (backend-10 with the flow's timing agreeing with sign-off: platform Liberty, OpenROAD extraction with corner factors),GDS,sign-off slack (--only slack electrical clocks: check-11),+0.289,,met,+0.094,,0,,,runs/timing_agreement.rst
+check-10,layout of backend-10 checked at 53c8ea5 (--only drc; --only slack electrical clocks),GDS,"sign-off DRC (34 minutes: front-end, well, back-end, density and extra decks) and timing",+0.185,,met,+0.089,,"0 (kit deck: no marker; 862 pad-to-bond-pad markers inside the kit's black boxes not counted)",,,README (check-10)
+backend-11,"10964d6 (backend-10 with the flow's timing agreeing with sign-off: platform Liberty, OpenROAD extraction with corner factors)",GDS,sign-off slack (--only slack electrical clocks: check-11),+0.289,,met,+0.094,,0,,,runs/timing_agreement.rst
 so_fn-1,RTL and bench at dafa1a4 (SR-5 fix and the power closure's register gates),RTL,sign-off bench coverage mutants (-j 8),,,,,,,,,doc/verification.rst (11 runs pass; lines 97.5%; branches 96.9%; mutants 26 of 30 and 19 of 20)
 backend-12,dafa1a4 (RTL with the SR-5 fix and the power closure's register gates; scripts of backend-11),GDS,sign-off slack (--only slack electrical clocks: check-12),+0.347 (the flow's ECO stage read +0.347),,met,+0.092,,0,,,README (check-12; power-5)
 power-5,layout of backend-12; tools/workload_power.py at 072b4fa,GDS,sign-off power check on each workload window,,,,,,,,,runs/power_closure.rst (idle 16.8%; partial 44.2%; 4.88 nJ an idle tick)
@@ -27,3 +27,14 @@ signoff-9,release 1.0: make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN
 release-1,release 1.0: signoff run signoff/avs_chip.toml --release -j 7 in the same checkout of e54044d,GDS,whole sign-off run with the release bars (27 minutes): SIGNOFF PASS,+0.347,,met,+0.092,,0,,,runs/signoff_excerpts.rst
 power-6,release 1.0: make power-ratios within signoff-9 (tools/workload_power.py at e54044d),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (idle 16.8%; partial 44.2%; the same figures as power-5)
 handoff-3,release 1.0: make -k handoff handoff-check handoff-check-cases in the checkout of e54044d,hand-off views,read-back,,,,,,,,,doc/handoff.rst (the same results as handoff-2: 7 of 10 checks pass; both broken cases fail)
+backend-13,RTL of fe596b1 (compact lane order; gate of the link-domain synchronizers); stage scripts of release 1.0; make final (six threads),GDS,flow extraction as sign-off extracts,+0.946,0.000,met,+0.091,,0,,,runs/power_recovery.rst
+power-7,layout of backend-13; make power-reports POWER_RUN=power-7 at 1e9bb8b,GDS,sign-off power check on each workload window,,,,,,,,,runs/power_recovery.rst (idle 13.1%; partial 33.4%; full load 2.782 mW of standard cells)
+so_mut-2,RTL of fe596b1: signoff run --only lock coverage mutants -j 4,RTL,bench coverage and mutants,,,,,,,,,doc/verification.rst (coverage passes; mutants 25 of 30 and 19 of 20; the crossings check of that run read an older netlist and is not counted)
+signoff-10,layout of backend-13 checked at 6a5d20c (whole run -j 8),GDS,whole sign-off run: SIGNOFF FAIL (clocks: port skew of irq 0.631 ns early against 0.5; mutants open on the pending list),+0.946,,met,+0.091,,,,,runs/signoff_excerpts.rst
+backend-14,cts.tcl: the always-on chain sized on the group's own registers to the gated mean (scratch; not committed as such); make final from the clock tree stage,GDS,flow extraction as sign-off extracts,+0.199,0.000,met,+0.087,,0,,,runs/power_recovery.rst
+check-14,layout of backend-14: signoff run --only clocks slack electrical,GDS,sign-off slack and clocks,+0.199 (irq output),,met,+0.087,,,,,clocks pass; setup below the 0.25 ns wanted
+backend-15,cts.tcl of e33ef64: the chain 0.25 ns before the gated mean and the link-domain synchronizers clustered at the clk pad; make final from the clock tree stage,GDS,flow extraction as sign-off extracts,+0.365,0.000,met,+0.091,,0,,,
+check-15,layout of backend-15: signoff run --only clocks slack electrical,GDS,sign-off slack and clocks,+0.366 (irq output),,met,+0.091,,,,,clocks slack and electrical pass
+clock-1,layout of release 1.0 (e54044d): make clock-tree-report CLOCK_RUN=clock-1 with the release build's hand-off SPEF,GDS,clock tree report (one session a mode and corner),,,,,,,,,doc/plan_backend.rst (Clock trees as built)
+handoff-4,layout of backend-15 (the release 1.1 layout: same DEF and netlist): make -k handoff handoff-check handoff-check-cases FLOW=build/flow14 at e33ef64,hand-off views,read-back,+0.531 (flat netlist on the model's constraints without board drivers),,,+0.091,,,,,doc/handoff.rst (7 of 10 checks pass; rst_n and sync and spi_csn hold at slow and typical miss; both broken cases fail)
+clock-2,layout of backend-15 (release 1.1): make clock-tree-report CLOCK_RUN=clock-2 on the SPEF of handoff-4,GDS,clock tree report (one session a mode and corner),,,,,,,,,runs/clock_trees.rst; make clock-tree-report-cases passes

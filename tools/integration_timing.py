@@ -304,6 +304,7 @@ def cell(row_ports, side, mode, reports, audit, corners):
     if timed:
         worst = None
         with_lines = set()
+        without = []
         for corner in corners:
             found = None
             for line_side, check, is_port, slack, end, start in reports[corner]["slacks"]:
@@ -318,16 +319,25 @@ def cell(row_ports, side, mode, reports, audit, corners):
                 with_lines.add(pin)
                 if found is None or slack < found[0]:
                     found = (slack, word, pin)
+            # The report keeps only the worst path of each end in each path group, so at a corner where every path
+            # of these pins lies behind a worse path from another start, none of them has a line: say so.
             if found is None:
-                raise Unreadable(f"timing/{mode}/{corner}/sta.tsv: the audit times {compact(timed)} on the "
-                                 f"{SIDES[side]} side, but no slack line of side {side} starts or ends there")
+                without.append(corner)
+                continue
             if worst is None or found[0] < worst[0]:
                 worst = found + (corner,)
-        slack, word, pin, corner = worst
         kinds = set().union(*(after[port] for port in timed))
-        parts.append(f"{signed(slack)} ({corner_word(corner)}): {word} ``{pin}``, {timed_as(kinds)}")
+        if worst is None:
+            parts.append(f"{compact(timed)}: timed ({timed_as(kinds)}), but no path of its own in the report at "
+                         f"any corner")
+        else:
+            slack, word, pin, corner = worst
+            parts.append(f"{signed(slack)} ({corner_word(corner)}): {word} ``{pin}``, {timed_as(kinds)}")
+            if without:
+                parts.append(f"no path of these pins of its own in the report at the "
+                             f"{' and '.join(corner_word(c) for c in without)} corner")
         hidden = [port for port in timed if port not in with_lines]
-        if hidden:
+        if hidden and worst is not None:
             parts.append(f"{compact(hidden)}: timed, but no path of its own in the report")
     if removed:
         parts.append(f"{compact(removed)}: not checked, the constraints' path exceptions remove the check")
