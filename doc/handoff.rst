@@ -142,8 +142,10 @@ setup +0.531, +3.496 and +3.912 ns and hold +0.234, +0.153 and +0.091 ns at slow
 the sign-off command's figure for this layout (+0.091 ns, check-15); setup at slow is not: the flat read's worst is the
 ``irq`` output at +0.531 ns, which the sign-off command reads at +0.366 ns, with 4.495 ns of delay in the output pad
 into the 10 pF board load (sign-off holds the load of the pad pins that face the board to the range of their delay
-tables). The cause of the 0.165 ns was not worked out; the hand-off SPEF and views are those that handoff-2 found equal
-to sign-off's. The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
+tables). The same difference stood at the ``irq`` output in release 1.0, where it was not the worst path: the flat read of
+handoff-3 gave +0.674 ns against sign-off's +0.508 ns (signoff-8 and signoff-9). The cause of the 0.165 ns was not
+worked out; the flat read-back's check compares the models with the flat netlist, not the flat netlist with
+sign-off. The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
 slow: model -7.342 ns, flat +0.694 ns), and ``spi_csn`` hold 41 ps apart at slow (model +3.637, flat +3.678 ns) and
 25 ps at typical (tolerance 20 ps). Both broken cases failed their checks.
 

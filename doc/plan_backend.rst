@@ -214,7 +214,7 @@ gates' registers at 2.513 to 3.086 ns (slow corner).
      - 2.483 to 2.515, skew 0.033
      - 1.547 to 1.570, skew 0.024
      - 1.025 to 1.042, skew 0.017
-   * - clk, register-level gates of the always-on group (the 28 link-domain synchronizers among them, at 3.029 to
+   * - clk, register-level gates of the always-on group (the 28 flops of the link-domain synchronizers among them, at 3.029 to
        3.041 ns)
      - 65
      - 2.743 to 3.327, skew 0.584

@@ -491,8 +491,9 @@ Release 1.1 RTL. ``signoff run signoff/avs_chip.toml --only lock,coverage,mutant
 commit fe596b1 (the compact lane order and the gate of the link-domain synchronizers; run so_mut-2) redrew the
 mutants: 25 of 30 over all modules (at least 26 needed: a miss, listed in the pending list) and 19 of 20 in control
 logic; lines and branches as above (coverage passes, 12 of 12 items). The bench is a locked file set for this release,
-so no run was added. The survivors are the five above (the four of all modules and the one of control logic, under new
-numbers) and one new one:
+so no run was added. The whole sign-off runs of release 1.1 (signoff-11 at e33ef64, signoff-12 at 010c9f1) gave the
+same draw and figures: lines 97.6%, branches 97.0%, mutants 25 of 30 and 19 of 20. The survivors are the five above
+(the four of all modules and the one of control logic, under new numbers) and one new one:
 
 .. list-table::
    :header-rows: 1

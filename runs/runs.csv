@@ -38,3 +38,8 @@ check-15,layout of backend-15: signoff run --only clocks slack electrical,GDS,si
 clock-1,layout of release 1.0 (e54044d): make clock-tree-report CLOCK_RUN=clock-1 with the release build's hand-off SPEF,GDS,clock tree report (one session a mode and corner),,,,,,,,,doc/plan_backend.rst (Clock trees as built)
 handoff-4,layout of backend-15 (the release 1.1 layout: same DEF and netlist): make -k handoff handoff-check handoff-check-cases FLOW=build/flow14 at e33ef64,hand-off views,read-back,+0.531 (flat netlist on the model's constraints without board drivers),,,+0.091,,,,,doc/handoff.rst (7 of 10 checks pass; rst_n and sync and spi_csn hold at slow and typical miss; both broken cases fail)
 clock-2,layout of backend-15 (release 1.1): make clock-tree-report CLOCK_RUN=clock-2 on the SPEF of handoff-4,GDS,clock tree report (one session a mode and corner),,,,,,,,,runs/clock_trees.rst; make clock-tree-report-cases passes
+signoff-11,"first make signoff of release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-8 SIGNOFF_RUN=signoff-11 in a clean checkout of e33ef64 (layout built from nothing; same DEF and netlist as backend-15)",GDS,"whole sign-off run after the project's own checks (55 minutes): SIGNOFF OPEN (mutants on the pending list; lock compared); make then stopped at the integration timing tables (exit 2), fixed in 010c9f1",+0.366,,met,+0.091,,0 (kit deck: no marker),51.7,33482,runs/signoff_excerpts.rst
+power-8,release 1.1 first attempt: make power-ratios within signoff-11 (e33ef64),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (idle 13.2%; partial 33.3%)
+signoff-12,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-9 SIGNOFF_RUN=signoff-12 in a clean checkout of 010c9f1 (same DEF and netlist as backend-15)",GDS,"whole sign-off run after the project's own checks (52 minutes in all, make exit 0): SIGNOFF OPEN (mutants 25 of 30 on the pending list; lock compared)",+0.366,,met,+0.091,,0 (kit deck: no marker),51.7,33482,runs/signoff_excerpts.rst; runs/signoff.csv
+power-9,release 1.1: make power-ratios within signoff-12 (010c9f1),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-8: idle 13.2%; partial 33.3%; full load 2.810 mW of standard cells)
+release-2,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of 010c9f1,GDS,"whole sign-off run with the release bars (32 minutes with the layout): SIGNOFF FAIL (the open mutants row fails under the release bars; 29 checks pass, the record check among them)",+0.366,,met,+0.091,,0,,,runs/signoff_excerpts.rst

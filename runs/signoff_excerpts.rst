@@ -2,10 +2,195 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-9, the make signoff of release 1.0, is the run whose figures runs/signoff.csv holds (the
-same figures as signoff-8's); signoff-7 judged a metal fill that was taken back. Worst setup and hold, the power of
+follow each verdict. signoff-12, the make signoff of release 1.1, is the run whose figures runs/signoff.csv holds (the
+same figures as signoff-11's, which recorded them); signoff-9 and signoff-8 were those of release 1.0; signoff-7
+judged a metal fill that was taken back. Worst setup and hold, the power of
 the peak-current window and the static IR drop are in the README's table; the timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-2
+---------
+
+Release 1.1, second run: ``make final`` and ``signoff run signoff/avs_chip.toml --release -j 7`` in a second clean checkout of 010c9f1 (the same DEF as backend-15), 32 minutes with the layout: SIGNOFF FAIL with the release bars, which allow no open item: the mutants miss of the pending list fails there; every other check passes, the lock compared and the record check against runs/signoff.csv as committed (from signoff-11) passing.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  antenna      1 of 1 items passed, 288 s
+   PASS  crossings    13 of 13 items passed, 335 s
+   PASS  bench        16 of 16 items passed, 472 s
+   PASS  coverage     12 of 12 items passed, 816 s
+   PASS  grid         11 of 11 items passed, 847 s
+   PASS  drc          3 of 3 items passed, 890 s
+   PASS  parasitics   3 of 3 items passed, 945 s
+   PASS  corners      15 of 15 items passed, 946 s
+   PASS  electrical   28 of 28 items passed, 946 s
+   PASS  slack        57 of 57 items passed, 946 s
+   PASS  power        5 of 5 items passed, 1062 s
+   PASS  routing      6 of 6 items passed, 1107 s
+   PASS  constrained  26 of 26 items passed, 1150 s
+   PASS  clocks       21 of 21 items passed, 1150 s
+   PASS  sdc          34 of 34 items passed, 1150 s
+   PASS  exceptions   3 of 3 items passed, 1150 s
+   PASS  ir           2 of 2 items passed, 1208 s
+   PASS  lvs          26 of 26 items passed, 1279 s
+   PASS  macros       15 of 15 items passed, 1296 s
+   PASS  gatesim      22 of 22 items passed, 1309 s
+   PASS  rtl          7 of 7 items passed, 1382 s
+   FAIL  mutants      1 of 2 items passed, 1441 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/avs_chip/mutants/mutants.csv [op
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL avs_chip (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+
+signoff-12
+----------
+
+Release 1.1: ``make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-9 SIGNOFF_RUN=signoff-12`` in a clean checkout of 010c9f1 with an empty build folder, 52 minutes in all: the layout rebuilt (the same DEF and netlist as backend-15), the project's own checks passed, and the sign-off command ended SIGNOFF OPEN, the mutants miss on the pending list, with the lock compared; the same figures as signoff-11 (the RTL simulation time aside). runs/signoff.csv holds its figures (the same as signoff-11's).
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 21 s
+   PASS  antenna      1 of 1 items passed, 41 s
+   PASS  placement    3 of 3 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 420 s
+   PASS  routing      6 of 6 items passed, 526 s
+   PASS  bench        16 of 16 items passed, 810 s
+   PASS  crossings    13 of 13 items passed, 815 s
+   PASS  parasitics   3 of 3 items passed, 839 s
+   PASS  corners      15 of 15 items passed, 840 s
+   PASS  electrical   28 of 28 items passed, 840 s
+   PASS  slack        57 of 57 items passed, 840 s
+   PASS  grid         11 of 11 items passed, 877 s
+   PASS  clocks       21 of 21 items passed, 1037 s
+   PASS  constrained  26 of 26 items passed, 1037 s
+   PASS  sdc          34 of 34 items passed, 1037 s
+   PASS  exceptions   3 of 3 items passed, 1037 s
+   PASS  coverage     12 of 12 items passed, 1037 s
+   PASS  power        5 of 5 items passed, 1358 s
+   PASS  lvs          26 of 26 items passed, 1373 s
+   PASS  macros       15 of 15 items passed, 1492 s
+   PASS  ir           2 of 2 items passed, 1582 s
+   PASS  gatesim      22 of 22 items passed, 1587 s
+   OPEN  mutants      1 of 2 items passed, 1835 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/avs_chip/mutants/mutants.csv [op
+   PASS  rtl          7 of 7 items passed, 1851 s
+   PASS  drc          3 of 3 items passed, 1877 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN avs_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-11
+----------
+
+First make signoff of release 1.1, in a clean checkout of e33ef64 (``make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-8 SIGNOFF_RUN=signoff-11``), 55 minutes: the project's own checks passed and the sign-off command ended SIGNOFF OPEN (the mutants miss on the pending list), with the lock compared; make then stopped in its last step, the integration notes' timing tables (exit 2), which commit 010c9f1 fixes. Its recorded figures are those of runs/signoff.csv in 010c9f1.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  placement    3 of 3 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  crossings    13 of 13 items passed, 320 s
+   PASS  grid         11 of 11 items passed, 676 s
+   PASS  bench        16 of 16 items passed, 691 s
+   PASS  equiv        6 of 6 items passed, 700 s
+   PASS  parasitics   3 of 3 items passed, 712 s
+   PASS  electrical   28 of 28 items passed, 712 s
+   PASS  corners      15 of 15 items passed, 713 s
+   PASS  slack        57 of 57 items passed, 713 s
+   PASS  antenna      1 of 1 items passed, 995 s
+   PASS  routing      6 of 6 items passed, 1053 s
+   PASS  power        5 of 5 items passed, 1271 s
+   PASS  constrained  26 of 26 items passed, 1290 s
+   PASS  clocks       21 of 21 items passed, 1290 s
+   PASS  sdc          34 of 34 items passed, 1290 s
+   PASS  exceptions   3 of 3 items passed, 1290 s
+   PASS  coverage     12 of 12 items passed, 1364 s
+   PASS  macros       15 of 15 items passed, 1419 s
+   PASS  lvs          26 of 26 items passed, 1440 s
+   PASS  ir           2 of 2 items passed, 1682 s
+   PASS  rtl          7 of 7 items passed, 1704 s
+   PASS  gatesim      22 of 22 items passed, 1792 s
+   OPEN  mutants      1 of 2 items passed, 1963 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/signoff/avs_chip/mutants/mutants.csv [ope
+   PASS  drc          3 of 3 items passed, 2002 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN avs_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-10
+----------
+
+The whole run on the layout of backend-13 (the release 1.1 RTL with release 1.0's stage scripts), ``signoff run signoff/avs_chip.toml -j 8`` at commit 6a5d20c, 37 minutes, without --record: SIGNOFF FAIL on the port skew of ``irq`` (the always-on chain sized on a mean that took the registers behind the group's gates) and on the record check (the figures of release 1.0 recorded); the mutants miss was on the pending list. The stage script was then changed (commit e33ef64).
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  equiv        6 of 6 items passed, 224 s
+   PASS  antenna      1 of 1 items passed, 247 s
+   PASS  placement    3 of 3 items passed, 252 s
+   PASS  grid         11 of 11 items passed, 425 s
+   PASS  bench        16 of 16 items passed, 483 s
+   PASS  crossings    13 of 13 items passed, 599 s
+   PASS  parasitics   3 of 3 items passed, 622 s
+   PASS  electrical   28 of 28 items passed, 622 s
+   PASS  corners      15 of 15 items passed, 622 s
+   PASS  slack        57 of 57 items passed, 622 s
+   PASS  power        5 of 5 items passed, 854 s
+   PASS  routing      6 of 6 items passed, 978 s
+   PASS  rtl          7 of 7 items passed, 1125 s
+   PASS  ir           2 of 2 items passed, 1162 s
+   PASS  lvs          26 of 26 items passed, 1169 s
+   PASS  coverage     12 of 12 items passed, 1196 s
+   PASS  constrained  26 of 26 items passed, 1390 s
+   FAIL  clocks       20 of 21 items passed, 1390 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.63106 ns (at most 0.5), u_core.u_irq.irq$_DFF_PN0_/CLK at 1.751, mean 2.382; 1 of 5 port registers over
+   PASS  sdc          34 of 34 items passed, 1390 s
+   PASS  exceptions   3 of 3 items passed, 1390 s
+   PASS  macros       15 of 15 items passed, 1440 s
+   PASS  gatesim      22 of 22 items passed, 1447 s
+   OPEN  mutants      1 of 2 items passed, 1589 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); see build/so_full13/mutants/mutants.csv [open: 25 of 30
+   PASS  drc          3 of 3 items passed, 2218 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       21 of 24 items passed, 0 s
+           fail excepted_endpoints: 1768, recorded as 1754 (within 0.02)
+           fail power_mw: 59.032, recorded as 55.99 (within 1.12)
+           fail setup_slack_ns: 0.94619, recorded as 0.34733 (within 0.17)
+   SIGNOFF FAIL avs_chip (not signed off): 27 passed; failed: clocks, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
 
 release-1
 ---------
