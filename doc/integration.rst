@@ -40,11 +40,12 @@ Every figure below names the run that made it. The runs are those of the README 
        clock arrivals at the port registers and the slack at the pins in every mode are generated from its reports
        into a file that these notes include, and each of those tables names the run.
 
-The open items at the end are stated as of backend-12 and signoff-8; the README and the pending list carry the present
-state.
+The open items at the end are stated as of release 1.1 (backend-15, signoff-12); the README and the pending list carry
+the present state.
 
 Measured: the bond pad coordinates, what lies in the keep-out (both read from the final DEF of backend-9, whose pad
-ring, die, core and keep-out backend-12 keeps), the static IR drop and power of backend-12 (signoff-8, power-5), the
+ring, die, core and keep-out backend-12 and backend-15 keep), the static IR drop and power of backend-15 (signoff-12,
+power-9), the
 clock arrivals at the port registers and the slack at each pin (the generated timing tables, from the sign-off run that
 they name), the scan chain lengths and their flush. Not measured or not checked: anything on silicon, supply
 sequencing, power-up behaviour, the current of the I/O supplies, dynamic supply noise, and the items listed under "Not
@@ -592,7 +593,8 @@ sequence between ``VDD`` and ``IOVDD`` is specified, and none was analysed.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-8, static, with
+The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-12 (release
+1.1), static, with
 ideal supplies at the five ``VDD`` and five ``VSS`` pin shapes on TopMetal2, at the peak window's power (typical
 corner):
 
@@ -602,11 +604,12 @@ corner):
    * - Rail
      - Worst drop
    * - ``VDD``
-     - 0.41% (4.88 mV)
+     - 0.41% (4.94 mV)
    * - ``VSS``
-     - 0.27% (3.20 mV)
+     - 0.27% (3.25 mV)
 
-On backend-9 (signoff-6) the figures were 0.41% (4.95 mV) and 0.28% (3.30 mV).
+On backend-12 (signoff-8, release 1.0) the figures were 0.41% (4.88 mV) and 0.27% (3.20 mV); on backend-9 (signoff-6)
+0.41% (4.95 mV) and 0.28% (3.30 mV).
 
 The analysis leaves out the pads' own current, and does not analyse ``IOVDD`` and ``IOVSS``, which feed no logic cell or
 macro. Dynamic drop was not analysed.
@@ -1159,7 +1162,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-check`` reads each back; the
-Hand-off views chapter gives the files and the read-back results (run handoff-2 on backend-12). Two limits for the
+Hand-off views chapter gives the files and the read-back results (run handoff-4 on backend-15, release 1.1). Two limits for the
 user: the Liberty models do not carry the bound that the constraints set on ``rst_n`` and ``sync`` (an asynchronous
 input's ``set_max_delay``), which must be kept by hand, and the SPEF of each corner is the one nominal extraction
 with that corner's capacitance factor, not an extraction of its own.
@@ -1188,11 +1191,12 @@ with that corner's capacitance factor, not an extraction of its own.
    * - SDC
      - one per mode: functional, shift and capture, as in ``constraints/``
 
-Open items as of backend-12 and signoff-8
------------------------------------------
+Open items as of release 1.1 (backend-15, signoff-12)
+-----------------------------------------------------
 
-The sign-off pending list is empty on backend-12: the whole run signoff-8 passed every check (see the README for
-its verdict and the release run). What stays open or is worth knowing at the board:
+The sign-off pending list holds one row on backend-15: the mutant draw over all modules (25 of 30 caught, 26 needed);
+the whole run signoff-12 passed every other check (see the README for its verdict and the release run). What stays
+open or is worth knowing at the board:
 
 .. list-table::
    :header-rows: 1
