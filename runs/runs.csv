@@ -43,3 +43,4 @@ power-8,release 1.1 first attempt: make power-ratios within signoff-11 (e33ef64)
 signoff-12,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-9 SIGNOFF_RUN=signoff-12 in a clean checkout of 010c9f1 (same DEF and netlist as backend-15)",GDS,"whole sign-off run after the project's own checks (52 minutes in all, make exit 0): SIGNOFF OPEN (mutants 25 of 30 on the pending list; lock compared)",+0.366,,met,+0.091,,0 (kit deck: no marker),51.7,33482,runs/signoff_excerpts.rst; runs/signoff.csv
 power-9,release 1.1: make power-ratios within signoff-12 (010c9f1),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-8: idle 13.2%; partial 33.3%; full load 2.810 mW of standard cells)
 release-2,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of 010c9f1,GDS,"whole sign-off run with the release bars (32 minutes with the layout): SIGNOFF FAIL (the open mutants row fails under the release bars; 29 checks pass, the record check among them)",+0.366,,met,+0.091,,0,,,runs/signoff_excerpts.rst
+ci-12,"clean clone of a3478de, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"README (9 minutes 47 seconds; 11 passed, 0 failed; the mutants check open on the pending list)"

@@ -163,8 +163,8 @@ halved, since after the gate the group holds 21 clock pins and its chain 6 cells
 `irq` could still save is about 0.01 mW: [runs/power_recovery.rst](runs/power_recovery.rst)), the integration notes'
 pin timing tables (now generated from the sign-off run's reports by `make integration-timing`, which `make signoff`
 runs: [doc/integration_timing.rst](doc/integration_timing.rst), run signoff-12), the clock tree record (clock-2), and
-the tool names (the simulators are make variables of [tools/flow.mk](tools/flow.mk); no tool is named outside
-`tools/`).
+the tool names (the simulators and the Liberty model writer are make variables of [tools/flow.mk](tools/flow.mk), and
+the timing agreement record speaks of the router's extraction without naming its tool).
 
 Open, each listed with its reason:
 
@@ -180,8 +180,8 @@ Open, each listed with its reason:
   difference at `irq` stood in release 1.0 (+0.674 against +0.508 ns), where `irq` was not the worst path; its cause
   was not worked out ([doc/handoff.rst](doc/handoff.rst)).
 - **Pad power of `scan_out`.** In the functional mode each `scan_out` pad follows the last flop of its chain; in the
-  peak-current window of power-9 the `scan_out[2]` pad took 6.31 mW (3.13 mW in power-6), as the chain's last flop
-  changed with the new stitching. Noticed, not changed.
+  peak-current window of power-9 the `scan_out[2]` pad took 6.31 mW (3.13 mW in power-6; why it doubled was not
+  examined). Noticed, not changed.
 - **Found by verification, left as they are.** The FFT engine's clear branches are reached by no input; `SPI_READ_LATE`
   cannot occur at the specified SPI clock; the lane's saturation branches and track retiring over frames are not
   reached by the bench. The link-domain synchronizers' gate is argued for the functional mode only; in the test modes,
@@ -217,7 +217,7 @@ the placed layout (`signoff run ... --early`), the project's floorplan and scan 
 the written cases of the timing agreement check and of the power ratio verdict, and the case of the link-domain
 synchronizers' gate at the frame edges with its failing cases (`make link-sync-gate`, `make link-sync-gate-cases`).
 Its last line counts the steps that passed and failed. In a clean checkout with an empty HOME, `.ci/run` took
-11 minutes 0 seconds at commit e33ef64 (11 steps passed); the mutants check is open there, on the pending list.
+9 minutes 47 seconds at commit a3478de (11 steps passed); the mutants check is open there, on the pending list.
 
 The whole sign-off from a clean checkout is:
 
