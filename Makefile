@@ -187,6 +187,8 @@ x-check-cases: $(FINAL)/avs_chip.v
 	@mkdir -p $(X_CHECK_OUT)
 	status=0; $(X_CHECK_RUN) +skip_reset > $(X_CHECK_OUT)/no_reset.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -E "x after reset: FAIL, [0-9]+ output bits unknown" $(X_CHECK_OUT)/no_reset.log
+	status=0; $(X_CHECK_RUN) +test_mode_high > $(X_CHECK_OUT)/test_mode_high.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -E "x after reset: FAIL, scan_out not held low at [1-9][0-9]* of [0-9]+ clk edges" $(X_CHECK_OUT)/test_mode_high.log
 
 # scan chains of the final netlist, flushed in simulation against the chain record
 .PHONY: scan-flush

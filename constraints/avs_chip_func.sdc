@@ -50,15 +50,9 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set_input_delay -clock clk -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 
-# scan outputs: in this mode they carry the last flop of each chain, a value with no function here (the interface
-# defines scan_out only in the test modes, and the RTL ties it low); the tester's timing is the shift mode's, so the
-# path from that flop to the pin is not timed in this mode. Until the chains are stitched the pins are tied low and
-# have no path; the stitch adds the lockup latches, so the exception is set only where they are found.
+# scan outputs: each is held low by its hold gate while test_mode is low (the case analysis above), so in this mode
+# no path reaches them; the tester's timing is the shift mode's. The delay only gives the ports their budget.
 set_output_delay -clock clk 0.0 [get_ports {scan_out[*]}]
-if {[llength [get_cells -quiet {scan_lockup_*}]] > 0} {
-    # no requirement on scan_out while test_mode is low
-    set_false_path -to [get_ports {scan_out[*]}]
-}
 
 # rst_n and sync are asynchronous and enter through synchronizers. The zero input delay on the clock of the first
 # stage only gives the path a start; the bound replaces the clock check and keeps the wire from the pad to the first

@@ -930,7 +930,8 @@ constraints as above and 10 pF on every output. ``rst_n`` and ``sync`` are async
 its first synchronizer stage is bounded to one core period (8.51 ns, clock latency left out), and neither has a hold
 or removal check. ``irq`` is bounded to one core period from its ``clk`` edge into the board load by an output delay of
 zero. In this mode ``scan_in`` has a 2 ns input delay on ``clk``, which only gives the path to the first flop of each
-chain an end, and ``scan_out`` is not timed; the scan pins' timing is that of the test modes (see "Scan test").
+chain an end, and ``scan_out`` is held low by its hold gate, so no path reaches it; the scan pins' timing is that of
+the test modes (see "Scan test").
 
 .. include:: integration_timing.rst
    :start-after: .. begin functional pins
@@ -1057,7 +1058,7 @@ the scan enable of every flop directly.
    * - functional
      - 0
      - 0
-     - operation; ``scan_out`` carries the last flop of each chain, with no function and no timing
+     - operation; ``scan_out`` held low by its hold gate
    * - shift
      - 1
      - 1

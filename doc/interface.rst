@@ -85,7 +85,7 @@ output pad.
    * - ``scan_out[3:0]``
      - out
      - south
-     - scan chain outputs; their value has no function and no timing while ``test_mode`` is 0
+     - scan chain outputs; held low while ``test_mode`` is 0
 
 Supply pads: five ``VDD`` and five ``VSS`` core pads (at least one of each per side), four ``IOVDD`` and four
 ``IOVSS``.

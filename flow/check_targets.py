@@ -85,6 +85,9 @@ PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+# the gate that holds a scan output low outside test mode (rtl/scan_out_hold.sv), by cell and instance name
+HOLD_GATE = re.compile(r"^sg13g2_and2_")
+HOLD_NAME = re.compile(r"g_scan_out\\?\[(\d+)\\?\]\.u_hold\.u_gate$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 GATE_WITHOUT_TEST = re.compile(r"^sg13g2_lgcp")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage_q\[0\]")
@@ -743,7 +746,8 @@ class Netlist:
         return None, inverted
 
     # The scan inputs that a net reaches through buffers, inverters and delay cells: scan inputs of scan flops,
-    # data inputs of latches and the core side of the scan_out pads.
+    # data inputs of latches and the core side of the scan_out pads, also through the chain input of a scan output
+    # hold gate.
     def scan_loads(self, net, out_pads):
         found = []
         pending = [net]
@@ -763,7 +767,8 @@ class Netlist:
                     found.append(inst)
                 elif inst in out_pads and pin == "c2p":
                     found.append(inst)
-                elif (PASS_THROUGH.match(master) or INVERTER.match(master)) and pin == "A":
+                elif ((PASS_THROUGH.match(master) or INVERTER.match(master)
+                       or (HOLD_GATE.match(master) and HOLD_NAME.search(inst))) and pin == "A"):
                     following = self.net(inst, self.output_pin(inst))
                     if following is not None:
                         pending.append(following)
@@ -1117,6 +1122,31 @@ class Checker:
                     f"scan_en pad through buffers; {len(gates_without_test)} clock gates without test enable"
                     + (f"; first {(wrong + gates_without_test)[0]}" if wrong or gates_without_test else ""))
 
+    # Each scan_out pad is driven, through buffers only, by the hold gate of its own chain, whose other input is the
+    # test_mode pad through buffers only, so that the pad is held low while test_mode is low.
+    def check_scan_output_holds(self, name):
+        test_mode = self.netlist.pad_of_port("test_mode")
+        wrong = []
+        for index in range(CHAIN_COUNT):
+            pad = self.netlist.pad_of_port(f"scan_out[{index}]")
+            net = self.netlist.net(pad, "c2p")
+            source, inverted = self.netlist.source(net) if net is not None else (None, False)
+            if source is None or inverted or not HOLD_GATE.match(self.netlist.master(source[0])):
+                wrong.append(f"scan_out[{index}] is driven by {source[0] if source else 'nothing'}, not a hold gate")
+                continue
+            gate = source[0]
+            found = HOLD_NAME.search(gate)
+            if found is None or int(found.group(1)) != index:
+                wrong.append(f"scan_out[{index}] is driven by {gate}, not the hold gate of chain {index}")
+                continue
+            enable = self.netlist.net(gate, "B")
+            enable_source = self.netlist.source(enable) if enable is not None else (None, False)
+            if enable_source != ((test_mode, "p2c"), False):
+                wrong.append(f"the hold gate of scan_out[{index}] is not enabled by the test_mode pad")
+        self.report(not wrong, name, f"{CHAIN_COUNT - len(wrong)} of {CHAIN_COUNT} scan_out pads driven by their "
+                    "chain's hold gate, enabled by the test_mode pad through buffers"
+                    + (f"; {'; '.join(wrong[:2])}" if wrong else ""))
+
     def check_scan_chains(self, name):
         chains = self.scan_chains()
         design = self.design
@@ -1251,6 +1281,7 @@ def main():
         ("scan flops", checker.check_scan_flops),
         ("scan enable", checker.check_scan_enable),
         ("scan chains", checker.check_scan_chains),
+        ("scan output holds", checker.check_scan_output_holds),
         ("signal wires", checker.check_signal_wires),
     ]
     for name, check in checks:

@@ -253,8 +253,33 @@ proc output_net {inst} {
     return $net
 }
 
+# scan output holds
+# Each scan_out pad is driven by its hold gate (rtl/scan_out_hold.sv), which passes the chain only while test_mode is
+# high; the chain's last flop takes the gate's chain input, which the RTL tied low. The gate is found from the pad,
+# behind any buffers that placement put between them.
+proc hold_gate_of {out_pad index} {
+    set net [[$out_pad findITerm c2p] getNet]
+    while 1 {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            error "scan output pad [$out_pad getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    set name_pattern [format {g_scan_out\\?\[%d\\?\]\.} $index]
+    if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || ![regexp $name_pattern [$inst getName]]} {
+        error "scan output pad [$out_pad getName] is driven by [$inst getName], not by the hold gate of chain $index"
+    }
+    return $inst
+}
+
 # drivers left without a load
-# The tie that held scan_out low, and the buffers and inverters behind it, go once the pads take the chains.
+# The tie that held the hold gates' chain inputs low, and the buffers and inverters behind it, go once the chains
+# reach the gates.
 proc remove_idle_drivers {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -317,14 +342,15 @@ for {set position 0} {$position < $chain_count} {incr position} {
         }
         set previous $unit
     }
-    set out_term [[dict get $chain out_pad] findITerm c2p]
-    set tie_net [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $data_net
+    set hold [hold_gate_of [dict get $chain out_pad] $index]
+    set hold_input [$hold findITerm A]
+    set tie_net [$hold_input getNet]
+    $hold_input disconnect
+    $hold_input connect $data_net
     if {$tie_net ne "NULL"} {
         remove_idle_drivers $tie_net
     }
-    lassign [centre [dict get $chain out_pad]] x y
+    lassign [centre $hold] x y
     set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
     set last_flop [lindex [dict get $previous flops] end]
     if {[string match {*.stage_q\[0\]*} [$last_flop getName]]} {
@@ -383,7 +409,7 @@ foreach record $records {
     puts $report "    last  [dict get $record last]"
 }
 puts $report "scan enable: $tree_cells buffers and inverters, $tree_depth levels, fanout at most $tree_fanout, $tree_sinks pins"
-puts $report "tie cells, buffers and inverters that held scan_out low, removed: $removed"
+puts $report "tie cells, buffers and inverters that held the scan output holds' chain inputs low, removed: $removed"
 close $report
 set order_file [open $::env(FLOW_OUT)/reports/scan_chain_order.txt w]
 puts $order_file "# chain and scan flop, from scan_in to scan_out; written by flow/scan_stitch.tcl"

@@ -238,8 +238,18 @@ module avs_core #(
   logic        force_fft_clk;
   logic        force_spec_clk;
 
-  // scan chains are stitched in the layout
-  assign scan_out = 4'b0000;
+  // scan chains are stitched in the layout, which joins each chain's last flop to scan_chain_end
+  logic [3:0] scan_chain_end;
+  assign scan_chain_end = 4'b0000;
+
+  // each scan output is held low outside test mode
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
+    scan_out_hold u_hold (
+      .chain_end (scan_chain_end[chain]),
+      .test_mode (test_mode),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
   rst_ctrl u_rst (
     .clk            (clk),

@@ -16,7 +16,7 @@ DESIGN_CHECKS = [
     "placed", "die and core", "utilization", "keep-out cells", "keep-out blockages", "keep-out rows",
     "keep-out wires", "macro halo", "row length", "pad count", "pad sides", "supply pads", "pad order", "macro set",
     "macro orientation", "macro edges", "macro pin lines", "macro bounds", "macro channels", "scan flops", "scan enable", "scan chains",
-    "signal wires",
+    "scan output holds", "signal wires",
 ]
 ALL_CHECKS = ["read"] + DESIGN_CHECKS + ["routing layers"]
 UNREAD = {"read"} | set(DESIGN_CHECKS)
@@ -63,6 +63,7 @@ EXPECTED_FAILS = {
     "stitched_with_gap": AS_ROUTED,
     "stitched_ending_on_synchronizer": AS_ROUTED,
     "stitched_crossed": AS_ROUTED,
+    "stitched_past_hold": (AS_ROUTED - {"scan chains"}) | {"scan output holds"},
     "chains_listed": set(),
     "chains_listed_unbalanced": {"scan chains"},
     "chains_listed_as_routed": AS_ROUTED,

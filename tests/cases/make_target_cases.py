@@ -104,8 +104,9 @@ def connection(inst, pin):
 # stitching
 # The copy is stitched as a later stage would: the scan flops are taken in name order, first stages of synchronizers
 # first so that no chain ends on one, and cut into chains of the given lengths; scan_in[i] feeds the first flop and
-# the last feeds scan_out[i]. A flop that no chain takes keeps its scan input on its own output.
-def stitch(layout, lengths, last_of_first=None, crossed=False):
+# the last feeds the chain input of scan_out[i]'s hold gate (with bypass_hold, the scan_out pad itself). A flop that no
+# chain takes keeps its scan input on its own output.
+def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False):
     match, statements = layout.nets()
     flops = sorted(name for name, _ in layout.components_of("sg13g2_sdf"))
     flops.sort(key=lambda name: not first_stage(name))
@@ -115,7 +116,7 @@ def stitch(layout, lengths, last_of_first=None, crossed=False):
     index_of = {net_name(statement): at for at, statement in enumerate(statements)}
     net_of = {}
     for statement in statements:
-        for inst, pin in re.findall(r"\( (\S+) (SCD|Q|p2c|c2p) \)", statement.split("+", 1)[0]):
+        for inst, pin in re.findall(r"\( (\S+) (SCD|Q|p2c|c2p|A) \)", statement.split("+", 1)[0]):
             net_of[(inst, pin)] = net_name(statement)
 
     def detach(inst, pin):
@@ -139,9 +140,14 @@ def stitch(layout, lengths, last_of_first=None, crossed=False):
             attach(source, flop, "SCD")
             source = net_of[(flop, "Q")]
         out_index = {0: 1, 1: 0}.get(chain, chain) if crossed else chain
-        out_pad = rf"g_pad_scan_out\[{out_index}\].u_pad.u_pad"
-        detach(out_pad, "c2p")
-        attach(source, out_pad, "c2p")
+        if bypass_hold:
+            out_pad = rf"g_pad_scan_out\[{out_index}\].u_pad.u_pad"
+            detach(out_pad, "c2p")
+            attach(source, out_pad, "c2p")
+        else:
+            hold = rf"u_core.g_scan_out\[{out_index}\].u_hold.u_gate"
+            detach(hold, "A")
+            attach(source, hold, "A")
     layout.write_nets(match, statements)
     return layout
 
@@ -378,6 +384,10 @@ def stitched_crossed(layout):
     return stitch(layout, balanced(scan_flop_count(layout)), crossed=True)
 
 
+def stitched_past_hold(layout):
+    return stitch(layout, balanced(scan_flop_count(layout)), bypass_hold=True)
+
+
 def chains_listed(layout):
     return scan_chains_section(layout, balanced(scan_flop_count(layout)))
 
@@ -455,6 +465,7 @@ CASES = {
     "stitched_with_gap": (stitched_with_gap, "routed", None),
     "stitched_ending_on_synchronizer": (stitched_ending_on_synchronizer, "routed", None),
     "stitched_crossed": (stitched_crossed, "routed", None),
+    "stitched_past_hold": (stitched_past_hold, "routed", None),
     "chains_listed": (chains_listed, "placed", None),
     "chains_listed_unbalanced": (chains_listed_unbalanced, "placed", None),
     "chains_listed_as_routed": (chains_listed, "routed", None),
