@@ -99,9 +99,14 @@ $(HANDOFF)/avs_chip_%.sdc: $(HANDOFF_DB) constraints/avs_chip_%.sdc flow/handoff
 
 # read-back of every view
 # The layout views in KLayout against the final DEF and the netlist; each mode's SDC in the layout tool against the
-# project's constraints; at each corner the netlist with the cell views and the SPEF in OpenSTA, and the Liberty model
-# in a board netlist against it, port by port. Every check runs; the target fails if any of them fails.
+# project's constraints; at each corner the netlist with the cell views, the SPEF and the hand-off SDC of the model's
+# mode in OpenSTA, its slack at the ports of HANDOFF_SIGNOFF_PORTS against the slack in the timing report of the
+# sign-off run in SIGNOFF_DIR (the folder that make signoff writes, tools/integration_timing.mk), and the Liberty model
+# in a board netlist against the flat netlist, port by port. Every check runs; the target fails if any of them fails,
+# and the flat check fails where the sign-off report or its line at a port is missing.
 HANDOFF_TOLERANCE_NS ?= 0.02
+# the functional mode's timed outputs: irq, the output link and spi_miso (scan_out has no requirement in this mode)
+HANDOFF_SIGNOFF_PORTS ?= irq olink_frame $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,olink_data[$(bit)]) spi_miso
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CHECKS := layout $(addprefix sdc_,$(HANDOFF_MODES)) $(addprefix flat_,$(HANDOFF_CORNERS)) \
                   $(addprefix model_,$(HANDOFF_CORNERS))
@@ -110,12 +115,17 @@ HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(FINAL)
     --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(FINAL)/avs_chip.gds
 STA = sta -no_init -exit
 
+# a timing check: flat or model, corner, Liberty model, SDC, work folder, and the sign-off report where it is not the
+# one of SIGNOFF_DIR
 define handoff_timing_check
 	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" THREADS=$(THREADS) \
-	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef \
-	    HANDOFF_MODEL=$(3) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef HANDOFF_SDC=$(strip $(4)) \
+	    HANDOFF_SIGNOFF_REPORT=$(or $(strip $(6)),$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(2)/sta.tsv) \
+	    HANDOFF_SIGNOFF_PORTS="$(HANDOFF_SIGNOFF_PORTS)" \
+	    HANDOFF_MODEL=$(strip $(3)) HANDOFF_WORK=$(strip $(5)) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
 	    $(STA) flow/handoff_check_timing.tcl
 endef
+HANDOFF_MODEL_SDC := $(HANDOFF)/avs_chip_$(HANDOFF_MODEL_MODE).sdc
 
 handoff-check-layout: $(HANDOFF_VIEWS)
 	$(HANDOFF_LAYOUT_CHECK) --lef $(HANDOFF_LEF) --gds $(HANDOFF_GDS)
@@ -126,10 +136,10 @@ handoff-check-sdc_%: $(HANDOFF_VIEWS)
 	    HANDOFF_SPEF=$(HANDOFF)/avs_chip_slow_1p08V_125C.spef $(LAYOUT) flow/handoff_check_sdc.tcl
 
 handoff-check-flat_%: $(HANDOFF_VIEWS)
-	$(call handoff_timing_check,flat,$*,$(HANDOFF)/avs_chip_$*.lib)
+	$(call handoff_timing_check,flat,$*,$(HANDOFF)/avs_chip_$*.lib,$(HANDOFF_MODEL_SDC),$(HANDOFF_WORK))
 
 handoff-check-model_%: $(HANDOFF_VIEWS) handoff-check-flat_%
-	$(call handoff_timing_check,model,$*,$(HANDOFF)/avs_chip_$*.lib)
+	$(call handoff_timing_check,model,$*,$(HANDOFF)/avs_chip_$*.lib,$(HANDOFF_MODEL_SDC),$(HANDOFF_WORK))
 
 # each check's output goes to a log of its own; its findings and the count close the target's output
 handoff-check: $(HANDOFF_VIEWS)
@@ -153,8 +163,8 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
 	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
 	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
-	status=0; $(call handoff_timing_check,model,slow_1p08V_125C,$(HANDOFF)/cases/avs_chip_slow_truncated.lib) \
-	    > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; \
-	    test $$status -ne 0
+	status=0; $(call handoff_timing_check,model,slow_1p08V_125C,$(HANDOFF)/cases/avs_chip_slow_truncated.lib,\
+	    $(HANDOFF_MODEL_SDC),$(HANDOFF_WORK)) > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; \
+	    grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; test $$status -ne 0
 	grep -q "avs_chip_slow_truncated.lib" $(HANDOFF)/cases/liberty.log
 	@echo "handoff-check-cases: both broken views failed their check"

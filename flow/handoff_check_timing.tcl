@@ -1,8 +1,11 @@
 # read-back of the timing views at one corner, in OpenSTA
-# HANDOFF_CHECK=flat links the hand-off netlist with the corner's cell views, reads the corner's SPEF, times the
-# constraints that the Liberty model was written from, and records each port's worst setup and hold slack.
+# HANDOFF_CHECK=flat links the hand-off netlist with the corner's cell views, reads the corner's SPEF and the hand-off
+# SDC of the mode that the Liberty model is of (HANDOFF_SDC, board driver included, as sign-off reads the project's
+# constraints), records each port's worst setup and hold slack, and compares the slack at each port of
+# HANDOFF_SIGNOFF_PORTS with the slack that the sign-off run reported for the same mode and corner (its timing report
+# HANDOFF_SIGNOFF_REPORT, the per-end lines 'slack SIDE CHECK IS_PORT SLACK END START').
 # HANDOFF_CHECK=model links a board netlist of one instance of the chip's Liberty model, times it with the same
-# port constraints, and compares each port's worst slack with the flat one.
+# port constraints, board driver included, and compares each port's worst slack with the flat one.
 # Every finding is printed as a line that starts with "handoff check"; the script ends with an error if any fails.
 set corner $::env(HANDOFF_CORNER)
 set check $::env(HANDOFF_CHECK)
@@ -92,6 +95,51 @@ proc port_slacks {} {
     return $slacks
 }
 
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+# slack at output ports from a sign-off timing report: {"PORT max" SLACK "PORT min" SLACK}, or the word unreadable
+# with a failed finding where the report is missing or cut off
+# The report is tab-separated and ends with the line 'end'. An output port's late and early checks are the lines
+# 'slack max output setup 1 SLACK PORT START' and 'slack min output hold 1 SLACK PORT START'; a port with more than one
+# line on a side, or a line at a named port that does not parse, stops the check.
+proc signoff_port_slacks {report ports} {
+    if {![file isfile $report]} {
+        finding 0 "sign-off report $report: missing"
+        return unreadable
+    }
+    set lines [split [string trimright [read_text $report] "\n"] "\n"]
+    if {[lindex $lines end] ne "end"} {
+        finding 0 "sign-off report $report: cut off, it ends without its end line"
+        return unreadable
+    }
+    set found [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "slack" || [lindex $fields 5] ni $ports} continue
+        lassign $fields kind delay check is_port slack port start
+        set expected {max {output setup} min {output hold}}
+        if {[llength $fields] != 7 || $delay ni {max min} || $check ne [dict get $expected $delay] || $is_port ne "1"
+            || ![string is double -strict $slack]} {
+            error "sign-off report $report line $number does not parse as the $delay slack at port $port: $line"
+        }
+        if {[dict exists $found "$port $delay"]} {
+            error "sign-off report $report line $number: a second $delay slack line at port $port"
+        }
+        dict set found "$port $delay" $slack
+    }
+    set expected_lines [expr {2 * [llength $ports]}]
+    finding [expr {[dict size $found] == $expected_lines}] \
+        "sign-off report $report: [dict size $found] of $expected_lines slack lines at [join $ports {, }]"
+    return $found
+}
+
 if {[info commands sta::set_thread_count] ne ""} {
     sta::set_thread_count $::env(THREADS)
 }
@@ -134,13 +182,16 @@ if {$check eq "flat"} {
         "SPEF read: $unannotated unannotated drivers, $port_nets of them on port nets between bond pad and pad cell\
         ([llength [get_ports *]] ports), [llength $others] others [lrange $others 0 4]; $partial partly annotated"
 
-    # the constraints that the Liberty model was written from, as that session resolved them, and the same less
-    # everything inside the chip for the board netlist
-    set model_sdc $::env(HANDOFF_WORK)/model_${corner}_resolved.sdc
-    read_sdc $model_sdc
-    puts [format "handoff check %s: flat netlist on the model's constraints: worst setup %.3f ns, worst hold %.3f ns" \
+    # the hand-off SDC of the model's mode, with the board driver on every input: the clock inputs' driver delay and
+    # slew are part of each register's clock arrival, as in sign-off. The same less everything inside the chip, board
+    # driver kept, times the board netlist of the model.
+    set handoff_sdc $::env(HANDOFF_SDC)
+    set drivers [llength [regexp -all -inline -line {^set_driving_cell } [read_text $handoff_sdc]]]
+    finding [expr {$drivers > 0}] "hand-off SDC [file tail $handoff_sdc]: $drivers set_driving_cell commands"
+    read_sdc $handoff_sdc
+    puts [format "handoff check %s: flat netlist on the hand-off SDC: worst setup %.3f ns, worst hold %.3f ns" \
         $corner [sta::worst_slack -max] [sta::worst_slack -min]]
-    lassign [port_constraints $model_sdc $port_sdc] kept dropped
+    lassign [port_constraints $handoff_sdc $port_sdc] kept dropped
     puts "handoff check $corner: port constraints: $kept commands kept, $dropped that name the chip's inside left out"
 
     set slacks [port_slacks]
@@ -150,6 +201,35 @@ if {$check eq "flat"} {
     }
     close $file
     puts "handoff check $corner: [dict size $slacks] port slacks of the flat netlist written to $port_file"
+
+    # the flat netlist against sign-off at the named ports: each port's setup and hold slack must be within the
+    # tolerance of the slack in the sign-off run's report; a missing report, a report without its end line, or a
+    # port without its one line on either side fails
+    set report $::env(HANDOFF_SIGNOFF_REPORT)
+    set signoff [signoff_port_slacks $report $::env(HANDOFF_SIGNOFF_PORTS)]
+    set compared $::env(HANDOFF_SIGNOFF_PORTS)
+    if {$signoff eq "unreadable"} {
+        set compared {}
+    }
+    foreach port $compared {
+        foreach {delay side} {max setup min hold} {
+            set key "$port $delay"
+            if {![dict exists $signoff $key]} {
+                finding 0 "$port $side: the sign-off report $report has no line 'slack $delay output $side' at $port"
+                continue
+            }
+            if {![dict exists $slacks $key]} {
+                finding 0 "$port $side: the flat netlist has no path"
+                continue
+            }
+            set flat [dict get $slacks $key]
+            set reported [dict get $signoff $key]
+            set difference [expr {$flat - $reported}]
+            finding [expr {abs($difference) <= $tolerance_ns}] [format \
+                "%s %s: flat netlist %.3f ns, sign-off %.3f ns, difference %+.3f ns (tolerance %.3f)" \
+                $port $side $flat $reported $difference $tolerance_ns]
+        }
+    }
 } elseif {$check eq "model"} {
     foreach file $::env(HANDOFF_LIBERTY) {
         read_liberty $file

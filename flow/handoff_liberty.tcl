@@ -44,7 +44,5 @@ read_spef $::env(HANDOFF_SPEF)
 puts [format "handoff liberty %s: worst setup %.3f ns, worst hold %.3f ns on the SPEF, without board drivers" \
     $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# the same constraints with every query resolved, for the read-back of the model against the netlist
-write_sdc $::env(HANDOFF_WORK)/model_${corner}_resolved.sdc
 write_timing_model -library_name avs_chip_$corner -cell_name avs_chip $::env(HANDOFF_MODEL)
 puts "handoff liberty $corner: wrote $::env(HANDOFF_MODEL)"
