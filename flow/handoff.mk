@@ -155,11 +155,30 @@ handoff-check: $(HANDOFF_VIEWS)
 	echo "handoff-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail
+# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail. The flat
+# check at the slow corner must fail on the irq setup slack against sign-off with the functional hand-off SDC less its
+# board drivers (the constraints that it read up to run handoff-4), and fail where the sign-off report is missing, has
+# no line at irq or is cut off; the same check on the hand-off SDC and the sign-off report must pass.
+HANDOFF_CASE_CORNER := slow_1p08V_125C
+HANDOFF_CASE_SIGNOFF := $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
+HANDOFF_CASE_FLAT = $(call handoff_timing_check,flat,$(HANDOFF_CASE_CORNER),\
+    $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3)) > $(HANDOFF)/cases/$(2).log 2>&1
+
+# a flat check on one broken input: SDC, case name, sign-off report, the finding that must fail (an extended regular
+# expression after "handoff check FAIL CORNER: ")
+define handoff_flat_case
+	@mkdir -p $(HANDOFF)/cases/work_$(2)
+	status=0; $(call HANDOFF_CASE_FLAT,$(1),$(2),$(3)) || status=$$?; \
+	    grep -E "^Error|^handoff check (FAIL|pass) $(HANDOFF_CASE_CORNER): (irq|sign-off|hand-off SDC)" $(HANDOFF)/cases/$(2).log; \
+	    test $$status -ne 0
+	grep -q -E "^handoff check FAIL $(HANDOFF_CASE_CORNER): $(strip $(4))" $(HANDOFF)/cases/$(2).log
+
+endef
+
 handoff-check-cases: $(HANDOFF_VIEWS)
-	@mkdir -p $(HANDOFF)/cases
+	@mkdir -p $(HANDOFF)/cases/work_signoff
 	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
-	    --out $(HANDOFF)/cases
+	    --sdc $(HANDOFF_MODEL_SDC) --signoff-report $(HANDOFF_CASE_SIGNOFF) --out $(HANDOFF)/cases
 	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
 	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
 	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
@@ -167,4 +186,16 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	    $(HANDOFF_MODEL_SDC),$(HANDOFF_WORK)) > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; \
 	    grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; test $$status -ne 0
 	grep -q "avs_chip_slow_truncated.lib" $(HANDOFF)/cases/liberty.log
-	@echo "handoff-check-cases: both broken views failed their check"
+	$(call handoff_flat_case,$(HANDOFF)/cases/avs_chip_func_no_driver.sdc,no_driver,$(HANDOFF_CASE_SIGNOFF),\
+	    irq setup: flat netlist)
+	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),no_signoff_report,$(HANDOFF)/cases/no_such_report.tsv,\
+	    sign-off report .*no_such_report.tsv: missing)
+	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),no_irq_line,$(HANDOFF)/cases/signoff_no_irq.tsv,\
+	    irq setup: the sign-off report .* has no line)
+	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),cut_signoff_report,$(HANDOFF)/cases/signoff_cut.tsv,\
+	    sign-off report .*signoff_cut.tsv: cut off)
+	$(call HANDOFF_CASE_FLAT,$(HANDOFF_MODEL_SDC),signoff,$(HANDOFF_CASE_SIGNOFF)) \
+	    || { grep -E "^Error|^handoff check" $(HANDOFF)/cases/signoff.log; exit 1; }
+	grep -E "^handoff check pass $(HANDOFF_CASE_CORNER): irq" $(HANDOFF)/cases/signoff.log
+	@echo "handoff-check-cases: the six broken inputs failed their check, and the flat check passed on the hand-off\
+	 SDC against the sign-off report"
