@@ -12,7 +12,10 @@ run backend-12; run **handoff-1** (commit ad93803, layout of backend-9) is descr
 handoff handoff-check handoff-check-cases`` in the clean checkout of release 1.0 (commit e54044d) on the layout that its
 ``make signoff`` built, gave the same results, and both broken cases failed their checks. Run **handoff-4** is the layout of release 1.1 (commit e33ef64; ``make -k handoff
 handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` on the layout of backend-15, whose DEF and netlist the
-release checkout's ``make signoff`` rebuilt byte for byte); its figures follow under "Read-back in handoff-4".
+release checkout's ``make signoff`` rebuilt byte for byte); its figures follow under "Read-back in handoff-4". Run
+**handoff-5** is the same layout read back after the flat check was corrected (commit 72803ef; ``make -k handoff
+handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` with ``SIGNOFF_DIR`` naming the run folder of
+signoff-12); its figures and the cause of the ``irq`` difference follow under "Read-back in handoff-5".
 
 Views
 -----
@@ -96,7 +99,7 @@ SDC
   Each mode's constraints as the flow's scenes read them on the final layout: after the tree (``clock_tree_built``),
   clocks propagated, every query resolved to the objects that it found in the final netlist (169, 162 and 161
   ``set_`` commands for func, shift and capture). They keep the board driver ``set_driving_cell -lib_cell
-  sg13g2_buf_8``.
+  sg13g2_buf_8`` on every input. Since handoff-5 the flat read-back times the netlist on the functional SDC view.
 
 Read-back in handoff-2
 ----------------------
@@ -115,7 +118,8 @@ the same worst slack on the final database.
 Netlist and SPEF (``flow/handoff_check_timing.tcl`` in OpenSTA, ``HANDOFF_CHECK=flat``): passes at all three
 corners. The netlist links with the corner's views, every driver of the SPEF is annotated but the 53 port nets between
 a bond pad and its pad cell (an input port, or the pad pin of an output pad; any other would fail the check), and on
-the model's constraints, with the board's driver, the flat netlist times at setup +0.347, +3.368 and +3.960 ns and hold
+the model's constraints, which leave out the board's driver (see "Read-back in handoff-5"; this sentence said "with the
+board's driver" until then), the flat netlist times at setup +0.347, +3.368 and +3.960 ns and hold
 +0.215, +0.162 and +0.092 ns at slow, typical and fast. Worst setup at slow (+0.347 ns) and hold at fast (+0.092 ns)
 are the sign-off command's figures for this layout (run check-12).
 
@@ -143,11 +147,281 @@ the sign-off command's figure for this layout (+0.091 ns, check-15); setup at sl
 ``irq`` output at +0.531 ns, which the sign-off command reads at +0.366 ns, with 4.495 ns of delay in the output pad
 into the 10 pF board load (sign-off holds the load of the pad pins that face the board to the range of their delay
 tables). The same difference stood at the ``irq`` output in release 1.0, where it was not the worst path: the flat read of
-handoff-3 gave +0.674 ns against sign-off's +0.508 ns (signoff-8 and signoff-9). The cause of the 0.165 ns was not
-worked out; the flat read-back's check compares the models with the flat netlist, not the flat netlist with
-sign-off. The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
+handoff-3 gave +0.674 ns against sign-off's +0.508 ns (signoff-8 and signoff-9). The cause is the clock input's
+board driver, which the flat read left out: see "Read-back in handoff-5". The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
 slow: model -7.342 ns, flat +0.694 ns), and ``spi_csn`` hold 41 ps apart at slow (model +3.637, flat +3.678 ns) and
 25 ps at typical (tolerance 20 ps). Both broken cases failed their checks.
+
+Read-back in handoff-5
+----------------------
+
+The views of handoff-5 are those of handoff-4, byte for byte but for the date line of the SPEFs. Before the
+correction, the flat check of this checkout (commit f8f192b) read them as handoff-4 did: setup +0.531, +3.496 and
++3.912 ns, ``irq`` setup +0.531, +3.496 and +4.978 ns and hold +6.722, +3.931 and +2.594 ns at slow, typical and fast.
+
+The irq path side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables put the flat read-back before the correction ("flat") beside sign-off run signoff-12 ("sign-off") on the
+worst ``irq`` path, from the launch register ``u_core.u_irq.irq$_DFF_PN0_`` through six inverters
+(``rebuffer7969`` to ``rebuffer7974``) and the 16 mA output pad ``u_pad_irq``. Both are OpenSTA reports
+(``report_checks -format full_clock_expanded`` with input pins, slew and capacitance). The sign-off figures come
+from a session that read the design as the sign-off run's timing script reads it (its cell, pad and SRAM views, its
+database and SPEF, the project's functional constraints, propagated clocks, on-chip variation), with the input pins
+listed, which the sign-off reports leave out. At each corner that session gave the 20 lines of the ``irq`` path in
+the sign-off setup report, times and slews, and the ``irq`` slack and the worst setup and hold slack of the sign-off
+timing report, to the last digit. The sign-off hold report lists only the five worst hold paths, which do not include
+``irq``, so the hold figures of sign-off are that session's alone. Times in ns, groups of elements summed from the
+reports' rounded delays, so a column may not add up in its last digit; the slew at the named pin is in brackets.
+
+Setup (late clock and data, derate 1.05 on every cell and net delay in both reads, the board driver's included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Element
+     - slow, sign-off
+     - slow, flat
+     - typical, sign-off
+     - typical, flat
+     - fast, sign-off
+     - fast, flat
+   * - clock ``clk``: rise at 0, source latency 0, propagated
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - board driver ``sg13g2_buf_8`` on port ``clk``: delay (slew at the port)
+     - 0.1520 (0.2056)
+     - none: 0 (0)
+     - 0.0967 (0.1319)
+     - none: 0 (0)
+     - 0.0623 (0.0851)
+     - none: 0 (0)
+   * - clock pad ``u_pad_clk``, pad to p2c (slew at its pad pin)
+     - 0.1436 (0.2741)
+     - 0.1390 (0)
+     - 0.0898 (0.1759)
+     - 0.0897 (0)
+     - 0.0556 (0.1134)
+     - 0.0554 (0)
+   * - clock tree, p2c to the register's CLK: eight cells and their nets
+     - 2.1885
+     - 2.1795
+     - 1.3618
+     - 1.3600
+     - 0.9091
+     - 0.9083
+   * - launch register clock arrival at CLK
+     - 2.4841
+     - 2.3185
+     - 1.5484
+     - 1.4497
+     - 1.0270
+     - 0.9637
+   * - register CLK to Q
+     - 0.4090
+     - 0.4090
+     - 0.2553
+     - 0.2553
+     - 0.1664
+     - 0.1664
+   * - six inverters and seven nets, Q to the pad's c2p
+     - 0.5144
+     - 0.5144
+     - 0.3317
+     - 0.3317
+     - 0.2312
+     - 0.2312
+   * - output pad ``u_pad_irq``, c2p to pad (slew at ``irq``), into the board load of 10 pF
+     - 4.4810 (3.7482)
+     - 4.4810 (3.7482)
+     - 2.7216 (2.4459)
+     - 2.7216 (2.4459)
+     - 1.9141 (1.7304)
+     - 1.9141 (1.7304)
+   * - arrival at ``irq``
+     - 7.8884
+     - 7.7228
+     - 4.8571
+     - 4.7584
+     - 3.3388
+     - 3.2755
+   * - required: period 8.51, capture clock at the port 0, uncertainty -0.256, output delay 0
+     - 8.2540
+     - 8.2540
+     - 8.2540
+     - 8.2540
+     - 8.2540
+     - 8.2540
+   * - slack
+     - +0.3656
+     - +0.5312
+     - +3.3969
+     - +3.4956
+     - +4.9152
+     - +4.9785
+
+Hold (early clock and data, derate 0.95 on every cell and net delay in both reads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Element
+     - slow, sign-off
+     - slow, flat
+     - typical, sign-off
+     - typical, flat
+     - fast, sign-off
+     - fast, flat
+   * - board driver ``sg13g2_buf_8`` on port ``clk``: delay (slew at the port)
+     - 0.1119 (0.1674)
+     - none: 0 (0)
+     - 0.0720 (0.1085)
+     - none: 0 (0)
+     - 0.0471 (0.0709)
+     - none: 0 (0)
+   * - clock pad ``u_pad_clk``, pad to p2c (slew at its pad pin)
+     - 0.1296 (0.2232)
+     - 0.1258 (0)
+     - 0.0813 (0.1447)
+     - 0.0811 (0)
+     - 0.0503 (0.0945)
+     - 0.0502 (0)
+   * - clock tree, p2c to the register's CLK
+     - 1.9793
+     - 1.9719
+     - 1.2318
+     - 1.2304
+     - 0.8225
+     - 0.8219
+   * - launch register clock arrival at CLK
+     - 2.2207
+     - 2.0977
+     - 1.3851
+     - 1.3117
+     - 0.9197
+     - 0.8720
+   * - register CLK to Q
+     - 0.3738
+     - 0.3738
+     - 0.2347
+     - 0.2347
+     - 0.1518
+     - 0.1518
+   * - six inverters and seven nets, Q to the pad's c2p
+     - 0.4551
+     - 0.4551
+     - 0.2933
+     - 0.2933
+     - 0.2060
+     - 0.2060
+   * - output pad ``u_pad_irq``, c2p to pad (slew at ``irq``), into 10 pF
+     - 3.8453 (3.5451)
+     - 3.8453 (3.5451)
+     - 2.1415 (2.2645)
+     - 2.1415 (2.2645)
+     - 1.4145 (1.6136)
+     - 1.4145 (1.6136)
+   * - arrival at ``irq``
+     - 6.8950
+     - 6.7720
+     - 4.0545
+     - 3.9811
+     - 2.6921
+     - 2.6443
+   * - required: capture clock at the port 0, uncertainty +0.050, output delay 0
+     - 0.0500
+     - 0.0500
+     - 0.0500
+     - 0.0500
+     - 0.0500
+     - 0.0500
+   * - slack
+     - +6.8450
+     - +6.7220
+     - +4.0045
+     - +3.9311
+     - +2.6421
+     - +2.5943
+
+Every element from the register's clock pin onwards is the same in both reads, cell by cell and net by net, with
+the same derate, capacitance and slew: the register, the inverters, the pad's load of 10 pF (10,000 fF in both), its
+slew and its delay, the output delay, the uncertainty and the required time. The SPEF of each corner and the cell,
+pad and SRAM views are the same files in both. The capacitance on the ``clk`` port net is the same (244.0 fF at slow
+for setup); the sign-off database also counts the bond pad cell on that net, which the hand-off netlist leaves out,
+so its fanout reads 2 against 1.
+
+The element that differs is the clock source: the board driver on the clock input ``clk``. The project's constraints
+put ``set_driving_cell -lib_cell sg13g2_buf_8`` on every input, and sign-off times it: at slow 0.152 ns into the clk
+pad, with a slew of 0.21 ns at the port. The flat read left it out, so the clock arrived at the pad in zero time
+with zero slew; the slower slew in sign-off also adds 5 ps in the clock pad and 9 ps in the first clock buffers. The
+launch clock of ``irq`` therefore arrived 0.166 ns earlier at slow (0.1656 ns; the 0.165 ns of handoff-4 is the
+difference of the rounded slacks), 0.099 ns at typical and 0.063 ns at fast, and
+since an output's required time has no clock tree on the capture side, the whole of it went into the slack. On a path
+between two registers on the same clock edge the driver lies on both clock branches and cancels. It does not cancel
+in full from a rising to a falling edge, where the driver's and the pad's rise and fall delays differ: at fast the
+worst setup path, from ``u_core.u_track.u_table.dout_q[1]$_DFFE_PP_`` into the scan lockup latch ``scan_lockup_0_0`` on the
+falling edge, read +3.912 ns flat against +3.943 ns in sign-off. The ports moved most: every output's setup slack
+read 0.159 to 0.166 ns high at slow and its hold 0.117 to 0.123 ns low. The inputs lost their own data driver too: their setup slack read 0.06 to 0.07 ns
+high and their hold 0.01 to 0.04 ns high at slow, and that of ``rst_n`` and ``sync``, whose bound ignores the clock
+latency, 0.16 and 0.18 ns high.
+
+Why the flat read had no driver: the Liberty model's session leaves out ``set_driving_cell``, since the model must
+leave the board's driver to its user, and the flat check read that session's constraints so that the model and the
+flat netlist were timed alike. Both were then timed without the driver, agreed with each other, and the check
+compared them with each other only, never with sign-off. It stood so since the first read-back (handoff-1).
+
+The correction (flow/handoff_check_timing.tcl, flow/handoff.mk): the flat check reads the functional hand-off SDC,
+the view that keeps the board drivers, and the board netlist of the Liberty model is timed with the same drivers on
+its pins. A new step compares the flat netlist's setup and hold slack at every output that the functional mode times
+(``irq``, ``olink_frame``, ``olink_data[15:0]``, ``spi_miso``) with the slack that the sign-off run reported for it:
+the per-end lines of the timing report of the functional mode at each corner, in the run folder ``SIGNOFF_DIR``. A
+difference of more than the tolerance (20 ps) fails, and so do a missing report, a report without its end line and an
+output without its line on either side.
+
+Figures of handoff-5 (after the correction), against signoff-12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ns)
+     - slow
+     - typical
+     - fast
+   * - ``irq`` setup: flat before, flat after, sign-off
+     - +0.531, +0.366, +0.366
+     - +3.496, +3.397, +3.397
+     - +4.978, +4.915, +4.915
+   * - ``irq`` hold: flat before, flat after, sign-off
+     - +6.722, +6.845, +6.845
+     - +3.931, +4.005, +4.005
+     - +2.594, +2.642, +2.642
+   * - worst setup and hold of the flat netlist after
+     - +0.366, +0.234
+     - +3.397, +0.153
+     - +3.943, +0.091
+
+The worst setup and hold of the flat netlist are now sign-off's at every corner, and each of the 38 comparisons of
+each corner (19 outputs, setup and hold) differs from sign-off by less than 0.5 ps. The flat checks pass at all three
+corners (42 findings each). The model checks still fail on the misses of handoff-4, with the board's driver on both
+sides now: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at slow: model -7.388 ns, flat +0.530 ns), and
+``spi_csn`` hold 37 ps apart at slow (model +3.628, flat +3.665 ns) and 26 ps at typical (tolerance 20 ps). Every
+other port of the models, ``irq`` among them, agrees with the flat netlist within 20 ps at every corner, so a user who
+gives the model the board's driver gets sign-off's figure at ``irq``; without a driver the model gives the optimistic
+figure as the old flat read did. ``make handoff-check`` fails on the three model checks and passes the other seven.
+
+Checks seen to fail on bad input in handoff-5 (``make handoff-check-cases``, which passed): the two cases of
+handoff-2, and four cases of the flat check at the slow corner. On the functional hand-off SDC without its 30
+``set_driving_cell`` commands, the constraints that the flat check read up to handoff-4, it fails with "irq setup:
+flat netlist 0.531 ns, sign-off 0.366 ns, difference +0.166 ns" (and the same at the other outputs, and the count of
+drivers); on a sign-off report that is missing, cut off after half of its lines, or without its two lines at ``irq``,
+it fails with that reason. The same check on the hand-off SDC and the whole report passes.
 
 Not made or not checked
 -----------------------
@@ -156,3 +430,10 @@ Not made or not checked
   capacitance by sign-off's factors (see SPEF above).
 - The Liberty models are of the functional mode only; shift and capture have SDC views but no models.
 - The Liberty models do not carry the bound of ``rst_n`` and ``sync`` (see Read-back).
+- The Liberty models are written without the board's driver; a user must give the driver of each input, as the
+  project's constraints do, or the model times the ports as the flat read did before handoff-5.
+- The comparison with sign-off reads the run folder that ``SIGNOFF_DIR`` names (``make signoff``'s folder unless
+  given); it does not check that the sign-off run timed the same layout as the hand-off views. In handoff-5 it was
+  signoff-12, the sign-off of the release 1.1 layout.
+- The comparison covers the outputs only: the sign-off report keeps a line for each path end, and the paths from an
+  input end at registers, so an input's own slack is not in it. The inputs moved by the same cause (see above).

@@ -37,6 +37,7 @@ backend-15,cts.tcl of e33ef64: the chain 0.25 ns before the gated mean and the l
 check-15,layout of backend-15: signoff run --only clocks slack electrical,GDS,sign-off slack and clocks,+0.366 (irq output),,met,+0.091,,,,,clocks slack and electrical pass
 clock-1,layout of release 1.0 (e54044d): make clock-tree-report CLOCK_RUN=clock-1 with the release build's hand-off SPEF,GDS,clock tree report (one session a mode and corner),,,,,,,,,doc/plan_backend.rst (Clock trees as built)
 handoff-4,layout of backend-15 (the release 1.1 layout: same DEF and netlist): make -k handoff handoff-check handoff-check-cases FLOW=build/flow14 at e33ef64,hand-off views,read-back,+0.531 (flat netlist on the model's constraints without board drivers),,,+0.091,,,,,doc/handoff.rst (7 of 10 checks pass; rst_n and sync and spi_csn hold at slow and typical miss; both broken cases fail)
+handoff-5,layout of backend-15 (release 1.1): make -k handoff handoff-check handoff-check-cases FLOW=build/flow14 with SIGNOFF_DIR at the run folder of signoff-12 at 72803ef,hand-off views,read-back,+0.366 (flat netlist on the hand-off SDC with board drivers; sign-off's figure at every output),,,+0.091,,,,,"doc/handoff.rst (7 of 10 checks pass; irq setup +0.366/+3.397/+4.915 ns as signoff-12, against +0.531/+3.496/+4.978 before; rst_n and sync and spi_csn hold at slow and typical miss; all six broken cases fail)"
 clock-2,layout of backend-15 (release 1.1): make clock-tree-report CLOCK_RUN=clock-2 on the SPEF of handoff-4,GDS,clock tree report (one session a mode and corner),,,,,,,,,runs/clock_trees.rst; make clock-tree-report-cases passes
 signoff-11,"first make signoff of release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-8 SIGNOFF_RUN=signoff-11 in a clean checkout of e33ef64 (layout built from nothing; same DEF and netlist as backend-15)",GDS,"whole sign-off run after the project's own checks (55 minutes): SIGNOFF OPEN (mutants on the pending list; lock compared); make then stopped at the integration timing tables (exit 2), fixed in 010c9f1",+0.366,,met,+0.091,,0 (kit deck: no marker),51.7,33482,runs/signoff_excerpts.rst
 power-8,release 1.1 first attempt: make power-ratios within signoff-11 (e33ef64),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (idle 13.2%; partial 33.3%)

@@ -132,7 +132,7 @@ of the new RTL), and earlier runs named where a figure comes from them.
 | Coverage: lines and branches 90% | lines 97.6%, branches 97.0% | signoff-12 | met |
 | Mutants: 85% of 30, 70% of 20 control | 25 of 30 (83.3%) over all modules, at least 26 needed: **missed**, on the pending list; 19 of 20 control (95%). Survivor 9 is new (slot 13's term of the compact order's next-slot search, which no bench run enables); the other five survivors are release 1.0's, each shown by reasoning to be invisible at the ports | signoff-12 | **missed (pending)** |
 | Equivalence of the netlists with the RTL | final netlist proved equal to the synthesized one (6,594 registers, 19 outputs, 2,074 macro inputs); the RTL check passes (7 of 7 items) | signoff-12 | met |
-| Hand-off views | GDS, LEF, netlists, SPEF and SDC read back as expected; the flat netlist on the hand-off views gives hold +0.091 ns as sign-off, setup +0.531 ns against sign-off's +0.366; the Liberty models agree on every output but miss at rst_n, sync (8 to 12 ns) and spi_csn hold (41 and 25 ps) | handoff-4 | open (listed) |
+| Hand-off views | GDS, LEF, netlists, SPEF and SDC read back as expected; the flat netlist on the hand-off views, board drivers included, gives sign-off's setup +0.366 ns and hold +0.091 ns, and sign-off's slack at every timed output at every corner (handoff-4 gave +0.531 ns at `irq`, without the clock input's driver); the Liberty models agree on every output but miss at rst_n, sync (8 to 12 ns) and spi_csn hold (37 and 26 ps) | handoff-5 | open (listed) |
 
 
 ## Clock trees of release 1.1
@@ -176,9 +176,12 @@ Open, each listed with its reason:
 - **Hand-off Liberty models.** `make handoff-check` fails at three of its ten checks: the port models hold `rst_n` and
   `sync`, which the constraints bound by `set_max_delay -ignore_clock_latency`, as setup arcs against a clock (8 to
   12 ns apart from the flat netlist), and `spi_csn` hold differs by 41 ps at slow and 25 ps at typical (tolerance
-  20 ps). The flat read-back's worst setup (+0.531 ns at the `irq` output) is 0.165 ns above sign-off's; the same
-  difference at `irq` stood in release 1.0 (+0.674 against +0.508 ns), where `irq` was not the worst path; its cause
-  was not worked out ([doc/handoff.rst](doc/handoff.rst)).
+  20 ps); in handoff-5, with the board's driver on both sides, 37 and 26 ps. The flat read-back's worst setup in
+  handoff-4 (+0.531 ns at the `irq` output) was 0.165 ns above sign-off's, as at `irq` in release 1.0 (+0.674 against
+  +0.508 ns): the flat read left out the board driver of the clock input `clk`, whose delay sign-off counts in the
+  launch clock. Since handoff-5 it reads the hand-off SDC with the drivers, gives sign-off's slack at every timed
+  output, and fails where it differs from the sign-off run's report by more than 20 ps
+  ([doc/handoff.rst](doc/handoff.rst)).
 - **Pad power of `scan_out`.** In the functional mode each `scan_out` pad follows the last flop of its chain; in the
   peak-current window of power-9 the `scan_out[2]` pad took 6.31 mW (3.13 mW in power-6; why it doubled was not
   examined). Noticed, not changed.
