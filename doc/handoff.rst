@@ -143,14 +143,15 @@ Read-back in handoff-4
 
 The same ten checks, seven pass and three fail, as in handoff-2. The flat netlist on the model's constraints times at
 setup +0.531, +3.496 and +3.912 ns and hold +0.234, +0.153 and +0.091 ns at slow, typical and fast. Hold at fast is
-the sign-off command's figure for this layout (+0.091 ns, check-15); setup at slow is not: the flat read's worst is the
-``irq`` output at +0.531 ns, which the sign-off command reads at +0.366 ns, with 4.495 ns of delay in the output pad
-into the 10 pF board load (sign-off holds the load of the pad pins that face the board to the range of their delay
-tables). The same difference stood at the ``irq`` output in release 1.0, where it was not the worst path: the flat read of
-handoff-3 gave +0.674 ns against sign-off's +0.508 ns (signoff-8 and signoff-9). The cause is the clock input's
-board driver, which the flat read left out: see "Read-back in handoff-5". The model misses are those of handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at
-slow: model -7.342 ns, flat +0.694 ns), and ``spi_csn`` hold 41 ps apart at slow (model +3.637, flat +3.678 ns) and
-25 ps at typical (tolerance 20 ps). Both broken cases failed their checks.
+the sign-off command's figure for this layout (+0.091 ns, check-15); setup at slow is not: the flat read's worst is
+the ``irq`` output at +0.531 ns, which the sign-off command reads at +0.366 ns, with 4.495 ns of delay in the output
+pad into the 10 pF board load (sign-off holds the load of the pad pins that face the board to the range of their delay
+tables). The same difference stood at the ``irq`` output in release 1.0, where it was not the worst path: the flat
+read of handoff-3 gave +0.674 ns against sign-off's +0.508 ns (signoff-8 and signoff-9). The cause is the clock
+input's board driver, which the flat read left out: see "Read-back in handoff-5". The model misses are those of
+handoff-2: ``rst_n`` and ``sync`` setup 8 to 12 ns apart (``rst_n`` at slow: model -7.342 ns, flat +0.694 ns), and
+``spi_csn`` hold 41 ps apart at slow (model +3.637, flat +3.678 ns) and 25 ps at typical (tolerance 20 ps). Both
+broken cases failed their checks.
 
 Read-back in handoff-5
 ----------------------
@@ -358,18 +359,18 @@ so its fanout reads 2 against 1.
 
 The element that differs is the clock source: the board driver on the clock input ``clk``. The project's constraints
 put ``set_driving_cell -lib_cell sg13g2_buf_8`` on every input, and sign-off times it: at slow 0.152 ns into the clk
-pad, with a slew of 0.21 ns at the port. The flat read left it out, so the clock arrived at the pad in zero time
-with zero slew; the slower slew in sign-off also adds 5 ps in the clock pad and 9 ps in the first clock buffers. The
-launch clock of ``irq`` therefore arrived 0.166 ns earlier at slow (0.1656 ns; the 0.165 ns of handoff-4 is the
-difference of the rounded slacks), 0.099 ns at typical and 0.063 ns at fast, and
-since an output's required time has no clock tree on the capture side, the whole of it went into the slack. On a path
-between two registers on the same clock edge the driver lies on both clock branches and cancels. It does not cancel
-in full from a rising to a falling edge, where the driver's and the pad's rise and fall delays differ: at fast the
-worst setup path, from ``u_core.u_track.u_table.dout_q[1]$_DFFE_PP_`` into the scan lockup latch ``scan_lockup_0_0`` on the
-falling edge, read +3.912 ns flat against +3.943 ns in sign-off. The ports moved most: every output's setup slack
-read 0.159 to 0.166 ns high at slow and its hold 0.117 to 0.123 ns low. The inputs lost their own data driver too: their setup slack read 0.06 to 0.07 ns
-high and their hold 0.01 to 0.04 ns high at slow, and that of ``rst_n`` and ``sync``, whose bound ignores the clock
-latency, 0.16 and 0.18 ns high.
+pad, with a slew of 0.21 ns at the port. The flat read left it out, so the clock arrived at the pad in zero time with
+zero slew; the slower slew in sign-off also adds 5 ps in the clock pad and 9 ps in the first clock buffers. The launch
+clock of ``irq`` therefore arrived 0.166 ns earlier at slow (0.1656 ns; the 0.165 ns of handoff-4 is the difference of
+the rounded slacks), 0.099 ns at typical and 0.063 ns at fast, and since an output's required time has no clock tree
+on the capture side, the whole of it went into the slack. On a path between two registers on the same clock edge the
+driver lies on both clock branches and cancels. It does not cancel in full from a rising to a falling edge, where the
+driver's and the pad's rise and fall delays differ: at fast the worst setup path, from
+``u_core.u_track.u_table.dout_q[1]$_DFFE_PP_`` into the scan lockup latch ``scan_lockup_0_0`` on the falling edge,
+read +3.912 ns flat against +3.943 ns in sign-off. The ports moved most: every output's setup slack read 0.159 to
+0.166 ns high at slow and its hold 0.117 to 0.123 ns low. The inputs lost their own data driver too: their setup slack
+read 0.06 to 0.07 ns high and their hold 0.01 to 0.04 ns high at slow, and that of ``rst_n`` and ``sync``, whose bound
+ignores the clock latency, 0.16 and 0.18 ns high.
 
 Why the flat read had no driver: the Liberty model's session leaves out ``set_driving_cell``, since the model must
 leave the board's driver to its user, and the flat check read that session's constraints so that the model and the

@@ -106,7 +106,8 @@ $(HANDOFF)/avs_chip_%.sdc: $(HANDOFF_DB) constraints/avs_chip_%.sdc flow/handoff
 # and the flat check fails where the sign-off report or its line at a port is missing.
 HANDOFF_TOLERANCE_NS ?= 0.02
 # the functional mode's timed outputs: irq, the output link and spi_miso (scan_out has no requirement in this mode)
-HANDOFF_SIGNOFF_PORTS ?= irq olink_frame $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,olink_data[$(bit)]) spi_miso
+HANDOFF_SIGNOFF_PORTS ?= irq olink_frame spi_miso \
+    $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,olink_data[$(bit)])
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CHECKS := layout $(addprefix sdc_,$(HANDOFF_MODES)) $(addprefix flat_,$(HANDOFF_CORNERS)) \
                   $(addprefix model_,$(HANDOFF_CORNERS))
@@ -162,14 +163,16 @@ handoff-check: $(HANDOFF_VIEWS)
 HANDOFF_CASE_CORNER := slow_1p08V_125C
 HANDOFF_CASE_SIGNOFF := $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
 HANDOFF_CASE_FLAT = $(call handoff_timing_check,flat,$(HANDOFF_CASE_CORNER),\
-    $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3)) > $(HANDOFF)/cases/$(2).log 2>&1
+    $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3)) \
+    > $(HANDOFF)/cases/$(2).log 2>&1
 
 # a flat check on one broken input: SDC, case name, sign-off report, the finding that must fail (an extended regular
 # expression after "handoff check FAIL CORNER: ")
 define handoff_flat_case
 	@mkdir -p $(HANDOFF)/cases/work_$(2)
 	status=0; $(call HANDOFF_CASE_FLAT,$(1),$(2),$(3)) || status=$$?; \
-	    grep -E "^Error|^handoff check (FAIL|pass) $(HANDOFF_CASE_CORNER): (irq|sign-off|hand-off SDC)" $(HANDOFF)/cases/$(2).log; \
+	    grep -E "^Error|^handoff check (FAIL|pass) $(HANDOFF_CASE_CORNER): (irq|sign-off|hand-off SDC)" \
+	    $(HANDOFF)/cases/$(2).log; \
 	    test $$status -ne 0
 	grep -q -E "^handoff check FAIL $(HANDOFF_CASE_CORNER): $(strip $(4))" $(HANDOFF)/cases/$(2).log
 

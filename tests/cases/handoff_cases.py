@@ -52,7 +52,8 @@ def main():
         report = file.readlines()
     at_irq = [line for line in report if line.startswith("slack\t") and line.split("\t")[5:6] == ["irq"]]
     if len(at_irq) != 2:
-        raise SystemExit("the sign-off report %s has %d slack lines at irq, not two" % (args.signoff_report, len(at_irq)))
+        raise SystemExit("the sign-off report %s has %d slack lines at irq, not two" % (
+            args.signoff_report, len(at_irq)))
     with open(os.path.join(args.out, "signoff_no_irq.tsv"), "w") as file:
         file.writelines(line for line in report if line not in at_irq)
     with open(os.path.join(args.out, "signoff_cut.tsv"), "w") as file:
