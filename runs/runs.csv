@@ -45,3 +45,6 @@ signoff-12,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER
 power-9,release 1.1: make power-ratios within signoff-12 (010c9f1),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-8: idle 13.2%; partial 33.3%; full load 2.810 mW of standard cells)
 release-2,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of 010c9f1,GDS,"whole sign-off run with the release bars (32 minutes with the layout): SIGNOFF FAIL (the open mutants row fails under the release bars; 29 checks pass, the record check among them)",+0.366,,met,+0.091,,0,,,runs/signoff_excerpts.rst
 ci-12,"clean clone of a3478de, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"README (9 minutes 47 seconds; 11 passed, 0 failed; the mutants check open on the pending list)"
+backend-16,scripts of 0a2a7f3 (scan output holds found by the stitch): make final THREADS=6 from synthesis,GDS,flow extraction as sign-off extracts,+0.297,0.000,met,+0.093,,0,,,
+check-16,layout of backend-16: signoff run --only clocks slack electrical -j 4,GDS,sign-off slack and clocks,+0.297 (irq output),,met,+0.093,,,,,"clocks, slack and electrical pass; x-check and its two failing cases, scan flush and the routed targets check pass on the same layout"
+power-10,layout of backend-16: make power-reports POWER_RUN=power-10 POWER_JOBS=3 at 0a2a7f3,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power.rst (idle 13.3%; partial 33.1%; full load 2.792 mW of standard cells; peak window 52.599 mW with pads 0.017 mW); runs/scan_out_power.rst against power-9"
