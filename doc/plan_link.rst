@@ -380,9 +380,23 @@ opening with a lag of one edge (503) or two (2,827), none more; the word count a
 With the link clock at 7 ns (shorter than one ``clk`` period) and at 17 ns (just under two) it fails with its reasons
 (``make link-sync-gate-cases``); it passes at 17.02 ns and fails at 17.00 ns.
 
-In the test modes the link domain runs on ``clk`` (25 MHz), T_L = T_C, and the argument above does not hold; the
-gate's timing there was not worked out. The scan shift opens every gate by ``scan_en``, and no test mode is specified
-to run the link function.
+In the test modes the link domain runs on ``clk`` (25 MHz) through the test clock multiplexer, T_L = T_C, and the
+crossing argument above neither holds nor is needed: ``link_idle_q``, the synchronizer stages, ``link_idle_hold_q``,
+the gate and the 28 gated flops are then all on ``clk``, and every path between them is a path of one clock that
+sign-off times. The table below is generated from the final netlist, the scan chain order and the timing tables of
+the sign-off run that it names (``make link-sync-gate-modes``, part of ``make signoff``). It shows, in the shift and
+capture modes as in the functional mode and at every corner: a setup and a hold check at the gate's enable pin
+(``GATE``); no check at its test enable (``SCE``), which ``scan_en`` holds constant by case analysis in each mode; setup
+and hold checks at the data and scan inputs of the four enable flops and of the 28 gated flops; and ``clk`` reaching
+all 28 gated flops through the gate, with arrivals within a few picoseconds of each other. In the shift mode
+``scan_en`` holds the gate open through ``SCE``, so the 28 flops shift at every edge; the table gives the chain and
+place of each, and ``make scan-flush`` on the final netlist passes every chain bit for bit (each chain's measured delay
+equals its length, no mismatch), through these flops too. In the capture mode ``SCE`` is low and the gate passes the
+capture edge to the 28 flops only while the scan-loaded ``u_link_idle_sync.stage_q[1]`` and ``link_idle_hold_q`` are not
+both 1; a pattern generator has to model the gate as the kit's cell does. No test patterns have been generated (see "Scan test" in
+the integration notes), and no test mode is specified to run the link function.
+
+.. include:: link_sync_gate_modes.rst
 
 ``spi_sclk`` passes a ``clk_mux`` that selects ``clk`` in test mode. Register-level gates of the buffers and counters
 come from their write enables.

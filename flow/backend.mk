@@ -142,6 +142,7 @@ signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 s
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
 	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
 	$(MAKE) integration-timing SIGNOFF_RUN=$(or $(SIGNOFF_RUN),make-signoff)
+	$(MAKE) link-sync-gate-modes SIGNOFF_RUN=$(or $(SIGNOFF_RUN),make-signoff)
 
 # picture of the routed chip
 .PHONY: routed-picture

@@ -48,3 +48,17 @@ integration-timing-cases:
 	    $(call integration_timing_case,$(INTEGRATION_TIMING_CASES)/$(case),$(INTEGRATION_TIMING_REASON_$(case))))
 	$(call integration_timing_case,$(INTEGRATION_TIMING_WRITTEN),$(INTEGRATION_TIMING_REASON_no_clocks_check))
 	@echo "integration-timing-cases: the whole copy gave the tables; 7 broken inputs failed with their reasons"
+
+# what the sign-off run in SIGNOFF_DIR shows for the gate of the link-domain synchronizers in each mode (the links
+# chapter of the design plan includes the table): tools/link_sync_gate_modes.py reads the final netlist, the scan
+# chain order and the run's timing tables, and writes nothing where one is missing or does not parse
+LINK_SYNC_GATE_MODES := doc/link_sync_gate_modes.rst
+
+.PHONY: link-sync-gate-modes
+
+link-sync-gate-modes:
+	@test -n "$(SIGNOFF_RUN)" || { echo "link-sync-gate-modes: name the run, such as SIGNOFF_RUN=signoff-13"; exit 1; }
+	python3 tools/link_sync_gate_modes.py --run $(SIGNOFF_RUN) --netlist $(FINAL)/avs_chip.v \
+	    --timing $(SIGNOFF_DIR)/timing --chains $(FLOW)/reports/scan_chain_order.txt > $(LINK_SYNC_GATE_MODES).new \
+	    || { rm -f $(LINK_SYNC_GATE_MODES).new; exit 1; }
+	mv $(LINK_SYNC_GATE_MODES).new $(LINK_SYNC_GATE_MODES)
