@@ -29,7 +29,6 @@
     "rtl/k0_seed.sv",
     "rtl/sram_1p_256x48.sv",
     "rtl/track_assoc.sv",
-    "rtl/scan_out_hold.sv",
     "rtl/avs_core.sv",
     "rtl/pad_in.sv",
     "rtl/pad_iovdd.sv",

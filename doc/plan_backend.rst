@@ -58,11 +58,12 @@ stage feeds only its second stage, scan input included, and no chain ends on a f
 The link and SPI trees are small, and each goes whole into the strip that holds its median register, as one run of
 the chain. Where the chain passes between trees, a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) clocked by
 the launching register's clock holds the bit through the next rising edge. A run of another tree is never first or
-last in a chain, because the scan pads are timed against clk. Each ``scan_out`` pad is driven by a hold gate
-(``scan_out_hold``: ``sg13g2_and2_1`` of the chain's end and ``test_mode``), so that the pad stays low in the
-functional mode and does not follow the chain's last flop into its 10 pF board load. The RTL ties each gate's chain
-input low and synthesis keeps the gates; the stitch finds each gate from its pad and joins the chain's last flop to
-the gate's chain input. A tie that then drives nothing else is removed. The scan enable reaches its 6,666 pins through its own tree of buffers and
+last in a chain, because the scan pads are timed against clk. Each ``scan_out`` pad passes its chain only in test
+mode and is held low otherwise, so that it does not follow the chain's last flop into its 10 pF board load in the
+functional mode. The RTL writes this as ``scan_out = scan_chain_end & {4{test_mode}}`` in ``avs_core``, with the chain
+ends low until the layout, so synthesis leaves the outputs tied low; the stitch places the gate itself, one
+``sg13g2_and2_1`` a chain (``scan_out_hold_i``, at the point of the core nearest to its pad), on the chain's last flop
+and the ``test_mode`` pad's net, and drives the pad from it. The tie that held the pads low is then removed. The scan enable reaches its 6,666 pins through its own tree of buffers and
 inverters with a fanout of at most 8.
 
 .. list-table:: Chains of run backend-4

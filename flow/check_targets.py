@@ -85,9 +85,9 @@ PLAIN_FLOP = re.compile(r"^sg13g2_df")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
-# the gate that holds a scan output low outside test mode (rtl/scan_out_hold.sv), by cell and instance name
+# the gate that the scan stitch places to hold a scan output low outside test mode, by cell and instance name
 HOLD_GATE = re.compile(r"^sg13g2_and2_")
-HOLD_NAME = re.compile(r"g_scan_out\\?\[(\d+)\\?\]\.u_hold\.u_gate$")
+HOLD_NAME = re.compile(r"^scan_out_hold_(\d+)$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 GATE_WITHOUT_TEST = re.compile(r"^sg13g2_lgcp")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.stage_q\[0\]")
@@ -1123,9 +1123,14 @@ class Checker:
                     + (f"; first {(wrong + gates_without_test)[0]}" if wrong or gates_without_test else ""))
 
     # Each scan_out pad is driven, through buffers only, by the hold gate of its own chain, whose other input is the
-    # test_mode pad through buffers only, so that the pad is held low while test_mode is low.
+    # test_mode pad through buffers only, so that the pad is held low while test_mode is low. The stitch places the
+    # gates, so a placed design has none.
     def check_scan_output_holds(self, name):
         test_mode = self.netlist.pad_of_port("test_mode")
+        holds = [inst for inst in self.design.components if HOLD_NAME.search(inst)]
+        if not holds and self.args.stage == "placed":
+            self.note(name, "no hold gates at this stage: the scan stitch places them")
+            return
         wrong = []
         for index in range(CHAIN_COUNT):
             pad = self.netlist.pad_of_port(f"scan_out[{index}]")

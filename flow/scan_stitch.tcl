@@ -254,32 +254,33 @@ proc output_net {inst} {
 }
 
 # scan output holds
-# Each scan_out pad is driven by its hold gate (rtl/scan_out_hold.sv), which passes the chain only while test_mode is
-# high; the chain's last flop takes the gate's chain input, which the RTL tied low. The gate is found from the pad,
-# behind any buffers that placement put between them.
-proc hold_gate_of {out_pad index} {
-    set net [[$out_pad findITerm c2p] getNet]
-    while 1 {
-        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver eq "NULL"} {
-            error "scan output pad [$out_pad getName] has no driver"
-        }
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            break
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    set name_pattern [format {g_scan_out\\?\[%d\\?\]\.} $index]
-    if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || ![regexp $name_pattern [$inst getName]]} {
-        error "scan output pad [$out_pad getName] is driven by [$inst getName], not by the hold gate of chain $index"
-    }
-    return $inst
+# Each scan_out pad passes its chain only while test_mode is high and is held low otherwise (the RTL's scan output
+# assignment in avs_core, which synthesis leaves tied low while the chain ends are low): a gate of the kit,
+# sg13g2_and2_1, takes the chain's last flop and the test_mode pad's net and drives the scan_out pad. It is placed at
+# the point of the core nearest to the pad, and legalized with the lockup latches.
+set hold_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [[[pad_of_port test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+    error "the test_mode pad drives no net"
+}
+proc add_hold {index chain_net out_pad} {
+    set block [ord::get_db_block]
+    set hold [odb::dbInst_create $block $::hold_master "scan_out_hold_$index"]
+    set output_net [odb::dbNet_create $block "scan_out_hold_${index}_x"]
+    [$hold findITerm A] connect $chain_net
+    [$hold findITerm B] connect $::test_mode_net
+    [$hold findITerm X] connect $output_net
+    set core [$block getCoreArea]
+    lassign [centre $out_pad] x y
+    set x [expr {min(max([dbu $x], [$core xMin]), [$core xMax] - [$::hold_master getWidth])}]
+    set y [expr {min(max([dbu $y], [$core yMin]), [$core yMax] - [$::hold_master getHeight])}]
+    $hold setLocation $x $y
+    $hold setPlacementStatus PLACED
+    return $output_net
 }
 
 # drivers left without a load
-# The tie that held the hold gates' chain inputs low, and the buffers and inverters behind it, go once the chains
-# reach the gates.
+# The tie that held scan_out low, and the buffers and inverters behind it, go once the hold gates drive the pads.
 proc remove_idle_drivers {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -342,15 +343,14 @@ for {set position 0} {$position < $chain_count} {incr position} {
         }
         set previous $unit
     }
-    set hold [hold_gate_of [dict get $chain out_pad] $index]
-    set hold_input [$hold findITerm A]
-    set tie_net [$hold_input getNet]
-    $hold_input disconnect
-    $hold_input connect $data_net
+    set out_term [[dict get $chain out_pad] findITerm c2p]
+    set tie_net [$out_term getNet]
+    $out_term disconnect
+    $out_term connect [add_hold $index $data_net [dict get $chain out_pad]]
     if {$tie_net ne "NULL"} {
         remove_idle_drivers $tie_net
     }
-    lassign [centre $hold] x y
+    lassign [centre [dict get $chain out_pad]] x y
     set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
     set last_flop [lindex [dict get $previous flops] end]
     if {[string match {*.stage_q\[0\]*} [$last_flop getName]]} {
@@ -409,7 +409,8 @@ foreach record $records {
     puts $report "    last  [dict get $record last]"
 }
 puts $report "scan enable: $tree_cells buffers and inverters, $tree_depth levels, fanout at most $tree_fanout, $tree_sinks pins"
-puts $report "tie cells, buffers and inverters that held the scan output holds' chain inputs low, removed: $removed"
+puts $report "scan output holds: [join [lmap record $records {expr {"scan_out_hold_[dict get $record index]"}}] {, }], enabled by the test_mode pad's net"
+puts $report "tie cells, buffers and inverters that held scan_out low, removed: $removed"
 close $report
 set order_file [open $::env(FLOW_OUT)/reports/scan_chain_order.txt w]
 puts $order_file "# chain and scan flop, from scan_in to scan_out; written by flow/scan_stitch.tcl"

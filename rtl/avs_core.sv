@@ -238,18 +238,14 @@ module avs_core #(
   logic        force_fft_clk;
   logic        force_spec_clk;
 
-  // scan chains are stitched in the layout, which joins each chain's last flop to scan_chain_end
+  // scan chains are stitched in the layout; here each chain's end is low
   logic [3:0] scan_chain_end;
   assign scan_chain_end = 4'b0000;
 
-  // each scan output is held low outside test mode
-  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
-    scan_out_hold u_hold (
-      .chain_end (scan_chain_end[chain]),
-      .test_mode (test_mode),
-      .scan_out  (scan_out[chain])
-    );
-  end
+  // each scan output passes its chain's end only in test mode and is held low otherwise, so that no scan_out pad
+  // switches its board load in function mode. With the chain ends low, synthesis leaves the outputs tied low; the
+  // scan stitch places this gate, one sg13g2_and2_1 a chain, between the chain's last flop and its scan_out pad.
+  assign scan_out = scan_chain_end & {4{test_mode}};
 
   rst_ctrl u_rst (
     .clk            (clk),

@@ -24,8 +24,10 @@ UNREAD = {"read"} | set(DESIGN_CHECKS)
 # checks that each case must fail, and no others
 # A macro that is moved by other than a whole number of track pitches, or turned, also takes its pin line off its
 # Metal2 track.
-# A placed design checked as routed misses the routed utilization band, the stitched chains and the routed wires.
-AS_ROUTED = {"utilization", "scan chains", "signal wires"}
+# A placed design checked as routed misses the routed utilization band, the stitched chains, the scan output holds
+# that the stitch places and the routed wires.
+AS_ROUTED = {"utilization", "scan chains", "scan output holds", "signal wires"}
+STITCHED = AS_ROUTED - {"scan output holds"}
 EXPECTED_FAILS = {
     "placed": set(),
     "placed_as_routed": AS_ROUTED,
@@ -58,12 +60,12 @@ EXPECTED_FAILS = {
     "loose_latch": {"scan flops"},
     "scan_enable_open": {"scan enable"},
     "gate_without_test": {"scan enable"},
-    "stitched": AS_ROUTED - {"scan chains"},
-    "stitched_unbalanced": AS_ROUTED,
-    "stitched_with_gap": AS_ROUTED,
-    "stitched_ending_on_synchronizer": AS_ROUTED,
-    "stitched_crossed": AS_ROUTED,
-    "stitched_past_hold": (AS_ROUTED - {"scan chains"}) | {"scan output holds"},
+    "stitched": STITCHED - {"scan chains"},
+    "stitched_unbalanced": STITCHED,
+    "stitched_with_gap": STITCHED,
+    "stitched_ending_on_synchronizer": STITCHED,
+    "stitched_crossed": STITCHED,
+    "stitched_past_hold": AS_ROUTED - {"scan chains"},
     "chains_listed": set(),
     "chains_listed_unbalanced": {"scan chains"},
     "chains_listed_as_routed": AS_ROUTED,
@@ -124,10 +126,13 @@ def test_case(results, case):
 def test_placed_design_leaves_chains_and_wires_to_later_stages(results):
     statuses = results["placed"]["statuses"]
     assert statuses["scan chains"] == "NOTE"
+    assert statuses["scan output holds"] == "NOTE"
     assert statuses["signal wires"] == "NOTE"
-    assert all(status == "PASS" for name, status in statuses.items() if name not in ("scan chains", "signal wires"))
+    assert all(status == "PASS" for name, status in statuses.items()
+               if name not in ("scan chains", "scan output holds", "signal wires"))
 
 
 def test_stitched_chains_pass_where_balanced(results):
     assert results["stitched"]["statuses"]["scan chains"] == "PASS"
+    assert results["stitched"]["statuses"]["scan output holds"] == "PASS"
     assert results["chains_listed"]["statuses"]["scan chains"] == "PASS"

@@ -93,14 +93,6 @@ if {[llength $pads]} {
 } elseif {$top eq "avs_chip"} {
     error "the chip has no pad cells"
 }
-# the scan output holds stay, with the chain input that the RTL ties low until the layout stitches the chains
-set holds [get_cells -hierarchical -filter "ref_name =~ sg13g2_and2*" *g_scan_out*]
-if {$top eq "avs_chip" && [llength $holds] != 4} {
-    error "found [llength $holds] scan output holds, not 4"
-}
-if {[llength $holds]} {
-    set_dont_touch $holds
-}
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist -flat -paths $out/$top.v

@@ -104,8 +104,9 @@ def connection(inst, pin):
 # stitching
 # The copy is stitched as a later stage would: the scan flops are taken in name order, first stages of synchronizers
 # first so that no chain ends on one, and cut into chains of the given lengths; scan_in[i] feeds the first flop and
-# the last feeds the chain input of scan_out[i]'s hold gate (with bypass_hold, the scan_out pad itself). A flop that no
-# chain takes keeps its scan input on its own output.
+# the last feeds a hold gate scan_out_hold_i (sg13g2_and2_1, its other input on the test_mode pad's net) that drives
+# scan_out[i]; with bypass_hold the last flop drives the pad itself. A flop that no chain takes keeps its scan input
+# on its own output.
 def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False):
     match, statements = layout.nets()
     flops = sorted(name for name, _ in layout.components_of("sg13g2_sdf"))
@@ -131,6 +132,7 @@ def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False
         statements[at] = head + f"( {inst} {pin} ) " + statements[at][len(head):]
 
     taken = 0
+    holds = []
     for chain, length in enumerate(lengths):
         members = flops[taken:taken + length]
         taken += length
@@ -140,15 +142,20 @@ def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False
             attach(source, flop, "SCD")
             source = net_of[(flop, "Q")]
         out_index = {0: 1, 1: 0}.get(chain, chain) if crossed else chain
+        out_pad = rf"g_pad_scan_out\[{out_index}\].u_pad.u_pad"
+        detach(out_pad, "c2p")
         if bypass_hold:
-            out_pad = rf"g_pad_scan_out\[{out_index}\].u_pad.u_pad"
-            detach(out_pad, "c2p")
             attach(source, out_pad, "c2p")
         else:
-            hold = rf"u_core.g_scan_out\[{out_index}\].u_hold.u_gate"
-            detach(hold, "A")
+            hold = f"scan_out_hold_{out_index}"
+            x, y, _ = layout.location(members[-1])
+            holds.append(f"    - {hold} sg13g2_and2_1 + PLACED ( {x} {y} ) N ;")
             attach(source, hold, "A")
+            attach(net_of[("u_pad_test_mode.u_pad", "p2c")], hold, "B")
+            statements.append(f"    - {hold}_x ( {hold} X ) ( {out_pad} c2p ) + USE SIGNAL ;\n")
     layout.write_nets(match, statements)
+    if holds:
+        layout.add_lines("COMPONENTS", holds)
     return layout
 
 
