@@ -49,5 +49,5 @@ backend-16,scripts of 0a2a7f3 (scan output holds found by the stitch): make fina
 check-16,layout of backend-16: signoff run --only clocks slack electrical -j 4,GDS,sign-off slack and clocks,+0.297 (irq output),,met,+0.093,,,,,"clocks, slack and electrical pass; x-check and its two failing cases, scan flush and the routed targets check pass on the same layout"
 power-10,layout of backend-16: make power-reports POWER_RUN=power-10 POWER_JOBS=3 at 0a2a7f3,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power.rst (idle 13.3%; partial 33.1%; full load 2.792 mW of standard cells; peak window 52.599 mW with pads 0.017 mW); runs/scan_out_power.rst against power-9"
 so_mut-4,RTL of 87374a9 (the scan output hold as a kit and2 in the RTL with its chain input tied low): signoff run --only lock design bench coverage mutants -j 5,RTL,bench coverage and mutants,,,,,,,,,"mutants 24 of 30 over all modules and 19 of 20 on control logic with the bench of release 1.0; new survivor 26, the hold gate's test_mode pin stuck at 1, which no input shows since the gate's other input is tied low in the RTL (verification chapter)"
-backend-17,scripts of the commit after c140c0b (the RTL writes the scan output hold and the stitch places the gates): make final THREADS=6 from synthesis,GDS,flow extraction as sign-off extracts,+0.410,0.000,met,+0.090,,0,,,
+backend-17,scripts of f54d81f (the RTL writes the scan output hold and the stitch places the gates): make final THREADS=6 from synthesis,GDS,flow extraction as sign-off extracts,+0.410,0.000,met,+0.090,,0,,,
 check-17,layout of backend-17: signoff run --only clocks slack electrical -j 4,GDS,sign-off slack and clocks,+0.410 (irq output),,met,+0.090,,,,,"clocks, slack and electrical pass; x-check and its two failing cases, scan flush, equivalence of the placed netlist and the routed targets check (scan output holds 4 of 4) pass on the same layout"
