@@ -463,6 +463,164 @@ def capture_case(seed, n_lanes, change_tick=12, after_ticks=24, bins_checked=16)
         case.entry(KIND_POWER, 0, 2 * power.BINS + k, 0)
     return case
 
+def faulty_tick(model, words, config, axis, section, mode):
+    """One tick of the chip model in which one section's update of axis is lost (its context is not written back) or
+    repeated (the pass runs a second time on the same input from the context it wrote, and writes again). The outputs
+    of the tick are those of the first pass. The fault of a compact order that leaves a slot out of a round, or issues
+    it twice, has this effect on the sections that it meets."""
+    notch = model.notch
+    for index, request in notch.pending:
+        notch.lanes[index].apply(request)
+    notch.pending = []
+    notch.config = config
+    samples = [chip.to_signed16(word) for word in words]
+    outputs = list(samples)
+    target_lane, target_slot = notch.lane_of(axis)
+    for index, unit in enumerate(notch.lanes):
+        first = index * notch.slots
+        enable = (config.axis_enable >> first) & ((1 << notch.slots) - 1)
+        adapt_bits = (config.adapt_enable >> first) & ((1 << notch.slots) - 1)
+        values = [lane.input_to_signal(sample) for sample in samples[first:first + notch.slots]]
+        for number in range(lane.SECTIONS):
+            for slot in range(notch.slots):
+                if not (enable >> slot) & 1 or unit.pass_through[slot][number]:
+                    continue
+                adapt = (adapt_bits >> slot) & 1
+                b = lane.bandwidth_code_to_b(config.k1[first + slot])
+                step_shift = config.step_shift[first + slot]
+                address = unit.address(slot, number)
+                x = values[slot]
+                values[slot], context = lane.section_pass(x, unit.contexts[address], b, step_shift, adapt,
+                                                          unit.dither)
+                if adapt:
+                    unit.dither = lane.dither_next(unit.dither)
+                if index == target_lane and slot == target_slot and number == section:
+                    if mode == "lost":
+                        context = unit.contexts[address]
+                    else:
+                        _, context = lane.section_pass(x, context, b, step_shift, adapt, unit.dither)
+                        if adapt:
+                            unit.dither = lane.dither_next(unit.dither)
+                unit.contexts[address] = context
+        for slot in range(notch.slots):
+            if (enable >> slot) & 1:
+                outputs[first + slot] = lane.signal_to_output(values[slot])
+    return [chip.to_word(value) for value in outputs]
+
+
+def check_updates_shown(case, states, configs):
+    """Each section update of each enabled axis in the ticks of states (the ticks on either side of a change of the
+    issue order), lost or repeated, changes an output of a later tick of the case. Outputs that equal the case's from
+    such a tick on therefore show that no update was lost or repeated there. Raises if one does not."""
+    for tick, state in sorted(states.items()):
+        config = configs[tick]
+        for axis in range(chip.AXES):
+            if not (config.axis_enable >> axis) & 1:
+                continue
+            for section in range(lane.SECTIONS):
+                for mode in ("lost", "repeated"):
+                    model = copy.deepcopy(state)
+                    outputs = faulty_tick(model, case.inputs[tick], config, axis, section, mode)
+                    if outputs != case.outputs[tick]:
+                        raise RuntimeError(f"{case.name}: a {mode} update changes the outputs of its own tick {tick}")
+                    shown = False
+                    for n in range(tick + 1, len(case.inputs)):
+                        if model.tick(case.inputs[n], configs[n]) != case.outputs[n]:
+                            shown = True
+                            break
+                    if not shown:
+                        raise RuntimeError(f"{case.name}: axis {axis} section {section} update {mode} at tick {tick} "
+                                           "leaves every later output unchanged")
+
+
+def compact_case(name, purpose, initial_axes, changes, ticks, seed, n_lanes):
+    """The compact issue order of the lane (at most 8 of 16 slots enabled) against the model, every section of the
+    axes that the case enables seeded and adapting. changes maps a tick to (kind, axes): an AXIS_ENABLE write of
+    kind 3 or 8 while that tick runs, which takes effect from the next tick (the control chapter, Register access).
+    The updates on either side of each change are checked to show in the outputs (check_updates_shown)."""
+    rng = random.Random(seed)
+    case = Case(name, purpose, n_lanes)
+    model = chip.Chip(n_lanes)
+    used = set(initial_axes)
+    for _, axes in changes.values():
+        used |= set(axes)
+    used = sorted(used)
+
+    def mask(axes):
+        value = 0
+        for axis in axes:
+            value |= 1 << axis
+        return value
+
+    # wide notches and large steps, so that one section update more or less shows in the 16-bit outputs
+    config = chip.Config(axis_enable=mask(initial_axes), adapt_enable=mask(used))
+    for axis in range(chip.AXES):
+        config.k1[axis] = 0x84 + (axis % 3) * 0x10 + (axis % 5)
+        config.step_shift[axis] = axis % 2
+    for axis in used:
+        case.write(REG_AXIS_CFG + axis, (config.step_shift[axis] << 8) | config.k1[axis])
+    seed_writes(case, model, used, range(lane.SECTIONS), lambda section: SECTION_BINS[section])
+    case.write(REG_ADAPT_ENABLE, config.adapt_enable)
+    case.write(REG_AXIS_ENABLE, config.axis_enable)
+
+    signals = []
+    for axis in range(chip.AXES):
+        bins = [SECTION_BINS[section] * (1.0 + 0.02 * axis) for section in range(0, lane.SECTIONS, 2)]
+        signals.append(axis_signal(rng, axis, ticks, bins, amplitude=9000, noise=300))
+    configs = []
+    states = {}
+    around = set()
+    for tick in changes:
+        around |= {tick, tick + 1}
+    current = config
+    for n in range(ticks):
+        words = [signals[axis][n] & 0xFFFF for axis in range(chip.AXES)]
+        configs.append(current)
+        if n in around:
+            states[n] = copy.deepcopy(model)
+        case.inputs.append(words)
+        case.outputs.append(model.tick(words, current))
+        if n in changes:
+            kind, axes = changes[n]
+            if kind not in (KIND_WRITE_AT, KIND_WRITE_EARLY):
+                raise RuntimeError(f"{case.name}: AXIS_ENABLE change at tick {n} of kind {kind}, not 3 or 8")
+            current = copy.deepcopy(current)
+            current.axis_enable = mask(axes)
+            case.entry(kind, n, REG_AXIS_ENABLE, current.axis_enable)
+    if states:
+        check_updates_shown(case, states, configs)
+    return case
+
+
+def compact_cases(n_lanes):
+    """The three cases of the compact issue order (the notch chapter, Compact issue order): eight axes enabled,
+    scattered, with axis 13 after a lower enabled slot, slot 15 enabled and slot 0 not; one axis, the highest slot;
+    and AXIS_ENABLE written during ticks so that the staged value goes from no axis to eight, then crosses 8 and 9
+    enabled axes both ways, by writes of kind 3 and of kind 8 in each direction. An axis that a change removes is
+    enabled again by the next one, so that its updates before the change are seen in later outputs."""
+    eight = [1, 3, 4, 7, 9, 12, 13, 15]
+    first_eight = [0, 2, 5, 7, 9, 11, 13, 14]
+    nine = first_eight + [15]
+    second_eight = [0, 5, 7, 9, 11, 13, 14, 15]
+    third_eight = [2, 5, 7, 9, 11, 13, 14, 15]
+    changes = {
+        2: (KIND_WRITE_EARLY, first_eight),
+        7: (KIND_WRITE_AT, nine),
+        12: (KIND_WRITE_AT, second_eight),
+        17: (KIND_WRITE_EARLY, nine),
+        22: (KIND_WRITE_EARLY, third_eight),
+        27: (KIND_WRITE_AT, nine),
+    }
+    return [
+        compact_case("compact_eight", "compact issue order, axes 1, 3, 4, 7, 9, 12, 13 and 15 with eight adapting "
+                     "sections each", eight, {}, 16, 17, n_lanes),
+        compact_case("compact_single", "compact issue order, axis 15 alone with eight adapting sections", [15], {}, 8,
+                     18, n_lanes),
+        compact_case("compact_modes", "AXIS_ENABLE written during ticks: no axis, then 8, 9, 8, 9, 8 and 9 axes, "
+                     "eight adapting sections each", [], changes, 34, 19, n_lanes),
+    ]
+
+
 def to_signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
@@ -493,6 +651,7 @@ def main():
             notch_case(200, 15, n_lanes),
             capture_case(16, n_lanes),
         ]
+        cases += compact_cases(n_lanes)
 
     # one enabled axis uses one lane in either configuration, so the spectral case is the same for both
     spectral = [spectral_case(14, n_lanes) for n_lanes in (1, 2)]
