@@ -88,7 +88,8 @@
       "+test=link_errors",
       "+test=notch",
       "+test=spectral",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=compact"
     ]
   },
   "spec": "doc/plan.rst",

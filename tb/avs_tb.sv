@@ -164,6 +164,7 @@ module avs_tb;
   `include "run_notch.svh"
   `include "run_spectral.svh"
   `include "run_test_mode.svh"
+  `include "run_compact.svh"
 
   // run selection
   initial begin
@@ -192,6 +193,7 @@ module avs_tb;
       "notch": run_notch();
       "spectral": run_spectral();
       "test_mode": run_test_mode();
+      "compact": run_compact();
       default: check(1'b0, $sformatf("unknown run %s", test_name));
     endcase
     check(irq_unknown == 0, $sformatf("irq unknown in %0d cycles after reset", irq_unknown));
