@@ -597,12 +597,14 @@ def compact_cases(n_lanes):
     scattered, with axis 13 after a lower enabled slot, slot 15 enabled and slot 0 not; one axis, the highest slot;
     and AXIS_ENABLE written during ticks so that the staged value goes from no axis to eight, then crosses 8 and 9
     enabled axes both ways, by writes of kind 3 and of kind 8 in each direction. An axis that a change removes is
-    enabled again by the next one, so that its updates before the change are seen in later outputs."""
+    enabled again by the next one, so that its updates before the change are seen in later outputs. The first eight
+    axes of the changes end at axis 13, right after axis 12: there the search for a next slot after slot 12 finds
+    slot 13 alone, where in the other sets a higher enabled slot (14 or 15) is found as well."""
     eight = [1, 3, 4, 7, 9, 12, 13, 15]
-    first_eight = [0, 2, 5, 7, 9, 11, 13, 14]
+    first_eight = [0, 2, 5, 7, 9, 11, 12, 13]
     nine = first_eight + [15]
-    second_eight = [0, 5, 7, 9, 11, 13, 14, 15]
-    third_eight = [2, 5, 7, 9, 11, 13, 14, 15]
+    second_eight = [0, 5, 7, 9, 11, 12, 13, 15]
+    third_eight = [2, 5, 7, 9, 11, 12, 13, 15]
     changes = {
         2: (KIND_WRITE_EARLY, first_eight),
         7: (KIND_WRITE_AT, nine),
