@@ -293,8 +293,13 @@ counter points at the first slot of the order that the next tick takes.
 
 The full order kept the lane's gate open for 136 cycles a tick whatever the number of enabled axes: in the
 partial-load window of run power-6 (4 axes) the gated tree of the lane took 0.241 mW, against 0.242 mW at full load.
-The unit testbench runs the sixteen-slot lane with 13 enabled slots, in the full order; the compact order is run by the
-chip's bench in ``test=partial`` (axes 0, 5, 10 and 15).
+The unit testbench runs the sixteen-slot lane with 13 enabled slots, in the full order. The chip's bench runs the
+compact order in ``test=partial`` (axes 0, 5, 10 and 15) and in ``test=compact``: eight enabled slots (1, 3, 4, 7, 9,
+12, 13 and 15), slot 15 alone, and ``AXIS_ENABLE`` written during ticks so that the order changes from none to compact
+and between compact and full both ways, one set of eight ending at slot 13 right after slot 12. Each tick's outputs
+are checked against the chip model and its ``TICK_CYCLES`` against 67 + n, which follows from ``lane_done`` in cycle
+63 + n and the link chapter's count (Tick sequence); in run so_bench-2 the chip gave 75 for eight slots and 68 for
+one.
 A pass-through section of an enabled slot reads and writes nothing, carries its input unchanged through the pipeline
 and loads only the registers that carry it.
 

@@ -19,7 +19,7 @@ Running the testbench
    * - Command, from the project's root
      - Does
    * - ``signoff run signoff/avs_chip.toml --only design,bench``
-     - builds the bench in Verilator (``--binary --timing``) and runs the eleven runs that ``design.json`` lists
+     - builds the bench in Verilator (``--binary --timing``) and runs the twelve runs that ``design.json`` lists
    * - ``python3 model/gen_bench_cases.py``
      - writes the ``bench_*`` cases into ``tests/cases`` from the models; run it after a model changes
    * - the four-state simulator on ``design.json``'s files, ``--top avs_tb +test=NAME``
@@ -183,6 +183,20 @@ Runs
        ``sync`` sends the published buffer with word 15 of the last frame in all 16 places, since every word register
        takes its D input through its gate's test enable; the rounds publish each of the three buffers. On a netlist
        with stitched chains every ``scan_out`` must pass the ones instead, and the shift rounds are not run
+   * - ``test=compact``
+     - the compact issue order of the notch chapter in three cases, each from a reset, frames at 100 kHz, every
+       section of the axes that a case enables seeded and adapting: axes 1, 3, 4, 7, 9, 12, 13 and 15 (16 ticks);
+       axis 15 alone (8 ticks); ``AXIS_ENABLE`` written during ticks, by writes of the case generator's kinds 3 (200 ns
+       after word 15) and 8 (after the opening, before word 15 crosses), from no axis to axes 0, 2, 5, 7, 9, 11, 12 and
+       13, then nine axes (15 added), eight (2 left out), nine (2 back), eight (0 left out) and nine (0 back): 34 ticks
+       that cross 8 and 9 enabled axes both ways with each kind
+     - outputs bit-exact against the chip model; ``TICK_CYCLES_LAST`` read after every one of the 58 ticks and held
+       to the bound of the order that the tick runs by the staged ``AXIS_ENABLE`` in effect (the control chapter,
+       Register access): 67 + n for n enabled slots in the compact order, from the link chapter's definition of
+       ``TICK_CYCLES`` with ``lane_done`` in cycle 63 + n (the derivation is written in the run), 134 or 135 in the
+       full order, 3 to 67 with no axis; the counters and ``TICK_CYCLES_MAX``. The case generator checks that any
+       one section update lost or repeated in the ticks on either side of each change changes a later output of the
+       case, so the bit-exact outputs show that no update was lost or repeated across a change
 
 The ``POWER`` and ``TRACK`` reads during the spectral unit's update run in ``test=spectral``. The two capture frames of
 ``test=spi`` add 3.3 ms of simulated time to the bench; they are the only frames after the first one since a reset
@@ -380,6 +394,17 @@ at 190 ns the reset also cut the next frame, which was counted short. The RTL fo
 where the schedule says and expect the outcomes that the chapter gives for the frame's start edge, and the reset during
 a tick is a case of its own.
 
+Twelfth run. ``signoff run signoff/avs_chip.toml --only design,bench -j 6`` at commit f8f192b, before
+``test=compact`` was added (run so_bench-1), passed the eleven runs in 16.6 s of simulation wall time together; at
+commit 29cb9b8 (run so_bench-2) the twelve runs passed in 19.5 s together, of which ``test=compact`` took 1.08 s
+(1.52 ms simulated, 572 checks). The other eleven took 18.4 s against 16.6 s with the same RTL and bench, on a
+machine shared with other runs. ``TICK_CYCLES_LAST`` read 75 in every tick with eight slots, 68 with slot 15 alone,
+134 or 135 in the full-order ticks and 5 in the ticks with no axis, as the run's derivation gives. ``FIGURE
+tick_cycles`` stays 135 from ``test=full``; ``test=compact`` prints no figure. The run also passes on its own Verilator
+build at the link clock phases of seeds 1 to 7, and from random initial values (``+verilator+rand+reset+2``, seeds
+11 to 13). It was not run on the netlists: the sign-off's gate-level check needs the synthesized and final netlists,
+which were not built for this change.
+
 Coverage and mutants
 --------------------
 
@@ -500,15 +525,31 @@ same draw and figures: lines 97.6%, branches 97.0%, mutants 25 of 30 and 19 of 2
    :widths: 35 65
 
    * - Survivor
-     - Why the bench does not show it
-   * - ``notch_lane``: slot 13's term of the compact order's next-slot search held at 0 (mutant 9 of so_mut-2)
-     - The term says that slot 13 is enabled and comes after the slot that issues now. Held at 0, a compact tick with
-       axis 13 enabled and an enabled slot below it would leave slot 13 out of the rounds. The bench's only compact
-       run, ``test=partial``, enables axes 0, 5, 10 and 15, so the term is 0 in both designs. The mutant changes the
-       ports, so a better test would catch it: a compact tick with axis 13 enabled, such as a partial-load case with
-       axes 1, 6, 11 and 13. The sign-off's proof of it ended at its limit of 8 time frames without a result. With the
-       whole condition held at 0 (all 16 terms) in a copy of the RTL, ``test=partial`` fails (41 of its 198 checks,
-       from the first output frame), so the compact order itself is run and checked by the bench.
+     - Why the bench did not show it, and the check that catches it now
+   * - ``notch_lane``: slot 13's term of the compact order's next-slot search held at 0 in the logic of
+       ``more_slots`` (mutant 9 of so_mut-2 and so_mut-3)
+     - The term says that slot 13 is enabled and comes after the slot that issues now. ``more_slots`` is the OR of
+       all sixteen terms, and the mutant holds only its copy in ``more_slots``, not in ``next_slot``. In a compact tick
+       it changes the order only where slot 13 is the one enabled slot after the slot that issues: then the round ends
+       there and slot 13 is left out. The bench's only compact run in so_mut-2, ``test=partial``, enables axes 0, 5,
+       10 and 15, so the term is 0 in both designs. The sign-off's proof of it ended at its limit of 8 time frames
+       without a result. Caught in so_mut-3 by ``test=compact``, mode-change case: with axes 0, 2, 5, 7, 9, 11, 12
+       and 13 in effect (ticks 3 to 7), slot 13 is left out of every round, so the output frames match no result and
+       ``TICK_CYCLES_LAST`` reads 74 against the bound of 75 (37 failed checks in the sign-off's own mutant bench with
+       this mutant on, the later ones from the contexts that differ since). The run's first form, whose compact sets all had slot 14 or 15 enabled as well, did not
+       show it: a higher enabled slot sets ``more_slots`` and ``next_slot`` still names slot 13 (a sign-off mutant run
+       at commit 0fd7ac5, not kept, left it surviving). A copy of the RTL with the term held at 0 in both searches
+       fails ``test=compact`` (80 checks, in the first form and in the present one), while ``test=partial`` passes
+       on it.
+
+Compact order run. ``signoff run signoff/avs_chip.toml --only lock,design,bench,coverage,mutants -j 6`` at commit
+29cb9b8, with the RTL of fe596b1 unchanged and the twelfth run ``test=compact`` (run so_mut-3): the draw is that of
+so_mut-2, and 26 of 30 mutants over all modules are caught (86.7%, at least 26 needed) and 19 of 20 in control logic
+(2 more proved to change no output and replaced); lines 97.6% (2,291 of 2,348), branches 97.0% (1,181 of 1,218),
+coverage passes (12 of 12 items). Mutant 9 is caught by ``test=compact``. The five survivors are the four of all
+modules and the one of control logic of the first table above (mutants 14, 18, 21 and 28, and 90), each with the
+reasoning given there. The sign-off command ends that run with SIGNOFF FAIL on one item alone: the pending row of the
+mutants over all modules no longer has anything failing under it, and the command asks for the row to be removed.
 
 The run so_final-1, with ``test=mbist_busy`` failing, is in Results on the RTL.
 
@@ -541,9 +582,25 @@ command's flattened netlist and cell models) while the output link monitor still
 the monitor is now off during the shift, and the run passes there at three random starts, as ``test=full`` does with
 the section check.
 
+The checks of ``test=compact`` were each seen to fail on a bad input, none of which is kept: one expected word of the
+mode-change case (axis 13 at tick 13, the first compact tick after the full order) changed by one bit failed the
+output check at that tick and the count of fresh frames (2 of 572 checks); the bench built with the bound one cycle
+lower (62 + n in place of 63 + n for ``lane_done``) failed the 39 compact ticks of the three cases and no other
+check; the copy of the RTL and the sign-off's mutant 9 failed it as the survivor table above gives. The case
+generator's update check raised twice while the mode-change case was written: a lost update of axis 2, section 3,
+left every later output unchanged where a change left axis 2 out for the rest of the case (each change that leaves an
+axis out is now followed by one that takes it back), and a repeated update of axis 5, section 2, did so with the
+narrow notches and small steps of the workload cases, whose states moved less than the output's rounding; the compact
+cases then took wide notches (``K1`` codes 0x84 to 0xA8) and ``STEP_SHIFT`` 0 and 1, with which it passes.
+
 Limits
 ------
 
+- ``test=compact`` is written for the built chip's one lane of 16 slots, the only build with a compact order. With two
+  lanes it would hold each tick to the two-lane limit of 72 cycles and still compare the outputs; it has not been run
+  with two lanes.
+- The link chapter's table of ``TICK_CYCLES`` gives "about 74" for the compact order. Its own derivation, 73 + 2, is
+  the figure for eight enabled slots; the run derives 67 + n for n slots, and the chip gives exactly that (68 to 75).
 - A soft reset is requested by an SPI write, and the next SPI request reaches the core at least 1.7 us later, so no
   SPI access can meet the first cycle after a soft reset. The first cycle is met by link frames and ``sync`` edges
   stepped across the reset's end.

@@ -44,3 +44,6 @@ signoff-12,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER
 power-9,release 1.1: make power-ratios within signoff-12 (010c9f1),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-8: idle 13.2%; partial 33.3%; full load 2.810 mW of standard cells)
 release-2,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of 010c9f1,GDS,"whole sign-off run with the release bars (32 minutes with the layout): SIGNOFF FAIL (the open mutants row fails under the release bars; 29 checks pass, the record check among them)",+0.366,,met,+0.091,,0,,,runs/signoff_excerpts.rst
 ci-12,"clean clone of a3478de, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"README (9 minutes 47 seconds; 11 passed, 0 failed; the mutants check open on the pending list)"
+so_bench-1,f8f192b (before test=compact): signoff run --only design bench -j 6,RTL,sign-off bench,,,,,,,,,doc/verification.rst (11 runs pass; 16.6 s of simulation wall time together)
+so_mut-3,RTL of fe596b1 with the bench and cases of 29cb9b8 (test=compact added): signoff run --only lock design bench coverage mutants -j 6,RTL,bench coverage and mutants,,,,,,,,,doc/verification.rst (12 runs pass; lines 97.6%; branches 97.0%; mutants 26 of 30 and 19 of 20; mutant 9 caught by test=compact; SIGNOFF FAIL only on the pending mutants row: nothing fails under it any more)
+so_bench-2,29cb9b8: signoff run --only design bench -j 6,RTL,sign-off bench,,,,,,,,,doc/verification.rst (12 runs pass; 19.5 s of simulation wall time together; test=compact 1.08 s)
