@@ -51,3 +51,6 @@ power-10,layout of backend-16: make power-reports POWER_RUN=power-10 POWER_JOBS=
 so_mut-4,RTL of 87374a9 (the scan output hold as a kit and2 in the RTL with its chain input tied low): signoff run --only lock design bench coverage mutants -j 5,RTL,bench coverage and mutants,,,,,,,,,"mutants 24 of 30 over all modules and 19 of 20 on control logic with the bench of release 1.0; new survivor 26, the hold gate's test_mode pin stuck at 1, which no input shows since the gate's other input is tied low in the RTL (verification chapter)"
 backend-17,scripts of f54d81f (the RTL writes the scan output hold and the stitch places the gates): make final THREADS=6 from synthesis,GDS,flow extraction as sign-off extracts,+0.410,0.000,met,+0.090,,0,,,
 check-17,layout of backend-17: signoff run --only clocks slack electrical -j 4,GDS,sign-off slack and clocks,+0.410 (irq output),,met,+0.090,,,,,"clocks, slack and electrical pass; x-check and its two failing cases, scan flush, equivalence of the placed netlist and the routed targets check (scan output holds 4 of 4) pass on the same layout"
+so_bench-1,f8f192b (before test=compact): signoff run --only design bench -j 6,RTL,sign-off bench,,,,,,,,,doc/verification.rst (11 runs pass; 16.6 s of simulation wall time together)
+so_mut-3,RTL of fe596b1 with the bench and cases of 29cb9b8 (test=compact added): signoff run --only lock design bench coverage mutants -j 6,RTL,bench coverage and mutants,,,,,,,,,doc/verification.rst (12 runs pass; lines 97.6%; branches 97.0%; mutants 26 of 30 and 19 of 20; mutant 9 caught by test=compact; SIGNOFF FAIL only on the pending mutants row: nothing fails under it any more)
+so_bench-2,29cb9b8: signoff run --only design bench -j 6,RTL,sign-off bench,,,,,,,,,doc/verification.rst (12 runs pass; 19.5 s of simulation wall time together; test=compact 1.08 s)
