@@ -132,11 +132,14 @@ count, so the waiting time is included. The counter saturates at 1023.
    * - 1 (built)
      - 134 or 135
      - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.
-   * - 1 (built), at most 8 axes enabled (compact order)
-     - about 74
-     - The lane starts one cycle after word 15 has crossed and issues 8 rounds of 8 cycles, its last result 8 cycles
-       after the last issue: at most 73 + 2. The full-load figure ``bench_tick_cycles`` has 16 axes and the full
-       order.
+   * - 1 (built), n of at most 8 axes enabled (compact order)
+     - 67 + n (68 to 75)
+     - Edges 1 and 2 of the count take word 15's count into the two synchronizer stages; the lane starts one cycle
+       later, so its cycle c ends at edge 4 + c, and its ``lane_done`` falls in cycle 63 + n (the notch chapter's
+       compact order): 4 + 63 + n. With eight slots that is 73 + 2: one cycle to the start, 8 rounds of 8 cycles, the
+       last result 8 cycles after the last issue, and the 2 synchronizer edges.
+       ``test=compact`` checks every compact tick against 67 + n exactly. The full-load figure ``bench_tick_cycles``
+       has 16 axes and the full order.
 
 The testbench's workload run measures the figure on the whole design and prints it as ``FIGURE tick_cycles``.
 

@@ -551,6 +551,22 @@ modules and the one of control logic of the first table above (mutants 14, 18, 2
 reasoning given there. The sign-off command ends that run with SIGNOFF FAIL on one item alone: the pending row of the
 mutants over all modules no longer has anything failing under it, and the command asks for the row to be removed.
 
+Scan output hold. The hold of the scan outputs outside test mode was first written as a kit gate in the RTL
+(``sg13g2_and2_1`` of a chain end tied low and ``test_mode``, commit 0a2a7f3). Its draw with the release 1.0 bench
+(run so_mut-4, RTL of 87374a9) caught 24 of 30 over all modules: a new survivor was the gate's ``test_mode`` pin stuck
+at 1, and it displaced a mutant that had been caught. No input can show that mutant in the RTL, since the gate's other
+input is tied low and its output is low whatever the pin does; nor can the mutant proof settle it, since the proof cuts
+kit instances out. That form held logic in the RTL that no RTL simulation can exercise. The hold is now an RTL
+expression, ``scan_out = scan_chain_end & {4{test_mode}}`` in ``avs_core``, which the bench runs, and the scan stitch
+places the gate (back-end plan, "Scan chains"); the four-state run of the final netlist (``make x-check``) requires
+``scan_out`` low at every ``clk`` edge in function mode, and its case with ``test_mode`` held high fails.
+
+Release 1.1 as built. ``signoff run signoff/avs_chip.toml --only lock,design,bench,coverage,mutants -j 10`` on the RTL
+with the scan output hold written as above and the bench with ``test=compact`` (run so_mut-6) passes all five checks:
+the draw is that of so_mut-3, 26 of 30 mutants over all modules are caught and 19 of 20 in control logic, with the
+same survivors (14, 18, 21 and 28 over all modules, 90 in control logic), each with the reasoning given in the first
+table above. The pending list is empty.
+
 The run so_final-1, with ``test=mbist_busy`` failing, is in Results on the RTL.
 
 Checks seen to fail
@@ -599,8 +615,9 @@ Limits
 - ``test=compact`` is written for the built chip's one lane of 16 slots, the only build with a compact order. With two
   lanes it would hold each tick to the two-lane limit of 72 cycles and still compare the outputs; it has not been run
   with two lanes.
-- The link chapter's table of ``TICK_CYCLES`` gives "about 74" for the compact order. Its own derivation, 73 + 2, is
-  the figure for eight enabled slots; the run derives 67 + n for n slots, and the chip gives exactly that (68 to 75).
+- The link chapter's table of ``TICK_CYCLES`` gave "about 74" for the compact order, where its own derivation, 73 + 2,
+  is the figure for eight enabled slots; the run derives 67 + n for n slots, and the chip gives exactly that (68 to
+  75). The table now gives 67 + n with this derivation.
 - A soft reset is requested by an SPI write, and the next SPI request reaches the core at least 1.7 us later, so no
   SPI access can meet the first cycle after a soft reset. The first cycle is met by link frames and ``sync`` edges
   stepped across the reset's end.
