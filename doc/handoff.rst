@@ -133,7 +133,7 @@ Liberty models (``HANDOFF_CHECK=model``): **fail** at all three corners. Each mo
   setup arcs against a clock, which does not carry that bound. A user of the model must keep their bound by hand.
 - ``spi_csn`` hold at slow: model +3.380 ns, flat +3.402 ns (22 ps apart).
 
-Checks seen to fail on bad input (``make handoff-check-cases``, ``tests/cases/handoff_cases.py``): the LEF without
+Checks seen to fail on bad input (``make handoff-check-cases``, ``tests/cases/handoff_cases.py``; the broken SDC and sign-off reports of the comparison with sign-off come from ``tests/cases/handoff_signoff_cases.py``): the LEF without
 the PIN block of ``irq`` makes the layout check exit 1 with "missing from the LEF: irq"; the slow model cut off after
 1,454 of its 2,908 lines makes OpenSTA stop with a syntax error at line 1455. The target expects both failures and
 passed in handoff-1.

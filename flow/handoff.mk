@@ -181,7 +181,9 @@ endef
 handoff-check-cases: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF)/cases/work_signoff
 	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
-	    --sdc $(HANDOFF_MODEL_SDC) --signoff-report $(HANDOFF_CASE_SIGNOFF) --out $(HANDOFF)/cases
+	    --out $(HANDOFF)/cases
+	python3 tests/cases/handoff_signoff_cases.py --sdc $(HANDOFF_MODEL_SDC) --signoff-report $(HANDOFF_CASE_SIGNOFF) \
+	    --out $(HANDOFF)/cases
 	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
 	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
 	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log

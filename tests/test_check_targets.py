@@ -25,9 +25,9 @@ UNREAD = {"read"} | set(DESIGN_CHECKS)
 # A macro that is moved by other than a whole number of track pitches, or turned, also takes its pin line off its
 # Metal2 track.
 # A placed design checked as routed misses the routed utilization band, the stitched chains, the scan output holds
-# that the stitch places and the routed wires.
+# that the stitch places and the routed wires. The stitched copies of make_target_cases.py end each chain on its pad
+# without a hold gate, so they miss the holds as well; make_target_hold_cases.py adds the gates.
 AS_ROUTED = {"utilization", "scan chains", "scan output holds", "signal wires"}
-STITCHED = AS_ROUTED - {"scan output holds"}
 EXPECTED_FAILS = {
     "placed": set(),
     "placed_as_routed": AS_ROUTED,
@@ -60,12 +60,13 @@ EXPECTED_FAILS = {
     "loose_latch": {"scan flops"},
     "scan_enable_open": {"scan enable"},
     "gate_without_test": {"scan enable"},
-    "stitched": STITCHED - {"scan chains"},
-    "stitched_unbalanced": STITCHED,
-    "stitched_with_gap": STITCHED,
-    "stitched_ending_on_synchronizer": STITCHED,
-    "stitched_crossed": STITCHED,
-    "stitched_past_hold": AS_ROUTED - {"scan chains"},
+    "stitched": AS_ROUTED - {"scan chains"},
+    "stitched_unbalanced": AS_ROUTED,
+    "stitched_with_gap": AS_ROUTED,
+    "stitched_ending_on_synchronizer": AS_ROUTED,
+    "stitched_crossed": AS_ROUTED,
+    "stitched_with_holds": AS_ROUTED - {"scan chains", "scan output holds"},
+    "holds_on_scan_en": AS_ROUTED - {"scan chains"},
     "chains_listed": set(),
     "chains_listed_unbalanced": {"scan chains"},
     "chains_listed_as_routed": AS_ROUTED,
@@ -97,9 +98,11 @@ def run_case(case):
 @pytest.fixture(scope="module")
 def results():
     assert PLACED_DEF.exists(), f"{PLACED_DEF} is missing; make place writes it"
-    subprocess.run([sys.executable, str(ROOT / "tests" / "cases" / "make_target_cases.py"), str(PLACED_DEF),
-                    str(CASES)], check=True)
-    manifest = json.loads((CASES / "cases.json").read_text())
+    manifest = {}
+    for generator, folder in (("make_target_cases.py", CASES), ("make_target_hold_cases.py", CASES / "holds")):
+        subprocess.run([sys.executable, str(ROOT / "tests" / "cases" / generator), str(PLACED_DEF), str(folder)],
+                       check=True)
+        manifest.update(json.loads((folder / "cases.json").read_text()))
     with ThreadPoolExecutor(THREADS) as pool:
         outputs = dict(zip(manifest, pool.map(run_case, manifest.values())))
     return outputs
@@ -134,5 +137,6 @@ def test_placed_design_leaves_chains_and_wires_to_later_stages(results):
 
 def test_stitched_chains_pass_where_balanced(results):
     assert results["stitched"]["statuses"]["scan chains"] == "PASS"
-    assert results["stitched"]["statuses"]["scan output holds"] == "PASS"
+    assert results["stitched_with_holds"]["statuses"]["scan chains"] == "PASS"
+    assert results["stitched_with_holds"]["statuses"]["scan output holds"] == "PASS"
     assert results["chains_listed"]["statuses"]["scan chains"] == "PASS"

@@ -104,10 +104,8 @@ def connection(inst, pin):
 # stitching
 # The copy is stitched as a later stage would: the scan flops are taken in name order, first stages of synchronizers
 # first so that no chain ends on one, and cut into chains of the given lengths; scan_in[i] feeds the first flop and
-# the last feeds a hold gate scan_out_hold_i (sg13g2_and2_1, its other input on the test_mode pad's net) that drives
-# scan_out[i]; with bypass_hold the last flop drives the pad itself. A flop that no chain takes keeps its scan input
-# on its own output.
-def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False):
+# the last feeds scan_out[i]. A flop that no chain takes keeps its scan input on its own output.
+def stitch(layout, lengths, last_of_first=None, crossed=False):
     match, statements = layout.nets()
     flops = sorted(name for name, _ in layout.components_of("sg13g2_sdf"))
     flops.sort(key=lambda name: not first_stage(name))
@@ -117,7 +115,7 @@ def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False
     index_of = {net_name(statement): at for at, statement in enumerate(statements)}
     net_of = {}
     for statement in statements:
-        for inst, pin in re.findall(r"\( (\S+) (SCD|Q|p2c|c2p|A) \)", statement.split("+", 1)[0]):
+        for inst, pin in re.findall(r"\( (\S+) (SCD|Q|p2c|c2p) \)", statement.split("+", 1)[0]):
             net_of[(inst, pin)] = net_name(statement)
 
     def detach(inst, pin):
@@ -132,7 +130,6 @@ def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False
         statements[at] = head + f"( {inst} {pin} ) " + statements[at][len(head):]
 
     taken = 0
-    holds = []
     for chain, length in enumerate(lengths):
         members = flops[taken:taken + length]
         taken += length
@@ -144,18 +141,8 @@ def stitch(layout, lengths, last_of_first=None, crossed=False, bypass_hold=False
         out_index = {0: 1, 1: 0}.get(chain, chain) if crossed else chain
         out_pad = rf"g_pad_scan_out\[{out_index}\].u_pad.u_pad"
         detach(out_pad, "c2p")
-        if bypass_hold:
-            attach(source, out_pad, "c2p")
-        else:
-            hold = f"scan_out_hold_{out_index}"
-            x, y, _ = layout.location(members[-1])
-            holds.append(f"    - {hold} sg13g2_and2_1 + PLACED ( {x} {y} ) N ;")
-            attach(source, hold, "A")
-            attach(net_of[("u_pad_test_mode.u_pad", "p2c")], hold, "B")
-            statements.append(f"    - {hold}_x ( {hold} X ) ( {out_pad} c2p ) + USE SIGNAL ;\n")
+        attach(source, out_pad, "c2p")
     layout.write_nets(match, statements)
-    if holds:
-        layout.add_lines("COMPONENTS", holds)
     return layout
 
 
@@ -391,10 +378,6 @@ def stitched_crossed(layout):
     return stitch(layout, balanced(scan_flop_count(layout)), crossed=True)
 
 
-def stitched_past_hold(layout):
-    return stitch(layout, balanced(scan_flop_count(layout)), bypass_hold=True)
-
-
 def chains_listed(layout):
     return scan_chains_section(layout, balanced(scan_flop_count(layout)))
 
@@ -472,7 +455,6 @@ CASES = {
     "stitched_with_gap": (stitched_with_gap, "routed", None),
     "stitched_ending_on_synchronizer": (stitched_ending_on_synchronizer, "routed", None),
     "stitched_crossed": (stitched_crossed, "routed", None),
-    "stitched_past_hold": (stitched_past_hold, "routed", None),
     "chains_listed": (chains_listed, "placed", None),
     "chains_listed_unbalanced": (chains_listed_unbalanced, "placed", None),
     "chains_listed_as_routed": (chains_listed, "routed", None),
