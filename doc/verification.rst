@@ -402,8 +402,15 @@ machine shared with other runs. ``TICK_CYCLES_LAST`` read 75 in every tick with 
 134 or 135 in the full-order ticks and 5 in the ticks with no axis, as the run's derivation gives. ``FIGURE
 tick_cycles`` stays 135 from ``test=full``; ``test=compact`` prints no figure. The run also passes on its own Verilator
 build at the link clock phases of seeds 1 to 7, and from random initial values (``+verilator+rand+reset+2``, seeds
-11 to 13). It was not run on the netlists: the sign-off's gate-level check needs the synthesized and final netlists,
-which were not built for this change.
+11 to 13). On the netlists: ``signoff run signoff/avs_chip.toml --only gatesim -j 6`` on the synthesized and final
+netlists of layout backend-17 (run gatesim-17) passed all 24 items, ``test=compact`` among them, from three random
+starts and from all ones.
+
+Bench files against release 1.0. The bench of release 1.0 stays as it was: ``git diff e54044d --shortstat -- tb
+tests/cases`` gives 27 files changed, 1417 insertions, no deletion (at commit 33985ad). Of the bench's own files, two
+lines are added to ``tb/avs_tb.sv`` (the include of the new run and its dispatch) and ``tb/run_compact.svh`` is new,
+with the 18 new case files ``tests/cases/bench_compact_*``; the rest are new generators and inputs of the project's
+other checks (clock tree report, hand-off read-back, integration timing, scan output holds).
 
 Coverage and mutants
 --------------------

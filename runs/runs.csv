@@ -55,3 +55,5 @@ so_bench-1,f8f192b (before test=compact): signoff run --only design bench -j 6,R
 so_mut-3,RTL of fe596b1 with the bench and cases of 29cb9b8 (test=compact added): signoff run --only lock design bench coverage mutants -j 6,RTL,bench coverage and mutants,,,,,,,,,doc/verification.rst (12 runs pass; lines 97.6%; branches 97.0%; mutants 26 of 30 and 19 of 20; mutant 9 caught by test=compact; SIGNOFF FAIL only on the pending mutants row: nothing fails under it any more)
 so_bench-2,29cb9b8: signoff run --only design bench -j 6,RTL,sign-off bench,,,,,,,,,doc/verification.rst (12 runs pass; 19.5 s of simulation wall time together; test=compact 1.08 s)
 so_mut-6,RTL of f54d81f (scan output hold written in the RTL) with the bench of 6663555 (test=compact): signoff run --only lock design bench coverage mutants -j 10,RTL,"lock, design, bench, coverage and mutants",,,,,,,,,"all five pass: mutants 26 of 30 over all modules and 19 of 20 on control logic, the survivors of so_mut-3 (14, 18, 21, 28; 90); signoff/pending emptied (verification chapter)"
+gatesim-17,layout of backend-17 with the bench of 6663555: signoff run --only gatesim -j 6,GDS,"sign-off gate-level runs of the synthesized and final netlists",,,,,,,,,"24 of 24 items pass, test=compact among them"
+ci-13,"clean clone of b09463a, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"11 passed, 0 failed; 12 minutes 9 seconds, beside signoff-13 on the same machine"
