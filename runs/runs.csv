@@ -57,3 +57,5 @@ so_bench-2,29cb9b8: signoff run --only design bench -j 6,RTL,sign-off bench,,,,,
 so_mut-6,RTL of f54d81f (scan output hold written in the RTL) with the bench of 6663555 (test=compact): signoff run --only lock design bench coverage mutants -j 10,RTL,"lock, design, bench, coverage and mutants",,,,,,,,,"all five pass: mutants 26 of 30 over all modules and 19 of 20 on control logic, the survivors of so_mut-3 (14, 18, 21, 28; 90); signoff/pending emptied (verification chapter)"
 gatesim-17,layout of backend-17 with the bench of 6663555: signoff run --only gatesim -j 6,GDS,"sign-off gate-level runs of the synthesized and final netlists",,,,,,,,,"24 of 24 items pass, test=compact among them"
 ci-13,"clean clone of b09463a, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"11 passed, 0 failed; 12 minutes 9 seconds, beside signoff-13 on the same machine"
+signoff-13,"release 1.1 candidate: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-11 SIGNOFF_RUN=signoff-13 in a clean checkout of b09463a (layout built from nothing)",GDS,"whole sign-off run after the project's own checks (61 minutes in all, make exit 0): SIGNOFF PASS, 29 checks pass, 5 not applicable, lock compared; its figures recorded in runs/signoff.csv",+0.410,,met,+0.090,,0 (kit deck: no marker),51.7,33535,runs/signoff_excerpts.rst
+power-11,release 1.1 candidate: make power-ratios within signoff-13 (b09463a),GDS,sign-off power check on each workload window,,,,,,,,,"runs/power.rst (idle 13.3%; partial 33.4%; full load 2.808 mW of standard cells; peak window 52.741 mW, pads 0.017 mW)"
