@@ -15,7 +15,10 @@ handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` on the layout of
 release checkout's ``make signoff`` rebuilt byte for byte); its figures follow under "Read-back in handoff-4". Run
 **handoff-5** is the same layout read back after the flat check was corrected (commit 72803ef; ``make -k handoff
 handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` with ``SIGNOFF_DIR`` naming the run folder of
-signoff-12); its figures and the cause of the ``irq`` difference follow under "Read-back in handoff-5".
+signoff-12); its figures and the cause of the ``irq`` difference follow under "Read-back in handoff-5". Run
+**handoff-6** is the release layout with the scan output holds (backend-17, which the release's ``make signoff`` runs
+rebuilt byte for byte): ``make -k handoff handoff-check handoff-check-cases THREADS=2`` at commit a619c63 with
+``SIGNOFF_DIR`` naming the run folder of signoff-13; its figures follow under "Read-back in handoff-6".
 
 Views
 -----
@@ -424,6 +427,18 @@ flat netlist 0.531 ns, sign-off 0.366 ns, difference +0.166 ns" (and the same at
 drivers); on a sign-off report that is missing, cut off after half of its lines, or without its two lines at ``irq``,
 it fails with that reason. The same check on the hand-off SDC and the whole report passes.
 
+Read-back in handoff-6
+----------------------
+
+The flat netlist on the hand-off SPEF and SDC gives sign-off's worst setup and hold at each corner: +0.410 / +0.232 ns
+at slow, +3.429 / +0.142 ns at typical, +3.935 / +0.090 ns at fast, and at every one of the 38 timed output checks it
+equals signoff-13's slack to the picosecond (``irq`` setup +0.410, +3.429 and +4.939 ns, hold +6.827, +3.989 and
++2.627 ns at slow, typical and fast). The layout, SDC and flat checks pass (7 of 10 checks). The Liberty models miss
+as in handoff-4 and handoff-5: ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist, and ``spi_csn``
+hold 35 ps apart at slow (model +1.922 ns, flat +1.957 ns) and 24 ps at typical (+1.153 against +1.177 ns), against
+the tolerance of 20 ps. The six broken inputs of ``make handoff-check-cases`` fail their checks. In the functional
+mode the scan outputs are held low, so the flat read and sign-off time no path to them.
+
 Not made or not checked
 -----------------------
 
@@ -435,6 +450,6 @@ Not made or not checked
   project's constraints do, or the model times the ports as the flat read did before handoff-5.
 - The comparison with sign-off reads the run folder that ``SIGNOFF_DIR`` names (``make signoff``'s folder unless
   given); it does not check that the sign-off run timed the same layout as the hand-off views. In handoff-5 it was
-  signoff-12, the sign-off of the release 1.1 layout.
+  signoff-12, the sign-off of release 1.1's first layout; in handoff-6 signoff-13, of the release layout.
 - The comparison covers the outputs only: the sign-off report keeps a line for each path end, and the paths from an
   input end at registers, so an input's own slack is not in it. The inputs moved by the same cause (see above).

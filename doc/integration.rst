@@ -33,6 +33,11 @@ Every figure below names the run that made it. The runs are those of the README 
      - release 1.1 (commit e33ef64): its layout, the whole sign-off run of ``make signoff`` on it, the power check of
        each workload window within that run, and the hand-off views. The power, IR-drop and hand-off figures below are
        from these runs; the pad ring, die, core and keep-out are those of backend-9 and backend-12.
+   * - backend-17, signoff-13, power-11, handoff-6, clock-3
+     - release 1.1 as released (commits b09463a and a619c63): the layout with the scan output holds, the whole
+       sign-off run of ``make signoff`` on it (SIGNOFF PASS), the power check of each workload window within that run,
+       the hand-off views read back against that run, and the clock trees. The IR-drop, power and hand-off figures
+       below are from these runs.
    * - signoff-6, power-3
      - the whole sign-off run and the workload power of backend-9, quoted where a figure was not measured again.
    * - the run of the timing tables
@@ -40,12 +45,12 @@ Every figure below names the run that made it. The runs are those of the README 
        clock arrivals at the port registers and the slack at the pins in every mode are generated from its reports
        into a file that these notes include, and each of those tables names the run.
 
-The open items at the end are stated as of release 1.1 (backend-15, signoff-12); the README and the pending list carry
-the present state.
+The open items at the end are stated as of release 1.1 as released (backend-17, signoff-13); the README and the
+pending list carry the present state.
 
 Measured: the bond pad coordinates, what lies in the keep-out (both read from the final DEF of backend-9, whose pad
-ring, die, core and keep-out backend-12 and backend-15 keep), the static IR drop and power of backend-15 (signoff-12,
-power-9), the
+ring, die, core and keep-out backend-12, backend-15 and backend-17 keep), the static IR drop and power of backend-17
+(signoff-13, power-11), the
 clock arrivals at the port registers and the slack at each pin (the generated timing tables, from the sign-off run that
 they name), the scan chain lengths and their flush. Not measured or not checked: anything on silicon, supply
 sequencing, power-up behaviour, the current of the I/O supplies, dynamic supply noise, and the items listed under "Not
@@ -593,8 +598,8 @@ sequence between ``VDD`` and ``IOVDD`` is specified, and none was analysed.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-12 (release
-1.1), static, with
+The requirement is 1.6% per rail at the peak-current window (the specification, Budgets). Run signoff-13 (release
+1.1 as released), static, with
 ideal supplies at the five ``VDD`` and five ``VSS`` pin shapes on TopMetal2, at the peak window's power (typical
 corner):
 
@@ -604,11 +609,12 @@ corner):
    * - Rail
      - Worst drop
    * - ``VDD``
-     - 0.41% (4.94 mV)
+     - 0.41% (4.92 mV)
    * - ``VSS``
      - 0.27% (3.25 mV)
 
-On backend-12 (signoff-8, release 1.0) the figures were 0.41% (4.88 mV) and 0.27% (3.20 mV); on backend-9 (signoff-6)
+On backend-15 (signoff-12, release 1.1's first layout) the figures were 0.41% (4.94 mV) and 0.27% (3.25 mV); on
+backend-12 (signoff-8, release 1.0) the figures were 0.41% (4.88 mV) and 0.27% (3.20 mV); on backend-9 (signoff-6)
 0.41% (4.95 mV) and 0.28% (3.30 mV).
 
 The analysis leaves out the pads' own current, and does not analyse ``IOVDD`` and ``IOVSS``, which feed no logic cell or
@@ -617,7 +623,7 @@ macro. Dynamic drop was not analysed.
 Supply budget
 ~~~~~~~~~~~~~
 
-Workload power of run power-8 (release 1.1: the sign-off command's power check per workload window, typical corner, activity from
+Workload power of run power-11 (release 1.1 as released: the sign-off command's power check per workload window, typical corner, activity from
 the testbench's workload runs without cell delays, so glitch power is left out). Full, partial and idle load are
 frame averages over one spectral frame period (the specification, Workloads); the peak window is the 1.17 us lane burst
 that overlaps an FFT stage. The current column is the core power divided by 1.2 V, arithmetic on the measured power,
@@ -634,35 +640,36 @@ not a measured current.
      - Total (mW)
      - Core current at 1.2 V (derived)
    * - Full load, frame average
-     - 2.810
+     - 2.808
      - 0.063
-     - 0.875
-     - 3.748
+     - 0.869
+     - 3.740
      - 2.4 mA
    * - Partial load, frame average
-     - 0.944
+     - 0.947
      - 0.011
      - 0.994
-     - 1.949
+     - 1.952
      - 0.8 mA
    * - Idle, frame average
-     - 0.371
+     - 0.373
      - 0.002
      - 1.037
-     - 1.410
+     - 1.412
      - 0.3 mA
    * - Peak-current window
-     - 27.454
-     - 25.222
-     - 6.382
-     - 59.058
+     - 27.501
+     - 25.223
+     - 0.017
+     - 52.741
      - 43.9 mA
 
 The power check prices an SRAM macro by the average activity of its pins over the window, so the macros' share of the
 frame averages is far below what their accesses cost. The project's estimate, with each access priced at the check's
-own energy per access in the peak window, gives a full-load core of 4.303 mW (3.6 mA at 1.2 V) and a partial-load core
-of 1.311 mW (power-8). Of the pads' 6.382 mW in the peak window, 6.313 mW is the ``scan_out[2]`` pad, which in the
-functional mode follows the last flop of its scan chain. Use the estimate for the supply budget of the core. The check reports the pad cells' power as
+own energy per access in the peak window, gives a full-load core of 4.301 mW (3.6 mA at 1.2 V) and a partial-load core
+of 1.314 mW (power-11). The scan outputs are held low in the functional mode; on release 1.1's first layout (power-9)
+the ``scan_out[2]`` pad, following the last flop of its chain, took 6.313 mW of the peak window's 6.382 mW of pads
+(runs/scan_out_power.rst). Use the estimate for the supply budget of the core. The check reports the pad cells' power as
 one figure; how it divides between ``VDD`` and ``IOVDD`` is not separated, and the current into the board's 10 pF
 loads at the link rate is not in it. Power at the slow and fast corners was not computed.
 
@@ -1163,7 +1170,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-check`` reads each back; the
-Hand-off views chapter gives the files and the read-back results (run handoff-4 on backend-15, release 1.1). Two limits for the
+Hand-off views chapter gives the files and the read-back results (run handoff-6 on backend-17, release 1.1 as released). Two limits for the
 user: the Liberty models do not carry the bound that the constraints set on ``rst_n`` and ``sync`` (an asynchronous
 input's ``set_max_delay``), which must be kept by hand, and the SPEF of each corner is the one nominal extraction
 with that corner's capacitance factor, not an extraction of its own.
@@ -1192,12 +1199,11 @@ with that corner's capacitance factor, not an extraction of its own.
    * - SDC
      - one per mode: functional, shift and capture, as in ``constraints/``
 
-Open items as of release 1.1 (backend-15, signoff-12)
+Open items as of release 1.1 (backend-17, signoff-13)
 -----------------------------------------------------
 
-The sign-off pending list holds one row on backend-15: the mutant draw over all modules (25 of 30 caught, 26 needed);
-the whole run signoff-12 passed every other check (see the README for its verdict and the release run). What stays
-open or is worth knowing at the board:
+The sign-off pending list is empty, and the whole run signoff-13 passed every check (see the README for the verdicts
+of the release's own runs). What stays open or is worth knowing at the board:
 
 .. list-table::
    :header-rows: 1
@@ -1208,24 +1214,23 @@ open or is worth knowing at the board:
      - Run
      - Reason or state
    * - Liberty models of the hand-off
-     - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold 41 ps apart at slow and
-       25 ps at typical
-     - handoff-4
+     - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold 35 ps apart at slow and
+       24 ps at typical
+     - handoff-6
      - a model holds an asynchronous input's ``set_max_delay`` bound as a setup arc; ``make handoff-check`` fails on
        these three and they are listed in the Hand-off views chapter
    * - Partial-load power ratio
-     - 33.3% of full load (0.955 of 2.873 mW), 45% allowed
-     - power-8
-     - met by 11.7 points (44.2% in release 1.0); by the project's estimate with the SRAM accesses priced, 30.5%
+     - 33.4% of full load (0.959 of 2.870 mW), 45% allowed
+     - power-11
+     - met by 11.6 points (44.2% in release 1.0); by the project's estimate with the SRAM accesses priced, 30.6%
    * - Size
      - 33,482 cells (release 1.0: 33,258); the first budget was about 31,000
-     - backend-15
+     - backend-17
      - the specification's budget is the chip as built (lane 8,936, spectral chain 17,168)
    * - Surviving mutants
-     - 25 of 30 caught (bar 26: missed, on the pending list), 19 of 20 in control logic (bar 14)
-     - signoff-11
-     - the new survivor needs a compact-order bench case with axis 13 enabled, and the bench is locked for release
-       1.1; the verification chapter gives, for the other five survivors, why no port can tell them apart
+     - 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
+     - signoff-13
+     - the verification chapter gives, for each of the five survivors, why no port can tell it apart
    * - Pin timing tables
      - a pin whose paths all lie behind worse paths from other starts has no slack of its own in them; the tables
        mark each such pin
