@@ -61,3 +61,6 @@ signoff-13,"release 1.1 candidate: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --reco
 power-11,release 1.1 candidate: make power-ratios within signoff-13 (b09463a),GDS,sign-off power check on each workload window,,,,,,,,,"runs/power.rst (idle 13.3%; partial 33.4%; full load 2.808 mW of standard cells; peak window 52.741 mW, pads 0.017 mW)"
 handoff-6,layout of backend-17 (the release 1.1 layout): make -k handoff handoff-check handoff-check-cases THREADS=2 at a619c63 with SIGNOFF_DIR at the run folder of signoff-13,hand-off views,read-back,+0.410 (flat netlist on the hand-off SDC with the board drivers),,,+0.090,,,,,"doc/handoff.rst (7 of 10 checks pass; the flat read equals signoff-13 at all 38 timed output checks at each corner; rst_n and sync setup and spi_csn hold of the models miss; all six broken inputs fail)"
 clock-3,layout of backend-17 (release 1.1): make clock-tree-report clock-tree-report-cases CLOCK_RUN=clock-3 THREADS=2 on the SPEF of handoff-6,GDS,clock tree report (one session a mode and corner),,,,,,,,,runs/clock_trees.rst; make clock-tree-report-cases passes
+signoff-14,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-12 SIGNOFF_RUN=signoff-14 in a clean checkout of a619c63 (same DEF and netlist as backend-17)",GDS,"whole sign-off run after the project's own checks (61 minutes in all, make exit 0): SIGNOFF PASS, 29 checks pass, 5 not applicable, lock compared; the same 22 figures written to runs/signoff.csv as signoff-13",+0.410,,met,+0.090,,0 (kit deck: no marker),51.7,33535,runs/signoff_excerpts.rst
+power-12,release 1.1: make power-ratios within signoff-14 (a619c63),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-11)
+release-3,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of a619c63,GDS,"whole sign-off run with the release bars (8 minutes of layout, 28 of sign-off): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared, record 24 of 24 against runs/signoff.csv",+0.410,,met,+0.090,,0,,,runs/signoff_excerpts.rst

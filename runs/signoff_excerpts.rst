@@ -2,11 +2,144 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-12, the make signoff of release 1.1, is the run whose figures runs/signoff.csv holds (the
-same figures as signoff-11's, which recorded them); signoff-9 and signoff-8 were those of release 1.0; signoff-7
-judged a metal fill that was taken back. Worst setup and hold, the power of
-the peak-current window and the static IR drop are in the README's table; the timing reports are in each run's folder
+follow each verdict. signoff-14 and release-3 are the runs of the release 1.1 commit a619c63; signoff-13, the make
+signoff of b09463a (the same layout), recorded the figures that runs/signoff.csv holds; signoff-12 and release-2 were
+release 1.1's first sign-off (010c9f1), which the mutants miss kept open; signoff-9 and signoff-8 were those of
+release 1.0; signoff-7 judged a metal fill that was taken back. Worst setup and hold, the power of the peak-current
+window and the static IR drop are in the README's table; the timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-3
+---------
+
+Release 1.1, second run: ``make final`` (8 minutes) and ``signoff run signoff/avs_chip.toml --release -j 7`` (28 minutes) in a second clean checkout of the release commit a619c63 with an empty build folder (the same DEF as backend-17), beside signoff-14: SIGNOFF PASS with the release bars, 30 checks pass, 4 not applicable, the lock compared and the record check comparing 24 figures with runs/signoff.csv as committed (from signoff-13).
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 262 s
+   PASS  antenna      1 of 1 items passed, 375 s
+   PASS  crossings    13 of 13 items passed, 391 s
+   PASS  routing      6 of 6 items passed, 403 s
+   PASS  equiv        6 of 6 items passed, 624 s
+   PASS  bench        17 of 17 items passed, 701 s
+   PASS  drc          3 of 3 items passed, 911 s
+   PASS  parasitics   3 of 3 items passed, 1128 s
+   PASS  electrical   28 of 28 items passed, 1128 s
+   PASS  corners      15 of 15 items passed, 1129 s
+   PASS  slack        57 of 57 items passed, 1129 s
+   PASS  grid         11 of 11 items passed, 1161 s
+   PASS  coverage     12 of 12 items passed, 1162 s
+   PASS  constrained  26 of 26 items passed, 1343 s
+   PASS  clocks       21 of 21 items passed, 1343 s
+   PASS  sdc          34 of 34 items passed, 1343 s
+   PASS  exceptions   3 of 3 items passed, 1343 s
+   PASS  power        5 of 5 items passed, 1405 s
+   PASS  macros       15 of 15 items passed, 1438 s
+   PASS  rtl          7 of 7 items passed, 1445 s
+   PASS  ir           2 of 2 items passed, 1478 s
+   PASS  gatesim      24 of 24 items passed, 1509 s
+   PASS  lvs          26 of 26 items passed, 1520 s
+   PASS  mutants      2 of 2 items passed, 1652 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+signoff-14
+----------
+
+Release 1.1: ``make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-12 SIGNOFF_RUN=signoff-14`` in a clean checkout of the release commit a619c63 with an empty build folder, 61 minutes in all: the layout built from nothing (the same DEF and netlist as backend-17), the project's own checks passed, then the whole sign-off run with ``--record``: SIGNOFF PASS, 29 checks pass, 5 not applicable, the lock compared; it wrote the same 22 figures to runs/signoff.csv as signoff-13 (the file unchanged), and make then wrote the integration timing tables and the link-domain synchronizer gate table from its reports.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  placement    3 of 3 items passed, 494 s
+   PASS  crossings    13 of 13 items passed, 851 s
+   PASS  lvs          26 of 26 items passed, 1158 s
+   PASS  antenna      1 of 1 items passed, 1168 s
+   PASS  bench        17 of 17 items passed, 1326 s
+   PASS  equiv        6 of 6 items passed, 1329 s
+   PASS  parasitics   3 of 3 items passed, 1364 s
+   PASS  electrical   28 of 28 items passed, 1364 s
+   PASS  corners      15 of 15 items passed, 1365 s
+   PASS  slack        57 of 57 items passed, 1365 s
+   PASS  routing      6 of 6 items passed, 1455 s
+   PASS  clocks       21 of 21 items passed, 1540 s
+   PASS  constrained  26 of 26 items passed, 1540 s
+   PASS  sdc          34 of 34 items passed, 1541 s
+   PASS  exceptions   3 of 3 items passed, 1541 s
+   PASS  grid         11 of 11 items passed, 1774 s
+   PASS  coverage     12 of 12 items passed, 1873 s
+   PASS  macros       15 of 15 items passed, 1947 s
+   PASS  power        5 of 5 items passed, 2008 s
+   PASS  gatesim      24 of 24 items passed, 2044 s
+   PASS  ir           2 of 2 items passed, 2085 s
+   PASS  rtl          7 of 7 items passed, 2112 s
+   PASS  drc          3 of 3 items passed, 2191 s
+   PASS  mutants      2 of 2 items passed, 2240 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS avs_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-13
+----------
+
+Release 1.1 candidate: ``make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-11 SIGNOFF_RUN=signoff-13`` in a clean checkout of b09463a with an empty build folder, 61 minutes in all: the layout built from nothing (the same DEF and netlist as backend-17), the project's own checks passed, then the whole sign-off run with ``--record``: SIGNOFF PASS, 29 checks pass, 5 not applicable, the lock compared. runs/signoff.csv holds its figures.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  placement    3 of 3 items passed, 307 s
+   PASS  antenna      1 of 1 items passed, 327 s
+   PASS  routing      6 of 6 items passed, 649 s
+   PASS  equiv        6 of 6 items passed, 655 s
+   PASS  parasitics   3 of 3 items passed, 998 s
+   PASS  electrical   28 of 28 items passed, 999 s
+   PASS  corners      15 of 15 items passed, 1000 s
+   PASS  slack        57 of 57 items passed, 1000 s
+   PASS  grid         11 of 11 items passed, 1008 s
+   PASS  bench        17 of 17 items passed, 1043 s
+   PASS  crossings    13 of 13 items passed, 1060 s
+   PASS  coverage     12 of 12 items passed, 1310 s
+   PASS  clocks       21 of 21 items passed, 1313 s
+   PASS  constrained  26 of 26 items passed, 1313 s
+   PASS  exceptions   3 of 3 items passed, 1314 s
+   PASS  sdc          34 of 34 items passed, 1314 s
+   PASS  power        5 of 5 items passed, 1361 s
+   PASS  lvs          26 of 26 items passed, 1695 s
+   PASS  ir           2 of 2 items passed, 1744 s
+   PASS  macros       15 of 15 items passed, 1966 s
+   PASS  rtl          7 of 7 items passed, 2029 s
+   PASS  drc          3 of 3 items passed, 2117 s
+   PASS  gatesim      24 of 24 items passed, 2137 s
+   PASS  mutants      2 of 2 items passed, 2276 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS avs_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 
 release-2
 ---------
