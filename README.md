@@ -38,8 +38,8 @@ and release-2) was not signed off: the new RTL's mutant draw caught 25 of 30, 26
 - the bench has a twelfth run, `test=compact`, for the compact order (eight scattered axes, one axis in slot 15, and
   `AXIS_ENABLE` changed during ticks across 8 and 9 enabled axes both ways and from none to eight), every output
   bit-exact against the model and every tick's `TICK_CYCLES_LAST` against its bound; it catches the survivor, and the
-  draw catches 26 of 30 and 19 of 20 (signoff-13). The release 1.0 bench is unchanged: `git diff e54044d -- tb
-  tests/cases` shows only added lines and files (27 files, 1,417 insertions);
+  draw catches 26 of 30 and 19 of 20 (signoff-13). The release 1.0 bench keeps every line: `git diff e54044d -- tb
+  tests/cases` shows only added lines and files (27 files, 1,417 insertions, no deletion);
 - the scan outputs are held low outside test mode: in power-9's peak window the `scan_out[2]` pad took 6.31 mW
   following its chain's last flop; the peak window is now 52.74 mW, pads 0.02 mW
   ([runs/scan_out_power.rst](runs/scan_out_power.rst));
@@ -59,7 +59,8 @@ bb7f9d4 and 2f092a1: clock gates per buffer word, the lane's forward line as ent
 gated test clock, the interrupt status enable; commit 44591e6: the register groups on the free clock that change only
 at rare events behind gates of their own; commit fe596b1, release 1.1: the compact lane order and the gate of the
 link-domain synchronizers, both named after the partial and idle windows of run power-6; commits 0a2a7f3 and f54d81f,
-release 1.1: the scan output hold, named after the `scan_out[2]` pad in the peak window of power-9), the whole
+release 1.1: the scan output hold, for the `scan_out[2]` pad in the peak window of power-9, a reason that the power
+record and commit 87374a9 give and the messages of those two commits do not name), the whole
 sign-off run's RTL check (commit ee14143: the buffer words as registers of their own) and review case SR-5 (commit
 7e46425: the memory test starts only while the tick sequencer is idle, and no tick wakes while the test runs).
 
