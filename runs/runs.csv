@@ -64,3 +64,4 @@ clock-3,layout of backend-17 (release 1.1): make clock-tree-report clock-tree-re
 signoff-14,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-12 SIGNOFF_RUN=signoff-14 in a clean checkout of a619c63 (same DEF and netlist as backend-17)",GDS,"whole sign-off run after the project's own checks (61 minutes in all, make exit 0): SIGNOFF PASS, 29 checks pass, 5 not applicable, lock compared; the same 22 figures written to runs/signoff.csv as signoff-13",+0.410,,met,+0.090,,0 (kit deck: no marker),51.7,33535,runs/signoff_excerpts.rst
 power-12,release 1.1: make power-ratios within signoff-14 (a619c63),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-11)
 release-3,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of a619c63,GDS,"whole sign-off run with the release bars (8 minutes of layout, 28 of sign-off): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared, record 24 of 24 against runs/signoff.csv",+0.410,,met,+0.090,,0,,,runs/signoff_excerpts.rst
+ci-14,"clean clone of a42c3b8, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"11 passed, 0 failed; 12 minutes 13 seconds"

@@ -255,7 +255,7 @@ placement with the equivalence of its netlist to the RTL, detailed placement, th
 the placed layout (`signoff run ... --early`), the project's floorplan and scan target check with its broken cases,
 the written cases of the timing agreement check and of the power ratio verdict, and the case of the link-domain
 synchronizers' gate at the frame edges with its failing cases (`make link-sync-gate`, `make link-sync-gate-cases`).
-Its last line counts the steps that passed and failed. In a clean checkout with an empty HOME, `.ci/run` passed all 11 steps at commit b09463a (run ci-13, 12 minutes 9 seconds, beside a whole sign-off run on the same machine).
+Its last line counts the steps that passed and failed. In a clean checkout with an empty HOME, `.ci/run` passed all 11 steps at commit b09463a (run ci-13, 12 minutes 9 seconds, beside a whole sign-off run on the same machine) and at commit a42c3b8, the release records (run ci-14, 12 minutes 13 seconds); the commits after it change only this README and the run table.
 
 The whole sign-off from a clean checkout is:
 
