@@ -32,7 +32,7 @@ EQUIVALENCE_LIBERTY = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY
 define equivalence_check
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	gatesyn ref --top avs_chip $(foreach param,$(TOP_PARAMS),-G $(param)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
+	gatesyn ref --top avs_chip $(foreach name,$(RTL_DEFINES),-D $(name)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
 	    --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) \
 	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	grep -v -E "^(wire|module|file|memory|warning) " $(EQUIVALENCE_DIR)/findings.txt || true

@@ -1,13 +1,13 @@
 # timing tables of the integration notes, generated from the reports of a sign-off run; included by the Makefile
 # tools/integration_timing.py reads the run folder SIGNOFF_DIR (report.json and timing/MODE/CORNER/sta.tsv and
-# audit.tsv) and writes doc/integration_timing.rst: the mean clock arrival at the port registers, the worst slack at
+# audit.tsv) and writes doc/integration_timing$(RECORD_SUFFIX).rst: the mean clock arrival at the port registers, the worst slack at
 # each group of pins in each mode, and the worst slack of each mode, every figure with its corner. SIGNOFF_RUN names
 # the run in the tables, as the run table gives it. The script fails, and writes nothing, where a report, section,
 # port, corner or line that it needs is missing or does not parse.
-SIGNOFF_DIR ?= build/signoff/avs_chip
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 SIGNOFF_RUN ?=
-INTEGRATION_TIMING := doc/integration_timing.rst
-INTEGRATION_TIMING_CASES := build/integration_timing_cases
+INTEGRATION_TIMING := doc/integration_timing$(RECORD_SUFFIX).rst
+INTEGRATION_TIMING_CASES := $(BUILD)/integration_timing_cases
 INTEGRATION_TIMING_RUN = python3 tools/integration_timing.py
 
 .PHONY: integration-timing integration-timing-cases
@@ -52,7 +52,7 @@ integration-timing-cases:
 # what the sign-off run in SIGNOFF_DIR shows for the gate of the link-domain synchronizers in each mode (the links
 # chapter of the design plan includes the table): tools/link_sync_gate_modes.py reads the final netlist, the scan
 # chain order and the run's timing tables, and writes nothing where one is missing or does not parse
-LINK_SYNC_GATE_MODES := doc/link_sync_gate_modes.rst
+LINK_SYNC_GATE_MODES := doc/link_sync_gate_modes$(RECORD_SUFFIX).rst
 
 .PHONY: link-sync-gate-modes
 

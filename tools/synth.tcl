@@ -28,9 +28,9 @@ set sources {}
 foreach file $::env(RTL_FILES) {
     if {[string match *_pkg.sv $file]} { set sources [linsert $sources 0 $file] } else { lappend sources $file }
 }
-set parameters {}
-foreach assignment $::env(SYNTH_PARAMS) { lappend parameters -parameter $assignment }
-read_rtl -top $top {*}$parameters {*}$sources
+set defines {}
+foreach name $::env(SYNTH_DEFINES) { lappend defines -define $name }
+read_rtl -top $top {*}$defines {*}$sources
 
 # units of the core stay apart so that every cell keeps its unit's name
 # The second lane stands in a generate block, present only with two lanes.
