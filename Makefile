@@ -1,6 +1,15 @@
-N_LANES ?= 1
+# level: the one-lane chip avs_chip (release 1.x, the default) or the two-lane chip avs_chip_2l; each has its own
+# sign-off configuration, design description and build folder, and its design description's defines select the
+# lane count
+LEVEL ?= avs_chip
+CONFIG := signoff/$(LEVEL).toml
+DESIGN := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG))
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN))
+N_LANES := $(if $(filter AVS_TWO_LANES,$(RTL_DEFINES)),2,1)
+BUILD := $(if $(filter avs_chip,$(LEVEL)),build,build/$(LEVEL))
+RECORD_SUFFIX := $(if $(filter avs_chip,$(LEVEL)),,_2l)
 THREADS ?= 6
-FLOW := build/flow
+FLOW := $(BUILD)/flow
 export N_LANES THREADS
 
 SHELL := bash
@@ -18,7 +27,6 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
            $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 RTL := $(sort $(wildcard rtl/*.sv))
-TOP_PARAMS ?= N_LANES=$(N_LANES)
 FUNC_SDC := constraints/avs_chip_func.sdc
 LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
@@ -34,7 +42,7 @@ include tests/link_sync_gate.mk
 
 synth: $(FLOW)/avs_chip.v $(FLOW)/reports/cells_by_unit.txt
 floorplan: $(FLOW)/1_floorplan.odb $(FLOW)/floorplan.png
-place: $(FLOW)/reports/cells_by_unit.txt $(FLOW)/reports/place.txt runs/placed.png
+place: $(FLOW)/reports/cells_by_unit.txt $(FLOW)/reports/place.txt runs/placed$(RECORD_SUFFIX).png
 
 # the flow that CI runs: through global placement, then equivalence of that netlist with the RTL
 ci-flow: $(FLOW)/4_global_place.odb
@@ -45,12 +53,12 @@ equivalence: $(FLOW)/4_global_place.v
 
 # constraints and placement against the specification's limits, before routing
 early: $(FLOW)/5_place.def
-	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def
+	signoff run $(CONFIG) --early $(FLOW)/5_place.def
 
 # the checks of every landing: the models' own tests, the sign-off command on the sources and the bench, the flow
 # through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
 # layout; the last line counts the steps for the CI log
-CI_OUT := build/ci
+CI_OUT := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 8
 
@@ -58,10 +66,10 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/avs_chip.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
 
 early-ci: $(FLOW)/5_place.def
-	signoff run signoff/avs_chip.toml --early $(FLOW)/5_place.def --out $(CI_OUT)/early
+	signoff run $(CONFIG) --early $(FLOW)/5_place.def --out $(CI_OUT)/early
 
 # floorplan and scan targets of the placed layout, and the same check seen to fail on broken copies of it
 check-targets: $(FLOW)/5_place.def
@@ -94,7 +102,7 @@ define content_stamp
 endef
 
 $(FLOW)/stamps/synth: FORCE
-	$(call content_stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),$(TOP_PARAMS))
+	$(call content_stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),$(RTL_DEFINES))
 $(FLOW)/stamps/floorplan: FORCE
 	$(call content_stamp,flow/floorplan.tcl $(LAYOUT_COMMON),N_LANES=$(N_LANES))
 $(FLOW)/stamps/scan: FORCE
@@ -114,7 +122,7 @@ $(FLOW)/stamps/picture: FORCE
 # The netlist that layout reads is replaced only when synthesis writes a different one.
 $(FLOW)/synth/avs_chip.v: $(FLOW)/stamps/synth
 	@mkdir -p $(@D) $(FLOW)/logs
-	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_PARAMS="$(TOP_PARAMS)" RTL_FILES="$(RTL)" \
+	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)" \
 	    $(SYNTHESIS) > $(FLOW)/logs/0_synth.log 2>&1 || { tail -20 $(FLOW)/logs/0_synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(FLOW)/logs/0_synth.log
 
@@ -163,13 +171,13 @@ $(FLOW)/floorplan.png: $(FLOW)/1_floorplan.odb $(FLOW)/stamps/picture
 $(FLOW)/placed.png: $(FLOW)/5_place.def $(FLOW)/stamps/picture
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/logs/placed_picture.log 2>&1
 
-runs/placed.png: $(FLOW)/placed.png
+runs/placed$(RECORD_SUFFIX).png: $(FLOW)/placed.png
 	cp $< $@
 
 # four-state run of the final netlist with the kit's cell, pad and SRAM models: every output but scan_out must be
 # known after rst_n at its minimum length; the case without reset must fail with unknown outputs (exit 1 and the
 # FAIL line, not a failure to run)
-X_CHECK_OUT := build/x_check
+X_CHECK_OUT := $(BUILD)/x_check
 X_CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -194,4 +202,4 @@ x-check-cases: $(FINAL)/avs_chip.v
 .PHONY: scan-flush
 scan-flush: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt
 	python3 tests/scan_flush.py --netlist $(FINAL)/avs_chip.v --report $(FLOW)/reports/scan_chains.txt \
-	    --out build/flush --jobs $(THREADS) --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)"
+	    --out $(BUILD)/flush --jobs $(THREADS) --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)"

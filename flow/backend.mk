@@ -108,12 +108,12 @@ check-tm2-cases:
 
 # timing of the routed layout by the sign-off command alone, between layouts
 slack: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
-	signoff run signoff/avs_chip.toml --only slack,electrical --out build/backend/so_slack
+	signoff run $(CONFIG) --only slack,electrical --out $(BUILD)/backend/so_slack
 
 # agreement of the flow's timing with sign-off's on the routed layout: the flow's slack at every end, read as the
 # ECO stage reads it, against the per-end slack of a sign-off run of the same layout (its timing folder, by default
 # that of 'make slack'), for setup at the slow corner and hold at the fast one
-SIGNOFF_TIMING ?= build/backend/so_slack/timing
+SIGNOFF_TIMING ?= $(BUILD)/backend/so_slack/timing
 AGREEMENT_LIMIT_PS ?= 50
 
 .PHONY: timing-agreement timing-agreement-cases
@@ -140,16 +140,16 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds check-tm2-cases check-tm2 scan-flush x-check-cases x-check \
     link-sync-gate-cases link-sync-gate power-ratios
 	python3 flow/check_targets.py $(FINAL)/avs_chip.def --stage routed
-	signoff run signoff/avs_chip.toml $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) integration-timing SIGNOFF_RUN=$(or $(SIGNOFF_RUN),make-signoff)
 	$(MAKE) link-sync-gate-modes SIGNOFF_RUN=$(or $(SIGNOFF_RUN),make-signoff)
 
 # picture of the routed chip
 .PHONY: routed-picture
-routed-picture: runs/routed.png
+routed-picture: runs/routed$(RECORD_SUFFIX).png
 
 $(FLOW)/routed.png: $(FINAL)/avs_chip.def $(FLOW)/stamps/picture
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
 
-runs/routed.png: $(FLOW)/routed.png
+runs/routed$(RECORD_SUFFIX).png: $(FLOW)/routed.png
 	cp $< $@

@@ -11,8 +11,12 @@ FLOW_DIR = Path(__file__).resolve().parent
 # targets
 # Lengths in um, die coordinates. Each figure names the part of the specification that states it: "Floorplan, X" is
 # section X of the specification's floorplan chapter; the architecture plan is cited by section.
-DIE = (0.0, 0.0, 2479.68, 2479.68)              # Floorplan, Die and core: die 2,479.68 um square
-CORE = (362.88, 362.88, 2116.80, 2116.80)       # Floorplan, Die and core: core 1,753.92 um from (362.88, 362.88)
+# outline by lane count (Floorplan, Die and core): one lane, die 2,479.68 um square and core 1,753.92 um; two lanes,
+# die 2,661.12 um square and core 1,935.36 um; both cores from (362.88, 362.88)
+OUTLINES = {
+    1: ((0.0, 0.0, 2479.68, 2479.68), (362.88, 362.88, 2116.80, 2116.80)),
+    2: ((0.0, 0.0, 2661.12, 2661.12), (362.88, 362.88, 2298.24, 2298.24)),
+}
 KEEPOUT = (362.88, 362.88, 662.88, 662.88)      # Floorplan, Keep-out
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")  # Floorplan, Keep-out
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")   # Floorplan, Power grid
@@ -861,9 +865,10 @@ class Checker:
     # the keep-out, and every core edge keeps a stretch without a macro, so the rows' bounding box is the core.
     def check_outline(self, name):
         die, core = self.design.die, self.core()
-        passed = same_box(die, DIE) and same_box(core, CORE)
-        self.report(passed, name, f"die {show_box(die)}, core {show_box(core)} (specified die {show_box(DIE)}, "
-                    f"core {show_box(CORE)})")
+        specified_die, specified_core = OUTLINES[self.args.lanes]
+        passed = same_box(die, specified_die) and same_box(core, specified_core)
+        self.report(passed, name, f"die {show_box(die)}, core {show_box(core)} (specified die "
+                    f"{show_box(specified_die)}, core {show_box(specified_core)})")
 
     def check_utilization(self, name):
         core = self.core()

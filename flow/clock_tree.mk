@@ -13,9 +13,9 @@
 
 CLOCK_DB ?= $(FLOW)/8_fill.odb
 CLOCK_SPEF_DIR ?= $(HANDOFF)
-CLOCK_OUT ?= build/clock_trees
-CLOCK_TABLE ?= runs/clock_trees.rst
-CLOCK_CONFIG := signoff/avs_chip.toml
+CLOCK_OUT ?= $(BUILD)/clock_trees
+CLOCK_TABLE ?= runs/clock_trees$(RECORD_SUFFIX).rst
+CLOCK_CONFIG := $(CONFIG)
 CLOCK_CORNERS := $(HANDOFF_CORNERS)
 CLOCK_MODES := $(HANDOFF_MODES)
 # the clock control unit's gates, as flow/cts.tcl finds the unit root gates

@@ -7,15 +7,24 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # outline
-# The die and core are fixed at RTL freeze (Floorplan, Die and core): a die 2,479.68 um square and a core 1,753.92 um
-# square from (362.88, 362.88), the whole number of 30.24 um grid steps nearest 52% utilization of the frozen netlist
-# (cells after scan with 15% for the clock tree and repair, and the macros, over the core less the 300 um keep-out).
-# A later netlist shows as a change of utilization, which this script reports, not as a new die.
+# Each level's die and core are fixed at its RTL freeze (Floorplan, Die and core): the core side is the whole number
+# of 30.24 um grid steps nearest 52% utilization of the level's netlist (cells after scan with 15% for the clock tree
+# and repair, and the macros, over the core less the 300 um keep-out), and the core starts at (362.88, 362.88). One
+# lane: a core 1,753.92 um square in a die 2,479.68 um square. Two lanes: a core 1,935.36 um square (64 steps, 51.5%;
+# 63 steps would give 53.2%) in a die 2,661.12 um square. A later netlist shows as a change of utilization, which this
+# script reports, not as a new die. The lane count is the number of lane 1 context macros plus one.
 set utilization_target 0.52
 set repair_allowance 0.15
 set keepout_side 300.0
 set core_low 362.88
-set core_size 1753.92
+set lanes 1
+foreach inst [$block getInsts] {
+    if {[string match "u_core.*u_lane1.*u_ctx_a.*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set lanes 2
+    }
+}
+set core_size [dict get {1 1753.92 2 1935.36} $lanes]
+puts "lanes     $lanes"
 set cells [expr {[cell_area_after_scan *] * (1.0 + $repair_allowance)}]
 set macros 0.0
 foreach inst [$block getInsts] {
@@ -157,7 +166,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # macros from the data flow
 # Macro pins lie on the bottom edge in R0. Each macro is turned so that its pins face the logic that uses them; the
 # x and y below are the lower left corners of the turned outlines, relative to the core.
-set lanes $::env(N_LANES)
 set edge $core_size
 set channel 40.0
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] wide_length wide_height

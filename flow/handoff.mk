@@ -3,7 +3,7 @@
 # $(HANDOFF); the layout itself is made by the flow's own rules above. Each view kind has its own script in flow/, and
 # each timing corner and each mode runs in a session of its own. doc/handoff.rst lists every view and its command.
 
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_DB := $(FLOW)/8_fill.odb
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -4,7 +4,7 @@
 # writes runs/power.rst: the windows, the frame averages by unit with standard cells, macros and pads apart, the
 # peak-current window and the ratios against the specification's limits, with the figures that rest on the project's
 # pricing of SRAM accesses marked as estimates. POWER_RUN names the run in the report, as the run table gives it.
-POWER_OUT ?= build/power_runs
+POWER_OUT ?= $(BUILD)/power_runs
 POWER_JOBS ?= 4
 POWER_RUN ?=
 
@@ -13,7 +13,7 @@ POWER_RUN ?=
 power-reports: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 	@test -n "$(POWER_RUN)" || { echo "power-reports: name the run, such as POWER_RUN=power-5"; exit 1; }
 	rm -rf $(POWER_OUT)
-	python3 tools/workload_power.py --out $(POWER_OUT) --report runs/power.rst --run $(POWER_RUN) --jobs $(POWER_JOBS)
+	python3 tools/workload_power.py --config $(CONFIG) --out $(POWER_OUT) --report runs/power$(RECORD_SUFFIX).rst --run $(POWER_RUN) --jobs $(POWER_JOBS)
 
 # the ratios against the specification's limits, as make signoff runs them: the report of the run named by POWER_RUN
 # (make-signoff unless given); the script exits 1 where a ratio is over its limit. It waits for the final layout, so

@@ -65,12 +65,37 @@ proc constant_source {net} {
     return ""
 }
 
+# Synthesis may also drive a gate's test enable from scan_en through buffers and pairs of inverters, which is scan_en
+# itself; such a gate keeps its connection.
+proc is_scan_enable_copy {net} {
+    set inverted 0
+    while {$net ne "NULL" && $net ne $::scan_enable} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [expr {$net ne "NULL" && !$inverted}]
+}
+
 set gates 0
+set copies 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set test_enable [$inst findITerm SCE]
     set net [$test_enable getNet]
     if {$net eq $scan_enable} continue
+    if {[is_scan_enable_copy $net]} {
+        incr copies
+        continue
+    }
     if {[constant_source $net] ne "sg13g2_tielo"} {
         error "clock gate [$inst getName] has its test enable on [$net getName], which is neither scan_en nor tied low"
     }
@@ -110,6 +135,6 @@ foreach inst [$block getInsts] {
         incr plain
     }
 }
-puts "scan flops $swapped, clock gates on scan_en $gates, idle tie cells and buffers removed $removed, sequential cells without scan $plain"
+puts "scan flops $swapped, clock gates on scan_en $gates, on a buffered copy of scan_en $copies, idle tie cells and buffers removed $removed, sequential cells without scan $plain"
 
 write_db $::env(FLOW_OUT)/2_scan.odb

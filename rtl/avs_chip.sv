@@ -1,5 +1,9 @@
 module avs_chip #(
+`ifdef AVS_TWO_LANES
+  parameter int N_LANES = 2
+`else
   parameter int N_LANES = 1
+`endif
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -8,7 +8,7 @@
 # between two clk edges, so the clk side never opens clk_link_sync for it. At 17 ns, just under two clk periods
 # (17.02 ns), a source that changes at the second link edge of an opening of the link gate can be due at a clk edge
 # that clk_link_sync does not pass yet.
-LINK_SYNC_GATE_OUT := build/link_sync_gate
+LINK_SYNC_GATE_OUT := $(BUILD)/link_sync_gate
 LINK_SYNC_GATE_THREADS ?= 1
 LINK_SYNC_GATE_FILES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     rtl/avs_pkg.sv rtl/cg_cell.sv rtl/clk_mux.sv rtl/sync_2ff.sv rtl/clock_ctrl.sv rtl/link_rx.sv rtl/link_tx.sv \
