@@ -3,7 +3,7 @@
 Reads the per-instance table (power/instances.tsv) that the sign-off command's power check wrote for each window of
 a run of tools/workload_power.py, and the flat netlist of the layout that the run measured. The clock network is
 traced from the three clock pads through clock buffers, inverters, test clock multiplexers and clock gates; every
-cell on it is given to the branch of the first unit root gate (u_core.u_clocks.u_gate_*) above it, or to the
+cell on it is given to the branch of the first unit root gate (u_core.u_clocks.u_gate_* and u_core.u_clocks.g_lane1_gate.u_gate_lane1) above it, or to the
 free-running part of its clock, where the register-level gates that hang on the free-running part of clk name
 branches of their own. Writes a reStructuredText file with, for each run given: the standard-cell power of each
 window by unit and cell kind, the clock network by branch, and the 20 largest core instances (standard cells and
@@ -71,8 +71,8 @@ def trace_clocks(cells, loads):
             if name in network or name in sinks:
                 continue
             if is_gate(cell) and pin == "CLK":
-                if name.startswith("u_core.u_clocks.u_gate_"):
-                    inner = f"{clock}: {name[len('u_core.u_clocks.'):-len('.u_gate')]} root gate"
+                if re.match(r"u_core\.u_clocks\.(g_\w+\.)?u_gate_\w+\.u_gate$", name):
+                    inner = f"{clock}: {name.split('.')[-2]} root gate"
                     network[name] = inner
                     walk(pins["GCLK"], inner, clock, True)
                 elif behind_root:
