@@ -19,7 +19,7 @@ CLOCK_CONFIG := $(CONFIG)
 CLOCK_CORNERS := $(HANDOFF_CORNERS)
 CLOCK_MODES := $(HANDOFF_MODES)
 # the clock control unit's gates, as flow/cts.tcl finds the unit root gates
-CLOCK_ROOT_GATES := u_core.u_clocks.u_gate_*
+CLOCK_ROOT_GATES := u_core.u_clocks.*u_gate_*
 CLOCK_COMMIT ?= $(shell git rev-parse --short HEAD)
 CLOCK_RUN ?=
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(mode)_$(corner).tsv))

@@ -174,7 +174,7 @@ dict for {pad_name gates} $sources {
     # the synchronizers behind a gate of their own on the free clock (the link-domain synchronizers, sync_2ff's
     # stage_q flops) stand with the group too, as they did on the free clock, so that their branch stays short
     foreach gate $gates {
-        if {[string match u_core.u_clocks.u_gate_* [$gate getName]]} continue
+        if {[string match u_core.u_clocks.*u_gate_* [$gate getName]]} continue
         set behind [clock_sinks [[$gate findITerm GCLK] getNet]]
         if {![llength $behind]} continue
         set all_stages 1
@@ -343,7 +343,7 @@ set unit_gates {}
 set always_on_pins {}
 foreach iterm [trunk_sinks $clk_root] {
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst] && [string match u_core.u_clocks.u_gate_* [$inst getName]]} {
+    if {[is_clock_gate $inst] && [string match u_core.u_clocks.*u_gate_* [$inst getName]]} {
         lappend unit_gates $inst
     } else {
         lappend always_on_pins $iterm
