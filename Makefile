@@ -59,7 +59,9 @@ early: $(FLOW)/5_place.def
 # through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
 # layout; the last line counts the steps for the CI log
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_avs_chip := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_avs_chip_2l := lock,design,bench,coverage
+FUNCTION_CHECKS := $(FUNCTION_CHECKS_$(LEVEL))
 FUNCTION_JOBS ?= 8
 
 model-test:
@@ -80,11 +82,18 @@ check-targets-cases: $(FLOW)/5_place.def
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
     timing-agreement-cases power-verdict-cases
+# the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
+# netlist, its early sign-off and its targets
+CI_STEPS_2L := function ci-flow place early-ci check-targets
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    if $(MAKE) LEVEL=avs_chip $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	for step in $(CI_STEPS_2L); do \
+	    if $(MAKE) LEVEL=avs_chip_2l $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step (avs_chip_2l) failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

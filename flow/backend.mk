@@ -153,3 +153,22 @@ $(FLOW)/routed.png: $(FINAL)/avs_chip.def $(FLOW)/stamps/picture
 
 runs/routed$(RECORD_SUFFIX).png: $(FLOW)/routed.png
 	cp $< $@
+
+# the enables of the unit root gates on the routed layout: each gate's enable flop, its distance from the gate, and
+# the worst setup path into it at the slow corner with the distance from its start
+.PHONY: root-gate-enables
+root-gate-enables: $(FLOW)/8_fill.odb $(FLOW)/7_3_eco.spef
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	FLOW_IN=$(FLOW)/8_fill.odb FLOW_SPEF=$(FLOW)/7_3_eco.spef ROOT_GATE_REPORT=$(FLOW)/reports/root_gate_enables.tsv \
+	    $(STAGE_ENV) $(LAYOUT) flow/root_gate_enables.tcl > $(FLOW)/logs/root_gate_enables.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/root_gate_enables.log; exit 1; }
+	column -t -s $$'\t' $(FLOW)/reports/root_gate_enables.tsv
+
+# Metal5 in the channels between macros from global route: signal guides against the tracks, and the straps' cover
+.PHONY: channel-metal5
+channel-metal5: $(FLOW)/7_1_global_route.odb
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	FLOW_IN=$< CHANNEL_REPORT=$(FLOW)/reports/channel_metal5.tsv $(LAYOUT) flow/channel_metal5.tcl \
+	    > $(FLOW)/logs/channel_metal5.log 2>&1 || { tail -20 $(FLOW)/logs/channel_metal5.log; exit 1; }
+	grep "^channel metal5" $(FLOW)/logs/channel_metal5.log
+	column -t -s $$'\t' $(FLOW)/reports/channel_metal5.tsv
