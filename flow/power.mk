@@ -25,3 +25,10 @@ power-ratios: $(FINAL)/avs_chip.def $(FINAL)/avs_chip.gds
 # the verdict on written ratios: within, over either limit, at the limits
 power-verdict-cases:
 	python3 -m pytest -q tests/test_power_verdict.py
+
+# root clock gates by workload from the activity of the power runs in POWER_OUT (make power-reports first)
+.PHONY: root-gate-activity
+root-gate-activity:
+	@test -n "$(POWER_RUN)" || { echo "root-gate-activity: name the power run, such as POWER_RUN=power-5"; exit 1; }
+	python3 flow/root_gate_activity.py --power-runs $(POWER_OUT) --run $(POWER_RUN) \
+	    --output runs/root_gates$(RECORD_SUFFIX).rst
