@@ -9,6 +9,7 @@ read_scenes
 read_parasitics_for_scenes $::env(FLOW_SPEF)
 set block [ord::get_db_block]
 set mode [lindex $::env(FLOW_MODES) 0]
+set ::mode $mode
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -38,27 +39,35 @@ proc driver_of {iterm} {
     return ""
 }
 
+# the worst setup path into a pin: its slack, its start and the distance from the start's cell to a cell
+proc worst_into {pin_name near} {
+    set path_end [lindex [find_timing_paths -scenes ${::mode}_slow -path_delay max -to [get_pins $pin_name]] 0]
+    if {$path_end eq ""} {
+        return [list - - -]
+    }
+    set start_pin [get_property $path_end startpoint]
+    set start_inst [$::block findInst [get_full_name [get_cells -quiet -of_objects $start_pin]]]
+    set start_um [expr {$start_inst eq "NULL" ? "-" : [format %.1f [distance $start_inst $near]]}]
+    return [list [get_full_name $start_pin] $start_um [format %.3f [expr {[$path_end slack] * 1e9}]]]
+}
+
+# The enable of a unit root gate comes from a flop beside it; that flop's data comes from the unit or the sequencer.
+# A gate whose enable comes from logic alone (the link gate, woken by ilink_frame) shows only the gating check.
 set out [open $::env(ROOT_GATE_REPORT) w]
-puts $out [join {gate enable_flop gate_um start start_um slack_ns} \t]
+puts $out [join {gate gate_start gate_start_um gate_slack_ns enable_flop flop_to_gate_um flop_start flop_start_um \
+    flop_slack_ns} \t]
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
     if {![string match u_core.u_clocks.*u_gate_* [$inst getName]]} continue
+    set row [list [$inst getName] {*}[worst_into [$inst getName]/GATE $inst]]
     set flop [driver_of [$inst findITerm GATE]]
-    if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
-        error "root gate [$inst getName]: its enable comes from no flop"
+    if {$flop ne "" && [$flop findITerm CLK] ne "NULL"} {
+        lappend row [$flop getName] [format %.1f [distance $flop $inst]] {*}[worst_into [$flop getName]/D $flop]
+    } else {
+        lappend row - - - - -
     }
-    set data [get_pins [$flop getName]/D]
-    set path_end [lindex [find_timing_paths -scenes ${mode}_slow -path_delay max -to $data] 0]
-    if {$path_end eq ""} {
-        error "root gate [$inst getName]: no timed path into [$flop getName]/D"
-    }
-    set start_pin [get_property $path_end startpoint]
-    set start_name [get_full_name $start_pin]
-    set start_inst [$block findInst [get_full_name [get_cells -of_objects $start_pin]]]
-    set start_um [expr {$start_inst eq "NULL" ? -1 : [distance $start_inst $flop]}]
-    puts $out [join [list [$inst getName] [$flop getName] [format %.1f [distance $flop $inst]] $start_name \
-        [format %.1f $start_um] [format %.3f [expr {[$path_end slack] * 1e9}]]] \t]
+    puts $out [join $row \t]
     incr gates
 }
 close $out
