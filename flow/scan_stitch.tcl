@@ -192,6 +192,47 @@ proc key_compare {a b} {
     return [expr {[key_less $b $a] ? 1 : 0}]
 }
 
+# A synchronizer's first stage feeds only flops of its own clock. The stages of a synchronizer form one unit where the
+# netlist's names match the pattern above; where a first stage stands alone and the chain would pass to another tree
+# right after it, the lockup latch would take its output, so the stage moves to just before the next unit of its own
+# tree in the chain, or, with none after it, to just after the unit before it.
+proc is_first_stage {inst} {
+    return [regexp {\.stage_q\\?\[0\\?\]} [$inst getName]]
+}
+
+proc keep_first_stages_on_tree {order} {
+    for {set round 0} {$round < 100} {incr round} {
+        set moved 0
+        for {set at 0} {$at < [llength $order] - 1} {incr at} {
+            set unit [lindex $order $at]
+            if {![is_first_stage [lindex [dict get $unit flops] end]]} continue
+            if {[dict get [lindex $order [expr {$at + 1}]] tree] eq [dict get $unit tree]} continue
+            set rest [lreplace $order $at $at]
+            set target -1
+            for {set next $at} {$next < [llength $rest]} {incr next} {
+                if {[dict get [lindex $rest $next] tree] eq [dict get $unit tree]} {
+                    set target $next
+                    break
+                }
+            }
+            if {$target < 0} {
+                set target [expr {$at - 1}]
+            }
+            if {$target < 0} {
+                error "synchronizer stage [[lindex [dict get $unit flops] end] getName] cannot be kept on its tree"
+            }
+            set order [linsert $rest $target $unit]
+            puts "scan order: [[lindex [dict get $unit flops] end] getName] moved so that no lockup latch takes its output"
+            set moved 1
+            break
+        }
+        if {!$moved} {
+            return $order
+        }
+    }
+    error "synchronizer first stages still stand before a change of clock tree after 100 moves"
+}
+
 set orders {}
 for {set position 0} {$position < $chain_count} {incr position} {
     set chain_units [lindex $members $position]
@@ -218,7 +259,7 @@ for {set position 0} {$position < $chain_count} {incr position} {
         }
         set order [concat [lrange $order 0 [expr {$at - 1}]] $run [lrange $order $at end]]
     }
-    lappend orders $order
+    lappend orders [keep_first_stages_on_tree $order]
 }
 
 # lockup latch
@@ -353,7 +394,7 @@ for {set position 0} {$position < $chain_count} {incr position} {
     lassign [centre [dict get $chain out_pad]] x y
     set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
     set last_flop [lindex [dict get $previous flops] end]
-    if {[string match {*.stage_q\[0\]*} [$last_flop getName]]} {
+    if {[is_first_stage $last_flop]} {
         error "chain $index ends on the first stage of a synchronizer, [$last_flop getName]"
     }
     lappend records [dict create index $index flops $flops_in_chain lockups $lockups wire $wire \
