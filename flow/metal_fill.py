@@ -9,6 +9,16 @@ import klayout.db as db
 
 TILE = 400.0
 
+# density windows of the kit's rules MFil.h (Metal1 to Metal5, at least 25%): 800 um squares stepped by 400 um from the
+# chip's lower left corner, with a last row and column flush with the top and right edges. A window of Metal2 to
+# Metal5 under 25.5% after the tiles gets a finer fill (1.0 um squares, 0.42 um from the layer's shapes and from other
+# fill) where it has room. On the two-lane layout of backend-2l-3 the logic in the middle of the core left Metal4 at
+# 24.87% in one window (sign-off run signoff-2l-2).
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+WINDOW_TARGET = 0.255
+TOP_UP = dict(box=(1.0, 1.0), pitch=(1.42, 1.42), keep=0.42)
+
 # cells of the pad ring: pads, I/O fillers and corners
 PAD_RING = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")
 
@@ -215,6 +225,51 @@ def main():
                     free -= placed.sized(int(round(0.6 / dbu)))
                     top.fill_region(free, cell.cell_index(), footprint, row_step, column_step, origin)
         print(f"column at x {x * dbu:.0f} um done, {time.time() - start:.0f} s")
+
+    # windows under the density target on the metals that MFil.h counts
+    def windows():
+        xs = list(range(chip.left, chip.right - int(round(WINDOW / dbu)) + 1, int(round(WINDOW_STEP / dbu))))
+        ys = list(range(chip.bottom, chip.top - int(round(WINDOW / dbu)) + 1, int(round(WINDOW_STEP / dbu))))
+        size = int(round(WINDOW / dbu))
+        if xs[-1] + size < chip.right:
+            xs.append(chip.right - size)
+        if ys[-1] + size < chip.top:
+            ys.append(chip.top - size)
+        return [db.Box(x, y, x + size, y + size) for x in xs for y in ys]
+
+    for spec in FILLS:
+        if not spec["name"].startswith("Metal") or spec["name"] == "Metal1":
+            continue
+        width, height = TOP_UP["box"]
+        step_x, step_y = TOP_UP["pitch"]
+        cell, footprint, row_step, column_step, origin = pattern(
+            f"fill_{spec['name']}_topup", spec["fill"], width, height, step_x, step_y,
+            left + (step_x - width) / 2, bottom + (step_y - height) / 2)
+        own = [c.cell_index() for c, *_ in fill_cells[spec["name"]]] + [cell.cell_index()]
+        fill_cells[spec["name"]].append((cell, footprint, row_step, column_step, origin))
+        kind = spec["outlines"]
+        for window in windows():
+            covered = db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["layer"]), window))
+            covered += db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["fill"]), window))
+            covered = covered.merged() & db.Region(window)
+            density = covered.area() / window.area()
+            if density >= WINDOW_TARGET:
+                continue
+            free = inside & db.Region(window)
+            farthest = max(distance for _, distance in spec["keep"])
+            free -= (outlines[kind] & db.Region(window.enlarged(halo, halo))).sized(int(round(farthest / dbu)))
+            free -= covered.sized(int(round(TOP_UP["keep"] / dbu)))
+            for layer, distance in spec["keep"]:
+                if layer != spec["layer"]:
+                    free -= shapes_near(layer, window.enlarged(halo, halo), kind).sized(int(round(distance / dbu)))
+            if spec["keepout"]:
+                free -= keepout
+            top.fill_region(free, cell.cell_index(), footprint, row_step, column_step, origin)
+            after = db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["fill"]), window))
+            after += db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["layer"]), window))
+            after = after.merged() & db.Region(window)
+            print(f"window ({window.left * dbu:.0f}, {window.bottom * dbu:.0f}) {spec['name']}: "
+                  f"{100.0 * density:.2f} % before the finer fill, {100.0 * after.area() / window.area():.2f} % after")
 
     counts = {spec["name"]: 0 for spec in FILLS}
     owner = {}
