@@ -240,14 +240,8 @@ def main():
     for spec in FILLS:
         if not spec["name"].startswith("Metal") or spec["name"] == "Metal1":
             continue
-        width, height = TOP_UP["box"]
-        step_x, step_y = TOP_UP["pitch"]
-        cell, footprint, row_step, column_step, origin = pattern(
-            f"fill_{spec['name']}_topup", spec["fill"], width, height, step_x, step_y,
-            left + (step_x - width) / 2, bottom + (step_y - height) / 2)
-        own = [c.cell_index() for c, *_ in fill_cells[spec["name"]]] + [cell.cell_index()]
-        fill_cells[spec["name"]].append((cell, footprint, row_step, column_step, origin))
         kind = spec["outlines"]
+        top_up = None
         for window in windows():
             covered = db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["layer"]), window))
             covered += db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["fill"]), window))
@@ -264,6 +258,14 @@ def main():
                     free -= shapes_near(layer, window.enlarged(halo, halo), kind).sized(int(round(distance / dbu)))
             if spec["keepout"]:
                 free -= keepout
+            # the finer pattern's cell is made only for a layer that has such a window
+            if top_up is None:
+                width, height = TOP_UP["box"]
+                step_x, step_y = TOP_UP["pitch"]
+                top_up = pattern(f"fill_{spec['name']}_topup", spec["fill"], width, height, step_x, step_y,
+                                 left + (step_x - width) / 2, bottom + (step_y - height) / 2)
+                fill_cells[spec["name"]].append(top_up)
+            cell, footprint, row_step, column_step, origin = top_up
             top.fill_region(free, cell.cell_index(), footprint, row_step, column_step, origin)
             after = db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["fill"]), window))
             after += db.Region(top.begin_shapes_rec_touching(layout.layer(*spec["layer"]), window))
