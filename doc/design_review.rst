@@ -82,3 +82,65 @@ through concrete cases. Each case that held for the plan is kept here with the f
      - ``test=full``: all 128 sections seeded and none retired by the case's writes, no ``TRACK_EVENT`` or
        ``CLEAR_DONE`` flag raised in the power window, and every output of the window and the ticks after it
        bit-exact against the model; seen to fail with one section left unseeded (``+unseeded_section``)
+
+Two-lane floorplan
+------------------
+
+Before the first routing of the two-lane chip, its floorplan and lane map were reviewed by reading the specification,
+the floorplan script and its queries, the lane map in the RTL and the reports of a first placement (backend-2l-1).
+Each finding is kept here with its failing case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - FR-1
+     - The two-lane die, 2,661.12 um square (7,081,560 um²), is 15.2% over the die area of 6,149,000 um² that the
+       floorplan chapter gave, and the largest die within it would put the two-lane netlist at 63.1% utilization.
+     - high
+     - None in the layout: that die area is the one-lane level's goal, and the specification's limits give none for
+       the two-lane level. The floorplan chapter now gives both outlines, and the two-lane configuration holds its own
+       die area of 7,081,600 um² as a goal.
+     - Sign-off's goals check at the two-lane level: die area 7,081,560 um² within its goal (signoff-2l-1,
+       signoff-2l-2)
+   * - FR-2
+     - The clock tree script found the unit root gates as ``u_core.u_clocks.u_gate_*``. Lane 1's gate stands in a
+       generate block (``u_core.u_clocks.g_lane1_gate.u_gate_lane1.u_gate``), so it was hung behind the always-on
+       group's delay cells: lane 1's 1,064 clock pins arrived at 3.920 ns on average against 2.678 ns for lane 0,
+       1.24 ns apart on every path between lane 1 and the units around it.
+     - high
+     - Root gates are matched as ``u_core.u_clocks.*u_gate_*``; the one-lane chip has the same ten gates under both
+       patterns.
+     - Clock tree report of the flow (backend-2l-2): lane 1's pins at 2.577 to 2.764 ns (mean 2.675), lane 0's at
+       2.572 to 2.746 ns (mean 2.692); on the routed, extracted layout at slow, lane 1 at a mean of 2.768 ns and lane
+       0 at 2.783 ns (clock-2l-2)
+   * - FR-3
+     - The reset to lane 1 failed its recovery check in the placement report by 0.964 ns. Legalization keeps cells
+       that are not members of a band's region out of the band, so four sg13g2_buf_1 repeaters of the reset stood above
+       lane 1's context B, 230 um from their loads, at 0.9 to 1.2 ns each.
+     - medium
+     - After legalization, a repeater that drives cells of one band alone and lies on a failing path joins the band,
+       and the cells are legalized again. No path fails on the one-lane layout, so nothing joins there and its placed
+       layout is unchanged.
+     - Placement report: -0.964 ns before, +0.095 ns after with 13 repeaters joined (backend-2l-2); recovery at slow
+       on the routed layout +0.544 ns (signoff-2l-2)
+   * - FR-4
+     - The ``clk`` pad (die x 1,621 to 1,701) stands mostly in front of capture buffer 1 (from 1,634.30), not in the gap
+       between lane 1 and the capture buffers that the pad ring table names; ``scan_en`` takes that gap, and the
+       ``scan_in`` and ``test_mode`` pads face lane 1's context A.
+     - low
+     - None: the two-lane chip keeps release 1.1's pad order and sides. The root gate cluster is placed at the row
+       point nearest the pad, (1,609.1, 362.9), inside the gap, and the scan inputs are timed in the test modes.
+     - Shift and capture timing at the two-lane level: setup +16.511 ns, hold +0.101 ns (signoff-2l-2)
+   * - FR-5
+     - The floorplan chapter's two-lane figures (a 1,995.84 um core and 400 um bands) came from an older netlist and
+       did not match the script (1,935.36 um and 370 um).
+     - low
+     - The floorplan chapter has a section on the two-lane chip with the outline's derivation from the two-lane
+       netlist, the macro places and the known risks with their figures.
+     - Floorplan report of backend-2l-2 and the floorplan chapter

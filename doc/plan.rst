@@ -19,7 +19,7 @@ Data flow
                                   |                                ^ seeds, retires
                                   +-> spec_capture -> fft_engine -> power_avg -> peak_search -> track_assoc
    spi pads -> spi_slave ==> reg_file (configuration, status, counters, MBIST control, interrupt)
-   mbist_ctrl -> BIST ports of all 9 SRAMs       rst_ctrl, irq_ctrl, clock_ctrl, pad and cell wrappers
+   mbist_ctrl -> BIST ports of all SRAMs         rst_ctrl, irq_ctrl, clock_ctrl, pad and cell wrappers
 
 ``==>`` marks a clock-domain crossing. The design has three asynchronous clocks:
 
@@ -83,16 +83,18 @@ Units
      - configuration, status, counters, interrupt
      - none
    * - ``mbist_ctrl``
-     - March C- on every port of all 9 macros
+     - March C- on every port of all 9 macros (11 with two lanes)
      - none
    * - ``rst_ctrl``, ``clock_ctrl``
      - resets per domain, root clock gates, test clock multiplexers
      - none
 
-``N_LANES`` of ``avs_core`` selects one or two lanes. The plan was two lanes; the chip is built with one (``N_LANES`` =
-1), which serves all 16 axes in 16 slots, so a tick takes 136 cycles, and lane 1 with its two context macros and its
-root gate is absent. Where a chapter gives the two-lane case, it describes the RTL's other configuration, which is not
-built.
+``N_LANES`` of ``avs_core`` selects one or two lanes. The plan was two lanes; release 1.1 (level ``avs_chip``) is
+built with one (``N_LANES`` = 1), which serves all 16 axes in 16 slots, so a tick takes 136 cycles, and lane 1 with its
+two context macros and its root gate is absent. The two-lane chip (level ``avs_chip_2l``) is the same RTL with the
+define ``AVS_TWO_LANES``, which its design description sets and which makes two the chip's default of ``N_LANES``: each
+lane serves eight axes in eight slots, the chip has 11 macros, and a tick takes at most 72 cycles. Where a chapter gives
+the two-lane case, it describes that chip.
 
 Workloads
 ---------
@@ -111,6 +113,15 @@ The power reports and the power ratios use three workloads. In each, the input l
      - 4 axes enabled, spectral unit stopped
    * - Idle
      - all clocks running, no axis enabled
+
+On the two-lane chip, lane 0 serves axes 0 to 7 and lane 1 axes 8 to 15 (slot j of lane L is axis 8L + j). The
+partial load enables axes 0, 5, 10 and 15: axes 0 and 5 take lane 0's slots 0 and 5, axes 10 and 15 lane 1's slots 2
+and 7, so each lane opens its root gate for its burst in every tick and its per-slot gates pass only the enabled
+slots. In idle no lane has an enabled slot, and both lanes' root gates stay shut for the whole tick. The power runs of
+the two-lane layout measure it: lane 0's gate passes 78.0 of the 1,175 ``clk`` edges a tick at full load, 77.8 at
+partial load and none in idle; lane 1's 96.9, 96.5 and none (run power-2l-2, the table of root gates by workload in
+the run records). Both gates open when the tick opens; lane 0 starts once 6 words have crossed and lane 1 once 14
+have, so lane 1's gate is open eight link words, about 19 ``clk`` cycles, longer.
 
 Workload power is the average over one spectral frame period (1,024 ticks at 100 kHz, 10.24 ms). It is computed on the
 final netlist with extracted parasitics as 1,024 times the energy of one measured tick window plus the energy of the
@@ -143,7 +154,11 @@ Budgets
        4,500 for each of two lanes, 9,000 together); the spectral chain 17,096, of which capture 822, FFT 9,205, power
        3,019, peak 2,255 and tracks 1,795 (first budget about 9,000); SPI, registers and interrupts 2,232 (about
        4,000); MBIST 309 (2,000); the rest 4,809, of which input buffers 1,596, output buffers 2,353, link receiver
-       101, transmitter 130, tick sequencer 399, clock and reset control 113 and the top and core level 117 (6,000)
+       101, transmitter 130, tick sequencer 399, clock and reset control 113 and the top and core level 117 (6,000).
+       The two-lane chip has 40,089 at its first synthesis: lane 0 7,699 and lane 1 7,797, the spectral chain 17,172
+       (capture 816, FFT 9,263, power 3,030, peak 2,260, tracks 1,803), SPI, registers and interrupts 2,233, MBIST 304
+       and the rest 4,884 (input buffers 1,608, output buffers 2,316, link receiver 99, transmitter 130, tick
+       sequencer 419, clock and reset control 124, top and core level 188)
    * - Utilization
      - 52%
      - cells and macros over the core less the keep-out
@@ -172,6 +187,13 @@ the block floating point of the spectral chapter, and the power unit (3,019 cell
 of each bin. The chain's 8,096 cells over its share are the chip's excess; the other units came in under their shares
 (SPI, registers and interrupts 2,232 of 4,000, MBIST 309 of 2,000, the rest 4,809 of 6,000), so the chip is 7% above
 the first budget of about 31,000.
+
+The two-lane chip has 40,089 cells at its first synthesis, 29% above the planned 31,000 and 6,607 more than the one-lane
+chip's 33,482 at the same commit's synthesis. Each lane serves eight slots, so it holds 64 pass-through flags and
+1,064 registers (one lane of 16 slots: 1,315), and takes 7,699 and 7,797 cells against the 4,500 budgeted: the two
+24x16 multipliers and the eight-stage pipeline are in each lane whatever its slot count. The two lanes together take
+15,496 cells, against 8,936 for the one lane and 9,000 budgeted. The other units are within a few cells of the
+one-lane chip's.
 
 Chapters
 --------

@@ -294,3 +294,104 @@ clocks and wires estimated from the placement, before the clock tree and timing 
 
 The always-on count is above the plan's roughly 150 clock pins, mostly from the 117 register-file flops on the free
 clock. The equivalence of the netlist after global placement with the RTL was proved (scan enable held low).
+
+Two-lane chip
+~~~~~~~~~~~~~
+
+The two-lane chip (level ``avs_chip_2l``) has the same pad ring, pad order, sides, supply pads, keep-out, channels and
+grid as the one-lane chip. Its own outline and the two macros of lane 1 are the differences. The floorplan script finds
+the lane count from the netlist (lane 1's context macros) and takes the outline of that count.
+
+The outline follows the rule of Die and core, applied to the two-lane netlist at its first synthesis (40,089 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Two-lane netlist
+   * - Macros
+     - six 702.83 x 136.97 two-port (lane 0 and lane 1 A and B, FFT banks 0 and 1), four 416.64 x 191.34 and one
+       596.48 x 118.78 single-port
+     - 967,329 um² (11 macros)
+   * - Cells after scan and repair
+     - cell area with scan flops (797,197 um²) x 1.15
+     - 916,776 um²
+   * - Core side for 52%
+     - sqrt((916,776 + 967,329) / 0.52 + 300²)
+     - 1,926.99 um (63.7 steps of 30.24 um)
+   * - Core as built
+     - 64 x 30.24 um, the whole step nearest 52% (63 steps would give 53.2%)
+     - 1,935.36 x 1,935.36 um, planned utilization 51.5%
+   * - Die
+     - core + 2 x 362.88
+     - 2,661.12 x 2,661.12 um (7,081,560 um²)
+
+The one-lane die area limit (6,149,000 um²) belongs to the one-lane level. The two-lane level's configuration holds
+its own die area of 7,081,600 um² as a goal, since the specification's limits give none for it yet.
+
+The macros stand as in Macros, on the larger core, with lane 1 in the rows marked two lanes only. Core coordinates of
+the lower left corners, before the moves onto Metal2 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Core x, y
+     - Orientation, pins face
+   * - lane 0 context A, B
+     - 0, 1,798.39 and 0, 1,291.42 (band 370 um)
+     - R0 south, MX north
+   * - lane 1 context A, B
+     - 340, 0 and 340, 506.97 (band 370 um, 40 um east of the keep-out)
+     - MX north, R0 south
+   * - FFT bank 0, bank 1
+     - 1,798.39, 456.64 and 1,271.42, 456.64 (datapath 390 um)
+     - R270 west, R90 east
+   * - capture buffer 0, 1
+     - 1,744.02, 0 and 1,271.42, 0
+     - R270 west, R90 east
+   * - power buffer 0, 1
+     - 1,518.72, 1,744.02 and 1,062.08, 1,744.02
+     - R0 south
+   * - track table
+     - 0, 340
+     - R90 east
+
+Lane 0 serves axes 0 to 7 and lane 1 axes 8 to 15, slot j of lane L holding axis 8L + j. Each lane's band is sized
+from its own cells (370 um for about 118,000 um² of lane cells before scan) and holds them by an inclusive region.
+Lane 1's band is closed by its context macros to the north and south and by the rowless 40 um channel beside the
+keep-out to the west, so its nets enter from the east. The track table stands on the west edge between the two lanes,
+whose seed paths it serves. The ``clk`` pad (die x 1,621 to 1,701) stands at the east end of the gap between lane 1 and
+capture buffer 1 (1,405.71 to 1,634.30); the root gate cluster is placed at the row point nearest the pad, at
+(1,609.1, 362.9), inside that gap.
+
+The known risks of the requirements, on the two-lane layout of run backend-2l-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Figure
+   * - SRAM strips block Metal1 to Metal4
+     - Every channel is at least 40 um (keep-out to lane 1 context A and to the track table, capture buffers to FFT
+       banks, between the power buffers; the targets check gives 40.00 um as the narrowest). Other gaps: lane 1 to
+       capture buffer 1 228.59 um, lane 0 to power buffer 1 359.25 um, the capture load path 281.26 um, the FFT
+       datapath 390 um, the free east edge 584.55 um. Lane bands 51.6% (lane 0) and 51.9% (lane 1) covered by placed
+       cells. Global route: the tightest area at 114% of what detailed routing can fill, 0.1% of the die above 100%;
+       detailed routing ended with no violation.
+   * - The keep-out pushes the macros to three sides
+     - The south-west corner holds the keep-out, so lane 1 starts 40 um east of it and the track table 40 um north
+       of it. All four core edges carry macros: lane 0 and the power buffers on the north, the FFT bank 0 and
+       capture buffer 0 on the east, lane 1 and the capture buffers on the south, lane 0 and the track table on the
+       west (routed picture ``runs/routed_2l.png``).
+   * - Root gate enables from the tick sequencer across the die
+     - Each enable flop stands beside its gate in the cluster (20 to 61 um), and the gating checks at the gates
+       have +3.03 ns (lane 1) to +4.87 ns. The worst paths into the enable flops of the lanes and the spectral unit:
+       lane 0's from the track unit's seed request, 1,456 um away, +4.067 ns of setup slack; lane 1's from its own
+       clear state, 893 um away, +4.277 ns; the spectral gate's from the FFT's phase, 943 um away, +3.226 ns (``make
+       root-gate-enables``, flow extraction, slow corner).
+   * - Grid and signals share Metal5 over uncapped channels
+     - Signal guides of global route take at most 12.7% of a channel's Metal5 tracks (capture buffer 1 to FFT bank
+       1, the FFT load path) and 2.0% or less elsewhere; the Metal5 straps cover 4.1% to 9.1% of each channel
+       (``make channel-metal5``).

@@ -385,7 +385,16 @@ final netlist at one. The other runs were not simulated on the netlists here.
 test starts only while the tick sequencer is idle, and the sequencer wakes no tick while the test is busy), and in run
 so_fn-1 at commit dafa1a4 all eleven runs pass, ``test=mbist_busy`` among them; that run's coverage and mutant figures
 are in Coverage and mutants. No run of the bench is an open item. ``FIGURE
-tick_cycles`` is 135, within the sign-off goal of 136 cycles for the one lane built; two lanes would give 71.
+tick_cycles`` is 135, within the sign-off goal of 136 cycles for the one lane of release 1.1; the two-lane chip gives
+71, within its goal of 72 (run bench-2l-1).
+
+The two-lane chip (level ``avs_chip_2l``) runs the same bench, unchanged: all twelve runs pass on its RTL (bench-2l-1)
+and, in its whole sign-off runs, on its synthesized and final netlists (signoff-2l-1 and signoff-2l-2: 24 of 24
+items, MBIST over its 11 macros among them). On its RTL, coverage is 97.5% of lines and 96.8% of branches, and the draw
+catches 27 of 30 mutants over all modules and 19 of 20 in control logic (verif-2l-1). That draw differs from release
+1.1's, since lane 1's logic is in it. Its four survivors are the same changes as four of release 1.1's in the table
+below (``spi_slave``, ``in_buffer``, ``peak_divider`` and ``mbist_ctrl``), each argued there; release 1.1's fifth
+(``clock_ctrl``) was not drawn, and one more mutant was proved equivalent by the sign-off command.
 
 The run ``test=link_errors`` had failed two checks on its link soft resets 250 ns and 190 ns before a frame. The bench
 started the ticks of those cases one period earlier than its schedule said, so the reset met the tick of the frame
@@ -619,9 +628,9 @@ cases then took wide notches (``K1`` codes 0x84 to 0xA8) and ``STEP_SHIFT`` 0 an
 Limits
 ------
 
-- ``test=compact`` is written for the built chip's one lane of 16 slots, the only build with a compact order. With two
-  lanes it would hold each tick to the two-lane limit of 72 cycles and still compare the outputs; it has not been run
-  with two lanes.
+- ``test=compact`` is written for the one-lane chip's lane of 16 slots, the only build with a compact order. With two
+  lanes it holds each tick to the two-lane limit of 72 cycles and still compares the outputs; on the two-lane chip it
+  passes with its two-lane cases (run bench-2l-1, with the other eleven runs).
 - The link chapter's table of ``TICK_CYCLES`` gave "about 74" for the compact order, where its own derivation, 73 + 2,
   is the figure for eight enabled slots; the run derives 67 + n for n slots, and the chip gives exactly that (68 to
   75). The table now gives 67 + n with this derivation.
