@@ -65,3 +65,18 @@ signoff-14,"release 1.1: make -j 3 signoff SIGNOFF_FLAGS=""-j 7 --record"" POWER
 power-12,release 1.1: make power-ratios within signoff-14 (a619c63),GDS,sign-off power check on each workload window,,,,,,,,,runs/power.rst (the same figures as power-11)
 release-3,release 1.1: make final and signoff run signoff/avs_chip.toml --release -j 7 in a second clean checkout of a619c63,GDS,"whole sign-off run with the release bars (8 minutes of layout, 28 of sign-off): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared, record 24 of 24 against runs/signoff.csv",+0.410,,met,+0.090,,0,,,runs/signoff_excerpts.rst
 ci-14,"clean clone of a42c3b8, .ci/run with an empty HOME",placement,make ci (11 steps),,,,,,,,,"11 passed, 0 failed; 12 minutes 13 seconds"
+synth-2l-1,two-lane level at 01e228b: make synth LEVEL=avs_chip_2l,synthesis,,,,,,,,,40089,"first synthesis of the two-lane RTL (the design description's define AVS_TWO_LANES): 40,089 cells, 7,409 registers, 11 macros; the one-lane netlist at the same commit is unchanged byte for byte (33,482 cells)"
+bench-2l-1,two-lane RTL at 01e228b: signoff run signoff/avs_chip_2l.toml --only design bench -j 4,RTL,sign-off bench,,,,,,,,,"the locked bench, all twelve runs: 17 of 17 items pass; bench_tick_cycles 71 (at most 72)"
+verif-2l-1,two-lane RTL at 01e228b: signoff run signoff/avs_chip_2l.toml --only coverage mutants -j 4,RTL,sign-off coverage and mutants,,,,,,,,,"lines 97.5%, branches 96.8%; mutants 27 of 30 and 19 of 20 (survivors 14, 18, 21 and 90)"
+backend-2l-1,two-lane level: scripts of 01e228b; make final LEVEL=avs_chip_2l THREADS=6,detailed route (stopped in the ECO stage),flow extraction as sign-off extracts,+0.208,0.000,met,+0.056,"tightest area 112% of what detailed routing can fill, 0.1% of the die above 100%",0,49.3 (placed),,"read by the floorplan review (design review FR-1 to FR-5): placed slack -0.964 ns (reset recovery at lane 1); lane 1's root gate behind the always-on delay cells (3.920 against 2.678 ns mean insertion); stopped after the review"
+backend-2l-2,two-lane level: scripts of fa1644e (lane 1's root gate balanced; band repeaters on failing paths join the band),GDS,flow extraction as sign-off extracts,+0.065,0.000,met,+0.087,"tightest area 112%, 0.1% of the die above 100%",0,50.7,,"placed slack +0.095 ns with 13 repeaters joined; runs/two_lane.rst"
+rebuild-1l-1,one-lane level in a clean checkout of 8c5bca7: make final THREADS=6,GDS,,,,,,,,,,"DEF sha256 ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14...: those of backend-17; the GDS differs from release-3's only in its date records"
+signoff-2l-1,"two-lane level: make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-2l-1 SIGNOFF_RUN=signoff-2l-1 at 91b8dbd (layout of backend-2l-2)",GDS,"whole sign-off run after the project's own checks, which all passed: SIGNOFF FAIL, 28 checks pass, crossings fails one item (a lockup latch after the first stage of u_link_tx.u_sync_sync)",+0.067 (reset recovery),,met,+0.087,,0 (kit deck: no marker),50.7,40142,runs/two_lane.rst; runs/signoff_excerpts_2l.rst
+power-2l-1,two-lane level: make power-ratios within signoff-2l-1,GDS,sign-off power check on each workload window,,,,,,,,,"idle 14.4%, partial 40.6% of full load; full load 2.755 mW of standard cells; peak window 65.692 mW"
+clock-2l-1,two-lane layout of backend-2l-2: make clock-tree-report LEVEL=avs_chip_2l CLOCK_RUN=clock-2l-1 THREADS=2,GDS,clock tree report (one session a mode and corner),,,,,,,,,superseded by clock-2l-2
+backend-2l-3,two-lane level in a clean checkout of bde98e8 (no lockup latch after a synchronizer's first stage): make final LEVEL=avs_chip_2l THREADS=6,GDS,flow extraction as sign-off extracts,+0.226,0.000,met,+0.083,"tightest area 114%, 0.1% of the die above 100%",0,50.7,,"DEF sha256 2f0c6192..., final netlist 12c50361...; chains 1,853/1,852/1,852/1,852, 4 lockup latches"
+clock-2l-2,two-lane layout of backend-2l-3: make clock-tree-report LEVEL=avs_chip_2l CLOCK_RUN=clock-2l-2 THREADS=2 on its own hand-off SPEF,GDS,clock tree report (one session a mode and corner),,,,,,,,,runs/clock_trees_2l.rst
+ci-18,"clean clone of bde98e8, .ci/run with an empty HOME",placement,make ci (16 steps: 11 of the one-lane level and 5 of the two-lane level),,,,,,,,,"16 passed, 0 failed; 19 minutes 2 seconds, beside a whole sign-off run on the same machine"
+signoff-2l-2,"two-lane level: make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-2l-2 SIGNOFF_RUN=signoff-2l-2 in a clean checkout of bde98e8 (layout of backend-2l-3)",GDS,"whole sign-off run after the project's own checks, which all passed (70 minutes in all): SIGNOFF FAIL, 28 checks pass, DRC fails one item (M4Fil.h, 24.869% of Metal4 in the 800 um window (800, 1200) to (1600, 2000)); figures written to runs/signoff.csv",+0.227 (irq output),,met,+0.082,,1 (M4Fil.h),50.7,40142,runs/two_lane.rst; runs/signoff_excerpts_2l.rst
+power-2l-2,two-lane level: make power-ratios within signoff-2l-2,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst (idle 14.6%; partial 40.7%; full load 2.749 mW of standard cells; peak window 65.759 mW, pads 0.018 mW); runs/root_gates_2l.rst"
+rebuild-1l-2,one-lane level in a clean checkout of ec31a8e (every flow change of the two-lane work): make final THREADS=6,GDS,,,,,,,,,,"DEF sha256 ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14...: those of backend-17; the GDS equals release-3's but for its date records (sha256 over the records with the dates of BGNLIB and BGNSTR cleared: a64bda6b... for both)"

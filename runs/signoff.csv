@@ -21,3 +21,25 @@ avs_chip,setup_slack_ns,0.409981
 avs_chip,synth_cells,33535
 avs_chip,timed_endpoints,46455
 avs_chip,wire_length_um,2.8133e+06
+avs_chip_2l,bench_peak_window_end_ns,2.33159e+06
+avs_chip_2l,bench_peak_window_start_ns,2.33097e+06
+avs_chip_2l,bench_power_window_end_ns,2.41066e+06
+avs_chip_2l,bench_power_window_start_ns,2.25066e+06
+avs_chip_2l,bench_spectral_window_end_ns,2.41066e+06
+avs_chip_2l,bench_spectral_window_start_ns,2.32066e+06
+avs_chip_2l,bench_tick_cycles,71
+avs_chip_2l,bench_tick_window_end_ns,2.33066e+06
+avs_chip_2l,bench_tick_window_start_ns,2.32066e+06
+avs_chip_2l,cell_area_um2,886111
+avs_chip_2l,core_area_um2,3.74562e+06
+avs_chip_2l,die_area_um2,7.08156e+06
+avs_chip_2l,excepted_endpoints,1922
+avs_chip_2l,exceptions,23
+avs_chip_2l,hold_slack_ns,0.082393
+avs_chip_2l,max_delays_ns,8.51
+avs_chip_2l,period_ns,8.51
+avs_chip_2l,power_mw,65.759
+avs_chip_2l,setup_slack_ns,0.226695
+avs_chip_2l,synth_cells,40142
+avs_chip_2l,timed_endpoints,52142
+avs_chip_2l,wire_length_um,3.48061e+06

@@ -1,0 +1,96 @@
+Sign-off report excerpts of the two-lane chip
+=============================================
+
+Verdict lines of the whole runs of the two-lane chip (level avs_chip_2l), as the sign-off command printed them,
+newest first; the failing items' first lines follow each verdict. The timing reports are in each run's folder
+(timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+signoff-2l-2
+------------
+
+Second whole run of the two-lane chip: ``make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-2l-2 SIGNOFF_RUN=signoff-2l-2`` in a clean checkout of bde98e8 with an empty build folder (backend-2l-3), after the project's own checks, which all passed. SIGNOFF FAIL: 28 checks pass and DRC fails one item, the density rule M4Fil.h in one 800 um window (24.869% of Metal4; fixed in the metal fill at 549f623). Its figures are the avs_chip_2l rows of runs/signoff.csv.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  placement    3 of 3 items passed, 258 s
+   PASS  antenna      1 of 1 items passed, 358 s
+   PASS  crossings    13 of 13 items passed, 401 s
+   PASS  bench        17 of 17 items passed, 763 s
+   PASS  equiv        6 of 6 items passed, 1067 s
+   PASS  parasitics   3 of 3 items passed, 1123 s
+   PASS  electrical   28 of 28 items passed, 1124 s
+   PASS  corners      15 of 15 items passed, 1124 s
+   PASS  slack        57 of 57 items passed, 1124 s
+   PASS  constrained  26 of 26 items passed, 1255 s
+   PASS  clocks       21 of 21 items passed, 1255 s
+   PASS  exceptions   3 of 3 items passed, 1255 s
+   PASS  sdc          34 of 34 items passed, 1255 s
+   PASS  power        5 of 5 items passed, 1333 s
+   PASS  grid         11 of 11 items passed, 1339 s
+   PASS  rtl          7 of 7 items passed, 1426 s
+   PASS  lvs          26 of 26 items passed, 1512 s
+   PASS  coverage     12 of 12 items passed, 1512 s
+   PASS  routing      6 of 6 items passed, 1617 s
+   PASS  ir           2 of 2 items passed, 1866 s
+   PASS  macros       15 of 15 items passed, 1884 s
+   PASS  gatesim      24 of 24 items passed, 1924 s
+   PASS  mutants      2 of 2 items passed, 2148 s
+   FAIL  drc          3 of 4 items passed, 3148 s
+           fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1600.0
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL avs_chip_2l (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+
+signoff-2l-1
+------------
+
+First whole run of the two-lane chip: ``make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 7 --record"`` at commit 91b8dbd on the layout of backend-2l-2, after the project's own checks, which all passed. SIGNOFF FAIL: 28 checks pass and crossings fails one item, a lockup latch of scan chain 2 taking the output of the first stage of ``u_link_tx.u_sync_sync`` (fixed in the scan stitch at bde98e8).
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 331 s
+   PASS  placement    3 of 3 items passed, 395 s
+   PASS  grid         11 of 11 items passed, 900 s
+   PASS  parasitics   3 of 3 items passed, 939 s
+   PASS  electrical   28 of 28 items passed, 940 s
+   PASS  corners      15 of 15 items passed, 940 s
+   PASS  slack        57 of 57 items passed, 940 s
+   FAIL  crossings    12 of 13 items passed, 948 s
+           fail synchroniser/sync: sync to u_core.u_link_tx.u_sync_sync.stage_q[0]: stage 1 of 2 (u_core.u_link_tx.u_sync_sync.stage_q[0]) must feed one flip-flop 
+   PASS  equiv        6 of 6 items passed, 1028 s
+   PASS  routing      6 of 6 items passed, 1182 s
+   PASS  lvs          26 of 26 items passed, 1472 s
+   PASS  bench        17 of 17 items passed, 1606 s
+   PASS  coverage     12 of 12 items passed, 1832 s
+   PASS  power        5 of 5 items passed, 1937 s
+   PASS  constrained  26 of 26 items passed, 2011 s
+   PASS  clocks       21 of 21 items passed, 2012 s
+   PASS  sdc          34 of 34 items passed, 2012 s
+   PASS  exceptions   3 of 3 items passed, 2012 s
+   PASS  ir           2 of 2 items passed, 2089 s
+   PASS  macros       15 of 15 items passed, 2113 s
+   PASS  gatesim      24 of 24 items passed, 2145 s
+   PASS  rtl          7 of 7 items passed, 2164 s
+   PASS  mutants      2 of 2 items passed, 2377 s
+   PASS  drc          3 of 3 items passed, 2448 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL avs_chip_2l (not signed off): 28 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults, record
+
