@@ -53,7 +53,12 @@ The 6,577 scan flops form four chains from ``scan_in[i]`` to ``scan_out[i]``, ea
 length. The die is cut into four strips of equal flop count from west to east, in the order of the scan_in pads.
 Within a strip a chain runs up and down columns of about 60 um, an even number of them, so it starts and ends at the
 south edge where the scan pads stand. The stages of each synchronizer stay together in their own order, so a first
-stage feeds only its second stage, scan input included, and no chain ends on a first stage.
+stage feeds only its second stage, scan input included, and no chain ends on a first stage. The netlist writes the
+stages' names escaped (``stage_q\[0\]``), which the grouping's pattern does not take, so each stage stands as a unit of
+its own and a chain may run from a first stage to a flop of the same tree. A first stage that would stand just before
+a change of tree, where the lockup latch would take its output, moves to just before the next unit of its own tree
+in the chain: one move on the two-lane chip (``u_link_tx.u_sync_sync``, run signoff-2l-1), none on the one-lane
+chip.
 
 The link and SPI trees are small, and each goes whole into the strip that holds its median register, as one run of
 the chain. Where the chain passes between trees, a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) clocked by
@@ -301,7 +306,11 @@ and Metal3 fill keeps 0.5 um from its own layer; in run backend-5 every 800 um w
 on those layers, the macros' surroundings included. Each fill pattern of a tile keeps 0.6 um from the fill already
 placed within 10 um of the tile, that of the neighbouring tiles included, since small boxes of two tiles once met
 0.13 um apart across a tile edge (M2Fil.b). No fill below TopMetal1 enters the keep-out. TopMetal2 fill keeps
-5 um from TopMetal2.
+5 um from TopMetal2. After the tiles, every window of the density rules on Metal2 to Metal5 (800 um squares stepped by
+400 um, the last row and column flush with the die's top and right edges) that holds under 25.5% gets a finer fill
+of 1.0 um squares at 1.42 um, 0.42 um from the layer's shapes and other fill, where it has room. On the two-lane chip
+the logic in the middle of the core left Metal4 at 24.87% in one window (the DRC miss of run signoff-2l-2); the finer
+fill takes its Metal3 and Metal4 to 27.2% and 27.1% (backend-2l-4). No window of the one-lane chip is under 25.5%.
 
 .. list-table:: Global density with fill, over the seal ring's area (run backend-5, measured by ``flow/metal_fill.py``)
    :header-rows: 1

@@ -222,7 +222,12 @@ lanes).
      - 45.8%
 
 The floorplan report gives each band's density as the lane's cell area over the band, and the placement report adds
-the area of the cells that stand in the band. Global placement spreads cells to at most 60% locally.
+the area of the cells that stand in the band. Global placement spreads cells to at most 60% locally. Legalization
+keeps every cell that is not a member of a band's region out of the band, so a repeater that global placement put
+among a band's cells can land beyond a context macro from its loads. After legalization, a repeater that drives cells
+of one band alone and lies on a failing path joins that band, and the cells are legalized again: on the two-lane
+chip 13 repeaters of lane 1's reset joined, and the placed slack went from -0.964 to +0.095 ns (review case FR-3); on
+the one-lane chip no path fails and none joins.
 
 Power grid
 ~~~~~~~~~~
