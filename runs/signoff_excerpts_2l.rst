@@ -2,8 +2,51 @@ Sign-off report excerpts of the two-lane chip
 =============================================
 
 Verdict lines of the whole runs of the two-lane chip (level avs_chip_2l), as the sign-off command printed them,
-newest first; the failing items' first lines follow each verdict. The timing reports are in each run's folder
+newest first; the failing items' first lines follow each verdict. signoff-2l-3 is the run of record. The timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+signoff-2l-3
+------------
+
+Third whole run of the two-lane chip, its run of record: ``make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 7 --record" POWER_RUN=power-2l-3 SIGNOFF_RUN=signoff-2l-3`` in the clean checkout of signoff-2l-2, moved to ec31a8e (the finer metal fill), on backend-2l-4 (backend-2l-3's DEF with the GDS made again), after the project's own checks, which all passed (66 minutes in all). SIGNOFF PASS: 29 checks pass, 5 not applicable; its figures, equal to signoff-2l-2's, are the avs_chip_2l rows of runs/signoff.csv.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  antenna      1 of 1 items passed, 488 s
+   PASS  crossings    13 of 13 items passed, 539 s
+   PASS  placement    3 of 3 items passed, 586 s
+   PASS  parasitics   3 of 3 items passed, 1156 s
+   PASS  electrical   28 of 28 items passed, 1157 s
+   PASS  corners      15 of 15 items passed, 1157 s
+   PASS  slack        57 of 57 items passed, 1158 s
+   PASS  lvs          26 of 26 items passed, 1439 s
+   PASS  constrained  26 of 26 items passed, 1572 s
+   PASS  clocks       21 of 21 items passed, 1572 s
+   PASS  sdc          34 of 34 items passed, 1572 s
+   PASS  exceptions   3 of 3 items passed, 1572 s
+   PASS  rtl          7 of 7 items passed, 1666 s
+   PASS  bench        17 of 17 items passed, 1687 s
+   PASS  coverage     12 of 12 items passed, 1751 s
+   PASS  routing      6 of 6 items passed, 1799 s
+   PASS  grid         11 of 11 items passed, 1951 s
+   PASS  power        5 of 5 items passed, 1984 s
+   PASS  ir           2 of 2 items passed, 2062 s
+   PASS  gatesim      24 of 24 items passed, 2067 s
+   PASS  macros       15 of 15 items passed, 2072 s
+   PASS  mutants      2 of 2 items passed, 2274 s
+   PASS  drc          3 of 3 items passed, 2805 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS avs_chip_2l: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 signoff-2l-2
 ------------

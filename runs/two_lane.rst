@@ -138,3 +138,38 @@ Misses of the whole runs by class
      - M4Fil.h, Metal4 24.87% in one 800 um window
      - sparse Metal4 over the logic in the middle of the core
      - finer fill in windows under 25.5% (549f623)
+
+Third whole sign-off: SIGNOFF PASS
+----------------------------------
+
+The GDS was made again from backend-2l-3's DEF with the finer fill (backend-2l-4): the window (800, 1200) to
+(1600, 2000) went from 25.21% to 27.23% on Metal3 and from 24.87% to 27.13% on Metal4, and no other window of Metal2 to
+Metal5 was under 25.5%. ``make signoff`` in the same checkout at ec31a8e (signoff-2l-3, 66 minutes) passed every
+project check and ended SIGNOFF PASS, 29 checks pass and 5 not applicable, with the DRC at no marker and the figures
+of signoff-2l-2. The one-lane layout gets no finer fill, and its GDS is unchanged but for its date records
+(rebuild-1l-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2l-1 (backend-2l-2)
+     - signoff-2l-3 (backend-2l-4)
+   * - Verdict
+     - SIGNOFF FAIL (crossings)
+     - SIGNOFF PASS
+   * - Worst setup, func slow
+     - +0.067 ns (reset recovery at lane 0)
+     - +0.227 ns (``irq`` output); recovery +0.544 ns
+   * - Worst hold, func fast
+     - +0.087 ns
+     - +0.082 ns
+   * - Peak-current window
+     - 65.69 mW
+     - 65.76 mW
+   * - Static drop, VDD and VSS
+     - 0.49%, 0.29%
+     - 0.49%, 0.29%
+   * - DRC markers
+     - 0
+     - 0 (1 in signoff-2l-2, M4Fil.h)

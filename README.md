@@ -4,16 +4,26 @@ Monsoon-AVS is a 16-axis adaptive vibration suppression controller for servo dri
 117.5 MHz core clock. On every sample tick (up to 100 kHz) an input link delivers one velocity error per axis; each
 axis passes eight cascaded adaptive notch sections, and the filtered commands leave on an output link at the drive's
 sample strobe. A spectral unit (1,024-point FFT, power averaging, peak search with parabolic interpolation and track
-association) places and retires the notches. Configuration uses SPI. The chip is one flat layout with a pad ring of
-71 pads, the core logic (one notch lane) and its 9 SRAM macros, a seal ring and metal fill.
+association) places and retires the notches. Configuration uses SPI. Each chip is one flat layout with a pad ring of
+71 pads, the core logic and its SRAM macros, a seal ring and metal fill.
+
+The repository builds two chips from one RTL, each a level with its own sign-off configuration, design description,
+outline and build folder (`make ... LEVEL=NAME`):
+
+- **Release 1.1, `avs_chip`** (the default level): one notch lane serving all 16 axes, 9 SRAM macros, a tick in at
+  most 136 cycles. Signed off at commit a619c63.
+- **The two-lane chip, `avs_chip_2l`**: the planned configuration, two lanes of eight axes each (the design
+  description's define `AVS_TWO_LANES`), 11 SRAM macros, a tick in at most 72 cycles. Stage: first full pass, routed,
+  filled and sealed into a GDS; its whole sign-off run in every mode ended SIGNOFF PASS (signoff-2l-3, layout of
+  commit ec31a8e); not released. See [Two-lane chip](#two-lane-chip).
 
 <img src="runs/routed.png" alt="routed chip" width="360">
 
 The routed chip of release 1.1 (run backend-17, rebuilt byte for byte by signoff-13 and signoff-14; `make
 routed-picture`): the pad ring, the 9 SRAM macros, the lane band at the north-west and the keep-out at the south-west
-core corner.
+core corner. The two-lane chip's routed picture is [runs/routed_2l.png](runs/routed_2l.png).
 
-**State: release 1.1 at commit a619c63, SIGNOFF PASS: signed off.** Release 1.0 (commit e54044d, SIGNOFF PASS in signoff-9 and
+**Release 1.1: signed off at commit a619c63 (SIGNOFF PASS).** Release 1.0 (commit e54044d, SIGNOFF PASS in signoff-9 and
 release-1) is the previous release and still rebuilds from its commit.
 
 From a clean checkout of a619c63 with an empty build folder, `make -j 3 signoff SIGNOFF_FLAGS="-j 7 --record"
@@ -23,9 +33,10 @@ the lock compared). In a second clean checkout of a619c63, `make final` and `sig
 --release -j 7` ended **SIGNOFF PASS** with the release bars (run release-3, 8 and 28 minutes: 30 checks pass, the
 lock compared, the record check comparing 24 figures with [runs/signoff.csv](runs/signoff.csv)). That file holds the
 figures of signoff-13, the same `make signoff` at commit b09463a (SIGNOFF PASS, 61 minutes), which differs from a619c63
-only in the records; signoff-14 wrote the same figures. The pending list is empty. Excerpts of the three runs are in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). The figures below are from these runs; the records that
-follow a619c63 on main (this README among them) change no source, script or layout.
+only in the records; signoff-14 wrote the same figures (the `avs_chip` rows; the `avs_chip_2l` rows are the two-lane
+chip's). Excerpts of the three runs are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). The release 1.1
+figures below are from these runs. The commits after a619c63 add the two-lane level; the one-lane level still builds
+release 1.1's layout from them, byte for byte (see the next section).
 
 Release 1.1 recovers power on the partial-load and idle workloads ([runs/power_recovery.rst](runs/power_recovery.rst)):
 with at most 8 of its 16 slots enabled, the lane issues them in a compact order of 8-cycle rounds (same results, half
@@ -62,7 +73,87 @@ link-domain synchronizers, both named after the partial and idle windows of run 
 release 1.1: the scan output hold, for the `scan_out[2]` pad in the peak window of power-9, a reason that the power
 record and commit 87374a9 give and the messages of those two commits do not name), the whole
 sign-off run's RTL check (commit ee14143: the buffer words as registers of their own) and review case SR-5 (commit
-7e46425: the memory test starts only while the tick sequencer is idle, and no tick wakes while the test runs).
+7e46425: the memory test starts only while the tick sequencer is idle, and no tick wakes while the test runs). After
+release 1.1, commit 01e228b adds the define `AVS_TWO_LANES`, by which the two-lane level's design description selects
+two lanes; the one-lane synthesized netlist is unchanged.
+
+## Two-lane chip
+
+The two-lane chip, level `avs_chip_2l`, is release 1.1's RTL with the define `AVS_TWO_LANES` set by its design
+description ([designs/avs_chip_2l.json](designs/avs_chip_2l.json)), its own sign-off configuration
+([signoff/avs_chip_2l.toml](signoff/avs_chip_2l.toml), which includes the specification's locked limits of the
+level), its own outline and its own build folder (`build/avs_chip_2l`). Every make target takes it as `make TARGET
+LEVEL=avs_chip_2l`; `avs_chip`, the default, stays one lane.
+
+**Stage: first full pass, SIGNOFF PASS (signoff-2l-3); not released.** The layout of record is backend-2l-4: `make final LEVEL=avs_chip_2l` in a
+clean checkout (bde98e8 for the layout, ec31a8e for its metal fill), routed, filled and sealed into a GDS. Its whole
+sign-off run, **signoff-2l-3** (`make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 7 --record"
+POWER_RUN=power-2l-3 SIGNOFF_RUN=signoff-2l-3` in that checkout, 66 minutes in all), passed every one of the
+project's own checks at this level (the targets check, the scan flush of all four chains of the final netlist, the
+four-state run after reset and its failing cases, the link-domain synchronizer gate and its failing cases, the power
+ratios, the TopMetal2 spacing check) and ended **SIGNOFF PASS** (29 checks pass, 5 not applicable), in every mode (func, shift, capture) at the slow,
+typical and fast corners. The two runs before it each failed one item, and each cause was fixed in the flow:
+
+| Run | Layout | Verdict | Miss by class | Cause | Fix |
+|---|---|---|---|---|---|
+| signoff-2l-1 | backend-2l-2 | SIGNOFF FAIL, 28 checks pass | crossings: the first stage of `u_link_tx.u_sync_sync` fed a scan lockup latch | the scan stitch's synchronizer pattern missed the netlist's escaped names | scan stitch, bde98e8 |
+| signoff-2l-2 | backend-2l-3 | SIGNOFF FAIL, 28 checks pass | DRC: M4Fil.h, 24.87% of Metal4 in one 800 um window in the middle of the core | sparse Metal4 over the logic between the lanes and the FFT | finer fill in windows under 25.5%, 549f623 and ec31a8e |
+| signoff-2l-3 | backend-2l-4 | SIGNOFF PASS, 29 checks pass | none | | |
+
+The run record is [runs/two_lane.rst](runs/two_lane.rst), the verdict lines are in
+[runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst), and the figures are the `avs_chip_2l` rows of
+[runs/signoff.csv](runs/signoff.csv). backend-2l-4 keeps backend-2l-3's DEF and netlist (only the metal fill of the
+GDS changed), so signoff-2l-3 and power-2l-3 gave signoff-2l-2's and power-2l-2's figures; the clock trees were
+reported on that DEF (clock-2l-2). The release run (`signoff run ... --release`) and the hand-off views of the
+two-lane chip are not done.
+
+**RTL freeze of the two-lane chip** is declared at commit 01e228b: the first pass called for no RTL change beyond the
+define that selects the lane count. The one-lane chip's RTL is the same.
+
+The one-lane level still gives release 1.1's layout. In a clean checkout of ec31a8e, the last commit that changes a
+source or a flow script, `make final` (run rebuild-1l-2) gave the DEF, the final netlist and the synthesized netlist of
+backend-17 byte for byte (sha256 ee4a9fcf..., 85f1c1b5... and 0f5a8a14...), and a GDS that equals release-3's but
+for its date records; the commits after ec31a8e change only documents and records. An earlier rebuild at 8c5bca7
+(rebuild-1l-1) gave the same.
+
+Lane 0 serves axes 0 to 7 and lane 1 axes 8 to 15. At partial load (axes 0, 5, 10 and 15) each lane has two enabled
+slots and opens its root gate for its burst: lane 0's gate passes 77.8 and lane 1's 96.5 of the 1,175 `clk` edges a
+tick. In idle neither lane has an enabled slot, and both gates pass none (power-2l-2,
+[runs/root_gates_2l.rst](runs/root_gates_2l.rst)). The floorplan's derivation, the macro places and the known risks
+with their figures are in the floorplan chapter ([doc/plan_floorplan.rst](doc/plan_floorplan.rst), Two-lane chip),
+the review of the floorplan and lane map in [doc/design_review.rst](doc/design_review.rst) (FR-1 to FR-5), the cells
+by unit in [doc/plan.rst](doc/plan.rst) (Budgets), and the clock trees in
+[runs/clock_trees_2l.rst](runs/clock_trees_2l.rst).
+
+Release 1.1 against the two-lane chip, each figure with its run:
+
+| Figure | Release 1.1 (`avs_chip`) | Two-lane chip (`avs_chip_2l`) | Limit |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS (signoff-13, signoff-14, release-3) | SIGNOFF PASS (signoff-2l-3); SIGNOFF FAIL in signoff-2l-1 and signoff-2l-2, one item each, fixed | SIGNOFF PASS |
+| Lanes, axes a lane | 1, 16 | 2, 8 (lane 0 axes 0 to 7, lane 1 axes 8 to 15) | |
+| Cells, synthesized netlist | 33,482 by unit (backend-17); 33,535 by sign-off's count (signoff-13) | 40,089 by unit at the first synthesis (synth-2l-1); 40,142 by sign-off's count (signoff-2l-2, signoff-2l-3) | about 31,000 planned; at most 62,000 |
+| Macros | 9 | 11 | |
+| Die | 2,479.68 um square, 6,148,813 um² | 2,661.12 um square, 7,081,560 um² | one lane 6,149,000 um²; two lanes none in the limits, 7,081,600 um² in the level's configuration |
+| Utilization, routed (targets check) | 51.7% (signoff-13) | 50.7% (signoff-2l-2, signoff-2l-3) | 52% |
+| `bench_tick_cycles` | 135 (signoff-13) | 71 (bench-2l-1, signoff-2l-1 to -3) | at most 136 and at most 72 |
+| Placed timing, func slow | +0.692 ns (backend-17) | +0.095 ns (backend-2l-3) | within 5% of the period |
+| Worst setup, func slow / typ / fast | +0.410 / +3.429 / +3.935 ns | +0.227 (the `irq` output) / +3.273 / +3.796 ns; register to register +0.798 ns at slow (signoff-2l-2, signoff-2l-3) | at least 0 |
+| Worst setup, shift and capture, slow | +17.094 ns | +16.511 ns | at least 0 |
+| Worst hold, func fast / typ / slow | +0.090 / +0.142 / +0.232 ns | +0.082 / +0.150 / +0.205 ns | at least 0 |
+| Worst hold, shift and capture, fast | +0.099 ns | +0.101 ns | at least 0 |
+| Full load, frame average | standard cells 2.808 mW, core with SRAMs 2.870 mW, with pads 3.74 mW (power-11) | standard cells 2.749 mW, core with SRAMs 2.795 mW, with pads 3.65 mW (power-2l-2, power-2l-3) | measured |
+| Partial load to full load (power check) | 33.4% | 40.7% (1.138 of 2.795 mW) | at most 45% |
+| Idle to full load, standard cells | 13.3% | 14.6% (0.401 of 2.749 mW) | at most 20% |
+| Peak-current window | 52.74 mW over the 1.17 us lane burst | 65.76 mW over the 0.62 us two-lane burst (cells 35.41, macros 30.33, pads 0.02 mW) | measured |
+| Static IR drop at the peak window (1.25 times full load in the limit) | VDD 0.41%, VSS 0.27% | VDD 0.49% (5.90 mV), VSS 0.29% (3.50 mV) (signoff-2l-2, signoff-2l-3) | 1.6% per rail |
+| Flops behind clock gates | 98.2% (6,471 of 6,589) | 98.4% (7,291 of 7,409) | at least 85% |
+| Scan chains | 1,648 / 1,647 / 1,647 / 1,647, 4 lockup latches | 1,853 / 1,852 / 1,852 / 1,852, 4 lockup latches; flushed on the final netlist | four, balanced |
+| `clk` insertion delay at slow, every sink (clock trees) | 1.970 to 3.279 ns, skew 1.309 (0.913 without SRAM pins) (clock-3) | 1.890 to 3.455 ns, skew 1.565 (0.886 without SRAM pins) (clock-2l-2) | measured |
+| `clk` behind the unit root gates, slow | 1.970 to 2.745 ns, skew 0.774 (0.378 without SRAM pins) | 1.890 to 2.958 ns, skew 1.068 (0.389 without SRAM pins); lane 0 mean 2.783, lane 1 mean 2.768 ns | measured |
+| `link_clk`, `spi_sclk` at slow | 1.589 to 1.797 ns; 0.962 to 1.114 ns | 1.698 to 1.937 ns; 0.932 to 1.076 ns | measured |
+| Coverage, lines / branches | 97.6% / 97.0% (signoff-13) | 97.5% / 96.8% (verif-2l-1, signoff-2l-2, signoff-2l-3) | 90% |
+| Mutants, all / control | 26 of 30 / 19 of 20 | 27 of 30 / 19 of 20 (verif-2l-1, signoff-2l-2, signoff-2l-3) | 26 of 30 / 14 of 20 |
+| MBIST over SPI on the final netlist | 9 macros (signoff-13 gatesim) | 11 macros (gatesim of signoff-2l-2 and signoff-2l-3, 24 of 24 items) | every macro |
 
 ## Release 1.0 and release 1.1
 
@@ -101,7 +192,7 @@ power-11, power-12, handoff-6, clock-3.
 The partial and idle figures at most 42% and 15% are this release's own targets; the specification's limits (45%,
 20%) stay what `make power-ratios` checks.
 
-## Targets and measured results
+## Targets and measured results of release 1.1
 
 Every figure names its run; the runs are recorded in [runs/runs.csv](runs/runs.csv). The runs of record for release
 1.1: **backend-17** (the layout: `make final` at commit f54d81f, rebuilt byte for byte by signoff-13 and signoff-14),
@@ -174,6 +265,35 @@ each branch by type, and the shift and capture modes.
 
 ## Closed and open
 
+The two-lane chip, closed in its first pass:
+
+- The level `avs_chip_2l` with its design description, configuration, outline and build folder; its first synthesis
+  by unit; the locked bench's twelve runs, coverage and mutants on its RTL (`test=compact` with its two-lane cases
+  among them, which release 1.1 had not run); the floorplan review's five cases, each with its fix or reason; the
+  layout to GDS with seal ring and fill; whole sign-off runs in every mode with the project's own checks; the power of
+  the three workloads and the peak window; MBIST on all 11 macros on the final netlist; its clock trees; CI steps of
+  its own. Release 1.1's one-lane layout rebuilds byte for byte.
+
+The two-lane chip, open:
+
+- **Release.** The whole sign-off passes (signoff-2l-3), but no `signoff run signoff/avs_chip_2l.toml --release` has
+  been run, and no commit has been made a release of the two-lane chip.
+- **Not done at this level.** The hand-off views other than the SPEF that the clock tree report reads were not built
+  or read back (`make handoff LEVEL=avs_chip_2l`); the integration notes
+  describe release 1.1, and only their generated timing tables exist for the two-lane chip
+  ([doc/integration_timing_2l.rst](doc/integration_timing_2l.rst),
+  [doc/link_sync_gate_modes_2l.rst](doc/link_sync_gate_modes_2l.rst)).
+- **The die area** of the two-lane outline (7,081,560 um²) stands as a goal in the level's configuration; the
+  specification's locked limits give the two-lane level none yet.
+- **Noticed, not changed.** The partial load takes 40.7% of full load on two lanes against 33.4% on one: the compact
+  order, which halves a lane's clock with at most eight enabled slots, applies to the 16-slot lane only. The peak
+  window (65.76 mW over the two-lane burst) is above the plan's estimate of 40 to 60 mW; the static drop in that
+  window is within the 1.6% limit. The `clk` pad stands mostly in front of capture buffer 1, not in the gap beside it
+  (review case FR-4). The worst hold at fast, +0.082 ns, is on a capture buffer's address pin. The scan stitch's
+  grouping of a synchronizer's stages does not take the netlist's escaped names on either chip; the fix of
+  signoff-2l-1 moves a first stage only where a change of tree follows it, so that release 1.1's chains stay as
+  released.
+
 Closed in release 1.1 (after its first sign-off at 010c9f1):
 
 - **The compact lane order has its bench runs.** `test=compact` (the twelfth run; [tb/run_compact.svh](tb/run_compact.svh))
@@ -208,9 +328,7 @@ Open, each listed with its reason:
   with sign-off at every timed output. It compares outputs only, since the sign-off report has no per-end slack lines
   at inputs, and it does not confirm that the sign-off run it reads is of the same layout
   ([doc/handoff.rst](doc/handoff.rst)).
-- **Not run.** `test=compact` is written for the built chip's one lane; with two lanes (`N_LANES` = 2, not built) it
-  would hold each tick to the two-lane limit and has not been run. No test patterns have been generated and no fault
-  coverage measured; the capture mode passes an edge to the 28 gated synchronizer flops only when the loaded enable
+- **Not run.** No test patterns have been generated and no fault coverage measured; the capture mode passes an edge to the 28 gated synchronizer flops only when the loaded enable
   flops open their gate ([doc/plan_link.rst](doc/plan_link.rst)).
 - **Noticed, not changed.** The capture unit's root gate passes every `clk` edge at full load (1,175 edges a tick; its
   branch took about 0.66 mW in power-7's full_ticks window): its clock request is high while
@@ -255,11 +373,17 @@ placement with the equivalence of its netlist to the RTL, detailed placement, th
 the placed layout (`signoff run ... --early`), the project's floorplan and scan target check with its broken cases,
 the written cases of the timing agreement check and of the power ratio verdict, and the case of the link-domain
 synchronizers' gate at the frame edges with its failing cases (`make link-sync-gate`, `make link-sync-gate-cases`).
-Its last line counts the steps that passed and failed. In a clean checkout with an empty HOME, `.ci/run` passed all 11 steps at commit b09463a (run ci-13, 12 minutes 9 seconds, beside a whole sign-off run on the same machine) and at commit a42c3b8, the release records (run ci-14, 12 minutes 13 seconds); the commits after it change only this README and the run table.
+For the two-lane level it then runs the sign-off command on its sources, the locked bench and coverage (`--only
+lock,design,bench,coverage`), its flow through detailed placement with the equivalence of its netlist, its early
+sign-off and its targets check. Its last line counts the steps that passed and failed. In a clean checkout with an
+empty HOME, `.ci/run` passed all 16 steps at commit 150658f (run ci-19, 18 minutes 39 seconds, beside a whole sign-off
+run on the same machine; ci-18 at bde98e8 took 19 minutes 2 seconds); the commits after it change only documents and
+records. Release 1.1's 11 steps alone took about 12 minutes (ci-14).
 
-The whole sign-off from a clean checkout is:
+The whole sign-off from a clean checkout is, for release 1.1 and for the two-lane chip:
 
     make signoff SIGNOFF_FLAGS="-j 8 --record" POWER_RUN=NAME SIGNOFF_RUN=NAME
+    make signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 8 --record" POWER_RUN=NAME SIGNOFF_RUN=NAME
 
 It builds the layout (`make final`: synthesis, floorplan, placement, scan chains with their output holds, clock trees,
 routing, ECO rounds, fill cells, GDS with seal ring and metal fill), runs the project's own checks of it (the
@@ -275,7 +399,11 @@ early`, `make ci-flow`, `make final`, `make routed-picture`, `make slack`, `make
 against a sign-off run's, end by end), `make handoff`, `make handoff-check`, `make handoff-check-cases`, `make
 power-reports POWER_RUN=NAME`, `make clock-tree-report CLOCK_RUN=NAME` (after `make handoff`) and `make
 clock-tree-report-cases`, `make integration-timing SIGNOFF_RUN=NAME` and `make integration-timing-cases`;
-`tools/power_breakdown.py` writes the power tables by unit, kind and clock branch of power runs
+`make root-gate-enables` and `make channel-metal5` (the floorplan's known risks: the root gate enables on the routed
+layout, Metal5 in the channels from global route), `make root-gate-activity POWER_RUN=NAME` (the edges that each root
+gate passes per tick in each workload, [runs/root_gates_2l.rst](runs/root_gates_2l.rst)); every target takes
+`LEVEL=avs_chip_2l`, with its records in files ending in `_2l`. `tools/power_breakdown.py` writes the power tables by
+unit, kind and clock branch of power runs
 ([runs/power_breakdown.rst](runs/power_breakdown.rst)), and `tools/scan_out_pad_power.py` the pad table of two power
 runs ([runs/scan_out_power.rst](runs/scan_out_power.rst)). The flow runs at six threads (`THREADS`, pinned in the
 Makefile); a layout repeats exactly at a fixed thread count. Build outputs go to `build/`, which is never committed (a
@@ -291,13 +419,14 @@ that the tests import.
 
 | folder | holds |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `avs_chip` is the top |
+| `rtl/` | SystemVerilog, one module per file; `avs_chip` is the top of both levels |
 | `tb/` | the self-checking chip testbench (`avs_tb`); `tb/unit/` unit benches |
 | `model/` | bit-exact Python models of the datapath and their tests |
 | `tests/` | the project's own checks' tests; `tests/cases/` generated stimulus, expected results and broken inputs, with their generators |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`) |
 | `flow/` | one Tcl script per layout stage, the hand-off scripts, and the analysis and check scripts |
 | `tools/` | the synthesis script, the workload power script and everything that names a particular tool |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list (empty) |
+| `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
+| `designs/` | the design description of the two-lane level (release 1.1's is `design.json`) |
 | `doc/` | specification, interface, verification, reviews, integration notes, hand-off views |
 | `runs/` | run records, pictures and report excerpts |
