@@ -84,3 +84,4 @@ ci-19,"clean clone of 150658f, .ci/run with an empty HOME",placement,make ci (16
 backend-2l-4,two-lane level in the checkout of backend-2l-3 moved to ec31a8e (the finer fill of density windows under 25.5%): make final LEVEL=avs_chip_2l,GDS,,,,,,,,0,50.7,,"only the GDS steps ran again (the DEF and netlists of backend-2l-3); the finer fill took the window (800, 1200) on Metal3 from 25.21% to 27.23% and on Metal4 from 24.87% to 27.13%"
 signoff-2l-3,"two-lane level: make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-2l-3 SIGNOFF_RUN=signoff-2l-3 in that checkout at ec31a8e (layout of backend-2l-4)",GDS,"whole sign-off run after the project's own checks, which all passed (66 minutes in all, make exit 0): SIGNOFF PASS, 29 checks pass, 5 not applicable; the same figures as signoff-2l-2 written to runs/signoff.csv",+0.227 (irq output),,met,+0.082,,0 (kit deck: no marker),50.7,40142,runs/two_lane.rst; runs/signoff_excerpts_2l.rst
 power-2l-3,two-lane level: make power-ratios within signoff-2l-3,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst and runs/root_gates_2l.rst (the same figures as power-2l-2: idle 14.6%, partial 40.7%, full load 2.749 mW of standard cells, peak window 65.759 mW)"
+ci-20,"clean clone of b830ec1, .ci/run with an empty HOME",placement,make ci (16 steps: 11 of the one-lane level and 5 of the two-lane level),,,,,,,,,"16 passed, 0 failed; 18 minutes 56 seconds, alone on the machine"

@@ -376,9 +376,9 @@ synchronizers' gate at the frame edges with its failing cases (`make link-sync-g
 For the two-lane level it then runs the sign-off command on its sources, the locked bench and coverage (`--only
 lock,design,bench,coverage`), its flow through detailed placement with the equivalence of its netlist, its early
 sign-off and its targets check. Its last line counts the steps that passed and failed. In a clean checkout with an
-empty HOME, `.ci/run` passed all 16 steps at commit 150658f (run ci-19, 18 minutes 39 seconds, beside a whole sign-off
-run on the same machine; ci-18 at bde98e8 took 19 minutes 2 seconds); the commits after it change only documents and
-records. Release 1.1's 11 steps alone took about 12 minutes (ci-14).
+empty HOME, `.ci/run` passed all 16 steps at commit b830ec1 (run ci-20, 18 minutes 56 seconds, alone on the machine)
+and at 150658f (ci-19, 18 minutes 39 seconds, beside a whole sign-off run); the commits after b830ec1 change only this
+README and the run table. Release 1.1's 11 steps alone took about 12 minutes (ci-14).
 
 The whole sign-off from a clean checkout is, for release 1.1 and for the two-lane chip:
 
