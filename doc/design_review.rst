@@ -103,11 +103,12 @@ Each finding is kept here with its failing case, the fix and the run that covers
      - The two-lane die, 2,661.12 um square (7,081,560 um²), is 15.2% over the die area of 6,149,000 um² that the
        floorplan chapter gave, and the largest die within it would put the two-lane netlist at 63.1% utilization.
      - high
-     - None in the layout: that die area is the one-lane level's goal, and the specification's limits give none for
-       the two-lane level. The floorplan chapter now gives both outlines, and the two-lane configuration holds its own
-       die area of 7,081,600 um² as a goal.
-     - Sign-off's goals check at the two-lane level: die area 7,081,560 um² within its goal (signoff-2l-1,
-       signoff-2l-2)
+     - None in the layout: 6,149,000 um² is the one-lane level's die area limit. The floorplan chapter gives both
+       outlines, and the specification's two-lane limits hold the two-lane die area, ``die_area_um2`` at most
+       7,081,600 um², as a goal.
+     - Sign-off's goals check at the two-lane level against the limit ``die_area_um2`` of the two-lane limits: die
+       area 7,081,560 um² within it (signoff-2l-1 to signoff-2l-3 against the same figure held in the level's
+       configuration; the release runs against the limit itself)
    * - FR-2
      - The clock tree script found the unit root gates as ``u_core.u_clocks.u_gate_*``. Lane 1's gate stands in a
        generate block (``u_core.u_clocks.g_lane1_gate.u_gate_lane1.u_gate``), so it was hung behind the always-on

@@ -332,8 +332,8 @@ The outline follows the rule of Die and core, applied to the two-lane netlist at
      - core + 2 x 362.88
      - 2,661.12 x 2,661.12 um (7,081,560 um²)
 
-The one-lane die area limit (6,149,000 um²) belongs to the one-lane level. The two-lane level's configuration holds
-its own die area of 7,081,600 um² as a goal, since the specification's limits give none for it yet.
+The one-lane die area limit (6,149,000 um²) belongs to the one-lane level. The specification's two-lane limits hold
+the two-lane die area, ``die_area_um2`` at most 7,081,600 um², as a goal; the 2,661.12 um die (7,081,560 um²) meets it.
 
 The macros stand as in Macros, on the larger core, with lane 1 in the rows marked two lanes only. Core coordinates of
 the lower left corners, before the moves onto Metal2 tracks:

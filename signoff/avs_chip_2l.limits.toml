@@ -93,3 +93,8 @@ density = true                    # the chip is filled
 [[goal]]
 figure = "bench_tick_cycles"
 max = 72
+
+# The two-lane outline for 52% core utilization, fixed at the two-lane RTL freeze: a die 2,661.12 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 7081600

@@ -9,12 +9,6 @@ workload = "test=full"
 window_start = "peak_window_start_ns"
 window_end = "peak_window_end_ns"
 
-# The two-lane outline for 52% core utilization, derived by the floorplan from the two-lane netlist (Floorplan, Die
-# and core): a die 2,661.12 um square. The specification's limits give no die area for this level yet.
-[[goal]]
-figure = "die_area_um2"
-max = 7081600
-
 [files]
 synth = "build/avs_chip_2l/flow/synth/avs_chip.v"
 def = "build/avs_chip_2l/flow/final/avs_chip.def"
