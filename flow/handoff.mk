@@ -83,12 +83,18 @@ $(HANDOFF)/avs_chip_nominal.spef: $(FINAL)/avs_chip.def flow/extract.tcl flow/li
 $(HANDOFF)/avs_chip_%.spef: $(HANDOFF)/avs_chip_nominal.spef flow/handoff_spef_corner.py
 	python3 flow/handoff_spef_corner.py $* $< $@
 
+# the asynchronous inputs: each enters a synchronizer, and the functional constraints bound its wire to the first
+# stage with set_max_delay -ignore_clock_latency in place of a clock check (Timing constraints chapter). The model
+# gives them no clock check, and the read-back checks their bound on the flat netlist.
+HANDOFF_ASYNC_INPUTS := rst_n sync
+
 # Liberty model of the chip's ports at one corner, in a session that reads that corner's views alone, the corner's
 # SPEF, and the functional constraints without their board driver
 $(HANDOFF)/avs_chip_%.lib: $(HANDOFF_DB) $(HANDOFF)/avs_chip_%.spef constraints/avs_chip_$(HANDOFF_MODEL_MODE).sdc \
         flow/handoff_liberty.tcl
 	$(call handoff_session,flow/handoff_liberty.tcl,liberty_$*,HANDOFF_CORNER=$* \
 	    HANDOFF_LIBERTY="$(call handoff_liberty,$*)" HANDOFF_SPEF=$(HANDOFF)/avs_chip_$*.spef \
+	    HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" \
 	    HANDOFF_MODE_SDC=constraints/avs_chip_$(HANDOFF_MODEL_MODE).sdc HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODEL=$@)
 
 # SDC of each mode as the timing of the final layout reads it: after the tree, with propagated clocks
@@ -116,12 +122,14 @@ HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(FINAL)
     --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(FINAL)/avs_chip.gds
 STA = sta -no_init -exit
 
-# a timing check: flat or model, corner, Liberty model, SDC, work folder, and the sign-off report where it is not the
-# one of SIGNOFF_DIR
+# a timing check: flat or model, corner, Liberty model, SDC, work folder, the sign-off timing report where it is not
+# the one of SIGNOFF_DIR, and the sign-off run's report.json where it is not the one of SIGNOFF_DIR
 define handoff_timing_check
 	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" THREADS=$(THREADS) \
 	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef HANDOFF_SDC=$(strip $(4)) \
 	    HANDOFF_SIGNOFF_REPORT=$(or $(strip $(6)),$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(2)/sta.tsv) \
+	    HANDOFF_SIGNOFF_RUN=$(or $(strip $(7)),$(SIGNOFF_DIR)/report.json) HANDOFF_DEF=$(FINAL)/avs_chip.def \
+	    HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" \
 	    HANDOFF_SIGNOFF_PORTS="$(HANDOFF_SIGNOFF_PORTS)" \
 	    HANDOFF_MODEL=$(strip $(3)) HANDOFF_WORK=$(strip $(5)) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
 	    $(STA) flow/handoff_check_timing.tcl
@@ -156,21 +164,23 @@ handoff-check: $(HANDOFF_VIEWS)
 	echo "handoff-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail. The flat
-# check at the slow corner must fail on the irq setup slack against sign-off with the functional hand-off SDC less its
-# board drivers (the constraints that it read up to run handoff-4), and fail where the sign-off report is missing, has
-# no line at irq or is cut off; the same check on the hand-off SDC and the sign-off report must pass.
+# the checks on broken views: a LEF without the pin irq and a Liberty model cut off halfway must each fail, and so
+# must a Liberty model with a setup check of rst_n against clk. The flat check at the slow corner must fail on the irq
+# setup slack against sign-off with the functional hand-off SDC less its board drivers (the constraints that it read
+# up to run handoff-4), and fail where the sign-off report is missing, has no line at irq or is cut off, and where
+# the sign-off run's report.json records the sum of another layout's DEF; the same check on the hand-off SDC and the
+# sign-off run's own reports must pass. The model cases read the flat check's port slacks, which handoff-check writes.
 HANDOFF_CASE_CORNER := slow_1p08V_125C
 HANDOFF_CASE_SIGNOFF := $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
 HANDOFF_CASE_FLAT = $(call handoff_timing_check,flat,$(HANDOFF_CASE_CORNER),\
-    $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3)) \
+    $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3),$(4)) \
     > $(HANDOFF)/cases/$(2).log 2>&1
 
 # a flat check on one broken input: SDC, case name, sign-off report, the finding that must fail (an extended regular
-# expression after "handoff check FAIL CORNER: ")
+# expression after "handoff check FAIL CORNER: "), and the sign-off run's report.json where it is not the run's own
 define handoff_flat_case
 	@mkdir -p $(HANDOFF)/cases/work_$(2)
-	status=0; $(call HANDOFF_CASE_FLAT,$(1),$(2),$(3)) || status=$$?; \
+	status=0; $(call HANDOFF_CASE_FLAT,$(1),$(2),$(3),$(5)) || status=$$?; \
 	    grep -E "^Error|^handoff check (FAIL|pass) $(HANDOFF_CASE_CORNER): (irq|sign-off|hand-off SDC)" \
 	    $(HANDOFF)/cases/$(2).log; \
 	    test $$status -ne 0
@@ -183,7 +193,7 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
 	    --out $(HANDOFF)/cases
 	python3 tests/cases/handoff_signoff_cases.py --sdc $(HANDOFF_MODEL_SDC) --signoff-report $(HANDOFF_CASE_SIGNOFF) \
-	    --out $(HANDOFF)/cases
+	    --run-report $(SIGNOFF_DIR)/report.json --def-file $(FINAL)/avs_chip.def --out $(HANDOFF)/cases
 	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
 	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
 	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
@@ -191,6 +201,12 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	    $(HANDOFF_MODEL_SDC),$(HANDOFF_WORK)) > $(HANDOFF)/cases/liberty.log 2>&1 || status=$$?; \
 	    grep -E "^Error|^handoff" $(HANDOFF)/cases/liberty.log; test $$status -ne 0
 	grep -q "avs_chip_slow_truncated.lib" $(HANDOFF)/cases/liberty.log
+	status=0; $(call handoff_timing_check,model,slow_1p08V_125C,$(HANDOFF)/cases/avs_chip_slow_rst_n_check.lib,\
+	    $(HANDOFF_MODEL_SDC),$(HANDOFF_WORK)) > $(HANDOFF)/cases/rst_n_check.log 2>&1 || status=$$?; \
+	    grep -E "^Error|^handoff check (FAIL|pass) slow_1p08V_125C: (rst_n|sync|[0-9]+ port slacks)" \
+	    $(HANDOFF)/cases/rst_n_check.log; test $$status -ne 0
+	grep -q -E "^handoff check FAIL slow_1p08V_125C: rst_n: asynchronous input: pin in the model, [1-9]" \
+	    $(HANDOFF)/cases/rst_n_check.log
 	$(call handoff_flat_case,$(HANDOFF)/cases/avs_chip_func_no_driver.sdc,no_driver,$(HANDOFF_CASE_SIGNOFF),\
 	    irq setup: flat netlist)
 	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),no_signoff_report,$(HANDOFF)/cases/no_such_report.tsv,\
@@ -199,8 +215,11 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	    irq setup: the sign-off report .* has no line)
 	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),cut_signoff_report,$(HANDOFF)/cases/signoff_cut.tsv,\
 	    sign-off report .*signoff_cut.tsv: cut off)
+	$(call handoff_flat_case,$(HANDOFF_MODEL_SDC),other_layout,$(HANDOFF_CASE_SIGNOFF),\
+	    sign-off run .*: other layout: ,$(HANDOFF)/cases/other_layout.json)
 	$(call HANDOFF_CASE_FLAT,$(HANDOFF_MODEL_SDC),signoff,$(HANDOFF_CASE_SIGNOFF)) \
 	    || { grep -E "^Error|^handoff check" $(HANDOFF)/cases/signoff.log; exit 1; }
 	grep -E "^handoff check pass $(HANDOFF_CASE_CORNER): irq" $(HANDOFF)/cases/signoff.log
-	@echo "handoff-check-cases: the six broken inputs failed their check, and the flat check passed on the hand-off\
-	 SDC against the sign-off report"
+	grep -E "^handoff check pass $(HANDOFF_CASE_CORNER): sign-off run .*: same layout" $(HANDOFF)/cases/signoff.log
+	@echo "handoff-check-cases: the eight broken inputs failed their check, and the flat check passed on the hand-off\
+	 SDC against the sign-off run's reports"

@@ -4,12 +4,19 @@
 # constraints), records each port's worst setup and hold slack, and compares the slack at each port of
 # HANDOFF_SIGNOFF_PORTS with the slack that the sign-off run reported for the same mode and corner (its timing report
 # HANDOFF_SIGNOFF_REPORT, the per-end lines 'slack SIDE CHECK IS_PORT SLACK END START').
+# Before it compares, the flat check confirms that the sign-off run is of the same layout: its report
+# (HANDOFF_SIGNOFF_RUN, the run's report.json) must record the sum of the final DEF (HANDOFF_DEF) that the hand-off
+# views come from (flow/handoff_check_run.py). At the asynchronous inputs HANDOFF_ASYNC_INPUTS the flat check finds
+# the worst late path to be the constraints' bound (set_max_delay) and requires it met.
 # HANDOFF_CHECK=model links a board netlist of one instance of the chip's Liberty model, times it with the same
-# port constraints, board driver included, and compares each port's worst slack with the flat one.
+# port constraints, board driver included, and compares each port's worst slack with the flat one. At an
+# asynchronous input it requires instead that the model has no clock check (no timing group at the pin in the
+# Liberty text, and no timed path from the port on the board) and that the flat netlist met the port's bound.
 # Every finding is printed as a line that starts with "handoff check"; the script ends with an error if any fails.
 set corner $::env(HANDOFF_CORNER)
 set check $::env(HANDOFF_CHECK)
 set tolerance_ns $::env(HANDOFF_TOLERANCE_NS)
+set async_inputs $::env(HANDOFF_ASYNC_INPUTS)
 set failures 0
 
 proc finding {ok text} {
@@ -93,6 +100,28 @@ proc port_slacks {} {
         }
     }
     return $slacks
+}
+
+# the text of the group pin("NAME") { ... } of a Liberty file, or "" where there is none
+proc liberty_pin_group {text name} {
+    set start [string first "pin(\"$name\")" $text]
+    if {$start < 0} {
+        return ""
+    }
+    set open [string first "\{" $text $start]
+    set depth 0
+    for {set index $open} {$index < [string length $text]} {incr index} {
+        set character [string index $text $index]
+        if {$character eq "\{"} {
+            incr depth
+        } elseif {$character eq "\}"} {
+            incr depth -1
+            if {$depth == 0} {
+                return [string range $text $start $index]
+            }
+        }
+    }
+    error "the group pin(\"$name\") does not close"
 }
 
 proc read_text {path} {
@@ -195,12 +224,31 @@ if {$check eq "flat"} {
     puts "handoff check $corner: port constraints: $kept commands kept, $dropped that name the chip's inside left out"
 
     set slacks [port_slacks]
+
+    # the asynchronous inputs: the worst late path from each is the constraints' bound, and it is met
+    foreach port $async_inputs {
+        set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+        if {$path_end eq "" || [$path_end is_unconstrained]} {
+            finding 0 "$port: asynchronous input without a timed path in the flat netlist"
+            continue
+        }
+        set slack [expr {[$path_end slack] * 1e9}]
+        finding [expr {[$path_end is_path_delay] && $slack >= 0}] [format \
+            "%s: asynchronous input, worst late path %s with slack %.3f ns in the flat netlist" $port \
+            [expr {[$path_end is_path_delay] ? "bound by set_max_delay" : "not bound by set_max_delay"}] $slack]
+    }
+
     set file [open $port_file w]
     dict for {key slack} $slacks {
         puts $file "$key $slack"
     }
     close $file
     puts "handoff check $corner: [dict size $slacks] port slacks of the flat netlist written to $port_file"
+
+    # the sign-off run is of the layout that the hand-off views come from
+    set run_ok [expr {![catch {exec python3 flow/handoff_check_run.py --report $::env(HANDOFF_SIGNOFF_RUN) \
+        --def-file $::env(HANDOFF_DEF) --def-key $::env(HANDOFF_DEF)} run_text]}]
+    finding $run_ok "sign-off run [file dirname $::env(HANDOFF_SIGNOFF_RUN)]: [lindex [split $run_text "\n"] 0]"
 
     # the flat netlist against sign-off at the named ports: each port's setup and hold slack must be within the
     # tolerance of the slack in the sign-off run's report; a missing report, a report without its end line, or a
@@ -275,9 +323,23 @@ if {$check eq "flat"} {
     }
     close $file
 
+    # the asynchronous inputs: no clock check in the model, and the bound met in the flat netlist
+    set model_text [read_text $::env(HANDOFF_MODEL)]
+    foreach port $async_inputs {
+        set group [liberty_pin_group $model_text $port]
+        set arcs [regexp -all {\mtiming\s*\(} $group]
+        set board_paths [expr {[dict exists $model_slacks "$port max"] + [dict exists $model_slacks "$port min"]}]
+        set bound [expr {[dict exists $flat_slacks "$port max"] ? [dict get $flat_slacks "$port max"] : ""}]
+        finding [expr {$group ne "" && $arcs == 0 && $board_paths == 0 && $bound ne "" && $bound >= 0}] [format \
+            "%s: asynchronous input: %s, %d timing group(s) at the pin in the model, %d timed path(s) on the board;\
+            the flat netlist's bound %s" $port [expr {$group eq "" ? "no pin in the model" : "pin in the model"}] \
+            $arcs $board_paths [expr {$bound eq "" ? "has no path" : [format "met by %.3f ns" $bound]}]]
+    }
+
     set compared 0
     set worst_difference 0.0
     dict for {key flat} $flat_slacks {
+        if {[lindex $key 0] in $async_inputs} continue
         if {![dict exists $model_slacks $key]} {
             finding 0 "$key: the flat netlist has a path, the model none"
             continue
@@ -292,6 +354,7 @@ if {$check eq "flat"} {
         }
     }
     dict for {key model} $model_slacks {
+        if {[lindex $key 0] in $async_inputs} continue
         if {![dict exists $flat_slacks $key]} {
             finding 0 "$key: the model has a path, the flat netlist none"
         }
