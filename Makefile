@@ -81,7 +81,7 @@ check-targets-cases: $(FLOW)/5_place.def
 	python3 -m pytest -q tests/test_check_targets.py
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
-    timing-agreement-cases power-verdict-cases
+    timing-agreement-cases power-verdict-cases handoff-check-run-cases
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
 # netlist, its early sign-off and its targets
 CI_STEPS_2L := function ci-flow place early-ci check-targets

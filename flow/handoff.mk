@@ -41,7 +41,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/avs_chip_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SPEFS) \
                  $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-check-cases handoff-clean handoff-check-layout
+.PHONY: handoff handoff-check handoff-check-cases handoff-clean handoff-check-layout handoff-check-run-cases
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
@@ -187,6 +187,10 @@ define handoff_flat_case
 	grep -q -E "^handoff check FAIL $(HANDOFF_CASE_CORNER): $(strip $(4))" $(HANDOFF)/cases/$(2).log
 
 endef
+
+# the confirmation that a sign-off run is of the same layout, on small written inputs (it needs no layout)
+handoff-check-run-cases:
+	python3 -m pytest -q tests/test_handoff_check_run.py
 
 handoff-check-cases: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF)/cases/work_signoff
