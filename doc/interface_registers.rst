@@ -200,3 +200,48 @@ wherever an SPI access meets the hardware on one register or resource.
    * - A write to ``CONTROL`` with ``CORE_RESET`` or ``LINK_RESET``
      - The reset pulse starts in the cycle after the write. The bits written to ``SPEC_RUN`` and ``TRACK_SEED_EN`` are
        stored at the same time
+
+Registers with one lane and two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is the same at both levels: every address, field, access type and reset value above, since the
+register file has no lane parameter (RTL). No register gives the lane count; ``ID`` reads 0xA51C at both. The lane
+count shows in ``TICK_CYCLES_LAST`` after one tick with ``AXIS_ENABLE`` = 0xFFFF: 134 or 135 with one lane, 70 or 71
+with two. The bench tells the levels apart this way (the verification chapter, Running the testbench). The registers
+whose values or timing differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Register
+     - One lane
+     - Two lanes
+     - Source and check
+   * - ``STATUS`` bit 6 ``LANES_BUSY``
+     - the one lane is busy
+     - either lane is busy
+     - RTL; the length of the busy time is not checked (One lane and two lanes)
+   * - ``AXIS_ENABLE``, ``ADAPT_ENABLE``, ``AXIS_CFG[i]``
+     - bit i or index i is axis i, in slot i of the one lane; 1 to 8 bits set in ``AXIS_ENABLE`` select the
+       compact order
+     - bit i or index i is axis i, in slot i mod 8 of lane i div 8; the number of set bits does not change the
+       issue order
+     - RTL; the effect on ``TICK_CYCLES_LAST`` is in One lane and two lanes
+   * - ``TICK_CYCLES_LAST``, ``TICK_CYCLES_MAX``
+     - 134 or 135 (full order), 67 + n (compact order); limit 136
+     - 70 or 71 with an axis of 8 to 15 enabled, 51 or 52 with axes of 0 to 7 only; limit 72
+     - as in One lane and two lanes; both saturate at 1023 at both levels
+   * - ``MBIST_RESULT``
+     - bits 2 and 3 stay 0 (lane 1 absent, 9 macros)
+     - bits 2 and 3 report lane 1 context A and B (11 macros)
+     - RTL and the control chapter, Memory test; reset 0x0000 at both. ``test=mbist`` reads 0 at both levels
+       (bench-2l-1); a set bit 2 or 3 is not checked by a test
+   * - ``SEED_CMD``
+     - bits 3:0 axis x go to slot x
+     - bits 3:0 axis x go to lane x div 8, slot x mod 8 (the track chapter, Lane requests)
+     - the field is the same; the request waits up to the lane's burst (One lane and two lanes); RTL, not checked
+   * - ``CNT_DROPPED``
+     - frames dropped during the memory test (23,116 cycles) and under overrun
+     - during the memory test (28,253 cycles) and under overrun, with shorter ticks
+     - RTL; the count for the same traffic differs and is not compared between levels

@@ -130,7 +130,11 @@ spectral chain (capture of one frame, FFT, power, peak and tracks) measured in a
 The peak-current window is the lane burst of a full-load tick (136 cycles with the one lane built, 72 with two lanes)
 that overlaps an FFT stage. The sign-off power
 and IR-drop checks use that window. The testbench's full-load run marks it with ``FIGURE`` lines. MBIST groups and scan
-shift, with the SRAM enables held low, stay below it.
+shift, with the SRAM enables held low, stay below it. Measured in that window at the typical corner, in place of the
+first estimate of 40 to 60 mW: 52.74 mW over the one-lane chip's 1.17 us burst (run power-11, release 1.1's layout)
+and 65.76 mW over the two-lane chip's 0.62 us burst (runs power-2l-2 and power-2l-3, the two-lane layout; cells 35.41,
+macros 30.33, pads 0.02 mW). The static drop in the same window is 0.41% / 0.27% (VDD / VSS) on one lane and
+0.49% / 0.29% on two, against the limit of 1.6% per rail.
 
 Budgets
 -------
