@@ -129,6 +129,12 @@ count, so the waiting time is included. The counter saturates at 1023.
      - 70 or 71
      - Lane 1 starts one cycle after word 13 has crossed, issues 64 sections and writes its last result 8 cycles after
        the last issue: 73 cycles. Word 13 crosses 4 or 5 cycles before word 15. 73 - 4.5 + 2 gives 70 to 71.
+   * - 2, only axes of 0 to 7 enabled
+     - 51 or 52
+     - Lane 1 has no enabled slot and is not started; the pass-through writes of words 8 to 15 end within a few cycles
+       of word 15. Lane 0 starts one cycle after word 5 has crossed and writes its last result 73 cycles after its
+       start; word 5 crosses 10 link words, 23 or 24 cycles, before word 15: 73 - 23.5 + 2. Derived from the RTL; no
+       bench run enables only axes of 0 to 7 on two lanes, so no run has measured it.
    * - 1 (built)
      - 134 or 135
      - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.
