@@ -32,6 +32,7 @@ LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
 include tools/flow.mk
 -include flow/backend.mk
+include tools/pad_table.mk
 -include flow/handoff.mk
 -include flow/power.mk
 include tools/integration_timing.mk
@@ -81,7 +82,7 @@ check-targets-cases: $(FLOW)/5_place.def
 	python3 -m pytest -q tests/test_check_targets.py
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
-    timing-agreement-cases power-verdict-cases handoff-check-run-cases
+    timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
 # netlist, its early sign-off and its targets
 CI_STEPS_2L := function ci-flow place early-ci check-targets

@@ -70,11 +70,14 @@ Die, pad ring and bond pads
    * - Core
      - (362.88, 362.88) to (2,116.80, 2,116.80), 1,753.92 um square
    * - Bond pads
-     - 71 bond pads of 70 x 70 um, between 70 um and 140 um from the die edge, so every bond pad centre lies
-       105 um from its edge
+     - 71 bond pads of 70 x 70 um; on the west and south sides between 70 um and 140 um from the die edge, centre
+       at 105 um; on the east and north sides between 70.68 um and 140.68 um, centre at 105.68 um (the pad ring is
+       placed from the die's lower left corner, and the die's side is not a whole number of the ring's steps; read
+       again by ``tools/pad_table.py`` from the final DEF of backend-17, which keeps backend-9's pad ring)
    * - Pad cells
-     - 71 pad cells 180 um deep, between 140 um and 320 um from the die edge, joined to their bond pads by abutment;
-       four corner cells and I/O fillers close the ring
+     - 71 pad cells 180 um deep, joined to their bond pads by abutment: between 140 um and 320 um from the die edge on
+       the west and south, 140.68 um and 320.68 um on the east and north; four corner cells and I/O fillers close the
+       ring
    * - Keep-out
      - (362.88, 362.88) to (662.88, 662.88), see "Keep-out at the south-west core corner"
 
