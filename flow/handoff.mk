@@ -171,7 +171,8 @@ handoff-check: $(HANDOFF_VIEWS)
 # the sign-off run's report.json records the sum of another layout's DEF; the same check on the hand-off SDC and the
 # sign-off run's own reports must pass. The model cases read the flat check's port slacks, which handoff-check writes.
 HANDOFF_CASE_CORNER := slow_1p08V_125C
-HANDOFF_CASE_SIGNOFF := $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
+# set when used: SIGNOFF_DIR is defined in tools/integration_timing.mk, which the Makefile includes after this file
+HANDOFF_CASE_SIGNOFF = $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
 HANDOFF_CASE_FLAT = $(call handoff_timing_check,flat,$(HANDOFF_CASE_CORNER),\
     $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3),$(4)) \
     > $(HANDOFF)/cases/$(2).log 2>&1
