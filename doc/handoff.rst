@@ -18,7 +18,11 @@ handoff-check handoff-check-cases FLOW=build/flow14 THREADS=4`` with ``SIGNOFF_D
 signoff-12); its figures and the cause of the ``irq`` difference follow under "Read-back in handoff-5". Run
 **handoff-6** is the release layout with the scan output holds (backend-17, which the release's ``make signoff`` runs
 rebuilt byte for byte): ``make -k handoff handoff-check handoff-check-cases THREADS=2`` at commit a619c63 with
-``SIGNOFF_DIR`` naming the run folder of signoff-13; its figures follow under "Read-back in handoff-6".
+``SIGNOFF_DIR`` naming the run folder of signoff-13; its figures follow under "Read-back in handoff-6". Release 2.0
+hands off both chips: runs **handoff-7** (the one-lane chip) and **handoff-2l-2** (the two-lane chip), ``make -k
+handoff handoff-check handoff-check-cases THREADS=4`` (with ``LEVEL=avs_chip_2l`` for the second) in the clean
+checkouts of the release commit whose ``make signoff`` built the layout and made the sign-off run that the read-back
+compares with; the models' causes and their figures follow under "Release 2.0: the models at their cause".
 
 Views
 -----
@@ -96,7 +100,11 @@ flow's timing and sign-off read them), the pad library that the sign-off configu
   one ``set_driving_cell`` command, propagates the clocks and writes the model. Worst slack in those sessions
   (handoff-2): setup -0.004, +3.117 and +3.888 ns, hold +0.184, +0.126 and +0.051 ns at slow, typical and fast,
   without the board's driver. The tool warns that the
-  model leaves out path exceptions with ``-through`` or ``-to``.
+  model leaves out path exceptions with ``-through`` or ``-to``. Since release 2.0 the session times the inputs of a
+  gate one by one, as sign-off does (``set_joint_inputs 0``), and sets a false path from the asynchronous inputs
+  ``rst_n`` and ``sync`` (``HANDOFF_ASYNC_INPUTS`` in ``flow/handoff.mk``), so the model has pins for them with no
+  timing group: an asynchronous input with no clock check, as the chip makes none. What the board must hold at these
+  pins is in the integration notes (``rst_n`` low for at least 60 ns; ``sync`` high and low for at least 40 ns).
 
 SDC
   Each mode's constraints as the flow's scenes read them on the final layout: after the tree (``clock_tree_built``),
@@ -439,17 +447,92 @@ hold 35 ps apart at slow (model +1.922 ns, flat +1.957 ns) and 24 ps at typical 
 the tolerance of 20 ps. The six broken inputs of ``make handoff-check-cases`` fail their checks. In the functional
 mode the scan outputs are held low, so the flat read and sign-off time no path to them.
 
+Release 2.0: the models at their cause
+--------------------------------------
+
+The three misses that every read-back from handoff-2 to handoff-6 showed were traced to their causes and fixed in the
+model's generator (``flow/handoff_liberty.tcl``); the tolerance stays 20 ps and every port stays in the comparison.
+
+- ``spi_csn`` hold (35 ps at slow, 24 ps at typical on release 1.1's layout). The hold check at ``spi_csn`` is the
+  removal check of the SPI output shift register's reset, whose path passes the SPI reset gates (``nor2b``,
+  ``a21oi``, ``nand2b``) with the same signal on two inputs. The model's session timed a gate's inputs as switching
+  together, the layout tool's default, where the flow's timing and sign-off time them one by one (the timing
+  agreement record gives the same cause for the flow). With the same input slews (0.12 ns at ``spi_csn`` and at
+  ``spi_sclk``), the model's session read the removal path 38 ps faster than the flat netlist in OpenSTA: the
+  ``nand2b`` output 40 ps against 67 ps, its slew 0.028 against 0.062 ns, and the buffer after it. The session now
+  sets ``set_joint_inputs 0``. A second suspect was ruled out on the way: the pads measure slew from 10% to 90% and the
+  model states 20% to 80%, but the model's tables take the port's slew in the model's own thresholds, as the board
+  driver gives it, and OpenSTA converts it at the pad in both reads; a model restated in the pads' thresholds put
+  every input setup at slow 31 to 33 ps off, so that change was not kept.
+- ``rst_n`` and ``sync`` setup (8 to 12 ns apart). The constraints bound each asynchronous input's wire to its first
+  synchronizer stage by ``set_max_delay -ignore_clock_latency`` and set no hold check; a Liberty model can only hold
+  such a bound as a setup arc against a clock, with the clock latency in it, which is a check that the chip does not
+  make. The model now has no timing group at these pins. The read-back checks, at each corner, that the model has
+  none (in the Liberty text and on the board netlist, where no path from the pin is timed) and that the flat netlist
+  meets the bound (the worst late path from the pin is the ``set_max_delay`` bound, slack at least 0). A model with a
+  setup check at ``rst_n`` fails it (``make handoff-check-cases``: the slow model with a copy of another input's
+  setup group against ``clk`` at ``rst_n``).
+- The read-back did not confirm that the sign-off run that it compares with is of the same layout. The flat check now
+  reads the run's ``report.json``, which records the sum of every input that the run read, and requires the sum of
+  the final DEF to be the sum of the DEF that the hand-off views come from (``flow/handoff_check_run.py``). A report
+  of another layout fails it: the run's report with the sum of the final DEF whose first placed component is moved by
+  one site (``make handoff-check-cases``), and the small written cases of ``make handoff-check-run-cases``, which CI
+  runs.
+
+Figures of the release runs (handoff-7 on the one-lane chip against signoff-15; handoff-2l-2 on the two-lane chip
+against signoff-2l-5; the development runs handoff-pre-1 and handoff-2l-pre-1 before the release commit gave the
+same). All ten checks pass at each level; the flat check confirmed each sign-off run as of the same final DEF
+(ee4a9fcf... and 2f0c6192...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One lane (handoff-7)
+     - Two lanes (handoff-2l-2)
+   * - Flat netlist on the hand-off SDC, worst setup / hold, slow
+     - +0.410 / +0.232 ns
+     - +0.227 / +0.205 ns
+   * - the same, typical
+     - +3.429 / +0.142 ns
+     - +3.273 / +0.150 ns
+   * - the same, fast
+     - +3.935 / +0.090 ns
+     - +3.796 / +0.082 ns
+   * - Largest difference, model against flat netlist, over 84 port slacks: slow / typical / fast
+     - +0.010 / +0.004 / +0.001 ns
+     - +0.015 / +0.012 / +0.007 ns (the largest at slow is ``spi_csn`` setup)
+   * - ``rst_n`` bound met by, slow / typical / fast (flat netlist)
+     - 0.680 / 3.661 / 5.346 ns
+     - 0.544 / 3.579 / 5.256 ns
+   * - ``sync`` bound met by, slow / typical / fast
+     - 3.268 / 5.219 / 6.334 ns
+     - 3.005 / 5.058 / 6.227 ns
+   * - Timing groups at ``rst_n`` and ``sync`` in each model; timed paths from them on the board
+     - 0; 0
+     - 0; 0
+   * - ``make handoff-check-cases``: broken inputs that failed their check
+     - 8 of 8, and the flat check passed on the run's own reports
+     - 8 of 8, likewise
+
+``make handoff-check-cases`` at the release commit found no sign-off report unless ``SIGNOFF_DIR`` was given on the
+command line: the cases' report path was set when ``flow/handoff.mk`` was read, before ``SIGNOFF_DIR`` was defined.
+In handoff-7 and handoff-2l-2 it was given (``SIGNOFF_DIR=build/signoff/NAME``); the commit after the release sets the
+path when it is used.
+
 Not made or not checked
 -----------------------
 
 - No SPEF of a slow or fast extraction model: the flow has one rules file with one model; the corners' SPEFs scale its
   capacitance by sign-off's factors (see SPEF above).
 - The Liberty models are of the functional mode only; shift and capture have SDC views but no models.
-- The Liberty models do not carry the bound of ``rst_n`` and ``sync`` (see Read-back).
+- The Liberty models give ``rst_n`` and ``sync`` no clock check and do not carry their bound (one core period from
+  the pad to the first synchronizer stage, clock latency left out); the read-back checks the bound on the flat
+  netlist, and the board requirements at these pins are in the integration notes.
 - The Liberty models are written without the board's driver; a user must give the driver of each input, as the
   project's constraints do, or the model times the ports as the flat read did before handoff-5.
 - The comparison with sign-off reads the run folder that ``SIGNOFF_DIR`` names (``make signoff``'s folder unless
-  given); it does not check that the sign-off run timed the same layout as the hand-off views. In handoff-5 it was
-  signoff-12, the sign-off of release 1.1's first layout; in handoff-6 signoff-13, of the release layout.
+  given). Up to handoff-6 it did not check that the sign-off run timed the same layout as the hand-off views; since
+  release 2.0 it does, by the final DEF's sum.
 - The comparison covers the outputs only: the sign-off report keeps a line for each path end, and the paths from an
   input end at registers, so an input's own slack is not in it. The inputs moved by the same cause (see above).

@@ -1173,10 +1173,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-check`` reads each back; the
-Hand-off views chapter gives the files and the read-back results (run handoff-6 on backend-17, release 1.1 as released). Two limits for the
-user: the Liberty models do not carry the bound that the constraints set on ``rst_n`` and ``sync`` (an asynchronous
-input's ``set_max_delay``), which must be kept by hand, and the SPEF of each corner is the one nominal extraction
-with that corner's capacitance factor, not an extraction of its own.
+Hand-off views chapter gives the files and the read-back results (run handoff-6 on backend-17, release 1.1 as
+released; since release 2.0, run handoff-7 on the same layout, which passed all ten checks). Two limits for the user:
+the Liberty models give ``rst_n`` and ``sync`` no clock check, since the chip makes none, and do not carry the bound
+that the constraints set on the wire from each pad to its first synchronizer stage (an asynchronous input's
+``set_max_delay``, which the read-back checks on the flat netlist); at the board these pins need only their pulse
+widths (``rst_n`` low for at least 60 ns, ``sync`` high and low for at least 40 ns). The SPEF of each corner is the one
+nominal extraction with that corner's capacitance factor, not an extraction of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1220,8 +1223,9 @@ of the release's own runs). What stays open or is worth knowing at the board:
      - ``rst_n`` and ``sync`` setup 8 to 12 ns apart from the flat netlist; ``spi_csn`` hold 35 ps apart at slow and
        24 ps at typical
      - handoff-6
-     - a model holds an asynchronous input's ``set_max_delay`` bound as a setup arc; ``make handoff-check`` fails on
-       these three and they are listed in the Hand-off views chapter
+     - closed in release 2.0 (handoff-7: ten of ten checks, every port within 10 ps): the model's session now times a
+       gate's inputs one by one, as sign-off does, and gives the asynchronous inputs no clock check (the Hand-off views
+       chapter, Release 2.0)
    * - Partial-load power ratio
      - 33.4% of full load (0.959 of 2.870 mW), 45% allowed
      - power-11

@@ -81,7 +81,17 @@ signoff-2l-2,"two-lane level: make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=
 power-2l-2,two-lane level: make power-ratios within signoff-2l-2,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst (idle 14.6%; partial 40.7%; full load 2.749 mW of standard cells; peak window 65.759 mW, pads 0.018 mW); runs/root_gates_2l.rst"
 rebuild-1l-2,one-lane level in a clean checkout of ec31a8e (every flow change of the two-lane work): make final THREADS=6,GDS,,,,,,,,,,"DEF sha256 ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14...: those of backend-17; the GDS equals release-3's but for its date records (sha256 over the records with the dates of BGNLIB and BGNSTR cleared: a64bda6b... for both)"
 ci-19,"clean clone of 150658f, .ci/run with an empty HOME",placement,make ci (16 steps: 11 of the one-lane level and 5 of the two-lane level),,,,,,,,,"16 passed, 0 failed; 18 minutes 39 seconds, beside a whole sign-off run on the same machine"
-backend-2l-4,two-lane level in the checkout of backend-2l-3 moved to ec31a8e (the finer fill of density windows under 25.5%): make final LEVEL=avs_chip_2l,GDS,,,,,,,,0,50.7,,"only the GDS steps ran again (the DEF and netlists of backend-2l-3); the finer fill took the window (800, 1200) on Metal3 from 25.21% to 27.23% and on Metal4 from 24.87% to 27.13%"
+backend-2l-4,two-lane level in the checkout of backend-2l-3 moved to ec31a8e (the finer fill of density windows under 25.5%): make final LEVEL=avs_chip_2l,GDS,,,,,,,0,50.7,,"only the GDS steps ran again (the DEF and netlists of backend-2l-3); the finer fill took the window (800, 1200) on Metal3 from 25.21% to 27.23% and on Metal4 from 24.87% to 27.13%"
 signoff-2l-3,"two-lane level: make -j 3 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 7 --record"" POWER_RUN=power-2l-3 SIGNOFF_RUN=signoff-2l-3 in that checkout at ec31a8e (layout of backend-2l-4)",GDS,"whole sign-off run after the project's own checks, which all passed (66 minutes in all, make exit 0): SIGNOFF PASS, 29 checks pass, 5 not applicable; the same figures as signoff-2l-2 written to runs/signoff.csv",+0.227 (irq output),,met,+0.082,,0 (kit deck: no marker),50.7,40142,runs/two_lane.rst; runs/signoff_excerpts_2l.rst
 power-2l-3,two-lane level: make power-ratios within signoff-2l-3,GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst and runs/root_gates_2l.rst (the same figures as power-2l-2: idle 14.6%, partial 40.7%, full load 2.749 mW of standard cells, peak window 65.759 mW)"
 ci-20,"clean clone of b830ec1, .ci/run with an empty HOME",placement,make ci (16 steps: 11 of the one-lane level and 5 of the two-lane level),,,,,,,,,"16 passed, 0 failed; 18 minutes 56 seconds, alone on the machine"
+handoff-pre-1,one-lane layout of backend-17 (a scratch build of the same DEF): make handoff-check and make handoff-check-cases at 95c50e1 and 0455573 with SIGNOFF_DIR at the run folder of release-3,hand-off views,read-back,+0.410 (flat netlist on the hand-off SDC with the board drivers),,,+0.090,,,,,"the hand-off model fixes before the release commit: 10 of 10 checks pass; the models within 10 ps of the flat netlist at every port (slow, 4 ps typical, 1 ps fast); rst_n and sync without clock check, their bound met by 0.680 ns at slow; the eight broken inputs fail. Before the fix, with the joint-input timing kept and the models restated in the pads' 10%/90% slew thresholds, every input setup at slow was 31 to 33 ps off: that restatement was dropped"
+handoff-2l-pre-1,"two-lane layout of backend-2l-4: make handoff handoff-check handoff-check-cases LEVEL=avs_chip_2l at 95c50e1 in the checkout of signoff-2l-3, SIGNOFF_DIR at its run folder",hand-off views,read-back,+0.227,,,+0.082,,,,,"10 of 10 checks pass; the models within 15 ps of the flat netlist (spi_csn setup at slow), 12 ps typical, 7 ps fast; rst_n and sync bounds met by 0.544 and 3.005 ns at slow; the eight broken inputs fail"
+signoff-15,"release 2.0, one lane: make -j 2 signoff SIGNOFF_FLAGS=""-j 5"" POWER_RUN=power-13 SIGNOFF_RUN=signoff-15 in a clean checkout of 0455573 with an empty build folder (a first start named power-12, a name already taken, was stopped after 2 minutes and the folder emptied)",GDS,"whole sign-off run after the project's own checks, which all passed (77 minutes in all beside three other runs, make exit 0): SIGNOFF PASS, 30 checks pass (record 24 of 24), 4 not applicable, lock compared; DEF, final netlist and synthesized netlist those of backend-17 byte for byte",+0.410,,met,+0.090,,0 (kit deck: no marker),51.7,33535,runs/signoff_excerpts.rst
+power-13,"release 2.0, one lane: make power-ratios within signoff-15 (0455573)",GDS,sign-off power check on each workload window,,,,,,,,,"runs/power.rst (the same figures as power-11: idle 13.3%, partial 33.4%, full load 2.808 mW of standard cells, peak window 52.74 mW)"
+release-4,"release 2.0, one lane: make final and signoff run signoff/avs_chip.toml --release -j 4 in a second clean checkout of 0455573",GDS,"whole sign-off run with the release bars (make final 11 minutes 38 seconds, sign-off 51 minutes 27 seconds beside three other runs): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared, record 24 of 24 against runs/signoff.csv; DEF, final netlist and synthesized netlist those of backend-17 byte for byte, GDS equal to release-3's but for its date records (a64bda6b...)",+0.410,,met,+0.090,,0,,33535,runs/signoff_excerpts.rst
+signoff-2l-4,"release 2.0, two lanes: make -j 2 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 5"" POWER_RUN=power-2l-4 SIGNOFF_RUN=signoff-2l-4 in a clean checkout of 0455573 with an empty build folder",GDS,"stopped: the project's own checks all passed and the layout was backend-2l-4's DEF byte for byte, but the machine ran out of memory with four runs side by side and killed the sign-off command after its structure check (50 minutes); run again as signoff-2l-5 in a new clean checkout",,,,,,,,,
+power-2l-4,"release 2.0, two lanes: make power-ratios within signoff-2l-4",GDS,sign-off power check on each workload window,,,,,,,,,"the same figures as power-2l-3; superseded by power-2l-5, since its sign-off run was stopped"
+handoff-2l-1,"release 2.0, two lanes: make -k handoff handoff-check handoff-check-cases LEVEL=avs_chip_2l THREADS=4 after signoff-2l-4 in its checkout",hand-off views,read-back,,,,,,,,,"views built; the flat checks and the cases failed, as they must, because the stopped sign-off run had written no report.json: 'the sign-off report ... cannot be read'. Run again as handoff-2l-2"
+release-2l-1,"release 2.0, two lanes: make final LEVEL=avs_chip_2l and signoff run signoff/avs_chip_2l.toml --release -j 4 in a second clean checkout of 0455573",GDS,"whole sign-off run with the release bars (make final 14 minutes 18 seconds, sign-off 55 minutes 53 seconds beside three other runs): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared (die area 7,081,560 um2 within the locked 7,081,600), record 24 of 24 against runs/signoff.csv; DEF that of backend-2l-4 byte for byte, GDS equal to backend-2l-4's but for its date records (dbde080f...)",+0.227 (irq output),,met,+0.082,,0,50.7,40142,runs/signoff_excerpts_2l.rst
+handoff-7,"release 2.0, one lane: make -k handoff handoff-check handoff-check-cases THREADS=4 after signoff-15 in its checkout (0455573); handoff-check-cases again with SIGNOFF_DIR=build/signoff/avs_chip given",hand-off views,read-back,+0.410 (flat netlist on the hand-off SDC with the board drivers),,,+0.090,,,,,"doc/handoff.rst (10 of 10 checks pass; signoff-15 confirmed as of the same DEF; models within 10 ps of the flat netlist; rst_n and sync without clock check, bounds met; the cases target first stopped for want of SIGNOFF_DIR (a make ordering fault, fixed in 61bbe69), then 8 of 8 broken inputs failed their checks)"

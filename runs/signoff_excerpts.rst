@@ -2,12 +2,101 @@ Sign-off report excerpts
 ========================
 
 Verdict lines of the whole runs, as the sign-off command printed them, newest first; the failing items' first lines
-follow each verdict. signoff-14 and release-3 are the runs of the release 1.1 commit a619c63; signoff-13, the make
+follow each verdict. signoff-15 and release-4 are the runs of the one-lane chip at the release 2.0 commit 0455573;
+signoff-14 and release-3 are the runs of the release 1.1 commit a619c63; signoff-13, the make
 signoff of b09463a (the same layout), recorded the figures that runs/signoff.csv holds; signoff-12 and release-2 were
 release 1.1's first sign-off (010c9f1), which the mutants miss kept open; signoff-9 and signoff-8 were those of
 release 1.0; signoff-7 judged a metal fill that was taken back. Worst setup and hold, the power of the peak-current
 window and the static IR drop are in the README's table; the timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-4
+---------
+
+Release 2.0, the one-lane chip: ``make final`` (11 minutes 38 seconds; DEF, final netlist and synthesized netlist byte for byte those of backend-17) and ``signoff run signoff/avs_chip.toml --release -j 4`` (51 minutes 27 seconds, beside three other runs) in a clean checkout of the release commit 0455573. SIGNOFF PASS with the release bars: 30 checks pass, 4 not applicable, the lock compared, the record check 24 of 24 against runs/signoff.csv.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  placement    3 of 3 items passed, 339 s
+   PASS  antenna      1 of 1 items passed, 714 s
+   PASS  parasitics   3 of 3 items passed, 939 s
+   PASS  electrical   28 of 28 items passed, 939 s
+   PASS  corners      15 of 15 items passed, 940 s
+   PASS  slack        57 of 57 items passed, 940 s
+   PASS  routing      6 of 6 items passed, 1251 s
+   PASS  lvs          26 of 26 items passed, 1351 s
+   PASS  crossings    13 of 13 items passed, 1473 s
+   PASS  equiv        6 of 6 items passed, 1555 s
+   PASS  constrained  26 of 26 items passed, 1945 s
+   PASS  clocks       21 of 21 items passed, 1945 s
+   PASS  exceptions   3 of 3 items passed, 1945 s
+   PASS  sdc          34 of 34 items passed, 1945 s
+   PASS  drc          3 of 3 items passed, 2030 s
+   PASS  grid         11 of 11 items passed, 2186 s
+   PASS  coverage     12 of 12 items passed, 2340 s
+   PASS  bench        17 of 17 items passed, 2382 s
+   PASS  power        5 of 5 items passed, 2421 s
+   PASS  macros       15 of 15 items passed, 2464 s
+   PASS  ir           2 of 2 items passed, 2535 s
+   PASS  rtl          7 of 7 items passed, 2664 s
+   PASS  gatesim      24 of 24 items passed, 2856 s
+   PASS  mutants      2 of 2 items passed, 3082 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+signoff-15
+----------
+
+Release 2.0, the one-lane chip: ``make -j 2 signoff SIGNOFF_FLAGS="-j 5" POWER_RUN=power-13 SIGNOFF_RUN=signoff-15`` in a clean checkout of the release commit 0455573 with an empty build folder (77 minutes in all, beside three other runs; a first start with the power run's name power-12, already taken, was stopped in the clock tree stage after 2 minutes and the folder emptied). It built backend-17's DEF, final netlist and synthesized netlist byte for byte, passed every one of the project's own checks and ended SIGNOFF PASS: 30 checks pass (the record check among them, 24 of 24 against runs/signoff.csv), 4 not applicable, the lock compared.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  antenna      1 of 1 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  crossings    13 of 13 items passed, 364 s
+   PASS  grid         11 of 11 items passed, 482 s
+   PASS  lvs          26 of 26 items passed, 1077 s
+   PASS  routing      6 of 6 items passed, 1324 s
+   PASS  bench        17 of 17 items passed, 1919 s
+   PASS  parasitics   3 of 3 items passed, 1948 s
+   PASS  electrical   28 of 28 items passed, 1949 s
+   PASS  corners      15 of 15 items passed, 1950 s
+   PASS  slack        57 of 57 items passed, 1950 s
+   PASS  rtl          7 of 7 items passed, 2390 s
+   PASS  power        5 of 5 items passed, 2445 s
+   PASS  macros       15 of 15 items passed, 2479 s
+   PASS  coverage     12 of 12 items passed, 2480 s
+   PASS  constrained  26 of 26 items passed, 2538 s
+   PASS  clocks       21 of 21 items passed, 2538 s
+   PASS  exceptions   3 of 3 items passed, 2538 s
+   PASS  sdc          34 of 34 items passed, 2538 s
+   PASS  ir           2 of 2 items passed, 2600 s
+   PASS  gatesim      24 of 24 items passed, 2766 s
+   PASS  drc          3 of 3 items passed, 2869 s
+   PASS  mutants      2 of 2 items passed, 2979 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 
 release-3
 ---------
