@@ -2,8 +2,111 @@ Sign-off report excerpts of the two-lane chip
 =============================================
 
 Verdict lines of the whole runs of the two-lane chip (level avs_chip_2l), as the sign-off command printed them,
-newest first; the failing items' first lines follow each verdict. signoff-2l-3 is the run of record. The timing reports are in each run's folder
+newest first; the failing items' first lines follow each verdict. signoff-2l-5 and release-2l-1 are the runs of the release 2.0 commit 0455573; signoff-2l-3 was the run of record of the first pass. The timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-2l-1
+------------
+
+Release 2.0, the two-lane chip: ``make final LEVEL=avs_chip_2l`` (14 minutes 18 seconds; DEF byte for byte that of backend-2l-4) and ``signoff run signoff/avs_chip_2l.toml --release -j 4`` (55 minutes 53 seconds, beside three other runs) in a clean checkout of the release commit 0455573. SIGNOFF PASS with the release bars: 30 checks pass, 4 not applicable, the lock compared (the two-lane die area now a locked goal, 7,081,560 of at most 7,081,600 um²), the record check 24 of 24 against runs/signoff.csv.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 372 s
+   PASS  antenna      1 of 1 items passed, 384 s
+   PASS  equiv        6 of 6 items passed, 691 s
+   PASS  crossings    13 of 13 items passed, 737 s
+   PASS  electrical   28 of 28 items passed, 846 s
+   PASS  parasitics   3 of 3 items passed, 847 s
+   PASS  corners      15 of 15 items passed, 848 s
+   PASS  slack        57 of 57 items passed, 849 s
+   PASS  lvs          26 of 26 items passed, 1605 s
+   PASS  routing      6 of 6 items passed, 1713 s
+   PASS  grid         11 of 11 items passed, 1833 s
+   PASS  drc          3 of 3 items passed, 2182 s
+   PASS  bench        17 of 17 items passed, 2220 s
+   PASS  coverage     12 of 12 items passed, 2246 s
+   PASS  constrained  26 of 26 items passed, 2275 s
+   PASS  clocks       21 of 21 items passed, 2276 s
+   PASS  exceptions   3 of 3 items passed, 2276 s
+   PASS  sdc          34 of 34 items passed, 2276 s
+   PASS  rtl          7 of 7 items passed, 2490 s
+   PASS  power        5 of 5 items passed, 2569 s
+   PASS  macros       15 of 15 items passed, 2647 s
+   PASS  ir           2 of 2 items passed, 2676 s
+   PASS  gatesim      24 of 24 items passed, 3116 s
+   PASS  mutants      2 of 2 items passed, 3346 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip_2l: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+signoff-2l-5
+------------
+
+Release 2.0, the two-lane chip: ``make -j 2 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS="-j 5" POWER_RUN=power-2l-5 SIGNOFF_RUN=signoff-2l-5`` in a clean checkout of the release commit 0455573 with an empty build folder (104 minutes in all). It built backend-2l-4's DEF, final netlist and synthesized netlist byte for byte, passed every one of the project's own checks and ended SIGNOFF PASS: 30 checks pass (the record check among them, 24 of 24 against runs/signoff.csv), 4 not applicable, the lock compared (the two-lane die area a locked goal).
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 552 s
+   PASS  placement    3 of 3 items passed, 589 s
+   PASS  crossings    13 of 13 items passed, 1221 s
+   PASS  parasitics   3 of 3 items passed, 1241 s
+   PASS  electrical   28 of 28 items passed, 1242 s
+   PASS  slack        57 of 57 items passed, 1243 s
+   PASS  corners      15 of 15 items passed, 1243 s
+   PASS  grid         11 of 11 items passed, 1564 s
+   PASS  lvs          26 of 26 items passed, 1571 s
+   PASS  bench        17 of 17 items passed, 1609 s
+   PASS  routing      6 of 6 items passed, 1774 s
+   PASS  coverage     12 of 12 items passed, 1935 s
+   PASS  constrained  26 of 26 items passed, 2109 s
+   PASS  clocks       21 of 21 items passed, 2109 s
+   PASS  exceptions   3 of 3 items passed, 2109 s
+   PASS  sdc          34 of 34 items passed, 2109 s
+   PASS  rtl          7 of 7 items passed, 2151 s
+   PASS  power        5 of 5 items passed, 2500 s
+   PASS  macros       15 of 15 items passed, 2704 s
+   PASS  ir           2 of 2 items passed, 2742 s
+   PASS  gatesim      24 of 24 items passed, 2904 s
+   PASS  mutants      2 of 2 items passed, 3151 s
+   PASS  drc          3 of 3 items passed, 4355 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip_2l: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+signoff-2l-4
+------------
+
+The first start of the same run (``POWER_RUN=power-2l-4 SIGNOFF_RUN=signoff-2l-4``, clean checkout of 0455573, empty build folder), beside three other runs: the project's own checks all passed, and the machine ran out of memory and killed the sign-off command after its structure check (50 minutes in all); no verdict. It was run again as signoff-2l-5 in a new clean checkout.
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 34 s
+
 
 signoff-2l-3
 ------------
