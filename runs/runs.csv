@@ -99,3 +99,4 @@ ci-21,"clean clone of 93a5202, .ci/run with an empty HOME",placement,"make ci (1
 signoff-2l-5,"release 2.0, two lanes: make -j 2 signoff LEVEL=avs_chip_2l SIGNOFF_FLAGS=""-j 5"" POWER_RUN=power-2l-5 SIGNOFF_RUN=signoff-2l-5 in a new clean checkout of 0455573 with an empty build folder",GDS,"whole sign-off run after the project's own checks, which all passed (104 minutes in all, make exit 0): SIGNOFF PASS, 30 checks pass (record 24 of 24), 4 not applicable, lock compared with the two-lane die area as a locked goal; DEF, final netlist and synthesized netlist those of backend-2l-4 byte for byte (2f0c6192..., 12c50361..., 5668e2f2...)",+0.227 (irq output),,met,+0.082,,0 (kit deck: no marker),50.7,40142,runs/signoff_excerpts_2l.rst
 power-2l-5,"release 2.0, two lanes: make power-ratios within signoff-2l-5 (0455573)",GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst (the same figures as power-2l-3: idle 14.6%, partial 40.7%, full load 2.749 mW of standard cells, peak window 65.759 mW)"
 handoff-2l-2,"release 2.0, two lanes: make -k handoff handoff-check handoff-check-cases LEVEL=avs_chip_2l THREADS=4 after signoff-2l-5 in its checkout (0455573); handoff-check-cases again with SIGNOFF_DIR=build/signoff/avs_chip_2l given",hand-off views,read-back,+0.227 (flat netlist on the hand-off SDC with the board drivers),,,+0.082,,,,,"doc/handoff.rst (10 of 10 checks pass; signoff-2l-5 confirmed as of the same DEF; models within 15 ps of the flat netlist, spi_csn setup at slow the largest; rst_n and sync without clock check, bounds met by 0.544 and 3.005 ns at slow; the cases target first stopped for want of SIGNOFF_DIR, then 8 of 8 broken inputs failed their checks)"
+ci-22,"clean clone of 9cab36a, .ci/run with an empty HOME",placement,make ci (18 steps),,,,,,,,,"18 passed, 0 failed; 19 minutes 41 seconds, alone on the machine"

@@ -86,8 +86,8 @@ It runs the models' tests, the sign-off command on the sources and the locked te
 the one-lane level), the flow through detailed placement with the equivalence of the netlist to the RTL, the early
 sign-off of the placed layout and the floorplan and scan targets check, at both levels, and the written cases of the
 project's own checks. Its last line counts the steps. In a clean clone of commit 93a5202 with an empty HOME,
-`.ci/run` passed all 18 steps in 19 minutes 5 seconds (run ci-21, beside a whole sign-off run); the commits after it
-change only documents and records.
+`.ci/run` passed all 18 steps in 19 minutes 5 seconds (run ci-21, beside a whole sign-off run), and at 9cab36a in
+19 minutes 41 seconds (ci-22, alone); the commits after 9cab36a change only this README and the run table.
 
 The whole sign-off of a level from a clean checkout, and the release run:
 
