@@ -148,13 +148,16 @@ def bad_cases(stuck_bits, lanes, expect_cycles):
 def run_case(case, command, out):
     case.log = out / f"{case.name}.log"
     start = time.monotonic()
+    no_exit = ""
     with case.log.open("w") as output:
         try:
             result = subprocess.run([*command, *case.plusargs], stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
                                     timeout=600)
             returncode = result.returncode
         except subprocess.TimeoutExpired:
-            returncode = None
+            returncode, no_exit = None, "time-out after 600 s"
+        except OSError as error:
+            returncode, no_exit = None, f"the simulator could not be started: {error}"
     case.seconds = time.monotonic() - start
     text = case.log.read_text()
     passed = PASS_LINE.search(text)
@@ -169,7 +172,7 @@ def run_case(case, command, out):
     if restored:
         case.figures["restored"] = int(restored.group(1))
     if returncode is None:
-        case.verdict, case.detail = "FAIL", "time-out after 600 s"
+        case.verdict, case.detail = "FAIL", no_exit
     elif case.bad_first:
         # a bad input: the run must fail, and fail at the check that it targets
         if returncode != 1 or failed is None or passed is not None:
