@@ -585,6 +585,172 @@ table above. The pending list is empty.
 
 The run so_final-1, with ``test=mbist_busy`` failing, is in Results on the RTL.
 
+Memory test cases
+-----------------
+
+The chip testbench runs the memory test on fault-free macros only and does not measure its length. The bench
+``mbist_cases_tb`` stands beside it and leaves its files as they are. It resets the chip, waits for ``CORE_READY``,
+starts the test over SPI (``MBIST_CONTROL`` = 0x0001), polls ``STATUS`` until ``MBIST_DONE`` and reads
+``MBIST_RESULT``, in the order of the integration notes (Monsoon-AVS integration notes: Memory test). Unlike
+``avs_tb`` it reaches inside the design, for two things only:
+
+- The stuck bit. One bit of one word of one macro's memory array, in the kit's behavioural model of that macro, is
+  set to its stuck value at every falling edge of ``clk``, so every read at the next rising edge returns the stuck
+  value whatever the test wrote. The bench counts the writes of the test that it undid while the test ran. The word,
+  the bit and the stuck value of each macro are one row of the case file ``tests/cases/mbist_stuck_bits.csv``.
+- The length. The controller's busy and done flags (``STATUS.MBIST_BUSY`` and ``STATUS.MBIST_DONE``) are sampled on
+  the falling edge of ``clk``. The length is the number of ``clk`` cycles from the edge at which the start is accepted
+  (busy rises) to the edge at which the done flag is set.
+
+Each case is one run of the four-state simulator with the level's RTL files and defines from its design description,
+the kit's cell, pad and SRAM models with ``FUNCTIONAL`` defined, and timing off. ``make mbist-cases [LEVEL=avs_chip_2l]``
+runs the clean run and one run for each macro of the level. ``make mbist-cases-bad`` runs the bad inputs below, and
+``make mbist-cases-levels`` runs both targets at both levels. Each run takes two threads (the simulator's and its
+build's), and two runs go side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check, in every run
+     - Passes when
+   * - result word
+     - all 16 bits of ``MBIST_RESULT`` equal the stuck macro's bit alone, or 0x0000 in the clean run
+   * - stuck bit held
+     - with a stuck bit, the bench undid at least one write of the test to that bit while the test ran
+   * - length
+     - the measured length equals the documented figure: 23,116 cycles on the one-lane chip (Monsoon-AVS integration
+       notes: Memory test, step 5) and 28,253 on the two-lane chip (Monsoon-AVS integration notes: the two-lane chip:
+       Memory test)
+   * - sequence
+     - the core is ready after reset, ``ID`` reads 0xA51C, the start is accepted (``MBIST_BUSY`` 1, ``MBIST_REFUSED``
+       0), ``MBIST_DONE`` is set when ``MBIST_BUSY`` falls, ``irq`` rises after the start with
+       ``IRQ_ENABLE.MBIST_DONE`` set, and every read returns ready with MISO 0 in bits 0 to 22
+   * - settings
+     - the documented length is given; the named macro is present at the level and the stuck bit lies inside its array
+
+A run passes only on exit 0 with the bench's PASS line and its result and length lines read. The case file is
+checked to hold one row for each of the 11 ``MBIST_RESULT`` bits. The one-lane chip has no lane 1 macros (bits 2 and
+3), so it has no stuck-bit run for them.
+
+Results at commit 64fcf5c: run mbist-cases-1 (``make mbist-cases mbist-cases-bad``, one lane) and run mbist-cases-2l-1
+(the same with ``LEVEL=avs_chip_2l``). Every case passed, and in every run the stuck macro's bit was the only bit set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 30 20 20
+
+   * - Bit
+     - Macro
+     - Stuck bit: word, bit, value (writes undone)
+     - One lane (mbist-cases-1)
+     - Two lanes (mbist-cases-2l-1)
+   * - none
+     - clean run
+     - none
+     - 0x0000
+     - 0x0000
+   * - 0
+     - lane 0 context A
+     - 17, 3, 0 (4)
+     - 0x0001
+     - 0x0001
+   * - 1
+     - lane 0 context B
+     - 200, 31, 1 (6)
+     - 0x0002
+     - 0x0002
+   * - 2
+     - lane 1 context A
+     - 255, 0, 0 (4)
+     - absent, not run
+     - 0x0004
+   * - 3
+     - lane 1 context B
+     - 128, 16, 1 (6)
+     - absent, not run
+     - 0x0008
+   * - 4
+     - FFT bank 0
+     - 1, 7, 1 (6)
+     - 0x0010
+     - 0x0010
+   * - 5
+     - FFT bank 1
+     - 254, 24, 0 (4)
+     - 0x0020
+     - 0x0020
+   * - 6
+     - capture buffer 0
+     - 300, 12, 0 (2)
+     - 0x0040
+     - 0x0040
+   * - 7
+     - capture buffer 1
+     - 511, 30, 1 (3)
+     - 0x0080
+     - 0x0080
+   * - 8
+     - power buffer 0
+     - 0, 1, 1 (3)
+     - 0x0100
+     - 0x0100
+   * - 9
+     - power buffer 1
+     - 257, 19, 0 (2)
+     - 0x0200
+     - 0x0200
+   * - 10
+     - track table
+     - 100, 47, 0 (2)
+     - 0x0400
+     - 0x0400
+
+The writes undone are those that March C- makes to the stuck bit against its stuck value, with the elements counted
+from 1 in the control chapter's order: two writes of 1 (elements 2 and 4) or three of 0 (elements 1, 3 and 5) per
+port, through both ports of a two-port macro. The measured length was
+23,116 ``clk`` cycles (196.7 us at 8.51 ns) in each of the 10 one-lane runs and 28,253 cycles (240.4 us) in each of
+the 12 two-lane runs, equal to the documented figures, which are the sums of the control chapter's group table
+(Control: SPI, registers, memory test and wrappers: Memory test). ``irq`` rose 2 cycles after the done flag, at 23,118
+and 28,255 cycles; that figure is printed and not checked against a document, which gives none.
+
+Each check was seen to fail on a bad input (``make mbist-cases-bad``, in the same two runs). Each bad input must end
+with exit 1, the bench's FAIL line, the expected number of failed checks and the expected first failure:
+
+- the expected bit one off: lane 0 context A stuck with bit 1 expected failed with "MBIST_RESULT 0x0001, expected
+  0x0002", and the track table stuck with bit 9 expected with "MBIST_RESULT 0x0400, expected 0x0200", each the only
+  failed check of 61 (one lane) or 72 (two lanes);
+- the documented length one more and one less: the clean run failed with "length 23116 clk cycles, the documented
+  figure is 23117" (and 23115; 28,254 and 28,252 on two lanes), the only failed check;
+- the clean-run check: FFT bank 0 stuck with the clean result expected failed with "MBIST_RESULT 0x0010, expected
+  0x0000";
+- the stuck-bit check: capture buffer 0 named with no bit held read ``MBIST_RESULT`` 0x0000 and failed two checks,
+  the result word and "stuck bit of capture buffer 0 never restored while the test ran". The same run shows that the
+  result bit of the other cases comes from the stuck bit;
+- no documented length given, and on the one-lane chip a stuck bit in lane 1 context A: each failed before the reset,
+  with "no +expect_cycles" and "lane 1 context A (bit 2) is absent from the one-lane chip".
+
+The driver's own verdicts were seen to fail as well (not kept). ``make mbist-cases MBIST_CYCLES_avs_chip=23117``
+failed all 10 cases on the length. ``make mbist-cases-bad`` with the same figure failed 6 of 8 bad inputs: 5 failed
+with one more failed check than expected, and the length one less, now equal to the measured 23,116, passed, which
+the driver rejects as a bad input not seen. ``make mbist-cases FOUR_STATE_SIMULATION=no_such_simulator`` failed all
+10 cases: the simulator could not be started.
+
+Run times, measured on a machine shared with other runs: one lane 5.3 s for both targets (10 cases and 8 bad inputs,
+each run 0.1 s to 0.8 s), two lanes 7.4 s (12 cases and 7 bad inputs), ``make mbist-cases-levels`` 13.1 s.
+
+Limits of these cases:
+
+- Each macro gets one stuck bit, a stuck-at fault of one memory cell. Faults between cells, of the address decoder,
+  of a data output or of the wrapper's compare are not modelled.
+- The length is measured at the controller's flags inside the design, not at a pin; the edge at which the start is
+  accepted cannot be seen at the pins.
+- The cases run in the four-state simulator only. Built in Verilator with the same kit models, the bench did not
+  elaborate: Verilator stopped at ``pad_in`` with ``ASSIGNIN``, since the kit's pad model drives the pad net that
+  ``pad_in`` takes as an input. Models derived from Liberty, as the sign-off command uses, were not tried here.
+- The cases are not runs of ``design.json``'s bench, so the sign-off command's coverage and mutant counts do not
+  include them. They run on the RTL only, not on the netlists, from one seed.
+
 Checks seen to fail
 -------------------
 
@@ -657,7 +823,8 @@ Limits
 - Code that the runs do not reach: the saturation of the lane's internal values; track matching over frames and
   retiring; the seed position's clamp above bin 126; a zero and a saturated power level; an SPI read in the one cycle
   in which the averaging wants the port; a ``TICK_CYCLES_MAX`` write in the cycle of a tick's end; a frame whose word
-  15 crosses in the cycle in which the tick before it ends; the memory test's mismatch paths, which need a faulty macro;
+  15 crosses in the cycle in which the tick before it ends; the memory test's mismatch paths, which need a faulty macro
+  (the memory test cases above reach them, outside the sign-off command's count);
   and the test-mode paths of the reset controller and the SPI slave, which scan exercises. ``SPI_READ_LATE`` is not
   reached because every read returns within the control chapter's bound at the specified ``spi_sclk`` period.
 - The clear branches of ``fft_engine`` are reached by no run, and no input was found that reaches them: the clear
