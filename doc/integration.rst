@@ -1010,8 +1010,9 @@ group is skipped in two cycles.
        ``MBIST_RESULT`` kept its value
    * - 5
      - wait for ``STATUS`` bit 3 ``MBIST_DONE`` (bit 2 ``MBIST_BUSY`` falls) or ``IRQ_STATUS.MBIST_DONE``
-     - the whole test is 28,253 ``clk`` cycles (240 us) with both lanes; with lane 1's group skipped it is about
-       23,116 cycles (197 us), arithmetic from the chapter's group table, not measured
+     - the whole test is 28,253 ``clk`` cycles (240 us) with both lanes; with lane 1's group skipped it is 23,116
+       cycles (196.7 us), the sum of the chapter's group table, from the accepted start to ``MBIST_DONE``; the memory
+       test cases measured 23,116 (run mbist-cases-1; Verification: Memory test cases)
    * - 6
      - read ``MBIST_RESULT`` (0x051)
      - bit i set: macro i failed. 0x0000 is a pass
@@ -1048,7 +1049,10 @@ While the test runs, writes to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``, `
 ignored, reads of ``POWER`` and ``TRACK`` return ready 0 and data 0, and every input frame is dropped and counted in
 ``CNT_DROPPED`` until the clear has finished. ``MBIST_DONE`` in ``STATUS`` stays set until the next accepted start.
 Run signoff-6 (gate-level check) ran the testbench's ``test=mbist`` on the synthesized and the final netlists: all 9
-macros pass. No other MBIST result exists; none on silicon.
+macros pass. On the RTL, the memory test cases (run mbist-cases-1; Verification: Memory test cases) held one bit of
+one word stuck in the simulation model of each of the 9 macros in turn: each run read ``MBIST_RESULT`` with that
+macro's bit alone set, and the run without a stuck bit read 0x0000. No fault was injected into a netlist; none on
+silicon.
 
 Scan test
 ---------

@@ -241,10 +241,12 @@ that no test checks. The registers are compared in Registers, Registers with one
        ``MBIST_DONE``; ``MBIST_RESULT`` bits 2 and 3 stay 0
      - 11 macros; group 1 tested in 5,139 cycles; 28,253 cycles (240 us); bits 2 and 3 report lane 1 context A
        and B
-     - the control chapter, Memory test (durations are arithmetic from its group table). ``test=mbist`` reads
+     - the control chapter, Memory test (durations are sums of its group table). ``test=mbist`` reads
        ``MBIST_RESULT`` 0 at both levels (bench-2l-1; netlists: signoff-6 with 9 macros, signoff-2l-1 and
-       signoff-2l-2 with 11). Not checked: the durations, and a set bit 2 or 3 (no test injects a macro fault).
-       The longer test drops more frames in ``CNT_DROPPED`` for the same traffic (RTL)
+       signoff-2l-2 with 11). On the RTL the memory test cases measured both durations and read each macro's bit
+       alone with a stuck bit in its model, bits 2 and 3 on the two-lane chip (mbist-cases-1, mbist-cases-2l-1;
+       Verification: Memory test cases). The longer test drops more frames in ``CNT_DROPPED`` for the same traffic
+       (RTL)
    * - Frames closer than 1.6 us
      - which frames are dropped (``CNT_DROPPED``, ``FRAME_DROPPED``) depends on the tick length
      - shorter ticks: fewer frames dropped for the same traffic

@@ -135,8 +135,9 @@ Open, each with its reason:
 
 - **Not measured.** On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` is 51 or 52 and the output latency
   bound 482.5 ns, derived from the RTL; no bench run enables only those axes (the bench is locked). The memory test's
-  length and a failing macro's `MBIST_RESULT` bit are checked by no test. No test patterns have been generated and no
-  fault coverage measured.
+  length and a failing macro's `MBIST_RESULT` bit are checked on the RTL only, by the memory test cases with a stuck
+  bit in a macro's simulation model (`make mbist-cases`, `make mbist-cases-bad`; runs mbist-cases-1 and
+  mbist-cases-2l-1), not on a netlist. No test patterns have been generated and no fault coverage measured.
 - **Noticed, not changed.** Partial load takes 40.7% of full load on two lanes against 33.4% on one, since the compact
   issue order applies to the 16-slot lane only. The two-lane peak window (65.76 mW) is above the first estimate of 40
   to 60 mW; its static drop is within the limit. The `clk` pad stands mostly in front of capture buffer 1 (review case
