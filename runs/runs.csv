@@ -100,3 +100,5 @@ signoff-2l-5,"release 2.0, two lanes: make -j 2 signoff LEVEL=avs_chip_2l SIGNOF
 power-2l-5,"release 2.0, two lanes: make power-ratios within signoff-2l-5 (0455573)",GDS,sign-off power check on each workload window,,,,,,,,,"runs/power_2l.rst (the same figures as power-2l-3: idle 14.6%, partial 40.7%, full load 2.749 mW of standard cells, peak window 65.759 mW)"
 handoff-2l-2,"release 2.0, two lanes: make -k handoff handoff-check handoff-check-cases LEVEL=avs_chip_2l THREADS=4 after signoff-2l-5 in its checkout (0455573); handoff-check-cases again with SIGNOFF_DIR=build/signoff/avs_chip_2l given",hand-off views,read-back,+0.227 (flat netlist on the hand-off SDC with the board drivers),,,+0.082,,,,,"doc/handoff.rst (10 of 10 checks pass; signoff-2l-5 confirmed as of the same DEF; models within 15 ps of the flat netlist, spi_csn setup at slow the largest; rst_n and sync without clock check, bounds met by 0.544 and 3.005 ns at slow; the cases target first stopped for want of SIGNOFF_DIR, then 8 of 8 broken inputs failed their checks)"
 ci-22,"clean clone of 9cab36a, .ci/run with an empty HOME",placement,make ci (18 steps),,,,,,,,,"18 passed, 0 failed; 19 minutes 41 seconds, alone on the machine"
+mbist-cases-1,"memory test cases, one lane: make mbist-cases mbist-cases-bad at 64fcf5c",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Memory test cases (10 of 10 cases pass: clean run MBIST_RESULT 0x0000, each of the 9 macros with a stuck bit its bit alone; length 23,116 clk cycles in every run, the documented figure; 8 of 8 bad inputs failed at their check; 5.3 s)"
+mbist-cases-2l-1,"memory test cases, two lanes: make LEVEL=avs_chip_2l mbist-cases mbist-cases-bad at 64fcf5c",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Memory test cases (12 of 12 cases pass: clean run MBIST_RESULT 0x0000, each of the 11 macros with a stuck bit its bit alone; length 28,253 clk cycles in every run, the documented figure; 7 of 7 bad inputs failed at their check; 7.4 s)"
