@@ -145,3 +145,85 @@ Each finding is kept here with its failing case, the fix and the run that covers
      - The floorplan chapter has a section on the two-lane chip with the outline's derivation from the two-lane
        netlist, the macro places and the known risks with their figures.
      - Floorplan report of backend-2l-2 and the floorplan chapter
+
+Production test model
+---------------------
+
+Before the pattern generator was written, the test chapter's model of the capture and shift modes was read against the
+RTL, the constraints, the scan insertion scripts and both released final netlists, hunting faults in how clock gates,
+lockup latches, the synchronizer gate, resets and macros are modelled. Each finding is kept here with the fix and the
+written case of the generator that covers it (``make atpg-cases``; the cases are in ``tests/cases/atpg``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - TR-1
+     - The chapter stopped the generator at any inverter in the clock network, but both clock trees are built of
+       inverter pairs (2,874 inverters on one lane, 3,106 on two), so the generator could not run on either netlist.
+     - high
+     - The generator follows each clock path's polarity: an inverter passes the pulse; a flop or clock gate reached at
+       odd polarity is an error. Below a stuck clock net a lockup latch is taken as shut, which is pessimistic.
+     - Cases ``clock_inverters`` (two inverters: the data faults captured, a stuck clock net between them detected by
+       the chain test) and ``clock_inverted`` (one inverter: the generator stops)
+   * - TR-2
+     - A one-frame reset capture calls detected a fault that makes a clear follow a flop: with ``u_core.u_rst._061_``
+       (a21o, rst_n & core_run_q | rst_n) stuck at 1 on its ``A1``, a reset capture with ``core_run_q`` loaded 1
+       keeps 484 flops in the frame, while on the chip ``core_run_q`` clears and the 484 flops clear after it. Nine
+       such faults were found by enumeration on the two netlists.
+     - high
+     - The generator checks that every clear is a function of ``rst_n`` alone in the fault-free test mode, and
+       evaluates each fault of a clear's cone on every assignment of the cone's inputs; a fault that makes a clear
+       depend on a flop's state or an unknown is not decided.
+     - Case ``reset_follows_flop`` (the a21o's ``A1`` stuck at 1 and ``B1`` stuck at 0 not decided, ``A2`` at either
+       value redundant, ``B1`` stuck at 1 detected by a reset capture)
+   * - TR-3
+     - The chapter said every flop's reset comes from ``rst_n``; 4,950 of 6,589 flops (5,705 of 7,409 on two lanes)
+       and all lockup latches have ``RESET_B`` on a tie-high cell, and the latch's clear was not modelled.
+     - medium
+     - The chapter gives the split; those stuck-at-1 faults are tied; the latch's clear is modelled.
+     - Case ``tied_reset`` (stuck at 1 tied, stuck at 0 detected by the chain test)
+   * - TR-4
+     - A ``RESET_B`` stuck at 1 on a pin that follows ``rst_n`` would be proven untestable if the search covered the
+       clock capture only.
+     - medium
+     - The capture kind is a decision of the search: clock capture or reset capture.
+     - Case ``reset_follows_flop`` (``u_rst/B1`` stuck at 1, found by a reset capture) and ``tied_reset``
+       (``f1/RESET_B`` stuck at 1)
+   * - TR-5
+     - A fault in the shift network whose change no state lets through, such as the test enable of the test clock gate
+       (``GATE`` is ``test_mode``) stuck at 0 or a lockup latch's ``GATE_N`` stuck at 0, fitted no class.
+     - medium
+     - A fault whose change dies at held nodes that it does not alter has no effect in shift from any state; with a
+       completed search it is untestable.
+     - Case ``gate_test_enable`` (the gate's ``SCE`` stuck at 0 redundant, ``GATE`` stuck at 0 detected)
+   * - TR-6
+     - The chapter said every domain takes ``clk`` through the test clock multiplexers (the core tree takes it from its
+       pad), called 40 ns a fifth of the functional clock (4.7 times its period), and its clock waveform had an event
+       at the cycle boundary.
+     - low
+     - Wording; the clock falls at 12 ns and rises at 32 ns of a cycle.
+     - The serial check of the patterns, which drives that waveform
+   * - TR-7
+     - The reason given for the macros' unknown outputs was an earlier read in the cycle; in test mode the wrappers
+       hold every macro enable low, so the outputs keep the last functional read.
+     - low
+     - Wording.
+     - Case ``macro`` (faults seen only through the macro are the memory shadow)
+   * - TR-8
+     - The change of ``scan_en`` between shift and capture is not timed, and its tree is 30 levels deep on one lane and
+       42 on two.
+     - low
+     - The protocol gives each capture a cycle without a pulse on each side (72 ns from the change to the next edge);
+       the tree's delay is not reported, which the chapter says.
+     - None: open
+   * - TR-9
+     - Antenna diodes (20 on one lane, 17 on two) carry pin faults with no effect.
+     - low
+     - They stay in the list and end as untestable, which the chapter says.
+     - The fault list of each level

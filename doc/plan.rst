@@ -215,3 +215,5 @@ Chapters
 .. include:: plan_floorplan.rst
 
 .. include:: plan_backend.rst
+
+.. include:: plan_test.rst

@@ -1,0 +1,195 @@
+Production test: scan patterns and fault coverage
+================================================
+
+The chip is tested in production by full scan with four chains (Back end: Scan chains) and by the memory test
+(Control: SPI, registers, memory test and wrappers: Memory test). This chapter sets out the scan test: the tester
+protocol, the model of the chip that the pattern generator uses, the fault model, the classes that every fault ends
+in and the coverage target. The pattern generator and fault simulator are the project's own (``tools/atpg``); the
+checks of its patterns are independent of it and run the final netlist in the gate-level simulators.
+
+Scope
+-----
+
+- Single stuck-at faults, stuck-at-0 and stuck-at-1, at every pin of every standard cell of the final netlist (the
+  netlist that sign-off and LVS read) and at every chip port. Pads and SRAM macros are not standard cells: their pins
+  carry no faults; a pad passes its signal between the port and the core, and the faults of the port stand for it.
+- No transition or path-delay faults: the test clock period of 40 ns is 4.7 times the functional period of 8.51 ns, so
+  no at-speed pattern is generated.
+- The SRAM macros are tested by the memory test, not by scan.
+
+Tester protocol
+---------------
+
+``test_mode`` is 1 for the whole test. ``scan_en`` selects shift (1) or capture (0). The core tree takes ``clk``
+straight from its pad; the link and SPI trees take it through the test clock multiplexers, whose other inputs,
+``link_clk`` and ``spi_sclk``, are held low. The change of ``scan_en`` between shift and capture is not timed (the
+constraints hold it constant in each mode): the cycle without a pulse on each side of a capture gives its tree 72 ns
+from the change to the next rising edge, and no run has reported the tree's delay.
+
+Timing, the constraints of the shift and capture modes: a tester cycle is 40 ns. Every input changes at 0 ns of the
+cycle, 8 ns after the previous rising edge of ``clk``, and every output is strobed at 24 ns, 8 ns before the rising
+edge, which comes at 32 ns; ``clk`` falls at 12 ns of the next cycle, so its high and low times are 20 ns each. A
+cycle's inputs are therefore captured by the same cycle's rising edge, and its strobe reads the state left by the
+previous edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Procedure
+     - Cycles
+   * - test setup
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 0 with ``clk`` low for two cycles, then ``rst_n`` 1 for one cycle;
+       the other inputs at their shift values
+   * - shift values
+     - ``rst_n`` 1, ``spi_csn`` 1, every other functional input 0, ``link_clk`` and ``spi_sclk`` 0
+   * - load and unload
+     - one cycle with ``scan_en`` 1 and ``clk`` low, then as many shift cycles as the longest chain has flops, each
+       with a ``clk`` pulse, a new bit at each ``scan_in`` and a strobe at each ``scan_out``. A shorter chain takes
+       zeros first, which leave it before the load ends, and its strobes after its own length are not compared. The
+       unload of one pattern is the load of the next
+   * - clock capture
+     - one cycle with ``scan_en`` 0 and ``clk`` low, in which the pattern's input values are applied, then one
+       cycle with the same inputs, the outputs strobed and one ``clk`` pulse
+   * - reset capture
+     - one cycle with ``scan_en`` 0 and ``clk`` low, one cycle with ``rst_n`` 0, one with ``rst_n`` 1, ``clk`` low in
+       all three; no output is strobed
+   * - chain test
+     - two loads without a capture between them: the first load's values are compared during the second load
+
+The pattern set begins with the chain test, then the capture patterns. The generator writes them as a STIL view
+(IEEE 1450) with the signals, the timing above, the four chains with their lengths and orders, the procedures and the
+patterns (``make atpg``).
+
+What the generator models
+-------------------------
+
+The generator reads the final netlist and takes each cell's function from the kit's Liberty, read in place. It builds
+one frame of the chip in the test mode: the scan flops' states and the chip's inputs go in, the flops' next states and
+the strobed outputs come out. Every value is 0, 1 or unknown (X).
+
+- Scan flops (``sg13g2_sdfrbpq``): the next state is 0 while ``RESET_B`` is low; otherwise, if a rising edge
+  reaches ``CLK``, the scan input ``SCD`` when ``SCE`` is 1 and ``D`` when it is 0; otherwise the state is kept. A
+  fault at ``Q`` changes what the flop drives, not what it holds.
+- Clock network: the cells from the ``clk`` port to every clock pin: buffers, inverters, the test clock multiplexers
+  and the clock gates. A value in the clock network says whether the pulse of the cycle arrives, so an inverter passes
+  the pulse like a buffer; the generator follows each path's polarity and stops with an error if a flop or a clock
+  gate would see an odd number of inverters (the falling edge). A multiplexer passes the input that its select picks;
+  with ``test_mode`` at 1 that is ``clk``. A clock gate (``sg13g2_slgcp_1``) passes the
+  pulse when ``GATE`` or ``SCE`` is 1; its latch is open while ``clk`` is low, so at the rising edge it holds the
+  enable computed from the state before the edge. ``SCE`` is ``scan_en``: in shift every gate is open, in capture
+  every gate follows its enable. This covers the root gates, the register-level gates, the gate of the enable flops,
+  the test clock gate and the gate of the synchronizers from the link domain, which runs on ``clk`` and opens unless
+  its two flops show the link gate shut. A stuck-at fault on a clock net, at either value, stops the pulse below it.
+  A clock net that reaches a logic input stops the generator with an error, since the frame would not describe it.
+  Below a stuck clock net a lockup latch is taken as shut (unknown), although at one of the two stuck levels it
+  stays open; that makes the model pessimistic for those faults, never optimistic, and the flops of the same net
+  carry the fault's effect.
+- Lockup latches (``sg13g2_dllrq_1``, enable ``GATE_N`` active low on the launching tree's clock, ``RESET_B`` on a
+  tie-high cell): open while that clock is low, so at the rising edge they pass the value their scan flop held before
+  the edge. In the zero-delay frame an always-open latch behaves as the working one; a latch that never opens keeps an
+  unknown value; a cleared latch gives 0.
+- Resets: of the scan flops' ``RESET_B`` pins, those of the registers with a reset (1,639 on one lane, 1,704 on two)
+  follow ``rst_n`` in test mode through the test-mode multiplexers; the others (4,950 and 5,705) and the lockup
+  latches' sit on tie-high cells, so their stuck-at-1 faults are tied. The tester holds ``rst_n`` high in shift and in
+  the clock capture, and pulses it low in the reset capture, with ``clk`` low, so that the reset pins that follow
+  ``rst_n`` and their network are tested at both values. A reset capture strobes no output, since the state changes
+  within the cycle. Both kinds of capture are in the search: a fault is proven untestable only if neither finds a
+  test.
+- A clear that follows a flop: the frame takes every clear from the state before the edge. In the fault-free test mode
+  every clear is a function of ``rst_n`` alone, which the generator checks by evaluating each clear's deciding gate on
+  every assignment of its cone's inputs. A fault in that cone can make a clear follow a flop (for example a stuck input
+  of the gate that passes ``rst_n`` in test mode and the soft reset flop in operation); the chip then clears within
+  the cycle, after the edge, where the frame clears one edge later. Each fault of the cones is evaluated in the same
+  way, and those that make a clear depend on a flop's state or on an unknown are not decided.
+- SRAM macros: black boxes. Their outputs are X in every frame: in test mode the wrappers hold every macro enable low,
+  so the outputs keep the data of the last functional read, which the tester does not know. Faults whose only path to
+  an observation point is into a macro, or that can only be set through a macro output, are counted as the memory
+  shadow. The read data registers behind the macros capture X when their read
+  flag is loaded as 1, and such bits are not compared.
+- Synchronizers are scan flops like any other; in one capture cycle a synchronizer stage takes its input like any
+  flop, so the frame needs no special case for them.
+- Tie cells: their outputs are constants; ``test_mode`` is a constant 1 and the scan outputs' hold gates pass the
+  chains' ends. Antenna diodes (``sg13g2_antennanp``) are standard cells with one pin and no function: their pin
+  faults are in the list and end as untestable.
+
+The shift mode is modelled by the same frame with ``scan_en`` at 1, cycle after cycle. The generator first finds the
+values that the shift mode holds whatever the flops hold (``test_mode``, ``scan_en``, ``rst_n``, ``clk`` and the other
+inputs at their shift values, and the gates they decide) and the shift network: every node from which a change can
+reach a flop's next state or a scan output in shift. A fault outside it, or one that forces a node to its held value,
+or one whose change dies at held nodes whose held value it does not alter, cannot change what the chains shift, from
+any state. Every other fault (on the scan path, the scan enable tree, the clock and reset networks, the clock gates and
+the lockup latches) is simulated through the test setup and the chain test, 64 faults at a time: first from an unknown
+state, then, for those not detected so, once with every flop and latch starting at 0 and once at 1 (a flop whose clock
+a fault stops keeps the value it had before the test, which the unknown start cannot compare). A fault counts as
+detected by the chain test if the simulation from the unknown start detects it, or both known starts do.
+
+Fault list
+----------
+
+One stuck-at-0 and one stuck-at-1 at every standard-cell pin and every chip port: the uncollapsed list. The
+collapsed list joins faults that are equivalent: two faults on the pins of one combinational cell or clock gate whose
+faulty cell functions are equal, and the fault at a driver's output with the fault at the input of its only load. Only
+equivalence is used, never dominance. Coverage is counted on the uncollapsed list, each fault taking the class of its
+equivalence class.
+
+Classes
+-------
+
+Every fault ends in exactly one class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Class
+     - Meaning
+   * - detected, chain test
+     - the chain test's simulation with the fault gives a compared ``scan_out`` bit opposite to the expected one, from
+       the unknown start or from both known starts
+   * - detected, capture
+     - a capture pattern's simulation with the fault gives a compared bit, at a flop or an output, opposite to the
+       expected one, and the fault does not change what the chains shift
+   * - untestable
+     - proven by a search that completed: no capture frame, clock or reset, detects the fault, and the fault cannot
+       change what the chains shift, from any state (see above). Split into
+       tied (the site holds the stuck value in every frame of the test mode) and blocked or redundant (no path can
+       carry the fault's effect with ``test_mode`` at 1)
+   * - memory shadow
+     - the search completed without a test with the macros as black boxes, and finds one when the macros' outputs are
+       free inputs and their inputs observed: the fault can only be set or seen through a macro
+   * - not decided
+     - the search gave up at its limit or could not follow an unknown faulty value; or the fault changes what the
+       chains shift and the chain test does not detect it; or the fault can make a clear follow a flop. Counted as not
+       detected, never as untestable
+
+Fault coverage is detected over all faults; test coverage is detected over all faults less those proven untestable.
+The memory shadow and not decided classes count as not detected in both.
+
+Target: test coverage of at least 98% at each level. Where a class holds a chip below it, the results name the class,
+its count and the design change that would raise it.
+
+Pattern generator
+-----------------
+
+- Random patterns first, in blocks of 64, simulated 64 at a time against every undetected fault, until a block detects
+  few new faults; then a deterministic search (PODEM) for each fault still undetected, with a backtrack limit, whose
+  test is filled at random and fault-simulated against the rest.
+- A fixed seed and a fixed thread count: a run repeats byte for byte.
+- Outputs: the patterns, every fault with its class and the first pattern that detects it, the figures, and the STIL
+  view.
+
+Checks of the patterns
+----------------------
+
+The checks are separate from the generator and run the final netlist in the project's gate-level simulators:
+
+- serially: the first patterns and patterns drawn by a fixed seed, from X, with the test setup, the loads and unloads
+  through the ports at the tester's timing and every strobe compared with the STIL's expected value;
+- by parallel load: every pattern, with the scan flops set, one capture, and the flops and outputs compared bit for
+  bit with the generator's expected values;
+- by fault injection: faults drawn by a fixed seed from those called detected, each of which must make a compare fail,
+  and from those not detected, any of which that makes a compare fail is reported.
+
+Each check is seen to fail once on a bad input: one expected bit flipped, two chains' orders swapped, and a fault
+called detected that the simulation does not detect.

@@ -1,0 +1,33 @@
+// written case: the stuck-at-0 of the 16-input AND needs all 16 flops at 1, which 128 random patterns miss
+module case_random_resistant (clk, rst_n, test_mode, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ wire q0, q1, q2, q3, q4, q5, q6, q7, q8, q9, q10, q11, q12, q13, q14, q15, q16, a0, a1, a2, a3, top;
+ sg13g2_sdfrbpq_1 f0 (.CLK(clk), .D(q0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(q0));
+ sg13g2_sdfrbpq_1 f1 (.CLK(clk), .D(q1), .RESET_B(rst_n), .SCD(q0), .SCE(scan_en), .Q(q1));
+ sg13g2_sdfrbpq_1 f2 (.CLK(clk), .D(q2), .RESET_B(rst_n), .SCD(q1), .SCE(scan_en), .Q(q2));
+ sg13g2_sdfrbpq_1 f3 (.CLK(clk), .D(q3), .RESET_B(rst_n), .SCD(q2), .SCE(scan_en), .Q(q3));
+ sg13g2_sdfrbpq_1 f4 (.CLK(clk), .D(q4), .RESET_B(rst_n), .SCD(q3), .SCE(scan_en), .Q(q4));
+ sg13g2_sdfrbpq_1 f5 (.CLK(clk), .D(q5), .RESET_B(rst_n), .SCD(q4), .SCE(scan_en), .Q(q5));
+ sg13g2_sdfrbpq_1 f6 (.CLK(clk), .D(q6), .RESET_B(rst_n), .SCD(q5), .SCE(scan_en), .Q(q6));
+ sg13g2_sdfrbpq_1 f7 (.CLK(clk), .D(q7), .RESET_B(rst_n), .SCD(q6), .SCE(scan_en), .Q(q7));
+ sg13g2_sdfrbpq_1 f8 (.CLK(clk), .D(q8), .RESET_B(rst_n), .SCD(q7), .SCE(scan_en), .Q(q8));
+ sg13g2_sdfrbpq_1 f9 (.CLK(clk), .D(q9), .RESET_B(rst_n), .SCD(q8), .SCE(scan_en), .Q(q9));
+ sg13g2_sdfrbpq_1 f10 (.CLK(clk), .D(q10), .RESET_B(rst_n), .SCD(q9), .SCE(scan_en), .Q(q10));
+ sg13g2_sdfrbpq_1 f11 (.CLK(clk), .D(q11), .RESET_B(rst_n), .SCD(q10), .SCE(scan_en), .Q(q11));
+ sg13g2_sdfrbpq_1 f12 (.CLK(clk), .D(q12), .RESET_B(rst_n), .SCD(q11), .SCE(scan_en), .Q(q12));
+ sg13g2_sdfrbpq_1 f13 (.CLK(clk), .D(q13), .RESET_B(rst_n), .SCD(q12), .SCE(scan_en), .Q(q13));
+ sg13g2_sdfrbpq_1 f14 (.CLK(clk), .D(q14), .RESET_B(rst_n), .SCD(q13), .SCE(scan_en), .Q(q14));
+ sg13g2_sdfrbpq_1 f15 (.CLK(clk), .D(q15), .RESET_B(rst_n), .SCD(q14), .SCE(scan_en), .Q(q15));
+ sg13g2_and4_1 u_and0 (.A(q0), .B(q1), .C(q2), .D(q3), .X(a0));
+ sg13g2_and4_1 u_and1 (.A(q4), .B(q5), .C(q6), .D(q7), .X(a1));
+ sg13g2_and4_1 u_and2 (.A(q8), .B(q9), .C(q10), .D(q11), .X(a2));
+ sg13g2_and4_1 u_and3 (.A(q12), .B(q13), .C(q14), .D(q15), .X(a3));
+ sg13g2_and4_1 u_top (.A(a0), .B(a1), .C(a2), .D(a3), .X(top));
+ sg13g2_sdfrbpq_1 f16 (.CLK(clk), .D(top), .RESET_B(rst_n), .SCD(q15), .SCE(scan_en), .Q(q16));
+ sg13g2_buf_1 u_out (.A(q16), .X(scan_out[0]));
+endmodule

@@ -1,0 +1,20 @@
+# stuck-at patterns of the final netlist with the project's generator (the test chapter of the specification):
+# patterns, every fault with its class, and the figures, in $(ATPG); the STIL view and the checks of the patterns are
+# in tests/atpg_checks.mk. A run repeats exactly for a given seed, whatever the thread count.
+ATPG := $(BUILD)/atpg
+ATPG_SEED ?= 1
+ATPG_THREADS ?= 8
+ATPG_SOURCES := tools/atpg/atpg.py tools/atpg/model.py tools/atpg/netlist.py tools/atpg/liberty.py tools/atpg/engine.c
+
+.PHONY: atpg-patterns atpg-cases
+
+$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/summary.json &: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt \
+        $(ATPG_SOURCES)
+	python3 tools/atpg/atpg.py --netlist $(FINAL)/avs_chip.v --chain-order $(FLOW)/reports/scan_chain_order.txt \
+	    --out $(ATPG) --design $(LEVEL) --seed $(ATPG_SEED) --threads $(ATPG_THREADS)
+
+atpg-patterns: $(ATPG)/summary.json
+
+# the generator's written cases: small netlists with hand-derived classes, one run against a wrong expectation
+atpg-cases:
+	python3 -m pytest -q tests/test_atpg.py
