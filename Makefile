@@ -84,10 +84,11 @@ check-targets-cases: $(FLOW)/5_place.def
 	python3 -m pytest -q tests/test_check_targets.py
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
-    timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases
+    timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases atpg-cases mbist-cases \
+    mbist-cases-bad
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
 # netlist, its early sign-off and its targets
-CI_STEPS_2L := function ci-flow place early-ci check-targets
+CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad
 
 ci:
 	@passed=0; failed=0; \

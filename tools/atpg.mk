@@ -18,3 +18,18 @@ atpg-patterns: $(ATPG)/summary.json
 # the generator's written cases: small netlists with hand-derived classes, one run against a wrong expectation
 atpg-cases:
 	python3 -m pytest -q tests/test_atpg.py
+
+# the patterns and their STIL view (the rule of the STIL view is in tests/atpg_checks.mk)
+.PHONY: atpg
+atpg: $(ATPG)/summary.json $(ATPG)/patterns.stil
+	@python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); print("atpg:", s["design"], "test coverage", \
+	    s["test_coverage_percent"], "%, fault coverage", s["fault_coverage_percent"], "%,", s["patterns"], "patterns")' \
+	    $(ATPG)/summary.json
+	@sha256sum $(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/patterns.stil
+
+# the STIL view is a hand-off view too
+handoff: $(HANDOFF)/avs_chip.stil
+
+$(HANDOFF)/avs_chip.stil: $(ATPG)/patterns.stil
+	@mkdir -p $(@D)
+	cp $< $@
