@@ -1,0 +1,405 @@
+"""Serial check of the STIL view on the final netlist.
+
+Reads the STIL file with its own reader (tests/atpg_stil_reader.py), takes the first patterns and more drawn by a
+fixed seed, and runs each through the tester's cycles on the final netlist in the four-state simulator, from X, with
+the kit's Verilog models of the cells, pads and SRAMs: the test setup, the load_unload Call that loads the pattern,
+its capture and the next load_unload Call, which unloads it. Every strobe of the STIL with an expected value is
+compared, but those of a load_unload Call whose previous pattern did not run just before it (the first Call among
+them, which starts from X). After each load the state of every scan cell that ScanStructures names is read from
+the netlist and compared with the value that the Call's scan data and the cell's place and inversions give; before
+each unload that is compared the same is done with the unload's expected data. The check passes only if every
+compared bit matches and the numbers of compared strobes and cell states are the numbers that this script counts
+from the STIL.
+"""
+
+import argparse
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import atpg_netlist  # noqa: E402
+import atpg_stil_reader as reader  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+FIRST = 16
+DRAWN = 16
+SEED = 1450
+SCAN_PROCEDURE = "load_unload"
+SETUP_MACRO = "test_setup"
+CLOCK = "clk"
+# the testbench's port order (tests/atpg_serial_tb.sv)
+TB_INPUTS = (["clk", "ilink_frame", "link_clk", "rst_n", "scan_en", "spi_csn", "spi_mosi", "spi_sclk", "sync",
+              "test_mode"] + [f"ilink_data[{index}]" for index in range(16)] + [f"scan_in[{index}]" for index in range(4)])
+TB_OUTPUTS = (["irq", "olink_frame", "spi_miso"] + [f"olink_data[{index}]" for index in range(16)]
+              + [f"scan_out[{index}]" for index in range(4)])
+ANNOTATION = re.compile(r"^pattern (\d+) (chain|clock|reset)$")
+SUMMARY = re.compile(r"^atpg serial: ran (\d+) cycles, compared (\d+) strobes and (\d+) cell states, (\d+) mismatches")
+MISMATCH = re.compile(r"^atpg serial: mismatch cycle (\d+) (output (\d+)|read (\d+) cell (\d+)) observed (\S+) "
+                      r"expected (\S+)")
+
+
+def fail(message):
+    print(f"atpg serial: FAIL, {message}")
+    sys.exit(1)
+
+
+def kit_models(kit, netlist):
+    cells = set()
+    with open(netlist) as text:
+        for line in text:
+            match = re.match(r"^\s*(RM_IHPSG13_\w+)\s", line)
+            if match:
+                cells.add(match.group(1))
+    models = [kit / "sg13g2_stdcell/verilog/sg13g2_udp.v", kit / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+              kit / "sg13g2_io/verilog/sg13g2_io.v",
+              kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+              kit / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    models += [kit / f"sg13g2_sram/verilog/{cell}.v" for cell in sorted(cells)]
+    for model in models:
+        if not model.is_file():
+            fail(f"no kit model {model}")
+    return models
+
+
+class Timing:
+    """The waveform table's times as the testbench applies them, each checked against the shapes it can apply."""
+
+    def __init__(self, stil, table_name):
+        period, waveforms = stil.tables[table_name]
+        self.period = period
+        self.drive = {}
+        self.expect = {}
+        input_times = set()
+        fall_times = set()
+        rise_times = set()
+        strobe_times = set()
+        for (signal, character), events in waveforms.items():
+            direction = stil.signals[signal]
+            if direction == "In" and signal != CLOCK:
+                if len(events) != 1 or events[0][1] not in ("D", "U"):
+                    fail(f"{signal} waveform {character}: {events}, the testbench drives one D or U event a cycle")
+                input_times.add(events[0][0])
+                self.drive[(signal, character)] = "0" if events[0][1] == "D" else "1"
+            elif direction == "In":
+                codes = [code for _, code in events]
+                if codes == ["D"]:
+                    fall_times.add(events[0][0])
+                    self.drive[(signal, character)] = "0"
+                elif codes == ["D", "U"]:
+                    fall_times.add(events[0][0])
+                    rise_times.add(events[1][0])
+                    self.drive[(signal, character)] = "1"
+                else:
+                    fail(f"{CLOCK} waveform {character}: {events}, the testbench applies D, or D then U")
+            else:
+                strobes = [(time, code) for time, code in events if code in ("L", "H")]
+                others = [code for _, code in events if code not in ("L", "H", "X")]
+                if others or len(strobes) > 1:
+                    fail(f"{signal} waveform {character}: {events}, the testbench strobes once, L or H")
+                if strobes:
+                    strobe_times.add(strobes[0][0])
+                    self.expect[(signal, character)] = "0" if strobes[0][1] == "L" else "1"
+                else:
+                    self.expect[(signal, character)] = None
+        for label, times in (("input", input_times), ("clock fall", fall_times), ("clock rise", rise_times),
+                             ("strobe", strobe_times)):
+            if len(times) != 1:
+                fail(f"table {table_name}: {label} times {sorted(times)}, the testbench applies one")
+        self.t_input = input_times.pop()
+        self.t_fall = fall_times.pop()
+        self.t_rise = rise_times.pop()
+        self.t_strobe = strobe_times.pop()
+        times = [self.t_input, self.t_fall, self.t_strobe, self.t_rise]
+        if len(set(times)) != 4 or max(times) >= period:
+            fail(f"table {table_name}: input {self.t_input}, fall {self.t_fall}, strobe {self.t_strobe} and rise "
+                 f"{self.t_rise} ns must differ and lie within the period of {period} ns")
+        self.t_read = (max(times) + period) / 2
+
+    def drive_value(self, signal, character):
+        if (signal, character) not in self.drive:
+            fail(f"waveform character {character} of {signal} is not in the table")
+        return self.drive[(signal, character)]
+
+    def expected(self, signal, character):
+        if (signal, character) not in self.expect:
+            fail(f"waveform character {character} of {signal} is not in the table")
+        return self.expect[(signal, character)]
+
+
+def pattern_calls(stil):
+    """The Pattern block as the test setup, then one entry a pattern: (kind, load Call, capture Call or None), then
+    the last load_unload Call. The kind comes from the capture procedure's name; the annotations must agree."""
+    statements = [statement for statement in stil.pattern if statement[0] != "Ann"]
+    annotations = [statement[1] for statement in stil.pattern if statement[0] == "Ann"]
+    if len(statements) < 3 or statements[0][0] != "W" or statements[1] != ("Macro", SETUP_MACRO):
+        fail(f"the Pattern block does not begin with W and Macro \"{SETUP_MACRO}\"")
+    table = statements[0][1]
+    calls = statements[2:]
+    for statement in calls:
+        if statement[0] != "Call":
+            fail(f"the Pattern block holds a {statement[0]} statement after the test setup")
+    patterns = []
+    index = 0
+    while index < len(calls):
+        if calls[index][1] != SCAN_PROCEDURE:
+            fail(f"Call \"{calls[index][1]}\" without a {SCAN_PROCEDURE} before it")
+        load = calls[index]
+        capture = None
+        if index + 1 < len(calls) and calls[index + 1][1] != SCAN_PROCEDURE:
+            capture = calls[index + 1]
+            index += 1
+        patterns.append((load, capture))
+        index += 1
+    last = patterns.pop()
+    if last[1] is not None:
+        fail("the Pattern block does not end with the load_unload Call that unloads the last pattern")
+    kinds = []
+    for number, (load, capture) in enumerate(patterns):
+        if capture is None:
+            kinds.append("chain")
+        elif capture[1] == "capture_clock":
+            kinds.append("clock")
+        elif capture[1] == "capture_reset":
+            kinds.append("reset")
+        else:
+            fail(f"pattern {number}: capture procedure {capture[1]}")
+    labelled = [ANNOTATION.match(text) for text in annotations]
+    labelled = [(int(match.group(1)), match.group(2)) for match in labelled if match]
+    if labelled != list(enumerate(kinds)):
+        fail("the Pattern block's annotations do not number the patterns as their Calls do")
+    return table, [(kinds[number], load, capture) for number, (load, capture) in enumerate(patterns)], last[0]
+
+
+def choose(count, first, drawn, seed):
+    chosen = set(range(min(first, count)))
+    rest = list(range(min(first, count), count))
+    chosen.update(random.Random(seed).sample(rest, min(drawn, len(rest))))
+    return sorted(chosen)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the STIL view's patterns serially on the final netlist.")
+    parser.add_argument("--stil", type=Path, required=True)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--simulator", required=True,
+                        help="the four-state simulator's command (FOUR_STATE_SIMULATION in tools/flow.mk)")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--first", type=int, default=FIRST)
+    parser.add_argument("--drawn", type=int, default=DRAWN)
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--record", type=Path, help="also write every strobed output and cell read to this file")
+    arguments = parser.parse_args()
+    start = time.monotonic()
+    out = arguments.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+    for path in (arguments.stil, arguments.netlist):
+        if not path.is_file():
+            fail(f"no file {path}")
+
+    try:
+        stil = reader.read_stil(arguments.stil)
+    except reader.StilError as error:
+        fail(f"{arguments.stil}: {error}")
+    netlist = atpg_netlist.read_netlist(arguments.netlist)
+    inputs = [name for name in stil.signal_order if stil.signals[name] == "In"]
+    outputs = [name for name in stil.signal_order if stil.signals[name] == "Out"]
+    if sorted(inputs) != sorted(netlist.port_bits("input")) or sorted(outputs) != sorted(netlist.port_bits("output")):
+        fail("the STIL's Signals are not the netlist's ports")
+    if netlist.port_bits("input") != TB_INPUTS or netlist.port_bits("output") != TB_OUTPUTS:
+        fail("the netlist's ports are not those of the serial testbench")
+    cell_names = {instance.name for instance in netlist.instances if instance.cell.startswith("sg13g2_sdfrbpq")}
+    for chain in stil.chains:
+        for cell in chain.cells:
+            if cell not in cell_names:
+                fail(f"ScanCells of {chain.name} names {cell}, which is no scan flop of the netlist")
+
+    table, patterns, last_call = pattern_calls(stil)
+    timing = Timing(stil, table)
+    chosen = choose(len(patterns), arguments.first, arguments.drawn, arguments.seed)
+    calls_needed = sorted(set(chosen) | {number + 1 for number in chosen})
+    chosen_set = set(chosen)
+
+    # tester cycles
+    expander = reader.Expander(stil)
+    cycles = []
+    labels = []
+    try:
+        expander.call(("W", table), "setup", cycles)
+        expander.call(("Macro", SETUP_MACRO), "setup", cycles)
+        labels.extend(("setup", None) for _ in cycles)
+        reads = []
+        first_call = True
+        for number in calls_needed:
+            call = patterns[number][1] if number < len(patterns) else last_call
+            begin = len(cycles)
+            expander.call(call, ("load", number), cycles)
+            compared = (not first_call) and (number - 1) in chosen_set
+            first_call = False
+            shift_cycles = [index for index in range(begin, len(cycles)) if cycles[index].shift is not None]
+            if not shift_cycles or shift_cycles[0] == begin:
+                fail(f"load_unload Call {number} has no shift cycle or no cycle before its shift")
+            for index in range(begin, len(cycles)):
+                labels.append((("unload" if compared else "masked"), number))
+            reads.append((shift_cycles[0] - 1, "unload", number, compared, call))
+            reads.append((shift_cycles[-1], "load", number, True, call))
+            if number in chosen_set and patterns[number][2] is not None:
+                begin = len(cycles)
+                expander.call(patterns[number][2], ("capture", number), cycles)
+                labels.extend(("capture", number) for _ in range(begin, len(cycles)))
+    except reader.StilError as error:
+        fail(f"{arguments.stil}: {error}")
+
+    # expected cell states at each read
+    cells = [(chain, position) for chain in stil.chains for position in range(chain.length)]
+    peek_values = []
+    peek_masks = []
+    peek_cycles = {}
+    expected_cells = 0
+    for cycle_index, kind, number, compared, call in reads:
+        parameters = call[2]
+        values = []
+        masks = []
+        for chain in stil.chains:
+            in_inv = chain.in_inv()
+            length = chain.length
+            if kind == "load":
+                data = parameters.get(chain.scan_in)
+                if data is None:
+                    fail(f"load_unload Call {number} passes no data for {chain.scan_in}")
+                shifts = len(data)
+                for position in range(length):
+                    shift = shifts - 1 - position
+                    if shift < 0:
+                        fail(f"chain {chain.name} is longer than the Shift block of Call {number}")
+                    value = int(timing.drive_value(chain.scan_in, data[shift])) ^ in_inv[position]
+                    values.append(str(value))
+                    masks.append("1")
+            else:
+                data = parameters.get(chain.scan_out)
+                if data is None:
+                    fail(f"load_unload Call {number} passes no data for {chain.scan_out}")
+                for position in range(length):
+                    shift = length - 1 - position
+                    expected = timing.expected(chain.scan_out, data[shift]) if shift < len(data) else None
+                    if expected is None or not compared:
+                        values.append("0")
+                        masks.append("0")
+                    else:
+                        values.append(str(int(expected) ^ chain.inversion ^ in_inv[position]))
+                        masks.append("1")
+        # the testbench's bit k is cell k: the file's lines are written from the most significant bit down
+        peek_values.append("".join(reversed(values)))
+        peek_masks.append("".join(reversed(masks)))
+        expected_cells += masks.count("1")
+        if cycle_index in peek_cycles:
+            fail(f"two cell reads after cycle {cycle_index}")
+        peek_cycles[cycle_index] = len(peek_values) - 1
+
+    # vector file
+    lines = []
+    expected_strobes = 0
+    for index, cycle in enumerate(cycles):
+        bits = []
+        for name in TB_INPUTS:
+            character = cycle.characters.get(name)
+            if character is None:
+                bits.append("x")
+            else:
+                bits.append(timing.drive_value(name, character))
+        expected_bits = []
+        mask_bits = []
+        compare = labels[index][0] in ("unload", "capture", "setup")
+        for name in TB_OUTPUTS:
+            character = cycle.characters.get(name)
+            value = None if character is None else timing.expected(name, character)
+            if value is None or not compare:
+                expected_bits.append("0")
+                mask_bits.append("0")
+            else:
+                expected_bits.append(value)
+                mask_bits.append("1")
+                expected_strobes += 1
+        bits += expected_bits + mask_bits + ["1" if index in peek_cycles else "0"]
+        if len(bits) != len(TB_INPUTS) + 2 * len(TB_OUTPUTS) + 1:
+            fail(f"tester cycle {index} has {len(bits)} bits")
+        lines.append("".join(bits))
+    (out / "vectors.mem").write_text("\n".join(lines) + "\n")
+    (out / "peek_value.mem").write_text("\n".join(peek_values) + "\n")
+    (out / "peek_mask.mem").write_text("\n".join(peek_masks) + "\n")
+    cycle_labels = [f"{index} {label[0]} {label[1]} {cycle.shift}" for index, (label, cycle) in
+                    enumerate(zip(labels, cycles))]
+    (out / "cycles.txt").write_text("\n".join(cycle_labels) + "\n")
+
+    # cell reads: cell k of the chains in ScanStructures order
+    include = [f"localparam int CELLS = {len(cells)};", "",
+               "// written by tests/atpg_serial.py from the STIL file's ScanStructures",
+               "task automatic read_cells(output logic [CELLS-1:0] state);"]
+    for index, (chain, position) in enumerate(cells):
+        include.append(f"  state[{index}] = u_chip.\\{chain.cells[position]} .Q;")
+    include.append("endtask")
+    (out / "atpg_serial_cells.svh").write_text("\n".join(include) + "\n")
+
+    counts = {kind: sum(1 for number in chosen if patterns[number][0] == kind) for kind in ("chain", "clock", "reset")}
+    print(f"atpg serial: {arguments.stil}: {len(patterns)} patterns, running {len(chosen)} ({counts['chain']} chain, "
+          f"{counts['clock']} clock, {counts['reset']} reset): {', '.join(str(number) for number in chosen)}")
+    print(f"atpg serial: {len(calls_needed)} load_unload Calls, {len(cycles)} tester cycles, {expected_strobes} "
+          f"strobes and {expected_cells} cell states to compare")
+    prepared = time.monotonic()
+
+    models = kit_models(kit, arguments.netlist)
+    command = [*shlex.split(arguments.simulator), *map(str, models), str(arguments.netlist.resolve()),
+               str(ROOT / "tests/atpg_serial_tb.sv"), "-nospecify", "--top", "atpg_serial_tb",
+               "--threads", str(arguments.threads), "-I", str(out),
+               f"-GCYCLES={len(cycles)}", f"-GPEEKS={len(peek_values)}",
+               f"-GT_INPUT_PS={round(timing.t_input * 1000)}", f"-GT_FALL_PS={round(timing.t_fall * 1000)}",
+               f"-GT_STROBE_PS={round(timing.t_strobe * 1000)}", f"-GT_RISE_PS={round(timing.t_rise * 1000)}",
+               f"-GT_READ_PS={round(timing.t_read * 1000)}", f"-GPERIOD_PS={round(timing.period * 1000)}",
+               f"+vectors={out / 'vectors.mem'}", f"+peek_value={out / 'peek_value.mem'}",
+               f"+peek_mask={out / 'peek_mask.mem'}"]
+    if arguments.record is not None:
+        command.append(f"+record={arguments.record.resolve()}")
+    log = out / "simulation.log"
+    with log.open("w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    finished = time.monotonic()
+    text = log.read_text()
+    summary = None
+    for line in text.splitlines():
+        match = SUMMARY.match(line)
+        if match:
+            summary = [int(field) for field in match.groups()]
+        mismatch = MISMATCH.match(line)
+        if mismatch:
+            cycle = int(mismatch.group(1))
+            label = labels[cycle]
+            if mismatch.group(3) is not None:
+                where = TB_OUTPUTS[int(mismatch.group(3))]
+            else:
+                chain, position = cells[int(mismatch.group(5))]
+                where = f"{chain.name} cell {position} {chain.cells[position]}"
+            print(f"atpg serial: mismatch in tester cycle {cycle} ({label[0]} of pattern {label[1]}, shift "
+                  f"{cycles[cycle].shift}): {where} observed {mismatch.group(6)}, expected {mismatch.group(7)}")
+    print(f"atpg serial: preparation {prepared - start:.0f} s, simulation {finished - prepared:.0f} s, log {log}")
+    if summary is None:
+        print(text[-3000:])
+        fail(f"the simulation printed no summary (exit {result.returncode})")
+    ran, strobes, states, mismatches = summary
+    print(f"atpg serial: simulated {ran} cycles, compared {strobes} strobes (expected {expected_strobes}) and {states} "
+          f"cell states (expected {expected_cells}), {mismatches} mismatches")
+    if ran != len(cycles) or strobes != expected_strobes or states != expected_cells:
+        fail("the simulation compared other numbers of bits than the STIL gives")
+    if mismatches != 0 or result.returncode != 0 or "atpg serial: simulation done" not in text:
+        fail(f"{mismatches} mismatches, simulator exit {result.returncode}")
+    print(f"atpg serial: PASS, {len(chosen)} patterns, {strobes + states} bits compared, no mismatch")
+
+
+if __name__ == "__main__":
+    main()
