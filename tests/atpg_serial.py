@@ -39,7 +39,8 @@ TB_INPUTS = (["clk", "ilink_frame", "link_clk", "rst_n", "scan_en", "spi_csn", "
 TB_OUTPUTS = (["irq", "olink_frame", "spi_miso"] + [f"olink_data[{index}]" for index in range(16)]
               + [f"scan_out[{index}]" for index in range(4)])
 ANNOTATION = re.compile(r"^pattern (\d+) (chain|clock|reset)$")
-SUMMARY = re.compile(r"^atpg serial: ran (\d+) cycles, compared (\d+) strobes and (\d+) cell states, (\d+) mismatches")
+SUMMARY = re.compile(r"^atpg serial: ran (\d+) cycles, compared (\d+) strobes and (\d+) cell states, (\d+) mismatches, "
+                     r"(\d+) of them with a known value")
 MISMATCH = re.compile(r"^atpg serial: mismatch cycle (\d+) (output (\d+)|read (\d+) cell (\d+)) observed (\S+) "
                       r"expected (\S+)")
 
@@ -183,6 +184,197 @@ def choose(count, first, drawn, seed):
     return sorted(chosen)
 
 
+class SerialRun:
+    """The tester cycles of a set of patterns and the files that the testbench reads."""
+
+    def __init__(self, stil, netlist):
+        inputs = [name for name in stil.signal_order if stil.signals[name] == "In"]
+        outputs = [name for name in stil.signal_order if stil.signals[name] == "Out"]
+        if sorted(inputs) != sorted(netlist.port_bits("input")) or \
+                sorted(outputs) != sorted(netlist.port_bits("output")):
+            fail("the STIL's Signals are not the netlist's ports")
+        if netlist.port_bits("input") != TB_INPUTS or netlist.port_bits("output") != TB_OUTPUTS:
+            fail("the netlist's ports are not those of the serial testbench")
+        cell_names = {instance.name for instance in netlist.instances if instance.cell.startswith("sg13g2_sdfrbpq")}
+        for chain in stil.chains:
+            for cell in chain.cells:
+                if cell not in cell_names:
+                    fail(f"ScanCells of {chain.name} names {cell}, which is no scan flop of the netlist")
+        self.stil = stil
+        self.table, self.patterns, self.last_call = pattern_calls(stil)
+        self.timing = Timing(stil, self.table)
+        self.cells = [(chain, position) for chain in stil.chains for position in range(chain.length)]
+
+    def expand(self, chosen, with_reads=True):
+        """Cycles of the test setup, then for each chosen pattern the load_unload Call that loads it, its capture and
+        the Call after it; the strobes of a Call are compared only if the pattern before it ran just before."""
+        stil = self.stil
+        patterns = self.patterns
+        self.chosen = chosen
+        chosen_set = set(chosen)
+        calls_needed = sorted(chosen_set | {number + 1 for number in chosen})
+        self.calls_needed = calls_needed
+        expander = reader.Expander(stil)
+        cycles = []
+        labels = []
+        reads = []
+        try:
+            expander.call(("W", self.table), "setup", cycles)
+            expander.call(("Macro", SETUP_MACRO), "setup", cycles)
+            labels.extend(("setup", None) for _ in cycles)
+            first_call = True
+            for number in calls_needed:
+                call = patterns[number][1] if number < len(patterns) else self.last_call
+                begin = len(cycles)
+                expander.call(call, ("load", number), cycles)
+                compared = (not first_call) and (number - 1) in chosen_set
+                first_call = False
+                shift_cycles = [index for index in range(begin, len(cycles)) if cycles[index].shift is not None]
+                if not shift_cycles or shift_cycles[0] == begin:
+                    fail(f"load_unload Call {number} has no shift cycle or no cycle before its shift")
+                labels.extend(("unload" if compared else "masked", number) for _ in range(begin, len(cycles)))
+                if with_reads:
+                    reads.append((shift_cycles[0] - 1, "unload", number, compared, call))
+                    reads.append((shift_cycles[-1], "load", number, True, call))
+                if number in chosen_set and patterns[number][2] is not None:
+                    begin = len(cycles)
+                    expander.call(patterns[number][2], ("capture", number), cycles)
+                    labels.extend(("capture", number) for _ in range(begin, len(cycles)))
+        except reader.StilError as error:
+            fail(f"{error}")
+        self.cycles = cycles
+        self.labels = labels
+        self.reads = reads
+
+    def write(self, out):
+        """The testbench's files; sets the numbers of strobes and cell states that the run must compare."""
+        stil = self.stil
+        timing = self.timing
+        peek_values = []
+        peek_masks = []
+        peek_cycles = {}
+        expected_cells = 0
+        for cycle_index, kind, number, compared, call in self.reads:
+            parameters = call[2]
+            values = []
+            masks = []
+            for chain in stil.chains:
+                in_inv = chain.in_inv()
+                length = chain.length
+                if kind == "load":
+                    data = parameters.get(chain.scan_in)
+                    if data is None:
+                        fail(f"load_unload Call {number} passes no data for {chain.scan_in}")
+                    shifts = len(data)
+                    for position in range(length):
+                        shift = shifts - 1 - position
+                        if shift < 0:
+                            fail(f"chain {chain.name} is longer than the Shift block of Call {number}")
+                        value = int(timing.drive_value(chain.scan_in, data[shift])) ^ in_inv[position]
+                        values.append(str(value))
+                        masks.append("1")
+                else:
+                    data = parameters.get(chain.scan_out)
+                    if data is None:
+                        fail(f"load_unload Call {number} passes no data for {chain.scan_out}")
+                    for position in range(length):
+                        shift = length - 1 - position
+                        expected = timing.expected(chain.scan_out, data[shift]) if shift < len(data) else None
+                        if expected is None or not compared:
+                            values.append("0")
+                            masks.append("0")
+                        else:
+                            values.append(str(int(expected) ^ chain.inversion ^ in_inv[position]))
+                            masks.append("1")
+            # the testbench's bit k is cell k: the file's lines are written from the most significant bit down
+            peek_values.append("".join(reversed(values)))
+            peek_masks.append("".join(reversed(masks)))
+            expected_cells += masks.count("1")
+            if cycle_index in peek_cycles:
+                fail(f"two cell reads after cycle {cycle_index}")
+            peek_cycles[cycle_index] = len(peek_values) - 1
+        if not peek_values:
+            # the testbench's memories need one line; a line of no compared bit
+            peek_values.append("0" * len(self.cells))
+            peek_masks.append("0" * len(self.cells))
+        self.peeks = len(peek_values) if self.reads else 0
+
+        lines = []
+        expected_strobes = 0
+        for index, cycle in enumerate(self.cycles):
+            bits = []
+            for name in TB_INPUTS:
+                character = cycle.characters.get(name)
+                bits.append("x" if character is None else timing.drive_value(name, character))
+            expected_bits = []
+            mask_bits = []
+            compare = self.labels[index][0] in ("unload", "capture", "setup")
+            for name in TB_OUTPUTS:
+                character = cycle.characters.get(name)
+                value = None if character is None else timing.expected(name, character)
+                if value is None or not compare:
+                    expected_bits.append("0")
+                    mask_bits.append("0")
+                else:
+                    expected_bits.append(value)
+                    mask_bits.append("1")
+                    expected_strobes += 1
+            bits += expected_bits + mask_bits + ["1" if index in peek_cycles else "0"]
+            if len(bits) != len(TB_INPUTS) + 2 * len(TB_OUTPUTS) + 1:
+                fail(f"tester cycle {index} has {len(bits)} bits")
+            lines.append("".join(bits))
+        out.mkdir(parents=True, exist_ok=True)
+        (out / "vectors.mem").write_text("\n".join(lines) + "\n")
+        (out / "peek_value.mem").write_text("\n".join(peek_values) + "\n")
+        (out / "peek_mask.mem").write_text("\n".join(peek_masks) + "\n")
+        cycle_labels = [f"{index} {label[0]} {label[1]} {cycle.shift}" for index, (label, cycle) in
+                        enumerate(zip(self.labels, self.cycles))]
+        (out / "cycles.txt").write_text("\n".join(cycle_labels) + "\n")
+        # cell reads: cell k of the chains in ScanStructures order
+        include = [f"localparam int CELLS = {len(self.cells)};", "",
+                   "// written by tests/atpg_serial.py from the STIL file's ScanStructures",
+                   "task automatic read_cells(output logic [CELLS-1:0] state);"]
+        for index, (chain, position) in enumerate(self.cells):
+            include.append(f"  state[{index}] = u_chip.\\{chain.cells[position]} .Q;")
+        include.append("endtask")
+        (out / "atpg_serial_cells.svh").write_text("\n".join(include) + "\n")
+        self.expected_strobes = expected_strobes
+        self.expected_cells = expected_cells
+        self.out = out
+
+    def command(self, simulator, models, netlist, threads, plusargs=()):
+        timing = self.timing
+        out = self.out
+        return [*shlex.split(simulator), *map(str, models), str(ROOT / "tests/atpg_sim_pkg.sv"), str(netlist),
+                str(ROOT / "tests/atpg_serial_tb.sv"), "-nospecify", "--top", "atpg_serial_tb",
+                "--threads", str(threads), "--build-threads", str(threads), "-I", str(out),
+                f"-GCYCLES={len(self.cycles)}", f"-GPEEKS={max(self.peeks, 1)}",
+                f"-GT_INPUT_PS={round(timing.t_input * 1000)}", f"-GT_FALL_PS={round(timing.t_fall * 1000)}",
+                f"-GT_STROBE_PS={round(timing.t_strobe * 1000)}", f"-GT_RISE_PS={round(timing.t_rise * 1000)}",
+                f"-GT_READ_PS={round(timing.t_read * 1000)}", f"-GPERIOD_PS={round(timing.period * 1000)}",
+                f"+vectors={out / 'vectors.mem'}", f"+peek_value={out / 'peek_value.mem'}",
+                f"+peek_mask={out / 'peek_mask.mem'}", f"+peeks={self.peeks}", *plusargs]
+
+    def where(self, match):
+        cycle = int(match.group(1))
+        label = self.labels[cycle]
+        if match.group(3) is not None:
+            place = TB_OUTPUTS[int(match.group(3))]
+        else:
+            chain, position = self.cells[int(match.group(5))]
+            place = f"{chain.name} cell {position} {chain.cells[position]}"
+        return (f"tester cycle {cycle} ({label[0]} of pattern {label[1]}, shift {self.cycles[cycle].shift}): {place} "
+                f"observed {match.group(6)}, expected {match.group(7)}")
+
+
+def parse_summary(text):
+    for line in text.splitlines():
+        match = SUMMARY.match(line)
+        if match:
+            return [int(field) for field in match.groups()]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the STIL view's patterns serially on the final netlist.")
     parser.add_argument("--stil", type=Path, required=True)
@@ -203,198 +395,46 @@ def main():
     for path in (arguments.stil, arguments.netlist):
         if not path.is_file():
             fail(f"no file {path}")
-
     try:
         stil = reader.read_stil(arguments.stil)
     except reader.StilError as error:
         fail(f"{arguments.stil}: {error}")
-    netlist = atpg_netlist.read_netlist(arguments.netlist)
-    inputs = [name for name in stil.signal_order if stil.signals[name] == "In"]
-    outputs = [name for name in stil.signal_order if stil.signals[name] == "Out"]
-    if sorted(inputs) != sorted(netlist.port_bits("input")) or sorted(outputs) != sorted(netlist.port_bits("output")):
-        fail("the STIL's Signals are not the netlist's ports")
-    if netlist.port_bits("input") != TB_INPUTS or netlist.port_bits("output") != TB_OUTPUTS:
-        fail("the netlist's ports are not those of the serial testbench")
-    cell_names = {instance.name for instance in netlist.instances if instance.cell.startswith("sg13g2_sdfrbpq")}
-    for chain in stil.chains:
-        for cell in chain.cells:
-            if cell not in cell_names:
-                fail(f"ScanCells of {chain.name} names {cell}, which is no scan flop of the netlist")
-
-    table, patterns, last_call = pattern_calls(stil)
-    timing = Timing(stil, table)
-    chosen = choose(len(patterns), arguments.first, arguments.drawn, arguments.seed)
-    calls_needed = sorted(set(chosen) | {number + 1 for number in chosen})
-    chosen_set = set(chosen)
-
-    # tester cycles
-    expander = reader.Expander(stil)
-    cycles = []
-    labels = []
     try:
-        expander.call(("W", table), "setup", cycles)
-        expander.call(("Macro", SETUP_MACRO), "setup", cycles)
-        labels.extend(("setup", None) for _ in cycles)
-        reads = []
-        first_call = True
-        for number in calls_needed:
-            call = patterns[number][1] if number < len(patterns) else last_call
-            begin = len(cycles)
-            expander.call(call, ("load", number), cycles)
-            compared = (not first_call) and (number - 1) in chosen_set
-            first_call = False
-            shift_cycles = [index for index in range(begin, len(cycles)) if cycles[index].shift is not None]
-            if not shift_cycles or shift_cycles[0] == begin:
-                fail(f"load_unload Call {number} has no shift cycle or no cycle before its shift")
-            for index in range(begin, len(cycles)):
-                labels.append((("unload" if compared else "masked"), number))
-            reads.append((shift_cycles[0] - 1, "unload", number, compared, call))
-            reads.append((shift_cycles[-1], "load", number, True, call))
-            if number in chosen_set and patterns[number][2] is not None:
-                begin = len(cycles)
-                expander.call(patterns[number][2], ("capture", number), cycles)
-                labels.extend(("capture", number) for _ in range(begin, len(cycles)))
-    except reader.StilError as error:
-        fail(f"{arguments.stil}: {error}")
-
-    # expected cell states at each read
-    cells = [(chain, position) for chain in stil.chains for position in range(chain.length)]
-    peek_values = []
-    peek_masks = []
-    peek_cycles = {}
-    expected_cells = 0
-    for cycle_index, kind, number, compared, call in reads:
-        parameters = call[2]
-        values = []
-        masks = []
-        for chain in stil.chains:
-            in_inv = chain.in_inv()
-            length = chain.length
-            if kind == "load":
-                data = parameters.get(chain.scan_in)
-                if data is None:
-                    fail(f"load_unload Call {number} passes no data for {chain.scan_in}")
-                shifts = len(data)
-                for position in range(length):
-                    shift = shifts - 1 - position
-                    if shift < 0:
-                        fail(f"chain {chain.name} is longer than the Shift block of Call {number}")
-                    value = int(timing.drive_value(chain.scan_in, data[shift])) ^ in_inv[position]
-                    values.append(str(value))
-                    masks.append("1")
-            else:
-                data = parameters.get(chain.scan_out)
-                if data is None:
-                    fail(f"load_unload Call {number} passes no data for {chain.scan_out}")
-                for position in range(length):
-                    shift = length - 1 - position
-                    expected = timing.expected(chain.scan_out, data[shift]) if shift < len(data) else None
-                    if expected is None or not compared:
-                        values.append("0")
-                        masks.append("0")
-                    else:
-                        values.append(str(int(expected) ^ chain.inversion ^ in_inv[position]))
-                        masks.append("1")
-        # the testbench's bit k is cell k: the file's lines are written from the most significant bit down
-        peek_values.append("".join(reversed(values)))
-        peek_masks.append("".join(reversed(masks)))
-        expected_cells += masks.count("1")
-        if cycle_index in peek_cycles:
-            fail(f"two cell reads after cycle {cycle_index}")
-        peek_cycles[cycle_index] = len(peek_values) - 1
-
-    # vector file
-    lines = []
-    expected_strobes = 0
-    for index, cycle in enumerate(cycles):
-        bits = []
-        for name in TB_INPUTS:
-            character = cycle.characters.get(name)
-            if character is None:
-                bits.append("x")
-            else:
-                bits.append(timing.drive_value(name, character))
-        expected_bits = []
-        mask_bits = []
-        compare = labels[index][0] in ("unload", "capture", "setup")
-        for name in TB_OUTPUTS:
-            character = cycle.characters.get(name)
-            value = None if character is None else timing.expected(name, character)
-            if value is None or not compare:
-                expected_bits.append("0")
-                mask_bits.append("0")
-            else:
-                expected_bits.append(value)
-                mask_bits.append("1")
-                expected_strobes += 1
-        bits += expected_bits + mask_bits + ["1" if index in peek_cycles else "0"]
-        if len(bits) != len(TB_INPUTS) + 2 * len(TB_OUTPUTS) + 1:
-            fail(f"tester cycle {index} has {len(bits)} bits")
-        lines.append("".join(bits))
-    (out / "vectors.mem").write_text("\n".join(lines) + "\n")
-    (out / "peek_value.mem").write_text("\n".join(peek_values) + "\n")
-    (out / "peek_mask.mem").write_text("\n".join(peek_masks) + "\n")
-    cycle_labels = [f"{index} {label[0]} {label[1]} {cycle.shift}" for index, (label, cycle) in
-                    enumerate(zip(labels, cycles))]
-    (out / "cycles.txt").write_text("\n".join(cycle_labels) + "\n")
-
-    # cell reads: cell k of the chains in ScanStructures order
-    include = [f"localparam int CELLS = {len(cells)};", "",
-               "// written by tests/atpg_serial.py from the STIL file's ScanStructures",
-               "task automatic read_cells(output logic [CELLS-1:0] state);"]
-    for index, (chain, position) in enumerate(cells):
-        include.append(f"  state[{index}] = u_chip.\\{chain.cells[position]} .Q;")
-    include.append("endtask")
-    (out / "atpg_serial_cells.svh").write_text("\n".join(include) + "\n")
-
-    counts = {kind: sum(1 for number in chosen if patterns[number][0] == kind) for kind in ("chain", "clock", "reset")}
-    print(f"atpg serial: {arguments.stil}: {len(patterns)} patterns, running {len(chosen)} ({counts['chain']} chain, "
+        netlist = atpg_netlist.read_netlist(arguments.netlist)
+    except atpg_netlist.NetlistError as error:
+        fail(f"{arguments.netlist}: {error}")
+    run = SerialRun(stil, netlist)
+    chosen = choose(len(run.patterns), arguments.first, arguments.drawn, arguments.seed)
+    run.expand(chosen)
+    run.write(out)
+    counts = {kind: sum(1 for number in chosen if run.patterns[number][0] == kind) for kind in ("chain", "clock", "reset")}
+    print(f"atpg serial: {arguments.stil}: {len(run.patterns)} patterns, running {len(chosen)} ({counts['chain']} chain, "
           f"{counts['clock']} clock, {counts['reset']} reset): {', '.join(str(number) for number in chosen)}")
-    print(f"atpg serial: {len(calls_needed)} load_unload Calls, {len(cycles)} tester cycles, {expected_strobes} "
-          f"strobes and {expected_cells} cell states to compare")
+    print(f"atpg serial: {len(run.calls_needed)} load_unload Calls, {len(run.cycles)} tester cycles, "
+          f"{run.expected_strobes} strobes and {run.expected_cells} cell states to compare")
     prepared = time.monotonic()
 
     models = kit_models(kit, arguments.netlist)
-    command = [*shlex.split(arguments.simulator), *map(str, models), str(arguments.netlist.resolve()),
-               str(ROOT / "tests/atpg_serial_tb.sv"), "-nospecify", "--top", "atpg_serial_tb",
-               "--threads", str(arguments.threads), "-I", str(out),
-               f"-GCYCLES={len(cycles)}", f"-GPEEKS={len(peek_values)}",
-               f"-GT_INPUT_PS={round(timing.t_input * 1000)}", f"-GT_FALL_PS={round(timing.t_fall * 1000)}",
-               f"-GT_STROBE_PS={round(timing.t_strobe * 1000)}", f"-GT_RISE_PS={round(timing.t_rise * 1000)}",
-               f"-GT_READ_PS={round(timing.t_read * 1000)}", f"-GPERIOD_PS={round(timing.period * 1000)}",
-               f"+vectors={out / 'vectors.mem'}", f"+peek_value={out / 'peek_value.mem'}",
-               f"+peek_mask={out / 'peek_mask.mem'}"]
-    if arguments.record is not None:
-        command.append(f"+record={arguments.record.resolve()}")
+    plusargs = [] if arguments.record is None else [f"+record={arguments.record.resolve()}"]
+    command = run.command(arguments.simulator, models, arguments.netlist.resolve(), arguments.threads, plusargs)
     log = out / "simulation.log"
     with log.open("w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
     finished = time.monotonic()
     text = log.read_text()
-    summary = None
     for line in text.splitlines():
-        match = SUMMARY.match(line)
-        if match:
-            summary = [int(field) for field in match.groups()]
         mismatch = MISMATCH.match(line)
         if mismatch:
-            cycle = int(mismatch.group(1))
-            label = labels[cycle]
-            if mismatch.group(3) is not None:
-                where = TB_OUTPUTS[int(mismatch.group(3))]
-            else:
-                chain, position = cells[int(mismatch.group(5))]
-                where = f"{chain.name} cell {position} {chain.cells[position]}"
-            print(f"atpg serial: mismatch in tester cycle {cycle} ({label[0]} of pattern {label[1]}, shift "
-                  f"{cycles[cycle].shift}): {where} observed {mismatch.group(6)}, expected {mismatch.group(7)}")
+            print(f"atpg serial: mismatch in {run.where(mismatch)}")
     print(f"atpg serial: preparation {prepared - start:.0f} s, simulation {finished - prepared:.0f} s, log {log}")
+    summary = parse_summary(text)
     if summary is None:
         print(text[-3000:])
         fail(f"the simulation printed no summary (exit {result.returncode})")
-    ran, strobes, states, mismatches = summary
-    print(f"atpg serial: simulated {ran} cycles, compared {strobes} strobes (expected {expected_strobes}) and {states} "
-          f"cell states (expected {expected_cells}), {mismatches} mismatches")
-    if ran != len(cycles) or strobes != expected_strobes or states != expected_cells:
+    ran, strobes, states, mismatches, known = summary
+    print(f"atpg serial: simulated {ran} cycles, compared {strobes} strobes (expected {run.expected_strobes}) and "
+          f"{states} cell states (expected {run.expected_cells}), {mismatches} mismatches")
+    if ran != len(run.cycles) or strobes != run.expected_strobes or states != run.expected_cells:
         fail("the simulation compared other numbers of bits than the STIL gives")
     if mismatches != 0 or result.returncode != 0 or "atpg serial: simulation done" not in text:
         fail(f"{mismatches} mismatches, simulator exit {result.returncode}")

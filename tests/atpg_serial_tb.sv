@@ -10,7 +10,9 @@
 // Each cycle follows the STIL's waveform table, whose times come in as parameters: the inputs change at T_INPUT, clk
 // falls at T_FALL, the outputs are strobed at T_STROBE and clk rises at T_RISE in a cycle that pulses it; the scan
 // cells are read at T_READ, after the cycle's last event, against PEEK_VALUE and PEEK_MASK (one line a read, cell k of
-// the include atpg_serial_cells.svh at bit k). An unknown output or cell where a value is expected is a mismatch.
+// the include atpg_serial_cells.svh at bit k; +peeks= gives the number of reads). An unknown output or cell where a
+// value is expected is a mismatch; the summary also counts the mismatches with a known value. With +fault=N the copy
+// of the netlist applies its injected fault N, and mismatches end the run without an error.
 //
 // Input order: clk, ilink_frame, link_clk, rst_n, scan_en, spi_csn, spi_mosi, spi_sclk, sync, test_mode,
 // ilink_data[0] to [15], scan_in[0] to [3]. Output order: irq, olink_frame, spi_miso, olink_data[0] to [15],
@@ -45,7 +47,10 @@ module atpg_serial_tb;
   longint             compared_strobes = 0;
   longint             compared_cells = 0;
   longint             mismatches = 0;
+  longint             known_mismatches = 0;
   int                 peek = 0;
+  int                 peeks = 0;
+  int                 fault = -1;
   int                 record = 0;
   string              vector_file;
   string              value_file;
@@ -99,7 +104,10 @@ module atpg_serial_tb;
       if (compared(cycle, index) === 1'b1) begin
         compared_strobes++;
         if (observed[index] !== expected_value(cycle, index)) begin
-          if (mismatches < SHOWN_MISMATCHES) begin
+          if (!$isunknown(observed[index])) begin
+            known_mismatches++;
+          end
+          if (mismatches < SHOWN_MISMATCHES && fault < 0) begin
             $display("atpg serial: mismatch cycle %0d output %0d observed %b expected %b", cycle, index,
                      observed[index], expected_value(cycle, index));
           end
@@ -114,8 +122,8 @@ module atpg_serial_tb;
 
   task automatic read_scan_cells(int cycle);
     logic [CELLS-1:0] state;
-    if (peek >= PEEKS) begin
-      $display("atpg serial: FAIL, more cell reads than the %0d in %s", PEEKS, value_file);
+    if (peek >= peeks) begin
+      $display("atpg serial: FAIL, more cell reads than the %0d in %s", peeks, value_file);
       $fatal(1);
     end
     read_cells(state);
@@ -123,7 +131,10 @@ module atpg_serial_tb;
       if (peek_mask[peek][bit_index] === 1'b1) begin
         compared_cells++;
         if (state[bit_index] !== peek_value[peek][bit_index]) begin
-          if (mismatches < SHOWN_MISMATCHES) begin
+          if (!$isunknown(state[bit_index])) begin
+            known_mismatches++;
+          end
+          if (mismatches < SHOWN_MISMATCHES && fault < 0) begin
             $display("atpg serial: mismatch cycle %0d read %0d cell %0d observed %b expected %b", cycle, peek, bit_index,
                      state[bit_index], peek_value[peek][bit_index]);
           end
@@ -143,8 +154,16 @@ module atpg_serial_tb;
       $display("atpg serial: FAIL, +vectors=, +peek_value= and +peek_mask= are needed");
       $fatal(1);
     end
+    if (!$value$plusargs("peeks=%d", peeks) || peeks > PEEKS) begin
+      $display("atpg serial: FAIL, +peeks= gives no number of cell reads up to %0d", PEEKS);
+      $fatal(1);
+    end
     if ($value$plusargs("record=%s", record_file)) begin
       record = $fopen(record_file, "w");
+    end
+    if ($value$plusargs("fault=%d", fault)) begin
+      atpg_sim_pkg::fault_id = fault;
+      $display("atpg serial: fault %0d injected", fault);
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       vectors[cycle] = 'x;
@@ -156,7 +175,7 @@ module atpg_serial_tb;
       $display("atpg serial: FAIL, %s holds fewer than %0d cycles", vector_file, CYCLES);
       $fatal(1);
     end
-    $display("atpg serial: %0d cycles, %0d cell reads of %0d cells", CYCLES, PEEKS, CELLS);
+    $display("atpg serial: %0d cycles, %0d cell reads of %0d cells", CYCLES, peeks, CELLS);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       fork
         begin
@@ -191,13 +210,13 @@ module atpg_serial_tb;
     if (record != 0) begin
       $fclose(record);
     end
-    $display("atpg serial: ran %0d cycles, compared %0d strobes and %0d cell states, %0d mismatches", CYCLES,
-             compared_strobes, compared_cells, mismatches);
-    if (peek != PEEKS) begin
-      $display("atpg serial: FAIL, %0d cell reads of %0d", peek, PEEKS);
+    $display("atpg serial: ran %0d cycles, compared %0d strobes and %0d cell states, %0d mismatches, %0d of them with a known value",
+             CYCLES, compared_strobes, compared_cells, mismatches, known_mismatches);
+    if (peek != peeks) begin
+      $display("atpg serial: FAIL, %0d cell reads of %0d", peek, peeks);
       $fatal(1);
     end
-    if (mismatches != 0) begin
+    if (mismatches != 0 && fault < 0) begin
       $display("atpg serial: FAIL, %0d mismatches", mismatches);
       $fatal(1);
     end
