@@ -49,12 +49,12 @@ def fail(message):
     sys.exit(1)
 
 
-def sample(faults, seed, include):
+def sample(faults, seed, detected_size, other_size, include):
     detected = [fault for fault in faults if fault.fault_class in atpg_files.DETECTED]
     others = [fault for fault in faults if fault.fault_class not in atpg_files.DETECTED]
     draw = random.Random(seed)
-    chosen = draw.sample(detected, min(DETECTED_SAMPLE, len(detected)))
-    chosen += draw.sample(others, min(OTHER_SAMPLE, len(others)))
+    chosen = draw.sample(detected, min(detected_size, len(detected)))
+    chosen += draw.sample(others, min(other_size, len(others)))
     ids = {fault.id for fault in chosen}
     by_id = {fault.id: fault for fault in faults}
     for fault_id in include:
@@ -168,6 +168,9 @@ def main():
     parser.add_argument("--liberty-reader", required=True, help="LIBERTY_MODELS in tools/flow.mk")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--detected-sample", type=int, default=DETECTED_SAMPLE,
+                        help="faults drawn among those of a detected class")
+    parser.add_argument("--other-sample", type=int, default=OTHER_SAMPLE, help="faults drawn among the others")
     parser.add_argument("--include", type=int, nargs="*", default=[],
                         help="fault ids that join the sample (the written failing case names its edited fault)")
     arguments = parser.parse_args()
@@ -185,7 +188,8 @@ def main():
         netlist = atpg_netlist.read_netlist(arguments.netlist)
         atpg_parallel.check_ports_and_cells(patterns, netlist)
         stil = atpg_stil_reader.read_stil(arguments.stil)
-        chosen, detected_count, other_count = sample(faults, arguments.seed, arguments.include)
+        chosen, detected_count, other_count = sample(faults, arguments.seed, arguments.detected_sample,
+                                                     arguments.other_sample, arguments.include)
         models, directions = atpg_parallel.write_models(kit, out / "models", arguments.liberty_reader)
         faulty = out / "avs_chip_faults.v"
         inject(netlist, directions, chosen, faulty, RUN_TIME_SELECTOR)
@@ -361,8 +365,8 @@ def main():
           f"{len(uncertain)} possibly")
     if failures:
         fail(f"{len(failures)} faults called detected are not detected")
-    if detected_sampled < min(DETECTED_SAMPLE, detected_count) or \
-            len(chosen) - detected_sampled < min(OTHER_SAMPLE, other_count):
+    if detected_sampled < min(arguments.detected_sample, detected_count) or \
+            len(chosen) - detected_sampled < min(arguments.other_sample, other_count):
         fail("the sample is smaller than the check draws")
     print(f"atpg fault sample: PASS, {detected_sampled} faults called detected, each detected")
 

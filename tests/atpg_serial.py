@@ -363,7 +363,16 @@ class SerialRun:
         else:
             chain, position = self.cells[int(match.group(5))]
             place = f"{chain.name} cell {position} {chain.cells[position]}"
-        return (f"tester cycle {cycle} ({label[0]} of pattern {label[1]}, shift {self.cycles[cycle].shift}): {place} "
+        if label[0] == "capture":
+            context = f"capture of pattern {label[1]}"
+        elif label[0] == "setup":
+            context = "test setup"
+        elif label[1] == 0:
+            context = "load_unload Call 0, the first load, from X"
+        else:
+            context = (f"load_unload Call {label[1]}, which loads pattern {label[1]} and unloads pattern {label[1] - 1}"
+                       f"{'' if label[0] == 'unload' else ', unload not compared'}")
+        return (f"tester cycle {cycle} ({context}, shift cycle {self.cycles[cycle].shift}): {place} "
                 f"observed {match.group(6)}, expected {match.group(7)}")
 
 
