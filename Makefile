@@ -37,6 +37,7 @@ include tools/pad_table.mk
 -include flow/power.mk
 include tools/integration_timing.mk
 include tests/link_sync_gate.mk
+include tests/atpg_checks.mk
 -include flow/clock_tree.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE

@@ -1,0 +1,263 @@
+"""Broken copies of the pattern generator's files, and of the STIL view, on which the pattern checks must fail.
+
+Each case is derived from the level's own files (generated; the copies are written into the build folder, not kept):
+
+- stil-bit: the STIL file with one expected strobe flipped, the first L or H at scan_out[0] in the second
+  load_unload Call, which unloads pattern 0; the serial check always runs pattern 0 and compares that unload, so it
+  must fail with exactly two mismatches: the strobe, and the state of the cell that the strobe shows, which the
+  check reads before the unload and expects from the same data.
+- pattern-bit: patterns.txt with one expected bit flipped, the first 0 or 1 in the unload of chain 0 of the first
+  clock pattern; the parallel check must fail with one mismatch in each of its two runs.
+- swap-chains: the STIL file with the ScanLength and ScanCells of two chains exchanged in ScanStructures (two of
+  equal length where the level has them); the serial check must fail on the cells' states.
+- false-detected: faults.txt with one fault that cannot change any value (a tie cell's output stuck at the value it
+  ties, or else the first untestable_tied fault) called detected_capture by the first clock pattern; the fault check
+  must fail on it. Prints the fault's id for the check's --include.
+- short-load: patterns.txt with one character cut from the first load record; the STIL writer must refuse it.
+- inverted-chain: a copy of the netlist with an inverter put into chain 1 between positions 99 and 100, and a
+  patterns.txt of the chain patterns alone whose inversions say so (in_inv 1 from position 100 on, out_inv 1 up to
+  position 99); its STIL view has a '!' and ScanInversion 1. The serial check must pass on the copy and fail on the
+  netlist without the inverter. This case covers the inversion marks, which the chip's own chains do not use.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import atpg_netlist  # noqa: E402
+
+INVERTED_CHAIN = 1
+INVERTED_POSITION = 100
+
+
+def fail(message):
+    print(f"atpg cases: FAIL, {message}")
+    sys.exit(1)
+
+
+def stil_bit(source, target):
+    text = source.read_text()
+    calls = [match.start() for match in re.finditer(r'Call "load_unload" \{', text)]
+    if len(calls) < 2:
+        fail(f"{source} has fewer than two load_unload Calls")
+    match = re.compile(r'"scan_out\[0\]" = ([^;]*);').search(text, calls[1])
+    if match is None:
+        fail(f"{source}: no scan_out[0] data in the second load_unload Call")
+    data = match.group(1)
+    index = next((position for position, character in enumerate(data) if character in "LH"), None)
+    if index is None:
+        fail(f"{source}: the second load_unload Call compares nothing at scan_out[0]")
+    flipped = data[:index] + ("H" if data[index] == "L" else "L") + data[index + 1:]
+    target.write_text(text[:match.start(1)] + flipped + text[match.end(1):])
+    print(f"atpg cases: {target}: scan_out[0] shift cycle {index} of the second load_unload Call, {data[index]} "
+          f"made {flipped[index]}")
+
+
+def pattern_bit(source, target):
+    lines = source.read_text().splitlines()
+    kind = None
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["pattern"]:
+            kind = fields[2]
+        if kind == "clock" and fields[:2] == ["unload", "0"]:
+            data = fields[2]
+            index = next((position for position, character in enumerate(data) if character in "01"), None)
+            if index is None:
+                continue
+            flipped = data[:index] + ("1" if data[index] == "0" else "0") + data[index + 1:]
+            lines[number] = f"unload 0 {flipped}"
+            target.write_text("\n".join(lines) + "\n")
+            print(f"atpg cases: {target}: line {number + 1}, chain 0 position {index} of the first clock pattern, "
+                  f"{data[index]} made {flipped[index]}")
+            return
+    fail(f"{source} has no clock pattern with a compared bit in chain 0")
+
+
+def swap_chains(source, target):
+    text = source.read_text()
+    blocks = list(re.finditer(r'  ScanChain "[^"]*" \{\n(.*?)\n  \}\n', text, re.DOTALL))
+    if len(blocks) < 2:
+        fail(f"{source} has fewer than two ScanChain blocks")
+    bodies = []
+    for block in blocks:
+        body = block.group(1)
+        length = re.search(r"ScanLength (\d+);", body)
+        cells = re.search(r"    ScanCells\n.*?;", body, re.DOTALL)
+        if length is None or cells is None:
+            fail(f"{source}: a ScanChain block without ScanLength or ScanCells")
+        bodies.append((int(length.group(1)), length, cells))
+    pair = None
+    for first in range(len(bodies)):
+        for second in range(first + 1, len(bodies)):
+            if pair is None and bodies[first][0] == bodies[second][0]:
+                pair = (first, second)
+    if pair is None:
+        pair = (0, 1)
+    first, second = pair
+
+    def replaced(index, other):
+        block = blocks[index]
+        body = block.group(1)
+        _, length, cells = bodies[index]
+        _, other_length, other_cells = bodies[other]
+        pieces = sorted([(length.start(), length.end(), other_length.group(0)),
+                         (cells.start(), cells.end(), other_cells.group(0))])
+        result = body
+        for start, end, new in reversed(pieces):
+            result = result[:start] + new + result[end:]
+        return result
+
+    new_first = replaced(first, second)
+    new_second = replaced(second, first)
+    pieces = sorted([(blocks[first].start(1), blocks[first].end(1), new_first),
+                     (blocks[second].start(1), blocks[second].end(1), new_second)])
+    for start, end, new in reversed(pieces):
+        text = text[:start] + new + text[end:]
+    target.write_text(text)
+    print(f"atpg cases: {target}: the cells of chains {first} and {second} exchanged")
+
+
+def false_detected(source, target, patterns, netlist_path):
+    first_clock = None
+    for line in patterns.read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["pattern"] and fields[2] == "clock":
+            first_clock = int(fields[1])
+            break
+    if first_clock is None:
+        fail(f"{patterns} has no clock pattern")
+    netlist = atpg_netlist.read_netlist(netlist_path)
+    tie_outputs = {}
+    for instance in netlist.instances:
+        if instance.cell == "sg13g2_tiehi":
+            tie_outputs[f"{instance.name}/L_HI"] = 1
+        elif instance.cell == "sg13g2_tielo":
+            tie_outputs[f"{instance.name}/L_LO"] = 0
+    lines = source.read_text().splitlines()
+    chosen = None
+    fallback = None
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] != ["fault"] or len(fields) != 7:
+            continue
+        if fields[4] in ("detected_chain", "detected_capture"):
+            continue
+        if tie_outputs.get(fields[2]) == int(fields[3]) and chosen is None:
+            chosen = number
+        if fields[4] == "untestable_tied" and fallback is None:
+            fallback = number
+    number = chosen if chosen is not None else fallback
+    if number is None:
+        fail(f"{source} has no tie cell output fault at its tied value and no untestable_tied fault")
+    fields = lines[number].split()
+    was = fields[4]
+    fields[4] = "detected_capture"
+    fields[5] = str(first_clock)
+    lines[number] = " ".join(fields)
+    target.write_text("\n".join(lines) + "\n")
+    print(f"atpg cases: {target}: fault {fields[1]} at {fields[2]} stuck-at-{fields[3]}, {was}, called "
+          f"detected_capture by pattern {first_clock}")
+    print(f"fault {fields[1]}")
+
+
+def short_load(source, target):
+    lines = source.read_text().splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("load "):
+            lines[number] = line[:-1]
+            target.write_text("\n".join(lines) + "\n")
+            print(f"atpg cases: {target}: line {number + 1} one character short")
+            return
+    fail(f"{source} has no load record")
+
+
+def inverted_chain(source, target, netlist_path, netlist_target):
+    lines = source.read_text().splitlines()
+    output = []
+    cell_at = {}
+    kind = None
+    keep = True
+    count = 0
+    patterns_line = None
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["cell"]:
+            chain, position = int(fields[1]), int(fields[2])
+            cell_at[(chain, position)] = fields[5]
+            if chain == INVERTED_CHAIN:
+                in_inv = int(fields[3]) ^ (1 if position >= INVERTED_POSITION else 0)
+                out_inv = int(fields[4]) ^ (1 if position < INVERTED_POSITION else 0)
+                line = f"cell {chain} {position} {in_inv} {out_inv} {fields[5]}"
+            output.append(line)
+            continue
+        if fields[:1] == ["patterns"]:
+            patterns_line = len(output)
+            output.append(line)
+            continue
+        if fields[:1] == ["pattern"]:
+            kind = fields[2]
+            keep = kind == "chain"
+            if keep:
+                line = f"pattern {count} chain"
+                count += 1
+        if patterns_line is not None and not keep:
+            continue
+        output.append(line)
+    if patterns_line is None or count == 0:
+        fail(f"{source} has no chain pattern")
+    output[patterns_line] = f"patterns {count}"
+    target.write_text("\n".join(output) + "\n")
+    before = cell_at.get((INVERTED_CHAIN, INVERTED_POSITION - 1))
+    after = cell_at.get((INVERTED_CHAIN, INVERTED_POSITION))
+    if before is None or after is None:
+        fail(f"chain {INVERTED_CHAIN} is shorter than {INVERTED_POSITION + 1} cells")
+    netlist = atpg_netlist.read_netlist(netlist_path)
+    buses = {name: width for name, (_, width) in netlist.ports.items() if width is not None}
+    receiver = netlist.by_name[after]
+    if "SCD" not in receiver.pins:
+        fail(f"{after} has no scan input")
+    wire = "atpg_case_inverted_scan"
+    line = (f" sg13g2_inv_1 atpg_case_inverter (.A({atpg_netlist.verilog_name(receiver.pins['SCD'][0], buses)}), "
+            f".Y({wire}));")
+    atpg_netlist.write_netlist(netlist, netlist_target, extra_wires=[wire], extra_lines=[line],
+                               pin_override={(after, "SCD"): [wire]})
+    print(f"atpg cases: {netlist_target}: an inverter before {after}'s scan input (chain {INVERTED_CHAIN} position "
+          f"{INVERTED_POSITION}); {target}: the {count} chain patterns with that chain's inversions")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a broken copy on which a pattern check must fail.")
+    parser.add_argument("case", choices=["stil-bit", "pattern-bit", "swap-chains", "false-detected", "short-load",
+                                         "inverted-chain"])
+    parser.add_argument("--source", type=Path, required=True)
+    parser.add_argument("--target", type=Path, required=True)
+    parser.add_argument("--patterns", type=Path, help="false-detected: the patterns whose first clock pattern it names")
+    parser.add_argument("--netlist", type=Path, help="false-detected and inverted-chain: the final netlist")
+    parser.add_argument("--netlist-target", type=Path, help="inverted-chain: the copy with the inverter")
+    arguments = parser.parse_args()
+    if not arguments.source.is_file():
+        fail(f"no file {arguments.source}")
+    arguments.target.parent.mkdir(parents=True, exist_ok=True)
+    if arguments.case == "stil-bit":
+        stil_bit(arguments.source, arguments.target)
+    elif arguments.case == "pattern-bit":
+        pattern_bit(arguments.source, arguments.target)
+    elif arguments.case == "swap-chains":
+        swap_chains(arguments.source, arguments.target)
+    elif arguments.case == "false-detected":
+        if arguments.patterns is None or arguments.netlist is None:
+            fail("false-detected needs --patterns and --netlist")
+        false_detected(arguments.source, arguments.target, arguments.patterns, arguments.netlist)
+    elif arguments.case == "short-load":
+        short_load(arguments.source, arguments.target)
+    else:
+        if arguments.netlist is None or arguments.netlist_target is None:
+            fail("inverted-chain needs --netlist and --netlist-target")
+        inverted_chain(arguments.source, arguments.target, arguments.netlist, arguments.netlist_target)
+
+
+if __name__ == "__main__":
+    main()
