@@ -99,13 +99,13 @@ def read_patterns(path):
             if stripped == "" or stripped.startswith("#"):
                 continue
             lines.append((number, stripped))
-    cursor = iter(lines)
+    position = [0]
 
     def record(keyword, count):
-        try:
-            number, line = next(cursor)
-        except StopIteration:
-            raise PatternFileError(f"end of file where '{keyword}' was expected") from None
+        if position[0] >= len(lines):
+            raise PatternFileError(f"end of file where '{keyword}' was expected")
+        number, line = lines[position[0]]
+        position[0] += 1
         fields = line.split()
         if fields[0] != keyword:
             raise PatternFileError(f"line {number}: expected '{keyword}', found: {line}")
@@ -144,36 +144,55 @@ def read_patterns(path):
     fields, number = record("shift", 2)
     result.shift = _values(fields[1], len(result.inputs), "01PS", number, "shift")
     fields, number = record("chains", 2)
+    chain_count = _integer(fields[1], number)
     result.chains = []
-    for index in range(_integer(fields[1], number)):
-        fields, number = record("chain", 5)
-        if _integer(fields[1], number) != index:
-            raise PatternFileError(f"line {number}: chain {fields[1]} where {index} was expected")
-        length = _integer(fields[2], number)
-        if length < 1:
-            raise PatternFileError(f"line {number}: chain of no flops")
-        if fields[3] not in result.inputs or fields[4] not in result.outputs:
-            raise PatternFileError(f"line {number}: scan ports {fields[3]} and {fields[4]} are not listed ports")
-        result.chains.append(Chain(index, length, fields[3], fields[4]))
-    total = sum(chain.length for chain in result.chains)
     seen = set()
-    for _ in range(total):
-        fields, number = record("cell", 6)
-        chain_index = _integer(fields[1], number)
-        position = _integer(fields[2], number)
-        if chain_index >= len(result.chains) or position >= result.chains[chain_index].length:
-            raise PatternFileError(f"line {number}: no chain {chain_index} position {position}")
-        chain = result.chains[chain_index]
-        if chain.cells[position] is not None:
-            raise PatternFileError(f"line {number}: chain {chain_index} position {position} given twice")
-        if fields[3] not in ("0", "1") or fields[4] not in ("0", "1"):
-            raise PatternFileError(f"line {number}: inversions must be 0 or 1")
-        if fields[5] in seen:
-            raise PatternFileError(f"line {number}: cell {fields[5]} stands in two places")
-        seen.add(fields[5])
-        chain.cells[position] = fields[5]
-        chain.in_inv[position] = int(fields[3])
-        chain.out_inv[position] = int(fields[4])
+    cells_read = 0
+    # chain and cell records in any order, each cell after its chain, up to the patterns record
+    while True:
+        try:
+            number, line = lines[position[0]]
+        except IndexError:
+            raise PatternFileError("end of file where 'patterns' was expected") from None
+        fields = line.split()
+        if fields[0] == "patterns":
+            break
+        position[0] += 1
+        if fields[0] == "chain":
+            fields = _fields(line, 5, number)
+            if _integer(fields[1], number) != len(result.chains):
+                raise PatternFileError(f"line {number}: chain {fields[1]} where {len(result.chains)} was expected")
+            length = _integer(fields[2], number)
+            if length < 1:
+                raise PatternFileError(f"line {number}: chain of no flops")
+            if fields[3] not in result.inputs or fields[4] not in result.outputs:
+                raise PatternFileError(f"line {number}: scan ports {fields[3]} and {fields[4]} are not listed ports")
+            result.chains.append(Chain(len(result.chains), length, fields[3], fields[4]))
+        elif fields[0] == "cell":
+            fields = _fields(line, 6, number)
+            chain_index = _integer(fields[1], number)
+            cell_position = _integer(fields[2], number)
+            if chain_index >= len(result.chains) or cell_position >= result.chains[chain_index].length:
+                raise PatternFileError(f"line {number}: no chain {chain_index} position {cell_position}")
+            chain = result.chains[chain_index]
+            if chain.cells[cell_position] is not None:
+                raise PatternFileError(f"line {number}: chain {chain_index} position {cell_position} given twice")
+            if fields[3] not in ("0", "1") or fields[4] not in ("0", "1"):
+                raise PatternFileError(f"line {number}: inversions must be 0 or 1")
+            if fields[5] in seen:
+                raise PatternFileError(f"line {number}: cell {fields[5]} stands in two places")
+            seen.add(fields[5])
+            chain.cells[cell_position] = fields[5]
+            chain.in_inv[cell_position] = int(fields[3])
+            chain.out_inv[cell_position] = int(fields[4])
+            cells_read += 1
+        else:
+            raise PatternFileError(f"line {number}: expected 'chain', 'cell' or 'patterns', found: {line}")
+    if len(result.chains) != chain_count:
+        raise PatternFileError(f"{len(result.chains)} chain records, the chains record gives {chain_count}")
+    for chain in result.chains:
+        if None in chain.cells:
+            raise PatternFileError(f"chain {chain.index} has positions without a cell record")
     fields, number = record("patterns", 2)
     result.patterns = []
     for index in range(_integer(fields[1], number)):
@@ -202,9 +221,9 @@ def read_patterns(path):
             raise PatternFileError(f"pattern {index}: a chain pattern's unload must equal its load")
         fields, number = record("end", 1)
         result.patterns.append(pattern)
-    remaining = next(cursor, None)
-    if remaining is not None:
-        raise PatternFileError(f"line {remaining[0]}: text after the last pattern: {remaining[1]}")
+    if position[0] < len(lines):
+        number, line = lines[position[0]]
+        raise PatternFileError(f"line {number}: text after the last pattern: {line}")
     check_protocol(result)
     return result
 
