@@ -1,7 +1,8 @@
 """Serial check of the STIL view on the final netlist.
 
-Reads the STIL file with its own reader (tests/atpg_stil_reader.py), takes the first patterns and more drawn by a
-fixed seed, and runs each through the tester's cycles on the final netlist in the four-state simulator, from X, with
+Reads the STIL file with its own reader (tests/atpg_stil_reader.py), takes the first 16 patterns, 16 more drawn by a
+fixed seed and the first pattern of each kind (chain, clock, reset) that those left out, and runs each through the
+tester's cycles on the final netlist in the four-state simulator, from X, with
 the kit's Verilog models of the cells, pads and SRAMs: the test setup, the load_unload Call that loads the pattern,
 its capture and the next load_unload Call, which unloads it. Every strobe of the STIL with an expected value is
 compared, but those of a load_unload Call whose previous pattern did not run just before it (the first Call among
@@ -177,10 +178,16 @@ def pattern_calls(stil):
     return table, [(kinds[number], load, capture) for number, (load, capture) in enumerate(patterns)], last[0]
 
 
-def choose(count, first, drawn, seed):
+def choose(patterns, first, drawn, seed):
+    """The first patterns, more drawn by the seed, and the first pattern of each kind that neither gave."""
+    count = len(patterns)
     chosen = set(range(min(first, count)))
     rest = list(range(min(first, count), count))
     chosen.update(random.Random(seed).sample(rest, min(drawn, len(rest))))
+    for kind in ("chain", "clock", "reset"):
+        numbers = [number for number, entry in enumerate(patterns) if entry[0] == kind]
+        if numbers and not any(patterns[number][0] == kind for number in chosen):
+            chosen.add(numbers[0])
     return sorted(chosen)
 
 
@@ -413,7 +420,7 @@ def main():
     except atpg_netlist.NetlistError as error:
         fail(f"{arguments.netlist}: {error}")
     run = SerialRun(stil, netlist)
-    chosen = choose(len(run.patterns), arguments.first, arguments.drawn, arguments.seed)
+    chosen = choose(run.patterns, arguments.first, arguments.drawn, arguments.seed)
     run.expand(chosen)
     run.write(out)
     counts = {kind: sum(1 for number in chosen if run.patterns[number][0] == kind) for kind in ("chain", "clock", "reset")}
