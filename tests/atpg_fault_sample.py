@@ -11,12 +11,17 @@ its site, and simulates:
   compared bit mismatches in both runs;
 - detected_chain: the chain test patterns serially, in the four-state simulator from X with the kit's models
   (tests/atpg_serial.py's run, without the reads of the cells, which a tester cannot make); it is detected if a
-  compared strobe shows the opposite known value;
+  compared strobe shows the opposite known value. Where the run from X shows only unknown values at the strobes that
+  differ, it runs again with every sequential cell of the kit's models starting at 0 and at 1: a flop that the fault
+  keeps from shifting holds one value for the whole test, and a mismatch with a known value from both starts
+  detects the fault;
 - the other classes: every pattern by parallel load and the chain test serially.
 
 Before the faults, the same two models run without a fault and must match every compared bit. The check fails if a
 fault of a detected class is not detected as above; a fault of another class that the simulation detects is listed
-and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows.
+and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows. A parallel-load
+detection of a fault that also changes what the chain test shifts is marked so: the parallel load takes the shift as
+working, which such a fault breaks.
 """
 
 import argparse
@@ -246,7 +251,8 @@ def main():
     # the detected_capture faults that their own pattern misses run again on every pattern, to tell what does
     parallel_results = {}
 
-    def run_jobs(job_list, name):
+    def run_part(part):
+        name, job_list = part
         job_file = parallel_out / f"{name}.txt"
         job_file.write_text("".join(f"{fault} {first} {last_pattern}\n" for fault, first, last_pattern in job_list))
         result = subprocess.run([*base, f"+jobs={job_file}"], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -255,8 +261,15 @@ def main():
         if result.returncode != 0 or "atpg parallel: simulation done" not in result.stdout:
             print(result.stdout[-2000:])
             fail(f"the parallel fault runs ({name}) did not finish")
+        return result.stdout
+
+    def run_jobs(job_list, name):
+        # the faults in as many runs side by side as there are jobs
+        parts = [(f"{name}_{index}", job_list[index::arguments.jobs]) for index in range(arguments.jobs)]
+        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            texts = list(pool.map(run_part, [part for part in parts if part[1]]))
         found = {}
-        for line in result.stdout.splitlines():
+        for line in "\n".join(texts).splitlines():
             match = PARALLEL_RESULT.match(line)
             if match:
                 if match.group(3) is not None:
@@ -291,25 +304,32 @@ def main():
         print(f"atpg fault sample: chain test of patterns {', '.join(map(str, chain_patterns))}: {len(run.cycles)} "
               f"tester cycles, {run.expected_strobes} strobes compared")
 
-        def serial(fault_id):
-            log = serial_out / f"fault_{fault_id}.log"
+        def serial(job):
+            fault_id, start_state = job
+            log = serial_out / f"fault_{fault_id}_{start_state}.log"
+            options = [] if start_state == "x" else ["-initreg", start_state]
             command = run.command(arguments.four_state, serial_models, faulty_serial, 1,
-                                  [f"+define+ATPG_FAULT_ID={fault_id}", f"+fault={fault_id}"])
+                                  [*options, f"+define+ATPG_FAULT_ID={fault_id}", f"+fault={fault_id}"])
             with log.open("w") as output:
                 result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
             summary = atpg_serial.parse_summary(log.read_text())
-            if summary is None:
-                return fault_id, None, result.returncode
-            return fault_id, summary, result.returncode
-
-        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-            outcomes = list(pool.map(serial, [-1] + [fault.id for fault in serial_faults]))
-        for fault_id, summary, code in outcomes:
             if summary is None or summary[0] != len(run.cycles) or summary[1] != run.expected_strobes:
-                fail(f"the serial chain test of fault {fault_id} did not run to its end (exit {code}), log in "
-                     f"{serial_out / f'fault_{fault_id}.log'}")
-            serial_results[fault_id] = summary
-        if serial_results[-1][3] != 0:
+                fail(f"the serial chain test of fault {fault_id} from {start_state} did not run to its end (exit "
+                     f"{result.returncode}), log in {log}")
+            return fault_id, start_state, summary
+
+        # from X; then, where only unknown strobes differ, from every sequential cell at 0 and at 1: a cell that the
+        # fault keeps from shifting holds some value, and a chain test that mismatches from both starts detects it
+        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            outcomes = list(pool.map(serial, [(-1, "x")] + [(fault.id, "x") for fault in serial_faults]))
+            for fault_id, _, summary in outcomes:
+                serial_results[fault_id] = {"x": summary}
+            unknown_only = [fault.id for fault in serial_faults
+                            if serial_results[fault.id]["x"][3] > 0 and serial_results[fault.id]["x"][4] == 0]
+            outcomes = list(pool.map(serial, [(fault_id, start) for fault_id in unknown_only for start in ("0", "1")]))
+            for fault_id, start_state, summary in outcomes:
+                serial_results[fault_id][start_state] = summary
+        if serial_results[-1]["x"][3] != 0:
             fail("the serial chain test without a fault mismatches")
         print(f"atpg fault sample: chain test without a fault: {run.expected_strobes} strobes compared, no mismatch")
     finished = time.monotonic()
@@ -322,8 +342,14 @@ def main():
     for fault in chosen:
         parallel = parallel_results.get(fault.id)
         serial = serial_results.get(fault.id)
-        serial_known = serial is not None and serial[4] > 0
-        serial_unknown = serial is not None and serial[3] > 0 and serial[4] == 0
+        # the chain test detects the fault from X, or from both known starts; it changes the shift if any compared
+        # strobe differs from X
+        serial_from_x = serial is not None and serial["x"][4] > 0
+        serial_from_starts = serial is not None and all(start in serial and serial[start][4] > 0 for start in "01")
+        serial_known = serial_from_x or serial_from_starts
+        serial_how = "from X" if serial_from_x else "from every cell at 0 and at 1"
+        serial_unknown = serial is not None and serial["x"][3] > 0 and not serial_known
+        shift_changed = serial is not None and serial["x"][3] > 0
         if fault.fault_class == "detected_capture":
             outcome = "detected" if parallel[0] == "detected" else "missed"
             if outcome == "missed":
@@ -332,17 +358,24 @@ def main():
                 failures.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, detected_capture by pattern "
                                 f"{fault.pattern}: that pattern does not detect it by parallel load; {note}")
         elif fault.fault_class == "detected_chain":
-            outcome = "detected" if serial_known else "missed"
+            outcome = f"detected {serial_how}" if serial_known else "missed"
             if not serial_known:
+                starts = ", ".join(f"from {start}: {serial[start][4]} of {serial[start][3]} differing strobes known"
+                                   for start in ("x", "0", "1") if start in serial)
                 failures.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, detected_chain: the chain test "
-                                f"shows no known mismatch ({serial[3]} strobes unknown or wrong)")
+                                f"shows no known mismatch ({starts})")
         else:
             by_parallel = parallel[0] == "detected"
             outcome = "undetected"
             if by_parallel or serial_known:
-                outcome = "detected by " + ("parallel load" if by_parallel else "the chain test")
+                if serial_known:
+                    outcome = f"detected by the chain test {serial_how}"
+                else:
+                    outcome = f"detected by parallel load (pattern {parallel[1]})"
+                    if shift_changed:
+                        outcome += ", but it changes the shift, which the parallel load takes as working"
                 surprises.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
-                                 f"{outcome}" + (f" (pattern {parallel[1]})" if by_parallel else ""))
+                                 f"{outcome}")
             elif (parallel[0] != "detected" and parallel[1]) or serial_unknown:
                 outcome = "possibly detected"
                 uncertain.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
