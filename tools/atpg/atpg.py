@@ -677,7 +677,7 @@ def write_outputs(arguments, out, netlist, model, chains, representatives, varia
     longest = max(len(cells) for _, _, cells in chains)
 
     lines = ["# stuck-at patterns, written by tools/atpg/atpg.py", "format atpg-patterns 1",
-             f"design {arguments.design}", f"netlist {arguments.netlist} sha256 {digest}", f"period_ns {PERIOD_NS}",
+             f"design {arguments.design}", f"netlist {arguments.netlist.name} sha256 {digest}", f"period_ns {PERIOD_NS}",
              f"inputs {len(inputs)}"]
     lines += [f"input {index} {port}" for index, port in enumerate(inputs)]
     lines.append(f"outputs {len(outputs)}")

@@ -729,15 +729,11 @@ static word fault_word(int f, const word *one, const word *zero, word lanes, scr
             word ones[8], zeros[8];
             if (k > 8 || type[n] == INPUT || type[n] == STATE) {
                 /* wide gates: evaluate with a temporary copy */
-                word t1 = 0, t0 = 0;
                 word *a1 = xmalloc(k * sizeof(word)), *a0 = xmalloc(k * sizeof(word));
                 for (int i = 0; i < k; i++) {
                     a1[i] = s->touched[fi[i]] ? s->f1[fi[i]] : one[fi[i]];
                     a0[i] = s->touched[fi[i]] ? s->f0[fi[i]] : zero[fi[i]];
                 }
-                (void)t1;
-                (void)t0;
-                /* generic evaluation through a local frame */
                 word r1, r0;
                 switch (type[n]) {
                 case AND:
@@ -777,14 +773,11 @@ static word fault_word(int f, const word *one, const word *zero, word lanes, scr
                 o = r1 & lanes;
                 z = r0 & lanes;
             } else {
-                int local[8];
                 /* a small evaluation on copied fanin values */
                 for (int i = 0; i < k; i++) {
                     ones[i] = s->touched[fi[i]] ? s->f1[fi[i]] : one[fi[i]];
                     zeros[i] = s->touched[fi[i]] ? s->f0[fi[i]] : zero[fi[i]];
-                    local[i] = i;
                 }
-                (void)local;
                 word r1, r0;
                 switch (type[n]) {
                 case BUF:
@@ -1317,13 +1310,9 @@ static int backtrace(podem_state *p, int n, int value, int *out_value) {
             int c = (t == AND || t == NAND) ? 0 : 1;
             int all = (need != c);
             /* candidates: unknown inputs sorted by cost; for "all" the hardest first, else the easiest first */
-            int best = -1, rank = 0;
-            int taken[64];
+            int best = -1;
             int nk = k < 64 ? k : 64;
-            (void)taken;
             /* select the fr->next-th candidate in cost order */
-            int used_mask_low = 0;
-            (void)used_mask_low;
             int order_index = 0;
             uint8_t picked[64] = {0};
             for (order_index = 0; order_index <= fr->next && order_index < nk; order_index++) {
@@ -1341,7 +1330,6 @@ static int backtrace(podem_state *p, int n, int value, int *out_value) {
                 if (best < 0) break;
                 picked[best] = 1;
             }
-            (void)rank;
             if (best >= 0 && order_index == fr->next + 1) {
                 choice = fi[best];
                 choice_value = all ? 1 - c : c;
@@ -1510,8 +1498,6 @@ static int podem(podem_state *p, int f, const uint8_t *start_g, const uint8_t *s
     free(frontier);
     return outcome;
 }
-
-static uint8_t *base_f_unused;
 
 static void compute_controllability(const uint8_t *free_var) {
     for (int n = 0; n < N; n++) {
@@ -1714,9 +1700,6 @@ static void phase_podem(double budget_seconds) {
 #pragma omp for schedule(dynamic, 1)
             for (int j = 0; j < n_second; j++) {
                 int f = todo[second[j]];
-                uint8_t *saved0 = cc0, *saved1 = cc1;
-                (void)saved0;
-                (void)saved1;
                 second_outcome[j] = podem(p, f, shadow_base, shadow_base, shadow_points, n_shadow_points, limit);
             }
             free(p->g);
@@ -1780,7 +1763,6 @@ static void phase_podem(double budget_seconds) {
     free(todo);
     free(cubes);
     free(outcome);
-    (void)base_f_unused;
 }
 
 /* ---------------------------------------------------------------- phase 4: reverse-order compaction */
@@ -1887,6 +1869,7 @@ int main(int argc, char **argv) {
         else die("usage: engine --model M --results R [--seed S] [--threads T] [--backtracks B] [--random-blocks K]");
     }
     if (!model || !results) die("--model and --results are needed");
+    /* ATPG_DEBUG_CHAIN=FAULT prints the chain test's outcome for one representative fault at every start and stops */
     const char *debug = getenv("ATPG_DEBUG_CHAIN");
 #ifdef _OPENMP
     omp_set_num_threads(threads);
