@@ -1133,9 +1133,72 @@ through its own tree of 1,295 buffers and inverters, 16 levels deep, fanout at m
 shift order of every flop, which pattern generation needs.
 
 ``make scan-flush`` shifts all four chains of the final netlist of backend-9 in simulation, without cell delays: each
-chain's measured delay equals its flop count, with no mismatch. No test patterns have been generated and no fault
-coverage has been measured; the equivalence checks of signoff-6 compare the netlists with ``scan_en`` = 0 only and do
-not compare ``scan_out``.
+chain's measured delay equals its flop count, with no mismatch. The equivalence checks of signoff-6 compare the
+netlists with ``scan_en`` = 0 only and do not compare ``scan_out``.
+
+Production test program
+-----------------------
+
+The stuck-at patterns of this chip come from the project's generator on the final netlist of backend-17 (``make
+atpg``; the model, the classes and the checks are in the specification's test chapter, Production test: scan patterns
+and fault coverage). The STIL view (IEEE 1450) holds the signals, the timing, the four chains with their orders, the
+procedures and the patterns; an excerpt of its header, procedures and first capture pattern is in
+runs/atpg_stil_excerpt.stil, and the whole file is a hand-off view (``make handoff``).
+
+Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk`` rising at 32 ns and falling at
+12 ns of the next cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Pins and states
+   * - power-up
+     - supplies on; ``test_mode`` 1 and held there; ``clk`` low
+   * - test setup (3 cycles)
+     - ``scan_en`` 1; ``rst_n`` 0 for two cycles, then 1; ``spi_csn`` 1; ``link_clk``, ``spi_sclk`` and every other
+       functional input 0
+   * - chain test (patterns 0 and 1)
+     - two loads of 1,649 cycles each, ``0110...`` then ``0101...`` by chain position; the first load is compared
+       while the second shifts in, on all four ``scan_out``
+   * - each capture pattern
+     - load and unload (one cycle with ``scan_en`` 1 and ``clk`` low, then 1,648 shift cycles with ``scan_in`` driven
+       and ``scan_out`` strobed); then one cycle with ``scan_en`` 0 and ``clk`` low, and the capture cycle with the
+       pattern's inputs, every output strobed and one ``clk`` pulse; a reset capture has three cycles with ``clk``
+       low and ``rst_n`` 0 in the second, and strobes no output
+   * - end
+     - one more load and unload compares the last pattern
+
+Figures of run atpg-1 (release 1.1's final netlist, seed 1), generated from the run's summary:
+
+.. include:: atpg_figures.rst
+
+The test coverage of 97.28% is below the specification's target of 98%. What holds it there is the memory shadow,
+6,659 faults: the delay cells and buffers on the address, data and enable nets into the SRAM macros, the tie cells at
+macro pins, and the read-data registers' ``D`` and ``SCE`` pins, whose values come from the macros; counted as
+detected, they would give 99.53%. The design change that would raise it, a test-mode path around each macro in its
+wrapper, is set out in the specification's test chapter (Results). The faults not decided, 1,403, are listed there by
+reason.
+
+Not covered by these patterns: the SRAM macros (the memory test covers them), transition and path-delay faults (the
+capture runs at 25 MHz, so none are generated), the timing of the change of ``scan_en`` between shift and capture (not
+timed; each capture has a cycle without a pulse on each side), bridging and open faults, and anything on silicon:
+no tester has run these patterns.
+
+Checks of the patterns (run atpg-checks-1: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases``
+on the files of atpg-1): all pass.
+The serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the first reset capture)
+through 84,165 tester cycles on the final netlist from X with the kit's models: 214,111 strobes and 549,460 scan cell
+states compared, no mismatch. The parallel-load check ran all 3,107 patterns with the SRAM outputs at 0 and again at
+1: 40,274,796 bits compared, no mismatch. The fault sample drew 300 faults by seed: all 200 of a detected class made
+a compare fail. Of the 100 others, four made a compare fail by parallel load with the SRAM outputs at 0 and at 1 (three
+that the search left not decided and one of the memory shadow, the scan enable of a lane clock gate stuck at 1); the
+generator's three-valued simulation, with the macros' outputs unknown, does not call them detected, and their cause was
+not examined further. Four more, scan enables of read-data registers stuck at 0, changed only strobes whose expected
+value is unknown in the chain test. The broken copies (a flipped STIL bit, two chains' cells exchanged, a flipped
+expected bit, a fault falsely called detected, a short load) each failed their check, and the copy with an inverter in
+a chain passed.
 
 Keep-out at the south-west core corner
 --------------------------------------

@@ -402,8 +402,9 @@ all 28 gated flops through the gate, with arrivals within a few picoseconds of e
 place of each, and ``make scan-flush`` on the final netlist passes every chain bit for bit (each chain's measured delay
 equals its length, no mismatch), through these flops too. In the capture mode ``SCE`` is low and the gate passes the
 capture edge to the 28 flops only while the scan-loaded ``u_link_idle_sync.stage_q[1]`` and ``link_idle_hold_q`` are not
-both 1; a pattern generator has to model the gate as the kit's cell does. No test patterns have been generated (see "Scan test" in
-the integration notes), and no test mode is specified to run the link function.
+both 1; the project's pattern generator models the gate as the kit's cell does, a clock gate whose enable its latch
+holds from the state before the edge (Production test: scan patterns and fault coverage), and no test mode is
+specified to run the link function.
 
 .. include:: link_sync_gate_modes.rst
 

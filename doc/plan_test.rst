@@ -172,9 +172,15 @@ its count and the design change that would raise it.
 Pattern generator
 -----------------
 
-- Random patterns first, in blocks of 64, simulated 64 at a time against every undetected fault, until a block detects
-  few new faults; then a deterministic search (PODEM) for each fault still undetected, with a backtrack limit, whose
-  test is filled at random and fault-simulated against the rest.
+- The chain test first: every fault that can change what the chains shift is simulated through it (What the generator
+  models); the others go on to the capture patterns.
+- Random patterns, in blocks of 64 simulated 64 at a time against every undetected fault (one pattern in eight a reset
+  capture), until four blocks in a row each detect fewer than 8 faults (at most 256 blocks); then a deterministic
+  search (PODEM) for each fault still undetected, with a limit of 100 backtracks and then 1,000 for the faults it gave
+  up on, whose test is filled at random and fault-simulated against the rest; a search that ends without a test is
+  run again with the macros' outputs free and their inputs observed, for the memory shadow. A block keeps only the
+  patterns that detect a fault first, and a last simulation from the last pattern to the first drops those that no
+  longer do.
 - A fixed seed and a fixed thread count: a run repeats byte for byte.
 - Outputs: the patterns, every fault with its class and the first pattern that detects it, the figures, and the STIL
   view.
@@ -193,3 +199,41 @@ The checks are separate from the generator and run the final netlist in the proj
 
 Each check is seen to fail once on a bad input: one expected bit flipped, two chains' orders swapped, and a fault
 called detected that the simulation does not detect.
+
+Results
+-------
+
+Runs atpg-1 and atpg-2l-1 (``make atpg`` at the release 2.1 commit, on release 1.1's and release 2.0's final
+netlists, which that commit rebuilt byte for byte; seed 1). The tables are generated from each run's summary by
+``tools/atpg/figures.py``.
+
+One lane (``avs_chip``):
+
+.. include:: atpg_figures.rst
+
+Two lanes (``avs_chip_2l``):
+
+.. include:: atpg_figures_2l.rst
+
+Neither chip reaches the target of 98% test coverage: 97.28% on one lane and 97.34% on two. The class that holds
+them below it is the memory shadow, 6,659 and 7,241 faults (2.17% and 2.02% of all faults). On one lane (two lanes)
+they are: buffers, inverters and delay cells on the address, data and enable nets into the SRAM macros, mostly the
+hold-fix delay cells, 4,016 (3,784); the tie cells at macro pins, 1,013 (1,341); the read-data registers' ``D`` pins,
+which the macros' outputs drive, 864 (1,120), and their ``SCE`` pins stuck at 1, whose scan input would replace an
+unknown, 432 (560); the clock gates of those registers, 240 (312); other logic, 94 (124). Counted as detected, they
+would put the test coverage at 99.53% and 99.42%. The design change that would raise it is a test-mode path in each
+SRAM wrapper: in test mode the read-data registers take a compacted copy of the macro's address, data and enables in
+place of the macro's outputs, so that the input side is observed and the registers' inputs are set by the patterns.
+The memory test covers the macros themselves; no run has simulated it against these faults.
+
+The faults not decided are, on one lane (two lanes): 602 (984) that the search left at its limit of 1,000 backtracks
+or whose faulty value stayed unknown, mostly in the enable logic of the clock control and the lane; 695 (962) that
+change what the chains shift without the chain test detecting it, mostly the scan enable stuck at 0 of read-data
+registers, which then load a macro's unknown output; and 106 (79) that can make a clear follow a flop (the reset
+cones of ``rst_ctrl``). The untestable faults are mostly tied: the stuck-at-1 of the 4,950 (5,705) ``RESET_B`` pins
+on tie-high cells, the tie cells, and the nets that ``test_mode`` holds, such as the deselected inputs of the test
+clock multiplexers; 982 (1,093) are redundant or blocked, 40 (34) of them on antenna diodes.
+
+The chain test detects 77,899 (87,069) faults: those on the scan path, the scan enable tree, the clock network and the
+reset pins. Of the collapsed ones, 16,547 (18,923) are detected only from both known starts, mostly stuck clock
+nets, whose flops keep their value from before the test.

@@ -831,3 +831,61 @@ Limits
   opens the lane, capture and spectral root gates but not the FFT's, and the FFT is idle at every clear (reset by the
   core reset, idle for the memory test). The spectral chapter's clear of the FFT (Clear) describes a case that does
   not arise. The branches are left counted, not excluded.
+
+Scan pattern generator and its checks
+-------------------------------------
+
+The stuck-at pattern generator (``tools/atpg``, the specification's test chapter) has written cases on small netlists
+in ``tests/cases/atpg``, each with the classes of its faults derived by hand in a ``.expect`` file beside it; ``make
+atpg-cases`` runs the whole generator on each and compares every listed fault's class (in CI):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it shows
+   * - ``redundant``
+     - ``q0 & !q0`` is 0 in every state: its stuck-at-0 faults are proven untestable (redundant), its stuck-at-1 is
+       detected. Run once more against ``redundant_wrong.expect``, which calls the stuck-at-0 detected, the
+       comparison reports that one fault, as it must
+   * - ``random_resistant``
+     - the stuck-at-0 of a 16-input AND needs all 16 flops at 1: with 128 random patterns alone it stays not decided;
+       with the deterministic search it is detected
+   * - ``macro``
+     - a gate on an SRAM output and a buffer into an SRAM input: their faults are the memory shadow; the gate's
+       output stuck at 1 is detected
+   * - ``test_mode_blocked``
+     - the deselected input of a multiplexer that ``test_mode`` selects: redundant at both values; the select stuck at
+       1 tied; stuck at 0 detected
+   * - ``clock_inverters``, ``clock_inverted``
+     - two inverters in the clock path: the data faults captured, a stuck clock net between them detected by the
+       chain test; one inverter: the generator stops (review case TR-1)
+   * - ``reset_follows_flop``
+     - a clear gate ``rst_n & q0 | rst_n``: the stuck inputs that make it follow ``q0`` are not decided, the others
+       redundant or detected by a reset capture (review cases TR-2 and TR-4)
+   * - ``tied_reset``
+     - a clear on a tie-high cell: stuck at 1 tied, stuck at 0 detected by the chain test (TR-3)
+   * - ``gate_test_enable``
+     - a clock gate whose enable is tied high: its test enable stuck at 0 redundant (TR-5)
+
+The patterns of each level are checked by programs that share no code with the generator; they read only the pattern
+and fault files, the STIL view, the final netlist and the kit's files (``tests/atpg_checks.mk``):
+
+- ``make atpg-serial`` reads the STIL view with its own reader, takes the chain test, the first 16 patterns, 16 drawn
+  by a fixed seed and the first pattern of each kind not yet among them, expands their calls into tester cycles and
+  runs them on the final netlist from X in the four-state simulator with the kit's cell, pad and SRAM models,
+  comparing every strobe with the STIL's expected value and every scan cell's state after each load.
+- ``make atpg-parallel`` sets every scan flop of every pattern, applies the capture (or the reset pulse), and compares
+  every flop and output with the pattern file, in the two-state simulator with cell models from the kit's Liberty,
+  once with the SRAM outputs at 0 and once at 1, so that a bit the generator calls known does not depend on them.
+- ``make atpg-fault-sample`` draws by a fixed seed 200 faults of a detected class and 100 others, injects each at its
+  site in a copy of the final netlist (an input pin alone, an output pin or a port on its whole net) and runs the
+  chain test serially and the capture patterns by parallel load; every fault called detected must make a compare
+  fail, and any other fault that does is reported.
+- ``make atpg-check-cases`` makes broken copies on which each check must fail: one expected bit of the STIL flipped
+  (serial), two chains' cells exchanged (serial), one expected bit of the pattern file flipped (parallel), a tie cell
+  fault called detected (fault sample), a short load record (the STIL writer refuses it); and a copy of the netlist
+  with an inverter in chain 1 and its inversions declared, on which the serial check must pass.
+
+Results of the release runs are in the integration notes of each chip (Production test program).

@@ -102,3 +102,10 @@ handoff-2l-2,"release 2.0, two lanes: make -k handoff handoff-check handoff-chec
 ci-22,"clean clone of 9cab36a, .ci/run with an empty HOME",placement,make ci (18 steps),,,,,,,,,"18 passed, 0 failed; 19 minutes 41 seconds, alone on the machine"
 mbist-cases-1,"memory test cases, one lane: make mbist-cases mbist-cases-bad at 64fcf5c",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Memory test cases (10 of 10 cases pass: clean run MBIST_RESULT 0x0000, each of the 9 macros with a stuck bit its bit alone; length 23,116 clk cycles in every run, the documented figure; 8 of 8 bad inputs failed at their check; 5.3 s)"
 mbist-cases-2l-1,"memory test cases, two lanes: make LEVEL=avs_chip_2l mbist-cases mbist-cases-bad at 64fcf5c",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Memory test cases (12 of 12 cases pass: clean run MBIST_RESULT 0x0000, each of the 11 macros with a stuck bit its bit alone; length 28,253 clk cycles in every run, the documented figure; 7 of 7 bad inputs failed at their check; 7.4 s)"
+atpg-1,"release 2.1, one lane: make atpg ATPG_THREADS=5 at 1f2d916 in a clean checkout with an empty build folder, after make final",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/integration.rst, Production test program (306,282 faults, 203,877 collapsed; test coverage 97.28%, fault coverage 94.33%; detected 77,899 by the chain test and 211,013 by capture, untestable 9,308, memory shadow 6,659, not decided 1,403; 3,107 patterns of 1,649 shift cycles, 205.3 ms at 25 MHz; 23 minutes beside the release runs; patterns.txt sha256 041d14fa..., faults.txt a8b231dd..., STIL view 853d67de...; faults.txt and, but for the netlist's path, patterns.txt equal to a development run's at 7 threads)"
+atpg-checks-1,"release 2.1, one lane: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases THREADS=3 on the files of atpg-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration.rst, Production test program (serial: 33 patterns, 214,111 strobes and 549,460 cell states, no mismatch; parallel: 3,107 patterns with the SRAM outputs at 0 and at 1, 40,274,796 bits, no mismatch; fault sample of 300 by seed: 200 of 200 detected ones detected, 4 of 100 others detected and 4 possibly; every broken copy failed its check and the inverted chain passed; 1, 5, 19 and 28 minutes)"
+release-5,"release 2.1, one lane: make final and signoff run signoff/avs_chip.toml --release -j 4 in a clean checkout of 1f2d916",GDS,"whole sign-off run with the release bars (make final 12 minutes 49 seconds, sign-off 61 minutes 12 seconds beside the other level's release run and both levels' pattern runs): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared, record 24 of 24 against runs/signoff.csv; DEF, final netlist and synthesized netlist those of backend-17 byte for byte (ee4a9fcf..., 85f1c1b5..., 0f5a8a14...), GDS equal to release-4's but for its date records (a64bda6b...)",+0.410,,met,+0.090,,0,,33535,runs/signoff_excerpts.rst
+atpg-2l-1,"release 2.1, two lanes: make atpg LEVEL=avs_chip_2l ATPG_THREADS=5 at 1f2d916 in a clean checkout with an empty build folder, after make final",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/integration_2l.rst, Production test program (359,120 faults, 240,000 collapsed; test coverage 97.34%, fault coverage 94.40%; detected 87,069 by the chain test and 251,942 by capture, untestable 10,843, memory shadow 7,241, not decided 2,025; 3,335 patterns of 1,854 shift cycles, 247.7 ms at 25 MHz; 35 minutes beside the release runs; patterns.txt sha256 757c5485..., faults.txt a5a11db2..., STIL view 1d12048f...; faults.txt and, but for the netlist's path, patterns.txt equal to a development run's at 7 threads)"
+atpg-checks-2l-1,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial: 33 patterns, 239,827 strobes and 616,996 cell states, no mismatch; parallel: 3,335 patterns with the SRAM outputs at 0 and at 1, 48,486,696 bits, no mismatch; fault sample of 300 by seed: 200 of 200 detected ones detected, 5 of 100 others detected and 2 possibly; every broken copy failed its check and the inverted chain passed; 2, 7, 22 and 33 minutes)"
+release-2l-2,"release 2.1, two lanes: make final LEVEL=avs_chip_2l and signoff run signoff/avs_chip_2l.toml --release -j 4 in a clean checkout of 1f2d916",GDS,"whole sign-off run with the release bars (make final 16 minutes 14 seconds, sign-off 66 minutes 1 second beside the other level's release run and both levels' pattern runs): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared (die area 7,081,560 um2 within the locked 7,081,600), record 24 of 24 against runs/signoff.csv; DEF that of backend-2l-4 byte for byte (2f0c6192...), final netlist 12c50361... as release-2l-1, GDS equal to backend-2l-4's but for its date records (dbde080f...)",+0.227 (irq output),,met,+0.082,,0,,40142,runs/signoff_excerpts_2l.rst
+ci-23,"clean clone of 1f2d916, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 25 minutes 43 seconds, beside both levels' release runs"

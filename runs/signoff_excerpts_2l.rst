@@ -2,8 +2,52 @@ Sign-off report excerpts of the two-lane chip
 =============================================
 
 Verdict lines of the whole runs of the two-lane chip (level avs_chip_2l), as the sign-off command printed them,
-newest first; the failing items' first lines follow each verdict. signoff-2l-5 and release-2l-1 are the runs of the release 2.0 commit 0455573; signoff-2l-3 was the run of record of the first pass. The timing reports are in each run's folder
+newest first; the failing items' first lines follow each verdict. release-2l-2 is the run of the release 2.1 commit 1f2d916; signoff-2l-5 and release-2l-1 are the runs of the release 2.0 commit 0455573; signoff-2l-3 was the run of record of the first pass. The timing reports are in each run's folder
 (timing/MODE/CORNER/setup.rpt and hold.rpt).
+
+release-2l-2
+------------
+
+Release 2.1, the two-lane chip: ``make final LEVEL=avs_chip_2l`` (16 minutes 14 seconds; DEF byte for byte that of backend-2l-4, final netlist that of release-2l-1, GDS equal to backend-2l-4's but for its date records) and ``signoff run signoff/avs_chip_2l.toml --release -j 4`` (66 minutes 1 second, beside the other level's release run and both levels' pattern generation and checks) in a clean checkout of the release commit 1f2d916 with an empty build folder. SIGNOFF PASS with the release bars: 30 checks pass, 4 not applicable, the lock compared (die area within the locked limit), the record check 24 of 24 against runs/signoff.csv.
+
+.. code-block:: none
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 102 s
+   PASS  crossings    13 of 13 items passed, 593 s
+   PASS  equiv        6 of 6 items passed, 1456 s
+   PASS  drc          3 of 3 items passed, 1794 s
+   PASS  lvs          26 of 26 items passed, 1816 s
+   PASS  grid         11 of 11 items passed, 2771 s
+   PASS  routing      6 of 6 items passed, 2810 s
+   PASS  parasitics   3 of 3 items passed, 3146 s
+   PASS  electrical   28 of 28 items passed, 3146 s
+   PASS  corners      15 of 15 items passed, 3147 s
+   PASS  slack        57 of 57 items passed, 3147 s
+   PASS  coverage     12 of 12 items passed, 3177 s
+   PASS  bench        17 of 17 items passed, 3226 s
+   PASS  constrained  26 of 26 items passed, 3261 s
+   PASS  clocks       21 of 21 items passed, 3261 s
+   PASS  sdc          34 of 34 items passed, 3261 s
+   PASS  exceptions   3 of 3 items passed, 3261 s
+   PASS  macros       15 of 15 items passed, 3270 s
+   PASS  power        5 of 5 items passed, 3335 s
+   PASS  rtl          7 of 7 items passed, 3490 s
+   PASS  ir           2 of 2 items passed, 3562 s
+   PASS  gatesim      24 of 24 items passed, 3742 s
+   PASS  mutants      2 of 2 items passed, 3956 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS avs_chip_2l: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 
 release-2l-1
 ------------

@@ -7,8 +7,11 @@ sample strobe. A spectral unit (1,024-point FFT, power averaging, peak search wi
 association) places and retires the notches. Configuration uses SPI. Each chip is one flat layout with a pad ring of
 71 pads, the core logic and its SRAM macros, a seal ring and metal fill.
 
-**Release 2.0, commit 0455573, releases two chips from one RTL**, each a level with its own sign-off configuration,
-design description, outline and build folder (`make TARGET LEVEL=NAME`):
+**Release 2.1, commit 1f2d916, adds the production test program of both chips**: stuck-at scan patterns from the
+project's own generator, their fault coverage by class, the STIL view, the independent checks of the patterns, and
+the memory-test cases. It changes no RTL, constraint, layout script or sign-off configuration: both released layouts
+rebuild byte for byte. Release 2.0 (commit 0455573) released two chips from one RTL, each a level with its own
+sign-off configuration, design description, outline and build folder (`make TARGET LEVEL=NAME`):
 
 - **`avs_chip_2l`, the two-lane chip** (the planned configuration): two notch lanes of eight axes, 11 SRAM macros, a
   tick in at most 72 cycles, die 2,661.12 um square.
@@ -22,26 +25,23 @@ north-west and lane 1 at the south with their context SRAMs, the FFT banks facin
 track SRAMs, and the keep-out at the south-west core corner. The one-lane chip's picture is
 [runs/routed.png](runs/routed.png).
 
-## Release 2.0
+## Release 2.1
 
-At the release commit 0455573, for each level, from clean checkouts with empty build folders:
+At the release commit 1f2d916, for each level, in a clean checkout with an empty build folder:
 
 | Run | Command | `avs_chip` | `avs_chip_2l` |
 |---|---|---|---|
-| whole sign-off with the project's own checks | `make -j 2 signoff [LEVEL=avs_chip_2l] SIGNOFF_FLAGS="-j 5"` | SIGNOFF PASS, 30 checks pass (signoff-15, 77 minutes) | SIGNOFF PASS, 30 checks pass (signoff-2l-5, 104 minutes) |
-| release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `make final`, then `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-4) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-1) |
-| hand-off views and their read-back | `make -k handoff handoff-check handoff-check-cases` | 10 of 10 checks; the 8 broken inputs fail (handoff-7) | 10 of 10 checks; the 8 broken inputs fail (handoff-2l-2) |
+| layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte; GDS equal to release-4's but for its date records, a64bda6b...; 12 minutes 49 seconds) | DEF 2f0c6192... (backend-2l-4's, byte for byte), final netlist 12c50361... (GDS dbde080f... without dates, as release-2l-1; 16 minutes 14 seconds) |
+| patterns and STIL view | `make atpg` | test coverage 97.28%, 3,107 patterns; patterns 041d14fa..., faults a8b231dd..., STIL 853d67de... (atpg-1, 23 minutes) | test coverage 97.34%, 3,335 patterns; patterns 757c5485..., faults a5a11db2..., STIL 1d12048f... (atpg-2l-1, 35 minutes) |
+| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, parallel 3,107, fault sample 200 of 200 detected ones detected; the broken copies fail (atpg-checks-1) | all pass: serial 33 patterns, parallel 3,335, fault sample 200 of 200; the broken copies fail (atpg-checks-2l-1) |
+| release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-5, 61 minutes) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-2, 66 minutes) |
+| memory test cases | `make mbist-cases mbist-cases-bad` | 10 cases pass, 8 bad inputs fail (mbist-cases-1) | 12 pass, 7 fail (mbist-cases-2l-1) |
 
-The first two-lane `make signoff` (signoff-2l-4) was killed by the machine running out of memory, with four runs side
-by side, after the project's own checks had passed; it was run again from a new clean checkout. `make
-handoff-check-cases` was given `SIGNOFF_DIR` on the command line, for a fault of the make file's include order that
-commit 61bbe69 fixes. Both levels rebuilt their layouts of record byte for byte: `avs_chip` backend-17 (DEF sha256 ee4a9fcf..., final
-netlist 85f1c1b5..., synthesized netlist 0f5a8a14...), `avs_chip_2l` backend-2l-4 (DEF 2f0c6192...). The figures
-below come from these runs, at commit 0455573; the commits after it add documents, records, the bond pad table
-generator with its CI step and the fix of the hand-off cases' make variable, and change no RTL, constraint, layout
-script or sign-off configuration. Excerpts of the verdicts are in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst);
-the history of releases 1.0 and 1.1 and of the two-lane chip's first pass is in
+The figures below come from these runs and from release 2.0's (signoff-15, signoff-2l-5 and the runs named); the
+commits after 1f2d916 add documents and records only. Excerpts of the verdicts are in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst),
+and of the STIL views in [runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
+[runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.0 is in
 [runs/release_notes.md](runs/release_notes.md).
 
 ## Targets and measured results
@@ -71,6 +71,10 @@ Each figure names its run (recorded in [runs/runs.csv](runs/runs.csv)); the limi
 | Coverage, lines / branches | 97.5% / 96.8% | 97.6% / 97.0% | 90% |
 | Mutants, all / control | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 14 of 20 |
 | Hand-off read-back | 10 of 10 checks; models within 15 ps of the flat netlist (handoff-2l-2) | 10 of 10; within 10 ps (handoff-7) | within 20 ps |
+| Stuck-at test coverage (fault coverage) | 97.34% (94.40%) of 359,120 faults (atpg-2l-1) | 97.28% (94.33%) of 306,282 faults (atpg-1) | test coverage at least 98% |
+| Held below it by the memory shadow | 7,241 faults (2.02%); 99.42% if counted | 6,659 faults (2.17%); 99.53% if counted | named with the design change |
+| Scan patterns, tester time at 25 MHz | 3,335, 1,854 shift cycles each, 247.7 ms | 3,107, 1,649 shift cycles each, 205.3 ms | measured |
+| Memory test length, a failing macro's bit | 28,253 cycles, the documented figure; each of 11 macros its bit alone (mbist-cases-2l-1, RTL) | 23,116 cycles; each of 9 macros its bit alone (mbist-cases-1, RTL) | every macro |
 
 The power figures are the sign-off command's power check at the typical corner (runs/power_2l.rst,
 runs/power.rst); the clock trees of each layout are in [runs/clock_trees_2l.rst](runs/clock_trees_2l.rst) and
@@ -84,15 +88,21 @@ The test command, which CI runs (`.ci/run`), is:
 
 It runs the models' tests, the sign-off command on the sources and the locked testbench with coverage (and mutants at
 the one-lane level), the flow through detailed placement with the equivalence of the netlist to the RTL, the early
-sign-off of the placed layout and the floorplan and scan targets check, at both levels, and the written cases of the
-project's own checks. Its last line counts the steps. In a clean clone of commit 93a5202 with an empty HOME,
-`.ci/run` passed all 18 steps in 19 minutes 5 seconds (run ci-21, beside a whole sign-off run), and at 9cab36a in
-19 minutes 41 seconds (ci-22, alone); the commits after 9cab36a change only this README and the run table.
+sign-off of the placed layout and the floorplan and scan targets check, at both levels, the written cases of the
+project's own checks and of the pattern generator, and the memory test cases at both levels. Its last line counts the
+steps. In a clean clone of the release commit 1f2d916 with an empty HOME, `.ci/run` passed all 23 steps in 25 minutes
+43 seconds (run ci-23, beside both levels' release runs; release 2.0's 18 steps took 19 minutes 41 seconds alone,
+ci-22); @CI_LAST@
 
 The whole sign-off of a level from a clean checkout, and the release run:
 
     make signoff [LEVEL=avs_chip_2l] SIGNOFF_FLAGS="-j 8" POWER_RUN=NAME SIGNOFF_RUN=NAME
     make final [LEVEL=avs_chip_2l] && signoff run signoff/avs_chip[_2l].toml --release
+
+The production test patterns of a level, their STIL view and their checks:
+
+    make atpg [LEVEL=avs_chip_2l]
+    make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases [LEVEL=avs_chip_2l]
 
 `make signoff` builds the layout (`make final`: synthesis, floorplan, scan, clock trees, routing, ECO, fill, GDS with
 seal ring and metal fill), runs the project's own checks of it (TopMetal2 spacing, scan flush, four-state run after
@@ -116,34 +126,33 @@ hand-off views [doc/handoff.rst](doc/handoff.rst).
 
 ## Closed and open
 
-Closed in release 2.0:
+Closed in release 2.1:
 
-- **The two-lane chip is released** with the same hand-off as release 1.1: views that read back, integration notes
-  of its own ([doc/integration_2l.rst](doc/integration_2l.rst), with bond pad tables generated from its DEF), power
-  by workload and the peak window with its static drop.
-- **The hand-off Liberty models are true at both levels.** The model's session timed a gate's inputs as switching
-  together, where sign-off times them one by one; that made the SPI reset path fast and `spi_csn` hold 35 ps short.
-  `rst_n` and `sync` are asynchronous inputs with no clock check in the model; the read-back checks that, and checks
-  their bound on the flat netlist. It also confirms, by the final DEF's sum, that the sign-off run it compares with is
-  of the same layout. Each fix has a failing case ([doc/handoff.rst](doc/handoff.rst), Release 2.0).
-- **The two-lane die area** is now the specification's limit (`die_area_um2` at most 7,081,600 um²), met by
-  7,081,560 um².
-- **The interface chapter** states every difference between one lane and two at the ports and registers, each with
-  its source and whether a test checks it; the plan gives each chip's measured peak window.
+- **Production test program of both chips.** The project's own generator (`tools/atpg`) models the test mode's
+  capture and shift frames from the final netlist and the kit's Liberty, puts every stuck-at fault at every cell pin
+  and port into one class (detected by the chain test or a capture, untestable only by a completed search, memory
+  shadow, not decided), and writes the patterns and their STIL view. Its model was reviewed before it was written
+  (cases TR-1 to TR-9 in [doc/design_review.rst](doc/design_review.rst)); written cases with hand-derived classes run
+  in CI. Independent checks run the patterns on the final netlists serially from X with the kit's models, all by
+  parallel load, and a fault sample by injection; each was seen to fail on a broken input. The test chapter is in the
+  specification ([doc/plan_test.rst](doc/plan_test.rst)); the tester program and figures are in both integration notes.
+- **Memory test cases** at both levels: a stuck bit in each macro's model sets that macro's `MBIST_RESULT` bit alone,
+  and the test's length in cycles equals the integration notes' figure.
 
 Open, each with its reason:
 
-- **Not measured.** On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` is 51 or 52 and the output latency
-  bound 482.5 ns, derived from the RTL; no bench run enables only those axes (the bench is locked). The memory test's
-  length and a failing macro's `MBIST_RESULT` bit are checked on the RTL only, by the memory test cases with a stuck
-  bit in a macro's simulation model (`make mbist-cases`, `make mbist-cases-bad`; runs mbist-cases-1 and
-  mbist-cases-2l-1), not on a netlist. No test patterns have been generated and no fault coverage measured.
+- **Test coverage below the 98% target** at both levels (97.28% and 97.34%): the memory shadow, 6,659 and 7,241
+  faults on the nets into the SRAM macros and on the read-data registers that the macros drive, holds it there; with
+  them it would be 99.53% and 99.42%. The design change that would raise it, a test-mode path in each SRAM wrapper, is
+  a later release (the test chapter, Results). 1,403 and 2,025 faults are not decided, each with its reason.
+- **Not measured or not timed.** The change of `scan_en` between shift and capture is not timed (each capture has a
+  cycle without a pulse on each side, 72 ns). No transition faults, no silicon. The memory test cases run on the RTL
+  only. On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` is 51 or 52 and the output latency bound
+  482.5 ns, derived from the RTL; no bench run enables only those axes (the bench is locked).
 - **Noticed, not changed.** Partial load takes 40.7% of full load on two lanes against 33.4% on one, since the compact
-  issue order applies to the 16-slot lane only. The two-lane peak window (65.76 mW) is above the first estimate of 40
-  to 60 mW; its static drop is within the limit. The `clk` pad stands mostly in front of capture buffer 1 (review case
+  issue order applies to the 16-slot lane only. The `clk` pad stands mostly in front of capture buffer 1 (review case
   FR-4). The scan stitch's grouping of a synchronizer's stages does not read the netlist's escaped names on either
-  chip; the rule that fixed the two-lane chip moves a first stage only before a change of tree, so that the one-lane
-  chains stay as released.
+  chip. Below a stuck clock net the generator takes a lockup latch as shut, which is pessimistic.
 - **Found by verification, left as they are** (unchanged since release 1.1): the FFT engine's clear branches are
   reached by no input; `SPI_READ_LATE` cannot occur at the specified SPI clock; the surviving mutants are each argued
   invisible at the ports ([doc/verification.rst](doc/verification.rst)). The power unit averages the logarithmic power

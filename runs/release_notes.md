@@ -4,6 +4,14 @@ The history of the releases and of the two-lane chip's first pass, moved here fr
 section keeps the text it had when it was written; a figure names the run that made it, and the runs are in
 [runs.csv](runs.csv). Paths in the text are from the repository's root. The README carries the present state.
 
+## Release 2.1
+
+Release 2.1 (commit 1f2d916) adds the production test program of both chips and the memory-test cases, and changes no
+RTL, constraint, layout script or sign-off configuration: both layouts rebuilt byte for byte and passed the release
+bars again (release-5, release-2l-2). The project's stuck-at pattern generator reaches 97.28% and 97.34% test coverage
+(atpg-1, atpg-2l-1), below the specification's target of 98% because of the memory shadow; the README and the test
+chapter of the specification give the figures, the checks and what stays open.
+
 ## Release 2.0
 
 Release 2.0 (commit 0455573) releases both chips from one RTL: the two-lane chip `avs_chip_2l`, the planned
@@ -34,6 +42,28 @@ README gives its runs, figures and open items; this section says what changed fr
 
 The RTL is unchanged since the two-lane RTL freeze (01e228b); the flow scripts since ec31a8e; the commits up to the
 release commit change the hand-off scripts and their checks, the locked limits and the two-lane configuration.
+
+### Release 2.0 runs (the README at release 2.0)
+
+At the release commit 0455573, for each level, from clean checkouts with empty build folders:
+
+| Run | Command | `avs_chip` | `avs_chip_2l` |
+|---|---|---|---|
+| whole sign-off with the project's own checks | `make -j 2 signoff [LEVEL=avs_chip_2l] SIGNOFF_FLAGS="-j 5"` | SIGNOFF PASS, 30 checks pass (signoff-15, 77 minutes) | SIGNOFF PASS, 30 checks pass (signoff-2l-5, 104 minutes) |
+| release bars, record check against [signoff.csv](signoff.csv) | `make final`, then `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-4) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-1) |
+| hand-off views and their read-back | `make -k handoff handoff-check handoff-check-cases` | 10 of 10 checks; the 8 broken inputs fail (handoff-7) | 10 of 10 checks; the 8 broken inputs fail (handoff-2l-2) |
+
+The first two-lane `make signoff` (signoff-2l-4) was killed by the machine running out of memory, with four runs side
+by side, after the project's own checks had passed; it was run again from a new clean checkout. `make
+handoff-check-cases` was given `SIGNOFF_DIR` on the command line, for a fault of the make file's include order that
+commit 61bbe69 fixes. Both levels rebuilt their layouts of record byte for byte: `avs_chip` backend-17 (DEF sha256 ee4a9fcf..., final
+netlist 85f1c1b5..., synthesized netlist 0f5a8a14...), `avs_chip_2l` backend-2l-4 (DEF 2f0c6192...). The figures
+below come from these runs, at commit 0455573; the commits after it add documents, records, the bond pad table
+generator with its CI step and the fix of the hand-off cases' make variable, and change no RTL, constraint, layout
+script or sign-off configuration. Excerpts of the verdicts are in
+[runs/signoff_excerpts.rst](signoff_excerpts.rst) and [runs/signoff_excerpts_2l.rst](signoff_excerpts_2l.rst);
+the history of releases 1.0 and 1.1 and of the two-lane chip's first pass is in
+[runs/release_notes.md](release_notes.md).
 
 ## Release 1.1 (commit a619c63) and release 1.0 (commit e54044d)
 
