@@ -1,5 +1,5 @@
 Production test: scan patterns and fault coverage
-================================================
+-------------------------------------------------
 
 The chip is tested in production by full scan with four chains (Back end: Scan chains) and by the memory test
 (Control: SPI, registers, memory test and wrappers: Memory test). This chapter sets out the scan test: the tester
@@ -8,7 +8,7 @@ in and the coverage target. The pattern generator and fault simulator are the pr
 checks of its patterns are independent of it and run the final netlist in the gate-level simulators.
 
 Scope
------
+~~~~~
 
 - Single stuck-at faults, stuck-at-0 and stuck-at-1, at every pin of every standard cell of the final netlist (the
   netlist that sign-off and LVS read) and at every chip port. Pads and SRAM macros are not standard cells: their pins
@@ -18,7 +18,7 @@ Scope
 - The SRAM macros are tested by the memory test, not by scan.
 
 Tester protocol
----------------
+~~~~~~~~~~~~~~~
 
 ``test_mode`` is 1 for the whole test. ``scan_en`` selects shift (1) or capture (0). The core tree takes ``clk``
 straight from its pad; the link and SPI trees take it through the test clock multiplexers, whose other inputs,
@@ -62,7 +62,7 @@ The pattern set begins with the chain test, then the capture patterns. The gener
 patterns (``make atpg``).
 
 What the generator models
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The generator reads the final netlist and takes each cell's function from the kit's Liberty, read in place. It builds
 one frame of the chip in the test mode: the scan flops' states and the chip's inputs go in, the flops' next states and
@@ -125,7 +125,7 @@ a fault stops keeps the value it had before the test, which the unknown start ca
 detected by the chain test if the simulation from the unknown start detects it, or both known starts do.
 
 Fault list
-----------
+~~~~~~~~~~
 
 One stuck-at-0 and one stuck-at-1 at every standard-cell pin and every chip port: the uncollapsed list. The
 collapsed list joins faults that are equivalent: two faults on the pins of one combinational cell or clock gate whose
@@ -134,7 +134,7 @@ equivalence is used, never dominance. Coverage is counted on the uncollapsed lis
 equivalence class.
 
 Classes
--------
+~~~~~~~
 
 Every fault ends in exactly one class.
 
@@ -170,7 +170,7 @@ Target: test coverage of at least 98% at each level. Where a class holds a chip 
 its count and the design change that would raise it.
 
 Pattern generator
------------------
+~~~~~~~~~~~~~~~~~
 
 - The chain test first: every fault that can change what the chains shift is simulated through it (What the generator
   models); the others go on to the capture patterns.
@@ -186,7 +186,7 @@ Pattern generator
   view.
 
 Checks of the patterns
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The checks are separate from the generator and run the final netlist in the project's gate-level simulators:
 
@@ -201,7 +201,7 @@ Each check is seen to fail once on a bad input: one expected bit flipped, two ch
 called detected that the simulation does not detect.
 
 Results
--------
+~~~~~~~
 
 Runs atpg-1 and atpg-2l-1 (``make atpg`` at the release 2.1 commit, on release 1.1's and release 2.0's final
 netlists, which that commit rebuilt byte for byte; seed 1). The tables are generated from each run's summary by

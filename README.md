@@ -92,7 +92,7 @@ sign-off of the placed layout and the floorplan and scan targets check, at both 
 project's own checks and of the pattern generator, and the memory test cases at both levels. Its last line counts the
 steps. In a clean clone of the release commit 1f2d916 with an empty HOME, `.ci/run` passed all 23 steps in 25 minutes
 43 seconds (run ci-23, beside both levels' release runs; release 2.0's 18 steps took 19 minutes 41 seconds alone,
-ci-22); @CI_LAST@
+ci-22); the commits after 1f2d916 add records and documents only.
 
 The whole sign-off of a level from a clean checkout, and the release run:
 
