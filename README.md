@@ -35,7 +35,7 @@ At the release commit 1f2d916, for each level, in a clean checkout with an empty
 | patterns and STIL view | `make atpg` | test coverage 97.28%, 3,107 patterns; patterns 041d14fa..., faults a8b231dd..., STIL 853d67de... (atpg-1, 23 minutes) | test coverage 97.34%, 3,335 patterns; patterns 757c5485..., faults a5a11db2..., STIL 1d12048f... (atpg-2l-1, 35 minutes) |
 | checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, parallel 3,107, fault sample 200 of 200 detected ones detected; the broken copies fail (atpg-checks-1) | all pass: serial 33 patterns, parallel 3,335, fault sample 200 of 200; the broken copies fail (atpg-checks-2l-1) |
 | release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-5, 61 minutes) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-2, 66 minutes) |
-| memory test cases | `make mbist-cases mbist-cases-bad` | 10 cases pass, 8 bad inputs fail (mbist-cases-1) | 12 pass, 7 fail (mbist-cases-2l-1) |
+| memory test cases | `make mbist-cases mbist-cases-bad` | passed in ci-23 at 1f2d916; recorded at 64fcf5c: 10 cases pass, 8 bad inputs fail (mbist-cases-1) | passed in ci-23; recorded: 12 pass, 7 fail (mbist-cases-2l-1) |
 
 The figures below come from these runs and from release 2.0's (signoff-15, signoff-2l-5 and the runs named); the
 commits after 1f2d916 add documents and records only. Excerpts of the verdicts are in
