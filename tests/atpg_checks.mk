@@ -8,7 +8,7 @@
 #   atpg-parallel      every pattern by parallel load in the two-state simulator with the Liberty-derived models
 #   atpg-fault-sample  200 faults of a detected class and 100 others of faults.txt, injected and simulated
 #   atpg-check-cases   broken copies on which each check must fail, and the inverted-chain copy on which the serial
-#                      check must pass
+#                      check must pass; the serial and parallel checks refuse patterns made for another netlist
 #
 # ATPG_NETLIST, ATPG_PATTERNS and ATPG_FAULTS may name other files, for example a released netlist.
 
@@ -49,7 +49,7 @@ atpg-fault-sample: $(ATPG_FAULTS) $(ATPG_PATTERNS) $(ATPG_STIL) $(ATPG_NETLIST)
 # a check that must fail on a broken copy: the command, its log, and the line (an extended regular expression, with
 # $(comma) for a comma) that must name the failure; any other exit than 1, or no such line, fails the case
 define atpg_bad_case
-	status=0; $(1) > $(2) 2>&1 || status=$$?; grep -E "FAIL|mismatch|miss:" $(2) | head -5; test $$status -eq 1
+	status=0; $(1) > $(2) 2>&1 || status=$$?; grep -m 5 -E "FAIL|mismatch|miss:" $(2); test $$status -eq 1
 	grep -q -E "$(3)" $(2)
 
 endef
@@ -80,15 +80,22 @@ atpg-check-cases: $(ATPG_STIL) $(ATPG_PATTERNS) $(ATPG_FAULTS) $(ATPG_NETLIST)
 	    $(ATPG_CASES)/short_load.log,^atpg stil: FAIL$(comma) .*load has)
 	test ! -e $(ATPG_CASES)/short_load.stil
 	python3 tests/cases/atpg_cases.py inverted-chain --source $(ATPG_PATTERNS) --target $(ATPG_CASES)/inverted.txt \
-	    --netlist $(ATPG_NETLIST) --netlist-target $(ATPG_CASES)/avs_chip_inverted.v
+	    --netlist $(ATPG_NETLIST) --netlist-target $(ATPG_CASES)/avs_chip_inverted.v \
+	    --original-target $(ATPG_CASES)/inverted_original.txt
 	python3 tools/atpg_stil.py --patterns $(ATPG_CASES)/inverted.txt --output $(ATPG_CASES)/inverted.stil \
 	    --excerpt $(ATPG_CASES)/inverted_excerpt.stil
+	python3 tools/atpg_stil.py --patterns $(ATPG_CASES)/inverted_original.txt \
+	    --output $(ATPG_CASES)/inverted_original.stil --excerpt $(ATPG_CASES)/inverted_original_excerpt.stil
 	grep -q -E "^ +! \"" $(ATPG_CASES)/inverted.stil
 	grep -q "ScanInversion 1;" $(ATPG_CASES)/inverted.stil
 	python3 tests/atpg_serial.py --netlist $(ATPG_CASES)/avs_chip_inverted.v --simulator "$(FOUR_STATE_SIMULATION)" \
 	    --threads $(THREADS) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_pass \
 	    > $(ATPG_CASES)/inverted_pass.log 2>&1 || { tail -5 $(ATPG_CASES)/inverted_pass.log; exit 1; }
 	grep -E "^atpg serial: PASS" $(ATPG_CASES)/inverted_pass.log
-	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_fail,\
-	    $(ATPG_CASES)/inverted_fail.log,^atpg serial: FAIL$(comma) [1-9][0-9]* mismatches)
+	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_other,\
+	    $(ATPG_CASES)/inverted_other.log,^atpg serial: FAIL$(comma) .* is not the netlist of the patterns)
+	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/inverted_original.stil \
+	    --out $(ATPG_CASES)/inverted_fail,$(ATPG_CASES)/inverted_fail.log,^atpg serial: FAIL$(comma) [1-9][0-9]* mismatches)
+	$(call atpg_bad_case,$(ATPG_PARALLEL_RUN) --patterns $(ATPG_CASES)/inverted.txt --out $(ATPG_CASES)/inverted_parallel,\
+	    $(ATPG_CASES)/inverted_parallel.log,^atpg parallel: FAIL$(comma) .* is not the netlist of the patterns)
 	@echo "atpg check cases: the broken copies failed their checks and the inverted chain passed"

@@ -190,6 +190,7 @@ def main():
                 raise atpg_parallel.CheckError(f"no file {path}")
         faults = atpg_files.read_faults(arguments.faults)
         patterns = atpg_files.read_patterns(arguments.patterns)
+        atpg_parallel.check_netlist_sum(patterns, arguments.netlist)
         netlist = atpg_netlist.read_netlist(arguments.netlist)
         atpg_parallel.check_ports_and_cells(patterns, netlist)
         stil = atpg_stil_reader.read_stil(arguments.stil)

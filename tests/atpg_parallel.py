@@ -126,6 +126,14 @@ def cell_order(patterns):
     return [cell for chain in range(len(patterns.chains)) for cell in patterns.cells[chain]]
 
 
+def check_netlist_sum(patterns, path):
+    """The netlist must be the one that the patterns were made for."""
+    digest = atpg_netlist.sha256_of(path)
+    if digest != patterns.netlist_sha256:
+        raise CheckError(f"{path} (sha256 {digest}) is not the netlist of the patterns (sha256 "
+                         f"{patterns.netlist_sha256})")
+
+
 def check_ports_and_cells(patterns, netlist):
     if sorted(patterns.inputs) != sorted(netlist.port_bits("input")) or \
             sorted(patterns.outputs) != sorted(netlist.port_bits("output")):
@@ -205,6 +213,7 @@ def main():
             if not path.is_file():
                 raise CheckError(f"no file {path}")
         patterns = atpg_files.read_patterns(arguments.patterns)
+        check_netlist_sum(patterns, arguments.netlist)
         netlist = atpg_netlist.read_netlist(arguments.netlist)
         check_ports_and_cells(patterns, netlist)
         out.mkdir(parents=True, exist_ok=True)

@@ -419,6 +419,13 @@ def main():
         netlist = atpg_netlist.read_netlist(arguments.netlist)
     except atpg_netlist.NetlistError as error:
         fail(f"{arguments.netlist}: {error}")
+    # the netlist must be the one that the patterns were made for, as the STIL's Header names it
+    sums = [source.split()[-1] for source in stil.sources if re.match(r"^netlist \S+ sha256 [0-9a-f]{64}$", source)]
+    netlist_sum = atpg_netlist.sha256_of(arguments.netlist)
+    if len(sums) != 1:
+        fail(f"{arguments.stil}: the Header names no netlist with its sha256, or more than one")
+    if sums[0] != netlist_sum:
+        fail(f"{arguments.netlist} (sha256 {netlist_sum}) is not the netlist of the patterns (sha256 {sums[0]})")
     run = SerialRun(stil, netlist)
     chosen = choose(run.patterns, arguments.first, arguments.drawn, arguments.seed)
     run.expand(chosen)

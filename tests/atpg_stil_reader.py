@@ -88,6 +88,8 @@ class Stil:
         self.pattern = []
         self.bursts = {}
         self.exec_burst = None
+        # the Header's Source strings
+        self.sources = []
 
     def members(self, sigref):
         if sigref in self.signals:
@@ -175,7 +177,9 @@ class Parser:
         while not self.punct_is("}"):
             keyword = self.take("word")
             if keyword in ("Title", "Source", "Date"):
-                self.take("string")
+                text = self.name()
+                if keyword == "Source":
+                    stil.sources.append(text)
                 self.end_statement()
             elif keyword == "Ann":
                 self.take("annotation")

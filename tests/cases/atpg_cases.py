@@ -16,8 +16,9 @@ Each case is derived from the level's own files (generated; the copies are writt
 - short-load: patterns.txt with one character cut from the first load record; the STIL writer must refuse it.
 - inverted-chain: a copy of the netlist with an inverter put into chain 1 between positions 99 and 100, and a
   patterns.txt of the chain patterns alone whose inversions say so (in_inv 1 from position 100 on, out_inv 1 up to
-  position 99); its STIL view has a '!' and ScanInversion 1. The serial check must pass on the copy and fail on the
-  netlist without the inverter. This case covers the inversion marks, which the chip's own chains do not use.
+  position 99), which names the copy and its sha256; its STIL view has a '!' and ScanInversion 1. The serial check
+  must pass on the copy; on the netlist without the inverter it must refuse that file as made for another netlist,
+  and fail by simulation on a second file with the same inversions that names the netlist without the inverter. This case covers the inversion marks, which the chip's own chains do not use.
 """
 
 import argparse
@@ -174,7 +175,7 @@ def short_load(source, target):
     fail(f"{source} has no load record")
 
 
-def inverted_chain(source, target, netlist_path, netlist_target):
+def inverted_chain(source, target, netlist_path, netlist_target, original_target):
     lines = source.read_text().splitlines()
     output = []
     cell_at = {}
@@ -209,7 +210,6 @@ def inverted_chain(source, target, netlist_path, netlist_target):
     if patterns_line is None or count == 0:
         fail(f"{source} has no chain pattern")
     output[patterns_line] = f"patterns {count}"
-    target.write_text("\n".join(output) + "\n")
     before = cell_at.get((INVERTED_CHAIN, INVERTED_POSITION - 1))
     after = cell_at.get((INVERTED_CHAIN, INVERTED_POSITION))
     if before is None or after is None:
@@ -224,8 +224,15 @@ def inverted_chain(source, target, netlist_path, netlist_target):
             f".Y({wire}));")
     atpg_netlist.write_netlist(netlist, netlist_target, extra_wires=[wire], extra_lines=[line],
                                pin_override={(after, "SCD"): [wire]})
+    # the patterns name the copy, which they are made for; the second file names the netlist without the inverter
+    netlist_line = next(index for index, text in enumerate(output) if text.startswith("netlist "))
+    output[netlist_line] = f"netlist {netlist_target} sha256 {atpg_netlist.sha256_of(netlist_target)}"
+    target.write_text("\n".join(output) + "\n")
+    output[netlist_line] = f"netlist {netlist_path} sha256 {atpg_netlist.sha256_of(netlist_path)}"
+    original_target.write_text("\n".join(output) + "\n")
     print(f"atpg cases: {netlist_target}: an inverter before {after}'s scan input (chain {INVERTED_CHAIN} position "
-          f"{INVERTED_POSITION}); {target}: the {count} chain patterns with that chain's inversions")
+          f"{INVERTED_POSITION}); {target}: the {count} chain patterns with that chain's inversions; {original_target}: "
+          "the same, naming the netlist without the inverter")
 
 
 def main():
@@ -237,6 +244,8 @@ def main():
     parser.add_argument("--patterns", type=Path, help="false-detected: the patterns whose first clock pattern it names")
     parser.add_argument("--netlist", type=Path, help="false-detected and inverted-chain: the final netlist")
     parser.add_argument("--netlist-target", type=Path, help="inverted-chain: the copy with the inverter")
+    parser.add_argument("--original-target", type=Path,
+                        help="inverted-chain: the patterns with the inversions, naming the netlist without the inverter")
     arguments = parser.parse_args()
     if not arguments.source.is_file():
         fail(f"no file {arguments.source}")
@@ -254,9 +263,10 @@ def main():
     elif arguments.case == "short-load":
         short_load(arguments.source, arguments.target)
     else:
-        if arguments.netlist is None or arguments.netlist_target is None:
-            fail("inverted-chain needs --netlist and --netlist-target")
-        inverted_chain(arguments.source, arguments.target, arguments.netlist, arguments.netlist_target)
+        if arguments.netlist is None or arguments.netlist_target is None or arguments.original_target is None:
+            fail("inverted-chain needs --netlist, --netlist-target and --original-target")
+        inverted_chain(arguments.source, arguments.target, arguments.netlist, arguments.netlist_target,
+                       arguments.original_target)
 
 
 if __name__ == "__main__":
