@@ -7,8 +7,9 @@
 #                      view, on the final netlist from X in the four-state simulator with the kit's models
 #   atpg-parallel      every pattern by parallel load in the two-state simulator with the Liberty-derived models
 #   atpg-fault-sample  200 faults of a detected class and 100 others of faults.txt, injected and simulated
-#   atpg-check-cases   broken copies on which each check must fail, and the inverted-chain copy on which the serial
-#                      check must pass; the serial and parallel checks refuse patterns made for another netlist
+#   atpg-check-cases   the tests of tests/test_atpg_checks.py on small written inputs; broken copies on which each
+#                      check must fail, and the inverted-chain copy on which the serial check must pass; the serial
+#                      and parallel checks refuse patterns made for another netlist
 #
 # ATPG_NETLIST, ATPG_PATTERNS and ATPG_FAULTS may name other files, for example a released netlist.
 
@@ -56,6 +57,7 @@ endef
 
 atpg-check-cases: $(ATPG_STIL) $(ATPG_PATTERNS) $(ATPG_FAULTS) $(ATPG_NETLIST)
 	@mkdir -p $(ATPG_CASES)
+	python3 -m pytest -q -p no:cacheprovider tests/test_atpg_checks.py
 	python3 tests/cases/atpg_cases.py stil-bit --source $(ATPG_STIL) --target $(ATPG_CASES)/stil_bit.stil
 	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/stil_bit.stil --out $(ATPG_CASES)/stil_bit,\
 	    $(ATPG_CASES)/stil_bit.log,^atpg serial: FAIL$(comma) 2 mismatches)

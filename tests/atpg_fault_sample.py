@@ -86,45 +86,22 @@ def condition(faults_at_site, net_text, selector):
 
 
 def inject(netlist, directions, faults, path, selector):
-    """Write a copy of the netlist with every fault at its site behind the fault number selector."""
+    """Write a copy of the netlist with every fault at its site behind the fault number selector.
+
+    A fault at an output pin or at a port acts on the whole net: a net that a cell drives gets a new wire from the
+    driving pin and a conditional assignment onto the net; a net that an input port drives gets a new wire that
+    every load of it reads instead. A fault at an input pin acts on that pin alone, through a wire of its own that
+    takes the pin's net, after any fault on that whole net. Faults on the same net or pin share one conditional."""
     buses = {name: width for name, (_, width) in netlist.ports.items() if width is not None}
     drivers, loads = atpg_netlist.drivers_and_loads(netlist, directions)
     input_ports = set(netlist.port_bits("input"))
     output_ports = set(netlist.port_bits("output"))
-    by_site = {}
+    net_faults = {}
+    pin_faults = {}
     for fault in faults:
-        by_site.setdefault(fault.site, []).append(fault)
-    extra_wires = []
-    extra_lines = []
-    override = {}
-
-    def pin_bits(instance, pin):
-        if (instance.name, pin) not in override:
-            override[(instance.name, pin)] = [atpg_netlist.verilog_name(bit, buses) for bit in instance.pins[pin]]
-        return override[(instance.name, pin)]
-
-    for number, (site, site_faults) in enumerate(sorted(by_site.items())):
-        if site in input_ports:
-            # the port's net: every load of it takes the faulty value
-            wire = f"atpg_fault_port_{number}"
-            extra_wires.append(wire)
-            extra_lines.append(f" assign {wire} = {condition(site_faults, atpg_netlist.verilog_name(site, buses), selector)};")
-            for instance, pin, index in loads.get(site, []):
-                if instance is None:
-                    raise atpg_netlist.NetlistError(f"input port {site} drives an output port directly")
-                bits = pin_bits(instance, pin)
-                bits[len(bits) - 1 - index] = wire
-            continue
-        if site in output_ports:
-            driver = drivers.get(site)
-            if driver is None or driver[0] is None:
-                raise atpg_netlist.NetlistError(f"output port {site} has no driving cell")
-            instance, pin, index = driver
-            wire = f"atpg_fault_drive_{number}"
-            extra_wires.append(wire)
-            bits = pin_bits(instance, pin)
-            bits[len(bits) - 1 - index] = wire
-            extra_lines.append(f" assign {atpg_netlist.verilog_name(site, buses)} = {condition(site_faults, wire, selector)};")
+        site = fault.site
+        if site in input_ports or site in output_ports:
+            net_faults.setdefault(site, []).append(fault)
             continue
         if "/" not in site:
             raise atpg_netlist.NetlistError(f"fault site {site} is neither a port nor an instance pin")
@@ -139,24 +116,59 @@ def inject(netlist, directions, faults, path, selector):
             pin, index = match.group(1), int(match.group(2))
         if pin not in instance.pins:
             raise atpg_netlist.NetlistError(f"fault site {site}: {name} has no connected pin {pin}")
-        direction = directions[instance.cell][pin][0]
-        bits = pin_bits(instance, pin)
+        bits = instance.pins[pin]
         if index >= len(bits):
             raise atpg_netlist.NetlistError(f"fault site {site}: pin {pin} has {len(bits)} bits")
-        position = len(bits) - 1 - index
-        net = instance.pins[pin][position]
-        if direction == "output":
-            # the whole net that the pin drives
+        net = bits[len(bits) - 1 - index]
+        if "'" in net:
+            raise atpg_netlist.NetlistError(f"fault site {site}: the pin is tied to a constant")
+        if directions[instance.cell][pin][0] == "output":
+            net_faults.setdefault(net, []).append(fault)
+        else:
+            pin_faults.setdefault((instance.name, pin, index), []).append(fault)
+
+    extra_wires = []
+    extra_lines = []
+    override = {}
+    # nets that input ports drive, as the loads read them after a fault on the whole net
+    port_wires = {}
+
+    def set_bit(instance, pin, index, text):
+        if (instance.name, pin) not in override:
+            override[(instance.name, pin)] = [atpg_netlist.verilog_name(bit, buses) for bit in instance.pins[pin]]
+        bits = override[(instance.name, pin)]
+        bits[len(bits) - 1 - index] = text
+
+    for number, (net, faults_on_net) in enumerate(sorted(net_faults.items())):
+        driver = drivers.get(net)
+        if driver is None:
+            raise atpg_netlist.NetlistError(f"net {net} has no driver")
+        instance, pin, index = driver
+        if instance is None:
+            wire = f"atpg_fault_port_{number}"
+            extra_wires.append(wire)
+            extra_lines.append(f" assign {wire} = "
+                               f"{condition(faults_on_net, atpg_netlist.verilog_name(net, buses), selector)};")
+            for load, load_pin, load_index in loads.get(net, []):
+                if load is None:
+                    raise atpg_netlist.NetlistError(f"input port {net} drives an output port directly")
+                set_bit(load, load_pin, load_index, wire)
+            port_wires[net] = wire
+        else:
             wire = f"atpg_fault_drive_{number}"
             extra_wires.append(wire)
-            bits[position] = wire
-            extra_lines.append(f" assign {atpg_netlist.verilog_name(net, buses)} = {condition(site_faults, wire, selector)};")
-        else:
-            # this pin alone
-            wire = f"atpg_fault_pin_{number}"
-            extra_wires.append(wire)
-            extra_lines.append(f" assign {wire} = {condition(site_faults, atpg_netlist.verilog_name(net, buses), selector)};")
-            bits[position] = wire
+            set_bit(instance, pin, index, wire)
+            extra_lines.append(f" assign {atpg_netlist.verilog_name(net, buses)} = "
+                               f"{condition(faults_on_net, wire, selector)};")
+    for number, ((name, pin, index), faults_on_pin) in enumerate(sorted(pin_faults.items())):
+        instance = netlist.by_name[name]
+        bits = instance.pins[pin]
+        net = bits[len(bits) - 1 - index]
+        base = port_wires.get(net, atpg_netlist.verilog_name(net, buses))
+        wire = f"atpg_fault_pin_{number}"
+        extra_wires.append(wire)
+        extra_lines.append(f" assign {wire} = {condition(faults_on_pin, base, selector)};")
+        set_bit(instance, pin, index, wire)
     atpg_netlist.write_netlist(netlist, path, extra_wires=extra_wires, extra_lines=extra_lines, pin_override=override)
 
 
