@@ -5,11 +5,16 @@ that the Liberty reader writes from the kit's Liberty (the scan flush's models),
 and SRAM boxes: the state of every scan flop is set to the pattern's load, the capture's inputs are applied, the
 outputs are strobed, clk pulses once (rst_n pulses low in a reset pattern), and every scan flop is read and compared
 bit for bit with the unload and the outputs with po; X is not compared. Each pattern runs twice, with every SRAM
-output bit at 0 and at 1, so that a compared bit that depends on a macro's output shows as a mismatch. The check
-passes only if no compared bit mismatches and the numbers of compared bits are those that this script counts from
-patterns.txt.
+output bit at 0 and at 1, so that a compared bit that follows a single macro output bit shows as a mismatch in one
+of the runs (a bit that depends on several macro bits together need not). The netlist must be the one whose sha256
+patterns.txt names. The check passes only if no compared bit mismatches and the numbers of compared bits are those
+that this script counts from patterns.txt.
 
-The model is also the one that the fault sample check (tests/atpg_fault_sample.py) runs with injected faults.
+The kit's Verilog models keep a flop's state in a user-defined primitive, which a testbench cannot set; the models
+that the Liberty reader writes keep it in a variable (IQ), which the testbench sets and reads by its hierarchical
+name. A flop whose reset pin is low after the load is set to 0, as its reset holds it, since the model resets on the
+pin's edge only. The model is also the one that the fault sample check (tests/atpg_fault_sample.py) runs with
+injected faults.
 """
 
 import argparse
