@@ -19,9 +19,11 @@ its site, and simulates:
 
 Before the faults, the same two models run without a fault and must match every compared bit. The check fails if a
 fault of a detected class is not detected as above; a fault of another class that the simulation detects is listed
-and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows. A parallel-load
-detection of a fault that also changes what the chain test shifts is marked so: the parallel load takes the shift as
-working, which such a fault breaks.
+and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows. A fault of another
+class that the parallel load detects in both SRAM fills runs its detecting pattern serially as well, in the
+four-state simulator with the SRAM models' own unknown outputs, and counts as detected only if a strobe there shows
+the opposite known value: two fills that each mismatch at some bit do not show that every content of the macros
+would.
 """
 
 import argparse
@@ -345,6 +347,45 @@ def main():
         if serial_results[-1]["x"][3] != 0:
             fail("the serial chain test without a fault mismatches")
         print(f"atpg fault sample: chain test without a fault: {run.expected_strobes} strobes compared, no mismatch")
+
+    # a fault of another class that the parallel load detects runs its detecting pattern serially too: the load from
+    # X through the chains, the capture with the SRAM models' own unknown outputs, the unload; a mismatch with a known
+    # value there shows on a tester whatever the macros hold
+    confirmations = {}
+    to_confirm = [fault for fault in chosen if fault.fault_class not in atpg_files.DETECTED
+                  and parallel_results[fault.id][0] == "detected"]
+    if to_confirm:
+        serial_models = atpg_serial.kit_models(kit, arguments.netlist)
+        runs = {}
+        for number in sorted({parallel_results[fault.id][1] for fault in to_confirm}):
+            pattern_run = atpg_serial.SerialRun(stil, netlist)
+            pattern_run.expand([number], with_reads=False)
+            pattern_run.write(out / "serial_patterns" / f"pattern_{number}")
+            runs[number] = pattern_run
+
+        def confirm(job):
+            fault_id, number = job
+            pattern_run = runs[number]
+            log = pattern_run.out / f"fault_{fault_id}.log"
+            command = pattern_run.command(arguments.four_state, serial_models, faulty_serial, 1,
+                                          [f"+define+ATPG_FAULT_ID={fault_id}", f"+fault={fault_id}"])
+            with log.open("w") as output:
+                result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+            summary = atpg_serial.parse_summary(log.read_text())
+            if summary is None or summary[1] != pattern_run.expected_strobes:
+                fail(f"the serial run of pattern {number} with fault {fault_id} did not run to its end (exit "
+                     f"{result.returncode}), log in {log}")
+            return fault_id, number, summary
+
+        jobs_to_run = [(-1, number) for number in runs] + [(fault.id, parallel_results[fault.id][1])
+                                                          for fault in to_confirm]
+        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            for fault_id, number, summary in pool.map(confirm, jobs_to_run):
+                if fault_id == -1:
+                    if summary[3] != 0:
+                        fail(f"the serial run of pattern {number} without a fault mismatches")
+                else:
+                    confirmations[fault_id] = summary[4] > 0
     finished = time.monotonic()
 
     # verdicts
@@ -383,12 +424,17 @@ def main():
             if by_parallel or serial_known:
                 if serial_known:
                     outcome = f"detected by the chain test {serial_how}"
+                elif confirmations.get(fault.id):
+                    outcome = f"detected by pattern {parallel[1]} by parallel load and serially"
                 else:
-                    outcome = f"detected by parallel load (pattern {parallel[1]})"
-                    if shift_changed:
-                        outcome += ", but it changes the shift, which the parallel load takes as working"
-                surprises.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
-                                 f"{outcome}")
+                    outcome = "possibly detected"
+                    uncertain.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
+                                     f"pattern {parallel[1]} by parallel load with the SRAM outputs at 0 and at 1, "
+                                     "not serially with the SRAM models"
+                                     + (", and it changes the shift" if shift_changed else ""))
+                if outcome != "possibly detected":
+                    surprises.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
+                                     f"{outcome}")
             elif (parallel[0] != "detected" and parallel[1]) or serial_unknown:
                 outcome = "possibly detected"
                 uncertain.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
