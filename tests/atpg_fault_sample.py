@@ -19,9 +19,11 @@ its site, and simulates:
 
 Before the faults, the same two models run without a fault and must match every compared bit. The check fails if a
 fault of a detected class is not detected as above; a fault of another class that the simulation detects is listed
-and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows. A parallel-load
-detection of a fault that also changes what the chain test shifts is marked so: the parallel load takes the shift as
-working, which such a fault breaks.
+and counted, and so is one that only one of the SRAM fills or only an unknown strobe shows. A fault of another
+class that the parallel load detects in both SRAM fills runs its detecting pattern serially as well, in the
+four-state simulator with the SRAM models' own unknown outputs, and counts as detected only if a strobe there shows
+the opposite known value: two fills that each mismatch at some bit do not show that every content of the macros
+would.
 """
 
 import argparse
@@ -86,45 +88,22 @@ def condition(faults_at_site, net_text, selector):
 
 
 def inject(netlist, directions, faults, path, selector):
-    """Write a copy of the netlist with every fault at its site behind the fault number selector."""
+    """Write a copy of the netlist with every fault at its site behind the fault number selector.
+
+    A fault at an output pin or at a port acts on the whole net: a net that a cell drives gets a new wire from the
+    driving pin and a conditional assignment onto the net; a net that an input port drives gets a new wire that
+    every load of it reads instead. A fault at an input pin acts on that pin alone, through a wire of its own that
+    takes the pin's net, after any fault on that whole net. Faults on the same net or pin share one conditional."""
     buses = {name: width for name, (_, width) in netlist.ports.items() if width is not None}
     drivers, loads = atpg_netlist.drivers_and_loads(netlist, directions)
     input_ports = set(netlist.port_bits("input"))
     output_ports = set(netlist.port_bits("output"))
-    by_site = {}
+    net_faults = {}
+    pin_faults = {}
     for fault in faults:
-        by_site.setdefault(fault.site, []).append(fault)
-    extra_wires = []
-    extra_lines = []
-    override = {}
-
-    def pin_bits(instance, pin):
-        if (instance.name, pin) not in override:
-            override[(instance.name, pin)] = [atpg_netlist.verilog_name(bit, buses) for bit in instance.pins[pin]]
-        return override[(instance.name, pin)]
-
-    for number, (site, site_faults) in enumerate(sorted(by_site.items())):
-        if site in input_ports:
-            # the port's net: every load of it takes the faulty value
-            wire = f"atpg_fault_port_{number}"
-            extra_wires.append(wire)
-            extra_lines.append(f" assign {wire} = {condition(site_faults, atpg_netlist.verilog_name(site, buses), selector)};")
-            for instance, pin, index in loads.get(site, []):
-                if instance is None:
-                    raise atpg_netlist.NetlistError(f"input port {site} drives an output port directly")
-                bits = pin_bits(instance, pin)
-                bits[len(bits) - 1 - index] = wire
-            continue
-        if site in output_ports:
-            driver = drivers.get(site)
-            if driver is None or driver[0] is None:
-                raise atpg_netlist.NetlistError(f"output port {site} has no driving cell")
-            instance, pin, index = driver
-            wire = f"atpg_fault_drive_{number}"
-            extra_wires.append(wire)
-            bits = pin_bits(instance, pin)
-            bits[len(bits) - 1 - index] = wire
-            extra_lines.append(f" assign {atpg_netlist.verilog_name(site, buses)} = {condition(site_faults, wire, selector)};")
+        site = fault.site
+        if site in input_ports or site in output_ports:
+            net_faults.setdefault(site, []).append(fault)
             continue
         if "/" not in site:
             raise atpg_netlist.NetlistError(f"fault site {site} is neither a port nor an instance pin")
@@ -139,24 +118,59 @@ def inject(netlist, directions, faults, path, selector):
             pin, index = match.group(1), int(match.group(2))
         if pin not in instance.pins:
             raise atpg_netlist.NetlistError(f"fault site {site}: {name} has no connected pin {pin}")
-        direction = directions[instance.cell][pin][0]
-        bits = pin_bits(instance, pin)
+        bits = instance.pins[pin]
         if index >= len(bits):
             raise atpg_netlist.NetlistError(f"fault site {site}: pin {pin} has {len(bits)} bits")
-        position = len(bits) - 1 - index
-        net = instance.pins[pin][position]
-        if direction == "output":
-            # the whole net that the pin drives
+        net = bits[len(bits) - 1 - index]
+        if "'" in net:
+            raise atpg_netlist.NetlistError(f"fault site {site}: the pin is tied to a constant")
+        if directions[instance.cell][pin][0] == "output":
+            net_faults.setdefault(net, []).append(fault)
+        else:
+            pin_faults.setdefault((instance.name, pin, index), []).append(fault)
+
+    extra_wires = []
+    extra_lines = []
+    override = {}
+    # nets that input ports drive, as the loads read them after a fault on the whole net
+    port_wires = {}
+
+    def set_bit(instance, pin, index, text):
+        if (instance.name, pin) not in override:
+            override[(instance.name, pin)] = [atpg_netlist.verilog_name(bit, buses) for bit in instance.pins[pin]]
+        bits = override[(instance.name, pin)]
+        bits[len(bits) - 1 - index] = text
+
+    for number, (net, faults_on_net) in enumerate(sorted(net_faults.items())):
+        driver = drivers.get(net)
+        if driver is None:
+            raise atpg_netlist.NetlistError(f"net {net} has no driver")
+        instance, pin, index = driver
+        if instance is None:
+            wire = f"atpg_fault_port_{number}"
+            extra_wires.append(wire)
+            extra_lines.append(f" assign {wire} = "
+                               f"{condition(faults_on_net, atpg_netlist.verilog_name(net, buses), selector)};")
+            for load, load_pin, load_index in loads.get(net, []):
+                if load is None:
+                    raise atpg_netlist.NetlistError(f"input port {net} drives an output port directly")
+                set_bit(load, load_pin, load_index, wire)
+            port_wires[net] = wire
+        else:
             wire = f"atpg_fault_drive_{number}"
             extra_wires.append(wire)
-            bits[position] = wire
-            extra_lines.append(f" assign {atpg_netlist.verilog_name(net, buses)} = {condition(site_faults, wire, selector)};")
-        else:
-            # this pin alone
-            wire = f"atpg_fault_pin_{number}"
-            extra_wires.append(wire)
-            extra_lines.append(f" assign {wire} = {condition(site_faults, atpg_netlist.verilog_name(net, buses), selector)};")
-            bits[position] = wire
+            set_bit(instance, pin, index, wire)
+            extra_lines.append(f" assign {atpg_netlist.verilog_name(net, buses)} = "
+                               f"{condition(faults_on_net, wire, selector)};")
+    for number, ((name, pin, index), faults_on_pin) in enumerate(sorted(pin_faults.items())):
+        instance = netlist.by_name[name]
+        bits = instance.pins[pin]
+        net = bits[len(bits) - 1 - index]
+        base = port_wires.get(net, atpg_netlist.verilog_name(net, buses))
+        wire = f"atpg_fault_pin_{number}"
+        extra_wires.append(wire)
+        extra_lines.append(f" assign {wire} = {condition(faults_on_pin, base, selector)};")
+        set_bit(instance, pin, index, wire)
     atpg_netlist.write_netlist(netlist, path, extra_wires=extra_wires, extra_lines=extra_lines, pin_override=override)
 
 
@@ -190,6 +204,7 @@ def main():
                 raise atpg_parallel.CheckError(f"no file {path}")
         faults = atpg_files.read_faults(arguments.faults)
         patterns = atpg_files.read_patterns(arguments.patterns)
+        atpg_parallel.check_netlist_sum(patterns, arguments.netlist)
         netlist = atpg_netlist.read_netlist(arguments.netlist)
         atpg_parallel.check_ports_and_cells(patterns, netlist)
         stil = atpg_stil_reader.read_stil(arguments.stil)
@@ -332,6 +347,45 @@ def main():
         if serial_results[-1]["x"][3] != 0:
             fail("the serial chain test without a fault mismatches")
         print(f"atpg fault sample: chain test without a fault: {run.expected_strobes} strobes compared, no mismatch")
+
+    # a fault of another class that the parallel load detects runs its detecting pattern serially too: the load from
+    # X through the chains, the capture with the SRAM models' own unknown outputs, the unload; a mismatch with a known
+    # value there shows on a tester whatever the macros hold
+    confirmations = {}
+    to_confirm = [fault for fault in chosen if fault.fault_class not in atpg_files.DETECTED
+                  and parallel_results[fault.id][0] == "detected"]
+    if to_confirm:
+        serial_models = atpg_serial.kit_models(kit, arguments.netlist)
+        runs = {}
+        for number in sorted({parallel_results[fault.id][1] for fault in to_confirm}):
+            pattern_run = atpg_serial.SerialRun(stil, netlist)
+            pattern_run.expand([number], with_reads=False)
+            pattern_run.write(out / "serial_patterns" / f"pattern_{number}")
+            runs[number] = pattern_run
+
+        def confirm(job):
+            fault_id, number = job
+            pattern_run = runs[number]
+            log = pattern_run.out / f"fault_{fault_id}.log"
+            command = pattern_run.command(arguments.four_state, serial_models, faulty_serial, 1,
+                                          [f"+define+ATPG_FAULT_ID={fault_id}", f"+fault={fault_id}"])
+            with log.open("w") as output:
+                result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+            summary = atpg_serial.parse_summary(log.read_text())
+            if summary is None or summary[1] != pattern_run.expected_strobes:
+                fail(f"the serial run of pattern {number} with fault {fault_id} did not run to its end (exit "
+                     f"{result.returncode}), log in {log}")
+            return fault_id, number, summary
+
+        jobs_to_run = [(-1, number) for number in runs] + [(fault.id, parallel_results[fault.id][1])
+                                                          for fault in to_confirm]
+        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            for fault_id, number, summary in pool.map(confirm, jobs_to_run):
+                if fault_id == -1:
+                    if summary[3] != 0:
+                        fail(f"the serial run of pattern {number} without a fault mismatches")
+                else:
+                    confirmations[fault_id] = summary[4] > 0
     finished = time.monotonic()
 
     # verdicts
@@ -370,12 +424,17 @@ def main():
             if by_parallel or serial_known:
                 if serial_known:
                     outcome = f"detected by the chain test {serial_how}"
+                elif confirmations.get(fault.id):
+                    outcome = f"detected by pattern {parallel[1]} by parallel load and serially"
                 else:
-                    outcome = f"detected by parallel load (pattern {parallel[1]})"
-                    if shift_changed:
-                        outcome += ", but it changes the shift, which the parallel load takes as working"
-                surprises.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
-                                 f"{outcome}")
+                    outcome = "possibly detected"
+                    uncertain.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
+                                     f"pattern {parallel[1]} by parallel load with the SRAM outputs at 0 and at 1, "
+                                     "not serially with the SRAM models"
+                                     + (", and it changes the shift" if shift_changed else ""))
+                if outcome != "possibly detected":
+                    surprises.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
+                                     f"{outcome}")
             elif (parallel[0] != "detected" and parallel[1]) or serial_unknown:
                 outcome = "possibly detected"
                 uncertain.append(f"fault {fault.id} {fault.site} stuck-at-{fault.stuck}, {fault.fault_class}: "
