@@ -1186,19 +1186,23 @@ capture runs at 25 MHz, so none are generated), the timing of the change of ``sc
 timed; each capture has a cycle without a pulse on each side), bridging and open faults, and anything on silicon:
 no tester has run these patterns.
 
-Checks of the patterns (run atpg-checks-1: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases``
-on the files of atpg-1): all pass.
-The serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the first reset capture)
-through 84,165 tester cycles on the final netlist from X with the kit's models: 214,111 strobes and 549,460 scan cell
-states compared, no mismatch. The parallel-load check ran all 3,107 patterns with the SRAM outputs at 0 and again at
-1: 40,274,796 bits compared, no mismatch. The fault sample drew 300 faults by seed: all 200 of a detected class made
-a compare fail. Of the 100 others, four made a compare fail by parallel load with the SRAM outputs at 0 and at 1 (three
-that the search left not decided and one of the memory shadow, the scan enable of a lane clock gate stuck at 1); the
-generator's three-valued simulation, with the macros' outputs unknown, does not call them detected, and their cause was
-not examined further. Four more, scan enables of read-data registers stuck at 0, changed only strobes whose expected
-value is unknown in the chain test. The broken copies (a flipped STIL bit, two chains' cells exchanged, a flipped
-expected bit, a fault falsely called detected, a short load) each failed their check, and the copy with an inverter in
-a chain passed.
+Checks of the patterns: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases`` on the files of
+atpg-1, at the release commit (run atpg-checks-1) and again with the checks of commit 274ab91 (run atpg-checks-2),
+which inject an output pin's fault, its port's and the pad pin's that reads it on one conditional (before, when a
+sample held two such faults, the first was left undriven) and count a fault of another class that the parallel load
+detects only on a known mismatch in a serial run with the SRAM models' unknown outputs. All pass in both runs. The
+serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the first reset capture) through
+84,165 tester cycles on the final netlist from X with the kit's models: 214,111 strobes and 549,460 scan cell states
+compared, no mismatch. The parallel-load check ran all 3,107 patterns with the SRAM outputs at 0 and again at 1:
+40,274,796 bits compared, no mismatch. The fault sample drew 300 faults by seed: all 200 of a detected class made a
+compare fail. Of the 100 others (atpg-checks-2), two that the search left not decided were detected by patterns 1,448
+and 1,441, by parallel load and serially: the generator's own patterns detect them, but the generator did not
+simulate the patterns made after its search gave up on a fault against that fault (a weakness listed in the
+specification's test chapter, Results). Six more were possibly detected: one not decided and one of the memory shadow
+by parallel load with the SRAM outputs at 0 and at 1 but not serially with unknown outputs, and four scan enables of
+read-data registers stuck at 0, at strobes whose expected value is unknown only. The broken copies (a flipped STIL
+bit, two chains' cells exchanged, a flipped expected bit, a fault falsely called detected, a short load, patterns of
+another netlist) each failed their check, and the copy with an inverter in a chain passed.
 
 Keep-out at the south-west core corner
 --------------------------------------

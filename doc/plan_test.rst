@@ -237,3 +237,19 @@ clock multiplexers; 982 (1,093) are redundant or blocked, 40 (34) of them on ant
 The chain test detects 77,899 (87,069) faults: those on the scan path, the scan enable tree, the clock network and the
 reset pins. Of the collapsed ones, 16,547 (18,923) are detected only from both known starts, mostly stuck clock
 nets, whose flops keep their value from before the test.
+
+Weaknesses found by the checks, by reasoning or in review, and left as they are in this release:
+
+- The generator does not simulate the patterns made after its search gave up on a fault against that fault. The fault
+  sample found two such faults on each chip that the patterns detect (the integration notes, Production test
+  program); a last fault simulation of the faults not decided against every pattern would count them.
+- A fault detected by the chain test from both known starts only (every flop and latch at 0, then at 1) is not
+  proven for a start that mixes the two. For a stuck clock net, the compared bits follow the held value of one flop
+  per chain, which makes the two starts enough; for other faults in that group no such argument was made.
+- The rule on clears is conservative: any fault that can make a clear follow a flop is not decided, and the fault
+  sample found one such fault (two lanes) that the chain test detects from X.
+- A lockup latch below a stuck clock net is modelled shut, and the macros' outputs unknown: both can only keep a fault
+  from being detected. A few faults of the memory shadow are detected with particular macro contents (the SRAM outputs
+  at all 0 and at all 1 in the parallel check), which no pattern can rely on.
+- All simulation is without delays: the shift and capture timing, and the lockup latches' hold, are judged by the
+  timing sign-off of the test modes, not by these runs. No STIL reader other than the checks' own has read the view.

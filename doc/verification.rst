@@ -880,12 +880,19 @@ and fault files, the STIL view, the final netlist and the kit's files (``tests/a
   every flop and output with the pattern file, in the two-state simulator with cell models from the kit's Liberty,
   once with the SRAM outputs at 0 and once at 1, so that a bit the generator calls known does not depend on them.
 - ``make atpg-fault-sample`` draws by a fixed seed 200 faults of a detected class and 100 others, injects each at its
-  site in a copy of the final netlist (an input pin alone, an output pin or a port on its whole net) and runs the
-  chain test serially and the capture patterns by parallel load; every fault called detected must make a compare
-  fail, and any other fault that does is reported.
-- ``make atpg-check-cases`` makes broken copies on which each check must fail: one expected bit of the STIL flipped
-  (serial), two chains' cells exchanged (serial), one expected bit of the pattern file flipped (parallel), a tie cell
-  fault called detected (fault sample), a short load record (the STIL writer refuses it); and a copy of the netlist
-  with an inverter in chain 1 and its inversions declared, on which the serial check must pass.
+  site in a copy of the final netlist (an input pin alone; an output pin, an output port and the pad pin that drives
+  it on their whole net) and runs the chain test serially and the capture patterns by parallel load; every fault
+  called detected must make a compare fail, and any other fault that does is reported. A fault of another class that
+  the parallel load detects with the SRAM outputs at 0 and at 1 runs its detecting pattern again serially with the
+  SRAM models' unknown outputs, and counts as detected only on a mismatch with a known value there.
+- The serial and parallel checks refuse patterns made for another netlist, by the sha256 that the STIL view and the
+  pattern file name.
+- ``make atpg-check-cases`` runs the tests of ``tests/test_atpg_checks.py`` on small written inputs (a pattern file
+  of two short chains, one with an inversion, whose scan data were worked out by hand from the tester protocol; the
+  STIL reader; the fault injection), and makes broken copies on which each check must fail: one expected bit of the
+  STIL flipped (serial), two chains' cells exchanged (serial), one expected bit of the pattern file flipped
+  (parallel), a tie cell fault called detected (fault sample), a short load record (the STIL writer refuses it), and
+  patterns of another netlist (refused); and a copy of the netlist with an inverter in chain 1 and its inversions
+  declared, on which the serial check must pass.
 
 Results of the release runs are in the integration notes of each chip (Production test program).

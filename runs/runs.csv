@@ -109,3 +109,7 @@ atpg-2l-1,"release 2.1, two lanes: make atpg LEVEL=avs_chip_2l ATPG_THREADS=5 at
 atpg-checks-2l-1,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial: 33 patterns, 239,827 strobes and 616,996 cell states, no mismatch; parallel: 3,335 patterns with the SRAM outputs at 0 and at 1, 48,486,696 bits, no mismatch; fault sample of 300 by seed: 200 of 200 detected ones detected, 5 of 100 others detected and 2 possibly; every broken copy failed its check and the inverted chain passed; 2, 7, 22 and 33 minutes)"
 release-2l-2,"release 2.1, two lanes: make final LEVEL=avs_chip_2l and signoff run signoff/avs_chip_2l.toml --release -j 4 in a clean checkout of 1f2d916",GDS,"whole sign-off run with the release bars (make final 16 minutes 14 seconds, sign-off 66 minutes 1 second beside the other level's release run and both levels' pattern runs): SIGNOFF PASS, 30 checks pass, 4 not applicable, lock compared (die area 7,081,560 um2 within the locked 7,081,600), record 24 of 24 against runs/signoff.csv; DEF that of backend-2l-4 byte for byte (2f0c6192...), final netlist 12c50361... as release-2l-1, GDS equal to backend-2l-4's but for its date records (dbde080f...)",+0.227 (irq output),,met,+0.082,,0,,40142,runs/signoff_excerpts_2l.rst
 ci-23,"clean clone of 1f2d916, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 25 minutes 43 seconds, beside both levels' release runs"
+atpg-checks-2,"release 2.1, one lane: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases THREADS=3 at 274ab91 (the checks' fault injection fixed) on the files of atpg-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration.rst, Production test program (serial and parallel as atpg-checks-1, no mismatch; fault sample: 200 of 200 detected ones detected, 2 of 100 others detected by parallel load and serially, 6 possibly; every broken copy failed its check, patterns of another netlist refused, the inverted chain passed; 1, 3, 10 and 7 minutes)"
+ci-24,"clean clone of 653536f, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 19 minutes 38 seconds, beside the pattern checks' second runs"
+atpg-checks-2l-2,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 at 274ab91 (the checks' fault injection fixed) on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial and parallel as atpg-checks-2l-1, no mismatch; fault sample: 200 of 200 detected ones detected, 2 of 100 others detected, 5 possibly; every broken copy failed its check, patterns of another netlist refused, the inverted chain passed; 1, 4, 13 and 11 minutes)"
+ci-25,"clean clone of 274ab91, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 18 minutes 55 seconds, beside the pattern checks' second runs"
