@@ -1143,7 +1143,8 @@ The stuck-at patterns of this chip come from the project's generator on the fina
 atpg``; the model, the classes and the checks are in the specification's test chapter, Production test: scan patterns
 and fault coverage). The STIL view (IEEE 1450) holds the signals, the timing, the four chains with their orders, the
 procedures and the patterns; an excerpt of its header, procedures and first capture pattern is in
-runs/atpg_stil_excerpt.stil, and the whole file is a hand-off view (``make handoff``).
+runs/atpg_stil_excerpt.stil, and ``make handoff`` copies the whole file among the hand-off views (the rule was
+seen in a dry run of make; no hand-off run was made for release 2.1).
 
 Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk`` rising at 32 ns and falling at
 12 ns of the next cycle):
