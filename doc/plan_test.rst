@@ -253,3 +253,105 @@ Weaknesses found by the checks, by reasoning or in review, and left as they are 
   at all 0 and at all 1 in the parallel check), which no pattern can rely on.
 - All simulation is without delays: the shift and capture timing, and the lockup latches' hold, are judged by the
   timing sign-off of the test modes, not by these runs. No STIL reader other than the checks' own has read the view.
+
+Release 2.2: a test-mode path at the SRAM macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory shadow holds both chips below the target (Results). Release 2.2 changes the SRAM wrappers by a functional
+ECO on each level's released routed layout (Back end: the functional ECO of release 2.2). Two designs were compared
+on release 2.1's fault lists before the RTL was written:
+
+- (a) the macros active in capture: the wrappers hold the enables low only while ``scan_en`` is 1, and the generator
+  models a write and a later read over two or more capture pulses, each macro's content unknown until a pattern
+  writes it;
+- (b) a test-mode path: with ``test_mode`` at 1 each read-data register takes the macro's inputs as they reach its
+  pins (after the hold delay cells), address and enables folded into the low bits of the write data, in place of the
+  macro's outputs, and loads on every capture.
+
+The count is structural (``tools/atpg/shadow_reach.py`` on the fault lists of runs atpg-1 and atpg-2l-1 and the
+ECO's edits): it follows each fault of the memory shadow forward through buffers, inverters and delay cells to the
+macro pins it feeds, and calls it reachable where a test can exist, not where one was found. For (a), a fault is
+reachable when it feeds a macro input other than the delay settings and the built-in self-test pins (which test mode
+keeps off), or sits on a read-data register or its clock gate; an address fault needs two writes and a read. For
+(b), when it feeds a pin that the path taps, or sits on a read-data register's ``D`` or ``SCE`` pin or on its clock
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Memory shadow of release 2.1, one lane (two lanes)
+     - faults
+     - (a) one lane
+     - (b) one lane
+     - (a) two lanes
+     - (b) two lanes
+   * - buffers, inverters and delay cells on the nets into the macros
+     - 4,016 (3,784)
+     - 2,998
+     - 2,616
+     - 2,720
+     - 2,364
+   * - tie cells at macro pins
+     - 1,013 (1,341)
+     - 568
+     - 0
+     - 764
+     - 0
+   * - read-data registers' ``D`` pins
+     - 864 (1,120)
+     - 864
+     - 864
+     - 1,120
+     - 1,120
+   * - read-data registers' ``SCE`` pins
+     - 432 (560)
+     - 432
+     - 432
+     - 560
+     - 560
+   * - clock gates of those registers
+     - 240 (312)
+     - 240
+     - 240
+     - 312
+     - 312
+   * - other logic
+     - 94 (124)
+     - 9
+     - 5
+     - 11
+     - 5
+   * - all
+     - 6,659 (7,241)
+     - 5,111
+     - 4,157
+     - 5,487
+     - 4,361
+
+Of the faults on buffers and delay cells, 764 (one lane) feed address pins, 2,180 write-data pins and 784 the
+built-in self-test pins; the tie cells are the bit masks (432), the self-test bit masks (432), port A's unused write
+data of the two-port macros (128), the delay settings and the unused enables. (b) moves the faults of the macros'
+outputs from the registers' ``D`` pins to the inputs of the new select gates, where they stay in the memory shadow
+(864 and 1,120): the net gain of (b) is about 3,290 faults on one lane and 3,240 on two, which would give a test
+coverage of about 98.4% on each, against the 2,123 and 2,300 faults that 98% needs.
+
+- Change to the layouts: (a) one gate for each wrapper's enables (9 and 11), with ``scan_en`` routed to them; (b) the
+  cones of the read-data registers, 939 cells on one lane and 1,203 on two as synthesis writes them (a selecting
+  AND-OR gate and an inverter for each register bit, exclusive ORs for the folded bits, an OR at each register clock
+  gate's enable), and the buffers that repair adds (the ECO's change report).
+- Functional paths touched: (a) the enables' path from the self-test flag of each wrapper; (b) the read path of every
+  read-data register, the chip's binding path class: the macro's output now passes the select gate and the inverter
+  before the register (their slack is in Back end: the functional ECO of release 2.2). No other functional path
+  changes in either.
+- Generator: (a) needs a sequential generator with a model of each macro over three capture pulses (write, read,
+  capture of the read data) and five for an address (two writes and a read), and a pattern whose functional logic
+  writes and then reads one address in consecutive cycles; the present generator models one frame, and no count of
+  what (a) would reach can be made before such a generator exists. (b) needs no change: with ``test_mode`` at 1 the
+  path is plain logic of one frame.
+
+Chosen: (b). (a) is the smaller change to the layouts and leaves the read path as it is, which the comparison
+prefers; (b) is chosen because its reach is decided by the present generator with margin over the target, while
+(a)'s rests on a generator that does not exist. The price is a select gate on every read path, whose slack is shown,
+and about 1,200 to 1,500 cells in each routed layout. Faults that (b) leaves in the memory shadow: the macros' outputs
+at the select gates, the tie cells, the self-test pins and the enables, which test mode holds at 0.
