@@ -1,0 +1,115 @@
+diff -ru a/rtl/sram_1p_256x48.sv b/rtl/sram_1p_256x48.sv
+--- a/rtl/sram_1p_256x48.sv
++++ b/rtl/sram_1p_256x48.sv
+@@ -30,6 +30,9 @@
+   logic        cmp_data_read_q;
+   logic        cmp_data_check_q;
+   logic [47:0] dout;
++  logic [47:0] test_word;
++  logic [47:0] dout_next;
++  logic        load;
+   logic        mismatch;
+ 
+   // bist request, registered at the macro
+@@ -77,9 +80,17 @@
+     read_q <= read;
+   end
+ 
++  // In test mode the read-data register takes the macro's inputs as they reach its pins, in place of its outputs:
++  // the data word, with the address and the three enables folded into the low bits. The macro is never enabled in
++  // test mode, so its outputs are unknown to a pattern; this path lets the patterns set the register and observe the
++  // nets into the macro.
++  assign test_word = {din[47:11], din[10:8] ^ {men, wen, ren}, din[7:0] ^ addr};
++  assign dout_next = test_mode ? test_word : dout;
++  assign load = read_q | test_mode;
++
+   always_ff @(posedge clk) begin
+-    if (read_q) begin
+-      dout_q <= dout;
++    if (load) begin
++      dout_q <= dout_next;
+     end
+   end
+ 
+diff -ru a/rtl/sram_1p_512x32.sv b/rtl/sram_1p_512x32.sv
+--- a/rtl/sram_1p_512x32.sv
++++ b/rtl/sram_1p_512x32.sv
+@@ -30,6 +30,9 @@
+   logic        cmp_data_read_q;
+   logic        cmp_data_check_q;
+   logic [31:0] dout;
++  logic [31:0] test_word;
++  logic [31:0] dout_next;
++  logic        load;
+   logic        mismatch;
+ 
+   // bist request, registered at the macro
+@@ -77,9 +80,17 @@
+     read_q <= read;
+   end
+ 
++  // In test mode the read-data register takes the macro's inputs as they reach its pins, in place of its outputs:
++  // the data word, with the address and the three enables folded into the low bits. The macro is never enabled in
++  // test mode, so its outputs are unknown to a pattern; this path lets the patterns set the register and observe the
++  // nets into the macro.
++  assign test_word = {din[31:12], din[11:9] ^ {men, wen, ren}, din[8:0] ^ addr};
++  assign dout_next = test_mode ? test_word : dout;
++  assign load = read_q | test_mode;
++
+   always_ff @(posedge clk) begin
+-    if (read_q) begin
+-      dout_q <= dout;
++    if (load) begin
++      dout_q <= dout_next;
+     end
+   end
+ 
+diff -ru a/rtl/sram_2p_256x32.sv b/rtl/sram_2p_256x32.sv
+--- a/rtl/sram_2p_256x32.sv
++++ b/rtl/sram_2p_256x32.sv
+@@ -40,6 +40,12 @@
+   logic [31:0] a_dout;
+   logic [31:0] b_dout;
+   logic [31:0] b_dout_q;
++  logic [31:0] a_test_word;
++  logic [31:0] b_test_word;
++  logic [31:0] a_dout_next;
++  logic [31:0] b_dout_next;
++  logic        a_load;
++  logic        b_load;
+   logic [31:0] check_word;
+   logic [31:0] expected_word;
+   logic        mismatch;
+@@ -111,16 +117,28 @@
+     b_read_q <= b_read;
+   end
+ 
++  // In test mode the read-data registers take the macro's inputs as they reach its pins, in place of its outputs:
++  // port A's address and enable with the upper write data in a_dout_q, port B's address and enable with the rest of
++  // the write data in b_dout_q, so that every input pin reaches one register bit. The macro is never enabled in test
++  // mode, so its outputs are unknown to a pattern; this path lets the patterns set the registers and observe the nets
++  // into the macro.
++  assign a_test_word = {b_din[31:9], a_men, a_addr};
++  assign b_test_word = {b_din[31:18], b_men, b_addr, b_din[8:0]};
++  assign a_dout_next = test_mode ? a_test_word : a_dout;
++  assign b_dout_next = test_mode ? b_test_word : b_dout;
++  assign a_load = a_read_q | test_mode;
++  assign b_load = b_read_q | test_mode;
++
+   always_ff @(posedge clk) begin
+-    if (a_read_q) begin
+-      a_dout_q <= a_dout;
++    if (a_load) begin
++      a_dout_q <= a_dout_next;
+     end
+   end
+ 
+   // port b is read only by the test, and its data gets a register of its own
+   always_ff @(posedge clk) begin
+-    if (b_read_q) begin
+-      b_dout_q <= b_dout;
++    if (b_load) begin
++      b_dout_q <= b_dout_next;
+     end
+   end
+ 
