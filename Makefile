@@ -32,6 +32,7 @@ LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 
 include tools/flow.mk
 -include flow/backend.mk
+-include flow/eco1.mk
 include tools/pad_table.mk
 -include flow/handoff.mk
 -include flow/power.mk
