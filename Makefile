@@ -38,6 +38,7 @@ include tools/pad_table.mk
 include tools/integration_timing.mk
 include tests/link_sync_gate.mk
 include tests/mbist_cases.mk
+include tests/tick_last.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
 -include flow/clock_tree.mk
@@ -88,8 +89,8 @@ CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow plac
     timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases atpg-cases mbist-cases \
     mbist-cases-bad
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
-# netlist, its early sign-off and its targets
-CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad
+# netlist, its early sign-off and its targets, the memory test cases and the tick length with axes 0 to 7 only
+CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad tick-last tick-last-bad
 
 ci:
 	@passed=0; failed=0; \
