@@ -206,7 +206,8 @@ that no test checks. The registers are compared in Registers, Registers with one
      - 70 or 71 when an axis of 8 to 15 is enabled, whatever the count (bench-2l-1: ``bench_tick_cycles`` 71); 51 or
        52 when only axes of 0 to 7 are enabled, since lane 0 starts eight words before lane 1
      - the link chapter, Tick sequence. One lane: ``test=compact`` checks 67 + n and 134 or 135 exactly. Two lanes:
-       the bench checks only the limit of 72. 51 or 52: RTL, not checked by a test
+       the chip testbench checks only the limit of 72; the bench ``tick_last_2l_tb`` checks 70 or 71 and 51 or 52 in
+       12 ticks each over the phase of ``clk`` (tick-last-2l-1, RTL: both values of each read)
    * - Tick length limit
      - 136 cycles (the specification, Budgets)
      - 72 cycles
@@ -217,7 +218,7 @@ that no test checks. The registers are compared in Registers, Registers with one
      - 652.7 ns at the limit of 72 (644.2 ns at 71); 482.5 ns at 52 with only axes 0 to 7 enabled
      - the link chapter, Output buffers and output link. In ``test=full`` a ``sync`` at the bound of the measured
        latency gets that tick and one 3 cycles plus 40 ns before the latency the previous tick, at both levels
-       (bench-2l-1); the bound with only axes 0 to 7: RTL, not checked
+       (bench-2l-1); the bound with only axes 0 to 7: derived from the 52 measured in tick-last-2l-1, not checked
    * - Output values of adapting axes
      - one dither register for all 16 axes
      - one dither register per lane

@@ -133,8 +133,10 @@ count, so the waiting time is included. The counter saturates at 1023.
      - 51 or 52
      - Lane 1 has no enabled slot and is not started; the pass-through writes of words 8 to 15 end within a few cycles
        of word 15. Lane 0 starts one cycle after word 5 has crossed and writes its last result 73 cycles after its
-       start; word 5 crosses 10 link words, 23 or 24 cycles, before word 15: 73 - 23.5 + 2. Derived from the RTL; no
-       bench run enables only axes of 0 to 7 on two lanes, so no run has measured it.
+       start; word 5 crosses 10 link words, 23 or 24 cycles, before word 15: 73 - 23.5 + 2. Measured on the RTL at
+       the chip's ports by the bench ``tick_last_2l_tb`` (run tick-last-2l-1): 52 and 51, each in 6 of 12 ticks
+       spread over the phase of ``clk`` against word 15's capture (the verification chapter, Tick length with axes 0
+       to 7).
    * - 1 (built)
      - 134 or 135
      - The lane starts after word 13 and issues 128 sections: 137 - 4.5 + 2.

@@ -751,6 +751,192 @@ Limits of these cases:
 - The cases are not runs of ``design.json``'s bench, so the sign-off command's coverage and mutant counts do not
   include them. They run on the RTL only, not on the netlists, from one seed.
 
+Tick length with axes 0 to 7
+----------------------------
+
+The link chapter (Tick sequence) derives ``TICK_CYCLES_LAST`` of the two-lane chip as 70 or 71 cycles with an axis of
+8 to 15 enabled and as 51 or 52 with only axes 0 to 7 enabled, since lane 1 is then not started and lane 0 starts
+after word 5, ten link words before word 15. The chip testbench holds every two-lane tick to the limit of 72 only,
+and none of its runs enables only axes 0 to 7. The bench ``tick_last_2l_tb`` stands beside it and leaves its files as
+they are: it compiles the chip testbench's package, link source, link monitor and SPI master, and includes its traffic
+and register access tasks (``avs_tb_traffic.svh``, ``avs_tb_access.svh``) unchanged. Like ``avs_tb`` it drives and
+reads only the chip's ports.
+
+The run resets the chip, waits for ``CORE_READY``, reads ``ID`` and runs the lane probe of ``avs_tb`` (one tick with
+``AXIS_ENABLE`` = 0xFFFF). It then runs two series of 12 ticks, the first with all 16 axes (``AXIS_ENABLE`` = 0xFFFF)
+and the second with axes 0 to 7 (0x00FF), written over SPI between ticks, with ``ADAPT_ENABLE`` = 0 and
+``AXIS_CFG`` at its reset value, so each output frame equals its input frame. Each tick is one frame on the input
+link with a ``sync`` 1,560 ns after the frame start; after its output frame the bench reads ``TICK_CYCLES_LAST``
+(0x030) over SPI, as a host does. Each series clears ``TICK_CYCLES_MAX`` before its first tick and reads it after its
+last (printed, not checked).
+
+The count depends on the phase of ``clk`` against the ``link_clk`` edge that captures word 15: word 15's count crosses
+at the first rising ``clk`` edge after that link edge, and word 5's (word 13's) count 200 ns (40 ns) earlier. Each
+series sweeps that phase: tick i starts on the first link edge from which the time from word 15's capture to the
+next rising ``clk`` edge falls in the middle half of part i of 12 equal parts of the ``clk`` period. The bench prints
+the phase of every tick from the link source's own record of the capture edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - tick length
+     - every ``TICK_CYCLES_LAST`` read is known and lies in the documented range of its series: 51 to 52 with axes 0
+       to 7, 70 to 71 with all 16 axes (the link chapter, Tick sequence); ``tests/tick_last.mk`` gives the ranges
+   * - lane count
+     - the lane probe finds two lanes
+   * - settings
+     - both ranges are given, and the ticks per series lie in 1 to 64
+   * - deadline
+     - the run ends within 2 ms of simulated time
+   * - the included tasks' checks
+     - every SPI read returns the ready bit with MISO 0 in bits 0 to 22, the core is ready and ``ID`` reads 0xA51C
+       after reset, every output frame equals a result, and every ``sync`` has its output frame
+
+The run is one call of the four-state simulator with the two-lane level's RTL files and defines from its design
+description, the kit's cell, pad and SRAM models with ``FUNCTIONAL`` defined, and timing off; it passes only on exit 0,
+the bench's PASS line and each series' summary line with no tick outside its range. ``make tick-last LEVEL=avs_chip_2l``
+runs it; ``make tick-last-bad LEVEL=avs_chip_2l`` runs the bad inputs below. CI runs both at the two-lane level. At the
+one-lane level both targets fail at once, since the case is written for two lanes.
+
+Results at commit 9be10c0: run tick-last-2l-1, in a clean clone. 186 checks passed. With axes 0 to 7,
+``TICK_CYCLES_LAST`` read 52 in 6 ticks and 51 in 6; with all 16 axes, 71 in 4 and 70 in 8. ``TICK_CYCLES_MAX`` read
+52 and 71 after the two series.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 17 17 18 18
+
+   * - Tick
+     - Part of the clk period (ns from word 15's capture to the next clk edge)
+     - All 16 axes: phase (ns)
+     - All 16 axes: ``TICK_CYCLES_LAST``
+     - Axes 0 to 7: phase (ns)
+     - Axes 0 to 7: ``TICK_CYCLES_LAST``
+   * - 0
+     - 0.177 to 0.531
+     - 0.525
+     - 71
+     - 0.505
+     - 52
+   * - 1
+     - 0.886 to 1.241
+     - 0.905
+     - 71
+     - 1.225
+     - 52
+   * - 2
+     - 1.595 to 1.950
+     - 1.715
+     - 71
+     - 1.605
+     - 52
+   * - 3
+     - 2.304 to 2.659
+     - 2.525
+     - 71
+     - 2.415
+     - 52
+   * - 4
+     - 3.013 to 3.368
+     - 3.335
+     - 70
+     - 3.225
+     - 52
+   * - 5
+     - 3.723 to 4.077
+     - 4.055
+     - 70
+     - 4.035
+     - 52
+   * - 6
+     - 4.432 to 4.786
+     - 4.435
+     - 70
+     - 4.785
+     - 51
+   * - 7
+     - 5.141 to 5.496
+     - 5.245
+     - 70
+     - 5.165
+     - 51
+   * - 8
+     - 5.850 to 6.205
+     - 6.055
+     - 70
+     - 5.975
+     - 51
+   * - 9
+     - 6.559 to 6.914
+     - 6.865
+     - 70
+     - 6.785
+     - 51
+   * - 10
+     - 7.268 to 7.623
+     - 7.615
+     - 70
+     - 7.595
+     - 51
+   * - 11
+     - 7.978 to 8.332
+     - 7.995
+     - 70
+     - 8.315
+     - 51
+
+With axes 0 to 7 the value changes between 4.035 ns and 4.785 ns: 52 where the next ``clk`` edge follows word 15's
+capture within 4.035 ns, 51 where it follows 4.785 ns or more later. The derivation puts the change where word 5's capture, 200 ns earlier, crosses a ``clk``
+edge, at 24 x 8.51 ns - 200 ns = 4.24 ns, so that word 5's count crosses 23 cycles before word 15's below it and 24
+above it. With all 16 axes it changes between 2.525 ns and 3.335 ns, against 5 x 8.51 ns - 40 ns = 2.55 ns from word
+13. Over phases spread evenly, these points give 52 in about half of the ticks with axes 0 to 7 and 71 in about 30%
+of the ticks with all 16 axes; that share is derived, not measured. The same run with ``TICK_LAST_SEED`` = 2, 3 and 7
+(other link clock phases, recorded in the same run) passed with the same counts with axes 0 to 7; with all 16 axes
+seed 3 read 71 in 3 ticks, since its tick 3 came at 2.635 ns, after the change, and the other seeds in 4. The points
+of change seen over the four seeds: 52 at 4.035 ns and below, 51 at 4.635 ns and above; 71 at 2.525 ns and below, 70 at
+2.635 ns and above.
+
+Each check was seen to fail on a bad input (``make tick-last-bad``, in the same run). Each bad input must end with
+exit 1, the bench's FAIL line, the expected number of failed checks and the expected first failure:
+
+- the range of axes 0 to 7 two above, 53 to 54: "axes 0 to 7, tick 0: TICK_CYCLES_LAST 52, expected 53 to 54", 12 of
+  186 checks failed, one for each tick of that series;
+- the range of axes 0 to 7 given for all 16 axes: "axes 0 to 15, tick 0: TICK_CYCLES_LAST 71, expected 51 to 52", 12
+  of 186;
+- the same RTL files without ``AVS_TWO_LANES`` (the one-lane chip) against the two-lane ranges: "the lane probe found
+  1 lanes", 25 of 186, the probe and every tick of both series (134 or 135 with all 16 axes and 75 with axes 0 to 7,
+  the compact order, 67 + 8);
+- no range given: "no +expect_low_8 or +expect_high_8", 2 of 2, before the reset; no tick per series
+  (``+phases=0``): "+phases=0 lies outside 1 to 64", 1 of 1;
+- a deadline of 100 us: "watchdog: still running at 101000000" (ps), 1 of 61.
+
+The make targets' verdicts were seen to fail as well (not kept): ``make tick-last LEVEL=avs_chip_2l`` with
+``TICK_LAST_LOW_8=53 TICK_LAST_HIGH_8=54`` failed with the bench's FAIL line; ``make tick-last-bad`` with a copy of the
+bench whose range check always passed failed at its first bad input (exit 0, not 1); both targets with
+``FOUR_STATE_SIMULATION=no_such_simulator`` failed (exit 127); ``make tick-last`` at the one-lane level failed at
+once.
+
+Run time, measured on a machine shared with other runs: both targets 3.8 s in the recorded run; timed apart
+afterwards, ``make tick-last`` 1.2 s and ``make tick-last-bad`` 3.5 s.
+
+Limits of this case:
+
+- It runs on the RTL only, in the four-state simulator and without timing: the phase acts through the order of the
+  ``clk`` and ``link_clk`` edges alone. The clock tree's insertion delay and a synchronizer stage that settles late are
+  not simulated. By reasoning, not by a run: a stage settles late only where a count changes next to a ``clk`` edge,
+  which is a phase next to a point of change, and there either of the two values is the outcome. No netlist run
+  enables only axes 0 to 7, and the bench was not built in Verilator.
+- Only ``AXIS_ENABLE`` = 0x00FF and 0xFFFF are run. The link chapter says that a lane of 8 slots issues in the full
+  order whatever the number of enabled slots, so a single axis of 0 to 7 should give the same figure; that is not
+  measured.
+- The output latency bound with axes 0 to 7 (482.5 ns at 52, the two-lane integration notes) follows from the measured
+  52 and is not checked: every ``sync`` of this run comes 1,560 ns after its frame start.
+- The case is not a run of the design description's bench, so the sign-off command's coverage and mutant counts do
+  not include it.
+
 Checks seen to fail
 -------------------
 

@@ -113,3 +113,4 @@ atpg-checks-2,"release 2.1, one lane: make atpg-serial atpg-parallel atpg-fault-
 ci-24,"clean clone of 653536f, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 19 minutes 38 seconds, beside the pattern checks' second runs"
 atpg-checks-2l-2,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 at 274ab91 (the checks' fault injection fixed) on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial and parallel as atpg-checks-2l-1, no mismatch; fault sample: 200 of 200 detected ones detected, 2 of 100 others detected, 5 possibly; every broken copy failed its check, patterns of another netlist refused, the inverted chain passed; 1, 4, 13 and 11 minutes)"
 ci-25,"clean clone of 274ab91, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 18 minutes 55 seconds, beside the pattern checks' second runs"
+tick-last-2l-1,"tick length with axes 0 to 7 only, two lanes: make LEVEL=avs_chip_2l tick-last tick-last-bad at 9be10c0 in a clean clone; make tick-last again with TICK_LAST_SEED=2, 3 and 7",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Tick length with axes 0 to 7 (TICK_CYCLES_LAST over 12 phases of clk against word 15's capture: axes 0 to 7 read 52 in 6 ticks and 51 in 6 at each seed; all 16 axes 71 in 4 and 70 in 8 ticks, 71 in 3 at seed 3; 186 checks passed at each seed; 6 of 6 bad inputs failed at their check; both targets 3.8 s)"

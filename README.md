@@ -38,10 +38,11 @@ At the release commit 1f2d916, for each level, in a clean checkout with an empty
 | memory test cases | `make mbist-cases mbist-cases-bad` | passed in ci-23 at 1f2d916; recorded at 64fcf5c: 10 cases pass, 8 bad inputs fail (mbist-cases-1) | passed in ci-23; recorded: 12 pass, 7 fail (mbist-cases-2l-1) |
 
 The figures below come from these runs and from release 2.0's (signoff-15, signoff-2l-5 and the runs named); the
-commits after 1f2d916 add documents and records, and a fix of the pattern checks' fault injection (274ab91), with
-which the checks were run again on the release files. Excerpts of the verdicts are in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst),
-and of the STIL views in [runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
+commits after 1f2d916 add documents and records, a fix of the pattern checks' fault injection (274ab91), with which
+the checks were run again on the release files, and the two-lane tick-length bench with its make targets (9be10c0, run
+tick-last-2l-1). Excerpts of the verdicts are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and
+[runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst), and of the STIL views in
+[runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
 [runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.0 is in
 [runs/release_notes.md](runs/release_notes.md).
 
@@ -76,6 +77,7 @@ Each figure names its run (recorded in [runs/runs.csv](runs/runs.csv)); the limi
 | Held below it by the memory shadow | 7,241 faults (2.02%); 99.42% if counted | 6,659 faults (2.17%); 99.53% if counted | named with the design change |
 | Scan patterns, tester time at 25 MHz | 3,335, 1,854 shift cycles each, 247.7 ms | 3,107, 1,649 shift cycles each, 205.3 ms | measured |
 | Memory test length, a failing macro's bit | 28,253 cycles, the documented figure; each of 11 macros its bit alone (mbist-cases-2l-1, RTL) | 23,116 cycles; each of 9 macros its bit alone (mbist-cases-1, RTL) | every macro |
+| `TICK_CYCLES_LAST` with only axes 0 to 7 enabled | 51 or 52, each in 6 of 12 ticks over the phase of `clk` (tick-last-2l-1, RTL) | 75 in each of 12 ticks, compact order (the one-lane RTL, a bad input of tick-last-2l-1) | at most 72 / 136 |
 
 The power figures are the sign-off command's power check at the typical corner (runs/power_2l.rst,
 runs/power.rst); the clock trees of each layout are in [runs/clock_trees_2l.rst](runs/clock_trees_2l.rst) and
@@ -90,12 +92,14 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the models' tests, the sign-off command on the sources and the locked testbench with coverage (and mutants at
 the one-lane level), the flow through detailed placement with the equivalence of the netlist to the RTL, the early
 sign-off of the placed layout and the floorplan and scan targets check, at both levels, the written cases of the
-project's own checks and of the pattern generator, and the memory test cases at both levels. Its last line counts the
+project's own checks and of the pattern generator, the memory test cases at both levels, and at the two-lane level the
+tick length with only axes 0 to 7 enabled (`make tick-last tick-last-bad LEVEL=avs_chip_2l`). Its last line counts the
 steps. In a clean clone of the release commit 1f2d916 with an empty HOME, `.ci/run` passed all 23 steps in 25 minutes
 43 seconds (run ci-23, beside both levels' release runs; release 2.0's 18 steps took 19 minutes 41 seconds alone,
-ci-22); at 653536f, the records' commit, in 19 minutes 38 seconds (ci-24); and at 274ab91, the merge of the
-pattern checks' fix, in 18 minutes 55 seconds (ci-25). The commits after 1f2d916 add records and documents, and that
-fix; the commits after 274ab91 change only documents and records.
+ci-22); at 653536f, the records' commit, in 19 minutes 38 seconds (ci-24); and at 274ab91, the merge of the pattern
+checks' fix, in 18 minutes 55 seconds (ci-25). The commits after 1f2d916 add records and documents, and that fix; the
+commits after 274ab91 change only documents and records, but for 9be10c0, which adds the two-lane tick-length bench,
+its make targets and its two CI steps (no CI run recorded with them).
 
 The whole sign-off of a level from a clean checkout, and the release run:
 
@@ -150,8 +154,9 @@ Open, each with its reason:
   a later release (the test chapter, Results). 1,403 and 2,025 faults are not decided, each with its reason.
 - **Not measured or not timed.** The change of `scan_en` between shift and capture is not timed (each capture has a
   cycle without a pulse on each side, 72 ns). No transition faults, no silicon. The memory test cases run on the RTL
-  only. On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` is 51 or 52 and the output latency bound
-  482.5 ns, derived from the RTL; no bench run enables only those axes (the bench is locked).
+  only. On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` was measured 51 or 52 on the RTL only, by the
+  bench `tick_last_2l_tb` beside the locked bench (tick-last-2l-1); the output latency bound of 482.5 ns that follows
+  is derived, not checked.
 - **Noticed, not changed.** Partial load takes 40.7% of full load on two lanes against 33.4% on one, since the compact
   issue order applies to the 16-slot lane only. The `clk` pad stands mostly in front of capture buffer 1 (review case
   FR-4). The scan stitch's grouping of a synchronizer's stages does not read the netlist's escaped names on either
