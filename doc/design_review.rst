@@ -227,3 +227,150 @@ written case of the generator that covers it (``make atpg-cases``; the cases are
      - low
      - They stay in the list and end as untestable, which the chapter says.
      - The fault list of each level
+
+Test-mode path of release 2.2
+-----------------------------
+
+Before the layout change of release 2.2, the chosen design change (the test-mode path: in test mode each SRAM
+wrapper's read-data registers load the macro's input pins in place of its outputs, on every capture) was read against
+the test chapter, the clock control, the constraints of the shift and capture modes, the wrappers and the users of
+their read-data registers. The changed RTL was synthesized with the release's synthesis script (two threads; the
+netlist equals the one that the layout change takes, byte for byte but for its header line), and the release 2.1
+final netlists of both levels were read. The cases are in ``tests/cases/eco1_review``; each takes the files it reads
+as arguments (its README gives the commands); the counts and results below are those of run eco1-review-1. No
+pattern run, sign-off run or power run was made on the changed
+netlist for this review: the figures below are counts in netlists, figures of the release runs, or arithmetic on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - TR-10
+     - The two-port wrapper's test word carries the enables as they reach the macro (``a_men`` in ``a_dout_q[8]``,
+       ``b_men`` in ``b_dout_q[17]``), but in test mode ``a_men = a_ren & ~(test_mode | bist_en_q)`` is 0 whenever
+       the multiplexer selects the test word, so ``a_dout_next[8]`` is ``test_mode ? 0 : a_dout[8]``. Synthesis
+       builds both bits as registers that ``test_mode`` clears: on all four two-port macros of one lane, ``A_MEN``,
+       ``A_REN``, ``B_MEN`` and ``B_WEN`` reach no register (16 pin bits), against the wrapper's comment that every
+       input pin reaches one register bit. The one-port taps (``din ^ {men, wen, ren}``) survive this synthesis but
+       are just as redundant in test mode; a trial that folded the two-port enables into data bits the same way kept
+       port A's tap and still lost port B's. Whatever survives observes only the enable net stuck at 1; the request
+       logic behind the ``test_mode`` gate stays blocked.
+     - medium
+     - A decision on the change before the layout change: either accept that the two-port enable nets' stuck-at-1
+       is not observed by scan (on port A it only adds reads; on port B it writes in every cycle, which the memory
+       test would see) and correct the wrapper's comment and the test chapter, or find a tap that the synthesis keeps
+       and run the case again on its netlist.
+     - ``macro_pin_taps.py`` on the synthesis of the changed RTL: FAIL, 16 pin bits (a listed miss); it fails on
+       the release 2.1 final netlist (443 pin bits, no taps) and passes on the one-port macros
+   * - TR-11
+     - Faults on the functional read path become untestable instead of memory shadow: with ``test_mode`` at 1 the
+       multiplexer's macro input (``A_DOUT`` or ``B_DOUT`` into an a22oi, whose other term ``~test_mode`` holds
+       at 0) is blocked, as are ``read_q``'s input of the new load OR and the enable nets stuck at 0 (tied). These
+       paths are live in the functional mode and only the memory test exercises them. With about two blocked faults
+       a read-data bit (432 bits on one lane, 560 on two), 864 faults leaving the divisor would raise the test
+       coverage of run atpg-1 from 97.28% to 97.57% with no pattern (arithmetic on run atpg-1's counts).
+     - medium
+     - The test chapter counts the faults that ``test_mode`` blocks on a path that is live in the functional mode
+       apart from the untestable class (or as not detected), and says that the memory test, not scan, covers them;
+       no run has simulated the memory test against them.
+     - By reasoning on the synthesized cells; the pattern run on the changed final netlist gives the counts
+   * - TR-12
+     - The test word leaves out the memory test's pins (``A_BIST_*``, ``B_BIST_*``), the byte masks and ``A_DLY``:
+       their hold-fix delay cells, the fan-out buffers of ``bist_data_q`` and the ``& ~test_mode`` gates stay
+       unobservable. On the release 2.1 final netlists: 227 cells with 972 pin faults and 1,013 tie cells on one
+       lane; 253 cells with 1,090 pin faults and 1,341 tie cells on two lanes (the tie counts equal the test
+       chapter's). The two-port wrapper's comment (every input pin reaches one register bit) is not true of them.
+     - low
+     - Accepted: they are listed as the memory shadow that remains, and the comment names the functional pins only.
+       Folding ``bist_addr_q`` into the word would reach the delay cells on the memory test's address.
+     - ``memory_test_pin_cells.py`` on each level's release 2.1 final netlist
+   * - TR-13
+     - The functional read path now passes a multiplexer (an a22oi and an inverter for most bits in the synthesis)
+       between ``A_DOUT`` and the register's ``D``, where the notch lanes chapter (Pipeline, stage 2) says the read
+       is registered at the macro pins with no logic before the register. On the release layouts that path has
+       +1.610 ns of setup slack at the slow corner on one lane (run release-5) and +1.683 ns on two (run
+       release-2l-2); the slow Liberty tables give about 0.2 ns to 0.4 ns for the two cells at small loads (an
+       estimate from the tables, not a timing run).
+     - low
+     - The chapter's stage 2 names the test-mode multiplexer; the sign-off of the changed layout gives the path's
+       slack and the macro outputs' capacitance.
+     - The timing of the changed layout's sign-off (not yet run)
+   * - TR-14
+     - Each tap adds a load on a net into a macro pin. It must sit on the net at the pin, after the hold-fix delay
+       cells, or those cells (the largest group of the test chapter's memory shadow) stay unobservable. The tightest functional hold on the release layout is into a macro pin
+       (+0.090 ns at the fast corner, run release-5); an added load slows that net, which does not reduce hold, and
+       can raise the slew at the pin.
+     - low
+     - The layout change connects each tap at the macro pin; sign-off's electrical and hold checks read the pins
+       again.
+     - ``macro_pin_taps.py`` on the changed final netlist (it follows each pin's own net forward, so a tap before
+       the delay cells fails it)
+   * - TR-15
+     - Capture power: the read-data registers now load at every capture whose unit root gate is open, 432 flops more
+       than with their read flags at 0 (560 on two lanes), 6.6% of the 6,589 flops (7.6% of 7,409). In shift every
+       clock gate is open and every flop is clocked, so a capture edge still clocks a subset of what each shift edge
+       clocks. The specification's power limits (Budgets) are the static IR drop of 1.6% per rail at the
+       peak-current window and the load ratios; none is set on the test modes, and shift power has not been measured.
+     - low
+     - Accepted: the capture edge stays within the shift edge's clock load; the test chapter says that no run
+       measured shift or capture power.
+     - None: by counting registers
+   * - TR-16
+     - The change of ``scan_en`` between shift and capture (TR-8). The change adds no load on ``scan_en``; the
+       read-data registers' clock gates are open in both test modes (``GATE`` = ``read_q | test_mode`` = 1), so their
+       ``SCE`` no longer decides, while the 432 (560) flops' scan enables are as before.
+     - low
+     - None: the 72 ns of the protocol are unchanged; TR-8 stays open as it was.
+     - None
+   * - TR-17
+     - The read-data clock gates' enable is now ``read_q | test_mode``. In the functional mode ``test_mode`` is a
+       constant (the functional constraints hold it at 0), so the enable path is ``read_q`` through one OR gate,
+       which adds delay on the hold side. In shift and capture the enable is a constant 1, with no glitch and no
+       timing check. The tester changes ``test_mode`` only in the test setup, whose cycles have no ``clk`` pulse,
+       and the gate's latch is shut while ``clk`` is high.
+     - low
+     - None needed.
+     - The hold check of the changed layout's sign-off on the gates' ``GATE`` pins
+   * - TR-18
+     - The one-port test word folds two pins into one bit (``din[k] ^ addr[k]``, ``din ^`` an enable): one stuck-at
+       fault that reaches both inputs of such an XOR would cancel there.
+     - low
+     - None: on both release 2.1 final netlists no folded pair's two fan-in cones share a net (59 pairs each), so no
+       single stuck-at fault reaches both inputs within one frame.
+     - ``folded_pairs.py`` on each level's release netlist: PASS; it fails on ``shared_pair.v``, where one net
+       drives ``A_DIN[0]`` and ``A_ADDR[0]``
+   * - TR-19
+     - Can a macro be enabled in test mode, or during the change of ``test_mode``, and can a two-port macro see a
+       read during a write? Every functional enable and every ``A_BIST_*``/``B_BIST_*`` enable is gated by
+       ``~test_mode`` in the wrappers, unchanged by the change, so in test mode neither port of any macro is enabled
+       and no read meets a write. ``test_mode`` rises in the test setup without a ``clk`` pulse.
+     - low
+     - None needed. Leaving test mode is not in the protocol; the memory content is unknown after the test in any
+       case.
+     - By reading the wrappers
+   * - TR-20
+     - With ``test_mode`` at 0 the change must leave the function unchanged, the memory test included (its pins,
+       compare and ``bist_fail``).
+     - low
+     - None needed: each changed wrapper is proven equal to its release version with ``test_mode`` at 0, with the
+       macro's pins as shared free inputs and compared outputs.
+     - ``function_mode_equivalence.py``: PASS on the three wrappers; with ``--test-mode-free`` every wrapper differs
+       (48, 32 and 64 nets), and it fails on two mutants of the functional load and data path
+   * - TR-21
+     - In the functional mode the test word's XOR and AND-OR cells switch with every address and data change at the
+       macro pins (their output is blocked at the multiplexer), and each pin net carries one more gate input.
+     - low
+     - The power check runs again on the changed layout before the idle and partial-load ratios are quoted for it.
+     - None yet
+   * - TR-22
+     - Documents that the change makes untrue: the control chapter (Wrappers) says the read data holds until the next
+       read and port B's register loads only after a test read on port B; the test chapter (What the generator
+       models, SRAM macros) says the read-data registers capture X when their read flag is loaded as 1.
+     - low
+     - Both chapters describe the test-mode path with the release 2.2 change.
+     - Reading

@@ -113,3 +113,4 @@ atpg-checks-2,"release 2.1, one lane: make atpg-serial atpg-parallel atpg-fault-
 ci-24,"clean clone of 653536f, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 19 minutes 38 seconds, beside the pattern checks' second runs"
 atpg-checks-2l-2,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 at 274ab91 (the checks' fault injection fixed) on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial and parallel as atpg-checks-2l-1, no mismatch; fault sample: 200 of 200 detected ones detected, 2 of 100 others detected, 5 possibly; every broken copy failed its check, patterns of another netlist refused, the inverted chain passed; 1, 4, 13 and 11 minutes)"
 ci-25,"clean clone of 274ab91, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 18 minutes 55 seconds, beside the pattern checks' second runs"
+eco1-review-1,"release 2.2 review of the test-mode path: the changed RTL synthesized by tools/synth.tcl with THREADS=2 (the rtl/ of 6781150 with the RTL change applied, which is not committed); the cases of tests/cases/eco1_review on that synthesis and on the release 2.1 final netlists of atpg-1 and atpg-2l-1",synthesis and final netlist,netlist reading and Yosys temporal induction,,,,,,,,,"doc/design_review.rst, Test-mode path of release 2.2 (macro_pin_taps: FAIL, 16 two-port enable pin bits, a listed miss, and FAIL on the release netlist, 443; memory_test_pin_cells: 227 cells and 972 pin faults with 1,013 tie cells on one lane, 253, 1,090 and 1,341 on two; folded_pairs: PASS on both levels, FAIL on shared_pair.v; function_mode_equivalence: PASS on the three wrappers, every wrapper differs with test_mode free, two mutants fail)"
