@@ -105,8 +105,9 @@ the strobed outputs come out. Every value is 0, 1 or unknown (X).
 - SRAM macros: black boxes. Their outputs are X in every frame: in test mode the wrappers hold every macro enable low,
   so the outputs keep the data of the last functional read, which the tester does not know. Faults whose only path to
   an observation point is into a macro, or that can only be set through a macro output, are counted as the memory
-  shadow. The read data registers behind the macros capture X when their read
-  flag is loaded as 1, and such bits are not compared.
+  shadow. In release 2.1 the read data registers behind the macros captured X when their read flag was loaded as 1,
+  and such bits were not compared; from release 2.2 they take the macro's input pins in test mode (Release 2.2), so
+  no capture loads a macro's output.
 - Synchronizers are scan flops like any other; in one capture cycle a synchronizer stage takes its input like any
   flop, so the frame needs no special case for them.
 - Tie cells: their outputs are constants; ``test_mode`` is a constant 1 and the scan outputs' hold gates pass the

@@ -11,14 +11,15 @@ diff -ru a/rtl/sram_1p_256x48.sv b/rtl/sram_1p_256x48.sv
    logic        mismatch;
  
    // bist request, registered at the macro
-@@ -77,9 +80,17 @@
+@@ -77,9 +80,18 @@
      read_q <= read;
    end
  
 +  // In test mode the read-data register takes the macro's inputs as they reach its pins, in place of its outputs:
-+  // the data word, with the address and the three enables folded into the low bits. The macro is never enabled in
++  // the write data, with the address and the three enables folded into the low bits. The macro is never enabled in
 +  // test mode, so its outputs are unknown to a pattern; this path lets the patterns set the register and observe the
-+  // nets into the macro.
++  // address and data nets into the macro. The enables are 0 whenever test_mode is 1, so their bits carry nothing
++  // that a pattern can set, and the bit masks, the delay setting and the memory test's pins are not in the word.
 +  assign test_word = {din[47:11], din[10:8] ^ {men, wen, ren}, din[7:0] ^ addr};
 +  assign dout_next = test_mode ? test_word : dout;
 +  assign load = read_q | test_mode;
@@ -44,14 +45,15 @@ diff -ru a/rtl/sram_1p_512x32.sv b/rtl/sram_1p_512x32.sv
    logic        mismatch;
  
    // bist request, registered at the macro
-@@ -77,9 +80,17 @@
+@@ -77,9 +80,18 @@
      read_q <= read;
    end
  
 +  // In test mode the read-data register takes the macro's inputs as they reach its pins, in place of its outputs:
-+  // the data word, with the address and the three enables folded into the low bits. The macro is never enabled in
++  // the write data, with the address and the three enables folded into the low bits. The macro is never enabled in
 +  // test mode, so its outputs are unknown to a pattern; this path lets the patterns set the register and observe the
-+  // nets into the macro.
++  // address and data nets into the macro. The enables are 0 whenever test_mode is 1, so their bits carry nothing
++  // that a pattern can set, and the bit masks, the delay setting and the memory test's pins are not in the word.
 +  assign test_word = {din[31:12], din[11:9] ^ {men, wen, ren}, din[8:0] ^ addr};
 +  assign dout_next = test_mode ? test_word : dout;
 +  assign load = read_q | test_mode;
@@ -80,15 +82,17 @@ diff -ru a/rtl/sram_2p_256x32.sv b/rtl/sram_2p_256x32.sv
    logic [31:0] check_word;
    logic [31:0] expected_word;
    logic        mismatch;
-@@ -111,16 +117,28 @@
+@@ -111,16 +117,30 @@
      b_read_q <= b_read;
    end
  
 +  // In test mode the read-data registers take the macro's inputs as they reach its pins, in place of its outputs:
 +  // port A's address and enable with the upper write data in a_dout_q, port B's address and enable with the rest of
-+  // the write data in b_dout_q, so that every input pin reaches one register bit. The macro is never enabled in test
-+  // mode, so its outputs are unknown to a pattern; this path lets the patterns set the registers and observe the nets
-+  // into the macro.
++  // the write data in b_dout_q, so that every address and write-data pin reaches a register bit. The macro is never
++  // enabled in test mode, so its outputs are unknown to a pattern; this path lets the patterns set the registers and
++  // observe the address and data nets into the macro. The enables are 0 whenever test_mode is 1, so synthesis keeps
++  // those two bits at 0 in test mode; the bit masks, the delay settings and the memory test's pins are not in the
++  // words.
 +  assign a_test_word = {b_din[31:9], a_men, a_addr};
 +  assign b_test_word = {b_din[31:18], b_men, b_addr, b_din[8:0]};
 +  assign a_dout_next = test_mode ? a_test_word : a_dout;

@@ -20,50 +20,65 @@ $(ECO1)/rtl/stamp: $(RTL) $(ECO1_PATCH)
 	cd $(ECO1) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO1_PATCH)
 	sha256sum $(ECO1_RTL) > $@
 
+# content stamps of the ECO's stages: a stage reruns when the text of its inputs changes, not their dates
+$(ECO1)/stamps/synth: $(ECO1)/rtl/stamp FORCE
+	$(call content_stamp,$(ECO1_RTL) tools/synth.tcl $(FUNC_SDC),$(RTL_DEFINES))
+$(ECO1)/stamps/edits: FORCE
+	$(call content_stamp,flow/eco1_cones.py)
+$(ECO1)/stamps/eco1: FORCE
+	$(call content_stamp,flow/eco1.tcl flow/extract.tcl $(BACKEND_COMMON))
+$(ECO1)/stamps/fill: FORCE
+	$(call content_stamp,flow/fill_cells.tcl $(LAYOUT_COMMON))
+$(ECO1)/stamps/gds: FORCE
+	$(call content_stamp,flow/gds.py flow/seal_ring.py flow/metal_fill.py)
+
 # the patched RTL, synthesized as the release was
-$(ECO1)/synth/avs_chip.v: $(ECO1)/rtl/stamp tools/synth.tcl $(FUNC_SDC)
+$(ECO1)/synth/avs_chip.v: $(ECO1)/stamps/synth
 	@mkdir -p $(@D) $(ECO1)/logs
 	SYNTH_TOP=avs_chip SYNTH_OUT=$(@D) SYNTH_SDC=$(FUNC_SDC) SYNTH_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(ECO1_RTL)" \
 	    $(SYNTHESIS) > $(ECO1)/logs/0_synth.log 2>&1 || { tail -20 $(ECO1)/logs/0_synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(ECO1)/logs/0_synth.log
 
+# the netlist that the edits read is replaced only when synthesis writes a different one
+$(ECO1)/avs_chip.v: $(ECO1)/synth/avs_chip.v
+	cmp -s $< $@ || cp $< $@
+
 # the edits: the changed registers' cones, from the patched synthesis and the released final netlist
 ECO1_REGISTERS := *.dout_q[[]* *.a_dout_q[[]* *.b_dout_q[[]*
-$(ECO1)/eco1_edits.tcl $(ECO1)/reports/eco1_cones.txt &: $(ECO1)/synth/avs_chip.v $(FINAL)/avs_chip.v flow/eco1_cones.py
+$(ECO1)/eco1_edits.tcl $(ECO1)/reports/eco1_cones.txt &: $(ECO1)/avs_chip.v $(FINAL)/avs_chip.v $(ECO1)/stamps/edits
 	@mkdir -p $(ECO1)/reports
-	python3 flow/eco1_cones.py --synth $(ECO1)/synth/avs_chip.v --final $(FINAL)/avs_chip.v \
+	python3 flow/eco1_cones.py --synth $(ECO1)/avs_chip.v --final $(FINAL)/avs_chip.v \
 	    $(foreach lib,$(LIBERTY),--liberty $(lib)) $(foreach pattern,$(ECO1_REGISTERS),--registers '$(pattern)') \
 	    --tcl $(ECO1)/eco1_edits.tcl --report $(ECO1)/reports/eco1_cones.txt
 
 # the edits carried out on the released routed database, placed, routed and repaired
 ECO1_ENV = FLOW_OUT=$(ECO1) FLOW_MODES="$(MODES)" FLOW_EXTRACT="$(EXTRACTION)"
-$(ECO1)/7_eco1.odb $(ECO1)/7_eco1.spef &: $(FLOW)/8_fill.odb $(FLOW)/7_3_eco.spef $(ECO1)/eco1_edits.tcl flow/eco1.tcl \
-        $(BACKEND_COMMON) flow/extract.tcl
+$(ECO1)/7_eco1.odb $(ECO1)/7_eco1.spef &: $(FLOW)/8_fill.odb $(FLOW)/7_3_eco.spef $(ECO1)/eco1_edits.tcl \
+        $(ECO1)/stamps/eco1
 	@mkdir -p $(ECO1)/logs
 	FLOW_IN=$(FLOW)/8_fill.odb FLOW_SPEF=$(FLOW)/7_3_eco.spef ECO1_EDITS=$(ECO1)/eco1_edits.tcl $(ECO1_ENV) \
 	    $(LAYOUT) flow/eco1.tcl > $(ECO1)/logs/7_eco1.log 2>&1 || { tail -20 $(ECO1)/logs/7_eco1.log; exit 1; }
 	grep -E "^(eco1|timing|antenna check)" $(ECO1)/logs/7_eco1.log
 
 # filler cells and the final database, DEF and netlist, by the release's fill stage
-$(ECO1)/8_fill.odb $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.v &: $(ECO1)/7_eco1.odb flow/fill_cells.tcl \
-        $(LAYOUT_COMMON)
+$(ECO1)/8_fill.odb $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.v &: $(ECO1)/7_eco1.odb $(ECO1)/stamps/fill
 	@mkdir -p $(ECO1_FINAL)
 	FLOW_IN=$(ECO1)/7_eco1.odb FLOW_OUT=$(ECO1) FLOW_FINAL=$(ECO1_FINAL) $(LAYOUT) flow/fill_cells.tcl \
 	    > $(ECO1)/logs/8_fill.log 2>&1 || { tail -20 $(ECO1)/logs/8_fill.log; exit 1; }
 	grep -E "^(fill|route check)" $(ECO1)/logs/8_fill.log
 
 # GDS, by the release's scripts
-$(ECO1)/9_1_merged.gds: $(ECO1_FINAL)/avs_chip.def flow/gds.py
+$(ECO1)/9_1_merged.gds: $(ECO1_FINAL)/avs_chip.def $(ECO1)/stamps/gds
 	$(GDS_PYTHON) flow/gds.py --def $< --output $@ > $(ECO1)/logs/9_1_merged.log 2>&1 \
 	    || { tail -20 $(ECO1)/logs/9_1_merged.log; exit 1; }
 	tail -3 $(ECO1)/logs/9_1_merged.log
 
-$(ECO1)/9_2_seal.gds: $(ECO1)/9_1_merged.gds flow/seal_ring.py
+$(ECO1)/9_2_seal.gds: $(ECO1)/9_1_merged.gds $(ECO1)/stamps/gds
 	$(GDS_PYTHON) flow/seal_ring.py --def $(ECO1_FINAL)/avs_chip.def --input $< --output $@ \
 	    > $(ECO1)/logs/9_2_seal.log 2>&1 || { tail -20 $(ECO1)/logs/9_2_seal.log; exit 1; }
 	tail -3 $(ECO1)/logs/9_2_seal.log
 
-$(ECO1_FINAL)/avs_chip.gds: $(ECO1)/9_2_seal.gds flow/metal_fill.py
+$(ECO1_FINAL)/avs_chip.gds: $(ECO1)/9_2_seal.gds $(ECO1)/stamps/gds
 	$(GDS_PYTHON) flow/metal_fill.py --def $(ECO1_FINAL)/avs_chip.def --input $< --output $@ \
 	    > $(ECO1)/logs/9_3_fill.log 2>&1 || { tail -20 $(ECO1)/logs/9_3_fill.log; exit 1; }
 	tail -12 $(ECO1)/logs/9_3_fill.log
