@@ -40,6 +40,7 @@ include tests/link_sync_gate.mk
 include tests/mbist_cases.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
+include tests/eco_equivalence.mk
 -include flow/clock_tree.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE

@@ -17,6 +17,10 @@ FOUR_STATE_SIMULATION = poppy sim
 TWO_STATE_SIMULATION = verilator
 LIBERTY_MODELS = yosys
 
+# equivalence checker: the flow's netlist against the RTL (equivalence_check below) and two final netlists against
+# each other (netlist_equivalence_job below, for tests/eco_equivalence.mk)
+EQUIVALENCE = eqcheck
+
 # equivalence of the last netlist of the flow with the RTL
 # The checker refuses inputs reached through a link and inputs in its working folder, so it runs in the real path
 # of the build folder with its inputs one folder below. Every pad stays in the reference, as synthesis keeps them
@@ -57,6 +61,41 @@ define equivalence_check
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
 	  echo "report_json: report.json"; } > $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && status=0 && { eqcheck --config job.yaml > check.log 2>&1 || status=$$?; } \
+	cd $$(realpath $(EQUIVALENCE_DIR)) && status=0 && { $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || status=$$?; } \
 	    && tail -5 check.log && if [ $$status -ne 0 ]; then echo "equivalence: no pass (exit $$status)"; exit 1; fi
+endef
+
+# equivalence of two final netlists
+# $(1): the job folder; $(2): the reference netlist; $(3): the candidate netlist; $(4): the inputs held, as the
+# body of a map ("test_mode: 0"), or empty for none. Both netlists are read as they are, with the Liberty of the
+# cells, the SRAM macros and the pads (the same run-time copy of the pad library as above, with pad_cell cleared, so
+# that a held input reaches the logic behind its pad); no reference is written from them. The registers, lockup
+# latches and clock gates are paired by name and compared one to one from the first tick (mode strict): every pin of
+# each pair, data, scan data, scan enable, clock and reset, must have the same function in both, over every state of
+# the registers and every value of the inputs not held. The macros, and cells with no function (antenna diodes), are
+# compared at their pins; cells with no pins (supply pads) are dropped. The three clocks are asynchronous, so the
+# pulse rule is off. The job writes the verdict's exit code to exit_status and never fails by itself: the caller
+# reads exit_status and report.json.
+define netlist_equivalence_job
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp $(2) $(1)/inputs/reference.v
+	cp $(3) $(1)/inputs/candidate.v
+	sed 's/^\( *\)pad_cell : true;/\1pad_cell : false;/' $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) \
+	    > $(1)/inputs/pads_as_logic.lib
+	{ echo "input_paths: ['inputs/reference.v', 'inputs/candidate.v']"; \
+	  echo "verilog_design1_top: 'avs_chip'"; \
+	  echo "verilog_design2_top: 'avs_chip'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBERTY)))]"; \
+	  echo "mode: strict"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, link_clk, spi_sclk]"; \
+	  echo "control_rule: off"; \
+	  $(if $(strip $(4)),echo "constants: {$(strip $(4))}";) \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && SECONDS=0 && status=0 && { $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || status=$$?; } \
+	    && echo $$status > exit_status && echo $$SECONDS > wall_seconds && tail -1 check.log \
+	    && echo "$(1): exit $$status after $$SECONDS s"
 endef
