@@ -67,15 +67,19 @@ endef
 
 # equivalence of two final netlists
 # $(1): the job folder; $(2): the reference netlist; $(3): the candidate netlist; $(4): the inputs held, as the
-# body of a map ("test_mode: 0"), or empty for none. Both netlists are read as they are, with the Liberty of the
-# cells, the SRAM macros and the pads (the same run-time copy of the pad library as above, with pad_cell cleared, so
-# that a held input reaches the logic behind its pad); no reference is written from them. The registers, lockup
-# latches and clock gates are paired by name and compared one to one from the first tick (mode strict): every pin of
-# each pair, data, scan data, scan enable, clock and reset, must have the same function in both, over every state of
-# the registers and every value of the inputs not held. The macros, and cells with no function (antenna diodes), are
-# compared at their pins; cells with no pins (supply pads) are dropped. The three clocks are asynchronous, so the
-# pulse rule is off. The job writes the verdict's exit code to exit_status and never fails by itself: the caller
-# reads exit_status and report.json.
+# body of a map ("test_mode: 0"), or empty for none; $(5): how the clock gates are read, as_cells or as_enables. Both
+# netlists are read as they are, with the Liberty of the cells, the SRAM macros and the pads (the same run-time copy
+# of the pad library as above, with pad_cell cleared, so that a held input reaches the logic behind its pad); no
+# reference is written from them. The registers are paired by name and compared one to one from the first tick
+# (mode strict): every pin of each pair, data, scan data, scan enable, clock and reset, must have the same function
+# in both, over every state of the registers and every value of the inputs not held. With as_cells the clock gates
+# are registers like the flip-flops and lockup latches, and each of their pins is compared too. With as_enables a
+# clock gate is read as the enable of the flip-flops that it clocks (its enable or its scan enable loads them, else
+# they hold), so that a flip-flop is compared by what it loads: its D pin may differ where its clock gate is closed
+# and it never takes that value. The macros, and cells with no function (antenna diodes), are compared at their
+# pins; cells with no pins (supply pads) are dropped. The three clocks are asynchronous, so the pulse rule is off.
+# The job writes the verdict's exit code to exit_status and never fails by itself: the caller reads exit_status and
+# report.json.
 define netlist_equivalence_job
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
@@ -91,6 +95,7 @@ define netlist_equivalence_job
 	  echo "registers: paired"; \
 	  echo "clock: [clk, link_clk, spi_sclk]"; \
 	  echo "control_rule: off"; \
+	  echo "clock_gates: $(strip $(5))"; \
 	  $(if $(strip $(4)),echo "constants: {$(strip $(4))}";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
