@@ -43,6 +43,7 @@ include tests/tick_last.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
 include tests/scan_en_arrival.mk
+include tests/eco_equivalence.mk
 -include flow/clock_tree.mk
 
 .PHONY: synth floorplan place early ci-flow equivalence flow-clean ci model-test function early-ci check-targets check-targets-cases FORCE
