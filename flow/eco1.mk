@@ -86,3 +86,33 @@ $(ECO1_FINAL)/avs_chip.gds: $(ECO1)/9_2_seal.gds $(ECO1)/stamps/gds
 # the ECO'd layout of the level, with the sums of its DEF and netlists
 eco: $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.gds
 	@sha256sum $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.v $(ECO1)/synth/avs_chip.v
+
+# the project's own checks of the ECO'd layout, as make signoff runs them on the release's: the layout targets, the
+# TopMetal2 spacing, the scan flush, the four-state run after reset with its bad inputs, and the workload power with
+# its ratios against the specification's limits (runs/power_eco1*.rst, under the run name POWER_RUN)
+ECO1_CONFIG := signoff/$(LEVEL)_eco1.toml
+ECO1_X_CHECK_RUN = $(FOUR_STATE_SIMULATION) $(X_CHECK_MODELS) $(ECO1_FINAL)/avs_chip.v tests/x_after_reset_tb.sv \
+    -nospecify --top x_after_reset_tb --threads $(THREADS)
+
+.PHONY: eco-checks eco-signoff
+eco-checks: $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.gds check-tm2-cases
+	python3 flow/check_targets.py $(ECO1_FINAL)/avs_chip.def --stage routed
+	$(GDS_PYTHON) flow/check_tm2.py $(ECO1_FINAL)/avs_chip.gds --report $(ECO1)/reports/tm2.txt
+	python3 tests/scan_flush.py --netlist $(ECO1_FINAL)/avs_chip.v --report $(FLOW)/reports/scan_chains.txt \
+	    --out $(ECO1)/flush --jobs $(THREADS) --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)"
+	@mkdir -p $(ECO1)/x_check
+	$(ECO1_X_CHECK_RUN) > $(ECO1)/x_check/reset.log 2>&1 || { tail -20 $(ECO1)/x_check/reset.log; exit 1; }
+	grep -E "^x after reset: (irq|PASS)" $(ECO1)/x_check/reset.log
+	status=0; $(ECO1_X_CHECK_RUN) +skip_reset > $(ECO1)/x_check/no_reset.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -E "x after reset: FAIL, [0-9]+ output bits unknown" $(ECO1)/x_check/no_reset.log
+	status=0; $(ECO1_X_CHECK_RUN) +test_mode_high > $(ECO1)/x_check/test_mode_high.log 2>&1 || status=$$?; \
+	    test $$status -eq 1
+	grep -E "x after reset: FAIL, scan_out not held low at [1-9][0-9]* of [0-9]+ clk edges" \
+	    $(ECO1)/x_check/test_mode_high.log
+	rm -rf $(ECO1)/power_runs
+	python3 tools/workload_power.py --config $(ECO1_CONFIG) --out $(ECO1)/power_runs \
+	    --report runs/power_eco1$(RECORD_SUFFIX).rst --run $(or $(POWER_RUN),make-eco-checks) --jobs $(POWER_JOBS)
+
+# the ECO'd layout's whole sign-off, after the project's own checks; SIGNOFF_FLAGS passes --record or --release
+eco-signoff: eco-checks
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)

@@ -5,7 +5,13 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_DB := $(FLOW)/8_fill.odb
+# the layout that the views are made of: from release 2.2 the ECO'd layout of flow/eco1.mk (the default), or with
+# HANDOFF_LAYOUT=release the layout of make final; each with the folder of its own sign-off run
+HANDOFF_LAYOUT ?= eco1
+HANDOFF_ECO := $(filter eco1,$(HANDOFF_LAYOUT))
+HANDOFF_FINAL := $(if $(HANDOFF_ECO),$(ECO1_FINAL),$(FINAL))
+HANDOFF_DB := $(if $(HANDOFF_ECO),$(ECO1)/8_fill.odb,$(FLOW)/8_fill.odb)
+HANDOFF_SIGNOFF_DIR = $(if $(HANDOFF_ECO),build/signoff/$(LEVEL)_eco1,$(SIGNOFF_DIR))
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_MODEL_MODE := func
@@ -59,7 +65,7 @@ define handoff_session
 endef
 
 # GDS: the chip with seal ring and fill, as the flow's last step wrote it and sign-off reads it
-$(HANDOFF_GDS): $(FINAL)/avs_chip.gds
+$(HANDOFF_GDS): $(HANDOFF_FINAL)/avs_chip.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -75,7 +81,7 @@ $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_DB) flow/handoff_netlist.t
 # SPEF: the routed layout extracted as sign-off extracts it (flow/extract.tcl: OpenROAD's extraction of the final
 # DEF, pad nets left to their pins), once at the nominal corner of the kit's one rules file, then one copy a corner
 # with that corner's capacitance factor
-$(HANDOFF)/avs_chip_nominal.spef: $(FINAL)/avs_chip.def flow/extract.tcl flow/libraries.tcl
+$(HANDOFF)/avs_chip_nominal.spef: $(HANDOFF_FINAL)/avs_chip.def flow/extract.tcl flow/libraries.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTION) flow/extract.tcl > $(HANDOFF_WORK)/logs/spef_nominal.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/logs/spef_nominal.log; exit 1; }
@@ -107,8 +113,9 @@ $(HANDOFF)/avs_chip_%.sdc: $(HANDOFF_DB) constraints/avs_chip_%.sdc flow/handoff
 # The layout views in KLayout against the final DEF and the netlist; each mode's SDC in the layout tool against the
 # project's constraints; at each corner the netlist with the cell views, the SPEF and the hand-off SDC of the model's
 # mode in OpenSTA, its slack at the ports of HANDOFF_SIGNOFF_PORTS against the slack in the timing report of the
-# sign-off run in SIGNOFF_DIR (the folder that make signoff writes, tools/integration_timing.mk), and the Liberty model
-# in a board netlist against the flat netlist, port by port. Every check runs; the target fails if any of them fails,
+# sign-off run in HANDOFF_SIGNOFF_DIR (the folder of the layout's own sign-off run; for release 2.1's layout the
+# SIGNOFF_DIR of tools/integration_timing.mk), and the Liberty model in a board netlist against the flat netlist, port
+# by port. Every check runs; the target fails if any of them fails,
 # and the flat check fails where the sign-off report or its line at a port is missing.
 HANDOFF_TOLERANCE_NS ?= 0.02
 # the functional mode's timed outputs: irq, the output link and spi_miso (scan_out has no requirement in this mode)
@@ -117,18 +124,19 @@ HANDOFF_SIGNOFF_PORTS ?= irq olink_frame spi_miso \
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CHECKS := layout $(addprefix sdc_,$(HANDOFF_MODES)) $(addprefix flat_,$(HANDOFF_CORNERS)) \
                   $(addprefix model_,$(HANDOFF_CORNERS))
-HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(FINAL)/avs_chip.def \
+HANDOFF_LAYOUT_CHECK = $(PYTHON_EXE) flow/handoff_check_layout.py --def $(HANDOFF_FINAL)/avs_chip.def \
     --netlist $(HANDOFF_NETLIST) --netlist-pg $(HANDOFF_NETLIST_PG) --map $(HANDOFF_PLATFORM)/sg13g2.map \
-    --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(FINAL)/avs_chip.gds
+    --tech-lef $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef --final-gds $(HANDOFF_FINAL)/avs_chip.gds
 STA = sta -no_init -exit
 
 # a timing check: flat or model, corner, Liberty model, SDC, work folder, the sign-off timing report where it is not
-# the one of SIGNOFF_DIR, and the sign-off run's report.json where it is not the one of SIGNOFF_DIR
+# the one of HANDOFF_SIGNOFF_DIR, and the sign-off run's report.json where it is not the one of HANDOFF_SIGNOFF_DIR
 define handoff_timing_check
 	HANDOFF_CHECK=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" THREADS=$(THREADS) \
 	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF)/avs_chip_$(2).spef HANDOFF_SDC=$(strip $(4)) \
-	    HANDOFF_SIGNOFF_REPORT=$(or $(strip $(6)),$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(2)/sta.tsv) \
-	    HANDOFF_SIGNOFF_RUN=$(or $(strip $(7)),$(SIGNOFF_DIR)/report.json) HANDOFF_DEF=$(FINAL)/avs_chip.def \
+	    HANDOFF_SIGNOFF_REPORT=$(or $(strip $(6)),$(HANDOFF_SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(2)/sta.tsv) \
+	    HANDOFF_SIGNOFF_RUN=$(or $(strip $(7)),$(HANDOFF_SIGNOFF_DIR)/report.json) \
+	    HANDOFF_DEF=$(HANDOFF_FINAL)/avs_chip.def \
 	    HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" \
 	    HANDOFF_SIGNOFF_PORTS="$(HANDOFF_SIGNOFF_PORTS)" \
 	    HANDOFF_MODEL=$(strip $(3)) HANDOFF_WORK=$(strip $(5)) HANDOFF_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
@@ -171,8 +179,9 @@ handoff-check: $(HANDOFF_VIEWS)
 # the sign-off run's report.json records the sum of another layout's DEF; the same check on the hand-off SDC and the
 # sign-off run's own reports must pass. The model cases read the flat check's port slacks, which handoff-check writes.
 HANDOFF_CASE_CORNER := slow_1p08V_125C
-# set when used: SIGNOFF_DIR is defined in tools/integration_timing.mk, which the Makefile includes after this file
-HANDOFF_CASE_SIGNOFF = $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
+# set when used: SIGNOFF_DIR is defined in tools/integration_timing.mk, which the Makefile includes after this file,
+# and HANDOFF_SIGNOFF_DIR reads it
+HANDOFF_CASE_SIGNOFF = $(HANDOFF_SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$(HANDOFF_CASE_CORNER)/sta.tsv
 HANDOFF_CASE_FLAT = $(call handoff_timing_check,flat,$(HANDOFF_CASE_CORNER),\
     $(HANDOFF)/avs_chip_$(HANDOFF_CASE_CORNER).lib,$(1),$(HANDOFF)/cases/work_$(2),$(3),$(4)) \
     > $(HANDOFF)/cases/$(2).log 2>&1
@@ -198,7 +207,7 @@ handoff-check-cases: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_cases.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF)/avs_chip_slow_1p08V_125C.lib \
 	    --out $(HANDOFF)/cases
 	python3 tests/cases/handoff_signoff_cases.py --sdc $(HANDOFF_MODEL_SDC) --signoff-report $(HANDOFF_CASE_SIGNOFF) \
-	    --run-report $(SIGNOFF_DIR)/report.json --def-file $(FINAL)/avs_chip.def --out $(HANDOFF)/cases
+	    --run-report $(HANDOFF_SIGNOFF_DIR)/report.json --def-file $(HANDOFF_FINAL)/avs_chip.def --out $(HANDOFF)/cases
 	status=0; $(HANDOFF_LAYOUT_CHECK) --skip-gds --lef $(HANDOFF)/cases/avs_chip_no_irq.lef --gds $(HANDOFF_GDS) \
 	    > $(HANDOFF)/cases/lef.log 2>&1 || status=$$?; cat $(HANDOFF)/cases/lef.log; test $$status -eq 1
 	grep -q "missing from the LEF: irq;" $(HANDOFF)/cases/lef.log
