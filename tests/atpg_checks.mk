@@ -1,5 +1,5 @@
 # STIL view of the stuck-at patterns and the independent checks of the pattern generator's files; included by the
-# Makefile. The generator writes patterns.txt and faults.txt into the level's pattern folder, $(BUILD)/atpg; these
+# Makefile. The generator writes patterns.txt and faults.txt into the level's pattern folder, $(ATPG); these
 # targets read only those files, the STIL view written from them, the final netlist and the kit's files.
 #
 #   atpg-stil          the STIL view (IEEE 1450-1999) of patterns.txt, and its excerpt for the documents
@@ -13,7 +13,7 @@
 #
 # ATPG_NETLIST, ATPG_PATTERNS and ATPG_FAULTS may name other files, for example a released netlist.
 
-ATPG_CHECK_DIR = $(BUILD)/atpg
+ATPG_CHECK_DIR = $(ATPG)
 ATPG_NETLIST ?= $(FINAL)/avs_chip.v
 ATPG_PATTERNS ?= $(ATPG_CHECK_DIR)/patterns.txt
 ATPG_FAULTS ?= $(ATPG_CHECK_DIR)/faults.txt

@@ -1,16 +1,21 @@
 # stuck-at patterns of the final netlist with the project's generator (the test chapter of the specification):
 # patterns, every fault with its class, and the figures, in $(ATPG); the STIL view and the checks of the patterns are
 # in tests/atpg_checks.mk. A run repeats exactly for a given seed, whatever the thread count.
-ATPG := $(BUILD)/atpg
+# From release 2.2 the patterns are made for the ECO'd final netlist of flow/eco1.mk (the default); ATPG_LAYOUT=release
+# makes them for release 2.1's final netlist, as that release did.
+ATPG_LAYOUT ?= eco1
+ATPG_ECO := $(filter eco1,$(ATPG_LAYOUT))
+ATPG := $(if $(ATPG_ECO),$(ECO1)/atpg,$(BUILD)/atpg)
+ATPG_NETLIST := $(if $(ATPG_ECO),$(ECO1_FINAL)/avs_chip.v,$(FINAL)/avs_chip.v)
 ATPG_SEED ?= 1
 ATPG_THREADS ?= 8
 ATPG_SOURCES := tools/atpg/atpg.py tools/atpg/model.py tools/atpg/netlist.py tools/atpg/liberty.py tools/atpg/engine.c
 
 .PHONY: atpg-patterns atpg-cases
 
-$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/summary.json &: $(FINAL)/avs_chip.v $(FLOW)/reports/scan_chains.txt \
+$(ATPG)/patterns.txt $(ATPG)/faults.txt $(ATPG)/summary.json &: $(ATPG_NETLIST) $(FLOW)/reports/scan_chains.txt \
         $(ATPG_SOURCES)
-	python3 tools/atpg/atpg.py --netlist $(FINAL)/avs_chip.v --chain-order $(FLOW)/reports/scan_chain_order.txt \
+	python3 tools/atpg/atpg.py --netlist $(ATPG_NETLIST) --chain-order $(FLOW)/reports/scan_chain_order.txt \
 	    --out $(ATPG) --design $(LEVEL) --seed $(ATPG_SEED) --threads $(ATPG_THREADS)
 
 atpg-patterns: $(ATPG)/summary.json
