@@ -27,6 +27,11 @@ import netlist as verilog  # noqa: E402
 CLASSES = ["detected_chain", "detected_capture", "untestable_tied", "untestable_redundant", "memory_shadow",
            "not_decided"]
 PERIOD_NS = 40
+# the last simulation's note on a fault: the class before it for a fault it counted as detected; frame_only for a
+# fault that changes the shift or can make a clear follow a flop, which it detected in the capture frame without
+# counting it (the frame does not describe that faulty machine)
+MOVED = ["not_decided_search", "memory_shadow"]
+LAST_NOTES = MOVED + ["frame_only"]
 
 
 def fail(message):
@@ -558,8 +563,12 @@ def read_results(path):
         position += 1
         return line
 
-    if take() != "atpg-results 1":
+    if take() != "atpg-results 2":
         fail("engine results: unknown format")
+    key, value = take().split()
+    if key != "last_simulation" or value not in ("0", "1"):
+        fail("engine results: no last_simulation line")
+    last_simulation = value == "1"
     chain_resolved = int(take().split()[1])
     count = int(take().split()[1])
     variables = [int(take()) for _ in range(count)]
@@ -570,12 +579,17 @@ def read_results(path):
         patterns.append((values, states, outputs))
     count = int(take().split()[1])
     faults = {}
+    last = {}
     for _ in range(count):
-        fault, name, pattern = take().split()
+        fault, name, pattern, note = take().split()
         faults[int(fault)] = (name, int(pattern))
+        if note != "-":
+            if note not in LAST_NOTES:
+                fail(f"engine results: last simulation note {note}")
+            last[int(fault)] = note
     if take() != "end":
         fail("engine results: no end line")
-    return chain_resolved, variables, patterns, faults
+    return chain_resolved, variables, patterns, faults, last_simulation, last
 
 
 def main():
@@ -597,6 +611,8 @@ def main():
     parser.add_argument("--shift-high", default="spi_csn")
     parser.add_argument("--compiler", default="gcc")
     parser.add_argument("--no-search", action="store_true", help="random patterns only, for the written cases")
+    parser.add_argument("--no-last-simulation", action="store_true",
+                        help="leave out the last simulation of the undetected faults, for the written cases")
     arguments = parser.parse_args()
     started = time.monotonic()
     out = arguments.out.resolve()
@@ -650,21 +666,24 @@ def main():
                               "--seed", str(arguments.seed), "--threads", str(arguments.threads),
                               "--backtracks", str(arguments.backtracks), "--random-blocks",
                               str(arguments.random_blocks), "--budget", str(arguments.budget),
-                              *(["--no-search"] if arguments.no_search else [])],
+                              *(["--no-search"] if arguments.no_search else []),
+                              *(["--no-last-simulation"] if arguments.no_last_simulation else [])],
                              stdout=log, stderr=subprocess.STDOUT)
     if run.returncode != 0:
         print(log_path.read_text()[-3000:])
         fail(f"the engine exited with {run.returncode}")
-    chain_resolved, variables, capture, fault_results = read_results(results_path)
+    chain_resolved, variables, capture, fault_results, last_simulation, last = read_results(results_path)
+    if last_simulation == arguments.no_last_simulation:
+        fail("the engine's results do not say whether the last simulation ran as asked")
     generated = time.monotonic()
     write_outputs(arguments, out, netlist, model, chains, representatives, variables, capture, fault_results,
-                  chain_resolved, shift_kinds, built - started, generated - built)
+                  chain_resolved, shift_kinds, built - started, generated - built, last_simulation, last)
     print(f"atpg: model {built - started:.0f} s, engine {generated - built:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
 
 
 def write_outputs(arguments, out, netlist, model, chains, representatives, variables, capture, fault_results,
-                  chain_resolved, shift_kinds, model_seconds, engine_seconds):
+                  chain_resolved, shift_kinds, model_seconds, engine_seconds, last_simulation, last):
     digest = hashlib.sha256(arguments.netlist.read_bytes()).hexdigest()
     inputs = list(netlist.inputs)
     outputs = list(netlist.outputs)
@@ -738,8 +757,22 @@ def write_outputs(arguments, out, netlist, model, chains, representatives, varia
     collapsed_count = {name: 0 for name in CLASSES}
     fault_lines = ["# every stuck-at fault with its class, written by tools/atpg/atpg.py", "format atpg-faults 1"]
     reasons = {"search": 0, "shift": 0, "reset": 0}
+    moved = {name: 0 for name in MOVED}
+    moved_collapsed = {name: 0 for name in MOVED}
+    frame_only = {"not_decided_shift": 0, "not_decided_reset": 0}
     for fault, representative in enumerate(representatives):
         name, pattern = fault_results[representative]
+        note = last.get(representative)
+        if note == "frame_only":
+            if name not in frame_only:
+                fail(f"engine results: fault {representative} detected in the frame only but of class {name}")
+            frame_only[name] += 1
+        elif note is not None:
+            if name != "detected_capture":
+                fail(f"engine results: fault {representative} moved by the last simulation but of class {name}")
+            moved[note] += 1
+            if fault == representative:
+                moved_collapsed[note] += 1
         if name.startswith("not_decided_"):
             reasons[name[len("not_decided_"):]] += 1
             name = "not_decided"
@@ -774,6 +807,10 @@ def write_outputs(arguments, out, netlist, model, chains, representatives, varia
         "classes_collapsed": collapsed_count,
         "chain_test_detected_from_known_starts_collapsed": chain_resolved,
         "not_decided_reasons_uncollapsed": reasons,
+        "last_simulation": last_simulation,
+        "last_simulation_detected_uncollapsed": moved,
+        "last_simulation_detected_collapsed": moved_collapsed,
+        "last_simulation_frame_only_uncollapsed": frame_only,
         "fault_coverage_percent": round(100.0 * detected / total_faults, 3),
         "test_coverage_percent": round(100.0 * detected / (total_faults - untestable), 3),
         "patterns": total,

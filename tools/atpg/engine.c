@@ -9,7 +9,13 @@
  *   1. the chain test in shift mode, for every fault that can change what the chains shift, 64 faults a word;
  *   2. random capture patterns, 64 a word, against every other fault;
  *   3. a deterministic search (PODEM) for each fault still undetected, with a backtrack limit, batch by batch;
- *   4. reverse-order simulation that drops patterns which detect no fault first, and the expected responses.
+ *   4. reverse-order simulation that drops patterns which detect no fault first, and the expected responses;
+ *   5. a last simulation of every final pattern against every fault that no phase detected and none proved
+ *      untestable (not decided, memory shadow): the search stops simulating a fault once it gives up on it, and a
+ *      pattern made later may detect it. A fault of the search or of the memory shadow that a pattern detects is
+ *      counted as detected by its first detecting pattern. A fault that changes what the chains shift, or that can
+ *      make a clear follow a flop, is simulated too but keeps its class: the capture frame does not describe that
+ *      faulty machine (its loads or its clears differ from the frame's), so only the count is reported.
  * Results repeat exactly for a given seed whatever the thread count: every parallel loop works on independent
  * faults or words and is merged in a fixed order.
  */
@@ -75,6 +81,7 @@ static int backtrack_limit = 100;
 static int random_blocks_max = 256;
 static int random_stop = 4;
 static int no_search = 0;
+static int no_last_simulation = 0;
 
 /* derived */
 static int *obs_list, n_obs; /* capture observation nodes: flop next nodes and observed outputs */
@@ -87,6 +94,9 @@ static int *site_of_node;
 /* results */
 static uint8_t *fault_class;
 static int *fault_pattern;
+static uint8_t *last_former; /* the class a fault had before the last simulation detected it, or C_NONE */
+static int last_simulation_run = 0;
+static uint8_t *last_frame_only; /* detected in the frame by the last simulation, class kept (shift, reset) */
 
 /* patterns: decision variable values (0/1) */
 static int n_patterns, cap_patterns;
@@ -1808,12 +1818,65 @@ static void phase_compact(void) {
     if (lost) die("compaction lost detected faults");
 }
 
+/* ---------------------------------------------------------------- phase 5: last simulation */
+
+static int last_simulated(int c) {
+    return c == C_NOT_DECIDED_ABORT || c == C_MEMORY_SHADOW || c == C_NOT_DECIDED_SHIFT || c == C_NOT_DECIDED_RESET;
+}
+
+static int last_counted(int c) {
+    return c == C_NOT_DECIDED_ABORT || c == C_MEMORY_SHADOW;
+}
+
+static void phase_last_simulation(void) {
+    last_former = xmalloc(n_faults);
+    last_frame_only = xmalloc(n_faults);
+    uint8_t *former = xmalloc(n_faults);
+    int simulated = 0;
+    for (int f = 0; f < n_faults; f++) {
+        former[f] = fault_class[f];
+        if (last_simulated(fault_class[f])) {
+            fault_class[f] = C_NONE;
+            simulated++;
+        }
+    }
+    /* every final pattern in blocks of 64, in order: a fault takes the first block and lane that detect it */
+    for (int first = 0; first < n_patterns; first += 64) {
+        int count = n_patterns - first < 64 ? n_patterns - first : 64;
+        uint8_t useful[64] = {0};
+        simulate_block(first, count, useful, 1);
+    }
+    int moved[C_NOT_DECIDED_RESET + 1] = {0}, frame_only[C_NOT_DECIDED_RESET + 1] = {0};
+    for (int f = 0; f < n_faults; f++) {
+        if (!last_simulated(former[f])) continue;
+        if (fault_class[f] == C_DETECTED_CAPTURE && last_counted(former[f])) {
+            last_former[f] = former[f];
+            moved[former[f]]++;
+            continue;
+        }
+        if (fault_class[f] == C_DETECTED_CAPTURE) {
+            frame_only[former[f]]++;
+            last_frame_only[f] = 1;
+        }
+        fault_class[f] = former[f];
+        fault_pattern[f] = -1;
+    }
+    free(former);
+    last_simulation_run = 1;
+    fprintf(stderr, "engine: last simulation: %d faults against %d patterns; detected and counted: %d not decided by "
+                    "the search, %d memory shadow; detected in the frame but not counted: %d that change the shift, %d "
+                    "that can make a clear follow a flop\n",
+            simulated, n_patterns, moved[C_NOT_DECIDED_ABORT], moved[C_MEMORY_SHADOW], frame_only[C_NOT_DECIDED_SHIFT],
+            frame_only[C_NOT_DECIDED_RESET]);
+}
+
 /* ---------------------------------------------------------------- output */
 
 static void write_results(const char *path) {
     FILE *out = fopen(path, "w");
     if (!out) die("cannot write the results");
-    fprintf(out, "atpg-results 1\n");
+    fprintf(out, "atpg-results 2\n");
+    fprintf(out, "last_simulation %d\n", last_simulation_run);
     fprintf(out, "chain_resolved %d\n", chain_resolved);
     fprintf(out, "variables %d\n", n_vars);
     for (int v = 0; v < n_vars; v++) fprintf(out, "%d\n", var_node[v]);
@@ -1843,9 +1906,15 @@ static void write_results(const char *path) {
         }
     }
     fprintf(out, "faults %d\n", n_faults);
-    for (int f = 0; f < n_faults; f++)
-        fprintf(out, "%d %s %d\n", fault_id[f], CLASS_NAMES[fault_class[f]],
-                fault_class[f] == C_DETECTED_CAPTURE ? fault_pattern[f] : -1);
+    /* the last column: the class before the last simulation for a fault it counted as detected, frame_only for one
+     * it detected in the frame without counting it, - otherwise */
+    for (int f = 0; f < n_faults; f++) {
+        const char *last = "-";
+        if (last_simulation_run && last_former[f]) last = CLASS_NAMES[last_former[f]];
+        else if (last_simulation_run && last_frame_only[f]) last = "frame_only";
+        fprintf(out, "%d %s %d %s\n", fault_id[f], CLASS_NAMES[fault_class[f]],
+                fault_class[f] == C_DETECTED_CAPTURE ? fault_pattern[f] : -1, last);
+    }
     fprintf(out, "end\n");
     fclose(out);
     free(one);
@@ -1866,7 +1935,9 @@ int main(int argc, char **argv) {
         else if (!strcmp(argv[i], "--random-stop") && i + 1 < argc) random_stop = atoi(argv[++i]);
         else if (!strcmp(argv[i], "--budget") && i + 1 < argc) budget = atof(argv[++i]);
         else if (!strcmp(argv[i], "--no-search")) no_search = 1;
-        else die("usage: engine --model M --results R [--seed S] [--threads T] [--backtracks B] [--random-blocks K]");
+        else if (!strcmp(argv[i], "--no-last-simulation")) no_last_simulation = 1;
+        else die("usage: engine --model M --results R [--seed S] [--threads T] [--backtracks B] [--random-blocks K] "
+                 "[--no-search] [--no-last-simulation]");
     }
     if (!model || !results) die("--model and --results are needed");
     /* ATPG_DEBUG_CHAIN=FAULT prints the chain test's outcome for one representative fault at every start and stops */
@@ -1910,6 +1981,12 @@ int main(int argc, char **argv) {
     }
     fprintf(stderr, "engine: deterministic patterns done, %d patterns (%.1f s)\n", n_patterns, now() - t0);
     phase_compact();
+    if (!no_last_simulation) {
+        phase_last_simulation();
+        fprintf(stderr, "engine: last simulation done (%.1f s)\n", now() - t0);
+    } else {
+        fprintf(stderr, "engine: last simulation turned off (--no-last-simulation)\n");
+    }
     write_results(results);
     fprintf(stderr, "engine: done (%.1f s)\n", now() - t0);
     return 0;
