@@ -20,6 +20,26 @@ def number(value):
     return f"{value:,}"
 
 
+def last_simulation_line(summary, path):
+    """The last simulation's figure: the faults it counted as detected, by the class they had before it. A summary
+    written before the generator had the last simulation has none of its keys, and the line says so."""
+    keys = ("last_simulation", "last_simulation_detected_uncollapsed", "last_simulation_frame_only_uncollapsed")
+    present = [key in summary for key in keys]
+    if not any(present):
+        return "- Last simulation of the faults not detected against every pattern: not in this run's summary."
+    if not all(present):
+        sys.exit(f"figures: {path} has only some of the last simulation's figures")
+    if not summary["last_simulation"]:
+        return "- Last simulation of the faults not detected against every pattern: left out of this run."
+    moved = summary["last_simulation_detected_uncollapsed"]
+    frame_only = summary["last_simulation_frame_only_uncollapsed"]
+    return (f"- Last simulation of the faults not detected against every pattern (uncollapsed): counted as detected,"
+            f" {number(moved['not_decided_search'])} not decided by the search and {number(moved['memory_shadow'])}"
+            f" of the memory shadow; detected in the frame but not counted, since the frame does not describe them,"
+            f" {number(frame_only['not_decided_shift'])} that change the shift and"
+            f" {number(frame_only['not_decided_reset'])} that can make a clear follow a flop.")
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: figures.py SUMMARY.json RUN")
@@ -65,6 +85,7 @@ def main():
         f" capture, {kinds['reset']} reset capture); {number(summary['shift_cycles_per_pattern'])} shift cycles a"
         f" pattern; {number(summary['tester_cycles'])} tester cycles, {summary['tester_time_ms_at_25_MHz']:.1f} ms at"
         " 25 MHz.",
+        last_simulation_line(summary, sys.argv[1]),
         f"- Generator: seed {summary['seed']}; model {summary['model_seconds']:.0f} s, engine"
         f" {summary['engine_seconds']:.0f} s; netlist sha256 {summary['netlist_sha256'][:8]}....",
         "",
