@@ -1197,9 +1197,10 @@ serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and
 compared, no mismatch. The parallel-load check ran all 3,107 patterns with the SRAM outputs at 0 and again at 1:
 40,274,796 bits compared, no mismatch. The fault sample drew 300 faults by seed: all 200 of a detected class made a
 compare fail. Of the 100 others (atpg-checks-2), two that the search left not decided were detected by patterns 1,448
-and 1,441, by parallel load and serially: the generator's own patterns detect them, but the generator did not
-simulate the patterns made after its search gave up on a fault against that fault (a weakness listed in the
-specification's test chapter, Results). Six more were possibly detected: one not decided and one of the memory shadow
+and 1,441, by parallel load and serially: the generator's own patterns detect them, but the generator of atpg-1 did
+not simulate the patterns made after its search gave up on a fault against that fault (the generator has since a last
+fault simulation that counts such faults, the specification's test chapter, Pattern generator; no recorded run has
+been made with it). Six more were possibly detected: one not decided and one of the memory shadow
 by parallel load with the SRAM outputs at 0 and at 1 but not serially with unknown outputs, and four scan enables of
 read-data registers stuck at 0, at strobes whose expected value is unknown only. The broken copies (a flipped STIL
 bit, two chains' cells exchanged, a flipped expected bit, a fault falsely called detected, a short load, patterns of

@@ -157,11 +157,12 @@ Every fault ends in exactly one class.
        carry the fault's effect with ``test_mode`` at 1)
    * - memory shadow
      - the search completed without a test with the macros as black boxes, and finds one when the macros' outputs are
-       free inputs and their inputs observed: the fault can only be set or seen through a macro
+       free inputs and their inputs observed: the fault can only be set or seen through a macro; and no final pattern
+       detects it in the last fault simulation
    * - not decided
-     - the search gave up at its limit or could not follow an unknown faulty value; or the fault changes what the
-       chains shift and the chain test does not detect it; or the fault can make a clear follow a flop. Counted as not
-       detected, never as untestable
+     - the search gave up at its limit or could not follow an unknown faulty value, and no final pattern detects the
+       fault in the last fault simulation; or the fault changes what the chains shift and the chain test does not
+       detect it; or the fault can make a clear follow a flop. Counted as not detected, never as untestable
 
 Fault coverage is detected over all faults; test coverage is detected over all faults less those proven untestable.
 The memory shadow and not decided classes count as not detected in both.
@@ -179,8 +180,15 @@ Pattern generator
   search (PODEM) for each fault still undetected, with a limit of 100 backtracks and then 1,000 for the faults it gave
   up on, whose test is filled at random and fault-simulated against the rest; a search that ends without a test is
   run again with the macros' outputs free and their inputs observed, for the memory shadow. A block keeps only the
-  patterns that detect a fault first, and a last simulation from the last pattern to the first drops those that no
+  patterns that detect a fault first, and a simulation from the last pattern to the first drops those that no
   longer do.
+- A last fault simulation of every final pattern, in order, against every fault that no step detected and none
+  proved untestable. The search stops simulating a fault once it gives up on it, so a pattern made later for another
+  fault may detect it. A fault that the search gave up on, or of the memory shadow, that a pattern detects is counted
+  as detected by capture, with the first pattern that detects it; the patterns themselves do not change. A fault that
+  changes what the chains shift, or that can make a clear follow a flop, is simulated too but stays not decided: the
+  frame does not describe that faulty machine (its loads, or its clears, are not the frame's), so a detection in the
+  frame does not show one on the chip. The figures give both counts, by the class the faults had before.
 - A fixed seed and a fixed thread count: a run repeats byte for byte.
 - Outputs: the patterns, every fault with its class and the first pattern that detects it, the figures, and the STIL
   view.
@@ -205,7 +213,10 @@ Results
 
 Runs atpg-1 and atpg-2l-1 (``make atpg`` at the release 2.1 commit, on release 1.1's and release 2.0's final
 netlists, which that commit rebuilt byte for byte; seed 1). The tables are generated from each run's summary by
-``tools/atpg/figures.py``.
+``tools/atpg/figures.py``. The generator of these runs had no last fault simulation (Pattern generator): their faults
+not decided by the search and of the memory shadow include those that a final pattern detects, which the fault sample
+found (two on each chip, the integration notes, Production test program). The last fault simulation, added after
+these runs, replaces that weakness; no recorded run has been made with it.
 
 One lane (``avs_chip``):
 
@@ -240,9 +251,6 @@ nets, whose flops keep their value from before the test.
 
 Weaknesses found by the checks, by reasoning or in review, and left as they are in this release:
 
-- The generator does not simulate the patterns made after its search gave up on a fault against that fault. The fault
-  sample found two such faults on each chip that the patterns detect (the integration notes, Production test
-  program); a last fault simulation of the faults not decided against every pattern would count them.
 - A fault detected by the chain test from both known starts only (every flop and latch at 0, then at 1) is not
   proven for a start that mixes the two. For a stuck clock net, the compared bits follow the held value of one flop
   per chain, which makes the two starts enough; for other faults in that group no such argument was made.
