@@ -868,6 +868,14 @@ atpg-cases`` runs the whole generator on each and compares every listed fault's 
      - a clear on a tie-high cell: stuck at 1 tied, stuck at 0 detected by the chain test (TR-3)
    * - ``gate_test_enable``
      - a clock gate whose enable is tied high: its test enable stuck at 0 redundant (TR-5)
+   * - ``search_limit``
+     - run at a limit of 0 backtracks with no random patterns: the search for ``u_or/X`` stuck at 0 sets ``a`` to 1
+       first, which shuts the output gate, and gives up; the pattern made for ``u_y/X`` stuck at 0 (``a`` 0, ``c`` 1,
+       ``e`` 1) detects it, and the last fault simulation counts it detected by capture with that pattern, the first
+       whose load sets ``a`` 0, ``c`` 1 and ``e`` 1 (a condition derived by hand, read off the patterns file). Run
+       with the last fault simulation left out, the comparison reports that fault and its equivalent ``u_and/X`` not
+       decided, as it must; the summary's count of moved faults equals the faults whose class differs between the two
+       runs
 
 The patterns of each level are checked by programs that share no code with the generator; they read only the pattern
 and fault files, the STIL view, the final netlist and the kit's files (``tests/atpg_checks.mk``):
