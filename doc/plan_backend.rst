@@ -356,6 +356,62 @@ Clock-path slew
 The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so the project has no clock
 slew check of its own; the sign-off command's limit of 150 ps at register clock pins at the typical corner applies.
 
+The functional ECO of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds the test-mode path of the SRAM wrappers (Production test: Release 2.2) to each level's released
+routed layout, which ``make final`` still rebuilds byte for byte from the frozen RTL and scripts. ``make eco``
+(``flow/eco1.mk``) applies the patch ``eco/eco1.patch`` to a copy of the RTL, synthesizes the copy with the release's
+synthesis script, and writes the edits with ``flow/eco1_cones.py``: for every register that the patch changes (the
+read-data registers, by name) the fan-in cone of its ``D`` pin and of its register clock gate's enable is copied from
+the synthesized netlist. A cone ends at a net that both netlists share by a pin: a macro's input pin (so that a tap
+sits after the hold delay cells), a register's output, the ``test_mode`` pad's output, and the register's present
+``D`` net where the macro's output reaches it through the buffers that the release's repairs added. Buffers of the
+synthesized netlist are passed through and every other gate is copied once. A register that synthesis clocks from its
+unit's root gate carries its load condition in its ``D`` cone, and keeps the register clock gate it has in the layout.
+
+``flow/eco1.tcl`` carries the edits out on ``8_fill.odb``: the filler cells are taken out, each new cell starts at the
+place of the register or clock gate it serves, and detailed placement legalizes the new cells with every released cell
+locked. The released cells are also held against resizing and removal through the repairs, so repair can only add
+buffers and size the new cells. A released buffer left without a load is removed. Every net whose pins changed loses
+its wires and is routed again with the new nets, and the antenna checks and one repair round on the extracted wires
+follow, as in the release's stages. The release's fill stage and GDS scripts then write the final DEF, netlist and
+GDS under ``eco1/final``. The change report is ``eco1/reports/eco1_changes.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO of release 2.2 (make eco)
+     - one lane
+     - two lanes
+   * - read-data registers changed
+     - 432
+     - 560
+   * - register clock gates given the new enable
+     - 80
+     - 104
+   * - cells copied from synthesis
+     - 939
+     - 1,203
+   * - cells added, with repair's buffers and diodes
+     - 1,165
+     - 1,461
+   * - released cells removed (buffers left without a load)
+     - 4
+     - 6
+   * - released cells moved or resized
+     - 0
+     - 0
+   * - nets routed again
+     - 1,983
+     - 2,505
+   * - flow timing after the ECO, func setup at slow / hold at fast
+     - +0.415 / +0.093 ns
+     - +0.225 / +0.084 ns
+   * - the same on the released layout
+     - +0.410 / +0.090 ns
+     - +0.226 / +0.083 ns
+
 Open items
 ~~~~~~~~~~
 
