@@ -116,3 +116,15 @@ eco-checks: $(ECO1_FINAL)/avs_chip.def $(ECO1_FINAL)/avs_chip.gds check-tm2-case
 # the ECO'd layout's whole sign-off, after the project's own checks; SIGNOFF_FLAGS passes --record or --release
 eco-signoff: eco-checks
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS)
+
+# picture of the ECO'd layout, the ECO's cells in red beside the released cells in grey
+ECO1_PICTURE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+    $(foreach sram,$(SRAMS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(sram).lef) \
+        $(KIT)/sg13g2_sram/lef/$(sram).lef))
+.PHONY: eco-picture
+eco-picture: runs/routed_eco1$(RECORD_SUFFIX).png
+
+runs/routed_eco1$(RECORD_SUFFIX).png: $(ECO1_FINAL)/avs_chip.def $(FINAL)/avs_chip.def flow/eco1_picture.py
+	$(PYTHON_EXE) flow/eco1_picture.py --def $(ECO1_FINAL)/avs_chip.def --released $(FINAL)/avs_chip.def \
+	    $(foreach lef,$(ECO1_PICTURE_LEF),--lef $(lef)) --output $@
