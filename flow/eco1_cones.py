@@ -207,12 +207,24 @@ def main():
     commands = []
     leaves = defaultdict(int)
 
+    def common_prefix(a, b):
+        count = 0
+        for x, y in zip(a, b):
+            if x != y:
+                break
+            count += 1
+        return count
+
     def leaf(net):
         """The layout reference of a shared net, or None when the net is made by a gate to be copied."""
-        for inst, pin in synth.loads.get(net, ()):
-            if is_macro(synth.cells[inst]):
-                leaves["macro input pin"] += 1
-                return ("pin", inst, pin)
+        # A net that feeds several macros (one write bus for two buffers) is tapped at the pin of the macro whose
+        # wrapper holds the register being copied: in the layout each macro's pin has a net of its own behind its
+        # hold delay cells.
+        macro_loads = [(inst, pin) for inst, pin in synth.loads.get(net, ()) if is_macro(synth.cells[inst])]
+        if macro_loads:
+            inst, pin = max(macro_loads, key=lambda load: (common_prefix(load[0], target[0] or ""), load))
+            leaves["macro input pin"] += 1
+            return ("pin", inst, pin)
         if net in synth.ports:
             leaves["port"] += 1
             return ("port", net)
