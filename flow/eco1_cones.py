@@ -207,6 +207,10 @@ def main():
     commands = []
     leaves = defaultdict(int)
 
+    def wrapper_of(name):
+        """The wrapper (or unit) that holds a layout register or clock gate: its name up to the last dot."""
+        return (name or "").split("$")[0].rsplit(".", 1)[0]
+
     def common_prefix(a, b):
         count = 0
         for x, y in zip(a, b):
@@ -267,14 +271,17 @@ def main():
         if cell.startswith(PASS_THROUGH):
             source_pin = "A"
             return reference(synth.pins[inst][source_pin])
-        if inst not in copies:
+        # A gate is copied once for each wrapper whose registers use it: two macros that synthesis feeds from one
+        # bus get a copy each, tapped at their own pins, and placed beside their own registers.
+        key = (inst, wrapper_of(target[0]))
+        if key not in copies:
             copy = f"eco1_cell_{len(copies)}"
-            copies[inst] = copy
+            copies[key] = copy
             connections = {}
             for p, n in synth.pins[inst].items():
                 if is_output(cell, p, outputs):
                     name = f"eco1_net_{len(new_nets)}"
-                    new_nets[n] = name
+                    new_nets[(n, key[1])] = name
                     connections[p] = ("new", name)
             commands.append(("cell", copy, cell, target[0], inst))
             for p, n in sorted(synth.pins[inst].items()):
@@ -282,7 +289,7 @@ def main():
                     connections[p] = reference(n)
             for p, ref in sorted(connections.items()):
                 commands.append(("connect", copy, p, ref))
-        return ("new", new_nets[net])
+        return ("new", new_nets[(net, wrapper_of(target[0]))])
 
     def final_clock_gate(inst):
         """The layout's clock gate of a register: back from its clock pin through the tree's buffers."""
@@ -376,7 +383,7 @@ def main():
                 out.write(f"eco1_{kind} {tcl_word(inst)} {tcl_word(pin)} {words}\n")
 
     census = defaultdict(int)
-    for inst in copies:
+    for inst, _ in copies:
         census[synth.cells[inst]] += 1
     with open(args.report, "w") as out:
         out.write(f"changed registers {len(registers)}\n")
