@@ -38,6 +38,7 @@ include tools/pad_table.mk
 include tools/integration_timing.mk
 include tests/link_sync_gate.mk
 include tests/mbist_cases.mk
+include tests/test_path.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
 -include flow/clock_tree.mk
