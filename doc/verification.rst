@@ -832,6 +832,162 @@ Limits
   core reset, idle for the memory test). The spectral chapter's clear of the FFT (Clear) describes a case that does
   not arise. The branches are left counted, not excluded.
 
+Test-mode path of the SRAM wrappers (release 2.2)
+-------------------------------------------------
+
+Release 2.2 changes the three SRAM wrappers by a patch of the release RTL: in test mode each read-data register
+(``dout_q``; ``a_dout_q`` and ``b_dout_q`` of the two-port wrapper) loads at every ``clk`` edge a test word made of
+the macro's input pins in place of the macro's outputs (``load = read_q | test_mode``, ``dout_next = test_mode ?
+test_word : dout``), the test-mode path that the production test chapter proposes (Production test: scan patterns
+and fault coverage, Results). The bench ``test_path_tb`` (``tb/test_path_tb.sv`` with the probes
+``tb/test_path_probe_1p.sv`` and ``tb/test_path_probe_2p.sv``) checks that path and the unchanged function on the
+whole chip, in every wrapper: the track table, the two capture and two power buffers, the two FFT banks and the
+context memories of each lane (9 wrappers on one lane, 11 on two). The chip bench is not changed.
+
+Unlike the chip bench, ``test_path_tb`` reaches inside the design. Scan is not in the RTL, so the values that a scan
+load would give the wrappers' inputs are set by hierarchical force on each wrapper's input ports (address, write data,
+request and write enable; on the two-port wrapper also the memory test request and select), and the macro enables
+inside a wrapper are forced while a capture needs them high, since the wrapper holds them low in test mode. The
+registers are read by hierarchical reference. ``rst_n`` is held low for the whole run, which keeps every root clock
+gate open and the memory test controller idle (the wrappers have no reset); ``scan_en`` stays low, so every edge in
+test mode is a capture. Wrappers whose inputs share a net in the design (the two context memories of a lane, the two
+power buffers, the two capture buffers, and every two-port wrapper for the memory test request) get the same values
+at the same edges: in a first version with a different address in each wrapper, the four-state simulator's force of
+the memory test request onto one FFT bank or context memory also reached its neighbour, and the memory test reads of
+FFT bank 0 and lane 0 context A gave unknown ``b_dout_q`` words.
+
+Each wrapper goes through this sequence, all side by side:
+
+#. function mode: a fixed word is written and read back (on the two-port wrapper through port B, read through port A
+   and by a memory test read of port B); each register must hold the word after its load edge, at which the test word
+   differs from it, and keep it for four edges without a read;
+#. test mode: 32 captures, each checked at the next falling edge against the test word computed from the forced
+   inputs; the first 24 on the one-port wrappers (12 on the two-port) take coded words, in which bit ``i`` is bit ``n
+   mod 6`` of ``i`` or its inverse, so every two bits of a test word differ in some capture, folded on the one-port
+   wrappers once with an all-zero and once with an all-one address and enables; the rest take pseudo-random inputs
+   from a fixed sequence;
+#. function mode: a second word written and read, checked as in 1;
+#. test mode: one capture with the enables as the wrapper drives them (low), checked;
+#. function mode without a read: each register must keep the word of step 4 for six edges while the macro's output
+   holds the word of step 3, which differs from it.
+
+At the end each probe checks its own stimulus: every bit of each test word was expected at 0 and at 1, every two bits
+of a test word differed in some capture, and on the one-port wrappers every bit folded with an address bit or an
+enable saw all four pairs of data bit and folded bit; a gap fails the run. Every mismatch is an ``$error``; the run
+ends with ``BENCH PASS`` or with ``BENCH FAIL`` and ``$fatal``.
+
+``make eco-rtl`` writes the patched copy of the RTL; then (``tests/test_path.mk``):
+
+- ``make test-path`` runs the bench on that copy with the level's files and defines, in the four-state simulator with
+  the kit's cell, pad and SRAM models and in Verilator built as the sign-off command builds benches (cell and pad
+  models from the kit's Liberty, the clock gate model ``tests/scan_flush_clock_gate.sv``, the kit's SRAM models), and
+  passes only on exit 0 and ``BENCH PASS`` in both;
+- ``make test-path-bad`` runs it on the release RTL, which has no test-mode path, and passes only if both runs fail at
+  a register check;
+- ``make test-path-mutants`` runs ``tests/test_path_mutants.py``: a clean copy of the patched RTL must pass, then each
+  of the hand mutations of ``tests/cases/test_path_mutants.csv`` (one line of one wrapper changed) must fail a
+  register check in both simulators;
+- ``LEVEL=avs_chip_2l`` selects the two-lane chip; ``make test-path-levels`` runs the first two at both levels.
+
+Results, at commit d1ae122 with ``THREADS=3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - run
+     - what
+     - result
+   * - test-path-1
+     - ``make test-path test-path-bad``, one lane
+     - patched RTL: 658 register checks, 297 captures checked, no mismatch, in both simulators; release RTL: 520
+       mismatches in the four-state run, and Verilator stops at the first (track table, capture 0); 95 s in all, of
+       which each Verilator build takes about 45 s and each run well under a second
+   * - test-path-2l-1
+     - the same, two lanes
+     - patched RTL: 862 register checks, 363 captures checked, no mismatch, in both; release RTL: 680 mismatches in
+       the four-state run, Verilator stops at the first; 112 s
+   * - test-path-mutants-1
+     - ``make test-path-mutants``, one lane
+     - the clean copy passes in both simulators (658 checks); each of the 12 hand mutations below fails a register
+       check in both; 530 s with three runs side by side, of which each Verilator build takes 100 to 115 s on one thread
+
+Each hand mutation below changed one line of the patched RTL and failed the run in both simulators; the first failed
+check of the four-state run is given; Verilator stopped at the same check, with 0 where the four-state run read x
+(``a_load_test_only``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - case
+     - change
+     - first failed check
+   * - ``swap_47_46``
+     - track table: bits 47 and 46 of the test word exchanged: ``assign test_word = {din[46], din[47], din[45:11],``
+     - track table: test mode, capture 0: dout_q 0x6aaaaaaaaaaa, expected 0xaaaaaaaaaaaa
+   * - ``xor_to_or``
+     - track table: the address folded into the test word by OR in place of XOR: ``din[7:0] | addr}``
+     - track table: test mode, capture 12: dout_q 0xaaaaaaaaaaff, expected 0xaaaaaaaaaaaa
+   * - ``enables_reordered``
+     - track table: the memory and write enables exchanged in the test word: ``din[10:8] ^ {wen, men, ren}``
+     - track table: test mode, capture 24: dout_q 0x56b142d807ed, expected 0x56b142d801ed
+   * - ``select_inverted``
+     - track table: the select of the register's input inverted: ``assign dout_next = test_mode ? dout : test_word;``
+     - track table: function mode, the word read from the macro: dout_q 0xc3695ae81d71, expected 0x3c96a517e24b
+   * - ``load_read_only``
+     - one-port 512x32 wrappers: the register loads only after a read (release 2.1's enable): ``assign load = read_q;``
+     - capture buffer 0: test mode, capture 0: dout_q 0x6d2b94f1, expected 0xaaaaaaaa
+   * - ``load_always``
+     - one-port 512x32 wrappers: the register loads at every edge: ``assign load = 1'b1;``
+     - capture buffer 0: function mode after test mode, hold 0 edges without a read: dout_q 0x92d46b0e, expected
+       0x6d2b954b
+   * - ``address_bit_inverted``
+     - one-port 512x32 wrappers: bit 4 of the test word inverted: ``din[8:0] ^ addr ^ 9'h010}``
+     - capture buffer 0: test mode, capture 0: dout_q 0xaaaaaaba, expected 0xaaaaaaaa
+   * - ``bit_12_stuck``
+     - one-port 512x32 wrappers: bit 12 of the test word stuck at 0: ``assign test_word = {din[31:13], 1'b0,``
+     - capture buffer 0: test mode, capture 2: dout_q 0xf0f0e0f0, expected 0xf0f0f0f0
+   * - ``a_men_stuck``
+     - two-port wrappers: port A's enable bit of a_test_word stuck at 0: ``assign a_test_word = {b_din[31:9], 1'b0,
+       a_addr};``
+     - FFT bank 0: test mode, capture 3: a_dout_q 0x3fc03e00, expected 0x3fc03f00
+   * - ``b_addr_from_a``
+     - two-port wrappers: port A's address in place of port B's in b_test_word: ``assign b_test_word = {b_din[31:18],
+       b_men, a_addr, b_din[8:0]};``
+     - FFT bank 0: test mode, capture 0: b_dout_q 0xaaab54aa, expected 0xaaaaaaaa
+   * - ``b_load_read_only``
+     - two-port wrappers: b_dout_q loads only after a memory test read of port B: ``assign b_load = b_read_q;``
+     - FFT bank 0: test mode, capture 0: b_dout_q 0x6d2b94f1, expected 0xaaaaaaaa
+   * - ``a_load_test_only``
+     - two-port wrappers: a_dout_q does not load after a function read: ``assign a_load = test_mode;``
+     - FFT bank 0: function mode, port A's word read from the macro: a_dout_q 0xxxxxxxxx, expected 0x6d2b94f1
+
+Limits and weaknesses:
+
+- The bench cannot be one of the sign-off command's benches (an ``[[extra_bench]]``), and the sign-off's own mutants
+  in the changed lines are not caught by it. The command's mutant check simulates a netlist that Yosys writes from
+  the mutated RTL, flattened into one module with no internal names; a sign-off run with this bench as an
+  ``[[extra_bench]]``, on a configuration made for it outside the repository (the one-lane configuration with the
+  patched RTL as its design files and the chip bench's ``test=test_mode`` run left out, since it fails there, see
+  below; ``--only mutants``; run test-path-so-2), stopped with "the bench does not build: Can't find definition of
+  'u_core' in dotted scope/variable: 'dut.u_core'". The sign-off command's help (function, design) states that a
+  bench does not reach inside ``dut``. A bench for that check would have to observe the test words at the chip's ports.
+- On that configuration with all twelve runs of the chip bench, its ``test=test_mode`` run fails on the patched RTL
+  (run test-path-so-1,
+  ``--only coverage``: "2 of 102 checks failed", first the output frame of the tick in test mode). Its capture-mode
+  check relies on the lane's context registers keeping the word of their last read while the memories are off in test
+  mode (Runs, ``test=test_mode``); with the test-mode path they load the test word at every edge. The same run,
+  built by hand with that sign-off run's Verilator command and models on the release RTL, passes. This is a finding
+  for the release 2.2 sign-off, which this bench does not answer.
+- The wrappers' inputs are forced at their ports: the nets from the units' logic into the wrappers, and the wrappers'
+  own holding of the enables in test mode except in the one capture of step 4, are not exercised by this bench.
+- The runs are without delays, at one ``clk`` period (8.51 ns), with ``rst_n`` low throughout; nothing here times the
+  new paths.
+- From random initial values (``+verilator+rand+reset+2``) the run stops at the first ``clk`` edge on the assertion of
+  ``fft_butterfly`` ("result beyond 16 bits"), whose pipeline flops have no reset, before any check of this bench; the
+  targets run from Verilator's default initial values.
+
 Scan pattern generator and its checks
 -------------------------------------
 

@@ -113,3 +113,8 @@ atpg-checks-2,"release 2.1, one lane: make atpg-serial atpg-parallel atpg-fault-
 ci-24,"clean clone of 653536f, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 19 minutes 38 seconds, beside the pattern checks' second runs"
 atpg-checks-2l-2,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=3 at 274ab91 (the checks' fault injection fixed) on the files of atpg-2l-1",final netlist,"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models (parallel, fault sample)",,,,,,,,,"doc/integration_2l.rst, Production test program (serial and parallel as atpg-checks-2l-1, no mismatch; fault sample: 200 of 200 detected ones detected, 2 of 100 others detected, 5 possibly; every broken copy failed its check, patterns of another netlist refused, the inverted chain passed; 1, 4, 13 and 11 minutes)"
 ci-25,"clean clone of 274ab91, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 18 minutes 55 seconds, beside the pattern checks' second runs"
+test-path-1,"release 2.2 patched RTL, one lane: make eco-rtl, make test-path test-path-bad THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 658 register checks, 297 captures, no mismatch in both simulators; release RTL: 520 mismatches in the four-state run, Verilator stopped at the first; 95 s)"
+test-path-2l-1,"release 2.2 patched RTL, two lanes: make eco-rtl, make test-path test-path-bad LEVEL=avs_chip_2l THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 862 register checks, 363 captures, no mismatch in both simulators; release RTL: 680 mismatches in the four-state run, Verilator stopped at the first; 112 s)"
+test-path-mutants-1,"release 2.2 patched RTL, one lane: make test-path-mutants THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (clean copy passed in both simulators; 12 of 12 hand mutations failed a register check in both; 530 s)"
+test-path-so-1,"release 2.2 patched RTL, one lane: signoff run --only coverage -j 3 on the one-lane configuration with the patched RTL as design files and test_path_tb as [[extra_bench]], made outside the repository; bench as in d1ae122 but for comments",RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: the chip bench's test=test_mode run fails on the patched RTL, 2 of 102 checks; 356 s)"
+test-path-so-2,the same configuration with test=test_mode left out of the chip bench's runs: signoff run --only mutants -j 3,RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: test_path_tb does not build on the flattened mutant netlist, 'dut.u_core' not found; 272 s)"
