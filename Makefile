@@ -40,6 +40,7 @@ include tools/integration_timing.mk
 include tests/link_sync_gate.mk
 include tests/mbist_cases.mk
 include tests/tick_last.mk
+include tests/test_path.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
 include tests/scan_en_arrival.mk

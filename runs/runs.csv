@@ -115,3 +115,8 @@ atpg-checks-2l-2,"release 2.1, two lanes: make atpg-serial atpg-parallel atpg-fa
 ci-25,"clean clone of 274ab91, .ci/run with an empty HOME",placement,make ci (23 steps),,,,,,,,,"23 passed, 0 failed; 18 minutes 55 seconds, beside the pattern checks' second runs"
 tick-last-2l-1,"tick length with axes 0 to 7 only, two lanes: make LEVEL=avs_chip_2l tick-last tick-last-bad at 9be10c0 in a clean clone; make tick-last again with TICK_LAST_SEED=2, 3 and 7",RTL,"four-state simulation of the RTL with the kit's cell, pad and SRAM models",,,,,,,,,"doc/verification.rst, Tick length with axes 0 to 7 (TICK_CYCLES_LAST over 12 phases of clk against word 15's capture: axes 0 to 7 read 52 in 6 ticks and 51 in 6 at each seed; all 16 axes 71 in 4 and 70 in 8 ticks, 71 in 3 at seed 3; 186 checks passed at each seed; 6 of 6 bad inputs failed at their check; both targets 3.8 s)"
 eco1-review-1,"release 2.2 review of the test-mode path: the changed RTL synthesized by tools/synth.tcl with THREADS=2 (the rtl/ of 6781150 with the RTL change applied, which is not committed); the cases of tests/cases/eco1_review on that synthesis and on the release 2.1 final netlists of atpg-1 and atpg-2l-1",synthesis and final netlist,netlist reading and Yosys temporal induction,,,,,,,,,"doc/design_review.rst, Test-mode path of release 2.2 (macro_pin_taps: FAIL, 16 two-port enable pin bits, a listed miss, and FAIL on the release netlist, 443; memory_test_pin_cells: 227 cells and 972 pin faults with 1,013 tie cells on one lane, 253, 1,090 and 1,341 on two; folded_pairs: PASS on both levels, FAIL on shared_pair.v; function_mode_equivalence: PASS on the three wrappers, every wrapper differs with test_mode free, two mutants fail)"
+test-path-1,"release 2.2 patched RTL, one lane: make eco-rtl, make test-path test-path-bad THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 658 register checks, 297 captures, no mismatch in both simulators; release RTL: 520 mismatches in the four-state run, Verilator stopped at the first; 95 s)"
+test-path-2l-1,"release 2.2 patched RTL, two lanes: make eco-rtl, make test-path test-path-bad LEVEL=avs_chip_2l THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 862 register checks, 363 captures, no mismatch in both simulators; release RTL: 680 mismatches in the four-state run, Verilator stopped at the first; 112 s)"
+test-path-mutants-1,"release 2.2 patched RTL, one lane: make test-path-mutants THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (clean copy passed in both simulators; 12 of 12 hand mutations failed a register check in both; 530 s)"
+test-path-so-1,"release 2.2 patched RTL, one lane: signoff run --only coverage -j 3 on the one-lane configuration with the patched RTL as design files and test_path_tb as [[extra_bench]], made outside the repository; bench as in d1ae122 but for comments",RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: the chip bench's test=test_mode run fails on the patched RTL, 2 of 102 checks; 356 s)"
+test-path-so-2,the same configuration with test=test_mode left out of the chip bench's runs: signoff run --only mutants -j 3,RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: test_path_tb does not build on the flattened mutant netlist, 'dut.u_core' not found; 272 s)"
