@@ -189,5 +189,5 @@ to_ns = "$window_end"
 [frozen]
 start = "build/avs_chip_2l/flow/final/avs_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["rebuffer3047", "rebuffer3131", "rebuffer3182", "rebuffer3217", "rebuffer3319", "rebuffer3403"]
-reason = "buffers between a read-data flag and the enable of its register clock gate, which lost their only load when the gate's enable moved to the ECO's new OR of the flag and test_mode, and were removed with no other change (the ECO's change report lists them)"
+except = ["rebuffer3071", "rebuffer3131", "rebuffer3182", "rebuffer3183", "rebuffer3247", "rebuffer3274", "rebuffer3319", "rebuffer3403"]
+reason = "buffers between a read-data flag (read_q) and the enable of its register clock gate, which lost their only load when the gate's enable moved to the ECO's new cone of the flag, test_mode and the memory test flag, and were removed with no other change (the ECO's change report lists them)"

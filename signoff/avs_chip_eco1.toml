@@ -189,5 +189,5 @@ to_ns = "$window_end"
 [frozen]
 start = "build/flow/final/avs_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["rebuffer2599", "rebuffer2682", "rebuffer2795", "rebuffer2859"]
-reason = "buffers between a read-data flag and the enable of its register clock gate, which lost their only load when the gate's enable moved to the ECO's new OR of the flag and test_mode, and were removed with no other change (the ECO's change report lists them)"
+except = ["rebuffer2599", "rebuffer2649", "rebuffer2714", "rebuffer2738", "rebuffer2795", "rebuffer2859"]
+reason = "buffers between a read-data flag (read_q) and the enable of its register clock gate, which lost their only load when the gate's enable moved to the ECO's new cone of the flag, test_mode and the memory test flag, and were removed with no other change (the ECO's change report lists them)"
