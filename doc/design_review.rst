@@ -374,3 +374,17 @@ netlist for this review: the figures below are counts in netlists, figures of th
      - low
      - Both chapters describe the test-mode path with the release 2.2 change.
      - Reading
+   * - TR-23
+     - The chip testbench's test-mode run (``+test=test_mode``) runs a tick with ``test_mode`` at 1 and ``scan_en``
+       at 0 and expects axis 0 to repeat the output of the tick before it, since a section takes again the context
+       word that its last read left in the read-data register. With the path taken on ``test_mode`` alone, the
+       registers load the test word at every edge and the run failed (2 of 102 checks, at the tick's output frame),
+       so the changed RTL did not pass the testbench unchanged.
+     - high
+     - Fixed in the patch: the path is taken when ``test_mode`` and the wrapper's memory test flag ``bist_en_q`` are
+       both 1. The flag is a scan flop, so a pattern sets it; outside the memory test it is 0, and in the run the
+       registers hold as in release 2.1. With ``test_mode`` at 0 nothing changes, so the equivalence with the release
+       stands.
+     - The sign-off command's bench check on the changed RTL: before the fix 2 of 102 checks failed in the test-mode
+       run; after it the bench passes 17 of 17 items (one lane); the bench of the test-mode path checks that the
+       registers hold with the flag at 0

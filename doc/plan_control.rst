@@ -508,9 +508,9 @@ unit's request gated by ``test_mode`` and by the BIST ownership flop, so they ar
 while the test owns the macro. A request presented in cycle t is sampled by the macro at the end of cycle t, and the
 read data is valid in the wrapper's output flop in cycle t+2 and holds until the next read. Port B of a two-port macro
 is only read by the test, and its data has an output flop of its own, loaded only after a test read on port B. From
-release 2.2 (the ECO of Production test: Release 2.2), with ``test_mode`` at 1 the output flops load at every clock
-edge and take the macro's address and write-data pins in place of its outputs; with ``test_mode`` at 0 they behave as
-above. The
+release 2.2 (the ECO of Production test: Release 2.2), with ``test_mode`` and the wrapper's memory test flag both
+at 1 (a state that only a scan pattern sets) the output flops load at every clock edge and take the macro's address and
+write-data pins in place of its outputs; otherwise they behave as above, in test mode too. The
 request flops of the test hook have no reset. They load the idle request at every edge of the unit's clock, so they are
 known from the first edge after reset.
 

@@ -106,8 +106,8 @@ the strobed outputs come out. Every value is 0, 1 or unknown (X).
   so the outputs keep the data of the last functional read, which the tester does not know. Faults whose only path to
   an observation point is into a macro, or that can only be set through a macro output, are counted as the memory
   shadow. In release 2.1 the read data registers behind the macros captured X when their read flag was loaded as 1,
-  and such bits were not compared; from release 2.2 they take the macro's input pins in test mode (Release 2.2), so
-  no capture loads a macro's output.
+  and such bits were not compared; from release 2.2 they take the macro's input pins when the pattern loads the
+  wrapper's memory test flag as 1 (Release 2.2), and otherwise hold, so no capture loads a macro's output.
 - Synchronizers are scan flops like any other; in one capture cycle a synchronizer stage takes its input like any
   flop, so the frame needs no special case for them.
 - Tie cells: their outputs are constants; ``test_mode`` is a constant 1 and the scan outputs' hold gates pass the
@@ -273,9 +273,9 @@ on release 2.1's fault lists before the RTL was written:
 - (a) the macros active in capture: the wrappers hold the enables low only while ``scan_en`` is 1, and the generator
   models a write and a later read over two or more capture pulses, each macro's content unknown until a pattern
   writes it;
-- (b) a test-mode path: with ``test_mode`` at 1 each read-data register takes the macro's inputs as they reach its
-  pins (after the hold delay cells), address and enables folded into the low bits of the write data, in place of the
-  macro's outputs, and loads on every capture.
+- (b) a test-mode path: in test mode each read-data register takes the macro's inputs as they reach its pins (after
+  the hold delay cells), address and enables folded into the low bits of the write data, in place of the macro's
+  outputs, and loads on every capture.
 
 The count is structural (``tools/atpg/shadow_reach.py`` on the fault lists of runs atpg-1 and atpg-2l-1 and the
 ECO's edits): it follows each fault of the memory shadow forward through buffers, inverters and delay cells to the
@@ -359,7 +359,11 @@ coverage of about 98.4% on each, against the 2,123 and 2,300 faults that 98% nee
   what (a) would reach can be made before such a generator exists. (b) needs no change: with ``test_mode`` at 1 the
   path is plain logic of one frame.
 
-Chosen: (b). (a) is the smaller change to the layouts and leaves the read path as it is, which the comparison
+Chosen: (b), with the path taken when ``test_mode`` and the wrapper's memory test flag (``bist_en_q``, a scan flop
+that a pattern loads) are both 1. Taken on ``test_mode`` alone, the path failed the chip testbench's test-mode run,
+which runs a tick with ``test_mode`` at 1 and expects each notch section to take again the context word that its last
+read left in the read-data register (design review TR-23); with the flag at 0, as it is outside the memory test, the
+registers behave as in release 2.1. (a) is the smaller change to the layouts and leaves the read path as it is, which the comparison
 prefers; (b) is chosen because its reach is decided by the present generator with margin over the target, while
 (a)'s rests on a generator that does not exist. The price is a select gate on every read path, whose slack is shown,
 and about 1,200 to 1,500 cells in each routed layout. Faults that (b) leaves in the memory shadow: the macros' outputs
