@@ -298,9 +298,9 @@ gate.
    * - buffers, inverters and delay cells on the nets into the macros
      - 4,016 (3,784)
      - 2,998
-     - 2,616
+     - 2,944
      - 2,720
-     - 2,364
+     - 2,664
    * - tie cells at macro pins
      - 1,013 (1,341)
      - 568
@@ -334,19 +334,19 @@ gate.
    * - all
      - 6,659 (7,241)
      - 5,111
-     - 4,157
+     - 4,485
      - 5,487
-     - 4,361
+     - 4,661
 
 Of the faults on buffers and delay cells, 764 (one lane) feed address pins, 2,180 write-data pins and 784 the
 built-in self-test pins; the tie cells are the bit masks (432), the self-test bit masks (432), port A's unused write
 data of the two-port macros (128), the delay settings and the unused enables. (b) moves the faults of the macros'
 outputs from the registers' ``D`` pins to the inputs of the new select gates, where they stay in the memory shadow
-(864 and 1,120): the net gain of (b) is about 3,290 faults on one lane and 3,240 on two, which would give a test
-coverage of about 98.4% on each, against the 2,123 and 2,300 faults that 98% needs.
+(864 and 1,120): the net gain of (b) is about 3,620 faults on one lane and 3,540 on two, which would give a test
+coverage of about 98.5% and 98.4%, against the 2,123 and 2,300 faults that 98% needs.
 
 - Change to the layouts: (a) one gate for each wrapper's enables (9 and 11), with ``scan_en`` routed to them; (b) the
-  cones of the read-data registers, 939 cells on one lane and 1,203 on two as synthesis writes them (a selecting
+  cones of the read-data registers, 976 cells on one lane and 1,262 on two as synthesis writes them (a selecting
   AND-OR gate and an inverter for each register bit, exclusive ORs for the folded bits, an OR at each register clock
   gate's enable), and the buffers that repair adds (the ECO's change report).
 - Functional paths touched: (a) the enables' path from the self-test flag of each wrapper; (b) the read path of every
@@ -366,5 +366,5 @@ read left in the read-data register (design review TR-23); with the flag at 0, a
 registers behave as in release 2.1. (a) is the smaller change to the layouts and leaves the read path as it is, which the comparison
 prefers; (b) is chosen because its reach is decided by the present generator with margin over the target, while
 (a)'s rests on a generator that does not exist. The price is a select gate on every read path, whose slack is shown,
-and about 1,200 to 1,500 cells in each routed layout. Faults that (b) leaves in the memory shadow: the macros' outputs
+and about 1,150 to 1,500 cells in each routed layout. Faults that (b) leaves in the memory shadow: the macros' outputs
 at the select gates, the tie cells, the self-test pins and the enables, which test mode holds at 0.
