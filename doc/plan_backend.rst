@@ -367,7 +367,8 @@ read-data registers, by name) the fan-in cone of its ``D`` pin and of its regist
 the synthesized netlist. A cone ends at a net that both netlists share by a pin: a macro's input pin (so that a tap
 sits after the hold delay cells), a register's output, the ``test_mode`` pad's output, and the register's present
 ``D`` net where the macro's output reaches it through the buffers that the release's repairs added. Buffers of the
-synthesized netlist are passed through and every other gate is copied once. A register that synthesis clocks from its
+synthesized netlist are passed through and every other gate is copied once for each wrapper that uses it, so that
+two macros that synthesis feeds from one bus each get taps at their own pins. A register that synthesis clocks from its
 unit's root gate carries its load condition in its ``D`` cone, and keeps the register clock gate it has in the layout.
 
 ``flow/eco1.tcl`` carries the edits out on ``8_fill.odb``: the filler cells are taken out, each new cell starts at the
@@ -391,23 +392,23 @@ GDS under ``eco1/final``. The change report is ``eco1/reports/eco1_changes.txt``
      - 80
      - 104
    * - cells copied from synthesis
-     - 939
-     - 1,203
+     - 976
+     - 1,262
    * - cells added, with repair's buffers and diodes
-     - 1,165
-     - 1,461
+     - 1,156
+     - 1,489
    * - released cells removed (buffers left without a load)
-     - 4
      - 6
+     - 8
    * - released cells moved or resized
      - 0
      - 0
    * - nets routed again
-     - 1,983
-     - 2,505
+     - 2,043
+     - 2,590
    * - flow timing after the ECO, func setup at slow / hold at fast
-     - +0.415 / +0.093 ns
-     - +0.225 / +0.084 ns
+     - +0.405 / +0.091 ns
+     - +0.226 / +0.086 ns
    * - the same on the released layout
      - +0.410 / +0.090 ns
      - +0.226 / +0.083 ns
