@@ -219,9 +219,16 @@ written case of the generator that covers it (``make atpg-cases``; the cases are
      - The change of ``scan_en`` between shift and capture is not timed, and its tree is 30 levels deep on one lane and
        42 on two.
      - low
-     - The protocol gives each capture a cycle without a pulse on each side (72 ns from the change to the next edge);
-       the tree's delay is not reported, which the chapter says.
-     - None: open
+     - The protocol gives each capture a cycle without a pulse on each side (72 ns from the change to the next edge).
+       Measured on release 2.2's ECO'd layouts at the slow corner with their extraction: ``scan_en`` reaches its
+       last pin 9.086 ns after the change on one lane and 12.429 ns on two, a margin of at least +63.437 ns and
+       +60.298 ns against the 72 ns, the clock arrival, setup and uncertainty at each of the 7,490 and 8,439 pins.
+       Its hold against the edge before the change, with the change 8 ns after that edge as the protocol has it, is
+       +6.733 ns and +5.310 ns (with the constraints' minimum input delay of 0 ns it would be -1.267 ns and
+       -2.690 ns, which the protocol never gives).
+     - ``make scan-en-arrival SCAN_EN_LAYOUT=eco1 [LEVEL=avs_chip_2l]`` (runs scan-en-arrival-eco1-1 and
+       scan-en-arrival-eco1-2l-1); ``make scan-en-arrival-cases`` fails on a 5 ns window and on a flop without its
+       scan enable check
    * - TR-9
      - Antenna diodes (20 on one lane, 17 on two) carry pin faults with no effect.
      - low
@@ -325,8 +332,8 @@ netlist for this review: the figures below are counts in netlists, figures of th
        read-data registers' clock gates are open in both test modes (``GATE`` = ``read_q | test_mode`` = 1), so their
        ``SCE`` no longer decides, while the 432 (560) flops' scan enables are as before.
      - low
-     - None: the 72 ns of the protocol are unchanged; TR-8 stays open as it was.
-     - None
+     - None: the 72 ns of the protocol are unchanged, and TR-8's measurement on the changed layouts covers it.
+     - ``make scan-en-arrival SCAN_EN_LAYOUT=eco1`` at both levels (TR-8)
    * - TR-17
      - The read-data clock gates' enable is now ``read_q | test_mode``. In the functional mode ``test_mode`` is a
        constant (the functional constraints hold it at 0), so the enable path is ``read_q`` through one OR gate,

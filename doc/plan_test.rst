@@ -22,9 +22,11 @@ Tester protocol
 
 ``test_mode`` is 1 for the whole test. ``scan_en`` selects shift (1) or capture (0). The core tree takes ``clk``
 straight from its pad; the link and SPI trees take it through the test clock multiplexers, whose other inputs,
-``link_clk`` and ``spi_sclk``, are held low. The change of ``scan_en`` between shift and capture is not timed (the
-constraints hold it constant in each mode): the cycle without a pulse on each side of a capture gives its tree 72 ns
-from the change to the next rising edge, and no run has reported the tree's delay.
+``link_clk`` and ``spi_sclk``, are held low. The change of ``scan_en`` between shift and capture is not timed by the
+constraints, which hold it constant in each mode: the cycle without a pulse on each side of a capture gives its tree
+72 ns from the change to the next rising edge. ``make scan-en-arrival`` times it on a routed layout as a tester input:
+on release 2.2's layouts it reaches its last pin 9.1 ns (one lane) and 12.4 ns (two lanes) after the change (design
+review TR-8).
 
 Timing, the constraints of the shift and capture modes: a tester cycle is 40 ns. Every input changes at 0 ns of the
 cycle, 8 ns after the previous rising edge of ``clk``, and every output is strobed at 24 ns, 8 ns before the rising
