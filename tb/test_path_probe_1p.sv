@@ -3,30 +3,48 @@
 // Test-mode path of one one-port SRAM wrapper (sram_1p_256x48 or sram_1p_512x32), driven and checked by the bench
 // test_path_tb.
 //
-// The probe gives the values that the bench forces onto the wrapper's function inputs (req, we, addr, din) and, while
-// force_enables is high, onto the enables that the wrapper gives its macro (men, wen, ren); it reads the wrapper's
+// The probe gives the values that the bench forces onto the wrapper's function inputs (req, we, addr, din), its memory
+// test inputs (bist_sel, bist_req), and, while force_enables is high, onto the enables that the wrapper gives its
+// macro (men, wen, ren), and while force_output is high onto the macro's output (dout); it reads the wrapper's
 // read-data register dout_q. Its expected values follow the release 2.2 change of the wrappers, the test-mode path
-// that the production test chapter proposes (Production test: scan patterns and fault coverage, Results):
-//   test mode (test_mode = 1): the register loads at every clk edge the test word
+// that the production test chapter proposes (Production test: scan patterns and fault coverage, Results), taken only
+// when test_mode and the wrapper's memory test flag bist_en_q are both 1:
+//   test mode with the flag at 1: the register loads at every clk edge the test word
 //     {din[DW-1:AW+3], din[AW+2:AW] ^ {men, wen, ren}, din[AW-1:0] ^ addr},
 //     made of the macro's input pins as they reach the macro;
-//   function mode (test_mode = 0): the register loads the macro's output one edge after a read and holds otherwise.
+//   test mode with the flag at 0: the register holds, as in release 2.1 (the macro is off in test mode);
+//   function mode (test_mode = 0), with the flag at 0 or 1: the register loads the macro's output one edge after a
+//     read (a function read, or with the flag at 1 a memory test read) and holds otherwise, as in release 2.1.
+// The flag is the wrapper's register of bist_sel & bist_req.en: the probe sets those inputs one edge before the edges
+// that need the flag. bist_req is one net into every wrapper of the chip, so every probe drives the same request at
+// the same edges (the bench checks that); bist_sel is one bit a wrapper.
 //
-// Tasks, each of which starts at the next falling clk edge and returns at a falling edge with the inputs idle:
-//   function_round(a, d)  writes d at address a, reads it back, checks that dout_q took d at the load edge (while the
-//                         test word differs from d), then checks that dout_q holds d for four edges without a read
-//   captures()            with test_mode high: CAPTURES captures, one a clk edge, each checked at the next falling
-//                         edge against the test word; the first 24 take coded test words (bit i of word n is bit
-//                         n mod 6 of i, inverted for n mod 12 >= 6, so every two bits of the word differ in some
-//                         capture), folded with an all-zero address and enables in captures 0 to 11 and all-one in
-//                         12 to 23; the rest take random inputs; the enables are forced in all of them
-//   released_capture(d)   with test_mode high: one capture with the enables as the wrapper drives them (low in test
-//                         mode) and din = ~d; returns the expected word, which must differ from d
-//   hold(word)            with test_mode low and no read, checks for HOLD_EDGES edges that dout_q keeps word while the
-//                         macro's output is another word
-//   check_coverage()      every bit of the test word was seen at 0 and at 1, every two bits differed in some capture,
-//                         and every bit folded with an address bit or an enable saw each of the four pairs of the data
-//                         bit and the folded bit
+// The probe keeps the word that the register must hold (held) from task to task. Tasks, each of which starts at the
+// next falling clk edge and returns at a falling edge with the inputs idle and the flag request at 0:
+//   function_round(a, d)    writes d at address a, reads it back, checks that dout_q took d at the load edge (while
+//                           the test word differs from d), then checks that dout_q holds d for four edges without a
+//                           read
+//   memory_test_round(a, d) function mode: writes d at address a[AW-1:0] by a function write, sets the flag and checks
+//                           for HOLD_EDGES edges that dout_q holds while the inputs and the macro's output change, then
+//                           reads a by two memory test reads (port_b 0 and 1 in the shared request) and checks that
+//                           dout_q takes d one edge after the first read, while the test word differs from d
+//   captures()              test mode: one edge with the flag at 0 (dout_q holds), one edge that sets the flag, then
+//                           CAPTURES captures with the flag at 1, one a clk edge, each checked at the next falling
+//                           edge against the test word; the first 24 take coded test words (bit i of word n is bit
+//                           n mod 6 of i, inverted for n mod 12 >= 6, so every two bits of the word differ in some
+//                           capture), folded with an all-zero address and enables in captures 0 to 11 and all-one in
+//                           12 to 23; the rest take random inputs; the enables are forced in all of them; a last
+//                           capture with the enables released, at whose edge the flag falls
+//   test_mode_hold()        test mode with the flag at 0: checks for HOLD_EDGES edges that dout_q holds while the
+//                           inputs, the request and write enable, and the macro's output change
+//   released_capture(d)     test mode: one edge with the flag at 0 (dout_q keeps the word that the last read left),
+//                           one that sets the flag, then one capture with the enables as the wrapper drives them (low
+//                           in test mode) and din = ~d, whose word must differ from d; the flag request falls after it
+//   hold()                  function mode without a read: checks for HOLD_EDGES edges that dout_q keeps its word while
+//                           the macro's output is another word
+//   check_coverage()        every bit of the test word was seen at 0 and at 1, every two bits differed in some capture,
+//                           and every bit folded with an address bit or an enable saw each of the four pairs of the data
+//                           bit and the folded bit
 // Every mismatch is reported by $error and counted in errors.
 module test_path_probe_1p #(
   parameter string NAME = "",
@@ -44,7 +62,11 @@ module test_path_probe_1p #(
   output logic          force_enables,
   output logic          men,
   output logic          wen,
-  output logic          ren
+  output logic          ren,
+  output logic          bist_sel,
+  output avs_pkg::bist_req_t bist_req,
+  output logic          force_output,
+  output logic [DW-1:0] dout_forced
 );
 
   localparam int CODED = 24;
@@ -54,6 +76,8 @@ module test_path_probe_1p #(
   int errors = 0;
   int checks = 0;
   int captures_checked = 0;
+  // the word that dout_q must hold, from the last load that the probe checked
+  logic [DW-1:0] held;
 
   // the probe's own random sequence (xorshift32 from STIMULUS): probes with the same STIMULUS give the same inputs at
   // the same edges, so that wrappers whose inputs share a net in the design are forced to equal values
@@ -78,6 +102,11 @@ module test_path_probe_1p #(
     men = 1'b0;
     wen = 1'b0;
     ren = 1'b0;
+    bist_sel = 1'b0;
+    bist_req = avs_pkg::BIST_IDLE;
+    force_output = 1'b0;
+    dout_forced = '0;
+    held = '0;
     for (int i = 0; i < DW; i++) begin
       signature[i] = '0;
     end
@@ -139,6 +168,38 @@ module test_path_probe_1p #(
     men = 1'b0;
     wen = 1'b0;
     ren = 1'b0;
+    bist_sel = 1'b0;
+    bist_req = avs_pkg::BIST_IDLE;
+    force_output = 1'b0;
+  endfunction
+
+  // the memory test request that sets the wrapper's flag (en) with no access, or with a read of address a; the same
+  // in every probe, since bist_req is one net
+  function automatic avs_pkg::bist_req_t flag_request(input logic [8:0] a, input logic read, input logic port_b);
+    avs_pkg::bist_req_t request;
+    request = avs_pkg::BIST_IDLE;
+    request.en = 1'b1;
+    request.port_b = port_b;
+    request.men = read;
+    request.ren = read;
+    request.addr = a;
+    return request;
+  endfunction
+
+  function automatic void set_flag(input logic [8:0] a, input logic read, input logic port_b);
+    bist_sel = 1'b1;
+    bist_req = flag_request(a, read, port_b);
+  endfunction
+
+  // new inputs and, when output is 1, a new forced macro output; none of them may show the held word
+  function automatic void change_inputs(input logic output_forced);
+    addr = AW'(next_random());
+    din = random_word();
+    dout_forced = random_word();
+    force_output = output_forced;
+    if (test_word(din, addr, 3'b000) == held || (output_forced && dout_forced == held)) begin
+      fail("bench: a changed input or output shows the held word");
+    end
   endfunction
 
   task automatic function_round(input logic [AW-1:0] a, input logic [DW-1:0] d);
@@ -169,6 +230,59 @@ module test_path_probe_1p #(
       @(negedge clk);
       expect_register(d, $sformatf("function mode, hold %0d edges after the read", n + 1));
     end
+    held = d;
+    set_idle();
+  endtask
+
+  task automatic memory_test_round(input logic [8:0] a, input logic [DW-1:0] d);
+    // function write of d at a, with the flag at 0
+    @(negedge clk);
+    set_idle();
+    req = 1'b1;
+    we = 1'b1;
+    addr = a[AW-1:0];
+    din = d;
+    if (d == held) begin
+      fail("bench: the memory test word equals the held word");
+    end
+    // the flag is set at the next edge; no read
+    @(negedge clk);
+    req = 1'b0;
+    we = 1'b0;
+    set_flag(a, 1'b0, 1'b0);
+    change_inputs(1'b0);
+    for (int n = 0; n < HOLD_EDGES; n++) begin
+      @(negedge clk);
+      expect_register(held, $sformatf("function mode, memory test flag 1, hold %0d edges without a read", n));
+      change_inputs(1'b1);
+    end
+    // two memory test reads of a: the request is registered at the next edge, the macro reads at the one after it,
+    // and the register loads at the third
+    for (int port_b = 0; port_b < 2; port_b++) begin
+      @(negedge clk);
+      expect_register(held, $sformatf("function mode, memory test flag 1, before memory test read %0d", port_b));
+      force_output = 1'b0;
+      set_flag(a, 1'b1, 1'(port_b));
+      change_inputs(1'b0);
+      @(negedge clk);
+      set_flag(a, 1'b0, 1'b0);
+      change_inputs(1'b0);
+      @(negedge clk);
+      expect_register(held, $sformatf("function mode, memory test flag 1, memory test read %0d, the read edge",
+                                      port_b));
+      change_inputs(1'b0);
+      if (test_word(din, addr, 3'b000) == d) begin
+        fail("bench: the test word at the load edge of the memory test read equals the data read");
+      end
+      @(negedge clk);
+      expect_register(d, $sformatf("function mode, memory test flag 1, the word of memory test read %0d", port_b));
+      held = d;
+    end
+    // the flag falls at the next edge, which must not load
+    set_idle();
+    change_inputs(1'b0);
+    @(negedge clk);
+    expect_register(held, "function mode, the edge at which the memory test flag falls");
     set_idle();
   endtask
 
@@ -177,9 +291,17 @@ module test_path_probe_1p #(
     logic [DW-1:0] word;
     logic [AW-1:0] address;
     logic [2:0] enables;
+    // an edge in test mode with the flag at 0: the register holds; the flag is set at the next edge, before which it
+    // is still 0
+    @(negedge clk);
+    expect_register(held, "test mode, memory test flag 0, before the captures");
+    set_flag(9'd0, 1'b0, 1'b0);
+    change_inputs(1'b0);
+    @(negedge clk);
+    expect_register(held, "test mode, the edge that sets the memory test flag");
     for (int n = 0; n < CAPTURES; n++) begin
-      @(negedge clk);
       if (n > 0) begin
+        @(negedge clk);
         expect_register(expected, $sformatf("test mode, capture %0d", n - 1));
         record(expected, din, addr, {men, wen, ren});
       end
@@ -208,6 +330,30 @@ module test_path_probe_1p #(
     @(negedge clk);
     expect_register(expected, $sformatf("test mode, capture %0d", CAPTURES - 1));
     record(expected, din, addr, {men, wen, ren});
+    // a last capture with the enables as the wrapper drives them, at whose edge the flag falls
+    set_idle();
+    req = 1'(next_random());
+    we = 1'(next_random());
+    addr = AW'(next_random());
+    din = random_word();
+    expected = test_word(din, addr, 3'b000);
+    @(negedge clk);
+    expect_register(expected, "test mode, the capture at whose edge the memory test flag falls");
+    record(expected, din, addr, 3'b000);
+    held = expected;
+    set_idle();
+  endtask
+
+  task automatic test_mode_hold();
+    for (int n = 0; n < HOLD_EDGES; n++) begin
+      @(negedge clk);
+      expect_register(held, $sformatf("test mode, memory test flag 0, hold %0d edges", n));
+      change_inputs(1'b1);
+      req = 1'(next_random());
+      we = 1'(next_random());
+    end
+    @(negedge clk);
+    expect_register(held, $sformatf("test mode, memory test flag 0, hold %0d edges", HOLD_EDGES));
     set_idle();
   endtask
 
@@ -224,9 +370,15 @@ module test_path_probe_1p #(
     captures_checked++;
   endfunction
 
-  task automatic released_capture(input logic [DW-1:0] d, output logic [DW-1:0] expected);
+  task automatic released_capture(input logic [DW-1:0] d);
+    logic [DW-1:0] expected;
+    // an edge in test mode with the flag at 0: the register keeps the word that the last read left; the flag is set
+    // at the next edge, before which it is still 0
     @(negedge clk);
-    set_idle();
+    expect_register(held, "test mode, memory test flag 0, the word that the last read left");
+    set_flag(9'd0, 1'b0, 1'b0);
+    @(negedge clk);
+    expect_register(held, "test mode, the edge that sets the memory test flag, the word that the last read left");
     req = 1'(next_random());
     we = 1'(next_random());
     addr = AW'(next_random());
@@ -239,10 +391,13 @@ module test_path_probe_1p #(
     @(negedge clk);
     expect_register(expected, "test mode, capture with the enables as the wrapper drives them");
     record(expected, din, addr, 3'b000);
+    held = expected;
     set_idle();
   endtask
 
-  task automatic hold(input logic [DW-1:0] word);
+  task automatic hold();
+    logic [DW-1:0] word;
+    word = held;
     for (int n = 0; n < HOLD_EDGES; n++) begin
       @(negedge clk);
       expect_register(word, $sformatf("function mode after test mode, hold %0d edges without a read", n));
