@@ -66,7 +66,8 @@ early: $(FLOW)/5_place.def
 
 # the checks of every landing: the models' own tests, the sign-off command on the sources and the bench, the flow
 # through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
-# layout; the last line counts the steps for the CI log
+# layout, and at one lane the test-mode path bench of release 2.2 on the patched RTL and on the release RTL, where it
+# must fail (make eco-rtl needs no layout); the last line counts the steps for the CI log
 CI_OUT := $(BUILD)/ci
 FUNCTION_CHECKS_avs_chip := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_avs_chip_2l := lock,design,bench,coverage
@@ -91,7 +92,7 @@ check-targets-cases: $(FLOW)/5_place.def
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
     timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases atpg-cases mbist-cases \
-    mbist-cases-bad
+    mbist-cases-bad test-path test-path-bad
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
 # netlist, its early sign-off and its targets, the memory test cases and the tick length with axes 0 to 7 only
 CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad tick-last tick-last-bad
