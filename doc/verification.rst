@@ -1021,41 +1021,58 @@ Limits
 Test-mode path of the SRAM wrappers (release 2.2)
 -------------------------------------------------
 
-Release 2.2 changes the three SRAM wrappers by a patch of the release RTL: in test mode each read-data register
-(``dout_q``; ``a_dout_q`` and ``b_dout_q`` of the two-port wrapper) loads at every ``clk`` edge a test word made of
-the macro's input pins in place of the macro's outputs (``load = read_q | test_mode``, ``dout_next = test_mode ?
-test_word : dout``), the test-mode path that the production test chapter proposes (Production test: scan patterns
-and fault coverage, Results). The bench ``test_path_tb`` (``tb/test_path_tb.sv`` with the probes
+Release 2.2 changes the three SRAM wrappers by a patch of the release RTL: when ``test_mode`` and the wrapper's
+memory test flag ``bist_en_q`` are both 1, each read-data register (``dout_q``; ``a_dout_q`` and ``b_dout_q`` of the
+two-port wrapper) loads at every ``clk`` edge a test word made of the macro's input pins in place of the macro's
+outputs (``test_path = test_mode & bist_en_q``, ``dout_next = test_path ? test_word : dout``, ``load = read_q |
+test_path``), the test-mode path that the production test chapter proposes (Production test: scan patterns and fault
+coverage, Results). A scan pattern sets the flag through the chain. With the flag at 0 a register in test mode holds,
+so a tick run in test mode keeps the word that the last read left, as in release 2.1; in function mode the registers
+load only after a read, with the flag at 0 or 1. The bench ``test_path_tb`` (``tb/test_path_tb.sv`` with the probes
 ``tb/test_path_probe_1p.sv`` and ``tb/test_path_probe_2p.sv``) checks that path and the unchanged function on the
 whole chip, in every wrapper: the track table, the two capture and two power buffers, the two FFT banks and the
 context memories of each lane (9 wrappers on one lane, 11 on two). The chip bench is not changed.
 
 Unlike the chip bench, ``test_path_tb`` reaches inside the design. Scan is not in the RTL, so the values that a scan
 load would give the wrappers' inputs are set by hierarchical force on each wrapper's input ports (address, write data,
-request and write enable; on the two-port wrapper also the memory test request and select), and the macro enables
-inside a wrapper are forced while a capture needs them high, since the wrapper holds them low in test mode. The
-registers are read by hierarchical reference. ``rst_n`` is held low for the whole run, which keeps every root clock
-gate open and the memory test controller idle (the wrappers have no reset); ``scan_en`` stays low, so every edge in
-test mode is a capture. Wrappers whose inputs share a net in the design (the two context memories of a lane, the two
-power buffers, the two capture buffers, and every two-port wrapper for the memory test request) get the same values
-at the same edges: in a first version with a different address in each wrapper, the four-state simulator's force of
-the memory test request onto one FFT bank or context memory also reached its neighbour, and the memory test reads of
-FFT bank 0 and lane 0 context A gave unknown ``b_dout_q`` words.
+request and write enable, the memory test request ``bist_req`` and select ``bist_sel``). The flag is not forced: the
+bench drives ``bist_sel`` = 1 and ``bist_req.en`` = 1 one edge before the edges that need the flag at 1, and the
+wrapper registers them into ``bist_en_q`` as it does for a memory test. ``bist_req`` is one net into every wrapper, so
+all probes drive the same request at the same edges, and the bench checks at every rising edge that they do (a
+difference fails the run). The macro enables inside a wrapper are forced while a capture needs them high, since the
+wrapper holds them low in test mode, and the macro's outputs (``dout``; ``a_dout`` and ``b_dout``) are forced to
+changing words while a hold check needs them to change. The registers are read by hierarchical reference. ``rst_n``
+is held low for the whole run, which keeps every root clock gate open and the memory test controller idle (the
+wrappers have no reset); ``scan_en`` stays low, so every edge in test mode is a capture. Wrappers whose inputs share a
+net in the design (the two context memories of a lane, the two power buffers, the two capture buffers, and every
+wrapper for the memory test request) get the same values at the same edges: in a first version of the bench with a
+different address in each wrapper, the four-state simulator's force of the memory test request onto one FFT bank or
+context memory also reached its neighbour.
 
 Each wrapper goes through this sequence, all side by side:
 
-#. function mode: a fixed word is written and read back (on the two-port wrapper through port B, read through port A
-   and by a memory test read of port B); each register must hold the word after its load edge, at which the test word
-   differs from it, and keep it for four edges without a read;
-#. test mode: 32 captures, each checked at the next falling edge against the test word computed from the forced
-   inputs; the first 24 on the one-port wrappers (12 on the two-port) take coded words, in which bit ``i`` is bit ``n
-   mod 6`` of ``i`` or its inverse, so every two bits of a test word differ in some capture, folded on the one-port
-   wrappers once with an all-zero and once with an all-one address and enables; the rest take pseudo-random inputs
-   from a fixed sequence;
-#. function mode: a second word written and read, checked as in 1;
-#. test mode: one capture with the enables as the wrapper drives them (low), checked;
-#. function mode without a read: each register must keep the word of step 4 for six edges while the macro's output
-   holds the word of step 3, which differs from it.
+#. function mode, flag 0: a fixed word is written and read back (on the two-port wrapper written through port B and
+   read through port A); each register must hold the word after its load edge, at which the test word differs from
+   it, and keep it for four edges without a read;
+#. function mode, flag 1 (a memory test): a second word is written by a function write at one address shared by all
+   wrappers, the flag is set, and each register must hold for six edges while the address and write data and the
+   macro's outputs change and the test word differs from the held word; then two memory test reads of that address
+   (``port_b`` 0, then 1), after which each register must take the word one edge after its read (on the two-port
+   wrapper ``a_dout_q`` after the port A read and ``b_dout_q`` after the port B read, the other holding), and the edge
+   at which the flag falls must not load;
+#. test mode: an edge with the flag at 0 (the registers hold), an edge that sets the flag, then 32 captures with the
+   flag at 1, each checked at the next falling edge against the test word computed from the forced inputs; the first
+   24 on the one-port wrappers (12 on the two-port) take coded words, in which bit ``i`` is bit ``n mod 6`` of ``i``
+   or its inverse, so every two bits of a test word differ in some capture, folded on the one-port wrappers once with
+   an all-zero and once with an all-one address and enables; the rest take pseudo-random inputs from a fixed sequence;
+   then one capture with the enables released, at whose edge the flag falls;
+#. test mode, flag 0: each register must hold the word of that last capture for six edges while the address, write
+   data, request and write enables and the macro's outputs change, with the test word different from the held word;
+#. function mode: a third word written and read, checked as in 1;
+#. test mode: an edge with the flag at 0, at which each register must keep the word of step 5 (the word that the last
+   read left), an edge that sets the flag, and one capture with the enables as the wrapper drives them (low), checked;
+#. function mode without a read: each register must keep the word of step 6 for six edges while the macro's output
+   holds the word of step 5, which differs from it (the first of these edges still has the flag at 1).
 
 At the end each probe checks its own stimulus: every bit of each test word was expected at 0 and at 1, every two bits
 of a test word differed in some capture, and on the one-port wrappers every bit folded with an address bit or an
@@ -1075,7 +1092,11 @@ ends with ``BENCH PASS`` or with ``BENCH FAIL`` and ``$fatal``.
   register check in both simulators;
 - ``LEVEL=avs_chip_2l`` selects the two-lane chip; ``make test-path-levels`` runs the first two at both levels.
 
-Results, at commit d1ae122 with ``THREADS=3``:
+At one lane ``make test-path test-path-bad`` is a step of ``make ci`` (run test-path-3: 126 s on three threads from a
+build folder without the patched RTL or the Verilator cell models). The two-lane level's are not in CI.
+
+Results, at commit 5c096fe with ``THREADS=3`` (each from a build folder without the patched RTL or the Verilator cell
+models):
 
 .. list-table::
    :header-rows: 1
@@ -1084,19 +1105,23 @@ Results, at commit d1ae122 with ``THREADS=3``:
    * - run
      - what
      - result
-   * - test-path-1
+   * - test-path-3
      - ``make test-path test-path-bad``, one lane
-     - patched RTL: 658 register checks, 297 captures checked, no mismatch, in both simulators; release RTL: 520
-       mismatches in the four-state run, and Verilator stops at the first (track table, capture 0); 95 s in all, of
-       which each Verilator build takes about 45 s and each run well under a second
-   * - test-path-2l-1
+     - patched RTL: 911 register checks, 306 captures checked, no mismatch, in both simulators; release RTL: 652
+       mismatches in the four-state run, and Verilator stops at the first (track table, capture 0); 126 s in all
+   * - test-path-2l-2
      - the same, two lanes
-     - patched RTL: 862 register checks, 363 captures checked, no mismatch, in both; release RTL: 680 mismatches in
-       the four-state run, Verilator stops at the first; 112 s
-   * - test-path-mutants-1
+     - patched RTL: 1179 register checks, 374 captures checked, no mismatch, in both; release RTL: 858 mismatches in
+       the four-state run, Verilator stops at the first (track table, capture 0); 146 s
+   * - test-path-mutants-2
      - ``make test-path-mutants``, one lane
-     - the clean copy passes in both simulators (658 checks); each of the 12 hand mutations below fails a register
-       check in both; 530 s with three runs side by side, of which each Verilator build takes 100 to 115 s on one thread
+     - the clean copy passes in both simulators (911 checks); each of the 16 hand mutations below fails a register
+       check in both; 719 s with three runs side by side, of which each Verilator build and run takes 110 to 128 s on
+       one thread
+
+The earlier runs test-path-1, test-path-2l-1 and test-path-mutants-1 were of the bench for the earlier select
+(``test_path = test_mode``) on that patch; that bench fails on the present patch, whose test-mode captures need the
+flag.
 
 Each hand mutation below changed one line of the patched RTL and failed the run in both simulators; the first failed
 check of the four-state run is given; Verilator stopped at the same check, with 0 where the four-state run read x
@@ -1117,23 +1142,31 @@ check of the four-state run is given; Verilator stopped at the same check, with 
      - track table: test mode, capture 12: dout_q 0xaaaaaaaaaaff, expected 0xaaaaaaaaaaaa
    * - ``enables_reordered``
      - track table: the memory and write enables exchanged in the test word: ``din[10:8] ^ {wen, men, ren}``
-     - track table: test mode, capture 24: dout_q 0x56b142d807ed, expected 0x56b142d801ed
+     - track table: test mode, capture 24: dout_q 0x138f1fdf8b89, expected 0x138f1fdf8d89
    * - ``select_inverted``
-     - track table: the select of the register's input inverted: ``assign dout_next = test_mode ? dout : test_word;``
+     - track table: the select of the register's input inverted: ``assign dout_next = test_path ? dout : test_word;``
      - track table: function mode, the word read from the macro: dout_q 0xc3695ae81d71, expected 0x3c96a517e24b
+   * - ``path_test_mode_only``
+     - track table: the path taken on test_mode alone (the earlier select): ``assign test_path = test_mode;``
+     - track table: test mode, memory test flag 0, before the captures: dout_q 0x3784e4e2b5d5, expected
+       0x5a0fc3e17b24
    * - ``load_read_only``
      - one-port 512x32 wrappers: the register loads only after a read (release 2.1's enable): ``assign load = read_q;``
-     - capture buffer 0: test mode, capture 0: dout_q 0x6d2b94f1, expected 0xaaaaaaaa
+     - capture buffer 0: test mode, capture 0: dout_q 0xa50f3cd2, expected 0xaaaaaaaa
    * - ``load_always``
      - one-port 512x32 wrappers: the register loads at every edge: ``assign load = 1'b1;``
-     - capture buffer 0: function mode after test mode, hold 0 edges without a read: dout_q 0x92d46b0e, expected
-       0x6d2b954b
+     - capture buffer 0: function mode, memory test flag 1, hold 1 edges without a read: dout_q 0xf63d54fa, expected
+       0x6d2b94f1
    * - ``address_bit_inverted``
      - one-port 512x32 wrappers: bit 4 of the test word inverted: ``din[8:0] ^ addr ^ 9'h010}``
      - capture buffer 0: test mode, capture 0: dout_q 0xaaaaaaba, expected 0xaaaaaaaa
    * - ``bit_12_stuck``
      - one-port 512x32 wrappers: bit 12 of the test word stuck at 0: ``assign test_word = {din[31:13], 1'b0,``
      - capture buffer 0: test mode, capture 2: dout_q 0xf0f0e0f0, expected 0xf0f0f0f0
+   * - ``path_flag_only``
+     - one-port 512x32 wrappers: the path taken on the memory test flag alone: ``assign test_path = bist_en_q;``
+     - capture buffer 0: function mode, memory test flag 1, hold 1 edges without a read: dout_q 0xac3fc94c, expected
+       0x6d2b94f1
    * - ``a_men_stuck``
      - two-port wrappers: port A's enable bit of a_test_word stuck at 0: ``assign a_test_word = {b_din[31:9], 1'b0,
        a_addr};``
@@ -1144,30 +1177,47 @@ check of the four-state run is given; Verilator stopped at the same check, with 
      - FFT bank 0: test mode, capture 0: b_dout_q 0xaaab54aa, expected 0xaaaaaaaa
    * - ``b_load_read_only``
      - two-port wrappers: b_dout_q loads only after a memory test read of port B: ``assign b_load = b_read_q;``
-     - FFT bank 0: test mode, capture 0: b_dout_q 0x6d2b94f1, expected 0xaaaaaaaa
+     - FFT bank 0: test mode, capture 0: b_dout_q 0xa50f3cd2, expected 0xaaaaaaaa
    * - ``a_load_test_only``
-     - two-port wrappers: a_dout_q does not load after a function read: ``assign a_load = test_mode;``
+     - two-port wrappers: a_dout_q does not load after a function read: ``assign a_load = test_path;``
      - FFT bank 0: function mode, port A's word read from the macro: a_dout_q 0xxxxxxxxx, expected 0x6d2b94f1
+   * - ``path_test_mode_only_2p``
+     - two-port wrappers: the path taken on test_mode alone (the earlier select): ``assign test_path = test_mode;``
+     - FFT bank 0: test mode, memory test flag 0, before the captures: a_dout_q 0xc14d1e26, expected 0xa50f3cd2
+   * - ``path_flag_only_2p``
+     - two-port wrappers: the path taken on the memory test flag alone: ``assign test_path = bist_en_q;``
+     - FFT bank 0: function mode, memory test flag 1, hold 1 edges without a read: a_dout_q 0xdfde8694, expected
+       0x6d2b94f1
 
 Limits and weaknesses:
 
 - The bench cannot be one of the sign-off command's benches (an ``[[extra_bench]]``), and the sign-off's own mutants
   in the changed lines are not caught by it. The command's mutant check simulates a netlist that Yosys writes from
-  the mutated RTL, flattened into one module with no internal names; a sign-off run with this bench as an
-  ``[[extra_bench]]``, on a configuration made for it outside the repository (the one-lane configuration with the
-  patched RTL as its design files and the chip bench's ``test=test_mode`` run left out, since it fails there, see
-  below; ``--only mutants``; run test-path-so-2), stopped with "the bench does not build: Can't find definition of
-  'u_core' in dotted scope/variable: 'dut.u_core'". The sign-off command's help (function, design) states that a
-  bench does not reach inside ``dut``. A bench for that check would have to observe the test words at the chip's ports.
-- On that configuration with all twelve runs of the chip bench, its ``test=test_mode`` run fails on the patched RTL
-  (run test-path-so-1,
-  ``--only coverage``: "2 of 102 checks failed", first the output frame of the tick in test mode). Its capture-mode
-  check relies on the lane's context registers keeping the word of their last read while the memories are off in test
-  mode (Runs, ``test=test_mode``); with the test-mode path they load the test word at every edge. The same run,
-  built by hand with that sign-off run's Verilator command and models on the release RTL, passes. This is a finding
-  for the release 2.2 sign-off, which this bench does not answer.
-- The wrappers' inputs are forced at their ports: the nets from the units' logic into the wrappers, and the wrappers'
-  own holding of the enables in test mode except in the one capture of step 4, are not exercised by this bench.
+  the mutated RTL, flattened into one module with no internal names; a sign-off run with this bench (as it was for
+  the earlier select) as an ``[[extra_bench]]``, on a configuration made for it outside the repository (the one-lane
+  configuration with the patched RTL as its design files and the chip bench's ``test=test_mode`` run left out;
+  ``--only mutants``; run test-path-so-2), stopped with "the bench does not build: Can't find definition of 'u_core'
+  in dotted scope/variable: 'dut.u_core'". The sign-off command's help (function, design) states that a bench does
+  not reach inside ``dut``. The present bench reaches inside in the same way and more (the memory test inputs of
+  every wrapper and the macros' outputs), so the same holds for it; that sign-off run was not repeated with it. A
+  bench for that check would have to observe the test words at the chip's ports. The bench stays out of both levels'
+  sign-off configurations.
+- The chip bench's ``test=test_mode`` run failed on the earlier patch, which took the path on ``test_mode`` alone (run
+  test-path-so-1, ``--only coverage``: "2 of 102 checks failed", first the output frame of the tick in test mode): its
+  capture-mode check relies on the lane's context registers keeping the word of their last read while the memories
+  are off in test mode (Runs, ``test=test_mode``). The present patch leaves the registers holding with the flag at 0,
+  which that run does not set; steps 4 and 6 above check that hold on every wrapper. No sign-off run of the chip
+  bench on the present patch is recorded in this section.
+- The flag is set through the wrappers' memory test inputs (``bist_sel`` and ``bist_req.en``), forced at their ports,
+  not by a scan load: how a pattern loads ``bist_en_q`` through the chain is not exercised here. Likewise the nets from
+  the units' logic and the memory test controller into the wrappers are not exercised, and the wrappers' own holding
+  of the enables in test mode only in the last capture of step 3 and the capture of step 6.
+- No read is issued at the last function-mode edge before ``test_mode`` rises, so a read whose load edge falls in
+  test mode is not run. The patched wrapper loads the macro's output there (the flag at 0); a change that selects the
+  test word on ``test_mode`` alone (``dout_next = test_mode ? test_word : dout``) while loading on ``test_path``
+  differs from the patch only at that edge and would not be caught by this bench. It is not among the hand mutations.
+- The memory test in function mode (step 2) covers reads only: memory test writes, compares and ``bist_fail`` are not
+  checked here.
 - The runs are without delays, at one ``clk`` period (8.51 ns), with ``rst_n`` low throughout; nothing here times the
   new paths.
 - From random initial values (``+verilator+rand+reset+2``) the run stops at the first ``clk`` edge on the assertion of

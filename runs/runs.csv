@@ -120,3 +120,6 @@ test-path-2l-1,"release 2.2 patched RTL, two lanes: make eco-rtl, make test-path
 test-path-mutants-1,"release 2.2 patched RTL, one lane: make test-path-mutants THREADS=3 at d1ae122",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (clean copy passed in both simulators; 12 of 12 hand mutations failed a register check in both; 530 s)"
 test-path-so-1,"release 2.2 patched RTL, one lane: signoff run --only coverage -j 3 on the one-lane configuration with the patched RTL as design files and test_path_tb as [[extra_bench]], made outside the repository; bench as in d1ae122 but for comments",RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: the chip bench's test=test_mode run fails on the patched RTL, 2 of 102 checks; 356 s)"
 test-path-so-2,the same configuration with test=test_mode left out of the chip bench's runs: signoff run --only mutants -j 3,RTL,sign-off command (Verilator),,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (failed: test_path_tb does not build on the flattened mutant netlist, 'dut.u_core' not found; 272 s)"
+test-path-3,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), one lane: make test-path test-path-bad THREADS=3 at 5c096fe, from a build folder without the patched RTL or the Verilator cell models",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 911 register checks, 306 captures, no mismatch in both simulators; release RTL: 652 mismatches in the four-state run, Verilator stopped at the first; 126 s)"
+test-path-2l-2,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), two lanes: make test-path test-path-bad LEVEL=avs_chip_2l THREADS=3 at 5c096fe, from a build folder without the patched RTL or the Verilator cell models",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 1179 register checks, 374 captures, no mismatch in both simulators; release RTL: 858 mismatches in the four-state run, Verilator stopped at the first; 146 s)"
+test-path-mutants-2,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), one lane: make test-path-mutants THREADS=3 at 5c096fe",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (clean copy passed in both simulators; 16 of 16 hand mutations failed a register check in both; 719 s)"
