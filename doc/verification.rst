@@ -1206,8 +1206,9 @@ Limits and weaknesses:
   test-path-so-1, ``--only coverage``: "2 of 102 checks failed", first the output frame of the tick in test mode): its
   capture-mode check relies on the lane's context registers keeping the word of their last read while the memories
   are off in test mode (Runs, ``test=test_mode``). The present patch leaves the registers holding with the flag at 0,
-  which that run does not set; steps 4 and 6 above check that hold on every wrapper. No sign-off run of the chip
-  bench on the present patch is recorded in this section.
+  which that run does not set; steps 4 and 6 above check that hold on every wrapper. On the present patch the sign-off
+  command's bench check passes every run of the chip bench, ``test=test_mode`` among them, at one lane (run
+  eco1-bench-1, ``--only design,bench``: 17 of 17 items) and in each level's whole ECO sign-off.
 - The flag is set through the wrappers' memory test inputs (``bist_sel`` and ``bist_req.en``), forced at their ports,
   not by a scan load: how a pattern loads ``bist_en_q`` through the chain is not exercised here. Likewise the nets from
   the units' logic and the memory test controller into the wrappers are not exercised, and the wrappers' own holding
