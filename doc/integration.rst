@@ -1139,12 +1139,15 @@ netlists with ``scan_en`` = 0 only and do not compare ``scan_out``.
 Production test program
 -----------------------
 
-The stuck-at patterns of this chip come from the project's generator on the final netlist of backend-17 (``make
-atpg``; the model, the classes and the checks are in the specification's test chapter, Production test: scan patterns
-and fault coverage). The STIL view (IEEE 1450) holds the signals, the timing, the four chains with their orders, the
-procedures and the patterns; an excerpt of its header, procedures and first capture pattern is in
-runs/atpg_stil_excerpt.stil, and ``make handoff`` copies the whole file among the hand-off views (the rule was
-seen in a dry run of make; no hand-off run was made for release 2.1).
+From release 2.2 the stuck-at patterns of this chip come from the project's generator on the ECO'd final netlist
+(``make eco``, then ``make atpg``; the model, the classes and the checks are in the specification's test chapter,
+Production test: scan patterns and fault coverage, and its section Release 2.2). The ECO adds a test-mode path at
+each SRAM macro: with ``test_mode`` at 1 and the wrapper's memory test flag loaded as 1 by the pattern, the read-data
+registers take the macro's address and write-data pins in place of its outputs. The tester program is unchanged from
+release 2.1: the same procedures and one capture pulse a pattern. The STIL view (IEEE 1450) holds the signals, the
+timing, the four chains with their orders, the procedures and the patterns; an excerpt of its header, procedures and
+first capture pattern is in runs/atpg_stil_excerpt.stil, and ``make handoff`` copies the whole file among the hand-off
+views.
 
 Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk`` rising at 32 ns and falling at
 12 ns of the next cycle):
@@ -1171,40 +1174,20 @@ Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk
    * - end
      - one more load and unload compares the last pattern
 
-Figures of run atpg-1 (release 1.1's final netlist, seed 1), generated from the run's summary:
+Figures of run atpg-eco1-1 (the ECO'd final netlist of release 2.2, seed 1), generated from the run's summary:
 
-.. include:: atpg_figures.rst
+.. include:: atpg_figures_eco1.rst
 
-The test coverage of 97.28% is below the specification's target of 98%. What holds it there is the memory shadow,
-6,659 faults: the delay cells and buffers on the address, data and enable nets into the SRAM macros, the tie cells at
-macro pins, and the read-data registers' ``D`` and ``SCE`` pins, whose values come from the macros; counted as
-detected, they would give 99.53%. The design change that would raise it, a test-mode path around each macro in its
-wrapper, is set out in the specification's test chapter (Results). The faults not decided, 1,403, are listed there by
-reason.
+The test coverage of 98.05% meets the specification's target of 98%: 3,127 patterns, 206.6 ms at 25 MHz. What is
+left undetected is mostly the memory shadow, 4,766 faults: the macro-output side of the test-mode path's select gates,
+the buffers and delay cells on the memory test's pins and on the macro clocks, and the tie cells at macro pins (the
+test chapter, Results of release 2.2). Release 2.1's figures (run atpg-1, 97.28%) are in the test chapter's Results.
+The change of ``scan_en`` between shift and capture reaches its last pin 9.086 ns after the change at the slow
+corner, against the protocol's 72 ns (design review TR-8, run scan-en-arrival-eco1-1).
 
 Not covered by these patterns: the SRAM macros (the memory test covers them), transition and path-delay faults (the
-capture runs at 25 MHz, so none are generated), the timing of the change of ``scan_en`` between shift and capture (not
-timed; each capture has a cycle without a pulse on each side), bridging and open faults, and anything on silicon:
-no tester has run these patterns.
-
-Checks of the patterns: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases`` on the files of
-atpg-1, at the release commit (run atpg-checks-1) and again with the checks of commit 274ab91 (run atpg-checks-2),
-which inject an output pin's fault, its port's and the pad pin's that reads it on one conditional (before, when a
-sample held two such faults, the first was left undriven) and count a fault of another class that the parallel load
-detects only on a known mismatch in a serial run with the SRAM models' unknown outputs. All pass in both runs. The
-serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the first reset capture) through
-84,165 tester cycles on the final netlist from X with the kit's models: 214,111 strobes and 549,460 scan cell states
-compared, no mismatch. The parallel-load check ran all 3,107 patterns with the SRAM outputs at 0 and again at 1:
-40,274,796 bits compared, no mismatch. The fault sample drew 300 faults by seed: all 200 of a detected class made a
-compare fail. Of the 100 others (atpg-checks-2), two that the search left not decided were detected by patterns 1,448
-and 1,441, by parallel load and serially: the generator's own patterns detect them, but the generator of atpg-1 did
-not simulate the patterns made after its search gave up on a fault against that fault (the generator has since a last
-fault simulation that counts such faults, the specification's test chapter, Pattern generator; no recorded run has
-been made with it). Six more were possibly detected: one not decided and one of the memory shadow
-by parallel load with the SRAM outputs at 0 and at 1 but not serially with unknown outputs, and four scan enables of
-read-data registers stuck at 0, at strobes whose expected value is unknown only. The broken copies (a flipped STIL
-bit, two chains' cells exchanged, a flipped expected bit, a fault falsely called detected, a short load, patterns of
-another netlist) each failed their check, and the copy with an inverter in a chain passed.
+capture runs at 25 MHz, so none are generated), bridging and open faults, and anything on silicon: no tester has run
+these patterns.
 
 Keep-out at the south-west core corner
 --------------------------------------

@@ -6,16 +6,16 @@ STIL 1.0;
 
 // STIL view of the stuck-at patterns of avs_chip, written by tools/atpg_stil.py
 // from the pattern generator's files:
-//   patterns build/atpg/patterns.txt sha256 041d14fa31ac58fc55b401a176c84ac9c43a421f10c80acf8affe3a4c7bf0c45
-//   faults build/atpg/faults.txt sha256 a8b231ddfbdfe66e9381807bf773d17f17015e2b2624e9a408391f3eafa3ad6c
-//   netlist named in the patterns avs_chip.v sha256 85f1c1b5dbcf84e90af47d2910c84035e61a997387a114deaa28fe3e01884d17
+//   patterns build/eco1/atpg/patterns.txt sha256 c68c9cb94b9f066d093567087861b0b44ec8fcc7eb653ea9ab095a08a30e2c67
+//   faults build/eco1/atpg/faults.txt sha256 3bd8fc7789250fb3cd6467125abad31ceef11f80d12b29f7c27a04273431cbd3
+//   netlist named in the patterns avs_chip.v sha256 fa7b76324292afbe7436085ed7b9d2fe227ab9b1c2d504871ef9f24939f1a6fa
 // The tester protocol is that of the test chapter, section "Tester protocol".
 
 Header {
   Title "avs_chip stuck-at patterns";
-  Source "patterns patterns.txt sha256 041d14fa31ac58fc55b401a176c84ac9c43a421f10c80acf8affe3a4c7bf0c45";
-  Source "faults faults.txt sha256 a8b231ddfbdfe66e9381807bf773d17f17015e2b2624e9a408391f3eafa3ad6c";
-  Source "netlist avs_chip.v sha256 85f1c1b5dbcf84e90af47d2910c84035e61a997387a114deaa28fe3e01884d17";
+  Source "patterns patterns.txt sha256 c68c9cb94b9f066d093567087861b0b44ec8fcc7eb653ea9ab095a08a30e2c67";
+  Source "faults faults.txt sha256 3bd8fc7789250fb3cd6467125abad31ceef11f80d12b29f7c27a04273431cbd3";
+  Source "netlist avs_chip.v sha256 fa7b76324292afbe7436085ed7b9d2fe227ab9b1c2d504871ef9f24939f1a6fa";
 }
 
 Signals {
@@ -206,18 +206,18 @@ Pattern "atpg_patterns" {
   // ... the load_unload Calls of patterns 0 to 1
   Ann {* pattern 2 clock *}
   Call "load_unload" {
-    "scan_in[0]" = 10011100110111100000100110111001110111110110011011111111010010110100010000000010111010011001010011110010010011011110100001100101010111000100110011001001101010000010101000111101001010110101100101111101; // ... 1448 more characters
-    "scan_in[1]" = 01100110100001101001110000000101000011100010001010111111011110000001110100110101101000111000011110100100100100110011000001010011010000010101010011111110001101101000011101110110101000100000001011010100; // ... 1448 more characters
-    "scan_in[2]" = 00011001100101111011111011101000010110111001111011110100111010001111000111110110100010110011000111011001100010100101000111110111010011110101101100011011000111110010000000010100010111010011011011000001; // ... 1448 more characters
-    "scan_in[3]" = 00010101111000100000101001111100001110010010011010001011100000111110101000110000101101110101101111111011010101011101000110100001101100100100101110101101001011000001011000100101101011110011110111101000; // ... 1448 more characters
+    "scan_in[0]" = 10111001100011101001100111010011111111110111000111111010001110110001111100010011110011110100101000110111000011100010110010110011011000011000010001001001101111001101001110110010000101000100111001001001; // ... 1448 more characters
+    "scan_in[1]" = 00100100111001011011100010111110001100100100110110010001110111011000001100111110001100101010110111100001111110110011110111101001100010101010100010100110011111010001110101000000001001100100100101000010; // ... 1448 more characters
+    "scan_in[2]" = 00110010101001011010100000111110010101101110100101011001010011110110001110100100000111111110000001000011101000110110100001001100010110011110111111111011010010000010010010010010000010010001011011000101; // ... 1448 more characters
+    "scan_in[3]" = 00111110110100110011101010010100100011110010101100110110001111110000101110100010010100110000110011001001111000110011100000100001101111000100111110010000001011001000000000111101001000010110000110111111; // ... 1448 more characters
     "scan_out[0]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1448 more characters
     "scan_out[1]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
     "scan_out[2]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
     "scan_out[3]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
   }
   Call "capture_clock" {
-    "inputs_without_clk" = 10100000100001101101011001111;
-    "outputs" = HLLHLLHHHLHHLHLLHLHLLHH;
+    "inputs_without_clk" = 00101100111101101100110010001;
+    "outputs" = HLHLHLLLLHLLLLHHLLLLLLH;
   }
-  // ... patterns 3 to 3106 and the last unload
+  // ... patterns 3 to 3126 and the last unload
 }

@@ -6,16 +6,16 @@ STIL 1.0;
 
 // STIL view of the stuck-at patterns of avs_chip_2l, written by tools/atpg_stil.py
 // from the pattern generator's files:
-//   patterns build/avs_chip_2l/atpg/patterns.txt sha256 757c548526ff7c6bacde2fc9a4b3c5aaa8487d2c6b9baa83cb431f5003ae0003
-//   faults build/avs_chip_2l/atpg/faults.txt sha256 a5a11db2228a79e7f23e24fdb3244e0dd428cd70f7b8a7639698dd629056b4d8
-//   netlist named in the patterns avs_chip.v sha256 12c50361aa084715d2f4bd98e48e647f0b24a895d8ae719a034202fc191dd5af
+//   patterns build/avs_chip_2l/eco1/atpg/patterns.txt sha256 37bbd471c878a9f2c7c9ff1cc232359bdacd5319a326b3640d7f0be745c1bbb6
+//   faults build/avs_chip_2l/eco1/atpg/faults.txt sha256 f2ff01d527270ba03d7addd80ff7e44cb44f33aef5ee03f08930e2703a7c1faa
+//   netlist named in the patterns avs_chip.v sha256 0201364da5591bd6b9bacd1b41e491afc4f3a2dcec2290667d4d4cf7568e1a6c
 // The tester protocol is that of the test chapter, section "Tester protocol".
 
 Header {
   Title "avs_chip_2l stuck-at patterns";
-  Source "patterns patterns.txt sha256 757c548526ff7c6bacde2fc9a4b3c5aaa8487d2c6b9baa83cb431f5003ae0003";
-  Source "faults faults.txt sha256 a5a11db2228a79e7f23e24fdb3244e0dd428cd70f7b8a7639698dd629056b4d8";
-  Source "netlist avs_chip.v sha256 12c50361aa084715d2f4bd98e48e647f0b24a895d8ae719a034202fc191dd5af";
+  Source "patterns patterns.txt sha256 37bbd471c878a9f2c7c9ff1cc232359bdacd5319a326b3640d7f0be745c1bbb6";
+  Source "faults faults.txt sha256 f2ff01d527270ba03d7addd80ff7e44cb44f33aef5ee03f08930e2703a7c1faa";
+  Source "netlist avs_chip.v sha256 0201364da5591bd6b9bacd1b41e491afc4f3a2dcec2290667d4d4cf7568e1a6c";
 }
 
 Signals {
@@ -206,18 +206,18 @@ Pattern "atpg_patterns" {
   // ... the load_unload Calls of patterns 0 to 1
   Ann {* pattern 2 clock *}
   Call "load_unload" {
-    "scan_in[0]" = 01011000110010100111111101110001010101110010110000110111101110110100001000110011100000011101110100110100110001000110111010111001010011001010010110111000011111100100011011001001000100101100111000011100; // ... 1653 more characters
-    "scan_in[1]" = 01100110110011100100011100110110101110101000111010010001111001110110000001011101100011110110111001011100110110010011001000000010000001001110101100000110010101010001010010001010110011101010110100001110; // ... 1653 more characters
-    "scan_in[2]" = 01001101011000011000000110110000011111111001110100011010101110000100101101110000000110010110001011010110001000111001100010100100000000110101011011011110100011101000010100101001110001110000010111100000; // ... 1653 more characters
-    "scan_in[3]" = 01001111011001110001111110011111110111001011100000101101010100001011011110010001000111111100111100110010100010011100101111010100110000111010000011011100101100110101010011110100001001000001111011110000; // ... 1653 more characters
+    "scan_in[0]" = 11001101101110010110100110110011000001011001110001010000010000101010110001110010100110000011011110100110011101100111010111110101100110101111000011110011110001100001001011100110101101100111001111110101; // ... 1653 more characters
+    "scan_in[1]" = 00100111000110010000110010101000111000000111011011101000001111101110001100010011001111101000111100000100100000110011001111000110111110000111110010010111001101101001101001010100111111001000111000110100; // ... 1653 more characters
+    "scan_in[2]" = 01010001001001111001001001101011100001000101011001100101111011110100101111010100110010100011100100100110000100000011100101000000000110010111000100100001111110000111101010111011001000101011110110010000; // ... 1653 more characters
+    "scan_in[3]" = 01000001101110011110001110101001011011100111101111010010010110011100100001011011010011011001101111101001001000001000010100011001000100011001110000110001001101001110011111001101011101001101011011010011; // ... 1653 more characters
     "scan_out[0]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1653 more characters
     "scan_out[1]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
     "scan_out[2]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
     "scan_out[3]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
   }
   Call "capture_clock" {
-    "inputs_without_clk" = 00101000111100001101011110100;
-    "outputs" = HHHLHHHLHLHHHLLLHHHHHHL;
+    "inputs_without_clk" = 10101101100101010111000000010;
+    "outputs" = HHHLLHLHHLHHLHHHLLHHHLH;
   }
-  // ... patterns 3 to 3334 and the last unload
+  // ... patterns 3 to 3320 and the last unload
 }

@@ -123,3 +123,11 @@ test-path-so-2,the same configuration with test=test_mode left out of the chip b
 test-path-3,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), one lane: make test-path test-path-bad THREADS=3 at 5c096fe, from a build folder without the patched RTL or the Verilator cell models",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 911 register checks, 306 captures, no mismatch in both simulators; release RTL: 652 mismatches in the four-state run, Verilator stopped at the first; 126 s)"
 test-path-2l-2,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), two lanes: make test-path test-path-bad LEVEL=avs_chip_2l THREADS=3 at 5c096fe, from a build folder without the patched RTL or the Verilator cell models",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (patched RTL: 1179 register checks, 374 captures, no mismatch in both simulators; release RTL: 858 mismatches in the four-state run, Verilator stopped at the first; 146 s)"
 test-path-mutants-2,"release 2.2 patched RTL (test_path = test_mode & bist_en_q), one lane: make test-path-mutants THREADS=3 at 5c096fe",RTL,four-state simulation with the kit's models; Verilator with Liberty-derived models,,,,,,,,,"doc/verification.rst, Test-mode path of the SRAM wrappers (release 2.2) (clean copy passed in both simulators; 16 of 16 hand mutations failed a register check in both; 719 s)"
+eco1-1,"release 2.2 ECO, one lane: make eco at e4039ed's ECO scripts (eco/eco1.patch of 70ec047, flow/eco1_cones.py of 6b4a871, flow/eco1.tcl), THREADS=6, on release 2.1's routed database rebuilt byte for byte",GDS,flow extraction as sign-off extracts,+0.405,0.000,+0.405,+0.091,,,,,"doc/plan_backend.rst, The functional ECO of release 2.2 (976 cells copied from the patched synthesis, 1,156 added with repair's buffers and diodes, 6 released buffers without a load removed, none moved or resized, 2,043 nets routed again; DEF 0af934a3..., final netlist fa7b7632..., patched synthesis 4063d210...; the ECO before the memory test flag and the per-wrapper copies gave the same DEF in two builds, d7202636...)"
+eco1-2l-1,"release 2.2 ECO, two lanes: make eco LEVEL=avs_chip_2l with the scripts of eco1-1, THREADS=6",GDS,flow extraction as sign-off extracts,+0.226,0.000,+0.226,+0.086,,,,,"doc/plan_backend.rst, The functional ECO of release 2.2 (1,262 cells copied, 1,489 added, 8 released buffers removed, none moved or resized, 2,590 nets routed again; DEF 693a2f88..., final netlist 0201364d..., patched synthesis 7a85b1fe...; the earlier ECO repeated byte for byte in two builds, b31df7bc...)"
+eco1-bench-1,"release 2.2 patched RTL, one lane: signoff run signoff/avs_chip_eco1.toml --only design,bench at 70ec047",RTL,sign-off command (Verilator),,,,,,,,,"doc/design_review.rst, TR-23 (design 14 of 14, bench 17 of 17 items, the test=test_mode run among them; before the memory test flag the test=test_mode run had failed 2 of 102 checks, test-path-so-1)"
+scan-en-arrival-eco1-1,"release 2.2, one lane: make scan-en-arrival SCAN_EN_LAYOUT=eco1 THREADS=2 on eco1-1's layout",GDS,static timing at the slow corner with the layout's extraction,,,,,,,,,"doc/design_review.rst, TR-8 (7,490 pins; latest arrival 9.086 ns after the change, at u_core.u_peak.peak_power[4] SCE; worst margin +63.437 ns at u_core.u_track.clockgate$_33 SCE; hold +6.733 ns with the change 8 ns after the edge, -1.267 ns with the constraints' 0 ns minimum input delay, not part of the verdict)"
+scan-en-arrival-eco1-2l-1,"release 2.2, two lanes: make scan-en-arrival SCAN_EN_LAYOUT=eco1 LEVEL=avs_chip_2l THREADS=2 on eco1-2l-1's layout",GDS,static timing at the slow corner with the layout's extraction,,,,,,,,,"doc/design_review.rst, TR-8 (8,439 pins; latest arrival 12.429 ns after the change, at u_core.u_peak.entry_c_q[3][4] SCE; worst margin +60.298 ns at u_core.u_peak.clockgate$_18 SCE; hold +5.310 ns with the change at 8 ns, -2.690 ns with 0 ns)"
+atpg-eco1-1,"release 2.2, one lane: make atpg-patterns ATPG_THREADS=4 on eco1-1's final netlist at 0d256d9's generator (with the last fault simulation)",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/plan_test.rst, Results of release 2.2 (313,622 faults, 207,037 collapsed; test coverage 98.05%, fault coverage 95.11%; detected 78,159 by the chain test and 220,138 by capture, untestable 9,386, memory shadow 4,766, not decided 1,173; the last simulation counted 295; 3,127 patterns, 206.6 ms at 25 MHz; 37 minutes 38 seconds beside two sign-off runs; patterns.txt c68c9cb9..., faults.txt 3bd8fc77..., STIL view 32124424...)"
+atpg-eco1-2l-1,"release 2.2, two lanes: make atpg-patterns LEVEL=avs_chip_2l ATPG_THREADS=4 on eco1-2l-1's final netlist, generator as atpg-eco1-1",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/plan_test.rst, Results of release 2.2 (368,542 faults; test coverage 97.88%, below the 98% target by 438 faults, fault coverage 94.96%; detected 87,482 by the chain test and 262,484 by capture, untestable 10,987, memory shadow 5,962, not decided 1,627; the last simulation counted 355; 3,321 patterns, 246.6 ms at 25 MHz; 48 minutes 17 seconds beside two sign-off runs; patterns.txt 37bbd471..., faults.txt f2ff01d5..., STIL view 810127c4...)"
+ci-26,"clean clone of aba0313, .ci/run with an empty HOME",placement,make ci (25 steps),,,,,,,,,"25 passed, 0 failed; 28 minutes 31 seconds, beside two sign-off runs, two pattern runs and two layout builds (load average about 25 on 15 cores)"
