@@ -1,25 +1,34 @@
 # STIL view of the stuck-at patterns and the independent checks of the pattern generator's files; included by the
-# Makefile. The generator writes patterns.txt and faults.txt into the level's pattern folder, $(ATPG); these
-# targets read only those files, the STIL view written from them, the final netlist and the kit's files.
+# Makefile. The generator writes patterns.txt and faults.txt into a pattern folder; these targets read only those
+# files, the STIL view written from them, the netlist that the patterns were made for and the kit's files.
 #
 #   atpg-stil          the STIL view (IEEE 1450-1999) of patterns.txt, and its excerpt for the documents
 #   atpg-serial        the first 16 patterns and 16 drawn by a fixed seed, through the tester's cycles of the STIL
-#                      view, on the final netlist from X in the four-state simulator with the kit's models
-#   atpg-parallel      every pattern by parallel load in the two-state simulator with the Liberty-derived models
+#                      view, on the netlist from X in the four-state simulator with the kit's models; at least 16 of
+#                      them must use a macro (a read-data register of an SRAM wrapper loaded in the capture and
+#                      known in the unload, tests/atpg_serial.py)
+#   atpg-parallel      every pattern by parallel load in the two-state simulator with the Liberty-derived models and
+#                      SRAM models that keep what a pattern writes; no pattern may write or read a macro, and the
+#                      runs with the SRAM outputs at 0 and at 1 must agree
 #   atpg-fault-sample  200 faults of a detected class and 100 others of faults.txt, injected and simulated
 #   atpg-check-cases   the tests of tests/test_atpg_checks.py on small written inputs; broken copies on which each
 #                      check must fail, and the inverted-chain copy on which the serial check must pass; the serial
 #                      and parallel checks refuse patterns made for another netlist
 #
-# ATPG_NETLIST, ATPG_PATTERNS and ATPG_FAULTS may name other files, for example a released netlist.
+# Which netlist and patterns: those of the generator, $(ATPG_NETLIST) and $(ATPG) of tools/atpg.mk, which
+# ATPG_LAYOUT selects (eco1, the default from release 2.2: the functional ECO's final netlist and its pattern folder
+# $(ECO1)/atpg; release: release 2.1's final netlist and $(BUILD)/atpg). ATPG_NETLIST, ATPG_CHECK_DIR, ATPG_PATTERNS,
+# ATPG_FAULTS and ATPG_STIL may name other files; ATPG_CHECK_OUT is the folder that the checks write their runs and
+# broken copies into (by default the pattern folder).
 
-ATPG_CHECK_DIR = $(ATPG)
+ATPG_CHECK_DIR ?= $(ATPG)
 ATPG_NETLIST ?= $(FINAL)/avs_chip.v
 ATPG_PATTERNS ?= $(ATPG_CHECK_DIR)/patterns.txt
 ATPG_FAULTS ?= $(ATPG_CHECK_DIR)/faults.txt
-ATPG_STIL = $(ATPG_CHECK_DIR)/patterns.stil
-ATPG_STIL_EXCERPT = $(ATPG_CHECK_DIR)/patterns_excerpt.stil
-ATPG_CASES = $(ATPG_CHECK_DIR)/cases
+ATPG_STIL ?= $(ATPG_CHECK_DIR)/patterns.stil
+ATPG_STIL_EXCERPT ?= $(patsubst %.stil,%_excerpt.stil,$(ATPG_STIL))
+ATPG_CHECK_OUT ?= $(ATPG_CHECK_DIR)
+ATPG_CASES = $(ATPG_CHECK_OUT)/cases
 
 ATPG_SERIAL_RUN = python3 tests/atpg_serial.py --netlist $(ATPG_NETLIST) --simulator "$(FOUR_STATE_SIMULATION)" \
     --threads $(THREADS)
@@ -33,19 +42,26 @@ ATPG_FAULT_RUN = python3 tests/atpg_fault_sample.py --netlist $(ATPG_NETLIST) --
 atpg-stil: $(ATPG_STIL)
 
 $(ATPG_STIL) $(ATPG_STIL_EXCERPT) &: $(ATPG_PATTERNS) $(ATPG_FAULTS) tools/atpg_stil.py
-	@mkdir -p $(ATPG_CHECK_DIR)
+	@mkdir -p $(@D)
 	python3 tools/atpg_stil.py --patterns $(ATPG_PATTERNS) --faults $(ATPG_FAULTS) --output $(ATPG_STIL) \
 	    --excerpt $(ATPG_STIL_EXCERPT)
 
+# the STIL view of the generator's own folder, for make atpg, where the checks read another
+ifneq ($(abspath $(ATPG)/patterns.stil),$(abspath $(ATPG_STIL)))
+$(ATPG)/patterns.stil $(ATPG)/patterns_excerpt.stil &: $(ATPG)/patterns.txt $(ATPG)/faults.txt tools/atpg_stil.py
+	python3 tools/atpg_stil.py --patterns $(ATPG)/patterns.txt --faults $(ATPG)/faults.txt \
+	    --output $(ATPG)/patterns.stil --excerpt $(ATPG)/patterns_excerpt.stil
+endif
+
 atpg-serial: $(ATPG_STIL) $(ATPG_NETLIST)
-	$(ATPG_SERIAL_RUN) --stil $(ATPG_STIL) --out $(ATPG_CHECK_DIR)/serial
+	$(ATPG_SERIAL_RUN) --stil $(ATPG_STIL) --out $(ATPG_CHECK_OUT)/serial
 
 atpg-parallel: $(ATPG_PATTERNS) $(ATPG_NETLIST)
-	$(ATPG_PARALLEL_RUN) --patterns $(ATPG_PATTERNS) --out $(ATPG_CHECK_DIR)/parallel
+	$(ATPG_PARALLEL_RUN) --patterns $(ATPG_PATTERNS) --out $(ATPG_CHECK_OUT)/parallel
 
 atpg-fault-sample: $(ATPG_FAULTS) $(ATPG_PATTERNS) $(ATPG_STIL) $(ATPG_NETLIST)
 	$(ATPG_FAULT_RUN) --faults $(ATPG_FAULTS) --patterns $(ATPG_PATTERNS) --stil $(ATPG_STIL) \
-	    --out $(ATPG_CHECK_DIR)/fault_sample
+	    --out $(ATPG_CHECK_OUT)/fault_sample
 
 # a check that must fail on a broken copy: the command, its log, and the line (an extended regular expression, with
 # $(comma) for a comma) that must name the failure; any other exit than 1, or no such line, fails the case
@@ -91,13 +107,38 @@ atpg-check-cases: $(ATPG_STIL) $(ATPG_PATTERNS) $(ATPG_FAULTS) $(ATPG_NETLIST)
 	grep -q -E "^ +! \"" $(ATPG_CASES)/inverted.stil
 	grep -q "ScanInversion 1;" $(ATPG_CASES)/inverted.stil
 	python3 tests/atpg_serial.py --netlist $(ATPG_CASES)/avs_chip_inverted.v --simulator "$(FOUR_STATE_SIMULATION)" \
-	    --threads $(THREADS) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_pass \
+	    --threads $(THREADS) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_pass --min-macro-patterns 0 \
 	    > $(ATPG_CASES)/inverted_pass.log 2>&1 || { tail -5 $(ATPG_CASES)/inverted_pass.log; exit 1; }
 	grep -E "^atpg serial: PASS" $(ATPG_CASES)/inverted_pass.log
+	$(call atpg_bad_case,python3 tests/atpg_serial.py --netlist $(ATPG_CASES)/avs_chip_inverted.v \
+	    --simulator "$(FOUR_STATE_SIMULATION)" --threads $(THREADS) --stil $(ATPG_CASES)/inverted.stil \
+	    --out $(ATPG_CASES)/inverted_no_macro,\
+	    $(ATPG_CASES)/inverted_no_macro.log,^atpg serial: FAIL$(comma) 0 patterns use a macro$(comma) fewer than 16)
 	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/inverted.stil --out $(ATPG_CASES)/inverted_other,\
 	    $(ATPG_CASES)/inverted_other.log,^atpg serial: FAIL$(comma) .* is not the netlist of the patterns)
 	$(call atpg_bad_case,$(ATPG_SERIAL_RUN) --stil $(ATPG_CASES)/inverted_original.stil \
 	    --out $(ATPG_CASES)/inverted_fail,$(ATPG_CASES)/inverted_fail.log,^atpg serial: FAIL$(comma) [1-9][0-9]* mismatches)
 	$(call atpg_bad_case,$(ATPG_PARALLEL_RUN) --patterns $(ATPG_CASES)/inverted.txt --out $(ATPG_CASES)/inverted_parallel,\
 	    $(ATPG_CASES)/inverted_parallel.log,^atpg parallel: FAIL$(comma) .* is not the netlist of the patterns)
+	python3 tests/cases/atpg_cases.py tied-select --source $(ATPG_PATTERNS) --target $(ATPG_CASES)/tied_select.txt \
+	    --netlist $(ATPG_NETLIST) --netlist-target $(ATPG_CASES)/avs_chip_tied_select.v
+	python3 tools/atpg_stil.py --patterns $(ATPG_CASES)/tied_select.txt --output $(ATPG_CASES)/tied_select.stil \
+	    --excerpt $(ATPG_CASES)/tied_select_excerpt.stil
+	$(call atpg_bad_case,python3 tests/atpg_serial.py --netlist $(ATPG_CASES)/avs_chip_tied_select.v \
+	    --simulator "$(FOUR_STATE_SIMULATION)" --threads $(THREADS) --stil $(ATPG_CASES)/tied_select.stil \
+	    --out $(ATPG_CASES)/tied_select_serial,\
+	    $(ATPG_CASES)/tied_select_serial.log,^atpg serial: FAIL$(comma) [1-9][0-9]* mismatches)
+	grep -q -E "^atpg serial: mismatch in .*observed x$(comma) expected [01]" $(ATPG_CASES)/tied_select_serial.log
+	$(call atpg_bad_case,python3 tests/atpg_parallel.py --netlist $(ATPG_CASES)/avs_chip_tied_select.v \
+	    --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)" --jobs $(THREADS) \
+	    --patterns $(ATPG_CASES)/tied_select.txt --out $(ATPG_CASES)/tied_select_parallel,\
+	    $(ATPG_CASES)/tied_select_parallel.log,^atpg parallel: the runs with the SRAM outputs .* differ at [1-9])
+	python3 tests/cases/atpg_cases.py macro-access --source $(ATPG_PATTERNS) --target $(ATPG_CASES)/macro_access.txt \
+	    --netlist $(ATPG_NETLIST) --netlist-target $(ATPG_CASES)/avs_chip_macro_access.v
+	$(call atpg_bad_case,python3 tests/atpg_parallel.py --netlist $(ATPG_CASES)/avs_chip_macro_access.v \
+	    --simulator "$(TWO_STATE_SIMULATION)" --liberty-reader "$(LIBERTY_MODELS)" --jobs $(THREADS) \
+	    --patterns $(ATPG_CASES)/macro_access.txt --out $(ATPG_CASES)/macro_access_parallel,\
+	    $(ATPG_CASES)/macro_access_parallel.log,^atpg parallel: SRAM outputs at 0: [1-9][0-9]* macro writes and [1-9])
+	grep -q -E "^atpg parallel: SRAM outputs at 1: [1-9][0-9]* macro writes and [1-9][0-9]* macro reads" \
+	    $(ATPG_CASES)/macro_access_parallel.log
 	@echo "atpg check cases: the broken copies failed their checks and the inverted chain passed"

@@ -282,6 +282,43 @@ def write_netlist(netlist, path, extra_wires=(), extra_lines=(), pin_override=No
     Path(path).write_text("\n".join(out) + "\n")
 
 
+SRAM_CELL = re.compile(r"^RM_IHPSG13_\w+$")
+SRAM_INSTANCE = re.compile(r"^(?P<wrapper>.+)\.u_sram$")
+READ_DATA_REGISTER = re.compile(r"^(?:a_|b_)?dout_q\[\d+\](?:\$\S*)?$")
+SRAM_OUTPUTS = ("A_DOUT", "B_DOUT")
+
+
+def read_data_registers(netlist):
+    """The read-data registers of the SRAM wrappers, as wrapper -> list of scan flop instance names.
+
+    A wrapper is the hierarchy of an SRAM macro instance (wrapper.u_sram); its read-data registers are the scan flops
+    that synthesis names wrapper.dout_q[k], wrapper.a_dout_q[k] or wrapper.b_dout_q[k]. Each wrapper must have one
+    register for each output bit of its macro (A_DOUT, and B_DOUT on a two-port macro): a netlist whose names do not
+    give that stops the reader with an error, so that no check counts on a partial list."""
+    wrappers = {}
+    for instance in netlist.instances:
+        if not SRAM_CELL.match(instance.cell):
+            continue
+        match = SRAM_INSTANCE.match(instance.name)
+        if match is None:
+            raise NetlistError(f"SRAM macro {instance.name} is not named wrapper.u_sram")
+        width = sum(len(instance.pins.get(pin, [])) for pin in SRAM_OUTPUTS)
+        wrappers[match.group("wrapper")] = (instance.name, width, [])
+    for instance in netlist.instances:
+        if not instance.cell.startswith("sg13g2_sdfrbpq"):
+            continue
+        wrapper, _, local = instance.name.rpartition(".")
+        if wrapper in wrappers and READ_DATA_REGISTER.match(local):
+            wrappers[wrapper][2].append(instance.name)
+    result = {}
+    for wrapper, (macro, width, registers) in sorted(wrappers.items()):
+        if len(registers) != width:
+            raise NetlistError(f"wrapper {wrapper}: {len(registers)} read-data registers for the {width} output bits "
+                               f"of {macro}")
+        result[wrapper] = sorted(registers)
+    return result
+
+
 MODULE_HEADER = re.compile(r"^module (\w+)\s*\(")
 DIRECTION = re.compile(r"^\s*(input|output|inout)\s+(?:logic\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*[;,]?\s*$")
 

@@ -2,13 +2,20 @@
 
 Every pattern of patterns.txt runs in the two-state simulator on the final netlist, with the cell and pad models
 that the Liberty reader writes from the kit's Liberty (the scan flush's models), the hand-written clock gate model
-and SRAM boxes: the state of every scan flop is set to the pattern's load, the capture's inputs are applied, the
+and SRAM models: the state of every scan flop is set to the pattern's load, the capture's inputs are applied, the
 outputs are strobed, clk pulses once (rst_n pulses low in a reset pattern), and every scan flop is read and compared
 bit for bit with the unload and the outputs with po; X is not compared. Each pattern runs twice, with every SRAM
-output bit at 0 and at 1, so that a compared bit that follows a single macro output bit shows as a mismatch in one
-of the runs (a bit that depends on several macro bits together need not). The netlist must be the one whose sha256
-patterns.txt names. The check passes only if no compared bit mismatches and the numbers of compared bits are those
-that this script counts from patterns.txt.
+output bit that no read of the pattern set at 0 and at 1, so that a compared bit that follows a single macro output
+bit shows as a mismatch in one of the runs (a bit that depends on several macro bits together need not), and the
+compared bits of the two runs must agree.
+
+The SRAM models keep what the running pattern writes: at a rising edge of the macro's selected clock (the memory
+test's clock when its enable pin is 1, as in the kit's model), memory enable and write enable at 1 write the masked
+word, memory enable and read enable at 1 read it (the word written in the same pattern, else the fill value), and
+every write and read is counted. In test mode the wrappers hold every macro disabled, so any write or read fails the
+check. The netlist must be the one whose sha256 patterns.txt names. The check passes only if no compared bit
+mismatches, the runs agree, no macro is written or read, and the numbers of compared bits are those that this script
+counts from patterns.txt.
 
 The kit's Verilog models keep a flop's state in a user-defined primitive, which a testbench cannot set; the models
 that the Liberty reader writes keep it in a variable (IQ), which the testbench sets and reads by its hierarchical
@@ -38,6 +45,11 @@ TB_OUTPUTS = (["irq", "olink_frame", "spi_miso"] + [f"olink_data[{index}]" for i
 KINDS = {"chain": "00", "clock": "01", "reset": "10"}
 FILL_LINE = re.compile(r"^atpg parallel: fill (\d): (\d+) patterns run, (\d+) bits compared, (\d+) mismatches in "
                        r"(\d+) patterns")
+ACCESS_LINE = re.compile(r"^atpg parallel: fill (\d): (\d+) macro writes and (\d+) macro reads in (\d+) patterns$")
+DIFFER_LINE = re.compile(r"^atpg parallel: the runs with the SRAM outputs at 0 and at 1 differ at (\d+) compared bits "
+                         r"in (\d+) patterns$")
+ACCESS = re.compile(r"^atpg parallel: macro (write|read) in pattern (\d+) fill (\d) at (.+?)(?:\.unnamedblk\d+)? port "
+                    r"([AB]) address (\d+)$")
 MISMATCH = re.compile(r"^atpg parallel: mismatch pattern (\d+) fill (\d) (output|cell) (\d+) observed (\d) "
                       r"expected (\d)")
 
@@ -54,9 +66,84 @@ def run_logged(command, log, cwd=None, environment=None):
         raise CheckError(f"{command[0]} exited with {result.returncode}, log in {log}")
 
 
+def sram_model(cell, pins):
+    """The Verilog of an SRAM model with the pins that the Liberty reader gives: one port (A_) or two (A_ and B_) on
+    one memory, each with its memory test pins selected by its BIST_EN pin as in the kit's model, where the cell has
+    them, and its bit mask where it has one (all bits written where it has none)."""
+    ports = [prefix for prefix in ("A_", "B_") if f"{prefix}CLK" in pins]
+    needed = ["CLK", "MEN", "WEN", "REN", "ADDR", "DIN", "DOUT"]
+    bist = ["BIST_EN", "BIST_CLK", "BIST_MEN", "BIST_WEN", "BIST_REN", "BIST_ADDR", "BIST_DIN"]
+    if not ports:
+        raise CheckError(f"SRAM cell {cell} has no pin A_CLK")
+    for prefix in ports:
+        for name in needed:
+            if f"{prefix}{name}" not in pins:
+                raise CheckError(f"SRAM cell {cell} has no pin {prefix}{name}")
+        present = [name for name in bist if f"{prefix}{name}" in pins]
+        if present and len(present) != len(bist):
+            raise CheckError(f"SRAM cell {cell} has some memory test pins of port {prefix[0]} and not others")
+        if f"{prefix}BIST_BM" in pins and f"{prefix}BM" not in pins:
+            raise CheckError(f"SRAM cell {cell} has a memory test bit mask on port {prefix[0]} but no bit mask")
+    width = pins["A_DOUT"][1] or 1
+    address_width = pins["A_ADDR"][1] or 1
+    text = [f"module {cell} (" + ", ".join(pins) + ");"]
+    for pin, (direction, pin_width) in pins.items():
+        text.append(f"  {direction} " + (f"[{pin_width - 1}:0] " if pin_width else "") + f"{pin};")
+    text += [f"  // the words that the running pattern wrote, by address",
+             f"  bit [{width - 1}:0] memory [int];",
+             "  int memory_pattern = -1;"]
+    for prefix in ports:
+        port = prefix[0].lower()
+        has_bist = f"{prefix}BIST_EN" in pins
+
+        def selected(name):
+            return f"{prefix}BIST_EN ? {prefix}BIST_{name} : {prefix}{name}" if has_bist else f"{prefix}{name}"
+
+        if f"{prefix}BM" not in pins:
+            mask = f"{{{width}{{1'b1}}}}"
+        elif f"{prefix}BIST_BM" in pins and has_bist:
+            mask = selected("BM")
+        else:
+            mask = f"{prefix}BM"
+        text += [f"  // port {prefix[0]}",
+                 f"  wire {port}_clock = {selected('CLK')};",
+                 f"  wire {port}_men = {selected('MEN')};",
+                 f"  wire {port}_wen = {selected('WEN')};",
+                 f"  wire {port}_ren = {selected('REN')};",
+                 f"  wire [{address_width - 1}:0] {port}_addr = {selected('ADDR')};",
+                 f"  wire [{width - 1}:0] {port}_din = {selected('DIN')};",
+                 f"  wire [{width - 1}:0] {port}_bm = {mask};",
+                 f"  bit [{width - 1}:0] {port}_read_word;",
+                 f"  int {port}_read_pattern = -1;",
+                 f"  always @(posedge {port}_clock) begin",
+                 f"    bit [{width - 1}:0] word;",
+                 "    if (memory_pattern != atpg_sim_pkg::pattern_serial) begin",
+                 "      memory.delete();",
+                 "      memory_pattern = atpg_sim_pkg::pattern_serial;",
+                 "    end",
+                 f"    word = memory.exists(int'({port}_addr)) ? memory[int'({port}_addr)] : "
+                 f"{{{width}{{atpg_sim_pkg::sram_fill}}}};",
+                 f"    if ({port}_men && {port}_wen) begin",
+                 f"      word = (word & ~{port}_bm) | ({port}_din & {port}_bm);",
+                 f"      memory[int'({port}_addr)] = word;",
+                 f"      atpg_sim_pkg::record_access(1'b1, $sformatf(\"%m port {prefix[0]}\"), longint'({port}_addr));",
+                 f"    end else if ({port}_men && {port}_ren) begin",
+                 f"      atpg_sim_pkg::record_access(1'b0, $sformatf(\"%m port {prefix[0]}\"), longint'({port}_addr));",
+                 "    end",
+                 f"    if ({port}_men && {port}_ren) begin",
+                 f"      {port}_read_word = word;",
+                 f"      {port}_read_pattern = atpg_sim_pkg::pattern_serial;",
+                 "    end",
+                 "  end",
+                 f"  assign {prefix}DOUT = ({port}_read_pattern == atpg_sim_pkg::pattern_serial) ? {port}_read_word : "
+                 f"{{{width}{{atpg_sim_pkg::sram_fill}}}};"]
+    text += ["endmodule", ""]
+    return text
+
+
 def write_models(kit, out, liberty_reader):
-    """Cell and pad models and SRAM boxes from the kit's Liberty, as the scan flush writes them; each SRAM box's
-    outputs all take atpg_sim_pkg::sram_fill. Returns the model files and the pin directions of every cell."""
+    """Cell and pad models from the kit's Liberty, as the scan flush writes them, and SRAM models with the pins that
+    the Liberty reader gives (sram_model). Returns the model files and the pin directions of every cell."""
     stdcell = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     pads = kit / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
     srams = sorted((kit / "sg13g2_sram/lib").glob("RM_IHPSG13_*_typ_1p20V_25C.lib"))
@@ -79,18 +166,11 @@ def write_models(kit, out, liberty_reader):
     if "sg13g2_slgcp_1" in atpg_netlist.read_pin_directions([cells]):
         raise CheckError("the Liberty reader wrote a model of sg13g2_slgcp_1, which would clash with the hand-written one")
     boxes = out / "srams.v"
-    text = ["// SRAM boxes for the parallel-load runs, written by tests/atpg_parallel.py from the pins that the Liberty",
-            "// reader gives; every output bit takes atpg_sim_pkg::sram_fill"]
+    text = ["// SRAM models for the parallel-load runs, written by tests/atpg_parallel.py from the pins that the",
+            "// Liberty reader gives: each keeps the words that the running pattern writes, counts every write and read,",
+            "// and gives atpg_sim_pkg::sram_fill at every output bit that no read of the pattern set"]
     for cell in sorted(name for name in directions if name.startswith("RM_IHPSG13_")):
-        pins = directions[cell]
-        text.append(f"module {cell} (" + ", ".join(pins) + ");")
-        for pin, (direction, width) in pins.items():
-            text.append(f"  {direction} " + (f"[{width - 1}:0] " if width else "") + f"{pin};")
-        for pin, (direction, width) in pins.items():
-            if direction == "output":
-                text.append(f"  assign {pin} = {{{width or 1}{{atpg_sim_pkg::sram_fill}}}};")
-        text.append("endmodule")
-        text.append("")
+        text += sram_model(cell, directions[cell])
     boxes.write_text("\n".join(text) + "\n")
     return [cells, boxes, clock_gate], directions
 
@@ -242,10 +322,24 @@ def main():
     finished = time.monotonic()
     text = log.read_text()
     fills = {}
+    accesses = {}
+    differing = None
     for line in text.splitlines():
         match = FILL_LINE.match(line)
         if match:
             fills[int(match.group(1))] = [int(field) for field in match.groups()[1:]]
+        match = ACCESS_LINE.match(line)
+        if match:
+            accesses[int(match.group(1))] = [int(field) for field in match.groups()[1:]]
+        match = DIFFER_LINE.match(line)
+        if match:
+            differing = [int(field) for field in match.groups()]
+        match = ACCESS.match(line)
+        if match:
+            number = int(match.group(2))
+            print(f"atpg parallel: macro {match.group(1)} in pattern {number} "
+                  f"({patterns.patterns[number]['kind']}), SRAM outputs at {match.group(3)}: {match.group(4)} port "
+                  f"{match.group(5)} address {match.group(6)}")
         match = MISMATCH.match(line)
         if match:
             number = int(match.group(1))
@@ -257,7 +351,8 @@ def main():
             print(f"atpg parallel: mismatch in pattern {number} ({patterns.patterns[number]['kind']}), SRAM outputs at "
                   f"{match.group(2)}: {where} observed {match.group(5)}, expected {match.group(6)}")
     print(f"atpg parallel: build {built - start:.0f} s, simulation {finished - built:.0f} s, log {log}")
-    if sorted(fills) != [0, 1] or result.returncode != 0 or "atpg parallel: simulation done" not in text:
+    if sorted(fills) != [0, 1] or sorted(accesses) != [0, 1] or differing is None or result.returncode != 0 or \
+            "atpg parallel: simulation done" not in text:
         print(text[-3000:])
         print(f"atpg parallel: FAIL, the simulation did not finish both runs (exit {result.returncode})")
         sys.exit(1)
@@ -268,10 +363,20 @@ def main():
               f"{expected}), {mismatches} mismatches in {missed} patterns")
         if run != len(patterns.patterns) or compared != expected or mismatches != 0:
             failed = True
+        writes, reads, accessed = accesses[fill]
+        print(f"atpg parallel: SRAM outputs at {fill}: {writes} macro writes and {reads} macro reads in {accessed} "
+              "patterns")
+        if writes != 0 or reads != 0:
+            failed = True
+    print(f"atpg parallel: the runs with the SRAM outputs at 0 and at 1 differ at {differing[0]} compared bits in "
+          f"{differing[1]} patterns")
+    if differing[0] != 0:
+        failed = True
     if failed:
         print("atpg parallel: FAIL")
         sys.exit(1)
-    print(f"atpg parallel: PASS, {len(patterns.patterns)} patterns, {2 * expected} bits compared, no mismatch")
+    print(f"atpg parallel: PASS, {len(patterns.patterns)} patterns, {2 * expected} bits compared, no mismatch, the "
+          "runs agree, no macro written or read")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
 // Parallel-load run of the patterns on the final netlist, in the two-state simulator with the cell models that the
-// Liberty reader writes from the kit's Liberty, the hand-written clock gate model and SRAM boxes whose outputs all
-// take atpg_sim_pkg::sram_fill.
+// Liberty reader writes from the kit's Liberty, the hand-written clock gate model and SRAM models that keep what the
+// running pattern writes, give atpg_sim_pkg::sram_fill at every output bit that no read of the pattern set, and
+// count every write and read (atpg_sim_pkg::record_access).
 //
 // tests/atpg_parallel.py writes one line a pattern to each of LOADS, UNLOAD_VALUES and UNLOAD_MASKS (bit k is scan
 // cell k of the include atpg_parallel_cells.svh) and to CAPTURES, of 2 + INPUTS + 2 * OUTPUTS bits from the most
@@ -17,9 +18,11 @@
 // capture strobes the outputs and pulses clk once, a reset capture pulses rst_n low; then every scan cell is read
 // and compared with the unload. A chain pattern has no capture: its cells are set and read back.
 //
-// Without +jobs= every pattern runs twice, with the SRAM outputs at 0 and at 1, and every mismatch counts. With
-// +jobs=FILE each line "fault first last" sets atpg_sim_pkg::fault_id and runs patterns first to last until one of
-// them mismatches at some compared bit with the SRAM outputs at 0 and at 1.
+// Without +jobs= every pattern runs twice, with the SRAM outputs at 0 and at 1, one after the other, and every
+// mismatch counts; so does every compared bit at which the two runs of a pattern differ, and every macro write and
+// read, which the test mode forbids (the wrappers hold the macros disabled). With +jobs=FILE each line "fault first
+// last" sets atpg_sim_pkg::fault_id and runs patterns first to last until one of them mismatches at some compared bit
+// with the SRAM outputs at 0 and at 1.
 module atpg_parallel_tb;
 
   localparam int INPUTS = 30;
@@ -80,13 +83,17 @@ module atpg_parallel_tb;
     return captures[pattern][OUTPUTS - 1 - index];
   endfunction
 
-  // one pattern; returns the compared bits and the mismatches, and prints the first mismatches if show is set
-  task automatic run_pattern(input int pattern, input bit show, output longint compared, output longint mismatches);
-    bit [CELLS-1:0] state;
+  // one pattern; returns the compared bits, the mismatches, the cells' states after it and the outputs at the strobe,
+  // and prints the first mismatches if show is set
+  task automatic run_pattern(input int pattern, input bit show, output longint compared, output longint mismatches,
+                             output bit [CELLS-1:0] state, output bit [OUTPUTS-1:0] strobed);
     int kind;
     compared = 0;
     mismatches = 0;
+    strobed = '0;
     kind = kind_of(pattern);
+    atpg_sim_pkg::pattern_serial++;
+    atpg_sim_pkg::pattern_number = pattern;
     clk = 1'b0;
     #1;
     for (int index = 1; index < INPUTS; index++) begin
@@ -100,6 +107,7 @@ module atpg_parallel_tb;
     hold_reset_cells();
     #1;
     if (kind == 1) begin
+      strobed = observed;
       for (int index = 0; index < OUTPUTS; index++) begin
         if (output_mask(pattern, index)) begin
           compared++;
@@ -142,25 +150,76 @@ module atpg_parallel_tb;
   task automatic good_runs();
     longint compared;
     longint mismatches;
-    longint total_compared;
-    longint total_mismatches;
-    longint patterns_missed;
+    longint total_compared [2];
+    longint total_mismatches [2];
+    longint patterns_missed [2];
+    longint writes [2];
+    longint reads [2];
+    longint access_patterns [2];
+    longint writes_before;
+    longint reads_before;
+    longint differing;
+    longint total_differing;
+    longint patterns_differing;
+    bit [CELLS-1:0] state [2];
+    bit [OUTPUTS-1:0] strobed [2];
     for (int fill = 0; fill < 2; fill++) begin
-      atpg_sim_pkg::sram_fill = fill[0];
-      total_compared = 0;
-      total_mismatches = 0;
-      patterns_missed = 0;
-      for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-        run_pattern(pattern, 1'b1, compared, mismatches);
-        total_compared += compared;
-        total_mismatches += mismatches;
+      total_compared[fill] = 0;
+      total_mismatches[fill] = 0;
+      patterns_missed[fill] = 0;
+      writes[fill] = 0;
+      reads[fill] = 0;
+      access_patterns[fill] = 0;
+    end
+    total_differing = 0;
+    patterns_differing = 0;
+    // set for the rest of the run (a good run is the whole run); a store that clears it after the loop let the
+    // two-state simulator drop this one as dead, and no access was counted
+    atpg_sim_pkg::record_accesses = 1'b1;
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        atpg_sim_pkg::sram_fill = fill[0];
+        writes_before = atpg_sim_pkg::sram_writes;
+        reads_before = atpg_sim_pkg::sram_reads;
+        run_pattern(pattern, 1'b1, compared, mismatches, state[fill], strobed[fill]);
+        total_compared[fill] += compared;
+        total_mismatches[fill] += mismatches;
         if (mismatches != 0) begin
-          patterns_missed++;
+          patterns_missed[fill]++;
+        end
+        writes[fill] += atpg_sim_pkg::sram_writes - writes_before;
+        reads[fill] += atpg_sim_pkg::sram_reads - reads_before;
+        if (atpg_sim_pkg::sram_writes != writes_before || atpg_sim_pkg::sram_reads != reads_before) begin
+          access_patterns[fill]++;
         end
       end
-      $display("atpg parallel: fill %0d: %0d patterns run, %0d bits compared, %0d mismatches in %0d patterns", fill,
-               PATTERNS, total_compared, total_mismatches, patterns_missed);
+      // the compared bits at which the two runs differ
+      differing = 0;
+      for (int index = 0; index < CELLS; index++) begin
+        if (unload_masks[pattern][index] && state[0][index] != state[1][index]) begin
+          differing++;
+        end
+      end
+      if (kind_of(pattern) == 1) begin
+        for (int index = 0; index < OUTPUTS; index++) begin
+          if (output_mask(pattern, index) && strobed[0][index] != strobed[1][index]) begin
+            differing++;
+          end
+        end
+      end
+      total_differing += differing;
+      if (differing != 0) begin
+        patterns_differing++;
+      end
     end
+    for (int fill = 0; fill < 2; fill++) begin
+      $display("atpg parallel: fill %0d: %0d patterns run, %0d bits compared, %0d mismatches in %0d patterns", fill,
+               PATTERNS, total_compared[fill], total_mismatches[fill], patterns_missed[fill]);
+      $display("atpg parallel: fill %0d: %0d macro writes and %0d macro reads in %0d patterns", fill, writes[fill],
+               reads[fill], access_patterns[fill]);
+    end
+    $display("atpg parallel: the runs with the SRAM outputs at 0 and at 1 differ at %0d compared bits in %0d patterns",
+             total_differing, patterns_differing);
   endtask
 
   task automatic fault_runs(string jobs);
@@ -171,6 +230,8 @@ module atpg_parallel_tb;
     int count;
     longint compared;
     longint mismatches;
+    bit [CELLS-1:0] state;
+    bit [OUTPUTS-1:0] strobed;
     bit detected;
     bit fill_detected [2];
     file = $fopen(jobs, "r");
@@ -192,7 +253,7 @@ module atpg_parallel_tb;
         both = 1'b1;
         for (int fill = 0; fill < 2; fill++) begin
           atpg_sim_pkg::sram_fill = fill[0];
-          run_pattern(pattern, 1'b0, compared, mismatches);
+          run_pattern(pattern, 1'b0, compared, mismatches, state, strobed);
           if (mismatches != 0) begin
             fill_detected[fill] = 1'b1;
           end else begin

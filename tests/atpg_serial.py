@@ -8,9 +8,18 @@ and the next load_unload Call, which unloads it. Every strobe with an expected v
 load_unload Call whose previous pattern did not run just before it (among them the first Call, which starts from X).
 After each load the state of every scan cell that ScanStructures names is read from the netlist and compared with
 the value that the Call's scan data, the cell's place and its inversions give; before each compared unload the same
-is done with the unload's expected data. The netlist must be the one whose sha256 the STIL's Header names. The check
-passes only if every compared bit matches and the numbers of compared strobes and cell states are those that this
-script counts from the STIL.
+is done with the unload's expected data. An unknown value where the STIL expects a known one is a mismatch. The
+netlist must be the one whose sha256 the STIL's Header names. The check passes only if every compared bit matches,
+the numbers of compared strobes and cell states are those that this script counts from the STIL, and at least
+--min-macro-patterns of the patterns run use a macro.
+
+A pattern uses a macro when its capture clocks a read-data register of an SRAM wrapper (dout_q, a_dout_q, b_dout_q;
+tests/atpg_netlist.py finds them by name, one for each output bit of the wrapper's macro) and its unload expects a
+known value of that register. In test mode the wrappers keep their macros disabled and the read-data registers load
+the test word made of the macro's input pins, on every capture clock that reaches them; the kit's SRAM models start
+from X and are never enabled, so such a known value can only come through that path, and a register that loaded
+the macro's output instead shows X at a strobe whose expected value is known. The testbench reports which
+registers each capture cycle clocked.
 
 A run of 2,000 shift cycles of the one-lane netlist with the same models took 2.4 s in the four-state simulator and
 66 s in Icarus Verilog 13, compilation included, so this check runs in the former.
@@ -43,6 +52,8 @@ TB_INPUTS = (["clk", "ilink_frame", "link_clk", "rst_n", "scan_en", "spi_csn", "
 TB_OUTPUTS = (["irq", "olink_frame", "spi_miso"] + [f"olink_data[{index}]" for index in range(16)]
               + [f"scan_out[{index}]" for index in range(4)])
 ANNOTATION = re.compile(r"^pattern (\d+) (chain|clock|reset)$")
+CLOCKED = re.compile(r"^atpg serial: capture cycle (\d+) read-data registers clocked ([01xz]+)$")
+MIN_MACRO_PATTERNS = 16
 SUMMARY = re.compile(r"^atpg serial: ran (\d+) cycles, compared (\d+) strobes and (\d+) cell states, (\d+) mismatches, "
                      r"(\d+) of them with a known value")
 MISMATCH = re.compile(r"^atpg serial: mismatch cycle (\d+) (output (\d+)|read (\d+) cell (\d+)) observed (\S+) "
@@ -214,6 +225,18 @@ class SerialRun:
         self.table, self.patterns, self.last_call = pattern_calls(stil)
         self.timing = Timing(stil, self.table)
         self.cells = [(chain, position) for chain in stil.chains for position in range(chain.length)]
+        cell_index = {chain.cells[position]: index for index, (chain, position) in enumerate(self.cells)}
+        try:
+            wrappers = atpg_netlist.read_data_registers(netlist)
+        except atpg_netlist.NetlistError as error:
+            fail(f"{error}")
+        # the read-data registers: (wrapper, instance, scan cell index)
+        self.read_registers = []
+        for wrapper, registers in wrappers.items():
+            for name in registers:
+                if name not in cell_index:
+                    fail(f"read-data register {name} is in no chain of the STIL's ScanStructures")
+                self.read_registers.append((wrapper, name, cell_index[name]))
 
     def expand(self, chosen, with_reads=True):
         """Cycles of the test setup, then for each chosen pattern the load_unload Call that loads it, its capture and
@@ -264,6 +287,8 @@ class SerialRun:
         peek_masks = []
         peek_cycles = {}
         expected_cells = 0
+        # the compared unloads' masks by the number of the pattern that they unload, cell k at index k
+        self.unload_masks = {}
         for cycle_index, kind, number, compared, call in self.reads:
             parameters = call[2]
             values = []
@@ -296,6 +321,8 @@ class SerialRun:
                         else:
                             values.append(str(int(expected) ^ chain.inversion ^ in_inv[position]))
                             masks.append("1")
+            if kind == "unload" and compared:
+                self.unload_masks[number - 1] = masks
             # the testbench's bit k is cell k: the file's lines are written from the most significant bit down
             peek_values.append("".join(reversed(values)))
             peek_masks.append("".join(reversed(masks)))
@@ -329,8 +356,9 @@ class SerialRun:
                     expected_bits.append(value)
                     mask_bits.append("1")
                     expected_strobes += 1
-            bits += expected_bits + mask_bits + ["1" if index in peek_cycles else "0"]
-            if len(bits) != len(TB_INPUTS) + 2 * len(TB_OUTPUTS) + 1:
+            bits += expected_bits + mask_bits + ["1" if self.labels[index][0] == "capture" else "0",
+                                                 "1" if index in peek_cycles else "0"]
+            if len(bits) != len(TB_INPUTS) + 2 * len(TB_OUTPUTS) + 2:
                 fail(f"tester cycle {index} has {len(bits)} bits")
             lines.append("".join(bits))
         out.mkdir(parents=True, exist_ok=True)
@@ -347,6 +375,13 @@ class SerialRun:
         for index, (chain, position) in enumerate(self.cells):
             include.append(f"  state[{index}] = u_chip.\\{chain.cells[position]} .Q;")
         include.append("endtask")
+        # the read-data registers' clock pins, watched in the capture cycles
+        registers = self.read_registers
+        include += ["", f"localparam int READ_REGISTERS = {len(registers)};",
+                    f"logic [{max(len(registers), 1) - 1}:0] read_clocked = '0;"]
+        for index, (_, name, _) in enumerate(registers):
+            include.append(f"always @(posedge u_chip.\\{name} .CLK) if (in_capture && u_chip.\\{name} .CLK === 1'b1) "
+                           f"read_clocked[{index}] = 1'b1;")
         (out / "atpg_serial_cells.svh").write_text("\n".join(include) + "\n")
         self.expected_strobes = expected_strobes
         self.expected_cells = expected_cells
@@ -386,6 +421,41 @@ class SerialRun:
                 f"observed {match.group(6)}, expected {match.group(7)}")
 
 
+def macro_use(run, text):
+    """The patterns run that use a macro: pattern -> set of wrappers whose read-data registers the pattern's capture
+    clocked and whose unload expects a known value there. Also returns the capture cycles reported and the clock
+    patterns run."""
+    clocked = {}
+    reported = 0
+    registers = run.read_registers
+    for line in text.splitlines():
+        match = CLOCKED.match(line)
+        if not match:
+            continue
+        reported += 1
+        cycle = int(match.group(1))
+        bits = match.group(2)
+        label = run.labels[cycle] if cycle < len(run.labels) else None
+        if label is None or label[0] != "capture" or len(bits) != max(len(registers), 1):
+            fail(f"the testbench reports read-data registers for tester cycle {cycle}, which is no capture cycle of "
+                 f"{len(registers)} registers")
+        number = label[1]
+        for index in range(len(registers)):
+            # %b prints the most significant bit first
+            if bits[len(bits) - 1 - index] == "1":
+                clocked.setdefault(number, set()).add(index)
+    uses = {}
+    for number, indices in clocked.items():
+        masks = run.unload_masks.get(number)
+        if masks is None:
+            continue
+        wrappers = {registers[index][0] for index in indices if masks[registers[index][2]] == "1"}
+        if wrappers:
+            uses[number] = wrappers
+    captures = sum(1 for label in run.labels if label[0] == "capture")
+    return uses, reported, captures
+
+
 def parse_summary(text):
     for line in text.splitlines():
         match = SUMMARY.match(line)
@@ -406,6 +476,8 @@ def main():
     parser.add_argument("--drawn", type=int, default=DRAWN)
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--record", type=Path, help="also write every strobed output and cell read to this file")
+    parser.add_argument("--min-macro-patterns", type=int, default=MIN_MACRO_PATTERNS,
+                        help="the fewest patterns run that must use a macro (see above)")
     arguments = parser.parse_args()
     start = time.monotonic()
     out = arguments.out.resolve()
@@ -437,7 +509,9 @@ def main():
     print(f"atpg serial: {arguments.stil}: {len(run.patterns)} patterns, running {len(chosen)} ({counts['chain']} chain, "
           f"{counts['clock']} clock, {counts['reset']} reset): {', '.join(str(number) for number in chosen)}")
     print(f"atpg serial: {len(run.calls_needed)} load_unload Calls, {len(run.cycles)} tester cycles, "
-          f"{run.expected_strobes} strobes and {run.expected_cells} cell states to compare")
+          f"{run.expected_strobes} strobes and {run.expected_cells} cell states to compare; "
+          f"{len(run.read_registers)} read-data registers in {len({entry[0] for entry in run.read_registers})} SRAM "
+          "wrappers watched in the captures")
     prepared = time.monotonic()
 
     models = kit_models(kit, arguments.netlist)
@@ -459,12 +533,28 @@ def main():
         fail(f"the simulation printed no summary (exit {result.returncode})")
     ran, strobes, states, mismatches, known = summary
     print(f"atpg serial: simulated {ran} cycles, compared {strobes} strobes (expected {run.expected_strobes}) and "
-          f"{states} cell states (expected {run.expected_cells}), {mismatches} mismatches")
+          f"{states} cell states (expected {run.expected_cells}), {mismatches} mismatches, {known} of them with a "
+          "known value")
+    uses, reported, captures = macro_use(run, text)
+    clock_run = [number for number in chosen if run.patterns[number][0] == "clock"]
+    wrappers = sorted({wrapper for found in uses.values() for wrapper in found})
+    all_wrappers = sorted({entry[0] for entry in run.read_registers})
+    print(f"atpg serial: {len(uses)} of the {len(clock_run)} clock patterns run use a macro (a read-data register "
+          f"clocked in the capture with a known expected unload): "
+          f"{', '.join(str(number) for number in sorted(uses)) or 'none'}")
+    print(f"atpg serial: wrappers so reached: {len(wrappers)} of {len(all_wrappers)}"
+          + "".join(f"; {wrapper} in {sum(1 for found in uses.values() if wrapper in found)} patterns"
+                    for wrapper in all_wrappers))
     if ran != len(run.cycles) or strobes != run.expected_strobes or states != run.expected_cells:
         fail("the simulation compared other numbers of bits than the STIL gives")
+    if reported != captures:
+        fail(f"the testbench reported the read-data registers of {reported} capture cycles of {captures}")
     if mismatches != 0 or result.returncode != 0 or "atpg serial: simulation done" not in text:
-        fail(f"{mismatches} mismatches, simulator exit {result.returncode}")
-    print(f"atpg serial: PASS, {len(chosen)} patterns, {strobes + states} bits compared, no mismatch")
+        fail(f"{mismatches} mismatches, {known} of them with a known value, simulator exit {result.returncode}")
+    if len(uses) < arguments.min_macro_patterns:
+        fail(f"{len(uses)} patterns use a macro, fewer than {arguments.min_macro_patterns}")
+    print(f"atpg serial: PASS, {len(chosen)} patterns, {strobes + states} bits compared, no mismatch, {len(uses)} "
+          "patterns use a macro")
 
 
 if __name__ == "__main__":

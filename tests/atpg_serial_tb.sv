@@ -3,16 +3,21 @@
 // Serial run of the STIL view's tester cycles on the final netlist, from X, with the kit's cell models.
 //
 // tests/atpg_serial.py expands the STIL file into tester cycles and writes them to VECTORS, one line a cycle of
-// INPUTS + 2 * OUTPUTS + 1 bits, from the most significant bit down:
+// INPUTS + 2 * OUTPUTS + 2 bits, from the most significant bit down:
 //   the value of each input (bit INPUTS - 1 - i for input i of the order below; for clk, 1 if the cycle pulses it),
-//   the expected value of each output and whether it is compared (the same order), and whether the cycle ends with a
-//   read of every scan cell.
+//   the expected value of each output and whether it is compared (the same order), whether the cycle belongs to a
+//   capture procedure, and whether the cycle ends with a read of every scan cell.
 // Each cycle follows the STIL's waveform table, whose times come in as parameters: the inputs change at T_INPUT, clk
 // falls at T_FALL, the outputs are strobed at T_STROBE and clk rises at T_RISE in a cycle that pulses it; the scan
 // cells are read at T_READ, after the cycle's last event, against PEEK_VALUE and PEEK_MASK (one line a read, cell k of
 // the include atpg_serial_cells.svh at bit k; +peeks= gives the number of reads). An unknown output or cell where a
 // value is expected is a mismatch; the summary also counts the mismatches with a known value. With +fault=N the copy
 // of the netlist applies its injected fault N, and mismatches end the run without an error.
+//
+// The include also lists the read-data registers of the SRAM wrappers (READ_REGISTERS, register k at bit k of
+// read_clocked): a rising edge at a register's clock pin in a capture cycle sets its bit, and at T_READ of each
+// capture cycle the testbench prints the bits and clears them, so that tests/atpg_serial.py can tell which
+// registers each capture loaded.
 //
 // Input order: clk, ilink_frame, link_clk, rst_n, scan_en, spi_csn, spi_mosi, spi_sclk, sync, test_mode,
 // ilink_data[0] to [15], scan_in[0] to [3]. Output order: irq, olink_frame, spi_miso, olink_data[0] to [15],
@@ -21,7 +26,7 @@ module atpg_serial_tb;
 
   localparam int INPUTS = 30;
   localparam int OUTPUTS = 23;
-  localparam int WIDTH = INPUTS + 2 * OUTPUTS + 1;
+  localparam int WIDTH = INPUTS + 2 * OUTPUTS + 2;
   localparam int SHOWN_MISMATCHES = 20;
 
   parameter int CYCLES = 1;
@@ -32,6 +37,9 @@ module atpg_serial_tb;
   parameter int T_RISE_PS = 32000;
   parameter int T_READ_PS = 36000;
   parameter int PERIOD_PS = 40000;
+
+  // set while the cycle belongs to a capture procedure; the include's edge monitors read it
+  bit                 in_capture = 1'b0;
 
 `include "atpg_serial_cells.svh"
 
@@ -91,6 +99,10 @@ module atpg_serial_tb;
 
   function automatic logic reads_cells(int cycle);
     return vectors[cycle][0];
+  endfunction
+
+  function automatic logic capture_cycle(int cycle);
+    return vectors[cycle][1];
   endfunction
 
   task automatic apply_inputs(int cycle);
@@ -180,6 +192,7 @@ module atpg_serial_tb;
       fork
         begin
           #(T_INPUT_PS * 1ps);
+          in_capture = capture_cycle(cycle) === 1'b1;
           apply_inputs(cycle);
         end
         begin
@@ -200,6 +213,10 @@ module atpg_serial_tb;
           #(T_READ_PS * 1ps);
           if (reads_cells(cycle) === 1'b1) begin
             read_scan_cells(cycle);
+          end
+          if (capture_cycle(cycle) === 1'b1) begin
+            $display("atpg serial: capture cycle %0d read-data registers clocked %b", cycle, read_clocked);
+            read_clocked = '0;
           end
         end
         begin

@@ -169,3 +169,76 @@ def test_protocol_refused(tmp_path, old, new):
     broken.write_text(SMALL.read_text().replace(old, new, 1))
     with pytest.raises(atpg_stil.PatternFileError):
         atpg_stil.read_patterns(broken)
+
+
+SMALL_WRAPPER = ("module small (clk, d);\n input clk;\n input [1:0] d;\n wire q0;\n wire q1;\n wire q2;\n"
+                 " wire o0;\n wire o1;\n"
+                 " RM_IHPSG13_1P_64x2 \\w.u_sram  (.A_CLK(clk), .A_DOUT({o1, o0}));\n"
+                 " sg13g2_sdfrbpq_1 \\w.dout_q[0]$_DFFE_PP_  (.CLK(clk), .D(d[0]), .Q(q0));\n"
+                 " sg13g2_sdfrbpq_1 \\w.dout_q[1]$_DFFE_PP_  (.CLK(clk), .D(d[1]), .Q(q1));\n"
+                 " sg13g2_sdfrbpq_1 \\w.other_q[0]$_DFFE_PP_  (.CLK(clk), .D(d[1]), .Q(q2));\n"
+                 "endmodule\n")
+
+
+def test_read_data_registers(tmp_path):
+    """A wrapper's read-data registers are found by name, one for each output bit of its macro, or not at all."""
+    source = tmp_path / "small.v"
+    source.write_text(SMALL_WRAPPER)
+    registers = atpg_netlist.read_data_registers(atpg_netlist.read_netlist(source))
+    assert registers == {"w": ["w.dout_q[0]$_DFFE_PP_", "w.dout_q[1]$_DFFE_PP_"]}
+    source.write_text(SMALL_WRAPPER.replace("\\w.dout_q[1]$_DFFE_PP_", "\\w.other_q[1]$_DFFE_PP_"))
+    with pytest.raises(atpg_netlist.NetlistError):
+        atpg_netlist.read_data_registers(atpg_netlist.read_netlist(source))
+
+
+class _Chain:
+    def __init__(self, cells):
+        self.cells = cells
+
+
+def test_macro_use():
+    """A pattern uses a macro only where its capture clocked a read-data register and its unload expects a known
+    value of that register."""
+    chain = _Chain(["a", "r0", "r1"])
+
+    class Run:
+        pass
+
+    run = Run()
+    run.read_registers = [("w0", "r0", 1), ("w1", "r1", 2)]
+    run.cells = [(chain, 0), (chain, 1), (chain, 2)]
+    run.labels = [("setup", None), ("capture", 3), ("capture", 3), ("capture", 5), ("capture", 5), ("capture", 7),
+                  ("capture", 7)]
+    # pattern 3: r0 known in the unload; pattern 5: r1 clocked but unknown; pattern 7: r1 known but not clocked
+    run.unload_masks = {3: ["1", "1", "0"], 5: ["1", "1", "0"], 7: ["0", "0", "1"]}
+    text = "\n".join(["atpg serial: capture cycle 1 read-data registers clocked 00",
+                      "atpg serial: capture cycle 2 read-data registers clocked 01",
+                      "atpg serial: capture cycle 3 read-data registers clocked 00",
+                      "atpg serial: capture cycle 4 read-data registers clocked 10",
+                      "atpg serial: capture cycle 5 read-data registers clocked 01",
+                      "atpg serial: capture cycle 6 read-data registers clocked 01"])
+    uses, reported, captures = atpg_serial.macro_use(run, text)
+    assert uses == {3: {"w0"}}
+    assert (reported, captures) == (6, 6)
+
+
+def test_sram_model():
+    """The parallel check's SRAM model writes at memory and write enable, reads at memory and read enable, follows
+    the memory test's pins where BIST_EN selects them, and refuses a cell without an enable pin."""
+    import atpg_parallel
+    pins = {"A_CLK": ("input", None), "A_MEN": ("input", None), "A_WEN": ("input", None), "A_REN": ("input", None),
+            "A_ADDR": ("input", 6), "A_DIN": ("input", 2), "A_BM": ("input", 2), "A_DOUT": ("output", 2)}
+    text = "\n".join(atpg_parallel.sram_model("RM_SMALL", pins))
+    assert "always @(posedge a_clock)" in text and "wire a_clock = A_CLK;" in text
+    assert "if (a_men && a_wen) begin" in text and "end else if (a_men && a_ren) begin" in text
+    assert "atpg_sim_pkg::record_access(1'b1" in text and "atpg_sim_pkg::record_access(1'b0" in text
+    assert "assign A_DOUT = (a_read_pattern == atpg_sim_pkg::pattern_serial) ? a_read_word : " \
+           "{2{atpg_sim_pkg::sram_fill}};" in text
+    bist = dict(pins, A_BIST_EN=("input", None), A_BIST_CLK=("input", None), A_BIST_MEN=("input", None),
+                A_BIST_WEN=("input", None), A_BIST_REN=("input", None), A_BIST_ADDR=("input", 6),
+                A_BIST_DIN=("input", 2), A_BIST_BM=("input", 2))
+    text = "\n".join(atpg_parallel.sram_model("RM_SMALL", bist))
+    assert "wire a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;" in text
+    del pins["A_MEN"]
+    with pytest.raises(atpg_parallel.CheckError):
+        atpg_parallel.sram_model("RM_SMALL", pins)

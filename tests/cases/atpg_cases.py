@@ -19,6 +19,20 @@ Each case is derived from the level's own files (generated; the copies are writt
   position 99), which names the copy and its sha256; its STIL view has a '!' and ScanInversion 1. The serial check
   must pass on the copy; on the netlist without the inverter it must refuse that file as made for another netlist,
   and fail by simulation on a second file with the same inversions that names the netlist without the inverter. This case covers the inversion marks, which the chip's own chains do not use.
+- tied-select: a copy of the netlist in which one SRAM wrapper's test-mode select is tied to the function mode: in
+  the cone of each read-data register's D pin, followed back through gates up to the nets at the macro's input pins
+  (the test word's taps), a scan flop or the macro's outputs, every gate input whose value test_mode decides alone
+  is cut from it and tied to the value it has with test_mode at 0: an input that the test_mode port drives through
+  buffers and inverters, or one that buffers and inverters drive from an AND, NAND, OR or NOR gate that such a
+  test_mode input holds at its controlling value (the wrapper's select, test_mode and its memory test flag). The
+  gate itself is left as it is, and so is the register's load. The register's load
+  (read_q | test_mode) is left as it is, so in capture the register loads the macro's output, which no pattern
+  wrote: an expected value that needs a word never written. With a patterns.txt that names the copy; the serial
+  check must fail on unknown values at strobes whose expected value is known, and the parallel check on the
+  registers that follow the SRAM outputs at 0 and at 1.
+- macro-access: a copy of the netlist in which one SRAM macro's memory and write enable pins and another's memory
+  and read enable pins are tied to 1, with a patterns.txt that names it; the parallel check must fail on the macro
+  writes and reads that its SRAM models count.
 """
 
 import argparse
@@ -31,6 +45,12 @@ import atpg_netlist  # noqa: E402
 
 INVERTED_CHAIN = 1
 INVERTED_POSITION = 100
+TEST_MODE_PORT = "test_mode"
+# cells that pass one input A to their output: buffers, inverters and delay cells
+PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate\w*|dly\w*)_\d+$")
+# gates followed back from a read-data register's D pin for its selecting logic
+SELECT_DEPTH = 6
+OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT", "B_DOUT"}
 
 
 def fail(message):
@@ -235,15 +255,173 @@ def inverted_chain(source, target, netlist_path, netlist_target, original_target
           "the same, naming the netlist without the inverter")
 
 
+def named_patterns(source, target, netlist_target):
+    """patterns.txt with its netlist line naming the copy and its sha256."""
+    lines = source.read_text().splitlines()
+    numbers = [index for index, text in enumerate(lines) if text.startswith("netlist ")]
+    if len(numbers) != 1:
+        fail(f"{source} has no netlist line, or more than one")
+    lines[numbers[0]] = f"netlist {netlist_target} sha256 {atpg_netlist.sha256_of(netlist_target)}"
+    target.write_text("\n".join(lines) + "\n")
+
+
+def connections(netlist):
+    drivers = {}
+    loads = {}
+    for instance in netlist.instances:
+        for pin, bits in instance.pins.items():
+            for bit in bits:
+                if pin in OUTPUT_PINS:
+                    drivers[bit] = (instance, pin)
+                else:
+                    loads.setdefault(bit, []).append((instance, pin))
+    return drivers, loads
+
+
+def test_mode_nets(netlist, loads):
+    """net -> 0 where it carries test_mode, 1 where it carries its complement: the test_mode pad's output and the
+    nets that buffers, inverters and delay cells make of it."""
+    pads = [instance for instance in netlist.instances
+            if instance.pins.get("pad") == [TEST_MODE_PORT] and "p2c" in instance.pins]
+    if len(pads) != 1:
+        fail(f"no single input pad on port {TEST_MODE_PORT}")
+    start = pads[0].pins["p2c"][0]
+    polarity = {start: 0}
+    waiting = [start]
+    while waiting:
+        net = waiting.pop()
+        for instance, pin in loads.get(net, []):
+            if pin != "A" or not PASSING.match(instance.cell):
+                continue
+            outputs = [bit for name, bits in instance.pins.items() if name in OUTPUT_PINS for bit in bits]
+            if len(outputs) != 1:
+                fail(f"{instance.name} ({instance.cell}) has {len(outputs)} outputs")
+            if outputs[0] not in polarity:
+                polarity[outputs[0]] = polarity[net] ^ (1 if "_inv_" in instance.cell else 0)
+                waiting.append(outputs[0])
+    return polarity
+
+
+# gates whose output a single input can decide: the input value that decides, the output it gives, and the pins
+# that the cell inverts before the gate
+DECIDING = [(re.compile(r"^sg13g2_and\d_\d+$"), 0, 0, set()), (re.compile(r"^sg13g2_nand\d_\d+$"), 0, 1, set()),
+            (re.compile(r"^sg13g2_or\d_\d+$"), 1, 1, set()), (re.compile(r"^sg13g2_nor\d_\d+$"), 1, 0, set()),
+            (re.compile(r"^sg13g2_nor2b_\d+$"), 1, 0, {"B_N"}), (re.compile(r"^sg13g2_nand2b_\d+$"), 0, 1, {"A_N"}),
+            (re.compile(r"^sg13g2_nand3b_\d+$"), 0, 1, {"A_N"})]
+
+
+def function_mode_value(net, drivers, polarity):
+    """The value that test_mode at 0 alone gives the net, or None: a net of the test_mode tree, or one that buffers
+    and inverters drive from a gate that an input of the test_mode tree decides."""
+    inversions = 0
+    for _ in range(32):
+        if net in polarity:
+            return polarity[net] ^ inversions
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        gate = driver[0]
+        if PASSING.match(gate.cell) and "A" in gate.pins:
+            inversions ^= 1 if "_inv_" in gate.cell else 0
+            net = gate.pins["A"][0]
+            continue
+        for pattern, deciding, output, inverted in DECIDING:
+            if not pattern.match(gate.cell):
+                continue
+            for pin, bits in gate.pins.items():
+                if pin in OUTPUT_PINS or len(bits) != 1 or bits[0] not in polarity:
+                    continue
+                if polarity[bits[0]] ^ (1 if pin in inverted else 0) == deciding:
+                    return output ^ inversions
+        return None
+    return None
+
+
+def tied_select(source, target, netlist_path, netlist_target, wrapper):
+    netlist = atpg_netlist.read_netlist(netlist_path)
+    wrappers = atpg_netlist.read_data_registers(netlist)
+    if not wrappers:
+        fail(f"{netlist_path} has no SRAM wrapper")
+    wrapper = wrapper or sorted(wrappers)[0]
+    if wrapper not in wrappers:
+        fail(f"no SRAM wrapper {wrapper}; the wrappers are {', '.join(sorted(wrappers))}")
+    drivers, loads = connections(netlist)
+    polarity = test_mode_nets(netlist, loads)
+    buses = {name: width for name, (_, width) in netlist.ports.items() if width is not None}
+    override = {}
+    tied = 0
+    wires = {0: "atpg_case_function_mode_0", 1: "atpg_case_function_mode_1"}
+    # the nets at the macros' input pins, where the test word taps them
+    macro_inputs = {bit for instance in netlist.instances if atpg_netlist.SRAM_CELL.match(instance.cell)
+                    for pin, bits in instance.pins.items() if pin not in OUTPUT_PINS for bit in bits}
+    for register in wrappers[wrapper]:
+        cut = 0
+        seen = set()
+        waiting = [(netlist.by_name[register].pins["D"][0], 0)]
+        while waiting:
+            net, depth = waiting.pop()
+            driver = drivers.get(net)
+            if net in seen or net in macro_inputs or driver is None or depth > SELECT_DEPTH:
+                continue
+            seen.add(net)
+            gate = driver[0]
+            if gate.cell.startswith("sg13g2_sdfrbpq") or atpg_netlist.SRAM_CELL.match(gate.cell):
+                continue
+            for pin, bits in gate.pins.items():
+                if pin in OUTPUT_PINS or len(bits) != 1:
+                    continue
+                value = function_mode_value(bits[0], drivers, polarity)
+                if value is not None:
+                    override[(gate.name, pin)] = [wires[value]]
+                    cut += 1
+                elif not PASSING.match(gate.cell) or pin == "A":
+                    waiting.append((bits[0], depth + 1))
+        if cut == 0:
+            fail(f"{register}: no gate input in the cone of its D pin comes from {TEST_MODE_PORT}")
+        tied += cut
+    lines = [f" sg13g2_tielo atpg_case_tie_0 (.L_LO({wires[0]}));",
+             f" sg13g2_tiehi atpg_case_tie_1 (.L_HI({wires[1]}));"]
+    atpg_netlist.write_netlist(netlist, netlist_target, extra_wires=list(wires.values()), extra_lines=lines,
+                               pin_override=override)
+    named_patterns(source, target, netlist_target)
+    print(f"atpg cases: {netlist_target}: the test-mode select of {wrapper} tied to the function mode, {tied} gate "
+          f"inputs in the cones of its {len(wrappers[wrapper])} read-data registers; {target}: the patterns, naming "
+          "the copy")
+
+
+def macro_access(source, target, netlist_path, netlist_target):
+    netlist = atpg_netlist.read_netlist(netlist_path)
+    macros = sorted((instance for instance in netlist.instances if atpg_netlist.SRAM_CELL.match(instance.cell)),
+                    key=lambda instance: instance.name)
+    if len(macros) < 2:
+        fail(f"{netlist_path} has fewer than two SRAM macros")
+    wire = "atpg_case_enable"
+    override = {}
+    for instance, pins in ((macros[0], ("A_MEN", "A_WEN")), (macros[1], ("A_MEN", "A_REN"))):
+        for pin in pins:
+            if pin not in instance.pins:
+                fail(f"{instance.name} has no pin {pin}")
+            override[(instance.name, pin)] = [wire]
+    atpg_netlist.write_netlist(netlist, netlist_target, extra_wires=[wire],
+                               extra_lines=[f" sg13g2_tiehi atpg_case_tie_enable (.L_HI({wire}));"],
+                               pin_override=override)
+    named_patterns(source, target, netlist_target)
+    print(f"atpg cases: {netlist_target}: A_MEN and A_WEN of {macros[0].name} and A_MEN and A_REN of "
+          f"{macros[1].name} tied to 1; {target}: the patterns, naming the copy")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a broken copy on which a pattern check must fail.")
     parser.add_argument("case", choices=["stil-bit", "pattern-bit", "swap-chains", "false-detected", "short-load",
-                                         "inverted-chain"])
+                                         "inverted-chain", "tied-select", "macro-access"])
     parser.add_argument("--source", type=Path, required=True)
     parser.add_argument("--target", type=Path, required=True)
     parser.add_argument("--patterns", type=Path, help="false-detected: the patterns whose first clock pattern it names")
-    parser.add_argument("--netlist", type=Path, help="false-detected and inverted-chain: the final netlist")
-    parser.add_argument("--netlist-target", type=Path, help="inverted-chain: the copy with the inverter")
+    parser.add_argument("--netlist", type=Path,
+                        help="false-detected, inverted-chain, tied-select and macro-access: the final netlist")
+    parser.add_argument("--netlist-target", type=Path,
+                        help="inverted-chain, tied-select and macro-access: the changed copy of the netlist")
+    parser.add_argument("--wrapper", help="tied-select: the SRAM wrapper (by default the first by name)")
     parser.add_argument("--original-target", type=Path,
                         help="inverted-chain: the patterns with the inversions, naming the netlist without the inverter")
     arguments = parser.parse_args()
@@ -262,6 +440,14 @@ def main():
         false_detected(arguments.source, arguments.target, arguments.patterns, arguments.netlist)
     elif arguments.case == "short-load":
         short_load(arguments.source, arguments.target)
+    elif arguments.case in ("tied-select", "macro-access"):
+        if arguments.netlist is None or arguments.netlist_target is None:
+            fail(f"{arguments.case} needs --netlist and --netlist-target")
+        if arguments.case == "tied-select":
+            tied_select(arguments.source, arguments.target, arguments.netlist, arguments.netlist_target,
+                        arguments.wrapper)
+        else:
+            macro_access(arguments.source, arguments.target, arguments.netlist, arguments.netlist_target)
     else:
         if arguments.netlist is None or arguments.netlist_target is None or arguments.original_target is None:
             fail("inverted-chain needs --netlist, --netlist-target and --original-target")
