@@ -1225,10 +1225,18 @@ and fault files, the STIL view, the final netlist and the kit's files (``tests/a
 - ``make atpg-serial`` reads the STIL view with its own reader, takes the chain test, the first 16 patterns, 16 drawn
   by a fixed seed and the first pattern of each kind not yet among them, expands their calls into tester cycles and
   runs them on the final netlist from X in the four-state simulator with the kit's cell, pad and SRAM models,
-  comparing every strobe with the STIL's expected value and every scan cell's state after each load.
+  comparing every strobe with the STIL's expected value and every scan cell's state after each load. An unknown
+  value where a known one is expected is a mismatch. It also counts the patterns that use a macro: those whose
+  capture clocks a read-data register of an SRAM wrapper (``dout_q``, ``a_dout_q``, ``b_dout_q``, one for each
+  output bit of the wrapper's macro) and whose unload expects a known value of that register; at least 16 must.
+  The kit's SRAM models start from X and the wrappers never enable them in test mode, so such a known value comes
+  only through the test-mode path at the macro pins of release 2.2.
 - ``make atpg-parallel`` sets every scan flop of every pattern, applies the capture (or the reset pulse), and compares
   every flop and output with the pattern file, in the two-state simulator with cell models from the kit's Liberty,
-  once with the SRAM outputs at 0 and once at 1, so that a bit the generator calls known does not depend on them.
+  once with the SRAM outputs at 0 and once at 1, so that a bit the generator calls known does not depend on them; the
+  compared bits of the two runs must agree. Its SRAM models keep what a pattern writes and count every write (memory
+  and write enable at 1 at a rising edge of the macro's clock, the memory test's pins where its enable selects them)
+  and every read; since test mode holds every macro disabled, one write or read fails the check.
 - ``make atpg-fault-sample`` draws by a fixed seed 200 faults of a detected class and 100 others, injects each at its
   site in a copy of the final netlist (an input pin alone; an output pin, an output port and the pad pin that drives
   it on their whole net) and runs the chain test serially and the capture patterns by parallel load; every fault
@@ -1243,6 +1251,63 @@ and fault files, the STIL view, the final netlist and the kit's files (``tests/a
   STIL flipped (serial), two chains' cells exchanged (serial), one expected bit of the pattern file flipped
   (parallel), a tie cell fault called detected (fault sample), a short load record (the STIL writer refuses it), and
   patterns of another netlist (refused); and a copy of the netlist with an inverter in chain 1 and its inversions
-  declared, on which the serial check must pass.
+  declared, on which the serial check must pass, and must fail when at least 16 patterns must use a macro (the copy's
+  patterns are the chain test alone). Two copies of the netlist serve the checks of the SRAM macros. In one, the
+  test-mode select of one SRAM wrapper is tied to the function mode: in the cone of its read-data registers' ``D``
+  pins, up to the macro's input pins, every gate input whose value ``test_mode`` at 0 decides alone (a net of the
+  ``test_mode`` tree, or one driven from a gate that such a net holds at its controlling value, as the wrapper's
+  select of ``test_mode`` and its memory test flag) is tied to that value, and the register's load is left as it is,
+  so that the registers load the macro's output, a word that no pattern wrote: the serial check must fail on unknown
+  values at strobes whose expected value is known, and the parallel check on runs that differ between the SRAM
+  outputs at 0 and at 1. In the other, one macro's memory and write enables and another's memory and read enables
+  are tied to 1, and the parallel check must fail on the writes and reads that it counts.
 
 Results of the release runs are in the integration notes of each chip (Production test program).
+
+Release 2.2: the checks on the functional ECO's netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 runs the checks on the final netlist of each level's functional ECO (Production test: scan patterns and
+fault coverage, Release 2.2: a test-mode path at the SRAM macros) and on the patterns made from it. They read the
+generator's netlist and folder, ``ATPG_NETLIST`` and ``ATPG`` of ``tools/atpg.mk``, which ``ATPG_LAYOUT`` selects
+(``eco1``, the default: ``$(ECO1_FINAL)/avs_chip.v`` and ``$(ECO1)/atpg``). ``ATPG_NETLIST``, ``ATPG_CHECK_DIR``,
+``ATPG_PATTERNS``, ``ATPG_FAULTS`` and ``ATPG_STIL`` name other files, and ``ATPG_CHECK_OUT`` the folder that the
+checks write into:
+
+.. code-block:: text
+
+   make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases THREADS=4
+   make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases LEVEL=avs_chip_2l THREADS=4
+
+What the design (b) of the test chapter changes in the checks: the serial check counts the patterns that use a macro
+through the test-mode path and fails below 16; the parallel check's SRAM models record writes and reads, which fail
+it, and the agreement of the runs with the SRAM outputs at 0 and at 1 is counted bit for bit; two broken copies of the
+ECO's netlist (above) show each of these fail. The fault sample is unchanged; it runs on the new SRAM models.
+
+Development run atpg-checks-eco1-dev-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases
+atpg-fault-sample`` with ``THREADS=4``, the pattern folder and netlist given by ``ATPG_CHECK_DIR`` and
+``ATPG_NETLIST``) checked the patterns of run atpg-eco1-dev-1, made by the generator with seed 1 on the ECO's final
+netlist of the first RTL change, in which the path was taken on ``test_mode`` alone (netlist sha256 98646d50...;
+3,118 patterns: 2 chain, 3,108 clock, 8 reset). That netlist is not the release's: the RTL change was revised to take
+the path with ``test_mode`` and the wrapper's memory test flag both 1, and the ECO was made again. Results:
+
+- Serial: 33 patterns (2 chain, 30 clock, 1 reset) through 84,165 tester cycles, 218,127 strobes and 553,476 cell
+  states compared, no mismatch; all 30 clock patterns run use a macro, and every one of the 9 wrappers is reached (in
+  12 to 22 of them). 48 s.
+- Parallel: all 3,118 patterns with the SRAM outputs at 0 and at 1, 41,231,972 bits compared, no mismatch, the two runs
+  agree at every compared bit, no macro written or read. 119 s (the simulation itself 18 s).
+- Fault sample: 300 faults drawn by seed (148 detected by capture, 52 by the chain test, 14 memory shadow, 3 not
+  decided, 16 redundant, 67 tied): all 200 of a detected class detected; none of the 100 others detected, 5 possibly
+  (four of the memory shadow in one SRAM fill only, and one not decided by parallel load with both fills but not
+  serially with the SRAM models' unknown outputs). 445 s.
+- Bad inputs (712 s for all cases): the 15 tests on written inputs passed; every earlier broken copy failed its
+  check and the inverted chain passed; with the inverted chain's patterns, which are the chain test alone, the serial
+  check failed on 0 patterns that use a macro. With the test-mode select of ``u_core.u_capture.u_buf0`` tied to the
+  function mode (64 gate inputs in the cones of its 32 registers), the serial check failed with 768 mismatches, none
+  with a known value: unknown values at strobes and cell reads whose expected value is known; the parallel check
+  failed with the runs at SRAM outputs 0 and 1 differing at 53,152 compared bits in 1,661 patterns. With the enables
+  of two macros tied to 1, the parallel check failed on 1,661 writes and 1,661 reads in 1,661 patterns in each run.
+- The first run of the parallel check's write and read count counted nothing: the two-state simulator dropped the
+  store that starts the count as dead, since a second store cleared it after the loop. The macro-access copy showed
+  it, by passing; the second store was taken out, and the figures above are from the runs after that.
+
