@@ -131,3 +131,5 @@ scan-en-arrival-eco1-2l-1,"release 2.2, two lanes: make scan-en-arrival SCAN_EN_
 atpg-eco1-1,"release 2.2, one lane: make atpg-patterns ATPG_THREADS=4 on eco1-1's final netlist at 0d256d9's generator (with the last fault simulation)",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/plan_test.rst, Results of release 2.2 (313,622 faults, 207,037 collapsed; test coverage 98.05%, fault coverage 95.11%; detected 78,159 by the chain test and 220,138 by capture, untestable 9,386, memory shadow 4,766, not decided 1,173; the last simulation counted 295; 3,127 patterns, 206.6 ms at 25 MHz; 37 minutes 38 seconds beside two sign-off runs; patterns.txt c68c9cb9..., faults.txt 3bd8fc77..., STIL view 32124424...)"
 atpg-eco1-2l-1,"release 2.2, two lanes: make atpg-patterns LEVEL=avs_chip_2l ATPG_THREADS=4 on eco1-2l-1's final netlist, generator as atpg-eco1-1",final netlist,the project's pattern generator (seed 1),,,,,,,,,"doc/plan_test.rst, Results of release 2.2 (368,542 faults; test coverage 97.88%, below the 98% target by 438 faults, fault coverage 94.96%; detected 87,482 by the chain test and 262,484 by capture, untestable 10,987, memory shadow 5,962, not decided 1,627; the last simulation counted 355; 3,321 patterns, 246.6 ms at 25 MHz; 48 minutes 17 seconds beside two sign-off runs; patterns.txt 37bbd471..., faults.txt f2ff01d5..., STIL view 810127c4...)"
 ci-26,"clean clone of aba0313, .ci/run with an empty HOME",placement,make ci (25 steps),,,,,,,,,"25 passed, 0 failed; 28 minutes 31 seconds, beside two sign-off runs, two pattern runs and two layout builds (load average about 25 on 15 cores)"
+atpg-eco1-dev-1,"release 2.2 development, one lane: python3 tools/atpg/atpg.py as tools/atpg.mk runs it, with --threads 4 and seed 1, at 4a15488 on the ECO's final netlist of the first RTL change (the path taken on test_mode alone; sha256 98646d50...), which the revised RTL change replaced",final netlist (ECO),the project's pattern generator (seed 1),,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (313,650 faults; test coverage 98.817%, fault coverage 95.02%; memory shadow 2,762, not decided 806; 3,118 patterns: 2 chain, 3,108 clock, 8 reset; 1,297 s beside other runs; patterns for development of the checks, not for release)"
+atpg-checks-eco1-dev-1,"release 2.2 development, one lane: make atpg-serial atpg-parallel atpg-check-cases atpg-fault-sample THREADS=4 with ATPG_CHECK_DIR and ATPG_NETLIST naming the files of atpg-eco1-dev-1, with the checks of this change",final netlist (ECO),"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models and SRAM models that count writes and reads (parallel, fault sample)",,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (serial: 33 patterns, 218,127 strobes and 553,476 cell states, no mismatch, 30 of 30 clock patterns use a macro, 9 of 9 wrappers reached; parallel: 3,118 patterns, 41,231,972 bits, no mismatch, the runs agree, no macro written or read; fault sample: 200 of 200 detected ones detected, 0 of 100 others detected and 5 possibly; every broken copy failed its check, among them the tied test-mode select (serial: 768 mismatches, none known; parallel: 53,152 differing bits) and the tied macro enables (1,661 writes and reads); 48 s, 119 s, 712 s and 445 s)"
