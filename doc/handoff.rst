@@ -2,8 +2,11 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/`` (never committed), from the layout
-that the flow of the same checkout makes: ``build/flow/8_fill.odb``, ``build/flow/final/avs_chip.def``,
-``avs_chip.v`` and ``avs_chip.gds``. If that layout is out of date, make rebuilds it first by the flow's own rules.
+that the flow of the same checkout makes. From release 2.2 that is the ECO'd layout (``build/eco1/8_fill.odb``,
+``build/eco1/final/avs_chip.def``, ``avs_chip.v`` and ``avs_chip.gds``, made by ``make eco``), and the read-back
+compares with the ECO's sign-off run (``build/signoff/avs_chip_eco1``); ``HANDOFF_LAYOUT=release`` makes the views of
+release 2.1's layout (``build/flow/``) as before. If the layout is out of date, make rebuilds it first by the flow's
+own rules.
 Each view kind has its own script in ``flow/``, and each corner and each mode runs in a layout-tool session of its
 own (``LAYOUT`` in ``tools/flow.mk``). ``make handoff-check`` reads every view back; ``make handoff-check-cases``
 shows that the checks fail on broken views. The figures below are from run **handoff-2**: ``make handoff

@@ -7,43 +7,43 @@ sample strobe. A spectral unit (1,024-point FFT, power averaging, peak search wi
 association) places and retires the notches. Configuration uses SPI. Each chip is one flat layout with a pad ring of
 71 pads, the core logic and its SRAM macros, a seal ring and metal fill.
 
-**Release 2.1, commit 1f2d916, adds the production test program of both chips**: stuck-at scan patterns from the
-project's own generator, their fault coverage by class, the STIL view, the independent checks of the patterns, and
-the memory-test cases. It changes no RTL, constraint, layout script or sign-off configuration: both released layouts
-rebuild byte for byte. Release 2.0 (commit 0455573) released two chips from one RTL, each a level with its own
-sign-off configuration, design description, outline and build folder (`make TARGET LEVEL=NAME`):
+**Release 2.2, commit @@COMMIT@@, brings the logic around the SRAM macros of both chips under scan test by a
+functional ECO.** In test mode, when a scan pattern loads a wrapper's memory test flag, each SRAM wrapper's read-data
+registers take the macro's address and write-data pins in place of its outputs. The change is a patch in `eco/`
+applied to a copy of the frozen RTL, and `make eco` copies its synthesized cones into each level's released routed
+layout with every released cell in place. Release 2.1's layouts remain the ECO's start: `make final` still rebuilds them
+byte for byte, and the ECO'd layouts are the released ones from 2.2. The two chips are levels of one RTL, each with its
+own sign-off configurations, design descriptions, outline and build folder (`make TARGET LEVEL=NAME`):
 
 - **`avs_chip_2l`, the two-lane chip** (the planned configuration): two notch lanes of eight axes, 11 SRAM macros, a
   tick in at most 72 cycles, die 2,661.12 um square.
-- **`avs_chip`, the one-lane chip** (the default level, release 1.1's layout byte for byte): one lane serving all 16
-  axes, 9 SRAM macros, a tick in at most 136 cycles, die 2,479.68 um square.
+- **`avs_chip`, the one-lane chip** (the default level): one lane serving all 16 axes, 9 SRAM macros, a tick in at
+  most 136 cycles, die 2,479.68 um square.
 
-<img src="runs/routed_2l.png" alt="routed two-lane chip" width="320">
+<img src="runs/routed_eco1_2l.png" alt="two-lane chip after the ECO" width="320">
 
-The routed two-lane chip (backend-2l-4, `make routed-picture LEVEL=avs_chip_2l`): the pad ring, lane 0 at the
-north-west and lane 1 at the south with their context SRAMs, the FFT banks facing each other, the capture, power and
-track SRAMs, and the keep-out at the south-west core corner. The one-lane chip's picture is
-[runs/routed.png](runs/routed.png).
+The two-lane chip after the ECO (`make eco-picture LEVEL=avs_chip_2l`): the pad ring in violet, the SRAM macros in
+green, the released cells in grey and the ECO's 1,489 cells in red along the macros' pin edges; the keep-out is the
+empty square at the south-west core corner. The one-lane picture is [runs/routed_eco1.png](runs/routed_eco1.png), and
+the routed pictures of release 2.1 are [runs/routed_2l.png](runs/routed_2l.png) and [runs/routed.png](runs/routed.png).
 
-## Release 2.1
+## Release 2.2
 
-At the release commit 1f2d916, for each level, in a clean checkout with an empty build folder:
+At the release commit @@COMMIT@@, for each level, in a clean checkout with an empty build folder:
 
 | Run | Command | `avs_chip` | `avs_chip_2l` |
 |---|---|---|---|
-| layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte; GDS equal to release-4's but for its date records, a64bda6b...; 12 minutes 49 seconds) | DEF 2f0c6192... (backend-2l-4's, byte for byte), final netlist 12c50361... (GDS dbde080f... without dates, as release-2l-1; 16 minutes 14 seconds) |
-| patterns and STIL view | `make atpg` | test coverage 97.28%, 3,107 patterns; patterns 041d14fa..., faults a8b231dd..., STIL 853d67de... (atpg-1, 23 minutes) | test coverage 97.34%, 3,335 patterns; patterns 757c5485..., faults a5a11db2..., STIL 1d12048f... (atpg-2l-1, 35 minutes) |
-| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, parallel 3,107, fault sample 200 of 200 detected ones detected; the broken copies fail (atpg-checks-1; again with the checks' fix of 274ab91, atpg-checks-2) | all pass: serial 33 patterns, parallel 3,335, fault sample 200 of 200; the broken copies fail (atpg-checks-2l-1, atpg-checks-2l-2) |
-| release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-5, 61 minutes) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-2, 66 minutes) |
-| memory test cases | `make mbist-cases mbist-cases-bad` | passed in ci-23 at 1f2d916; recorded at 64fcf5c: 10 cases pass, 8 bad inputs fail (mbist-cases-1) | passed in ci-23; recorded: 12 pass, 7 fail (mbist-cases-2l-1) |
+| release 2.1's layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte) | DEF 2f0c6192..., final netlist 12c50361... (backend-2l-4's, byte for byte) |
+| ECO, built twice | `make eco [LEVEL=avs_chip_2l]` | DEF 0af934a3..., final netlist fa7b7632... in both builds; GDS equal but for its date records; 1,156 cells added, 6 buffers removed, none moved (eco1-1) | DEF 693a2f88..., final netlist 0201364d... in both builds; 1,489 added, 8 removed (eco1-2l-1) |
+| release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `make eco-signoff SIGNOFF_FLAGS="--release -j 4"` | @@REL1@@ | @@REL2@@ |
+| patterns and STIL view | `make atpg` | test coverage 98.05%, 3,127 patterns (@@ATPG1@@) | test coverage 97.88%, 3,321 patterns (@@ATPG2@@) |
+| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | @@CHK1@@ | @@CHK2@@ |
+| hand-off views and read-back | `make handoff handoff-check` | @@HO1@@ | @@HO2@@ |
 
-The figures below come from these runs and from release 2.0's (signoff-15, signoff-2l-5 and the runs named); the
-commits after 1f2d916 add documents and records, a fix of the pattern checks' fault injection (274ab91), with which
-the checks were run again on the release files, and the two-lane tick-length bench with its make targets (9be10c0, run
-tick-last-2l-1). Excerpts of the verdicts are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and
-[runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst), and of the STIL views in
+The figures below come from these runs and the runs named. Excerpts of the verdicts are in
+[runs/signoff_excerpts_eco1.rst](runs/signoff_excerpts_eco1.rst), and of the STIL views in
 [runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
-[runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.0 is in
+[runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.1 is in
 [runs/release_notes.md](runs/release_notes.md).
 
 ## Targets and measured results

@@ -9,8 +9,30 @@ section keeps the text it had when it was written; a figure names the run that m
 Release 2.1 (commit 1f2d916) adds the production test program of both chips and the memory-test cases, and changes no
 RTL, constraint, layout script or sign-off configuration: both layouts rebuilt byte for byte and passed the release
 bars again (release-5, release-2l-2). The project's stuck-at pattern generator reaches 97.28% and 97.34% test coverage
-(atpg-1, atpg-2l-1), below the specification's target of 98% because of the memory shadow; the README and the test
-chapter of the specification give the figures, the checks and what stays open.
+(atpg-1, atpg-2l-1), below the specification's target of 98% because of the memory shadow; the test
+chapter of the specification gives the figures, the checks and what stays open.
+
+The README's table of release 2.1, as it stood until release 2.2:
+
+At the release commit 1f2d916, for each level, in a clean checkout with an empty build folder:
+
+| Run | Command | `avs_chip` | `avs_chip_2l` |
+|---|---|---|---|
+| layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte; GDS equal to release-4's but for its date records, a64bda6b...; 12 minutes 49 seconds) | DEF 2f0c6192... (backend-2l-4's, byte for byte), final netlist 12c50361... (GDS dbde080f... without dates, as release-2l-1; 16 minutes 14 seconds) |
+| patterns and STIL view | `make atpg` | test coverage 97.28%, 3,107 patterns; patterns 041d14fa..., faults a8b231dd..., STIL 853d67de... (atpg-1, 23 minutes) | test coverage 97.34%, 3,335 patterns; patterns 757c5485..., faults a5a11db2..., STIL 1d12048f... (atpg-2l-1, 35 minutes) |
+| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, parallel 3,107, fault sample 200 of 200 detected ones detected; the broken copies fail (atpg-checks-1; again with the checks' fix of 274ab91, atpg-checks-2) | all pass: serial 33 patterns, parallel 3,335, fault sample 200 of 200; the broken copies fail (atpg-checks-2l-1, atpg-checks-2l-2) |
+| release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `signoff run signoff/NAME.toml --release -j 4` | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-5, 61 minutes) | SIGNOFF PASS, 30 checks pass, record 24 of 24 (release-2l-2, 66 minutes) |
+| memory test cases | `make mbist-cases mbist-cases-bad` | passed in ci-23 at 1f2d916; recorded at 64fcf5c: 10 cases pass, 8 bad inputs fail (mbist-cases-1) | passed in ci-23; recorded: 12 pass, 7 fail (mbist-cases-2l-1) |
+
+The README's figures of release 2.1 came from these runs and from release 2.0's (signoff-15, signoff-2l-5 and the runs named); the
+commits after 1f2d916 add documents and records, a fix of the pattern checks' fault injection (274ab91), with which
+the checks were run again on the release files, and the two-lane tick-length bench with its make targets (9be10c0, run
+tick-last-2l-1). Excerpts of the verdicts are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and
+[runs/signoff_excerpts_2l.rst](runs/signoff_excerpts_2l.rst), and of the STIL views in
+[runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
+[runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.0 is in
+[runs/release_notes.md](runs/release_notes.md).
+
 
 ## Release 2.0
 
