@@ -1284,6 +1284,34 @@ through the test-mode path and fails below 16; the parallel check's SRAM models 
 it, and the agreement of the runs with the SRAM outputs at 0 and at 1 is counted bit for bit; two broken copies of the
 ECO's netlist (above) show each of these fail. The fault sample is unchanged; it runs on the new SRAM models.
 
+Run atpg-checks-eco1-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases atpg-fault-sample`` with
+``THREADS=4``, ``ATPG_CHECK_DIR`` and ``ATPG_NETLIST`` naming the level's ECO pattern folder and ECO final netlist,
+``ATPG_STIL`` and ``ATPG_CHECK_OUT`` a folder of the run's own, with the checks of this change) checked the release
+patterns of the revised ECO: the files that ``make atpg`` wrote for the ECO's final netlist (sha256 fa7b7632...;
+patterns.txt c68c9cb9..., faults.txt 3bd8fc77...; 3,127 patterns: 2 chain, 3,117 clock, 8 reset). The STIL view that
+the run wrote from them differs from the one beside them only in the two header comment lines that name the files'
+paths. Results:
+
+- Serial: 33 patterns (2 chain, 30 clock, 1 reset) through 84,165 tester cycles, 215,727 strobes and 551,076 cell
+  states compared, no mismatch; 28 of the 30 clock patterns run use a macro (16 needed), and each of the 9 wrappers is
+  reached, in 6 to 12 of them. 64 s.
+- Parallel: all 3,127 patterns with the SRAM outputs at 0 and at 1, 40,951,820 bits compared, no mismatch, the two runs
+  agree at every compared bit, no macro written or read. 113 s (the simulation itself 17 s).
+- Bad inputs (701 s for all cases): the 15 tests on written inputs passed; every earlier broken copy failed its check
+  and the inverted chain passed, and with the inverted chain's patterns the serial check failed on 0 patterns that use
+  a macro. With the test-mode select of ``u_core.u_capture.u_buf0`` tied to the function mode (64 gate inputs in the
+  cones of its 32 registers), the serial check failed with 576 mismatches, none with a known value (unknown values
+  where the unload expects known register bits, the first in the unload of pattern 6), and the parallel check failed with the
+  runs at SRAM outputs 0 and 1 differing at 27,168 compared bits in 849 patterns. With the enables of two macros tied
+  to 1, the parallel check failed on 1,647 writes and 1,647 reads in 1,647 patterns in each run.
+- Fault sample: 300 faults drawn by seed (154 detected by capture, 46 by the chain test, 26 memory shadow, 6 not
+  decided, 9 redundant, 59 tied): all 200 of a detected class detected. Of the 100 others, one was detected: fault
+  31071, ``rebuffer1006/A`` stuck at 1, not decided, which the chain test detects from X (a fault that the generator
+  left not decided although its chain test detects it; not looked into further in this run). Six were possibly
+  detected: two of the memory shadow in one SRAM fill only; one not decided by pattern 6 by parallel load with both
+  fills but not serially with the SRAM models' unknown outputs; three scan enables of read-data registers stuck at 0
+  (not decided), at strobes of the chain test whose expected value is unknown only. 467 s.
+
 Development run atpg-checks-eco1-dev-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases
 atpg-fault-sample`` with ``THREADS=4``, the pattern folder and netlist given by ``ATPG_CHECK_DIR`` and
 ``ATPG_NETLIST``) checked the patterns of run atpg-eco1-dev-1, made by the generator with seed 1 on the ECO's final
