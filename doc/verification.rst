@@ -1284,6 +1284,15 @@ through the test-mode path and fails below 16; the parallel check's SRAM models 
 it, and the agreement of the runs with the SRAM outputs at 0 and at 1 is counted bit for bit; two broken copies of the
 ECO's netlist (above) show each of these fail. The fault sample is unchanged; it runs on the new SRAM models.
 
+Weaknesses of these checks, found by reasoning: the count of patterns that use a macro takes a clock edge at a
+read-data register as a load, which holds for the synthesized registers, each behind a clock gate; a register whose
+enable were built as a multiplexer before ``D`` would count when it only holds. The count is over the 33 patterns of
+the serial run, not over every pattern. The tied-select copy finds the select through cells whose output one input
+decides (AND, NAND, OR, NOR and their variants with an inverted input); a select built from other cells makes the case
+stop with an error, not pass. The write and read count of the parallel check rests on one store in the testbench
+that the two-state simulator once dropped (see the development run below); the macro-access copy fails only while
+that count works.
+
 Run atpg-checks-eco1-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases atpg-fault-sample`` with
 ``THREADS=4``, ``ATPG_CHECK_DIR`` and ``ATPG_NETLIST`` naming the level's ECO pattern folder and ECO final netlist,
 ``ATPG_STIL`` and ``ATPG_CHECK_OUT`` a folder of the run's own, with the checks of this change) checked the release
@@ -1311,6 +1320,18 @@ paths. Results:
   detected: two of the memory shadow in one SRAM fill only; one not decided by pattern 6 by parallel load with both
   fills but not serially with the SRAM models' unknown outputs; three scan enables of read-data registers stuck at 0
   (not decided), at strobes of the chain test whose expected value is unknown only. 467 s.
+
+Run atpg-checks-eco1-2l-1 (two lanes; ``make atpg-serial atpg-parallel`` with ``LEVEL=avs_chip_2l``, ``THREADS=4``
+and the variables as in atpg-checks-eco1-1) checked the two-lane release patterns of the revised ECO (netlist sha256
+0201364d...; patterns.txt 37bbd471..., faults.txt f2ff01d5...; 3,321 patterns: 2 chain, 3,309 clock, 10 reset):
+
+- Serial: 33 patterns (2 chain, 30 clock, 1 reset) through 94,620 tester cycles, 243,091 strobes and 620,260 cell
+  states compared, no mismatch; 29 of the 30 clock patterns run use a macro, and each of the 11 wrappers is reached,
+  in 6 to 13 of them. 95 s.
+- Parallel: all 3,321 patterns with the SRAM outputs at 0 and at 1, 48,814,152 bits compared, no mismatch, the two
+  runs agree at every compared bit, no macro written or read. 198 s (the simulation itself 24 s).
+- Not run on two lanes in this run, for want of time: the fault sample and the bad inputs (``atpg-fault-sample``,
+  ``atpg-check-cases``); they remain to be run on the two-lane release patterns.
 
 Development run atpg-checks-eco1-dev-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases
 atpg-fault-sample`` with ``THREADS=4``, the pattern folder and netlist given by ``ATPG_CHECK_DIR`` and
