@@ -1321,17 +1321,23 @@ paths. Results:
   fills but not serially with the SRAM models' unknown outputs; three scan enables of read-data registers stuck at 0
   (not decided), at strobes of the chain test whose expected value is unknown only. 467 s.
 
-Run atpg-checks-eco1-2l-1 (two lanes; ``make atpg-serial atpg-parallel`` with ``LEVEL=avs_chip_2l``, ``THREADS=4``
-and the variables as in atpg-checks-eco1-1) checked the two-lane release patterns of the revised ECO (netlist sha256
-0201364d...; patterns.txt 37bbd471..., faults.txt f2ff01d5...; 3,321 patterns: 2 chain, 3,309 clock, 10 reset):
+Run atpg-checks-eco1-2l-1 (two lanes; ``make atpg-serial atpg-parallel atpg-check-cases`` with ``LEVEL=avs_chip_2l``,
+``THREADS=4`` and the variables as in atpg-checks-eco1-1) checked the two-lane release patterns of the revised ECO
+(netlist sha256 0201364d...; patterns.txt 37bbd471..., faults.txt f2ff01d5...; 3,321 patterns: 2 chain, 3,309
+clock, 10 reset):
 
 - Serial: 33 patterns (2 chain, 30 clock, 1 reset) through 94,620 tester cycles, 243,091 strobes and 620,260 cell
   states compared, no mismatch; 29 of the 30 clock patterns run use a macro, and each of the 11 wrappers is reached,
   in 6 to 13 of them. 95 s.
 - Parallel: all 3,321 patterns with the SRAM outputs at 0 and at 1, 48,814,152 bits compared, no mismatch, the two
   runs agree at every compared bit, no macro written or read. 198 s (the simulation itself 24 s).
-- Not run on two lanes in this run, for want of time: the fault sample and the bad inputs (``atpg-fault-sample``,
-  ``atpg-check-cases``); they remain to be run on the two-lane release patterns.
+- Bad inputs (``atpg-check-cases``, stopped for want of time before its last case): the 15 tests on written inputs
+  passed and every case before the last failed its check as it must (the earlier broken copies, the inverted chain,
+  which passed, and its patterns against the count of 16). With the test-mode select of
+  ``u_core.g_lane1.u_lane1.u_ctx_a`` tied to the function mode (126 gate inputs in the cones of its 64 registers),
+  the serial check failed with 1,280 mismatches, none with a known value, and the parallel check with the runs at SRAM outputs 0 and 1 differing at
+  62,976 compared bits in 984 patterns. Not run on two lanes: the macro-access copy (stopped while it was being
+  built) and the fault sample; they remain to be run on the two-lane release patterns.
 
 Development run atpg-checks-eco1-dev-1 (one lane; ``make atpg-serial atpg-parallel atpg-check-cases
 atpg-fault-sample`` with ``THREADS=4``, the pattern folder and netlist given by ``ATPG_CHECK_DIR`` and

@@ -123,4 +123,4 @@ test-path-so-2,the same configuration with test=test_mode left out of the chip b
 atpg-eco1-dev-1,"release 2.2 development, one lane: python3 tools/atpg/atpg.py as tools/atpg.mk runs it, with --threads 4 and seed 1, at 4a15488 on the ECO's final netlist of the first RTL change (the path taken on test_mode alone; sha256 98646d50...), which the revised RTL change replaced",final netlist (ECO),the project's pattern generator (seed 1),,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (313,650 faults; test coverage 98.817%, fault coverage 95.02%; memory shadow 2,762, not decided 806; 3,118 patterns: 2 chain, 3,108 clock, 8 reset; 1,297 s beside other runs; patterns for development of the checks, not for release)"
 atpg-checks-eco1-dev-1,"release 2.2 development, one lane: make atpg-serial atpg-parallel atpg-check-cases atpg-fault-sample THREADS=4 with ATPG_CHECK_DIR and ATPG_NETLIST naming the files of atpg-eco1-dev-1, with the checks of this change",final netlist (ECO),"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models and SRAM models that count writes and reads (parallel, fault sample)",,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (serial: 33 patterns, 218,127 strobes and 553,476 cell states, no mismatch, 30 of 30 clock patterns use a macro, 9 of 9 wrappers reached; parallel: 3,118 patterns, 41,231,972 bits, no mismatch, the runs agree, no macro written or read; fault sample: 200 of 200 detected ones detected, 0 of 100 others detected and 5 possibly; every broken copy failed its check, among them the tied test-mode select (serial: 768 mismatches, none known; parallel: 53,152 differing bits) and the tied macro enables (1,661 writes and reads); 48 s, 119 s, 712 s and 445 s)"
 atpg-checks-eco1-1,"release 2.2, one lane: make atpg-serial atpg-parallel atpg-check-cases atpg-fault-sample THREADS=4 with the checks of this change, ATPG_CHECK_DIR and ATPG_NETLIST naming the ECO pattern folder and ECO final netlist of the release build (netlist sha256 fa7b7632..., patterns.txt c68c9cb9..., faults.txt 3bd8fc77...), ATPG_STIL and ATPG_CHECK_OUT a folder of the run's own",final netlist (ECO),"four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models and SRAM models that count writes and reads (parallel, fault sample)",,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (serial: 33 patterns, 215,727 strobes and 551,076 cell states, no mismatch, 28 of 30 clock patterns use a macro, 9 of 9 wrappers reached; parallel: 3,127 patterns, 40,951,820 bits, no mismatch, the runs agree, no macro written or read; fault sample: 200 of 200 detected ones detected, 1 of 100 others detected (a not decided fault that the chain test detects from X) and 6 possibly; every broken copy failed its check, among them the tied test-mode select (serial: 576 mismatches, none known; parallel: 27,168 differing bits in 849 patterns) and the tied macro enables (1,647 writes and reads); 64 s, 113 s, 701 s and 467 s)"
-atpg-checks-eco1-2l-1,"release 2.2, two lanes: make atpg-serial atpg-parallel LEVEL=avs_chip_2l THREADS=4 with the checks of this change, ATPG_CHECK_DIR and ATPG_NETLIST naming the two-lane ECO pattern folder and ECO final netlist of the release build (netlist sha256 0201364d..., patterns.txt 37bbd471..., faults.txt f2ff01d5...), ATPG_STIL and ATPG_CHECK_OUT a folder of the run's own; atpg-check-cases and atpg-fault-sample not run",final netlist (ECO),four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models and SRAM models that count writes and reads (parallel),,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (serial: 33 patterns, 243,091 strobes and 620,260 cell states, no mismatch, 29 of 30 clock patterns use a macro, 11 of 11 wrappers reached; parallel: 3,321 patterns, 48,814,152 bits, no mismatch, the runs agree, no macro written or read; 95 s and 198 s; the bad inputs and the fault sample not run)"
+atpg-checks-eco1-2l-1,"release 2.2, two lanes: make atpg-serial atpg-parallel atpg-check-cases LEVEL=avs_chip_2l THREADS=4 with the checks of this change, ATPG_CHECK_DIR and ATPG_NETLIST naming the two-lane ECO pattern folder and ECO final netlist of the release build (netlist sha256 0201364d..., patterns.txt 37bbd471..., faults.txt f2ff01d5...), ATPG_STIL and ATPG_CHECK_OUT a folder of the run's own; atpg-check-cases stopped before its last case (macro access), atpg-fault-sample not run",final netlist (ECO),four-state simulation from X with the kit's models (serial); two-state simulation with Liberty-derived models and SRAM models that count writes and reads (parallel),,,,,,,,,"doc/verification.rst, Scan pattern generator and its checks, Release 2.2 (serial: 33 patterns, 243,091 strobes and 620,260 cell states, no mismatch, 29 of 30 clock patterns use a macro, 11 of 11 wrappers reached; parallel: 3,321 patterns, 48,814,152 bits, no mismatch, the runs agree, no macro written or read; bad inputs: every case run failed its check, the tied test-mode select of u_core.g_lane1.u_lane1.u_ctx_a with 1,280 serial mismatches, none known, and 62,976 differing bits in 984 patterns; the macro-access case and the fault sample not run; 95 s and 198 s)"
