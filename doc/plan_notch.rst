@@ -249,7 +249,8 @@ context address registers are loaded at the end of the issue cycle.
      - input register; context address and read enable at both memories (port A)
    * - 2
      - i+2
-     - memory read, registered at the macro pins (``a_dout_q``) with no logic before the register
+     - memory read, registered at the macro pins (``a_dout_q``); from release 2.2 the register's input passes the
+       test-mode select gate, the only logic before it (Production test: Release 2.2)
    * - 3
      - i+3
      - multiply 1: M d
