@@ -268,10 +268,9 @@ netlist for this review: the figures below are counts in netlists, figures of th
        port A's tap and still lost port B's. Whatever survives observes only the enable net stuck at 1; the request
        logic behind the ``test_mode`` gate stays blocked.
      - medium
-     - A decision on the change before the layout change: either accept that the two-port enable nets' stuck-at-1
-       is not observed by scan (on port A it only adds reads; on port B it writes in every cycle, which the memory
-       test would see) and correct the wrapper's comment and the test chapter, or find a tap that the synthesis keeps
-       and run the case again on its netlist.
+     - Accepted before the layout change: the two-port enable nets' stuck-at-1 is not observed by scan (on port A it
+       only adds reads; on port B it writes in every cycle, which the memory test would see). The wrappers' comments
+       and the test chapter name the address and write-data pins only.
      - ``macro_pin_taps.py`` on the synthesis of the changed RTL: FAIL, 16 pin bits (a listed miss); it fails on
        the release 2.1 final netlist (443 pin bits, no taps) and passes on the one-port macros
    * - TR-11
@@ -282,10 +281,12 @@ netlist for this review: the figures below are counts in netlists, figures of th
        a read-data bit (432 bits on one lane, 560 on two), 864 faults leaving the divisor would raise the test
        coverage of run atpg-1 from 97.28% to 97.57% with no pattern (arithmetic on run atpg-1's counts).
      - medium
-     - The test chapter counts the faults that ``test_mode`` blocks on a path that is live in the functional mode
-       apart from the untestable class (or as not detected), and says that the memory test, not scan, covers them;
-       no run has simulated the memory test against them.
-     - By reasoning on the synthesized cells; the pattern run on the changed final netlist gives the counts
+     - With the path's condition on the memory test flag (TR-23) the macro's side is not blocked: a pattern that
+       loads ``read_q`` as 1 with the flag at 0 makes the register load the macro's unknown output, so the generator
+       classes these faults as memory shadow, not untestable. The select gates' macro-side inputs hold 1,513 faults of
+       the memory shadow on one lane and 1,847 on two (the test chapter, Results of release 2.2); the memory test,
+       not scan, covers them, and no run has simulated the memory test against them.
+     - The pattern runs on the ECO'd final netlists (atpg-eco1-1, atpg-eco1-2l-1), their faults by cell and pin
    * - TR-12
      - The test word leaves out the memory test's pins (``A_BIST_*``, ``B_BIST_*``), the byte masks and ``A_DLY``:
        their hold-fix delay cells, the fan-out buffers of ``bist_data_q`` and the ``& ~test_mode`` gates stay
@@ -304,19 +305,26 @@ netlist for this review: the figures below are counts in netlists, figures of th
        release-2l-2); the slow Liberty tables give about 0.2 ns to 0.4 ns for the two cells at small loads (an
        estimate from the tables, not a timing run).
      - low
-     - The chapter's stage 2 names the test-mode multiplexer; the sign-off of the changed layout gives the path's
-       slack and the macro outputs' capacitance.
-     - The timing of the changed layout's sign-off (not yet run)
+     - The chapter's stage 2 names the select gate. On the ECO'd layouts the worst setup slack into the 432 (560)
+       read-data registers' ``D`` pins at the slow corner is +1.226 ns on one lane (was +1.610 ns) and +1.375 ns on
+       two (was +1.683 ns); the worst hold there at the fast corner is +1.644 ns and +1.554 ns; the electrical checks
+       pass at the macro pins.
+     - Sign-off of the ECO'd layouts (runs eco1-signoff-1 and eco1-signoff-2l-1), per-end slacks of their timing
+       reports against release 2.1's (release-5, release-2l-2)
    * - TR-14
      - Each tap adds a load on a net into a macro pin. It must sit on the net at the pin, after the hold-fix delay
        cells, or those cells (the largest group of the test chapter's memory shadow) stay unobservable. The tightest functional hold on the release layout is into a macro pin
        (+0.090 ns at the fast corner, run release-5); an added load slows that net, which does not reduce hold, and
        can raise the slew at the pin.
      - low
-     - The layout change connects each tap at the macro pin; sign-off's electrical and hold checks read the pins
-       again.
-     - ``macro_pin_taps.py`` on the changed final netlist (it follows each pin's own net forward, so a tap before
-       the delay cells fails it)
+     - The layout change connects each tap at the net of its own macro's pin (a bus that feeds two macros is tapped
+       at each). On the ECO'd final netlists every address and write-data pin bit reaches a read-data register on
+       one lane; on two, all but two (``B_ADDR[0]`` of one FFT bank and ``A_DIN[15]`` of the track table), whose taps
+       sit in front of a buffer that the ECO's repair put before the pin. Sign-off's electrical and hold checks
+       pass.
+     - ``macro_pin_taps.py`` on the ECO'd final netlists: it reports the two-port enables (16 and 24 pin bits, TR-10)
+       and the two pin bits above, and fails on them, a listed miss; on the first ECO, which tapped one macro's pins
+       for both macros of a bus, it reported 73 pin bits on one lane
    * - TR-15
      - Capture power: the read-data registers now load at every capture whose unit root gate is open, 432 flops more
        than with their read flags at 0 (560 on two lanes), 6.6% of the 6,589 flops (7.6% of 7,409). In shift every
@@ -341,8 +349,10 @@ netlist for this review: the figures below are counts in netlists, figures of th
        timing check. The tester changes ``test_mode`` only in the test setup, whose cycles have no ``clk`` pulse,
        and the gate's latch is shut while ``clk`` is high.
      - low
-     - None needed.
-     - The hold check of the changed layout's sign-off on the gates' ``GATE`` pins
+     - None needed. On the ECO'd layouts the worst hold at the 80 (104) gates' ``GATE`` pins at the fast corner is
+       +0.417 ns on one lane and +0.425 ns on two (release 2.1: +0.274 ns and +0.301 ns), the worst setup +5.881 ns
+       and +5.646 ns.
+     - The sign-off of the ECO'd layouts (eco1-signoff-1, eco1-signoff-2l-1)
    * - TR-18
      - The one-port test word folds two pins into one bit (``din[k] ^ addr[k]``, ``din ^`` an enable): one stuck-at
        fault that reaches both inputs of such an XOR would cancel there.
@@ -372,8 +382,11 @@ netlist for this review: the figures below are counts in netlists, figures of th
      - In the functional mode the test word's XOR and AND-OR cells switch with every address and data change at the
        macro pins (their output is blocked at the multiplexer), and each pin net carries one more gate input.
      - low
-     - The power check runs again on the changed layout before the idle and partial-load ratios are quoted for it.
-     - None yet
+     - The power check ran again on the ECO'd layouts: full load's standard cells 2.822 mW on one lane and 2.762 mW on
+       two (release 2.1: 2.808 and 2.749 mW); idle 13.2% and 14.5% of full load, partial load 33.4% and 40.7%, both
+       within the limits.
+     - ``make eco-checks`` (runs/power_eco1.rst and runs/power_eco1_2l.rst, runs eco1-signoff-1 and
+       eco1-signoff-2l-1)
    * - TR-22
      - Documents that the change makes untrue: the control chapter (Wrappers) says the read data holds until the next
        read and port B's register loads only after a test read on port B; the test chapter (What the generator
