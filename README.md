@@ -48,40 +48,41 @@ The figures below come from these runs and the runs named. Excerpts of the verdi
 
 ## Targets and measured results
 
-Each figure names its run (recorded in [runs/runs.csv](runs/runs.csv)); the limits are the specification's.
+Each figure names its run (recorded in [runs/runs.csv](runs/runs.csv)); the limits are the specification's. The
+layouts are the ECO'd ones of release 2.2; release 2.1's figures are in [runs/release_notes.md](runs/release_notes.md).
 
 | Target | `avs_chip_2l` (two lanes) | `avs_chip` (one lane) | Limit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS (signoff-2l-5, release-2l-1) | SIGNOFF PASS (signoff-15, release-4) | SIGNOFF PASS |
-| Worst setup, func slow / typ / fast | +0.227 (`irq` output) / +3.273 / +3.796 ns; register to register +0.798 ns (signoff-2l-5) | +0.410 (`irq`) / +3.429 / +3.935 ns (signoff-15) | at least 0 |
-| Worst setup, shift and capture, slow | +16.511 ns | +17.094 ns | at least 0 |
-| Worst hold, func fast / typ / slow | +0.082 / +0.150 / +0.205 ns | +0.090 / +0.142 / +0.232 ns | at least 0 |
-| Worst hold, shift and capture, fast | +0.101 ns | +0.099 ns | at least 0 |
-| Tick length, `bench_tick_cycles` | 71 (signoff-2l-5) | 135 (signoff-15) | at most 72 / 136 |
+| Sign-off | SIGNOFF PASS (eco1-signoff-2l-1; release run below) | SIGNOFF PASS (eco1-signoff-1; release run below) | SIGNOFF PASS |
+| ECO against release 2.1's layout (`[frozen]`) | ports, pins, pin order, outline, placement and clock tree kept; 1,489 cells added, 8 buffers removed (eco1-2l-1) | kept; 1,156 added, 6 removed (eco1-1) | every change listed |
+| Function with `test_mode` at 0 | equal to release 2.1's final netlist (`make eco-equivalence`, eco-equivalence-2l-1) | equal (eco-equivalence-1) | unchanged |
+| Worst setup, func slow / typ / fast | +0.227 (`irq` output) / +3.273 / +3.795 ns; register to register +0.798 ns | +0.405 (`irq`) / +3.426 / +3.934 ns | at least 0 |
+| Read path into the read-data registers, setup at slow | +1.375 ns (release 2.1: +1.683 ns) | +1.226 ns (+1.610 ns) | at least 0 |
+| Worst setup, shift and capture, slow | +16.509 ns | +17.092 ns | at least 0 |
+| Worst hold, func fast / typ / slow | +0.086 / +0.151 / +0.256 ns | +0.091 / +0.165 / +0.275 ns | at least 0 |
+| Worst hold, shift and capture, fast | +0.104 ns | +0.098 ns | at least 0 |
+| `scan_en` at its last pin after the change (TR-8) | 12.429 ns, margin +60.298 ns (scan-en-arrival-eco1-2l-1) | 9.086 ns, +63.437 ns (scan-en-arrival-eco1-1) | 72 ns to the next edge |
+| Tick length, `bench_tick_cycles` | 71 | 135 | at most 72 / 136 |
 | Die area | 7,081,560 um² (2,661.12 um square) | 6,148,813 um² (2,479.68 um square) | at most 7,081,600 / 6,149,000 um² |
-| Utilization, routed (targets check) | 50.7% | 51.7% | 52% |
-| Cells by sign-off's count | 40,142 (signoff-2l-5) | 33,535 (signoff-15) | at most 62,000; about 31,000 planned |
-| Partial load to full load, core with SRAMs | 40.7% (power-2l-5) | 33.4% (power-13) | at most 45% |
-| Idle to full load, standard cells | 14.6% | 13.3% | at most 20% |
-| Full load, frame average | cells 2.749, with SRAMs 2.795, with pads 3.654 mW | cells 2.808, with SRAMs 2.870, with pads 3.740 mW | measured |
-| Peak-current window | 65.76 mW over the 0.62 us two-lane burst | 52.74 mW over the 1.17 us lane burst | measured |
-| Static IR drop at the peak window, VDD / VSS | 0.49% / 0.29% (signoff-2l-5) | 0.41% / 0.27% (signoff-15) | 1.6% per rail |
-| Flops behind clock gates | 98.4% (7,291 of 7,409) | 98.2% (6,471 of 6,589) | at least 85% |
-| Scan chains (flushed on the final netlist) | 1,853 / 1,852 / 1,852 / 1,852 | 1,648 / 1,647 / 1,647 / 1,647 | four, balanced |
-| DRC (kit decks) and LVS | 0 markers; LVS passes (signoff-2l-5) | 0 markers; LVS passes (signoff-15) | clean |
-| MBIST over SPI, final netlist | 11 macros, 24 of 24 gate-level items (signoff-2l-5) | 9 macros, 24 of 24 (signoff-15) | every macro |
-| Coverage, lines / branches | 97.5% / 96.8% | 97.6% / 97.0% | 90% |
-| Mutants, all / control | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 14 of 20 |
-| Hand-off read-back | 10 of 10 checks; models within 15 ps of the flat netlist (handoff-2l-2) | 10 of 10; within 10 ps (handoff-7) | within 20 ps |
-| Stuck-at test coverage (fault coverage) | 97.34% (94.40%) of 359,120 faults (atpg-2l-1) | 97.28% (94.33%) of 306,282 faults (atpg-1) | test coverage at least 98% |
-| Held below it by the memory shadow | 7,241 faults (2.02%); 99.42% if counted | 6,659 faults (2.17%); 99.53% if counted | named with the design change |
-| Scan patterns, tester time at 25 MHz | 3,335, 1,854 shift cycles each, 247.7 ms | 3,107, 1,649 shift cycles each, 205.3 ms | measured |
-| Memory test length, a failing macro's bit | 28,253 cycles, the documented figure; each of 11 macros its bit alone (mbist-cases-2l-1, RTL) | 23,116 cycles; each of 9 macros its bit alone (mbist-cases-1, RTL) | every macro |
-| `TICK_CYCLES_LAST` with only axes 0 to 7 enabled | 51 or 52, each in 6 of 12 ticks over the phase of `clk` (tick-last-2l-1, RTL) | 75 in each of 12 ticks, compact order (the one-lane RTL, a bad input of tick-last-2l-1) | at most 72 / 136 |
+| Cells by sign-off's count | 41,414 | 34,581 | at most 62,000; about 31,000 planned |
+| Partial load to full load, core with SRAMs | 40.7% | 33.4% | at most 45% |
+| Idle to full load, standard cells | 14.5% | 13.2% | at most 20% |
+| Full load, frame average | cells 2.762, with SRAMs 2.808 mW | cells 2.822, with SRAMs 2.885 mW | measured |
+| Peak-current window | 66.04 mW over the 0.62 us two-lane burst | 52.97 mW over the 1.17 us lane burst | measured |
+| Static IR drop at the peak window, VDD / VSS | 0.49% / 0.29% | 0.41% / 0.27% | 1.6% per rail |
+| DRC (kit decks) and LVS | 0 markers; LVS passes | 0 markers; LVS passes | clean |
+| MBIST over SPI, final netlist | 11 macros, 24 of 24 gate-level items | 9 macros, 24 of 24 | every macro |
+| Coverage of the patched RTL, lines / branches | 97.5% / 96.5% | 97.6% / 96.7% | 90% |
+| Mutants of the patched RTL, all / control | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 14 of 20 |
+| Stuck-at test coverage (fault coverage) | **97.88%** (94.96%) of 368,542 faults (atpg-eco1-2l-1): below the target by 438 faults | **98.05%** (95.11%) of 313,622 faults (atpg-eco1-1) | test coverage at least 98% |
+| Class holding it below, after the change | memory shadow, 5,962 faults (next change: the memory test's address and data in the test word) | memory shadow, 4,766 faults | named with the next change |
+| Scan patterns, tester time at 25 MHz | 3,321, 1,854 shift cycles each, 246.6 ms | 3,127, 1,649 shift cycles each, 206.6 ms | measured |
+| `TICK_CYCLES_LAST` with only axes 0 to 7 enabled | 51 or 52, each in 6 of 12 ticks over the phase of `clk` (tick-last-2l-1, RTL) | 75 (the one-lane RTL, a bad input of tick-last-2l-1) | 51 or 52 on two lanes |
 
-The power figures are the sign-off command's power check at the typical corner (runs/power_2l.rst,
-runs/power.rst); the clock trees of each layout are in [runs/clock_trees_2l.rst](runs/clock_trees_2l.rst) and
-[runs/clock_trees.rst](runs/clock_trees.rst).
+Unless another run is named, the figures of a column are from that level's ECO sign-off run and its own checks
+(eco1-signoff-2l-1, eco1-signoff-1; power in [runs/power_eco1_2l.rst](runs/power_eco1_2l.rst) and
+[runs/power_eco1.rst](runs/power_eco1.rst)). The scan chains, clock trees and flops behind clock gates are release
+2.1's, since the ECO adds no flop and no clock gate (release notes).
 
 ## Building and testing
 
@@ -92,32 +93,35 @@ The test command, which CI runs (`.ci/run`), is:
 It runs the models' tests, the sign-off command on the sources and the locked testbench with coverage (and mutants at
 the one-lane level), the flow through detailed placement with the equivalence of the netlist to the RTL, the early
 sign-off of the placed layout and the floorplan and scan targets check, at both levels, the written cases of the
-project's own checks and of the pattern generator, the memory test cases at both levels, and at the two-lane level the
-tick length with only axes 0 to 7 enabled (`make tick-last tick-last-bad LEVEL=avs_chip_2l`). Its last line counts the
-steps. In a clean clone of the release commit 1f2d916 with an empty HOME, `.ci/run` passed all 23 steps in 25 minutes
-43 seconds (run ci-23, beside both levels' release runs; release 2.0's 18 steps took 19 minutes 41 seconds alone,
-ci-22); at 653536f, the records' commit, in 19 minutes 38 seconds (ci-24); and at 274ab91, the merge of the pattern
-checks' fix, in 18 minutes 55 seconds (ci-25). The commits after 1f2d916 add records and documents, and that fix; the
-commits after 274ab91 change only documents and records, but for 9be10c0, which adds the two-lane tick-length bench,
-its make targets and its two CI steps (no CI run recorded with them).
+project's own checks and of the pattern generator, the memory test cases at both levels, at the two-lane level the tick
+length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL and
+on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. @@CI@@
 
-The whole sign-off of a level from a clean checkout, and the release run:
+Release 2.2's ECO of a level, its own checks and its whole sign-off from a clean checkout (each builds what it needs,
+from synthesis on), and the release run:
 
-    make signoff [LEVEL=avs_chip_2l] SIGNOFF_FLAGS="-j 8" POWER_RUN=NAME SIGNOFF_RUN=NAME
-    make final [LEVEL=avs_chip_2l] && signoff run signoff/avs_chip[_2l].toml --release
+    make eco [LEVEL=avs_chip_2l]
+    make eco-checks [LEVEL=avs_chip_2l] POWER_RUN=NAME
+    make eco-signoff [LEVEL=avs_chip_2l] SIGNOFF_FLAGS="--release -j 4" POWER_RUN=NAME
+    make eco-equivalence eco-equivalence-bad [LEVEL=avs_chip_2l]
 
-The production test patterns of a level, their STIL view and their checks:
+`make eco` rebuilds release 2.1's layout (`make final`: synthesis, floorplan, scan, clock trees, routing, repair, fill,
+GDS with seal ring and metal fill) if it is missing, applies `eco/eco1.patch` to a copy of the RTL, synthesizes it, and
+carries the changed cones into the routed layout (`flow/eco1.mk`). `make eco-checks` runs the project's own checks of
+the ECO'd layout (floorplan and scan targets, TopMetal2 spacing, scan flush, four-state run after reset, workload power
+ratios), `make eco-signoff` then the sign-off command with the ECO's configuration (`signoff/NAME_eco1.toml`), and
+`make eco-equivalence` proves the ECO'd final netlist equal to the released one with `test_mode` at 0. `make signoff`
+still signs off release 2.1's layout with its own configuration.
+
+The production test patterns of a level, their STIL view and their checks, on the ECO'd final netlist:
 
     make atpg [LEVEL=avs_chip_2l]
     make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases [LEVEL=avs_chip_2l]
 
-`make signoff` builds the layout (`make final`: synthesis, floorplan, scan, clock trees, routing, ECO, fill, GDS with
-seal ring and metal fill), runs the project's own checks of it (TopMetal2 spacing, scan flush, four-state run after
-reset, the link-domain synchronizer gate, workload power ratios, floorplan and scan targets), then the sign-off
-command, and writes the integration notes' timing tables from that run. `make handoff`, `make handoff-check` and `make
-handoff-check-cases` build and read back the hand-off views. Every target takes `LEVEL=avs_chip_2l`, with its build in
-`build/avs_chip_2l` and its records in files ending in `_2l`. The flow runs at six threads (`THREADS`), and a layout
-repeats exactly at that count. `build/` is never committed.
+`make handoff`, `make handoff-check` and `make handoff-check-cases` build and read back the hand-off views of the
+ECO'd layout (`HANDOFF_LAYOUT=release` for release 2.1's). Every target takes `LEVEL=avs_chip_2l`, with its build in
+`build/avs_chip_2l` and its records in files ending in `_2l`. The flow and the ECO run at six threads (`THREADS`), and
+a layout repeats exactly at that count. `build/` is never committed.
 
 Tools the project needs, installed on the build machine: the `signoff` command, which is the project's sign-off (only
 its verdict SIGNOFF PASS is sign-off); Verilator; Python 3 with pytest and NumPy; KLayout's Python (`$PYTHON_EXE`);
@@ -133,34 +137,37 @@ hand-off views [doc/handoff.rst](doc/handoff.rst).
 
 ## Closed and open
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- **Production test program of both chips.** The project's own generator (`tools/atpg`) models the test mode's
-  capture and shift frames from the final netlist and the kit's Liberty, puts every stuck-at fault at every cell pin
-  and port into one class (detected by the chain test or a capture, untestable only by a completed search, memory
-  shadow, not decided), and writes the patterns and their STIL view. Its model was reviewed before it was written
-  (cases TR-1 to TR-9 in [doc/design_review.rst](doc/design_review.rst)); written cases with hand-derived classes run
-  in CI. Independent checks run the patterns on the final netlists serially from X with the kit's models, all by
-  parallel load, and a fault sample by injection; each was seen to fail on a broken input. The test chapter is in the
-  specification ([doc/plan_test.rst](doc/plan_test.rst)); the tester program and figures are in both integration notes.
-- **Memory test cases** at both levels: a stuck bit in each macro's model sets that macro's `MBIST_RESULT` bit alone,
-  and the test's length in cycles equals the integration notes' figure.
+- **The logic around the SRAM macros under scan test**, by a functional ECO on both released layouts. The two designs
+  of the test chapter were compared by a count on release 2.1's fault lists before the RTL was written; the test-mode
+  path was chosen, reviewed (cases TR-10 to TR-23 in [doc/design_review.rst](doc/design_review.rst)) and changed once
+  by the review's finding that the chip testbench's test-mode run failed on it (TR-23). The patched RTL passes the
+  locked testbench unchanged; the ECO'd layouts are signed off with `[frozen]` against release 2.1's, and their
+  function with `test_mode` at 0 is proven equal to it. The ECO repeats byte for byte.
+- **The generator's last fault simulation** of every fault not detected against every pattern (295 and 355 faults
+  counted by it on the ECO'd netlists).
+- **Review case TR-8**, the change of `scan_en` between shift and capture, measured on both ECO'd layouts.
+- **`TICK_CYCLES_LAST` with only axes 0 to 7** on two lanes, measured 51 or 52 on the RTL by a bench case in CI.
 
 Open, each with its reason:
 
-- **Test coverage below the 98% target** at both levels (97.28% and 97.34%): the memory shadow, 6,659 and 7,241
-  faults on the nets into the SRAM macros and on the read-data registers that the macros drive, holds it there; with
-  them it would be 99.53% and 99.42%. The design change that would raise it, a test-mode path in each SRAM wrapper, is
-  a later release (the test chapter, Results). 1,403 and 2,025 faults are not decided, each with its reason.
-- **Not measured or not timed.** The change of `scan_en` between shift and capture is not timed (each capture has a
-  cycle without a pulse on each side, 72 ns). No transition faults, no silicon. The memory test cases run on the RTL
-  only. On two lanes with only axes 0 to 7 enabled, `TICK_CYCLES_LAST` was measured 51 or 52 on the RTL only, by the
-  bench `tick_last_2l_tb` beside the locked bench (tick-last-2l-1); the output latency bound of 482.5 ns that follows
-  is derived, not checked.
+- **Test coverage of the two-lane chip below the 98% target**: 97.88%, 438 faults short. The memory shadow holds it
+  there, 5,962 faults: the macro-output side of the new select gates, the buffers and delay cells on the memory test's
+  pins, the tie cells at macro pins. The next change, the memory test's address and data flops in the test word, would
+  reach 888 of them by a structural count; it is a later release. The one-lane chip meets the target by 0.05 points.
+- **Not run or not measured.** The hand-off views and read-back of the ECO'd chips: @@HOOPEN@@. No transition faults,
+  no silicon; the memory test cases run on the RTL only; the pattern checks run 33 patterns serially and all by
+  parallel load, with no delays. The test-mode path bench reaches inside the design, so it cannot serve the sign-off
+  command's mutant check, and stays a project check (the drawn mutants that fell in the changed logic were caught by
+  the locked testbench). On two lanes two pin bits are tapped in front of a buffer that the ECO's repair put before the
+  macro pin (TR-14).
 - **Noticed, not changed.** Partial load takes 40.7% of full load on two lanes against 33.4% on one, since the compact
   issue order applies to the 16-slot lane only. The `clk` pad stands mostly in front of capture buffer 1 (review case
   FR-4). The scan stitch's grouping of a synchronizer's stages does not read the netlist's escaped names on either
-  chip. Below a stuck clock net the generator takes a lockup latch as shut, which is pessimistic.
+  chip. Below a stuck clock net the generator takes a lockup latch as shut, which is pessimistic. The fault sample
+  found one fault that the generator leaves not decided and the chain test detects from an unknown start
+  ([doc/verification.rst](doc/verification.rst)).
 - **Found by verification, left as they are** (unchanged since release 1.1): the FFT engine's clear branches are
   reached by no input; `SPI_READ_LATE` cannot occur at the specified SPI clock; the surviving mutants are each argued
   invisible at the ports ([doc/verification.rst](doc/verification.rst)). The power unit averages the logarithmic power
@@ -177,7 +184,8 @@ Open, each with its reason:
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`) |
 | `flow/` | one Tcl script per layout stage, the hand-off scripts, and the analysis and check scripts |
 | `tools/` | everything that names a particular tool (synthesis script, make include, versions), the power and pad table scripts |
-| `signoff/` | each level's sign-off configuration, the specification's locked limits and the pending list |
-| `designs/` | the two-lane level's design description (the one-lane level's is `design.json`) |
+| `signoff/` | each level's sign-off configurations (release and ECO), the specification's locked limits and the pending list |
+| `designs/` | the two-lane level's design description (the one-lane level's is `design.json`) and the ECO's, which list the patched RTL |
+| `eco/` | the ECO's RTL patch, which make applies to a copy of `rtl/` |
 | `doc/` | specification, interface, verification, reviews, integration notes, hand-off views |
 | `runs/` | run records, release notes, pictures and report excerpts |
