@@ -1189,6 +1189,18 @@ Not covered by these patterns: the SRAM macros (the memory test covers them), tr
 capture runs at 25 MHz, so none are generated), bridging and open faults, and anything on silicon: no tester has run
 these patterns.
 
+Checks of the patterns: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases`` on the files of
+atpg-eco1-2 (the release checkout's ``make atpg``, whose patterns, faults and STIL view equal atpg-eco1-1's), run
+atpg-checks-eco1-2; all pass. The serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the
+first reset capture) through the STIL's tester cycles on the ECO'd final netlist from X with the kit's models, SRAM
+models included: 766,803 bits compared, no mismatch, and 28 of its 30 clock patterns use a macro's test-mode path (a
+read-data register clocked in the capture and expected known at the unload; at least 16 are required). The
+parallel-load check ran all 3,127 patterns with the SRAM models' outputs at 0 and at 1: 40,951,820 bits compared, no
+mismatch, the two runs agree, and no pattern writes or reads a macro. The fault sample drew 300 faults by seed: all
+200 of a detected class made a compare fail; of the 100 others one was detected and six possibly (the verification
+chapter lists them). Each check failed on its broken inputs, among them a copy of the netlist with one wrapper's
+test-mode select tied to the function mode, on which the serial check reads unknown values at known strobes.
+
 Keep-out at the south-west core corner
 --------------------------------------
 

@@ -7,7 +7,7 @@ sample strobe. A spectral unit (1,024-point FFT, power averaging, peak search wi
 association) places and retires the notches. Configuration uses SPI. Each chip is one flat layout with a pad ring of
 71 pads, the core logic and its SRAM macros, a seal ring and metal fill.
 
-**Release 2.2, commit @@COMMIT@@, brings the logic around the SRAM macros of both chips under scan test by a
+**Release 2.2, commit a86b4ea, brings the logic around the SRAM macros of both chips under scan test by a
 functional ECO.** In test mode, when a scan pattern loads a wrapper's memory test flag, each SRAM wrapper's read-data
 registers take the macro's address and write-data pins in place of its outputs. The change is a patch in `eco/`
 applied to a copy of the frozen RTL, and `make eco` copies its synthesized cones into each level's released routed
@@ -29,16 +29,16 @@ the routed pictures of release 2.1 are [runs/routed_2l.png](runs/routed_2l.png) 
 
 ## Release 2.2
 
-At the release commit @@COMMIT@@, for each level, in a clean checkout with an empty build folder:
+At the release commit a86b4ea, for each level, in a clean checkout with an empty build folder:
 
 | Run | Command | `avs_chip` | `avs_chip_2l` |
 |---|---|---|---|
 | release 2.1's layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte) | DEF 2f0c6192..., final netlist 12c50361... (backend-2l-4's, byte for byte) |
 | ECO, built twice | `make eco [LEVEL=avs_chip_2l]` | DEF 0af934a3..., final netlist fa7b7632... in both builds; GDS equal but for its date records; 1,156 cells added, 6 buffers removed, none moved (eco1-1) | DEF 693a2f88..., final netlist 0201364d... in both builds; 1,489 added, 8 removed (eco1-2l-1) |
 | release bars, record check against [runs/signoff.csv](runs/signoff.csv) | `make eco-signoff SIGNOFF_FLAGS="--release -j 4"` | @@REL1@@ | @@REL2@@ |
-| patterns and STIL view | `make atpg` | test coverage 98.05%, 3,127 patterns (@@ATPG1@@) | test coverage 97.88%, 3,321 patterns (@@ATPG2@@) |
-| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | @@CHK1@@ | @@CHK2@@ |
-| hand-off views and read-back | `make handoff handoff-check` | @@HO1@@ | @@HO2@@ |
+| patterns and STIL view | `make atpg` | test coverage 98.05%, 3,127 patterns (atpg-eco1-2; patterns c68c9cb9..., faults 3bd8fc77..., STIL 32124424..., equal to atpg-eco1-1's) | test coverage 97.88%, 3,321 patterns (atpg-eco1-2l-2; patterns 37bbd471..., faults f2ff01d5..., STIL 810127c4..., equal to atpg-eco1-2l-1's) |
+| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, 28 of 30 clock patterns using a macro's test path; parallel 3,127, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco1-2) | all pass: serial 33 patterns, 29 of 30 using a macro's test path; parallel 3,321, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco1-2l-2) |
+| hand-off views and read-back | `make handoff handoff-check` | 10 of 10 checks; the broken inputs fail (handoff-eco1-1, in the working checkout at a86b4ea against eco1-signoff-1, whose layout the release run rebuilt byte for byte) | 10 of 10; the broken inputs fail (handoff-eco1-2l-1, likewise against eco1-signoff-2l-1) |
 
 The figures below come from these runs and the runs named. Excerpts of the verdicts are in
 [runs/signoff_excerpts_eco1.rst](runs/signoff_excerpts_eco1.rst), and of the STIL views in
@@ -95,7 +95,7 @@ the one-lane level), the flow through detailed placement with the equivalence of
 sign-off of the placed layout and the floorplan and scan targets check, at both levels, the written cases of the
 project's own checks and of the pattern generator, the memory test cases at both levels, at the two-lane level the tick
 length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL and
-on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. @@CI@@
+on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. In a clean clone of the release commit a86b4ea with an empty HOME, `.ci/run` passed all 27 steps in 21 minutes 16 seconds (run ci-28, beside both levels' release sign-off runs and a pattern check); the commits after a86b4ea change only documents and records.
 
 Release 2.2's ECO of a level, its own checks and its whole sign-off from a clean checkout (each builds what it needs,
 from synthesis on), and the release run:

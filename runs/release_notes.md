@@ -1,8 +1,22 @@
 # Monsoon-AVS release notes
 
-The history of the releases and of the two-lane chip's first pass, moved here from the README at release 2.0. Each
+The history of the releases and of the two-lane chip's first pass, moved here from the README at each release. Each
 section keeps the text it had when it was written; a figure names the run that made it, and the runs are in
 [runs.csv](runs.csv). Paths in the text are from the repository's root. The README carries the present state.
+
+## Release 2.2
+
+Release 2.2 (commit a86b4ea) brings the logic around the SRAM macros of both chips under scan test by a functional ECO
+on release 2.1's routed layouts, which `make final` still rebuilds byte for byte. Of the test chapter's two designs
+the test-mode path was chosen by a structural count on release 2.1's fault lists; the path is taken when `test_mode`
+and the wrapper's memory test flag are both 1, after the first form (on `test_mode` alone) failed the chip testbench's
+test-mode run (review case TR-23). The ECO copies 976 and 1,262 cells from the patched RTL's synthesis into the
+layouts and adds 1,156 and 1,489 cells with repair's buffers and diodes, with no released cell moved or resized
+(eco1-1, eco1-2l-1); both ECO'd layouts pass the sign-off command (eco1-signoff-1, eco1-signoff-2l-1). The pattern
+generator, now with a last fault simulation, reaches 98.05% test coverage on one lane and 97.88% on two
+(atpg-eco1-1, atpg-eco1-2l-1); the two-lane chip stays 438 faults short, held by the memory shadow. Review case TR-8
+was measured on both layouts, and `TICK_CYCLES_LAST` with only axes 0 to 7 on the two-lane RTL (51 or 52). The README
+carries the figures and what stays open.
 
 ## Release 2.1
 
@@ -33,6 +47,42 @@ tick-last-2l-1). Excerpts of the verdicts are in [runs/signoff_excerpts.rst](run
 [runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.0 is in
 [runs/release_notes.md](runs/release_notes.md).
 
+
+## Targets and measured results of release 2.1
+
+Each figure names its run (recorded in [runs/runs.csv](runs/runs.csv)); the limits are the specification's.
+
+| Target | `avs_chip_2l` (two lanes) | `avs_chip` (one lane) | Limit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS (signoff-2l-5, release-2l-1) | SIGNOFF PASS (signoff-15, release-4) | SIGNOFF PASS |
+| Worst setup, func slow / typ / fast | +0.227 (`irq` output) / +3.273 / +3.796 ns; register to register +0.798 ns (signoff-2l-5) | +0.410 (`irq`) / +3.429 / +3.935 ns (signoff-15) | at least 0 |
+| Worst setup, shift and capture, slow | +16.511 ns | +17.094 ns | at least 0 |
+| Worst hold, func fast / typ / slow | +0.082 / +0.150 / +0.205 ns | +0.090 / +0.142 / +0.232 ns | at least 0 |
+| Worst hold, shift and capture, fast | +0.101 ns | +0.099 ns | at least 0 |
+| Tick length, `bench_tick_cycles` | 71 (signoff-2l-5) | 135 (signoff-15) | at most 72 / 136 |
+| Die area | 7,081,560 um² (2,661.12 um square) | 6,148,813 um² (2,479.68 um square) | at most 7,081,600 / 6,149,000 um² |
+| Utilization, routed (targets check) | 50.7% | 51.7% | 52% |
+| Cells by sign-off's count | 40,142 (signoff-2l-5) | 33,535 (signoff-15) | at most 62,000; about 31,000 planned |
+| Partial load to full load, core with SRAMs | 40.7% (power-2l-5) | 33.4% (power-13) | at most 45% |
+| Idle to full load, standard cells | 14.6% | 13.3% | at most 20% |
+| Full load, frame average | cells 2.749, with SRAMs 2.795, with pads 3.654 mW | cells 2.808, with SRAMs 2.870, with pads 3.740 mW | measured |
+| Peak-current window | 65.76 mW over the 0.62 us two-lane burst | 52.74 mW over the 1.17 us lane burst | measured |
+| Static IR drop at the peak window, VDD / VSS | 0.49% / 0.29% (signoff-2l-5) | 0.41% / 0.27% (signoff-15) | 1.6% per rail |
+| Flops behind clock gates | 98.4% (7,291 of 7,409) | 98.2% (6,471 of 6,589) | at least 85% |
+| Scan chains (flushed on the final netlist) | 1,853 / 1,852 / 1,852 / 1,852 | 1,648 / 1,647 / 1,647 / 1,647 | four, balanced |
+| DRC (kit decks) and LVS | 0 markers; LVS passes (signoff-2l-5) | 0 markers; LVS passes (signoff-15) | clean |
+| MBIST over SPI, final netlist | 11 macros, 24 of 24 gate-level items (signoff-2l-5) | 9 macros, 24 of 24 (signoff-15) | every macro |
+| Coverage, lines / branches | 97.5% / 96.8% | 97.6% / 97.0% | 90% |
+| Mutants, all / control | 27 of 30 / 19 of 20 | 26 of 30 / 19 of 20 | 26 of 30 / 14 of 20 |
+| Hand-off read-back | 10 of 10 checks; models within 15 ps of the flat netlist (handoff-2l-2) | 10 of 10; within 10 ps (handoff-7) | within 20 ps |
+| Stuck-at test coverage (fault coverage) | 97.34% (94.40%) of 359,120 faults (atpg-2l-1) | 97.28% (94.33%) of 306,282 faults (atpg-1) | test coverage at least 98% |
+| Held below it by the memory shadow | 7,241 faults (2.02%); 99.42% if counted | 6,659 faults (2.17%); 99.53% if counted | named with the design change |
+| Scan patterns, tester time at 25 MHz | 3,335, 1,854 shift cycles each, 247.7 ms | 3,107, 1,649 shift cycles each, 205.3 ms | measured |
+| Memory test length, a failing macro's bit | 28,253 cycles, the documented figure; each of 11 macros its bit alone (mbist-cases-2l-1, RTL) | 23,116 cycles; each of 9 macros its bit alone (mbist-cases-1, RTL) | every macro |
+
+The power figures are the sign-off command's power check at the typical corner (runs/power_2l.rst,
+runs/power.rst); the clock trees of each layout are in [runs/clock_trees_2l.rst](runs/clock_trees_2l.rst) and
+[runs/clock_trees.rst](runs/clock_trees.rst).
 
 ## Release 2.0
 
