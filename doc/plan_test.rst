@@ -211,6 +211,13 @@ The checks are separate from the generator and run the final netlist in the proj
 Each check is seen to fail once on a bad input: one expected bit flipped, two chains' orders swapped, and a fault
 called detected that the simulation does not detect.
 
+From release 2.2 the serial check also counts the patterns that use a macro's test-mode path (a read-data register
+clocked in the capture whose unload is expected known) and fails below 16 of those it runs; the parallel check's SRAM
+models keep what a pattern writes and count every write and read, any of which fails it, and its runs with the
+outputs at 0 and at 1 must agree bit for bit. Their bad inputs add a copy of the netlist with one wrapper's test-mode
+select tied to the function mode (its registers then load a macro's unknown output), one with a macro's enables tied
+to 1, and the chain test alone against the count of 16.
+
 Results
 ~~~~~~~
 
