@@ -6,10 +6,11 @@ that the flow of the same checkout makes. From release 2.2 that is the ECO'd lay
 ``build/eco1/final/avs_chip.def``, ``avs_chip.v`` and ``avs_chip.gds``, made by ``make eco``), and the read-back
 compares with the ECO's sign-off run (``build/signoff/avs_chip_eco1``); ``HANDOFF_LAYOUT=release`` makes the views of
 release 2.1's layout (``build/flow/``) as before. If the layout is out of date, make rebuilds it first by the flow's
-own rules. Release 2.2 hands off the ECO'd chips: runs handoff-eco1-1 and handoff-eco1-2l-1 (``make -k handoff
-handoff-check`` and ``make -k handoff-check-cases``, with ``LEVEL=avs_chip_2l`` for the second) passed 10 of 10 checks at
-each level against the ECO's sign-off runs eco1-signoff-1 and eco1-signoff-2l-1, and the eight broken inputs failed
-their checks.
+own rules. Release 2.2 hands off the ECO'd chips: runs handoff-8 and handoff-2l-3 (``make -k handoff handoff-check``
+and ``make -k handoff-check-cases``, with ``LEVEL=avs_chip_2l`` for the second, in the clean checkouts of the release
+after their sign-off runs release-6 and release-2l-3) passed 10 of 10 checks at each level, and the eight broken inputs
+failed their checks; runs handoff-eco1-1 and handoff-eco1-2l-1 gave the same in the working checkout against the ECO's
+first sign-off runs.
 Each view kind has its own script in ``flow/``, and each corner and each mode runs in a layout-tool session of its
 own (``LAYOUT`` in ``tools/flow.mk``). ``make handoff-check`` reads every view back; ``make handoff-check-cases``
 shows that the checks fail on broken views. The figures below are from run **handoff-2**: ``make handoff
