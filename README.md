@@ -53,7 +53,7 @@ layouts are the ECO'd ones of release 2.2; release 2.1's figures are in [runs/re
 
 | Target | `avs_chip_2l` (two lanes) | `avs_chip` (one lane) | Limit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS (eco1-signoff-2l-1; release run below) | SIGNOFF PASS (eco1-signoff-1; release run below) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS (eco1-signoff-2l-1; with the release bars, release-2l-3) | SIGNOFF PASS (eco1-signoff-1; release-6) | SIGNOFF PASS |
 | ECO against release 2.1's layout (`[frozen]`) | ports, pins, pin order, outline, placement and clock tree kept; 1,489 cells added, 8 buffers removed (eco1-2l-1) | kept; 1,156 added, 6 removed (eco1-1) | every change listed |
 | Function with `test_mode` at 0 | equal to release 2.1's final netlist (`make eco-equivalence`, eco-equivalence-2l-1) | equal (eco-equivalence-1) | unchanged |
 | Worst setup, func slow / typ / fast | +0.227 (`irq` output) / +3.273 / +3.795 ns; register to register +0.798 ns | +0.405 (`irq`) / +3.426 / +3.934 ns | at least 0 |
@@ -95,7 +95,9 @@ the one-lane level), the flow through detailed placement with the equivalence of
 sign-off of the placed layout and the floorplan and scan targets check, at both levels, the written cases of the
 project's own checks and of the pattern generator, the memory test cases at both levels, at the two-lane level the tick
 length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL and
-on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. In a clean clone of the release commit a86b4ea with an empty HOME, `.ci/run` passed all 27 steps in 21 minutes 16 seconds (run ci-28, beside both levels' release sign-off runs and a pattern check); the commits after a86b4ea change only documents and records.
+on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. In a clean clone of the release
+commit a86b4ea with an empty HOME, `.ci/run` passed all 27 steps in 21 minutes 16 seconds (run ci-28, beside both
+levels' release sign-off runs and a pattern check); the commits after a86b4ea change only documents and records.
 
 Release 2.2's ECO of a level, its own checks and its whole sign-off from a clean checkout (each builds what it needs,
 from synthesis on), and the release run:
