@@ -97,7 +97,8 @@ project's own checks and of the pattern generator, the memory test cases at both
 length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL and
 on the release RTL (`make test-path test-path-bad`). Its last line counts the steps. In a clean clone of the release
 commit a86b4ea with an empty HOME, `.ci/run` passed all 27 steps in 21 minutes 16 seconds (run ci-28, beside both
-levels' release sign-off runs and a pattern check); the commits after a86b4ea change only documents and records.
+levels' release sign-off runs and a pattern check), and at 01a68fe, the README's records, in 24 minutes 1 second alone
+(ci-29); the commits after a86b4ea change only documents and records.
 
 Release 2.2's ECO of a level, its own checks and its whole sign-off from a clean checkout (each builds what it needs,
 from synthesis on), and the release run:
