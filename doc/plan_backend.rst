@@ -362,7 +362,7 @@ The functional ECO of release 2.2
 Release 2.2 adds the test-mode path of the SRAM wrappers (Production test: Release 2.2) to each level's released
 routed layout, which ``make final`` still rebuilds byte for byte from the frozen RTL and scripts. ``make eco``
 (``flow/eco1.mk``) applies the patch ``eco/eco1.patch`` to a copy of the RTL, synthesizes the copy with the release's
-synthesis script, and writes the edits with ``flow/eco1_cones.py``: for every register that the patch changes (the
+synthesis script, and writes the edits with ``flow/functional_eco_cones.py``: for every register that the patch changes (the
 read-data registers, by name) the fan-in cone of its ``D`` pin and of its register clock gate's enable is copied from
 the synthesized netlist. A cone ends at a net that both netlists share by a pin: a macro's input pin (so that a tap
 sits after the hold delay cells), a register's output, the ``test_mode`` pad's output, and the register's present
@@ -371,7 +371,7 @@ synthesized netlist are passed through and every other gate is copied once for e
 two macros that synthesis feeds from one bus each get taps at their own pins. A register that synthesis clocks from its
 unit's root gate carries its load condition in its ``D`` cone, and keeps the register clock gate it has in the layout.
 
-``flow/eco1.tcl`` carries the edits out on ``8_fill.odb``: the filler cells are taken out, each new cell starts at the
+``flow/functional_eco.tcl`` carries the edits out on ``8_fill.odb``: the filler cells are taken out, each new cell starts at the
 place of the register or clock gate it serves, and detailed placement legalizes the new cells with every released cell
 locked. The released cells are also held against resizing and removal through the repairs, so repair can only add
 buffers and size the new cells. A released buffer left without a load is removed. Every net whose pins changed loses

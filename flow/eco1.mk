@@ -24,9 +24,9 @@ $(ECO1)/rtl/stamp: $(RTL) $(ECO1_PATCH)
 $(ECO1)/stamps/synth: $(ECO1)/rtl/stamp FORCE
 	$(call content_stamp,$(ECO1_RTL) tools/synth.tcl $(FUNC_SDC),$(RTL_DEFINES))
 $(ECO1)/stamps/edits: FORCE
-	$(call content_stamp,flow/eco1_cones.py)
+	$(call content_stamp,flow/functional_eco_cones.py)
 $(ECO1)/stamps/eco1: FORCE
-	$(call content_stamp,flow/eco1.tcl flow/extract.tcl $(BACKEND_COMMON))
+	$(call content_stamp,flow/functional_eco.tcl flow/extract.tcl $(BACKEND_COMMON))
 $(ECO1)/stamps/fill: FORCE
 	$(call content_stamp,flow/fill_cells.tcl $(LAYOUT_COMMON))
 $(ECO1)/stamps/gds: FORCE
@@ -47,7 +47,7 @@ $(ECO1)/avs_chip.v: $(ECO1)/synth/avs_chip.v
 ECO1_REGISTERS := *.dout_q[[]* *.a_dout_q[[]* *.b_dout_q[[]*
 $(ECO1)/eco1_edits.tcl $(ECO1)/reports/eco1_cones.txt &: $(ECO1)/avs_chip.v $(FINAL)/avs_chip.v $(ECO1)/stamps/edits
 	@mkdir -p $(ECO1)/reports
-	python3 flow/eco1_cones.py --synth $(ECO1)/avs_chip.v --final $(FINAL)/avs_chip.v \
+	python3 flow/functional_eco_cones.py --prefix eco1 --synth $(ECO1)/avs_chip.v --final $(FINAL)/avs_chip.v \
 	    $(foreach lib,$(LIBERTY),--liberty $(lib)) $(foreach pattern,$(ECO1_REGISTERS),--registers '$(pattern)') \
 	    --tcl $(ECO1)/eco1_edits.tcl --report $(ECO1)/reports/eco1_cones.txt
 
@@ -56,8 +56,8 @@ ECO1_ENV = FLOW_OUT=$(ECO1) FLOW_MODES="$(MODES)" FLOW_EXTRACT="$(EXTRACTION)"
 $(ECO1)/7_eco1.odb $(ECO1)/7_eco1.spef &: $(FLOW)/8_fill.odb $(FLOW)/7_3_eco.spef $(ECO1)/eco1_edits.tcl \
         $(ECO1)/stamps/eco1
 	@mkdir -p $(ECO1)/logs
-	FLOW_IN=$(FLOW)/8_fill.odb FLOW_SPEF=$(FLOW)/7_3_eco.spef ECO1_EDITS=$(ECO1)/eco1_edits.tcl $(ECO1_ENV) \
-	    $(LAYOUT) flow/eco1.tcl > $(ECO1)/logs/7_eco1.log 2>&1 || { tail -20 $(ECO1)/logs/7_eco1.log; exit 1; }
+	FLOW_IN=$(FLOW)/8_fill.odb FLOW_SPEF=$(FLOW)/7_3_eco.spef ECO_NAME=eco1 ECO_EDITS=$(ECO1)/eco1_edits.tcl $(ECO1_ENV) \
+	    $(LAYOUT) flow/functional_eco.tcl > $(ECO1)/logs/7_eco1.log 2>&1 || { tail -20 $(ECO1)/logs/7_eco1.log; exit 1; }
 	grep -E "^(eco1|timing|antenna check)" $(ECO1)/logs/7_eco1.log
 
 # filler cells and the final database, DEF and netlist, by the release's fill stage

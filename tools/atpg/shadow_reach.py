@@ -1,7 +1,7 @@
 """Which faults of the memory shadow each of the two test-mode designs of the test chapter can reach.
 
-Reads a generator run's fault list and the final netlist it ran on, and the ECO's edits (flow/eco1_cones.py's Tcl),
-which name the macro pins that design (b) taps. For every fault of the memory shadow it follows the fault's net
+Reads a generator run's fault list and the final netlist it ran on, and the ECO's edits (the Tcl of
+flow/functional_eco_cones.py), which name the macro pins that design (b) taps. For every fault of the memory shadow it follows the fault's net
 forward through buffers, inverters and delay cells to what the net feeds, and sorts it into the groups of the test
 chapter's Results, with the macro pin kind where it feeds a macro. A fault counts as reachable:
 - by design (a), the macros active in capture, when its net feeds a macro input other than the delay setting (A_DLY,
@@ -56,9 +56,9 @@ def main():
     for line in open(args.edits):
         words = re.findall(r"\{([^}]*)\}|(\S+)", line)
         words = [a or b for a, b in words]
-        if len(words) >= 6 and words[0] == "eco1_connect" and words[3] == "pin":
+        if len(words) >= 6 and words[0] in ("eco_connect", "eco1_connect") and words[3] == "pin":
             tapped.add((words[4], words[5]))
-        if len(words) >= 3 and words[0] == "eco1_reconnect":
+        if len(words) >= 3 and words[0] in ("eco_reconnect", "eco1_reconnect"):
             (registers if words[2] == "D" else gates).add(words[1])
 
     def feeds(net):

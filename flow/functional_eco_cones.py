@@ -1,16 +1,20 @@
-"""The edits of the functional ECO, from the patched RTL's synthesis.
+"""The edits of a functional ECO, from the patched RTL's synthesis.
 
 No tool computes a functional patch, so this script writes one: it reads the netlist that synthesis made of the
 patched RTL and the released final netlist, takes the registers that the patch changes (named by pattern), and copies
-into the layout the fan-in cone of each such register's D pin and of its clock gate's enable. A cone ends at nets that
+into the layout the fan-in cone of each such register's D pin and of its clock gate's enable, and of the reset pin of
+each register named by --reset-registers (a register whose reset the patch changes, a synchronizer that runs through a
+reset with its reset pin tied inactive). A cone ends at nets that
 both netlists share by name of a pin: a macro's input pin (so that a tap sits after the layout's hold delay cells at
 the macro), a macro's output pin, a register's or clock gate's output, and a pad's core-side output. Buffers of the
 synthesized netlist are passed through, not copied; every other gate is copied once, however many cones share it.
 
-Output: a Tcl file of edit commands that flow/eco1.tcl carries out on the released routed database, and a report of
-the registers, clock gates and cells. The script stops with an error where the two netlists disagree in a way the
-copy can't follow (a register missing from the layout, a layout clock gate that also clocks a register outside the
-change, two enables for one layout clock gate).
+New cells and nets are named PREFIX_cell_N and PREFIX_net_N (--prefix, the ECO's name).
+
+Output: a Tcl file of edit commands that flow/functional_eco.tcl carries out on the released routed database, and a
+report of the registers, clock gates and cells. The script stops with an error where the two netlists disagree in a
+way the copy can't follow (a register missing from the layout, a layout clock gate that also clocks a register
+outside the change, two enables for one layout clock gate).
 """
 
 import argparse
@@ -169,6 +173,9 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--registers", action="append", required=True,
                         help="pattern of the changed registers' instance names")
+    parser.add_argument("--reset-registers", action="append", default=[],
+                        help="pattern of the registers whose reset pin's cone is copied as well")
+    parser.add_argument("--prefix", required=True, help="name of the ECO, the prefix of its new cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -187,7 +194,7 @@ def main():
                        if cell.startswith(REGISTER) and not cell.startswith(CLOCK_GATE)
                        and any(fnmatch.fnmatchcase(inst, p) for p in args.registers))
     if not registers:
-        sys.exit("eco1_cones: no register matches the patterns")
+        sys.exit("functional_eco_cones: no register matches the patterns")
     # A register keeps its name; the suffix after '$' names the kind of flop that synthesis chose, which the patch
     # may change (a bit that test mode holds at 0 becomes a flop with a synchronous clear).
     final_register = {}
@@ -196,7 +203,7 @@ def main():
             final_register.setdefault(inst.split("$")[0], inst)
     missing = [r for r in registers if r.split("$")[0] not in final_register]
     if missing:
-        sys.exit(f"eco1_cones: {len(missing)} changed registers are not in the layout, e.g. {missing[0]}")
+        sys.exit(f"functional_eco_cones: {len(missing)} changed registers are not in the layout, e.g. {missing[0]}")
 
     def layout_name(inst):
         return final_register[inst.split("$")[0]]
@@ -219,13 +226,13 @@ def main():
             count += 1
         return count
 
-    def leaf(net):
+    def leaf(net, tap_macro=True):
         """The layout reference of a shared net, or None when the net is made by a gate to be copied."""
         # A net that feeds several macros (one write bus for two buffers) is tapped at the pin of the macro whose
         # wrapper holds the register being copied: in the layout each macro's pin has a net of its own behind its
         # hold delay cells.
         macro_loads = [(inst, pin) for inst, pin in synth.loads.get(net, ()) if is_macro(synth.cells[inst])]
-        if macro_loads:
+        if macro_loads and tap_macro:
             inst, pin = max(macro_loads, key=lambda load: (common_prefix(load[0], target[0] or ""), load))
             leaves["macro input pin"] += 1
             return ("pin", inst, pin)
@@ -261,9 +268,11 @@ def main():
             return ("tree", inst, pin)
         return None
 
-    def reference(net):
-        """Layout reference of a synthesized net, copying its driving cone as needed."""
-        found = leaf(net)
+    def reference(net, tap_macro=True):
+        """Layout reference of a synthesized net, copying its driving cone as needed. With tap_macro False a net that
+        also feeds a macro input is not taken at the macro's pin (a reset pin's tie cell is copied beside the
+        register, not tapped at a distant macro's tied pin)."""
+        found = leaf(net, tap_macro)
         if found:
             return found
         inst, pin = synth.driver[net]
@@ -275,12 +284,12 @@ def main():
         # bus get a copy each, tapped at their own pins, and placed beside their own registers.
         key = (inst, wrapper_of(target[0]))
         if key not in copies:
-            copy = f"eco1_cell_{len(copies)}"
+            copy = f"{args.prefix}_cell_{len(copies)}"
             copies[key] = copy
             connections = {}
             for p, n in synth.pins[inst].items():
                 if is_output(cell, p, outputs):
-                    name = f"eco1_net_{len(new_nets)}"
+                    name = f"{args.prefix}_net_{len(new_nets)}"
                     new_nets[(n, key[1])] = name
                     connections[p] = ("new", name)
             commands.append(("cell", copy, cell, target[0], inst))
@@ -328,6 +337,20 @@ def main():
         target[0] = layout_name(register)
         commands.append(("reconnect", layout_name(register), "D", reference(d_net)))
 
+    # reset pins: the cone of the reset pin of each register named by --reset-registers (a tie cell where the patch
+    # takes the reset away)
+    reset_registers = sorted(inst for inst, cell in synth.cells.items()
+                             if cell.startswith(REGISTER) and not cell.startswith(CLOCK_GATE)
+                             and any(fnmatch.fnmatchcase(inst, p) for p in args.reset_registers))
+    if args.reset_registers and not reset_registers:
+        sys.exit("functional_eco_cones: no register matches the reset patterns")
+    for register in reset_registers:
+        if register.split("$")[0] not in final_register:
+            sys.exit(f"functional_eco_cones: register {register} is not in the layout")
+        reset_net = synth.pins[register]["RESET_B"]
+        target[0] = layout_name(register)
+        commands.append(("reconnect", layout_name(register), "RESET_B", reference(reset_net, tap_macro=False)))
+
     # clock enables: the enable cone of each layout clock gate of the changed registers
     # A register whose synthesized clock gate clocks only changed registers takes its enable from that gate. A
     # register that synthesis clocks from a gate shared with other logic (a unit's root gate) carries its enable in
@@ -341,12 +364,17 @@ def main():
     layout_gates = set()
     for register in registers:
         gate = final_clock_gate(layout_name(register))
+        clock_net = synth.pins[register]["CLK"]
+        source = synth.driver.get(clock_net)
+        synth_gated = source is not None and synth.cells[source[0]].startswith(CLOCK_GATE)
+        if gate is None and not synth_gated:
+            # a register on a free clock in both netlists: its D cone is the whole change
+            report.append(f"no clock gate in either netlist: {register}")
+            continue
         if gate is None:
             raise ValueError(f"register {register} has no clock gate in the layout")
         layout_gates.add(gate)
-        clock_net = synth.pins[register]["CLK"]
-        source = synth.driver.get(clock_net)
-        if source is None or not synth.cells[source[0]].startswith(CLOCK_GATE):
+        if not synth_gated:
             raise ValueError(f"register {register} has no clock gate in the synthesized netlist")
         synth_gate = source[0]
         if any(sink not in changed_synth for sink in synth_sinks(synth_gate)):
@@ -358,10 +386,15 @@ def main():
         if gate in enables and enables[gate] != enable:
             raise ValueError(f"layout clock gate {gate} would need two enables")
         enables[gate] = enable
-    unset = sorted(layout_gates - set(enables))
-    if unset:
-        raise ValueError(f"layout clock gate {unset[0]} clocks only registers without an enable of their own")
+    # A layout clock gate that gets no new enable keeps its own. That is right for a gate that also clocks registers
+    # outside the change (a unit's root gate, whose enable is the unit's clock request: the changed registers hold
+    # their value in their D cones), and wrong for a gate that clocks only changed registers.
     changed = set(layout_name(r) for r in registers)
+    unset = sorted(layout_gates - set(enables))
+    for gate in unset:
+        if all(sink in changed for sink in final_sinks(gate)):
+            raise ValueError(f"layout clock gate {gate} clocks only registers without an enable of their own")
+        report.append(f"clock gate kept with its enable, shared with registers outside the change: {gate}")
     for gate in sorted(enables):
         outside = [s for s in final_sinks(gate) if s not in changed]
         if outside:
@@ -370,23 +403,25 @@ def main():
         commands.append(("reconnect", gate, "GATE", enables[gate]))
 
     with open(args.tcl, "w") as out:
-        out.write("# Generated by flow/eco1_cones.py from the patched RTL's synthesis and the released final netlist;\n")
-        out.write("# carried out by flow/eco1.tcl. Do not edit.\n")
+        out.write("# Generated by flow/functional_eco_cones.py from the patched RTL's synthesis and the released final\n")
+        out.write("# netlist; carried out by flow/functional_eco.tcl. Do not edit.\n")
         for command in commands:
             kind = command[0]
             if kind == "cell":
                 _, copy, cell, near, source = command
-                out.write(f"eco1_cell {copy} {cell} {tcl_word(near)} {tcl_word(source)}\n")
+                out.write(f"eco_cell {copy} {cell} {tcl_word(near)} {tcl_word(source)}\n")
             else:
                 _, inst, pin, ref = command
                 words = " ".join(tcl_word(w) for w in ref)
-                out.write(f"eco1_{kind} {tcl_word(inst)} {tcl_word(pin)} {words}\n")
+                out.write(f"eco_{kind} {tcl_word(inst)} {tcl_word(pin)} {words}\n")
 
     census = defaultdict(int)
     for inst, _ in copies:
         census[synth.cells[inst]] += 1
     with open(args.report, "w") as out:
         out.write(f"changed registers {len(registers)}\n")
+        if args.reset_registers:
+            out.write(f"registers given a new reset {len(reset_registers)}\n")
         out.write(f"layout clock gates given a new enable {len(enables)}\n")
         out.write(f"copied cells {len(copies)}\n")
         for cell, count in sorted(census.items()):

@@ -1,6 +1,7 @@
-# The functional ECO on the released routed database
-# FLOW_IN is the released database with its filler cells (8_fill.odb), FLOW_SPEF its extraction, ECO1_EDITS the
-# edits that flow/eco1_cones.py wrote from the patched RTL's synthesis. Every cell of the release keeps its place:
+# A functional ECO on a released routed database
+# ECO_NAME names the ECO (eco1, eco2): its new cells and nets, its labels in the log and its output files carry the
+# name. FLOW_IN is the released database with its filler cells (8_fill.odb), FLOW_SPEF its extraction, ECO_EDITS the
+# edits that flow/functional_eco_cones.py wrote from the patched RTL's synthesis. Every released cell keeps its place:
 # the new cells go into the gaps that the filler cells held, beside the register or clock gate whose cone they
 # belong to, and only they (and the buffers that repair adds) are placed. The nets whose pins changed lose their
 # wires and are routed again with the new ones; every other wire stays. The result is routed, not yet filled.
@@ -14,6 +15,7 @@ report_scenes "released"
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(FLOW_OUT)
+set eco $::env(ECO_NAME)
 file mkdir $out/reports
 
 # the filler cells give their sites back
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
-puts "eco1: $fillers filler cells taken out"
+puts "$eco: $fillers filler cells taken out"
 
 # the released cells and their places, and the pins of every net, to find afterwards what moved or changed
 set released {}
@@ -49,9 +51,9 @@ foreach inst [$block getInsts] {
 }
 
 # the edits
-# eco1_cell NAME MASTER NEAR SOURCE: a new cell, started at the place of the released cell NEAR
-# eco1_connect CELL PIN REFERENCE: a pin of a new cell onto a net
-# eco1_reconnect INST PIN REFERENCE: a pin of a released cell moved onto another net
+# eco_cell NAME MASTER NEAR SOURCE: a new cell, started at the place of the released cell NEAR
+# eco_connect CELL PIN REFERENCE: a pin of a new cell onto a net
+# eco_reconnect INST PIN REFERENCE: a pin of a released cell moved onto another net
 # A reference is {new NAME} (a net of the edits), {pin INST PIN} (the net on a released cell's pin: a macro's pin,
 # after the hold delay cells) or {tree INST PIN} (the net on a released driver's output or on any buffer below it,
 # whichever buffer's output lies nearest the cell that is connected).
@@ -69,11 +71,11 @@ proc new_net {name} {
 proc iterm_of {inst_name pin} {
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} {
-        error "eco1: no cell $inst_name in the layout"
+        error "$::eco: no cell $inst_name in the layout"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "eco1: cell $inst_name has no pin $pin"
+        error "$::eco: cell $inst_name has no pin $pin"
     }
     return $iterm
 }
@@ -91,7 +93,7 @@ proc reference_net {reference near} {
         pin {
             set net [[iterm_of $a $b] getNet]
             if {$net eq "NULL"} {
-                error "eco1: pin $a/$b has no net"
+                error "$::eco: pin $a/$b has no net"
             }
             return $net
         }
@@ -121,28 +123,28 @@ proc reference_net {reference near} {
             return $best
         }
     }
-    error "eco1: unknown reference $reference"
+    error "$::eco: unknown reference $reference"
 }
-proc eco1_cell {name master near source} {
+proc eco_cell {name master near source} {
     set m [$::db findMaster $master]
     if {$m eq "NULL"} {
-        error "eco1: no master $master"
+        error "$::eco: no master $master"
     }
     set inst [odb::dbInst_create $::block $m $name]
     set anchor [$::block findInst $near]
     if {$anchor eq "NULL"} {
-        error "eco1: no cell $near to place $name beside"
+        error "$::eco: no cell $near to place $name beside"
     }
     $inst setLocation {*}[$anchor getLocation]
     $inst setPlacementStatus PLACED
     dict set ::new_cells $name $near
 }
-proc eco1_connect {inst_name pin args} {
+proc eco_connect {inst_name pin args} {
     set inst [$::block findInst $inst_name]
     set net [reference_net $args $inst]
     [iterm_of $inst_name $pin] connect $net
 }
-proc eco1_reconnect {inst_name pin args} {
+proc eco_reconnect {inst_name pin args} {
     set inst [$::block findInst $inst_name]
     set iterm [iterm_of $inst_name $pin]
     set old [$iterm getNet]
@@ -153,8 +155,8 @@ proc eco1_reconnect {inst_name pin args} {
 }
 
 global_route -start_incremental
-source $::env(ECO1_EDITS)
-puts "eco1: [dict size $new_cells] cells and [llength $new_nets] nets added, [llength $moved_pins] released pins moved"
+source $::env(ECO_EDITS)
+puts "$eco: [dict size $new_cells] cells and [llength $new_nets] nets added, [llength $moved_pins] released pins moved"
 
 # dead logic: a released net that the edits left without a load loses its driver, back along the cone
 set swept {}
@@ -184,7 +186,7 @@ while {[llength $queue]} {
     lappend swept [$driver getName]
     odb::dbInst_destroy $driver
 }
-puts "eco1: [llength $swept] released cells without a load removed"
+puts "$eco: [llength $swept] released cells without a load removed"
 global_connect
 
 # places: the released cells are locked, and the new ones are legalized into the free sites nearest them
@@ -244,12 +246,12 @@ proc route_changes {before label} {
             incr rerouted
         }
     }
-    puts "eco1 $label: $rerouted nets to route"
+    puts "$::eco $label: $rerouted nets to route"
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-        -output_drc $::out/reports/eco1_route_drc.rpt -verbose 1
+        -output_drc $::out/reports/${::eco}_route_drc.rpt -verbose 1
     for {set round 1} {$round <= 3} {incr round} {
-        set violations [check_antennas -report_file $::out/reports/eco1_antenna.rpt]
+        set violations [check_antennas -report_file $::out/reports/${::eco}_antenna.rpt]
         puts "antenna check $label $round: $violations nets"
         if {$violations == 0} break
         global_route -start_incremental
@@ -257,10 +259,10 @@ proc route_changes {before label} {
         place_new
         global_route -end_incremental
         detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-            -output_drc $::out/reports/eco1_route_drc.rpt -verbose 1
+            -output_drc $::out/reports/${::eco}_route_drc.rpt -verbose 1
     }
-    extract_for_scenes $::out/7_eco1.spef
-    report_scenes "eco1 $label"
+    extract_for_scenes $::out/7_$::eco.spef
+    report_scenes "$::eco $label"
     return $rerouted
 }
 
@@ -289,7 +291,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 if {[lsort [lmap inst [$block getInsts] {[$inst getMaster] getName}]] eq $census_before} {
     global_route -end_incremental
-    puts "eco1 repair: the repairs changed no cell"
+    puts "$eco repair: the repairs changed no cell"
 } else {
     place_new
     incr rerouted [route_changes $before "repair"]
@@ -315,13 +317,13 @@ set removed 0
 dict for {name entry} $released {
     if {[$block findInst $name] eq "NULL" && [lindex $entry 3] ni $fill_masters} { incr removed }
 }
-set report [open $out/reports/eco1_changes.txt w]
+set report [open $out/reports/${eco}_changes.txt w]
 puts $report "cells added $added"
 puts $report "released cells removed $removed (filler cells aside): $swept"
 puts $report "released cells resized $resized"
 puts $report "released cells moved $moved"
 puts $report "nets routed again $rerouted"
 close $report
-puts "eco1: cells added $added, removed $removed, resized $resized, moved $moved; nets routed again $rerouted"
+puts "$eco: cells added $added, removed $removed, resized $resized, moved $moved; nets routed again $rerouted"
 
-write_db $out/7_eco1.odb
+write_db $out/7_$eco.odb
