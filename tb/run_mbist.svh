@@ -181,12 +181,13 @@
     mbist_held_frame(80.0);
   endtask
 
-  // A start over SPI while an axis enable waits in the staged register and a frame is in the input crossing (second
-  // review, SR-5). The control chapter (Memory test) and the register chapter (Requests that meet) give two
-  // outcomes: the start is refused when an axis is enabled in effect or a unit is busy, and otherwise the test runs
-  // and the core reports not ready from its start, so a frame that started before it is held and its tick runs after
-  // the clear (the link chapter, Tick sequence: a tick opens only when the core is ready). The staged enable reaches
-  // the lanes at the opening of the next tick. A tick that opens while the test runs is neither outcome.
+  // A start over SPI while a frame is in the input crossing (second review, SR-5). The control chapter (Memory test) and
+  // the register chapter (Requests that meet) give two outcomes: the start is refused when an axis is enabled in effect
+  // or a unit is busy, and otherwise the test runs and the core reports not ready from its start, so a frame that
+  // started before it is held and its tick runs after the clear (the link chapter, Tick sequence: a tick opens only
+  // when the core is ready). A tick that opens while the test runs is neither outcome. A lane setting written while no
+  // tick runs takes effect within a few cycles, so the axes here are disabled, as written and in effect, and the
+  // frame's tick passes every axis through.
   localparam int START_HELD = 0;
   localparam int START_REFUSED = 1;
   localparam int START_NEITHER = 2;
@@ -205,11 +206,10 @@
     string what;
     what = $sformatf("mbist_busy: step %0d, request edge %0.2f ns from the word-0 edge", step, offset_ns);
 
-    // no axis in effect, every axis staged
+    // no axis enabled
     reg_write(REG_AXIS_ENABLE, 16'h0000);
     run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
     drain_frames();
-    reg_write(REG_AXIS_ENABLE, 16'hFFFF);
     counters_clear();
     reg_write(REG_TICK_CYCLES_MAX, 16'h0000);
     previous_index = result_words.size() - 1;
@@ -230,15 +230,15 @@
     outcome = START_NEITHER;
 
     if (status[STATUS_MBIST_REFUSED] === 1'b1 && status[STATUS_MBIST_BUSY] === 1'b0) begin
-      // refused: the tick ran at once with the staged axes, taken at its opening
+      // refused: the tick ran at once
       outcome = START_REFUSED;
       result_add(result, u_source.word15_edge_time, 1'b0);
       sync_pulse();
       drain_frames();
       check(last_sent == result_words.size() - 1, {what, ": refused start, the frame's result not sent"});
       reg_read(REG_TICK_CYCLES_LAST, data);
-      check(data >= 16'd60 && data <= 16'(tick_cycles_limit()),
-            $sformatf("%s: refused start, the tick took %0d cycles; the staged axes were not in effect", what, data));
+      check(data <= 16'(tick_cycles_limit()),
+            $sformatf("%s: refused start, the tick took %0d cycles", what, data));
       read_counter(REG_CNT_TICKS, ticks);
       read_counter(REG_CNT_DROPPED, dropped);
       check(ticks == 1 && dropped == 0,
@@ -256,7 +256,7 @@
       wait_mbist_done(what, 100);
       reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, {what, ": every macro passes"});
       wait_ready(what);
-      // the held tick runs after the clear with the staged axes, its length saturated by the wait
+      // the held tick runs after the clear, its length saturated by the wait
       result_add(result, $realtime, 1'b0);
       #(fresh_bound_ns);
       sync_pulse();
@@ -276,12 +276,34 @@
       run_ticks(1, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
       drain_frames();
       reg_read(REG_TICK_CYCLES_LAST, data);
-      check(data >= 16'd60 && data <= 16'(tick_cycles_limit()),
-            $sformatf("%s: the tick after the held one took %0d cycles; the staged axes were not in effect", what,
-                      data));
+      check(data <= 16'(tick_cycles_limit()),
+            $sformatf("%s: the tick after the held one took %0d cycles", what, data));
     end else begin
       check(1'b0, $sformatf("%s: STATUS 0x%04h after the start", what, status));
     end
+    irq_clear_all();
+  endtask
+
+  // A lane setting written while no tick runs takes effect within a few cycles (Registers, Requests that meet), and
+  // the start looks at AXIS_ENABLE in effect: with the input link stopped, an axis enabled between ticks refuses a
+  // start 2 us later, and AXIS_ENABLE = 0 written after ticks with axes enabled lets a start 2 us later run.
+  task automatic mbist_between_ticks();
+    logic [15:0] status;
+    reg_write(REG_AXIS_ENABLE, 16'(1 << $urandom_range(15, 0)));
+    #(2000.0);
+    mbist_start_refused("mbist_busy: an axis enabled between ticks, no tick since", 16'h0000);
+    set_axes(16'hFFFF, 16'h0000);
+    run_ticks(2, MIN_TICK_PERIOD_NS, sync_offset_min_tick_ns);
+    drain_frames();
+    reg_write(REG_AXIS_ENABLE, 16'h0000);
+    #(2000.0);
+    reg_write(REG_MBIST_CONTROL, 16'h0001);
+    reg_read(REG_STATUS, status);
+    check(status[STATUS_MBIST_BUSY] === 1'b1 && status[STATUS_MBIST_REFUSED] === 1'b0,
+          $sformatf("mbist_busy: start after AXIS_ENABLE = 0 between ticks, no tick since: STATUS 0x%04h", status));
+    wait_mbist_done("mbist_busy: start after AXIS_ENABLE = 0 between ticks", 100);
+    reg_expect(REG_MBIST_RESULT, 16'h0000, 16'hFFFF, "mbist_busy: every macro passes");
+    wait_ready("mbist_busy: clear after the test");
     irq_clear_all();
   endtask
 
@@ -289,13 +311,13 @@
   // that the start executes in each cycle around the crossing of word 0 and the opening of its tick. The write
   // executes 4 to 7 cycles after its request edge (the control chapter, Requests and returns across the clock
   // domains): a start that executes before word 0 is captured finds no tick and must hold the frame, and one that
-  // executes 8 cycles or more after that edge finds the tick open with the staged axes in effect and must be refused.
-  // Between the two either outcome is allowed, and a tick that runs during the test never is.
+  // executes 8 cycles or more after that edge finds the frame's word in hand and must be refused. Between the two
+  // either outcome is allowed, and a tick that runs during the test never is.
   task automatic run_mbist_busy();
     string pattern;
     int outcome;
     real offset_ns;
-    deadline_ns = 8.0e6;
+    deadline_ns = 9.0e6;
     power_up("mbist_busy");
     irq_clear_all();
     set_axes(16'h0000, 16'h0000);
@@ -312,10 +334,11 @@
       end
       if (offset_ns + 4.0 * clk_period_ns > 8.0 * clk_period_ns) begin
         check(outcome == START_REFUSED,
-              $sformatf("mbist_busy: step %0d, the start executes after the tick has opened and is not refused",
+              $sformatf("mbist_busy: step %0d, the start executes after word 0 has crossed and is not refused",
                         step));
       end
     end
     $display("mbist_busy: outcomes by step, request edge from -8 to +5 clk periods of the word-0 edge: %s (H held, R refused, X a tick during the test)",
              pattern);
+    mbist_between_ticks();
   endtask
