@@ -33,6 +33,7 @@ LAYOUT_COMMON := flow/libraries.tcl flow/layout_queries.tcl
 include tools/flow.mk
 -include flow/backend.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 include tools/pad_table.mk
 -include flow/handoff.mk
 -include flow/power.mk
@@ -41,6 +42,7 @@ include tests/link_sync_gate.mk
 include tests/mbist_cases.mk
 include tests/tick_last.mk
 include tests/test_path.mk
+include tests/sync_reset.mk
 include tools/atpg.mk
 include tests/atpg_checks.mk
 include tests/scan_en_arrival.mk
@@ -68,7 +70,12 @@ early: $(FLOW)/5_place.def
 # through placement with the equivalence of its netlist, and the early sign-off of the constraints on the placed
 # layout, and at one lane the test-mode path bench of release 2.2 on the patched RTL and on the release RTL, where it
 # must fail (make eco-rtl needs no layout); the last line counts the steps for the CI log
+# The sources, the bench and the RTL cases run on the design as it is now: the frozen RTL with the patches of both
+# ECOs (make eco2-rtl, which needs no layout; designs/LEVEL_eco2.json and signoff/LEVEL_eco2.toml). The flow through
+# placement runs on the frozen RTL, whose layout the ECOs start from.
 CI_OUT := $(BUILD)/ci
+CURRENT_CONFIG := signoff/$(LEVEL)_eco2.toml
+CURRENT_DESIGN := designs/$(LEVEL)_eco2.json
 FUNCTION_CHECKS_avs_chip := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_avs_chip_2l := lock,design,bench,coverage
 FUNCTION_CHECKS := $(FUNCTION_CHECKS_$(LEVEL))
@@ -77,8 +84,12 @@ FUNCTION_JOBS ?= 8
 model-test:
 	python3 -m pytest -q model
 
-function:
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
+function: $(ECO2)/rtl/stamp
+	signoff run $(CURRENT_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_OUT)/function
+
+# the memory test cases and the tick length on the design as it is now
+mbist-cases mbist-cases-bad tick-last tick-last-bad: DESIGN = $(CURRENT_DESIGN)
+mbist-cases mbist-cases-bad tick-last tick-last-bad: $(ECO2)/rtl/stamp
 
 early-ci: $(FLOW)/5_place.def
 	signoff run $(CONFIG) --early $(FLOW)/5_place.def --out $(CI_OUT)/early
@@ -92,10 +103,11 @@ check-targets-cases: $(FLOW)/5_place.def
 
 CI_STEPS := model-test function link-sync-gate link-sync-gate-cases ci-flow place early-ci check-targets check-targets-cases \
     timing-agreement-cases power-verdict-cases handoff-check-run-cases pad-table-cases atpg-cases mbist-cases \
-    mbist-cases-bad test-path test-path-bad
+    mbist-cases-bad test-path test-path-bad sync-reset sync-reset-bad
 # the two-lane level: its sources, bench and coverage, its flow through placement with the equivalence of its
 # netlist, its early sign-off and its targets, the memory test cases and the tick length with axes 0 to 7 only
-CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad tick-last tick-last-bad
+CI_STEPS_2L := function ci-flow place early-ci check-targets mbist-cases mbist-cases-bad tick-last tick-last-bad \
+    sync-reset sync-reset-bad
 
 ci:
 	@passed=0; failed=0; \

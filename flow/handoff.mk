@@ -5,13 +5,22 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-# the layout that the views are made of: from release 2.2 the ECO'd layout of flow/eco1.mk (the default), or with
-# HANDOFF_LAYOUT=release the layout of make final; each with the folder of its own sign-off run
-HANDOFF_LAYOUT ?= eco1
-HANDOFF_ECO := $(filter eco1,$(HANDOFF_LAYOUT))
-HANDOFF_FINAL := $(if $(HANDOFF_ECO),$(ECO1_FINAL),$(FINAL))
-HANDOFF_DB := $(if $(HANDOFF_ECO),$(ECO1)/8_fill.odb,$(FLOW)/8_fill.odb)
-HANDOFF_SIGNOFF_DIR = $(if $(HANDOFF_ECO),build/signoff/$(LEVEL)_eco1,$(SIGNOFF_DIR))
+# the layout that the views are made of: from release 2.3 the layout of both functional ECOs (flow/eco2.mk, the
+# default), with HANDOFF_LAYOUT=eco1 release 2.2's (flow/eco1.mk), or with HANDOFF_LAYOUT=release the layout of make
+# final; each with the folder of its own sign-off run
+HANDOFF_LAYOUT ?= eco2
+HANDOFF_FINAL_eco2 := $(ECO2_FINAL)
+HANDOFF_FINAL_eco1 := $(ECO1_FINAL)
+HANDOFF_FINAL_release := $(FINAL)
+HANDOFF_DB_eco2 := $(ECO2)/8_fill.odb
+HANDOFF_DB_eco1 := $(ECO1)/8_fill.odb
+HANDOFF_DB_release := $(FLOW)/8_fill.odb
+HANDOFF_SIGNOFF_DIR_eco2 = build/signoff/$(LEVEL)_eco2
+HANDOFF_SIGNOFF_DIR_eco1 = build/signoff/$(LEVEL)_eco1
+HANDOFF_SIGNOFF_DIR_release = $(SIGNOFF_DIR)
+HANDOFF_FINAL := $(HANDOFF_FINAL_$(HANDOFF_LAYOUT))
+HANDOFF_DB := $(HANDOFF_DB_$(HANDOFF_LAYOUT))
+HANDOFF_SIGNOFF_DIR = $(HANDOFF_SIGNOFF_DIR_$(HANDOFF_LAYOUT))
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_MODEL_MODE := func

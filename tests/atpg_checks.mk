@@ -16,8 +16,8 @@
 #                      and parallel checks refuse patterns made for another netlist
 #
 # Which netlist and patterns: those of the generator, $(ATPG_NETLIST) and $(ATPG) of tools/atpg.mk, which
-# ATPG_LAYOUT selects (eco1, the default from release 2.2: the functional ECO's final netlist and its pattern folder
-# $(ECO1)/atpg; release: release 2.1's final netlist and $(BUILD)/atpg). ATPG_NETLIST, ATPG_CHECK_DIR, ATPG_PATTERNS,
+# ATPG_LAYOUT selects (eco2, the default from release 2.3: the final netlist of both functional ECOs and its pattern
+# folder $(ECO2)/atpg; eco1: release 2.2's, $(ECO1)/atpg; release: release 2.1's final netlist and $(BUILD)/atpg). ATPG_NETLIST, ATPG_CHECK_DIR, ATPG_PATTERNS,
 # ATPG_FAULTS and ATPG_STIL may name other files; ATPG_CHECK_OUT is the folder that the checks write their runs and
 # broken copies into (by default the pattern folder).
 

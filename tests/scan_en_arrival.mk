@@ -2,9 +2,9 @@
 # gives from its change to the next rising edge of clk (Production test: scan patterns and fault coverage, Tester
 # protocol: 72 ns). The layout's DEF is extracted as sign-off extracts it (flow/extract.tcl) and the router times it
 # at the slow corner with the test modes' constraints, scan_en timed as a tester input (flow/scan_en_arrival.tcl).
-# SCAN_EN_LAYOUT names the layout: release, the level's routed layout in $(FLOW)/final (the default), or eco1, the
-# layout of the functional ECO in $(BUILD)/eco1/final; SCAN_EN_LAYOUT_DIR points at any other folder that holds an
-# avs_chip.def. make scan-en-arrival passes on exit 0 and the PASS line; it fails on a negative margin or a pin that
+# SCAN_EN_LAYOUT names the layout: release, the level's routed layout in $(FLOW)/final (the default), eco1, the
+# layout of the first functional ECO in $(BUILD)/eco1/final, or eco2, the layout of both in $(BUILD)/eco2/final;
+# SCAN_EN_LAYOUT_DIR points at any other folder that holds an avs_chip.def. make scan-en-arrival passes on exit 0 and the PASS line; it fails on a negative margin or a pin that
 # cannot be timed (exit 1) and when the run cannot be made (exit 2).
 # make scan-en-arrival-cases runs the same measurement on broken inputs and passes only if each ends with exit 1 and
 # its FAIL line: a window of SCAN_EN_SHORT_WINDOW_NS, shorter than the delay of the tree, and the added constraints
@@ -12,6 +12,7 @@
 SCAN_EN_LAYOUT ?= release
 SCAN_EN_LAYOUT_DIR_release := $(FLOW)/final
 SCAN_EN_LAYOUT_DIR_eco1 := $(BUILD)/eco1/final
+SCAN_EN_LAYOUT_DIR_eco2 := $(BUILD)/eco2/final
 SCAN_EN_LAYOUT_DIR ?= $(SCAN_EN_LAYOUT_DIR_$(SCAN_EN_LAYOUT))
 SCAN_EN_OUT ?= $(BUILD)/scan_en_arrival/$(SCAN_EN_LAYOUT)
 SCAN_EN_WINDOW_NS ?= 72

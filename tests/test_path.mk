@@ -1,7 +1,7 @@
 # test-mode path of the SRAM wrappers (release 2.2), on the whole chip at the level's lane count
 # The bench test_path_tb (tb/test_path_tb.sv with its probes tb/test_path_probe_1p.sv and tb/test_path_probe_2p.sv)
-# runs on the patched RTL of release 2.2, the copy that make eco-rtl writes to $(BUILD)/eco1/rtl, with the files and
-# defines of the level's design description, in two simulators:
+# runs on the patched RTL of release 2.3, the copy that make eco2-rtl writes to $(BUILD)/eco2/rtl (the wrappers as
+# release 2.2's patch makes them), with the files and defines of the level's design description, in two simulators:
 # - the four-state simulator with the kit's cell, pad and SRAM models, timing off;
 # - Verilator, as the sign-off command builds benches (--binary --timing, unique initial values), with cell and pad
 #   models read from the kit's Liberty, the clock gate cell's model tests/scan_flush_clock_gate.sv and the kit's SRAM
@@ -15,7 +15,7 @@
 # each on one thread.
 # make test-path-levels runs the first two targets at both levels.
 TEST_PATH_OUT := $(BUILD)/test_path
-TEST_PATH_ECO_RTL := $(BUILD)/eco1/rtl
+TEST_PATH_ECO_RTL := $(ECO2)/rtl
 TEST_PATH_DESIGN_FILES := $(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 TEST_PATH_BENCH := tb/test_path_probe_1p.sv tb/test_path_probe_2p.sv tb/test_path_tb.sv

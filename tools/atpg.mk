@@ -1,12 +1,17 @@
 # stuck-at patterns of the final netlist with the project's generator (the test chapter of the specification):
 # patterns, every fault with its class, and the figures, in $(ATPG); the STIL view and the checks of the patterns are
 # in tests/atpg_checks.mk. A run repeats exactly for a given seed, whatever the thread count.
-# From release 2.2 the patterns are made for the ECO'd final netlist of flow/eco1.mk (the default); ATPG_LAYOUT=release
-# makes them for release 2.1's final netlist, as that release did.
-ATPG_LAYOUT ?= eco1
-ATPG_ECO := $(filter eco1,$(ATPG_LAYOUT))
-ATPG := $(if $(ATPG_ECO),$(ECO1)/atpg,$(BUILD)/atpg)
-ATPG_NETLIST := $(if $(ATPG_ECO),$(ECO1_FINAL)/avs_chip.v,$(FINAL)/avs_chip.v)
+# ATPG_LAYOUT names the final netlist: eco2 (the default from release 2.3), the layout of both ECOs (flow/eco2.mk);
+# eco1, release 2.2's layout (flow/eco1.mk); release, release 2.1's, as that release did. Each has its own folder.
+ATPG_LAYOUT ?= eco2
+ATPG_DIR_eco2 := $(ECO2)/atpg
+ATPG_DIR_eco1 := $(ECO1)/atpg
+ATPG_DIR_release := $(BUILD)/atpg
+ATPG_NETLIST_eco2 := $(ECO2_FINAL)/avs_chip.v
+ATPG_NETLIST_eco1 := $(ECO1_FINAL)/avs_chip.v
+ATPG_NETLIST_release := $(FINAL)/avs_chip.v
+ATPG := $(ATPG_DIR_$(ATPG_LAYOUT))
+ATPG_NETLIST := $(ATPG_NETLIST_$(ATPG_LAYOUT))
 ATPG_SEED ?= 1
 ATPG_THREADS ?= 8
 ATPG_SOURCES := tools/atpg/atpg.py tools/atpg/model.py tools/atpg/netlist.py tools/atpg/liberty.py tools/atpg/engine.c

@@ -33,17 +33,23 @@ EQUIVALENCE_DIR = $(FLOW)/equivalence
 EQUIVALENCE_BUDGET_S ?= 1800
 EQUIVALENCE_LIBERTY = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) inputs/pads_as_logic.lib
 
-define equivalence_check
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/inputs
+# $(1): the netlist; $(2): the folder of the check; $(3): the RTL files; $(4): the hints of the synthesis of that RTL;
+# $(5): the exit the check must end with, 0 (a proof, the default) or 1 (a difference found, for a bad input);
+# $(6): outputs taken off both sides (the scan outputs of a stitched netlist, which the RTL holds at 0 and the netlist
+# drives from the chains in test mode): off the reference by --remove-port, off a copy of the netlist by
+# flow/netlist_drop_outputs.py
+define equivalence_check_of
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
 	gatesyn ref --top avs_chip $(foreach name,$(RTL_DEFINES),-D $(name)) --all-boxes $(foreach lib,$(LIBERTY),--lib $(lib)) \
-	    --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL) \
-	    > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	grep -v -E "^(wire|module|file|memory|warning) " $(EQUIVALENCE_DIR)/findings.txt || true
-	cp $(1) $(EQUIVALENCE_DIR)/inputs/candidate.v
-	cp -r $(FLOW)/synth/hints $(EQUIVALENCE_DIR)/inputs/hints
+	    $(foreach port,$(6),--remove-port $(port)) --findings $(2)/findings.txt -o $(2)/inputs/reference.v $(3) \
+	    > $(2)/reference.log 2>&1
+	grep -v -E "^(wire|module|file|memory|warning) " $(2)/findings.txt || true
+	$(if $(strip $(6)),python3 flow/netlist_drop_outputs.py $(1) $(2)/inputs/candidate.v --top avs_chip \
+	    $(foreach port,$(6),--port $(port)),cp $(1) $(2)/inputs/candidate.v)
+	cp -r $(4) $(2)/inputs/hints
 	sed 's/^\( *\)pad_cell : true;/\1pad_cell : false;/' $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBERTY)) \
-	    > $(EQUIVALENCE_DIR)/inputs/pads_as_logic.lib
+	    > $(2)/inputs/pads_as_logic.lib
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/candidate.v', 'inputs/reference.v.boxes']"; \
@@ -60,9 +66,15 @@ define equivalence_check
 	  echo "hints: ['inputs/hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
-	  echo "report_json: report.json"; } > $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && status=0 && { $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || status=$$?; } \
-	    && tail -5 check.log && if [ $$status -ne 0 ]; then echo "equivalence: no pass (exit $$status)"; exit 1; fi
+	  echo "report_json: report.json"; } > $(2)/job.yaml
+	cd $$(realpath $(2)) && status=0 && { $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || status=$$?; } \
+	    && tail -5 check.log && if [ $$status -ne $(or $(5),0) ]; then \
+	    echo "equivalence: exit $$status, not $(or $(5),0): no pass"; exit 1; fi
+endef
+
+# the flow's netlist $(1) against the frozen RTL
+define equivalence_check
+	$(call equivalence_check_of,$(1),$(EQUIVALENCE_DIR),$(RTL),$(FLOW)/synth/hints)
 endef
 
 # equivalence of two final netlists
