@@ -34,8 +34,8 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - see fields
      - bit 0 ``CORE_READY``, bit 1 ``CLEARING``, bit 2 ``MBIST_BUSY``, bit 3 ``MBIST_DONE`` (set at the end of a test,
        cleared by the next accepted start), bit 4 ``MBIST_REFUSED`` (set by a refused start, cleared by the next
-       accepted start), bit 5 ``STALE`` (the last output frame repeated a result), bit 6 ``LANES_BUSY``, bit 7
-       ``SPEC_BUSY``
+       accepted start), bit 5 ``STALE`` (the last output frame repeated a result; cleared by ``rst_n`` and by a core or
+       link soft reset), bit 6 ``LANES_BUSY``, bit 7 ``SPEC_BUSY``
    * - 0x003
      - ``IRQ_ENABLE``
      - RW
@@ -51,18 +51,20 @@ Access types: RW read and write; RO read only; WO write only, reads as 0; W1C wr
      - ``AXIS_ENABLE``
      - RW
      - 0x0000
-     - bit i: axis i is filtered, else passed through. Takes effect at the next tick boundary; the spectral unit
-       chooses the axis of its next frame from the written value
+     - bit i: axis i is filtered, else passed through. Takes effect at the next tick boundary, or within a few cycles
+       when no tick runs; the spectral unit chooses the axis of its next frame from the written value
    * - 0x006
      - ``ADAPT_ENABLE``
      - RW
      - 0x0000
-     - bit i: the sections of axis i adapt k0. Takes effect at the next tick boundary
+     - bit i: the sections of axis i adapt k0. Takes effect at the next tick boundary, or within a few cycles when no
+       tick runs
    * - 0x010 + i
      - ``AXIS_CFG[i]``, i = 0 to 15
      - RW
      - 0x0000
-     - bits 7:0 ``K1`` (bandwidth code), bits 11:8 ``STEP_SHIFT``. Takes effect at the next tick boundary
+     - bits 7:0 ``K1`` (bandwidth code), bits 11:8 ``STEP_SHIFT``. Takes effect at the next tick boundary, or within a
+       few cycles when no tick runs
    * - 0x020
      - ``SPEC_CFG``
      - RW
@@ -172,7 +174,8 @@ wherever an SPI access meets the hardware on one register or resource.
      - The tick finishes with the settings it started with. The new value takes effect at the tick boundary after it.
        With no tick running it takes effect within a few cycles
    * - A write to one of those registers in the cycle of a tick boundary
-     - The update of that boundary takes the value before the write. The written value is taken at the next boundary
+     - The update of that boundary takes the value before the write. The written value is taken at the next boundary,
+       or within a few cycles if no tick runs after it
    * - A read of a lane setting after a write
      - Returns the written value, also before it takes effect
    * - A read of ``POWER`` or ``TRACK`` while the spectral or track unit works
@@ -191,7 +194,8 @@ wherever an SPI access meets the hardware on one register or resource.
    * - A write to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``, ``SEED_CMD`` or ``MBIST_CONTROL`` while the test runs
      - Ignored
    * - A read of ``POWER`` or ``TRACK`` while the test runs
-     - Returns ready 0 and data 0 without a macro access; ``SPI_READ_LATE`` is not raised
+     - Returns ready 0 and data 0 without a macro access; ``SPI_READ_LATE`` is not raised. A ``TRACK`` read with w = 3
+       returns ready 1 and data 0
    * - Frames on the input link while the test runs
      - Dropped and counted in ``CNT_DROPPED``, like the frames that arrive during the clear after the test: the core
        reports not ready from the start of the test to the end of that clear (the link chapter, Where requests meet)

@@ -122,12 +122,18 @@ runs back-to-back writes and reads at exactly 100 ns of ``spi_csn`` high time.
 Register access
 ~~~~~~~~~~~~~~~
 
-Writes to ``AXIS_ENABLE``, ``ADAPT_ENABLE`` and ``AXIS_CFG`` go to staged registers and reach the lanes at the next tick
-boundary, which ``tick_seq`` signals with ``tick_boundary`` between ticks. A write during a tick therefore never changes
-the settings of that tick. Reads of these registers return the staged value. ``spec_capture`` chooses the axis of a new
-frame from the staged ``AXIS_ENABLE``, so that its frame is open before the tick that applies the value (the spectral
-chapter, Capture). The other settings take effect in the
-cycle after the write.
+Writes to ``AXIS_ENABLE``, ``ADAPT_ENABLE`` and ``AXIS_CFG`` go to staged registers. The register file copies them into
+the settings in effect, which the lanes and the sequencer use, in the cycles in which ``tick_seq`` raises
+``settings_apply`` while a write is pending: at the opening of a tick, and in any cycle in which no tick is open, waking
+or publishing, no word of a frame is held and every lane is idle. A write during a tick therefore never changes the
+settings of that tick; it takes effect after that tick, in the first cycle that meets these conditions, at the latest
+at the opening of the next tick. A write while no tick runs, no word of a frame is held and every lane is idle takes
+effect within a few cycles: the write executes, its pending flag is set at the end of that cycle, and the settings in
+effect load at the end of the next. No slot enable changes while a lane runs. A write in a cycle in which the settings
+in effect load keeps the update pending, so its value is taken at the next such cycle. Reads of these registers return
+the staged value. ``spec_capture`` chooses the axis of a new frame from the staged ``AXIS_ENABLE``, so that a frame can
+start before the tick that first runs with the value (the spectral chapter, Capture). The other settings take effect
+in the cycle after the write.
 
 An SPI read of ``POWER`` or ``TRACK`` raises ``pow_rd_req`` or ``trk_rd_req`` and holds it up to and including the
 cycle of the unit's one-cycle acknowledge, which carries the data. The unit gives the macro port to the read for one
@@ -354,7 +360,8 @@ tested through port A and then through port B, each port both writing and readin
 ``MBIST_CONTROL.START``. It starts only if ``AXIS_ENABLE`` in effect is zero, the lanes, capture, FFT, power, peak and
 track logic report idle, the tick sequencer holds no word of a frame and has no tick waking, open or publishing, and
 no clear is running. Otherwise the start is refused and ``STATUS.MBIST_REFUSED`` is set until the next accepted start;
-the frame in hand then runs its tick at once, with any staged ``AXIS_ENABLE`` taking effect at its opening. Once a
+the frame in hand then runs its tick at once. An ``AXIS_ENABLE`` written while no tick runs is in effect within a few
+cycles (Register access), so a start written after it is judged against the written value. Once a
 start is accepted, the sequencer wakes no tick while the test runs: a frame whose first word crosses after the start
 is held, and its tick runs after the clear that follows the test (review case SR-5, ``test=mbist_busy``). The
 sequencer's idle state and the test's busy state are both registers of ``clk``, so a start and a tick's wake cannot be
@@ -416,7 +423,7 @@ test's SRAM power is at most 7.8 mW. This is an estimate from that budget and ha
 
 While the test runs, ``STATUS.MBIST_BUSY`` is set, writes to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``,
 ``SEED_CMD`` and ``MBIST_CONTROL`` are ignored, and reads of ``POWER`` and ``TRACK`` return ready 0 and data 0 without a
-macro access. At the end, ``MBIST_RESULT`` holds one bit per failed macro, ``STATUS.MBIST_DONE`` is set, the interrupt
+macro access; a ``TRACK`` read with w = 3, which needs no macro access, returns ready 1 and data 0. At the end, ``MBIST_RESULT`` holds one bit per failed macro, ``STATUS.MBIST_DONE`` is set, the interrupt
 ``MBIST_DONE`` is raised, and the controller asks ``tick_seq`` for the clear of the core (lane contexts, track table,
 both power buffers). The request stays high until ``tick_seq`` reports that the clear runs. The core reports not ready
 from the test's start until the clear has finished, and the input link drops every frame that starts meanwhile and

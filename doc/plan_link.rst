@@ -25,7 +25,7 @@ writes it into the buffer and advances the word count in the same edge.
    * - Frame start
      - A start is a rising edge at which ``ilink_frame`` is high after an edge at which it was low. The frame is taken
        if the core reports ready (through the link-side synchronizer), an input buffer is free and no zero fill is
-       running. Otherwise the whole frame is dropped and counted once in ``CNT_DROPPED``.
+       running. Otherwise the whole frame is dropped and counted once in ``CNT_DROPPED`` and in no other counter.
    * - Words 0 to 15
      - Each word is written at its capture edge, and the word count advances by one.
    * - Short frame
@@ -96,9 +96,16 @@ Tick sequence
 ~~~~~~~~~~~~~
 
 A tick opens when the first word of the next frame has crossed, the previous tick has ended, the core is ready, every
-lane is idle and ``out_buffer`` holds a buffer for writing. At the opening ``tick_seq`` pulses ``tick_boundary``, so the
-register file moves staged lane settings into the shadow registers in that cycle. The shadow settings stay unchanged
-until the tick ends.
+lane is idle and ``out_buffer`` holds a buffer for writing. At the opening ``tick_seq`` pulses ``tick_boundary``.
+``tick_boundary`` comes 6 to 10 ``clk`` edges after the ``link_clk`` edge that captures word 0 when the previous tick
+has ended and the other conditions already hold: 7 to 9 by the state of the gate of the synchronizers from the link
+domain (below), one edge more when a first synchronizer stage resolves late, and 6 when a release from ``link_tx`` has
+just opened the root gate of ``out_buffer``.
+
+``tick_seq`` also tells the register file when to apply the staged lane settings (``settings_apply``): in the cycle of
+``tick_boundary``, and in any cycle in which no tick is open, waking or publishing, no word of a frame is held and every
+lane is idle. A setting written between ticks therefore takes effect within a few cycles, and the settings in effect
+stay unchanged from a tick's opening until every lane has finished its burst.
 
 From the next cycle ``tick_seq`` raises the root gate request of each lane that has an enabled axis. A lane in the full
 issue order (see the notch chapter) starts when word 8L+5 has crossed (with one lane: word 13), so that the word of
@@ -250,7 +257,7 @@ qualifies it has changed.
      - synchronizer
    * - ``sync``
      - pad to ``link_tx``
-     - synchronizer on the free link clock
+     - synchronizer on the free link clock, without reset, so that it runs through a reset of the link domain
    * - ``rst_n``, link reset request
      - pad and ``rst_ctrl`` to the reset synchronizers
      - asynchronous assertion, release through ``sync_2ff`` in each domain
@@ -441,9 +448,12 @@ Resets
 
 The link domain reset is asserted at once by a flop of ``rst_ctrl``. It is released by the link reset synchronizer on
 the free link clock after the soft reset ends, so its length is at least 16 ``clk`` cycles, more than three ``link_clk``
-cycles. Each soft reset resets both ends of every crossing that it touches. The ``clk`` ends are released before the
-link ends, and both ends restart from zero counts and equal toggles, so no false event and no buffer mismatch
-survives. In test mode every synchronized and soft reset is replaced by ``rst_n``.
+cycles. Each soft reset resets both ends of every crossing between the link domain and ``clk`` that it touches. The
+``clk`` ends are released before the link ends, and both ends restart from zero counts and equal toggles, so no false
+event and no buffer mismatch survives. The ``sync`` synchronizer has no reset: ``link_tx`` holds its last ``sync`` level
+at 1 from the reset through the first free ``link_clk`` edge after the release, and compares the synchronizer's output
+with it from the second edge on, so the first level compared is the one at the release edge, and a ``sync`` that is
+high there is no rising edge (Resets, ``sync``). In test mode every synchronized and soft reset is replaced by ``rst_n``.
 
 After ``rst_core_n`` is released, and after MBIST, ``tick_seq`` raises the root gate requests of the lanes, capture and
 spec units, pulses ``clear_start`` when their gates are open and waits for ``clear_done`` of every lane and of the
@@ -517,7 +527,9 @@ Where requests meet
        The frame of the abandoned tick counts in no counter
    * - Link soft reset during a tick
      - the tick is abandoned and nothing is published; the lanes finish their burst on the words present, and the next
-       tick opens once they are idle. The frame of the abandoned tick and a frame held in the second buffer were
-       taken, so they count in no counter: not in ``CNT_TICKS``, ``CNT_DROPPED`` or ``CNT_SHORT``
+       tick opens once they are idle. A slot whose word the lane reads after the reset has started reads input buffer
+       0, which can hold words of an earlier frame or of the next one. The frame of the abandoned tick and a frame held
+       in the second buffer were taken, so they count in no counter: not in ``CNT_TICKS``, ``CNT_DROPPED`` or
+       ``CNT_SHORT``
    * - Core and link soft reset together
      - as a core soft reset

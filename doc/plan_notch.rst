@@ -83,7 +83,7 @@ the following adder as its carry, and floor is the arithmetic shift):
      - y = s - round(q / 2^20) saturated to 21 bits, d' = round(q / 2^19) + d - 2 u0 saturated to 22 bits
    * - 6
      - h = STEP_SHIFT + 14 - ceil(X/2), step = floor((v' + r) / 2^h) saturated to 15 bits, r = the low h bits of
-       the dither register
+       the dither register before this pass advances it
    * - 7
      - with adaptation on: M' = M + step if y < 0, else M - step; then the gradient step below
 
@@ -206,9 +206,9 @@ divided by its time constant, or the notch hunts around the tone. With K1 = 0x60
 The step is rounded stochastically: r adds the low h bits of a dither register before the shift, so steps below one
 mantissa LSB still move the coefficient by the right amount on average, and a small gradient never rounds to zero.
 The dither register is a 28-bit Fibonacci shift register (x^28 + x^25 + 1, shifting towards the MSB, new bit =
-bit 27 XOR bit 24). It starts at 0x5A5A5A5 after reset and at ``clear_start``, and advances once for every pass that
-adapts, in issue order. Each lane has its own register, so the results of one lane of sixteen slots differ from those
-of two lanes of eight.
+bit 27 XOR bit 24). It starts at 0x5A5A5A5 after reset and at ``clear_start``, and advances once for every pass of
+an active section that adapts, in issue order. Each lane has its own register, so the results of one lane of sixteen
+slots differ from those of two lanes of eight.
 
 Figures
 ~~~~~~~

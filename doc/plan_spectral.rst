@@ -14,9 +14,10 @@ Capture
 ~~~~~~~
 
 While ``SPEC_RUN`` is set and at least one axis is enabled in ``AXIS_ENABLE`` as written, ``spec_capture`` starts a
-frame: it selects the next enabled axis after the previous frame's axis (round robin, starting after axis 15) and
-drives it on ``cap_axis``. The written value is the one that the next tick boundary brings into effect for the lanes, so
-a frame can start before the tick that first applies it. ``tick_seq`` takes ``cap_axis`` at the opening of each tick and
+frame: it selects the next enabled axis after the axis of the last completed frame (a dropped frame does not advance
+it), round robin and starting after axis 15 after ``rst_n``, a core soft reset or ``clear_start``, and drives it on
+``cap_axis``. The written value is the one that takes effect for the lanes at the next tick boundary at the latest,
+so a frame can start before the tick that first applies it. ``tick_seq`` takes ``cap_axis`` at the opening of each tick and
 delivers that axis's input word with the tick's ``cap_valid`` pulse, but only while ``cap_axis`` still names that axis.
 A frame's first sample therefore comes from the first tick that opens after the frame starts. When ``AXIS_ENABLE`` and
 ``SPEC_RUN`` are written between ticks, the frame starts within two ``clk`` cycles of the later write and takes its first

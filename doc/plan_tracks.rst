@@ -31,10 +31,10 @@ a peak candidate when all of the following hold, with a, b and c the levels of b
    * - b > ``PEAK_THRESHOLD``
      - strict, so a threshold equal to the level rejects the bin
 
-When a frame has more than eight candidates, the eight with the highest level are kept, because the strongest
-resonances matter most to the servo loop. Of equal levels the lower bin is kept. The kept peaks go to ``track_assoc``
-in order of falling level, so the strongest peak claims a track first. The levels are logarithmic (the spectral
-chapter), so the threshold and the comparisons act on octaves of power.
+When a frame has more than eight candidates, the eight with the highest level are kept, because the strongest resonances
+matter most to the servo loop. Of equal levels the lower bin is kept. The kept peaks go to ``track_assoc`` in order of
+falling level, the lower bin first among equal levels, so the strongest peak claims a track first. The levels are
+logarithmic (the spectral chapter), so the threshold and the comparisons act on octaves of power.
 
 The candidates are held in eight slots with a rank each, and a new candidate is ranked against the held ones in the
 cycle after its upper neighbour arrives, so the unit takes a bin in every cycle. A frame starts only with bin 0. A
