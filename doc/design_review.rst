@@ -60,17 +60,25 @@ through concrete cases. Each case that held for the plan is kept here with the f
        input crossing. The start looks at the axes in effect, which are still zero, while the frame's tick may open in
        the next cycles with the staged axes and run the lane on memories that the test owns.
      - high
-     - The control chapter (Memory test) states the outcome: the start is refused when an axis is enabled in effect or
-       a unit is busy; otherwise the core reports not ready from the test's start, the frame is held and its tick
-       runs after the clear, where the staged axes take effect at its opening. The RTL first did not meet it: a start
-       taken in the cycle of the tick's opening or in one of the three before it was accepted, and the tick opened
-       during the test (run so_final-1). Fixed after the freeze for this case: the test starts only while the tick
-       sequencer holds no word of a frame and has no tick waking, open or publishing, and the sequencer wakes no tick
-       while the test is busy.
-     - ``test=mbist_busy``: the start's request edge stepped by one ``clk`` period across the capture of word 0; each
-       step must end refused with the tick run at once, or held with the tick run after the clear (``TICK_CYCLES_LAST``
-       1023) and the staged axes in effect afterwards, never with a tick during the test. It failed at 4 of the 14
-       steps before the fix and passes after it (run so_fn-1 at commit dafa1a4).
+     - The control chapter (Memory test) states the rule: the test starts only if ``AXIS_ENABLE`` in effect is zero,
+       the units are idle, the tick sequencer holds no word of a frame and has no tick waking, open or publishing, and
+       no clear is running; otherwise the start is refused and the frame's tick runs at once. From an accepted start
+       the core reports not ready and the sequencer wakes no tick while the test is busy, so a frame that started before
+       it is held and its tick runs after the clear. The staged lane settings take effect at the opening of a tick and
+       in any cycle in which no tick is open, waking or publishing, no word of a frame is held and every lane is idle
+       (the control chapter, Register access), so an ``AXIS_ENABLE`` written between ticks is in effect within a few
+       cycles and a later start is judged against it. Open, found by reading and not run: an ``AXIS_ENABLE`` written
+       while a tick runs is applied in the first cycle after it in which every lane is idle and no word is held, which
+       is also the first cycle in which a start can be accepted; a start judged in exactly that cycle sees the value
+       before the write while the new value takes effect at the same edge. No tick opens while the test runs, so the
+       lanes see no effect; the test runs where the rule would refuse it.
+     - ``test=mbist_busy``: with no axis enabled, written or in effect, a frame is sent and the start's request edge
+       is stepped by one ``clk`` period from 8 periods before the capture edge of word 0 to 5 after it; each of the 14
+       steps must end refused with the frame's tick run at once, or held with the tick run after the clear
+       (``TICK_CYCLES_LAST`` 1023), never with a tick during the test; steps whose start executes before word 0 is
+       captured must be held, those that execute 8 cycles or more after it refused. Then, with the input link stopped,
+       one axis enabled between ticks must refuse a start written 2 us later, and ``AXIS_ENABLE`` = 0 written after
+       two ticks with every axis enabled must let a start written 2 us later run to its end with every macro passing.
    * - SR-6
      - The full-load power window could hold notch sections in pass-through (never seeded, retired, or set by a
        clear), which read and write nothing, so that full-load power, and every ratio taken against it, would come out

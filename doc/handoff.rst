@@ -2,10 +2,11 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/`` (never committed), from the layout
-that the flow of the same checkout makes. From release 2.2 that is the ECO'd layout (``build/eco1/8_fill.odb``,
-``build/eco1/final/avs_chip.def``, ``avs_chip.v`` and ``avs_chip.gds``, made by ``make eco``), and the read-back
-compares with the ECO's sign-off run (``build/signoff/avs_chip_eco1``); ``HANDOFF_LAYOUT=release`` makes the views of
-release 2.1's layout (``build/flow/``) as before. If the layout is out of date, make rebuilds it first by the flow's
+that the flow of the same checkout makes. From release 2.3 that is the layout of both functional ECOs
+(``build/eco2/8_fill.odb``, ``build/eco2/final/avs_chip.def``, ``avs_chip.v`` and ``avs_chip.gds``, made by ``make
+eco2``), and the read-back compares with that layout's sign-off run (``build/signoff/avs_chip_eco2``);
+``HANDOFF_LAYOUT=eco1`` makes the views of release 2.2's layout (``build/eco1/``) and ``HANDOFF_LAYOUT=release`` those
+of release 2.1's (``build/flow/``), each against its own sign-off run. If the layout is out of date, make rebuilds it first by the flow's
 own rules. Release 2.2 hands off the ECO'd chips: runs handoff-8 and handoff-2l-3 (``make -k handoff handoff-check``
 and ``make -k handoff-check-cases``, with ``LEVEL=avs_chip_2l`` for the second, in the clean checkouts of the release
 after their sign-off runs release-6 and release-2l-3) passed 10 of 10 checks at each level, and the eight broken inputs

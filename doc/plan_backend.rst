@@ -413,6 +413,69 @@ GDS under ``eco1/final``. The change report is ``eco1/reports/eco1_changes.txt``
      - +0.410 / +0.090 ns
      - +0.226 / +0.083 ns
 
+The functional ECO of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 mends two faults at the ports in each level's layout of release 2.2, which ``make eco`` still rebuilds
+byte for byte: the staged lane settings are applied also while no tick runs and every lane is idle (``tick_seq``,
+``reg_file``), and a ``sync`` that is high at the release of the link domain is no rising edge (``link_tx``,
+``clock_ctrl``). ``make eco2`` (``flow/eco2.mk``) applies ``eco/eco1.patch`` and then ``eco/eco2.patch`` to a copy of
+the RTL, synthesizes it with the release's synthesis script, and writes the edits with
+``flow/functional_eco_cones.py`` as release 2.2 did, against release 2.2's final netlist: the registers in effect of
+the lane settings and their pending flag, and the last ``sync`` level, get the cones of their ``D`` pins and of their
+register clock gates' enables; the two stages of the ``sync`` synchronizer get the cone of their reset pins, a tie cell
+beside them. The registers in effect sit behind 38 register clock gates, which take the new enable. The pending flag
+is clocked from the register file's root gate, which also clocks registers outside the change, so that gate keeps its
+enable and the flag holds its value in its ``D`` cone; the last ``sync`` level is on the free link clock and takes its
+``D`` cone alone. ``flow/functional_eco.tcl`` carries
+the edits out on release 2.2's ``eco1/8_fill.odb`` as in release 2.2, and the release's fill stage and GDS scripts
+write the final DEF, netlist and GDS under ``eco2/final``. The change report is ``eco2/reports/eco2_changes.txt``. The
+ECO adds no flip-flop and no clock gate, so the scan chains and clock trees are release 2.1's.
+
+``make eco2-equivalence`` proves the final netlist equal to the patched RTL with ``scan_en`` held at 0 and the scan
+outputs taken off both sides (the RTL holds them at 0, and the stitched chains drive them in test mode), with the
+equivalence checker and the settings of the flow's own check of its netlist; ``make eco2-equivalence-bad`` gives the
+same check release 2.2's final netlist, which lacks the mends, and passes only on a difference found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO of release 2.3 (make eco2)
+     - one lane
+     - two lanes
+   * - registers changed (lane settings in effect and their pending flag; last ``sync`` level)
+     - 226
+     - 226
+   * - registers given a new reset pin (the ``sync`` synchronizer)
+     - 2
+     - 2
+   * - register clock gates given a new enable
+     - 38
+     - 38
+   * - cells copied from synthesis
+     - 45
+     - 48
+   * - cells added, with repair's buffers
+     - 56
+     - 62
+   * - released cells removed (the old logic of the changed pins and its buffers)
+     - 17
+     - 13
+   * - released cells moved or resized
+     - 0
+     - 0
+   * - nets routed again
+     - 122
+     - 132
+   * - flow timing after the ECO, func setup at slow / hold at fast
+     - +0.405 / +0.091 ns
+     - +0.225 / +0.086 ns
+   * - the same on release 2.2's layout
+     - +0.405 / +0.091 ns
+     - +0.226 / +0.086 ns
+
+The figures are those of the builds eco2-1 and eco2-2l-1 (the run table).
+
 Open items
 ~~~~~~~~~~
 

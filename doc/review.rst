@@ -60,11 +60,10 @@ a4b8516; place-1 is ``make place`` at commit 1702346; power-1 the power runs on 
        test.
      - MBIST starts only with no axis enabled and every unit idle, else it is refused with a status; it forces open the
        root gates of the units under test; enable writes are refused and macro-backed reads answer busy while it runs.
-     - ``test=mbist``; ``test=mbist_busy`` (the start against a staged axis enable and a frame in the input crossing,
-       SR-5 of the design review)
-     - closed: ``test=mbist`` and ``test=mbist_busy`` pass (so_fn-1 at commit dafa1a4); before the fix of SR-5,
-       ``test=mbist_busy`` failed (so_final-1): a start taken in the cycle in which a tick opens, or in one of the three
-       before it, was accepted, and the tick then ran the lane during the test
+     - ``test=mbist``; ``test=mbist_busy`` (the start against a frame in the input crossing, and against an
+       ``AXIS_ENABLE`` written between ticks, SR-5 of the design review)
+     - closed: ``test=mbist`` and ``test=mbist_busy`` pass on the patched RTL of release 2.3 (the run table's
+       bench-eco2-1)
    * - DR-7
      - After reset or MBIST only the lane contexts were cleared, so random power averages could seed notches at random
        frequencies.

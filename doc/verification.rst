@@ -109,14 +109,19 @@ Runs
        lanes afterwards; the frame at the start is either dropped and counted, or held with its tick run after the
        clear, its result sent and ``TICK_CYCLES_MAX`` saturated at 1023 (the control chapter, Memory test)
    * - ``test=mbist_busy``
-     - 14 steps: ``AXIS_ENABLE`` = 0xFFFF staged with no axis in effect, a frame sent, and the request edge of an
-       ``MBIST_CONTROL`` start placed from 8 ``clk`` periods before to 5 after the capture edge of word 0, one period
-       apart (SR-5)
-     - each step either refused, with the tick run at once with the staged axes (its result sent, ``TICK_CYCLES_LAST``
-       within the limit), or accepted and held: a ``sync`` during the test repeats the previous result, all macros
-       pass, the held tick runs after the clear with ``TICK_CYCLES_LAST`` 1023 and its result is sent, and the tick
-       after it runs with the staged axes; steps whose start executes before word 0 is captured must be held, those
-       that execute 8 cycles or more after it refused (the control chapter, Memory test)
+     - 14 steps: no axis enabled, written or in effect, a frame sent, and the request edge of an ``MBIST_CONTROL`` start
+       placed from 8 ``clk`` periods before to 5 after the capture edge of word 0, one period apart (SR-5); then, with
+       the input link stopped, one axis drawn at random enabled between ticks and a start 2 us later, and after two
+       ticks with every axis enabled ``AXIS_ENABLE`` = 0 written and a start 2 us later
+     - each step either refused, with the tick run at once (its result sent, ``TICK_CYCLES_LAST`` within the limit, one
+       tick and no frame dropped), or accepted and held: a ``sync`` during the test repeats the previous result, all
+       macros pass, the held tick runs after the clear with ``TICK_CYCLES_LAST`` 1023 and its result is sent (one tick,
+       no frame dropped), and the tick after it runs within the limit; steps whose start executes before word 0 is
+       captured must be held, those that execute 8 cycles or more after it refused (the control chapter, Memory test).
+       A lane setting written while no tick runs is in effect within a few cycles (the control chapter, Register
+       access), so the start after the axis enabled between ticks must be refused with ``MBIST_RESULT`` kept, and the
+       start after ``AXIS_ENABLE`` = 0 must run (busy, not refused) to its end with every macro passing and the core
+       ready after the clear
    * - ``test=resets``
      - three ``rst_n`` pulses in traffic, released 1 ns before a link edge, with an SPI read, a frame and a ``sync``
        in the first cycle after them (the frame already high at the release in odd trials); a core and a link soft
@@ -191,8 +196,8 @@ Runs
        13, then nine axes (15 added), eight (2 left out), nine (2 back), eight (0 left out) and nine (0 back): 34 ticks
        that cross 8 and 9 enabled axes both ways with each kind
      - outputs bit-exact against the chip model; ``TICK_CYCLES_LAST`` read after every one of the 58 ticks and held
-       to the bound of the order that the tick runs by the staged ``AXIS_ENABLE`` in effect (the control chapter,
-       Register access): 67 + n for n enabled slots in the compact order, from the link chapter's definition of
+       to the bound of the order that the tick runs by the ``AXIS_ENABLE`` in effect (the control chapter, Register
+       access): 67 + n for n enabled slots in the compact order, from the link chapter's definition of
        ``TICK_CYCLES`` with ``lane_done`` in cycle 63 + n (the derivation is written in the run), 134 or 135 in the
        full order, 3 to 67 with no axis; the counters and ``TICK_CYCLES_MAX``. The case generator checks that any
        one section update lost or repeated in the ticks on either side of each change changes a later output of the
@@ -296,8 +301,8 @@ Review findings
      - ``test=spi``, the capture frame on axis 6
    * - idle power within its budget (SR-4)
      - none in the bench: the power check on the idle window of ``test=idle``
-   * - an MBIST start with an ``AXIS_ENABLE`` write staged and a frame in the input crossing is refused, or the frame
-       is held until the clear (SR-5)
+   * - an MBIST start against a frame in the input crossing is refused, or the frame is held until the clear; a start
+       after an ``AXIS_ENABLE`` written between ticks is judged against the written value (SR-5)
      - ``test=mbist_busy``; it failed on the RTL before the fix of SR-5 and passes after it (see Results on the RTL)
    * - no notch section is pass-through in the full-load power window (SR-6)
      - ``test=full``, the section check before and after the power window
@@ -996,7 +1001,9 @@ Limits
   a dropped frame as well as a held one; with this RTL the frame was held.
 - ``test=mbist_busy`` failed on the RTL before the fix of SR-5 (run so_final-1): a start taken in the cycle in which a
   frame's tick opened, or in one of the three cycles before it, was accepted and the tick opened during the test. It
-  passes on the RTL after the fix (so_fn-1); on the netlists it runs in the sign-off command's gate-level check.
+  passes on the RTL after the fix (so_fn-1). The run as the specification now has it, with its checks of an
+  ``AXIS_ENABLE`` written between ticks, fails on the RTL of releases 2.1 and 2.2 and passes on the patched RTL of
+  release 2.3 (bench-eco2-1); on the netlists it runs in the sign-off command's gate-level check.
 - In shift mode the RTL and the synthesized netlist only open their clock gates, while the final netlist shifts its
   chains. ``test=test_mode`` tells the two apart by ``scan_out`` and runs the word gate check only without chains; on
   the final netlist it checks instead that every chain passes ones, which the project's scan flush also does.
@@ -1079,7 +1086,8 @@ of a test word differed in some capture, and on the one-port wrappers every bit 
 enable saw all four pairs of data bit and folded bit; a gap fails the run. Every mismatch is an ``$error``; the run
 ends with ``BENCH PASS`` or with ``BENCH FAIL`` and ``$fatal``.
 
-``make eco-rtl`` writes the patched copy of the RTL; then (``tests/test_path.mk``):
+``make eco2-rtl`` writes the patched copy of the RTL of release 2.3, whose wrappers are those of release 2.2's patch;
+then (``tests/test_path.mk``):
 
 - ``make test-path`` runs the bench on that copy with the level's files and defines, in the four-state simulator with
   the kit's cell, pad and SRAM models and in Verilator built as the sign-off command builds benches (cell and pad
@@ -1225,6 +1233,137 @@ Limits and weaknesses:
   ``fft_butterfly`` ("result beyond 16 bits"), whose pipeline flops have no reset, before any check of this bench; the
   targets run from Verilator's default initial values.
 
+``sync`` at the release of the link domain (release 2.3)
+--------------------------------------------------------
+
+The link chapter (Resets, the port table) gives the rule for ``sync`` at a reset of the link domain: during the reset
+it is ignored; after the release only a rising edge after the release starts a frame, and a level that is already high
+is no edge. A start with no buffer published since the reset sends no frame and counts as stale, so a ``sync`` taken
+as an edge after a reset shows at the pins as one ``CNT_STALE`` event, ``STATUS.STALE`` and
+``IRQ_STATUS.OUTPUT_STALE``. No run of the chip testbench checks the stale count against a ``sync`` that is high at
+the release of the link domain. The bench ``sync_reset_tb`` stands beside the chip testbench and leaves its files as
+they are: it compiles the chip testbench's package, link source, link monitor and SPI master, and includes its traffic
+and register access tasks unchanged. It drives and reads only the chip's ports and runs no tick, so nothing is ever
+published.
+
+The release edge of ``rst_n`` is the second free ``link_clk`` edge after ``rst_n`` rises (the link chapter, Resets);
+the bench computes it from its own link clock and keeps every rise of ``rst_n`` at least 1 ns from a ``link_clk``
+edge. A soft reset's release falls on the second or third ``link_clk`` edge after the soft reset ends, which the pins do
+not show, so the soft reset cases place ``sync`` inside the reset or after the latest release. Each case runs 8 trials
+at random times, with every length and offset drawn in its range from the seed (``+seed``, default 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Case
+     - Stimulus
+     - Stale events expected
+   * - a
+     - ``rst_n`` low 60 ns to 80 ns; ``sync`` rises 10 ns to 40 ns after ``rst_n`` falls and stays high until 1 us
+       after ``rst_n`` rises; read 2 us after ``rst_n`` rises
+     - none
+   * - b
+     - ``CONTROL`` = 0x0001 (``CORE_RESET``); ``sync`` rises 110 ns to 160 ns after the write's request edge (the 32nd
+       rising ``spi_sclk`` edge), inside the reset of the link domain, and stays high 1.2 us; read after
+       ``STATUS.CORE_READY``
+     - none
+   * - c
+     - the same with ``CONTROL`` = 0x0002 (``LINK_RESET``); read 2 us after the request edge
+     - none
+   * - d
+     - ``rst_n`` low 60 ns to 80 ns; a 60 ns ``sync`` pulse that rises 37 ns before the release edge, so it is high at
+       the release edge and at the first edge after it
+     - none
+   * - e
+     - a ``sync`` pulse of 60 ns that is low at the release edge and rises after it, by trial in turn: 1 ns to 19 ns
+       after the release edge of ``rst_n`` (within the first ``link_clk`` period after it); 2 to 5 link periods and
+       1 ns to 19 ns after it; after a ``LINK_RESET``, 1 to 3 link periods and 1 ns to 19 ns after the third
+       ``link_clk`` edge after the latest end of the soft reset (the write executing 7 cycles after its request edge)
+     - exactly one
+   * - f
+     - ``rst_n`` low 60 ns to 80 ns; a 60 ns ``sync`` pulse that rises 1 ns to 19 ns before the release edge, within
+       the last ``link_clk`` period before it
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - stale count
+     - ``CNT_STALE`` (0x043), read over SPI after the reset, equals its value before the reset (0 after ``rst_n``;
+       cleared by a write before each soft reset) plus the stale events expected
+   * - stale flags
+     - ``STATUS.STALE`` and ``IRQ_STATUS.OUTPUT_STALE``, read after ``CNT_STALE``, are 1 with a stale event expected
+       and 0 without (``IRQ_STATUS`` is cleared before each soft reset)
+   * - output link and SPI
+     - no output frame in the whole run, no unknown output sample and no unknown ``spi_miso`` bit
+   * - settings and deadline
+     - the trials per case lie in 1 to 64, and the run ends before its deadline (100 us plus 250 us per trial of
+       every case)
+   * - the included tasks' checks
+     - every SPI read returns the ready bit with MISO 0 in bits 0 to 22, the core is ready and ``ID`` reads 0xA51C
+       after the first reset, and no output frame comes without a ``sync`` that expects it
+
+The run is one call of the four-state simulator with the files and defines of the level's description of the patched
+RTL of release 2.3 (``designs/avs_chip_eco2.json`` or ``designs/avs_chip_2l_eco2.json``, the copy that ``make
+eco2-rtl`` writes), the kit's cell, pad and SRAM models with ``FUNCTIONAL`` defined, and timing off; it takes two
+threads. Its targets (``tests/sync_reset.mk``), at either level (``LEVEL=avs_chip_2l`` for the two-lane chip), each
+making the patched copies of the RTL that it needs:
+
+- ``make sync-reset`` runs the bench on the patched RTL and passes only on exit 0, the bench's PASS line and each of
+  the six cases with 8 trials and none failed;
+- ``make sync-reset-bad`` runs the bad inputs below and passes only if each ends with exit 1, the bench's FAIL line
+  with the expected count of failed checks and first failure, and the expected number of failed trials in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad input
+     - Must fail with
+   * - release 2.2's RTL (``make eco-rtl``), whose ``sync`` synchronizer is reset with the link domain
+     - every trial of cases a, b, c, d and f (all three stale checks of each, 120 checks), none of case e; first
+       failure "case a, trial 0: CNT_STALE 1, expected 0"
+   * - the patched RTL with every expectation inverted (``+expect_inverted``)
+     - every stale check of every case (144); first "case a, trial 0: CNT_STALE 0, expected 1"
+   * - the patched RTL with the ``sync`` synchronizer reset with the link domain again (``.rst_n (rst_link_n)`` in
+       ``link_tx``)
+     - as release 2.2's RTL
+   * - the patched RTL with ``sync_last_q`` loading the synchronizer without the first-edge hold
+       (``sync_last_q <= sync_level;``)
+     - every trial of case f alone (24 checks); first "case f, trial 0: CNT_STALE 1, expected 0"
+   * - the patched RTL with the hold lasting two edges (``link_first_edge = reset_wake_q[1]``)
+     - the trials of case e with ``sync`` rising in the first link period after the release (trials 0, 3 and 6: 9
+       checks), no other trial; first "case e, trial 0: CNT_STALE 0, expected 1"
+   * - no trial (``+trials=0``); a deadline of 30 us
+     - "+trials=0 lies outside 1 to 64", 1 of 1 checks; "watchdog: still running at ..."
+
+Each mutated copy is the patched RTL with one line changed, and the target fails if the text to change is not found
+exactly once. Without the first-edge hold, ``sync_last_q`` takes at the first edge after the release the level that
+the synchronizer's first stage sampled at the edge before the release edge. A pulse that rises 37 ns before the release
+edge is already high there, so case d passes without the hold; only a ``sync`` that rises in the last link period
+before the release edge (case f) needs it.
+
+Limits of this bench:
+
+- It runs on the RTL only, in the four-state simulator and without timing: the release edge and the ``sync``
+  placements act through the order of ideal edges. Every rise of ``rst_n`` and every ``sync`` edge placed against the
+  release edge keeps at least 1 ns from a ``link_clk`` edge. A ``sync`` that changes within the setup window of the
+  release edge resolves either way in the chip, and a synchronizer stage that settles late is not simulated. No
+  netlist runs this bench.
+- The soft reset cases cannot place ``sync`` against their release edge: b and c keep it high across the whole window
+  in which the release can fall, and the positive soft reset placement comes after the latest release. Placements
+  next to the release edge run with ``rst_n`` only.
+- A ``sync`` that rose before a reset started and stays high through it is not run. With no tick run, a false edge
+  shows only as a stale event; the bench does not run a reset with a buffer published before it.
+- The bench does not tell the two levels apart (it runs no tick, so it finds no lane count); the level's defines come
+  from its description.
+- The bench is not a run of the design description's bench, so the sign-off command's coverage and mutant counts do
+  not include it.
+
 Scan pattern generator and its checks
 -------------------------------------
 
@@ -1321,7 +1460,8 @@ Release 2.2: the checks on the functional ECO's netlists
 Release 2.2 runs the checks on the final netlist of each level's functional ECO (Production test: scan patterns and
 fault coverage, Release 2.2: a test-mode path at the SRAM macros) and on the patterns made from it. They read the
 generator's netlist and folder, ``ATPG_NETLIST`` and ``ATPG`` of ``tools/atpg.mk``, which ``ATPG_LAYOUT`` selects
-(``eco1``, the default: ``$(ECO1_FINAL)/avs_chip.v`` and ``$(ECO1)/atpg``). ``ATPG_NETLIST``, ``ATPG_CHECK_DIR``,
+(``eco2``, the default from release 2.3: ``$(ECO2_FINAL)/avs_chip.v`` and ``$(ECO2)/atpg``; ``eco1``: release 2.2's
+``$(ECO1_FINAL)/avs_chip.v`` and ``$(ECO1)/atpg``). ``ATPG_NETLIST``, ``ATPG_CHECK_DIR``,
 ``ATPG_PATTERNS``, ``ATPG_FAULTS`` and ``ATPG_STIL`` name other files, and ``ATPG_CHECK_OUT`` the folder that the
 checks write into:
 
