@@ -18,6 +18,25 @@ generator, now with a last fault simulation, reaches 98.05% test coverage on one
 was measured on both layouts, and `TICK_CYCLES_LAST` with only axes 0 to 7 on the two-lane RTL (51 or 52). The README
 carries the figures and what stays open.
 
+The README's table of release 2.2, as it stood until release 2.3:
+
+At the release commit a86b4ea, for each level, in a clean checkout with an empty build folder:
+
+| Run | Command | `avs_chip` | `avs_chip_2l` |
+|---|---|---|---|
+| release 2.1's layout rebuilt | `make final [LEVEL=avs_chip_2l]` | DEF ee4a9fcf..., final netlist 85f1c1b5..., synthesized netlist 0f5a8a14... (backend-17's, byte for byte) | DEF 2f0c6192..., final netlist 12c50361... (backend-2l-4's, byte for byte) |
+| ECO, built twice | `make eco [LEVEL=avs_chip_2l]` | DEF 0af934a3..., final netlist fa7b7632... in both builds, as eco1-1's; GDS equal to it but for its date records; 1,156 cells added, 6 buffers removed, none moved (release-6) | DEF 693a2f88..., final netlist 0201364d... in both builds, as eco1-2l-1's; 1,489 added, 8 removed (release-2l-3) |
+| the ECO's own checks, then the release bars with the record check against [runs/signoff.csv](runs/signoff.csv) | `make eco-checks`, then `signoff run signoff/NAME_eco1.toml --release -j 4` | own checks pass; SIGNOFF PASS, 31 checks pass, record 24 of 24, `[frozen]` 7 of 7 (release-6, 47 minutes) | own checks pass; SIGNOFF PASS, 31 checks, record 24 of 24, `[frozen]` 7 of 7 (release-2l-3, 51 minutes) |
+| patterns and STIL view | `make atpg` | test coverage 98.05%, 3,127 patterns (atpg-eco1-2; patterns c68c9cb9..., faults 3bd8fc77..., STIL 32124424..., equal to atpg-eco1-1's) | test coverage 97.88%, 3,321 patterns (atpg-eco1-2l-2; patterns 37bbd471..., faults f2ff01d5..., STIL 810127c4..., equal to atpg-eco1-2l-1's) |
+| checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, 28 of 30 clock patterns using a macro's test path; parallel 3,127, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco1-2) | all pass: serial 33 patterns, 29 of 30 using a macro's test path; parallel 3,321, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco1-2l-2) |
+| hand-off views of the ECO'd chip and read-back | `make handoff handoff-check handoff-check-cases` | 10 of 10 checks against release-6; the eight broken inputs fail (handoff-8) | 10 of 10 against release-2l-3; the broken inputs fail (handoff-2l-3) |
+
+The figures below come from these runs and the runs named. Excerpts of the verdicts are in
+[runs/signoff_excerpts_eco1.rst](runs/signoff_excerpts_eco1.rst), and of the STIL views in
+[runs/atpg_stil_excerpt.stil](runs/atpg_stil_excerpt.stil) and
+[runs/atpg_stil_excerpt_2l.stil](runs/atpg_stil_excerpt_2l.stil); the history of releases 1.0 to 2.1 is in
+[runs/release_notes.md](runs/release_notes.md).
+
 ## Release 2.1
 
 Release 2.1 (commit 1f2d916) adds the production test program of both chips and the memory-test cases, and changes no
