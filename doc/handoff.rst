@@ -1,17 +1,20 @@
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final layout into ``build/handoff/`` (never committed), from the layout
-that the flow of the same checkout makes. From release 2.3 that is the layout of both functional ECOs
+``make handoff`` writes the views of the final layout into ``build/handoff/`` (never committed), from the layout that
+the flow of the same checkout makes. From release 2.3 that is the layout of both functional ECOs
 (``build/eco2/8_fill.odb``, ``build/eco2/final/avs_chip.def``, ``avs_chip.v`` and ``avs_chip.gds``, made by ``make
 eco2``), and the read-back compares with that layout's sign-off run (``build/signoff/avs_chip_eco2``);
 ``HANDOFF_LAYOUT=eco1`` makes the views of release 2.2's layout (``build/eco1/``) and ``HANDOFF_LAYOUT=release`` those
-of release 2.1's (``build/flow/``), each against its own sign-off run. If the layout is out of date, make rebuilds it first by the flow's
-own rules. Release 2.2 hands off the ECO'd chips: runs handoff-8 and handoff-2l-3 (``make -k handoff handoff-check``
-and ``make -k handoff-check-cases``, with ``LEVEL=avs_chip_2l`` for the second, in the clean checkouts of the release
-after their sign-off runs release-6 and release-2l-3) passed 10 of 10 checks at each level, and the eight broken inputs
-failed their checks; runs handoff-eco1-1 and handoff-eco1-2l-1 gave the same in the working checkout against the ECO's
-first sign-off runs.
+of release 2.1's (``build/flow/``), each against its own sign-off run. If the layout is out of date, make rebuilds it
+first by the flow's own rules. Release 2.3 hands off the chips after the second ECO: runs handoff-eco2-1 and
+handoff-eco2-2l-1 (``make -k handoff handoff-check`` and ``make -k handoff-check-cases`` in the working checkout,
+against the sign-off runs eco2-signoff-1 and eco2-signoff-2l-1) passed 10 of 10 checks at each level, and the eight
+broken inputs failed their checks. Release 2.2 handed off the ECO'd chips of that release: runs handoff-8 and
+handoff-2l-3 (``make -k handoff handoff-check`` and ``make -k handoff-check-cases``, with ``LEVEL=avs_chip_2l`` for the
+second, in the clean checkouts of the release after their sign-off runs release-6 and release-2l-3) passed 10 of 10
+checks at each level, and the eight broken inputs failed their checks; runs handoff-eco1-1 and handoff-eco1-2l-1 gave
+the same in the working checkout against the ECO's first sign-off runs.
 Each view kind has its own script in ``flow/``, and each corner and each mode runs in a layout-tool session of its
 own (``LAYOUT`` in ``tools/flow.mk``). ``make handoff-check`` reads every view back; ``make handoff-check-cases``
 shows that the checks fail on broken views. The figures below are from run **handoff-2**: ``make handoff

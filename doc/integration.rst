@@ -769,7 +769,8 @@ low from power-up until the supplies are within range and ``clk`` and ``link_clk
 Soft resets
 ~~~~~~~~~~~
 
-Both soft resets are bits of ``CONTROL`` (0x001) that read 0. Registers keep their values through either.
+Both soft resets are bits of ``CONTROL`` (0x001) that read 0. Registers keep their values through either; both clear
+``STATUS`` bit 5 ``STALE``.
 
 .. list-table::
    :header-rows: 1
@@ -875,8 +876,8 @@ memory test and wrappers: Register access).
      - the seeded sections of these axes adapt k0 from the seed
    * - 10
      - write ``AXIS_ENABLE`` (0x005)
-     - the axes are filtered from the next tick boundary; a seed applies from the first tick whose lane start comes two
-       or more cycles after the request
+     - the axes are filtered from the next tick boundary, or within a few cycles when no tick runs; a seed applies from
+       the first tick whose lane start comes two or more cycles after the request
    * - 11
      - optional: write ``SPEC_CFG`` (0x020), ``PEAK_THRESHOLD`` (0x021), ``TRACK_CFG`` (0x022), then ``CONTROL``
        = 0x000C
@@ -1047,7 +1048,8 @@ group is skipped in two cycles.
 
 While the test runs, writes to ``CONTROL``, ``AXIS_ENABLE``, ``ADAPT_ENABLE``, ``SEED_CMD`` and ``MBIST_CONTROL`` are
 ignored, reads of ``POWER`` and ``TRACK`` return ready 0 and data 0, and every input frame is dropped and counted in
-``CNT_DROPPED`` until the clear has finished. ``MBIST_DONE`` in ``STATUS`` stays set until the next accepted start.
+``CNT_DROPPED`` until the clear has finished. A ``TRACK`` read with w = 3 (address 0x1000 + 4 (8 axis + section) + 3)
+returns ready 1 and data 0. ``MBIST_DONE`` in ``STATUS`` stays set until the next accepted start.
 Run signoff-6 (gate-level check) ran the testbench's ``test=mbist`` on the synthesized and the final netlists: all 9
 macros pass. On the RTL, the memory test cases (run mbist-cases-1; Verification: Memory test cases) held one bit of
 one word stuck in the simulation model of each of the 9 macros in turn: each run read ``MBIST_RESULT`` with that
@@ -1139,15 +1141,16 @@ netlists with ``scan_en`` = 0 only and do not compare ``scan_out``.
 Production test program
 -----------------------
 
-From release 2.2 the stuck-at patterns of this chip come from the project's generator on the ECO'd final netlist
-(``make eco``, then ``make atpg``; the model, the classes and the checks are in the specification's test chapter,
-Production test: scan patterns and fault coverage, and its section Release 2.2). The ECO adds a test-mode path at
-each SRAM macro: with ``test_mode`` at 1 and the wrapper's memory test flag loaded as 1 by the pattern, the read-data
-registers take the macro's address and write-data pins in place of its outputs. The tester program is unchanged from
-release 2.1: the same procedures and one capture pulse a pattern. The STIL view (IEEE 1450) holds the signals, the
-timing, the four chains with their orders, the procedures and the patterns; an excerpt of its header, procedures and
-first capture pattern is in runs/atpg_stil_excerpt.stil, and ``make handoff`` copies the whole file among the hand-off
-views.
+The stuck-at patterns of this chip come from the project's generator on the final netlist of release 2.3's
+functional ECO (``make eco2``, then ``make atpg``; the model, the classes and the checks are in the specification's
+test chapter, Production test: scan patterns and fault coverage, and its sections Release 2.2 and Results of release
+2.3). That netlist holds release 2.2's ECO, which adds a test-mode path at each SRAM macro: with ``test_mode`` at 1
+and the wrapper's memory test flag loaded as 1 by the pattern, the read-data registers take the macro's address and
+write-data pins in place of its outputs. Release 2.3's ECO adds no flip-flop and no clock gate. The tester program
+is unchanged from release 2.1: the same procedures and one capture pulse a pattern. The STIL view (IEEE 1450) holds
+the signals, the timing, the four chains with their orders, the procedures and the patterns; an excerpt of its
+header, procedures and first capture pattern is in runs/atpg_stil_excerpt.stil, and ``make handoff`` copies the whole
+file among the hand-off views.
 
 Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk`` rising at 32 ns and falling at
 12 ns of the next cycle):
@@ -1174,14 +1177,16 @@ Tester program, at 25 MHz (40 ns cycles; inputs at 0 ns, strobes at 24 ns, ``clk
    * - end
      - one more load and unload compares the last pattern
 
-Figures of run atpg-eco1-1 (the ECO'd final netlist of release 2.2, seed 1), generated from the run's summary:
+Figures of run atpg-eco2-1 (the final netlist of release 2.3's ECO, seed 1), generated from the run's summary:
 
-.. include:: atpg_figures_eco1.rst
+.. include:: atpg_figures_eco2.rst
 
-The test coverage of 98.05% meets the specification's target of 98%: 3,127 patterns, 206.6 ms at 25 MHz. What is
-left undetected is mostly the memory shadow, 4,766 faults: the macro-output side of the test-mode path's select gates,
-the buffers and delay cells on the memory test's pins and on the macro clocks, and the tie cells at macro pins (the
-test chapter, Results of release 2.2). Release 2.1's figures (run atpg-1, 97.28%) are in the test chapter's Results.
+The test coverage of 98.034% meets the specification's target of 98%: 3,166 patterns, 209.1 ms at 25 MHz. What is
+left undetected is mostly the memory shadow, 4,766 faults, as many as on release 2.2's netlist, where the test
+chapter sorts them (Results of release 2.2): the macro-output side of the test-mode path's select gates, the buffers
+and delay cells on the memory test's pins and on the macro clocks, and the tie cells at macro pins; that sorting was
+not made again on release 2.3's netlist. Release 2.2's figures (run atpg-eco1-1, 98.05%) are in the test chapter's
+Results of release 2.2, release 2.1's (run atpg-1, 97.28%) in its Results.
 The change of ``scan_en`` between shift and capture reaches its last pin 9.086 ns after the change at the slow
 corner, against the protocol's 72 ns (design review TR-8, run scan-en-arrival-eco1-1).
 
@@ -1190,16 +1195,19 @@ capture runs at 25 MHz, so none are generated), bridging and open faults, and an
 these patterns.
 
 Checks of the patterns: ``make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases`` on the files of
-atpg-eco1-2 (the release checkout's ``make atpg``, whose patterns, faults and STIL view equal atpg-eco1-1's), run
-atpg-checks-eco1-2; all pass. The serial check ran 33 patterns (the chain test, the first 16, 16 drawn by seed and the
-first reset capture) through the STIL's tester cycles on the ECO'd final netlist from X with the kit's models, SRAM
-models included: 766,803 bits compared, no mismatch, and 28 of its 30 clock patterns use a macro's test-mode path (a
-read-data register clocked in the capture and expected known at the unload; at least 16 are required). The
-parallel-load check ran all 3,127 patterns with the SRAM models' outputs at 0 and at 1: 40,951,820 bits compared, no
-mismatch, the two runs agree, and no pattern writes or reads a macro. The fault sample drew 300 faults by seed: all
-200 of a detected class made a compare fail; of the 100 others one was detected and six possibly (the verification
-chapter lists them). Each check failed on its broken inputs, among them a copy of the netlist with one wrapper's
-test-mode select tied to the function mode, on which the serial check reads unknown values at known strobes.
+atpg-eco2-1 and its final netlist, run atpg-checks-eco2-1; all pass. The serial check ran 33 patterns (the chain test,
+the first 16, 16 drawn by seed and the first reset capture) through the STIL's tester cycles on the final netlist from
+X with the kit's models, SRAM models included: 768,371 bits compared, no mismatch, and 29 of its 30 clock patterns use
+a macro's test-mode path (a read-data register clocked in the capture and expected known at the unload; at least 16
+are required), which reach all 9 wrappers. The parallel-load check ran all 3,166 patterns with the SRAM models'
+outputs at 0 and at 1: 41,448,164 bits compared, no mismatch, the two runs agree, and no pattern writes or reads a
+macro. The fault sample drew 300 faults by seed: all 200 of a detected class made a compare fail; of the 100 others
+none was detected and five possibly: two of the memory shadow with one SRAM fill only, one not decided that the
+parallel load detects with both fills and the serial run with the SRAM models does not, and two not decided (the
+scan enables stuck at 0 of two read-data registers) at unknown strobes of the chain test only. Each check failed on its
+broken inputs, among them a copy of the netlist with one wrapper's test-mode select tied to the function mode, on
+which the serial check reads unknown values at known strobes, and the serial check passed the copy with an inverted
+chain.
 
 Keep-out at the south-west core corner
 --------------------------------------

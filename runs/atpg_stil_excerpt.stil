@@ -6,16 +6,16 @@ STIL 1.0;
 
 // STIL view of the stuck-at patterns of avs_chip, written by tools/atpg_stil.py
 // from the pattern generator's files:
-//   patterns build/eco1/atpg/patterns.txt sha256 c68c9cb94b9f066d093567087861b0b44ec8fcc7eb653ea9ab095a08a30e2c67
-//   faults build/eco1/atpg/faults.txt sha256 3bd8fc7789250fb3cd6467125abad31ceef11f80d12b29f7c27a04273431cbd3
-//   netlist named in the patterns avs_chip.v sha256 fa7b76324292afbe7436085ed7b9d2fe227ab9b1c2d504871ef9f24939f1a6fa
+//   patterns build/eco2/atpg/patterns.txt sha256 71203d8426f78f40618661f3bbc882601db04ed8002ac8a055d00f1225ceb90f
+//   faults build/eco2/atpg/faults.txt sha256 01cb714dd3793d6bf7a04f0585f22e9c21ad6c33e7bca9570406357969533c16
+//   netlist named in the patterns avs_chip.v sha256 02b258bb163ce5d77062923f57a8c67a7d08e7d8bcecadfe0fbfa03557c9afbf
 // The tester protocol is that of the test chapter, section "Tester protocol".
 
 Header {
   Title "avs_chip stuck-at patterns";
-  Source "patterns patterns.txt sha256 c68c9cb94b9f066d093567087861b0b44ec8fcc7eb653ea9ab095a08a30e2c67";
-  Source "faults faults.txt sha256 3bd8fc7789250fb3cd6467125abad31ceef11f80d12b29f7c27a04273431cbd3";
-  Source "netlist avs_chip.v sha256 fa7b76324292afbe7436085ed7b9d2fe227ab9b1c2d504871ef9f24939f1a6fa";
+  Source "patterns patterns.txt sha256 71203d8426f78f40618661f3bbc882601db04ed8002ac8a055d00f1225ceb90f";
+  Source "faults faults.txt sha256 01cb714dd3793d6bf7a04f0585f22e9c21ad6c33e7bca9570406357969533c16";
+  Source "netlist avs_chip.v sha256 02b258bb163ce5d77062923f57a8c67a7d08e7d8bcecadfe0fbfa03557c9afbf";
 }
 
 Signals {
@@ -206,18 +206,18 @@ Pattern "atpg_patterns" {
   // ... the load_unload Calls of patterns 0 to 1
   Ann {* pattern 2 clock *}
   Call "load_unload" {
-    "scan_in[0]" = 10111001100011101001100111010011111111110111000111111010001110110001111100010011110011110100101000110111000011100010110010110011011000011000010001001001101111001101001110110010000101000100111001001001; // ... 1448 more characters
-    "scan_in[1]" = 00100100111001011011100010111110001100100100110110010001110111011000001100111110001100101010110111100001111110110011110111101001100010101010100010100110011111010001110101000000001001100100100101000010; // ... 1448 more characters
-    "scan_in[2]" = 00110010101001011010100000111110010101101110100101011001010011110110001110100100000111111110000001000011101000110110100001001100010110011110111111111011010010000010010010010010000010010001011011000101; // ... 1448 more characters
-    "scan_in[3]" = 00111110110100110011101010010100100011110010101100110110001111110000101110100010010100110000110011001001111000110011100000100001101111000100111110010000001011001000000000111101001000010110000110111111; // ... 1448 more characters
+    "scan_in[0]" = 11110001010011101001100100110011011011111011011010010000010111010010110001101011100100011000101100011111010100011100011001010110110110100111001111100101000100101100100001110100001000101001111111101011; // ... 1448 more characters
+    "scan_in[1]" = 01011000100101110110110111110010001100101000111101100101010101110001010111111101000110101101001101101111000110010001101110101011010111010010111001010010010100011110000101100110101111001001000000010011; // ... 1448 more characters
+    "scan_in[2]" = 01100101101001011100001000110101101011111010110010010101101101100010011111100000001000001111011110011110110001011000000111110011100100000010110100001001110001100011101110000011001001010111101101110110; // ... 1448 more characters
+    "scan_in[3]" = 00100101001010100111010011110011001000111010010110101111010010100001011101010001111111010100100010000111111010111000111110110000000000001000010101111100110100010010001110010111101010101111001110101101; // ... 1448 more characters
     "scan_out[0]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1448 more characters
     "scan_out[1]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
     "scan_out[2]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
     "scan_out[3]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1448 more characters
   }
   Call "capture_clock" {
-    "inputs_without_clk" = 00101100111101101100110010001;
-    "outputs" = HLHLHLLLLHLLLLHHLLLLLLH;
+    "inputs_without_clk" = 10101100101111110111110110110;
+    "outputs" = HHHLLLLHHHLHHHLLHLLLHHH;
   }
-  // ... patterns 3 to 3126 and the last unload
+  // ... patterns 3 to 3165 and the last unload
 }

@@ -6,16 +6,16 @@ STIL 1.0;
 
 // STIL view of the stuck-at patterns of avs_chip_2l, written by tools/atpg_stil.py
 // from the pattern generator's files:
-//   patterns build/avs_chip_2l/eco1/atpg/patterns.txt sha256 37bbd471c878a9f2c7c9ff1cc232359bdacd5319a326b3640d7f0be745c1bbb6
-//   faults build/avs_chip_2l/eco1/atpg/faults.txt sha256 f2ff01d527270ba03d7addd80ff7e44cb44f33aef5ee03f08930e2703a7c1faa
-//   netlist named in the patterns avs_chip.v sha256 0201364da5591bd6b9bacd1b41e491afc4f3a2dcec2290667d4d4cf7568e1a6c
+//   patterns build/avs_chip_2l/eco2/atpg/patterns.txt sha256 8981cd9ab132d7e8a0de8eaa98716b080477bac1f7cb157730be2342cb4a4c69
+//   faults build/avs_chip_2l/eco2/atpg/faults.txt sha256 8d99124ec46c44b4ca76152c346c1a617f368737951b332351757b21cbab2edb
+//   netlist named in the patterns avs_chip.v sha256 a37068c57d4c74666cfa6d6e038863b2c5fa95fd8c822231a4e388f772202b39
 // The tester protocol is that of the test chapter, section "Tester protocol".
 
 Header {
   Title "avs_chip_2l stuck-at patterns";
-  Source "patterns patterns.txt sha256 37bbd471c878a9f2c7c9ff1cc232359bdacd5319a326b3640d7f0be745c1bbb6";
-  Source "faults faults.txt sha256 f2ff01d527270ba03d7addd80ff7e44cb44f33aef5ee03f08930e2703a7c1faa";
-  Source "netlist avs_chip.v sha256 0201364da5591bd6b9bacd1b41e491afc4f3a2dcec2290667d4d4cf7568e1a6c";
+  Source "patterns patterns.txt sha256 8981cd9ab132d7e8a0de8eaa98716b080477bac1f7cb157730be2342cb4a4c69";
+  Source "faults faults.txt sha256 8d99124ec46c44b4ca76152c346c1a617f368737951b332351757b21cbab2edb";
+  Source "netlist avs_chip.v sha256 a37068c57d4c74666cfa6d6e038863b2c5fa95fd8c822231a4e388f772202b39";
 }
 
 Signals {
@@ -206,18 +206,18 @@ Pattern "atpg_patterns" {
   // ... the load_unload Calls of patterns 0 to 1
   Ann {* pattern 2 clock *}
   Call "load_unload" {
-    "scan_in[0]" = 11001101101110010110100110110011000001011001110001010000010000101010110001110010100110000011011110100110011101100111010111110101100110101111000011110011110001100001001011100110101101100111001111110101; // ... 1653 more characters
-    "scan_in[1]" = 00100111000110010000110010101000111000000111011011101000001111101110001100010011001111101000111100000100100000110011001111000110111110000111110010010111001101101001101001010100111111001000111000110100; // ... 1653 more characters
-    "scan_in[2]" = 01010001001001111001001001101011100001000101011001100101111011110100101111010100110010100011100100100110000100000011100101000000000110010111000100100001111110000111101010111011001000101011110110010000; // ... 1653 more characters
-    "scan_in[3]" = 01000001101110011110001110101001011011100111101111010010010110011100100001011011010011011001101111101001001000001000010100011001000100011001110000110001001101001110011111001101011101001101011011010011; // ... 1653 more characters
+    "scan_in[0]" = 11110110100101111101110111111111011101011010011110111110111111101101110011000100011010110110010110111010010111001101011100111000011001000011100110001000101011111101001010000110010111111000101110001011; // ... 1653 more characters
+    "scan_in[1]" = 00001110101111011101000101010001011101101101111011101111110011010111000001110010010011000011000011101000010100001010111110111111011100100001101101011101001011111010001100111000100111000011111100010111; // ... 1653 more characters
+    "scan_in[2]" = 00110011001111010111011011000111000111100110011011000010001111011011110001101111001101010000001011101001100100111111010011011111110001010011100110101110010011000011111110000100000001110110110001011011; // ... 1653 more characters
+    "scan_in[3]" = 00000111100000110010111000100001101010101011000001011001001001111100001111111101000101100001000110000000001000001010110010000111010110101110010110111000010101011000100110111101100001110101001010011001; // ... 1653 more characters
     "scan_out[0]" = LHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLH; // ... 1653 more characters
     "scan_out[1]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
     "scan_out[2]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
     "scan_out[3]" = HLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHLHL; // ... 1653 more characters
   }
   Call "capture_clock" {
-    "inputs_without_clk" = 10101101100101010111000000010;
-    "outputs" = HHHLLHLHHLHHLHHHLLHHHLH;
+    "inputs_without_clk" = 10100000110110100000011010100;
+    "outputs" = HLHHLLLLHLLLLLLLHLLLLLH;
   }
-  // ... patterns 3 to 3320 and the last unload
+  // ... patterns 3 to 3348 and the last unload
 }

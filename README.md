@@ -45,7 +45,7 @@ in the working checkout for the runs named:
 | the release bars with the record check | `make eco2-checks`, then `signoff run signoff/NAME_eco2.toml --release -j 4` | own checks pass (release-7); the sign-off run at this commit is recorded in the commit after it | own checks pass (release-2l-4); the sign-off run at this commit is recorded in the commit after it |
 | patterns and STIL view | `make atpg` | test coverage 98.034%, 3,166 patterns (atpg-eco2-1; patterns 71203d84..., faults 01cb714d..., STIL 952f317e...) | test coverage 97.895%, 3,349 patterns (atpg-eco2-2l-1; patterns 8981cd9a..., faults 8d99124e..., STIL 5fa76884...) |
 | checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, 29 of 30 clock patterns using a macro's test path; parallel 3,166, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco2-1) | all pass: serial 33 patterns, 28 of 30 using a macro's test path; parallel 3,349, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco2-2l-1) |
-| hand-off views and read-back | `make handoff handoff-check handoff-check-cases` | ⟦H1⟧ | ⟦H2⟧ |
+| hand-off views and read-back | `make handoff handoff-check handoff-check-cases` | 10 of 10 checks against eco2-signoff-1; the eight broken inputs fail (handoff-eco2-1) | 10 of 10 against eco2-signoff-2l-1; the broken inputs fail (handoff-eco2-2l-1) |
 | the RTL cases and benches on the patched RTL | `make sync-reset sync-reset-bad mbist-cases mbist-cases-bad test-path test-path-bad`, `tick-last tick-last-bad` at two lanes | all pass (sync-reset-1, rtl-cases-eco2-1) | all pass (sync-reset-2l-1, rtl-cases-eco2-1) |
 
 The figures below come from these runs and the runs named. Excerpts of the verdicts are in
