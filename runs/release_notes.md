@@ -4,6 +4,19 @@ The history of the releases and of the two-lane chip's first pass, moved here fr
 section keeps the text it had when it was written; a figure names the run that made it, and the runs are in
 [runs.csv](runs.csv). Paths in the text are from the repository's root. The README carries the present state.
 
+## Release 2.3
+
+Release 2.3 (commit 562a4ea, with documents and records after it) mends two faults at the ports of both chips by a
+second functional ECO on release 2.2's layouts, which `make eco` still rebuilds byte for byte: a lane setting written
+while no tick runs now takes effect within a few cycles, and a `sync` that is high at the release of the link domain is
+no rising edge. The ECO copies 45 and 48 cells from the patched RTL's synthesis and adds 56 and 62 cells with repair's
+buffers, removing 17 and 13 cells of the old logic, with no released cell moved or resized (eco2-1, eco2-2l-1); both
+layouts pass the sign-off command (eco2-signoff-1, eco2-signoff-2l-1) and their final netlists are proven equal to the
+patched RTL. The locked chip testbench's memory test run, which the specification's lock changed to check the first
+fault, passes on the patched RTL; a new bench checks the second at both levels. The patterns were made again: 98.034%
+test coverage on one lane and 97.895% on two (atpg-eco2-1, atpg-eco2-2l-1). The README carries the figures and what
+stays open.
+
 ## Release 2.2
 
 Release 2.2 (commit a86b4ea) brings the logic around the SRAM macros of both chips under scan test by a functional ECO
