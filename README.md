@@ -24,12 +24,13 @@ chips are levels of one RTL, each with its own sign-off configurations, design d
 
 <img src="runs/routed_eco2_2l.png" alt="two-lane chip after the second ECO" width="320">
 
-The two-lane chip after the second ECO (`make eco2-picture LEVEL=avs_chip_2l`): the pad ring in violet, the SRAM
-macros in green, the cells of release 2.2 in grey and the ECO's 62 cells in red, most of them beside the register
-file's settings registers and a few beside the `sync` synchronizer at the west pads; the keep-out is the empty square
-at the south-west core corner. The one-lane picture is [runs/routed_eco2.png](runs/routed_eco2.png); the pictures of
-release 2.2's ECO are [runs/routed_eco1_2l.png](runs/routed_eco1_2l.png) and [runs/routed_eco1.png](runs/routed_eco1.png),
-and the routed pictures of release 2.1 [runs/routed_2l.png](runs/routed_2l.png) and [runs/routed.png](runs/routed.png).
+The two-lane chip after the second ECO (`make eco2-picture LEVEL=avs_chip_2l`): the pad ring in violet, the SRAM macros
+in green, the cells of release 2.2 in grey and the ECO's 62 cells in red, most of them beside the register file's
+settings registers and a few beside the `sync` synchronizer at the core's west edge; the keep-out is the empty square at
+the south-west core corner. The one-lane picture is [runs/routed_eco2.png](runs/routed_eco2.png); the pictures of
+release 2.2's ECO are [runs/routed_eco1_2l.png](runs/routed_eco1_2l.png) and
+[runs/routed_eco1.png](runs/routed_eco1.png), and the routed pictures of release 2.1
+[runs/routed_2l.png](runs/routed_2l.png) and [runs/routed.png](runs/routed.png).
 
 ## Release 2.3
 
