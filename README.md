@@ -107,9 +107,9 @@ the written cases of the project's own checks and of the pattern generator, the 
 tick length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL
 and on the release RTL (`make test-path test-path-bad`). The RTL cases run on the patched RTL (`make eco2-rtl`, which
 needs no layout); the flow runs on the frozen RTL, whose layout the ECOs start from. Its last line counts the steps.
-In a clean clone of 6de7087 with an empty HOME, `.ci/run` passed all 31 steps in 50 minutes (run ci-30, beside both
-levels' sign-off runs, pattern checks and layout builds, with a load of 12 to 14 on 15 cores); the commits after it
-change only documents, records and the pending list.
+In a clean clone of 0ef92ad with an empty HOME, `.ci/run` passed all 31 steps in 37 minutes 16 seconds (run ci-31,
+beside both levels' release sign-off runs), and at 6de7087 in 50 minutes (ci-30, beside the sign-off runs, pattern
+checks and layout builds); the commits after 0ef92ad change only documents and records.
 
 Release 2.3's ECO of a level, its own checks, its whole sign-off from a clean checkout (each builds what it needs, from
 synthesis on) and the equivalence of its final netlist with the patched RTL:
