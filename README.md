@@ -7,7 +7,7 @@ sample strobe. A spectral unit (1,024-point FFT, power averaging, peak search wi
 association) places and retires the notches. Configuration uses SPI. Each chip is one flat layout with a pad ring of
 71 pads, the core logic and its SRAM macros, a seal ring and metal fill.
 
-**Release 2.3 mends two faults at the ports of both chips by a second functional ECO.** A lane
+**Release 2.3, commit 562a4ea, mends two faults at the ports of both chips by a second functional ECO.** A lane
 setting (`AXIS_ENABLE`, `ADAPT_ENABLE`, `AXIS_CFG`) written while no tick runs now takes effect within a few cycles,
 so a memory test start is judged against it; and a `sync` that is high at the release of the link domain is no longer
 taken as a rising edge (no false stale event after `rst_n` or a soft reset). The change is the patch
@@ -34,8 +34,9 @@ release 2.2's ECO are [runs/routed_eco1_2l.png](runs/routed_eco1_2l.png) and
 
 ## Release 2.3
 
-At the release commit, for each level, in a clean checkout with an empty build folder (release-7, release-2l-4), and
-in the working checkout for the runs named:
+At the release commit 562a4ea, for each level, in a clean checkout with an empty build folder (release-7,
+release-2l-4: the layouts built and the project's checks run at bb40ce0, whose flow inputs are those of 562a4ea), and in
+the working checkout for the runs named:
 
 | Run | Command | `avs_chip` | `avs_chip_2l` |
 |---|---|---|---|
@@ -43,7 +44,7 @@ in the working checkout for the runs named:
 | the ECO | `make eco2` | DEF 94f34e68..., final netlist 02b258bb... in the release checkout and in both builds of the working checkout (eco2-1); 56 cells added, 17 removed, none moved or resized | DEF f5dcb312..., final netlist a37068c5... in all three builds (eco2-2l-1); 62 added, 13 removed |
 | equivalence of the final netlist with the patched RTL | `make eco2-equivalence eco2-equivalence-bad` | equivalent; release 2.2's netlist found different (eco2-equivalence-1) | equivalent; release 2.2's different (eco2-equivalence-2l-1) |
 | the project's own checks, then the whole sign-off with the record written to [runs/signoff.csv](runs/signoff.csv) | `make eco2-signoff SIGNOFF_FLAGS="--record -j 4"` | own checks pass; SIGNOFF PASS, 30 checks pass, `[frozen]` 7 of 7 (eco2-signoff-1) | own checks pass; SIGNOFF PASS, 30 checks pass, `[frozen]` 7 of 7 (eco2-signoff-2l-1) |
-| the release bars with the record check | `make eco2-checks`, then `signoff run signoff/NAME_eco2.toml --release -j 4` | own checks pass (release-7); the sign-off run at this commit is recorded in the commit after it | own checks pass (release-2l-4); the sign-off run at this commit is recorded in the commit after it |
+| the release bars with the record check | `make eco2-checks`, then `signoff run signoff/NAME_eco2.toml --release -j 4` | own checks pass; SIGNOFF PASS, 31 checks pass, record 24 of 24, `[frozen]` 7 of 7 (release-7, 57 minutes) | own checks pass; SIGNOFF PASS, 31 checks, record 24 of 24, `[frozen]` 7 of 7 (release-2l-4, 61 minutes) |
 | patterns and STIL view | `make atpg` | test coverage 98.034%, 3,166 patterns (atpg-eco2-1; patterns 71203d84..., faults 01cb714d..., STIL 952f317e...) | test coverage 97.895%, 3,349 patterns (atpg-eco2-2l-1; patterns 8981cd9a..., faults 8d99124e..., STIL 5fa76884...) |
 | checks of the patterns | `make atpg-serial atpg-parallel atpg-fault-sample atpg-check-cases` | all pass: serial 33 patterns, 29 of 30 clock patterns using a macro's test path; parallel 3,166, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco2-1) | all pass: serial 33 patterns, 28 of 30 using a macro's test path; parallel 3,349, no macro written or read; fault sample 200 of 200; the broken copies fail (atpg-checks-eco2-2l-1) |
 | hand-off views and read-back | `make handoff handoff-check handoff-check-cases` | 10 of 10 checks against eco2-signoff-1; the eight broken inputs fail (handoff-eco2-1) | 10 of 10 against eco2-signoff-2l-1; the broken inputs fail (handoff-eco2-2l-1) |
