@@ -1001,9 +1001,14 @@ Limits
   a dropped frame as well as a held one; with this RTL the frame was held.
 - ``test=mbist_busy`` failed on the RTL before the fix of SR-5 (run so_final-1): a start taken in the cycle in which a
   frame's tick opened, or in one of the three cycles before it, was accepted and the tick opened during the test. It
-  passes on the RTL after the fix (so_fn-1). The run as the specification now has it, with its checks of an
-  ``AXIS_ENABLE`` written between ticks, fails on the RTL of releases 2.1 and 2.2 and passes on the patched RTL of
-  release 2.3 (bench-eco2-1); on the netlists it runs in the sign-off command's gate-level check.
+  passes on the RTL after the fix (so_fn-1). The run as the specification has it, with its checks of an
+  ``AXIS_ENABLE`` written between ticks, passes on the patched RTL of release 2.3 (bench-eco2-1) and on its netlists
+  (the gate-level check of eco2-signoff-1 and eco2-signoff-2l-1). On the RTL of releases 2.1 and 2.2 it fails 3 of
+  1,327 checks at one lane and 3 of 1,523 at two: the start after an axis enabled between ticks is not refused, and
+  two output frames then match no result. It fails the same checks on their synthesized and final netlists from each
+  of the four starts, and the coverage runs and the mutant check's run with no mutant on stop at it, so those
+  sign-off configurations measure no coverage and judge no mutant (signoff-16, signoff-2l-6, eco1-signoff-2,
+  eco1-signoff-2l-2: SIGNOFF OPEN, each of these items a row of the pending list).
 - In shift mode the RTL and the synthesized netlist only open their clock gates, while the final netlist shifts its
   chains. ``test=test_mode`` tells the two apart by ``scan_out`` and runs the word gate check only without chains; on
   the final netlist it checks instead that every chain passes ones, which the project's scan flush also does.

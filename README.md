@@ -108,9 +108,9 @@ the written cases of the project's own checks and of the pattern generator, the 
 tick length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL
 and on the release RTL (`make test-path test-path-bad`). The RTL cases run on the patched RTL (`make eco2-rtl`, which
 needs no layout); the flow runs on the frozen RTL, whose layout the ECOs start from. Its last line counts the steps.
-In a clean clone of 0ef92ad with an empty HOME, `.ci/run` passed all 31 steps in 37 minutes 16 seconds (run ci-31,
-beside both levels' release sign-off runs), and at 6de7087 in 50 minutes (ci-30, beside the sign-off runs, pattern
-checks and layout builds); the commits after 0ef92ad change only documents and records.
+In a clean clone of acab060 with an empty HOME, `.ci/run` passed all 31 steps in 29 minutes 56 seconds (run ci-32,
+beside four whole sign-off runs), and at 0ef92ad in 37 minutes 16 seconds (ci-31, beside both levels' release sign-off
+runs); the commits after acab060 change only documents and records.
 
 Release 2.3's ECO of a level, its own checks, its whole sign-off from a clean checkout (each builds what it needs, from
 synthesis on) and the equivalence of its final netlist with the patched RTL:
@@ -129,9 +129,11 @@ scan flush, four-state run after reset, workload power ratios), `make eco2-signo
 configuration `signoff/NAME_eco2.toml`, and `make eco2-equivalence` proves the final netlist equal to the patched RTL
 with `scan_en` at 0 and the scan outputs taken off both sides; `eco2-equivalence-bad` gives the same check release
 2.2's final netlist, where it must find a difference. The targets of release 2.2 (`make eco`, `eco-checks`,
-`eco-signoff`, `eco-equivalence`) and of release 2.1 (`make final`, `make signoff`) still build and judge those
-layouts; their sign-off configurations now fail the locked testbench's memory test run, which the pending list
-(`signoff/pending`) names with the reason.
+`eco-signoff`, `eco-equivalence`) and of release 2.1 (`make final`, `make signoff`) build and judge those layouts.
+Their RTL fails the locked testbench's memory test run, and with it the coverage runs, the mutant check's run with no
+mutant on and the runs on both netlists; each of these items is a row of the pending list (`signoff/pending`) with its
+figure, so `make signoff` and `make eco-signoff` end in SIGNOFF OPEN at both levels, not SIGNOFF PASS (see the open
+items below). Release 2.3 is signed off by `make eco2-signoff`.
 
 The production test patterns of a level, their STIL view and their checks, on the final netlist of release 2.3:
 
@@ -176,6 +178,17 @@ Closed in release 2.3:
 
 Open, each with its reason:
 
+- **The sign-off configurations of releases 2.1 and 2.2 end in SIGNOFF OPEN, not SIGNOFF PASS** (`make signoff`,
+  `make eco-signoff`; runs signoff-16, signoff-2l-6, eco1-signoff-2 and eco1-signoff-2l-2 at acab060 in clean
+  checkouts, excerpts in [runs/signoff_excerpts_earlier.rst](runs/signoff_excerpts_earlier.rst)). Their RTL applies a
+  lane setting written while no tick runs only at the next tick's opening, so the locked memory test run
+  `test=mbist_busy` fails 3 of 1,327 checks at one lane and 3 of 1,523 at two, on the RTL and on the synthesized and
+  final netlists from each of the four starts; the coverage runs and the mutant check's run with no mutant on stop at
+  it, so these configurations measure no coverage and judge no mutant. These five items of each configuration are the
+  rows of the pending list; every other check passes (26 at release 2.1, 27 at release 2.2, with record 24 of 24 and
+  timing as in those releases' own runs: +0.410 / +0.090 ns and +0.227 / +0.082 ns at release 2.1, +0.405 / +0.091
+  ns and +0.227 / +0.086 ns at release 2.2). The RTL and layouts stay as released, since release 2.3's ECO starts from
+  them; release 2.3's configurations pass the same items.
 - **Test coverage of the two-lane chip below the 98% target**: 97.895%, 376 faults short. The memory shadow holds it there, 5,978
   faults: the macro-output side of the test-mode path's select gates, the buffers and delay cells on the memory test's
   pins, the tie cells at macro pins. The next change, the memory test's address and data flops in the test word, would
@@ -197,8 +210,7 @@ Open, each with its reason:
   FR-4). The scan stitch's grouping of a synchronizer's stages does not read the netlist's escaped names on either
   chip. Below a stuck clock net the generator takes a lockup latch as shut, which is pessimistic. The fault sample of
   release 2.2 found one fault that the generator leaves not decided and the chain test detects from an unknown start
-  ([doc/verification.rst](doc/verification.rst)). The sign-off configurations of releases 2.1 and 2.2 now fail the
-  locked memory test run (pending list).
+  ([doc/verification.rst](doc/verification.rst)).
 - **Found by verification, left as they are** (unchanged since release 1.1): the FFT engine's clear branches are
   reached by no input; `SPI_READ_LATE` cannot occur at the specified SPI clock; the surviving mutants are each argued
   invisible at the ports ([doc/verification.rst](doc/verification.rst)). The power unit averages the logarithmic power

@@ -17,6 +17,11 @@ fault, passes on the patched RTL; a new bench checks the second at both levels. 
 test coverage on one lane and 97.895% on two (atpg-eco2-1, atpg-eco2-2l-1). The README carries the figures and what
 stays open.
 
+After the release, at commit acab060, the pending list names every item that the locked memory test run fails on the
+sign-off configurations of releases 2.1 and 2.2 (the bench run, the coverage runs, the mutant check's run with no
+mutant on and the runs on both netlists), so that `make signoff` and `make eco-signoff` end in SIGNOFF OPEN at both
+levels (signoff-16, signoff-2l-6, eco1-signoff-2, eco1-signoff-2l-2); no design, flow or test file changed.
+
 ## Release 2.2
 
 Release 2.2 (commit a86b4ea) brings the logic around the SRAM macros of both chips under scan test by a functional ECO
