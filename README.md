@@ -108,9 +108,9 @@ the written cases of the project's own checks and of the pattern generator, the 
 tick length with only axes 0 to 7 enabled, and at the one-lane level the bench of the test-mode path on the patched RTL
 and on the release RTL (`make test-path test-path-bad`). The RTL cases run on the patched RTL (`make eco2-rtl`, which
 needs no layout); the flow runs on the frozen RTL, whose layout the ECOs start from. Its last line counts the steps.
-In a clean clone of acab060 with an empty HOME, `.ci/run` passed all 31 steps in 29 minutes 56 seconds (run ci-32,
-beside four whole sign-off runs), and at 0ef92ad in 37 minutes 16 seconds (ci-31, beside both levels' release sign-off
-runs); the commits after acab060 change only documents and records.
+In a clean clone of aa49c30 with an empty HOME, `.ci/run` passed all 31 steps in 23 minutes 34 seconds (run ci-33),
+and at acab060 in 29 minutes 56 seconds (ci-32, beside four whole sign-off runs); the commits after aa49c30 change only
+records.
 
 Release 2.3's ECO of a level, its own checks, its whole sign-off from a clean checkout (each builds what it needs, from
 synthesis on) and the equivalence of its final netlist with the patched RTL:
